@@ -1,0 +1,157 @@
+// Testbench of the Gold sequence generator against the model's vectors.
+module gold_sequence_tb;
+
+  localparam int POSITIONING_CYCLES = 16;
+
+  logic        clk = 1'b0;
+  logic        reset = 1'b1;
+  logic        start = 1'b0;
+  logic [30:0] c_init = '0;
+  logic [14:0] offset = '0;
+  logic        ready2;
+  logic        ready8;
+  logic        advance2 = 1'b0;
+  logic        advance8 = 1'b0;
+  logic [1:0]  bits2;
+  logic [7:0]  bits8;
+
+  always #5 clk = ~clk;
+
+  gold_sequence #(.BITS_PER_CYCLE(2)) u_two (
+    .clk     (clk),
+    .reset   (reset),
+    .start   (start),
+    .c_init  (c_init),
+    .offset  (offset),
+    .ready   (ready2),
+    .advance (advance2),
+    .bits    (bits2)
+  );
+
+  gold_sequence #(.BITS_PER_CYCLE(8)) u_eight (
+    .clk     (clk),
+    .reset   (reset),
+    .start   (start),
+    .c_init  (c_init),
+    .offset  (offset),
+    .ready   (ready8),
+    .advance (advance8),
+    .bits    (bits8)
+  );
+
+  int errors = 0;
+  int cases = 0;
+
+  // DRIVE ONE START
+  task automatic pulse_start(input logic [30:0] value, input logic [14:0] position);
+    @(negedge clk);
+    start = 1'b1;
+    c_init = value;
+    offset = position;
+    @(negedge clk);
+    start = 1'b0;
+    c_init = $urandom();
+    offset = $urandom();
+  endtask
+
+  // CHECK ONE CASE
+  task automatic run_case(input logic [30:0] value, input logic [14:0] position, input logic [63:0] expected, input int index);
+    int waited;
+    int taken2;
+    int taken8;
+
+    if (index % 5 == 1) begin
+      pulse_start(~value, ~position);
+      repeat (index % 13) @(negedge clk);
+    end
+
+    pulse_start(value, position);
+    waited = 0;
+    while (!ready2) begin
+      if (ready8) begin
+        $display("FAIL case %0d: widths disagree on ready", index);
+        errors++;
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (waited != POSITIONING_CYCLES) begin
+      $display("FAIL case %0d: ready after %0d cycles, expected %0d", index, waited, POSITIONING_CYCLES);
+      errors++;
+    end
+
+    taken2 = 0;
+    taken8 = 0;
+    while (taken2 < 32 || taken8 < 8) begin
+      if (taken2 < 32 && bits2 !== expected[2*taken2 +: 2]) begin
+        $display("FAIL case %0d: two-bit word %0d is %b, expected %b", index, taken2, bits2, expected[2*taken2 +: 2]);
+        errors++;
+      end
+      if (taken8 < 8 && bits8 !== expected[8*taken8 +: 8]) begin
+        $display("FAIL case %0d: eight-bit word %0d is %h, expected %h", index, taken8, bits8, expected[8*taken8 +: 8]);
+        errors++;
+      end
+      advance2 = (taken2 < 32) && ($urandom_range(3) != 0);
+      advance8 = (taken8 < 8) && ($urandom_range(3) != 0);
+      @(negedge clk);
+      if (advance2) taken2++;
+      if (advance8) taken8++;
+      if (!ready2 || !ready8) begin
+        $display("FAIL case %0d: ready dropped while reading", index);
+        errors++;
+      end
+    end
+    advance2 = 1'b0;
+    advance8 = 1'b0;
+    cases++;
+  endtask
+
+  initial begin
+    int file;
+    int index;
+    string line;
+    logic [30:0] value;
+    int position;
+    logic [63:0] expected;
+
+    if (!$value$plusargs("vectors=%s", line)) begin
+      $fatal(1, "no +vectors= file given");
+    end
+    file = $fopen(line, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", line);
+    end
+
+    repeat (3) @(negedge clk);
+    reset = 1'b0;
+
+    // RESET DURING POSITIONING
+    pulse_start(31'd5, 15'd100);
+    repeat (4) @(negedge clk);
+    reset = 1'b1;
+    @(negedge clk);
+    reset = 1'b0;
+    repeat (20) @(negedge clk);
+    if (ready2 || ready8) begin
+      $display("FAIL: ready after a reset without a new start");
+      errors++;
+    end
+
+    index = 0;
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "%h %d %h", value, position, expected) != 3) continue;
+      run_case(value, position[14:0], expected, index);
+      index++;
+    end
+    $fclose(file);
+
+    if (errors == 0 && cases > 0) begin
+      $display("PASS gold_sequence: %0d cases", cases);
+    end else begin
+      $display("FAIL gold_sequence: %0d errors in %0d cases", errors, cases);
+    end
+    $finish;
+  end
+
+endmodule
