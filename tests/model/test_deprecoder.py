@@ -1,0 +1,167 @@
+import unittest
+
+import numpy as np
+
+from model.bluebottle import deprecoder
+from model.bluebottle.deprecoder import Sample
+
+UNIT = 1 << 12
+
+
+def to_pairs(values):
+    return [(int(round(v.real)), int(round(v.imag))) for v in values]
+
+
+def to_complex(pairs):
+    return np.array([complex(re, im) for re, im in pairs])
+
+
+def qpsk(rng, count):
+    bits = rng.integers(0, 2, size=(count, 2))
+    return ((1 - 2 * bits[:, 0]) + 1j * (1 - 2 * bits[:, 1])) * UNIT / np.sqrt(2)
+
+
+def precode(symbols):
+    """Transform precoding of 38.211 clause 6.3.2.6.4 at unit magnitude 2^12."""
+    return np.fft.fft(symbols) / np.sqrt(len(symbols))
+
+
+def cover(occ_length_4, occ_index):
+    """w_n(k) of 38.211 tables 6.3.2.6.3-1 and 6.3.2.6.3-2."""
+    spreading = 4 if occ_length_4 else 2
+    block = 12 // spreading
+    return np.array([np.exp(-2j * np.pi * occ_index * (k // block) / spreading)
+                     for k in range(12)])
+
+
+class InverseDftTest(unittest.TestCase):
+
+    def test_matches_floating_point_for_every_prb_count(self):
+        rng = np.random.default_rng(7)
+        for prb_count in deprecoder.PRB_COUNTS:
+            size = 12 * prb_count
+            for _ in range(4):
+                symbols = qpsk(rng, size)
+                received = to_pairs(precode(symbols))
+                result = to_complex(deprecoder.inverse_dft(received, prb_count))
+                reference = np.fft.ifft(to_complex(received)) * np.sqrt(size)
+                error = np.abs(result - reference)
+                with self.subTest(prb_count=prb_count):
+                    self.assertLess(error.max(), 12.0)
+                    self.assertLess(np.sqrt(np.mean(error ** 2)), 3.0)
+
+    def test_single_tone_gives_flat_phase_ramp(self):
+        for prb_count in deprecoder.PRB_COUNTS:
+            size = 12 * prb_count
+            tone = 5 % size
+            amplitude = 8000
+            received = [(amplitude, 0) if k == tone else (0, 0) for k in range(size)]
+            result = to_complex(deprecoder.inverse_dft(received, prb_count))
+            expected = (amplitude / np.sqrt(size)
+                        * np.exp(2j * np.pi * tone * np.arange(size) / size))
+            with self.subTest(prb_count=prb_count):
+                self.assertLess(np.abs(result - expected).max(), 4.0)
+
+    def test_constant_input_gives_single_symbol(self):
+        for prb_count in (1, 9, 16):
+            size = 12 * prb_count
+            level = 2000
+            result = to_complex(deprecoder.inverse_dft([(level, -level)] * size, prb_count))
+            expected = np.zeros(size, dtype=complex)
+            expected[0] = complex(level, -level) * np.sqrt(size)
+            with self.subTest(prb_count=prb_count):
+                self.assertLess(np.abs(result - expected).max(), 8.0)
+
+    def test_twiddle_table_symmetry(self):
+        for prb_count in deprecoder.PRB_COUNTS:
+            size = 12 * prb_count
+            for index in range(size):
+                re, im = deprecoder.twiddle(prb_count, index)
+                angle = 2 * np.pi * index / size
+                self.assertLessEqual(abs(re - np.cos(angle) * 16384), 0.5)
+                self.assertLessEqual(abs(im - np.sin(angle) * 16384), 0.5)
+
+    def test_saturates_instead_of_wrapping(self):
+        size = 12 * 16
+        result = deprecoder.inverse_dft([(32767, 32767)] * size, 16)
+        self.assertEqual(result[0], (32767, 32767))
+
+
+class DespreadTest(unittest.TestCase):
+
+    def test_recovers_symbols_for_every_cover(self):
+        rng = np.random.default_rng(3)
+        for occ_length_4 in (0, 1):
+            spreading = 4 if occ_length_4 else 2
+            for occ_index in range(spreading):
+                symbols = qpsk(rng, 12 // spreading)
+                spread = np.tile(symbols, spreading) * cover(occ_length_4, occ_index)
+                received = to_pairs(precode(spread))
+                values = deprecoder.inverse_dft(received, 1)
+                result = to_complex(deprecoder.despread(values, occ_length_4, occ_index))
+                with self.subTest(occ_length_4=occ_length_4, occ_index=occ_index):
+                    self.assertLess(np.abs(result - symbols).max(), 3.0)
+
+    def test_other_cover_is_rejected(self):
+        rng = np.random.default_rng(4)
+        symbols = qpsk(rng, 3)
+        spread = np.tile(symbols, 4) * cover(1, 1)
+        values = deprecoder.inverse_dft(to_pairs(precode(spread)), 1)
+        result = to_complex(deprecoder.despread(values, 1, 3))
+        self.assertLess(np.abs(result).max(), 3.0)
+
+
+class GainTest(unittest.TestCase):
+
+    def test_mean_of_equal_gains_is_exact(self):
+        for prb_count in deprecoder.PRB_COUNTS:
+            for gain in (0, 1, 16, 12345, 65535):
+                self.assertEqual(deprecoder.gain_mean([gain] * 12 * prb_count), gain)
+
+    def test_mean_rounds_half_up(self):
+        gains = [0] * 11 + [6]
+        self.assertEqual(deprecoder.gain_mean(gains), 1)
+        gains = [0] * 11 + [5]
+        self.assertEqual(deprecoder.gain_mean(gains), 0)
+
+    def test_mean_equals_exact_rounded_division(self):
+        rng = np.random.default_rng(6)
+        for prb_count in deprecoder.PRB_COUNTS:
+            size = 12 * prb_count
+            for _ in range(200):
+                gains = [int(g) for g in rng.integers(0, 65536, size)]
+                total = sum(gains)
+                self.assertEqual(deprecoder.gain_mean(gains), (2 * total + size) // (2 * size))
+
+
+class StreamTest(unittest.TestCase):
+
+    def test_users_keep_order_and_flags(self):
+        rng = np.random.default_rng(5)
+        samples = []
+        for k in range(16):
+            samples.append(Sample(k, -k, 100 + k, int(k in (7, 15)), int(k == 15),
+                                  deprecoder.FORMAT_2, 1))
+        for symbol in range(2):
+            values = to_pairs(precode(qpsk(rng, 24)))
+            for k, (re, im) in enumerate(values):
+                samples.append(Sample(re, im, 64, int(k == 23),
+                                      int(symbol == 1 and k == 23), deprecoder.FORMAT_3, 2))
+        values = to_pairs(precode(np.tile(qpsk(rng, 3), 4) * cover(1, 2)))
+        for k, (re, im) in enumerate(values):
+            samples.append(Sample(re, im, 32, int(k == 11), int(k == 11),
+                                  deprecoder.FORMAT_4, 1, 1, 2))
+        output = deprecoder.deprecode(samples)
+        self.assertEqual(len(output), 16 + 48 + 3)
+        self.assertEqual(output[:16], [(s.i, s.q, s.gain, s.last_symbol, s.last_user)
+                                       for s in samples[:16]])
+        flags = [(o[3], o[4]) for o in output[16:]]
+        self.assertEqual(flags.count((1, 1)), 2)
+        self.assertEqual(flags.count((1, 0)), 1)
+        self.assertEqual(output[16 + 23][3:], (1, 0))
+        self.assertTrue(all(o[2] == 64 for o in output[16:64]))
+        self.assertTrue(all(o[2] == 32 for o in output[64:]))
+
+
+if __name__ == "__main__":
+    unittest.main()
