@@ -1,0 +1,1005 @@
+// Self-checking top-level testbench of the PUCCH demodulator.
+module bluebottle_pucch_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // VECTOR LIMITS
+  localparam int MAX_SLOTS = 16;
+  localparam int SLOT_FIELDS = 13;
+  localparam int MAX_DESCRIPTORS = 1024;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_LLR_BEATS = 8192;
+
+  // SLOT RECORD FIELDS
+  localparam int SLOT_USER_COUNT = 0;
+  localparam int SLOT_NUMBER = 1;
+  localparam int SLOT_DESCRIPTORS = 2;
+  localparam int SLOT_BEATS = 3;
+  localparam int SLOT_PREARM_BEATS = 4;
+  localparam int SLOT_LLR_BEATS = 5;
+  localparam int SLOT_RES = 6;
+  localparam int SLOT_DROP_UNARMED = 7;
+  localparam int SLOT_DROP_USER = 8;
+  localparam int SLOT_DROP_REGION = 9;
+  localparam int SLOT_REJECTED = 10;
+  localparam int SLOT_FLAGS = 11;
+  localparam int SLOT_SOFT_WORDS = 12;
+
+  // REGISTER MAP
+  localparam logic [11:0] HW_CONFIG = 12'h000;
+  localparam logic [11:0] SLOT_CONFIG = 12'h004;
+  localparam logic [11:0] COMMAND = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] IRQ_STATUS = 12'h010;
+  localparam logic [11:0] IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] DROP_UNARMED = 12'h018;
+  localparam logic [11:0] DROP_USER = 12'h01C;
+  localparam logic [11:0] DROP_REGION = 12'h020;
+  localparam logic [11:0] COUNTER_CLEAR = 12'h024;
+  localparam logic [11:0] PROCESSING_CYCLES = 12'h028;
+  localparam logic [11:0] SOFT_BUFFER_LEVEL = 12'h02C;
+  localparam logic [11:0] REJECTED_USERS0 = 12'h030;
+  localparam logic [11:0] DESCRIPTOR_BASE = 12'h800;
+
+  localparam logic [31:0] COMMAND_ARM = 32'h1;
+  localparam logic [31:0] COMMAND_CLOSE = 32'h2;
+
+  // CLOCKS
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an odd offset so that its edges wander against clk
+  initial begin
+    #3.1831;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // DUT PORTS
+  logic         rst_n = 1'b0;
+  logic         presetn = 1'b0;
+  logic         re_tvalid = 1'b0;
+  logic         re_tready;
+  logic [255:0] re_tdata = '0;
+  logic [22:0]  re_tuser = '0;
+  logic         re_tlast = 1'b0;
+  logic         llr_tvalid;
+  logic         llr_tready = 1'b0;
+  logic [35:0]  llr_tdata;
+  logic [11:0]  llr_tuser;
+  logic         llr_tlast;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq_slot_done;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  bluebottle_pucch dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .re_tvalid     (re_tvalid),
+    .re_tready     (re_tready),
+    .re_tdata      (re_tdata),
+    .re_tuser      (re_tuser),
+    .re_tlast      (re_tlast),
+    .llr_tvalid    (llr_tvalid),
+    .llr_tready    (llr_tready),
+    .llr_tdata     (llr_tdata),
+    .llr_tuser     (llr_tuser),
+    .llr_tlast     (llr_tlast),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq_slot_done (irq_slot_done),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // VECTORS
+  string test_name = "registers";
+  string vector_path = "tests/cases/bench";
+  logic [127:0] slot_memory [0:MAX_SLOTS*SLOT_FIELDS-1];
+  logic [63:0]  descriptor_memory [0:MAX_DESCRIPTORS*4-1];
+  logic [255:0] beat_memory [0:MAX_BEATS*3-1];
+  logic [35:0]  llr_memory [0:MAX_LLR_BEATS*3-1];
+  int slot_total = 0;
+  int slot_descriptor_first [MAX_SLOTS];
+  int slot_beat_first [MAX_SLOTS];
+  int slot_llr_first [MAX_SLOTS];
+
+  function automatic int slot_field(int slot, int field);
+    return int'(slot_memory[slot * SLOT_FIELDS + field]);
+  endfunction
+
+  function automatic logic [127:0] slot_rejected(int slot);
+    return slot_memory[slot * SLOT_FIELDS + SLOT_REJECTED];
+  endfunction
+
+  task automatic load_vectors();
+    string folder;
+    int descriptor_position;
+    int beat_position;
+    int llr_position;
+
+    folder = {vector_path, "/", test_name};
+    for (int i = 0; i < MAX_SLOTS * SLOT_FIELDS; i++) slot_memory[i] = '1;
+    $readmemh({folder, "/slots.hex"}, slot_memory);
+    $readmemh({folder, "/descriptors.hex"}, descriptor_memory);
+    $readmemh({folder, "/beats.hex"}, beat_memory);
+    $readmemh({folder, "/llr.hex"}, llr_memory);
+
+    // Slot ranges
+    descriptor_position = 0;
+    beat_position = 0;
+    llr_position = 0;
+    slot_total = 0;
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      if (slot_memory[slot * SLOT_FIELDS] === '1) break;
+      slot_descriptor_first[slot] = descriptor_position;
+      slot_beat_first[slot] = beat_position;
+      slot_llr_first[slot] = llr_position;
+      descriptor_position += slot_field(slot, SLOT_DESCRIPTORS);
+      beat_position += slot_field(slot, SLOT_BEATS);
+      llr_position += slot_field(slot, SLOT_LLR_BEATS);
+      slot_total++;
+    end
+    $display("vectors %s: %0d slots, %0d descriptors, %0d beats, %0d LLR beats",
+             folder, slot_total, descriptor_position, beat_position, llr_position);
+  endtask
+
+  // FAILURE
+  bit failed = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s", reason);
+      $error("%s", reason);
+      $finish;
+    end
+  endtask
+
+  // RESET MIRRORS
+  // Copies of the pin synchronizers, so that the ports can be judged from the pins' edges
+  logic core_mirror_first = 1'b0;
+  logic core_mirror_second = 1'b0;
+  logic apb_mirror_first = 1'b0;
+  logic apb_mirror_second = 1'b0;
+  bit   port_checks = 1'b0;
+
+  always @(posedge clk) begin
+    core_mirror_first <= rst_n;
+    core_mirror_second <= core_mirror_first;
+  end
+
+  always @(posedge pclk) begin
+    apb_mirror_first <= presetn;
+    apb_mirror_second <= apb_mirror_first;
+  end
+
+  // CORE PORT CHECKS
+  logic        llr_waiting = 1'b0;
+  logic [48:0] llr_waiting_beat = '0;
+
+  always @(posedge clk) begin
+    if (port_checks) begin
+      if (re_tready !== core_mirror_second) begin
+        fail($sformatf("re_tready is %b with the core %s reset", re_tready,
+                       core_mirror_second ? "out of" : "in"));
+      end
+      if (llr_tvalid !== 1'b0 && llr_tvalid !== 1'b1) begin
+        fail("llr_tvalid unknown");
+      end
+      if (!core_mirror_second && llr_tvalid !== 1'b0) begin
+        fail("llr_tvalid high with the core in reset");
+      end
+      if (llr_waiting && core_mirror_second) begin
+        if (!llr_tvalid) begin
+          fail("llr_tvalid withdrawn before the transfer");
+        end else if ({llr_tlast, llr_tuser, llr_tdata} !== llr_waiting_beat) begin
+          fail("LLR beat changed before the transfer");
+        end
+      end
+    end
+    llr_waiting <= llr_tvalid === 1'b1 && !llr_tready && core_mirror_second;
+    llr_waiting_beat <= {llr_tlast, llr_tuser, llr_tdata};
+  end
+
+  // APB PORT CHECKS
+  always @(posedge pclk) begin
+    if (port_checks) begin
+      if (irq_slot_done !== 1'b0 && irq_slot_done !== 1'b1) begin
+        fail("irq_slot_done unknown");
+      end
+      if (!apb_mirror_second && apb_pready !== 1'b0) begin
+        fail("apb_pready high with the APB side in reset");
+      end
+      if (!apb_mirror_second && irq_slot_done !== 1'b0) begin
+        fail("irq_slot_done high with the APB side in reset");
+      end
+    end
+  end
+
+  // INTERRUPT COUNT
+  logic irq_previous = 1'b0;
+  int   irq_rises = 0;
+
+  always @(posedge pclk) begin
+    irq_previous <= irq_slot_done === 1'b1;
+    if (irq_slot_done === 1'b1 && !irq_previous) begin
+      irq_rises <= irq_rises + 1;
+    end
+  end
+
+  // LLR SINK
+  int sink_ready_percent = 100;
+
+  always @(posedge clk) begin
+    llr_tready <= $urandom_range(99) < sink_ready_percent;
+  end
+
+  // SCOREBOARD
+  // Beats are compared in order against llr_memory from llr_next up to llr_limit
+  int llr_next = 0;
+  int llr_limit = 0;
+  int llr_received = 0;
+
+  always @(posedge clk) begin
+    logic [35:0] expected_data;
+    logic [11:0] expected_user;
+    logic        expected_last;
+
+    if (port_checks && llr_tvalid === 1'b1 && llr_tready) begin
+      if (llr_next >= llr_limit) begin
+        fail($sformatf("unexpected LLR beat user %0d field %0d", llr_tuser[6:0], llr_tuser[8:7]));
+      end else begin
+        expected_last = llr_memory[3 * llr_next][0];
+        expected_user = llr_memory[3 * llr_next + 1][11:0];
+        expected_data = llr_memory[3 * llr_next + 2];
+        if (llr_tdata !== expected_data || llr_tuser !== expected_user || llr_tlast !== expected_last) begin
+          $display("LLR beat %0d: got last %b user %03h data %09h, expected last %b user %03h data %09h",
+                   llr_next, llr_tlast, llr_tuser, llr_tdata, expected_last, expected_user, expected_data);
+          fail($sformatf("LLR beat %0d differs (user %0d field %0d)", llr_next,
+                         expected_user[6:0], expected_user[8:7]));
+        end
+      end
+      llr_next <= llr_next + 1;
+      llr_received <= llr_received + 1;
+    end
+  end
+
+  task automatic wait_llr_drained(input int timeout_cycles);
+    int cycles;
+
+    cycles = 0;
+    while (llr_next < llr_limit) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > timeout_cycles) begin
+        fail($sformatf("LLR stream stopped at beat %0d of %0d", llr_next, llr_limit));
+      end
+    end
+  endtask
+
+  // APB DRIVER
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int cycles;
+
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("APB access to %03h never ended", address));
+      end
+    end while (apb_pready !== 1'b1);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (error === 1'b1 && !write && read_data !== '0) begin
+      fail($sformatf("read of %03h ended in error with data %08h", address, read_data));
+    end
+    if (error !== 1'b0 && error !== 1'b1) begin
+      fail($sformatf("apb_pslverr unknown at %03h", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+
+    apb_access(1'b1, address, data, read_data, error);
+    if (error) fail($sformatf("write of %08h to %03h refused", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error) fail($sformatf("read of %03h refused", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] data;
+
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read %08h from %03h, expected %08h under mask %08h", what, data, address,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic expect_refused(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                input string what);
+    logic [31:0] read_data;
+    logic error;
+
+    apb_access(write, address, data, read_data, error);
+    if (!error) fail($sformatf("%s: access to %03h was not refused", what, address));
+  endtask
+
+  // DESCRIPTORS
+  function automatic logic [11:0] descriptor_address(int user, int word, int half);
+    return DESCRIPTOR_BASE + 12'((2 * user + word) * 8 + half * 4);
+  endfunction
+
+  task automatic write_descriptor(input int user, input logic [63:0] word0, input logic [63:0] word1);
+    apb_write(descriptor_address(user, 0, 0), word0[31:0]);
+    apb_write(descriptor_address(user, 0, 1), word0[63:32]);
+    apb_write(descriptor_address(user, 1, 0), word1[31:0]);
+    apb_write(descriptor_address(user, 1, 1), word1[63:32]);
+  endtask
+
+  // Returns 0 when any half was refused, so that the caller can try again later
+  task automatic try_descriptor(input int user, input logic [63:0] word0, input logic [63:0] word1,
+                                output bit accepted);
+    logic [31:0] read_data;
+    logic error;
+
+    accepted = 1'b0;
+    apb_access(1'b1, descriptor_address(user, 0, 0), word0[31:0], read_data, error);
+    if (error) return;
+    apb_access(1'b1, descriptor_address(user, 0, 1), word0[63:32], read_data, error);
+    if (error) return;
+    apb_access(1'b1, descriptor_address(user, 1, 0), word1[31:0], read_data, error);
+    if (error) return;
+    apb_access(1'b1, descriptor_address(user, 1, 1), word1[63:32], read_data, error);
+    if (error) return;
+    accepted = 1'b1;
+  endtask
+
+  task automatic check_descriptor(input int index);
+    int user;
+    logic [63:0] word0;
+    logic [63:0] word1;
+
+    user = int'(descriptor_memory[4 * index]);
+    word1 = descriptor_memory[4 * index + 2];
+    word0 = descriptor_memory[4 * index + 3];
+    expect_read(descriptor_address(user, 0, 0), '1, word0[31:0], $sformatf("user %0d word 0 low", user));
+    expect_read(descriptor_address(user, 0, 1), '1, word0[63:32], $sformatf("user %0d word 0 high", user));
+    expect_read(descriptor_address(user, 1, 0), '1, word1[31:0], $sformatf("user %0d word 1 low", user));
+    expect_read(descriptor_address(user, 1, 1), '1, word1[63:32], $sformatf("user %0d word 1 high", user));
+  endtask
+
+  task automatic load_slot(input int slot);
+    int first;
+
+    first = slot_descriptor_first[slot];
+    for (int i = first; i < first + slot_field(slot, SLOT_DESCRIPTORS); i++) begin
+      write_descriptor(int'(descriptor_memory[4 * i]), descriptor_memory[4 * i + 1], descriptor_memory[4 * i + 2]);
+    end
+    apb_write(SLOT_CONFIG, {16'h0, 8'(slot_field(slot, SLOT_NUMBER)), 8'(slot_field(slot, SLOT_USER_COUNT))});
+  endtask
+
+  // RE SOURCE
+  // The front end cannot stall, so a beat offered while the core is in reset is lost
+  int source_gap_percent = 0;
+  bit source_stop = 1'b0;
+
+  task automatic send_beats(input int first, input int count);
+    @(posedge clk);
+    for (int i = first; i < first + count; i++) begin
+      if (source_stop) break;
+      while ($urandom_range(99) < source_gap_percent) begin
+        re_tvalid <= 1'b0;
+        @(posedge clk);
+      end
+      re_tvalid <= 1'b1;
+      re_tlast <= beat_memory[3 * i][0];
+      re_tuser <= beat_memory[3 * i + 1][22:0];
+      re_tdata <= beat_memory[3 * i + 2];
+      @(posedge clk);
+      if (re_tready !== 1'b1 && core_mirror_second) begin
+        fail("re_tready low out of reset");
+      end
+    end
+    re_tvalid <= 1'b0;
+    re_tlast <= 1'b0;
+  endtask
+
+  // SLOT DONE
+  task automatic wait_irq(input int timeout_cycles);
+    int cycles;
+
+    cycles = 0;
+    while (irq_slot_done !== 1'b1) begin
+      @(posedge pclk);
+      cycles++;
+      if (cycles > timeout_cycles) fail("slot done interrupt never came");
+    end
+  endtask
+
+  task automatic take_slot_done(input int timeout_cycles);
+    wait_irq(timeout_cycles);
+    expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS at the interrupt");
+    apb_write(IRQ_STATUS, 32'h1);
+    repeat (2) @(posedge pclk);
+    if (irq_slot_done !== 1'b0) fail("irq_slot_done stayed high after the clear");
+    expect_read(IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS after the clear");
+  endtask
+
+  // SLOT OUTCOME
+  longint processing_total = 0;
+  longint re_total = 0;
+
+  task automatic check_slot_outcome(input int slot);
+    logic [127:0] rejected;
+    logic [31:0] cycles;
+
+    expect_read(STATUS, 32'h3, 32'h0, "slot state after slot done");
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_UNARMED)), "DROP_UNARMED");
+    expect_read(DROP_USER, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_USER)), "DROP_USER");
+    expect_read(DROP_REGION, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_REGION)), "DROP_REGION");
+    rejected = slot_rejected(slot);
+    for (int i = 0; i < 4; i++) begin
+      expect_read(REJECTED_USERS0 + 12'(4 * i), '1, rejected[32 * i +: 32], $sformatf("REJECTED_USERS%0d", i));
+    end
+    apb_read(PROCESSING_CYCLES, cycles);
+    if (cycles == 0) fail("PROCESSING_CYCLES is zero after a slot");
+    processing_total += longint'(cycles);
+    re_total += longint'(slot_field(slot, SLOT_RES));
+    $display("slot %0d: %0d users, %0d REs, %0d processing cycles", slot, slot_field(slot, SLOT_USER_COUNT),
+             slot_field(slot, SLOT_RES), cycles);
+  endtask
+
+  // One slot from counter clear to slot done; the LLRs drain behind it
+  task automatic run_slot(input int slot);
+    int first;
+    int prearm;
+
+    first = slot_beat_first[slot];
+    prearm = slot_field(slot, SLOT_PREARM_BEATS);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(slot);
+    if (prearm > 0) send_beats(first, prearm);
+    apb_write(COMMAND, COMMAND_ARM);
+    llr_limit = slot_llr_first[slot] + slot_field(slot, SLOT_LLR_BEATS);
+    send_beats(first + prearm, slot_field(slot, SLOT_BEATS) - prearm);
+    if (slot_field(slot, SLOT_FLAGS) % 2 == 1) begin
+      repeat (20) @(posedge clk);
+      apb_write(COMMAND, COMMAND_CLOSE);
+    end
+    take_slot_done(100000);
+    check_slot_outcome(slot);
+  endtask
+
+  // RESET SEQUENCES
+  task automatic reset_both();
+    port_checks = 1'b0;
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    port_checks = 1'b1;
+  endtask
+
+  task automatic check_core_cleared(input string when);
+    expect_read(SLOT_CONFIG, '1, 32'h0, {when, ": SLOT_CONFIG"});
+    expect_read(STATUS, 32'h3, 32'h0, {when, ": slot state"});
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'h0, {when, ": DROP_UNARMED"});
+    expect_read(DROP_USER, 32'hFFFF, 32'h0, {when, ": DROP_USER"});
+    expect_read(DROP_REGION, 32'hFFFF, 32'h0, {when, ": DROP_REGION"});
+    expect_read(PROCESSING_CYCLES, '1, 32'h0, {when, ": PROCESSING_CYCLES"});
+    expect_read(SOFT_BUFFER_LEVEL, 32'hFFF, 32'h0, {when, ": SOFT_BUFFER_LEVEL"});
+    for (int i = 0; i < 4; i++) begin
+      expect_read(REJECTED_USERS0 + 12'(4 * i), '1, 32'h0, {when, ": rejected users"});
+    end
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic error;
+    int lanes;
+
+    // Values out of reset
+    apb_read(HW_CONFIG, data);
+    lanes = int'(data[1:0]);
+    if (lanes != 1 && lanes != 2) fail($sformatf("HW_CONFIG gives %0d antenna lanes", lanes));
+    if (data[15:8] !== 8'd1) fail($sformatf("HW_CONFIG version %0d", data[15:8]));
+    check_core_cleared("after reset");
+    expect_read(IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS after reset");
+    expect_read(IRQ_ENABLE, 32'h1, 32'h0, "IRQ_ENABLE after reset");
+    if (irq_slot_done !== 1'b0) fail("irq_slot_done high after reset");
+
+    // Read and write registers
+    apb_write(SLOT_CONFIG, 32'h0000_5A80);
+    expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_5A80, "SLOT_CONFIG written");
+    apb_write(SLOT_CONFIG, 32'h0000_A501);
+    expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_A501, "SLOT_CONFIG rewritten");
+    apb_write(IRQ_ENABLE, 32'h1);
+    expect_read(IRQ_ENABLE, 32'h1, 32'h1, "IRQ_ENABLE written");
+    apb_write(COMMAND, 32'h0);
+    expect_read(STATUS, 32'h3, 32'h0, "state after a zero command");
+    apb_write(COMMAND, COMMAND_CLOSE);
+    expect_read(STATUS, 32'h3, 32'h0, "state after CLOSE while idle");
+
+    // Unmapped addresses
+    expect_refused(1'b0, 12'h040, 32'h0, "read of 0x040");
+    expect_refused(1'b1, 12'h040, 32'hFFFF_FFFF, "write to 0x040");
+    expect_refused(1'b0, 12'h7FC, 32'h0, "read of 0x7FC");
+    expect_refused(1'b1, 12'h400, 32'h1, "write to 0x400");
+    expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_A501, "SLOT_CONFIG after unmapped writes");
+
+    // Descriptor write, range check and read back
+    for (int i = 0; i < slot_field(0, SLOT_DESCRIPTORS); i++) begin
+      write_descriptor(int'(descriptor_memory[4 * i]), descriptor_memory[4 * i + 1], descriptor_memory[4 * i + 2]);
+    end
+    for (int i = 0; i < slot_field(0, SLOT_DESCRIPTORS); i++) begin
+      check_descriptor(i);
+    end
+
+    // A low half alone changes nothing that can be read
+    apb_write(descriptor_address(0, 0, 0), 32'hFFFF_FFFF);
+    check_descriptor(0);
+    write_descriptor(int'(descriptor_memory[0]), descriptor_memory[1], descriptor_memory[2]);
+    check_descriptor(0);
+
+    // Unarmed beats, up to saturation of the counter
+    apb_write(COUNTER_CLEAR, 32'h1);
+    send_beats(0, 3);
+    repeat (10) @(posedge clk);
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'd3, "DROP_UNARMED after three beats");
+    expect_read(DROP_USER, 32'hFFFF, 32'd0, "DROP_USER after unarmed beats");
+    @(posedge clk);
+    re_tvalid <= 1'b1;
+    re_tlast <= 1'b0;
+    repeat (65540) @(posedge clk);
+    re_tvalid <= 1'b0;
+    repeat (10) @(posedge clk);
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'hFFFF, "DROP_UNARMED saturated");
+    apb_write(COUNTER_CLEAR, 32'h0);
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'hFFFF, "DROP_UNARMED after a zero clear");
+    apb_write(COUNTER_CLEAR, 32'h1);
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'h0, "DROP_UNARMED cleared");
+
+    // A slot whose only user was rejected by the range check
+    load_slot(0);
+    apb_write(IRQ_ENABLE, 32'h0);
+    apb_write(COMMAND, COMMAND_ARM);
+    expect_read(STATUS, 32'h3, 32'h1, "state after ARM");
+    expect_refused(1'b1, SLOT_CONFIG, 32'h0000_0002, "SLOT_CONFIG while ingesting");
+    expect_read(SLOT_CONFIG, 32'hFF, 32'(slot_field(0, SLOT_USER_COUNT)), "SLOT_CONFIG after a refused write");
+    expect_refused(1'b1, COMMAND, COMMAND_ARM, "ARM while ingesting");
+    expect_refused(1'b1, descriptor_address(0, 0, 0), 32'h0, "descriptor write while ingesting");
+    expect_refused(1'b0, descriptor_address(0, 0, 0), 32'h0, "descriptor read while ingesting");
+    apb_write(COUNTER_CLEAR, 32'h1);
+    send_beats(0, slot_field(0, SLOT_BEATS) - 1);
+    repeat (10) @(posedge clk);
+    expect_read(DROP_USER, 32'hFFFF, 32'(slot_field(0, SLOT_BEATS) - 1), "DROP_USER for a rejected user");
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'h0, "DROP_UNARMED while ingesting");
+    apb_write(COMMAND, COMMAND_CLOSE);
+
+    // Slot done with the interrupt masked, then unmasked
+    repeat (4000) @(posedge clk);
+    if (irq_slot_done !== 1'b0) fail("irq_slot_done high while masked");
+    expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after a closed slot");
+    expect_read(STATUS, 32'h3, 32'h0, "state after slot done");
+    expect_read(REJECTED_USERS0, '1, 32'h1, "rejected user 0");
+    apb_write(IRQ_STATUS, 32'h0);
+    expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after writing 0");
+    apb_write(IRQ_ENABLE, 32'h1);
+    repeat (2) @(posedge pclk);
+    if (irq_slot_done !== 1'b1) fail("irq_slot_done low with status and enable set");
+    apb_write(IRQ_STATUS, 32'h1);
+    repeat (2) @(posedge pclk);
+    if (irq_slot_done !== 1'b0) fail("irq_slot_done high after the clear");
+
+    // ARM and CLOSE in one write; ARM clears the rejected bits first
+    apb_write(COMMAND, COMMAND_ARM | COMMAND_CLOSE);
+    take_slot_done(2000);
+    expect_read(REJECTED_USERS0, '1, 32'h1, "rejected user 0 after ARM and CLOSE");
+    apb_access(1'b1, SLOT_CONFIG, 32'h0000_0300, read_data, error);
+    if (error) fail("SLOT_CONFIG refused after slot done");
+    expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_0300, "SLOT_CONFIG after slot done");
+    if (irq_rises != 2) fail($sformatf("%0d interrupts instead of 2", irq_rises));
+  endtask
+
+  // RUN: SLOTS IN SEQUENCE
+  task automatic run_slots();
+    apb_write(IRQ_ENABLE, 32'h1);
+    for (int slot = 0; slot < slot_total; slot++) begin
+      run_slot(slot);
+    end
+    wait_llr_drained(200000);
+    repeat (200) @(posedge clk);
+    expect_read(SOFT_BUFFER_LEVEL, 32'hFFF, 32'h0, "SOFT_BUFFER_LEVEL after the drain");
+    if (irq_rises != slot_total) fail($sformatf("%0d interrupts for %0d slots", irq_rises, slot_total));
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    logic [31:0] data;
+    int lanes;
+    real rate;
+
+    apb_read(HW_CONFIG, data);
+    lanes = int'(data[1:0]);
+    sink_ready_percent = 100;
+    run_slots();
+    rate = 100.0 * (4.0 / lanes) * real'(re_total) / real'(processing_total);
+    $display("FIGURE sustained_rate_pct %0.1f", rate);
+    $display("FIGURE cycles %0d", processing_total);
+  endtask
+
+  // RUN: LLR BACKPRESSURE
+  // The first slot's LLRs are held in the soft buffer while the second slot is armed and processed
+  task automatic run_backpressure();
+    logic [31:0] level;
+
+    apb_write(IRQ_ENABLE, 32'h1);
+    sink_ready_percent = 0;
+    run_slot(0);
+    repeat (100) @(posedge clk);
+    expect_read(SOFT_BUFFER_LEVEL, 32'hFFF, 32'(slot_field(0, SLOT_SOFT_WORDS)), "SOFT_BUFFER_LEVEL held");
+    run_slot(1);
+    repeat (100) @(posedge clk);
+    expect_read(SOFT_BUFFER_LEVEL, 32'hFFF, 32'(slot_field(0, SLOT_SOFT_WORDS) + slot_field(1, SLOT_SOFT_WORDS)),
+                "SOFT_BUFFER_LEVEL with two slots held");
+    if (llr_next != 0) fail("LLR beats left while llr_tready was low");
+    sink_ready_percent = 40;
+    wait_llr_drained(200000);
+    repeat (200) @(posedge clk);
+    expect_read(SOFT_BUFFER_LEVEL, 32'hFFF, 32'h0, "SOFT_BUFFER_LEVEL after the drain");
+  endtask
+
+  // RUN: BACK-TO-BACK SLOTS
+  // The next table is written during processing wherever the block accepts it, and armed at slot done
+  task automatic run_back_to_back();
+    int next_user;
+    int retries;
+    bit accepted;
+    int first;
+    logic [31:0] status;
+
+    apb_write(IRQ_ENABLE, 32'h1);
+    sink_ready_percent = 70;
+    for (int slot = 0; slot + 1 < slot_total; slot++) begin
+      apb_write(COUNTER_CLEAR, 32'h1);
+      if (slot == 0) load_slot(0);
+      apb_write(COMMAND, COMMAND_ARM);
+      llr_limit = slot_llr_first[slot] + slot_field(slot, SLOT_LLR_BEATS);
+      fork
+        send_beats(slot_beat_first[slot], slot_field(slot, SLOT_BEATS));
+        begin
+          // Descriptor writes are refused while ingesting
+          repeat (2) @(posedge pclk);
+          apb_read(STATUS, status);
+          if (status[1:0] == 2'd1) begin
+            expect_refused(1'b1, descriptor_address(0, 0, 0), 32'h0, "descriptor write while ingesting");
+          end
+        end
+      join
+
+      // Next table
+      first = slot_descriptor_first[slot + 1];
+      next_user = 0;
+      retries = 0;
+      while (next_user < slot_field(slot + 1, SLOT_DESCRIPTORS)) begin
+        try_descriptor(int'(descriptor_memory[4 * (first + next_user)]), descriptor_memory[4 * (first + next_user) + 1],
+                       descriptor_memory[4 * (first + next_user) + 2], accepted);
+        if (accepted) begin
+          next_user++;
+        end else begin
+          retries++;
+          repeat (20) @(posedge clk);
+        end
+      end
+      $display("slot %0d: next table written with %0d refusals", slot, retries);
+      if (retries == 0) fail("no descriptor write was refused during processing");
+
+      take_slot_done(100000);
+      check_slot_outcome(slot);
+      apb_write(SLOT_CONFIG, {16'h0, 8'(slot_field(slot + 1, SLOT_NUMBER)),
+                              8'(slot_field(slot + 1, SLOT_USER_COUNT))});
+    end
+
+    // Last slot
+    apb_write(COUNTER_CLEAR, 32'h1);
+    apb_write(COMMAND, COMMAND_ARM);
+    llr_limit = slot_llr_first[slot_total - 1] + slot_field(slot_total - 1, SLOT_LLR_BEATS);
+    send_beats(slot_beat_first[slot_total - 1], slot_field(slot_total - 1, SLOT_BEATS));
+    take_slot_done(100000);
+    check_slot_outcome(slot_total - 1);
+    wait_llr_drained(200000);
+  endtask
+
+  // RUN: RESETS
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(input int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  // Skip the expected beats of a slot that a core reset discarded
+  task automatic discard_slot(input int slot);
+    llr_next = slot_llr_first[slot] + slot_field(slot, SLOT_LLR_BEATS);
+    llr_limit = llr_next;
+  endtask
+
+  task automatic restart_slot_window(input int slot);
+    llr_next = slot_llr_first[slot];
+    llr_limit = slot_llr_first[slot];
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic error;
+    int waited;
+
+    apb_write(IRQ_ENABLE, 32'h1);
+    sink_ready_percent = 100;
+
+    // Reference slot
+    run_slot(0);
+    wait_llr_drained(50000);
+
+    // Core reset in the middle of ingest, then an access right after
+    restart_slot_window(0);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(0);
+    apb_write(COMMAND, COMMAND_ARM);
+    fork
+      send_beats(slot_beat_first[0], slot_field(0, SLOT_BEATS));
+      begin
+        repeat (slot_field(0, SLOT_BEATS) / 2) @(posedge clk);
+        source_stop = 1'b1;
+        core_reset_pulse(20);
+      end
+    join
+    source_stop = 1'b0;
+    repeat (2) @(posedge clk);
+    apb_access(1'b1, SLOT_CONFIG, 32'h0000_0701, read_data, error);
+    apb_read(SLOT_CONFIG, data);
+    if (error && data !== 32'h0) fail("a refused SLOT_CONFIG write after core reset changed it");
+    if (!error && data[15:0] !== 16'h0701) fail("SLOT_CONFIG write after core reset lost");
+    apb_write(SLOT_CONFIG, 32'h0);
+    check_core_cleared("after core reset in ingest");
+    check_descriptor(slot_descriptor_first[0]);
+    expect_read(IRQ_ENABLE, 32'h1, 32'h1, "IRQ_ENABLE kept through core reset");
+
+    // Core reset while LLRs stall at the output
+    restart_slot_window(0);
+    run_slot(0);
+    sink_ready_percent = 30;
+    waited = 0;
+    while (llr_next < slot_llr_first[0] + 2 && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    core_reset_pulse(7);
+    repeat (3) @(posedge clk);
+    discard_slot(0);
+    sink_ready_percent = 100;
+    check_core_cleared("after core reset at the output");
+    repeat (100) @(posedge clk);
+    if (llr_tvalid !== 1'b0) fail("llr_tvalid high after core reset emptied the soft buffer");
+
+    // APB reset while LLRs flow; the core goes on
+    restart_slot_window(0);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(0);
+    apb_write(COMMAND, COMMAND_ARM);
+    llr_limit = slot_llr_first[0] + slot_field(0, SLOT_LLR_BEATS);
+    irq_rises = 0;
+    fork
+      send_beats(slot_beat_first[0], slot_field(0, SLOT_BEATS));
+      begin
+        repeat (slot_field(0, SLOT_BEATS) + 20) @(posedge clk);
+        apb_reset_pulse(3);
+      end
+    join
+    @(posedge pclk);
+    apb_access(1'b0, IRQ_ENABLE, 32'h0, data, error);
+    if (error) fail("first access after APB reset refused");
+    if (data[0] !== 1'b0) fail("IRQ_ENABLE kept through APB reset");
+    wait_llr_drained(50000);
+    repeat (100) @(posedge pclk);
+    expect_read(IRQ_STATUS, 32'h1, 32'h1, "slot done after an APB reset in processing");
+    apb_write(IRQ_STATUS, 32'h1);
+    apb_write(IRQ_ENABLE, 32'h1);
+    check_slot_outcome(0);
+
+    // APB reset held across slot done: the interrupt is set once the APB side is out of reset
+    restart_slot_window(0);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(0);
+    apb_write(COMMAND, COMMAND_ARM);
+    llr_limit = slot_llr_first[0] + slot_field(0, SLOT_LLR_BEATS);
+    send_beats(slot_beat_first[0], slot_field(0, SLOT_BEATS));
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_llr_drained(50000);
+    repeat (20) @(posedge pclk);
+    irq_rises = 0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(posedge pclk);
+    apb_write(IRQ_ENABLE, 32'h1);
+    repeat (10) @(posedge pclk);
+    if (irq_slot_done !== 1'b1) fail("slot done during APB reset was lost");
+    apb_write(IRQ_STATUS, 32'h1);
+    repeat (50) @(posedge pclk);
+    if (irq_rises != 1) fail($sformatf("%0d interrupts for one slot done across APB reset", irq_rises));
+
+    // Core reset with slot done pending: the APB side is held in reset so it cannot take it
+    restart_slot_window(0);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(0);
+    apb_write(COMMAND, COMMAND_ARM);
+    llr_limit = slot_llr_first[0] + slot_field(0, SLOT_LLR_BEATS);
+    send_beats(slot_beat_first[0], slot_field(0, SLOT_BEATS));
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_llr_drained(50000);
+    core_reset_pulse(10);
+    repeat (10) @(posedge clk);
+    irq_rises = 0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(posedge pclk);
+    apb_write(IRQ_ENABLE, 32'h1);
+    repeat (50) @(posedge pclk);
+    expect_read(IRQ_STATUS, 32'h1, 32'h0, "slot done discarded by core reset");
+    if (irq_rises != 0) fail("interrupt invented after core reset");
+
+    // Core reset after an odd number of accesses, the last an ARM
+    apb_write(SLOT_CONFIG, {16'h0, 8'(slot_field(0, SLOT_NUMBER)), 8'(slot_field(0, SLOT_USER_COUNT))});
+    apb_read(STATUS, data);
+    apb_write(COMMAND, COMMAND_ARM);
+    core_reset_pulse(10);
+    repeat (10) @(posedge clk);
+    check_core_cleared("after core reset following ARM");
+    repeat (50) @(posedge pclk);
+    expect_read(STATUS, 32'h3, 32'h0, "no ARM replayed");
+
+    // APB reset in the middle of a write: the write happens once, whole, or not at all
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [31:0] written;
+
+      written = {16'h0, 8'(delay + 1), 8'(delay + 2)};
+      apb_write(SLOT_CONFIG, 32'h0);
+      @(posedge pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= SLOT_CONFIG;
+      apb_pwdata <= written;
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      repeat (delay) @(posedge pclk);
+      apb_reset_pulse(2 + delay % 3);
+      repeat (2) @(posedge pclk);
+      apb_read(SLOT_CONFIG, data);
+      if (data !== 32'h0 && data !== written) begin
+        fail($sformatf("SLOT_CONFIG %08h after an APB reset in a write of %08h", data, written));
+      end
+      expect_read(STATUS, 32'h3, 32'h0, "state after an APB reset in a write");
+    end
+
+    // Bit-exact slot after every reset
+    apb_write(IRQ_ENABLE, 32'h1);
+    apb_write(IRQ_STATUS, 32'h1);
+    irq_rises = 0;
+    restart_slot_window(0);
+    run_slot(0);
+    wait_llr_drained(50000);
+    if (irq_rises != 1) fail("interrupt count after the last slot");
+  endtask
+
+  // TEST SELECTION
+  real watchdog_us = 2000.0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    if (!$value$plusargs("vectors=%s", vector_path)) vector_path = "tests/cases/bench";
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 2000.0;
+    load_vectors();
+    reset_both();
+
+    case (test_name)
+      "registers": run_registers();
+      "workload": run_workload();
+      "formats": begin
+        sink_ready_percent = 80;
+        run_slots();
+      end
+      "errors": begin
+        sink_ready_percent = 90;
+        source_gap_percent = 10;
+        run_slots();
+      end
+      "backpressure": run_backpressure();
+      "back_to_back": run_back_to_back();
+      "resets": run_resets();
+      default: fail({"no test named ", test_name});
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (llr_next != llr_limit) fail("LLR beats missing at the end");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog after %0.0f us in run %s", watchdog_us, test_name));
+  end
+
+endmodule
