@@ -1,0 +1,160 @@
+source [file dirname [info script]]/settings.tcl
+set build_dir $::env(FLOW_BUILD)
+file mkdir $build_dir/floorplan
+
+# DESIGN
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+source $project_dir/flow/libraries.tcl
+read_verilog $build_dir/synth/$design.v
+link_design $design
+set ::clock_tree_built 0
+read_sdc $project_dir/constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+# OUTLINE
+# The L's area follows from the synthesized cells and the macros at the
+# starting utilization. The height is pinned by the soft buffer standing in the
+# bottom arm, and the width is what is left of the box.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
+set height [expr {max($min_height, sqrt($box_area * 2.0))}]
+set height [expr {ceil($height / 0.54) * 0.54}]
+set width [expr {max($box_area / $height, $min_column_width / (1.0 - $notch_width_share))}]
+set width [expr {ceil($width / 0.27) * 0.27}]
+set notch_x [expr {round($width * (1.0 - $notch_width_share) / 0.054) * 0.054}]
+set notch_y [expr {$height * (1.0 - $notch_height_share)}]
+puts [format "OUTLINE W %.3f H %.3f notch x %.3f y %.3f cells %.1f macros %.1f L %.1f" \
+  $width $height $notch_x $notch_y $cell_area $macro_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]]
+
+set m $die_margin
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \
+  -core_area [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$notch_y - $m}] \
+                [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$height - $m}] \
+                $m [expr {$height - $m}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# Positions snap to the site and row grid of the core.
+proc on_grid {x y} {
+  list [expr {round($x / 0.054) * 0.054}] [expr {round($y / 0.27) * 0.27}]
+}
+proc find_macro {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  error "no macro matches $pattern"
+}
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+set h $macro_halo
+set core_left $m
+set core_bottom $m
+set core_right [expr {$width - $m}]
+set core_top [expr {$height - $m}]
+
+# Soft buffer upright against the east edge, pins facing west
+set soft_buffer [find_macro *u_soft_buffer_ram*]
+lassign [macro_size $soft_buffer] soft_width soft_height
+place_macro -macro_name $soft_buffer -orientation R0 \
+  -location [on_grid [expr {$core_right - $h - $soft_width}] [expr {$core_bottom + $h}]]
+
+# Descriptor SRAM in the north of the west column, pins facing the ingest logic
+set descriptor [find_macro *u_descriptor_ram*]
+lassign [macro_size $descriptor] descriptor_width descriptor_height
+place_macro -macro_name $descriptor -orientation R0 \
+  -location [on_grid [expr {$notch_x - $m - $h - $descriptor_width}] [expr {$core_top - $h - $descriptor_height}]]
+
+# Grid banks as two facing pairs, the west bank of each pair mirrored
+set bank0 [find_macro *u_grid_bank0*]
+lassign [macro_size $bank0] bank_width bank_height
+set west_x [expr {$core_left + $h}]
+set east_x [expr {$west_x + $bank_width + $bank_channel}]
+set upper_y [expr {$core_top - 3 * $h - $descriptor_height - $bank_height}]
+set lower_y [expr {$upper_y - 2 * $h - $bank_height}]
+place_macro -macro_name $bank0 -orientation MY -location [on_grid $west_x $upper_y]
+place_macro -macro_name [find_macro *u_grid_bank1*] -orientation R0 -location [on_grid $east_x $upper_y]
+place_macro -macro_name [find_macro *u_grid_bank2*] -orientation MY -location [on_grid $west_x $lower_y]
+place_macro -macro_name [find_macro *u_grid_bank3*] -orientation R0 -location [on_grid $east_x $lower_y]
+
+# Estimate SRAM below the west pair, pins facing the estimator and combiner
+set estimate [find_macro *u_estimate_ram*]
+lassign [macro_size $estimate] estimate_width estimate_height
+set junction_y [expr {$lower_y - 2 * $h - $estimate_height}]
+place_macro -macro_name $estimate -orientation MY -location [on_grid $west_x $junction_y]
+
+# De-precoder SRAMs facing each other across the notch line
+set deprecoder_channel 12.0
+set deprecoder0 [find_macro *u_deprecoder_ram0*]
+lassign [macro_size $deprecoder0] deprecoder_width deprecoder_height
+place_macro -macro_name $deprecoder0 -orientation MY \
+  -location [on_grid [expr {$notch_x - $deprecoder_channel / 2 - $deprecoder_width}] $junction_y]
+place_macro -macro_name [find_macro *u_deprecoder_ram1*] -orientation R0 \
+  -location [on_grid [expr {$notch_x + $deprecoder_channel / 2}] $junction_y]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# KEEP-OUTS AND TAPS
+cut_rows -halo_width_x $h -halo_width_y $h
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $h -halo_width_y $h
+
+# Soft blockages keep logic out of the mouths of the bank channel and of the
+# de-precoder channel, where the read buses and the sample stream leave.
+set channel_left [expr {$west_x + $bank_width + $h}]
+set channel_right [expr {$east_x - $h}]
+create_blockage -soft -region [list $channel_left [expr {$lower_y - 2 * $h}] $channel_right [expr {$lower_y + 6.0}]]
+create_blockage -soft -region [list $channel_left [expr {$upper_y + $bank_height - 6.0}] $channel_right [expr {$upper_y + $bank_height + 2 * $h}]]
+create_blockage -soft -region [list [expr {$notch_x - $deprecoder_channel / 2 + $h}] [expr {$junction_y - 2 * $h}] \
+  [expr {$notch_x + $deprecoder_channel / 2 - $h}] [expr {$junction_y + 4.0}]]
+
+# PINS
+# APB, the interrupt and the APB clock and reset leave east on M6 over the soft
+# buffer, which blocks only M1 to M4.
+set east_ports [get_ports {apb_* irq_slot_done pclk presetn}]
+set east_pitch [expr {($soft_height - 8.0) / [llength $east_ports]}]
+set y [expr {$core_bottom + $h + 4.0}]
+foreach port [lsort -dictionary [lmap port $east_ports { get_name $port }]] {
+  place_pin -pin_name $port -layer $apb_pin_layer -location [list $width $y] -force_to_die_boundary
+  set y [expr {$y + $east_pitch}]
+}
+
+# The core clock and reset enter west at the arm junction, below the banks.
+set clock_y [expr {$lower_y - 2 * $h}]
+place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$clock_y - 2.0}]] -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [get_ports {re_*}] -region left:[expr {$notch_y}]-[expr {$core_top}]
+set_io_pin_constraint -pin_names [get_ports {llr_*}] -region bottom:[expr {$notch_x}]-[expr {$core_right - $h - $soft_width}]
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:[expr {$core_bottom}]-[expr {$clock_y - 10.0}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# SAVE
+write_db $build_dir/floorplan/$design.odb
+write_def $build_dir/floorplan/$design.def

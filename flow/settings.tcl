@@ -1,0 +1,75 @@
+# DESIGN
+set design bluebottle_pucch
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+set thread_count 8
+
+# LIBRARIES
+set vt_flavors {R L SL}
+set slow_libraries {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+set slow_libraries [lsort -unique $slow_libraries]
+set macro_masters {fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram7_2048x39}
+set macro_libraries [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor $vt_flavors { string cat $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+# Sub-unit drives and cells without a scan twin are kept out, so that every
+# flop of synthesis is a DFFHQNx1 that the scan step can swap for SDFHx1.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQNx1* DHL* DLL*}
+set flop_master DFFHQNx1_ASAP7_75t
+set scan_flop_master SDFHx1_ASAP7_75t
+
+# SYNTHESIS
+set synthesis_period_ps 1000
+
+# FLOORPLAN
+set site asap7sc7p5t
+set target_utilization 0.54
+set notch_width_share 0.4
+set notch_height_share 0.5
+set die_margin 1.08                 ;# core to die, four rows
+set min_column_width 95.0          ;# two facing bank pairs, channel and halos, in 0.6 W
+set min_height 346.68              ;# soft buffer upright in 0.5 H, with halos
+set macro_halo 2.16
+set bank_channel 20.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set apb_pin_layer M6
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
+set mesh_width 1.6
+set mesh_pitch 32.4
+set macro_strap_width 0.12
+set macro_strap_pitch 4.32
+
+# ROUTING LAYERS
+set signal_layers M1-M7
+set min_signal_layer M2
+set max_signal_layer M7
+
+# SCAN
+set scan_chain_count 16
+set core_scan_chains 15
+set first_stage_pattern {u_*_reset_synchronizer*first_stage*}
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
