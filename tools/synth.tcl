@@ -1,0 +1,39 @@
+# Words: output folder, then the RTL files in reading order.
+set output_dir [lindex $argv 0]
+set rtl_files [lrange $argv 1 end]
+source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
+file mkdir $output_dir
+set_thread_count $thread_count
+
+# LIBRARIES
+read_liberty {*}$slow_libraries
+read_liberty {*}$macro_libraries
+set_dont_use $dont_use
+read_lef $tech_lef
+read_lef {*}$cell_lefs
+read_lef {*}$macro_lefs
+source $platform_dir/setRC.tcl
+
+# RTL
+read_rtl -top $design -parameter ANTENNA_LANES=2 {*}$rtl_files
+
+# The flow has no scan commands, so registers keep their names for the scan
+# swap and for the equivalence check.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# CONSTRAINTS
+set ::clock_tree_built 0
+read_sdc -read_dir /opt/signoff $project_dir/constraints/func.sdc
+
+# BUILD
+synthesize -effort medium -stages $output_dir/stages
+
+# RESULTS
+write_netlist $output_dir/$design.v
+report_results > $output_dir/results.rpt
+report_cell_usage -flat > $output_dir/cells.rpt
+report_design_area > $output_dir/area.rpt
+report_estimate -path_count 4 > $output_dir/estimate.rpt
+report_checks -path_count 20 -format end > $output_dir/endpoints.rpt
