@@ -1,0 +1,814 @@
+// Channel estimator: per-PRB, per-hop channel estimates and per-antenna noise from the DMRS.
+module channel_estimator
+  import bluebottle_pkg::*;
+#(
+  parameter int ANTENNA_LANES = 2
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  // JOBS
+  input  logic             job_valid,
+  output logic             job_ready,
+  input  logic [6:0]       job_user,
+  input  descriptor_t      job_descriptor,
+
+  // GRID
+  output logic             grid_read_valid,
+  input  logic             grid_read_ready,
+  output logic [9:0]       grid_read_pair,
+  input  logic             grid_data_valid,
+  input  logic [255:0]     grid_data,
+
+  // DMRS REFERENCES
+  output logic             dmrs_start_valid,
+  input  logic             dmrs_start_ready,
+  output descriptor_t      dmrs_start_descriptor,
+  output logic [3:0]       dmrs_start_symbol,
+  input  logic             reference_valid,
+  output logic             reference_ready,
+  input  logic [15:0]      reference_i,
+  input  logic [15:0]      reference_q,
+  input  logic             reference_last,
+
+  // HANDOFF TO THE COMBINER
+  output logic             handoff_valid,
+  input  logic             handoff_ready,
+  output logic [6:0]       handoff_user,
+  output descriptor_t      handoff_descriptor,
+  output logic [6:0]       handoff_estimate_base,
+  output logic [3:0][31:0] handoff_noise,
+
+  // ESTIMATE MEMORY
+  input  logic             estimate_read_valid,
+  input  logic [6:0]       estimate_read_address,
+  output logic [63:0]      estimate_read_data,
+  input  logic             estimate_release,
+  input  logic [6:0]       estimate_release_words
+);
+
+  localparam int STEPS = 4 / ANTENNA_LANES;
+  localparam int QUEUE_DEPTH = 8;
+
+  // CLOCK GATE
+  logic gated_clk;
+  logic busy;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | reset | job_valid | estimate_read_valid | estimate_release),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ESTIMATE RING
+  logic [7:0] free_words;
+  logic [6:0] ring_base;
+  logic [6:0] job_words;
+  logic       job_accept;
+
+  typedef enum logic [2:0] {
+    JOB_EMPTY,
+    JOB_LAYOUT,
+    JOB_BASES,
+    JOB_RUN,
+    JOB_DONE
+  } job_state_t;
+
+  job_state_t job_state;
+
+  assign job_words = job_descriptor.word0.hopping ? {job_descriptor.word0.prb_count, 2'b00}
+                                                  : {1'b0, job_descriptor.word0.prb_count, 1'b0};
+  assign job_ready = !reset && job_state == JOB_EMPTY && {1'b0, job_words} <= free_words;
+  assign job_accept = job_valid && job_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      free_words <= 8'd128;
+      ring_base <= '0;
+    end else begin
+      free_words <= free_words - (job_accept ? {1'b0, job_words} : 8'd0)
+                  + (estimate_release ? {1'b0, estimate_release_words} : 8'd0);
+      if (job_accept) begin
+        ring_base <= ring_base + job_words;
+      end
+    end
+  end
+
+  // JOB
+  logic [6:0]        job_user_q;
+  descriptor_t       job_descriptor_q;
+  descriptor_word0_t job_word;
+  logic [6:0]        job_base;
+  logic              job_format2;
+  logic [4:0]        job_prbs;
+  logic [3:0]        job_positions [4];
+  logic [1:0]        job_count_log2;      // DMRS symbols of the user
+  logic [2:0]        job_count;
+  logic [1:0]        job_exponent;        // log2 of DMRS symbols a hop
+  logic [13:0]       job_divisor;
+  logic [9:0]        job_pair_bases [4];
+  logic [6:0]        job_second_hop_base;
+  logic              job_finished;
+
+  assign job_word = job_descriptor_q.word0;
+  assign job_count = 3'd1 << job_count_log2;
+
+  // DMRS layout, from the allocation's first symbol
+  logic [3:0] layout_positions [4];
+  logic [1:0] layout_count_log2;
+
+  always_comb begin
+    layout_positions[0] = 4'd0;
+    layout_positions[1] = 4'd1;
+    layout_positions[2] = 4'd0;
+    layout_positions[3] = 4'd0;
+    layout_count_log2 = 2'd1;
+    if (job_word.format == FORMAT_2) begin
+      layout_count_log2 = job_word.symbol_count == 4'd2 ? 2'd1 : 2'd0;
+    end else begin
+      case (job_word.symbol_count)
+        4'd4: begin
+          if (job_word.hopping) begin
+            layout_positions[1] = 4'd2;
+          end else begin
+            layout_positions[0] = 4'd1;
+            layout_count_log2 = 2'd0;
+          end
+        end
+        4'd5: begin
+          layout_positions[1] = 4'd3;
+        end
+        4'd6, 4'd7: begin
+          layout_positions[0] = 4'd1;
+          layout_positions[1] = 4'd4;
+        end
+        4'd8: begin
+          layout_positions[0] = 4'd1;
+          layout_positions[1] = 4'd5;
+        end
+        4'd9: begin
+          layout_positions[0] = 4'd1;
+          layout_positions[1] = 4'd6;
+        end
+        default: begin
+          if (job_word.additional_dmrs) begin
+            layout_count_log2 = 2'd2;
+            layout_positions[0] = 4'd1;
+            case (job_word.symbol_count)
+              4'd10: begin
+                layout_positions[1] = 4'd3;
+                layout_positions[2] = 4'd6;
+                layout_positions[3] = 4'd8;
+              end
+              4'd11: begin
+                layout_positions[1] = 4'd3;
+                layout_positions[2] = 4'd6;
+                layout_positions[3] = 4'd9;
+              end
+              4'd12: begin
+                layout_positions[1] = 4'd4;
+                layout_positions[2] = 4'd7;
+                layout_positions[3] = 4'd10;
+              end
+              4'd13: begin
+                layout_positions[1] = 4'd4;
+                layout_positions[2] = 4'd7;
+                layout_positions[3] = 4'd11;
+              end
+              default: begin
+                layout_positions[1] = 4'd5;
+                layout_positions[2] = 4'd8;
+                layout_positions[3] = 4'd12;
+              end
+            endcase
+          end else begin
+            case (job_word.symbol_count)
+              4'd10, 4'd11: begin
+                layout_positions[0] = 4'd2;
+                layout_positions[1] = 4'd7;
+              end
+              4'd12: begin
+                layout_positions[0] = 4'd2;
+                layout_positions[1] = 4'd8;
+              end
+              4'd13: begin
+                layout_positions[0] = 4'd2;
+                layout_positions[1] = 4'd9;
+              end
+              default: begin
+                layout_positions[0] = 4'd3;
+                layout_positions[1] = 4'd10;
+              end
+            endcase
+          end
+        end
+      endcase
+    end
+  end
+
+  // Job state
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      job_state <= JOB_EMPTY;
+    end else begin
+      case (job_state)
+        JOB_EMPTY: begin
+          if (job_accept) begin
+            job_state <= JOB_LAYOUT;
+          end
+        end
+        JOB_LAYOUT: begin
+          job_state <= JOB_BASES;
+        end
+        JOB_BASES: begin
+          job_state <= JOB_RUN;
+        end
+        JOB_RUN: begin
+          if (job_finished) begin
+            job_state <= JOB_DONE;
+          end
+        end
+        JOB_DONE: begin
+          if (tail_load) begin
+            job_state <= JOB_EMPTY;
+          end
+        end
+        default: begin
+          job_state <= JOB_EMPTY;
+        end
+      endcase
+    end
+  end
+
+  // Job registers
+  logic [8:0] prb_product [4];
+  logic [9:0] symbol_offsets [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      prb_product[j] = job_positions[j] * job_prbs;
+      symbol_offsets[j] = 10'({prb_product[j], 2'b00} + {prb_product[j], 1'b0});
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (job_accept) begin
+      job_user_q <= job_user;
+      job_descriptor_q <= job_descriptor;
+      job_base <= ring_base;
+    end
+    if (job_state == JOB_LAYOUT) begin
+      job_format2 <= job_word.format == FORMAT_2;
+      job_prbs <= job_word.prb_count;
+      job_positions <= layout_positions;
+      job_count_log2 <= layout_count_log2;
+      job_exponent <= layout_count_log2 - {1'b0, job_word.hopping};
+      if (job_word.format == FORMAT_2) begin
+        job_divisor <= 14'({job_word.prb_count, 3'b000} + {job_word.prb_count, 2'b00}) << layout_count_log2;
+      end else begin
+        job_divisor <= 14'({job_word.prb_count, 7'b0} + {job_word.prb_count, 2'b00}) << layout_count_log2;
+      end
+    end
+    if (job_state == JOB_BASES) begin
+      for (int j = 0; j < 4; j++) begin
+        job_pair_bases[j] <= job_word.grid_base + symbol_offsets[j];
+      end
+      job_second_hop_base <= job_base + {1'b0, job_prbs, 1'b0};
+    end
+  end
+
+  // DMRS STARTS
+  logic [2:0] start_index;
+
+  assign dmrs_start_valid = !reset && job_state == JOB_RUN && start_index != job_count;
+  assign dmrs_start_descriptor = job_descriptor_q;
+  assign dmrs_start_symbol = job_word.start_symbol + job_positions[start_index[1:0]];
+
+  always_ff @(posedge gated_clk) begin
+    if (job_state == JOB_BASES) begin
+      start_index <= '0;
+    end else if (dmrs_start_valid && dmrs_start_ready) begin
+      start_index <= start_index + 3'd1;
+    end
+  end
+
+  // GRID READS
+  // The pair buffer, the reads in flight and the request waiting for the
+  // grid share two places, so read data always has room when it arrives.
+  logic [2:0] read_symbol;
+  logic [4:0] read_prb;
+  logic [2:0] read_pair;
+  logic [9:0] read_prb_base;
+  logic [2:0] read_offset;
+  logic       read_pair_last;
+  logic       reads_left;
+  logic [1:0] in_flight;
+  logic [1:0] buffer_count;
+  logic       buffer_pop;
+  logic [2:0] places_used;
+  logic       request_load;
+  logic       request_transfer;
+
+  always_comb begin
+    read_offset = read_pair;
+    read_pair_last = read_pair == 3'd5;
+    if (job_format2) begin
+      case (read_pair)
+        3'd0: read_offset = 3'd0;
+        3'd1: read_offset = 3'd2;
+        3'd2: read_offset = 3'd3;
+        default: read_offset = 3'd5;
+      endcase
+      read_pair_last = read_pair == 3'd3;
+    end
+  end
+
+  assign reads_left = job_state == JOB_RUN && read_symbol != job_count;
+  assign request_transfer = grid_read_valid && grid_read_ready;
+  assign places_used = 3'(buffer_count) + 3'(in_flight) + 3'(grid_read_valid) - 3'(buffer_pop);
+  assign request_load = !reset && reads_left && (!grid_read_valid || grid_read_ready) && places_used < 3'd2;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      grid_read_valid <= 1'b0;
+      in_flight <= '0;
+    end else begin
+      if (request_load) begin
+        grid_read_valid <= 1'b1;
+      end else if (request_transfer) begin
+        grid_read_valid <= 1'b0;
+      end
+      in_flight <= in_flight + 2'(request_transfer) - 2'(grid_data_valid);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (request_load) begin
+      grid_read_pair <= read_prb_base + 10'(read_offset);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (job_state == JOB_BASES) begin
+      read_symbol <= '0;
+      read_prb <= '0;
+      read_pair <= '0;
+      read_prb_base <= job_word.grid_base + symbol_offsets[0];
+    end else if (request_load) begin
+      read_pair <= read_pair + 3'd1;
+      if (read_pair_last) begin
+        read_pair <= '0;
+        read_prb <= read_prb + 5'd1;
+        read_prb_base <= read_prb_base + 10'd6;
+        if (read_prb == job_prbs - 5'd1) begin
+          read_prb <= '0;
+          read_symbol <= read_symbol + 3'd1;
+          read_prb_base <= job_pair_bases[read_symbol[1:0] + 2'd1];
+        end
+      end
+    end
+  end
+
+  // PAIR BUFFER
+  logic [255:0] buffer [2];
+  logic         buffer_write_pointer;
+  logic         buffer_read_pointer;
+  logic [255:0] buffer_head;
+
+  assign buffer_head = buffer[buffer_read_pointer];
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      buffer_count <= '0;
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count + 2'(grid_data_valid) - 2'(buffer_pop);
+      if (grid_data_valid) begin
+        buffer_write_pointer <= !buffer_write_pointer;
+      end
+      if (buffer_pop) begin
+        buffer_read_pointer <= !buffer_read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (grid_data_valid) begin
+      buffer[buffer_write_pointer] <= grid_data;
+    end
+  end
+
+  // ISSUE
+  logic [2:0] issue_symbol;
+  logic [4:0] issue_prb;
+  logic [3:0] issue_re;
+  logic [1:0] issue_step;
+  logic [6:0] issue_word_address;
+  logic       issue_go;
+  logic       issue_step_last;
+  logic       issue_re_last;
+  logic       issue_prb_last;
+  logic       issue_symbol_last;
+  logic       issue_prb_start;
+  logic       issue_user_first;
+  logic       issue_second_hop_next;
+  logic       issue_first_in_hop;
+  logic       issue_re_select;
+  logic       issue_end;
+  logic [7:0] pending_words;
+  logic       tail_full;
+  logic       handoff_full;
+
+  assign issue_step_last = issue_step == 2'(STEPS - 1);
+  assign issue_re_last = issue_re == (job_format2 ? 4'd3 : 4'd11);
+  assign issue_prb_last = issue_prb == job_prbs - 5'd1;
+  assign issue_symbol_last = issue_symbol == job_count - 3'd1;
+  assign issue_prb_start = issue_re == 4'd0 && issue_step == 2'd0;
+  assign issue_user_first = issue_prb_start && issue_prb == 5'd0 && issue_symbol == 3'd0;
+  assign issue_first_in_hop = issue_symbol == 3'd0
+                           || (job_word.hopping && issue_symbol == {1'b0, job_count[2:1]});
+  assign issue_second_hop_next = job_word.hopping && issue_symbol + 3'd1 >= {1'b0, job_count[2:1]};
+  assign issue_re_select = job_format2 ? !issue_re[0] : issue_re[0];
+  assign issue_end = issue_step_last && issue_re_last && issue_prb_last && issue_symbol_last;
+
+  // A user may start only when its predecessor can leave the tail on arrival.
+  assign issue_go = !reset
+                 && job_state == JOB_RUN
+                 && !job_finished
+                 && buffer_count != 2'd0
+                 && reference_valid
+                 && (!issue_prb_start || pending_words <= 8'(QUEUE_DEPTH - 2))
+                 && (!issue_user_first || !tail_full || !handoff_full);
+
+  assign reference_ready = issue_go && issue_step_last;
+  assign buffer_pop = issue_go && issue_step_last && (job_format2 || issue_re[0]);
+
+  always_ff @(posedge gated_clk) begin
+    if (job_state == JOB_BASES) begin
+      issue_symbol <= '0;
+      issue_prb <= '0;
+      issue_re <= '0;
+      issue_step <= '0;
+      issue_word_address <= job_base;
+      job_finished <= 1'b0;
+    end else if (issue_go) begin
+      issue_step <= issue_step + 2'd1;
+      if (issue_step_last) begin
+        issue_step <= '0;
+        issue_re <= issue_re + 4'd1;
+        if (issue_re_last) begin
+          issue_re <= '0;
+          issue_prb <= issue_prb + 5'd1;
+          issue_word_address <= issue_word_address + 7'd2;
+          if (issue_prb_last) begin
+            issue_prb <= '0;
+            issue_symbol <= issue_symbol + 3'd1;
+            issue_word_address <= issue_second_hop_next ? job_second_hop_base : job_base;
+            job_finished <= issue_symbol_last;
+          end
+        end
+      end
+    end
+  end
+
+  // LANES
+  logic [ANTENNA_LANES-1:0]                 lane_estimate_valid;
+  logic [ANTENNA_LANES-1:0][1:0]            lane_estimate_step;
+  logic [ANTENNA_LANES-1:0][15:0]           lane_estimate_i;
+  logic [ANTENNA_LANES-1:0][15:0]           lane_estimate_q;
+  logic [ANTENNA_LANES-1:0]                 lane_noise_end;
+  logic [ANTENNA_LANES-1:0][STEPS-1:0][44:0] lane_power;
+  logic [ANTENNA_LANES-1:0][STEPS-1:0][48:0] lane_group_power;
+  logic                                     noise_clear;
+
+  for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
+    logic [2:0]  antenna;
+    logic [31:0] received;
+
+    assign antenna = 3'(issue_step) * 3'(ANTENNA_LANES) + 3'(lane);
+    assign received = buffer_head[{issue_re_select, antenna[1:0], 5'd0} +: 32];
+
+    channel_estimator_lane #(
+      .STEPS (STEPS)
+    ) u_lane (
+      .clk            (gated_clk),
+      .reset          (reset),
+      .issue_valid    (issue_go),
+      .issue_step     (issue_step),
+      .issue_first    (issue_re == 4'd0),
+      .issue_last     (issue_re_last),
+      .issue_end      (issue_end),
+      .issue_exponent (job_exponent),
+      .issue_odd      (!job_format2),
+      .received_i     (received[15:0]),
+      .received_q     (received[31:16]),
+      .reference_i    (reference_i),
+      .reference_q    (reference_q),
+      .estimate_valid (lane_estimate_valid[lane]),
+      .estimate_step  (lane_estimate_step[lane]),
+      .estimate_i     (lane_estimate_i[lane]),
+      .estimate_q     (lane_estimate_q[lane]),
+      .noise_clear    (noise_clear),
+      .noise_end      (lane_noise_end[lane]),
+      .power          (lane_power[lane]),
+      .group_power    (lane_group_power[lane])
+    );
+  end
+
+  // PRB RECORDS
+  // One record a PRB-symbol, written when its first RE issues and read when
+  // its second word is assembled.
+  typedef struct packed {
+    logic [6:0] address;
+    logic       accumulate;
+    logic       user_last;
+  } prb_record_t;
+
+  prb_record_t record_memory [4];
+  logic [1:0]  record_write_pointer;
+  logic [1:0]  record_read_pointer;
+  prb_record_t record_head;
+  logic        record_push;
+  logic        record_pop;
+
+  assign record_push = issue_go && issue_prb_start;
+  assign record_head = record_memory[record_read_pointer];
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      record_write_pointer <= '0;
+      record_read_pointer <= '0;
+    end else begin
+      if (record_push) begin
+        record_write_pointer <= record_write_pointer + 2'd1;
+      end
+      if (record_pop) begin
+        record_read_pointer <= record_read_pointer + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (record_push) begin
+      record_memory[record_write_pointer].address <= issue_word_address;
+      record_memory[record_write_pointer].accumulate <= !issue_first_in_hop;
+      record_memory[record_write_pointer].user_last <= issue_prb_last && issue_symbol_last;
+    end
+  end
+
+  // WORD ASSEMBLY
+  logic        word_valid;
+  logic        word_index;
+  logic [63:0] word_data;
+
+  if (ANTENNA_LANES == 2) begin : g_two_lanes
+    assign word_valid = lane_estimate_valid[0];
+    assign word_index = lane_estimate_step[0][0];
+    assign word_data = {lane_estimate_q[1], lane_estimate_i[1], lane_estimate_q[0], lane_estimate_i[0]};
+  end else begin : g_one_lane
+    logic [31:0] held;
+
+    always_ff @(posedge gated_clk) begin
+      if (lane_estimate_valid[0] && !lane_estimate_step[0][0]) begin
+        held <= {lane_estimate_q[0], lane_estimate_i[0]};
+      end
+    end
+
+    assign word_valid = lane_estimate_valid[0] && lane_estimate_step[0][0];
+    assign word_index = lane_estimate_step[0][1];
+    assign word_data = {lane_estimate_q[0], lane_estimate_i[0], held};
+  end
+
+  assign record_pop = word_valid && word_index;
+
+  // UPDATE QUEUE
+  typedef struct packed {
+    logic [6:0]  address;
+    logic [63:0] data;
+    logic        accumulate;
+    logic        user_last;
+  } update_t;
+
+  update_t    queue [QUEUE_DEPTH];
+  logic [2:0] queue_write_pointer;
+  logic [2:0] queue_read_pointer;
+  logic [3:0] queue_count;
+  update_t    queue_head;
+  logic       queue_pop;
+
+  assign queue_head = queue[queue_read_pointer];
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      if (word_valid) begin
+        queue_write_pointer <= queue_write_pointer + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_read_pointer <= queue_read_pointer + 3'd1;
+      end
+      queue_count <= queue_count + 4'(word_valid) - 4'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (word_valid) begin
+      queue[queue_write_pointer].address <= record_head.address + 7'(word_index);
+      queue[queue_write_pointer].data <= word_data;
+      queue[queue_write_pointer].accumulate <= record_head.accumulate;
+      queue[queue_write_pointer].user_last <= record_head.user_last && word_index;
+    end
+  end
+
+  // ESTIMATE WRITER
+  // Later DMRS symbols of a hop add their share to the word already written:
+  // read, capture, then write the saturated sum.
+  typedef enum logic [1:0] {
+    WRITER_IDLE,
+    WRITER_CAPTURE,
+    WRITER_MERGE
+  } writer_state_t;
+
+  writer_state_t writer_state;
+  logic [63:0]   writer_old;
+  logic [63:0]   writer_merged;
+  logic          writer_read;
+  logic          writer_write;
+  logic [63:0]   writer_data;
+  logic [1:0]    users_written;
+
+  always_comb begin
+    for (int half = 0; half < 4; half++) begin
+      logic signed [16:0] total;
+      total = 17'(signed'(writer_old[16*half +: 16])) + 17'(signed'(queue_head.data[16*half +: 16]));
+      writer_merged[16*half +: 16] = total[15:0];
+      if (total > 17'sd32767) begin
+        writer_merged[16*half +: 16] = 16'h7FFF;
+      end
+      if (total < -17'sd32768) begin
+        writer_merged[16*half +: 16] = 16'h8000;
+      end
+    end
+  end
+
+  assign writer_read = writer_state == WRITER_IDLE && queue_count != 4'd0 && queue_head.accumulate
+                    && !estimate_read_valid;
+  assign writer_write = !estimate_read_valid
+                     && ((writer_state == WRITER_IDLE && queue_count != 4'd0 && !queue_head.accumulate)
+                      || writer_state == WRITER_MERGE);
+  assign writer_data = writer_state == WRITER_MERGE ? writer_merged : queue_head.data;
+  assign queue_pop = writer_write;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      writer_state <= WRITER_IDLE;
+    end else begin
+      case (writer_state)
+        WRITER_IDLE: begin
+          if (writer_read) begin
+            writer_state <= WRITER_CAPTURE;
+          end
+        end
+        WRITER_CAPTURE: begin
+          writer_state <= WRITER_MERGE;
+        end
+        WRITER_MERGE: begin
+          if (writer_write) begin
+            writer_state <= WRITER_IDLE;
+          end
+        end
+        default: begin
+          writer_state <= WRITER_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (writer_state == WRITER_CAPTURE) begin
+      writer_old <= estimate_read_data;
+    end
+  end
+
+  sram_128x64 u_estimate_ram (
+    .clk          (gated_clk),
+    .chip_enable  (estimate_read_valid || writer_read || writer_write),
+    .write_enable (writer_write),
+    .address      (estimate_read_valid ? estimate_read_address : queue_head.address),
+    .write_data   (writer_data),
+    .read_data    (estimate_read_data)
+  );
+
+  // Words reserved from a PRB's first RE until written
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      pending_words <= '0;
+    end else begin
+      pending_words <= pending_words + (record_push ? 8'd2 : 8'd0) - 8'(queue_pop);
+    end
+  end
+
+  // TAIL
+  // The user whose last terms are still in the lanes.
+  logic        tail_load;
+  logic        tail_arrived;
+  logic        tail_transfer;
+  logic [6:0]  tail_user;
+  descriptor_t tail_descriptor;
+  logic [6:0]  tail_base;
+  logic        tail_format2;
+  logic [13:0] tail_divisor;
+
+  assign tail_transfer = tail_full && (tail_arrived || lane_noise_end[0]) && !handoff_full;
+  assign tail_load = job_state == JOB_DONE && (!tail_full || tail_transfer);
+  assign noise_clear = tail_transfer;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      tail_full <= 1'b0;
+      tail_arrived <= 1'b0;
+    end else begin
+      if (tail_load) begin
+        tail_full <= 1'b1;
+      end else if (tail_transfer) begin
+        tail_full <= 1'b0;
+      end
+      if (tail_transfer) begin
+        tail_arrived <= 1'b0;
+      end else if (lane_noise_end[0]) begin
+        tail_arrived <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (tail_load) begin
+      tail_user <= job_user_q;
+      tail_descriptor <= job_descriptor_q;
+      tail_base <= job_base;
+      tail_format2 <= job_format2;
+      tail_divisor <= job_divisor;
+    end
+  end
+
+  // NOISE
+  logic [3:0] noise_done;
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_noise
+    channel_estimator_noise u_noise (
+      .clk         (gated_clk),
+      .reset       (reset),
+      .load        (tail_transfer),
+      .format2     (tail_format2),
+      .power       (lane_power[antenna % ANTENNA_LANES][antenna / ANTENNA_LANES]),
+      .group_power (lane_group_power[antenna % ANTENNA_LANES][antenna / ANTENNA_LANES]),
+      .divisor     (tail_divisor),
+      .done        (noise_done[antenna]),
+      .noise       (handoff_noise[antenna])
+    );
+  end
+
+  // HANDOFF
+  logic handoff_transfer;
+
+  assign handoff_valid = !reset && handoff_full && noise_done == 4'hF && users_written != 2'd0;
+  assign handoff_transfer = handoff_valid && handoff_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      handoff_full <= 1'b0;
+      users_written <= '0;
+    end else begin
+      if (tail_transfer) begin
+        handoff_full <= 1'b1;
+      end else if (handoff_transfer) begin
+        handoff_full <= 1'b0;
+      end
+      users_written <= users_written + 2'(queue_pop && queue_head.user_last) - 2'(handoff_transfer);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (tail_transfer) begin
+      handoff_user <= tail_user;
+      handoff_descriptor <= tail_descriptor;
+      handoff_estimate_base <= tail_base;
+    end
+  end
+
+  // BUSY
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= job_accept || job_state != JOB_EMPTY || tail_full || handoff_full || pending_words != 8'd0;
+    end
+  end
+
+endmodule
