@@ -1,0 +1,430 @@
+// MMSE antenna combiner: per-PRB weights, then one symbol and one gain per data RE.
+module combiner
+  import bluebottle_pkg::*;
+#(
+  parameter int ANTENNA_LANES = 2
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic [7:0]       slot_number,
+
+  // HANDOFF
+  input  logic             handoff_valid,
+  output logic             handoff_ready,
+  input  logic [6:0]       handoff_user,
+  input  descriptor_t      handoff_descriptor,
+  input  logic [6:0]       handoff_estimate_base,
+  input  logic [3:0][31:0] handoff_noise,
+
+  // ESTIMATES
+  output logic             estimate_read_valid,
+  output logic [6:0]       estimate_read_address,
+  input  logic [63:0]      estimate_read_data,
+  output logic             estimate_release,
+  output logic [6:0]       estimate_release_words,
+
+  // GRID
+  output logic             grid_read_valid,
+  input  logic             grid_read_ready,
+  output logic [9:0]       grid_read_pair,
+  input  logic             grid_data_valid,
+  input  logic [255:0]     grid_data,
+
+  // SAMPLES
+  output logic             sample_valid,
+  input  logic             sample_ready,
+  output logic [15:0]      sample_i,
+  output logic [15:0]      sample_q,
+  output logic [15:0]      sample_gain,
+  output logic             sample_last_symbol,
+  output logic             sample_last_user,
+  output logic [1:0]       sample_format,
+  output logic [4:0]       sample_prb_count,
+  output logic             sample_occ_length_4,
+  output logic [1:0]       sample_occ_index,
+
+  // CONTEXT
+  output logic             context_valid,
+  input  logic             context_ready,
+  output logic [6:0]       context_user,
+  output descriptor_t      context_descriptor,
+  output logic [7:0]       context_slot_number
+);
+
+  localparam int SLOTS = 4;
+
+  typedef enum logic [2:0] {
+    SETUP_IDLE,
+    SETUP_NOISE,
+    SETUP_COMMON,
+    SETUP_RATIO,
+    SETUP_READY
+  } setup_state_t;
+
+  // DMRS symbols of formats 3 and 4, from the allocation's first symbol
+  function automatic logic [13:0] dmrs_mask(input descriptor_word0_t word);
+    logic [13:0] mask;
+    mask = '0;
+    if (word.format != FORMAT_2) begin
+      case (word.symbol_count)
+        4'd4: mask = word.hopping ? 14'b00_0000_0000_0101 : 14'b00_0000_0000_0010;
+        4'd5: mask = 14'b00_0000_0000_1001;
+        4'd6: mask = 14'b00_0000_0001_0010;
+        4'd7: mask = 14'b00_0000_0001_0010;
+        4'd8: mask = 14'b00_0000_0010_0010;
+        4'd9: mask = 14'b00_0000_0100_0010;
+        4'd10: mask = word.additional_dmrs ? 14'b00_0001_0100_1010 : 14'b00_0000_1000_0100;
+        4'd11: mask = word.additional_dmrs ? 14'b00_0010_0100_1010 : 14'b00_0000_1000_0100;
+        4'd12: mask = word.additional_dmrs ? 14'b00_0100_1001_0010 : 14'b00_0001_0000_0100;
+        4'd13: mask = word.additional_dmrs ? 14'b00_1000_1001_0010 : 14'b00_0010_0000_0100;
+        4'd14: mask = word.additional_dmrs ? 14'b01_0001_0010_0010 : 14'b00_0100_0000_1000;
+        default: mask = '0;
+      endcase
+    end
+    return mask;
+  endfunction
+
+  // CLOCK GATE
+  logic busy;
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | reset | handoff_valid),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // HANDOFF AND CONTEXT
+  setup_state_t      setup_state;
+  descriptor_word0_t setup_word;
+  logic [6:0]        setup_estimate_base;
+  logic [3:0][31:0]  setup_noise;
+  logic              handoff_accept;
+
+  assign handoff_ready = !reset && setup_state == SETUP_IDLE && !context_valid;
+  assign handoff_accept = handoff_valid && handoff_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      context_valid <= 1'b0;
+    end else if (handoff_accept) begin
+      context_valid <= 1'b1;
+    end else if (context_ready) begin
+      context_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (handoff_accept) begin
+      context_user <= handoff_user;
+      context_descriptor <= handoff_descriptor;
+      context_slot_number <= slot_number;
+      setup_word <= handoff_descriptor.word0;
+      setup_estimate_base <= handoff_estimate_base;
+      setup_noise <= handoff_noise;
+    end
+  end
+
+  // NOISE RECIPROCALS
+  logic             noise_valid;
+  logic             noise_ready;
+  logic [31:0]      noise_value;
+  logic             noise_result_valid;
+  logic [15:0]      noise_result_mantissa;
+  logic [5:0]       noise_result_exponent;
+  logic [2:0]       noise_issued;
+  logic [1:0]       noise_collected;
+  logic [3:0][15:0] setup_mantissa;
+  logic [3:0][5:0]  setup_exponent;
+  logic [5:0]       setup_common;
+  logic [3:0][15:0] setup_ratio;
+  logic             walker_take;
+
+  assign noise_valid = setup_state == SETUP_NOISE && !noise_issued[2];
+  assign noise_value = setup_noise[noise_issued[1:0]];
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      setup_state <= SETUP_IDLE;
+      noise_issued <= '0;
+      noise_collected <= '0;
+    end else begin
+      case (setup_state)
+        SETUP_IDLE: begin
+          if (handoff_accept) begin
+            setup_state <= SETUP_NOISE;
+          end
+          noise_issued <= '0;
+          noise_collected <= '0;
+        end
+        SETUP_NOISE: begin
+          if (noise_valid && noise_ready) begin
+            noise_issued <= noise_issued + 3'd1;
+          end
+          if (noise_result_valid) begin
+            noise_collected <= noise_collected + 2'd1;
+            if (noise_collected == 2'd3) begin
+              setup_state <= SETUP_COMMON;
+            end
+          end
+        end
+        SETUP_COMMON: begin
+          setup_state <= SETUP_RATIO;
+        end
+        SETUP_RATIO: begin
+          setup_state <= SETUP_READY;
+        end
+        default: begin
+          if (walker_take) begin
+            setup_state <= SETUP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  logic [5:0] common_low;
+  logic [5:0] common_high;
+
+  assign common_low = setup_exponent[0] < setup_exponent[1] ? setup_exponent[0] : setup_exponent[1];
+  assign common_high = setup_exponent[2] < setup_exponent[3] ? setup_exponent[2] : setup_exponent[3];
+
+  always_ff @(posedge gated_clk) begin
+    if (noise_result_valid) begin
+      setup_mantissa[noise_collected] <= noise_result_mantissa;
+      setup_exponent[noise_collected] <= noise_result_exponent;
+    end
+    if (setup_state == SETUP_COMMON) begin
+      setup_common <= common_low < common_high ? common_low : common_high;
+    end
+  end
+
+  // Ratios are the mantissas rounded down to the smallest noise's exponent
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_ratio
+    logic [5:0]  distance;
+    logic [4:0]  ratio_shift;
+    logic [16:0] ratio_scaled;
+    logic [16:0] ratio_rounded;
+
+    assign distance = setup_exponent[antenna] - setup_common;
+    assign ratio_shift = distance > 6'd17 ? 5'd17 : distance[4:0];
+    assign ratio_scaled = {setup_mantissa[antenna], 1'b0} >> ratio_shift;
+    assign ratio_rounded = ratio_scaled + 17'd1;
+
+    always_ff @(posedge gated_clk) begin
+      if (setup_state == SETUP_RATIO) begin
+        setup_ratio[antenna] <= ratio_rounded[16:1];
+      end
+    end
+  end
+
+  // WALKER
+  logic              walker_valid;
+  descriptor_word0_t walker_word;
+  logic [6:0]        walker_estimate_base;
+  logic [3:0][15:0]  walker_ratio;
+  logic [5:0]        walker_common;
+  logic [13:0]       walker_dmrs;
+  logic [3:0]        walker_half;
+  logic [6:0]        walker_six_prb;
+  logic [6:0]        walker_release_words;
+  logic [3:0]        walker_symbol;
+  logic [4:0]        walker_prb;
+  logic [9:0]        walker_row_pair;
+  logic [9:0]        walker_prb_pair;
+  logic              walker_first;
+
+  assign walker_take = setup_state == SETUP_READY && !walker_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (walker_take) begin
+      walker_word <= setup_word;
+      walker_estimate_base <= setup_estimate_base;
+      walker_ratio <= setup_ratio;
+      walker_common <= setup_common;
+      walker_dmrs <= dmrs_mask(setup_word);
+      walker_half <= setup_word.hopping ? setup_word.symbol_count >> 1 : setup_word.symbol_count;
+      walker_six_prb <= 7'(setup_word.prb_count) * 7'd6;
+      walker_release_words <= setup_word.hopping ? {setup_word.prb_count, 2'b00} : {1'b0, setup_word.prb_count, 1'b0};
+    end
+  end
+
+  // JOBS
+  logic       job_valid;
+  logic       job_ready;
+  logic       job_issue;
+  logic [1:0] job_slot;
+  logic [2:0] outstanding;
+  logic       slot_release;
+  logic       walker_dmrs_symbol;
+  logic       walker_hop;
+  logic       walker_last_prb;
+  logic       walker_last_symbol;
+  logic [5:0] walker_estimate_index;
+  logic [6:0] job_estimate_address;
+
+  assign walker_dmrs_symbol = walker_dmrs[walker_symbol];
+  assign walker_hop = walker_word.hopping && walker_symbol >= walker_half;
+  assign walker_last_prb = walker_prb == walker_word.prb_count - 5'd1;
+  assign walker_last_symbol = walker_symbol == walker_word.symbol_count - 4'd1;
+  assign walker_estimate_index = (walker_hop ? 6'(walker_word.prb_count) : 6'd0) + 6'(walker_prb);
+  assign job_estimate_address = walker_estimate_base + {walker_estimate_index, 1'b0};
+  assign job_valid = walker_valid && !walker_dmrs_symbol && outstanding != 3'(SLOTS);
+  assign job_issue = job_valid && job_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      walker_valid <= 1'b0;
+      job_slot <= '0;
+      outstanding <= '0;
+    end else begin
+      if (walker_take) begin
+        walker_valid <= 1'b1;
+      end else if (job_issue && walker_last_prb && walker_last_symbol) begin
+        walker_valid <= 1'b0;
+      end
+      if (job_issue) begin
+        job_slot <= job_slot + 2'd1;
+      end
+      outstanding <= outstanding + 3'(job_issue) - 3'(slot_release);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (walker_take) begin
+      walker_symbol <= '0;
+      walker_prb <= '0;
+      walker_row_pair <= setup_word.grid_base;
+      walker_prb_pair <= setup_word.grid_base;
+      walker_first <= 1'b1;
+    end else if (walker_valid && walker_dmrs_symbol) begin
+      walker_symbol <= walker_symbol + 4'd1;
+      walker_row_pair <= walker_row_pair + 10'(walker_six_prb);
+      walker_prb_pair <= walker_row_pair + 10'(walker_six_prb);
+    end else if (job_issue) begin
+      walker_first <= 1'b0;
+      if (walker_last_prb) begin
+        walker_prb <= '0;
+        walker_symbol <= walker_symbol + 4'd1;
+        walker_row_pair <= walker_row_pair + 10'(walker_six_prb);
+        walker_prb_pair <= walker_row_pair + 10'(walker_six_prb);
+      end else begin
+        walker_prb <= walker_prb + 5'd1;
+        walker_prb_pair <= walker_prb_pair + 10'd6;
+      end
+    end
+  end
+
+  // WEIGHTS
+  logic        gain_valid;
+  logic [1:0]  gain_slot;
+  logic [15:0] gain;
+  logic        shift_valid;
+  logic [1:0]  shift_slot;
+  logic [5:0]  output_shift;
+  logic        weight_valid;
+  logic [1:0]  weight_slot;
+  logic [1:0]  weight_antenna;
+  logic [15:0] weight_i;
+  logic [15:0] weight_q;
+
+  combiner_weights #(
+    .SLOTS (SLOTS)
+  ) u_weights (
+    .clk                    (gated_clk),
+    .reset                  (reset),
+    .job_valid              (job_valid),
+    .job_ready              (job_ready),
+    .job_slot               (job_slot),
+    .job_estimate_address   (job_estimate_address),
+    .job_ratio              (walker_ratio),
+    .job_common             (walker_common),
+    .job_last_of_user       (walker_last_prb && walker_last_symbol),
+    .job_release_words      (walker_release_words),
+    .noise_valid            (noise_valid),
+    .noise_ready            (noise_ready),
+    .noise_value            (noise_value),
+    .noise_result_valid     (noise_result_valid),
+    .noise_result_mantissa  (noise_result_mantissa),
+    .noise_result_exponent  (noise_result_exponent),
+    .estimate_read_valid    (estimate_read_valid),
+    .estimate_read_address  (estimate_read_address),
+    .estimate_read_data     (estimate_read_data),
+    .estimate_release       (estimate_release),
+    .estimate_release_words (estimate_release_words),
+    .gain_valid             (gain_valid),
+    .gain_slot              (gain_slot),
+    .gain                   (gain),
+    .shift_valid            (shift_valid),
+    .shift_slot             (shift_slot),
+    .output_shift           (output_shift),
+    .weight_valid           (weight_valid),
+    .weight_slot            (weight_slot),
+    .weight_antenna         (weight_antenna),
+    .weight_i               (weight_i),
+    .weight_q               (weight_q)
+  );
+
+  // STREAM
+  logic stream_busy;
+
+  combiner_stream #(
+    .ANTENNA_LANES (ANTENNA_LANES),
+    .SLOTS         (SLOTS)
+  ) u_stream (
+    .clk                  (gated_clk),
+    .reset                (reset),
+    .issue_valid          (job_issue),
+    .issue_slot           (job_slot),
+    .issue_pair_base      (walker_prb_pair),
+    .issue_format         (walker_word.format),
+    .issue_prb_count      (walker_word.prb_count),
+    .issue_occ_length_4   (walker_word.occ_length_4),
+    .issue_occ_index      (walker_word.occ_index),
+    .issue_first_of_user  (walker_first),
+    .issue_last_of_symbol (walker_last_prb),
+    .issue_last_of_user   (walker_last_prb && walker_last_symbol),
+    .gain_valid           (gain_valid),
+    .gain_slot            (gain_slot),
+    .gain                 (gain),
+    .shift_valid          (shift_valid),
+    .shift_slot           (shift_slot),
+    .output_shift         (output_shift),
+    .weight_valid         (weight_valid),
+    .weight_slot          (weight_slot),
+    .weight_antenna       (weight_antenna),
+    .weight_i             (weight_i),
+    .weight_q             (weight_q),
+    .slot_release         (slot_release),
+    .context_accepted     (context_valid && context_ready),
+    .grid_read_valid      (grid_read_valid),
+    .grid_read_ready      (grid_read_ready),
+    .grid_read_pair       (grid_read_pair),
+    .grid_data_valid      (grid_data_valid),
+    .grid_data            (grid_data),
+    .sample_valid         (sample_valid),
+    .sample_ready         (sample_ready),
+    .sample_i             (sample_i),
+    .sample_q             (sample_q),
+    .sample_gain          (sample_gain),
+    .sample_last_symbol   (sample_last_symbol),
+    .sample_last_user     (sample_last_user),
+    .sample_format        (sample_format),
+    .sample_prb_count     (sample_prb_count),
+    .sample_occ_length_4  (sample_occ_length_4),
+    .sample_occ_index     (sample_occ_index),
+    .busy                 (stream_busy)
+  );
+
+  // BUSY
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= setup_state != SETUP_IDLE || walker_valid || outstanding != 3'd0 || context_valid || stream_busy;
+    end
+  end
+
+endmodule
