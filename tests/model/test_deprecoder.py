@@ -3,6 +3,7 @@ import unittest
 import numpy as np
 
 from model.bluebottle import deprecoder
+from model.bluebottle import deprecoder_schedule
 from model.bluebottle.deprecoder import Sample
 
 UNIT = 1 << 12
@@ -161,6 +162,31 @@ class StreamTest(unittest.TestCase):
         self.assertEqual(output[16 + 23][3:], (1, 0))
         self.assertTrue(all(o[2] == 64 for o in output[16:64]))
         self.assertTrue(all(o[2] == 32 for o in output[64:]))
+
+
+class ScheduleTest(unittest.TestCase):
+
+    def test_every_symbol_leaves_in_order(self):
+        arrivals = [(400, 192, 1), (800, 192, 1), (830, 12, 1), (900, 16, 0), (960, 12, 2, 4)]
+        timing = deprecoder_schedule.simulate(arrivals)
+        done = [item.output_done for item in timing]
+        self.assertTrue(all(value is not None for value in done))
+        self.assertEqual(done, sorted(done))
+        self.assertEqual(deprecoder_schedule.symbol_timing(arrivals), done)
+
+    def test_readout_reads_each_word_once(self):
+        for prb_count in deprecoder.PRB_COUNTS:
+            words = deprecoder_schedule.readout_words(prb_count)
+            self.assertEqual(sum(samples for _, samples in words), 12 * prb_count)
+
+    def test_batches_cover_the_symbol(self):
+        for prb_count in deprecoder.PRB_COUNTS:
+            items = deprecoder_schedule.batches(prb_count)
+            pass_one = [item for item in items if item[0] == 1]
+            pass_two = [item for item in items if item[0] == 2]
+            if prb_count > 1:
+                self.assertEqual(sum(item[1] for item in pass_one), 12)
+            self.assertEqual(sum(item[1] for item in pass_two), prb_count)
 
 
 if __name__ == "__main__":
