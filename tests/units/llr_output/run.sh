@@ -1,0 +1,14 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/bluebottle_build/llr_output}/llr_output
+vectors=${VECTORS:-$root/tests/cases/demapper}
+rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/clock_gate.sv $root/rtl/macros/fakeram7_2048x39.sv
+     $root/rtl/sram_2048x39.sv $root/rtl/llr_output.sv"
+cell="$root/tests/units/demapper/clock_gate_cell.sv"
+mkdir -p "$build"
+verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-DECLFILENAME --top-module llr_output $rtl "$cell"
+verilator --binary --timing -j 2 -Wno-fatal --top-module llr_output_tb -Mdir "$build" \
+  $rtl "$cell" "$root/tests/units/llr_output/llr_output_tb.sv" > "$build/build.log"
+"$build/Vllr_output_tb" +vectors="$vectors" "$@" | tee "$build/run.log"
+grep -q "^PASS" "$build/run.log"
