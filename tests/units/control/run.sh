@@ -1,0 +1,17 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/bluebottle_build/control}/bench
+vectors=${VECTORS:-$root/tests/cases/control/descriptors.txt}
+mkdir -p "$build"
+rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/bit_synchronizer.sv $root/rtl/reset_synchronizer.sv \
+  $root/rtl/clock_gate.sv $root/rtl/sram_256x64.sv $root/rtl/macros/fakeram_256x64.sv \
+  $root/rtl/apb_interface.sv $root/rtl/control_registers.sv"
+verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module control_registers \
+  $rtl "$root/tests/units/control/clock_gate_cell.sv"
+verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module apb_interface \
+  $rtl "$root/tests/units/control/clock_gate_cell.sv"
+verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module control_tb -Mdir "$build" \
+  $rtl "$root/tests/units/control/clock_gate_cell.sv" "$root/tests/units/control/control_tb.sv" > "$build/build.log"
+"$build/Vcontrol_tb" +vectors="$vectors" | tee "$build/run.log"
+grep -q "^PASS" "$build/run.log"
