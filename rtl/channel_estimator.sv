@@ -758,7 +758,14 @@ module channel_estimator
   end
 
   // NOISE
-  logic [3:0] noise_done;
+  logic [3:0]  noise_done;
+  logic [13:0] noise_divisor;
+
+  always_ff @(posedge gated_clk) begin
+    if (tail_transfer) begin
+      noise_divisor <= tail_divisor;
+    end
+  end
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_noise
     channel_estimator_noise u_noise (
@@ -768,7 +775,7 @@ module channel_estimator
       .format2     (tail_format2),
       .power       (lane_power[antenna % ANTENNA_LANES][antenna / ANTENNA_LANES]),
       .group_power (lane_group_power[antenna % ANTENNA_LANES][antenna / ANTENNA_LANES]),
-      .divisor     (tail_divisor),
+      .divisor     (noise_divisor),
       .done        (noise_done[antenna]),
       .noise       (handoff_noise[antenna])
     );

@@ -231,11 +231,11 @@ module channel_estimator_lane #(
   end
 
   always_ff @(posedge clk) begin
-    power_ii_high5 <= scaled_i4[17:8] * scaled_i4[17:8];
-    power_ii_cross5 <= scaled_i4[17:8] * $signed({1'b0, scaled_i4[7:0]});
+    power_ii_high5 <= $signed(scaled_i4[17:8]) * $signed(scaled_i4[17:8]);
+    power_ii_cross5 <= $signed(scaled_i4[17:8]) * $signed({1'b0, scaled_i4[7:0]});
     power_ii_low5 <= scaled_i4[7:0] * scaled_i4[7:0];
-    power_qq_high5 <= scaled_q4[17:8] * scaled_q4[17:8];
-    power_qq_cross5 <= scaled_q4[17:8] * $signed({1'b0, scaled_q4[7:0]});
+    power_qq_high5 <= $signed(scaled_q4[17:8]) * $signed(scaled_q4[17:8]);
+    power_qq_cross5 <= $signed(scaled_q4[17:8]) * $signed({1'b0, scaled_q4[7:0]});
     power_qq_low5 <= scaled_q4[7:0] * scaled_q4[7:0];
   end
 
@@ -344,11 +344,11 @@ module channel_estimator_lane #(
                 + (38'(power_qq_high5) <<< 16) + (38'(power_qq_cross5) <<< 9) + 38'(power_qq_low5));
     group_step6 <= group_step5;
     group_end6 <= group_end5;
-    group_ii_high6 <= group_i5[21:8] * group_i5[21:8];
-    group_ii_cross6 <= group_i5[21:8] * $signed({1'b0, group_i5[7:0]});
+    group_ii_high6 <= $signed(group_i5[21:8]) * $signed(group_i5[21:8]);
+    group_ii_cross6 <= $signed(group_i5[21:8]) * $signed({1'b0, group_i5[7:0]});
     group_ii_low6 <= group_i5[7:0] * group_i5[7:0];
-    group_qq_high6 <= group_q5[21:8] * group_q5[21:8];
-    group_qq_cross6 <= group_q5[21:8] * $signed({1'b0, group_q5[7:0]});
+    group_qq_high6 <= $signed(group_q5[21:8]) * $signed(group_q5[21:8]);
+    group_qq_cross6 <= $signed(group_q5[21:8]) * $signed({1'b0, group_q5[7:0]});
     group_qq_low6 <= group_q5[7:0] * group_q5[7:0];
   end
 

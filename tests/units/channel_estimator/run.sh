@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Builds the bench at both lane counts and runs every case.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/bluebottle_build/channel_estimator}
+cases=$root/tests/cases/channel_estimator
+seeds=${SEEDS:-"1 2"}
+
+sources=(
+  "$root/rtl/bluebottle_pkg.sv"
+  "$root/rtl/clock_gate.sv"
+  "$root/rtl/sram_128x64.sv"
+  "$root/rtl/macros/fakeram7_128x64.sv"
+  "$root/rtl/channel_estimator_lane.sv"
+  "$root/rtl/channel_estimator_noise.sv"
+  "$root/rtl/channel_estimator.sv"
+  "$root/tests/units/channel_estimator/icg_model.sv"
+  "$root/tests/units/channel_estimator/channel_estimator_tb.sv"
+)
+
+for lanes in 2 1; do
+  out=$build/lanes$lanes
+  mkdir -p "$out"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module channel_estimator_tb -GANTENNA_LANES=$lanes \
+    --Mdir "$out" -o channel_estimator_tb "${sources[@]}" > "$out/build.log" 2>&1 \
+    || { cat "$out/build.log"; exit 1; }
+done
+
+status=0
+for lanes in 2 1; do
+  for folder in "$cases"/*/; do
+    for seed in $seeds; do
+      "$build/lanes$lanes/channel_estimator_tb" +case="${folder%/}" +seed=$seed || status=1
+    done
+  done
+done
+exit $status
