@@ -1,0 +1,351 @@
+// Per-symbol set-up of the DMRS generator: Gold positioning and sequence parameters.
+module dmrs_generator_setup
+  import bluebottle_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [7:0]       slot_number,
+
+  // START
+  input  logic             start_valid,
+  output logic             start_ready,
+  input  descriptor_t      start_descriptor,
+  input  logic [3:0]       start_symbol,
+
+  // GOLD SEQUENCES
+  output logic [1:0]       gold_start,
+  output logic [1:0][30:0] gold_c_init,
+  output logic [1:0][14:0] gold_offset,
+  input  logic [1:0]       gold_ready,
+  input  logic [1:0][1:0]  gold_bits,
+  output logic [1:0]       gold_advance,
+  input  logic [1:0]       gold_streaming,        // held by a format 2 stream
+
+  // CONTEXT
+  output logic             context_valid,
+  input  logic             context_take,
+  output logic             context_format2,
+  output logic             context_gold,
+  output logic             context_table,
+  output logic             context_two_prb,
+  output logic [8:0]       context_last,
+  output logic [4:0]       context_group,
+  output logic [7:0]       context_prime,
+  output logic [11:0]      context_denominator,
+  output logic [11:0]      context_shift_step,
+  output logic [11:0]      context_root_step,
+  output logic [15:0]      context_reciprocal,
+
+  output logic             busy
+);
+
+  localparam int DERIVE_CYCLES = 3;
+  localparam int READ_CYCLES = 4;
+  localparam int PARAMETER_CYCLES = 8;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DERIVE,
+    LAUNCH,
+    POSITION,
+    READ,
+    PARAMETERS,
+    DONE
+  } state_t;
+
+  state_t     state;
+  logic [3:0] countdown;
+  logic       launch;
+  logic       gold_select;
+  logic       positioned;
+
+  // CAPTURED REQUEST
+  logic [1:0]  format;
+  logic [8:0]  start_prb;
+  logic [4:0]  prb_count;
+  logic [3:0]  first_symbol;
+  logic [3:0]  symbol_count;
+  logic        hopping;
+  logic [8:0]  second_hop_prb;
+  logic        occ_length_4;
+  logic [1:0]  occ_index;
+  logic [1:0]  group_hopping;
+  logic [15:0] dmrs_id;
+  logic [3:0]  symbol;
+  logic [7:0]  slot;
+
+  always_ff @(posedge clk) begin
+    if (start_valid && start_ready) begin
+      format <= start_descriptor.word0.format;
+      start_prb <= start_descriptor.word0.start_prb;
+      prb_count <= start_descriptor.word0.prb_count;
+      first_symbol <= start_descriptor.word0.start_symbol;
+      symbol_count <= start_descriptor.word0.symbol_count;
+      hopping <= start_descriptor.word0.hopping;
+      second_hop_prb <= start_descriptor.word0.second_hop_prb;
+      occ_length_4 <= start_descriptor.word0.occ_length_4;
+      occ_index <= start_descriptor.word0.occ_index;
+      group_hopping <= start_descriptor.word0.group_hopping;
+      dmrs_id <= start_descriptor.word1.dmrs_id;
+      symbol <= start_symbol;
+      slot <= slot_number;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      countdown <= '0;
+      gold_select <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_valid) begin
+            state <= DERIVE;
+            countdown <= 4'(DERIVE_CYCLES - 1);
+          end
+        end
+        DERIVE: begin
+          countdown <= countdown - 4'd1;
+          if (countdown == '0) begin
+            state <= LAUNCH;
+          end
+        end
+        LAUNCH: begin
+          if (launch) begin
+            state <= POSITION;
+            gold_select <= (format == FORMAT_2) && gold_streaming[0];
+          end
+        end
+        POSITION: begin
+          if (positioned) begin
+            state <= (format == FORMAT_2) ? DONE : READ;
+            countdown <= 4'(READ_CYCLES - 1);
+          end
+        end
+        READ: begin
+          countdown <= countdown - 4'd1;
+          if (countdown == '0) begin
+            state <= PARAMETERS;
+            countdown <= 4'(PARAMETER_CYCLES - 1);
+          end
+        end
+        PARAMETERS: begin
+          countdown <= countdown - 4'd1;
+          if (countdown == '0) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          if (context_take) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign start_ready = (state == IDLE) && !reset;
+  assign context_valid = (state == DONE);
+  assign busy = (state != IDLE);
+
+  // Format 2 takes the instance that the stream does not hold. Formats 3 and
+  // 4 need both, so they wait for a format 2 stream to finish.
+  always_comb begin
+    if (format == FORMAT_2) begin
+      launch = (state == LAUNCH) && !(gold_streaming[0] && gold_streaming[1]);
+      gold_start = {launch && gold_streaming[0], launch && !gold_streaming[0]};
+    end else begin
+      launch = (state == LAUNCH) && (gold_streaming == 2'b00);
+      gold_start = {launch, launch};
+    end
+  end
+
+  assign positioned = (format == FORMAT_2) ? gold_ready[gold_select] : (gold_ready == 2'b11);
+  assign gold_advance = (state == READ) ? 2'b11 : 2'b00;
+
+  // DERIVED QUANTITIES
+  logic [3:0]  relative_symbol;
+  logic        n_hop;
+  logic [8:0]  prb_first;
+  logic [11:0] symbol_factor;        // 14 n_s + l + 1
+  logic [9:0]  identity;             // n_ID
+  logic [5:0]  identity_quotient;    // floor(n_ID / 30)
+  logic [4:0]  identity_remainder;
+  logic [14:0] shift_offset;         // 8 * 14 n_s + 8 l
+  logic [8:0]  last_index;
+  logic [20:0] identity_scaled;
+  logic [13:0] partial_low;
+  logic [6:0]  partial_high;
+  logic [13:0] scrambling_product;
+  logic [18:0] partial_low_full;
+  logic [18:0] partial_high_full;
+  logic [16:0] odd_identity;
+
+  assign relative_symbol = symbol - first_symbol;
+  assign identity = dmrs_id[9:0];
+  assign identity_scaled = {1'b0, identity, 10'b0} + {5'b0, identity, 6'b0} + {9'b0, identity, 2'b0} + {11'b0, identity};
+  assign odd_identity = {dmrs_id, 1'b1};
+  assign partial_low_full = symbol_factor * odd_identity[6:0];
+  assign partial_high_full = symbol_factor * odd_identity[13:7];
+
+  always_ff @(posedge clk) begin
+    n_hop <= hopping && (relative_symbol >= {1'b0, symbol_count[3:1]});
+    prb_first <= (hopping && (relative_symbol >= {1'b0, symbol_count[3:1]})) ? second_hop_prb : start_prb;
+    symbol_factor <= {slot, 4'b0} - {3'b0, slot, 1'b0} + {8'b0, symbol} + 12'd1;
+    identity_quotient <= identity_scaled[20:15];
+    shift_offset <= {slot, 7'b0} - {3'b0, slot, 4'b0} + {8'b0, symbol, 3'b0};
+    last_index <= ((format == FORMAT_2) ? {2'b0, prb_count, 2'b0} : ({1'b0, prb_count, 3'b0} + {2'b0, prb_count, 2'b0})) - 9'd1;
+
+    partial_low <= partial_low_full[13:0];
+    partial_high <= partial_high_full[6:0];
+    identity_remainder <= 5'({1'b0, identity} - ({identity_quotient, 5'b0} - {4'b0, identity_quotient, 1'b0}));
+
+    scrambling_product <= partial_low + {partial_high, 7'b0};
+  end
+
+  // GOLD START VALUES
+  // Group hopping reads 8 bits of c_init = floor(n_ID / 30) from 8 (2 n_s + n_hop),
+  // sequence hopping 1 bit of 32 floor(n_ID / 30) + n_ID mod 30 from 2 n_s + n_hop.
+  always_comb begin
+    if (format == FORMAT_2) begin
+      gold_c_init[0] = {scrambling_product, dmrs_id, 1'b0};
+      gold_offset[0] = {3'b0, prb_first, 3'b0};
+      gold_c_init[1] = gold_c_init[0];
+      gold_offset[1] = gold_offset[0];
+    end else begin
+      if (group_hopping == HOPPING_SEQUENCE) begin
+        gold_c_init[0] = {20'b0, identity_quotient, identity_remainder};
+        gold_offset[0] = {6'b0, slot, n_hop};
+      end else begin
+        gold_c_init[0] = {25'b0, identity_quotient};
+        gold_offset[0] = {3'b0, slot, n_hop, 3'b0};
+      end
+      gold_c_init[1] = {21'b0, identity};
+      gold_offset[1] = shift_offset;
+    end
+  end
+
+  // GOLD READ
+  logic [7:0] hop_value;
+  logic [7:0] shift_value;
+
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      hop_value <= {gold_bits[0], hop_value[7:2]};
+      shift_value <= {gold_bits[1], shift_value[7:2]};
+    end
+  end
+
+  // SEQUENCE PARAMETERS
+  // A chain of registers recomputed every cycle, settled after PARAMETER_CYCLES.
+  logic [3:0]  hop_quotient;
+  logic [4:0]  shift_quotient;
+  logic [3:0]  m0;
+  logic        table_mode;
+  logic [7:0]  prime;
+  logic [11:0] denominator;
+  logic [15:0] reciprocal;
+  logic [4:0]  f_gh;
+  logic [3:0]  shift_remainder;
+  logic        base_v;
+  logic [4:0]  group;
+  logic [3:0]  cyclic_shift;
+  logic [12:0] root_product;
+  logic [11:0] shift_step;
+  logic [8:0]  root_quotient;
+  logic [7:0]  root_half;
+  logic        root_odd;
+  logic [7:0]  root;
+  logic [11:0] root_step;
+  logic [16:0] hop_scaled;
+  logic [16:0] shift_scaled;
+  logic [5:0]  group_sum;
+  logic [4:0]  shift_sum;
+  logic [27:0] root_scaled;
+  logic [13:0] root_double;
+  logic [7:0]  root_signed;
+
+  assign hop_scaled = {1'b0, hop_value, 8'b0} + {5'b0, hop_value, 4'b0} + {8'b0, hop_value, 1'b0};
+  assign shift_scaled = {1'b0, shift_value, 8'b0} + {3'b0, shift_value, 6'b0} + {5'b0, shift_value, 4'b0}
+                      + {7'b0, shift_value, 2'b0} + {8'b0, shift_value, 1'b0};
+  assign group_sum = {1'b0, f_gh} + {1'b0, identity_remainder};
+  assign shift_sum = {1'b0, m0} + {1'b0, shift_remainder};
+  assign root_double = {root_product, 1'b0};
+  assign root_scaled = {root_double, 14'b0} + {5'b0, root_double, 9'b0} + {10'b0, root_double, 4'b0} + {14'b0, root_double};
+  assign root_signed = root_odd ? (root_half - {7'b0, base_v}) : (root_half + {7'b0, base_v});
+
+  // 38.211 Table 6.4.1.3.3.1-1
+  always_comb begin
+    m0 = 4'd0;
+    if (format == FORMAT_4) begin
+      case ({occ_length_4, occ_index})
+        3'b001: m0 = 4'd6;
+        3'b101: m0 = 4'd6;
+        3'b110: m0 = 4'd3;
+        3'b111: m0 = 4'd9;
+        default: m0 = 4'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hop_quotient <= hop_scaled[16:13];
+    shift_quotient <= shift_scaled[16:12];
+    table_mode <= (prb_count <= 5'd2);
+    case (prb_count)
+      5'd3:    begin prime <= 8'd31;  denominator <= 12'd372;  reciprocal <= 16'd45100; end
+      5'd4:    begin prime <= 8'd47;  denominator <= 12'd564;  reciprocal <= 16'd29747; end
+      5'd5:    begin prime <= 8'd59;  denominator <= 12'd708;  reciprocal <= 16'd23697; end
+      5'd6:    begin prime <= 8'd71;  denominator <= 12'd852;  reciprocal <= 16'd19692; end
+      5'd7:    begin prime <= 8'd83;  denominator <= 12'd996;  reciprocal <= 16'd16845; end
+      5'd8:    begin prime <= 8'd89;  denominator <= 12'd1068; reciprocal <= 16'd15709; end
+      5'd9:    begin prime <= 8'd107; denominator <= 12'd1284; reciprocal <= 16'd13066; end
+      5'd10:   begin prime <= 8'd113; denominator <= 12'd1356; reciprocal <= 16'd12373; end
+      5'd11:   begin prime <= 8'd131; denominator <= 12'd1572; reciprocal <= 16'd10673; end
+      5'd12:   begin prime <= 8'd139; denominator <= 12'd1668; reciprocal <= 16'd10058; end
+      5'd13:   begin prime <= 8'd151; denominator <= 12'd1812; reciprocal <= 16'd9259;  end
+      5'd14:   begin prime <= 8'd167; denominator <= 12'd2004; reciprocal <= 16'd8372;  end
+      5'd15:   begin prime <= 8'd179; denominator <= 12'd2148; reciprocal <= 16'd7811;  end
+      5'd16:   begin prime <= 8'd191; denominator <= 12'd2292; reciprocal <= 16'd7320;  end
+      default: begin prime <= 8'd2;   denominator <= 12'd24;   reciprocal <= 16'd0;     end
+    endcase
+
+    f_gh <= (group_hopping == HOPPING_GROUP) ? 5'(hop_value - ({hop_quotient, 5'b0} - {3'b0, hop_quotient, 1'b0})) : 5'd0;
+    shift_remainder <= 4'(shift_value - ({shift_quotient, 3'b0} + {shift_quotient, 2'b0}));
+    base_v <= (group_hopping == HOPPING_SEQUENCE) && (prb_count >= 5'd6) && hop_value[0];
+
+    group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
+    cyclic_shift <= (shift_sum >= 5'd12) ? 4'(shift_sum - 5'd12) : shift_sum[3:0];
+
+    root_product <= {5'b0, prime} * ({8'b0, group} + 13'd1);
+    shift_step <= (table_mode ? 12'd2 : {4'b0, prime}) * {8'b0, cyclic_shift};
+
+    root_quotient <= root_scaled[27:19];
+
+    root_half <= 8'((root_quotient + 9'd1) >> 1);
+    root_odd <= root_quotient[0];
+
+    root <= (root_signed == prime) ? 8'd0 : root_signed;
+
+    root_step <= {1'b0, root, 3'b0} + {2'b0, root, 2'b0};
+  end
+
+  // CONTEXT
+  assign context_format2 = (format == FORMAT_2);
+  assign context_gold = gold_select;
+  assign context_table = table_mode;
+  assign context_two_prb = (prb_count == 5'd2);
+  assign context_last = last_index;
+  assign context_group = group;
+  assign context_prime = prime;
+  assign context_denominator = denominator;
+  assign context_shift_step = shift_step;
+  assign context_root_step = root_step;
+  assign context_reciprocal = reciprocal;
+
+endmodule
