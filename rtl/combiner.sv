@@ -419,11 +419,14 @@ module combiner
   );
 
   // BUSY
+  // The accepted handoff counts at once, because the state it starts is not
+  // visible until the next edge and the gate would close behind it.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= setup_state != SETUP_IDLE || walker_valid || outstanding != 3'd0 || context_valid || stream_busy;
+      busy <= handoff_accept || setup_state != SETUP_IDLE || walker_valid || outstanding != 3'd0 || context_valid
+              || stream_busy;
     end
   end
 
