@@ -1,0 +1,282 @@
+Verification
+============
+
+The top-level testbench ``bluebottle_pucch_tb`` drives one instance ``dut`` of
+``bluebottle_pucch`` with its default parameters, only through its ports. We
+wrote it from the specification and the interface note, not from the RTL. The
+expected outputs come from the slot-level Python model, which chains the
+stage models of ``model/bluebottle`` from the RE beats a slot receives to the
+LLR beats the block must send. The model also drives a test transmitter and
+channel, so the bench sees realistic received REs rather than random words.
+
+Bench
+-----
+
+``clk`` runs at the period given by ``+period_ns`` (1.0 ns by default).
+``pclk`` runs at 10 ns and starts 3.1831 ns late, so its edges never meet
+``clk`` edges and the crossings see a spread of phases. Both resets start
+low and are released with the clocks running. ``scan_en``, ``test_mode`` and
+``scan_in`` are held low.
+
+The bench contains:
+
+* an APB3 master that starts each access on a ``pclk`` edge, waits for
+  ``apb_pready`` and returns ``apb_prdata`` and ``apb_pslverr``;
+* an RE source that plays the beats of a slot, with random idle cycles in
+  some runs. The front end cannot stall, so the source never waits for
+  ``re_tready``, and a beat offered while the core is in reset is lost;
+* an LLR sink with ``llr_tready`` random at a per-run percentage, or held low;
+* a scoreboard that compares every accepted LLR beat (``llr_tdata``,
+  ``llr_tuser`` and ``llr_tlast``) with the next expected beat, bit for bit;
+* port monitors that copy the two reset synchronizers from the pins, so that
+  ``re_tready``, ``llr_tvalid``, ``apb_pready`` and ``irq_slot_done`` are
+  judged from the pins' edges as the interface note states them. They also
+  check that ``llr_tvalid`` is never withdrawn and the beat never changes
+  before the transfer, and that no control output is unknown;
+* a count of ``irq_slot_done`` rising edges, and a watchdog
+  (``+watchdog_us``, 2 ms by default).
+
+A passing run ends with the line ``BENCH PASS``. A failure prints
+``BENCH FAIL`` with the reason, raises ``$error`` and stops.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and reads its vectors from
+``tests/cases/bench/NAME`` (``+vectors=DIR`` changes the root). Every run
+starts from both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Review findings
+   * - ``registers``
+     - Values out of reset, ``HW_CONFIG``, read and write of ``SLOT_CONFIG``
+       and ``IRQ_ENABLE``, unmapped addresses, descriptor write and read back
+       with the range-check bit for 22 cases, ``DROP_UNARMED`` up to
+       saturation and the counter clear, access by slot state while
+       ingesting, ``CLOSE`` by APB, the interrupt masked and unmasked,
+       ``ARM`` and ``CLOSE`` in one write
+     - R5, R13
+   * - ``workload``
+     - The four pinned slots below, every LLR beat, counters and rejected
+       users after each slot; prints the sustained rate
+     - R4, R9, R11, R16
+   * - ``formats``
+     - Formats 2, 3 and 4, hopping, additional DMRS, covers of length 2 and 4
+       at every index, pi/2-BPSK, M = 1, 2, 9, 12, 15 and 16, group and
+       sequence hopping, a user with no first part
+     - R1, R10
+   * - ``errors``
+     - Beats before ``ARM`` and after ``re_tlast``, users at or above the
+       count, rejected descriptors mid-slot (M = 7, a region past pair
+       1,023, format 3 with M = 16 and 11 symbols, a first part beyond
+       E_tot), beats outside their symbols or PRBs, an odd subcarrier, a
+       pair written twice, and a second slot whose ``re_tlast`` is lost and
+       which ``CLOSE`` ends. Drop counters and rejected users are checked
+       after each slot and the other users bit-exactly
+     - R3, R5, R12, R13
+   * - ``backpressure``
+     - ``llr_tready`` held low across a slot with a rejected user and
+       partial last beats and across the next slot's ``ARM``;
+       ``SOFT_BUFFER_LEVEL`` equals the model's word count for one and then
+       two held slots; the two slots then drain in order
+     - R3
+   * - ``back_to_back``
+     - Three slots; the next slot's descriptors are written during
+       processing, retried while the block refuses them, and the slot is
+       armed at slot done. A descriptor write during ingest must be refused
+     - R8
+   * - ``resets``
+     - Each reset alone in mid-traffic and the R6 sequences, listed below,
+       then a bit-exact slot
+     - R6, R15
+
+The ``resets`` run holds these cases, in order:
+
+* a core reset in the middle of a slot's beats, followed by a
+  ``SLOT_CONFIG`` write in the first cycle after release, which must either
+  be refused and change nothing or take effect. The core registers must be
+  cleared and the descriptor SRAM kept;
+* a core reset while LLR beats stall at the output. ``llr_tvalid`` must drop
+  from the second ``clk`` edge, and nothing of that slot may follow;
+* an APB reset while LLRs flow. The LLR stream goes on bit-exactly, the
+  first access after release completes without error, ``IRQ_ENABLE`` reads
+  0 and the slot done still sets ``IRQ_STATUS``;
+* the APB side held in reset across slot done. ``IRQ_STATUS`` must be set
+  after release, with exactly one interrupt;
+* a core reset with slot done pending while the APB side is held in reset.
+  The slot done is discarded and no interrupt follows;
+* a core reset after an ``ARM``, repeated with an odd and an even number of
+  accesses before it, so that a toggle handshake would replay it. The slot
+  must stay idle;
+* an APB reset in the middle of a ``SLOT_CONFIG`` write, at eight points of
+  the access. The register must hold either the old or the new value, and
+  the slot must stay idle.
+
+Runs are kept short: the full set takes well under the 40 seconds allowed
+in Verilator, and only the workload uses full slots.
+
+Vectors
+-------
+
+``tests/cases/generate_bench_vectors.py`` writes the vectors from
+``model/bluebottle/workload.py``, which fixes every slot and the random seed
+of each run. Regenerate them after any change to a stage model. Each folder
+holds four files of hexadecimal numbers, one record a line, fields separated
+by spaces, with ``//`` comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Record
+   * - ``slots.hex``
+     - one line a slot: user count, slot number, descriptors, beats, of which
+       before ``ARM``, LLR beats, REs of the processed users, the three
+       expected drop counts, rejected users (128 bits), flags (bit 0: closed
+       by ``CLOSE``), soft-buffer words
+   * - ``descriptors.hex``
+     - user, word 0 and word 1 as written, word 0 as the SRAM holds it
+   * - ``beats.hex``
+     - ``re_tlast``, ``re_tuser``, ``re_tdata`` of every beat in the order
+       sent, the beats before ``ARM`` first
+   * - ``llr.hex``
+     - ``llr_tlast``, ``llr_tuser``, ``llr_tdata`` of every expected beat of
+       the run
+
+Model chain
+-----------
+
+``model/bluebottle/pucch.py`` follows a slot as the block does:
+
+#. Ingest applies the drop rules of the interface note in their order
+   (unarmed, user, region), writes accepted beats into a grid of pairs, and
+   closes at the beat with ``re_tlast``.
+#. Each user below the count whose descriptor passes the range check and
+   the sequencer's E_tot test goes through the estimator, the combiner, the
+   de-precoder and the demapper models. The others set their rejected bit.
+#. The soft-buffer model turns the fields into ring words and LLR beats.
+
+The generator refuses a slot that leaves a pair of an accepted user
+unwritten, so no expected value depends on what an earlier slot left in the
+grid.
+
+The transmitter (``model/bluebottle/transmitter.py``) draws random coded
+bits for both UCI parts, multiplexes them by the symbol sets of 38.212
+clause 6.3.1.6, scrambles them (38.211 clauses 6.3.2.5.1 and 6.3.2.6.1),
+maps them to QPSK or pi/2-BPSK, spreads format 4 with its cover and applies
+the forward DFT scaled by 1/sqrt(N). The DMRS come from the DMRS model. The
+channel (``model/bluebottle/channel.py``) applies flat or per-PRB Rayleigh
+gains for each antenna, adds white noise at the user's SNR, and quantizes to
+16 bits at a unit-gain amplitude of 3,000.
+
+``tests/model/test_pucch.py`` checks that at 30 dB the LLR signs give back
+every transmitted coded bit of every format, and ``test_transmitter.py``
+checks the multiplexing against the demapper's field split for every symbol
+count.
+
+Workload
+--------
+
+The ``workload`` run plays four slots with every LLR beat checked and the
+sink always ready. After each slot it reads ``PROCESSING_CYCLES``, and at the
+end it prints::
+
+    FIGURE sustained_rate_pct N
+
+with N = 100 (4 / L) R / C, where L is the lane count read from
+``HW_CONFIG``, R the REs of all allocations (DMRS and data) and C the sum of
+``PROCESSING_CYCLES`` over the four slots. It also prints ``FIGURE cycles C``.
+SNRs are drawn from -3, 0, 3, 10 and 30 dB.
+
+.. list-table:: Slot 1, mixed (n_s = 3, 10 users, 2,040 REs)
+   :header-rows: 1
+
+   * - User
+     - Format
+     - M
+     - Symbols
+     - Options
+   * - 0
+     - 2
+     - 4
+     - 2
+     - hopping
+   * - 1
+     - 3
+     - 6
+     - 8
+     - hopping
+   * - 2
+     - 4
+     - 1
+     - 14
+     - cover length 4, index 2
+   * - 3
+     - 3
+     - 5
+     - 5
+     - additional DMRS
+   * - 4
+     - 2
+     - 3
+     - 1
+     -
+   * - 5
+     - 3
+     - 3
+     - 6
+     - pi/2-BPSK
+   * - 6
+     - 4
+     - 1
+     - 10
+     - cover length 2, index 1, additional DMRS
+   * - 7
+     - 3
+     - 4
+     - 5
+     -
+   * - 8
+     - 2
+     - 8
+     - 2
+     -
+   * - 9
+     - 3
+     - 2
+     - 4
+     - hopping, pi/2-BPSK
+
+Slot 2 (n_s = 7, 8 users, 2,004 REs) is led by a format 3 user with M = 16
+over 10 symbols, with hopping and additional DMRS, followed by seven format 2
+users of one PRB and one symbol.
+
+Slot 3 (n_s = 12, 9 users, 2,040 REs) holds six format 2 users of one PRB
+over two symbols (users 1, 3 and 5 hopping), two format 4 users over 14
+symbols (cover index 1, lengths 2 and 4), and ends with a format 3 user with
+M = 10 over 13 symbols with hopping.
+
+Slot 4 (n_s = 19, 128 users, 2,040 REs) holds 128 format 2 users of one PRB.
+Users 0, 3, ..., 123 have two symbols, every second of them hopping, and the
+other 86 users one symbol.
+
+Points the bench leaves open
+----------------------------
+
+The interface note does not settle these, so the bench does not check them:
+
+* whether a write to a read-only register ends with ``apb_pslverr``;
+* what a read of the low half of a descriptor word returns after a low-half
+  write without its high half;
+* ``STATUS`` users fetched and users done after slot done when users were
+  rejected;
+* how close ``CLOSE`` may follow the last beat. The bench waits 20 ``clk``
+  cycles, well past the 5-cycle write bound;
+* the shortest gap from ``re_tlast`` to the next slot's first beat, which the
+  specification is to state. The ``back_to_back`` run arms at slot done.
