@@ -101,7 +101,7 @@ module combiner_stream
   logic [3:0][15:0] slot_weight_q       [SLOTS];
 
   logic [1:0] read_slot;
-  logic       read_done;
+  logic       read_take;
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
@@ -126,7 +126,7 @@ module combiner_stream
     end
   end
 
-  // A slot is ready from its last weight until its last pair is requested
+  // A slot is ready from its last weight until its first pair is requested
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -136,7 +136,7 @@ module combiner_stream
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (weight_valid && weight_antenna == 2'd3 && weight_slot == 2'(slot)) begin
           slot_ready[slot] <= 1'b1;
-        end else if (read_done && read_slot == 2'(slot)) begin
+        end else if (read_take && read_slot == 2'(slot)) begin
           slot_ready[slot] <= 1'b0;
         end
       end
@@ -144,9 +144,15 @@ module combiner_stream
   end
 
   // PAIR REQUESTS
+  // The reader copies the slot's pair base and format with its first pair,
+  // so the slot can be reissued while the rest of the PRB is requested.
   logic [2:0] pair_index;
   logic [2:0] reserved;
   logic [2:0] context_credit;
+  logic       reading;
+  logic [9:0] reading_pair_base;
+  logic [1:0] reading_format;
+  logic [9:0] next_pair_base;
   logic [1:0] next_mask;
   logic [2:0] next_count;
   logic       starting_user;
@@ -154,35 +160,44 @@ module combiner_stream
   logic       request_load;
   logic       request_transfer;
   logic [1:0] request_mask;
+  logic       request_first;
   logic       request_last;
   logic       re_pop;
 
-  assign next_mask = pair_mask(slot_format[read_slot], pair_index);
+  assign next_pair_base = reading ? reading_pair_base : slot_pair_base[read_slot];
+  assign next_mask = pair_mask(reading ? reading_format : slot_format[read_slot], pair_index);
   assign next_count = 3'(next_mask[0]) + 3'(next_mask[1]);
-  assign starting_user = pair_index == 3'd0 && slot_first_of_user[read_slot];
-  assign pair_available = slot_ready[read_slot] && (!starting_user || context_credit != 3'd0);
+  assign starting_user = !reading && slot_first_of_user[read_slot];
+  assign pair_available = reading || (slot_ready[read_slot] && (!starting_user || context_credit != 3'd0));
   assign request_transfer = grid_read_valid & grid_read_ready;
   assign request_load = (!grid_read_valid || grid_read_ready) && pair_available && reserved + next_count <= 3'(DEPTH);
-  assign read_done = request_load && pair_index == 3'd5;
+  assign read_take = request_load && !reading;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       grid_read_valid <= 1'b0;
       read_slot <= '0;
       pair_index <= '0;
+      reading <= 1'b0;
     end else if (request_load) begin
       grid_read_valid <= 1'b1;
-      read_slot <= read_done ? read_slot + 2'd1 : read_slot;
-      pair_index <= read_done ? 3'd0 : pair_index + 3'd1;
+      read_slot <= read_take ? read_slot + 2'd1 : read_slot;
+      pair_index <= pair_index == 3'd5 ? 3'd0 : pair_index + 3'd1;
+      reading <= pair_index != 3'd5;
     end else if (grid_read_ready) begin
       grid_read_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (read_take) begin
+      reading_pair_base <= slot_pair_base[read_slot];
+      reading_format <= slot_format[read_slot];
+    end
     if (request_load) begin
-      grid_read_pair <= slot_pair_base[read_slot] + 10'(pair_index);
+      grid_read_pair <= next_pair_base + 10'(pair_index);
       request_mask <= next_mask;
+      request_first <= pair_index == 3'd0;
       request_last <= pair_index == 3'd5;
     end
   end
@@ -205,16 +220,19 @@ module combiner_stream
 
   // PAIRS IN FLIGHT
   logic [1:0] flight_mask [2];
+  logic [1:0] flight_first;
   logic [1:0] flight_last;
 
   always_ff @(posedge clk) begin
     flight_mask[0] <= request_mask;
     flight_mask[1] <= flight_mask[0];
+    flight_first <= {flight_first[0], request_first};
     flight_last <= {flight_last[0], request_last};
   end
 
   // RE QUEUE
   logic [127:0] queue_data    [DEPTH];
+  logic         queue_first   [DEPTH];
   logic         queue_last    [DEPTH];
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
@@ -231,9 +249,11 @@ module combiner_stream
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (grid_data_valid && queue_write == 2'(entry)) begin
         queue_data[entry] <= first_re;
+        queue_first[entry] <= flight_first[1];
         queue_last[entry] <= first_last;
       end else if (grid_data_valid && both_res && queue_write + 2'd1 == 2'(entry)) begin
         queue_data[entry] <= grid_data[255:128];
+        queue_first[entry] <= 1'b0;
         queue_last[entry] <= flight_last[1];
       end
     end
@@ -261,10 +281,12 @@ module combiner_stream
   logic [1:0] mac_slot;
   logic       mac_take;
   logic       last_group;
+  logic       prb_start;
 
   assign mac_take = advance && queue_count != 3'd0;
   assign last_group = group == 2'(GROUPS - 1);
   assign re_pop = mac_take && last_group;
+  assign prb_start = queue_first[queue_read] && group == 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -272,13 +294,53 @@ module combiner_stream
       mac_slot <= '0;
       slot_release <= 1'b0;
     end else begin
-      slot_release <= re_pop && queue_last[queue_read];
+      slot_release <= mac_take && prb_start;
       if (mac_take) begin
         group <= last_group ? 2'd0 : group + 2'd1;
       end
-      if (re_pop && queue_last[queue_read]) begin
+      if (mac_take && prb_start) begin
         mac_slot <= mac_slot + 2'd1;
       end
+    end
+  end
+
+  // CURRENT PRB
+  // The first group of a PRB takes its weights from the slot and keeps a copy,
+  // which frees the slot for the next job 16 cycles earlier at L = 2.
+  attributes_t      slot_attributes;
+  attributes_t      current_attributes;
+  logic             current_last_of_symbol;
+  logic             current_last_of_user;
+  logic [3:0][15:0] current_weight_i;
+  logic [3:0][15:0] current_weight_q;
+  logic [3:0][15:0] select_weight_i;
+  logic [3:0][15:0] select_weight_q;
+  attributes_t      select_attributes;
+  logic             select_last_of_symbol;
+  logic             select_last_of_user;
+
+  assign slot_attributes.gain = slot_gain[mac_slot];
+  assign slot_attributes.shift = slot_shift[mac_slot];
+  assign slot_attributes.last_symbol = 1'b0;
+  assign slot_attributes.last_user = 1'b0;
+  assign slot_attributes.format = slot_format[mac_slot];
+  assign slot_attributes.prb_count = slot_prb_count[mac_slot];
+  assign slot_attributes.occ_length_4 = slot_occ_length_4[mac_slot];
+  assign slot_attributes.occ_index = slot_occ_index[mac_slot];
+
+  assign select_weight_i = prb_start ? slot_weight_i[mac_slot] : current_weight_i;
+  assign select_weight_q = prb_start ? slot_weight_q[mac_slot] : current_weight_q;
+  assign select_attributes = prb_start ? slot_attributes : current_attributes;
+  assign select_last_of_symbol = prb_start ? slot_last_of_symbol[mac_slot] : current_last_of_symbol;
+  assign select_last_of_user = prb_start ? slot_last_of_user[mac_slot] : current_last_of_user;
+
+  always_ff @(posedge clk) begin
+    if (mac_take && prb_start) begin
+      current_weight_i <= slot_weight_i[mac_slot];
+      current_weight_q <= slot_weight_q[mac_slot];
+      current_attributes <= slot_attributes;
+      current_last_of_symbol <= slot_last_of_symbol[mac_slot];
+      current_last_of_user <= slot_last_of_user[mac_slot];
     end
   end
 
@@ -304,19 +366,14 @@ module combiner_stream
     if (advance) begin
       operand_first <= group == 2'd0;
       operand_last <= last_group;
-      operand_attributes.gain <= slot_gain[mac_slot];
-      operand_attributes.shift <= slot_shift[mac_slot];
-      operand_attributes.last_symbol <= queue_last[queue_read] && slot_last_of_symbol[mac_slot];
-      operand_attributes.last_user <= queue_last[queue_read] && slot_last_of_user[mac_slot];
-      operand_attributes.format <= slot_format[mac_slot];
-      operand_attributes.prb_count <= slot_prb_count[mac_slot];
-      operand_attributes.occ_length_4 <= slot_occ_length_4[mac_slot];
-      operand_attributes.occ_index <= slot_occ_index[mac_slot];
+      operand_attributes <= select_attributes;
+      operand_attributes.last_symbol <= queue_last[queue_read] && select_last_of_symbol;
+      operand_attributes.last_user <= queue_last[queue_read] && select_last_of_user;
       for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
         operand_y_i[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) +: 16];
         operand_y_q[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) + 16 +: 16];
-        operand_w_i[lane] <= slot_weight_i[mac_slot][ANTENNA_LANES * group + lane];
-        operand_w_q[lane] <= slot_weight_q[mac_slot][ANTENNA_LANES * group + lane];
+        operand_w_i[lane] <= select_weight_i[ANTENNA_LANES * group + lane];
+        operand_w_q[lane] <= select_weight_q[ANTENNA_LANES * group + lane];
       end
     end
   end
@@ -544,7 +601,7 @@ module combiner_stream
   assign sample_occ_length_4 = sample_attributes.occ_length_4;
   assign sample_occ_index = sample_attributes.occ_index;
 
-  assign busy = grid_read_valid | (reserved != 3'd0) | operand_valid | (|product_valid) | sum_valid
+  assign busy = grid_read_valid | reading | (reserved != 3'd0) | operand_valid | (|product_valid) | sum_valid
               | total_valid | shifted_valid | sample_valid | spare_valid;
 
 endmodule
