@@ -80,7 +80,7 @@ module channel_estimator
 
   assign job_words = job_descriptor.word0.hopping ? {job_descriptor.word0.prb_count, 2'b00}
                                                   : {1'b0, job_descriptor.word0.prb_count, 1'b0};
-  assign job_ready = !reset && job_state == JOB_EMPTY && {1'b0, job_words} <= free_words;
+  assign job_ready = !reset && (job_state == JOB_EMPTY || tail_load) && {1'b0, job_words} <= free_words;
   assign job_accept = job_valid && job_ready;
 
   always_ff @(posedge gated_clk) begin
@@ -110,7 +110,6 @@ module channel_estimator
   logic [13:0]       job_divisor;
   logic [9:0]        job_pair_bases [4];
   logic [6:0]        job_second_hop_base;
-  logic              job_finished;
 
   assign job_word = job_descriptor_q.word0;
   assign job_count = 3'd1 << job_count_log2;
@@ -226,12 +225,14 @@ module channel_estimator
           job_state <= JOB_RUN;
         end
         JOB_RUN: begin
-          if (job_finished) begin
+          if (issue_go && issue_end) begin
             job_state <= JOB_DONE;
           end
         end
         JOB_DONE: begin
-          if (tail_load) begin
+          if (job_accept) begin
+            job_state <= JOB_LAYOUT;
+          end else if (tail_load) begin
             job_state <= JOB_EMPTY;
           end
         end
@@ -280,14 +281,18 @@ module channel_estimator
   end
 
   // DMRS STARTS
+  // Starts go out from the layout cycle on, ahead of the first grid read.
   logic [2:0] start_index;
+  logic       start_pending;
 
-  assign dmrs_start_valid = !reset && job_state == JOB_RUN && start_index != job_count;
+  assign start_pending = (job_state == JOB_LAYOUT || job_state == JOB_BASES || job_state == JOB_RUN)
+                      && start_index != 3'd1 << layout_count_log2;
+  assign dmrs_start_valid = !reset && start_pending;
   assign dmrs_start_descriptor = job_descriptor_q;
-  assign dmrs_start_symbol = job_word.start_symbol + job_positions[start_index[1:0]];
+  assign dmrs_start_symbol = job_word.start_symbol + layout_positions[start_index[1:0]];
 
   always_ff @(posedge gated_clk) begin
-    if (job_state == JOB_BASES) begin
+    if (job_accept) begin
       start_index <= '0;
     end else if (dmrs_start_valid && dmrs_start_ready) begin
       start_index <= start_index + 3'd1;
@@ -295,8 +300,8 @@ module channel_estimator
   end
 
   // GRID READS
-  // The pair buffer, the reads in flight and the request waiting for the
-  // grid share two places, so read data always has room when it arrives.
+  // The RE buffer, the reads in flight and the request waiting for the grid
+  // share four RE places, so read data always has room when it arrives.
   logic [2:0] read_symbol;
   logic [4:0] read_prb;
   logic [2:0] read_pair;
@@ -305,9 +310,10 @@ module channel_estimator
   logic       read_pair_last;
   logic       reads_left;
   logic [1:0] in_flight;
-  logic [1:0] buffer_count;
+  logic [2:0] read_cost;
+  logic [2:0] buffer_count;
   logic       buffer_pop;
-  logic [2:0] places_used;
+  logic [3:0] places_used;
   logic       request_load;
   logic       request_transfer;
 
@@ -325,10 +331,13 @@ module channel_estimator
     end
   end
 
+  assign read_cost = job_format2 ? 3'd1 : 3'd2;
   assign reads_left = job_state == JOB_RUN && read_symbol != job_count;
   assign request_transfer = grid_read_valid && grid_read_ready;
-  assign places_used = 3'(buffer_count) + 3'(in_flight) + 3'(grid_read_valid) - 3'(buffer_pop);
-  assign request_load = !reset && reads_left && (!grid_read_valid || grid_read_ready) && places_used < 3'd2;
+  assign places_used = 4'(buffer_count) + 4'(job_format2 ? {1'b0, in_flight} : {in_flight, 1'b0})
+                     + (grid_read_valid ? 4'(read_cost) : 4'd0) - 4'(buffer_pop);
+  assign request_load = !reset && reads_left && (!grid_read_valid || grid_read_ready)
+                     && places_used + 4'(read_cost) <= 4'd4;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -371,33 +380,45 @@ module channel_estimator
     end
   end
 
-  // PAIR BUFFER
-  logic [255:0] buffer [2];
-  logic         buffer_write_pointer;
-  logic         buffer_read_pointer;
-  logic [255:0] buffer_head;
+  // RE BUFFER
+  // Format 2 keeps only the DMRS RE of each pair: the odd one of pairs 0 and
+  // 3 of a PRB, the even one of pairs 2 and 5.
+  logic [127:0] buffer [4];
+  logic [1:0]   buffer_write_pointer;
+  logic [1:0]   buffer_read_pointer;
+  logic         arrival_odd;
+  logic [127:0] buffer_head;
 
   assign buffer_head = buffer[buffer_read_pointer];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       buffer_count <= '0;
-      buffer_write_pointer <= 1'b0;
-      buffer_read_pointer <= 1'b0;
+      buffer_write_pointer <= '0;
+      buffer_read_pointer <= '0;
+      arrival_odd <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(grid_data_valid) - 2'(buffer_pop);
+      buffer_count <= buffer_count + (grid_data_valid ? read_cost : 3'd0) - 3'(buffer_pop);
       if (grid_data_valid) begin
-        buffer_write_pointer <= !buffer_write_pointer;
+        buffer_write_pointer <= buffer_write_pointer + 2'(read_cost);
+        arrival_odd <= !arrival_odd;
+      end else if (job_state == JOB_BASES) begin
+        arrival_odd <= 1'b0;
       end
       if (buffer_pop) begin
-        buffer_read_pointer <= !buffer_read_pointer;
+        buffer_read_pointer <= buffer_read_pointer + 2'd1;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (grid_data_valid) begin
-      buffer[buffer_write_pointer] <= grid_data;
+      if (job_format2) begin
+        buffer[buffer_write_pointer] <= arrival_odd ? grid_data[127:0] : grid_data[255:128];
+      end else begin
+        buffer[buffer_write_pointer] <= grid_data[127:0];
+        buffer[buffer_write_pointer + 2'd1] <= grid_data[255:128];
+      end
     end
   end
 
@@ -416,7 +437,6 @@ module channel_estimator
   logic       issue_user_first;
   logic       issue_second_hop_next;
   logic       issue_first_in_hop;
-  logic       issue_re_select;
   logic       issue_end;
   logic [7:0] pending_words;
   logic       tail_full;
@@ -431,20 +451,18 @@ module channel_estimator
   assign issue_first_in_hop = issue_symbol == 3'd0
                            || (job_word.hopping && issue_symbol == {1'b0, job_count[2:1]});
   assign issue_second_hop_next = job_word.hopping && issue_symbol + 3'd1 >= {1'b0, job_count[2:1]};
-  assign issue_re_select = job_format2 ? !issue_re[0] : issue_re[0];
   assign issue_end = issue_step_last && issue_re_last && issue_prb_last && issue_symbol_last;
 
   // A user may start only when its predecessor can leave the tail on arrival.
   assign issue_go = !reset
                  && job_state == JOB_RUN
-                 && !job_finished
-                 && buffer_count != 2'd0
+                 && buffer_count != 3'd0
                  && reference_valid
                  && (!issue_prb_start || pending_words <= 8'(QUEUE_DEPTH - 2))
                  && (!issue_user_first || !tail_full || !handoff_full);
 
   assign reference_ready = issue_go && issue_step_last;
-  assign buffer_pop = issue_go && issue_step_last && (job_format2 || issue_re[0]);
+  assign buffer_pop = issue_go && issue_step_last;
 
   always_ff @(posedge gated_clk) begin
     if (job_state == JOB_BASES) begin
@@ -453,7 +471,6 @@ module channel_estimator
       issue_re <= '0;
       issue_step <= '0;
       issue_word_address <= job_base;
-      job_finished <= 1'b0;
     end else if (issue_go) begin
       issue_step <= issue_step + 2'd1;
       if (issue_step_last) begin
@@ -467,7 +484,6 @@ module channel_estimator
             issue_prb <= '0;
             issue_symbol <= issue_symbol + 3'd1;
             issue_word_address <= issue_second_hop_next ? job_second_hop_base : job_base;
-            job_finished <= issue_symbol_last;
           end
         end
       end
@@ -489,7 +505,7 @@ module channel_estimator
     logic [31:0] received;
 
     assign antenna = 3'(issue_step) * 3'(ANTENNA_LANES) + 3'(lane);
-    assign received = buffer_head[{issue_re_select, antenna[1:0], 5'd0} +: 32];
+    assign received = buffer_head[{antenna[1:0], 5'd0} +: 32];
 
     channel_estimator_lane #(
       .STEPS (STEPS)

@@ -225,13 +225,16 @@ module channel_estimator_tb;
         references_started <= references_started + start_counts[start_index];
         start_index <= start_index + 1;
       end
-      if (reference_valid && reference_ready) begin
+      if (!reference_valid || reference_ready) begin
+        int next;
+        next = references_offered + int'(reference_valid);
+        references_offered <= next;
         reference_valid <= 1'b0;
-        references_offered <= references_offered + 1;
-      end else if (!reference_valid && references_offered < references_started && !chance(stall_percent)) begin
-        reference_valid <= 1'b1;
-        reference_i <= references_i[references_offered];
-        reference_q <= references_q[references_offered];
+        if (next < references_started && !chance(stall_percent)) begin
+          reference_valid <= 1'b1;
+          reference_i <= references_i[next];
+          reference_q <= references_q[next];
+        end
       end
     end
   end
@@ -305,7 +308,7 @@ module channel_estimator_tb;
         end
         COMBINER_READ: begin
           if (word_index == expected_word_counts[user_index]) begin
-            release_delay <= int'($urandom_range(20));
+            release_delay <= stall_percent == 0 ? 0 : int'($urandom_range(20));
             combiner_state <= COMBINER_RELEASE;
           end else if (!chance(stall_percent)) begin
             estimate_read_valid <= 1'b1;
