@@ -83,17 +83,17 @@ module demapper_planner
   logic        part1_is_harq;
   logic [12:0] part1_bits;
   logic [7:0]  subcarriers;
-  logic [13:0] dmrs;
-  logic [13:0] next_to_dmrs;         // one symbol from a DMRS symbol
-  logic [13:0] two_from_dmrs;
+  logic [15:0] dmrs;
+  logic [15:0] next_to_dmrs;         // one symbol from a DMRS symbol
+  logic [15:0] two_from_dmrs;
   logic [30:0] c_init;
 
   // SYMBOL SETS
   logic [3:0]  walk_symbol;
   logic [1:0]  walk_set;
   logic [23:0] sets;
-  logic [10:0] set_capacity [1:3];   // subcarriers of each set
-  logic [3:0]  set_symbols [1:3];
+  logic [10:0] set_capacity [4];     // subcarriers of each set, entry 0 unused
+  logic [3:0]  set_symbols [4];
 
   // SPLIT
   logic [10:0] total;
@@ -240,7 +240,6 @@ module demapper_planner
       part1_is_harq <= context_descriptor.word1.part1_is_harq;
       part1_bits <= context_descriptor.word1.part1_bits;
       c_init <= {context_descriptor.word1.rnti, 5'b0, context_descriptor.word1.data_id};
-      walk_symbol <= context_descriptor.word0.symbol_count - 4'd1;
       case (context_descriptor.word0.format)
         FORMAT_2: begin
           subcarriers <= {context_descriptor.word0.prb_count, 3'b000};
@@ -248,27 +247,28 @@ module demapper_planner
         end
         FORMAT_3: begin
           subcarriers <= {context_descriptor.word0.prb_count, 3'b000} + {1'b0, context_descriptor.word0.prb_count, 2'b00};
-          dmrs <= dmrs_mask(context_descriptor.word0.symbol_count, context_descriptor.word0.hopping,
-                            context_descriptor.word0.additional_dmrs);
+          dmrs <= {2'b00, dmrs_mask(context_descriptor.word0.symbol_count, context_descriptor.word0.hopping,
+                                    context_descriptor.word0.additional_dmrs)};
         end
         default: begin
           subcarriers <= context_descriptor.word0.occ_length_4 ? 8'd3 : 8'd6;
-          dmrs <= dmrs_mask(context_descriptor.word0.symbol_count, context_descriptor.word0.hopping,
-                            context_descriptor.word0.additional_dmrs);
+          dmrs <= {2'b00, dmrs_mask(context_descriptor.word0.symbol_count, context_descriptor.word0.hopping,
+                                    context_descriptor.word0.additional_dmrs)};
         end
       endcase
     end
   end
 
-  assign next_to_dmrs = {dmrs[12:0], 1'b0} | {1'b0, dmrs[13:1]};
-  assign two_from_dmrs = {dmrs[11:0], 2'b00} | {2'b00, dmrs[13:2]};
+  assign next_to_dmrs = {dmrs[14:0], 1'b0} | {1'b0, dmrs[15:1]};
+  assign two_from_dmrs = {dmrs[13:0], 2'b00} | {2'b00, dmrs[15:2]};
 
   // SYMBOL WALK
   // Symbols are visited last to first so that the first data symbol ends in sets[1:0].
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
+      walk_symbol <= context_descriptor.word0.symbol_count - 4'd1;
       sets <= '0;
-      for (int j = 1; j <= 3; j++) begin
+      for (int j = 0; j < 4; j++) begin
         set_capacity[j] <= '0;
         set_symbols[j] <= '0;
       end
