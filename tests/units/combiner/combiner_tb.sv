@@ -225,11 +225,35 @@ module combiner_tb
     load_case();
     repeat (5) @(posedge clk);
     reset <= 1'b0;
+    if ($value$plusargs("reset_at=%d", reset_at)) begin
+      repeat (reset_at) @(posedge clk);
+      reset <= 1'b1;
+      repeat (4) @(posedge clk);
+      reset <= 1'b0;
+    end
+  end
+
+  // A reset in mid-traffic starts the case again from its first user.
+  int   reset_at = 0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset;
+    if (reset && reset_seen && (handoff_ready || estimate_read_valid || estimate_release || grid_read_valid
+                                || sample_valid || context_valid)) begin
+      $display("ERROR port active in reset");
+      errors++;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       handoff_valid <= 1'b0;
+      next_user <= 0;
+      next_word <= 0;
+      handed_words <= 0;
+      handoff_delay <= 0;
+      handoff_cycle <= -1;
     end else if (handoff_valid) begin
       if (handoff_ready) begin
         handoff_valid <= 1'b0;
@@ -257,7 +281,10 @@ module combiner_tb
   int release_index = 0;
 
   always_ff @(posedge clk) begin
-    if (estimate_release) begin
+    if (reset) begin
+      released_words <= 0;
+      release_index <= 0;
+    end else if (estimate_release) begin
       if (32'(estimate_release_words) != 32'(user_words[release_index])) begin
         $display("ERROR release %0d: %0d words, expected %0d", release_index, estimate_release_words, user_words[release_index]);
         errors++;
@@ -271,7 +298,9 @@ module combiner_tb
   int context_index = 0;
 
   always_ff @(posedge clk) begin
-    if (context_valid && context_ready) begin
+    if (reset) begin
+      context_index <= 0;
+    end else if (context_valid && context_ready) begin
       if (context_user != user_index[context_index] || context_descriptor != {user_word1[context_index], user_word0[context_index]}
           || context_slot_number != 8'h5A) begin
         $display("ERROR context %0d: user %0d", context_index, context_user);
@@ -287,7 +316,10 @@ module combiner_tb
   int last_sample_cycle = 0;
 
   always_ff @(posedge clk) begin
-    if (sample_valid && sample_ready) begin
+    if (reset) begin
+      sample_index <= 0;
+      sample_user <= 0;
+    end else if (sample_valid && sample_ready) begin
       if (sample_index >= sample_count) begin
         $display("ERROR sample %0d beyond the expected %0d", sample_index, sample_count);
         errors++;
@@ -316,6 +348,7 @@ module combiner_tb
   initial begin
     int data_cycles;
     wait (user_count > 0);
+    repeat (reset_at + 10) @(posedge clk);
     fork
       begin
         wait (sample_index == sample_count && release_index == user_count && context_index == user_count);
@@ -332,8 +365,8 @@ module combiner_tb
       errors++;
     end
     data_cycles = sample_count * 4 / ANTENNA_LANES;
-    $display("%s lanes %0d seed %0d: %0d samples, %0d cycles from first handoff to last sample, %0d at the lane rate",
-             case_path, ANTENNA_LANES, seed, sample_index, last_sample_cycle - handoff_cycle, data_cycles);
+    $display("%s lanes %0d seed %0d reset at %0d: %0d samples, %0d cycles from first handoff to last sample, %0d at the lane rate",
+             case_path, ANTENNA_LANES, seed, reset_at, sample_index, last_sample_cycle - handoff_cycle, data_cycles);
     if (errors == 0) $display("PASS");
     else $display("FAIL: %0d errors", errors);
     $finish;

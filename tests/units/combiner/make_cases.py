@@ -166,6 +166,8 @@ def main():
              Descriptor(format=dsc.FORMAT_2, prb_count=5, symbol_count=1),
              Descriptor(format=dsc.FORMAT_4, prb_count=1, symbol_count=4, occ_length_4=1, occ_index=3)]
     write_case("large", large, generator, "channel")
+    boundary = [Descriptor(format=dsc.FORMAT_2, prb_count=16, symbol_count=2, hopping=1)]
+    write_case("boundary", boundary, generator, "channel")
 
 
 if __name__ == "__main__":

@@ -30,8 +30,13 @@ done
 status=0
 for lanes in 2 1; do
   for folder in "$cases"/*/; do
-    for seed in $seeds; do
-      log=$("$build/lanes$lanes/combiner_tb" +case="${folder%/}" +seed="$seed" 2>&1) || status=1
+    for run in $seeds reset; do
+      if [ "$run" = reset ]; then
+        arguments=(+seed=1 +reset_at=300)
+      else
+        arguments=(+seed="$run")
+      fi
+      log=$("$build/lanes$lanes/combiner_tb" +case="${folder%/}" "${arguments[@]}" 2>&1) || status=1
       echo "$log" | grep -v '^- ' | tail -12
       echo "$log" | grep -q '^PASS' || status=1
     done
