@@ -1,0 +1,14 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/bluebottle_build/ingest}/bench
+vectors=${VECTORS:-$root/tests/cases/ingest/beats.txt}
+mkdir -p "$build"
+rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/clock_gate.sv $root/rtl/sram_256x256.sv \
+  $root/rtl/macros/fakeram7_256x256.sv $root/rtl/ingest.sv $root/rtl/grid_memory.sv"
+cell="$root/tests/units/control/clock_gate_cell.sv"
+verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module ingest $rtl $cell
+verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module ingest_tb -Mdir "$build" \
+  $rtl $cell "$root/tests/units/ingest/ingest_tb.sv" > "$build/build.log"
+"$build/Vingest_tb" +vectors="$vectors" | tee "$build/run.log"
+grep -q "^PASS" "$build/run.log"
