@@ -125,7 +125,7 @@ module demapper_planner
   logic        scramble_pending;
   logic        scramble_done;
 
-  assign context_ready = (state == IDLE);
+  assign context_ready = (state == IDLE) && !reset;
   assign busy = (state != IDLE);
 
   always_comb begin

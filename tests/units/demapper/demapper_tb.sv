@@ -93,7 +93,7 @@ module demapper_tb;
 
     file = open_vectors("contexts.txt");
     users = 0;
-    while ($fgets(line, file)) begin
+    while ($fgets(line, file) != 0) begin
       if (line[0] != "#" && $sscanf(line, "%h %h %h", user, word0, word1) == 3) begin
         user_index[users] = 7'(user);
         user_descriptor[users] = {word1, word0};
@@ -104,7 +104,7 @@ module demapper_tb;
 
     file = open_vectors("commits.txt");
     user = 0;
-    while ($fgets(line, file)) begin
+    while ($fgets(line, file) != 0) begin
       if (line[0] != "#" && $sscanf(line, "%h", commit) == 1) begin
         user_commit[user] = commit;
         user++;
@@ -114,7 +114,7 @@ module demapper_tb;
 
     file = open_vectors("symbols.txt");
     symbols = 0;
-    while ($fgets(line, file)) begin
+    while ($fgets(line, file) != 0) begin
       if (line[0] != "#" && $sscanf(line, "%h %h %h %d %d", i, q, gain, last_symbol, last_user) == 5) begin
         symbol_vector[symbols] = {i, q, gain, 1'(last_symbol), 1'(last_user)};
         symbols++;
@@ -124,7 +124,7 @@ module demapper_tb;
 
     file = open_vectors("ring.txt");
     words = 0;
-    while ($fgets(line, file)) begin
+    while ($fgets(line, file) != 0) begin
       if (line[0] != "#" && $sscanf(line, "%h", word) == 1) begin
         ring_expected[words] = word;
         words++;
@@ -137,6 +137,7 @@ module demapper_tb;
   int context_percent;
   int symbol_percent;
   int consume_percent;
+  int reset_at;
   int errors;
 
   // CONTEXT SOURCE
@@ -247,13 +248,27 @@ module demapper_tb;
     if (!$value$plusargs("context_percent=%d", context_percent)) context_percent = 50;
     if (!$value$plusargs("symbol_percent=%d", symbol_percent)) symbol_percent = 70;
     if (!$value$plusargs("consume_percent=%d", consume_percent)) consume_percent = 30;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     errors = 0;
     cycle = 0;
     load_vectors();
 
     reset = 1'b1;
     repeat (4) @(posedge clk);
-    reset <= 1'b0;
+    reset = 1'b0;
+
+    // A reset in mid-traffic restarts every source and check from the first user
+    if (reset_at != 0) begin
+      repeat (reset_at) @(posedge clk);
+      $display("reset after %0d users and %0d words", done_users, consumed);
+      reset = 1'b1;
+      repeat (3) @(posedge clk);
+      if (soft_write_valid || user_done || context_ready || symbol_ready) begin
+        $display("ERROR: outputs active in reset");
+        errors++;
+      end
+      reset = 1'b0;
+    end
 
     fork
       wait (done_users == users && consumed == words);

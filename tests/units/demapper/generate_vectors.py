@@ -69,20 +69,7 @@ def user_symbols(generator, descriptor):
     return symbols
 
 
-def main():
-    generator = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 2026)
-    descriptors = [random_descriptor(generator) for _ in range(70)]
-
-    # Edge users: smallest of each format, an odd part 1 with QPSK, part 1 filling set 0 exactly
-    descriptors[0] = Descriptor(format=dsc.FORMAT_2, prb_count=1, symbol_count=1, part1_bits=5, rnti=1)
-    descriptors[1] = Descriptor(format=dsc.FORMAT_4, symbol_count=4, occ_length_4=1, pi2bpsk=1,
-                                part1_bits=3, rnti=2, data_id=1023)
-    descriptors[2] = Descriptor(format=dsc.FORMAT_3, prb_count=2, symbol_count=14, part1_bits=193, rnti=3)
-    descriptors[3] = Descriptor(format=dsc.FORMAT_3, prb_count=1, symbol_count=14, part1_bits=96,
-                                rnti=0xFFFF, data_id=5, part1_is_harq=1)
-    descriptors[4] = Descriptor(format=dsc.FORMAT_3, prb_count=16, symbol_count=10, additional_dmrs=1,
-                                part1_bits=2000, rnti=4)
-
+def write_set(folder, descriptors, generator):
     contexts = [NOTE, "# user word0 word1"]
     symbol_lines = [NOTE, "# i q gain last_symbol last_user"]
     commits = [NOTE, "# commit pointer after each user"]
@@ -105,12 +92,35 @@ def main():
     beats = [NOTE, "# tdata tuser tlast"] + [f"{tdata:09x} {tuser:03x} {tlast}" for tdata, tuser, tlast
                                             in sb.beats(fields)]
 
-    OUTPUT.mkdir(parents=True, exist_ok=True)
+    folder.mkdir(parents=True, exist_ok=True)
     for name, lines in (("contexts", contexts), ("symbols", symbol_lines), ("commits", commits),
                         ("ring", ring), ("beats", beats)):
-        (OUTPUT / f"{name}.txt").write_text("\n".join(lines) + "\n")
-    print(f"{len(descriptors)} users, {len(symbol_lines) - 2} symbols, {len(ring) - 2} ring words,"
+        (folder / f"{name}.txt").write_text("\n".join(lines) + "\n")
+    print(f"{folder.name}: {len(descriptors)} users, {len(symbol_lines) - 2} symbols, {len(ring) - 2} ring words,"
           f" {len(beats) - 2} beats")
+
+
+def main():
+    generator = random.Random(2026)
+
+    # Mixed users, with the smallest of each format, an odd part 1 with QPSK,
+    # part 1 filling set 0 exactly and the largest format 3 user first
+    descriptors = [random_descriptor(generator) for _ in range(70)]
+    descriptors[0] = Descriptor(format=dsc.FORMAT_2, prb_count=1, symbol_count=1, part1_bits=5, rnti=1)
+    descriptors[1] = Descriptor(format=dsc.FORMAT_4, symbol_count=4, occ_length_4=1, pi2bpsk=1,
+                                part1_bits=3, rnti=2, data_id=1023)
+    descriptors[2] = Descriptor(format=dsc.FORMAT_3, prb_count=2, symbol_count=14, part1_bits=193, rnti=3)
+    descriptors[3] = Descriptor(format=dsc.FORMAT_3, prb_count=1, symbol_count=14, part1_bits=96,
+                                rnti=0xFFFF, data_id=5, part1_is_harq=1)
+    descriptors[4] = Descriptor(format=dsc.FORMAT_3, prb_count=16, symbol_count=10, additional_dmrs=1,
+                                part1_bits=2000, rnti=4)
+    write_set(OUTPUT, descriptors, generator)
+
+    # A slot of 128 one-PRB, one-symbol format 2 users, for the per-user overhead
+    small = [Descriptor(format=dsc.FORMAT_2, prb_count=1, symbol_count=1, rnti=generator.getrandbits(16),
+                        data_id=generator.getrandbits(10), part1_bits=generator.randint(0, 16))
+             for _ in range(128)]
+    write_set(OUTPUT / "small_users", small, generator)
 
 
 if __name__ == "__main__":

@@ -102,6 +102,7 @@ module llr_output_tb;
   int write_percent;
   int ready_percent;
   int stall_percent;
+  int reset_at;
   int errors;
   longint cycle;
 
@@ -168,6 +169,7 @@ module llr_output_tb;
       llr_tready <= 1'b0;
       beat_next = 0;
       held = 1'b0;
+      burst_start = 0;
       stall_left = 0;
     end else begin
       if (soft_buffer_level != 12'(soft_commit_pointer - soft_read_pointer)) begin
@@ -227,6 +229,7 @@ module llr_output_tb;
     if (!$value$plusargs("ready_percent=%d", ready_percent)) ready_percent = 70;
     if (!$value$plusargs("stall_permille=%d", stall_percent)) stall_percent = 2;
     if (!$value$plusargs("burst=%d", burst)) burst = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     burst_start = 0;
     errors = 0;
     cycle = 0;
@@ -239,6 +242,19 @@ module llr_output_tb;
       errors++;
     end
     reset = 1'b0;
+
+    // A reset in mid-traffic empties the ring and restarts the run from the first user
+    if (reset_at != 0) begin
+      repeat (reset_at) @(posedge clk);
+      $display("reset after %0d beats with %0d words held", beat_next, soft_buffer_level);
+      reset = 1'b1;
+      repeat (3) @(posedge clk);
+      if (llr_tvalid || soft_read_pointer != '0 || soft_buffer_level != '0) begin
+        $display("ERROR: not empty in reset");
+        errors++;
+      end
+      reset = 1'b0;
+    end
 
     fork
       wait (beat_next == beats && soft_read_pointer == soft_commit_pointer && user_next == users);
