@@ -1,0 +1,402 @@
+// Twiddle multiply and radix-2, 3, 4 or 5 inverse DFT butterfly on five lanes.
+module deprecoder_butterfly #(
+  parameter int TAG_WIDTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  input  logic                 issue_valid,
+  input  logic [2:0]           issue_radix,
+  input  logic [4:0]           issue_prb_count,
+  input  logic [4:0][31:0]     issue_data,      // Q in the high half
+  input  logic [3:0][7:0]      issue_index,     // twiddle exponent, below 12 M
+  input  logic [4:0][5:0]      issue_address,
+  input  logic [TAG_WIDTH-1:0] issue_tag,
+
+  output logic                 result_valid,
+  output logic [4:0]           result_enable,
+  output logic [4:0][5:0]      result_address,
+  output logic [4:0][31:0]     result_data,
+  output logic [TAG_WIDTH-1:0] result_tag,
+  output logic                 busy
+);
+
+  localparam int STAGES = 8;
+
+  // Radix-3 and radix-5 constants at 2^14
+  localparam logic signed [15:0] SIN_120 = 16'sd14189;
+  localparam logic signed [15:0] COS_72 = 16'sd5063;
+  localparam logic signed [15:0] SIN_72 = 16'sd15582;
+  localparam logic signed [15:0] COS_144 = -16'sd13255;
+  localparam logic signed [15:0] SIN_144 = 16'sd9630;
+
+  // CONTROL PIPELINE
+  logic [STAGES-1:0]                valid;
+  logic [STAGES-1:0][2:0]           radix;
+  logic [STAGES-1:0][4:0][5:0]      address;
+  logic [STAGES-1:0][TAG_WIDTH-1:0] tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-2:0], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    radix <= {radix[STAGES-2:0], issue_radix};
+    address <= {address[STAGES-2:0], issue_address};
+    tag <= {tag[STAGES-2:0], issue_tag};
+  end
+
+  assign busy = |valid;
+
+  function automatic logic signed [15:0] saturate(input logic signed [37:0] value);
+    if (value > 38'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -38'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] round_15(input logic signed [37:0] value);
+    logic signed [37:0] shifted;
+    shifted = (value + 38'sd16384) >>> 15;
+    return saturate(shifted);
+  endfunction
+
+  // QUARTER AND REMAINDER
+  logic [4:0]      quarter_prb;
+  logic [3:0][1:0] quarter;
+  logic [3:0][5:0] remainder;
+  logic [4:0][31:0] quarter_data;
+  logic [7:0]      three_m;
+
+  assign three_m = 8'({issue_prb_count, 1'b0}) + 8'(issue_prb_count);
+
+  always_ff @(posedge clk) begin
+    quarter_prb <= issue_prb_count;
+    quarter_data <= issue_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (issue_index[lane] >= 8'(3 * three_m)) begin
+        quarter[lane] <= 2'd3;
+        remainder[lane] <= 6'(issue_index[lane] - 8'(3 * three_m));
+      end else if (issue_index[lane] >= 8'(2 * three_m)) begin
+        quarter[lane] <= 2'd2;
+        remainder[lane] <= 6'(issue_index[lane] - 8'(2 * three_m));
+      end else if (issue_index[lane] >= three_m) begin
+        quarter[lane] <= 2'd1;
+        remainder[lane] <= 6'(issue_index[lane] - three_m);
+      end else begin
+        quarter[lane] <= 2'd0;
+        remainder[lane] <= 6'(issue_index[lane]);
+      end
+    end
+  end
+
+  // TWIDDLE LOOKUP
+  logic signed [15:0] table_cosine [4];
+  logic signed [15:0] table_sine [4];
+  logic signed [15:0] twiddle_re [4];
+  logic signed [15:0] twiddle_im [4];
+  logic [4:0][31:0]        twiddle_data;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_table
+    deprecoder_twiddle u_twiddle (
+      .prb_count (quarter_prb),
+      .remainder (remainder[lane]),
+      .cosine    (table_cosine[lane]),
+      .sine      (table_sine[lane])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_data <= quarter_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      case (quarter[lane])
+        2'd0: begin
+          twiddle_re[lane] <= table_cosine[lane];
+          twiddle_im[lane] <= table_sine[lane];
+        end
+        2'd1: begin
+          twiddle_re[lane] <= -table_sine[lane];
+          twiddle_im[lane] <= table_cosine[lane];
+        end
+        2'd2: begin
+          twiddle_re[lane] <= -table_cosine[lane];
+          twiddle_im[lane] <= -table_sine[lane];
+        end
+        default: begin
+          twiddle_re[lane] <= table_sine[lane];
+          twiddle_im[lane] <= -table_cosine[lane];
+        end
+      endcase
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Each 16x16 product is split on the twiddle's bytes and summed in the next stage.
+  logic signed [24:0] partial_low [4][4];
+  logic signed [23:0] partial_high [4][4];
+  logic [31:0]                  partial_lane4;
+
+  always_ff @(posedge clk) begin
+    partial_lane4 <= twiddle_data[4];
+    for (int lane = 0; lane < 4; lane++) begin
+      logic signed [15:0] sample_re;
+      logic signed [15:0] sample_im;
+      sample_re = twiddle_data[lane][15:0];
+      sample_im = twiddle_data[lane][31:16];
+      partial_low[lane][0] <= sample_re * $signed({1'b0, twiddle_re[lane][7:0]});
+      partial_low[lane][1] <= sample_im * $signed({1'b0, twiddle_im[lane][7:0]});
+      partial_low[lane][2] <= sample_re * $signed({1'b0, twiddle_im[lane][7:0]});
+      partial_low[lane][3] <= sample_im * $signed({1'b0, twiddle_re[lane][7:0]});
+      partial_high[lane][0] <= sample_re * $signed(twiddle_re[lane][15:8]);
+      partial_high[lane][1] <= sample_im * $signed(twiddle_im[lane][15:8]);
+      partial_high[lane][2] <= sample_re * $signed(twiddle_im[lane][15:8]);
+      partial_high[lane][3] <= sample_im * $signed(twiddle_re[lane][15:8]);
+    end
+  end
+
+  // PRODUCTS
+  logic signed [31:0] product [4][4];
+  logic [31:0]                  product_lane4;
+
+  always_ff @(posedge clk) begin
+    product_lane4 <= partial_lane4;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int term = 0; term < 4; term++) begin
+        product[lane][term] <= (32'(partial_high[lane][term]) <<< 8) + 32'(partial_low[lane][term]);
+      end
+    end
+  end
+
+  // TWIDDLED SAMPLES
+  logic signed [15:0] rotated_re [5];
+  logic signed [15:0] rotated_im [5];
+
+  always_ff @(posedge clk) begin
+    rotated_re[4] <= product_lane4[15:0];
+    rotated_im[4] <= product_lane4[31:16];
+    for (int lane = 0; lane < 4; lane++) begin
+      logic signed [37:0] sum_re;
+      logic signed [37:0] sum_im;
+      sum_re = 38'(product[lane][0]) - 38'(product[lane][1]) + 38'sd8192;
+      sum_im = 38'(product[lane][2]) + 38'(product[lane][3]) + 38'sd8192;
+      rotated_re[lane] <= saturate(sum_re >>> 14);
+      rotated_im[lane] <= saturate(sum_im >>> 14);
+    end
+  end
+
+  // PRE-ADDITIONS
+  // Radix 2: sum, difference. Radix 4: b0 +- b2, b1 +- b3. Radix 3: b0, b1 +- b2.
+  // Radix 5: b0, b1 +- b4, b2 +- b3.
+  logic signed [17:0] pre_re [5];
+  logic signed [17:0] pre_im [5];
+
+  always_ff @(posedge clk) begin
+    for (int term = 0; term < 5; term++) begin
+      pre_re[term] <= '0;
+      pre_im[term] <= '0;
+    end
+    case (radix[4])
+      3'd2: begin
+        pre_re[0] <= 18'(rotated_re[0]) + 18'(rotated_re[1]);
+        pre_im[0] <= 18'(rotated_im[0]) + 18'(rotated_im[1]);
+        pre_re[1] <= 18'(rotated_re[0]) - 18'(rotated_re[1]);
+        pre_im[1] <= 18'(rotated_im[0]) - 18'(rotated_im[1]);
+      end
+      3'd3: begin
+        pre_re[0] <= 18'(rotated_re[0]);
+        pre_im[0] <= 18'(rotated_im[0]);
+        pre_re[1] <= 18'(rotated_re[1]) + 18'(rotated_re[2]);
+        pre_im[1] <= 18'(rotated_im[1]) + 18'(rotated_im[2]);
+        pre_re[2] <= 18'(rotated_re[1]) - 18'(rotated_re[2]);
+        pre_im[2] <= 18'(rotated_im[1]) - 18'(rotated_im[2]);
+      end
+      3'd4: begin
+        pre_re[0] <= 18'(rotated_re[0]) + 18'(rotated_re[2]);
+        pre_im[0] <= 18'(rotated_im[0]) + 18'(rotated_im[2]);
+        pre_re[1] <= 18'(rotated_re[0]) - 18'(rotated_re[2]);
+        pre_im[1] <= 18'(rotated_im[0]) - 18'(rotated_im[2]);
+        pre_re[2] <= 18'(rotated_re[1]) + 18'(rotated_re[3]);
+        pre_im[2] <= 18'(rotated_im[1]) + 18'(rotated_im[3]);
+        pre_re[3] <= 18'(rotated_re[1]) - 18'(rotated_re[3]);
+        pre_im[3] <= 18'(rotated_im[1]) - 18'(rotated_im[3]);
+      end
+      default: begin
+        pre_re[0] <= 18'(rotated_re[0]);
+        pre_im[0] <= 18'(rotated_im[0]);
+        pre_re[1] <= 18'(rotated_re[1]) + 18'(rotated_re[4]);
+        pre_im[1] <= 18'(rotated_im[1]) + 18'(rotated_im[4]);
+        pre_re[2] <= 18'(rotated_re[1]) - 18'(rotated_re[4]);
+        pre_im[2] <= 18'(rotated_im[1]) - 18'(rotated_im[4]);
+        pre_re[3] <= 18'(rotated_re[2]) + 18'(rotated_re[3]);
+        pre_im[3] <= 18'(rotated_im[2]) + 18'(rotated_im[3]);
+        pre_re[4] <= 18'(rotated_re[2]) - 18'(rotated_re[3]);
+        pre_im[4] <= 18'(rotated_im[2]) - 18'(rotated_im[3]);
+      end
+    endcase
+  end
+
+  // CONSTANT MULTIPLIES
+  // Terms at 2^14: t0 = b0, t9 = sum of the pairs, t1..t8 the radix-5 products
+  // or the radix-3 and radix-2/4 terms in t1, t2, t3, t5.
+  logic signed [33:0] term_re [10];
+  logic signed [33:0] term_im [10];
+
+  always_ff @(posedge clk) begin
+    for (int term = 0; term < 10; term++) begin
+      term_re[term] <= '0;
+      term_im[term] <= '0;
+    end
+    term_re[0] <= 34'(pre_re[0]) <<< 14;
+    term_im[0] <= 34'(pre_im[0]) <<< 14;
+    case (radix[5])
+      3'd2: begin
+        term_re[1] <= 34'(pre_re[1]) <<< 14;
+        term_im[1] <= 34'(pre_im[1]) <<< 14;
+      end
+      3'd3: begin
+        term_re[1] <= -(34'(pre_re[1]) <<< 13);
+        term_im[1] <= -(34'(pre_im[1]) <<< 13);
+        term_re[5] <= 34'(pre_re[2]) * SIN_120;
+        term_im[5] <= 34'(pre_im[2]) * SIN_120;
+        term_re[9] <= 34'(pre_re[1]) <<< 14;
+        term_im[9] <= 34'(pre_im[1]) <<< 14;
+      end
+      3'd4: begin
+        term_re[1] <= 34'(pre_re[1]) <<< 14;
+        term_im[1] <= 34'(pre_im[1]) <<< 14;
+        term_re[2] <= 34'(pre_re[2]) <<< 14;
+        term_im[2] <= 34'(pre_im[2]) <<< 14;
+        term_re[3] <= 34'(pre_re[3]) <<< 14;
+        term_im[3] <= 34'(pre_im[3]) <<< 14;
+      end
+      default: begin
+        term_re[1] <= 34'(pre_re[1]) * COS_72;
+        term_im[1] <= 34'(pre_im[1]) * COS_72;
+        term_re[2] <= 34'(pre_re[3]) * COS_144;
+        term_im[2] <= 34'(pre_im[3]) * COS_144;
+        term_re[3] <= 34'(pre_re[1]) * COS_144;
+        term_im[3] <= 34'(pre_im[1]) * COS_144;
+        term_re[4] <= 34'(pre_re[3]) * COS_72;
+        term_im[4] <= 34'(pre_im[3]) * COS_72;
+        term_re[5] <= 34'(pre_re[2]) * SIN_72;
+        term_im[5] <= 34'(pre_im[2]) * SIN_72;
+        term_re[6] <= 34'(pre_re[4]) * SIN_144;
+        term_im[6] <= 34'(pre_im[4]) * SIN_144;
+        term_re[7] <= 34'(pre_re[2]) * SIN_144;
+        term_im[7] <= 34'(pre_im[2]) * SIN_144;
+        term_re[8] <= 34'(pre_re[4]) * SIN_72;
+        term_im[8] <= 34'(pre_im[4]) * SIN_72;
+        term_re[9] <= (34'(pre_re[1]) + 34'(pre_re[3])) <<< 14;
+        term_im[9] <= (34'(pre_im[1]) + 34'(pre_im[3])) <<< 14;
+      end
+    endcase
+  end
+
+  // PARTIAL SUMS
+  // Outputs are direct + j rotated: lane 1 = a1 + j b1, lane 2 = a2 + j b2,
+  // lane 3 = a2 - j b2, lane 4 = a1 - j b1.
+  logic signed [37:0] direct_re;
+  logic signed [37:0] direct_im;
+  logic signed [37:0] first_re;
+  logic signed [37:0] first_im;
+  logic signed [37:0] first_rotated_re;
+  logic signed [37:0] first_rotated_im;
+  logic signed [37:0] second_re;
+  logic signed [37:0] second_im;
+  logic signed [37:0] second_rotated_re;
+  logic signed [37:0] second_rotated_im;
+
+  always_ff @(posedge clk) begin
+    case (radix[6])
+      3'd2: begin
+        direct_re <= 38'(term_re[0]);
+        direct_im <= 38'(term_im[0]);
+        first_re <= 38'(term_re[1]);
+        first_im <= 38'(term_im[1]);
+        first_rotated_re <= '0;
+        first_rotated_im <= '0;
+        second_re <= '0;
+        second_im <= '0;
+        second_rotated_re <= '0;
+        second_rotated_im <= '0;
+      end
+      3'd3: begin
+        direct_re <= 38'(term_re[0]) + 38'(term_re[9]);
+        direct_im <= 38'(term_im[0]) + 38'(term_im[9]);
+        first_re <= 38'(term_re[0]) + 38'(term_re[1]);
+        first_im <= 38'(term_im[0]) + 38'(term_im[1]);
+        first_rotated_re <= 38'(term_re[5]);
+        first_rotated_im <= 38'(term_im[5]);
+        second_re <= '0;
+        second_im <= '0;
+        second_rotated_re <= '0;
+        second_rotated_im <= '0;
+      end
+      3'd4: begin
+        direct_re <= 38'(term_re[0]) + 38'(term_re[2]);
+        direct_im <= 38'(term_im[0]) + 38'(term_im[2]);
+        first_re <= 38'(term_re[1]);
+        first_im <= 38'(term_im[1]);
+        first_rotated_re <= 38'(term_re[3]);
+        first_rotated_im <= 38'(term_im[3]);
+        second_re <= 38'(term_re[0]) - 38'(term_re[2]);
+        second_im <= 38'(term_im[0]) - 38'(term_im[2]);
+        second_rotated_re <= '0;
+        second_rotated_im <= '0;
+      end
+      default: begin
+        direct_re <= 38'(term_re[0]) + 38'(term_re[9]);
+        direct_im <= 38'(term_im[0]) + 38'(term_im[9]);
+        first_re <= 38'(term_re[0]) + 38'(term_re[1]) + 38'(term_re[2]);
+        first_im <= 38'(term_im[0]) + 38'(term_im[1]) + 38'(term_im[2]);
+        first_rotated_re <= 38'(term_re[5]) + 38'(term_re[6]);
+        first_rotated_im <= 38'(term_im[5]) + 38'(term_im[6]);
+        second_re <= 38'(term_re[0]) + 38'(term_re[3]) + 38'(term_re[4]);
+        second_im <= 38'(term_im[0]) + 38'(term_im[3]) + 38'(term_im[4]);
+        second_rotated_re <= 38'(term_re[7]) - 38'(term_re[8]);
+        second_rotated_im <= 38'(term_im[7]) - 38'(term_im[8]);
+      end
+    endcase
+  end
+
+  // FINAL SUMS AND ROUNDING
+  logic [2:0] final_radix;
+
+  assign final_radix = radix[7];
+  assign result_valid = valid[7];
+  assign result_address = address[7];
+  assign result_tag = tag[7];
+
+  always_comb begin
+    result_data[0] = {round_15(direct_im), round_15(direct_re)};
+    result_data[1] = {round_15(first_im + first_rotated_re), round_15(first_re - first_rotated_im)};
+    result_data[4] = {round_15(first_im - first_rotated_re), round_15(first_re + first_rotated_im)};
+    if (final_radix == 3'd3) begin
+      result_data[2] = result_data[4];
+    end else begin
+      result_data[2] = {round_15(second_im + second_rotated_re), round_15(second_re - second_rotated_im)};
+    end
+    if (final_radix == 3'd4) begin
+      result_data[3] = result_data[4];
+    end else begin
+      result_data[3] = {round_15(second_im - second_rotated_re), round_15(second_re + second_rotated_im)};
+    end
+  end
+
+  always_comb begin
+    case (final_radix)
+      3'd2: result_enable = 5'b00011;
+      3'd3: result_enable = 5'b00111;
+      3'd4: result_enable = 5'b01111;
+      default: result_enable = 5'b11111;
+    endcase
+  end
+
+endmodule

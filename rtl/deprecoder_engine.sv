@@ -1,0 +1,603 @@
+// Inverse DFT engine: register-file batches loaded from and stored to the symbol ring.
+module deprecoder_engine #(
+  parameter int BANKS = 2
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             job_valid,
+  output logic             job_ready,
+  input  logic [6:0]       job_base,
+  input  logic [4:0]       job_prb_count,
+  output logic             symbol_done,
+
+  output logic [1:0]       ram_request,
+  output logic             ram_write,
+  output logic [6:0]       ram_address,
+  output logic [1:0][63:0] ram_write_data,
+  input  logic             ram_grant,
+  input  logic [1:0][63:0] ram_read_data,
+
+  output logic             busy
+);
+
+  localparam int ENTRIES = 32;
+  localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
+
+  localparam logic [2:0] BANK_EMPTY = 3'd0;
+  localparam logic [2:0] BANK_LOADING = 3'd1;
+  localparam logic [2:0] BANK_LOADED = 3'd2;
+  localparam logic [2:0] BANK_COMPUTING = 3'd3;
+  localparam logic [2:0] BANK_DONE = 3'd4;
+
+  // FACTOR TABLES
+  function automatic logic [2:0] radix_first(input logic [4:0] prb_count);
+    case (prb_count)
+      5'd2, 5'd6, 5'd8: return 3'd2;
+      5'd3, 5'd9, 5'd12: return 3'd3;
+      5'd4, 5'd16: return 3'd4;
+      5'd5, 5'd10, 5'd15: return 3'd5;
+      default: return 3'd1;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] radix_second(input logic [4:0] prb_count);
+    case (prb_count)
+      5'd10: return 3'd2;
+      5'd6, 5'd9, 5'd15: return 3'd3;
+      5'd8, 5'd12, 5'd16: return 3'd4;
+      default: return 3'd1;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] column_pairs(input logic [4:0] prb_count);
+    case (prb_count)
+      5'd1, 5'd2: return 3'd6;
+      5'd3, 5'd4, 5'd5: return 3'd3;
+      5'd6, 5'd8: return 3'd2;
+      default: return 3'd1;
+    endcase
+  endfunction
+
+  // Register-file position of output k of a two-stage DFT: Q (k mod P) + k div P
+  function automatic logic [4:0] position(input logic [2:0] first, input logic [2:0] second,
+                                          input logic [3:0] index);
+    logic [4:0] wide;
+    logic [4:0] factor;
+    wide = 5'(index);
+    factor = 5'(second);
+    case (first)
+      3'd2: return factor * (wide % 5'd2) + wide / 5'd2;
+      3'd3: return factor * (wide % 5'd3) + wide / 5'd3;
+      3'd4: return factor * (wide % 5'd4) + wide / 5'd4;
+      3'd5: return factor * (wide % 5'd5) + wide / 5'd5;
+      default: return wide;
+    endcase
+  endfunction
+
+  // REGISTER FILE
+  logic [31:0] register_file [BANKS][ENTRIES];
+
+  // BANK STATE
+  logic [BANKS-1:0][2:0] bank_state;
+  logic [BANK_BITS-1:0]  load_bank;
+  logic [BANK_BITS-1:0]  compute_bank;
+  logic [BANK_BITS-1:0]  store_bank;
+
+  // Batch description, written when the batch is loaded
+  logic [BANKS-1:0][6:0] bank_base;
+  logic [BANKS-1:0][4:0] bank_prb_count;
+  logic [BANKS-1:0]      bank_second_pass;
+  logic [BANKS-1:0][2:0] bank_index;        // first column pair, or row pair
+  logic [BANKS-1:0][3:0] bank_vectors;
+  logic [BANKS-1:0]      bank_last;
+
+  function automatic logic [BANK_BITS-1:0] next_bank(input logic [BANK_BITS-1:0] bank);
+    if (BANKS == 1) begin
+      return '0;
+    end
+    return bank + 1'b1;
+  endfunction
+
+  // NEXT BATCH TO LOAD
+  logic       job_loaded;      // a job is being loaded
+  logic [6:0] next_base;
+  logic [4:0] next_prb_count;
+  logic       next_second_pass;
+  logic [2:0] next_index;
+  logic [2:0] next_pairs;
+  logic [3:0] next_rows;       // row pairs of the symbol
+  logic       next_last;
+  logic [3:0] next_vectors;
+  logic       barrier_clear;
+  logic       load_possible;
+
+  assign next_pairs = column_pairs(next_prb_count);
+  assign next_rows = 4'((next_prb_count + 5'd1) >> 1);
+  assign next_last = next_second_pass && 4'(next_index) == next_rows - 4'd1;
+  assign next_vectors = next_second_pass ? (5'({next_index, 1'b1}) < next_prb_count ? 4'd2 : 4'd1)
+                                         : {next_pairs, 1'b0};
+  assign barrier_clear = !next_second_pass || next_index != 3'd0 || bank_state == '0;
+  assign load_possible = job_loaded && barrier_clear && bank_state[load_bank] == BANK_EMPTY;
+  assign job_ready = !job_loaded;
+
+  // PORT SEQUENCER
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_LOAD,
+    PORT_STORE
+  } port_state_t;
+
+  port_state_t port_state;
+  logic [3:0]  step_row;       // row pair within a column pair, or word of a row
+  logic [2:0]  step_pair;      // column pair within the batch
+  logic [4:0]  step_vector_base;
+  logic [6:0]  port_base;
+  logic [4:0]  port_prb_count;
+  logic        port_second_pass;
+  logic [2:0]  port_index;
+  logic [2:0]  port_pairs;
+  logic [3:0]  port_rows;
+  logic        port_last;
+  logic [2:0]  port_first;
+  logic [2:0]  port_second;
+  logic        step_final;
+  logic        row_pair_odd;   // the second row of the pair exists
+
+  assign port_first = port_second_pass ? 3'd3 : radix_first(port_prb_count);
+  assign port_second = port_second_pass ? 3'd4 : radix_second(port_prb_count);
+  assign row_pair_odd = port_second_pass ? 5'({port_index, 1'b1}) < port_prb_count
+                                         : 5'({step_row, 1'b1}) < port_prb_count;
+
+  always_comb begin
+    if (port_second_pass) begin
+      step_final = step_row == 4'd5;
+    end else begin
+      step_final = step_row == port_rows - 4'd1 && step_pair == port_pairs - 3'd1;
+    end
+  end
+
+  // Word address in the ring: six words a row pair
+  always_comb begin
+    if (port_second_pass) begin
+      ram_address = port_base + 7'({port_index, 2'b00} + {port_index, 1'b0}) + 7'(step_row);
+    end else begin
+      ram_address = port_base + 7'({step_row, 2'b00} + {step_row, 1'b0}) + 7'(port_index + step_pair);
+    end
+  end
+
+  assign ram_write = port_state == PORT_STORE;
+
+  always_comb begin
+    ram_request = 2'b00;
+    if (port_state != PORT_IDLE) begin
+      ram_request[0] = 1'b1;
+      ram_request[1] = port_state == PORT_STORE && port_second_pass ? 1'b1 : row_pair_odd;
+    end
+  end
+
+  // Store data: a row pair of two columns, or two output pairs of a row pair
+  logic [3:0][4:0] store_entry;
+
+  always_comb begin
+    logic [4:0] first_row;
+    logic [4:0] second_row;
+    if (port_second_pass) begin
+      first_row = position(3'd3, 3'd4, {step_row[2:0], 1'b0});
+      second_row = position(3'd3, 3'd4, {step_row[2:0], 1'b1});
+      store_entry[0] = first_row;
+      store_entry[1] = first_row + 5'd12;
+      store_entry[2] = second_row;
+      store_entry[3] = second_row + 5'd12;
+    end else begin
+      first_row = position(port_first, port_second, {step_row[2:0], 1'b0});
+      second_row = position(port_first, port_second, {step_row[2:0], 1'b1});
+      store_entry[0] = step_vector_base + first_row;
+      store_entry[1] = step_vector_base + 5'(port_prb_count) + first_row;
+      store_entry[2] = step_vector_base + second_row;
+      store_entry[3] = step_vector_base + 5'(port_prb_count) + second_row;
+    end
+  end
+
+  always_comb begin
+    ram_write_data[0] = {register_file[store_bank][store_entry[1]], register_file[store_bank][store_entry[0]]};
+    ram_write_data[1] = {register_file[store_bank][store_entry[3]], register_file[store_bank][store_entry[2]]};
+  end
+
+  // Load return, one cycle after the read
+  logic                 return_valid;
+  logic                 return_second_macro;
+  logic [3:0][4:0]      return_entry;
+  logic [BANK_BITS-1:0] return_bank;
+  logic                 return_final;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_valid <= 1'b0;
+      return_final <= 1'b0;
+    end else begin
+      return_valid <= port_state == PORT_LOAD && ram_grant;
+      return_final <= port_state == PORT_LOAD && ram_grant && step_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_second_macro <= ram_request[1];
+    return_bank <= load_bank;
+    if (port_second_pass) begin
+      return_entry[0] <= 5'({step_row, 1'b0});
+      return_entry[1] <= 5'({step_row, 1'b1});
+      return_entry[2] <= 5'({step_row, 1'b0}) + 5'd12;
+      return_entry[3] <= 5'({step_row, 1'b1}) + 5'd12;
+    end else begin
+      return_entry[0] <= step_vector_base + 5'({step_row, 1'b0});
+      return_entry[1] <= step_vector_base + 5'(port_prb_count) + 5'({step_row, 1'b0});
+      return_entry[2] <= step_vector_base + 5'({step_row, 1'b1});
+      return_entry[3] <= step_vector_base + 5'(port_prb_count) + 5'({step_row, 1'b1});
+    end
+  end
+
+  // Port state and step counters
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_state <= PORT_IDLE;
+      step_row <= '0;
+      step_pair <= '0;
+      step_vector_base <= '0;
+      load_bank <= '0;
+      store_bank <= '0;
+      job_loaded <= 1'b0;
+      next_second_pass <= 1'b0;
+      next_index <= '0;
+      symbol_done <= 1'b0;
+    end else begin
+      symbol_done <= 1'b0;
+
+      if (job_valid && job_ready) begin
+        job_loaded <= 1'b1;
+        next_second_pass <= job_prb_count == 5'd1;
+        next_index <= '0;
+      end
+
+      case (port_state)
+        PORT_IDLE: begin
+          step_row <= '0;
+          step_pair <= '0;
+          step_vector_base <= '0;
+          if (bank_state[store_bank] == BANK_DONE) begin
+            port_state <= PORT_STORE;
+          end else if (load_possible) begin
+            port_state <= PORT_LOAD;
+            if (next_last) begin
+              job_loaded <= 1'b0;
+            end
+            if (next_second_pass) begin
+              next_index <= next_index + 3'd1;
+            end else if (next_index + next_pairs == 3'd6) begin
+              next_second_pass <= 1'b1;
+              next_index <= '0;
+            end else begin
+              next_index <= next_index + next_pairs;
+            end
+          end
+        end
+        default: begin
+          if (ram_grant) begin
+            if (step_final) begin
+              port_state <= PORT_IDLE;
+              if (port_state == PORT_LOAD) begin
+                load_bank <= next_bank(load_bank);
+              end else begin
+                store_bank <= next_bank(store_bank);
+                symbol_done <= port_last;
+              end
+            end else if (port_second_pass) begin
+              step_row <= step_row + 4'd1;
+            end else if (step_row == port_rows - 4'd1) begin
+              step_row <= '0;
+              step_pair <= step_pair + 3'd1;
+              step_vector_base <= step_vector_base + 5'({port_prb_count, 1'b0});
+            end else begin
+              step_row <= step_row + 4'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Port context: the batch being loaded or stored
+  always_ff @(posedge clk) begin
+    if (port_state == PORT_IDLE) begin
+      if (bank_state[store_bank] == BANK_DONE) begin
+        port_base <= bank_base[store_bank];
+        port_prb_count <= bank_prb_count[store_bank];
+        port_second_pass <= bank_second_pass[store_bank];
+        port_index <= bank_index[store_bank];
+        port_pairs <= column_pairs(bank_prb_count[store_bank]);
+        port_rows <= 4'((bank_prb_count[store_bank] + 5'd1) >> 1);
+        port_last <= bank_last[store_bank];
+      end else begin
+        port_base <= next_base;
+        port_prb_count <= next_prb_count;
+        port_second_pass <= next_second_pass;
+        port_index <= next_index;
+        port_pairs <= next_pairs;
+        port_rows <= next_rows;
+        port_last <= next_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      next_base <= job_base;
+      next_prb_count <= job_prb_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_state == PORT_IDLE && bank_state[store_bank] != BANK_DONE && load_possible) begin
+      bank_base[load_bank] <= next_base;
+      bank_prb_count[load_bank] <= next_prb_count;
+      bank_second_pass[load_bank] <= next_second_pass;
+      bank_index[load_bank] <= next_index;
+      bank_vectors[load_bank] <= next_vectors;
+      bank_last[load_bank] <= next_last;
+    end
+  end
+
+  // COMPUTE SEQUENCER
+  typedef enum logic [1:0] {
+    COMPUTE_IDLE,
+    COMPUTE_FIRST,
+    COMPUTE_SECOND
+  } compute_state_t;
+
+  compute_state_t compute_state;
+  logic [4:0]     compute_prb_count;
+  logic           compute_second_pass;
+  logic [2:0]     compute_first;        // radix of stage A
+  logic [2:0]     compute_second;       // radix of stage B
+  logic [3:0]     compute_vectors;
+  logic [2:0]     compute_row_pair;
+  logic [4:0]     vector_stride;
+  logic [3:0]     vector;
+  logic [4:0]     vector_base;
+  logic [2:0]     butterfly;
+  logic [4:0]     butterfly_offset;     // j in stage A, Q j in stage B
+  logic [7:0]     twiddle_step;
+  logic [7:0]     twiddle_offset;
+  logic [3:0]     first_done;           // vectors whose stage A is written back
+  logic           issue;
+  logic           issue_last_butterfly;
+  logic           issue_last_vector;
+  logic           stage_b_follows;
+
+  assign stage_b_follows = compute_second > 3'd1;
+  assign issue_last_butterfly = compute_state == COMPUTE_FIRST ? butterfly == compute_second - 3'd1
+                                                               : butterfly == compute_first - 3'd1;
+  assign issue_last_vector = vector == compute_vectors - 4'd1;
+  assign issue = compute_state == COMPUTE_FIRST
+              || (compute_state == COMPUTE_SECOND && first_done > vector);
+
+  // Butterfly tags: write-back of a vector's stage A, end of the batch
+  localparam int TAG_WIDTH = 2;
+  logic [TAG_WIDTH-1:0] result_tag;
+  logic                 result_valid;
+  logic [4:0]           result_enable;
+  logic [4:0][5:0]      result_address;
+  logic [4:0][31:0]     result_data;
+  logic                 butterfly_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compute_state <= COMPUTE_IDLE;
+      compute_bank <= '0;
+      vector <= '0;
+      butterfly <= '0;
+      first_done <= '0;
+    end else begin
+      if (result_valid && result_tag[0]) begin
+        first_done <= first_done + 4'd1;
+      end
+
+      case (compute_state)
+        COMPUTE_IDLE: begin
+          vector <= '0;
+          butterfly <= '0;
+          first_done <= '0;
+          if (bank_state[compute_bank] == BANK_LOADED) begin
+            compute_state <= COMPUTE_FIRST;
+          end
+        end
+        COMPUTE_FIRST: begin
+          if (issue_last_butterfly) begin
+            butterfly <= '0;
+            if (issue_last_vector) begin
+              vector <= '0;
+              if (stage_b_follows) begin
+                compute_state <= COMPUTE_SECOND;
+              end else begin
+                compute_state <= COMPUTE_IDLE;
+                compute_bank <= next_bank(compute_bank);
+              end
+            end else begin
+              vector <= vector + 4'd1;
+            end
+          end else begin
+            butterfly <= butterfly + 3'd1;
+          end
+        end
+        default: begin
+          if (issue) begin
+            if (issue_last_butterfly) begin
+              butterfly <= '0;
+              if (issue_last_vector) begin
+                vector <= '0;
+                compute_state <= COMPUTE_IDLE;
+                compute_bank <= next_bank(compute_bank);
+              end else begin
+                vector <= vector + 4'd1;
+              end
+            end else begin
+              butterfly <= butterfly + 3'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Batch context and offsets
+  always_ff @(posedge clk) begin
+    if (compute_state == COMPUTE_IDLE) begin
+      compute_prb_count <= bank_prb_count[compute_bank];
+      compute_second_pass <= bank_second_pass[compute_bank];
+      compute_first <= bank_second_pass[compute_bank] ? 3'd3 : radix_first(bank_prb_count[compute_bank]);
+      compute_second <= bank_second_pass[compute_bank] ? 3'd4 : radix_second(bank_prb_count[compute_bank]);
+      compute_vectors <= bank_vectors[compute_bank];
+      compute_row_pair <= bank_index[compute_bank];
+      vector_stride <= bank_second_pass[compute_bank] ? 5'd12 : bank_prb_count[compute_bank];
+      vector_base <= '0;
+      butterfly_offset <= '0;
+      twiddle_offset <= '0;
+    end else if (issue) begin
+      if (issue_last_butterfly) begin
+        butterfly_offset <= '0;
+        twiddle_offset <= '0;
+        vector_base <= issue_last_vector ? '0 : vector_base + vector_stride;
+      end else begin
+        butterfly_offset <= butterfly_offset + (compute_state == COMPUTE_FIRST ? 5'd1 : 5'(compute_second));
+        twiddle_offset <= twiddle_offset + twiddle_increment;
+      end
+    end
+  end
+
+  // Twiddle exponents: lane l gets l * twiddle_step + twiddle_offset
+  logic [3:0] row_index;       // k1 of the second pass
+  logic [7:0] twiddle_increment;
+
+  assign row_index = {compute_row_pair, 1'b0} + vector;
+
+  always_comb begin
+    twiddle_step = '0;
+    twiddle_increment = '0;
+    if (compute_second_pass) begin
+      if (compute_state == COMPUTE_FIRST) begin
+        twiddle_step = 8'({row_index, 2'b00});
+        twiddle_increment = 8'(row_index);
+      end else begin
+        twiddle_step = 8'(compute_prb_count) * 8'(butterfly);
+      end
+    end else if (compute_state == COMPUTE_SECOND) begin
+      twiddle_step = 8'd12 * 8'(butterfly);
+    end
+  end
+
+  // ISSUE
+  logic            issue_valid;
+  logic [2:0]      issue_radix;
+  logic [4:0]      issue_prb_count;
+  logic [4:0][31:0] issue_data;
+  logic [3:0][7:0] issue_index;
+  logic [4:0][5:0] issue_address;
+  logic [TAG_WIDTH-1:0] issue_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_radix <= compute_state == COMPUTE_FIRST ? compute_first : compute_second;
+    issue_prb_count <= compute_prb_count;
+    issue_tag[0] <= compute_state == COMPUTE_FIRST && stage_b_follows && issue_last_butterfly;
+    issue_tag[1] <= issue_last_butterfly && issue_last_vector
+                 && (compute_state == COMPUTE_SECOND || !stage_b_follows);
+    for (int lane = 0; lane < 5; lane++) begin
+      logic [4:0] entry;
+      if (compute_state == COMPUTE_FIRST) begin
+        entry = vector_base + 5'(compute_second * 3'(lane)) + butterfly_offset;
+      end else begin
+        entry = vector_base + 5'(lane) + butterfly_offset;
+      end
+      issue_data[lane] <= register_file[compute_bank][entry];
+      issue_address[lane] <= {1'(compute_bank), entry};
+      if (lane < 4) begin
+        issue_index[lane] <= 8'(twiddle_step * 8'(lane)) + twiddle_offset;
+      end
+    end
+  end
+
+  deprecoder_butterfly #(.TAG_WIDTH(TAG_WIDTH)) u_butterfly (
+    .clk             (clk),
+    .reset           (reset),
+    .issue_valid     (issue_valid),
+    .issue_radix     (issue_radix),
+    .issue_prb_count (issue_prb_count),
+    .issue_data      (issue_data),
+    .issue_index     (issue_index),
+    .issue_address   (issue_address),
+    .issue_tag       (issue_tag),
+    .result_valid    (result_valid),
+    .result_enable   (result_enable),
+    .result_address  (result_address),
+    .result_data     (result_data),
+    .result_tag      (result_tag),
+    .busy            (butterfly_busy)
+  );
+
+  // REGISTER FILE WRITES
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      for (int lane = 0; lane < 5; lane++) begin
+        if (result_enable[lane]) begin
+          register_file[BANK_BITS'(result_address[lane][5])][result_address[lane][4:0]] <= result_data[lane];
+        end
+      end
+    end
+    if (return_valid) begin
+      register_file[return_bank][return_entry[0]] <= ram_read_data[0][31:0];
+      register_file[return_bank][return_entry[1]] <= ram_read_data[0][63:32];
+      if (return_second_macro) begin
+        register_file[return_bank][return_entry[2]] <= ram_read_data[1][31:0];
+        register_file[return_bank][return_entry[3]] <= ram_read_data[1][63:32];
+      end
+    end
+  end
+
+  // BANK STATE UPDATES
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_state <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (port_state == PORT_IDLE && bank_state[store_bank] != BANK_DONE && load_possible
+            && BANK_BITS'(bank) == load_bank) begin
+          bank_state[bank] <= BANK_LOADING;
+        end
+        if (return_final && BANK_BITS'(bank) == return_bank) begin
+          bank_state[bank] <= BANK_LOADED;
+        end
+        if (compute_state == COMPUTE_IDLE && bank_state[compute_bank] == BANK_LOADED
+            && BANK_BITS'(bank) == compute_bank) begin
+          bank_state[bank] <= BANK_COMPUTING;
+        end
+        if (result_valid && result_tag[1] && BANK_BITS'(bank) == BANK_BITS'(result_address[0][5])) begin
+          bank_state[bank] <= BANK_DONE;
+        end
+        if (port_state == PORT_STORE && ram_grant && step_final && BANK_BITS'(bank) == store_bank) begin
+          bank_state[bank] <= BANK_EMPTY;
+        end
+      end
+    end
+  end
+
+  assign busy = port_state != PORT_IDLE || compute_state != COMPUTE_IDLE || bank_state != '0
+             || return_valid || butterfly_busy || job_loaded || symbol_done;
+
+endmodule
