@@ -31,7 +31,7 @@ module demapper_scrambler (
 
   // GENERATOR
   // The next user's generator is positioned while the queue still holds the
-  // tail of the current user, so the queue must cover the 17 positioning cycles.
+  // tail of the current user, so the queue must cover the 16 positioning cycles.
   gold_sequence #(
     .BITS_PER_CYCLE (STEP_BITS)
   ) u_gold_sequence (
