@@ -33,40 +33,29 @@ module dmrs_generator
     .gated_clk   (gated_clk)
   );
 
-  // GOLD SEQUENCES
-  logic [1:0]       gold_start;
-  logic [1:0][30:0] gold_c_init;
-  logic [1:0][14:0] gold_offset;
+  // GOLD SEQUENCE
+  logic             gold_start;
+  logic             gold_target;
+  logic [30:0]      gold_c_init;
+  logic [14:0]      gold_offset;
   logic [1:0]       gold_ready;
   logic [1:0][1:0]  gold_bits;
   logic [1:0]       setup_advance;
   logic [1:0]       stream_advance;
   logic [1:0]       gold_streaming;
 
-  gold_sequence #(
+  gold_sequence_pair #(
     .BITS_PER_CYCLE (2)
-  ) u_gold0 (
+  ) u_gold (
     .clk     (gated_clk),
     .reset   (reset),
-    .start   (gold_start[0]),
-    .c_init  (gold_c_init[0]),
-    .offset  (gold_offset[0]),
-    .ready   (gold_ready[0]),
-    .advance (setup_advance[0] | stream_advance[0]),
-    .bits    (gold_bits[0])
-  );
-
-  gold_sequence #(
-    .BITS_PER_CYCLE (2)
-  ) u_gold1 (
-    .clk     (gated_clk),
-    .reset   (reset),
-    .start   (gold_start[1]),
-    .c_init  (gold_c_init[1]),
-    .offset  (gold_offset[1]),
-    .ready   (gold_ready[1]),
-    .advance (setup_advance[1] | stream_advance[1]),
-    .bits    (gold_bits[1])
+    .start   (gold_start),
+    .target  (gold_target),
+    .c_init  (gold_c_init),
+    .offset  (gold_offset),
+    .ready   (gold_ready),
+    .advance (setup_advance | stream_advance),
+    .bits    (gold_bits)
   );
 
   // SET-UP
@@ -80,9 +69,10 @@ module dmrs_generator
   logic [4:0]  context_group;
   logic [7:0]  context_prime;
   logic [11:0] context_denominator;
-  logic [11:0] context_shift_step;
-  logic [11:0] context_root_step;
-  logic [15:0] context_reciprocal;
+  logic [9:0]  context_shift_turns;
+  logic [11:0] context_shift_fraction;
+  logic [9:0]  context_root_turns;
+  logic [11:0] context_root_fraction;
 
   dmrs_generator_setup u_setup (
     .clk                 (gated_clk),
@@ -93,6 +83,7 @@ module dmrs_generator
     .start_descriptor    (dmrs_start_descriptor),
     .start_symbol        (dmrs_start_symbol),
     .gold_start          (gold_start),
+    .gold_target         (gold_target),
     .gold_c_init         (gold_c_init),
     .gold_offset         (gold_offset),
     .gold_ready          (gold_ready),
@@ -109,9 +100,10 @@ module dmrs_generator
     .context_group       (context_group),
     .context_prime       (context_prime),
     .context_denominator (context_denominator),
-    .context_shift_step  (context_shift_step),
-    .context_root_step   (context_root_step),
-    .context_reciprocal  (context_reciprocal),
+    .context_shift_turns    (context_shift_turns),
+    .context_shift_fraction (context_shift_fraction),
+    .context_root_turns     (context_root_turns),
+    .context_root_fraction  (context_root_fraction),
     .busy                (setup_busy)
   );
 
@@ -129,9 +121,10 @@ module dmrs_generator
     .context_group       (context_group),
     .context_prime       (context_prime),
     .context_denominator (context_denominator),
-    .context_shift_step  (context_shift_step),
-    .context_root_step   (context_root_step),
-    .context_reciprocal  (context_reciprocal),
+    .context_shift_turns    (context_shift_turns),
+    .context_shift_fraction (context_shift_fraction),
+    .context_root_turns     (context_root_turns),
+    .context_root_fraction  (context_root_fraction),
     .gold_bits           (gold_bits),
     .gold_advance        (stream_advance),
     .gold_streaming      (gold_streaming),

@@ -13,9 +13,10 @@ module dmrs_generator_setup
   input  logic [3:0]       start_symbol,
 
   // GOLD SEQUENCES
-  output logic [1:0]       gold_start,
-  output logic [1:0][30:0] gold_c_init,
-  output logic [1:0][14:0] gold_offset,
+  output logic             gold_start,
+  output logic             gold_target,
+  output logic [30:0]      gold_c_init,
+  output logic [14:0]      gold_offset,
   input  logic [1:0]       gold_ready,
   input  logic [1:0][1:0]  gold_bits,
   output logic [1:0]       gold_advance,
@@ -32,9 +33,10 @@ module dmrs_generator_setup
   output logic [4:0]       context_group,
   output logic [7:0]       context_prime,
   output logic [11:0]      context_denominator,
-  output logic [11:0]      context_shift_step,
-  output logic [11:0]      context_root_step,
-  output logic [15:0]      context_reciprocal,
+  output logic [9:0]       context_shift_turns,
+  output logic [11:0]      context_shift_fraction,
+  output logic [9:0]       context_root_turns,
+  output logic [11:0]      context_root_fraction,
 
   output logic             busy
 );
@@ -42,22 +44,31 @@ module dmrs_generator_setup
   localparam int DERIVE_CYCLES = 3;
   localparam int READ_CYCLES = 4;
   localparam int PARAMETER_CYCLES = 8;
+  localparam int DIVIDE_CYCLES = 10;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     DERIVE,
     LAUNCH,
     POSITION,
+    HOP,
+    SHIFT,
     READ,
     PARAMETERS,
+    DIVIDE,
     DONE
   } state_t;
 
   state_t     state;
   logic [3:0] countdown;
+  logic [2:0] hop_reads;
   logic       launch;
+  logic       start_format2;
+  logic       start_hop;
+  logic       start_shift;
+  logic       need_hop;
   logic       gold_select;
-  logic       positioned;
+  logic       table_mode;           // M of 1 or 2, tabulated base sequence
 
   // CAPTURED REQUEST
   logic [1:0]  format;
@@ -97,6 +108,7 @@ module dmrs_generator_setup
     if (reset) begin
       state <= IDLE;
       countdown <= '0;
+      hop_reads <= '0;
       gold_select <= 1'b0;
     end else begin
       case (state)
@@ -113,14 +125,33 @@ module dmrs_generator_setup
           end
         end
         LAUNCH: begin
-          if (launch) begin
+          if (start_format2) begin
             state <= POSITION;
-            gold_select <= (format == FORMAT_2) && gold_streaming[0];
+            gold_select <= gold_target;
+          end else if (start_hop) begin
+            state <= HOP;
+          end else if (start_shift) begin
+            state <= SHIFT;
+            hop_reads <= '0;
           end
         end
         POSITION: begin
-          if (positioned) begin
-            state <= (format == FORMAT_2) ? DONE : READ;
+          if (gold_ready[gold_select]) begin
+            state <= DONE;
+          end
+        end
+        HOP: begin
+          if (start_shift) begin
+            state <= SHIFT;
+            hop_reads <= '0;
+          end
+        end
+        SHIFT: begin
+          if (hop_reads != 3'(READ_CYCLES)) begin
+            hop_reads <= hop_reads + 3'd1;
+          end
+          if (gold_ready[1]) begin
+            state <= READ;
             countdown <= 4'(READ_CYCLES - 1);
           end
         end
@@ -132,6 +163,13 @@ module dmrs_generator_setup
           end
         end
         PARAMETERS: begin
+          countdown <= countdown - 4'd1;
+          if (countdown == '0) begin
+            state <= table_mode ? DONE : DIVIDE;
+            countdown <= 4'(DIVIDE_CYCLES - 1);
+          end
+        end
+        DIVIDE: begin
           countdown <= countdown - 4'd1;
           if (countdown == '0) begin
             state <= DONE;
@@ -153,20 +191,18 @@ module dmrs_generator_setup
   assign context_valid = (state == DONE);
   assign busy = (state != IDLE);
 
-  // Format 2 takes the instance that the stream does not hold. Formats 3 and
-  // 4 need both, so they wait for a format 2 stream to finish.
-  always_comb begin
-    if (format == FORMAT_2) begin
-      launch = (state == LAUNCH) && !(gold_streaming[0] && gold_streaming[1]);
-      gold_start = {launch && gold_streaming[0], launch && !gold_streaming[0]};
-    end else begin
-      launch = (state == LAUNCH) && (gold_streaming == 2'b00);
-      gold_start = {launch, launch};
-    end
-  end
-
-  assign positioned = (format == FORMAT_2) ? gold_ready[gold_select] : (gold_ready == 2'b11);
-  assign gold_advance = (state == READ) ? 2'b11 : 2'b00;
+  // ENGINE STARTS
+  // Format 2 loads the position that the stream does not hold. Formats 3 and
+  // 4 load the hopping value into position 0 and then the cyclic shift into
+  // position 1, so they wait for a format 2 stream to finish.
+  assign need_hop = (group_hopping == HOPPING_GROUP) || (group_hopping == HOPPING_SEQUENCE && prb_count >= 5'd6);
+  assign launch = (state == LAUNCH) && ((format == FORMAT_2) ? !(gold_streaming[0] && gold_streaming[1]) : (gold_streaming == 2'b00));
+  assign start_format2 = launch && (format == FORMAT_2);
+  assign start_hop = launch && (format != FORMAT_2) && need_hop;
+  assign start_shift = (launch && (format != FORMAT_2) && !need_hop) || (state == HOP && gold_ready[0]);
+  assign gold_start = start_format2 || start_hop || start_shift;
+  assign gold_target = start_format2 ? gold_streaming[0] : start_shift;
+  assign gold_advance = {state == READ, state == SHIFT && hop_reads != 3'(READ_CYCLES)};
 
   // DERIVED QUANTITIES
   logic [3:0]  relative_symbol;
@@ -213,20 +249,17 @@ module dmrs_generator_setup
   // sequence hopping 1 bit of 32 floor(n_ID / 30) + n_ID mod 30 from 2 n_s + n_hop.
   always_comb begin
     if (format == FORMAT_2) begin
-      gold_c_init[0] = {scrambling_product, dmrs_id, 1'b0};
-      gold_offset[0] = {3'b0, prb_first, 3'b0};
-      gold_c_init[1] = gold_c_init[0];
-      gold_offset[1] = gold_offset[0];
+      gold_c_init = {scrambling_product, dmrs_id, 1'b0};
+      gold_offset = {3'b0, prb_first, 3'b0};
+    end else if (start_shift) begin
+      gold_c_init = {21'b0, identity};
+      gold_offset = shift_offset;
+    end else if (group_hopping == HOPPING_SEQUENCE) begin
+      gold_c_init = {20'b0, identity_quotient, identity_remainder};
+      gold_offset = {6'b0, slot, n_hop};
     end else begin
-      if (group_hopping == HOPPING_SEQUENCE) begin
-        gold_c_init[0] = {20'b0, identity_quotient, identity_remainder};
-        gold_offset[0] = {6'b0, slot, n_hop};
-      end else begin
-        gold_c_init[0] = {25'b0, identity_quotient};
-        gold_offset[0] = {3'b0, slot, n_hop, 3'b0};
-      end
-      gold_c_init[1] = {21'b0, identity};
-      gold_offset[1] = shift_offset;
+      gold_c_init = {25'b0, identity_quotient};
+      gold_offset = {3'b0, slot, n_hop, 3'b0};
     end
   end
 
@@ -235,33 +268,36 @@ module dmrs_generator_setup
   logic [7:0] shift_value;
 
   always_ff @(posedge clk) begin
-    if (state == READ) begin
+    if (gold_advance[0]) begin
       hop_value <= {gold_bits[0], hop_value[7:2]};
+    end
+    if (gold_advance[1]) begin
       shift_value <= {gold_bits[1], shift_value[7:2]};
     end
   end
 
   // SEQUENCE PARAMETERS
   // A chain of registers recomputed every cycle, settled after PARAMETER_CYCLES.
+  // Phase steps are kept as 1024 / denominator turn (turns) plus a remainder
+  // in 1 / (1024 denominator) turn (fraction), so that the stream rounds to
+  // the table address exactly without a multiplier.
   logic [3:0]  hop_quotient;
   logic [4:0]  shift_quotient;
   logic [3:0]  m0;
-  logic        table_mode;
-  logic [7:0]  prime;
-  logic [11:0] denominator;
-  logic [15:0] reciprocal;
+  logic [7:0]  prime;              // N_ZC, 2 for the tabulated sequences
+  logic [11:0] denominator;        // 12 N_ZC, or 24
   logic [4:0]  f_gh;
   logic [3:0]  shift_remainder;
   logic        base_v;
   logic [4:0]  group;
   logic [3:0]  cyclic_shift;
   logic [12:0] root_product;
-  logic [11:0] shift_step;
+  logic [9:0]  shift_turns;
+  logic [11:0] shift_fraction;
   logic [8:0]  root_quotient;
   logic [7:0]  root_half;
   logic        root_odd;
   logic [7:0]  root;
-  logic [11:0] root_step;
   logic [16:0] hop_scaled;
   logic [16:0] shift_scaled;
   logic [5:0]  group_sum;
@@ -298,21 +334,21 @@ module dmrs_generator_setup
     shift_quotient <= shift_scaled[16:12];
     table_mode <= (prb_count <= 5'd2);
     case (prb_count)
-      5'd3:    begin prime <= 8'd31;  denominator <= 12'd372;  reciprocal <= 16'd45100; end
-      5'd4:    begin prime <= 8'd47;  denominator <= 12'd564;  reciprocal <= 16'd29747; end
-      5'd5:    begin prime <= 8'd59;  denominator <= 12'd708;  reciprocal <= 16'd23697; end
-      5'd6:    begin prime <= 8'd71;  denominator <= 12'd852;  reciprocal <= 16'd19692; end
-      5'd7:    begin prime <= 8'd83;  denominator <= 12'd996;  reciprocal <= 16'd16845; end
-      5'd8:    begin prime <= 8'd89;  denominator <= 12'd1068; reciprocal <= 16'd15709; end
-      5'd9:    begin prime <= 8'd107; denominator <= 12'd1284; reciprocal <= 16'd13066; end
-      5'd10:   begin prime <= 8'd113; denominator <= 12'd1356; reciprocal <= 16'd12373; end
-      5'd11:   begin prime <= 8'd131; denominator <= 12'd1572; reciprocal <= 16'd10673; end
-      5'd12:   begin prime <= 8'd139; denominator <= 12'd1668; reciprocal <= 16'd10058; end
-      5'd13:   begin prime <= 8'd151; denominator <= 12'd1812; reciprocal <= 16'd9259;  end
-      5'd14:   begin prime <= 8'd167; denominator <= 12'd2004; reciprocal <= 16'd8372;  end
-      5'd15:   begin prime <= 8'd179; denominator <= 12'd2148; reciprocal <= 16'd7811;  end
-      5'd16:   begin prime <= 8'd191; denominator <= 12'd2292; reciprocal <= 16'd7320;  end
-      default: begin prime <= 8'd2;   denominator <= 12'd24;   reciprocal <= 16'd0;     end
+      5'd3:    begin prime <= 8'd31;  denominator <= 12'd372;  end
+      5'd4:    begin prime <= 8'd47;  denominator <= 12'd564;  end
+      5'd5:    begin prime <= 8'd59;  denominator <= 12'd708;  end
+      5'd6:    begin prime <= 8'd71;  denominator <= 12'd852;  end
+      5'd7:    begin prime <= 8'd83;  denominator <= 12'd996;  end
+      5'd8:    begin prime <= 8'd89;  denominator <= 12'd1068; end
+      5'd9:    begin prime <= 8'd107; denominator <= 12'd1284; end
+      5'd10:   begin prime <= 8'd113; denominator <= 12'd1356; end
+      5'd11:   begin prime <= 8'd131; denominator <= 12'd1572; end
+      5'd12:   begin prime <= 8'd139; denominator <= 12'd1668; end
+      5'd13:   begin prime <= 8'd151; denominator <= 12'd1812; end
+      5'd14:   begin prime <= 8'd167; denominator <= 12'd2004; end
+      5'd15:   begin prime <= 8'd179; denominator <= 12'd2148; end
+      5'd16:   begin prime <= 8'd191; denominator <= 12'd2292; end
+      default: begin prime <= 8'd2;   denominator <= 12'd24;   end
     endcase
 
     f_gh <= (group_hopping == HOPPING_GROUP) ? 5'(hop_value - ({hop_quotient, 5'b0} - {3'b0, hop_quotient, 1'b0})) : 5'd0;
@@ -322,8 +358,23 @@ module dmrs_generator_setup
     group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
     cyclic_shift <= (shift_sum >= 5'd12) ? 4'(shift_sum - 5'd12) : shift_sum[3:0];
 
+    // alpha n advances N k / 12 N turn a value: floor(256 k / 3) turns and
+    // 4 N (k mod 3) fraction
     root_product <= {5'b0, prime} * ({8'b0, group} + 13'd1);
-    shift_step <= (table_mode ? 12'd2 : {4'b0, prime}) * {8'b0, cyclic_shift};
+    case (cyclic_shift)
+      4'd0:    begin shift_turns <= 10'd0;   shift_fraction <= 12'd0;               end
+      4'd1:    begin shift_turns <= 10'd85;  shift_fraction <= {2'b0, prime, 2'b0}; end
+      4'd2:    begin shift_turns <= 10'd170; shift_fraction <= {1'b0, prime, 3'b0}; end
+      4'd3:    begin shift_turns <= 10'd256; shift_fraction <= 12'd0;               end
+      4'd4:    begin shift_turns <= 10'd341; shift_fraction <= {2'b0, prime, 2'b0}; end
+      4'd5:    begin shift_turns <= 10'd426; shift_fraction <= {1'b0, prime, 3'b0}; end
+      4'd6:    begin shift_turns <= 10'd512; shift_fraction <= 12'd0;               end
+      4'd7:    begin shift_turns <= 10'd597; shift_fraction <= {2'b0, prime, 2'b0}; end
+      4'd8:    begin shift_turns <= 10'd682; shift_fraction <= {1'b0, prime, 3'b0}; end
+      4'd9:    begin shift_turns <= 10'd768; shift_fraction <= 12'd0;               end
+      4'd10:   begin shift_turns <= 10'd853; shift_fraction <= {2'b0, prime, 2'b0}; end
+      default: begin shift_turns <= 10'd938; shift_fraction <= {1'b0, prime, 3'b0}; end
+    endcase
 
     root_quotient <= root_scaled[27:19];
 
@@ -331,8 +382,30 @@ module dmrs_generator_setup
     root_odd <= root_quotient[0];
 
     root <= (root_signed == prime) ? 8'd0 : root_signed;
+  end
 
-    root_step <= {1'b0, root, 3'b0} + {2'b0, root, 2'b0};
+  // ROOT STEP
+  // 12 q / 12 N turn a value is 1024 q / N in 1 / 1024 turn. Restoring
+  // division, one quotient bit a cycle.
+  logic [9:0] root_turns;
+  logic [7:0] division_remainder;
+  logic [8:0] division_trial;
+
+  assign division_trial = {division_remainder, 1'b0} - {1'b0, prime};
+
+  always_ff @(posedge clk) begin
+    if (state == PARAMETERS) begin
+      division_remainder <= root;
+      root_turns <= '0;
+    end else if (state == DIVIDE) begin
+      if (division_trial[8]) begin
+        division_remainder <= {division_remainder[6:0], 1'b0};
+        root_turns <= {root_turns[8:0], 1'b0};
+      end else begin
+        division_remainder <= division_trial[7:0];
+        root_turns <= {root_turns[8:0], 1'b1};
+      end
+    end
   end
 
   // CONTEXT
@@ -344,8 +417,9 @@ module dmrs_generator_setup
   assign context_group = group;
   assign context_prime = prime;
   assign context_denominator = denominator;
-  assign context_shift_step = shift_step;
-  assign context_root_step = root_step;
-  assign context_reciprocal = reciprocal;
+  assign context_shift_turns = shift_turns;
+  assign context_shift_fraction = shift_fraction;
+  assign context_root_turns = root_turns;
+  assign context_root_fraction = {1'b0, division_remainder, 3'b0} + {2'b0, division_remainder, 2'b0};
 
 endmodule

@@ -10,7 +10,6 @@ SLOT_SYMBOLS = 14
 # PHASE TO I/Q
 ADDRESS_BITS = 10               # table addresses per turn: 1024
 OCTANT = 1 << (ADDRESS_BITS - 3)
-SCALE_SHIFT = 14                # address = (phase * reciprocal + 2^13) >> 14
 
 # CONSTANT DIVISIONS AS MULTIPLY AND SHIFT
 # (value * factor) >> shift equals value // divisor over the stated range
@@ -105,11 +104,6 @@ def largest_prime_below(limit):
     raise ValueError(limit)
 
 
-def reciprocal(denominator):
-    """Table-address scale for a ZC phase denominator of 12 N_ZC."""
-    return ((1 << (ADDRESS_BITS + SCALE_SHIFT)) + denominator // 2) // denominator
-
-
 def symbol_hop(descriptor, symbol):
     return dsc.hop_of_symbol(descriptor, (symbol - descriptor.start_symbol) % 16)
 
@@ -167,10 +161,8 @@ def low_papr_phases(prb_count, u, v, shift):
 
 def table_address(numerator, denominator):
     """Round half up of numerator / denominator turns to 1 / 1024 turn."""
-    if denominator == 24:
-        return ((numerator << (ADDRESS_BITS + 1)) + 24) // 48 % (1 << ADDRESS_BITS)
-    scaled = numerator * reciprocal(denominator) + (1 << (SCALE_SHIFT - 1))
-    return (scaled >> SCALE_SHIFT) % (1 << ADDRESS_BITS)
+    scaled = (numerator << (ADDRESS_BITS + 1)) + denominator
+    return scaled // (2 * denominator) % (1 << ADDRESS_BITS)
 
 
 # COSINE AND SINE OF THE FIRST OCTANT, entries 0 to 128

@@ -7,7 +7,7 @@ from model.bluebottle import descriptor as dsc
 from model.bluebottle import dmrs
 from model.bluebottle.gold import gold_bits
 
-ERROR_BOUND = 56                  # LSB at 2^14, Euclidean
+ERROR_BOUND = 51                  # LSB at 2^14, Euclidean
 PRB_COUNTS = (1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16)
 
 
@@ -171,7 +171,7 @@ class ArithmeticTest(unittest.TestCase):
             denominator = 12 * dmrs.largest_prime_below(12 * prb_count)
             for numerator in range(denominator):
                 error = dmrs.table_address(numerator, denominator) - numerator * 1024 / denominator
-                self.assertLessEqual(abs((error + 512) % 1024 - 512), 0.55)
+                self.assertLessEqual(abs((error + 512) % 1024 - 512), 0.5)
         for numerator in range(24):
             self.assertEqual(dmrs.table_address(numerator, 24), math.floor(numerator * 1024 / 24 + 0.5))
 

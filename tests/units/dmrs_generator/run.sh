@@ -3,7 +3,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-/var/cache/bluebottle_build/dmrs_generator}/dmrs_generator
 vectors=${VECTORS:-$root/tests/cases/dmrs_generator/references.txt}
-rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/clock_gate.sv $root/rtl/gold_sequence.sv $root/rtl/dmrs_generator_phi_table.sv
+rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/clock_gate.sv $root/rtl/gold_sequence_pair.sv $root/rtl/dmrs_generator_phi_table.sv
   $root/rtl/dmrs_generator_unit_table.sv $root/rtl/dmrs_generator_setup.sv $root/rtl/dmrs_generator_stream.sv
   $root/rtl/dmrs_generator.sv"
 mkdir -p "$build"

@@ -1,0 +1,161 @@
+// Gold sequence generator with one jump-ahead engine and two running positions.
+module gold_sequence_pair #(
+  parameter int BITS_PER_CYCLE = 2
+) (
+  input  logic                           clk,
+  input  logic                           reset,
+  input  logic                           start,
+  input  logic                           target,     // position loaded by this start
+  input  logic [30:0]                    c_init,
+  input  logic [14:0]                    offset,
+  output logic [1:0]                     ready,
+  input  logic [1:0]                     advance,
+  output logic [1:0][BITS_PER_CYCLE-1:0] bits
+);
+
+  localparam logic [30:0] X1_TAPS = 31'h0000_0009;
+  localparam logic [30:0] X2_TAPS = 31'h0000_000f;
+  localparam logic [15:0] NC = 16'd1600;
+
+  // LFSR ARITHMETIC
+  // Same arithmetic as gold_sequence. A window holds x(n) in bit 0 up to
+  // x(n + 30), a residue the coefficients of z^k mod p.
+  function automatic logic [30:0] step_window(input logic [30:0] window, input logic [30:0] taps);
+    return {^(window & taps), window[30:1]};
+  endfunction
+
+  function automatic logic [30:0] times_z(input logic [30:0] residue, input logic [30:0] taps);
+    return {residue[29:0], 1'b0} ^ (taps & {31{residue[30]}});
+  endfunction
+
+  function automatic logic [30:0] square(input logic [30:0] residue, input logic [30:0] taps);
+    logic [60:0] spread;
+    spread = '0;
+    for (int i = 0; i < 31; i++) begin
+      spread[2*i] = residue[i];
+    end
+    for (int degree = 60; degree >= 31; degree--) begin
+      spread[degree-31 +: 31] = spread[degree-31 +: 31] ^ (taps & {31{spread[degree]}});
+    end
+    return spread[30:0];
+  endfunction
+
+  function automatic logic [30:0] exponent_step(input logic [30:0] residue, input logic [1:0] digit, input logic [30:0] taps);
+    logic [30:0] fourth;
+    logic [30:0] once;
+    logic [30:0] twice;
+    fourth = square(square(residue, taps), taps);
+    once = times_z(fourth, taps);
+    twice = times_z(once, taps);
+    case (digit)
+      2'd0: return fourth;
+      2'd1: return once;
+      2'd2: return twice;
+      default: return times_z(twice, taps);
+    endcase
+  endfunction
+
+  function automatic logic [30:0] accumulate(input logic [30:0] sum, input logic [30:0] window, input logic [3:0] coefficients, input logic [30:0] taps);
+    logic [30:0] shifted;
+    logic [30:0] result;
+    shifted = window;
+    result = sum;
+    for (int k = 0; k < 4; k++) begin
+      result = result ^ (shifted & {31{coefficients[k]}});
+      shifted = step_window(shifted, taps);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [30:0] skip(input logic [30:0] window, input int count, input logic [30:0] taps);
+    logic [30:0] result;
+    result = window;
+    for (int k = 0; k < count; k++) begin
+      result = step_window(result, taps);
+    end
+    return result;
+  endfunction
+
+  // ENGINE PHASES
+  typedef enum logic [1:0] {
+    IDLE,
+    EXPONENT,
+    ACCUMULATE
+  } phase_t;
+
+  phase_t      phase;
+  logic [2:0]  step;
+  logic        loading;          // position being loaded
+  logic [15:0] exponent;
+  logic [30:0] residue1;
+  logic [30:0] residue2;
+  logic [30:0] window1;
+  logic [30:0] window2;
+  logic [30:0] sum1;
+  logic [30:0] sum2;
+  logic [1:0][30:0] state1;
+  logic [1:0][30:0] state2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= IDLE;
+      step <= '0;
+      ready <= 2'b00;
+    end else if (start) begin
+      phase <= EXPONENT;
+      step <= '0;
+      ready[target] <= 1'b0;
+    end else if (phase != IDLE) begin
+      step <= step + 3'd1;
+      if (step == 3'd7) begin
+        phase <= (phase == EXPONENT) ? ACCUMULATE : IDLE;
+        if (phase == ACCUMULATE) begin
+          ready[loading] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // JUMP AHEAD
+  // The sum is kept apart from the running positions so that the other
+  // position can run while this one is loaded.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      loading <= target;
+      exponent <= {1'b0, offset} + NC;
+      residue1 <= 31'd1;
+      residue2 <= 31'd1;
+      window1 <= 31'd1;
+      window2 <= c_init;
+      sum1 <= '0;
+      sum2 <= '0;
+    end else if (phase == EXPONENT) begin
+      exponent <= {exponent[13:0], 2'b00};
+      residue1 <= exponent_step(residue1, exponent[15:14], X1_TAPS);
+      residue2 <= exponent_step(residue2, exponent[15:14], X2_TAPS);
+    end else if (phase == ACCUMULATE) begin
+      sum1 <= accumulate(sum1, window1, residue1[3:0], X1_TAPS);
+      sum2 <= accumulate(sum2, window2, residue2[3:0], X2_TAPS);
+      window1 <= skip(window1, 4, X1_TAPS);
+      window2 <= skip(window2, 4, X2_TAPS);
+      residue1 <= {4'b0000, residue1[30:4]};
+      residue2 <= {4'b0000, residue2[30:4]};
+    end
+  end
+
+  // RUNNING POSITIONS
+  for (genvar j = 0; j < 2; j++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (phase == ACCUMULATE && step == 3'd7 && loading == j) begin
+        state1[j] <= accumulate(sum1, window1, residue1[3:0], X1_TAPS);
+        state2[j] <= accumulate(sum2, window2, residue2[3:0], X2_TAPS);
+      end else if (ready[j] && advance[j]) begin
+        state1[j] <= skip(state1[j], BITS_PER_CYCLE, X1_TAPS);
+        state2[j] <= skip(state2[j], BITS_PER_CYCLE, X2_TAPS);
+      end
+    end
+
+    assign bits[j] = state1[j][BITS_PER_CYCLE-1:0] ^ state2[j][BITS_PER_CYCLE-1:0];
+  end
+
+endmodule
