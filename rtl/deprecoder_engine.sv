@@ -117,7 +117,9 @@ module deprecoder_engine #(
   assign next_last = next_second_pass && 4'(next_index) == next_rows - 4'd1;
   assign next_vectors = next_second_pass ? (5'({next_index, 1'b1}) < next_prb_count ? 4'd2 : 4'd1)
                                          : {next_pairs, 1'b0};
-  assign barrier_clear = !next_second_pass || next_index != 3'd0 || bank_state == '0;
+  // The second pass waits until every column of the first is stored back
+  assign barrier_clear = !next_second_pass || next_index != 3'd0 || next_prb_count == 5'd1
+                      || bank_state == '0;
   assign load_possible = job_loaded && barrier_clear && bank_state[load_bank] == BANK_EMPTY;
   assign job_ready = !job_loaded;
 

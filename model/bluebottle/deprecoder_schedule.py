@@ -10,10 +10,10 @@ SAMPLE_INTERVAL = 2
 RING_ADDRESSES = 128
 SYMBOL_RECORDS = 4
 BYPASS_DEPTH = 32
-PIPELINE_DEPTH = 8
-LOAD_LATENCY = 2
-READOUT_CREDITS = 6
-READOUT_LATENCY = 5
+PIPELINE_DEPTH = 10
+READOUT_DEPTH = 8
+READOUT_LATENCY = 6
+GAIN_CYCLES = 17
 REGISTER_ENTRIES = 32
 
 SymbolTiming = collections.namedtuple(
@@ -51,47 +51,34 @@ def batches(prb_count):
     return result
 
 
-def transfer_steps(words0, words1):
-    """Macro masks of a load or store, two words a cycle."""
+def port_steps(prb_count, item, store):
+    """Macro masks of the load or store of one batch, one step a cycle."""
+    second_pass, vectors = item[0] == 2, item[1]
+    if second_pass:
+        both = store or vectors == 2
+        return [3 if both else 1] * 6
     steps = []
-    for index in range(max(words0, words1)):
-        mask = 0
-        if index < words0:
-            mask |= 1
-        if index < words1:
-            mask |= 2
-        steps.append(mask)
+    for _ in range(vectors // 2):
+        for row_pair in range((prb_count + 1) // 2):
+            steps.append(3 if 2 * row_pair + 1 < prb_count else 1)
     return steps
 
 
-def compute_schedule(prb_count, item):
-    """Issue cycles of one batch, relative to its first issue.
-
-    Butterflies of stage A run for both vectors, then stage B.  A vector's
-    stage B waits until its last stage A result is written back.  Returns
-    (cycles the compute side is held, cycles until the bank can be stored).
-    """
+def issue_plan(prb_count, item):
+    """(stage, vector) of each butterfly issue of one batch, in order."""
     _, vectors, _, _, issues_a, issues_b = item
-    per_vector_a = issues_a // vectors
-    per_vector_b = issues_b // vectors
-    cycle = 0
-    last_a = []
-    for _ in range(vectors):
-        cycle += per_vector_a
-        last_a.append(cycle - 1)
-    last_issue = cycle - 1
-    if per_vector_b:
-        for vector in range(vectors):
-            cycle = max(cycle, last_a[vector] + PIPELINE_DEPTH)
-            cycle += per_vector_b
-        last_issue = cycle - 1
-    if last_issue < 0:
-        return 0, 0
-    return cycle, last_issue + PIPELINE_DEPTH
+    plan = []
+    for vector in range(vectors):
+        plan += [("A", vector)] * (issues_a // vectors)
+    for vector in range(vectors):
+        plan += [("B", vector)] * (issues_b // vectors)
+    return plan
 
 
-def readout_words(prb_count):
+def readout_words(prb_count, form=FORMAT_3):
     """(macro, samples) of each read in output order: X[k] and X[k+1] share a word."""
+    if form == FORMAT_4:
+        return [(index % 2, 1) for index in range(12)]
     words = []
     for k2 in range(12):
         for pair in range((prb_count + 1) // 2):
@@ -100,9 +87,29 @@ def readout_words(prb_count):
     return words
 
 
+class _Engine:
+    """Port and compute sequencers of the engine, advanced one cycle at a time."""
+
+    def __init__(self, banks):
+        self.banks = banks
+        self.bank_state = ["empty"] * banks
+        self.bank_batch = [None] * banks
+        self.load_bank = 0
+        self.compute_bank = 0
+        self.store_bank = 0
+        self.job = None                 # [symbol, prb_count, batches, next index]
+        self.port = None                # ("load" | "store", bank, steps, index)
+        self.compute = None             # [bank, plan, position, first_done times]
+        self.events = []                # (cycle, action)
+
+    def busy(self):
+        return (self.job is not None or self.port is not None or self.compute is not None
+                or any(state != "empty" for state in self.bank_state) or self.events)
+
+
 def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
              bypass_depth=BYPASS_DEPTH, trace=None):
-    """Cycle model of the de-precoder.
+    """Cycle model of the de-precoder, sequencer for sequencer as in the RTL.
 
     arrivals holds (cycle the combiner offers the last sample, N, format) for
     each OFDM symbol in stream order, with the cover length as an optional
@@ -110,184 +117,209 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
     """
     count = len(arrivals)
     spreading_of = [item[3] if len(item) > 3 else 2 for item in arrivals]
-    arrivals = [item[:3] for item in arrivals]
-    requested = []
-    for last, size, form in arrivals:
-        requested.append([last - sample_interval * (size - 1 - index) for index in range(size)])
+    size_of = [item[1] for item in arrivals]
+    format_of = [item[2] for item in arrivals]
+    prb_of = [1 if form == FORMAT_4 else size // 12 for size, form in zip(size_of, format_of)]
+    first_offer = [item[0] - sample_interval * (item[1] - 1) for item in arrivals]
+    output_count = [size // spreading if form == FORMAT_4 else size
+                    for size, form, spreading in zip(size_of, format_of, spreading_of)]
+    batches_of = [batches(prb) if form != FORMAT_2 else []
+                  for prb, form in zip(prb_of, format_of)]
 
-    # state of the input side
+    def log(cycle, symbol, what):
+        if trace is not None:
+            trace.append((cycle, symbol, what))
+
+    # input side
     symbol_in = 0
     sample_in = 0
-    last_accept = -10 ** 9
+    last_accept = None
     input_done = [None] * count
     ring_used = 0
-    records = 0
-    bypass_fill = 0
-    bypass_samples = collections.deque()
-    pair_pending = None
+    record_count = 0
+    job_queue = collections.deque()
+    gain_ready = {}
+    bypass = collections.deque()
+    write_pending = 0
 
-    # engine state
-    load_queue = collections.deque()
-    store_queue = collections.deque()
-    bank_free = banks
-    loaded_batches = collections.deque()
-    computing = collections.deque()
-    compute_free = 0
-    compute_done = collections.deque()
-    port_busy = None
-    stored_pass_one = {}
-    pass_one_total = {}
-    batches_left = {}
-    transformed = collections.deque()
+    engine = _Engine(banks)
+    transformed = 0
+    transformed_symbols = collections.deque()
 
-    # readout and output state
-    readout = None
-    readout_fifo = collections.deque()
-    in_flight = collections.deque()
+    # read-out
+    readout = None                      # [symbol, words, index]
+    readout_wait = False
+    spacing = False
+    in_flight = collections.deque()     # (cycle the sample reaches the FIFO, symbol)
+    fifo = collections.deque()
+    pending_release = None
+
     output_symbol = 0
     output_sample = 0
     output_done = [None] * count
-    size_of = [size for _, size, _ in arrivals]
-    format_of = [form for _, _, form in arrivals]
-    output_count = []
-    for (_, size, form), spreading in zip(arrivals, spreading_of):
-        if form == FORMAT_4:
-            output_count.append(size // spreading)
-        else:
-            output_count.append(size)
 
-    cycle = min(r[0] for r in requested) if requested else 0
-    limit = cycle + 200000
+    cycle = min(first_offer) if count else 0
+    limit = cycle + 500000
     while output_symbol < count and cycle < limit:
-        ports = 0
+        ports = write_pending
+        write_next = 0
+        updates = []
 
-        # INPUT WRITE
-        if pair_pending is not None:
-            ports |= pair_pending
-            pair_pending = None
-
-        # INPUT ACCEPT
+        # INPUT
         if symbol_in < count:
-            size = size_of[symbol_in]
             form = format_of[symbol_in]
-            ready = cycle >= requested[symbol_in][sample_in] and cycle >= last_accept + sample_interval
-            if ready and form == FORMAT_2:
-                ready = bypass_fill < bypass_depth
-            elif ready and sample_in % 24 == 0:
-                ready = ring_used + 6 <= RING_ADDRESSES
-                if sample_in == 0:
-                    ready = ready and records < SYMBOL_RECORDS
-            if ready:
+            offered = cycle >= first_offer[symbol_in] + sample_interval * sample_in
+            if last_accept is not None:
+                offered = offered and cycle >= last_accept + sample_interval
+            ready = True
+            if form == FORMAT_2:
+                ready = len(bypass) < bypass_depth
+            else:
+                if sample_in % 24 == 0 and ring_used > RING_ADDRESSES - 6:
+                    ready = False
+                if sample_in == 0 and record_count == SYMBOL_RECORDS:
+                    ready = False
+            if offered and ready:
                 last_accept = cycle
                 if form == FORMAT_2:
-                    bypass_fill += 1
-                    bypass_samples.append((symbol_in, cycle))
+                    bypass.append((cycle + 1, symbol_in))
                 else:
-                    prb_count = size // 12
                     if sample_in % 24 == 0:
                         ring_used += 6
-                    if sample_in == 0:
-                        records += 1
-                        if trace is not None:
-                            trace.append((cycle, symbol_in, "first sample"))
                     if sample_in % 2 == 1:
-                        row = sample_in // 12
-                        pair_pending = 1 << (row % 2)
+                        write_next = 1 << ((sample_in // 12) % 2)
                 sample_in += 1
-                if sample_in == size:
+                if sample_in == size_of[symbol_in]:
                     input_done[symbol_in] = cycle
                     if form != FORMAT_2:
-                        prb_count = size // 12
-                        items = batches(prb_count)
-                        pass_one_total[symbol_in] = sum(1 for item in items if item[0] == 1)
-                        stored_pass_one[symbol_in] = 0
-                        batches_left[symbol_in] = len(items)
-                        for item in items:
-                            load_queue.append((symbol_in, item))
+                        updates.append(("record", symbol_in))
+                        gain_ready[symbol_in] = cycle + GAIN_CYCLES
                     symbol_in += 1
                     sample_in = 0
 
-        # READOUT
-        while in_flight and in_flight[0][0] <= cycle:
-            readout_fifo.extend(in_flight.popleft()[1])
-        if readout is None and transformed:
-            symbol = transformed.popleft()
-            readout = [symbol, readout_words(size_of[symbol] // 12), 0]
-            if trace is not None:
-                trace.append((cycle, symbol, "readout"))
+        # READ-OUT
+        if readout is None:
+            if readout_wait:
+                symbol = transformed_symbols[0]
+                readout = [symbol, readout_words(prb_of[symbol], format_of[symbol]), 0]
+                readout_wait = False
+                log(cycle, symbol, "readout")
+            elif transformed > 0 and gain_ready.get(transformed_symbols[0], cycle + 1) <= cycle:
+                readout_wait = True
         if readout is not None:
             symbol, words, index = readout
-            credit = len(readout_fifo) + sum(len(item[1]) for item in in_flight) + 2 <= READOUT_CREDITS
             macro, samples = words[index]
-            mask = 1 << macro
-            if credit and not (mask & ports):
-                ports |= mask
-                readout[2] += 1
+            credit = len(in_flight) + len(fifo) + 2 <= READOUT_DEPTH
+            if credit and not spacing and not (ports >> macro) & 1:
+                ports |= 1 << macro
                 if format_of[symbol] == FORMAT_4:
-                    spreading = spreading_of[symbol]
-                    emitted = [symbol] if readout[2] % spreading == 0 else []
+                    outputs = 1 if (index + 1) % spreading_of[symbol] == 0 else 0
                 else:
-                    emitted = [symbol] * samples
-                in_flight.append((cycle + READOUT_LATENCY, emitted))
+                    outputs = samples
+                for extra in range(outputs):
+                    in_flight.append((cycle + READOUT_LATENCY + extra, symbol))
+                spacing_next = samples == 2
+                readout[2] += 1
                 if readout[2] == len(words):
-                    if trace is not None:
-                        trace.append((cycle, symbol, "freed"))
-                    ring_used -= footprint(size_of[symbol] // 12)
-                    records -= 1
+                    updates.append(("release", symbol))
                     readout = None
+            else:
+                spacing_next = False
+        else:
+            spacing_next = False
 
-        # ENGINE PORT SIDE
-        if port_busy is None:
-            if store_queue:
-                job = store_queue.popleft()
-                port_busy = ("store", job, transfer_steps(job[1][2], job[1][3]))
-            elif load_queue and bank_free > 0:
-                symbol, item = load_queue[0]
-                barrier = item[0] == 1 or stored_pass_one.get(symbol, 0) == pass_one_total.get(symbol, 0)
+        # ENGINE PORT SEQUENCER
+        job_free = engine.job is None
+        if engine.port is None:
+            if engine.bank_state[engine.store_bank] == "done":
+                bank = engine.store_bank
+                symbol, item, _ = engine.bank_batch[bank]
+                engine.port = ["store", bank, port_steps(prb_of[symbol], item, True), 0]
+            elif engine.job is not None and engine.bank_state[engine.load_bank] == "empty":
+                symbol, prb_count, items, position = engine.job
+                item = items[position]
+                barrier = (item[0] == 1 or position == 0 or items[position - 1][0] == 2
+                           or all(state == "empty" for state in engine.bank_state))
                 if barrier:
-                    load_queue.popleft()
-                    bank_free -= 1
-                    port_busy = ("load", (symbol, item), transfer_steps(item[2], item[3]))
-        if port_busy is not None:
-            kind, job, steps = port_busy
-            if steps and not (steps[0] & ports):
-                ports |= steps[0]
-                steps.pop(0)
-            if not steps:
-                if kind == "load":
-                    loaded_batches.append((job, cycle + LOAD_LATENCY))
-                else:
-                    symbol, item = job
-                    bank_free += 1
-                    if item[0] == 1:
-                        stored_pass_one[symbol] += 1
-                    batches_left[symbol] -= 1
-                    if batches_left[symbol] == 0:
-                        transformed.append(symbol)
-                        if trace is not None:
-                            trace.append((cycle, symbol, "transformed"))
-                port_busy = None
+                    bank = engine.load_bank
+                    engine.bank_state[bank] = "loading"
+                    engine.bank_batch[bank] = (symbol, item, position == len(items) - 1)
+                    engine.port = ["load", bank, port_steps(prb_count, item, False), 0]
+                    engine.load_bank = (engine.load_bank + 1) % banks
+                    if position == len(items) - 1:
+                        engine.job = None
+                    else:
+                        engine.job[3] += 1
+        else:
+            kind, bank, steps, index = engine.port
+            mask = steps[index]
+            if not mask & ports:
+                ports |= mask
+                engine.port[3] += 1
+                if engine.port[3] == len(steps):
+                    engine.port = None
+                    if kind == "load":
+                        engine.events.append((cycle + 1, ("loaded", bank)))
+                    else:
+                        symbol, _, last = engine.bank_batch[bank]
+                        engine.events.append((cycle, ("stored", bank)))
+                        engine.store_bank = (engine.store_bank + 1) % banks
+                        if last:
+                            engine.events.append((cycle + 1, ("transformed", symbol)))
 
-        # ENGINE COMPUTE SIDE
-        while computing and cycle >= computing[0][1]:
-            store_queue.append(computing.popleft()[0])
-        if compute_free <= cycle and loaded_batches and cycle >= loaded_batches[0][1]:
-            job, _ = loaded_batches.popleft()
-            held, ready = compute_schedule(size_of[job[0]] // 12, job[1])
-            compute_free = cycle + held
-            computing.append((job, cycle + ready))
+        # ENGINE COMPUTE SEQUENCER
+        if engine.compute is None:
+            if engine.bank_state[engine.compute_bank] == "loaded":
+                bank = engine.compute_bank
+                symbol, item, _ = engine.bank_batch[bank]
+                engine.bank_state[bank] = "computing"
+                engine.compute = [bank, issue_plan(prb_of[symbol], item), 0, {}, cycle + 1]
+        elif cycle >= engine.compute[4]:
+            bank, plan, position, first_done, _ = engine.compute
+            stage, vector = plan[position]
+            allowed = stage == "A" or first_done.get(vector, cycle + 1) <= cycle
+            if allowed:
+                last_of_vector = position + 1 == len(plan) or plan[position + 1] != (stage, vector)
+                has_b = any(step[0] == "B" for step in plan)
+                if stage == "A" and last_of_vector and has_b:
+                    first_done[vector] = cycle + PIPELINE_DEPTH
+                engine.compute[2] += 1
+                if engine.compute[2] == len(plan):
+                    engine.events.append((cycle + PIPELINE_DEPTH - 1, ("done", bank)))
+                    engine.compute = None
+                    engine.compute_bank = (engine.compute_bank + 1) % banks
+
+        # engine events and job intake
+        remaining = []
+        for when, (action, value) in engine.events:
+            if when > cycle:
+                remaining.append((when, (action, value)))
+            elif action == "loaded":
+                engine.bank_state[value] = "loaded"
+            elif action == "done":
+                engine.bank_state[value] = "done"
+            elif action == "stored":
+                engine.bank_state[value] = "empty"
+            elif action == "transformed":
+                transformed += 1
+                transformed_symbols.append(value)
+                log(cycle, value, "transformed")
+        engine.events = remaining
+        if job_free and job_queue and job_queue[0][0] < cycle:
+            _, symbol = job_queue.popleft()
+            engine.job = [symbol, prb_of[symbol], batches_of[symbol], 0]
 
         # OUTPUT MERGE
+        while in_flight and in_flight[0][0] <= cycle:
+            fifo.append(in_flight.popleft()[1])
         if output_symbol < count:
-            form = format_of[output_symbol]
             emitted = False
-            if form == FORMAT_2:
-                if bypass_samples and bypass_samples[0][0] == output_symbol and bypass_samples[0][1] < cycle:
-                    bypass_samples.popleft()
-                    bypass_fill -= 1
+            if format_of[output_symbol] == FORMAT_2:
+                if bypass and bypass[0][1] == output_symbol and bypass[0][0] <= cycle:
+                    bypass.popleft()
                     emitted = True
-            elif readout_fifo and readout_fifo[0] == output_symbol:
-                readout_fifo.popleft()
+            elif fifo and fifo[0] == output_symbol:
+                fifo.popleft()
                 emitted = True
             if emitted:
                 output_sample += 1
@@ -296,13 +328,25 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
                     output_symbol += 1
                     output_sample = 0
 
+        # REGISTERED UPDATES
+        for action, symbol in updates:
+            if action == "record":
+                record_count += 1
+                job_queue.append((cycle, symbol))
+            else:
+                record_count -= 1
+                ring_used -= footprint(prb_of[symbol])
+                transformed -= 1
+                transformed_symbols.popleft()
+        write_pending = write_next
+        spacing = spacing_next
         cycle += 1
 
     result = []
     for index in range(count):
         stall = None
         if input_done[index] is not None:
-            stall = input_done[index] - requested[index][-1]
+            stall = input_done[index] - arrivals[index][0]
         result.append(SymbolTiming(input_done[index], output_done[index], stall))
     return result
 
@@ -313,7 +357,7 @@ def symbol_timing(arrivals, sample_interval=SAMPLE_INTERVAL):
 
 
 def sustained_cycles(prb_count, symbols=10, banks=2, form=FORMAT_3):
-    """Cycles per symbol at the combiner's pace, stalls included, in steady state."""
+    """Cycles per symbol at the combiner's pace in steady state, latency, last stall."""
     size = 12 * prb_count
     arrivals = [(SAMPLE_INTERVAL * size * (index + 1) - 1, size, form)
                 for index in range(symbols)]

@@ -124,13 +124,8 @@ module deprecoder_tb;
   bit  driving_done = 1'b0;
 
   task automatic drive();
-    int offered;
-    int previous = -1000;
+    @(negedge clk);
     for (int index = 0; index < inputs; index++) begin
-      while (cycle < previous + pace) begin
-        @(posedge clk);
-      end
-      @(negedge clk);
       sample_valid = 1'b1;
       sample_i = in_i[index];
       sample_q = in_q[index];
@@ -141,22 +136,36 @@ module deprecoder_tb;
       sample_prb_count = in_prb_count[index];
       sample_occ_length_4 = in_occ_length_4[index];
       sample_occ_index = in_occ_index[index];
-      offered = cycle;
-      @(posedge clk);
+      #1;
       while (!sample_ready) begin
-        @(posedge clk);
-      end
-      stall_cycles += cycle - 1 - offered;
-      previous = cycle - 1;
-      if (in_last_symbol[index] && timing_file != 0) begin
-        $fdisplay(timing_file, "input %0d %0d %0d", symbol_index, previous, in_format[index]);
-        symbol_index++;
+        @(negedge clk);
+        #1;
       end
       @(negedge clk);
       sample_valid = 1'b0;
+      repeat (pace - 1) @(negedge clk);
     end
     driving_done = 1'b1;
   endtask
+
+  // INPUT STALLS AND TIMING
+  int accept_cycle = 0;
+
+  always @(posedge clk) begin
+    if (!reset && sample_valid) begin
+      if (sample_ready) begin
+        accept_cycle = cycle;
+        if (sample_last_symbol && timing_file != 0) begin
+          $fdisplay(timing_file, "input %0d %0d %0d", symbol_index, cycle, sample_format);
+        end
+        if (sample_last_symbol) begin
+          symbol_index++;
+        end
+      end else begin
+        stall_cycles++;
+      end
+    end
+  end
 
   // MONITOR
   int received = 0;

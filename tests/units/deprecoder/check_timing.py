@@ -1,0 +1,68 @@
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
+
+from model.bluebottle import deprecoder_schedule
+
+# Cycles by which the bench and the cycle model may differ, on the total stall
+# and on the last output, before the model is taken to be out of step.
+TOLERANCE = 0.05
+
+
+def symbols_of(path):
+    """(N, format, cover length) of each OFDM symbol of a vector file."""
+    symbols = []
+    count = 0
+    for line in pathlib.Path(path).read_text().splitlines():
+        if not line.startswith("S "):
+            continue
+        fields = line.split()
+        count += 1
+        if fields[4] == "1":
+            spreading = 4 if fields[8] == "1" else 2
+            symbols.append((count, int(fields[6]), spreading))
+            count = 0
+    return symbols
+
+
+def main():
+    vectors, timing_path = sys.argv[1], sys.argv[2]
+    symbols = symbols_of(vectors)
+    inputs = {}
+    outputs = {}
+    for line in pathlib.Path(timing_path).read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "input":
+            inputs[int(fields[1])] = int(fields[2])
+        else:
+            outputs[int(fields[1])] = int(fields[2])
+
+    # the combiner's pace from the first accepted sample, as the bench drives it
+    first = inputs[0] - deprecoder_schedule.SAMPLE_INTERVAL * (symbols[0][0] - 1)
+    arrivals = []
+    offset = first
+    for size, form, spreading in symbols:
+        offset += deprecoder_schedule.SAMPLE_INTERVAL * size
+        arrivals.append((offset - deprecoder_schedule.SAMPLE_INTERVAL, size, form, spreading))
+    model = deprecoder_schedule.simulate(arrivals)
+
+    bench_stall = inputs[len(symbols) - 1] - arrivals[-1][0]
+    model_stall = model[-1].input_done - arrivals[-1][0]
+    bench_last = outputs[len(symbols) - 1] - first
+    model_last = model[-1].output_done - first
+    print("symbol  N    format  bench in  model in  bench out  model out")
+    for index, (size, form, _) in enumerate(symbols):
+        print(f"{index:6d} {size:4d} {form:7d} {inputs[index] - first:9d} {model[index].input_done - first:9d}"
+              f" {outputs[index] - first:10d} {model[index].output_done - first:10d}")
+    print(f"input stall cycles: bench {bench_stall}, model {model_stall}")
+    print(f"last output: bench {bench_last}, model {model_last}")
+    ok = (abs(bench_stall - model_stall) <= TOLERANCE * bench_last
+          and abs(bench_last - model_last) <= TOLERANCE * bench_last)
+    print("PASS timing" if ok else "FAIL timing: the cycle model is out of step with the RTL")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,23 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/bluebottle_build/deprecoder}
+cases=${CASES:-$root/tests/cases/deprecoder}
+rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/deprecoder_fifo.sv $root/rtl/deprecoder_twiddle.sv
+  $root/rtl/deprecoder_butterfly.sv $root/rtl/deprecoder_engine.sv $root/rtl/deprecoder_input.sv
+  $root/rtl/deprecoder_readout.sv $root/rtl/deprecoder.sv $root/rtl/sram_128x64.sv
+  $root/rtl/macros/fakeram7_128x64.sv $root/rtl/clock_gate.sv"
+mkdir -p "$build"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module deprecoder_tb -Mdir "$build/obj" \
+  $rtl "$root/tests/units/deprecoder/ICGx1_ASAP7_75t_R.sv" \
+  "$root/tests/units/deprecoder/deprecoder_tb.sv" > "$build/build.log"
+status=0
+"$build/obj/Vdeprecoder_tb" +vectors="$cases/every_size.txt" +backpressure=30 | tee "$build/every_size.log"
+grep -q "^PASS" "$build/every_size.log" || status=1
+"$build/obj/Vdeprecoder_tb" +vectors="$cases/back_to_back.txt" +timing="$build/back_to_back.timing" \
+  | tee "$build/back_to_back.log"
+grep -q "^PASS" "$build/back_to_back.log" || status=1
+python3 "$root/tests/units/deprecoder/check_timing.py" "$cases/back_to_back.txt" "$build/back_to_back.timing" \
+  || status=1
+exit $status
