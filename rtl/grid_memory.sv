@@ -121,12 +121,13 @@ module grid_memory (
     if (estimator_transfer) begin
       estimator_bank <= estimator_grid_read_pair[1:0];
     end
-    if (combiner_pending) begin
-      combiner_grid_data <= bank_read_data[combiner_bank];
-    end
-    if (estimator_pending) begin
-      estimator_grid_data <= bank_read_data[estimator_bank];
-    end
+  end
+
+  // The data registers load on every enabled cycle, without a hold mux,
+  // and are only meaningful with their valid bit.
+  always_ff @(posedge gated_clk) begin
+    combiner_grid_data <= bank_read_data[combiner_bank];
+    estimator_grid_data <= bank_read_data[estimator_bank];
   end
 
 endmodule

@@ -29,13 +29,14 @@ module slot_sequencer
   output logic        slot_done
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     WALK_IDLE,
     WALK_READ_WORD0,
     WALK_READ_WORD1,
     WALK_CAPTURE,
     WALK_BITS,
     WALK_PRODUCT,
+    WALK_COMPARE,
     WALK_DECIDE,
     WALK_FINISH
   } walk_state_t;
@@ -120,9 +121,10 @@ module slot_sequencer
     if (walk_state == WALK_PRODUCT) begin
       total_bits <= stage_symbol_bits * stage_data_symbols;
     end
+    if (walk_state == WALK_COMPARE) begin
+      candidate_accepted <= word0.accepted && word1.part1_bits <= total_bits;
+    end
   end
-
-  assign candidate_accepted = word0.accepted && word1.part1_bits <= total_bits;
 
   // WALK
   assign last_user = walk_user + 8'd1 >= user_count;
@@ -188,6 +190,10 @@ module slot_sequencer
         end
 
         WALK_PRODUCT: begin
+          walk_state <= WALK_COMPARE;
+        end
+
+        WALK_COMPARE: begin
           walk_state <= WALK_DECIDE;
         end
 
