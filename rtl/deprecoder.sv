@@ -105,7 +105,7 @@ module deprecoder (
   logic             engine_write;
   logic [6:0]       engine_address;
   logic [1:0][63:0] engine_write_data;
-  logic             engine_grant;
+  logic [1:0]       engine_grant;
   logic [1:0][63:0] ram_read_data;
   logic             symbol_done;
   logic             engine_busy;
@@ -169,14 +169,14 @@ module deprecoder (
   );
 
   // PORT ARBITRATION
-  // Input writes first, then the read-out, then the engine, which waits for both macros.
+  // Input writes first, then the read-out, then the engine, macro by macro
   logic [1:0] readout_access;
   logic [1:0] engine_access;
 
   assign readout_access = read_request & ~write_request;
   assign read_grant = |readout_access;
-  assign engine_grant = (engine_request & (write_request | readout_access)) == 2'b00;
-  assign engine_access = engine_grant ? engine_request : 2'b00;
+  assign engine_grant = ~(write_request | readout_access);
+  assign engine_access = engine_request & engine_grant;
 
   logic [1:0]       chip_enable;
   logic [1:0]       write_enable;

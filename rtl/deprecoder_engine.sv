@@ -15,7 +15,7 @@ module deprecoder_engine #(
   output logic             ram_write,
   output logic [6:0]       ram_address,
   output logic [1:0][63:0] ram_write_data,
-  input  logic             ram_grant,
+  input  logic [1:0]       ram_grant,
   input  logic [1:0][63:0] ram_read_data,
 
   output logic             busy
@@ -170,11 +170,32 @@ module deprecoder_engine #(
 
   assign ram_write = port_state == PORT_STORE;
 
+  // A step needs one or both macros. Each macro's word is moved when that macro is
+  // free, so a read-out on one macro does not hold up the other.
+  logic [1:0] step_macros;
+  logic [1:0] step_moved;
+  logic [1:0] step_granted;
+  logic       step_complete;
+
   always_comb begin
-    ram_request = 2'b00;
+    step_macros = 2'b00;
     if (port_state != PORT_IDLE) begin
-      ram_request[0] = 1'b1;
-      ram_request[1] = port_state == PORT_STORE && port_second_pass ? 1'b1 : row_pair_odd;
+      step_macros[0] = 1'b1;
+      step_macros[1] = port_state == PORT_STORE && port_second_pass ? 1'b1 : row_pair_odd;
+    end
+  end
+
+  assign ram_request = step_macros & ~step_moved;
+  assign step_granted = ram_request & ram_grant;
+  assign step_complete = port_state != PORT_IDLE && (step_macros & ~(step_moved | step_granted)) == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_moved <= 2'b00;
+    end else if (step_complete) begin
+      step_moved <= 2'b00;
+    end else begin
+      step_moved <= step_moved | step_granted;
     end
   end
 
@@ -207,24 +228,22 @@ module deprecoder_engine #(
   end
 
   // Load return, one cycle after the read
-  logic                 return_valid;
-  logic                 return_second_macro;
+  logic [1:0]           return_valid;
   logic [3:0][4:0]      return_entry;
   logic [BANK_BITS-1:0] return_bank;
   logic                 return_final;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      return_valid <= 1'b0;
+      return_valid <= 2'b00;
       return_final <= 1'b0;
     end else begin
-      return_valid <= port_state == PORT_LOAD && ram_grant;
-      return_final <= port_state == PORT_LOAD && ram_grant && step_final;
+      return_valid <= port_state == PORT_LOAD ? step_granted : 2'b00;
+      return_final <= port_state == PORT_LOAD && step_complete && step_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    return_second_macro <= ram_request[1];
     return_bank <= load_bank;
     if (port_second_pass) begin
       return_entry[0] <= 5'({step_row, 1'b0});
@@ -284,7 +303,7 @@ module deprecoder_engine #(
           end
         end
         default: begin
-          if (ram_grant) begin
+          if (step_complete) begin
             if (step_final) begin
               port_state <= PORT_IDLE;
               if (port_state == PORT_LOAD) begin
@@ -562,13 +581,13 @@ module deprecoder_engine #(
         end
       end
     end
-    if (return_valid) begin
+    if (return_valid[0]) begin
       register_file[return_bank][return_entry[0]] <= ram_read_data[0][31:0];
       register_file[return_bank][return_entry[1]] <= ram_read_data[0][63:32];
-      if (return_second_macro) begin
-        register_file[return_bank][return_entry[2]] <= ram_read_data[1][31:0];
-        register_file[return_bank][return_entry[3]] <= ram_read_data[1][63:32];
-      end
+    end
+    if (return_valid[1]) begin
+      register_file[return_bank][return_entry[2]] <= ram_read_data[1][31:0];
+      register_file[return_bank][return_entry[3]] <= ram_read_data[1][63:32];
     end
   end
 
@@ -592,7 +611,7 @@ module deprecoder_engine #(
         if (result_valid && result_tag[1] && BANK_BITS'(bank) == BANK_BITS'(result_address[0][5])) begin
           bank_state[bank] <= BANK_DONE;
         end
-        if (port_state == PORT_STORE && ram_grant && step_final && BANK_BITS'(bank) == store_bank) begin
+        if (port_state == PORT_STORE && step_complete && step_final && BANK_BITS'(bank) == store_bank) begin
           bank_state[bank] <= BANK_EMPTY;
         end
       end
@@ -600,6 +619,6 @@ module deprecoder_engine #(
   end
 
   assign busy = port_state != PORT_IDLE || compute_state != COMPUTE_IDLE || bank_state != '0
-             || return_valid || butterfly_busy || job_loaded || symbol_done;
+             || return_valid != 2'b00 || butterfly_busy || job_loaded || symbol_done;
 
 endmodule

@@ -108,7 +108,8 @@ class _Engine:
 
 
 def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
-             bypass_depth=BYPASS_DEPTH, trace=None):
+             bypass_depth=BYPASS_DEPTH, trace=None, split_steps=True,
+             records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH):
     """Cycle model of the de-precoder, sequencer for sequencer as in the RTL.
 
     arrivals holds (cycle the combiner offers the last sample, N, format) for
@@ -177,7 +178,7 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
             else:
                 if sample_in % 24 == 0 and ring_used > RING_ADDRESSES - 6:
                     ready = False
-                if sample_in == 0 and record_count == SYMBOL_RECORDS:
+                if sample_in == 0 and record_count == records:
                     ready = False
             if offered and ready:
                 last_accept = cycle
@@ -253,8 +254,17 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
         else:
             kind, bank, steps, index = engine.port
             mask = steps[index]
-            if not mask & ports:
-                ports |= mask
+            if split_steps:
+                granted = mask & ~ports
+                ports |= granted
+                steps[index] = mask & ~granted
+                mask = steps[index]
+                done = mask == 0
+            else:
+                done = not mask & ports
+                if done:
+                    ports |= mask
+            if done:
                 engine.port[3] += 1
                 if engine.port[3] == len(steps):
                     engine.port = None
@@ -282,10 +292,10 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
                 last_of_vector = position + 1 == len(plan) or plan[position + 1] != (stage, vector)
                 has_b = any(step[0] == "B" for step in plan)
                 if stage == "A" and last_of_vector and has_b:
-                    first_done[vector] = cycle + PIPELINE_DEPTH
+                    first_done[vector] = cycle + depth
                 engine.compute[2] += 1
                 if engine.compute[2] == len(plan):
-                    engine.events.append((cycle + PIPELINE_DEPTH - 1, ("done", bank)))
+                    engine.events.append((cycle + depth - 1, ("done", bank)))
                     engine.compute = None
                     engine.compute_bank = (engine.compute_bank + 1) % banks
 
@@ -356,12 +366,12 @@ def symbol_timing(arrivals, sample_interval=SAMPLE_INTERVAL):
     return [timing.output_done for timing in simulate(arrivals, sample_interval=sample_interval)]
 
 
-def sustained_cycles(prb_count, symbols=10, banks=2, form=FORMAT_3):
+def sustained_cycles(prb_count, symbols=10, form=FORMAT_3, **options):
     """Cycles per symbol at the combiner's pace in steady state, latency, last stall."""
     size = 12 * prb_count
     arrivals = [(SAMPLE_INTERVAL * size * (index + 1) - 1, size, form)
                 for index in range(symbols)]
-    timing = simulate(arrivals, banks=banks)
+    timing = simulate(arrivals, **options)
     first = timing[1].input_done
     last = timing[-1].input_done
     latency = timing[-1].output_done - timing[-1].input_done
