@@ -351,7 +351,11 @@ module control_tb;
   logic [6:0] rejected_user_list [4] = '{7'd0, 7'd31, 7'd34, 7'd127};
 
   task automatic test_reset_values();
+    int local_cycles;
+    apb_read(IRQ_STATUS, 32'h0, 1'b0);
+    local_cycles = access_cycles;
     apb_read(HW_CONFIG, 32'h0000_0102, 1'b0);
+    $display("access phase: %0d pclk cycles for IRQ_STATUS, %0d for HW_CONFIG", local_cycles + 1, access_cycles + 1);
     apb_read(SLOT_CONFIG, 32'h0, 1'b0);
     apb_read(STATUS, 32'h0, 1'b0);
     apb_read(IRQ_STATUS, 32'h0, 1'b0);

@@ -1,0 +1,261 @@
+Control
+=======
+
+Three units run the block for the host. ``apb_interface`` is the APB3 slave
+and the only logic on ``pclk``. It holds ``IRQ_STATUS`` and ``IRQ_ENABLE`` and
+carries every other access to ``control_registers`` on ``clk``, which holds
+the register file, the slot state machine and the descriptor SRAM.
+``slot_sequencer`` walks the users of a slot once ingest closes, screens their
+descriptors and hands the accepted ones to the channel estimator.
+
+APB crossing
+------------
+
+We use a four-phase level handshake in which the data is qualified by the
+request, so only single bits pass through synchronizers.
+
+1. In the setup phase the APB side copies ``apb_paddr``, ``apb_pwrite`` and
+   ``apb_pwdata`` into its held registers (``request_address``,
+   ``request_write``, ``request_write_data``). They do not change again until
+   the acknowledge of this access has fallen.
+2. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are answered on the APB side. Any other
+   address raises ``request``.
+3. The core sees ``request`` through a two-flop synchronizer, copies the held
+   registers, executes the access and raises ``acknowledge`` with
+   ``response_read_data`` and ``response_error`` already set. The response
+   does not change while ``acknowledge`` is high.
+4. The APB side sees the synchronized acknowledge, takes the response, ends
+   the access with ``apb_pready`` and drops ``request``. The core then drops
+   ``acknowledge``, and the APB side raises no new request until it has seen
+   the acknowledge low.
+
+At the design's 10:1 clock ratio the access phase lasts 2 ``pclk`` cycles for
+the interrupt registers and 5 for a core register (bench figures). A
+descriptor commit adds three core cycles for the range check.
+
+Slot done crosses the other way in the same fashion. The core holds a pending
+flag from ``slot_done`` until it can raise ``slot_done_request``, the APB
+side sets ``IRQ_STATUS`` when it sees the request and answers with
+``slot_done_acknowledge``, and both return to low. Two slot dones that meet
+in one handshake set ``IRQ_STATUS`` once.
+
+.. list-table:: Crossing signals
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Meaning
+   * - ``request``
+     - APB side
+     - 1
+     - level, an access is held
+   * - ``request_write``, ``request_address``, ``request_write_data``
+     - APB side
+     - 1, 12, 32
+     - held access, sampled by the core only while ``request`` is seen high
+   * - ``acknowledge``
+     - core
+     - 1
+     - level, the response is valid
+   * - ``response_read_data``, ``response_error``
+     - core
+     - 32, 1
+     - held while ``acknowledge`` is high
+   * - ``slot_done_request``
+     - core
+     - 1
+     - level, a slot done is pending
+   * - ``slot_done_acknowledge``
+     - APB side
+     - 1
+     - level, ``IRQ_STATUS`` has taken it
+
+Resets across the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side brings the other side's reset in through a synchronizer as a ready
+level that resets to 0 (``core_ready`` on ``pclk``, ``apb_ready`` on
+``clk``), and each side waits two cycles after its own reset before it
+trusts its synchronizers. Every handshake register resets to its idle value.
+
+The APB side answers a core register access with ``apb_pslverr`` at once
+while it sees the core in reset. A request that is outstanding when it sees
+the core reset is abandoned and ends with ``apb_pslverr``. A descriptor
+commit among these may already have reached the SRAM, which keeps its
+contents through a core reset.
+
+After its reset the core waits to see ``request`` low before it takes a new
+one. A request that is still high then was raised before the reset (the APB
+side missed a short core reset) and is answered with an error without being
+executed.
+
+A request that the core has copied is executed even if ``request`` falls
+before it finishes, as it does when the APB side is reset. The core then
+returns to idle without raising ``acknowledge``, so no late acknowledge can
+be taken for a later access.
+
+.. list-table:: Reset cases of the review
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Core reset after an odd number of accesses
+     - Nothing is replayed. The core restarts idle with ``request`` low and
+       executes only new requests.
+   * - Core reset with a request outstanding
+     - The access ends with ``apb_pslverr``. It was executed once or not at
+       all.
+   * - APB reset in mid-access
+     - An access the core had copied is completed with its own address and
+       data. One it had not copied is never executed.
+   * - Core reset with slot done pending
+     - The slot done is lost if ``IRQ_STATUS`` had not taken it, and never
+       raised twice.
+   * - APB reset with slot done pending
+     - A slot done that the core raised before it saw the APB reset is lost
+       with ``IRQ_STATUS``. One raised while the core sees the APB reset is
+       held and sets ``IRQ_STATUS`` after it.
+
+These rules rely on ``clk`` being at least three times faster than ``pclk``,
+because the APB side's two-cycle wait must cover the core's three-cycle
+turnaround of a stale request. The design runs at ten times.
+
+Register file
+-------------
+
+The core decodes every access that reaches it. Registers are words, and an
+address with ``paddr[1:0]`` not zero is unmapped. Reads of the write-only
+registers (``COMMAND``, ``COUNTER_CLEAR``) return 0, and writes of read-only
+registers end with ``apb_pslverr``. The access rules by slot state are those
+of the interface note.
+
+Descriptor writes go through a 32-bit staging register. A write to the high
+half commits the staging register and the written data as one 64-bit word. For
+word 0 (``paddr[3]`` clear) the commit first runs the range check in two
+stages (the shape tests and M times N_symb, then 6 M N_symb plus
+``grid_base`` against 1,024) and puts the result in bit 63. The staging
+register is not tied to an address, so a commit always pairs the last
+low-half write with the high half being written.
+
+The descriptor SRAM (``u_descriptor_ram``, 256 words of 64 bits) has one
+port with this priority:
+
+1. ingest reads (only while a slot ingests),
+2. sequencer reads (only while it processes),
+3. the APB access, which waits for a cycle that neither uses.
+
+Read data appears on ``descriptor_read_data`` one cycle after the request and
+holds until the next access. Ingest's last read reaches the SRAM at most one
+edge after the edge that closes ingest, and the sequencer's first read two
+edges after it, so the two never meet.
+
+Other registers:
+
+* The drop counters saturate at 65,535. ``COUNTER_CLEAR`` and a drop in the
+  same cycle leave a count of 1.
+* ``PROCESSING_CYCLES`` is 20 bits and saturates. It counts the clock edges
+  from the edge that closes ingest to the edge that returns the slot to idle.
+* ``REJECTED_USERS`` bits are set by the sequencer's ``rejected_valid`` and
+  cleared by ``ARM``.
+* ``user_count`` and ``slot_number`` follow ``SLOT_CONFIG`` only at ``ARM``.
+  A ``SLOT_CONFIG`` write with a count above 128 ends with ``apb_pslverr``.
+
+Slot state machine
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves on
+     - To
+   * - idle (0)
+     - ``ARM`` (with ``CLOSE`` in the same write)
+     - ingest (processing)
+   * - ingest (1)
+     - ``ingest_close`` or ``CLOSE``
+     - processing
+   * - processing (2)
+     - ``slot_done``
+     - idle
+
+``processing_start`` pulses in the first processing cycle. The ingest unit
+keeps its own closing flag from the beat with ``re_tlast`` until
+``slot_ingesting`` falls, so the beats in between are dropped as unarmed
+although the state machine still reads ingest.
+
+Slot sequencer
+--------------
+
+On ``processing_start`` the sequencer walks users 0 to ``user_count`` - 1. For
+each user it reads words ``2u`` and ``2u + 1``, raises ``users_fetched`` to
+``u + 1``, computes E_tot over two stages (coded bits a data symbol, then
+times the data symbols) and compares it with ``part1_bits`` in a third. A
+user whose bit 63 is clear or whose ``part1_bits`` exceeds E_tot is reported
+with a one-cycle ``rejected_valid``. Every other user is loaded into the job
+register, which the estimator empties through ``job_ready``. A user takes 7
+cycles when the job register is free.
+
+The sequencer copies the two words into registers and never reads a fetched
+user again, which is why APB writes may rewrite descriptors below
+``users_fetched`` during processing.
+
+``users_done`` counts ``user_done`` pulses from the demapper. ``slot_done``
+pulses once the walk is over, the job register is empty and ``users_done``
+equals the number of accepted users. With a user count of 0 it comes two
+cycles after ``processing_start``.
+
+Resets
+------
+
+A core reset returns all three core-side pieces to idle: slot idle with a
+user count of 0, counters and rejected bits cleared, no pending slot done,
+sequencer idle. The descriptor SRAM keeps its contents. An APB reset clears
+``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq_slot_done`` and holds ``apb_pready``
+low. ``irq_slot_done`` is a register loaded with ``IRQ_STATUS`` AND
+``IRQ_ENABLE``, one ``pclk`` cycle behind them.
+
+Verification
+------------
+
+``tests/units/control/run.sh`` runs two benches. The control bench joins both
+halves of the crossing through the real reset synchronizers at a 9.7 ns
+``pclk`` and a 1 ns ``clk``, loads the model's descriptor table through APB
+and reads it back, and checks an execution monitor on the core side that
+catches any access executed twice or with a changed address or data.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - descriptor table
+     - 256 commits, range check of every rule against the model, read-back
+   * - slot flow
+     - access table in each state, ``ARM`` with ``CLOSE``, ``CLOSE`` by APB
+       (review R5), interrupt set, enable and RW1C clear
+   * - processing cycles
+     - exactly 100 for a 100-cycle slot
+   * - drop counters
+     - counting, saturation at 65,535, clear
+   * - sequencer priority
+     - descriptor writes during processing while the sequencer takes three
+       cycles in four (review R8)
+   * - core reset
+     - 30 reset points across a write, ``ARM`` followed by a reset, accesses
+       during and in the first cycle after the reset
+   * - APB reset
+     - 37 reset points across a write, a commit held by the sequencer and
+       finished after the reset, slot done during the reset, an access in
+       the first cycle after it
+   * - slot done with resets
+     - slot done against either reset at 20 offsets each, no invented
+       interrupt
+
+The last run of the bench reached 9 stale requests answered with an error, 1
+copied request finished after an APB reset and 7 requests abandoned at a core
+reset, so every reset path above was taken. The sequencer bench checks the
+jobs and rejections of six slots (0, 1, 5, 17, 40 and 128 users) against the
+model's screen with random ``job_ready`` and random delays to ``user_done``,
+that no fetched user is read again, and a reset in mid-walk.

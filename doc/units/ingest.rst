@@ -1,0 +1,119 @@
+Ingest
+======
+
+Ingest takes one RE beat a cycle from the FFT front end, looks up the beat's
+user in the descriptor SRAM, turns its symbol and subcarrier into a grid pair
+address and writes the pair into the grid. A beat that does not belong to an
+armed user's region is dropped and counted. ``re_tready`` is ``~reset``, so a
+beat is accepted in every cycle out of reset and none while the unit is in
+reset.
+
+Pipeline
+--------
+
+The pipeline has five register stages and no stall. The descriptor SRAM is
+read once a beat, for word 0 of the beat's user, and only when a slot is
+ingesting and the user is below the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - capture
+     - beat and tags registered, ingesting and ``user < user_count``
+       decided, descriptor read registered
+   * - 1
+     - lookup
+     - SRAM takes the read
+   * - 2
+     - locate
+     - from word 0: relative symbol ``s``, symbol test, hop, first PRB of the
+       hop, accepted bit
+   * - 3
+     - offset
+     - 6 times the first PRB, 6 M, ``s`` times M
+   * - 4
+     - output
+     - pair offset, PRB test, pair address, write or drop registered
+   * - 5
+     -
+     - the grid bank writes the pair
+
+A beat accepted at edge 0 is in its bank at edge 5, which meets the 5-cycle
+bound with no margin. Grid memory therefore passes the write to the bank
+without a register of its own.
+
+Pair address
+------------
+
+With ``K`` the pair index of the beat (``re_tuser[22:12]``, the even
+subcarrier over 2) and ``s`` the symbol less ``start_symbol``:
+
+* the beat is in its symbols when ``0 <= s < symbol_count``,
+* it is in the second hop when ``hopping`` is set and ``s >= symbol_count /
+  2`` (rounded down), which selects ``second_hop_prb`` over ``start_prb`` as
+  the first PRB ``P``,
+* its pair offset is ``q = K - 6 P``, and it is in its PRBs when ``0 <= q <
+  6 M``,
+* its pair is ``grid_base + 6 s M + q``, kept to 10 bits.
+
+The widths are 5 bits for ``s`` with its borrow, 12 for ``6 P``, 8 for ``6
+M``, 9 for ``s M`` and 13 for ``q`` with its sign. The range check keeps
+every accepted region inside the grid, so the 10-bit sum never wraps for a
+written beat.
+
+Drops and closing
+-----------------
+
+Each beat leaves the output stage as exactly one of a grid write or a pulse
+on ``drop_unarmed``, ``drop_user`` or ``drop_region``, tested in that order:
+
+1. unarmed: no slot was ingesting when the beat was accepted,
+2. user: the user is at or above the count, or its bit 63 is clear,
+3. region: the symbol, PRB or even-subcarrier test failed.
+
+``ingest_close`` pulses in the cycle after an accepted beat with ``re_tlast``
+while ingesting, whatever its outcome. From that beat until
+``slot_ingesting`` falls two edges later, a closing flag makes the unit treat
+the slot as closed, so the beats in between are dropped as unarmed exactly as
+the model does.
+
+Clock gating
+------------
+
+The unit's clock gate is enabled by reset, ``re_tvalid`` and a busy term that
+covers every stage valid, the closing flag and the registered output pulses.
+The 256-bit data registers of the five stages have no reset because each is
+written before its valid bit is used.
+
+Verification
+------------
+
+``tests/units/ingest/run.sh`` replays the model's beat script
+(``tests/cases/ingest/beats.txt``) through ingest and grid memory with a
+descriptor SRAM model of one-cycle latency. The script has beats before any
+slot, four slots closed by the last beat, by ``CLOSE`` and by a last beat
+that is itself dropped, strays of every region kind, rejected users and
+beats after the close.
+
+.. list-table:: Bench results
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - beats replayed
+     - 2,483 at one a cycle with random gaps
+   * - outcomes
+     - 2,058 written, 9 unarmed, 329 user, 87 region, all as the model
+   * - closes
+     - 3, as the model
+   * - acceptance to bank write
+     - 5 cycles for every written beat
+   * - bank contents
+     - every written pair matches the model's grid
+   * - reset in mid-traffic
+     - ``re_tready`` low and no outputs in reset; the first beat after it is
+       counted once as unarmed
