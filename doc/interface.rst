@@ -184,11 +184,12 @@ ends with ``apb_pslverr`` and changes nothing.
    * - 0x004
      - ``SLOT_CONFIG``
      - RW
-     - user count 0 to 128 (7:0), slot number n_s (15:8)
+     - user count 0 to 128 (7:0), slot number n_s (15:8); a count above 128
+       is refused
    * - 0x008
      - ``COMMAND``
      - WO
-     - ``ARM`` (0), ``CLOSE`` (1)
+     - ``ARM`` (0), ``CLOSE`` (1); bits 31:2 are ignored
    * - 0x00C
      - ``STATUS``
      - RO
@@ -221,7 +222,8 @@ ends with ``apb_pslverr`` and changes nothing.
    * - 0x028
      - ``PROCESSING_CYCLES``
      - RO
-     - core cycles from ingest close to slot done of the last slot
+     - core cycles of the last slot (19:0, saturating): the ``clk`` edges from
+       the edge that closes ingest to the edge that returns the slot to idle
    * - 0x02C
      - ``SOFT_BUFFER_LEVEL``
      - RO
@@ -239,7 +241,12 @@ ends with ``apb_pslverr`` and changes nothing.
 A write to the low half of a descriptor word is held in a staging register.
 A write to the high half commits the staging register and the written data to
 the descriptor SRAM together, with the range-check result in bit 63 of word
-0.
+0. The staging register is not tied to an address, so the host must write the
+low half of a word before its high half.
+
+Registers are 32-bit words. An address with ``paddr[1:0]`` not zero is
+unmapped. Reads of ``COMMAND`` and ``COUNTER_CLEAR`` return 0, and writes of
+the read-only registers are refused.
 
 Access by slot state
 --------------------
@@ -273,7 +280,8 @@ A write of 0 to ``COMMAND`` is accepted and does nothing. ``ARM`` and
 nothing. Any other refused access, and any unmapped address, ends with
 ``apb_pslverr`` and changes nothing.
 
-``irq_slot_done`` is ``IRQ_STATUS`` AND ``IRQ_ENABLE``. Slot done sets
+``irq_slot_done`` is a register loaded with ``IRQ_STATUS`` AND
+``IRQ_ENABLE``, one ``pclk`` cycle behind them. Slot done sets
 ``IRQ_STATUS`` through a synchronizer a few ``pclk`` cycles after the core
 raises it.
 
@@ -289,6 +297,10 @@ Requests that meet
   and the estimator's write waits.
 * Demapper against ``llr_output`` on the soft buffer: the demapper's write
   wins and the read waits.
+* ``COUNTER_CLEAR`` against a drop in the same cycle: the clear takes effect
+  first and the counter reads 1.
+* An ``IRQ_STATUS`` clear against slot done in the same ``pclk`` cycle: slot
+  done wins and ``IRQ_STATUS`` stays set.
 
 Resets
 ------
@@ -306,8 +318,13 @@ Core reset alone (``rst_n``):
   buffer are emptied, the drop counters, ``PROCESSING_CYCLES`` and the
   rejected-user bits are cleared. The descriptor SRAM keeps its contents.
 * APB accesses to core registers end with ``apb_pslverr`` until the core is
-  out of reset. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values. A slot
-  done that ``IRQ_STATUS`` has not yet taken is discarded.
+  out of reset. The APB side sees the core reset through a synchronizer, so
+  it may refuse accesses for up to three ``pclk`` cycles after the core reset
+  ends. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values. A slot done that
+  ``IRQ_STATUS`` has not yet taken is discarded.
+* An access outstanding when the core reset takes effect ends with
+  ``apb_pslverr`` and is not executed again after the reset. A descriptor
+  write among them may already be in the descriptor SRAM.
 
 APB reset alone (``presetn``):
 
@@ -318,7 +335,10 @@ APB reset alone (``presetn``):
   completed there; one that had not is never executed. No access is ever
   executed twice or with a changed address or data.
 * A slot done raised during the APB reset sets ``IRQ_STATUS`` once the APB
-  side is out of reset.
+  side is out of reset. One raised just before the APB reset may be lost
+  with the cleared ``IRQ_STATUS``, and none is raised twice.
 
 An access that starts in the first ``pclk`` cycle after either reset ends
-completes normally, with ``apb_pslverr`` if the core is still in reset.
+completes normally, with ``apb_pslverr`` if the core is still in reset as the
+APB side sees it. These rules hold for ``clk`` at least three times faster
+than ``pclk``.
