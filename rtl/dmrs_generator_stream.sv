@@ -43,14 +43,16 @@ module dmrs_generator_stream (
     logic [11:0] fraction;
   } phase_t;
 
+  // Both outcomes of the fraction's carry are formed side by side, so the
+  // carry only selects.
   function automatic phase_t add_phase(input phase_t left, input phase_t right, input logic [11:0] denominator);
     logic [12:0] sum;
-    logic        carry;
+    logic [13:0] reduced;
     phase_t      result;
     sum = {1'b0, left.fraction} + {1'b0, right.fraction};
-    carry = (sum >= {1'b0, denominator});
-    result.fraction = carry ? 12'(sum - {1'b0, denominator}) : sum[11:0];
-    result.turns = carry ? (left.turns + right.turns + 10'd1) : (left.turns + right.turns);
+    reduced = {2'b0, left.fraction} + {2'b0, right.fraction} - {2'b0, denominator};
+    result.fraction = reduced[13] ? sum[11:0] : reduced[11:0];
+    result.turns = reduced[13] ? (left.turns + right.turns) : (left.turns + right.turns + 10'd1);
     return result;
   endfunction
 
@@ -172,6 +174,7 @@ module dmrs_generator_stream (
   logic [14:0] s5_sine;
 
   logic [12:0] difference;
+  logic [12:0] restored;
   logic        borrow;
   logic [14:0] table_cosine;
   logic [14:0] table_sine;
@@ -226,6 +229,7 @@ module dmrs_generator_stream (
 
   // STAGE 2: PHASE DIFFERENCE
   assign difference = {1'b0, s1_shift.fraction} - {1'b0, s1_root.fraction};
+  assign restored = {1'b0, s1_shift.fraction} - {1'b0, s1_root.fraction} + {1'b0, s1_denominator};
   assign borrow = difference[12];
 
   always_ff @(posedge clk) begin
@@ -234,7 +238,7 @@ module dmrs_generator_stream (
       s2_format2 <= s1_format2;
       s2_bits <= s1_bits;
       s2_phase.turns <= borrow ? (s1_shift.turns - s1_root.turns - 10'd1) : (s1_shift.turns - s1_root.turns);
-      s2_phase.fraction <= borrow ? (difference[11:0] + s1_denominator) : difference[11:0];
+      s2_phase.fraction <= borrow ? restored[11:0] : difference[11:0];
       s2_denominator <= s1_denominator;
     end
   end
