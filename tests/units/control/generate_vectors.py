@@ -69,6 +69,12 @@ def table(seed):
         d.accepted = generator.randint(0, 1)
         word0, word1 = d.words()
         rows.append((user, word0, word1, dsc.commit_word0(word0)))
+
+    # The largest format 3 user fits 10 symbols and not 11
+    for user, symbols in ((126, 10), (127, 11)):
+        d = dsc.Descriptor(format=dsc.FORMAT_3, prb_count=16, symbol_count=symbols, start_prb=100)
+        word0, word1 = d.words()
+        rows[user] = (user, word0, word1, dsc.commit_word0(word0))
     return rows
 
 
