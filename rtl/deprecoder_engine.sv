@@ -389,6 +389,8 @@ module deprecoder_engine #(
   logic [4:0]     butterfly_offset;     // j in stage A, Q j in stage B
   logic [7:0]     twiddle_step;
   logic [7:0]     twiddle_offset;
+  logic [7:0]     twiddle_increment;
+  logic [3:0]     row_index;            // k1 of the second pass
   logic [3:0]     first_done;           // vectors whose stage A is written back
   logic           issue;
   logic           issue_last_butterfly;
@@ -496,9 +498,6 @@ module deprecoder_engine #(
   end
 
   // Twiddle exponents: lane l gets l * twiddle_step + twiddle_offset
-  logic [3:0] row_index;       // k1 of the second pass
-  logic [7:0] twiddle_increment;
-
   assign row_index = {compute_row_pair, 1'b0} + vector;
 
   always_comb begin

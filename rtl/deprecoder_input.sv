@@ -197,6 +197,15 @@ module deprecoder_input #(
   end
 
   // SYMBOL RECORDS
+  logic [RECORD_BITS-1:0] gain_pointer;
+  logic        gain_busy;
+  logic [3:0]  gain_step;
+  logic [23:0] gain_operand;
+  logic [29:0] gain_multiplier;
+  logic [53:0] gain_product;
+  logic        gain_done;
+  logic [15:0] gain_mean;
+  logic [53:0] gain_rounded;
   logic [6:0]  records_base [RECORDS];
   logic [4:0]  records_prb_count [RECORDS];
   logic        records_format_4 [RECORDS];
@@ -276,15 +285,6 @@ module deprecoder_input #(
 
   // GAIN MEAN
   // Sum times ceil(2^32 / N), two multiplier bits a cycle from the top.
-  logic [RECORD_BITS-1:0] gain_pointer;
-  logic        gain_busy;
-  logic [3:0]  gain_step;
-  logic [23:0] gain_operand;
-  logic [29:0] gain_multiplier;
-  logic [53:0] gain_product;
-  logic        gain_done;
-  logic [15:0] gain_mean;
-  logic [53:0] gain_rounded;
 
   assign gain_rounded = gain_product + 54'h0_0000_8000_0000;
   assign gain_mean = |gain_rounded[53:48] ? 16'hFFFF : gain_rounded[47:32];
