@@ -58,6 +58,7 @@ module combiner
     SETUP_IDLE,
     SETUP_NOISE,
     SETUP_COMMON,
+    SETUP_SHIFT,
     SETUP_RATIO,
     SETUP_READY
   } setup_state_t;
@@ -171,6 +172,9 @@ module combiner
           end
         end
         SETUP_COMMON: begin
+          setup_state <= SETUP_SHIFT;
+        end
+        SETUP_SHIFT: begin
           setup_state <= SETUP_RATIO;
         end
         SETUP_RATIO: begin
@@ -209,11 +213,13 @@ module combiner
     logic [16:0] ratio_rounded;
 
     assign distance = setup_exponent[antenna] - setup_common;
-    assign ratio_shift = distance > 6'd17 ? 5'd17 : distance[4:0];
     assign ratio_scaled = {setup_mantissa[antenna], 1'b0} >> ratio_shift;
     assign ratio_rounded = ratio_scaled + 17'd1;
 
     always_ff @(posedge gated_clk) begin
+      if (setup_state == SETUP_SHIFT) begin
+        ratio_shift <= distance > 6'd17 ? 5'd17 : distance[4:0];
+      end
       if (setup_state == SETUP_RATIO) begin
         setup_ratio[antenna] <= ratio_rounded[16:1];
       end

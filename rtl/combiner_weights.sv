@@ -370,11 +370,12 @@ module combiner_weights #(
     end
   end
 
-  assign denominator_rounded = 51'(denominator_scaled) + 51'd1;
+  // Rounding bit and the one of D in a single add
+  assign denominator_rounded = 51'(denominator_scaled) + 51'h20001;
 
   always_ff @(posedge clk) begin
     if (chain_valid[16]) begin
-      denominator <= denominator_rounded[50:1] + 50'h10000;
+      denominator <= denominator_rounded[50:1];
     end
   end
 
