@@ -54,6 +54,8 @@ module apb_interface (
   logic          clock_enable;
 
   // SYNCHRONIZERS
+  // These run on the free pclk so that a crossing is seen while the gate is
+  // closed. Only their outputs feed the gate enable.
   bit_synchronizer u_acknowledge_synchronizer (
     .clk      (pclk),
     .reset    (apb_reset),

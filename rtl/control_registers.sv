@@ -87,6 +87,8 @@ module control_registers
   logic          slot_done_pending;
 
   // SYNCHRONIZERS
+  // These run on the free clk so that a crossing is seen while the gate is
+  // closed. Only their outputs feed the gate enable.
   bit_synchronizer u_request_synchronizer (
     .clk      (clk),
     .reset    (reset),
