@@ -128,7 +128,7 @@ module deprecoder (
   );
 
   // READ-OUT
-  logic [2:0]  transformed;       // symbols stored back and not yet read out
+  logic [3:0]  transformed;       // symbols stored back and not yet read out
   logic [1:0]  read_request;
   logic [6:0]  read_address;
   logic        read_grant;
@@ -141,7 +141,7 @@ module deprecoder (
     if (reset) begin
       transformed <= '0;
     end else begin
-      transformed <= transformed + (symbol_done ? 3'd1 : 3'd0) - (record_release ? 3'd1 : 3'd0);
+      transformed <= transformed + (symbol_done ? 4'd1 : 4'd0) - (record_release ? 4'd1 : 4'd0);
     end
   end
 

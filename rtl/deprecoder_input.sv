@@ -1,6 +1,6 @@
 // Sample intake: word writes into the symbol ring, symbol records, gain means and the bypass.
 module deprecoder_input #(
-  parameter int RECORDS = 4,
+  parameter int RECORDS = 8,
   parameter int BYPASS_DEPTH = 32,
   parameter int ORDER_DEPTH = 8
 ) (
