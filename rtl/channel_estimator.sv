@@ -67,6 +67,9 @@ module channel_estimator
   logic [6:0] ring_base;
   logic [6:0] job_words;
   logic       job_accept;
+  logic       tail_load;
+  logic       issue_go;
+  logic       issue_end;
 
   typedef enum logic [2:0] {
     JOB_EMPTY,
@@ -87,7 +90,11 @@ module channel_estimator
     if (reset) begin
       free_words <= 8'd128;
       ring_base <= '0;
+      job_parity <= 1'b0;
     end else begin
+      if (job_accept) begin
+        job_parity <= !job_parity;
+      end
       free_words <= free_words - (job_accept ? {1'b0, job_words} : 8'd0)
                   + (estimate_release ? {1'b0, estimate_release_words} : 8'd0);
       if (job_accept) begin
@@ -110,6 +117,7 @@ module channel_estimator
   logic [13:0]       job_divisor;
   logic [9:0]        job_pair_bases [4];
   logic [6:0]        job_second_hop_base;
+  logic              job_parity;
 
   assign job_word = job_descriptor_q.word0;
   assign job_count = 3'd1 << job_count_log2;
@@ -428,16 +436,13 @@ module channel_estimator
   logic [3:0] issue_re;
   logic [1:0] issue_step;
   logic [6:0] issue_word_address;
-  logic       issue_go;
   logic       issue_step_last;
   logic       issue_re_last;
   logic       issue_prb_last;
   logic       issue_symbol_last;
   logic       issue_prb_start;
-  logic       issue_user_first;
   logic       issue_second_hop_next;
   logic       issue_first_in_hop;
-  logic       issue_end;
   logic [7:0] pending_words;
   logic       tail_full;
   logic       handoff_full;
@@ -447,19 +452,16 @@ module channel_estimator
   assign issue_prb_last = issue_prb == job_prbs - 5'd1;
   assign issue_symbol_last = issue_symbol == job_count - 3'd1;
   assign issue_prb_start = issue_re == 4'd0 && issue_step == 2'd0;
-  assign issue_user_first = issue_prb_start && issue_prb == 5'd0 && issue_symbol == 3'd0;
   assign issue_first_in_hop = issue_symbol == 3'd0
                            || (job_word.hopping && issue_symbol == {1'b0, job_count[2:1]});
   assign issue_second_hop_next = job_word.hopping && issue_symbol + 3'd1 >= {1'b0, job_count[2:1]};
   assign issue_end = issue_step_last && issue_re_last && issue_prb_last && issue_symbol_last;
 
-  // A user may start only when its predecessor can leave the tail on arrival.
   assign issue_go = !reset
                  && job_state == JOB_RUN
                  && buffer_count != 3'd0
                  && reference_valid
-                 && (!issue_prb_start || pending_words <= 8'(QUEUE_DEPTH - 2))
-                 && (!issue_user_first || !tail_full || !handoff_full);
+                 && (!issue_prb_start || pending_words <= 8'(QUEUE_DEPTH - 2));
 
   assign reference_ready = issue_go && issue_step_last;
   assign buffer_pop = issue_go && issue_step_last;
@@ -491,14 +493,20 @@ module channel_estimator
   end
 
   // LANES
-  logic [ANTENNA_LANES-1:0]                 lane_estimate_valid;
-  logic [ANTENNA_LANES-1:0][1:0]            lane_estimate_step;
-  logic [ANTENNA_LANES-1:0][15:0]           lane_estimate_i;
-  logic [ANTENNA_LANES-1:0][15:0]           lane_estimate_q;
-  logic [ANTENNA_LANES-1:0]                 lane_noise_end;
-  logic [ANTENNA_LANES-1:0][STEPS-1:0][44:0] lane_power;
-  logic [ANTENNA_LANES-1:0][STEPS-1:0][48:0] lane_group_power;
-  logic                                     noise_clear;
+  logic [ANTENNA_LANES-1:0]                       lane_sum_valid;
+  logic [ANTENNA_LANES-1:0][1:0]                  lane_sum_step;
+  logic [ANTENNA_LANES-1:0][1:0]                  lane_sum_exponent;
+  logic [ANTENNA_LANES-1:0]                       lane_sum_odd;
+  logic [ANTENNA_LANES-1:0][35:0]                 lane_sum_i;
+  logic [ANTENNA_LANES-1:0][35:0]                 lane_sum_q;
+  logic [ANTENNA_LANES-1:0]                       lane_group_valid;
+  logic [ANTENNA_LANES-1:0][1:0]                  lane_group_step;
+  logic [ANTENNA_LANES-1:0]                       lane_group_end;
+  logic [ANTENNA_LANES-1:0]                       lane_group_parity;
+  logic [ANTENNA_LANES-1:0][21:0]                 lane_group_i;
+  logic [ANTENNA_LANES-1:0][21:0]                 lane_group_q;
+  logic [ANTENNA_LANES-1:0][1:0][STEPS-1:0][44:0] lane_power;
+  logic [1:0]                                     power_clear;
 
   for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
     logic [2:0]  antenna;
@@ -519,20 +527,59 @@ module channel_estimator
       .issue_end      (issue_end),
       .issue_exponent (job_exponent),
       .issue_odd      (!job_format2),
+      .issue_parity   (job_parity),
       .received_i     (received[15:0]),
       .received_q     (received[31:16]),
       .reference_i    (reference_i),
       .reference_q    (reference_q),
-      .estimate_valid (lane_estimate_valid[lane]),
-      .estimate_step  (lane_estimate_step[lane]),
-      .estimate_i     (lane_estimate_i[lane]),
-      .estimate_q     (lane_estimate_q[lane]),
-      .noise_clear    (noise_clear),
-      .noise_end      (lane_noise_end[lane]),
-      .power          (lane_power[lane]),
-      .group_power    (lane_group_power[lane])
+      .sum_valid      (lane_sum_valid[lane]),
+      .sum_step       (lane_sum_step[lane]),
+      .sum_exponent   (lane_sum_exponent[lane]),
+      .sum_odd        (lane_sum_odd[lane]),
+      .sum_i          (lane_sum_i[lane]),
+      .sum_q          (lane_sum_q[lane]),
+      .group_valid    (lane_group_valid[lane]),
+      .group_step     (lane_group_step[lane]),
+      .group_end      (lane_group_end[lane]),
+      .group_parity   (lane_group_parity[lane]),
+      .group_i        (lane_group_i[lane]),
+      .group_q        (lane_group_q[lane]),
+      .power_clear    (power_clear),
+      .power          (lane_power[lane])
     );
   end
+
+  // GROUP STAGE
+  logic              share_valid;
+  logic [2:0]        share_index;
+  logic [15:0]       share;
+  logic                  group_power_end;
+  logic [1:0][3:0][48:0] group_power;
+
+  channel_estimator_group #(
+    .ANTENNA_LANES (ANTENNA_LANES)
+  ) u_group (
+    .clk          (gated_clk),
+    .reset        (reset),
+    .sum_valid    (lane_sum_valid),
+    .sum_step     (lane_sum_step),
+    .sum_exponent (lane_sum_exponent),
+    .sum_odd      (lane_sum_odd),
+    .sum_i        (lane_sum_i),
+    .sum_q        (lane_sum_q),
+    .group_valid  (lane_group_valid),
+    .group_step   (lane_group_step),
+    .group_end    (lane_group_end),
+    .group_parity (lane_group_parity),
+    .group_i      (lane_group_i),
+    .group_q      (lane_group_q),
+    .share_valid  (share_valid),
+    .share_index  (share_index),
+    .share        (share),
+    .power_clear  (power_clear),
+    .power_end    (group_power_end),
+    .group_power  (group_power)
+  );
 
   // PRB RECORDS
   // One record a PRB-symbol, written when its first RE issues and read when
@@ -576,27 +623,22 @@ module channel_estimator
   end
 
   // WORD ASSEMBLY
+  // Shares come antenna by antenna, I before Q, so a word is complete with
+  // every fourth share.
   logic        word_valid;
   logic        word_index;
   logic [63:0] word_data;
+  logic [47:0] word_held;
 
-  if (ANTENNA_LANES == 2) begin : g_two_lanes
-    assign word_valid = lane_estimate_valid[0];
-    assign word_index = lane_estimate_step[0][0];
-    assign word_data = {lane_estimate_q[1], lane_estimate_i[1], lane_estimate_q[0], lane_estimate_i[0]};
-  end else begin : g_one_lane
-    logic [31:0] held;
-
-    always_ff @(posedge gated_clk) begin
-      if (lane_estimate_valid[0] && !lane_estimate_step[0][0]) begin
-        held <= {lane_estimate_q[0], lane_estimate_i[0]};
-      end
+  always_ff @(posedge gated_clk) begin
+    if (share_valid) begin
+      word_held <= {share, word_held[47:16]};
     end
-
-    assign word_valid = lane_estimate_valid[0] && lane_estimate_step[0][0];
-    assign word_index = lane_estimate_step[0][1];
-    assign word_data = {lane_estimate_q[0], lane_estimate_i[0], held};
   end
+
+  assign word_valid = share_valid && share_index[1:0] == 2'd3;
+  assign word_index = share_index[2];
+  assign word_data = {share, word_held};
 
   assign record_pop = word_valid && word_index;
 
@@ -731,35 +773,32 @@ module channel_estimator
   end
 
   // TAIL
-  // The user whose last terms are still in the lanes.
-  logic        tail_load;
-  logic        tail_arrived;
+  // The user that has finished issuing and waits for the noise dividers. Its
+  // successor can finish too before it leaves, so arrivals are counted.
   logic        tail_transfer;
+  logic [1:0]  tail_arrivals;
   logic [6:0]  tail_user;
   descriptor_t tail_descriptor;
   logic [6:0]  tail_base;
   logic        tail_format2;
   logic [13:0] tail_divisor;
+  logic        tail_parity;
 
-  assign tail_transfer = tail_full && (tail_arrived || lane_noise_end[0]) && !handoff_full;
+  assign tail_transfer = tail_full && (tail_arrivals != 2'd0 || group_power_end) && !handoff_full;
   assign tail_load = job_state == JOB_DONE && (!tail_full || tail_transfer);
-  assign noise_clear = tail_transfer;
+  assign power_clear = {tail_transfer && tail_parity, tail_transfer && !tail_parity};
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       tail_full <= 1'b0;
-      tail_arrived <= 1'b0;
+      tail_arrivals <= '0;
     end else begin
       if (tail_load) begin
         tail_full <= 1'b1;
       end else if (tail_transfer) begin
         tail_full <= 1'b0;
       end
-      if (tail_transfer) begin
-        tail_arrived <= 1'b0;
-      end else if (lane_noise_end[0]) begin
-        tail_arrived <= 1'b1;
-      end
+      tail_arrivals <= tail_arrivals + 2'(group_power_end) - 2'(tail_transfer);
     end
   end
 
@@ -770,6 +809,7 @@ module channel_estimator
       tail_base <= job_base;
       tail_format2 <= job_format2;
       tail_divisor <= job_divisor;
+      tail_parity <= job_parity;
     end
   end
 
@@ -789,9 +829,10 @@ module channel_estimator
       .reset       (reset),
       .load        (tail_transfer),
       .format2     (tail_format2),
-      .power       (lane_power[antenna % ANTENNA_LANES][antenna / ANTENNA_LANES]),
-      .group_power (lane_group_power[antenna % ANTENNA_LANES][antenna / ANTENNA_LANES]),
+      .power       (lane_power[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
+      .group_power (group_power[tail_parity][antenna]),
       .divisor     (noise_divisor),
+      .load_divisor (tail_divisor),
       .done        (noise_done[antenna]),
       .noise       (handoff_noise[antenna])
     );

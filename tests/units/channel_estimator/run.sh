@@ -14,6 +14,7 @@ sources=(
   "$root/rtl/macros/fakeram7_128x64.sv"
   "$root/rtl/channel_estimator_lane.sv"
   "$root/rtl/channel_estimator_noise.sv"
+  "$root/rtl/channel_estimator_group.sv"
   "$root/rtl/channel_estimator.sv"
   "$root/tests/units/channel_estimator/icg_model.sv"
   "$root/tests/units/channel_estimator/channel_estimator_tb.sv"

@@ -1,0 +1,307 @@
+// Shared group stage: rounded estimate shares and group-sum power, one value a cycle.
+module channel_estimator_group #(
+  parameter int ANTENNA_LANES = 2
+) (
+  input  logic                               clk,
+  input  logic                               reset,
+
+  // LANE SUMS
+  input  logic [ANTENNA_LANES-1:0]           sum_valid,
+  input  logic [ANTENNA_LANES-1:0][1:0]      sum_step,
+  input  logic [ANTENNA_LANES-1:0][1:0]      sum_exponent,
+  input  logic [ANTENNA_LANES-1:0]           sum_odd,
+  input  logic [ANTENNA_LANES-1:0][35:0]     sum_i,
+  input  logic [ANTENNA_LANES-1:0][35:0]     sum_q,
+  input  logic [ANTENNA_LANES-1:0]           group_valid,
+  input  logic [ANTENNA_LANES-1:0][1:0]      group_step,
+  input  logic [ANTENNA_LANES-1:0]           group_end,
+  input  logic [ANTENNA_LANES-1:0]           group_parity,
+  input  logic [ANTENNA_LANES-1:0][21:0]     group_i,
+  input  logic [ANTENNA_LANES-1:0][21:0]     group_q,
+
+  // ESTIMATE SHARES
+  output logic                               share_valid,
+  output logic [2:0]                         share_index,   // antenna, then Q over I
+  output logic [15:0]                        share,
+
+  // GROUP POWER
+  input  logic [1:0]                         power_clear,   // one a user parity
+  output logic                               power_end,     // the user's last group is in
+  output logic [1:0][3:0][48:0]              group_power
+);
+
+  localparam logic [17:0] THIRD = 18'd174763;  // ceil(2^19 / 3), exact for u < 3 * 2^16
+
+  // HOLDING REGISTERS
+  logic signed [35:0] held_sum [4][2];
+  logic signed [21:0] held_group [4][2];
+  logic [1:0]         held_exponent;
+  logic               held_odd;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
+      if (sum_valid[lane]) begin
+        held_sum[sum_step[lane] * ANTENNA_LANES + lane][0] <= sum_i[lane];
+        held_sum[sum_step[lane] * ANTENNA_LANES + lane][1] <= sum_q[lane];
+      end
+      if (group_valid[lane]) begin
+        held_group[group_step[lane] * ANTENNA_LANES + lane][0] <= group_i[lane];
+        held_group[group_step[lane] * ANTENNA_LANES + lane][1] <= group_q[lane];
+      end
+    end
+    if (sum_valid[0] && sum_step[0] == 2'd0) begin
+      held_exponent <= sum_exponent[0];
+      held_odd <= sum_odd[0];
+    end
+  end
+
+  // SEQUENCE
+  // A run starts with antenna 0's group sum and reads antenna a at counts 2a
+  // and 2a + 1. Later antennas land before their turn and groups are at
+  // least eight cycles apart, so no value is overwritten before it is read.
+  logic       run_start;
+  logic       running;
+  logic [2:0] count;
+  logic       run_end;
+  logic [1:0] run_exponent;
+  logic       run_odd;
+  logic       run_parity;
+
+  assign run_start = group_valid[0] && group_step[0] == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      count <= '0;
+      run_end <= 1'b0;
+    end else begin
+      if (run_start) begin
+        running <= 1'b1;
+        count <= '0;
+      end else if (running) begin
+        count <= count + 3'd1;
+        if (count == 3'd7) begin
+          running <= 1'b0;
+        end
+      end
+      if (run_start) begin
+        run_end <= group_end[0];
+      end else if (group_valid[0] && group_end[0]) begin
+        run_end <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_start) begin
+      run_exponent <= held_exponent;
+      run_odd <= held_odd;
+      run_parity <= group_parity[0];
+    end
+  end
+
+  // SELECT
+  logic               select_valid;
+  logic [2:0]         select_index;
+  logic               select_last;
+  logic               select_parity;
+  logic [1:0]         select_exponent;
+  logic               select_odd;
+  logic signed [35:0] select_sum;
+  logic signed [21:0] select_group;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_index <= count;
+    select_last <= count == 3'd7 && run_end;
+    select_parity <= run_parity;
+    select_exponent <= run_exponent;
+    select_odd <= run_odd;
+    select_sum <= held_sum[count[2:1]][count[0]];
+    select_group <= held_group[count[2:1]][count[0]];
+  end
+
+  // ROUNDED SHARE, SHIFT
+  logic               shift_valid;
+  logic [2:0]         shift_index;
+  logic               shift_odd;
+  logic signed [36:0] bias;
+  logic signed [36:0] biased;
+  logic signed [20:0] shifted;
+
+  always_comb begin
+    bias = 37'(select_odd ? 3 : 1) <<< (5'd15 + 5'(select_exponent));
+    biased = 37'(select_sum) + bias;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shift_index <= select_index;
+    shift_odd <= select_odd;
+    shifted <= 21'(biased >>> (5'd16 + 5'(select_exponent)));
+  end
+
+  // ROUNDED SHARE, CLAMP
+  logic        clamp_valid;
+  logic [2:0]  clamp_index;
+  logic        clamp_odd;
+  logic [17:0] clamped;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clamp_valid <= 1'b0;
+    end else begin
+      clamp_valid <= shift_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clamp_index <= shift_index;
+    clamp_odd <= shift_odd;
+    clamped <= shift_odd ? offset_third(shifted) : 18'(saturate16(shifted));
+  end
+
+  // ROUNDED SHARE, DIVIDE BY 3
+  logic        third_valid;
+  logic [2:0]  third_index;
+  logic        third_odd;
+  logic [35:0] third;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      third_valid <= 1'b0;
+    end else begin
+      third_valid <= clamp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    third_index <= clamp_index;
+    third_odd <= clamp_odd;
+    third <= clamp_odd ? clamped * THIRD : 36'(clamped);
+  end
+
+  // SHARE OUT
+  // floor(u / 3) is at most 65535, so subtracting 2^15 flips its top bit.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      share_valid <= 1'b0;
+    end else begin
+      share_valid <= third_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    share_index <= third_index;
+    share <= third_odd ? {~third[34], third[33:19]} : third[15:0];
+  end
+
+  // GROUP SQUARES
+  logic               square_valid;
+  logic [1:0]         square_antenna;
+  logic               square_last;
+  logic               square_parity;
+  logic signed [27:0] square_high;
+  logic signed [22:0] square_cross;
+  logic        [15:0] square_low;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_antenna <= select_index[2:1];
+    square_last <= select_last;
+    square_parity <= select_parity;
+    square_high <= $signed(select_group[21:8]) * $signed(select_group[21:8]);
+    square_cross <= $signed(select_group[21:8]) * $signed({1'b0, select_group[7:0]});
+    square_low <= select_group[7:0] * select_group[7:0];
+  end
+
+  logic        squared_valid;
+  logic [1:0]  squared_antenna;
+  logic        squared_last;
+  logic        squared_parity;
+  logic [41:0] squared;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      squared_valid <= 1'b0;
+    end else begin
+      squared_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    squared_antenna <= square_antenna;
+    squared_last <= square_last;
+    squared_parity <= square_parity;
+    squared <= 42'((44'(square_high) <<< 16) + (44'(square_cross) <<< 9) + 44'(square_low));
+  end
+
+  // GROUP POWER ACCUMULATORS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_power <= '0;
+      power_end <= 1'b0;
+    end else begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          logic [48:0] base;
+          base = power_clear[parity] ? '0 : group_power[parity][antenna];
+          if (squared_valid && squared_parity == 1'(parity) && squared_antenna == 2'(antenna)) begin
+            group_power[parity][antenna] <= base + 49'(squared);
+          end else begin
+            group_power[parity][antenna] <= base;
+          end
+        end
+      end
+      power_end <= squared_valid && squared_last;
+    end
+  end
+
+  // HELPERS
+  function automatic logic signed [15:0] saturate16(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -21'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  // Clamp to the range that divides into 16 bits and move it to 0 .. 3 * 2^16 - 1
+  function automatic logic [17:0] offset_third(input logic signed [20:0] value);
+    logic signed [20:0] limited;
+    logic signed [20:0] offset;
+    limited = value;
+    if (value > 21'sd98303) begin
+      limited = 21'sd98303;
+    end
+    if (value < -21'sd98304) begin
+      limited = -21'sd98304;
+    end
+    offset = limited + 21'sd98304;
+    return offset[17:0];
+  endfunction
+
+endmodule
