@@ -137,7 +137,7 @@ module dmrs_generator_setup
         end
         POSITION: begin
           if (gold_ready[gold_select]) begin
-            state <= DONE;
+            state <= context_take ? IDLE : DONE;
           end
         end
         HOP: begin
@@ -188,7 +188,7 @@ module dmrs_generator_setup
   end
 
   assign start_ready = (state == IDLE) && !reset;
-  assign context_valid = (state == DONE);
+  assign context_valid = (state == DONE) || (state == POSITION && gold_ready[gold_select]);
   assign busy = (state != IDLE);
 
   // ENGINE STARTS

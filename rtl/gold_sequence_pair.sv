@@ -55,12 +55,12 @@ module gold_sequence_pair #(
     endcase
   endfunction
 
-  function automatic logic [30:0] accumulate(input logic [30:0] sum, input logic [30:0] window, input logic [3:0] coefficients, input logic [30:0] taps);
+  function automatic logic [30:0] accumulate(input logic [30:0] sum, input logic [30:0] window, input logic [7:0] coefficients, input logic [30:0] taps);
     logic [30:0] shifted;
     logic [30:0] result;
     shifted = window;
     result = sum;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       result = result ^ (shifted & {31{coefficients[k]}});
       shifted = step_window(shifted, taps);
     end
@@ -84,7 +84,7 @@ module gold_sequence_pair #(
   } phase_t;
 
   phase_t      phase;
-  logic [2:0]  step;
+  logic [2:0]  step;             // 8 exponent steps, then 4 accumulate steps
   logic        loading;          // position being loaded
   logic [15:0] exponent;
   logic [30:0] residue1;
@@ -105,20 +105,26 @@ module gold_sequence_pair #(
       phase <= EXPONENT;
       step <= '0;
       ready[target] <= 1'b0;
-    end else if (phase != IDLE) begin
+    end else if (phase == EXPONENT) begin
       step <= step + 3'd1;
       if (step == 3'd7) begin
-        phase <= (phase == EXPONENT) ? ACCUMULATE : IDLE;
-        if (phase == ACCUMULATE) begin
-          ready[loading] <= 1'b1;
-        end
+        phase <= ACCUMULATE;
+        step <= '0;
+      end
+    end else if (phase == ACCUMULATE) begin
+      step <= step + 3'd1;
+      if (step == 3'd3) begin
+        phase <= IDLE;
+        ready[loading] <= 1'b1;
       end
     end
   end
 
   // JUMP AHEAD
-  // The sum is kept apart from the running positions so that the other
-  // position can run while this one is loaded.
+  // Eight steps raise z to 1600 + offset two bits at a time, then four sum
+  // the windows selected by the residue, eight coefficients a step. The sum is
+  // kept apart from the running positions so that the other position can run
+  // while this one is loaded.
   always_ff @(posedge clk) begin
     if (start) begin
       loading <= target;
@@ -134,21 +140,21 @@ module gold_sequence_pair #(
       residue1 <= exponent_step(residue1, exponent[15:14], X1_TAPS);
       residue2 <= exponent_step(residue2, exponent[15:14], X2_TAPS);
     end else if (phase == ACCUMULATE) begin
-      sum1 <= accumulate(sum1, window1, residue1[3:0], X1_TAPS);
-      sum2 <= accumulate(sum2, window2, residue2[3:0], X2_TAPS);
-      window1 <= skip(window1, 4, X1_TAPS);
-      window2 <= skip(window2, 4, X2_TAPS);
-      residue1 <= {4'b0000, residue1[30:4]};
-      residue2 <= {4'b0000, residue2[30:4]};
+      sum1 <= accumulate(sum1, window1, residue1[7:0], X1_TAPS);
+      sum2 <= accumulate(sum2, window2, residue2[7:0], X2_TAPS);
+      window1 <= skip(window1, 8, X1_TAPS);
+      window2 <= skip(window2, 8, X2_TAPS);
+      residue1 <= {8'b0, residue1[30:8]};
+      residue2 <= {8'b0, residue2[30:8]};
     end
   end
 
   // RUNNING POSITIONS
   for (genvar j = 0; j < 2; j++) begin : g_position
     always_ff @(posedge clk) begin
-      if (phase == ACCUMULATE && step == 3'd7 && loading == j) begin
-        state1[j] <= accumulate(sum1, window1, residue1[3:0], X1_TAPS);
-        state2[j] <= accumulate(sum2, window2, residue2[3:0], X2_TAPS);
+      if (phase == ACCUMULATE && step == 3'd3 && loading == j) begin
+        state1[j] <= accumulate(sum1, window1, residue1[7:0], X1_TAPS);
+        state2[j] <= accumulate(sum2, window2, residue2[7:0], X2_TAPS);
       end else if (ready[j] && advance[j]) begin
         state1[j] <= skip(state1[j], BITS_PER_CYCLE, X1_TAPS);
         state2[j] <= skip(state2[j], BITS_PER_CYCLE, X2_TAPS);

@@ -9,7 +9,6 @@ X2_TAPS = (0, 1, 2, 3)
 # Exponent digits taken MSB first, two bits a step
 EXPONENT_BITS = 16
 EXPONENT_DIGIT = 2
-ACCUMULATE_DIGIT = 4
 
 
 def next_state(state, taps):

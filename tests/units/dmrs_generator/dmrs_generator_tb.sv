@@ -114,8 +114,9 @@ module dmrs_generator_tb
 
   // REFERENCE CHECKER
   int checked = 0;
+  int repeated = 0;
 
-  task automatic collect(input int first, input int last);
+  task automatic collect(input int first, input int last, input bit hold_ready = 1'b0);
     for (int s = first; s <= last; s++) begin
       for (int k = 0; k < symbol_count[s]; k++) begin
         int v;
@@ -139,13 +140,38 @@ module dmrs_generator_tb
         checked++;
       end
     end
-    @(negedge clk);
-    reference_ready = 1'b0;
+    if (!hold_ready) begin
+      @(negedge clk);
+      reference_ready = 1'b0;
+    end
   endtask
 
   // FIGURES
   int cycle = 0;
   always @(posedge clk) cycle++;
+
+  // One symbol requested again and again at full rate: cycles per symbol
+  task automatic repeat_symbol(input int s, input int repeats);
+    int started;
+    int streaming;
+    started = cycle;
+    fork
+      begin
+        @(posedge clk iff reference_valid);
+        streaming = cycle;
+      end
+      for (int r = 0; r < repeats; r++) begin
+        request(s);
+      end
+      for (int r = 0; r < repeats; r++) begin
+        collect(s, s, r < repeats - 1);
+      end
+    join
+    repeated += repeats * symbol_count[s];
+    $display("symbol %0d (format code %0d, M = %0d) repeated: first value after %0d cycles, then %0d cycles per symbol, %0d values each",
+             s, symbol_descriptor[s][1:0], symbol_descriptor[s][15:11], streaming - started,
+             (cycle - streaming + repeats / 2) / repeats, symbol_count[s]);
+  endtask
 
   initial begin
     repeat (TIMEOUT_CYCLES) @(posedge clk);
@@ -208,6 +234,16 @@ module dmrs_generator_tb
                s, latency, symbol_count[s], streamed + 1);
     end
 
+    // REPEATED SYMBOLS
+    ready_percent = 100;
+    repeat_symbol(4, 8);
+    repeat_symbol(5, 8);
+    repeat_symbol(7, 8);
+    repeat_symbol(8, 8);
+    repeat_symbol(symbols - 40, 8);
+    repeat_symbol(symbols - 50, 8);
+    repeat_symbol(symbols - 30, 8);
+
     // RANDOM BACK-PRESSURE AND GAPS
     ready_percent = 60;
     gap_limit = 4;
@@ -258,7 +294,7 @@ module dmrs_generator_tb
       collect(1, 1);
     join
 
-    if (errors == 0 && checked == 2 * values + symbol_count[1]) begin
+    if (errors == 0 && checked == 2 * values + symbol_count[1] + repeated) begin
       $display("PASS dmrs_generator: %0d values checked", checked);
     end else begin
       $display("FAIL dmrs_generator: %0d errors, %0d values checked", errors, checked);
