@@ -241,18 +241,33 @@ module combiner_weights #(
   end
 
   // POWER
+  // Two multipliers serve both phases: the squares and the factor share one,
+  // the SNR term and the I weight the other. With jobs on frame cycle 0 the
+  // phases use them on disjoint frame cycles (squares 6 to 1, factor 2 to 5,
+  // term 1 to 4, weight 5 to 0).
+  logic signed [33:0] shared_square_product;
+  logic signed [33:0] shared_term_product;
   logic signed [29:0] square_i;
   logic signed [29:0] square_q;
+  logic signed [16:0] factor_a;
+  logic signed [16:0] factor_b;
+  logic               operand_valid;
+  logic [15:0]        operand_ratio;
+  logic [15:0]        operand_inverse;
+
+  assign factor_a = scaled_valid ? 17'(scaled_i) : {1'b0, operand_ratio};
+  assign factor_b = scaled_valid ? 17'(scaled_i) : {1'b0, operand_inverse};
+  assign square_i = shared_square_product[29:0];
 
   combiner_multiplier #(
-    .A_WIDTH (15),
-    .B_WIDTH (15)
-  ) u_square_i (
+    .A_WIDTH (17),
+    .B_WIDTH (17)
+  ) u_square_factor (
     .clk     (clk),
     .enable  (1'b1),
-    .a       (scaled_i),
-    .b       (scaled_i),
-    .product (square_i)
+    .a       (factor_a),
+    .b       (factor_b),
+    .product (shared_square_product)
   );
 
   combiner_multiplier #(
@@ -312,16 +327,25 @@ module combiner_weights #(
 
   // SNR TERMS
   logic signed [33:0] term;
+  logic signed [16:0] term_a;
+  logic signed [16:0] term_b;
+  logic               factor_ready;
+  logic [16:0]        factor;
+  logic signed [14:0] rescaled_i;
+
+  assign term_a = power_valid ? {1'b0, power} : 17'(rescaled_i);
+  assign term_b = power_valid ? {1'b0, power_ratio} : factor;
+  assign term = shared_term_product;
 
   combiner_multiplier #(
     .A_WIDTH (17),
     .B_WIDTH (17)
-  ) u_term (
+  ) u_term_weight (
     .clk     (clk),
     .enable  (1'b1),
-    .a       ({1'b0, power}),
-    .b       ({1'b0, power_ratio}),
-    .product (term)
+    .a       (term_a),
+    .b       (term_b),
+    .product (shared_term_product)
   );
 
   logic [1:0] term_valid;
@@ -493,13 +517,25 @@ module combiner_weights #(
   end
 
   // FACTOR SEQUENCE
+  // Starts four cycles after the output shift to keep off the squares' cycles
+  logic [3:0] factor_delay;
   logic       factor_valid;
   logic [1:0] factor_antenna;
+  logic [1:0] factor_slot;
+  logic [15:0] factor_inverse;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      factor_delay <= '0;
+    end else begin
+      factor_delay <= {factor_delay[2:0], shift_valid};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       factor_valid <= 1'b0;
-    end else if (shift_valid) begin
+    end else if (factor_delay[3]) begin
       factor_valid <= 1'b1;
     end else if (factor_antenna == 2'd3) begin
       factor_valid <= 1'b0;
@@ -507,18 +543,17 @@ module combiner_weights #(
   end
 
   always_ff @(posedge clk) begin
-    if (shift_valid) begin
+    if (factor_delay[3]) begin
       factor_antenna <= 2'd0;
+      factor_slot <= inverse_slot;
+      factor_inverse <= inverse;
     end else begin
       factor_antenna <= factor_antenna + 2'd1;
     end
   end
 
-  logic        operand_valid;
-  logic [1:0]  operand_antenna;
-  logic [1:0]  operand_slot;
-  logic [15:0] operand_ratio;
-  logic [15:0] operand_inverse;
+  logic [1:0] operand_antenna;
+  logic [1:0] operand_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -530,23 +565,14 @@ module combiner_weights #(
 
   always_ff @(posedge clk) begin
     operand_antenna <= factor_antenna;
-    operand_slot <= inverse_slot;
-    operand_ratio <= table_ratio[inverse_slot][factor_antenna];
-    operand_inverse <= inverse;
+    operand_slot <= factor_slot;
+    operand_ratio <= table_ratio[factor_slot][factor_antenna];
+    operand_inverse <= factor_inverse;
   end
 
   logic signed [33:0] factor_product;
 
-  combiner_multiplier #(
-    .A_WIDTH (17),
-    .B_WIDTH (17)
-  ) u_factor (
-    .clk     (clk),
-    .enable  (1'b1),
-    .a       ({1'b0, operand_ratio}),
-    .b       ({1'b0, operand_inverse}),
-    .product (factor_product)
-  );
+  assign factor_product = shared_square_product;
 
   logic [1:0] product_valid;
   logic [1:0] product_antenna [2];
@@ -593,11 +619,8 @@ module combiner_weights #(
 
   logic [127:0]       reread_both;
   logic [31:0]        reread_antenna;
-  logic               factor_ready;
   logic [1:0]         factor_ready_antenna;
   logic [1:0]         factor_ready_slot;
-  logic [16:0]        factor;
-  logic signed [14:0] rescaled_i;
   logic signed [14:0] rescaled_q;
   logic [33:0]        factor_rounded;
 
@@ -625,16 +648,7 @@ module combiner_weights #(
   logic signed [31:0] weighted_i;
   logic signed [31:0] weighted_q;
 
-  combiner_multiplier #(
-    .A_WIDTH (15),
-    .B_WIDTH (17)
-  ) u_weight_i (
-    .clk     (clk),
-    .enable  (1'b1),
-    .a       (rescaled_i),
-    .b       (factor),
-    .product (weighted_i)
-  );
+  assign weighted_i = shared_term_product[31:0];
 
   combiner_multiplier #(
     .A_WIDTH (15),
