@@ -206,6 +206,17 @@ pulses once the walk is over, the job register is empty and ``users_done``
 equals the number of accepted users. With a user count of 0 it comes two
 cycles after ``processing_start``.
 
+Turnaround between slots
+------------------------
+
+Slot done reaches ``irq_slot_done`` three to four ``pclk`` cycles after the
+sequencer pulses it (27 ns in the bench). A host ``ARM`` then sets the slot
+ingesting about two ``pclk`` cycles after its setup phase starts. The
+shortest gap from ``re_tlast`` to the first beat that the next slot takes is
+therefore the slot's ``PROCESSING_CYCLES`` plus about 50 ns and the host's own
+reaction time. The next slot's descriptors need not wait, because they can
+be written during processing for every user below ``users_fetched``.
+
 Resets
 ------
 
@@ -215,6 +226,31 @@ sequencer idle. The descriptor SRAM keeps its contents. An APB reset clears
 ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq_slot_done`` and holds ``apb_pready``
 low. ``irq_slot_done`` is a register loaded with ``IRQ_STATUS`` AND
 ``IRQ_ENABLE``, one ``pclk`` cycle behind them.
+
+Size
+----
+
+A quick synthesis to ASAP7 RVT cells, without buffering or scan, gives these
+estimates (L = 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Plan
+   * - ``apb_interface``
+     - 399
+     - 1,000
+   * - ``control_registers``
+     - 1,905
+     - 1,500
+   * - ``slot_sequencer``
+     - 1,484
+     - 2,000
+
+``control_registers`` is above its plan mainly because of the 128
+rejected-user bits and the 16-way read multiplexer.
 
 Verification
 ------------

@@ -76,6 +76,15 @@ they are only used with their valid bit. The unit's clock gate is enabled by
 reset, every request, and the two pending bits and two valid bits of reads
 in flight. The banks run on the gated clock.
 
+Size
+----
+
+A quick synthesis to ASAP7 RVT cells, without buffering or scan, gives 3,782
+cells against a plan of 2,500. The two 256-bit data registers and their
+four-way multiplexers make up most of it. A timing run on that netlist
+reaches the bank address pins with about 250 ps of slack from requests that
+arrive 320 ps into the cycle.
+
 Verification
 ------------
 

@@ -439,7 +439,12 @@ module control_tb;
 
     // Slot done
     pulse(slot_done);
-    core_cycles(2);
+    begin
+      realtime raised;
+      raised = $realtime;
+      while (!irq_slot_done && $realtime - raised < 200.0) @(negedge clk);
+      $display("slot done to irq_slot_done: %0.1f ns", $realtime - raised);
+    end
     check(u_control_registers.slot_state == 2'd0, "idle after slot done");
     apb_read_value(PROCESSING_CYCLES, value);
     check(value > 32'd10 && value < 32'd2000, $sformatf("processing cycles %0d", value));

@@ -1,0 +1,339 @@
+Combiner
+========
+
+The combiner turns each user's data REs into one modulation symbol and one
+gain per RE by MMSE combining of the four antennas. It takes a user from the
+channel estimator once the user's estimates are in the estimate SRAM, reads the
+user's data REs from the grid in time then subcarrier order, and streams the
+combined samples to the de-precoder. At the start of every user it pushes a
+context record to the demapper.
+
+For every data PRB of every data symbol we compute one set of weights:
+
+* ``D = 1 + sum_a |H_a|^2 / noise_a``
+* ``w_a = H_a / noise_a / D``
+
+and for every data RE of that PRB:
+
+* ``s = sum_a conj(w_a) * y_a`` at unit magnitude 2^12
+* gain ``g = D`` in U12.4
+
+With ``y_a = H_a x`` the result is ``s = x (D - 1) / D``, the usual MMSE bias,
+which the demapper's gain scaling accounts for.
+
+Structure
+---------
+
+The unit has three parts, all on one gated clock.
+
+* Intake (``combiner.sv``). It accepts a handoff, pushes the context record,
+  and turns the four noise values into reciprocals. A walker then issues one
+  weight job per data PRB-symbol into one of four weight slots.
+* Weight engine (``combiner_weights.sv``). It reads the PRB's two estimate
+  words, computes ``D``, its reciprocal and the four weights, and writes them
+  with the gain and output shift into the job's slot. The reciprocal unit
+  (``reciprocal.sv``) is shared between noise values and denominators.
+* Stream (``combiner_stream.sv``). It reads the grid pairs of the oldest ready
+  slot, queues the data REs, and combines ``ANTENNA_LANES`` antennas a cycle
+  through four 16x16 multipliers per lane.
+
+Every multiply is split into two partial products over two register stages
+(``combiner_multiplier.sv``), and the accumulate has a stage of its own.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``reset``
+     - in
+     - 1
+     - core clock, synchronous active-high reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gate
+   * - ``slot_number``
+     - in
+     - 8
+     - sampled into the context record when a handoff is accepted
+   * - ``handoff_valid``, ``handoff_ready``
+     - in, out
+     - 1
+     - one user; ready is low in reset, while the previous user is still in
+       intake, and while its context has not been taken
+   * - ``handoff_user``, ``handoff_descriptor``
+     - in
+     - 7, 128
+     - user index and ``descriptor_t``
+   * - ``handoff_estimate_base``
+     - in
+     - 7
+     - first estimate word of the user in the ring
+   * - ``handoff_noise``
+     - in
+     - 4 x 32
+     - noise per antenna, unsigned, received units squared
+   * - ``estimate_read_valid``, ``estimate_read_address``
+     - out
+     - 1, 7
+     - estimate SRAM read, always granted
+   * - ``estimate_read_data``
+     - in
+     - 64
+     - the cycle after the read
+   * - ``estimate_release``, ``estimate_release_words``
+     - out
+     - 1, 7
+     - pulse once a user's last estimate word has been read, with the
+       user's word count ``2 M`` or ``4 M`` with hopping
+   * - ``grid_read_valid``, ``grid_read_ready``, ``grid_read_pair``
+     - out, in, out
+     - 1, 1, 10
+     - grid pair request
+   * - ``grid_data_valid``, ``grid_data``
+     - in
+     - 1, 256
+     - exactly two cycles after the transfer
+   * - ``sample_valid``, ``sample_ready``
+     - out, in
+     - 1
+     - sample stream to the de-precoder
+   * - ``sample_i``, ``sample_q``
+     - out
+     - 16
+     - combined symbol, signed, unit magnitude 2^12
+   * - ``sample_gain``
+     - out
+     - 16
+     - unsigned U12.4, saturating
+   * - ``sample_last_symbol``, ``sample_last_user``
+     - out
+     - 1
+     - last data RE of the OFDM symbol, of the user
+   * - ``sample_format``, ``sample_prb_count``, ``sample_occ_length_4``,
+       ``sample_occ_index``
+     - out
+     - 2, 5, 1, 2
+     - from the user's descriptor, with every sample
+   * - ``context_valid``, ``context_ready``
+     - out, in
+     - 1
+     - one record a user, pushed when its handoff is accepted
+   * - ``context_user``, ``context_descriptor``, ``context_slot_number``
+     - out
+     - 7, 128, 8
+     - the handoff's user and descriptor, and ``slot_number``
+
+Stream order
+------------
+
+Samples follow the data symbols in time order, then the PRBs, then the data
+subcarriers of the PRB. Format 2 skips subcarriers 1, 4, 7 and 10 of every
+PRB. Formats 3 and 4 skip the DMRS symbols of the specification's table.
+Hence a format 2 PRB gives 8 samples and a format 3 or 4 PRB gives 12.
+
+The weights of a PRB are computed again for every data symbol rather than
+once per PRB-hop, so no more than four weight sets are ever stored. Because
+the inputs are the same, every symbol of a hop gets the same weights and gain.
+
+The pair of PRB ``p`` in allocation symbol ``s`` starts at
+``grid_base + 6 M s + 6 p``, and its estimate words are at
+``(estimate_base + 2 (hop M + p) + w) mod 128`` for word ``w``.
+
+The first grid read of a user waits until that user's context has been
+accepted, so no sample ever precedes its context.
+
+Arithmetic
+----------
+
+Every rounding is round half up: ``round(v / 2^s) = (v + 2^(s-1)) >> s``
+with an arithmetic shift, and ``v`` itself when ``s`` is 0. The model
+(``model/bluebottle/combiner.py``) follows these steps bit for bit.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal takes ``x`` with ``2^16 <= x < 2^50``. With ``k`` the position
+of the leading one, the mantissa ``m = floor(x / 2^(k-15))`` has 16 bits and
+
+* ``q = floor((2^31 - 1) / m)``, which lies in ``[2^15, 2^16)``,
+
+so ``1 / x`` is close to ``q 2^-(k+16)``. The unit normalizes in two stages
+and then runs a restoring division, one quotient bit a stage. Its latency is
+18 cycles and it takes one value a cycle.
+
+Per user
+~~~~~~~~
+
+* ``(q_a, k_a) = reciprocal(max(noise_a, 1) 2^16)``. A noise of zero is
+  taken as one LSB, which gives the largest weights and a saturated gain.
+* ``K = min_a k_a``, 16 to 47.
+* ``r_a = round(q_a / 2^min(k_a - K, 17))``, 16 bits unsigned, so
+  ``1 / noise_a`` is close to ``r_a 2^-K``.
+
+Per PRB-symbol
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+   * - normalization ``n``
+     - ``15 -`` bit length of the OR over the eight estimate components of
+       ``v`` (``v >= 0``) or ``-v - 1`` (``v < 0``)
+     - 4 unsigned
+   * - ``H'_a``
+     - ``floor(H_a 2^(n-1))`` per component
+     - 15 signed
+   * - ``p_a``
+     - ``round((H'_I^2 + H'_Q^2) / 2^14)``
+     - 16 unsigned
+   * - ``T``
+     - ``sum_a p_a r_a``
+     - 33 unsigned
+   * - ``X``
+     - ``min(K + 2 n - 16, 50)``
+     - 6 unsigned
+   * - ``D``
+     - ``2^16 + round(T 2^16 / 2^X)``, 16 fraction bits
+     - 50 unsigned
+   * - gain
+     - ``min(2^16 - 1, round(D / 2^12))``
+     - 16 unsigned
+   * - ``(q_d, k_d)``
+     - ``reciprocal(D)``
+     - 16, 6
+   * - ``z_a``
+     - ``round(r_a q_d / 2^16)``
+     - 16 unsigned
+   * - ``W_a``
+     - ``round(H'_a z_a / 2^15)`` per component
+     - 16 signed
+   * - output shift ``S``
+     - ``min(n + K + k_d - 32, 47)``
+     - 6 unsigned
+
+The weight of antenna ``a`` is close to ``W_a 2^(32 - n - K - k_d)``.
+
+Per RE
+~~~~~~
+
+* ``A_I = sum_a (W_I y_I + W_Q y_Q)`` and
+  ``A_Q = sum_a (W_I y_Q - W_Q y_I)``, each 34 bits signed.
+* ``s = saturate16(round(A 2^12 / 2^S))`` per component.
+
+Special cases
+~~~~~~~~~~~~~
+
+* Estimates all zero or minus one give ``n = 15``, ``D = 2^16``, a gain of 16
+  (one) and zero samples.
+* The largest estimates (``-32768``) give ``n = 0`` and ``H' = H / 2``
+  rounded down, the only case in which the scaling loses a bit.
+* A very large ``S`` rounds every sample to zero, and an overflowing ``A``
+  saturates to 16 bits.
+
+Timing
+------
+
+Weight jobs are issued on the first cycle of an eight-cycle frame, so at most
+one job every eight cycles. The engine has a fixed schedule, counted from the
+issue cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1, 2
+     - estimate reads of words 0 and 1
+   * - 4
+     - normalization ``n``
+   * - 5 to 14
+     - ``H'``, squares, ``p_a r_a`` and the sum, one antenna a cycle
+   * - 15, 16
+     - ``D``
+   * - 17
+     - gain written, ``D`` enters the reciprocal
+   * - 35
+     - reciprocal result, output shift written
+   * - 37, 39
+     - estimate words read again
+   * - 44 to 47
+     - weights written, one antenna a cycle, then the slot is ready
+
+The second reads fall on frame cycles 5 and 7 and the first ones on 1 and 2,
+so jobs never meet on the estimate port. Noise values enter the reciprocal on
+any cycle on which no denominator does.
+
+The stream releases a slot when the last RE of its PRB enters the
+multiply-accumulate. With four slots and 47 cycles of engine latency, the next
+weights are ready before a PRB of 16 cycles ends, so PRB boundaries cost
+nothing at either lane count. A user costs about 30 cycles of intake and walk
+before its first job, which overlaps the previous user's stream.
+
+The RE queue holds four REs. A pair is requested only when the queue has room
+for its data REs, counting those already requested, because responses cannot
+be refused. The multiply-accumulate pipeline stalls as a whole on a registered
+``advance``, which is low while a two-entry skid buffer at the output holds a
+sample, so ``sample_ready`` reaches only the buffer.
+
+Clock gating
+------------
+
+One ``clock_gate`` is enabled by ``busy | reset | handoff_valid``. ``busy``
+is a register set by an accepted handoff and kept while intake, the walker, a
+weight slot, the grid reader, the pipeline or an output holds work.
+
+Verification
+------------
+
+The bench ``tests/units/combiner`` drives the handoffs, models the estimate
+SRAM and the grid with its two-cycle latency, and checks every sample, context
+and release against vectors that ``make_cases.py`` writes from the model.
+``run.sh`` runs every case at both lane counts with seed 0 (no back-pressure)
+and seeds 1 and 2 (random ready on the grid, sample and context ports).
+
+.. list-table:: Cycles from the first handoff to the last sample, seed 0
+   :header-rows: 1
+
+   * - Case
+     - Users
+     - Samples
+     - L = 2
+     - L = 1
+   * - ``mixed``
+     - 14
+     - 1,376
+     - 2,937
+     - 5,593
+   * - ``extreme``
+     - 7
+     - 544
+     - 1,201
+     - 2,265
+   * - ``small``
+     - 48
+     - 512
+     - 1,337
+     - 2,137
+   * - ``large``
+     - 3
+     - 1,228
+     - 2,553
+     - 5,001
+
+At the lane rate the samples alone take ``4 / L`` cycles each, so ``mixed``
+needs 2,752 cycles at L = 2. The ``small`` case of one-PRB format 2 users is
+bounded by the per-user intake rather than the lanes, and still stays below
+the 1,536 cycles that its REs (DMRS included) are allowed at L = 2.
+
+A corrupted expected sample and a corrupted end flag were each seen to fail
+the bench. The bench does not reset the unit in mid-traffic.
