@@ -95,6 +95,11 @@ module gold_sequence_pair #(
   logic [30:0] sum2;
   logic [1:0][30:0] state1;
   logic [1:0][30:0] state2;
+  logic [30:0] accumulated1;
+  logic [30:0] accumulated2;
+
+  assign accumulated1 = accumulate(sum1, window1, residue1[7:0], X1_TAPS);
+  assign accumulated2 = accumulate(sum2, window2, residue2[7:0], X2_TAPS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -140,8 +145,8 @@ module gold_sequence_pair #(
       residue1 <= exponent_step(residue1, exponent[15:14], X1_TAPS);
       residue2 <= exponent_step(residue2, exponent[15:14], X2_TAPS);
     end else if (phase == ACCUMULATE) begin
-      sum1 <= accumulate(sum1, window1, residue1[7:0], X1_TAPS);
-      sum2 <= accumulate(sum2, window2, residue2[7:0], X2_TAPS);
+      sum1 <= accumulated1;
+      sum2 <= accumulated2;
       window1 <= skip(window1, 8, X1_TAPS);
       window2 <= skip(window2, 8, X2_TAPS);
       residue1 <= {8'b0, residue1[30:8]};
@@ -153,8 +158,8 @@ module gold_sequence_pair #(
   for (genvar j = 0; j < 2; j++) begin : g_position
     always_ff @(posedge clk) begin
       if (phase == ACCUMULATE && step == 3'd3 && loading == j) begin
-        state1[j] <= accumulate(sum1, window1, residue1[7:0], X1_TAPS);
-        state2[j] <= accumulate(sum2, window2, residue2[7:0], X2_TAPS);
+        state1[j] <= accumulated1;
+        state2[j] <= accumulated2;
       end else if (ready[j] && advance[j]) begin
         state1[j] <= skip(state1[j], BITS_PER_CYCLE, X1_TAPS);
         state2[j] <= skip(state2[j], BITS_PER_CYCLE, X2_TAPS);
