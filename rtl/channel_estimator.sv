@@ -324,6 +324,7 @@ module channel_estimator
   logic [3:0] places_used;
   logic       request_load;
   logic       request_transfer;
+  logic       request_valid;
 
   always_comb begin
     read_offset = read_pair;
@@ -341,21 +342,22 @@ module channel_estimator
 
   assign read_cost = job_format2 ? 3'd1 : 3'd2;
   assign reads_left = job_state == JOB_RUN && read_symbol != job_count;
+  assign grid_read_valid = request_valid && !reset;
   assign request_transfer = grid_read_valid && grid_read_ready;
   assign places_used = 4'(buffer_count) + 4'(job_format2 ? {1'b0, in_flight} : {in_flight, 1'b0})
-                     + (grid_read_valid ? 4'(read_cost) : 4'd0) - 4'(buffer_pop);
-  assign request_load = !reset && reads_left && (!grid_read_valid || grid_read_ready)
+                     + (request_valid ? 4'(read_cost) : 4'd0) - 4'(buffer_pop);
+  assign request_load = !reset && reads_left && (!request_valid || grid_read_ready)
                      && places_used + 4'(read_cost) <= 4'd4;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      grid_read_valid <= 1'b0;
+      request_valid <= 1'b0;
       in_flight <= '0;
     end else begin
       if (request_load) begin
-        grid_read_valid <= 1'b1;
+        request_valid <= 1'b1;
       end else if (request_transfer) begin
-        grid_read_valid <= 1'b0;
+        request_valid <= 1'b0;
       end
       in_flight <= in_flight + 2'(request_transfer) - 2'(grid_data_valid);
     end

@@ -174,9 +174,13 @@ module channel_estimator_tb;
   // JOB SOURCE
   int job_index = 0;
 
+  // The first job is offered during reset, so it meets the first cycle after.
   always @(posedge clk) begin
     if (reset) begin
-      job_valid <= 1'b0;
+      job_index <= 0;
+      job_valid <= job_users.size() != 0;
+      job_user <= job_users[0];
+      job_descriptor <= {job_word1[0], job_word0[0]};
     end else if (job_valid && job_ready) begin
       job_valid <= 1'b0;
       job_index <= job_index + 1;
@@ -196,8 +200,14 @@ module channel_estimator_tb;
   always @(posedge clk) begin
     grid_read_ready <= !chance(stall_percent);
     read_stage1 <= !reset && grid_read_valid && grid_read_ready;
+    if (reset) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+    end
     read_pair1 <= grid_read_pair;
-    read_stage2 <= read_stage1;
+    if (!reset) begin
+      read_stage2 <= read_stage1;
+    end
     read_pair2 <= read_pair1;
   end
 
@@ -215,6 +225,9 @@ module channel_estimator_tb;
     if (reset) begin
       dmrs_start_ready <= 1'b0;
       reference_valid <= 1'b0;
+      start_index <= 0;
+      references_offered <= 0;
+      references_started <= 0;
     end else begin
       dmrs_start_ready <= !chance(stall_percent);
       if (dmrs_start_valid && dmrs_start_ready) begin
@@ -272,8 +285,13 @@ module channel_estimator_tb;
       errors++;
     end
     if (reset) begin
-      handoff_ready <= 1'b0;
+      handoff_ready <= 1'b1;
       combiner_state <= COMBINER_WAIT;
+      user_index <= 0;
+      word_base <= 0;
+      users_passed <= 0;
+      users_failed <= 0;
+      check_pending <= 1'b0;
     end else begin
       case (combiner_state)
         COMBINER_WAIT: begin
@@ -338,6 +356,14 @@ module channel_estimator_tb;
     end
   end
 
+  // PORTS IN RESET
+  always @(posedge clk) begin
+    if (reset && (job_ready || reference_ready || dmrs_start_valid || grid_read_valid || handoff_valid)) begin
+      $display("ERROR: a port is active in reset");
+      errors++;
+    end
+  end
+
   // RUN
   initial begin
     string folder;
@@ -357,6 +383,14 @@ module channel_estimator_tb;
 
     repeat (4) @(posedge clk);
     reset <= 1'b0;
+
+    // Mid-traffic reset: the case starts again from its first job
+    if ($value$plusargs("reset_at=%d", limit)) begin
+      repeat (limit) @(posedge clk);
+      reset <= 1'b1;
+      repeat (3) @(posedge clk);
+      reset <= 1'b0;
+    end
 
     cycles = 0;
     limit = 400000;

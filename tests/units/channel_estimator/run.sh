@@ -36,5 +36,10 @@ for lanes in 2 1; do
       "$build/lanes$lanes/channel_estimator_tb" +case="${folder%/}" +seed=$seed || status=1
     done
   done
+
+  # Reset in mid-traffic, then the whole case again
+  for reset_at in 37 700; do
+    "$build/lanes$lanes/channel_estimator_tb" +case="$cases/mixed" +seed=3 +reset_at=$reset_at || status=1
+  done
 done
 exit $status

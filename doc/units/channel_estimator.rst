@@ -1,0 +1,331 @@
+Channel estimator
+=================
+
+The channel estimator takes one accepted user at a time from the slot
+sequencer, reads the user's DMRS REs from the grid, multiplies each by the
+conjugate of its reference from the DMRS generator, and writes one estimate per
+PRB, per hop and per antenna into the estimate SRAM. It also measures one noise
+figure per antenna from the spread of the products about their PRB means. Once
+a user's estimate words are written and its noise is known, the unit hands the
+user to the combiner and goes on with the next one, as far ahead as free
+estimate words allow.
+
+Structure
+---------
+
+All parts run on the unit's gated clock.
+
+* Front end (``channel_estimator.sv``). It accepts a job, derives the DMRS
+  layout, sends one DMRS start per DMRS symbol, reads the symbol's DMRS pairs
+  from the grid into a four-RE buffer and issues one RE every 4/L cycles to
+  the lanes, ``ANTENNA_LANES`` antennas a cycle.
+* Lanes (``channel_estimator_lane.sv``). Each lane forms ``z = y conj(r)`` for
+  one antenna a cycle with four 16x16 products, split on the reference's
+  bytes over two register stages. It sums ``z`` and its scaled copy over each
+  PRB of each DMRS symbol, and accumulates the power of the scaled products.
+* Group stage (``channel_estimator_group.sv``). One stage serves all lanes. At
+  the end of every PRB-symbol group it takes the four antennas' sums, one
+  value a cycle, and forms the rounded estimate shares and the squared group
+  sums for the noise.
+* Estimate writer. It queues the assembled words and writes them into
+  ``u_estimate_ram`` whenever the combiner is not reading.
+* Noise dividers (``channel_estimator_noise.sv``). Four serial dividers, one
+  per antenna, finish each user's noise in 17 cycles.
+
+The DMRS generator starts are issued from the cycle after a job is accepted,
+so the references are usually ready before the first grid data returns.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``reset``
+     - in
+     - 1
+     - core clock, synchronous active-high reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gate
+   * - ``job_valid``, ``job_ready``
+     - in, out
+     - 1
+     - one accepted user from the slot sequencer
+   * - ``job_user``, ``job_descriptor``
+     - in
+     - 7, 128
+     - user index and its descriptor
+   * - ``grid_read_valid``, ``grid_read_ready``
+     - out, in
+     - 1
+     - grid read request; the combiner wins bank conflicts
+   * - ``grid_read_pair``
+     - out
+     - 10
+     - pair address of the request
+   * - ``grid_data_valid``, ``grid_data``
+     - in
+     - 1, 256
+     - read data, exactly 2 cycles after the transfer
+   * - ``dmrs_start_valid``, ``dmrs_start_ready``
+     - out, in
+     - 1
+     - one start per DMRS symbol
+   * - ``dmrs_start_descriptor``, ``dmrs_start_symbol``
+     - out
+     - 128, 4
+     - the user's descriptor and the absolute symbol
+   * - ``reference_valid``, ``reference_ready``
+     - in, out
+     - 1
+     - reference stream in DMRS subcarrier order
+   * - ``reference_i``, ``reference_q``
+     - in
+     - 16
+     - reference value, unit magnitude 2^14
+   * - ``reference_last``
+     - in
+     - 1
+     - not used, the unit counts the references itself
+   * - ``handoff_valid``, ``handoff_ready``
+     - out, in
+     - 1
+     - one record a user once its words are written
+   * - ``handoff_user``, ``handoff_descriptor``
+     - out
+     - 7, 128
+     - user index and descriptor
+   * - ``handoff_estimate_base``
+     - out
+     - 7
+     - first estimate word of the user
+   * - ``handoff_noise``
+     - out
+     - 4 x 32
+     - noise per antenna, received units squared
+   * - ``estimate_read_valid``, ``estimate_read_address``
+     - in
+     - 1, 7
+     - combiner read, always served in its cycle
+   * - ``estimate_read_data``
+     - out
+     - 64
+     - read data one cycle after the read
+   * - ``estimate_release``, ``estimate_release_words``
+     - in
+     - 1, 7
+     - words given back by the combiner, in user order
+
+``job_ready``, ``reference_ready`` and every valid output are low while
+``reset`` is high.
+
+DMRS reads
+----------
+
+A user's DMRS symbols are taken in time order. For format 2 every symbol of
+the allocation is a DMRS symbol. For formats 3 and 4 they are the positions of
+the table in the specification. For each DMRS symbol ``s`` (counted from
+``start_symbol``) the unit sends a start with symbol ``start_symbol + s`` and
+reads the pairs
+
+    p = grid_base + 6 M s + 6 b + q
+
+for PRB ``b``, with ``q`` in 0 to 5 for formats 3 and 4 and ``q`` in {0, 2, 3,
+5} for format 2. Format 2 keeps only the DMRS RE of each pair: the odd RE of
+pairs 0 and 3 (subcarriers 1 and 7) and the even RE of pairs 2 and 5
+(subcarriers 4 and 10). The i-th reference of a symbol belongs to its i-th
+DMRS RE.
+
+A grid read is requested only when the RE buffer, the reads in flight and the
+waiting request together leave room for its REs (one for format 2, two for
+formats 3 and 4), so returning data never finds the buffer full.
+
+Arithmetic
+----------
+
+Each symbol is a PRB-symbol group of ``n_s`` DMRS REs (4 for format 2, 12 for
+formats 3 and 4). A hop holds ``k`` DMRS symbols (1, 2 or 4), and the group
+size of a PRB in a hop is ``n = k n_s``. Everything below is per antenna. All
+divisions are floor divisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+   * - product ``z``
+     - ``zi = yi ri + yq rq``, ``zq = yq ri - yi rq``
+     - 33 signed
+   * - group sum ``S``
+     - sum of ``z`` over the group
+     - 36 signed
+   * - share ``C``
+     - ``sat16(floor((S + n 2^13) / (n 2^14)))``
+     - 16 signed
+   * - estimate ``H``
+     - ``C`` of the hop's first DMRS symbol, then ``H = sat16(H + C)`` for
+       each later one
+     - 16 signed
+   * - scaled product ``x``
+     - ``sat18(floor((z + 2^13) / 2^14))``, I and Q apart
+     - 18 signed
+   * - scaled group sum ``T``
+     - sum of ``x`` over the group
+     - 22 signed
+   * - power ``P``
+     - sum of ``|x|^2`` over all the user's DMRS REs
+     - 45 unsigned
+   * - group power ``Q``
+     - sum of ``|T|^2`` over all the user's groups
+     - 49 unsigned
+   * - residual ``R``
+     - ``n_s P - Q``
+     - 50 unsigned
+   * - divisor ``D``
+     - ``n_s (n_s - 1) G``, ``G`` = M times the user's DMRS symbols
+     - 14 unsigned
+   * - noise
+     - ``min(floor((R + floor(D / 2)) / D), 2^32 - 1)``
+     - 32 unsigned
+
+The share is the exact round-half-up of ``S / (n 2^14)``. We compute it as
+``t = (S + d 2^(15 + e)) >> (16 + e)`` with ``n = d 2^(e + 2)`` and ``d`` 1 or
+3. For ``d = 1`` the share is ``sat16(t)``. For ``d = 3``, ``t`` is clamped
+to ``[-3 2^15, 3 2^15 - 1]``, offset by ``3 2^15`` to ``u``, and
+``floor(u / 3)`` is taken as ``(u * 174763) >> 19``, which is exact for every
+``u`` below ``3 2^16``. The share is that quotient minus ``2^15``.
+
+``R / (n_s - 1)`` is the sum of ``|x - mean|^2`` over each group, so the noise
+is the unbiased residual variance of the products about their PRB-symbol
+means, in received units squared, per complex RE.
+
+We chose PRB-symbol groups for the noise and per-symbol shares for the
+estimate because a hop's DMRS symbols are read one after the other, and
+holding 36-bit sums of 16 PRBs and four antennas across symbols would take
+about 4,600 flops. The estimate SRAM holds the running ``H`` instead. Where a hop has more
+than one DMRS symbol, ``H`` can differ from the rounded hop mean by up to
+``k / 2`` LSB.
+
+Estimate memory
+---------------
+
+``u_estimate_ram`` (``sram_128x64``) is used as a ring. A user needs
+``2 M hops`` words, hops being 2 with ``hopping`` and 1 otherwise. PRB-hop
+``k = hop M + b`` of a user with base ``B`` uses words ``B + 2k`` and
+``B + 2k + 1`` modulo 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 15:0
+     - Bits 31:16
+     - Bits 47:32
+     - Bits 63:48
+   * - ``B + 2k``
+     - antenna 0 I
+     - antenna 0 Q
+     - antenna 1 I
+     - antenna 1 Q
+   * - ``B + 2k + 1``
+     - antenna 2 I
+     - antenna 2 Q
+     - antenna 3 I
+     - antenna 3 Q
+
+The unit counts free words from 128. A job is accepted only when its words are
+free, and the next user's base follows the last one's words. The combiner
+gives words back with ``estimate_release``. The count and the base return to
+128 and 0 on reset.
+
+A combiner read takes the SRAM in its own cycle and the writer waits. The first
+DMRS symbol of a hop writes its shares. Every later one reads the word,
+captures it a cycle later and writes the saturated sum back, so a word takes
+one SRAM cycle or three. The combiner only reads words of users already handed
+off, so it never sees a word that is still being summed.
+
+Flow control
+------------
+
+* A PRB-symbol may start only when the writer queue (8 words) can take its
+  two words, counted from the first RE's issue until each word is written.
+* The power sums are kept for two users, so the next user can issue while the
+  last one's group terms are still on their way. The finished user waits in a
+  tail register until the noise dividers are free. A third user is accepted
+  only once the second has moved into the tail.
+* ``handoff_valid`` rises when the noise is done and the user's last word is
+  written.
+
+Timing
+------
+
+The figures below are from the bench with no stalls at L = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - job accepted to first RE issued
+     - 7
+   * - issue of a user
+     - ``4 / L`` per DMRS RE
+   * - last RE issued to next job accepted
+     - 1
+   * - last RE issued to handoff, noise dividers free
+     - 33
+   * - shortest interval between handoffs
+     - 18
+
+A one-PRB format 2 user with one symbol therefore takes 15 to 18 cycles of
+the estimator at L = 2, against 24 cycles of combining budget for its 12 REs.
+The latencies overlap with the next user's issue.
+
+Verification
+------------
+
+The model tests (``tests/model/test_estimator.py``) check the exact division
+against the rational definition, a flat noiseless channel with references on
+the axes (noise 0, ``H`` within ``k / 2`` LSB), QPSK references within
+rounding, and noise power estimated within three standard errors of its
+degrees of freedom for 400, 900 and 2,500.
+
+The unit bench (``tests/units/channel_estimator``) runs the RTL at L = 2 and
+L = 1 against cases that ``make_cases.py`` writes from the model. Stand-ins for
+the grid, the DMRS generator and the combiner stall at random, and the
+combiner reads the SRAM at random while it waits, to take write cycles away.
+Each user's handoff record, noise and every estimate word are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Users
+     - Content
+     - Cycles, L = 2 / L = 1, no stalls
+   * - ``mixed``, ``mixed_second``
+     - 13, 15
+     - every format, hopping and additional DMRS, three signal levels
+     - 1,332 / 2,530 and 1,452 / 2,736
+   * - ``small``
+     - 80
+     - one-PRB format 2 users, one or two symbols
+     - 1,536 / 2,309
+   * - ``large``
+     - 6
+     - format 3 with M = 16 and four DMRS symbols, then small users
+     - 1,727 / 3,345
+   * - ``extreme``
+     - 10
+     - full-scale received values and references, saturating shares and noise
+     - 1,376 / 2,635
+
+Every case passes at both lane counts with 25% and 50% stalls. A corrupted
+expected word and a corrupted noise value were each reported by the bench.
