@@ -18,8 +18,8 @@ and for every data RE of that PRB:
 * ``s = sum_a conj(w_a) * y_a`` at unit magnitude 2^12
 * gain ``g = D`` in U12.4
 
-With ``y_a = H_a x`` the result is ``s = x (D - 1) / D``, the usual MMSE bias,
-which the demapper's gain scaling accounts for.
+With ``y_a = H_a x`` and no noise the result is ``s = x (D - 1) / D``, the
+usual MMSE bias.
 
 Structure
 ---------
@@ -32,7 +32,8 @@ The unit has three parts, all on one gated clock.
 * Weight engine (``combiner_weights.sv``). It reads the PRB's two estimate
   words, computes ``D``, its reciprocal and the four weights, and writes them
   with the gain and output shift into the job's slot. The reciprocal unit
-  (``reciprocal.sv``) is shared between noise values and denominators.
+  (``reciprocal.sv``) is shared between noise values and denominators. The
+  engine has four multipliers, two of which serve both of its phases.
 * Stream (``combiner_stream.sv``). It reads the grid pairs of the oldest ready
   slot, queues the data REs, and combines ``ANTENNA_LANES`` antennas a cycle
   through four 16x16 multipliers per lane.
@@ -261,23 +262,31 @@ issue cycle:
    * - 15, 16
      - ``D``
    * - 17
-     - gain written, ``D`` enters the reciprocal
+     - gain, and ``D`` enters the reciprocal
    * - 35
-     - reciprocal result, output shift written
+     - reciprocal result and output shift
    * - 37, 39
      - estimate words read again
-   * - 44 to 47
-     - weights written, one antenna a cycle, then the slot is ready
+   * - 42 to 50
+     - ``z_a`` and ``W_a``, one antenna a cycle
+   * - 48 to 51
+     - weights written into the slot, which is then ready
 
 The second reads fall on frame cycles 5 and 7 and the first ones on 1 and 2,
-so jobs never meet on the estimate port. Noise values enter the reciprocal on
-any cycle on which no denominator does.
+so jobs never meet on the estimate port. The squares and the factor
+``r_a q_d`` share one multiplier, and the term ``p_a r_a`` and the I weight
+share another. The factor step waits four cycles after the reciprocal so that
+each shared multiplier is used by its two steps on disjoint frame cycles.
+Noise values enter the reciprocal on any cycle on which no denominator does.
 
-The stream releases a slot when the last RE of its PRB enters the
-multiply-accumulate. With four slots and 47 cycles of engine latency, the next
-weights are ready before a PRB of 16 cycles ends, so PRB boundaries cost
-nothing at either lane count. A user costs about 30 cycles of intake and walk
-before its first job, which overlaps the previous user's stream.
+The reader copies a slot's pair base and format when it requests the PRB's
+first pair, and the multiply-accumulate copies the weights, gain and flags
+when the PRB's first RE enters it. The slot is released at that moment, one
+PRB earlier than if it were held to the PRB's end. With four slots this hides
+the 52 cycles from issue to a ready slot behind the PRBs already queued, so
+PRB boundaries cost nothing at either lane count. Back-to-back one-PRB users
+take about 29 cycles each, set by the intake and its four noise reciprocals,
+which overlaps the previous user's stream.
 
 The RE queue holds four REs. A pair is requested only when the queue has room
 for its data REs, counting those already requested, because responses cannot
@@ -312,28 +321,67 @@ and seeds 1 and 2 (random ready on the grid, sample and context ports).
    * - ``mixed``
      - 14
      - 1,376
-     - 2,937
-     - 5,593
+     - 2,845
+     - 5,597
    * - ``extreme``
      - 7
      - 544
-     - 1,201
-     - 2,265
+     - 1,181
+     - 2,269
    * - ``small``
      - 48
      - 512
-     - 1,337
-     - 2,137
+     - 1,381
+     - 2,141
    * - ``large``
      - 3
      - 1,228
-     - 2,553
-     - 5,001
+     - 2,549
+     - 5,005
+   * - ``boundary``
+     - 1
+     - 256
+     - 605
+     - 1,117
 
-At the lane rate the samples alone take ``4 / L`` cycles each, so ``mixed``
-needs 2,752 cycles at L = 2. The ``small`` case of one-PRB format 2 users is
-bounded by the per-user intake rather than the lanes, and still stays below
-the 1,536 cycles that its REs (DMRS included) are allowed at L = 2.
+At the lane rate the samples alone take ``4 / L`` cycles each. The
+``boundary`` case, one format 2 user of 16 PRBs and two symbols, takes 512
+cycles for its samples at L = 2 after the 93 cycles from the handoff to the
+first sample, the same latency as at L = 1, so no PRB boundary stalls the
+stream. The ``small`` case of one-PRB format 2 users is bounded by the
+per-user intake rather than the lanes, and still stays below the 1,536
+cycles that its REs (DMRS included) are allowed at L = 2.
 
-A corrupted expected sample and a corrupted end flag were each seen to fail
-the bench. The bench does not reset the unit in mid-traffic.
+Each case also runs with a reset of four cycles in mid-traffic (cycle 300),
+after which the bench checks that no port is active during the reset and
+then expects the whole case again. A corrupted expected sample, a corrupted
+end flag and a ``handoff_ready`` that ignores reset were each seen to fail
+the bench.
+
+Size
+----
+
+A quick synthesis estimate (generic mapping onto the RVT cells, flip-flops
+with enables expanded into multiplexers) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ANTENNA_LANES``
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - 2
+     - 38,676
+     - 5,657
+     - 4,792
+   * - 1
+     - 32,813
+     - 5,271
+     - 4,129
+
+This is far above the 8,000 cells planned at L = 2. A 16x16 multiplier maps
+to about 1,370 cells here, so the eight lane multipliers alone take about
+11,000. The weight slots, the RE queue and the reciprocal pipeline hold most
+of the flip-flops. Clock gating of the enabled register banks in synthesis
+removes most of the enable multiplexers, which this estimate counts.
