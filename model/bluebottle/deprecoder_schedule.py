@@ -75,10 +75,11 @@ def issue_plan(prb_count, item):
     return plan
 
 
-def readout_words(prb_count, form=FORMAT_3):
+def readout_words(prb_count, form=FORMAT_3, spreading=2):
     """(macro, samples) of each read in output order: X[k] and X[k+1] share a word."""
     if form == FORMAT_4:
-        return [(index % 2, 1) for index in range(12)]
+        length = 12 // spreading
+        return [((m + block * length) % 2, 1) for m in range(length) for block in range(spreading)]
     words = []
     for k2 in range(12):
         for pair in range((prb_count + 1) // 2):
@@ -202,7 +203,8 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
         if readout is None:
             if readout_wait:
                 symbol = transformed_symbols[0]
-                readout = [symbol, readout_words(prb_of[symbol], format_of[symbol]), 0]
+                readout = [symbol, readout_words(prb_of[symbol], format_of[symbol],
+                                                 spreading_of[symbol]), 0]
                 readout_wait = False
                 log(cycle, symbol, "readout")
             elif transformed > 0 and gain_ready.get(transformed_symbols[0], cycle + 1) <= cycle:

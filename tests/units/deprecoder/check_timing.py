@@ -6,9 +6,8 @@ sys.path.insert(0, str(ROOT))
 
 from model.bluebottle import deprecoder_schedule
 
-# Cycles by which the bench and the cycle model may differ, on the total stall
-# and on the last output, before the model is taken to be out of step.
-TOLERANCE = 0.05
+# The cycle model follows the RTL's sequencers, so any difference is a fault
+TOLERANCE = 0
 
 
 def symbols_of(path):
@@ -53,13 +52,15 @@ def main():
     bench_last = outputs[len(symbols) - 1] - first
     model_last = model[-1].output_done - first
     print("symbol  N    format  bench in  model in  bench out  model out")
+    worst = 0
     for index, (size, form, _) in enumerate(symbols):
         print(f"{index:6d} {size:4d} {form:7d} {inputs[index] - first:9d} {model[index].input_done - first:9d}"
               f" {outputs[index] - first:10d} {model[index].output_done - first:10d}")
+        worst = max(worst, abs(inputs[index] - model[index].input_done),
+                    abs(outputs[index] - model[index].output_done))
     print(f"input stall cycles: bench {bench_stall}, model {model_stall}")
-    print(f"last output: bench {bench_last}, model {model_last}")
-    ok = (abs(bench_stall - model_stall) <= TOLERANCE * bench_last
-          and abs(bench_last - model_last) <= TOLERANCE * bench_last)
+    print(f"last output: bench {bench_last}, model {model_last}, largest difference {worst}")
+    ok = worst <= TOLERANCE
     print("PASS timing" if ok else "FAIL timing: the cycle model is out of step with the RTL")
     return 0 if ok else 1
 

@@ -12,12 +12,18 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module deprecoder_tb -Mdir "$build/obj" \
   $rtl "$root/tests/units/deprecoder/ICGx1_ASAP7_75t_R.sv" \
   "$root/tests/units/deprecoder/deprecoder_tb.sv" > "$build/build.log"
+
 status=0
-"$build/obj/Vdeprecoder_tb" +vectors="$cases/every_size.txt" +backpressure=30 | tee "$build/every_size.log"
+"$build/obj/Vdeprecoder_tb" +vectors="$cases/every_size.txt" +backpressure=30 > "$build/every_size.log"
+grep "^PASS\|^FAIL\|^MISMATCH" "$build/every_size.log"
 grep -q "^PASS" "$build/every_size.log" || status=1
-"$build/obj/Vdeprecoder_tb" +vectors="$cases/back_to_back.txt" +timing="$build/back_to_back.timing" \
-  | tee "$build/back_to_back.log"
-grep -q "^PASS" "$build/back_to_back.log" || status=1
-python3 "$root/tests/units/deprecoder/check_timing.py" "$cases/back_to_back.txt" "$build/back_to_back.timing" \
-  || status=1
+
+for case in every_size back_to_back sustained_1 sustained_2 sustained_5 sustained_9 sustained_16; do
+  "$build/obj/Vdeprecoder_tb" +vectors="$cases/$case.txt" +timing="$build/$case.timing" > "$build/$case.log"
+  grep "^PASS\|^FAIL\|^MISMATCH" "$build/$case.log"
+  grep -q "^PASS" "$build/$case.log" || status=1
+  python3 "$root/tests/units/deprecoder/check_timing.py" "$cases/$case.txt" "$build/$case.timing" \
+    > "$build/$case.check" || status=1
+  tail -3 "$build/$case.check"
+done
 exit $status

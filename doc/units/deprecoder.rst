@@ -1,0 +1,477 @@
+De-precoder
+===========
+
+The de-precoder undoes the transform precoding of formats 3 and 4 and the
+orthogonal cover of format 4. It takes the combiner's sample stream, runs an
+inverse DFT of N = 12 M points on every OFDM symbol of a format 3 or 4 user,
+despreads format 4, and hands the demapper one modulation symbol per output
+sample, in subcarrier order, with one gain per OFDM symbol. Format 2 samples
+pass through a bypass FIFO with their own gains. Users leave in the order
+they arrived.
+
+We scale the inverse DFT by 1/sqrt(N), so unit magnitude stays at 2^12:
+
+    d(i) = 1/sqrt(N) * sum_k y(k) exp(+j 2 pi i k / N)
+
+which inverts 38.211 clause 6.3.2.6.4. Format 4 then takes the mean of the
+SF cover-weighted copies of each of its 12 / SF symbols (38.211 clause
+6.3.2.6.3, tables 6.3.2.6.3-1 and 6.3.2.6.3-2).
+
+Structure
+---------
+
+All parts run on one gated clock.
+
+* Intake (``deprecoder_input.sv``) packs two neighbouring samples into a word
+  and writes it into the symbol ring, keeps one record per symbol, computes
+  the gain mean and feeds the bypass and the user-order FIFO.
+* Engine (``deprecoder_engine.sv``) runs the two passes of the inverse DFT on
+  batches that it loads from the ring into a register file and stores back in
+  place. The butterfly datapath (``deprecoder_butterfly.sv``) holds the
+  twiddle multiply and the radix-2, 3, 4 and 5 butterflies, and
+  ``deprecoder_twiddle.sv`` is its twiddle table.
+* Read-out (``deprecoder_readout.sv``) reads each transformed symbol in
+  subcarrier order, applies the output scale, despreads format 4 and queues
+  the results.
+* The top (``deprecoder.sv``) arbitrates the two SRAMs, merges the bypass and
+  the read-out in user order and drives the clock gate.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``reset``
+     - in
+     - 1
+     - core clock, synchronous active-high reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gate
+   * - ``sample_valid``, ``sample_ready``
+     - in, out
+     - 1
+     - combiner stream handshake; ``sample_ready`` is low in reset
+   * - ``sample_i``, ``sample_q``
+     - in
+     - 16
+     - combined symbol, unit magnitude 2^12
+   * - ``sample_gain``
+     - in
+     - 16
+     - gain, U12.4
+   * - ``sample_last_symbol``, ``sample_last_user``
+     - in
+     - 1
+     - last sample of the OFDM symbol, of the user
+   * - ``sample_format``
+     - in
+     - 2
+     - 0 format 2, 1 format 3, 2 format 4
+   * - ``sample_prb_count``
+     - in
+     - 5
+     - M; taken as 1 for format 4
+   * - ``sample_occ_length_4``, ``sample_occ_index``
+     - in
+     - 1, 2
+     - format 4 cover length (0: SF = 2, 1: SF = 4) and index n
+   * - ``symbol_valid``, ``symbol_ready``
+     - out, in
+     - 1
+     - demapper stream handshake
+   * - ``symbol_i``, ``symbol_q``
+     - out
+     - 16
+     - modulation symbol, unit magnitude 2^12
+   * - ``symbol_gain``
+     - out
+     - 16
+     - format 2: the sample's own gain; formats 3 and 4: the mean gain of the
+       OFDM symbol
+   * - ``symbol_last_symbol``, ``symbol_last_user``
+     - out
+     - 1
+     - last output of the OFDM symbol, of the user
+
+The sideband (format, M, cover) must be constant within a user, and
+``sample_last_symbol`` must fall on sample N - 1 of every format 3 or 4
+symbol (8 M - 1 for format 2). The unit does not check either.
+
+Inverse DFT
+-----------
+
+We split N = 12 M by Cooley-Tukey. The input index is n = 12 n1 + n2 and the
+output index k = k1 + M k2, with n1, k1 below M and n2, k2 below 12.
+
+1. Pass one runs an M-point DFT on each of the 12 columns x(12 n1 + n2) and
+   gives A(n2, k1).
+2. Pass two multiplies by the twiddle exp(+j 2 pi n2 k1 / N) and runs a
+   12-point DFT on each of the M rows, which gives X(k1 + M k2).
+3. The output scale of the next section brings the result to 1/sqrt(N).
+
+Each small DFT of P Q points has two stages. Stage A runs Q radix-P
+butterflies on the points Q p + q. Stage B multiplies point q of butterfly
+kA by exp(+j 2 pi q kA / (P Q)) and runs P radix-Q butterflies. Output
+kA + P kB lands on register position Q kA + kB. We put radix 5 in stage A,
+because stage B's twiddle lanes stop at four.
+
+.. list-table:: Factors
+   :header-rows: 1
+
+   * - M
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+     - 9
+     - 10
+     - 12
+     - 15
+     - 16
+   * - P x Q
+     - none
+     - 2
+     - 3
+     - 4
+     - 5
+     - 2 x 3
+     - 2 x 4
+     - 3 x 3
+     - 5 x 2
+     - 3 x 4
+     - 5 x 3
+     - 4 x 4
+
+The 12-point DFT of pass two is always 3 x 4.
+
+Arithmetic
+----------
+
+Every rounding is round half up (add half an LSB, shift right arithmetically)
+followed by saturation to 16 bits. Samples are 16-bit I and Q everywhere
+between steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+   * - twiddle multiply
+     - ``a * t``, t = (round(2^14 cos), round(2^14 sin)) of 2 pi e / N, rounded by 2^14
+   * - butterfly, radix r
+     - ``y_k = sum_i b_i C(i k mod r)``, C = round(2^14 exp(+j 2 pi m / r)),
+       rounded by 2^15, so every butterfly halves its output
+   * - output scale
+     - ``X * c_M``, real, rounded by 2^14
+   * - despreading
+     - sum of the SF copies times conj(w_n), exact, rounded by SF
+   * - gain mean
+     - ``(sum of the N gains) * ceil(2^32 / N)``, rounded by 2^32
+
+Stage A of pass one has no twiddle. In pass two the first twiddle is the
+exp(+j 2 pi n2 k1 / N) above, applied on the inputs of stage A. The twiddle
+table holds the first quarter of each period (r below 3 M) and the quarter is
+applied exactly by swapping and negating. The butterfly constants at 2^14 are
+8,192 and 14,189 for radix 3, and 5,063, 15,582, -13,255 and 9,630 for the
+cosine and sine of 72 and 144 degrees. The butterfly sums every product at full
+width and rounds once, so its pre-additions and constant multiplies may be
+arranged freely.
+
+The output scale is c_M = round(2^14 2^S / sqrt(12 M)), where S is the number
+of butterfly stages of both passes (S = 2 for M = 1, 3 for prime M and M = 4,
+otherwise 4). It lies between 1.03 and 1.89.
+
+.. list-table:: Output scale c_M
+   :header-rows: 1
+
+   * - M
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+     - 9
+     - 10
+     - 12
+     - 15
+     - 16
+   * - c_M
+     - 18919
+     - 26755
+     - 21845
+     - 18919
+     - 16921
+     - 30894
+     - 26755
+     - 25225
+     - 23930
+     - 21845
+     - 19539
+     - 18919
+
+The gain reciprocal rounds up so that a sum exactly half an LSB above an
+integer mean still rounds up. With 32 fractional bits the product is then
+exactly round(sum / N) for every sum of up to 192 gains of 16 bits.
+
+Against a floating-point inverse DFT of transform-precoded QPSK at unit
+magnitude 2^12, the error stays below 7 LSB, with an RMS error of 0.4 to
+2.1 LSB (SNR 66 to 80 dB) depending on M.
+
+Format 4
+--------
+
+Format 4 is an inverse DFT of 12 points (M = 1). The read-out then fetches
+the 12 values z(k) in the order m + q 12 / SF, q below SF, rotates each by
+conj(w_n(m + q 12 / SF)) = j^((4 / SF) n q mod 4), and emits
+
+    d(m) = round((sum over q of the rotated values) / SF)
+
+for m below 12 / SF. The symbol's gain is the mean over its 12 REs.
+
+Symbol ring
+-----------
+
+The two SRAMs (``u_deprecoder_ram0``, ``u_deprecoder_ram1``) form one ring of
+128 addresses. A word holds two neighbouring samples: the even one in bits
+31:0 and the odd one in bits 63:32, I in the low half of each. Row r of a
+symbol (samples 12 r to 12 r + 11) lives in macro r mod 2, so a row pair
+takes six addresses in both macros:
+
+    address = base + 6 floor(r / 2) + n2 / 2
+
+The intake claims six addresses at the first sample of every row pair and
+refuses the sample while fewer than six are free. A symbol therefore takes
+6 ceil(M / 2) addresses (48 for M = 16), and it is freed when its last word
+is read out. The ring is a queue of symbols, so short symbols behind a long
+one fill whatever is free.
+
+Both passes write back in place. Pass one stores column k1 to row k1's word,
+and pass two stores each row pair's outputs through an address map:
+
+    X(2b + M k2) and X(2b + 1 + M k2)  ->  macro k2 mod 2, address base + 6 b + floor(k2 / 2)
+
+Those are neighbouring outputs, so the read-out walks k2, then row pairs b,
+and gets two samples in subcarrier order from every read. For odd M the last
+row pair has one row, and its word carries one sample.
+
+Engine
+------
+
+A batch is a group of vectors in one bank of the register file (32 samples of
+32 bits a bank, two banks). In pass one a batch holds the columns of 6, 3, 2
+or 1 column pairs, as many as fit (2 M samples per pair). In pass two it holds
+one row pair. The port sequencer loads and stores batches two words a cycle
+while the compute sequencer issues butterflies on the other bank. Pass two of
+a symbol starts only when every batch of its pass one is stored.
+
+The compute sequencer issues one butterfly a cycle: stage A of every vector,
+then stage B of every vector, each vector's stage B waiting for its own stage
+A to be written back. The datapath has nine register stages, so a result is
+in the register file 10 cycles after its issue.
+
+.. list-table:: Butterfly pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - issue
+     - register file reads of five lanes, twiddle exponents
+   * - 1
+     - quarter and remainder of each exponent
+   * - 2
+     - twiddle table, quarter rotation
+   * - 3, 4
+     - 16x16 products as two byte partial products, then summed
+   * - 5
+     - complex sum, rounding
+   * - 6
+     - butterfly pre-additions
+   * - 7
+     - constant multiplies
+   * - 8
+     - partial sums
+   * - 9
+     - final sums, rounding, register file write
+
+SRAM access
+-----------
+
+Each macro serves one access a cycle, with this priority:
+
+1. intake writes, one word every four cycles at the combiner's pace, never
+   refused;
+2. read-out reads, one word every two cycles for two-sample words;
+3. engine loads and stores, where each step's two words are moved
+   separately, as soon as their macro is free.
+
+Read data is valid the cycle after the access and is taken at once, because
+the next access to the macro overwrites it.
+
+Gain and records
+----------------
+
+The intake sums the gains of each format 3 or 4 OFDM symbol and at its last
+sample pushes a record (ring base, M, format, cover, last-user flag). The
+mean is computed in 15 cycles, two multiplier bits a cycle, and written into
+the record. Eight records are held, and a new symbol is refused while all
+eight are in use.
+
+Bypass and user order
+---------------------
+
+Format 2 samples go into a 32-entry FIFO with their own flags and gains. At
+the first sample of every user the intake pushes the user's path into an
+eight-entry order FIFO. The output takes samples from the bypass or the
+read-out as the head of the order FIFO says, and pops it at
+``symbol_last_user``. A format 2 user behind a format 3 user therefore waits
+at the output, not at the input, until the bypass fills.
+
+Cycle figures
+-------------
+
+``model/bluebottle/deprecoder_schedule.py`` is a cycle model of the
+sequencers. It agrees with the RTL cycle for cycle on every bench case, and
+``symbol_timing(arrivals)`` gives the slot model the cycle of each symbol's
+last output. With samples offered every two cycles (``ANTENNA_LANES`` = 2) we
+get, in steady state:
+
+.. list-table:: Sustained rate at the combiner's pace
+   :header-rows: 1
+
+   * - M
+     - N
+     - Budget 2 N
+     - Cycles a symbol
+     - Ratio to N
+     - Latency, last sample in to last out
+   * - 1
+     - 12
+     - 24
+     - 24.0
+     - 2.00
+     - 84
+   * - 2
+     - 24
+     - 48
+     - 48.0
+     - 2.00
+     - 342
+   * - 3
+     - 36
+     - 72
+     - 72.0
+     - 2.00
+     - 507
+   * - 4
+     - 48
+     - 96
+     - 96.0
+     - 2.00
+     - 374
+   * - 5
+     - 60
+     - 120
+     - 120.0
+     - 2.00
+     - 552
+   * - 6
+     - 72
+     - 144
+     - 144.0
+     - 2.00
+     - 691
+   * - 8
+     - 96
+     - 192
+     - 192.0
+     - 2.00
+     - 799
+   * - 9
+     - 108
+     - 216
+     - 240.6
+     - 2.23
+     - 935
+   * - 10
+     - 120
+     - 240
+     - 255.5
+     - 2.13
+     - 981
+   * - 12
+     - 144
+     - 288
+     - 312.9
+     - 2.17
+     - 843
+   * - 15
+     - 180
+     - 360
+     - 421.7
+     - 2.34
+     - 688
+   * - 16
+     - 192
+     - 384
+     - 435.3
+     - 2.27
+     - 696
+
+Format 4 takes 24 cycles a symbol with a latency of 84 cycles for both cover
+lengths. Latencies grow with the queue that builds up at the combiner's pace,
+and the first symbol of a user leaves sooner.
+
+We chose the write-back through an address map over an LLR reorder buffer
+after the demapper, because it reads each word once and needs no second
+symbol of storage. The cost is the single-sample words of odd M.
+
+Verification
+------------
+
+* ``tests/model/test_deprecoder.py`` checks the model against numpy's
+  inverse DFT for every M, the single-tone and constant-input cases, the
+  twiddle table, saturation, despreading for every cover, the gain mean and
+  the stream order, and the cycle model's bookkeeping.
+* ``tests/units/deprecoder/run.sh`` runs the RTL against vectors that
+  ``generate_vectors.py`` writes from the model into ``tests/cases/deprecoder``.
+  Every output sample, gain and flag must match bit for bit.
+
+.. list-table:: Bench cases
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``every_size``
+     - format 3 at every M, format 4 at every cover, format 2 users between,
+       30 % random stalls on ``symbol_ready``
+   * - ``back_to_back``
+     - six M = 16 symbols followed by one-PRB users of formats 3, 4 and 2, then
+       M = 15 followed by M = 2
+   * - ``sustained_*``
+     - eight symbols at M = 1, 2, 5, 9 and 16
+
+For ``back_to_back`` and the sustained cases ``check_timing.py`` compares the
+RTL's input stalls and output cycles with the cycle model and fails beyond 5 %
+of the run.
+
+Known limits
+------------
+
+* For M of 9 and above the engine needs up to 2.34 N cycles a symbol, above
+  the 2 N budget, so the combiner stalls on long users of those sizes. The
+  cycle model shows that a third register-file bank brings every M to 2.15 N
+  or less, and a third bank with a datapath two stages shorter to 2.06 N.
+* After a long symbol the ring is held until its read-out ends, so short
+  users behind M = 16 stall the combiner (765 cycles in ``back_to_back``).
