@@ -183,8 +183,9 @@ module dmrs_generator_tb
     string name;
     int started;
     int latency;
-    int streamed;
     int total;
+    int fastest [6] = '{default: 1000};
+    int slowest [6] = '{default: 0};
 
     if (!$value$plusargs("vectors=%s", name)) begin
       $fatal(1, "no +vectors= file given");
@@ -211,8 +212,19 @@ module dmrs_generator_tb
     $display("full rate: %0d values in %0d cycles", values, total);
 
     // SET-UP LATENCY OF A LONE SYMBOL
-    for (int s = 0; s < symbols; s += symbols / 4) begin
-      repeat (5) @(negedge clk);
+    // Classes: format 2, tabulated (M of 1 or 2), ZC, each without and with
+    // a hopping value to read.
+    for (int s = 0; s < symbols; s++) begin
+      int kind;
+      logic [1:0] code;
+      logic [4:0] prbs;
+      logic [1:0] hopping_code;
+      code = symbol_descriptor[s][1:0];
+      prbs = symbol_descriptor[s][15:11];
+      hopping_code = symbol_descriptor[s][50:49];
+      kind = (code == 2'd0) ? 0 : ((prbs <= 5'd2) ? 1 : 2);
+      kind = 2 * kind + ((code != 2'd0) && (hopping_code == 2'd1 || (hopping_code == 2'd2 && prbs >= 5'd6)));
+      repeat (3) @(negedge clk);
       started = cycle;
       fork
         request(s);
@@ -223,15 +235,16 @@ module dmrs_generator_tb
           latency = cycle - started;
         end
       join
-      streamed = 0;
-      while (!(reference_valid && reference_last)) begin
-        @(posedge clk);
-        streamed++;
-      end
+      while (!(reference_valid && reference_last)) @(posedge clk);
       @(negedge clk);
       reference_ready = 1'b0;
-      $display("symbol %0d: first value %0d cycles after start, %0d values in %0d cycles",
-               s, latency, symbol_count[s], streamed + 1);
+      if (latency < fastest[kind]) fastest[kind] = latency;
+      if (latency > slowest[kind]) slowest[kind] = latency;
+    end
+    foreach (fastest[kind]) begin
+      if (slowest[kind] > 0) begin
+        $display("set-up class %0d: first value %0d to %0d cycles after the start transfer", kind, fastest[kind], slowest[kind]);
+      end
     end
 
     // REPEATED SYMBOLS
