@@ -124,3 +124,11 @@ beats after the close.
    * - reset in mid-traffic
      - ``re_tready`` low and no outputs in reset; the first beat after it is
        counted once as unarmed
+
+The same script also runs through the front end as the top connects it
+(``front_end_tb``): APB interface, control registers with the real
+descriptor SRAM, ingest, grid memory and sequencer. The descriptors are
+loaded and the slots armed and closed over APB, and the bench checks the
+three drop counters against the model, the bank contents, that every beat
+was accepted, and that ingest and the sequencer never read the descriptor
+SRAM in the same cycle. Five slots run to slot done with 141 jobs.
