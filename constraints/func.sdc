@@ -59,9 +59,12 @@ set_output_delay {*}$apb_edge -max 500 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both reset pins are asynchronous to every clock. The bound keeps the pin to
-# its synchronizer and to the scan bypass within one core period, and hold is
-# meaningless for an asynchronous edge.
+# Both reset pins are asynchronous to every clock. Each is timed from the
+# clock of its own synchronizer so that its paths count as constrained, and
+# the bound keeps it within one core period of the synchronizer and of the
+# scan bypass. Hold is meaningless for an asynchronous edge.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge 0 [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -47,8 +47,12 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # RESETS
 # Both reset pins are asynchronous to every clock and reach the flops through
-# the bypass while shifting. The bound keeps them within a tenth of the shift
-# period, and hold is meaningless for an asynchronous edge.
+# the bypass while shifting. Each is timed from the clock of its own
+# synchronizer so that its paths count as constrained, and the bound keeps it
+# within a tenth of the shift period. Hold is meaningless for an asynchronous
+# edge.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge 0 [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -11,7 +11,8 @@ source $project_dir/flow/libraries.tcl
 read_verilog $build_dir/synth/$design.v
 link_design $design
 set ::clock_tree_built 0
-read_sdc $project_dir/constraints/func.sdc
+source $project_dir/flow/checks.tcl
+read_constraints $project_dir/constraints/func.sdc
 source $platform_dir/setRC.tcl
 
 # OUTLINE
@@ -55,13 +56,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 proc on_grid {x y} {
   list [expr {round($x / 0.054) * 0.054}] [expr {round($y / 0.27) * 0.27}]
 }
-proc find_macro {pattern} {
+proc find_macros {master_name pattern} {
+  set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      return [$inst getName]
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
     }
   }
-  error "no macro matches $pattern"
+  if {![llength $names]} {
+    error "no $master_name macro matches $pattern"
+  }
+  lsort -dictionary $names
 }
 proc macro_size {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
@@ -76,42 +81,42 @@ set core_right [expr {$width - $m}]
 set core_top [expr {$height - $m}]
 
 # Soft buffer upright against the east edge, pins facing west
-set soft_buffer [find_macro *u_soft_buffer_ram*]
+set soft_buffer [find_macros fakeram7_2048x39 *soft_buffer*]
 lassign [macro_size $soft_buffer] soft_width soft_height
 place_macro -macro_name $soft_buffer -orientation R0 \
   -location [on_grid [expr {$core_right - $h - $soft_width}] [expr {$core_bottom + $h}]]
 
 # Descriptor SRAM in the north of the west column, pins facing the ingest logic
-set descriptor [find_macro *u_descriptor_ram*]
+set descriptor [find_macros fakeram_256x64 *descriptor*]
 lassign [macro_size $descriptor] descriptor_width descriptor_height
 place_macro -macro_name $descriptor -orientation R0 \
   -location [on_grid [expr {$notch_x - $m - $h - $descriptor_width}] [expr {$core_top - $h - $descriptor_height}]]
 
 # Grid banks as two facing pairs, the west bank of each pair mirrored
-set bank0 [find_macro *u_grid_bank0*]
+lassign [find_macros fakeram7_256x256 *grid*] bank0 bank1 bank2 bank3
 lassign [macro_size $bank0] bank_width bank_height
 set west_x [expr {$core_left + $h}]
 set east_x [expr {$west_x + $bank_width + $bank_channel}]
 set upper_y [expr {$core_top - 3 * $h - $descriptor_height - $bank_height}]
 set lower_y [expr {$upper_y - 2 * $h - $bank_height}]
 place_macro -macro_name $bank0 -orientation MY -location [on_grid $west_x $upper_y]
-place_macro -macro_name [find_macro *u_grid_bank1*] -orientation R0 -location [on_grid $east_x $upper_y]
-place_macro -macro_name [find_macro *u_grid_bank2*] -orientation MY -location [on_grid $west_x $lower_y]
-place_macro -macro_name [find_macro *u_grid_bank3*] -orientation R0 -location [on_grid $east_x $lower_y]
+place_macro -macro_name $bank1 -orientation R0 -location [on_grid $east_x $upper_y]
+place_macro -macro_name $bank2 -orientation MY -location [on_grid $west_x $lower_y]
+place_macro -macro_name $bank3 -orientation R0 -location [on_grid $east_x $lower_y]
 
 # Estimate SRAM below the west pair, pins facing the estimator and combiner
-set estimate [find_macro *u_estimate_ram*]
+set estimate [find_macros fakeram7_128x64 *estimate*]
 lassign [macro_size $estimate] estimate_width estimate_height
 set junction_y [expr {$lower_y - 2 * $h - $estimate_height}]
 place_macro -macro_name $estimate -orientation MY -location [on_grid $west_x $junction_y]
 
 # De-precoder SRAMs facing each other across the notch line
 set deprecoder_channel 12.0
-set deprecoder0 [find_macro *u_deprecoder_ram0*]
+lassign [find_macros fakeram7_128x64 *deprecoder*] deprecoder0 deprecoder1
 lassign [macro_size $deprecoder0] deprecoder_width deprecoder_height
 place_macro -macro_name $deprecoder0 -orientation MY \
   -location [on_grid [expr {$notch_x - $deprecoder_channel / 2 - $deprecoder_width}] $junction_y]
-place_macro -macro_name [find_macro *u_deprecoder_ram1*] -orientation R0 \
+place_macro -macro_name $deprecoder1 -orientation R0 \
   -location [on_grid [expr {$notch_x + $deprecoder_channel / 2}] $junction_y]
 
 foreach inst [$block getInsts] {
@@ -121,7 +126,17 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUTS AND TAPS
+# Rows are cut around each macro, and a hard blockage over the same keep-out
+# and over the notch keeps global placement out as well.
 cut_rows -halo_width_x $h -halo_width_y $h
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    create_blockage -region [list [expr {double([$box xMin]) / $dbu - $h}] [expr {double([$box yMin]) / $dbu - $h}] \
+      [expr {double([$box xMax]) / $dbu + $h}] [expr {double([$box yMax]) / $dbu + $h}]]
+  }
+}
+create_blockage -region [list $notch_x $notch_y $width $height]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $h -halo_width_y $h
 

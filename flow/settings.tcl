@@ -25,6 +25,7 @@ set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$maste
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQNx1* DHL* DLL*}
 set flop_master DFFHQNx1_ASAP7_75t
 set scan_flop_master SDFHx1_ASAP7_75t
+set scan_flop_pattern SDFH*_ASAP7_75t_*      ;# placement may upsize the swapped flops
 
 # SYNTHESIS
 set synthesis_period_ps 1000

@@ -1,0 +1,86 @@
+DESIGN = bluebottle_pucch
+BUILD ?= build
+FLOW_BUILD = $(abspath $(BUILD))/flow
+LOG_DIR = $(FLOW_BUILD)/logs
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL_FILES ?= rtl/bluebottle_pkg.sv $(filter-out rtl/bluebottle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLOW_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$slow_libraries' | tclsh)
+MACRO_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$macro_libraries' | tclsh)
+FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc
+
+include tools/tools.mk
+
+.PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place eqcheck check-floorplan picture clean FORCE
+all: place eqcheck check-floorplan picture
+ci-flow: global-place eqcheck check-floorplan
+
+# CONTENT HASHES
+# A stage runs again only when the content of one of its inputs changes. Each
+# hash file is rewritten only when it differs, so its date moves with content.
+define content_hash
+	@mkdir -p $(LOG_DIR)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(FLOW_BUILD)/synth/$(DESIGN).v
+$(FLOW_BUILD)/synth.hash: FORCE
+	$(call content_hash,$(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/tools.mk)
+$(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth.hash
+	$(call run_synthesis,$(FLOW_BUILD)/synth,$(RTL_FILES))
+
+# LAYOUT STAGES
+floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/floorplan.tcl)
+$(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan.hash
+	$(call run_layout,floorplan)
+
+power-grid: $(FLOW_BUILD)/power_grid/$(DESIGN).odb
+$(FLOW_BUILD)/power_grid.hash: $(FLOW_BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(FLOW_SCRIPTS) flow/power_grid.tcl)
+$(FLOW_BUILD)/power_grid/$(DESIGN).odb: $(FLOW_BUILD)/power_grid.hash
+	$(call run_layout,power_grid)
+
+scan-insert: $(FLOW_BUILD)/scan_insert/$(DESIGN).odb
+$(FLOW_BUILD)/scan_insert.hash: $(FLOW_BUILD)/power_grid/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(FLOW_SCRIPTS) flow/scan_insert.tcl)
+$(FLOW_BUILD)/scan_insert/$(DESIGN).odb: $(FLOW_BUILD)/scan_insert.hash
+	$(call run_layout,scan_insert)
+
+global-place: $(FLOW_BUILD)/global_place/$(DESIGN).odb
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/scan_insert/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/global_place.tcl flow/scan_stitch.tcl)
+$(FLOW_BUILD)/global_place/$(DESIGN).odb: $(FLOW_BUILD)/global_place.hash
+	$(call run_layout,global_place)
+
+place: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
+$(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/global_place/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/detail_place.tcl)
+$(FLOW_BUILD)/detail_place/$(DESIGN).odb: $(FLOW_BUILD)/detail_place.hash
+	$(call run_layout,detail_place)
+
+# EQUIVALENCE
+# The last netlist that the flow has written is proved against the RTL.
+EQUIVALENCE_NETLIST = $(lastword $(wildcard $(FLOW_BUILD)/global_place/$(DESIGN).v $(FLOW_BUILD)/detail_place/$(DESIGN).v))
+eqcheck: global-place
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(EQUIVALENCE_NETLIST),$(FLOW_BUILD)/synth/stages)
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: global-place
+	python3 scripts/check_floorplan.py --def $(lastword $(wildcard $(FLOW_BUILD)/global_place/$(DESIGN).def $(FLOW_BUILD)/detail_place/$(DESIGN).def)) \
+	  --chains $(FLOW_BUILD)/global_place/scan_chains.txt --settings flow/settings.tcl
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/notch_filled.def \
+	  --chains tests/cases/floorplan/scan_chains.txt --settings flow/settings.tcl > $(LOG_DIR)/check_floorplan_bad_case.log 2>&1
+
+# PICTURE
+picture: doc/layout.png
+doc/layout.png: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	convert $(FLOW_BUILD)/layout.png -resize 600x -colors 64 $@
+
+clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,219 @@
+Floorplan, power grid and clocking
+==================================
+
+The block is an L: a bounding box W x H with a northeast notch 0.4 W wide and
+0.5 H tall, which is left to the PRACH detector's memories. The notch is no
+part of the die, so it holds no rows, pins, cells or wires of ours. The
+macros set the shape and the synthesized cells set the size. Everything
+below is computed by ``flow/floorplan.tcl`` from the current netlist, and
+``scripts/check_floorplan.py`` holds the placed design to it.
+
+Outline
+-------
+
+The area of the L follows from the starting utilization of 54 %, counted as
+standard cells plus macros over the area of the L:
+
+* L = (A_cells + A_macros) / 0.54, with A_macros = 16,345 um2 for the nine
+  SRAMs.
+* The notch takes 0.4 x 0.5 = 20 % of the box, so the box is L / 0.8.
+* The height is sqrt(2 x box), which keeps the box at two to one, because
+  both the bank stack and the soft buffer are tall. It may not drop below
+  346.68 um. The soft buffer (166.60 um) stands upright in the bottom arm
+  with a 2.16 um keep-out and a 1.08 um core margin at each end, so
+  0.5 H >= 166.60 + 2 x 2.16 + 2 x 1.08 = 173.08 um. H is rounded up to a
+  multiple of 0.54 um, so the notch edge falls on a row boundary.
+* The width is box / H, but at least 158.3 um. The west column (0.6 W) must
+  hold two bank widths (2 x 33.25 um), the 20 um channel between their pin
+  edges, two keep-outs and the core margin, which is 95 um.
+
+.. list-table:: Outline at the current synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area A_cells (synthesis)
+     - 21,104 um2
+   * - L area
+     - 69,426 um2
+   * - Box W x H
+     - 208.17 x 416.88 um (86,780 um2)
+   * - Notch
+     - 83.27 x 208.44 um
+   * - Core margin
+     - 1.08 um (four rows)
+   * - Core area of the L
+     - 68,350 um2
+
+The cell area above was taken with two units still standing in for their
+RTL, so W and H will move once the whole design is synthesized. The script
+recomputes them on every run.
+
+Macros
+------
+
+Every macro has its pins on one vertical edge, on M4, so no macro is turned
+by 90 degrees. Mirroring about the vertical axis (MY) turns the pins to face
+east. Macros are found by their cell and a part of their instance name, and
+placed relative to the core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Place
+   * - grid banks 0 and 2
+     - ``fakeram7_256x256``
+     - MY
+     - west edge of the column, pins east into the channel
+   * - grid banks 1 and 3
+     - ``fakeram7_256x256``
+     - R0
+     - 20 um east of banks 0 and 2, pins west into the channel
+   * - ``u_descriptor_ram``
+     - ``fakeram_256x64``
+     - R0
+     - north end of the column against the notch edge, pins west to the
+       ingest logic
+   * - ``u_estimate_ram``
+     - ``fakeram7_128x64``
+     - MY
+     - below bank 2, pins east to the estimator and combiner
+   * - ``u_deprecoder_ram0``
+     - ``fakeram7_128x64``
+     - MY
+     - west of the notch line, at the height of the estimate SRAM
+   * - ``u_deprecoder_ram1``
+     - ``fakeram7_128x64``
+     - R0
+     - east of the notch line, 12 um from ``u_deprecoder_ram0``
+   * - ``u_soft_buffer_ram``
+     - ``fakeram7_2048x39``
+     - R0
+     - upright against the east edge of the bottom arm, pins west
+
+The two bank pairs are stacked below a band at the top of the column that
+holds the ingest pipeline and the descriptor SRAM (the SRAM height plus three
+keep-outs). RE beats enter the column from the west edge and reach the
+channel from its north end. The channel holds the read multiplexer and the
+write data registers, and the read data leave at its south end towards the
+estimator and the combiner, which sit at the arm junction. The de-precoder
+pair straddles the notch line, so the combiner's sample stream turns the
+corner once and the de-precoder output runs east along the bottom arm to the
+demapper, the soft buffer and ``llr_output``.
+
+Keep-outs and blockages
+-----------------------
+
+* Each macro has a keep-out of 2.16 um (eight rows). The rows are cut there,
+  and a hard placement blockage over the same box keeps global placement out
+  too, because it does not see cut rows.
+* The notch has a hard blockage as well, since global placement works on the
+  bounding box.
+* Soft blockages cover both mouths of the bank channel and the mouth of the
+  de-precoder channel, where the read buses and the sample stream leave.
+* Tap cells are placed every 25 um, within the kit's 30 um rule.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Range
+   * - ``re_*``
+     - west
+     - M4
+     - upper arm (y >= 0.5 H)
+   * - ``llr_*``
+     - south
+     - M5
+     - from the notch line to the soft buffer
+   * - ``apb_*``, ``irq_slot_done``, ``pclk``, ``presetn``
+     - east
+     - M6
+     - evenly along the soft buffer, over the macro
+   * - ``scan_*``, ``test_mode``
+     - west
+     - M4
+     - lower part, below the clock pin
+   * - ``clk``, ``rst_n``
+     - west
+     - M4
+     - at the arm junction, just below the bank stack
+
+The APB pins use M6 because the soft buffer blocks only M1 to M4, so the
+APB nets cross the macro to the APB logic west of it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, vertical
+     - 0.12
+     - 10.8
+   * - M6
+     - straps, horizontal
+     - 0.288
+     - 10.8
+   * - M7
+     - straps, vertical
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - power mesh and the block's supply pins on M9
+     - 1.6
+     - 32.4
+   * - M5 over macros
+     - macro grid across the SRAMs' M4 supply stripes
+     - 0.12
+     - 4.32
+
+Signals use M1 to M7, and M8 and M9 carry power only. Vias between M6 and M7
+are cut at a 0.078 um pitch and between M8 and M9 at 0.114 um, because the
+default cut arrays break the kit's via spacing rules there. The macro grid
+has a keep-out of 0.54 um, narrower than the row keep-out, so the core straps
+reach the last rows beside each macro.
+
+We sized the mesh for the 3 % static drop (18.9 mV of 0.63 V) per rail. The
+chip feeds the block from bumps on a 100 um pitch, so each bump serves about
+10,000 um2. The SRAMs draw 25 mW (4 x 4 + 3 + 4 x 1.5), and we assume
+150 mW for the logic at 1 GHz, so about 0.28 A flows in each rail and a bump
+serves about 40 mA. With one M8 and one M9 strap of each net every 32.4 um,
+and an M9 sheet resistance of about 0.4 ohm per square, each mesh layer acts
+as a sheet of 8 ohm per square and the pair as about 4. A square array of
+feed points on such a sheet drops about 0.1 x I x R, which is 16 mV, and the
+M7 to M1 stack adds a few mV near each cell. The margin is thin, so the
+drop must be confirmed by the sign-off IR check with the real workload
+power. If it fails, the M8 and M9 pitch is halved first, since those layers
+carry no signals.
+
+Clocking
+--------
+
+``clk`` enters on the west edge just below the bank stack. That is the arm
+junction, next to the estimator and combiner, which hold most of the
+registers, and about 40 um from the centroid of the L. The tree is built from
+there, so the grid banks, the ingest logic and the de-precoder are all within
+about 200 um of the root. ``pclk`` enters on the east edge beside the APB
+pins and reaches only the APB interface next to them.
+
+The flow judges timing after placement with ideal clocks, 30 ps of setup
+uncertainty and the 5 % derates of the constraints, so the placed slack
+already carries the margin that the tree will use.

@@ -1,0 +1,36 @@
+source [file dirname [info script]]/settings.tcl
+set build_dir $::env(FLOW_BUILD)
+set stage_dir $build_dir/detail_place
+file mkdir $stage_dir
+source $project_dir/flow/libraries.tcl
+read_db $build_dir/global_place/$design.odb
+set ::clock_tree_built 0
+source $project_dir/flow/checks.tcl
+read_constraints $project_dir/constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_thread_count $thread_count
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# REPAIR AND LEGALIZE
+# Slew and load repair also builds the buffer tree of scan_en, which reaches
+# every scan flop and clock gate.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AT PLACEMENT
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $stage_dir/timing.rpt
+report_tns -digits 1 >> $stage_dir/timing.rpt
+report_worst_slack -min -digits 1 >> $stage_dir/timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $stage_dir/timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $stage_dir/paths.rpt
+report_design_area >> $stage_dir/timing.rpt
+require_constrained
+
+# SAVE
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
