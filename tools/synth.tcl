@@ -32,8 +32,24 @@ synthesize -effort medium -stages $output_dir/stages
 
 # RESULTS
 write_netlist $output_dir/$design.v
-report_results > $output_dir/results.rpt
+report_results -power > $output_dir/results.rpt
 report_cell_usage -flat > $output_dir/cells.rpt
 report_design_area > $output_dir/area.rpt
 report_estimate -path_count 4 > $output_dir/estimate.rpt
 report_checks -path_count 20 -format end > $output_dir/endpoints.rpt
+
+# VT MIX
+set counts [dict create R 0 L 0 SL 0]
+set usage [open $output_dir/cells.rpt]
+foreach line [split [read $usage] \n] {
+  if {[regexp {^\s+(\d+)\s+[\d.]+\s+\S+_ASAP7_75t_(R|L|SL)$} $line -> count flavor]} {
+    dict incr counts $flavor $count
+  }
+}
+close $usage
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set mix [open $output_dir/vt_mix.rpt w]
+dict for {flavor count} $counts {
+  puts $mix [format "%-3s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
+}
+close $mix
