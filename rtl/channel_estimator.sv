@@ -70,6 +70,7 @@ module channel_estimator
   logic       tail_load;
   logic       issue_go;
   logic       issue_end;
+  logic       job_parity;                  // alternates from user to user
 
   typedef enum logic [2:0] {
     JOB_EMPTY,
@@ -117,7 +118,6 @@ module channel_estimator
   logic [13:0]       job_divisor;
   logic [9:0]        job_pair_bases [4];
   logic [6:0]        job_second_hop_base;
-  logic              job_parity;
 
   assign job_word = job_descriptor_q.word0;
   assign job_count = 3'd1 << job_count_log2;
