@@ -37,7 +37,14 @@ The bench contains:
   (``+watchdog_us``, 2 ms by default).
 
 A passing run ends with the line ``BENCH PASS``. A failure prints
-``BENCH FAIL`` with the reason, raises ``$error`` and stops.
+``BENCH FAIL`` with the reason, raises ``$error`` and stops. ``+mismatches=N``
+lets the scoreboard print up to N differing LLR beats before it stops, which
+helps to tell a rounding difference from a lost beat.
+
+Every input changes a quarter period after its clock's rising edge, and the
+monitors and the APB master sample outputs on the falling edge. Each unit
+runs on its own gated clock, and a simulator may let an input that changes
+on the raw clock edge reach flops on a gated clock in the same edge.
 
 Runs
 ----
@@ -81,9 +88,10 @@ starts from both resets.
      - R3, R5, R12, R13
    * - ``backpressure``
      - ``llr_tready`` held low across a slot with a rejected user and
-       partial last beats and across the next slot's ``ARM``;
-       ``SOFT_BUFFER_LEVEL`` equals the model's word count for one and then
-       two held slots; the two slots then drain in order
+       partial last beats and across the next slot's ``ARM``. With one slot
+       held, ``SOFT_BUFFER_LEVEL`` is above 0 and at most the model's word
+       count, and the second slot raises it by exactly its own word count.
+       The two slots then drain in order
      - R3
    * - ``back_to_back``
      - Three slots; the next slot's descriptors are written during
@@ -276,6 +284,8 @@ The interface note does not settle these, so the bench does not check them:
   write without its high half;
 * ``STATUS`` users fetched and users done after slot done when users were
   rejected;
+* whether ``SOFT_BUFFER_LEVEL`` counts the words that the output stage has
+  already read ahead of ``llr_tready``;
 * how close ``CLOSE`` may follow the last beat. The bench waits 20 ``clk``
   cycles, well past the 5-cycle write bound;
 * the shortest gap from ``re_tlast`` to the next slot's first beat, which the
