@@ -91,15 +91,13 @@ module gold_sequence_pair #(
   logic [30:0] residue2;
   logic [30:0] window1;
   logic [30:0] window2;
-  logic [30:0] sum1;
-  logic [30:0] sum2;
   logic [1:0][30:0] state1;
   logic [1:0][30:0] state2;
   logic [30:0] accumulated1;
   logic [30:0] accumulated2;
 
-  assign accumulated1 = accumulate(sum1, window1, residue1[7:0], X1_TAPS);
-  assign accumulated2 = accumulate(sum2, window2, residue2[7:0], X2_TAPS);
+  assign accumulated1 = accumulate(state1[loading], window1, residue1[7:0], X1_TAPS);
+  assign accumulated2 = accumulate(state2[loading], window2, residue2[7:0], X2_TAPS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -127,9 +125,8 @@ module gold_sequence_pair #(
 
   // JUMP AHEAD
   // Eight steps raise z to 1600 + offset two bits at a time, then four sum
-  // the windows selected by the residue, eight coefficients a step. The sum is
-  // kept apart from the running positions so that the other position can run
-  // while this one is loaded.
+  // the windows selected by the residue, eight coefficients a step, into the
+  // position being loaded. The other position runs on undisturbed.
   always_ff @(posedge clk) begin
     if (start) begin
       loading <= target;
@@ -138,15 +135,11 @@ module gold_sequence_pair #(
       residue2 <= 31'd1;
       window1 <= 31'd1;
       window2 <= c_init;
-      sum1 <= '0;
-      sum2 <= '0;
     end else if (phase == EXPONENT) begin
       exponent <= {exponent[13:0], 2'b00};
       residue1 <= exponent_step(residue1, exponent[15:14], X1_TAPS);
       residue2 <= exponent_step(residue2, exponent[15:14], X2_TAPS);
     end else if (phase == ACCUMULATE) begin
-      sum1 <= accumulated1;
-      sum2 <= accumulated2;
       window1 <= skip(window1, 8, X1_TAPS);
       window2 <= skip(window2, 8, X2_TAPS);
       residue1 <= {8'b0, residue1[30:8]};
@@ -157,7 +150,10 @@ module gold_sequence_pair #(
   // RUNNING POSITIONS
   for (genvar j = 0; j < 2; j++) begin : g_position
     always_ff @(posedge clk) begin
-      if (phase == ACCUMULATE && step == 3'd3 && loading == j) begin
+      if (start && target == j) begin
+        state1[j] <= '0;
+        state2[j] <= '0;
+      end else if (phase == ACCUMULATE && loading == j) begin
         state1[j] <= accumulated1;
         state2[j] <= accumulated2;
       end else if (ready[j] && advance[j]) begin
