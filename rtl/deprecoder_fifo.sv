@@ -17,6 +17,7 @@ module deprecoder_fifo #(
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH) > 0 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0]         storage [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
@@ -24,7 +25,7 @@ module deprecoder_fifo #(
 
   assign head = storage[read_pointer];
   assign empty = count == 0;
-  assign full = count == DEPTH;
+  assign full = count == COUNT_WIDTH'(DEPTH);
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -39,7 +40,7 @@ module deprecoder_fifo #(
       if (pop) begin
         read_pointer <= read_pointer == POINTER_WIDTH'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
     end
   end
 

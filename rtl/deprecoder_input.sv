@@ -166,7 +166,7 @@ module deprecoder_input #(
   // RING SPACE
   logic [8:0] ring_released;
 
-  assign ring_released = record_release ? 9'((record_prb_count + 5'd1) >> 1) * 9'd6 : '0;
+  assign ring_released = record_release ? 9'(record_prb_count[4:1] + 4'(record_prb_count[0])) * 9'd6 : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -205,7 +205,7 @@ module deprecoder_input #(
   logic [53:0] gain_product;
   logic        gain_done;
   logic [15:0] gain_mean;
-  logic [53:0] gain_rounded;
+  logic [53:0] gain_rounded;      // bits 31:0 are dropped
   logic [6:0]  records_base [RECORDS];
   logic [4:0]  records_prb_count [RECORDS];
   logic        records_format_4 [RECORDS];
@@ -265,8 +265,8 @@ module deprecoder_input #(
       if (record_release) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      record_count <= record_count + (symbol_end ? 1'b1 : 1'b0) - (record_release ? 1'b1 : 1'b0);
-      job_count <= job_count + (symbol_end ? 1'b1 : 1'b0) - (job_valid && job_ready ? 1'b1 : 1'b0);
+      record_count <= record_count + (RECORD_BITS + 1)'(symbol_end) - (RECORD_BITS + 1)'(record_release);
+      job_count <= job_count + (RECORD_BITS + 1)'(symbol_end) - (RECORD_BITS + 1)'(job_valid && job_ready);
     end
   end
 
