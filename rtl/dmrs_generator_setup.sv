@@ -278,9 +278,9 @@ module dmrs_generator_setup
 
   // SEQUENCE PARAMETERS
   // A chain of registers recomputed every cycle, settled after PARAMETER_CYCLES.
-  // Phase steps are kept as 1024 / denominator turn (turns) plus a remainder
-  // in 1 / (1024 denominator) turn (fraction), so that the stream rounds to
-  // the table address exactly without a multiplier.
+  // Phase steps are whole 1/1024 turns (turns) plus a remainder in
+  // 1/(1024 denominator) turn (fraction), so that the stream rounds to the
+  // table address exactly and needs no multiplier.
   logic [3:0]  hop_quotient;
   logic [4:0]  shift_quotient;
   logic [3:0]  m0;
@@ -358,8 +358,8 @@ module dmrs_generator_setup
     group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
     cyclic_shift <= (shift_sum >= 5'd12) ? 4'(shift_sum - 5'd12) : shift_sum[3:0];
 
-    // alpha n advances N k / 12 N turn a value: floor(256 k / 3) turns and
-    // 4 N (k mod 3) fraction
+    // alpha n advances N k / 12 N turn a value, which is floor(256 k / 3)
+    // turns and a fraction of 4 N (k mod 3)
     root_product <= {5'b0, prime} * ({8'b0, group} + 13'd1);
     case (cyclic_shift)
       4'd0:    begin shift_turns <= 10'd0;   shift_fraction <= 12'd0;               end
@@ -385,8 +385,8 @@ module dmrs_generator_setup
   end
 
   // ROOT STEP
-  // 12 q / 12 N turn a value is 1024 q / N in 1 / 1024 turn. Restoring
-  // division, one quotient bit a cycle.
+  // The root term steps by 12 q / 12 N turn, which is 1024 q / N in 1/1024
+  // turn. Restoring division, one quotient bit a cycle.
   logic [9:0] root_turns;
   logic [7:0] division_remainder;
   logic [8:0] division_trial;

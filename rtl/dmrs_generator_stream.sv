@@ -36,8 +36,8 @@ module dmrs_generator_stream (
 
   localparam logic signed [15:0] QPSK_LEVEL = 16'sd11585;
 
-  // A phase is held as a pair: turns in 1 / 1024 turn and a fraction in
-  // 1 / (1024 denominator) turn below denominator.
+  // A phase is held as whole 1/1024 turns and a fraction in
+  // 1/(1024 denominator) turn, which stays below the denominator.
   typedef struct packed {
     logic [9:0]  turns;
     logic [11:0] fraction;
@@ -205,8 +205,8 @@ module dmrs_generator_stream (
     end
   end
 
-  // STAGE 1: PHASE TERMS
-  // A tabulated phase -3 phi / 24 turn is a whole number of 1 / 1024 turns.
+  // STAGE 1, PHASE TERMS
+  // A tabulated phase -3 phi / 24 turn is a whole number of 1/1024 turns.
   always_comb begin
     case (phi_phase)
       5'd3:    phi_turns = 10'd128;
@@ -227,7 +227,7 @@ module dmrs_generator_stream (
     end
   end
 
-  // STAGE 2: PHASE DIFFERENCE
+  // STAGE 2, PHASE DIFFERENCE
   assign difference = {1'b0, s1_shift.fraction} - {1'b0, s1_root.fraction};
   assign restored = {1'b0, s1_shift.fraction} - {1'b0, s1_root.fraction} + {1'b0, s1_denominator};
   assign borrow = difference[12];
@@ -243,7 +243,7 @@ module dmrs_generator_stream (
     end
   end
 
-  // STAGE 3: ROUND TO TABLE ADDRESS
+  // STAGE 3, ROUND TO TABLE ADDRESS
   always_ff @(posedge clk) begin
     if (flow) begin
       s3_last <= s2_last;
@@ -253,7 +253,7 @@ module dmrs_generator_stream (
     end
   end
 
-  // STAGE 4: OCTANT FOLD
+  // STAGE 4, OCTANT FOLD
   always_ff @(posedge clk) begin
     if (flow) begin
       s4_last <= s3_last;
@@ -264,7 +264,7 @@ module dmrs_generator_stream (
     end
   end
 
-  // STAGE 5: COSINE AND SINE
+  // STAGE 5, COSINE AND SINE
   dmrs_generator_unit_table u_unit_table (
     .index  (s4_index),
     .cosine (table_cosine),
@@ -282,7 +282,7 @@ module dmrs_generator_stream (
     end
   end
 
-  // STAGE 6: OCTANT AND OUTPUT
+  // STAGE 6, OCTANT AND OUTPUT
   assign cosine = {1'b0, s5_cosine};
   assign sine = {1'b0, s5_sine};
 
