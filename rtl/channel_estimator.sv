@@ -93,13 +93,11 @@ module channel_estimator
       ring_base <= '0;
       job_parity <= 1'b0;
     end else begin
-      if (job_accept) begin
-        job_parity <= !job_parity;
-      end
       free_words <= free_words - (job_accept ? {1'b0, job_words} : 8'd0)
                   + (estimate_release ? {1'b0, estimate_release_words} : 8'd0);
       if (job_accept) begin
         ring_base <= ring_base + job_words;
+        job_parity <= !job_parity;
       end
     end
   end

@@ -258,21 +258,22 @@ module channel_estimator_group #(
   end
 
   // GROUP POWER ACCUMULATORS
+  logic [48:0] group_power_sum;
+
+  assign group_power_sum = group_power[squared_parity][squared_antenna] + 49'(squared);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       group_power <= '0;
       power_end <= 1'b0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
-        for (int antenna = 0; antenna < 4; antenna++) begin
-          logic [48:0] base;
-          base = power_clear[parity] ? '0 : group_power[parity][antenna];
-          if (squared_valid && squared_parity == 1'(parity) && squared_antenna == 2'(antenna)) begin
-            group_power[parity][antenna] <= base + 49'(squared);
-          end else begin
-            group_power[parity][antenna] <= base;
-          end
+        if (power_clear[parity]) begin
+          group_power[parity] <= '0;
         end
+      end
+      if (squared_valid) begin
+        group_power[squared_parity][squared_antenna] <= group_power_sum;
       end
       power_end <= squared_valid && squared_last;
     end

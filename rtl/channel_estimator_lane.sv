@@ -272,20 +272,21 @@ module channel_estimator_lane #(
   // POWER ACCUMULATORS
   // Two users' sums are kept, so the next user can add while the last
   // user's group terms are still on their way.
+  logic [44:0] power_sum;
+
+  assign power_sum = power[tag6.parity][tag6.step[STEP_BITS-1:0]] + 45'(power6);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       power <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
-        for (int step = 0; step < STEPS; step++) begin
-          logic [44:0] base;
-          base = power_clear[parity] ? '0 : power[parity][step];
-          if (tag6.valid && tag6.parity == 1'(parity) && tag6.step == 2'(step)) begin
-            power[parity][step] <= base + 45'(power6);
-          end else begin
-            power[parity][step] <= base;
-          end
+        if (power_clear[parity]) begin
+          power[parity] <= '0;
         end
+      end
+      if (tag6.valid) begin
+        power[tag6.parity][tag6.step[STEP_BITS-1:0]] <= power_sum;
       end
     end
   end
