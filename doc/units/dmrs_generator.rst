@@ -468,8 +468,11 @@ writes:
        after it
      - pass, 20,484 values
 
-A corrupted expected value made each bench report a failure. The pair engine
-is covered through the DMRS bench only.
+Before the DMRS bench runs, ``check_tables.py`` compares every entry of the
+RTL's phi tables, octant table, ``N_ZC`` table and phase steps with the model,
+because the vectors reach only some of them. A corrupted expected value made
+each bench report a failure, and a corrupted octant entry made the table check
+fail. The pair engine is covered through the DMRS bench only.
 
 A quick Yosys synthesis of the unit on the slow RVT libraries gives about
 7,000 cells, 971 of them registers, against 5,000 planned: about 2,200 in

@@ -6,6 +6,7 @@ vectors=${VECTORS:-$root/tests/cases/dmrs_generator/references.txt}
 rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/clock_gate.sv $root/rtl/gold_sequence_pair.sv $root/rtl/dmrs_generator_phi_table.sv
   $root/rtl/dmrs_generator_unit_table.sv $root/rtl/dmrs_generator_setup.sv $root/rtl/dmrs_generator_stream.sv
   $root/rtl/dmrs_generator.sv"
+python3 "$root/tests/units/dmrs_generator/check_tables.py"
 mkdir -p "$build"
 verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module dmrs_generator \
   $rtl "$root/tests/units/dmrs_generator/ICGx1_ASAP7_75t_R.sv"
