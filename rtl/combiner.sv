@@ -205,7 +205,7 @@ module combiner
     end
   end
 
-  // Ratios are the mantissas rounded down to the smallest noise's exponent
+  // RATIOS TO THE SMALLEST NOISE
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_ratio
     logic [5:0]  distance;
     logic [4:0]  ratio_shift;

@@ -344,34 +344,15 @@ module combiner_stream
     end
   end
 
-  // LANE SELECT
-  // Three real multiplies per antenna: with k1 = y_i (w_i - w_q),
-  // conj(w) y = (k1 + w_q (y_i + y_q)) + j (k1 + w_i (y_q - y_i)).
-  logic signed [15:0] lane_y_i [ANTENNA_LANES];
-  logic signed [15:0] lane_y_q [ANTENNA_LANES];
-  logic signed [15:0] lane_w_i [ANTENNA_LANES];
-  logic signed [15:0] lane_w_q [ANTENNA_LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-      lane_y_i[lane] = queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) +: 16];
-      lane_y_q[lane] = queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) + 16 +: 16];
-      lane_w_i[lane] = select_weight_i[ANTENNA_LANES * group + lane];
-      lane_w_q[lane] = select_weight_q[ANTENNA_LANES * group + lane];
-    end
-  end
-
   // OPERANDS
   logic                      operand_valid;
   logic                      operand_first;
   logic                      operand_last;
   attributes_t               operand_attributes;
   logic signed [15:0]        operand_y_i [ANTENNA_LANES];
-  logic signed [16:0]        operand_y_sum [ANTENNA_LANES];
-  logic signed [16:0]        operand_y_difference [ANTENNA_LANES];
+  logic signed [15:0]        operand_y_q [ANTENNA_LANES];
   logic signed [15:0]        operand_w_i [ANTENNA_LANES];
   logic signed [15:0]        operand_w_q [ANTENNA_LANES];
-  logic signed [16:0]        operand_w_difference [ANTENNA_LANES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -389,53 +370,51 @@ module combiner_stream
       operand_attributes.last_symbol <= queue_last[queue_read] && select_last_of_symbol;
       operand_attributes.last_user <= queue_last[queue_read] && select_last_of_user;
       for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-        operand_y_i[lane] <= lane_y_i[lane];
-        operand_y_sum[lane] <= 17'(lane_y_i[lane]) + 17'(lane_y_q[lane]);
-        operand_y_difference[lane] <= 17'(lane_y_q[lane]) - 17'(lane_y_i[lane]);
-        operand_w_i[lane] <= lane_w_i[lane];
-        operand_w_q[lane] <= lane_w_q[lane];
-        operand_w_difference[lane] <= 17'(lane_w_i[lane]) - 17'(lane_w_q[lane]);
+        operand_y_i[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) +: 16];
+        operand_y_q[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) + 16 +: 16];
+        operand_w_i[lane] <= select_weight_i[ANTENNA_LANES * group + lane];
+        operand_w_q[lane] <= select_weight_q[ANTENNA_LANES * group + lane];
       end
     end
   end
 
   // LANE PRODUCTS
-  logic signed [32:0] product_common [ANTENNA_LANES];
-  logic signed [32:0] product_real   [ANTENNA_LANES];
-  logic signed [32:0] product_imag   [ANTENNA_LANES];
+  logic signed [31:0] product_ii [ANTENNA_LANES];
+  logic signed [31:0] product_qq [ANTENNA_LANES];
+  logic signed [31:0] product_iq [ANTENNA_LANES];
+  logic signed [31:0] product_qi [ANTENNA_LANES];
 
   for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
-    combiner_multiplier #(
-      .A_WIDTH (16),
-      .B_WIDTH (17)
-    ) u_common (
-      .clk     (clk),
-      .enable  (advance),
-      .a       (operand_y_i[lane]),
-      .b       (operand_w_difference[lane]),
-      .product (product_common[lane])
-    );
-
-    combiner_multiplier #(
-      .A_WIDTH (16),
-      .B_WIDTH (17)
-    ) u_real (
-      .clk     (clk),
-      .enable  (advance),
-      .a       (operand_w_q[lane]),
-      .b       (operand_y_sum[lane]),
-      .product (product_real[lane])
-    );
-
-    combiner_multiplier #(
-      .A_WIDTH (16),
-      .B_WIDTH (17)
-    ) u_imag (
+    combiner_multiplier u_ii (
       .clk     (clk),
       .enable  (advance),
       .a       (operand_w_i[lane]),
-      .b       (operand_y_difference[lane]),
-      .product (product_imag[lane])
+      .b       (operand_y_i[lane]),
+      .product (product_ii[lane])
+    );
+
+    combiner_multiplier u_qq (
+      .clk     (clk),
+      .enable  (advance),
+      .a       (operand_w_q[lane]),
+      .b       (operand_y_q[lane]),
+      .product (product_qq[lane])
+    );
+
+    combiner_multiplier u_iq (
+      .clk     (clk),
+      .enable  (advance),
+      .a       (operand_w_i[lane]),
+      .b       (operand_y_q[lane]),
+      .product (product_iq[lane])
+    );
+
+    combiner_multiplier u_qi (
+      .clk     (clk),
+      .enable  (advance),
+      .a       (operand_w_q[lane]),
+      .b       (operand_y_i[lane]),
+      .product (product_qi[lane])
     );
   end
 
@@ -469,8 +448,8 @@ module combiner_stream
     lane_sum_i = '0;
     lane_sum_q = '0;
     for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-      lane_sum_i = lane_sum_i + 34'(product_common[lane]) + 34'(product_real[lane]);
-      lane_sum_q = lane_sum_q + 34'(product_common[lane]) + 34'(product_imag[lane]);
+      lane_sum_i = lane_sum_i + 34'(product_ii[lane]) + 34'(product_qq[lane]);
+      lane_sum_q = lane_sum_q + 34'(product_iq[lane]) - 34'(product_qi[lane]);
     end
   end
 
