@@ -67,6 +67,28 @@ module gold_sequence_pair #(
     return result;
   endfunction
 
+  // The first register always starts from x1(0) = 1, so its window at k is
+  // the residue applied to fixed windows of the sequence x1(0) .. x1(60). That
+  // matrix has one or two ones a row.
+  function automatic logic [60:0] first_sequence();
+    logic [60:0] sequence_bits;
+    sequence_bits = 61'd1;
+    for (int n = 0; n < 30; n++) begin
+      sequence_bits[n+31] = sequence_bits[n+3] ^ sequence_bits[n];
+    end
+    return sequence_bits;
+  endfunction
+
+  localparam logic [60:0] X1_SEQUENCE = first_sequence();
+
+  function automatic logic [30:0] first_window(input logic [30:0] residue);
+    logic [30:0] result;
+    for (int m = 0; m < 31; m++) begin
+      result[m] = ^(residue & X1_SEQUENCE[m +: 31]);
+    end
+    return result;
+  endfunction
+
   function automatic logic [30:0] skip(input logic [30:0] window, input int count, input logic [30:0] taps);
     logic [30:0] result;
     result = window;
@@ -89,14 +111,11 @@ module gold_sequence_pair #(
   logic [15:0] exponent;
   logic [30:0] residue1;
   logic [30:0] residue2;
-  logic [30:0] window1;
   logic [30:0] window2;
   logic [1:0][30:0] state1;
   logic [1:0][30:0] state2;
-  logic [30:0] accumulated1;
   logic [30:0] accumulated2;
 
-  assign accumulated1 = accumulate(state1[loading], window1, residue1[7:0], X1_TAPS);
   assign accumulated2 = accumulate(state2[loading], window2, residue2[7:0], X2_TAPS);
 
   always_ff @(posedge clk) begin
@@ -125,24 +144,22 @@ module gold_sequence_pair #(
 
   // JUMP AHEAD
   // Eight steps raise z to 1600 + offset two bits at a time, then four sum
-  // the windows selected by the residue, eight coefficients a step, into the
-  // position being loaded. The other position runs on undisturbed.
+  // the second register's windows selected by the residue, eight coefficients
+  // a step, into the position being loaded. The other position runs on
+  // undisturbed.
   always_ff @(posedge clk) begin
     if (start) begin
       loading <= target;
       exponent <= {1'b0, offset} + NC;
       residue1 <= 31'd1;
       residue2 <= 31'd1;
-      window1 <= 31'd1;
       window2 <= c_init;
     end else if (phase == EXPONENT) begin
       exponent <= {exponent[13:0], 2'b00};
       residue1 <= exponent_step(residue1, exponent[15:14], X1_TAPS);
       residue2 <= exponent_step(residue2, exponent[15:14], X2_TAPS);
     end else if (phase == ACCUMULATE) begin
-      window1 <= skip(window1, 8, X1_TAPS);
       window2 <= skip(window2, 8, X2_TAPS);
-      residue1 <= {8'b0, residue1[30:8]};
       residue2 <= {8'b0, residue2[30:8]};
     end
   end
@@ -154,7 +171,7 @@ module gold_sequence_pair #(
         state1[j] <= '0;
         state2[j] <= '0;
       end else if (phase == ACCUMULATE && loading == j) begin
-        state1[j] <= accumulated1;
+        state1[j] <= first_window(residue1);
         state2[j] <= accumulated2;
       end else if (ready[j] && advance[j]) begin
         state1[j] <= skip(state1[j], BITS_PER_CYCLE, X1_TAPS);
