@@ -832,7 +832,6 @@ module channel_estimator
       .power       (lane_power[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
       .group_power (group_power[tail_parity][antenna]),
       .divisor     (noise_divisor),
-      .load_divisor (tail_divisor),
       .done        (noise_done[antenna]),
       .noise       (handoff_noise[antenna])
     );

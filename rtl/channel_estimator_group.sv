@@ -176,6 +176,29 @@ module channel_estimator_group #(
   end
 
   // ROUNDED SHARE, DIVIDE BY 3
+  // The constant multiply takes two stages: its two bytes of the constant,
+  // then their sum.
+  logic        part_valid;
+  logic [2:0]  part_index;
+  logic        part_odd;
+  logic [27:0] part_high;
+  logic [25:0] part_low;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= clamp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_index <= clamp_index;
+    part_odd <= clamp_odd;
+    part_high <= clamped * THIRD[17:8];
+    part_low <= clamp_odd ? clamped * THIRD[7:0] : 26'(clamped);
+  end
+
   logic        third_valid;
   logic [2:0]  third_index;
   logic        third_odd;
@@ -185,14 +208,14 @@ module channel_estimator_group #(
     if (reset) begin
       third_valid <= 1'b0;
     end else begin
-      third_valid <= clamp_valid;
+      third_valid <= part_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    third_index <= clamp_index;
-    third_odd <= clamp_odd;
-    third <= clamp_odd ? clamped * THIRD : 36'(clamped);
+    third_index <= part_index;
+    third_odd <= part_odd;
+    third <= part_odd ? {part_high, 8'b0} + 36'(part_low) : 36'(part_low);
   end
 
   // SHARE OUT

@@ -8,7 +8,6 @@ module channel_estimator_noise (
   input  logic [44:0] power,            // sum of |z|^2
   input  logic [48:0] group_power,      // sum of |group sum|^2
   input  logic [13:0] divisor,          // held from the cycle after load
-  input  logic [13:0] load_divisor,
 
   output logic        done,
   output logic [31:0] noise
@@ -16,6 +15,7 @@ module channel_estimator_noise (
 
   typedef enum logic [1:0] {
     NOISE_IDLE,
+    NOISE_BIAS,
     NOISE_DIVIDE,
     NOISE_DONE
   } noise_state_t;
@@ -26,15 +26,18 @@ module channel_estimator_noise (
   logic [13:0]  start_remainder;
   logic [3:0]   count;
   logic         saturated;
+  logic [15:0]  divisor_three;
   logic [49:0]  scaled_power;
 
-  // REMAINDER STEPS
-  logic [14:0]  first_trial;
-  logic [13:0]  first_remainder;
-  logic         first_bit;
-  logic [14:0]  second_trial;
-  logic [13:0]  second_remainder;
-  logic         second_bit;
+  // REMAINDER STEP
+  // Two quotient bits a cycle: the trial is compared with D, 2D and 3D side
+  // by side rather than in two dependent steps.
+  logic [15:0]  trial;
+  logic [16:0]  less_one;
+  logic [16:0]  less_two;
+  logic [16:0]  less_three;
+  logic [1:0]   quotient_bits;
+  logic [13:0]  next_remainder;
 
   always_comb begin
     scaled_power = {3'b0, power, 2'b0};
@@ -43,12 +46,22 @@ module channel_estimator_noise (
     end
 
     start_remainder = count == 4'd0 ? dividend[45:32] : remainder;
-    first_trial = {start_remainder, dividend[31]};
-    first_bit = first_trial >= {1'b0, divisor};
-    first_remainder = first_bit ? 14'(first_trial - {1'b0, divisor}) : first_trial[13:0];
-    second_trial = {first_remainder, dividend[30]};
-    second_bit = second_trial >= {1'b0, divisor};
-    second_remainder = second_bit ? 14'(second_trial - {1'b0, divisor}) : second_trial[13:0];
+    trial = {start_remainder, dividend[31:30]};
+    less_one = {1'b0, trial} - {3'b0, divisor};
+    less_two = {1'b0, trial} - {2'b0, divisor, 1'b0};
+    less_three = {1'b0, trial} - {1'b0, divisor_three};
+    quotient_bits = 2'd0;
+    next_remainder = trial[13:0];
+    if (!less_three[16]) begin
+      quotient_bits = 2'd3;
+      next_remainder = less_three[13:0];
+    end else if (!less_two[16]) begin
+      quotient_bits = 2'd2;
+      next_remainder = less_two[13:0];
+    end else if (!less_one[16]) begin
+      quotient_bits = 2'd1;
+      next_remainder = less_one[13:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -56,6 +69,9 @@ module channel_estimator_noise (
       state <= NOISE_IDLE;
     end else begin
       case (state)
+        NOISE_BIAS: begin
+          state <= NOISE_DIVIDE;
+        end
         NOISE_DIVIDE: begin
           if (count == 4'd15) begin
             state <= NOISE_DONE;
@@ -63,7 +79,7 @@ module channel_estimator_noise (
         end
         default: begin
           if (load) begin
-            state <= NOISE_DIVIDE;
+            state <= NOISE_BIAS;
           end
         end
       endcase
@@ -74,17 +90,26 @@ module channel_estimator_noise (
   // The quotient bits replace the dividend's low half as it shifts out. A
   // dividend of 2^32 divisors or more saturates, which the first step finds.
   always_ff @(posedge clk) begin
-    if (state == NOISE_DIVIDE) begin
-      remainder <= second_remainder;
-      dividend[31:0] <= {dividend[29:0], first_bit, second_bit};
-      count <= count + 4'd1;
-      if (count == 4'd0) begin
-        saturated <= dividend[49:32] >= 18'(divisor);
+    case (state)
+      NOISE_BIAS: begin
+        dividend <= dividend + 50'(divisor[13:1]);
+        divisor_three <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
+        count <= '0;
       end
-    end else if (load) begin
-      dividend <= scaled_power - {1'b0, group_power} + 50'(load_divisor[13:1]);
-      count <= '0;
-    end
+      NOISE_DIVIDE: begin
+        remainder <= next_remainder;
+        dividend[31:0] <= {dividend[29:0], quotient_bits};
+        count <= count + 4'd1;
+        if (count == 4'd0) begin
+          saturated <= dividend[49:32] >= 18'(divisor);
+        end
+      end
+      default: begin
+        if (load) begin
+          dividend <= scaled_power - {1'b0, group_power};
+        end
+      end
+    endcase
   end
 
   assign done = state == NOISE_DONE;
