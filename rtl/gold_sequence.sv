@@ -67,6 +67,28 @@ module gold_sequence #(
     return result;
   endfunction
 
+  // The first register always starts from x1(0) = 1, so its window at k is
+  // the residue applied to fixed windows of the sequence x1(0) .. x1(60). That
+  // matrix has one or two ones a row.
+  function automatic logic [60:0] first_sequence();
+    logic [60:0] sequence_bits;
+    sequence_bits = 61'd1;
+    for (int n = 0; n < 30; n++) begin
+      sequence_bits[n+31] = sequence_bits[n+3] ^ sequence_bits[n];
+    end
+    return sequence_bits;
+  endfunction
+
+  localparam logic [60:0] X1_SEQUENCE = first_sequence();
+
+  function automatic logic [30:0] first_window(input logic [30:0] residue);
+    logic [30:0] result;
+    for (int m = 0; m < 31; m++) begin
+      result[m] = ^(residue & X1_SEQUENCE[m +: 31]);
+    end
+    return result;
+  endfunction
+
   function automatic logic [30:0] skip(input logic [30:0] window, input int count, input logic [30:0] taps);
     logic [30:0] result;
     result = window;
@@ -89,7 +111,6 @@ module gold_sequence #(
   logic [15:0] exponent;      // 1600 + offset, consumed MSB first
   logic [30:0] residue1;
   logic [30:0] residue2;
-  logic [30:0] window1;
   logic [30:0] window2;
   logic [30:0] state1;
   logic [30:0] state2;
@@ -113,13 +134,13 @@ module gold_sequence #(
 
   // JUMP AHEAD AND RUN
   // Eight steps raise z to 1600 + offset two bits at a time, then eight more
-  // sum the windows selected by the residue, four coefficients a step.
+  // sum the second register's windows selected by the residue, four
+  // coefficients a step.
   always_ff @(posedge clk) begin
     if (start) begin
       exponent <= {1'b0, offset} + NC;
       residue1 <= 31'd1;
       residue2 <= 31'd1;
-      window1 <= 31'd1;
       window2 <= c_init;
       state1 <= '0;
       state2 <= '0;
@@ -128,11 +149,9 @@ module gold_sequence #(
       residue1 <= exponent_step(residue1, exponent[15:14], X1_TAPS);
       residue2 <= exponent_step(residue2, exponent[15:14], X2_TAPS);
     end else if (phase == ACCUMULATE) begin
-      state1 <= accumulate(state1, window1, residue1[3:0], X1_TAPS);
+      state1 <= first_window(residue1);
       state2 <= accumulate(state2, window2, residue2[3:0], X2_TAPS);
-      window1 <= skip(window1, 4, X1_TAPS);
       window2 <= skip(window2, 4, X2_TAPS);
-      residue1 <= {4'b0000, residue1[30:4]};
       residue2 <= {4'b0000, residue2[30:4]};
     end else if (phase == POSITIONED && advance) begin
       state1 <= skip(state1, BITS_PER_CYCLE, X1_TAPS);
