@@ -415,14 +415,17 @@ not clock the registers up to ``1600 + offset`` times. Each register is
 moved ahead by ``K = 1600 + offset`` with its characteristic polynomial
 ``p(z)`` (``z^31 + z^3 + 1`` and ``z^31 + z^3 + z^2 + z + 1``):
 
-1. Eight steps form ``z^K mod p`` from the most significant end of ``K``, two
-   bits a step: the residue is raised to the fourth power and multiplied by
-   ``z^d`` for the digit ``d``. Squaring mod ``p`` is linear over GF(2), so
-   each step is a fixed XOR network.
-2. Eight steps sum the register windows ``x(i) .. x(i + 30)`` for every
-   ``i`` whose residue coefficient is 1, four coefficients a step, while the
-   window runs ahead four positions. The sum is the window at ``K``, because
-   ``z^K - (z^K mod p)`` is a multiple of ``p``.
+1. Eight steps form ``z^K mod p`` for both polynomials from the most
+   significant end of ``K``, two bits a step. Each step raises the residue to
+   the fourth power and multiplies it by ``z^d`` for the digit ``d``. Squaring
+   mod ``p`` is linear over GF(2), so each step is a fixed XOR network.
+2. The window ``x(K) .. x(K + 30)`` is the sum of the windows
+   ``x(i) .. x(i + 30)`` for every ``i`` whose residue coefficient is 1,
+   because ``z^K - (z^K mod p)`` is a multiple of ``p``. For the second
+   register eight steps form this sum, four coefficients a step, while its
+   window runs ahead four positions. The first register always starts from
+   ``x1(0) = 1``, so its sum is a fixed map of the residue with one or two
+   terms a bit.
 
 ``gold_sequence_pair`` used in this unit has the same arithmetic with one
 engine and two running positions, a ``target`` input that picks the position
@@ -475,6 +478,6 @@ each bench report a failure, and a corrupted octant entry made the table check
 fail. The pair engine is covered through the DMRS bench only.
 
 A quick Yosys synthesis of the unit on the slow RVT libraries gives about
-7,000 cells, 971 of them registers, against 5,000 planned: about 2,200 in
+6,500 cells, 878 of them registers, against 5,000 planned: about 1,800 in
 the Gold engine, 1,900 in the set-up, 2,300 in the stream and 800 in the two
-tables. ``gold_sequence`` alone at 2 bits a step is about 1,500 cells.
+tables. ``gold_sequence`` alone at 2 bits a step is about 1,250 cells.
