@@ -30,7 +30,8 @@ All parts run on the unit's gated clock.
 * Estimate writer. It queues the assembled words and writes them into
   ``u_estimate_ram`` whenever the combiner is not reading.
 * Noise dividers (``channel_estimator_noise.sv``). Four serial dividers, one
-  per antenna, finish each user's noise in 17 cycles.
+  per antenna, finish each user's noise in 18 cycles, two quotient bits a
+  cycle.
 
 The DMRS generator starts are issued from the cycle after a job is accepted,
 so the references are usually ready before the first grid data returns.
@@ -263,6 +264,15 @@ Flow control
 * ``handoff_valid`` rises when the noise is done and the user's last word is
   written.
 
+Reset
+-----
+
+A reset drops every user in flight, returns the free-word count to 128 and the
+ring base to 0, and clears the noise sums and the writer queue. The estimate
+SRAM keeps its contents, which is harmless because every word of a user is
+written before the user is handed off. The first cycle after reset can accept
+a job.
+
 Timing
 ------
 
@@ -280,13 +290,14 @@ The figures below are from the bench with no stalls at L = 2.
    * - last RE issued to next job accepted
      - 1
    * - last RE issued to handoff, noise dividers free
-     - 33
+     - 34
    * - shortest interval between handoffs
-     - 18
+     - 19
 
-A one-PRB format 2 user with one symbol therefore takes 15 to 18 cycles of
-the estimator at L = 2, against 24 cycles of combining budget for its 12 REs.
-The latencies overlap with the next user's issue.
+A run of one-PRB format 2 users with one symbol is limited by the noise
+dividers to one user every 19 cycles at L = 2, against 24 cycles of combining
+budget for the 12 REs of such a user. The latencies overlap with the next
+user's issue.
 
 Verification
 ------------
@@ -313,19 +324,24 @@ Each user's handoff record, noise and every estimate word are compared.
    * - ``mixed``, ``mixed_second``
      - 13, 15
      - every format, hopping and additional DMRS, three signal levels
-     - 1,332 / 2,530 and 1,452 / 2,736
+     - 1,332 / 2,530 and 1,454 / 2,736
    * - ``small``
      - 80
      - one-PRB format 2 users, one or two symbols
-     - 1,536 / 2,309
+     - 1,563 / 2,309
    * - ``large``
      - 6
      - format 3 with M = 16 and four DMRS symbols, then small users
-     - 1,727 / 3,345
+     - 1,729 / 3,345
    * - ``extreme``
      - 10
      - full-scale received values and references, saturating shares and noise
-     - 1,376 / 2,635
+     - 1,377 / 2,635
+
+Two more runs per lane count reset the unit in mid-traffic (37 and 700 cycles
+after the first release) and then run the ``mixed`` case again from its first
+job, which the job stand-in offers during reset. The bench also fails if any
+ready or valid output is high during reset.
 
 Every case passes at both lane counts with 25% and 50% stalls. A corrupted
 expected word and a corrupted noise value were each reported by the bench.
