@@ -2,6 +2,8 @@
 module gold_sequence_tb;
 
   localparam int POSITIONING_CYCLES = 16;
+  localparam int PAIR_CYCLES = 12;
+  localparam int MAX_CASES = 64;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
@@ -39,8 +41,87 @@ module gold_sequence_tb;
     .bits    (bits8)
   );
 
+  // PAIR
+  logic             pair_start = 1'b0;
+  logic             pair_target = 1'b0;
+  logic [1:0]       pair_ready;
+  logic [1:0]       pair_advance = 2'b00;
+  logic [1:0][1:0]  pair_bits;
+
+  gold_sequence_pair #(.BITS_PER_CYCLE(2)) u_pair (
+    .clk     (clk),
+    .reset   (reset),
+    .start   (pair_start),
+    .target  (pair_target),
+    .c_init  (c_init),
+    .offset  (offset),
+    .ready   (pair_ready),
+    .advance (pair_advance),
+    .bits    (pair_bits)
+  );
+
   int errors = 0;
   int cases = 0;
+  int pair_cases = 0;
+  logic [30:0] case_c_init [MAX_CASES];
+  logic [14:0] case_offset [MAX_CASES];
+  logic [63:0] case_bits [MAX_CASES];
+
+  // LOAD ONE PAIR POSITION
+  task automatic pair_load(input int index, input logic position);
+    @(negedge clk);
+    pair_start = 1'b1;
+    pair_target = position;
+    c_init = case_c_init[index];
+    offset = case_offset[index];
+    @(negedge clk);
+    pair_start = 1'b0;
+    c_init = $urandom();
+    offset = $urandom();
+  endtask
+
+  // READ ONE PAIR POSITION, OPTIONALLY WHILE THE OTHER LOADS
+  task automatic pair_read(input int index, input logic position, input int other);
+    int taken;
+    int waited;
+    taken = 0;
+    waited = 0;
+    while (taken < 32) begin
+      if (pair_bits[position] !== case_bits[index][2*taken +: 2]) begin
+        $display("FAIL pair case %0d position %0d: word %0d is %b, expected %b", index, position, taken,
+                 pair_bits[position], case_bits[index][2*taken +: 2]);
+        errors++;
+      end
+      pair_advance[position] = ($urandom_range(3) != 0);
+      @(negedge clk);
+      waited++;
+      if (pair_advance[position]) taken++;
+      if (other >= 0 && pair_ready[!position] && waited == PAIR_CYCLES - 1) begin
+        $display("FAIL pair case %0d: other position ready too early", other);
+        errors++;
+      end
+    end
+    pair_advance[position] = 1'b0;
+  endtask
+
+  task automatic run_pair(input int first, input int second);
+    int waited;
+    pair_load(first, 1'b0);
+    waited = 0;
+    while (!pair_ready[0]) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited != PAIR_CYCLES) begin
+      $display("FAIL pair case %0d: ready after %0d cycles, expected %0d", first, waited, PAIR_CYCLES);
+      errors++;
+    end
+    pair_load(second, 1'b1);
+    pair_read(first, 1'b0, second);
+    while (!pair_ready[1]) @(negedge clk);
+    pair_read(second, 1'b1, -1);
+    pair_cases++;
+  endtask
 
   // DRIVE ONE START
   task automatic pulse_start(input logic [30:0] value, input logic [14:0] position);
@@ -142,12 +223,22 @@ module gold_sequence_tb;
       if (line.len() == 0 || line.substr(0, 0) == "#") continue;
       if ($sscanf(line, "%h %d %h", value, position, expected) != 3) continue;
       run_case(value, position[14:0], expected, index);
+      if (index < MAX_CASES) begin
+        case_c_init[index] = value;
+        case_offset[index] = position[14:0];
+        case_bits[index] = expected;
+      end
       index++;
     end
     $fclose(file);
 
-    if (errors == 0 && cases > 0) begin
-      $display("PASS gold_sequence: %0d cases", cases);
+    // PAIR: LOAD ONE POSITION WHILE THE OTHER RUNS
+    for (int k = 0; k + 1 < index && k + 1 < MAX_CASES; k += 2) begin
+      run_pair(k, k + 1);
+    end
+
+    if (errors == 0 && cases > 0 && pair_cases > 0) begin
+      $display("PASS gold_sequence: %0d cases, %0d pair cases", cases, pair_cases);
     end else begin
       $display("FAIL gold_sequence: %0d errors in %0d cases", errors, cases);
     end
