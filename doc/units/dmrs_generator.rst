@@ -461,8 +461,9 @@ writes:
      - Result
    * - ``tests/units/gold_sequence``
      - 46 offsets and ``c_init`` values at 2 and 8 bits a step, random
-       advance, restart while positioning, reset while positioning
-     - pass, 16 cycles to ``ready`` in every case
+       advance, restart while positioning, reset while positioning; the pair
+       engine loading one position while the other is read, 23 times
+     - pass, 16 cycles to ``ready`` in every case, 12 for the pair
    * - ``tests/units/dmrs_generator``
      - 147 symbols of 62 users: format 2 with M of 1, 2, 3, 4, 5 and 16, hopping;
        format 3 with every PRB count and every hopping code; format 4 with
@@ -475,7 +476,7 @@ Before the DMRS bench runs, ``check_tables.py`` compares every entry of the
 RTL's phi tables, octant table, ``N_ZC`` table and phase steps with the model,
 because the vectors reach only some of them. A corrupted expected value made
 each bench report a failure, and a corrupted octant entry made the table check
-fail. The pair engine is covered through the DMRS bench only.
+fail.
 
 A quick Yosys synthesis of the unit on the slow RVT libraries gives about
 6,500 cells, 878 of them registers, against 5,000 planned: about 1,800 in
