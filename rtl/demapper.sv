@@ -173,7 +173,8 @@ module demapper
   assign user_finishing = final_op && held_last_user;
   assign promote = plan_valid && (!user_active || user_finishing);
   assign plan_take = promote;
-  assign symbol_ready = (!held_valid || final_op) && (promote || (user_active && !(held_valid && held_last_user)));
+  assign symbol_ready = (!held_valid || final_op) && (promote || (user_active && !(held_valid && held_last_user)))
+                     && !reset;
 
   assign field = user_format2 ? part1_exhausted : (subcarrier >= symbol_part1);
   assign field_final = (field_left[field] == 13'd1);

@@ -82,7 +82,7 @@ module llr_output
   assign head_valid = (prefetch_count != '0);
   assign head_header = (head[38:36] == CODE_HEADER);
   assign take_header = head_valid && head_header;
-  assign take_beat = head_valid && !head_header && (!llr_tvalid || llr_tready);
+  assign take_beat = head_valid && !head_header && (!beat_valid || llr_tready);
   assign take = take_header || take_beat;
 
   always_ff @(posedge gated_clk) begin
@@ -132,15 +132,21 @@ module llr_output
   end
 
   // OUTPUT BEAT
+  logic beat_valid;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      llr_tvalid <= 1'b0;
+      beat_valid <= 1'b0;
     end else if (take_beat) begin
-      llr_tvalid <= 1'b1;
+      beat_valid <= 1'b1;
     end else if (llr_tready) begin
-      llr_tvalid <= 1'b0;
+      beat_valid <= 1'b0;
     end
   end
+
+  // Masked by reset so that llr_tvalid drops in the first reset cycle, with the
+  // synchronizer's edge, not one cycle later
+  assign llr_tvalid = beat_valid && !reset;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -155,6 +161,6 @@ module llr_output
   end
 
   assign soft_buffer_level = soft_commit_pointer - soft_read_pointer;
-  assign busy = llr_tvalid || head_valid || read_pending;
+  assign busy = beat_valid || head_valid || read_pending;
 
 endmodule

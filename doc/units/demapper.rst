@@ -230,8 +230,8 @@ Special cases
   with ``symbol_last_user``. A shorter or longer stream is not detected and
   misplaces the following users.
 * A core reset clears the plan, the held symbol, the pipeline, the scrambling
-  queue and all pointers. No context or symbol is accepted while reset is
-  asserted.
+  queue and all pointers. ``context_ready`` and ``symbol_ready`` are gated by
+  ``reset``, so no context or symbol is accepted in any reset cycle.
 
 Verification
 ------------

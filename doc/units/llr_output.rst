@@ -97,8 +97,10 @@ same gated clock.
 Reset
 -----
 
-In reset the ring is empty: the fetch and read pointers return to 0,
-``llr_tvalid`` is low and the queue and field state are cleared. The output
+In reset the ring is empty: the fetch and read pointers return to 0 and the
+queue and field state are cleared. ``llr_tvalid`` is gated by ``reset``, so it
+is low from the cycle in which the synchronized reset rises, as the interface
+note requires, and not one cycle later. The output
 data, user and last bits are also cleared. The macro keeps its contents, which
 are never read before they are written again.
 
