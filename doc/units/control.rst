@@ -110,7 +110,7 @@ be taken for a later access.
      - An access the core had copied is completed with its own address and
        data. One it had not copied is never executed.
    * - Core reset with slot done pending
-     - The slot done is lost if ``IRQ_STATUS`` had not taken it, and never
+     - The slot done is lost if ``IRQ_STATUS`` had not taken it, and is not
        raised twice.
    * - APB reset with slot done pending
      - A slot done that the core raised before it saw the APB reset is lost
@@ -148,7 +148,7 @@ port with this priority:
 Read data appears on ``descriptor_read_data`` one cycle after the request and
 holds until the next access. Ingest's last read reaches the SRAM at most one
 edge after the edge that closes ingest, and the sequencer's first read two
-edges after it, so the two never meet.
+edges after it, so the two do not meet.
 
 Other registers:
 
@@ -197,7 +197,7 @@ with a one-cycle ``rejected_valid``. Every other user is loaded into the job
 register, which the estimator empties through ``job_ready``. A user takes 7
 cycles when the job register is free.
 
-The sequencer copies the two words into registers and never reads a fetched
+The sequencer copies the two words into registers and does not read a fetched
 user again, which is why APB writes may rewrite descriptors below
 ``users_fetched`` during processing.
 

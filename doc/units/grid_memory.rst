@@ -54,7 +54,7 @@ combiner read, the estimator read. Ready depends only on the bank bits of
 the requests in the same cycle, so a port that is refused can keep its
 request and will be served as soon as the bank is free. Ingest writes only
 during ingest and the readers read only during processing, so in normal
-operation the write never blocks a read. The combiner and the estimator can
+operation the write does not block a read. The combiner and the estimator can
 meet on a bank, and the estimator then waits.
 
 Timing

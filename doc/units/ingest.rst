@@ -62,7 +62,7 @@ subcarrier over 2) and ``s`` the symbol less ``start_symbol``:
 
 The widths are 5 bits for ``s`` with its borrow, 12 for ``6 P``, 8 for ``6
 M``, 9 for ``s M`` and 13 for ``q`` with its sign. The range check keeps
-every accepted region inside the grid, so the 10-bit sum never wraps for a
+each accepted region inside the grid, and the 10-bit sum does not wrap for a
 written beat.
 
 Drops and closing
@@ -78,8 +78,8 @@ on ``drop_unarmed``, ``drop_user`` or ``drop_region``, tested in that order:
 ``ingest_close`` pulses in the cycle after an accepted beat with ``re_tlast``
 while ingesting, whatever its outcome. From that beat until
 ``slot_ingesting`` falls two edges later, a closing flag makes the unit treat
-the slot as closed, so the beats in between are dropped as unarmed exactly as
-the model does.
+the slot as closed, so the beats in between are dropped as unarmed, as in the
+model.
 
 Clock gating
 ------------
@@ -130,5 +130,5 @@ The same script also runs through the front end as the top connects it
 descriptor SRAM, ingest, grid memory and sequencer. The descriptors are
 loaded and the slots armed and closed over APB, and the bench checks the
 three drop counters against the model, the bank contents, that every beat
-was accepted, and that ingest and the sequencer never read the descriptor
+was accepted, and that ingest and the sequencer do not read the descriptor
 SRAM in the same cycle. Five slots run to slot done with 141 jobs.
