@@ -97,14 +97,14 @@ the values of one symbol are never interleaved with those of another.
 Format 2
 --------
 
-Value ``m`` of the symbol is
+Value ``m`` of the symbol is::
 
     r(m) = (11585 (1 - 2 c(2 m')), 11585 (1 - 2 c(2 m' + 1)))
 
 with ``m' = 4 P + m`` and ``P`` the first PRB of the symbol's hop
 (``second_hop_prb`` in the second hop, ``start_prb`` otherwise). The PRB
 numbers in the descriptor are common resource block numbers, so ``m'`` counts
-from common resource block 0. The Gold sequence starts at bit ``8 P`` with
+from common resource block 0. The Gold sequence starts at bit ``8 P`` with::
 
     c_init = (2^17 (14 n_s + l + 1) (2 N_ID^0 + 1) + 2 N_ID^0) mod 2^31
 
@@ -116,7 +116,7 @@ Formats 3 and 4
 ---------------
 
 The reference of the symbol is the low-PAPR sequence of length 12 M with
-delta = 0:
+delta = 0::
 
     r(n) = exp(j alpha n) rbar(n),   alpha = 2 pi k / 12,   n = 0 .. 12 M - 1
 
@@ -236,7 +236,7 @@ a turn:
 * Zadoff-Chu sequences: ``D = 12 N_ZC`` and
   ``P = (N_ZC k n - 12 q m (m + 1) / 2) mod D``.
 
-It is rounded half up to a table address of 10 bits, 1/1024 turn:
+It is rounded half up to a table address of 10 bits, 1/1024 turn::
 
     a = floor((2048 P + D) / (2 D)) mod 1024
 
