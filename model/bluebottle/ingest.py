@@ -1,6 +1,6 @@
 """Beat classification and grid writes of the ingest unit."""
 
-from . import descriptor as dsc
+from . import descriptor
 
 WRITTEN = "written"
 DROP_UNARMED = "unarmed"
@@ -45,10 +45,10 @@ class Ingest:
             self.ingesting = False
         if user >= self.user_count:
             return DROP_USER, None
-        descriptor = dsc.decode(self.words0[user])
-        if not descriptor.accepted:
+        user_descriptor = descriptor.decode(self.words0[user])
+        if not user_descriptor.accepted:
             return DROP_USER, None
-        pair = dsc.pair_address(descriptor, symbol, subcarrier)
+        pair = descriptor.pair_address(user_descriptor, symbol, subcarrier)
         if pair is None:
             return DROP_REGION, None
         self.grid[pair] = data

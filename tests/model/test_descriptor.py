@@ -1,12 +1,12 @@
 import random
 import unittest
 
-from model.bluebottle import descriptor as dsc
+from model.bluebottle import descriptor
 from model.bluebottle.descriptor import Descriptor
 
 
 def format3(**changes):
-    values = dict(format=dsc.FORMAT_3, prb_count=2, symbol_count=8, start_prb=10)
+    values = dict(format=descriptor.FORMAT_3, prb_count=2, symbol_count=8, start_prb=10)
     values.update(changes)
     return Descriptor(**values)
 
@@ -37,7 +37,7 @@ class WordLayout(unittest.TestCase):
         for _ in range(200):
             word0 = generator.getrandbits(64)
             word1 = generator.getrandbits(64)
-            decoded = dsc.decode(word0, word1)
+            decoded = descriptor.decode(word0, word1)
             self.assertEqual(decoded.words(), (word0, word1))
 
     def test_field_too_wide(self):
@@ -47,93 +47,93 @@ class WordLayout(unittest.TestCase):
     def test_commit_sets_bit_63(self):
         good = format3().word0()
         bad = format3(prb_count=7).word0()
-        self.assertEqual(dsc.commit_word0(good) >> 63, 1)
-        self.assertEqual(dsc.commit_word0(bad | (1 << 63)) >> 63, 0)
-        self.assertEqual(dsc.commit_word0(bad | (1 << 63)) & ((1 << 63) - 1), bad)
+        self.assertEqual(descriptor.commit_word0(good) >> 63, 1)
+        self.assertEqual(descriptor.commit_word0(bad | (1 << 63)) >> 63, 0)
+        self.assertEqual(descriptor.commit_word0(bad | (1 << 63)) & ((1 << 63) - 1), bad)
 
 
 class RangeCheck(unittest.TestCase):
 
     def test_formats(self):
-        self.assertTrue(dsc.range_check(Descriptor()))
-        self.assertTrue(dsc.range_check(format3()))
-        self.assertFalse(dsc.range_check(Descriptor(format=3)))
-        self.assertFalse(dsc.range_check(Descriptor(group_hopping=3)))
+        self.assertTrue(descriptor.range_check(Descriptor()))
+        self.assertTrue(descriptor.range_check(format3()))
+        self.assertFalse(descriptor.range_check(Descriptor(format=3)))
+        self.assertFalse(descriptor.range_check(Descriptor(group_hopping=3)))
 
     def test_format2(self):
-        self.assertTrue(dsc.range_check(Descriptor(prb_count=16, symbol_count=2, hopping=1)))
-        self.assertFalse(dsc.range_check(Descriptor(prb_count=17)))
-        self.assertFalse(dsc.range_check(Descriptor(prb_count=0)))
-        self.assertFalse(dsc.range_check(Descriptor(symbol_count=3)))
-        self.assertFalse(dsc.range_check(Descriptor(symbol_count=1, hopping=1)))
+        self.assertTrue(descriptor.range_check(Descriptor(prb_count=16, symbol_count=2, hopping=1)))
+        self.assertFalse(descriptor.range_check(Descriptor(prb_count=17)))
+        self.assertFalse(descriptor.range_check(Descriptor(prb_count=0)))
+        self.assertFalse(descriptor.range_check(Descriptor(symbol_count=3)))
+        self.assertFalse(descriptor.range_check(Descriptor(symbol_count=1, hopping=1)))
 
     def test_format3_prb_set(self):
         for count in range(32):
             expected = count in (1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16)
-            self.assertEqual(dsc.range_check(format3(prb_count=count, symbol_count=4)), expected, count)
+            self.assertEqual(descriptor.range_check(format3(prb_count=count, symbol_count=4)), expected, count)
 
     def test_format3_symbols(self):
-        self.assertFalse(dsc.range_check(format3(symbol_count=3)))
-        self.assertTrue(dsc.range_check(format3(symbol_count=14)))
-        self.assertFalse(dsc.range_check(format3(symbol_count=15)))
+        self.assertFalse(descriptor.range_check(format3(symbol_count=3)))
+        self.assertTrue(descriptor.range_check(format3(symbol_count=14)))
+        self.assertFalse(descriptor.range_check(format3(symbol_count=15)))
 
     def test_format4(self):
-        f4 = dict(format=dsc.FORMAT_4, prb_count=1, symbol_count=4)
-        self.assertTrue(dsc.range_check(Descriptor(**f4, occ_index=1)))
-        self.assertFalse(dsc.range_check(Descriptor(**f4, occ_index=2)))
-        self.assertTrue(dsc.range_check(Descriptor(**f4, occ_length_4=1, occ_index=3)))
-        self.assertFalse(dsc.range_check(Descriptor(**dict(f4, prb_count=2))))
+        f4 = dict(format=descriptor.FORMAT_4, prb_count=1, symbol_count=4)
+        self.assertTrue(descriptor.range_check(Descriptor(**f4, occ_index=1)))
+        self.assertFalse(descriptor.range_check(Descriptor(**f4, occ_index=2)))
+        self.assertTrue(descriptor.range_check(Descriptor(**f4, occ_length_4=1, occ_index=3)))
+        self.assertFalse(descriptor.range_check(Descriptor(**dict(f4, prb_count=2))))
 
     def test_slot_limits(self):
-        self.assertTrue(dsc.range_check(format3(start_symbol=6, symbol_count=8)))
-        self.assertFalse(dsc.range_check(format3(start_symbol=7, symbol_count=8)))
-        self.assertTrue(dsc.range_check(format3(start_prb=273, prb_count=2)))
-        self.assertFalse(dsc.range_check(format3(start_prb=274, prb_count=2)))
-        self.assertTrue(dsc.range_check(format3(second_hop_prb=300)))
-        self.assertFalse(dsc.range_check(format3(hopping=1, second_hop_prb=274)))
+        self.assertTrue(descriptor.range_check(format3(start_symbol=6, symbol_count=8)))
+        self.assertFalse(descriptor.range_check(format3(start_symbol=7, symbol_count=8)))
+        self.assertTrue(descriptor.range_check(format3(start_prb=273, prb_count=2)))
+        self.assertFalse(descriptor.range_check(format3(start_prb=274, prb_count=2)))
+        self.assertTrue(descriptor.range_check(format3(second_hop_prb=300)))
+        self.assertFalse(descriptor.range_check(format3(hopping=1, second_hop_prb=274)))
 
     def test_grid_end(self):
         # format 3 with M = 16 fits 10 symbols and no more
-        self.assertTrue(dsc.range_check(format3(prb_count=16, symbol_count=10)))
-        self.assertFalse(dsc.range_check(format3(prb_count=16, symbol_count=11)))
-        self.assertTrue(dsc.range_check(format3(grid_base=1024 - 96)))
-        self.assertFalse(dsc.range_check(format3(grid_base=1024 - 95)))
-        self.assertFalse(dsc.range_check(Descriptor(prb_count=2, symbol_count=2, grid_base=1020)))
+        self.assertTrue(descriptor.range_check(format3(prb_count=16, symbol_count=10)))
+        self.assertFalse(descriptor.range_check(format3(prb_count=16, symbol_count=11)))
+        self.assertTrue(descriptor.range_check(format3(grid_base=1024 - 96)))
+        self.assertFalse(descriptor.range_check(format3(grid_base=1024 - 95)))
+        self.assertFalse(descriptor.range_check(Descriptor(prb_count=2, symbol_count=2, grid_base=1020)))
 
 
 class DerivedQuantities(unittest.TestCase):
 
     def test_dmrs_positions(self):
-        self.assertEqual(dsc.dmrs_symbols(format3(symbol_count=4)), (1,))
-        self.assertEqual(dsc.dmrs_symbols(format3(symbol_count=4, hopping=1)), (0, 2))
-        self.assertEqual(dsc.dmrs_symbols(format3(symbol_count=4, additional_dmrs=1)), (1,))
-        self.assertEqual(dsc.dmrs_symbols(format3(symbol_count=10)), (2, 7))
-        self.assertEqual(dsc.dmrs_symbols(format3(symbol_count=10, additional_dmrs=1)), (1, 3, 6, 8))
-        self.assertEqual(dsc.dmrs_symbols(format3(symbol_count=14, additional_dmrs=1)), (1, 5, 8, 12))
-        self.assertEqual(dsc.dmrs_symbols(Descriptor(symbol_count=2)), ())
+        self.assertEqual(descriptor.dmrs_symbols(format3(symbol_count=4)), (1,))
+        self.assertEqual(descriptor.dmrs_symbols(format3(symbol_count=4, hopping=1)), (0, 2))
+        self.assertEqual(descriptor.dmrs_symbols(format3(symbol_count=4, additional_dmrs=1)), (1,))
+        self.assertEqual(descriptor.dmrs_symbols(format3(symbol_count=10)), (2, 7))
+        self.assertEqual(descriptor.dmrs_symbols(format3(symbol_count=10, additional_dmrs=1)), (1, 3, 6, 8))
+        self.assertEqual(descriptor.dmrs_symbols(format3(symbol_count=14, additional_dmrs=1)), (1, 5, 8, 12))
+        self.assertEqual(descriptor.dmrs_symbols(Descriptor(symbol_count=2)), ())
 
     def test_hops(self):
         d = format3(symbol_count=9, hopping=1, second_hop_prb=40)
-        self.assertEqual([dsc.hop_of_symbol(d, s) for s in range(9)], [0] * 4 + [1] * 5)
-        self.assertEqual(dsc.prb_first(d, 3), 10)
-        self.assertEqual(dsc.prb_first(d, 4), 40)
-        self.assertEqual(dsc.hop_of_symbol(format3(symbol_count=9), 8), 0)
+        self.assertEqual([descriptor.hop_of_symbol(d, s) for s in range(9)], [0] * 4 + [1] * 5)
+        self.assertEqual(descriptor.prb_first(d, 3), 10)
+        self.assertEqual(descriptor.prb_first(d, 4), 40)
+        self.assertEqual(descriptor.hop_of_symbol(format3(symbol_count=9), 8), 0)
 
     def test_coded_bits(self):
-        self.assertEqual(dsc.total_coded_bits(Descriptor(prb_count=3, symbol_count=2)), 96)
-        self.assertEqual(dsc.total_coded_bits(format3(prb_count=16, symbol_count=10)), 384 * 8)
-        self.assertEqual(dsc.total_coded_bits(format3(prb_count=1, symbol_count=14, pi2bpsk=1,
+        self.assertEqual(descriptor.total_coded_bits(Descriptor(prb_count=3, symbol_count=2)), 96)
+        self.assertEqual(descriptor.total_coded_bits(format3(prb_count=16, symbol_count=10)), 384 * 8)
+        self.assertEqual(descriptor.total_coded_bits(format3(prb_count=1, symbol_count=14, pi2bpsk=1,
                                                       additional_dmrs=1)), 12 * 10)
-        f4 = Descriptor(format=dsc.FORMAT_4, prb_count=1, symbol_count=4, occ_length_4=1)
-        self.assertEqual(dsc.total_coded_bits(f4), 6 * 3)
-        self.assertEqual(dsc.bits_per_data_symbol(Descriptor(pi2bpsk=1, prb_count=2)), 32)
+        f4 = Descriptor(format=descriptor.FORMAT_4, prb_count=1, symbol_count=4, occ_length_4=1)
+        self.assertEqual(descriptor.total_coded_bits(f4), 6 * 3)
+        self.assertEqual(descriptor.bits_per_data_symbol(Descriptor(pi2bpsk=1, prb_count=2)), 32)
 
     def test_sequencer_test(self):
         d = Descriptor(prb_count=1, symbol_count=1, part1_bits=16).committed()
-        self.assertTrue(dsc.sequencer_accepts(d))
+        self.assertTrue(descriptor.sequencer_accepts(d))
         d.part1_bits = 17
-        self.assertFalse(dsc.sequencer_accepts(d))
-        self.assertFalse(dsc.sequencer_accepts(Descriptor(part1_bits=0)))
+        self.assertFalse(descriptor.sequencer_accepts(d))
+        self.assertFalse(descriptor.sequencer_accepts(Descriptor(part1_bits=0)))
 
 
 class GridAddress(unittest.TestCase):
@@ -141,28 +141,28 @@ class GridAddress(unittest.TestCase):
     def test_formula(self):
         d = format3(grid_base=100, prb_count=2, symbol_count=8, start_symbol=3,
                     hopping=1, second_hop_prb=50)
-        self.assertEqual(dsc.pair_address(d, 3, 120), 100)
-        self.assertEqual(dsc.pair_address(d, 3, 142), 111)
-        self.assertEqual(dsc.pair_address(d, 4, 120), 112)
-        self.assertEqual(dsc.pair_address(d, 7, 600), 100 + 4 * 12)
-        self.assertEqual(dsc.pair_address(d, 10, 622), 100 + 96 - 1)
+        self.assertEqual(descriptor.pair_address(d, 3, 120), 100)
+        self.assertEqual(descriptor.pair_address(d, 3, 142), 111)
+        self.assertEqual(descriptor.pair_address(d, 4, 120), 112)
+        self.assertEqual(descriptor.pair_address(d, 7, 600), 100 + 4 * 12)
+        self.assertEqual(descriptor.pair_address(d, 10, 622), 100 + 96 - 1)
 
     def test_outside(self):
         d = format3(grid_base=100, start_symbol=3, hopping=1, second_hop_prb=50)
-        self.assertIsNone(dsc.pair_address(d, 2, 120))
-        self.assertIsNone(dsc.pair_address(d, 11, 600))
-        self.assertIsNone(dsc.pair_address(d, 3, 118))
-        self.assertIsNone(dsc.pair_address(d, 3, 144))
-        self.assertIsNone(dsc.pair_address(d, 3, 121))
-        self.assertIsNone(dsc.pair_address(d, 3, 600))
+        self.assertIsNone(descriptor.pair_address(d, 2, 120))
+        self.assertIsNone(descriptor.pair_address(d, 11, 600))
+        self.assertIsNone(descriptor.pair_address(d, 3, 118))
+        self.assertIsNone(descriptor.pair_address(d, 3, 144))
+        self.assertIsNone(descriptor.pair_address(d, 3, 121))
+        self.assertIsNone(descriptor.pair_address(d, 3, 600))
 
     def test_region_is_dense(self):
         d = format3(grid_base=7, prb_count=3, symbol_count=5, hopping=1, second_hop_prb=90,
                     start_symbol=2)
         pairs = []
-        for s, k in dsc.region_layout(d):
-            pairs.append(dsc.pair_address(d, d.start_symbol + s, 12 * dsc.prb_first(d, s) + k))
-        self.assertEqual(pairs, list(range(7, 7 + dsc.region_pairs(d))))
+        for s, k in descriptor.region_layout(d):
+            pairs.append(descriptor.pair_address(d, d.start_symbol + s, 12 * descriptor.prb_first(d, s) + k))
+        self.assertEqual(pairs, list(range(7, 7 + descriptor.region_pairs(d))))
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model.bluebottle import descriptor as dsc  # noqa: E402
+from model.bluebottle import descriptor  # noqa: E402
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from generate_vectors import valid_descriptor  # noqa: E402
@@ -17,18 +17,18 @@ from generate_vectors import valid_descriptor  # noqa: E402
 def table(generator):
     """Committed words of 128 users: some fail the range check, some the coded-bit test."""
     rows = []
-    for user in range(dsc.USERS):
+    for user in range(descriptor.USERS):
         d = valid_descriptor(generator)
-        total = dsc.total_coded_bits(d)
+        total = descriptor.total_coded_bits(d)
         choice = generator.random()
         if choice < 0.15:
-            d.prb_count = 7 if d.format == dsc.FORMAT_3 else 0
+            d.prb_count = 7 if d.format == descriptor.FORMAT_3 else 0
         elif choice < 0.3:
             d.part1_bits = min(total + generator.randint(1, 40), (1 << 13) - 1)
         elif choice < 0.45:
             d.part1_bits = total
         committed = d.committed()
-        rows.append((committed.word0(), committed.word1(), dsc.sequencer_accepts(committed)))
+        rows.append((committed.word0(), committed.word1(), descriptor.sequencer_accepts(committed)))
     return rows
 
 

@@ -8,37 +8,37 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model.bluebottle import descriptor as dsc  # noqa: E402
+from model.bluebottle import descriptor  # noqa: E402
 
 
 def valid_descriptor(generator):
-    form = generator.choice((dsc.FORMAT_2, dsc.FORMAT_3, dsc.FORMAT_4))
-    d = dsc.Descriptor(format=form)
-    if form == dsc.FORMAT_2:
+    form = generator.choice((descriptor.FORMAT_2, descriptor.FORMAT_3, descriptor.FORMAT_4))
+    d = descriptor.Descriptor(format=form)
+    if form == descriptor.FORMAT_2:
         d.prb_count = generator.randint(1, 16)
         d.symbol_count = generator.randint(1, 2)
         d.hopping = int(d.symbol_count == 2 and generator.random() < 0.5)
-    elif form == dsc.FORMAT_3:
-        d.prb_count = generator.choice(dsc.FORMAT3_PRB_COUNTS)
+    elif form == descriptor.FORMAT_3:
+        d.prb_count = generator.choice(descriptor.FORMAT3_PRB_COUNTS)
         d.symbol_count = generator.randint(4, min(14, 1024 // (6 * d.prb_count)))
     else:
         d.prb_count = 1
         d.symbol_count = generator.randint(4, 14)
         d.occ_length_4 = generator.randint(0, 1)
         d.occ_index = generator.randint(0, 3 if d.occ_length_4 else 1)
-    if form != dsc.FORMAT_2:
+    if form != descriptor.FORMAT_2:
         d.hopping = generator.randint(0, 1)
         d.additional_dmrs = generator.randint(0, 1)
         d.pi2bpsk = generator.randint(0, 1)
     d.start_symbol = generator.randint(0, 14 - d.symbol_count)
     d.start_prb = generator.randint(0, 275 - d.prb_count)
     d.second_hop_prb = generator.randint(0, 275 - d.prb_count)
-    d.grid_base = generator.randint(0, 1024 - dsc.region_pairs(d))
+    d.grid_base = generator.randint(0, 1024 - descriptor.region_pairs(d))
     d.group_hopping = generator.randint(0, 2)
     d.rnti = generator.getrandbits(16)
     d.data_id = generator.getrandbits(10)
     d.dmrs_id = generator.getrandbits(16)
-    d.part1_bits = generator.randint(0, dsc.total_coded_bits(d))
+    d.part1_bits = generator.randint(0, descriptor.total_coded_bits(d))
     d.part1_is_harq = generator.randint(0, 1)
     return d
 
@@ -52,29 +52,29 @@ BREAKERS = (
     lambda d, g: setattr(d, "start_symbol", 15 - d.symbol_count),
     lambda d, g: setattr(d, "start_prb", g.randint(276 - d.prb_count, 511)),
     lambda d, g: (setattr(d, "hopping", 1), setattr(d, "second_hop_prb", g.randint(276 - d.prb_count, 511))),
-    lambda d, g: setattr(d, "grid_base", g.randint(1025 - dsc.region_pairs(d), 1023)),
+    lambda d, g: setattr(d, "grid_base", g.randint(1025 - descriptor.region_pairs(d), 1023)),
 )
 
 
 def table(seed):
     generator = random.Random(seed)
     rows = []
-    for user in range(dsc.USERS):
+    for user in range(descriptor.USERS):
         d = valid_descriptor(generator)
         if user % 2:
             generator.choice(BREAKERS)(d, generator)
-            if d.format == dsc.FORMAT_4 and generator.random() < 0.2:
+            if d.format == descriptor.FORMAT_4 and generator.random() < 0.2:
                 d.occ_length_4 = 0
                 d.occ_index = generator.randint(2, 3)
         d.accepted = generator.randint(0, 1)
         word0, word1 = d.words()
-        rows.append((user, word0, word1, dsc.commit_word0(word0)))
+        rows.append((user, word0, word1, descriptor.commit_word0(word0)))
 
     # The largest format 3 user fits 10 symbols and not 11
     for user, symbols in ((126, 10), (127, 11)):
-        d = dsc.Descriptor(format=dsc.FORMAT_3, prb_count=16, symbol_count=symbols, start_prb=100)
+        d = descriptor.Descriptor(format=descriptor.FORMAT_3, prb_count=16, symbol_count=symbols, start_prb=100)
         word0, word1 = d.words()
-        rows[user] = (user, word0, word1, dsc.commit_word0(word0))
+        rows[user] = (user, word0, word1, descriptor.commit_word0(word0))
     return rows
 
 

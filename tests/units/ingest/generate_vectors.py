@@ -8,24 +8,24 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model.bluebottle import descriptor as dsc  # noqa: E402
-from model.bluebottle import ingest as ing  # noqa: E402
+from model.bluebottle import descriptor  # noqa: E402
+from model.bluebottle import ingest  # noqa: E402
 
-OUTCOME_CODES = {ing.WRITTEN: 0, ing.DROP_UNARMED: 1, ing.DROP_USER: 2, ing.DROP_REGION: 3}
+OUTCOME_CODES = {ingest.WRITTEN: 0, ingest.DROP_UNARMED: 1, ingest.DROP_USER: 2, ingest.DROP_REGION: 3}
 
 
 def user_table(generator):
     """Committed descriptors: regions packed from pair 0, odd users of some slots rejected."""
     words = []
     base = 0
-    for user in range(dsc.USERS):
-        form = generator.choice((dsc.FORMAT_2, dsc.FORMAT_3, dsc.FORMAT_4))
-        d = dsc.Descriptor(format=form)
-        if form == dsc.FORMAT_2:
+    for user in range(descriptor.USERS):
+        form = generator.choice((descriptor.FORMAT_2, descriptor.FORMAT_3, descriptor.FORMAT_4))
+        d = descriptor.Descriptor(format=form)
+        if form == descriptor.FORMAT_2:
             d.prb_count = generator.randint(1, 3)
             d.symbol_count = generator.randint(1, 2)
             d.hopping = int(d.symbol_count == 2 and generator.random() < 0.5)
-        elif form == dsc.FORMAT_3:
+        elif form == descriptor.FORMAT_3:
             d.prb_count = generator.choice((1, 2, 3))
             d.symbol_count = generator.randint(4, 6)
             d.hopping = generator.randint(0, 1)
@@ -36,12 +36,12 @@ def user_table(generator):
         d.start_symbol = generator.randint(0, 14 - d.symbol_count)
         d.start_prb = generator.randint(0, 275 - d.prb_count)
         d.second_hop_prb = generator.randint(0, 275 - d.prb_count)
-        if base + dsc.region_pairs(d) > dsc.GRID_PAIRS:
+        if base + descriptor.region_pairs(d) > descriptor.GRID_PAIRS:
             base = 0
         d.grid_base = base
-        base += dsc.region_pairs(d)
+        base += descriptor.region_pairs(d)
         if user % 7 == 3:
-            d.prb_count = 7 if form == dsc.FORMAT_3 else 17
+            d.prb_count = 7 if form == descriptor.FORMAT_3 else 17
         words.append(d.committed().word0())
     return words
 
@@ -50,7 +50,7 @@ class Script:
 
     def __init__(self, generator, words):
         self.generator = generator
-        self.model = ing.Ingest(words)
+        self.model = ingest.Ingest(words)
         self.lines = []
 
     def arm(self, count):
@@ -67,7 +67,7 @@ class Script:
     def beat(self, user, symbol, subcarrier, last=0):
         data = self.generator.getrandbits(256)
         outcome, pair = self.model.beat(user, symbol, subcarrier, last, data)
-        tuser = ing.join_tuser(user, symbol, subcarrier)
+        tuser = ingest.join_tuser(user, symbol, subcarrier)
         self.lines.append(f"B {tuser:06x} {last} {data:064x} {OUTCOME_CODES[outcome]} {pair or 0:03x}")
         if self.generator.random() < 0.1:
             self.gap(self.generator.randint(1, 6))
@@ -75,8 +75,8 @@ class Script:
 
 def region_beats(d, user):
     beats = []
-    for relative, offset in dsc.region_layout(d):
-        subcarrier = 12 * dsc.prb_first(d, relative) + offset
+    for relative, offset in descriptor.region_layout(d):
+        subcarrier = 12 * descriptor.prb_first(d, relative) + offset
         beats.append((user, d.start_symbol + relative, subcarrier))
     return beats
 
@@ -84,7 +84,7 @@ def region_beats(d, user):
 def stray_beat(generator, d, user):
     """A beat of this user that misses its region in one way."""
     relative = generator.randrange(d.symbol_count)
-    first = dsc.prb_first(d, relative)
+    first = descriptor.prb_first(d, relative)
     symbol = d.start_symbol + relative
     subcarrier = 12 * first + 2 * generator.randrange(6 * d.prb_count)
     kind = generator.randrange(5)
@@ -105,7 +105,7 @@ def slot(script, words, count, closing="last", stray_fraction=0.2):
     generator = script.generator
     beats = []
     for user in range(count):
-        d = dsc.decode(words[user])
+        d = descriptor.decode(words[user])
         if d.accepted:
             beats += region_beats(d, user)
         else:
