@@ -286,12 +286,14 @@ The RTL keeps every phase as a pair: whole addresses (10 bits) and a remainder
 below ``D`` in 1/(1024 D) turn. The steps are exact in this form, so the
 stream adds pairs and rounds without a multiplier:
 
-* ``alpha n`` grows by ``floor(256 k / 3)`` addresses and ``4 N_ZC (k mod 3)``
+* The cyclic shift term ``N_ZC k n`` grows by ``N_ZC k`` a value, which is
+  ``floor(256 k / 3)`` addresses and a remainder of ``4 N_ZC (k mod 3)``
   (with ``N_ZC`` taken as 2 for the tables).
-* ``q m (m + 1) / 2`` in units of 12 / D grows by ``12 q (m + 1)``, itself
-  stepped by ``12 q``, which is ``floor(1024 q / N_ZC)`` addresses and
+* The Zadoff-Chu term ``12 q m (m + 1) / 2`` grows by ``12 q (m + 1)`` from
+  ``m`` to ``m + 1``, and that step grows by ``12 q``. ``12 q`` is
+  ``floor(1024 q / N_ZC)`` addresses and a remainder of
   ``12 (1024 q mod N_ZC)``. The set-up divides ``1024 q`` by ``N_ZC`` one
-  quotient bit a cycle. The sum restarts from 0 when ``m`` wraps.
+  quotient bit a cycle. Both restart when ``m`` wraps to 0.
 * The table term of the tabulated sequences, ``-3 phi / 24`` turn, is a whole
   number of addresses.
 * The address is the whole part plus 1 when twice the remainder reaches
