@@ -124,7 +124,20 @@ module combiner
       context_slot_number <= slot_number;
       setup_word <= handoff_descriptor.word0;
       setup_estimate_base <= handoff_estimate_base;
-      setup_noise <= handoff_noise;
+    end
+  end
+
+  // A noise of zero is taken as one LSB. The values then shift down as the
+  // reciprocal takes them, which keeps a multiplexer off its input path.
+  logic noise_taken;
+
+  always_ff @(posedge gated_clk) begin
+    if (handoff_accept) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        setup_noise[antenna] <= handoff_noise[antenna] == 32'd0 ? 32'd1 : handoff_noise[antenna];
+      end
+    end else if (noise_taken) begin
+      setup_noise <= {32'd0, setup_noise[3:1]};
     end
   end
 
@@ -144,7 +157,8 @@ module combiner
   logic             walker_take;
 
   assign noise_valid = setup_state == SETUP_NOISE && !noise_issued[2];
-  assign noise_value = setup_noise[noise_issued[1:0]];
+  assign noise_value = setup_noise[0];
+  assign noise_taken = noise_valid && noise_ready;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -161,7 +175,7 @@ module combiner
           noise_collected <= '0;
         end
         SETUP_NOISE: begin
-          if (noise_valid && noise_ready) begin
+          if (noise_taken) begin
             noise_issued <= noise_issued + 3'd1;
           end
           if (noise_result_valid) begin

@@ -18,7 +18,7 @@ module combiner_weights #(
   // NOISE RECIPROCALS
   input  logic             noise_valid,
   output logic             noise_ready,
-  input  logic [31:0]      noise_value,
+  input  logic [31:0]      noise_value,       // nonzero
   output logic             noise_result_valid,
   output logic [15:0]      noise_result_mantissa,
   output logic [5:0]       noise_result_exponent,
@@ -430,12 +430,10 @@ module combiner_weights #(
   logic [15:0] result_mantissa;
   logic [5:0]  result_exponent;
   logic [2:0]  result_tag;
-  logic [31:0] noise_floor;
 
   assign noise_ready = ~chain_valid[CHAIN];
-  assign noise_floor = noise_value == 32'd0 ? 32'd1 : noise_value;
   assign reciprocal_valid = chain_valid[CHAIN] | noise_valid;
-  assign reciprocal_value = chain_valid[CHAIN] ? denominator : {2'b00, noise_floor, 16'd0};
+  assign reciprocal_value = chain_valid[CHAIN] ? denominator : {2'b00, noise_value, 16'd0};
   assign reciprocal_tag = chain_valid[CHAIN] ? {1'b0, chain_slot[CHAIN]} : 3'b100;
 
   reciprocal #(
