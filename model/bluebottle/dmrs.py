@@ -105,7 +105,9 @@ def largest_prime_below(limit):
 
 
 def symbol_hop(descriptor, symbol):
-    return dsc.hop_of_symbol(descriptor, (symbol - descriptor.start_symbol) % 16)
+    """n_hop of an absolute symbol, also defined for symbols outside the allocation."""
+    relative = (symbol - descriptor.start_symbol) % 16
+    return int(bool(descriptor.hopping) and relative >= descriptor.symbol_count // 2)
 
 
 def group_and_sequence(descriptor, symbol, slot_number):
@@ -193,7 +195,7 @@ def format2_references(descriptor, symbol, slot_number):
     """38.211 clause 6.4.1.3.2, m counted from common resource block 0."""
     n_id0 = descriptor.dmrs_id
     c_init = ((((SLOT_SYMBOLS * slot_number + symbol + 1) * (2 * n_id0 + 1)) << 17) + 2 * n_id0) % (1 << 31)
-    prb = dsc.prb_first(descriptor, (symbol - descriptor.start_symbol) % 16)
+    prb = descriptor.second_hop_prb if symbol_hop(descriptor, symbol) else descriptor.start_prb
     bits = gold_bits(c_init, 8 * prb, 8 * descriptor.prb_count)
     return [(QPSK_LEVEL * (1 - 2 * bits[2 * m]), QPSK_LEVEL * (1 - 2 * bits[2 * m + 1]))
             for m in range(4 * descriptor.prb_count)]
