@@ -207,6 +207,9 @@ module deprecoder_tb;
     end
   end
 
+  int reset_at = 0;
+  int reset_errors = 0;
+
   initial begin
     string path;
     string timing_path;
@@ -223,6 +226,39 @@ module deprecoder_tb;
     repeat (4) @(posedge clk);
     @(negedge clk);
     reset = 1'b0;
+
+    // Reset in mid-traffic: everything before it is dropped, then the whole
+    // case runs again and must match from its first output.
+    if ($value$plusargs("reset_at=%d", reset_at)) begin
+      fork
+        drive();
+      join_none
+      while (cycle < reset_at) begin
+        @(posedge clk);
+      end
+      disable fork;
+      $display("reset at cycle %0d after %0d outputs", cycle, received);
+      @(negedge clk);
+      reset = 1'b1;
+      sample_valid = 1'b0;
+      repeat (3) begin
+        @(negedge clk);
+        if (sample_ready || symbol_valid) begin
+          $display("MISMATCH handshake active in reset");
+          reset_errors++;
+        end
+      end
+      reset = 1'b0;
+      received = 0;
+      errors = reset_errors;
+      output_symbol = 0;
+      driving_done = 1'b0;
+      if (symbol_valid) begin
+        $display("MISMATCH output valid in the first cycle after reset");
+        errors++;
+      end
+    end
+
     fork
       drive();
     join_none

@@ -18,6 +18,11 @@ status=0
 grep "^PASS\|^FAIL\|^MISMATCH" "$build/every_size.log"
 grep -q "^PASS" "$build/every_size.log" || status=1
 
+"$build/obj/Vdeprecoder_tb" +vectors="$cases/back_to_back.txt" +reset_at=2600 +backpressure=20 \
+  > "$build/reset.log"
+grep "^reset\|^PASS\|^FAIL\|^MISMATCH" "$build/reset.log"
+grep -q "^PASS" "$build/reset.log" || status=1
+
 for case in every_size back_to_back sustained_1 sustained_2 sustained_5 sustained_9 sustained_16; do
   "$build/obj/Vdeprecoder_tb" +vectors="$cases/$case.txt" +timing="$build/$case.timing" > "$build/$case.log"
   grep "^PASS\|^FAIL\|^MISMATCH" "$build/$case.log"
