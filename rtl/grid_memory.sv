@@ -30,8 +30,10 @@ module grid_memory (
   logic estimator_transfer;
   logic combiner_pending;
   logic estimator_pending;
-  logic [1:0] combiner_bank;
-  logic [1:0] estimator_bank;
+  logic [3:0] combiner_select;          // one-hot bank of the read in flight
+  logic [3:0] estimator_select;
+  logic [255:0] combiner_word;
+  logic [255:0] estimator_word;
 
   // CLOCK GATE
   assign clock_enable = reset
@@ -116,18 +118,29 @@ module grid_memory (
 
   always_ff @(posedge gated_clk) begin
     if (combiner_transfer) begin
-      combiner_bank <= combiner_grid_read_pair[1:0];
+      combiner_select <= 4'b0001 << combiner_grid_read_pair[1:0];
     end
     if (estimator_transfer) begin
-      estimator_bank <= estimator_grid_read_pair[1:0];
+      estimator_select <= 4'b0001 << estimator_grid_read_pair[1:0];
+    end
+  end
+
+  // One-hot AND-OR selection maps to complex gates more cheaply than a
+  // binary four-way multiplexer on 256 bits.
+  always_comb begin
+    combiner_word = '0;
+    estimator_word = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      combiner_word = combiner_word | (bank_read_data[bank] & {256{combiner_select[bank]}});
+      estimator_word = estimator_word | (bank_read_data[bank] & {256{estimator_select[bank]}});
     end
   end
 
   // The data registers load on every enabled cycle, without a hold mux,
   // and are only meaningful with their valid bit.
   always_ff @(posedge gated_clk) begin
-    combiner_grid_data <= bank_read_data[combiner_bank];
-    estimator_grid_data <= bank_read_data[estimator_bank];
+    combiner_grid_data <= combiner_word;
+    estimator_grid_data <= estimator_word;
   end
 
 endmodule

@@ -79,9 +79,11 @@ in flight. The banks run on the gated clock.
 Size
 ----
 
-A quick synthesis to ASAP7 RVT cells, without buffering or scan, gives 3,782
-cells against a plan of 2,500. The two 256-bit data registers and their
-four-way multiplexers make up most of it. A timing run on that netlist
+A quick synthesis to ASAP7 RVT cells, without buffering or scan, gives 2,237
+cells against a plan of 2,500. The two 256-bit data registers and their bank
+selection make up most of it. We keep the bank of each read in flight one-hot,
+so that each data bit is selected by two AND-OR gates and a NAND. A binary
+four-way multiplexer took 3,782 cells. A timing run on that netlist
 reaches the bank address pins with about 250 ps of slack from requests that
 arrive 320 ps into the cycle.
 
