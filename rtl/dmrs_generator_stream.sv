@@ -76,12 +76,23 @@ module dmrs_generator_stream (
   logic        flow;
   logic        issue;
   logic        issue_last;
+  logic        pipeline_busy;
+  logic        s1_valid;
+  logic        s2_valid;
+  logic        s3_valid;
+  logic        s4_valid;
+  logic        s5_valid;
   logic [4:0]  phi_phase;
 
   assign flow = !reference_valid || reference_ready;
   assign issue = active && flow;
   assign issue_last = issue && (index == last);
-  assign context_take = context_valid && (!active || issue_last);
+
+  // Format 2 values skip the phase pipeline and go straight to the output
+  // register. To keep the order, a format 2 symbol is taken only once no
+  // phase value is left in the pipeline.
+  assign pipeline_busy = s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || (issue && !format2);
+  assign context_take = context_valid && (!active || issue_last) && !(context_format2 && pipeline_busy);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,38 +148,23 @@ module dmrs_generator_stream (
 
   // PIPELINE
   // Every stage moves when the output register is free or being read.
-  logic        s1_valid;
   logic        s1_last;
-  logic        s1_format2;
-  logic [1:0]  s1_bits;
   phase_t      s1_shift;
   phase_t      s1_root;
   logic [11:0] s1_denominator;
 
-  logic        s2_valid;
   logic        s2_last;
-  logic        s2_format2;
-  logic [1:0]  s2_bits;
   phase_t      s2_phase;
   logic [11:0] s2_denominator;
 
-  logic        s3_valid;
   logic        s3_last;
-  logic        s3_format2;
-  logic [1:0]  s3_bits;
   logic [9:0]  s3_address;
 
-  logic        s4_valid;
   logic        s4_last;
-  logic        s4_format2;
-  logic [1:0]  s4_bits;
   logic [2:0]  s4_octant;
   logic [7:0]  s4_index;
 
-  logic        s5_valid;
   logic        s5_last;
-  logic        s5_format2;
-  logic [1:0]  s5_bits;
   logic [2:0]  s5_octant;
   logic [14:0] s5_cosine;
   logic [14:0] s5_sine;
@@ -195,13 +191,13 @@ module dmrs_generator_stream (
       reference_valid <= 1'b0;
       reference_last <= 1'b0;
     end else if (flow) begin
-      s1_valid <= issue;
+      s1_valid <= issue && !format2;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
-      reference_valid <= s5_valid;
-      reference_last <= s5_valid && s5_last;
+      reference_valid <= s5_valid || (issue && format2);
+      reference_last <= s5_valid ? s5_last : (issue_last && format2);
     end
   end
 
@@ -219,8 +215,6 @@ module dmrs_generator_stream (
   always_ff @(posedge clk) begin
     if (flow) begin
       s1_last <= issue_last;
-      s1_format2 <= format2;
-      s1_bits <= gold_bits[gold_select];
       s1_shift <= shift_phase;
       s1_root <= table_mode ? {phi_turns, 12'd0} : root_phase;
       s1_denominator <= denominator;
@@ -235,8 +229,6 @@ module dmrs_generator_stream (
   always_ff @(posedge clk) begin
     if (flow) begin
       s2_last <= s1_last;
-      s2_format2 <= s1_format2;
-      s2_bits <= s1_bits;
       s2_phase.turns <= borrow ? (s1_shift.turns - s1_root.turns - 10'd1) : (s1_shift.turns - s1_root.turns);
       s2_phase.fraction <= borrow ? restored[11:0] : difference[11:0];
       s2_denominator <= s1_denominator;
@@ -247,8 +239,6 @@ module dmrs_generator_stream (
   always_ff @(posedge clk) begin
     if (flow) begin
       s3_last <= s2_last;
-      s3_format2 <= s2_format2;
-      s3_bits <= s2_bits;
       s3_address <= ({s2_phase.fraction, 1'b0} >= {1'b0, s2_denominator}) ? (s2_phase.turns + 10'd1) : s2_phase.turns;
     end
   end
@@ -257,8 +247,6 @@ module dmrs_generator_stream (
   always_ff @(posedge clk) begin
     if (flow) begin
       s4_last <= s3_last;
-      s4_format2 <= s3_format2;
-      s4_bits <= s3_bits;
       s4_octant <= s3_address[9:7];
       s4_index <= s3_address[7] ? (8'd128 - {1'b0, s3_address[6:0]}) : {1'b0, s3_address[6:0]};
     end
@@ -274,8 +262,6 @@ module dmrs_generator_stream (
   always_ff @(posedge clk) begin
     if (flow) begin
       s5_last <= s4_last;
-      s5_format2 <= s4_format2;
-      s5_bits <= s4_bits;
       s5_octant <= s4_octant;
       s5_cosine <= table_cosine;
       s5_sine <= table_sine;
@@ -301,9 +287,9 @@ module dmrs_generator_stream (
 
   always_ff @(posedge clk) begin
     if (flow) begin
-      if (s5_format2) begin
-        reference_i <= s5_bits[0] ? -QPSK_LEVEL : QPSK_LEVEL;
-        reference_q <= s5_bits[1] ? -QPSK_LEVEL : QPSK_LEVEL;
+      if (issue && format2) begin
+        reference_i <= gold_bits[gold_select][0] ? -QPSK_LEVEL : QPSK_LEVEL;
+        reference_q <= gold_bits[gold_select][1] ? -QPSK_LEVEL : QPSK_LEVEL;
       end else begin
         reference_i <= unit_i;
         reference_q <= unit_q;
@@ -311,6 +297,6 @@ module dmrs_generator_stream (
     end
   end
 
-  assign busy = active || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || reference_valid;
+  assign busy = active || pipeline_busy || reference_valid;
 
 endmodule

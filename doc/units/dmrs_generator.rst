@@ -39,6 +39,7 @@ stream active or any pipeline stage valid.
   one value a cycle. A six-stage pipeline turns each phase into I and Q through
   the octant table (``dmrs_generator_unit_table.sv``). The phase table of the
   12- and 24-point base sequences is in ``dmrs_generator_phi_table.sv``.
+  Format 2 values go from the Gold bits straight to the output register.
 
 Ports
 -----
@@ -325,9 +326,12 @@ Format 2 hands its context over in the cycle that the position is loaded.
 Timing
 ------
 
-The stream issues one value a cycle and the pipeline adds 6 cycles. Every
-stage holds while ``reference_valid`` is high and ``reference_ready`` low. The
-bench measures, with ``reference_ready`` always high:
+The stream issues one value a cycle. The phase pipeline of formats 3 and 4
+adds 6 cycles and format 2 adds 1. A format 2 symbol is therefore taken only
+once the phase pipeline is empty, which costs up to 5 cycles after a format 3
+or 4 symbol. Every stage holds while ``reference_valid`` is high and
+``reference_ready`` low. The bench measures, with ``reference_ready`` always
+high:
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +340,7 @@ bench measures, with ``reference_ready`` always high:
      - First value after ``dmrs_start_valid``
      - Symbol after symbol
    * - format 2
-     - 25 cycles
+     - 20 cycles
      - one every 17 cycles, or 4 M cycles when longer
    * - M of 1 or 2, no hopping value
      - 38 cycles
