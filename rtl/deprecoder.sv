@@ -1,5 +1,7 @@
 // De-precoder: inverse DFT of formats 3 and 4, cover despreading and the format 2 bypass.
-module deprecoder (
+module deprecoder #(
+  parameter int ENGINE_BANKS = 2
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -110,7 +112,7 @@ module deprecoder (
   logic             symbol_done;
   logic             engine_busy;
 
-  deprecoder_engine u_engine (
+  deprecoder_engine #(.BANKS(ENGINE_BANKS)) u_engine (
     .clk            (gated_clk),
     .reset          (reset),
     .job_valid      (job_valid),

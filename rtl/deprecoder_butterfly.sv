@@ -1,6 +1,7 @@
 // Twiddle multiply and radix-2, 3, 4 or 5 inverse DFT butterfly on five lanes.
 module deprecoder_butterfly #(
-  parameter int TAG_WIDTH = 8
+  parameter int TAG_WIDTH = 8,
+  parameter int ADDRESS_WIDTH = 6
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -10,12 +11,12 @@ module deprecoder_butterfly #(
   input  logic [4:0]           issue_prb_count,
   input  logic [4:0][31:0]     issue_data,      // Q in the high half
   input  logic [3:0][7:0]      issue_index,     // twiddle exponent, below 12 M
-  input  logic [4:0][5:0]      issue_address,
+  input  logic [4:0][ADDRESS_WIDTH-1:0] issue_address,
   input  logic [TAG_WIDTH-1:0] issue_tag,
 
   output logic                 result_valid,
   output logic [4:0]           result_enable,
-  output logic [4:0][5:0]      result_address,
+  output logic [4:0][ADDRESS_WIDTH-1:0] result_address,
   output logic [4:0][31:0]     result_data,
   output logic [TAG_WIDTH-1:0] result_tag,
   output logic                 busy
@@ -33,7 +34,7 @@ module deprecoder_butterfly #(
   // CONTROL PIPELINE
   logic [STAGES-1:0]                valid;
   logic [STAGES-1:0][2:0]           radix;
-  logic [STAGES-1:0][4:0][5:0]      address;
+  logic [STAGES-1:0][4:0][ADDRESS_WIDTH-1:0] address;
   logic [STAGES-1:0][TAG_WIDTH-1:0] tag;
 
   always_ff @(posedge clk) begin

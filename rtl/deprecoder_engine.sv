@@ -23,6 +23,7 @@ module deprecoder_engine #(
 
   localparam int ENTRIES = 32;
   localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
+  localparam int ADDRESS_WIDTH = BANK_BITS + 5;
 
   localparam logic [2:0] BANK_EMPTY = 3'd0;
   localparam logic [2:0] BANK_LOADING = 3'd1;
@@ -93,7 +94,7 @@ module deprecoder_engine #(
   logic [BANKS-1:0]      bank_last;
 
   function automatic logic [BANK_BITS-1:0] next_bank(input logic [BANK_BITS-1:0] bank);
-    if (BANKS == 1) begin
+    if (32'(bank) == BANKS - 1) begin
       return '0;
     end
     return bank + 1'b1;
@@ -409,7 +410,7 @@ module deprecoder_engine #(
   logic [TAG_WIDTH-1:0] result_tag;
   logic                 result_valid;
   logic [4:0]           result_enable;
-  logic [4:0][5:0]      result_address;
+  logic [4:0][ADDRESS_WIDTH-1:0] result_address;
   logic [4:0][31:0]     result_data;
   logic                 butterfly_busy;
 
@@ -521,7 +522,7 @@ module deprecoder_engine #(
   logic [4:0]      issue_prb_count;
   logic [4:0][31:0] issue_data;
   logic [3:0][7:0] issue_index;
-  logic [4:0][5:0] issue_address;
+  logic [4:0][ADDRESS_WIDTH-1:0] issue_address;
   logic [TAG_WIDTH-1:0] issue_tag;
 
   always_ff @(posedge clk) begin
@@ -546,14 +547,14 @@ module deprecoder_engine #(
         entry = vector_base + 5'(lane) + butterfly_offset;
       end
       issue_data[lane] <= register_file[compute_bank][entry];
-      issue_address[lane] <= {1'(compute_bank), entry};
+      issue_address[lane] <= {compute_bank, entry};
       if (lane < 4) begin
         issue_index[lane] <= 8'(twiddle_step * 8'(lane)) + twiddle_offset;
       end
     end
   end
 
-  deprecoder_butterfly #(.TAG_WIDTH(TAG_WIDTH)) u_butterfly (
+  deprecoder_butterfly #(.TAG_WIDTH(TAG_WIDTH), .ADDRESS_WIDTH(ADDRESS_WIDTH)) u_butterfly (
     .clk             (clk),
     .reset           (reset),
     .issue_valid     (issue_valid),
@@ -576,7 +577,7 @@ module deprecoder_engine #(
     if (result_valid) begin
       for (int lane = 0; lane < 5; lane++) begin
         if (result_enable[lane]) begin
-          register_file[BANK_BITS'(result_address[lane][5])][result_address[lane][4:0]] <= result_data[lane];
+          register_file[result_address[lane][ADDRESS_WIDTH-1:5]][result_address[lane][4:0]] <= result_data[lane];
         end
       end
     end
@@ -607,7 +608,7 @@ module deprecoder_engine #(
             && BANK_BITS'(bank) == compute_bank) begin
           bank_state[bank] <= BANK_COMPUTING;
         end
-        if (result_valid && result_tag[1] && BANK_BITS'(bank) == BANK_BITS'(result_address[0][5])) begin
+        if (result_valid && result_tag[1] && BANK_BITS'(bank) == result_address[0][ADDRESS_WIDTH-1:5]) begin
           bank_state[bank] <= BANK_DONE;
         end
         if (port_state == PORT_STORE && step_complete && step_final && BANK_BITS'(bank) == store_bank) begin

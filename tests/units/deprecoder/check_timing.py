@@ -28,6 +28,7 @@ def symbols_of(path):
 
 def main():
     vectors, timing_path = sys.argv[1], sys.argv[2]
+    banks = int(sys.argv[3]) if len(sys.argv) > 3 else 2
     symbols = symbols_of(vectors)
     inputs = {}
     outputs = {}
@@ -45,7 +46,7 @@ def main():
     for size, form, spreading in symbols:
         offset += deprecoder_schedule.SAMPLE_INTERVAL * size
         arrivals.append((offset - deprecoder_schedule.SAMPLE_INTERVAL, size, form, spreading))
-    model = deprecoder_schedule.simulate(arrivals)
+    model = deprecoder_schedule.simulate(arrivals, banks=banks)
 
     bench_stall = inputs[len(symbols) - 1] - arrivals[-1][0]
     model_stall = model[-1].input_done - arrivals[-1][0]

@@ -1,5 +1,7 @@
 // Testbench of the de-precoder against the model's vectors, with stall and latency counts.
-module deprecoder_tb;
+module deprecoder_tb #(
+  parameter int ENGINE_BANKS = 2
+);
 
   localparam int MAX_SAMPLES = 16384;
   localparam int TIMEOUT = 400000;
@@ -30,7 +32,7 @@ module deprecoder_tb;
 
   always #5 clk = ~clk;
 
-  deprecoder u_deprecoder (
+  deprecoder #(.ENGINE_BANKS(ENGINE_BANKS)) u_deprecoder (
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
