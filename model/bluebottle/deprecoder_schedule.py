@@ -92,7 +92,6 @@ class _Engine:
     """Port and compute sequencers of the engine, advanced one cycle at a time."""
 
     def __init__(self, banks):
-        self.banks = banks
         self.bank_state = ["empty"] * banks
         self.bank_batch = [None] * banks
         self.load_bank = 0
@@ -103,13 +102,9 @@ class _Engine:
         self.compute = None             # [bank, plan, position, first_done times]
         self.events = []                # (cycle, action)
 
-    def busy(self):
-        return (self.job is not None or self.port is not None or self.compute is not None
-                or any(state != "empty" for state in self.bank_state) or self.events)
-
 
 def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
-             bypass_depth=BYPASS_DEPTH, trace=None, split_steps=True,
+             bypass_depth=BYPASS_DEPTH, trace=None,
              records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH):
     """Cycle model of the de-precoder, sequencer for sequencer as in the RTL.
 
@@ -154,7 +149,6 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
     spacing = False
     in_flight = collections.deque()     # (cycle the sample reaches the FIFO, symbol)
     fifo = collections.deque()
-    pending_release = None
 
     output_symbol = 0
     output_sample = 0
@@ -255,18 +249,11 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
                         engine.job[3] += 1
         else:
             kind, bank, steps, index = engine.port
-            mask = steps[index]
-            if split_steps:
-                granted = mask & ~ports
-                ports |= granted
-                steps[index] = mask & ~granted
-                mask = steps[index]
-                done = mask == 0
-            else:
-                done = not mask & ports
-                if done:
-                    ports |= mask
-            if done:
+            # each macro's word of a step moves as soon as that macro is free
+            granted = steps[index] & ~ports
+            ports |= granted
+            steps[index] &= ~granted
+            if steps[index] == 0:
                 engine.port[3] += 1
                 if engine.port[3] == len(steps):
                     engine.port = None
