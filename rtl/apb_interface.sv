@@ -107,7 +107,9 @@ module apb_interface (
   end
 
   // HELD ACCESS
-  // Pure data: the core samples these only while request is high.
+  // Pure data: the core samples these only while request is high. An access
+  // starts on apb_psel alone, and apb_penable is not needed because no
+  // response can come before the second cycle of the access phase.
   always_ff @(posedge gated_clk) begin
     if (access_state == ACCESS_IDLE && apb_psel) begin
       request_write <= apb_pwrite;
