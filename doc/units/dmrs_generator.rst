@@ -485,11 +485,11 @@ each bench report a failure, and a corrupted octant entry made the table check
 fail.
 
 A quick Yosys synthesis of the unit on the slow RVT libraries gives about
-6,500 cells, 878 of them registers, against 5,000 planned: about 1,800 in
-the Gold engine, 1,900 in the set-up, 2,300 in the stream and 800 in the two
+6,600 cells, 863 of them registers, against 5,000 planned: about 1,800 in
+the Gold engine, 1,900 in the set-up, 2,200 in the stream and 800 in the two
 tables. ``gold_sequence`` alone at 2 bits a step is about 1,250 cells.
 With ABC's buffering and sizing, a pre-layout static timing run of that
-netlist at 1.0 GHz (30 ps uncertainty, no wire load) leaves 115 ps of slack.
-The worst paths are the root phase accumulator (831 ps), the format 2
-product's first stage and ``N_ZC (u + 1)`` in the set-up. They are estimates
-without placement.
+netlist at 1.0 GHz (30 ps uncertainty, no wire load) leaves 91 ps of slack.
+The worst paths are the phase difference of stream stage 2 (859 ps), the
+Gold engine's ``1600 + offset`` at a start (841 ps) and the format 2 product's
+first stage. These are estimates without placement.
