@@ -50,6 +50,7 @@ module channel_estimator
 
   localparam int STEPS = 4 / ANTENNA_LANES;
   localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   // CLOCK GATE
   logic gated_clk;
@@ -651,9 +652,9 @@ module channel_estimator
   } update_t;
 
   update_t    queue [QUEUE_DEPTH];
-  logic [2:0] queue_write_pointer;
-  logic [2:0] queue_read_pointer;
-  logic [3:0] queue_count;
+  logic [QUEUE_BITS-1:0] queue_write_pointer;
+  logic [QUEUE_BITS-1:0] queue_read_pointer;
+  logic [QUEUE_BITS:0]   queue_count;
   update_t    queue_head;
   logic       queue_pop;
 
@@ -666,12 +667,12 @@ module channel_estimator
       queue_count <= '0;
     end else begin
       if (word_valid) begin
-        queue_write_pointer <= queue_write_pointer + 3'd1;
+        queue_write_pointer <= queue_write_pointer + 1'b1;
       end
       if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 3'd1;
+        queue_read_pointer <= queue_read_pointer + 1'b1;
       end
-      queue_count <= queue_count + 4'(word_valid) - 4'(queue_pop);
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(word_valid) - (QUEUE_BITS + 1)'(queue_pop);
     end
   end
 
@@ -715,10 +716,10 @@ module channel_estimator
     end
   end
 
-  assign writer_read = writer_state == WRITER_IDLE && queue_count != 4'd0 && queue_head.accumulate
+  assign writer_read = writer_state == WRITER_IDLE && queue_count != '0 && queue_head.accumulate
                     && !estimate_read_valid;
   assign writer_write = !estimate_read_valid
-                     && ((writer_state == WRITER_IDLE && queue_count != 4'd0 && !queue_head.accumulate)
+                     && ((writer_state == WRITER_IDLE && queue_count != '0 && !queue_head.accumulate)
                       || writer_state == WRITER_MERGE);
   assign writer_data = writer_state == WRITER_MERGE ? writer_merged : queue_head.data;
   assign queue_pop = writer_write;
