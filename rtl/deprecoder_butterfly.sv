@@ -3,39 +3,42 @@ module deprecoder_butterfly #(
   parameter int TAG_WIDTH = 8,
   parameter int ADDRESS_WIDTH = 6
 ) (
-  input  logic                 clk,
-  input  logic                 reset,
+  input  logic                           clk,
+  input  logic                           reset,
 
-  input  logic                 issue_valid,
-  input  logic [2:0]           issue_radix,
-  input  logic [4:0]           issue_prb_count,
-  input  logic [4:0][31:0]     issue_data,      // Q in the high half
-  input  logic [3:0][7:0]      issue_index,     // twiddle exponent, below 12 M
-  input  logic [4:0][ADDRESS_WIDTH-1:0] issue_address,
-  input  logic [TAG_WIDTH-1:0] issue_tag,
+  input  logic                           issue_valid,
+  input  logic [2:0]                     issue_radix,
+  input  logic                           issue_shift,     // inputs on lanes 1 to 3, radix 3 only
+  input  logic [4:0]                     issue_prb_count,
+  input  logic [4:0][31:0]               issue_data,      // Q in the high half
+  input  logic [3:1][7:0]                issue_index,     // twiddle exponent, below 12 M
+  input  logic [4:0][ADDRESS_WIDTH-1:0]  issue_address,
+  input  logic [TAG_WIDTH-1:0]           issue_tag,
 
-  output logic                 result_valid,
-  output logic [4:0]           result_enable,
-  output logic [4:0][ADDRESS_WIDTH-1:0] result_address,
-  output logic [4:0][31:0]     result_data,
-  output logic [TAG_WIDTH-1:0] result_tag,
-  output logic                 busy
+  output logic                           result_valid,
+  output logic [4:0]                     result_enable,
+  output logic [4:0][ADDRESS_WIDTH-1:0]  result_address,
+  output logic [4:0][31:0]               result_data,
+  output logic [TAG_WIDTH-1:0]           result_tag,
+  output logic                           busy
 );
 
   localparam int STAGES = 8;
 
-  // Radix-3 and radix-5 constants at 2^14
+  // Radix-3 and radix-5 constants at 2^14. The radix-5 products are regrouped:
+  // cos 72 + cos 144 is exactly -2^13, and the sine pairs use three products.
   localparam logic signed [15:0] SIN_120 = 16'sd14189;
-  localparam logic signed [15:0] COS_72 = 16'sd5063;
-  localparam logic signed [15:0] SIN_72 = 16'sd15582;
-  localparam logic signed [15:0] COS_144 = -16'sd13255;
+  localparam logic signed [15:0] COS_DIFFERENCE = 16'sd18318;   // cos 72 - cos 144
   localparam logic signed [15:0] SIN_144 = 16'sd9630;
+  localparam logic signed [15:0] SIN_DIFFERENCE = 16'sd5952;    // sin 72 - sin 144
+  localparam logic signed [15:0] SIN_SUM = 16'sd25212;          // sin 72 + sin 144
 
   // CONTROL PIPELINE
-  logic [STAGES-1:0]                valid;
-  logic [STAGES-1:0][2:0]           radix;
+  logic [STAGES-1:0]                         valid;
+  logic [STAGES-1:0][2:0]                    radix;
+  logic [STAGES-1:0]                         shift;
   logic [STAGES-1:0][4:0][ADDRESS_WIDTH-1:0] address;
-  logic [STAGES-1:0][TAG_WIDTH-1:0] tag;
+  logic [STAGES-1:0][TAG_WIDTH-1:0]          tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -47,6 +50,7 @@ module deprecoder_butterfly #(
 
   always_ff @(posedge clk) begin
     radix <= {radix[STAGES-2:0], issue_radix};
+    shift <= {shift[STAGES-2:0], issue_shift};
     address <= {address[STAGES-2:0], issue_address};
     tag <= {tag[STAGES-2:0], issue_tag};
   end
@@ -70,18 +74,18 @@ module deprecoder_butterfly #(
   endfunction
 
   // QUARTER AND REMAINDER
-  logic [4:0]      quarter_prb;
-  logic [3:0][1:0] quarter;
-  logic [3:0][5:0] remainder;
+  logic [4:0]       quarter_prb;
+  logic [3:1][1:0]  quarter;
+  logic [3:1][5:0]  remainder;
   logic [4:0][31:0] quarter_data;
-  logic [7:0]      three_m;
+  logic [7:0]       three_m;
 
   assign three_m = 8'({issue_prb_count, 1'b0}) + 8'(issue_prb_count);
 
   always_ff @(posedge clk) begin
     quarter_prb <= issue_prb_count;
     quarter_data <= issue_data;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 1; lane < 4; lane++) begin
       if (issue_index[lane] >= 8'(3 * three_m)) begin
         quarter[lane] <= 2'd3;
         remainder[lane] <= 6'(issue_index[lane] - 8'(3 * three_m));
@@ -99,13 +103,13 @@ module deprecoder_butterfly #(
   end
 
   // TWIDDLE LOOKUP
-  logic signed [15:0] table_cosine [4];
-  logic signed [15:0] table_sine [4];
-  logic signed [15:0] twiddle_re [4];
-  logic signed [15:0] twiddle_im [4];
-  logic [4:0][31:0]        twiddle_data;
+  logic signed [15:0] table_cosine [1:3];
+  logic signed [15:0] table_sine [1:3];
+  logic signed [15:0] twiddle_re [1:3];
+  logic signed [15:0] twiddle_im [1:3];
+  logic [4:0][31:0]   twiddle_data;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_table
+  for (genvar lane = 1; lane < 4; lane++) begin : g_table
     deprecoder_twiddle u_twiddle (
       .prb_count (quarter_prb),
       .remainder (remainder[lane]),
@@ -116,7 +120,7 @@ module deprecoder_butterfly #(
 
   always_ff @(posedge clk) begin
     twiddle_data <= quarter_data;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 1; lane < 4; lane++) begin
       case (quarter[lane])
         2'd0: begin
           twiddle_re[lane] <= table_cosine[lane];
@@ -140,13 +144,16 @@ module deprecoder_butterfly #(
 
   // PARTIAL PRODUCTS
   // Each 16x16 product is split on the twiddle's bytes and summed in the next stage.
-  logic signed [24:0] partial_low [4][4];
-  logic signed [23:0] partial_high [4][4];
-  logic [31:0]                  partial_lane4;
+  // Lanes 0 and 4 never carry a twiddle and are only delayed.
+  logic signed [24:0] partial_low [1:3][4];
+  logic signed [23:0] partial_high [1:3][4];
+  logic [31:0]        partial_lane0;
+  logic [31:0]        partial_lane4;
 
   always_ff @(posedge clk) begin
+    partial_lane0 <= twiddle_data[0];
     partial_lane4 <= twiddle_data[4];
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 1; lane < 4; lane++) begin
       logic signed [15:0] sample_re;
       logic signed [15:0] sample_im;
       sample_re = twiddle_data[lane][15:0];
@@ -163,12 +170,14 @@ module deprecoder_butterfly #(
   end
 
   // PRODUCTS
-  logic signed [31:0] product [4][4];
-  logic [31:0]                  product_lane4;
+  logic signed [31:0] product [1:3][4];
+  logic [31:0]        product_lane0;
+  logic [31:0]        product_lane4;
 
   always_ff @(posedge clk) begin
+    product_lane0 <= partial_lane0;
     product_lane4 <= partial_lane4;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 1; lane < 4; lane++) begin
       for (int term = 0; term < 4; term++) begin
         product[lane][term] <= (32'(partial_high[lane][term]) <<< 8) + 32'(partial_low[lane][term]);
       end
@@ -180,9 +189,11 @@ module deprecoder_butterfly #(
   logic signed [15:0] rotated_im [5];
 
   always_ff @(posedge clk) begin
+    rotated_re[0] <= product_lane0[15:0];
+    rotated_im[0] <= product_lane0[31:16];
     rotated_re[4] <= product_lane4[15:0];
     rotated_im[4] <= product_lane4[31:16];
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 1; lane < 4; lane++) begin
       logic signed [37:0] sum_re;
       logic signed [37:0] sum_im;
       sum_re = 38'(product[lane][0]) - 38'(product[lane][1]) + 38'sd8192;
@@ -193,109 +204,121 @@ module deprecoder_butterfly #(
   end
 
   // PRE-ADDITIONS
-  // Radix 2: sum, difference. Radix 4: b0 +- b2, b1 +- b3. Radix 3: b0, b1 +- b2.
-  // Radix 5: b0, b1 +- b4, b2 +- b3.
-  logic signed [17:0] pre_re [5];
-  logic signed [17:0] pre_im [5];
+  // Radix 2: b0 +- b1. Radix 3: b0, b1 +- b2. Radix 4: b0 +- b2, b1 +- b3.
+  // Radix 5: b0, s1 + s2, s1 - s2, d1, d2, d1 + d2 with s1, d1 = b1 +- b4 and
+  // s2, d2 = b2 +- b3.
+  logic signed [15:0] input_re [5];
+  logic signed [15:0] input_im [5];
+  logic signed [18:0] pre_re [6];
+  logic signed [18:0] pre_im [6];
+
+  always_comb begin
+    for (int lane = 0; lane < 5; lane++) begin
+      input_re[lane] = rotated_re[lane];
+      input_im[lane] = rotated_im[lane];
+    end
+    if (shift[4]) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        input_re[lane] = rotated_re[lane + 1];
+        input_im[lane] = rotated_im[lane + 1];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int term = 0; term < 5; term++) begin
+    for (int term = 0; term < 6; term++) begin
       pre_re[term] <= '0;
       pre_im[term] <= '0;
     end
     case (radix[4])
       3'd2: begin
-        pre_re[0] <= 18'(rotated_re[0]) + 18'(rotated_re[1]);
-        pre_im[0] <= 18'(rotated_im[0]) + 18'(rotated_im[1]);
-        pre_re[1] <= 18'(rotated_re[0]) - 18'(rotated_re[1]);
-        pre_im[1] <= 18'(rotated_im[0]) - 18'(rotated_im[1]);
+        pre_re[0] <= 19'(input_re[0]) + 19'(input_re[1]);
+        pre_im[0] <= 19'(input_im[0]) + 19'(input_im[1]);
+        pre_re[1] <= 19'(input_re[0]) - 19'(input_re[1]);
+        pre_im[1] <= 19'(input_im[0]) - 19'(input_im[1]);
       end
       3'd3: begin
-        pre_re[0] <= 18'(rotated_re[0]);
-        pre_im[0] <= 18'(rotated_im[0]);
-        pre_re[1] <= 18'(rotated_re[1]) + 18'(rotated_re[2]);
-        pre_im[1] <= 18'(rotated_im[1]) + 18'(rotated_im[2]);
-        pre_re[2] <= 18'(rotated_re[1]) - 18'(rotated_re[2]);
-        pre_im[2] <= 18'(rotated_im[1]) - 18'(rotated_im[2]);
+        pre_re[0] <= 19'(input_re[0]);
+        pre_im[0] <= 19'(input_im[0]);
+        pre_re[1] <= 19'(input_re[1]) + 19'(input_re[2]);
+        pre_im[1] <= 19'(input_im[1]) + 19'(input_im[2]);
+        pre_re[2] <= 19'(input_re[1]) - 19'(input_re[2]);
+        pre_im[2] <= 19'(input_im[1]) - 19'(input_im[2]);
       end
       3'd4: begin
-        pre_re[0] <= 18'(rotated_re[0]) + 18'(rotated_re[2]);
-        pre_im[0] <= 18'(rotated_im[0]) + 18'(rotated_im[2]);
-        pre_re[1] <= 18'(rotated_re[0]) - 18'(rotated_re[2]);
-        pre_im[1] <= 18'(rotated_im[0]) - 18'(rotated_im[2]);
-        pre_re[2] <= 18'(rotated_re[1]) + 18'(rotated_re[3]);
-        pre_im[2] <= 18'(rotated_im[1]) + 18'(rotated_im[3]);
-        pre_re[3] <= 18'(rotated_re[1]) - 18'(rotated_re[3]);
-        pre_im[3] <= 18'(rotated_im[1]) - 18'(rotated_im[3]);
+        pre_re[0] <= 19'(input_re[0]) + 19'(input_re[2]);
+        pre_im[0] <= 19'(input_im[0]) + 19'(input_im[2]);
+        pre_re[1] <= 19'(input_re[0]) - 19'(input_re[2]);
+        pre_im[1] <= 19'(input_im[0]) - 19'(input_im[2]);
+        pre_re[2] <= 19'(input_re[1]) + 19'(input_re[3]);
+        pre_im[2] <= 19'(input_im[1]) + 19'(input_im[3]);
+        pre_re[3] <= 19'(input_re[1]) - 19'(input_re[3]);
+        pre_im[3] <= 19'(input_im[1]) - 19'(input_im[3]);
       end
       default: begin
-        pre_re[0] <= 18'(rotated_re[0]);
-        pre_im[0] <= 18'(rotated_im[0]);
-        pre_re[1] <= 18'(rotated_re[1]) + 18'(rotated_re[4]);
-        pre_im[1] <= 18'(rotated_im[1]) + 18'(rotated_im[4]);
-        pre_re[2] <= 18'(rotated_re[1]) - 18'(rotated_re[4]);
-        pre_im[2] <= 18'(rotated_im[1]) - 18'(rotated_im[4]);
-        pre_re[3] <= 18'(rotated_re[2]) + 18'(rotated_re[3]);
-        pre_im[3] <= 18'(rotated_im[2]) + 18'(rotated_im[3]);
-        pre_re[4] <= 18'(rotated_re[2]) - 18'(rotated_re[3]);
-        pre_im[4] <= 18'(rotated_im[2]) - 18'(rotated_im[3]);
+        pre_re[0] <= 19'(input_re[0]);
+        pre_im[0] <= 19'(input_im[0]);
+        pre_re[1] <= 19'(input_re[1]) + 19'(input_re[4]) + 19'(input_re[2]) + 19'(input_re[3]);
+        pre_im[1] <= 19'(input_im[1]) + 19'(input_im[4]) + 19'(input_im[2]) + 19'(input_im[3]);
+        pre_re[2] <= 19'(input_re[1]) + 19'(input_re[4]) - 19'(input_re[2]) - 19'(input_re[3]);
+        pre_im[2] <= 19'(input_im[1]) + 19'(input_im[4]) - 19'(input_im[2]) - 19'(input_im[3]);
+        pre_re[3] <= 19'(input_re[1]) - 19'(input_re[4]);
+        pre_im[3] <= 19'(input_im[1]) - 19'(input_im[4]);
+        pre_re[4] <= 19'(input_re[2]) - 19'(input_re[3]);
+        pre_im[4] <= 19'(input_im[2]) - 19'(input_im[3]);
+        pre_re[5] <= 19'(input_re[1]) - 19'(input_re[4]) + 19'(input_re[2]) - 19'(input_re[3]);
+        pre_im[5] <= 19'(input_im[1]) - 19'(input_im[4]) + 19'(input_im[2]) - 19'(input_im[3]);
       end
     endcase
   end
 
   // CONSTANT MULTIPLIES
-  // Terms at 2^14: t0 = b0, t9 = sum of the pairs, t1..t8 the radix-5 products
-  // or the radix-3 and radix-2/4 terms in t1, t2, t3, t5.
-  logic signed [33:0] term_re [10];
-  logic signed [33:0] term_im [10];
+  // Terms at 2^14. Radix 2 and 4 only shift; radix 3 uses t0, t1, t2, t5;
+  // radix 5 uses all.
+  logic signed [35:0] term_re [8];
+  logic signed [35:0] term_im [8];
 
   always_ff @(posedge clk) begin
-    for (int term = 0; term < 10; term++) begin
+    for (int term = 0; term < 8; term++) begin
       term_re[term] <= '0;
       term_im[term] <= '0;
     end
-    term_re[0] <= 34'(pre_re[0]) <<< 14;
-    term_im[0] <= 34'(pre_im[0]) <<< 14;
+    term_re[0] <= 36'(pre_re[0]) <<< 14;
+    term_im[0] <= 36'(pre_im[0]) <<< 14;
     case (radix[5])
       3'd2: begin
-        term_re[1] <= 34'(pre_re[1]) <<< 14;
-        term_im[1] <= 34'(pre_im[1]) <<< 14;
+        term_re[1] <= 36'(pre_re[1]) <<< 14;
+        term_im[1] <= 36'(pre_im[1]) <<< 14;
       end
       3'd3: begin
-        term_re[1] <= -(34'(pre_re[1]) <<< 13);
-        term_im[1] <= -(34'(pre_im[1]) <<< 13);
-        term_re[5] <= 34'(pre_re[2]) * SIN_120;
-        term_im[5] <= 34'(pre_im[2]) * SIN_120;
-        term_re[9] <= 34'(pre_re[1]) <<< 14;
-        term_im[9] <= 34'(pre_im[1]) <<< 14;
+        term_re[1] <= -(36'(pre_re[1]) <<< 13);
+        term_im[1] <= -(36'(pre_im[1]) <<< 13);
+        term_re[2] <= 36'(pre_re[1]) <<< 14;
+        term_im[2] <= 36'(pre_im[1]) <<< 14;
+        term_re[5] <= 36'(pre_re[2]) * SIN_120;
+        term_im[5] <= 36'(pre_im[2]) * SIN_120;
       end
       3'd4: begin
-        term_re[1] <= 34'(pre_re[1]) <<< 14;
-        term_im[1] <= 34'(pre_im[1]) <<< 14;
-        term_re[2] <= 34'(pre_re[2]) <<< 14;
-        term_im[2] <= 34'(pre_im[2]) <<< 14;
-        term_re[3] <= 34'(pre_re[3]) <<< 14;
-        term_im[3] <= 34'(pre_im[3]) <<< 14;
+        term_re[1] <= 36'(pre_re[1]) <<< 14;
+        term_im[1] <= 36'(pre_im[1]) <<< 14;
+        term_re[2] <= 36'(pre_re[2]) <<< 14;
+        term_im[2] <= 36'(pre_im[2]) <<< 14;
+        term_re[3] <= 36'(pre_re[3]) <<< 14;
+        term_im[3] <= 36'(pre_im[3]) <<< 14;
       end
       default: begin
-        term_re[1] <= 34'(pre_re[1]) * COS_72;
-        term_im[1] <= 34'(pre_im[1]) * COS_72;
-        term_re[2] <= 34'(pre_re[3]) * COS_144;
-        term_im[2] <= 34'(pre_im[3]) * COS_144;
-        term_re[3] <= 34'(pre_re[1]) * COS_144;
-        term_im[3] <= 34'(pre_im[1]) * COS_144;
-        term_re[4] <= 34'(pre_re[3]) * COS_72;
-        term_im[4] <= 34'(pre_im[3]) * COS_72;
-        term_re[5] <= 34'(pre_re[2]) * SIN_72;
-        term_im[5] <= 34'(pre_im[2]) * SIN_72;
-        term_re[6] <= 34'(pre_re[4]) * SIN_144;
-        term_im[6] <= 34'(pre_im[4]) * SIN_144;
-        term_re[7] <= 34'(pre_re[2]) * SIN_144;
-        term_im[7] <= 34'(pre_im[2]) * SIN_144;
-        term_re[8] <= 34'(pre_re[4]) * SIN_72;
-        term_im[8] <= 34'(pre_im[4]) * SIN_72;
-        term_re[9] <= (34'(pre_re[1]) + 34'(pre_re[3])) <<< 14;
-        term_im[9] <= (34'(pre_im[1]) + 34'(pre_im[3])) <<< 14;
+        term_re[1] <= -(36'(pre_re[1]) <<< 13);
+        term_im[1] <= -(36'(pre_im[1]) <<< 13);
+        term_re[2] <= 36'(pre_re[1]) <<< 14;
+        term_im[2] <= 36'(pre_im[1]) <<< 14;
+        term_re[3] <= 36'(pre_re[2]) * COS_DIFFERENCE;
+        term_im[3] <= 36'(pre_im[2]) * COS_DIFFERENCE;
+        term_re[4] <= 36'(pre_re[5]) * SIN_144;
+        term_im[4] <= 36'(pre_im[5]) * SIN_144;
+        term_re[5] <= 36'(pre_re[3]) * SIN_DIFFERENCE;
+        term_im[5] <= 36'(pre_im[3]) * SIN_DIFFERENCE;
+        term_re[6] <= 36'(pre_re[4]) * SIN_SUM;
+        term_im[6] <= 36'(pre_im[4]) * SIN_SUM;
       end
     endcase
   end
@@ -315,30 +338,30 @@ module deprecoder_butterfly #(
   logic signed [37:0] second_rotated_im;
 
   always_ff @(posedge clk) begin
+    direct_re <= '0;
+    direct_im <= '0;
+    first_re <= '0;
+    first_im <= '0;
+    first_rotated_re <= '0;
+    first_rotated_im <= '0;
+    second_re <= '0;
+    second_im <= '0;
+    second_rotated_re <= '0;
+    second_rotated_im <= '0;
     case (radix[6])
       3'd2: begin
         direct_re <= 38'(term_re[0]);
         direct_im <= 38'(term_im[0]);
         first_re <= 38'(term_re[1]);
         first_im <= 38'(term_im[1]);
-        first_rotated_re <= '0;
-        first_rotated_im <= '0;
-        second_re <= '0;
-        second_im <= '0;
-        second_rotated_re <= '0;
-        second_rotated_im <= '0;
       end
       3'd3: begin
-        direct_re <= 38'(term_re[0]) + 38'(term_re[9]);
-        direct_im <= 38'(term_im[0]) + 38'(term_im[9]);
+        direct_re <= 38'(term_re[0]) + 38'(term_re[2]);
+        direct_im <= 38'(term_im[0]) + 38'(term_im[2]);
         first_re <= 38'(term_re[0]) + 38'(term_re[1]);
         first_im <= 38'(term_im[0]) + 38'(term_im[1]);
         first_rotated_re <= 38'(term_re[5]);
         first_rotated_im <= 38'(term_im[5]);
-        second_re <= '0;
-        second_im <= '0;
-        second_rotated_re <= '0;
-        second_rotated_im <= '0;
       end
       3'd4: begin
         direct_re <= 38'(term_re[0]) + 38'(term_re[2]);
@@ -349,20 +372,19 @@ module deprecoder_butterfly #(
         first_rotated_im <= 38'(term_im[3]);
         second_re <= 38'(term_re[0]) - 38'(term_re[2]);
         second_im <= 38'(term_im[0]) - 38'(term_im[2]);
-        second_rotated_re <= '0;
-        second_rotated_im <= '0;
       end
       default: begin
-        direct_re <= 38'(term_re[0]) + 38'(term_re[9]);
-        direct_im <= 38'(term_im[0]) + 38'(term_im[9]);
-        first_re <= 38'(term_re[0]) + 38'(term_re[1]) + 38'(term_re[2]);
-        first_im <= 38'(term_im[0]) + 38'(term_im[1]) + 38'(term_im[2]);
-        first_rotated_re <= 38'(term_re[5]) + 38'(term_re[6]);
-        first_rotated_im <= 38'(term_im[5]) + 38'(term_im[6]);
-        second_re <= 38'(term_re[0]) + 38'(term_re[3]) + 38'(term_re[4]);
-        second_im <= 38'(term_im[0]) + 38'(term_im[3]) + 38'(term_im[4]);
-        second_rotated_re <= 38'(term_re[7]) - 38'(term_re[8]);
-        second_rotated_im <= 38'(term_im[7]) - 38'(term_im[8]);
+        // (t1 +- t3) is even, so the halving is exact
+        direct_re <= 38'(term_re[0]) + 38'(term_re[2]);
+        direct_im <= 38'(term_im[0]) + 38'(term_im[2]);
+        first_re <= 38'(term_re[0]) + ((38'(term_re[1]) + 38'(term_re[3])) >>> 1);
+        first_im <= 38'(term_im[0]) + ((38'(term_im[1]) + 38'(term_im[3])) >>> 1);
+        first_rotated_re <= 38'(term_re[4]) + 38'(term_re[5]);
+        first_rotated_im <= 38'(term_im[4]) + 38'(term_im[5]);
+        second_re <= 38'(term_re[0]) + ((38'(term_re[1]) - 38'(term_re[3])) >>> 1);
+        second_im <= 38'(term_im[0]) + ((38'(term_im[1]) - 38'(term_im[3])) >>> 1);
+        second_rotated_re <= 38'(term_re[4]) - 38'(term_re[6]);
+        second_rotated_im <= 38'(term_im[4]) - 38'(term_im[6]);
       end
     endcase
   end

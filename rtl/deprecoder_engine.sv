@@ -517,13 +517,30 @@ module deprecoder_engine #(
   end
 
   // ISSUE
-  logic            issue_valid;
-  logic [2:0]      issue_radix;
-  logic [4:0]      issue_prb_count;
-  logic [4:0][31:0] issue_data;
-  logic [3:0][7:0] issue_index;
+  // The outer twiddle of pass two's stage A needs three twiddled lanes, so its
+  // inputs are issued on lanes 1 to 3 and lane 0 never carries a twiddle.
+  logic                          issue_valid;
+  logic [2:0]                    issue_radix;
+  logic                          issue_shift;
+  logic [4:0]                    issue_prb_count;
+  logic [4:0][31:0]              issue_data;
+  logic [3:1][7:0]               issue_index;
   logic [4:0][ADDRESS_WIDTH-1:0] issue_address;
-  logic [TAG_WIDTH-1:0] issue_tag;
+  logic [TAG_WIDTH-1:0]          issue_tag;
+  logic                          shift_lanes;
+  logic [4:0][4:0]               lane_entry;
+
+  assign shift_lanes = compute_second_pass && compute_state == COMPUTE_FIRST;
+
+  always_comb begin
+    for (int lane = 0; lane < 5; lane++) begin
+      if (compute_state == COMPUTE_FIRST) begin
+        lane_entry[lane] = vector_base + 5'(compute_second * 3'(lane)) + butterfly_offset;
+      end else begin
+        lane_entry[lane] = vector_base + 5'(lane) + butterfly_offset;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -535,22 +552,21 @@ module deprecoder_engine #(
 
   always_ff @(posedge clk) begin
     issue_radix <= compute_state == COMPUTE_FIRST ? compute_first : compute_second;
+    issue_shift <= shift_lanes;
     issue_prb_count <= compute_prb_count;
     issue_tag[0] <= compute_state == COMPUTE_FIRST && stage_b_follows && issue_last_butterfly;
     issue_tag[1] <= issue_last_butterfly && issue_last_vector
                  && (compute_state == COMPUTE_SECOND || !stage_b_follows);
     for (int lane = 0; lane < 5; lane++) begin
-      logic [4:0] entry;
-      if (compute_state == COMPUTE_FIRST) begin
-        entry = vector_base + 5'(compute_second * 3'(lane)) + butterfly_offset;
+      issue_address[lane] <= {compute_bank, lane_entry[lane]};
+      if (shift_lanes && lane > 0) begin
+        issue_data[lane] <= register_file[compute_bank][lane_entry[lane - 1]];
       end else begin
-        entry = vector_base + 5'(lane) + butterfly_offset;
+        issue_data[lane] <= register_file[compute_bank][lane_entry[lane]];
       end
-      issue_data[lane] <= register_file[compute_bank][entry];
-      issue_address[lane] <= {compute_bank, entry};
-      if (lane < 4) begin
-        issue_index[lane] <= 8'(twiddle_step * 8'(lane)) + twiddle_offset;
-      end
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      issue_index[lane] <= 8'(twiddle_step * 8'(shift_lanes ? lane - 1 : lane)) + twiddle_offset;
     end
   end
 
@@ -559,6 +575,7 @@ module deprecoder_engine #(
     .reset           (reset),
     .issue_valid     (issue_valid),
     .issue_radix     (issue_radix),
+    .issue_shift     (issue_shift),
     .issue_prb_count (issue_prb_count),
     .issue_data      (issue_data),
     .issue_index     (issue_index),
