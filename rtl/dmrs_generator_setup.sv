@@ -41,7 +41,8 @@ module dmrs_generator_setup
   output logic             busy
 );
 
-  localparam int DERIVE_CYCLES = 3;
+  localparam int DERIVE_CYCLES = 1;
+  localparam int PRODUCT_STEPS = 7;
   localparam int READ_CYCLES = 4;
   localparam int PARAMETER_CYCLES = 8;
   localparam int DIVIDE_CYCLES = 10;
@@ -208,58 +209,72 @@ module dmrs_generator_setup
   logic [3:0]  relative_symbol;
   logic        n_hop;
   logic [8:0]  prb_first;
-  logic [11:0] symbol_factor;        // 14 n_s + l + 1
   logic [9:0]  identity;             // n_ID
   logic [5:0]  identity_quotient;    // floor(n_ID / 30)
   logic [4:0]  identity_remainder;
   logic [14:0] shift_offset;         // 8 * 14 n_s + 8 l
   logic [8:0]  last_index;
   logic [20:0] identity_scaled;
-  logic [13:0] partial_low;
-  logic [6:0]  partial_high;
-  logic [13:0] scrambling_product;
-  logic [18:0] partial_low_full;
-  logic [18:0] partial_high_full;
-  logic [16:0] odd_identity;
+  logic [13:0] scrambling_product;   // (14 n_s + l + 1) (2 N_ID + 1) mod 2^14
+  logic [13:0] multiplicand;
+  logic [13:0] multiplier;
+  logic [2:0]  product_steps;
 
   assign relative_symbol = symbol - first_symbol;
   assign identity = dmrs_id[9:0];
   assign identity_scaled = {1'b0, identity, 10'b0} + {5'b0, identity, 6'b0} + {9'b0, identity, 2'b0} + {11'b0, identity};
-  assign odd_identity = {dmrs_id, 1'b1};
-  assign partial_low_full = symbol_factor * odd_identity[6:0];
-  assign partial_high_full = symbol_factor * odd_identity[13:7];
 
   always_ff @(posedge clk) begin
     n_hop <= hopping && (relative_symbol >= {1'b0, symbol_count[3:1]});
     prb_first <= (hopping && (relative_symbol >= {1'b0, symbol_count[3:1]})) ? second_hop_prb : start_prb;
-    symbol_factor <= {slot, 4'b0} - {3'b0, slot, 1'b0} + {8'b0, symbol} + 12'd1;
     identity_quotient <= identity_scaled[20:15];
     shift_offset <= {slot, 7'b0} - {3'b0, slot, 4'b0} + {8'b0, symbol, 3'b0};
     last_index <= ((format == FORMAT_2) ? {2'b0, prb_count, 2'b0} : ({1'b0, prb_count, 3'b0} + {2'b0, prb_count, 2'b0})) - 9'd1;
 
-    partial_low <= partial_low_full[13:0];
-    partial_high <= partial_high_full[6:0];
     identity_remainder <= 5'({1'b0, identity} - ({identity_quotient, 5'b0} - {4'b0, identity_quotient, 1'b0}));
+  end
 
-    scrambling_product <= partial_low + {partial_high, 7'b0};
+  // FORMAT 2 PRODUCT
+  // Two multiplier bits a cycle from the cycle after DERIVE. The engine takes
+  // c_init only on its eighth step, so the product is ready in time.
+  always_ff @(posedge clk) begin
+    if (state == DERIVE) begin
+      multiplicand <= {2'b0, slot, 4'b0} - {5'b0, slot, 1'b0} + {10'b0, symbol} + 14'd1;
+      multiplier <= {dmrs_id[12:0], 1'b1};
+      scrambling_product <= '0;
+      product_steps <= '0;
+    end else if (product_steps != 3'(PRODUCT_STEPS)) begin
+      scrambling_product <= scrambling_product + (multiplicand & {14{multiplier[0]}}) + ({multiplicand[12:0], 1'b0} & {14{multiplier[1]}});
+      multiplicand <= {multiplicand[11:0], 2'b00};
+      multiplier <= {2'b00, multiplier[13:2]};
+      product_steps <= product_steps + 3'd1;
+    end
   end
 
   // GOLD START VALUES
-  // Group hopping reads 8 bits of c_init = floor(n_ID / 30) from 8 (2 n_s + n_hop),
-  // sequence hopping 1 bit of 32 floor(n_ID / 30) + n_ID mod 30 from 2 n_s + n_hop.
+  // The engine takes the offset with the start and c_init eight cycles later,
+  // so c_init follows the load in progress. Group hopping reads 8 bits of
+  // c_init = floor(n_ID / 30) from 8 (2 n_s + n_hop), sequence hopping 1 bit of
+  // 32 floor(n_ID / 30) + n_ID mod 30 from 2 n_s + n_hop.
   always_comb begin
     if (format == FORMAT_2) begin
-      gold_c_init = {scrambling_product, dmrs_id, 1'b0};
       gold_offset = {3'b0, prb_first, 3'b0};
-    end else if (start_shift) begin
-      gold_c_init = {21'b0, identity};
-      gold_offset = shift_offset;
-    end else if (group_hopping == HOPPING_SEQUENCE) begin
-      gold_c_init = {20'b0, identity_quotient, identity_remainder};
-      gold_offset = {6'b0, slot, n_hop};
+      gold_c_init = {scrambling_product, dmrs_id, 1'b0};
     end else begin
-      gold_c_init = {25'b0, identity_quotient};
-      gold_offset = {3'b0, slot, n_hop, 3'b0};
+      if (start_shift) begin
+        gold_offset = shift_offset;
+      end else if (group_hopping == HOPPING_SEQUENCE) begin
+        gold_offset = {6'b0, slot, n_hop};
+      end else begin
+        gold_offset = {3'b0, slot, n_hop, 3'b0};
+      end
+      if (state != HOP) begin
+        gold_c_init = {21'b0, identity};
+      end else if (group_hopping == HOPPING_SEQUENCE) begin
+        gold_c_init = {20'b0, identity_quotient, identity_remainder};
+      end else begin
+        gold_c_init = {25'b0, identity_quotient};
+      end
     end
   end
 

@@ -6,7 +6,7 @@ module gold_sequence_pair #(
   input  logic                           reset,
   input  logic                           start,
   input  logic                           target,     // position loaded by this start
-  input  logic [30:0]                    c_init,
+  input  logic [30:0]                    c_init,     // taken on the eighth cycle after start
   input  logic [14:0]                    offset,
   output logic [1:0]                     ready,
   input  logic [1:0]                     advance,
@@ -146,16 +146,19 @@ module gold_sequence_pair #(
   // Eight steps raise z to 1600 + offset two bits at a time, then four sum
   // the second register's windows selected by the residue, eight coefficients
   // a step, into the position being loaded. The other position runs on
-  // undisturbed.
+  // undisturbed. c_init is first needed by the sums, so it is taken on the
+  // last exponent step, which gives the parent time to compute it.
   always_ff @(posedge clk) begin
     if (start) begin
       loading <= target;
       exponent <= {1'b0, offset} + NC;
       residue1 <= 31'd1;
       residue2 <= 31'd1;
-      window2 <= c_init;
     end else if (phase == EXPONENT) begin
       exponent <= {exponent[13:0], 2'b00};
+      if (step == 3'd7) begin
+        window2 <= c_init;
+      end
       residue1 <= exponent_step(residue1, exponent[15:14], X1_TAPS);
       residue2 <= exponent_step(residue2, exponent[15:14], X2_TAPS);
     end else if (phase == ACCUMULATE) begin

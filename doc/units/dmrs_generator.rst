@@ -305,8 +305,10 @@ Set-up
 
 After a start the set-up runs these steps, one state each:
 
-1. Derive (3 cycles): hop, first PRB, ``14 n_s + l + 1``, the format 2
-   product over two stages, ``floor(n_ID / 30)`` and the Gold offsets.
+1. Derive (1 cycle): hop, first PRB, ``floor(n_ID / 30)`` and the Gold
+   offsets. The format 2 product ``(14 n_s + l + 1) (2 N_ID^0 + 1) mod 2^14``
+   is then formed two multiplier bits a cycle over 7 cycles, which ends before
+   the engine takes ``c_init``.
 2. Launch. Format 2 loads the engine position that the stream does not hold.
    Formats 3 and 4 wait until no format 2 symbol streams.
 3. Position (12 cycles a load). Formats 3 and 4 load the hopping value into
@@ -340,22 +342,22 @@ high:
      - First value after ``dmrs_start_valid``
      - Symbol after symbol
    * - format 2
-     - 20 cycles
-     - one every 17 cycles, or 4 M cycles when longer
+     - 18 cycles
+     - one every 16 cycles, or 4 M cycles when longer
    * - M of 1 or 2, no hopping value
-     - 38 cycles
+     - 36 cycles
      -
    * - M of 1 or 2, hopping value
-     - 51 cycles
-     - one every 40 cycles
+     - 49 cycles
+     - one every 38 cycles
    * - M of 3 or more, no hopping value
-     - 48 cycles
+     - 46 cycles
      -
    * - M of 3 or more, hopping value
-     - 61 cycles
+     - 59 cycles
      - 12 M cycles for M = 16
 
-A one-PRB format 2 symbol therefore costs 17 cycles, which is within the 24
+A one-PRB format 2 symbol therefore costs 16 cycles, which is within the 24
 cycles that the estimator and combiner spend on a one-PRB, one-symbol user at
 L = 2. Formats 3 and 4 carry at most four DMRS symbols for 4 to 14 symbols of
 data, so their set-up stays well inside the combiner's time per user.
@@ -437,7 +439,9 @@ moved ahead by ``K = 1600 + offset`` with its characteristic polynomial
 engine and two running positions, a ``target`` input that picks the position
 a start loads, and ``ready``, ``advance`` and ``bits`` per position. It sums
 eight coefficients a step, so a load takes 12 cycles. A load never disturbs
-the other position.
+the other position. The offset is taken with the start, but ``c_init`` only
+on the eighth cycle after it, when the sums first need it, and it must be
+held until then.
 
 Verification
 ------------

@@ -76,8 +76,14 @@ module gold_sequence_tb;
     offset = case_offset[index];
     @(negedge clk);
     pair_start = 1'b0;
-    c_init = $urandom();
     offset = $urandom();
+    // c_init is taken on the eighth cycle after the start
+    fork
+      begin
+        repeat (8) @(negedge clk);
+        c_init = $urandom();
+      end
+    join_none
   endtask
 
   // READ ONE PAIR POSITION, OPTIONALLY WHILE THE OTHER LOADS
