@@ -115,7 +115,4 @@ module channel_estimator_noise (
   assign done = state == NOISE_DONE;
   assign noise = saturated ? '1 : dividend[31:0];
 
-  assign done = state == NOISE_DONE;
-  assign noise = dividend[31:0];
-
 endmodule

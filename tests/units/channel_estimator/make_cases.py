@@ -53,6 +53,9 @@ def references_for(descriptor, generator, style):
         if style == "full":
             lists.append([(generator.randint(-32768, 32767), generator.randint(-32768, 32767))
                           for _ in range(count)])
+        elif style == "corner":
+            lists.append([(generator.choice((-32768, 32767)), generator.choice((-32768, 32767)))
+                          for _ in range(count)])
         elif descriptor.format == dsc.FORMAT_2:
             lists.append([(generator.choice((11585, -11585)), generator.choice((11585, -11585)))
                           for _ in range(count)])
@@ -69,14 +72,19 @@ def fill_user(descriptor, references, grid, generator, style):
     """Grid words of one user: channel times reference plus noise on the DMRS, random elsewhere."""
     d = descriptor
     hops = est.hop_count(d)
-    amplitude = {"quiet": 300, "normal": 4000, "loud": 30000, "full": 32767}[style]
-    noise = {"quiet": 3.0, "normal": 40.0, "loud": 400.0, "full": 0.0}[style]
+    amplitude = {"quiet": 300, "normal": 4000, "loud": 30000, "full": 32767, "corner": 32767}[style]
+    noise = {"quiet": 3.0, "normal": 40.0, "loud": 400.0, "full": 0.0, "corner": 0.0}[style]
     channel = [[[complex(generator.uniform(-amplitude, amplitude), generator.uniform(-amplitude, amplitude))
                  for _ in range(est.ANTENNAS)] for _ in range(d.prb_count)] for _ in range(hops)]
-    rx = [[[(generator.randint(-32768, 32767), generator.randint(-32768, 32767))
-            for _ in range(est.ANTENNAS)] for _ in range(12 * d.prb_count)]
-          for _ in range(d.symbol_count)]
-    if style != "full":
+    if style == "corner":
+        rx = [[[(generator.choice((-32768, 32767)), generator.choice((-32768, 32767)))
+                for _ in range(est.ANTENNAS)] for _ in range(12 * d.prb_count)]
+              for _ in range(d.symbol_count)]
+    else:
+        rx = [[[(generator.randint(-32768, 32767), generator.randint(-32768, 32767))
+                for _ in range(est.ANTENNAS)] for _ in range(12 * d.prb_count)]
+              for _ in range(d.symbol_count)]
+    if style not in ("full", "corner"):
         subcarriers = est.dmrs_subcarriers(d)
         for j, symbol in enumerate(est.dmrs_symbol_list(d)):
             hop = dsc.hop_of_symbol(d, symbol)
@@ -191,7 +199,8 @@ def main():
 
     # Full-scale values that saturate shares, sums and noise
     users = fill_random(generator, dsc.GRID_PAIRS)
-    write_case("extreme", *build(users, generator, lambda u: "full" if u % 2 else "loud"))
+    styles = ("loud", "full", "corner")
+    write_case("extreme", *build(users, generator, lambda u: styles[u % 3]))
 
 
 if __name__ == "__main__":
