@@ -489,11 +489,10 @@ each bench report a failure, and a corrupted octant entry made the table check
 fail.
 
 A quick Yosys synthesis of the unit on the slow RVT libraries gives about
-6,600 cells, 863 of them registers, against 5,000 planned: about 1,800 in
-the Gold engine, 1,900 in the set-up, 2,200 in the stream and 800 in the two
+6,400 cells, 861 of them registers, against 5,000 planned: about 1,800 in
+the Gold engine, 1,800 in the set-up, 2,200 in the stream and 800 in the two
 tables. ``gold_sequence`` alone at 2 bits a step is about 1,250 cells.
 With ABC's buffering and sizing, a pre-layout static timing run of that
-netlist at 1.0 GHz (30 ps uncertainty, no wire load) leaves 91 ps of slack.
-The worst paths are the phase difference of stream stage 2 (859 ps), the
-Gold engine's ``1600 + offset`` at a start (841 ps) and the format 2 product's
-first stage. These are estimates without placement.
+netlist at 1.0 GHz (30 ps uncertainty, no wire load) leaves 142 ps of slack.
+The worst paths are the stream's phase accumulators (805 ps). These are
+estimates without placement.
