@@ -1,7 +1,7 @@
 // Sample intake: word writes into the symbol ring, symbol records, gain means and the bypass.
 module deprecoder_input #(
   parameter int RECORDS = 8,
-  parameter int BYPASS_DEPTH = 32,
+  parameter int BYPASS_DEPTH = 16,
   parameter int ORDER_DEPTH = 8
 ) (
   input  logic        clk,

@@ -183,9 +183,18 @@ exp(+j 2 pi n2 k1 / N) above, applied on the inputs of stage A. The twiddle
 table holds the first quarter of each period (r below 3 M) and the quarter is
 applied exactly by swapping and negating. The butterfly constants at 2^14 are
 8,192 and 14,189 for radix 3, and 5,063, 15,582, -13,255 and 9,630 for the
-cosine and sine of 72 and 144 degrees. The butterfly sums every product at full
-width and rounds once, so its pre-additions and constant multiplies may be
-arranged freely.
+cosine and sine of 72 and 144 degrees.
+
+The butterfly sums every product at full width and rounds once, so its
+products may be regrouped without changing a bit. The radix-5 butterfly uses
+this to need four constant multiplies per component instead of eight. With
+s1, d1 = b1 +- b4 and s2, d2 = b2 +- b3:
+
+* ``c72 s1 + c144 s2`` and ``c144 s1 + c72 s2`` are half the sum and half the
+  difference of ``(c72 + c144)(s1 + s2)`` and ``(c72 - c144)(s1 - s2)``, and
+  c72 + c144 is exactly -8,192, a shift
+* ``s72 d1 + s144 d2 = s144 (d1 + d2) + (s72 - s144) d1``
+* ``s144 d1 - s72 d2 = s144 (d1 + d2) - (s72 + s144) d2``
 
 The output scale is c_M = round(2^14 2^S / sqrt(12 M)), where S is the number
 of butterfly stages of both passes (S = 2 for M = 1, 3 for prime M and M = 4,
@@ -304,6 +313,15 @@ in the register file 10 cycles after its issue.
      - partial sums
    * - 9
      - final sums, rounding, register file write
+
+Only lanes 1 to 3 have a twiddle multiplier. Stage B never twiddles its lane 0
+(q = 0), and the radix-3 stage A of pass two, the only stage whose lane 0 needs
+a twiddle, is issued on lanes 1 to 3 and moved down before the pre-additions.
+Lane 4 is used by radix 5 only, in stage A without a twiddle.
+
+The number of register-file banks is the parameter ``ENGINE_BANKS`` of
+``deprecoder`` (2 by default). Three banks also work and meet the cycle figures
+given below for that case.
 
 SRAM access
 -----------
