@@ -219,7 +219,7 @@ module deprecoder #(
   );
 
   // OUTPUT MERGE
-  // Users leave in arrival order: the order FIFO names the path of the oldest open user.
+  // The order FIFO names the path of the oldest open user
   logic [49:0] selected;
   logic        selected_valid;
 

@@ -273,8 +273,7 @@ module deprecoder_butterfly #(
   end
 
   // CONSTANT MULTIPLIES
-  // Terms at 2^14. Radix 2 and 4 only shift; radix 3 uses t0, t1, t2, t5;
-  // radix 5 uses all.
+  // Terms at 2^14, only shifted for radix 2 and 4
   logic signed [35:0] term_re [8];
   logic signed [35:0] term_im [8];
 

@@ -1,4 +1,4 @@
-// Register FIFO of the de-precoder with a count output.
+// Register FIFO of the de-precoder.
 module deprecoder_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
