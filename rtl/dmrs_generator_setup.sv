@@ -238,7 +238,9 @@ module dmrs_generator_setup
   // Two multiplier bits a cycle from the cycle after DERIVE. The engine takes
   // c_init only on its eighth step, so the product is ready in time.
   always_ff @(posedge clk) begin
-    if (state == DERIVE) begin
+    if (reset) begin
+      product_steps <= 3'(PRODUCT_STEPS);
+    end else if (state == DERIVE) begin
       multiplicand <= {2'b0, slot, 4'b0} - {5'b0, slot, 1'b0} + {10'b0, symbol} + 14'd1;
       multiplier <= {dmrs_id[12:0], 1'b1};
       scrambling_product <= '0;
