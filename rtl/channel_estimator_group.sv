@@ -40,13 +40,17 @@ module channel_estimator_group #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
+      logic [1:0] sum_antenna;
+      logic [1:0] group_antenna;
+      sum_antenna = 2'(sum_step[lane] * 2'(ANTENNA_LANES) + 2'(lane));
+      group_antenna = 2'(group_step[lane] * 2'(ANTENNA_LANES) + 2'(lane));
       if (sum_valid[lane]) begin
-        held_sum[sum_step[lane] * ANTENNA_LANES + lane][0] <= sum_i[lane];
-        held_sum[sum_step[lane] * ANTENNA_LANES + lane][1] <= sum_q[lane];
+        held_sum[sum_antenna][0] <= sum_i[lane];
+        held_sum[sum_antenna][1] <= sum_q[lane];
       end
       if (group_valid[lane]) begin
-        held_group[group_step[lane] * ANTENNA_LANES + lane][0] <= group_i[lane];
-        held_group[group_step[lane] * ANTENNA_LANES + lane][1] <= group_q[lane];
+        held_group[group_antenna][0] <= group_i[lane];
+        held_group[group_antenna][1] <= group_q[lane];
       end
     end
     if (sum_valid[0] && sum_step[0] == 2'd0) begin
