@@ -482,7 +482,9 @@ writes:
        after it
      - pass, 20,484 values
 
-Before the DMRS bench runs, ``check_tables.py`` compares every entry of the
+The DMRS bench also passes on the four-state simulator, and every control
+output of the unit is known from the first cycle of reset. Before the DMRS
+bench runs, ``check_tables.py`` compares every entry of the
 RTL's phi tables, octant table, ``N_ZC`` table and phase steps with the model,
 because the vectors reach only some of them. A corrupted expected value made
 each bench report a failure, and a corrupted octant entry made the table check
