@@ -368,9 +368,10 @@ Special cases
 * Reset clears the set-up, the stream and the pipeline's valid bits. Values
   in flight are dropped, ``reference_valid`` is low from the first edge in
   reset, and a start offered in the first cycle after reset is taken.
-* Descriptors that fail the range check are not started by the estimator. A
-  PRB count of 0 streams 512 values and counts above 16 wrap, so such starts
-  end but give no defined reference.
+* Descriptors that fail the range check are not started by the estimator. If
+  one is, the symbol still ends: a PRB count of 0 streams 512 values, and
+  formats 3 and 4 with more than 16 PRBs stream 12 M values that are not a
+  defined reference.
 * For ``N_ZC = 31``, ``u = 29`` and ``v = 1`` the root would be 31, a constant
   sequence. It cannot occur because ``v`` is 0 below six PRBs.
 
