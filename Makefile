@@ -1,3 +1,5 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
 DESIGN = bluebottle_pucch
 BUILD ?= build
 FLOW_BUILD = $(abspath $(BUILD))/flow
@@ -70,17 +72,20 @@ eqcheck: global-place
 	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(EQUIVALENCE_NETLIST),$(FLOW_BUILD)/synth/stages)
 
 # FLOORPLAN AND SCAN TARGETS
+# The check must also reject a small floorplan with a cell in the notch.
+FLOORPLAN_DEF = $(lastword $(wildcard $(FLOW_BUILD)/global_place/$(DESIGN).def $(FLOW_BUILD)/detail_place/$(DESIGN).def))
 check-floorplan: global-place
-	python3 scripts/check_floorplan.py --def $(lastword $(wildcard $(FLOW_BUILD)/global_place/$(DESIGN).def $(FLOW_BUILD)/detail_place/$(DESIGN).def)) \
-	  --chains $(FLOW_BUILD)/global_place/scan_chains.txt --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(FLOW_BUILD)/global_place/scan_chains.txt \
+	  --settings flow/settings.tcl | tee $(LOG_DIR)/check_floorplan.log
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/notch_filled.def \
-	  --chains tests/cases/floorplan/scan_chains.txt --settings flow/settings.tcl > $(LOG_DIR)/check_floorplan_bad_case.log 2>&1
+	  --chains tests/cases/floorplan/scan_chains.txt --settings flow/settings.tcl > $(LOG_DIR)/check_floorplan_bad.log
+	grep -q 'lies in the notch' $(LOG_DIR)/check_floorplan_bad.log
 
 # PICTURE
 picture: doc/layout.png
 doc/layout.png: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	convert $(FLOW_BUILD)/layout.png -resize 600x -colors 64 $@
+	convert $(FLOW_BUILD)/layout.png -resize 400x -colors 32 $@
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -4,6 +4,11 @@ create_clock -name apb_clk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# FUNCTIONAL MODE
+# test_mode is tied low in functional use, so the reset synchronizers drive
+# the resets and the scan bypass of the reset pins is not a functional path.
+set_case_analysis 0 [get_ports test_mode]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

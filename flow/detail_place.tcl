@@ -13,9 +13,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # REPAIR AND LEGALIZE
 # Slew and load repair also builds the buffer tree of scan_en, which reaches
-# every scan flop and clock gate.
+# every scan flop and clock gate. Setup repair runs at placement so that the
+# reported slack is what the RTL leaves, not missing buffers.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
