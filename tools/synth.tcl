@@ -47,7 +47,10 @@ foreach line [split [read $usage] \n] {
   }
 }
 close $usage
-set total [tcl::mathop::+ {*}[dict values $counts]]
+set total 0
+dict for {flavor count} $counts {
+  incr total $count
+}
 set mix [open $output_dir/vt_mix.rpt w]
 dict for {flavor count} $counts {
   puts $mix [format "%-3s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]

@@ -24,8 +24,8 @@ define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBRARIES) $(MACRO_LIBRARIES)) \
 	  --remove-port scan_out -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
-	sed -e '/TAPCELL_ASAP7_75t/d' -e '/^ *scan_out);$$/d' -e 's/^\( *scan_in\),$$/\1);/' \
-	  -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(2) > $(1)/in/netlist.v
+	sed -e '/TAPCELL_ASAP7_75t/d' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' $(2) \
+	  | sed -z 's/,[[:space:]]*scan_out)/)/' > $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/stages
 	sed -e "s|@LIBERTY@|[$(foreach library,$(SLOW_LIBRARIES) $(MACRO_LIBRARIES),'$(library)',)]|" -e 's|,]|]|' \
 	  tools/eqcheck.yaml > $(1)/job.yaml
