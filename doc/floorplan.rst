@@ -27,27 +27,28 @@ standard cells plus macros over the area of the L:
   hold two bank widths (2 x 33.25 um), the 20 um channel between their pin
   edges, two keep-outs and the core margin, which is 95 um.
 
-.. list-table:: Outline at the current synthesis
+.. list-table:: Outline at the first synthesis of the whole RTL
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Cell area A_cells (synthesis)
-     - 21,104 um2
-   * - L area
-     - 69,426 um2
+   * - Cells from synthesis
+     - 147,474 (20,649 um2)
+   * - L (die) area
+     - 68,529 um2
    * - Box W x H
-     - 208.17 x 416.88 um (86,780 um2)
+     - 206.82 x 414.18 um (85,660 um2)
    * - Notch
-     - 83.27 x 208.44 um
+     - 82.73 x 207.09 um
    * - Core margin
      - 1.08 um (four rows)
    * - Core area of the L
-     - 68,350 um2
+     - 67,192 um2
 
-The cell area above was taken with two units still standing in for their
-RTL, so W and H will move once the whole design is synthesized. The script
-recomputes them on every run.
+The RTL came out at three times the planned 50,000 cells, so the box is
+larger than the 160 x 345 um of the plan, and the height is set by the area
+rather than by the soft buffer. The script recomputes the outline from every
+synthesis until the outline is frozen.
 
 Macros
 ------
@@ -193,16 +194,17 @@ reach the last rows beside each macro.
 
 We sized the mesh for the 3 % static drop (18.9 mV of 0.63 V) per rail. The
 chip feeds the block from bumps on a 100 um pitch, so each bump serves about
-10,000 um2. The SRAMs draw 25 mW (4 x 4 + 3 + 4 x 1.5), and we assume
-150 mW for the logic at 1 GHz, so about 0.28 A flows in each rail and a bump
-serves about 40 mA. With one M8 and one M9 strap of each net every 32.4 um,
-and an M9 sheet resistance of about 0.4 ohm per square, each mesh layer acts
-as a sheet of 8 ohm per square and the pair as about 4. A square array of
-feed points on such a sheet drops about 0.1 x I x R, which is 16 mV, and the
-M7 to M1 stack adds a few mV near each cell. The margin is thin, so the
-drop must be confirmed by the sign-off IR check with the real workload
-power. If it fails, the M8 and M9 pitch is halved first, since those layers
-carry no signals.
+10,000 um2 of the 68,529 um2 L. The SRAMs draw 25 mW (4 x 4 + 3 + 4 x 1.5)
+and synthesis estimates 126 mW for the logic at 1 GHz, so about 0.24 A flows
+in each rail and a bump serves about 35 mA. With one M8 and one M9 strap of
+each net every 32.4 um, and a sheet resistance of about 0.4 ohm per square
+on those layers, each mesh layer acts as a sheet of 8 ohm per square and the
+pair as about 4. A square array of feed points on such a sheet drops about
+0.1 x I x R, which is 14 mV, and the M7 to M1 stack adds a few mV near each
+cell. The margin is thin and these figures are estimates, so the drop must
+be confirmed by the sign-off IR check with the workload's power. If it
+fails, the M8 and M9 pitch is halved first, since those layers carry no
+signals.
 
 Clocking
 --------

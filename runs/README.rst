@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is at the slow corner
+after placement, with ideal clocks, 30 ps of setup uncertainty and the 5 %
+derates (10 % on the SRAMs, whose views are typical only), so every slack
+here is an estimate. Hold is with ideal clocks, before any hold repair.
+Routing has not been run, so overflow is the global placer's final density
+overflow and no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - skeleton, all units but APB stand-ins
+     - detailed placement
+     - -153.5
+     - -21,211
+     - 24.0
+     - 0.099
+     - not run
+     - 52,955
+     - 7,917 + macros
+     - `scan_stitching.rst <scan_stitching.rst>`_
+   * - 2
+     - all but two units
+     - global placement
+     - not timed
+     -
+     -
+     - 0.100
+     - not run
+     - 150,161
+     - 20,840 + macros
+     - `placement_keepouts.rst <placement_keepouts.rst>`_
+   * - 3
+     - whole RTL
+     - synthesis
+     - -193 (estimate)
+     -
+     -
+     -
+     -
+     - 146,296
+     - 20,297 + macros
+     - `first_full_synthesis.rst <first_full_synthesis.rst>`_
+   * - 4
+     - whole RTL
+     - detailed placement, no setup repair
+     - -290.1
+     - -30,540
+     - -5.2
+     - 0.099
+     - not run
+     - 147,474
+     - 25,117 + macros
+     - `placed_timing.rst <placed_timing.rst>`_
+   * - 5
+     - whole RTL
+     - detailed placement with setup repair
+     - 12.4
+     - 0
+     - -5.2
+     - 0.099
+     - not run
+     - 189,291 placed
+     - 26,346 + macros
+     - `placed_timing.rst <placed_timing.rst>`_
+
+Macros add 16,345 um2 to every area. Cells are the synthesized count, and the
+placed count for run 5, which includes the repair buffers but no tap cells.

@@ -1,0 +1,81 @@
+First synthesis of the whole RTL
+================================
+
+Run 3 was the first synthesis with every unit in RTL, at ``ANTENNA_LANES`` =
+2. One unit file had a duplicated pair of assignments that stopped
+elaboration, so the run used a copy with the duplicate removed. Synthesis
+aims at 1,000 ps with RVT, LVT and SLVT cells, registers kept and scan-twin
+flops only.
+
+.. code-block:: text
+
+   cells 146296
+   registers 25086
+   area 36641.768
+   the clock of 1000 ps is missed by 193 ps ... the latest path runs from
+   test_mode to u_channel_estimator.free_words[6]$_DFF_P_/D
+
+Size
+----
+
+The design is three times the planned 50,000 cells and near the sign-off
+ceiling of 150,000. The registers show where it went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - ``u_deprecoder``
+     - 8,984
+   * - ``u_combiner``
+     - 5,772
+   * - ``u_channel_estimator``
+     - 5,171
+   * - ``u_ingest``
+     - 1,443
+   * - ``u_demapper``
+     - 1,214
+   * - ``u_dmrs_generator``
+     - 947
+   * - ``u_grid_memory``
+     - 521
+   * - ``u_control_registers``
+     - 380
+   * - ``u_slot_sequencer``
+     - 305
+   * - ``u_llr_output``
+     - 261
+   * - ``u_apb_interface``
+     - 95
+
+The floorplan follows the cell area, so the outline grew to 206.82 x
+414.18 um. ``ANTENNA_LANES`` = 1 has not been synthesized yet.
+
+Timing
+------
+
+The worst path started at ``test_mode``, which selects between the reset pins
+and the synchronized resets for every flop. As an input with a 500 ps
+budget it left half a period to reach all 25,000 flops. ``test_mode`` is
+tied low in functional use, so the functional constraints now hold it at 0
+by case analysis, and the shift mode still holds it at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Cells
+     - 146,296
+     - 147,474
+   * - Estimated slack (ps)
+     - -193
+     - +1
+   * - RVT / LVT / SLVT share of cells
+     - not counted
+     - 79.4 / 12.3 / 8.3 %
+   * - Power estimate, logic at 1 GHz
+     - 129 mW
+     - 126 mW

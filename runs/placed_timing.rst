@@ -1,0 +1,126 @@
+Timing at placement
+===================
+
+Runs 4 and 5 took the whole RTL through scan insertion, global placement,
+stitching and detailed placement on the L of 206.82 x 414.18 um. Timing is
+in the functional mode at the slow corner, with ideal clocks, 30 ps of setup
+uncertainty and the derates of the constraints.
+
+Without setup repair (run 4) the worst endpoints were the scan outputs, whose
+chains end far from their pins on the west edge, and then deep logic in the
+demapper planner, the combiner's accumulators and the estimator's noise
+dividers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Unit
+     - Slack (ps)
+   * - ``scan_out[3]``
+     - scan chain 3
+     - -290.1
+   * - ``scan_out[7]``
+     - scan chain 7
+     - -218.9
+   * - ``scan_out[6]``
+     - scan chain 6
+     - -189.1
+   * - ``u_planner.times_43[18]``
+     - demapper
+     - -178.3
+   * - ``u_stream.total_i[33]``
+     - combiner
+     - -150.5
+   * - ``u_planner.times_43[17]``
+     - demapper
+     - -137.1
+   * - ``g_noise[0].u_noise.dividend[49]``
+     - channel estimator
+     - -134.0
+   * - ``g_noise[3].u_noise.dividend[49]``
+     - channel estimator
+     - -131.2
+   * - ``u_planner.times_43[16]``
+     - demapper
+     - -129.9
+   * - ``u_planner.remainder[1]``
+     - demapper
+     - -120.2
+   * - ``u_stream.reference_q[2]`` (scan input)
+     - DMRS generator
+     - -114.8
+   * - ``g_noise[1].u_noise.dividend[47]``
+     - channel estimator
+     - -112.0
+   * - ``g_noise[0].u_noise.dividend[48]``
+     - channel estimator
+     - -111.2
+   * - ``g_noise[1].u_noise.dividend[48]``
+     - channel estimator
+     - -110.7
+   * - ``g_noise[3].u_noise.dividend[48]``
+     - channel estimator
+     - -108.9
+   * - ``g_noise[1].u_noise.dividend[43]``
+     - channel estimator
+     - -107.7
+   * - ``u_group.squared[41]``
+     - channel estimator
+     - -106.5
+   * - ``g_lane[0].u_ii.low_product[24]``
+     - combiner
+     - -105.7
+   * - ``g_noise[1].u_noise.dividend[49]``
+     - channel estimator
+     - -105.4
+   * - ``u_stream.total_i[28]``
+     - combiner
+     - -105.3
+
+The placement stage only repaired slew and load, so these paths had no
+timing buffers or sizing. We added setup repair after the first detailed
+placement (run 5). It removed 4,830 buffers, inserted 3,056, and resized
+77,944 cells, 37,308 of them to another Vt.
+
+.. code-block:: text
+
+   worst slack max 12.4
+   tns max 0.0
+   worst slack min -5.2
+   u_channel_estimator.g_noise[3].u_noise.dividend[45]$_DFFE_PP_/D  923.97  911.59  12.38 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Run 5
+   * - WNS (ps)
+     - -290.1
+     - 12.4
+   * - TNS (ps)
+     - -30,540
+     - 0
+   * - Hold WNS, ideal clocks (ps)
+     - -5.2
+     - -5.2
+   * - Cells placed, without taps
+     - 167,335 (global placement)
+     - 189,291
+   * - Utilization of the L
+     - 60.5 %
+     - 62.3 %
+   * - RVT / LVT / SLVT share of cells
+     - 68.1 / 25.3 / 6.5 % (global placement)
+     - 67.8 / 25.0 / 7.2 %
+
+After repair the 20 worst endpoints are all within 22 ps of the limit: 14 in
+the estimator's noise dividers and group stage, 4 in the demapper's LLR
+product and 1 in the de-precoder read-out. These are the paths to deepen in
+the RTL, since the clock tree, routing and the fast corner will take some of
+that margin.
+
+Not checked: hold, which waits for the clock tree; the scan shift mode,
+whose clock gates are held open by case analysis; routing congestion; and
+the Vt mix after recovery.
