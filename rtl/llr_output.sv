@@ -27,6 +27,7 @@ module llr_output
   logic        gated_clk;
   logic        busy;
   logic [11:0] fetch_pointer;         // next ring word to read
+  logic        beat_valid;            // llr_tvalid before the reset gate
 
   // CLOCK GATE
   clock_gate u_clock_gate (
@@ -132,8 +133,6 @@ module llr_output
   end
 
   // OUTPUT BEAT
-  logic beat_valid;
-
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
