@@ -7,13 +7,9 @@ elaboration, so the run used a copy with the duplicate removed. Synthesis
 aims at 1,000 ps with RVT, LVT and SLVT cells, registers kept and scan-twin
 flops only.
 
-.. code-block:: text
-
-   cells 146296
-   registers 25086
-   area 36641.768
-   the clock of 1000 ps is missed by 193 ps ... the latest path runs from
-   test_mode to u_channel_estimator.free_words[6]$_DFF_P_/D
+It gave 146,296 cells, 25,086 of them registers, and 36,642 um2 including
+the macros, and missed the clock by 193 ps by its own estimate of the layout.
+The synthesis log lines are kept in ``tools/log_excerpts.rst``.
 
 Size
 ----
