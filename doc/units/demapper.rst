@@ -270,7 +270,8 @@ model when it reads it, and flags a word written twice before it is read.
      - pass, 2,691 cycles (21 a user)
 
 A corrupted ring word and a corrupted commit pointer in the vectors were both
-reported as errors.
+reported as errors. The bench also passes in
+four-state simulation and from random register contents at power-up.
 
 Synthesis of the unit alone on the slow RVT libraries gives about 6,300 cells
 (1,191 registers) and meets 1.0 GHz by the synthesis estimate. The Gold

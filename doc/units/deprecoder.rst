@@ -349,12 +349,16 @@ eight are in use.
 Bypass and user order
 ---------------------
 
-Format 2 samples go into a 32-entry FIFO with their own flags and gains. At
+Format 2 samples go into a 16-entry FIFO with their own flags and gains. At
 the first sample of every user the intake pushes the user's path into an
 eight-entry order FIFO. The output takes samples from the bypass or the
 read-out as the head of the order FIFO says, and pops it at
 ``symbol_last_user``. A format 2 user behind a format 3 user therefore waits
-at the output, not at the input, until the bypass fills.
+at the output, not at the input, until the bypass fills. We kept the bypass
+at 16 samples, because a format 2 user waits for the whole read-out latency of
+the user before it (about 700 cycles after M = 16), which no FIFO of a
+reasonable size covers. In the cycle model, 32 or 64 entries take less than
+5 % off the combiner's stall behind four M = 16 symbols.
 
 Cycle figures
 -------------
@@ -362,94 +366,121 @@ Cycle figures
 ``model/bluebottle/deprecoder_schedule.py`` is a cycle model of the
 sequencers. It agrees with the RTL cycle for cycle on every bench case, and
 ``symbol_timing(arrivals)`` gives the slot model the cycle of each symbol's
-last output. With samples offered every two cycles (``ANTENNA_LANES`` = 2) we
-get, in steady state:
+last output. The table gives the steady state with samples offered every two
+cycles (``ANTENNA_LANES`` = 2), measured over ten symbols. The latency runs
+from a symbol's last sample in to its last output, and it grows with the queue
+that builds up at the combiner's pace.
 
-.. list-table:: Sustained rate at the combiner's pace
+.. list-table:: Cycles a symbol at the combiner's pace
    :header-rows: 1
 
    * - M
      - N
      - Budget 2 N
-     - Cycles a symbol
+     - Two banks
      - Ratio to N
-     - Latency, last sample in to last out
+     - Latency
+     - Three banks
+     - Ratio to N
    * - 1
      - 12
      - 24
      - 24.0
      - 2.00
      - 84
+     - 24.0
+     - 2.00
    * - 2
      - 24
      - 48
      - 48.0
      - 2.00
      - 342
+     - 48.0
+     - 2.00
    * - 3
      - 36
      - 72
      - 72.0
      - 2.00
      - 507
+     - 72.0
+     - 2.00
    * - 4
      - 48
      - 96
      - 96.0
      - 2.00
      - 374
+     - 96.0
+     - 2.00
    * - 5
      - 60
      - 120
      - 120.0
      - 2.00
      - 552
+     - 120.0
+     - 2.00
    * - 6
      - 72
      - 144
      - 144.0
      - 2.00
      - 691
+     - 144.0
+     - 2.00
    * - 8
      - 96
      - 192
      - 192.0
      - 2.00
      - 799
+     - 192.0
+     - 2.00
    * - 9
      - 108
      - 216
      - 240.6
      - 2.23
      - 935
+     - 216.0
+     - 2.00
    * - 10
      - 120
      - 240
      - 255.5
      - 2.13
      - 981
+     - 240.0
+     - 2.00
    * - 12
      - 144
      - 288
      - 312.9
      - 2.17
      - 843
+     - 289.3
+     - 2.01
    * - 15
      - 180
      - 360
      - 421.7
      - 2.34
      - 688
+     - 386.5
+     - 2.15
    * - 16
      - 192
      - 384
      - 435.3
      - 2.27
      - 696
+     - 392.8
+     - 2.05
 
-Format 4 takes 24 cycles a symbol with a latency of 84 cycles for both cover
-lengths. Latencies grow with the queue that builds up at the combiner's pace,
-and the first symbol of a user leaves sooner.
+Format 4 takes 24 cycles a symbol with a latency of 85 cycles (SF = 2) or 83
+cycles (SF = 4).
 
 We chose the write-back through an address map over an LLR reorder buffer
 after the demapper, because it reads each word once and needs no second

@@ -138,6 +138,7 @@ that ``soft_buffer_level`` is always the pointer difference.
      - 128 one-PRB format 2 users
      - pass
 
-A corrupted beat in the vectors was reported as an error. Synthesis of the
+A corrupted beat in the vectors was reported as an error. The bench also passes in
+four-state simulation and from random register contents at power-up. Synthesis of the
 unit alone on the slow RVT libraries gives about 1,070 cells (260 registers)
 besides the macro and meets 1.0 GHz by the synthesis estimate.
