@@ -510,11 +510,11 @@ module channel_estimator
   logic [1:0]                                     power_clear;
 
   for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
-    logic [2:0]  antenna;
+    logic [1:0]  antenna;
     logic [31:0] received;
 
-    assign antenna = 3'(issue_step) * 3'(ANTENNA_LANES) + 3'(lane);
-    assign received = buffer_head[{antenna[1:0], 5'd0} +: 32];
+    assign antenna = 2'(issue_step * 2'(ANTENNA_LANES) + 2'(lane));
+    assign received = buffer_head[{antenna, 5'd0} +: 32];
 
     channel_estimator_lane #(
       .STEPS (STEPS)
