@@ -137,6 +137,13 @@ that ``soft_buffer_level`` is always the pointer difference.
    * - small_users
      - 128 one-PRB format 2 users
      - pass
+   * - chain
+     - demapper and ``llr_output`` together, model symbols in, ``llr_tready``
+       at 50%
+     - pass
+   * - chain_full_rate
+     - the same with ``llr_tready`` always high
+     - pass
 
 A corrupted beat in the vectors was reported as an error. The bench also passes in
 four-state simulation and from random register contents at power-up. Synthesis of the
