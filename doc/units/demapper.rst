@@ -126,7 +126,7 @@ context_valid | symbol_valid``.
 
 * Planner (``demapper_planner.sv``). It takes a context as soon as it is free,
   walks the user's symbols to find the sets and their capacities, divides the
-  shared set's part 1 symbols by its symbol count one quotient bit a cycle,
+  split set's part 1 symbols by its symbol count one quotient bit a cycle,
   computes the word counts, reserves the run and writes the headers. A plan
   takes 13 cycles for a one-symbol format 2 user and up to 34 for a 14-symbol
   format 3 user, and it overlaps the previous user's stream.
