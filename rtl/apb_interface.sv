@@ -52,6 +52,8 @@ module apb_interface (
   logic          slot_done_take;
   logic          gated_clk;
   logic          clock_enable;
+  logic          ready_register;
+  logic          irq_register;
 
   // SYNCHRONIZERS
   // These run on the free pclk so that a crossing is seen while the gate is
@@ -125,7 +127,7 @@ module apb_interface (
     if (apb_reset) begin
       access_state <= ACCESS_IDLE;
       request <= 1'b0;
-      apb_pready <= 1'b0;
+      ready_register <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
@@ -139,7 +141,7 @@ module apb_interface (
         ACCESS_DECODE: begin
           if (local_access) begin
             access_state <= ACCESS_RESPOND;
-            apb_pready <= 1'b1;
+            ready_register <= 1'b1;
             if (!request_write && request_address == IRQ_STATUS_ADDRESS) begin
               apb_prdata <= {31'b0, irq_status};
             end
@@ -148,7 +150,7 @@ module apb_interface (
             end
           end else if (settled && !core_ready) begin
             access_state <= ACCESS_RESPOND;
-            apb_pready <= 1'b1;
+            ready_register <= 1'b1;
             apb_pslverr <= 1'b1;
           end else if (settled && !acknowledge_synced) begin
             access_state <= ACCESS_REQUEST;
@@ -163,12 +165,12 @@ module apb_interface (
           if (!core_ready) begin
             access_state <= ACCESS_RESPOND;
             request <= 1'b0;
-            apb_pready <= 1'b1;
+            ready_register <= 1'b1;
             apb_pslverr <= 1'b1;
           end else if (acknowledge_synced) begin
             access_state <= ACCESS_RESPOND;
             request <= 1'b0;
-            apb_pready <= 1'b1;
+            ready_register <= 1'b1;
             apb_pslverr <= response_error;
             apb_prdata <= response_error ? 32'b0 : response_read_data;
           end
@@ -176,7 +178,7 @@ module apb_interface (
 
         ACCESS_RESPOND: begin
           access_state <= ACCESS_IDLE;
-          apb_pready <= 1'b0;
+          ready_register <= 1'b0;
           apb_pslverr <= 1'b0;
           apb_prdata <= '0;
         end
@@ -187,6 +189,12 @@ module apb_interface (
       endcase
     end
   end
+
+  // RESET MASK
+  // The registers clear one edge after the synchronized reset rises, so the
+  // two outputs are masked with it to be low from the reset's first cycle.
+  assign apb_pready = ready_register && !apb_reset;
+  assign irq_slot_done = irq_register && !apb_reset;
 
   // INTERRUPT REGISTERS
   assign slot_done_take = slot_done_synced && !slot_done_acknowledge;
@@ -209,12 +217,12 @@ module apb_interface (
     if (apb_reset) begin
       irq_status <= 1'b0;
       irq_enable <= 1'b0;
-      irq_slot_done <= 1'b0;
+      irq_register <= 1'b0;
       slot_done_acknowledge <= 1'b0;
     end else begin
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
-      irq_slot_done <= irq_status_next && irq_enable_next;
+      irq_register <= irq_status_next && irq_enable_next;
       if (slot_done_take) begin
         slot_done_acknowledge <= 1'b1;
       end else if (!slot_done_synced) begin

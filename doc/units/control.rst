@@ -227,6 +227,12 @@ sequencer idle. The descriptor SRAM keeps its contents. An APB reset clears
 low. ``irq_slot_done`` is a register loaded with ``IRQ_STATUS`` AND
 ``IRQ_ENABLE``, one ``pclk`` cycle behind them.
 
+A synchronous reset behind the pin synchronizer clears a register on the
+third edge after the pin falls, one edge after the synchronized reset rises.
+The ports must be low from the second edge, so ``apb_pready`` and
+``irq_slot_done`` are their registers masked with the synchronized APB reset,
+as ``re_tready`` is the inverse of the core reset.
+
 Size
 ----
 

@@ -162,6 +162,23 @@ module control_tb;
     end
   endtask
 
+  // RESET MIRRORS
+  // The pin synchronizers again, so that the APB ports are judged from the pin
+  logic apb_mirror_first = 1'b0;
+  logic apb_mirror_second = 1'b0;
+
+  always @(posedge pclk) begin
+    apb_mirror_first <= presetn;
+    apb_mirror_second <= apb_mirror_first;
+  end
+
+  always @(negedge pclk) begin
+    if (!apb_mirror_second) begin
+      check(!apb_pready, "apb_pready high with the APB side in reset");
+      check(!irq_slot_done, "irq_slot_done high with the APB side in reset");
+    end
+  end
+
   // EXECUTION MONITOR
   // Every access that the core executes must be the one the bus issued.
   logic        issued_write;
