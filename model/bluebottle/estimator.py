@@ -1,5 +1,3 @@
-"""Channel estimator: per-PRB, per-hop estimates and per-antenna noise from the DMRS."""
-
 from dataclasses import dataclass
 
 from . import descriptor as dsc

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the channel estimator's bench cases from the Python model."""
-
 import argparse
 import math
 import pathlib
@@ -173,7 +171,7 @@ def fill_random(generator, limit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the channel estimator's bench cases from the model.")
     parser.parse_args()
     generator = random.Random(2026)
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds the bench at both lane counts and runs every case.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -20,10 +19,11 @@ sources=(
   "$root/tests/units/channel_estimator/channel_estimator_tb.sv"
 )
 
+# Every register starts from a random value
 for lanes in 2 1; do
   out=$build/lanes$lanes
   mkdir -p "$out"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
     --top-module channel_estimator_tb -GANTENNA_LANES=$lanes \
     --Mdir "$out" -o channel_estimator_tb "${sources[@]}" > "$out/build.log" 2>&1 \
     || { cat "$out/build.log"; exit 1; }
@@ -33,13 +33,15 @@ status=0
 for lanes in 2 1; do
   for folder in "$cases"/*/; do
     for seed in $seeds; do
-      "$build/lanes$lanes/channel_estimator_tb" +case="${folder%/}" +seed=$seed || status=1
+      "$build/lanes$lanes/channel_estimator_tb" +case="${folder%/}" +seed=$seed \
+        +verilator+rand+reset+2 +verilator+seed+$seed || status=1
     done
   done
 
   # Reset in mid-traffic, then the whole case again
   for reset_at in 37 700; do
-    "$build/lanes$lanes/channel_estimator_tb" +case="$cases/mixed" +seed=3 +reset_at=$reset_at || status=1
+    "$build/lanes$lanes/channel_estimator_tb" +case="$cases/mixed" +seed=3 +reset_at=$reset_at \
+      +verilator+rand+reset+2 +verilator+seed+3 || status=1
   done
 done
 exit $status
