@@ -515,12 +515,51 @@ For ``back_to_back`` and the sustained cases ``check_timing.py`` compares the
 RTL's input stalls and output cycles with the cycle model and fails beyond 5 %
 of the run.
 
+Area
+----
+
+We synthesized ``deprecoder`` on its own, with the SRAMs and the clock-gate
+cell as black boxes, and mapped it to the RVT cells of the slow-corner library
+without timing constraints. The counts are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Flops
+   * - butterfly datapath (three twiddle tables of about 900 cells each)
+     - 36,300
+     - 2,900
+   * - engine without the butterfly: register file of two banks, sequencers
+     - 40,800
+     - 2,460
+   * - intake, read-out, FIFOs, records, arbitration
+     - 13,900
+     - 2,150
+   * - total
+     - 91,000
+     - 7,500
+
+The register file is 2,048 flops, and its nine ports (five butterfly reads and
+writes, two words of loads and two words of stores a cycle) cost about 34,000
+cells of multiplexers. Three banks would add about 18,000 cells.
+
 Known limits
 ------------
 
+* The unit is about seven times the 12,000 cells planned. The engine reaches
+  2 N only with a butterfly a cycle on up to five lanes and two banks whose
+  loads and stores overlap the butterflies, and the register file's ports
+  dominate. A register file split into small banks that each lane reads on its
+  own, with conflict-free addressing, is the next step to bring it down.
 * For M of 9 and above the engine needs up to 2.34 N cycles a symbol, above
-  the 2 N budget, so the combiner stalls on long users of those sizes. The
-  cycle model shows that a third register-file bank brings every M to 2.15 N
-  or less, and a third bank with a datapath two stages shorter to 2.06 N.
+  the 2 N budget, so the combiner stalls on long users of those sizes. Three
+  banks (``ENGINE_BANKS`` = 3) bring every M to 2.15 N or less, and the cycle
+  model gives 2.06 N for three banks with a datapath two stages shorter.
 * After a long symbol the ring is held until its read-out ends, so short
   users behind M = 16 stall the combiner (765 cycles in ``back_to_back``).
+* The timing of the butterfly's stages has not been checked. The deepest are
+  the twiddle table lookup with its quarter rotation, the final 38-bit sums with
+  rounding and the register-file write, and the 54-bit add of the serial gain
+  multiply.
