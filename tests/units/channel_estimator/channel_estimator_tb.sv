@@ -356,9 +356,13 @@ module channel_estimator_tb;
     end
   end
 
-  // PORTS IN RESET
+  // CONTROL OUTPUTS
+  // Known from the first cycle of reset on, and idle while it lasts.
   always @(posedge clk) begin
-    if (reset && (job_ready || reference_ready || dmrs_start_valid || grid_read_valid || handoff_valid)) begin
+    if ($isunknown({job_ready, reference_ready, dmrs_start_valid, grid_read_valid, handoff_valid})) begin
+      $display("ERROR: a control output is unknown");
+      errors++;
+    end else if (reset && (job_ready || reference_ready || dmrs_start_valid || grid_read_valid || handoff_valid)) begin
       $display("ERROR: a port is active in reset");
       errors++;
     end
