@@ -343,5 +343,51 @@ after the first release) and then run the ``mixed`` case again from its first
 job, which the job stand-in offers during reset. The bench also fails if any
 ready or valid output is high during reset.
 
-Every case passes at both lane counts with 25% and 50% stalls. A corrupted
-expected word and a corrupted noise value were each reported by the bench.
+Every case passes at both lane counts with 25% and 50% stalls, with every
+register starting from a random value. The ``mixed``, ``small`` and
+``extreme`` cases with a mid-traffic reset also pass in four-state
+simulation, where the bench checks that no control output is unknown from the
+first cycle of reset on.
+
+A corrupted expected word and a corrupted noise value were each reported by
+the bench, an RTL change that dropped the noise saturation failed the
+``extreme`` case, and a ``handoff_valid`` left ungated by reset was reported
+as unknown in four-state simulation.
+
+Size
+----
+
+Synthesis of the unit alone on the slow libraries, at 1.0 GHz by the
+synthesis estimate, gives these counts. They are estimates before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells, L = 2
+     - Registers, L = 2
+   * - whole unit
+     - 28,500
+     - 5,325
+   * - whole unit at L = 1
+     - 24,400
+     - 4,771
+   * - group stage
+     - 4,350
+     - 1,074
+   * - noise dividers, four
+     - 3,560
+     - 348
+   * - front end, RE buffer, writer queue and records
+     - 7,900
+     - 1,889
+   * - lanes, two
+     - about 12,700
+     - about 2,000
+
+The plan allowed 9,000 cells at L = 2. A lane costs about 4,100 cells, so
+most of the excess is fixed: the 500 bits of the RE buffer and 580 of the
+writer queue that keep format 2 at full rate, three copies of the 128-bit
+descriptor for the job, tail and handoff stages, the group stage's holding
+registers and two users' noise sums, and four dividers fast enough for a
+one-PRB user every 19 cycles.
