@@ -385,8 +385,8 @@ synthesis estimate, gives these counts. They are estimates before placement.
      - about 12,700
      - about 2,000
 
-The plan allowed 9,000 cells at L = 2. A lane costs about 4,100 cells, so
-most of the excess is fixed: the 500 bits of the RE buffer and 580 of the
+The plan allowed 9,000 cells at L = 2. The second lane adds about 4,100
+cells, so most of the excess is in the parts that do not scale with L: the 500 bits of the RE buffer and 580 of the
 writer queue that keep format 2 at full rate, three copies of the 128-bit
 descriptor for the job, tail and handoff stages, the group stage's holding
 registers and two users' noise sums, and four dividers fast enough for a
