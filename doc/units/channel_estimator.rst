@@ -150,9 +150,9 @@ formats 3 and 4), so returning data never finds the buffer full.
 Arithmetic
 ----------
 
-Each symbol is a PRB-symbol group of ``n_s`` DMRS REs (4 for format 2, 12 for
-formats 3 and 4). A hop holds ``k`` DMRS symbols (1, 2 or 4), and the group
-size of a PRB in a hop is ``n = k n_s``. Everything below is per antenna. All
+Each PRB of each DMRS symbol forms a group of ``n_s`` DMRS REs (4 for format
+2, 12 for formats 3 and 4). A hop holds ``k`` DMRS symbols (1, 2 or 4), so a
+PRB has ``n = k n_s`` DMRS REs in a hop. Everything below is per antenna. All
 divisions are floor divisions.
 
 .. list-table::
@@ -203,16 +203,17 @@ to ``[-3 2^15, 3 2^15 - 1]``, offset by ``3 2^15`` to ``u``, and
 ``floor(u / 3)`` is taken as ``(u * 174763) >> 19``, which is exact for every
 ``u`` below ``3 2^16``. The share is that quotient minus ``2^15``.
 
-``R / (n_s - 1)`` is the sum of ``|x - mean|^2`` over each group, so the noise
-is the unbiased residual variance of the products about their PRB-symbol
-means, in received units squared, per complex RE.
+``R / n_s`` is the sum of ``|x - mean|^2`` over all groups, each about its
+own mean, and a group has ``n_s - 1`` degrees of freedom. The noise is
+therefore the unbiased residual variance of the scaled products about their
+PRB-symbol means, in received units squared, per complex RE.
 
 We chose PRB-symbol groups for the noise and per-symbol shares for the
 estimate because a hop's DMRS symbols are read one after the other, and
 holding 36-bit sums of 16 PRBs and four antennas across symbols would take
-about 4,600 flops. The estimate SRAM holds the running ``H`` instead. Where a hop has more
-than one DMRS symbol, ``H`` can differ from the rounded hop mean by up to
-``k / 2`` LSB.
+about 4,600 flops. The estimate SRAM holds the running ``H`` instead. Where a
+hop has more than one DMRS symbol, ``H`` can differ from the rounded hop mean
+by up to ``k / 2`` LSB.
 
 Estimate memory
 ---------------
