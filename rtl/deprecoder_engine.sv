@@ -21,9 +21,10 @@ module deprecoder_engine #(
   output logic             busy
 );
 
-  localparam int ENTRIES = 32;
+  localparam int SUB_BANKS = 5;
+  localparam int SUB_ENTRIES = 7;
   localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
-  localparam int ADDRESS_WIDTH = BANK_BITS + 5;
+  localparam int ADDRESS_WIDTH = BANK_BITS + 6;
 
   localparam logic [2:0] BANK_EMPTY = 3'd0;
   localparam logic [2:0] BANK_LOADING = 3'd1;
@@ -54,30 +55,55 @@ module deprecoder_engine #(
   function automatic logic [2:0] column_pairs(input logic [4:0] prb_count);
     case (prb_count)
       5'd1, 5'd2: return 3'd6;
-      5'd3, 5'd4, 5'd5: return 3'd3;
-      5'd6, 5'd8: return 3'd2;
+      5'd3: return 3'd3;
+      5'd4, 5'd5, 5'd6, 5'd8: return 3'd2;
       default: return 3'd1;
     endcase
   endfunction
 
+  // Distance between the columns of a first-pass batch. It is 2 or 3 modulo 5,
+  // so the four samples of a load fall in four different sub-banks.
+  function automatic logic [5:0] column_stride(input logic [4:0] prb_count);
+    case (prb_count)
+      5'd2: return 6'd2;
+      5'd3: return 6'd3;
+      5'd4, 5'd5, 5'd6: return 6'd7;
+      5'd8: return 6'd8;
+      5'd15, 5'd16: return 6'd17;
+      default: return 6'd12;
+    endcase
+  endfunction
+
+  // Entry e of a bank lives in sub-bank e mod 5 at row e div 5. Every butterfly
+  // reads points spaced 1 or Q apart, Q below 5, so its lanes never share a sub-bank.
+  function automatic logic [2:0] sub_bank(input logic [5:0] entry);
+    return 3'(entry % 6'd5);
+  endfunction
+
+  function automatic logic [2:0] sub_row(input logic [5:0] entry);
+    return 3'(entry / 6'd5);
+  endfunction
+
   // Register-file position of output k of a two-stage DFT: Q (k mod P) + k div P
-  function automatic logic [4:0] position(input logic [2:0] first, input logic [2:0] second,
+  function automatic logic [5:0] position(input logic [2:0] first, input logic [2:0] second,
                                           input logic [3:0] index);
-    logic [4:0] wide;
-    logic [4:0] factor;
-    wide = 5'(index);
-    factor = 5'(second);
+    logic [5:0] wide;
+    logic [5:0] factor;
+    wide = 6'(index);
+    factor = 6'(second);
     case (first)
-      3'd2: return factor * (wide % 5'd2) + wide / 5'd2;
-      3'd3: return factor * (wide % 5'd3) + wide / 5'd3;
-      3'd4: return factor * (wide % 5'd4) + wide / 5'd4;
-      3'd5: return factor * (wide % 5'd5) + wide / 5'd5;
+      3'd2: return factor * (wide % 6'd2) + wide / 6'd2;
+      3'd3: return factor * (wide % 6'd3) + wide / 6'd3;
+      3'd4: return factor * (wide % 6'd4) + wide / 6'd4;
+      3'd5: return factor * (wide % 6'd5) + wide / 6'd5;
       default: return wide;
     endcase
   endfunction
 
   // REGISTER FILE
-  logic [31:0] register_file [BANKS][ENTRIES];
+  // Each bank is five sub-banks of seven samples, each with one read and one
+  // write port on either side, joined to the lanes by crossbars.
+  logic [31:0] register_file [BANKS][SUB_BANKS][SUB_ENTRIES];
 
   // BANK STATE
   logic [BANKS-1:0][2:0] bank_state;
@@ -134,9 +160,10 @@ module deprecoder_engine #(
   port_state_t port_state;
   logic [3:0]  step_row;       // row pair within a column pair, or word of a row
   logic [2:0]  step_pair;      // column pair within the batch
-  logic [4:0]  step_vector_base;
+  logic [5:0]  step_vector_base;
   logic [6:0]  port_base;
   logic [4:0]  port_prb_count;
+  logic [5:0]  port_stride;
   logic        port_second_pass;
   logic [2:0]  port_index;
   logic [2:0]  port_pairs;
@@ -186,7 +213,15 @@ module deprecoder_engine #(
     end
   end
 
-  assign ram_request = step_macros & ~step_moved;
+  // Two store words whose samples share a sub-bank go out one after the other
+  logic store_conflict;
+
+  always_comb begin
+    ram_request = step_macros & ~step_moved;
+    if (port_state == PORT_STORE && store_conflict && !step_moved[0]) begin
+      ram_request[1] = 1'b0;
+    end
+  end
   assign step_granted = ram_request & ram_grant;
   assign step_complete = port_state != PORT_IDLE && (step_macros & ~(step_moved | step_granted)) == 2'b00;
 
@@ -201,36 +236,64 @@ module deprecoder_engine #(
   end
 
   // Store data: a row pair of two columns, or two output pairs of a row pair
-  logic [3:0][4:0] store_entry;
+  logic [3:0][5:0] store_entry;
 
   always_comb begin
-    logic [4:0] first_row;
-    logic [4:0] second_row;
+    logic [5:0] first_row;
+    logic [5:0] second_row;
     if (port_second_pass) begin
       first_row = position(3'd3, 3'd4, {step_row[2:0], 1'b0});
       second_row = position(3'd3, 3'd4, {step_row[2:0], 1'b1});
       store_entry[0] = first_row;
-      store_entry[1] = first_row + 5'd12;
+      store_entry[1] = first_row + 6'd12;
       store_entry[2] = second_row;
-      store_entry[3] = second_row + 5'd12;
+      store_entry[3] = second_row + 6'd12;
     end else begin
       first_row = position(port_first, port_second, {step_row[2:0], 1'b0});
       second_row = position(port_first, port_second, {step_row[2:0], 1'b1});
       store_entry[0] = step_vector_base + first_row;
-      store_entry[1] = step_vector_base + 5'(port_prb_count) + first_row;
+      store_entry[1] = step_vector_base + port_stride + first_row;
       store_entry[2] = step_vector_base + second_row;
-      store_entry[3] = step_vector_base + 5'(port_prb_count) + second_row;
+      store_entry[3] = step_vector_base + port_stride + second_row;
     end
   end
 
   always_comb begin
-    ram_write_data[0] = {register_file[store_bank][store_entry[1]], register_file[store_bank][store_entry[0]]};
-    ram_write_data[1] = {register_file[store_bank][store_entry[3]], register_file[store_bank][store_entry[2]]};
+    store_conflict = 1'b0;
+    for (int first = 0; first < 2; first++) begin
+      for (int second = 2; second < 4; second++) begin
+        if (sub_bank(store_entry[first]) == sub_bank(store_entry[second])) begin
+          store_conflict = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Store reads, one per sub-bank
+  logic [SUB_BANKS-1:0][2:0]  store_row;
+  logic [SUB_BANKS-1:0][31:0] store_sample;
+  logic [3:0][31:0]           store_data;
+
+  always_comb begin
+    store_row = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (ram_request[entry / 2]) begin
+        store_row[sub_bank(store_entry[entry])] = sub_row(store_entry[entry]);
+      end
+    end
+    for (int sub = 0; sub < SUB_BANKS; sub++) begin
+      store_sample[sub] = register_file[store_bank][sub][store_row[sub]];
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      store_data[entry] = store_sample[sub_bank(store_entry[entry])];
+    end
+    ram_write_data[0] = {store_data[1], store_data[0]};
+    ram_write_data[1] = {store_data[3], store_data[2]};
   end
 
   // Load return, one cycle after the read
   logic [1:0]           return_valid;
-  logic [3:0][4:0]      return_entry;
+  logic [3:0][5:0]      return_entry;
   logic [BANK_BITS-1:0] return_bank;
   logic                 return_final;
 
@@ -247,15 +310,15 @@ module deprecoder_engine #(
   always_ff @(posedge clk) begin
     return_bank <= load_bank;
     if (port_second_pass) begin
-      return_entry[0] <= 5'({step_row, 1'b0});
-      return_entry[1] <= 5'({step_row, 1'b1});
-      return_entry[2] <= 5'({step_row, 1'b0}) + 5'd12;
-      return_entry[3] <= 5'({step_row, 1'b1}) + 5'd12;
+      return_entry[0] <= 6'({step_row, 1'b0});
+      return_entry[1] <= 6'({step_row, 1'b1});
+      return_entry[2] <= 6'({step_row, 1'b0}) + 6'd12;
+      return_entry[3] <= 6'({step_row, 1'b1}) + 6'd12;
     end else begin
-      return_entry[0] <= step_vector_base + 5'({step_row, 1'b0});
-      return_entry[1] <= step_vector_base + 5'(port_prb_count) + 5'({step_row, 1'b0});
-      return_entry[2] <= step_vector_base + 5'({step_row, 1'b1});
-      return_entry[3] <= step_vector_base + 5'(port_prb_count) + 5'({step_row, 1'b1});
+      return_entry[0] <= step_vector_base + 6'({step_row, 1'b0});
+      return_entry[1] <= step_vector_base + port_stride + 6'({step_row, 1'b0});
+      return_entry[2] <= step_vector_base + 6'({step_row, 1'b1});
+      return_entry[3] <= step_vector_base + port_stride + 6'({step_row, 1'b1});
     end
   end
 
@@ -318,7 +381,7 @@ module deprecoder_engine #(
             end else if (step_row == port_rows - 4'd1) begin
               step_row <= '0;
               step_pair <= step_pair + 3'd1;
-              step_vector_base <= step_vector_base + 5'({port_prb_count, 1'b0});
+              step_vector_base <= step_vector_base + {port_stride[4:0], 1'b0};
             end else begin
               step_row <= step_row + 4'd1;
             end
@@ -337,6 +400,7 @@ module deprecoder_engine #(
         port_second_pass <= bank_second_pass[store_bank];
         port_index <= bank_index[store_bank];
         port_pairs <= column_pairs(bank_prb_count[store_bank]);
+        port_stride <= column_stride(bank_prb_count[store_bank]);
         port_rows <= 4'((bank_prb_count[store_bank] + 5'd1) >> 1);
         port_last <= bank_last[store_bank];
       end else begin
@@ -345,6 +409,7 @@ module deprecoder_engine #(
         port_second_pass <= next_second_pass;
         port_index <= next_index;
         port_pairs <= next_pairs;
+        port_stride <= column_stride(next_prb_count);
         port_rows <= next_rows;
         port_last <= next_last;
       end
@@ -383,11 +448,11 @@ module deprecoder_engine #(
   logic [2:0]     compute_second;       // radix of stage B
   logic [3:0]     compute_vectors;
   logic [2:0]     compute_row_pair;
-  logic [4:0]     vector_stride;
+  logic [5:0]     vector_stride;
   logic [3:0]     vector;
-  logic [4:0]     vector_base;
+  logic [5:0]     vector_base;
   logic [2:0]     butterfly;
-  logic [4:0]     butterfly_offset;     // j in stage A, Q j in stage B
+  logic [5:0]     butterfly_offset;     // j in stage A, Q j in stage B
   logic [7:0]     twiddle_step;
   logic [7:0]     twiddle_offset;
   logic [7:0]     twiddle_increment;
@@ -482,7 +547,7 @@ module deprecoder_engine #(
       compute_second <= bank_second_pass[compute_bank] ? 3'd4 : radix_second(bank_prb_count[compute_bank]);
       compute_vectors <= bank_vectors[compute_bank];
       compute_row_pair <= bank_index[compute_bank];
-      vector_stride <= bank_second_pass[compute_bank] ? 5'd12 : bank_prb_count[compute_bank];
+      vector_stride <= bank_second_pass[compute_bank] ? 6'd12 : column_stride(bank_prb_count[compute_bank]);
       vector_base <= '0;
       butterfly_offset <= '0;
       twiddle_offset <= '0;
@@ -492,7 +557,7 @@ module deprecoder_engine #(
         twiddle_offset <= '0;
         vector_base <= issue_last_vector ? '0 : vector_base + vector_stride;
       end else begin
-        butterfly_offset <= butterfly_offset + (compute_state == COMPUTE_FIRST ? 5'd1 : 5'(compute_second));
+        butterfly_offset <= butterfly_offset + (compute_state == COMPUTE_FIRST ? 6'd1 : 6'(compute_second));
         twiddle_offset <= twiddle_offset + twiddle_increment;
       end
     end
@@ -528,17 +593,45 @@ module deprecoder_engine #(
   logic [4:0][ADDRESS_WIDTH-1:0] issue_address;
   logic [TAG_WIDTH-1:0]          issue_tag;
   logic                          shift_lanes;
-  logic [4:0][4:0]               lane_entry;
+  logic [4:0][5:0]               lane_entry;
+  logic [4:0][5:0]               read_entry;
+  logic [4:0]                    lane_active;
+  logic [SUB_BANKS-1:0][2:0]     compute_row;
+  logic [SUB_BANKS-1:0][31:0]    compute_sample;
 
   assign shift_lanes = compute_second_pass && compute_state == COMPUTE_FIRST;
 
   always_comb begin
     for (int lane = 0; lane < 5; lane++) begin
       if (compute_state == COMPUTE_FIRST) begin
-        lane_entry[lane] = vector_base + 5'(compute_second * 3'(lane)) + butterfly_offset;
+        lane_entry[lane] = vector_base + 6'(compute_second * 3'(lane)) + butterfly_offset;
       end else begin
-        lane_entry[lane] = vector_base + 5'(lane) + butterfly_offset;
+        lane_entry[lane] = vector_base + 6'(lane) + butterfly_offset;
       end
+    end
+  end
+
+  // Compute reads: each lane's sub-bank row, then the crossbar back to the lanes
+  always_comb begin
+    logic [2:0] radix_now;
+    radix_now = compute_state == COMPUTE_FIRST ? compute_first : compute_second;
+    for (int lane = 0; lane < 5; lane++) begin
+      if (shift_lanes) begin
+        read_entry[lane] = lane > 0 ? lane_entry[lane - 1] : lane_entry[0];
+        lane_active[lane] = lane > 0 && lane < 4;
+      end else begin
+        read_entry[lane] = lane_entry[lane];
+        lane_active[lane] = 3'(lane) < radix_now;
+      end
+    end
+    compute_row = '0;
+    for (int lane = 0; lane < 5; lane++) begin
+      if (lane_active[lane]) begin
+        compute_row[sub_bank(read_entry[lane])] = sub_row(read_entry[lane]);
+      end
+    end
+    for (int sub = 0; sub < SUB_BANKS; sub++) begin
+      compute_sample[sub] = register_file[compute_bank][sub][compute_row[sub]];
     end
   end
 
@@ -559,11 +652,7 @@ module deprecoder_engine #(
                  && (compute_state == COMPUTE_SECOND || !stage_b_follows);
     for (int lane = 0; lane < 5; lane++) begin
       issue_address[lane] <= {compute_bank, lane_entry[lane]};
-      if (shift_lanes && lane > 0) begin
-        issue_data[lane] <= register_file[compute_bank][lane_entry[lane - 1]];
-      end else begin
-        issue_data[lane] <= register_file[compute_bank][lane_entry[lane]];
-      end
+      issue_data[lane] <= compute_sample[sub_bank(read_entry[lane])];
     end
     for (int lane = 1; lane < 4; lane++) begin
       issue_index[lane] <= 8'(twiddle_step * 8'(shift_lanes ? lane - 1 : lane)) + twiddle_offset;
@@ -590,21 +679,55 @@ module deprecoder_engine #(
   );
 
   // REGISTER FILE WRITES
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      for (int lane = 0; lane < 5; lane++) begin
-        if (result_enable[lane]) begin
-          register_file[result_address[lane][ADDRESS_WIDTH-1:5]][result_address[lane][4:0]] <= result_data[lane];
-        end
+  // Butterfly results and load returns reach each sub-bank through a crossbar,
+  // at most one of each a cycle, and never to the same bank.
+  logic [SUB_BANKS-1:0]       result_write;
+  logic [SUB_BANKS-1:0][2:0]  result_row;
+  logic [SUB_BANKS-1:0][31:0] result_sample;
+  logic [BANK_BITS-1:0]       result_bank;
+  logic [SUB_BANKS-1:0]       return_write;
+  logic [SUB_BANKS-1:0][2:0]  return_row;
+  logic [SUB_BANKS-1:0][31:0] return_sample;
+  logic [3:0][31:0]           return_data;
+
+  assign result_bank = result_address[0][ADDRESS_WIDTH-1:6];
+  assign return_data = {ram_read_data[1][63:32], ram_read_data[1][31:0],
+                        ram_read_data[0][63:32], ram_read_data[0][31:0]};
+
+  always_comb begin
+    result_write = '0;
+    result_row = '0;
+    result_sample = '0;
+    for (int lane = 0; lane < 5; lane++) begin
+      if (result_valid && result_enable[lane]) begin
+        result_write[sub_bank(result_address[lane][5:0])] = 1'b1;
+        result_row[sub_bank(result_address[lane][5:0])] = sub_row(result_address[lane][5:0]);
+        result_sample[sub_bank(result_address[lane][5:0])] = result_data[lane];
       end
     end
-    if (return_valid[0]) begin
-      register_file[return_bank][return_entry[0]] <= ram_read_data[0][31:0];
-      register_file[return_bank][return_entry[1]] <= ram_read_data[0][63:32];
+    return_write = '0;
+    return_row = '0;
+    return_sample = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (return_valid[entry / 2]) begin
+        return_write[sub_bank(return_entry[entry])] = 1'b1;
+        return_row[sub_bank(return_entry[entry])] = sub_row(return_entry[entry]);
+        return_sample[sub_bank(return_entry[entry])] = return_data[entry];
+      end
     end
-    if (return_valid[1]) begin
-      register_file[return_bank][return_entry[2]] <= ram_read_data[1][31:0];
-      register_file[return_bank][return_entry[3]] <= ram_read_data[1][63:32];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int sub = 0; sub < SUB_BANKS; sub++) begin
+        for (int row = 0; row < SUB_ENTRIES; row++) begin
+          if (result_write[sub] && BANK_BITS'(bank) == result_bank && result_row[sub] == 3'(row)) begin
+            register_file[bank][sub][row] <= result_sample[sub];
+          end else if (return_write[sub] && BANK_BITS'(bank) == return_bank && return_row[sub] == 3'(row)) begin
+            register_file[bank][sub][row] <= return_sample[sub];
+          end
+        end
+      end
     end
   end
 
@@ -625,7 +748,7 @@ module deprecoder_engine #(
             && BANK_BITS'(bank) == compute_bank) begin
           bank_state[bank] <= BANK_COMPUTING;
         end
-        if (result_valid && result_tag[1] && BANK_BITS'(bank) == result_address[0][ADDRESS_WIDTH-1:5]) begin
+        if (result_valid && result_tag[1] && BANK_BITS'(bank) == result_bank) begin
           bank_state[bank] <= BANK_DONE;
         end
         if (port_state == PORT_STORE && step_complete && step_final && BANK_BITS'(bank) == store_bank) begin
