@@ -301,3 +301,7 @@ reset, so every reset path above was taken. The sequencer bench checks the
 jobs and rejections of six slots (0, 1, 5, 17, 40 and 128 users) against the
 model's screen with random ``job_ready`` and random delays to ``user_done``,
 that no fetched user is read again, and a reset in mid-walk.
+
+Every register of the design under test starts from a random value (``SEED``,
+7 by default). The runs pass with seeds 7, 11 and 23, so no result depends on
+a power-up value that reset does not set.

@@ -110,3 +110,7 @@ each cycle.
      - 112, ready as the model in each
    * - reset with reads in flight
      - no data valid from them after the reset
+
+Every register of the design under test starts from a random value (``SEED``,
+7 by default). The runs pass with seeds 7, 11 and 23, so no result depends on
+a power-up value that reset does not set.

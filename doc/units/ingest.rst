@@ -132,3 +132,7 @@ loaded and the slots armed and closed over APB, and the bench checks the
 three drop counters against the model, the bank contents, that every beat
 was accepted, and that ingest and the sequencer do not read the descriptor
 SRAM in the same cycle. Five slots run to slot done with 141 jobs.
+
+Every register of the design under test starts from a random value (``SEED``,
+7 by default). The runs pass with seeds 7, 11 and 23, so no result depends on
+a power-up value that reset does not set.

@@ -163,9 +163,11 @@ module control_tb;
   endtask
 
   // RESET MIRRORS
-  // The pin synchronizers again, so that the APB ports are judged from the pin
-  logic apb_mirror_first = 1'b0;
-  logic apb_mirror_second = 1'b0;
+  // The pin synchronizers again, so that the APB ports are judged from the pin.
+  // They start as out of reset, so no check is made before the power-up
+  // reset has passed both stages.
+  logic apb_mirror_first = 1'b1;
+  logic apb_mirror_second = 1'b1;
 
   always @(posedge pclk) begin
     apb_mirror_first <= presetn;

@@ -11,17 +11,17 @@ verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM
   $rtl "$root/tests/units/control/clock_gate_cell.sv"
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module apb_interface \
   $rtl "$root/tests/units/control/clock_gate_cell.sv"
-verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module control_tb -Mdir "$build" \
+verilator --binary --timing -j 2 -Wno-fatal --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module control_tb -Mdir "$build" \
   $rtl "$root/tests/units/control/clock_gate_cell.sv" "$root/tests/units/control/control_tb.sv" > "$build/build.log"
-"$build/Vcontrol_tb" +vectors="$vectors" | tee "$build/run.log"
+"$build/Vcontrol_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-7} +vectors="$vectors" | tee "$build/run.log"
 grep -q "^PASS" "$build/run.log"
 
 # Slot sequencer
 sequencer_vectors=${SEQUENCER_VECTORS:-$root/tests/cases/control/sequencer.txt}
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module slot_sequencer \
   "$root/rtl/bluebottle_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/slot_sequencer.sv" "$root/tests/units/control/clock_gate_cell.sv"
-verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module sequencer_tb -Mdir "$build/sequencer" \
+verilator --binary --timing -j 2 -Wno-fatal --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module sequencer_tb -Mdir "$build/sequencer" \
   "$root/rtl/bluebottle_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/slot_sequencer.sv" \
   "$root/tests/units/control/clock_gate_cell.sv" "$root/tests/units/control/sequencer_tb.sv" > "$build/sequencer_build.log"
-"$build/sequencer/Vsequencer_tb" +vectors="$sequencer_vectors" | tee "$build/sequencer_run.log"
+"$build/sequencer/Vsequencer_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-7} +vectors="$sequencer_vectors" | tee "$build/sequencer_run.log"
 grep -q "^PASS" "$build/sequencer_run.log"
