@@ -105,7 +105,6 @@ module bluebottle_pucch
   logic        slot_done;
   logic [7:0]  user_count;
   logic [7:0]  slot_number;
-  logic        counter_clear;
   logic        ingest_close;
   logic        drop_unarmed;
   logic        drop_user;
@@ -142,7 +141,6 @@ module bluebottle_pucch
     .slot_done                         (slot_done),
     .user_count                        (user_count),
     .slot_number                       (slot_number),
-    .counter_clear                     (counter_clear),
     .ingest_close                      (ingest_close),
     .drop_unarmed                      (drop_unarmed),
     .drop_user                         (drop_user),

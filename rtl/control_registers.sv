@@ -26,7 +26,6 @@ module control_registers
   input  logic        slot_done,
   output logic [7:0]  user_count,
   output logic [7:0]  slot_number,
-  output logic        counter_clear,
 
   // STATUS INPUTS
   input  logic        ingest_close,
@@ -260,7 +259,6 @@ module control_registers
     end
   end
 
-  assign counter_clear = counter_clear_write;
 
   // RANGE CHECK
   descriptor_word0_t commit_word0;
