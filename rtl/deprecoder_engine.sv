@@ -213,15 +213,7 @@ module deprecoder_engine #(
     end
   end
 
-  // Two store words whose samples share a sub-bank go out one after the other
-  logic store_conflict;
-
-  always_comb begin
-    ram_request = step_macros & ~step_moved;
-    if (port_state == PORT_STORE && store_conflict && !step_moved[0]) begin
-      ram_request[1] = 1'b0;
-    end
-  end
+  assign ram_request = step_macros & ~step_moved;
   assign step_granted = ram_request & ram_grant;
   assign step_complete = port_state != PORT_IDLE && (step_macros & ~(step_moved | step_granted)) == 2'b00;
 
@@ -258,34 +250,24 @@ module deprecoder_engine #(
     end
   end
 
-  always_comb begin
-    store_conflict = 1'b0;
-    for (int first = 0; first < 2; first++) begin
-      for (int second = 2; second < 4; second++) begin
-        if (sub_bank(store_entry[first]) == sub_bank(store_entry[second])) begin
-          store_conflict = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Store reads, one per sub-bank
-  logic [SUB_BANKS-1:0][2:0]  store_row;
-  logic [SUB_BANKS-1:0][31:0] store_sample;
-  logic [3:0][31:0]           store_data;
+  // Store reads: each sub-bank has one read port for each macro's word, because
+  // the two words of a step may share a sub-bank
+  logic [1:0][SUB_BANKS-1:0][2:0]  store_row;
+  logic [1:0][SUB_BANKS-1:0][31:0] store_sample;
+  logic [3:0][31:0]                store_data;
 
   always_comb begin
     store_row = '0;
     for (int entry = 0; entry < 4; entry++) begin
-      if (ram_request[entry / 2]) begin
-        store_row[sub_bank(store_entry[entry])] = sub_row(store_entry[entry]);
+      store_row[entry / 2][sub_bank(store_entry[entry])] = sub_row(store_entry[entry]);
+    end
+    for (int word = 0; word < 2; word++) begin
+      for (int sub = 0; sub < SUB_BANKS; sub++) begin
+        store_sample[word][sub] = register_file[store_bank][sub][store_row[word][sub]];
       end
     end
-    for (int sub = 0; sub < SUB_BANKS; sub++) begin
-      store_sample[sub] = register_file[store_bank][sub][store_row[sub]];
-    end
     for (int entry = 0; entry < 4; entry++) begin
-      store_data[entry] = store_sample[sub_bank(store_entry[entry])];
+      store_data[entry] = store_sample[entry / 2][sub_bank(store_entry[entry])];
     end
     ram_write_data[0] = {store_data[1], store_data[0]};
     ram_write_data[1] = {store_data[3], store_data[2]};

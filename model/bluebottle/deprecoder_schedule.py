@@ -29,36 +29,6 @@ def column_pairs(prb_count):
     return {1: 6, 2: 6, 3: 3, 4: 2, 5: 2, 6: 2, 8: 2}.get(prb_count, 1)
 
 
-def column_stride(prb_count):
-    """Entries between the columns of a first-pass batch, 2 or 3 modulo 5."""
-    return {2: 2, 3: 3, 4: 7, 5: 7, 6: 7, 8: 8, 15: 17, 16: 17}.get(prb_count, 12)
-
-
-def position(first, second, index):
-    return second * (index % first) + index // first
-
-
-def store_conflicts(prb_count, item):
-    """For each store step, whether its two words share a register-file sub-bank."""
-    second_pass, vectors = item[0] == 2, item[1]
-    conflicts = []
-    if second_pass:
-        stride, first, second = 12, 3, 4
-        steps = [(0, 2 * word) for word in range(6)]
-    else:
-        stride = column_stride(prb_count)
-        first, second = FACTORS[prb_count]
-        steps = [(pair * 2 * stride, 2 * row_pair)
-                 for pair in range(vectors // 2) for row_pair in range((prb_count + 1) // 2)]
-    for base, row in steps:
-        low = base + position(first, second, row)
-        high = base + position(first, second, row + 1)
-        banks_low = {low % 5, (low + stride) % 5}
-        banks_high = {high % 5, (high + stride) % 5}
-        conflicts.append(bool(banks_low & banks_high))
-    return conflicts
-
-
 def batches(prb_count):
     """Engine batches of one symbol: (pass, vectors, words of macro 0, of macro 1, issues of A, of B)."""
     first, second = FACTORS[prb_count]
@@ -257,8 +227,7 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
             if engine.bank_state[engine.store_bank] == "done":
                 bank = engine.store_bank
                 symbol, item, _ = engine.bank_batch[bank]
-                engine.port = ["store", bank, port_steps(prb_of[symbol], item, True), 0,
-                               store_conflicts(prb_of[symbol], item)]
+                engine.port = ["store", bank, port_steps(prb_of[symbol], item, True), 0]
             elif engine.job is not None and engine.bank_state[engine.load_bank] == "empty":
                 symbol, prb_count, items, position = engine.job
                 item = items[position]
@@ -268,20 +237,16 @@ def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
                     bank = engine.load_bank
                     engine.bank_state[bank] = "loading"
                     engine.bank_batch[bank] = (symbol, item, position == len(items) - 1)
-                    engine.port = ["load", bank, port_steps(prb_count, item, False), 0, None]
+                    engine.port = ["load", bank, port_steps(prb_count, item, False), 0]
                     engine.load_bank = (engine.load_bank + 1) % banks
                     if position == len(items) - 1:
                         engine.job = None
                     else:
                         engine.job[3] += 1
         else:
-            kind, bank, steps, index, conflicts = engine.port
-            # each macro's word of a step moves as soon as that macro is free,
-            # but a store's second word waits for its first when they share a sub-bank
-            wanted = steps[index]
-            if kind == "store" and conflicts[index] and wanted & 1:
-                wanted &= 1
-            granted = wanted & ~ports
+            kind, bank, steps, index = engine.port
+            # each macro's word of a step moves as soon as that macro is free
+            granted = steps[index] & ~ports
             ports |= granted
             steps[index] &= ~granted
             if steps[index] == 0:
