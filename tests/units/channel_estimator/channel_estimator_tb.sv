@@ -99,6 +99,9 @@ module channel_estimator_tb;
   int           users_passed = 0;
   int           users_failed = 0;
   int           stall_percent = 25;
+  int           release_wait = 0;
+  int           ahead = 4;
+  int           ring_full_cycles = 0;
 
   task automatic skip_header(input int file);
     string line;
@@ -255,104 +258,112 @@ module channel_estimator_tb;
   assign reference_last = 1'b0;
 
   // COMBINER STAND-IN
-  typedef enum logic [1:0] {
-    COMBINER_WAIT,
-    COMBINER_READ,
-    COMBINER_RELEASE
-  } combiner_state_t;
-
-  combiner_state_t combiner_state = COMBINER_WAIT;
-  int user_index = 0;
-  int word_base = 0;
-  int word_index = 0;
-  int release_delay = 0;
+  // Handoffs are taken up to ahead users before their releases. Each user's
+  // words are read back and checked, then released after release_wait.
+  int   user_index = 0;
+  int   read_user = 0;
+  int   read_word = 0;
+  int   word_bases [$];
+  int   release_times [$];
+  int   released = 0;
+  int   cycle = 0;
   logic read_pending = 1'b0;
-  logic [63:0] read_word;
+  logic [63:0] read_expected;
   logic check_pending = 1'b0;
-  logic [63:0] check_word;
-  logic user_ok;
+  logic [63:0] check_expected;
+  logic user_ok [$];
+  logic read_done;
+
+  assign read_done = read_user < user_index && read_word == expected_word_counts[read_user];
 
   always @(posedge clk) begin
+    cycle <= cycle + 1;
     estimate_read_valid <= 1'b0;
     estimate_release <= 1'b0;
     read_pending <= 1'b0;
     check_pending <= read_pending;
-    check_word <= read_word;
-    if (check_pending && estimate_read_data !== check_word) begin
-      $display("ERROR: user %0d word is %h, expected %h", expected_users[user_index],
-               estimate_read_data, check_word);
-      user_ok <= 1'b0;
+    check_expected <= read_expected;
+    if (check_pending && estimate_read_data !== check_expected) begin
+      $display("ERROR: user %0d word is %h, expected %h", expected_users[read_user], estimate_read_data,
+               check_expected);
+      user_ok[read_user] = 1'b0;
       errors++;
     end
     if (reset) begin
       handoff_ready <= 1'b1;
-      combiner_state <= COMBINER_WAIT;
       user_index <= 0;
-      word_base <= 0;
+      read_user <= 0;
+      read_word <= 0;
+      released <= 0;
       users_passed <= 0;
       users_failed <= 0;
       check_pending <= 1'b0;
+      word_bases.delete();
+      release_times.delete();
+      user_ok.delete();
     end else begin
-      case (combiner_state)
-        COMBINER_WAIT: begin
-          handoff_ready <= !chance(stall_percent);
-          if (chance(stall_percent)) begin
-            estimate_read_valid <= 1'b1;
-            estimate_read_address <= 7'($urandom);
-          end
-          if (handoff_valid && handoff_ready) begin
-            handoff_ready <= 1'b0;
-            user_ok <= 1'b1;
-            if (user_index >= expected_users.size()
-                || handoff_user !== expected_users[user_index]
-                || handoff_estimate_base !== expected_bases[user_index]
-                || handoff_descriptor !== {job_word1[user_index], job_word0[user_index]}) begin
-              $display("ERROR: handoff of user %0d base %0d", handoff_user, handoff_estimate_base);
-              user_ok <= 1'b0;
+      handoff_ready <= !chance(stall_percent) && user_index - released < ahead;
+
+      // Handoff check
+      if (handoff_valid && handoff_ready) begin
+        user_ok.push_back(1'b1);
+        word_bases.push_back(user_index == 0 ? 0 : word_bases[user_index - 1] + expected_word_counts[user_index - 1]);
+        if (user_index >= expected_users.size()
+            || handoff_user !== expected_users[user_index]
+            || handoff_estimate_base !== expected_bases[user_index]
+            || handoff_descriptor !== {job_word1[user_index], job_word0[user_index]}) begin
+          $display("ERROR: handoff of user %0d base %0d", handoff_user, handoff_estimate_base);
+          user_ok[user_index] = 1'b0;
+          errors++;
+        end else begin
+          for (int antenna = 0; antenna < 4; antenna++) begin
+            if (handoff_noise[antenna] !== expected_noise[4 * user_index + antenna]) begin
+              $display("ERROR: user %0d noise %0d is %h, expected %h", handoff_user, antenna,
+                       handoff_noise[antenna], expected_noise[4 * user_index + antenna]);
+              user_ok[user_index] = 1'b0;
               errors++;
-            end else begin
-              for (int antenna = 0; antenna < 4; antenna++) begin
-                if (handoff_noise[antenna] !== expected_noise[4 * user_index + antenna]) begin
-                  $display("ERROR: user %0d noise %0d is %h, expected %h", handoff_user, antenna,
-                           handoff_noise[antenna], expected_noise[4 * user_index + antenna]);
-                  user_ok <= 1'b0;
-                  errors++;
-                end
-              end
             end
-            word_index <= 0;
-            combiner_state <= COMBINER_READ;
           end
         end
-        COMBINER_READ: begin
-          if (word_index == expected_word_counts[user_index]) begin
-            release_delay <= stall_percent == 0 ? 0 : int'($urandom_range(20));
-            combiner_state <= COMBINER_RELEASE;
-          end else if (!chance(stall_percent)) begin
-            estimate_read_valid <= 1'b1;
-            estimate_read_address <= expected_addresses[word_base + word_index];
-            read_word <= expected_words[word_base + word_index];
-            read_pending <= 1'b1;
-            word_index <= word_index + 1;
-          end
+        user_index <= user_index + 1;
+      end
+
+      // Read-back, with random reads of any word while idle
+      if (read_done && !read_pending && !check_pending) begin
+        release_times.push_back(cycle + release_wait + (stall_percent == 0 ? 0 : int'($urandom_range(20))));
+        read_user <= read_user + 1;
+        read_word <= 0;
+      end else if (read_user < user_index && read_word < expected_word_counts[read_user]) begin
+        if (!chance(stall_percent)) begin
+          estimate_read_valid <= 1'b1;
+          estimate_read_address <= expected_addresses[word_bases[read_user] + read_word];
+          read_expected <= expected_words[word_bases[read_user] + read_word];
+          read_pending <= 1'b1;
+          read_word <= read_word + 1;
         end
-        default: begin
-          if (release_delay == 0 && !read_pending && !check_pending) begin
-            estimate_release <= 1'b1;
-            estimate_release_words <= 7'(expected_word_counts[user_index]);
-            if (user_ok) begin
-              users_passed <= users_passed + 1;
-            end else begin
-              users_failed <= users_failed + 1;
-            end
-            word_base <= word_base + expected_word_counts[user_index];
-            user_index <= user_index + 1;
-            combiner_state <= COMBINER_WAIT;
-          end else if (release_delay != 0) begin
-            release_delay <= release_delay - 1;
-          end
+      end else if (chance(stall_percent)) begin
+        estimate_read_valid <= 1'b1;
+        estimate_read_address <= 7'($urandom);
+      end
+
+      // Releases in user order
+      if (released < release_times.size() && cycle >= release_times[released]) begin
+        estimate_release <= 1'b1;
+        estimate_release_words <= 7'(expected_word_counts[released]);
+        if (user_ok[released]) begin
+          users_passed <= users_passed + 1;
+        end else begin
+          users_failed <= users_failed + 1;
         end
-      endcase
+        released <= released + 1;
+      end
+    end
+  end
+
+  // Cycles in which a job waits for estimate words
+  always @(posedge clk) begin
+    if (!reset && job_valid && !job_ready && dut.job_state == 0 && !dut.tail_load) begin
+      ring_full_cycles <= ring_full_cycles + 1;
     end
   end
 
@@ -382,6 +393,8 @@ module channel_estimator_tb;
       seed = 1;
     end
     void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("release_wait=%d", release_wait));
+    void'($value$plusargs("ahead=%d", ahead));
     void'($urandom(seed));
     load_case(folder);
 
@@ -398,13 +411,14 @@ module channel_estimator_tb;
 
     cycles = 0;
     limit = 400000;
-    while (user_index < expected_users.size() && cycles < limit) begin
+    while (released < expected_users.size() && cycles < limit) begin
       @(posedge clk);
       cycles++;
     end
     repeat (4) @(posedge clk);
     if (cycles >= limit) begin
-      $display("ERROR: timeout with %0d of %0d users handed off", user_index, expected_users.size());
+      $display("ERROR: timeout with %0d of %0d users handed off and %0d released", user_index,
+               expected_users.size(), released);
       errors++;
     end
     if (start_index != start_symbols.size() || references_offered != references_i.size()) begin
@@ -412,8 +426,9 @@ module channel_estimator_tb;
                references_offered, references_i.size());
       errors++;
     end
-    $display("%s L=%0d seed %0d: %0d cycles", folder, ANTENNA_LANES, seed, cycles);
-    $display("users: %0d passed, %0d failed", users_passed, users_failed + expected_users.size() - user_index);
+    $display("%s L=%0d seed %0d: %0d cycles, %0d waiting for estimate words", folder, ANTENNA_LANES, seed,
+             cycles, ring_full_cycles);
+    $display("users: %0d passed, %0d failed", users_passed, users_failed + expected_users.size() - released);
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
     end

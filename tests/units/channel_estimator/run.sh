@@ -38,6 +38,12 @@ for lanes in 2 1; do
     done
   done
 
+  # A slow combiner, so jobs wait for estimate words
+  "$build/lanes$lanes/channel_estimator_tb" +case="$cases/mixed_second" +release_wait=1500 +ahead=32 +stall=0 \
+    +verilator+rand+reset+2 || status=1
+  "$build/lanes$lanes/channel_estimator_tb" +case="$cases/small" +release_wait=2000 +ahead=100 +stall=0 \
+    +verilator+rand+reset+2 || status=1
+
   # Reset in mid-traffic, then the whole case again
   for reset_at in 37 700; do
     "$build/lanes$lanes/channel_estimator_tb" +case="$cases/mixed" +seed=3 +reset_at=$reset_at \
