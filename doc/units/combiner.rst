@@ -236,8 +236,8 @@ Special cases
 
 * Estimates all zero or minus one give ``n = 15``, ``D = 2^16``, a gain of 16
   (one) and zero samples.
-* The largest estimates (``-32768``) give ``n = 0`` and ``H' = H / 2``
-  rounded down, the only case in which the scaling loses a bit.
+* A component of magnitude 2^14 or more gives ``n = 0``, and then
+  ``H' = floor(H / 2)`` drops the LSB. Every other ``n`` keeps ``H`` whole.
 * A very large ``S`` rounds every sample to zero, and an overflowing ``A``
   saturates to 16 bits.
 
