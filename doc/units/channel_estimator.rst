@@ -311,9 +311,11 @@ degrees of freedom for 400, 900 and 2,500.
 
 The unit bench (``tests/units/channel_estimator``) runs the RTL at L = 2 and
 L = 1 against cases that ``make_cases.py`` writes from the model. Stand-ins for
-the grid, the DMRS generator and the combiner stall at random, and the
-combiner reads the SRAM at random while it waits, to take write cycles away.
-Each user's handoff record, noise and every estimate word are compared.
+the grid, the DMRS generator and the combiner stall at random. The combiner
+stand-in takes up to four handoffs ahead of its releases, reads every word of
+each user back and checks it, and reads the SRAM at random while it has
+nothing to check, to take write cycles away. Each user's handoff record and
+noise are compared too.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +335,16 @@ Each user's handoff record, noise and every estimate word are compared.
    * - ``large``
      - 6
      - format 3 with M = 16 and four DMRS symbols, then small users
-     - 1,729 / 3,345
+     - 1,728 / 3,345
    * - ``extreme``
      - 10
      - full-scale received values and references, saturating shares and noise
      - 1,377 / 2,635
 
-Two more runs per lane count reset the unit in mid-traffic (37 and 700 cycles
+Two runs per lane count slow the combiner stand-in down (releases 1,500 or
+2,000 cycles after the read-back, up to 32 or 100 users ahead), so that jobs
+wait for free estimate words for 250 to 900 cycles. Two more reset the unit in
+mid-traffic (37 and 700 cycles
 after the first release) and then run the ``mixed`` case again from its first
 job, which the job stand-in offers during reset. The bench also fails if any
 ready or valid output is high during reset.
