@@ -71,7 +71,6 @@ module control_tb;
   logic        slot_done = 1'b0;
   logic [7:0]  user_count;
   logic [7:0]  slot_number;
-  logic        counter_clear;
   logic        ingest_close = 1'b0;
   logic        drop_unarmed = 1'b0;
   logic        drop_user = 1'b0;
@@ -133,7 +132,6 @@ module control_tb;
     .slot_done                         (slot_done),
     .user_count                        (user_count),
     .slot_number                       (slot_number),
-    .counter_clear                     (counter_clear),
     .ingest_close                      (ingest_close),
     .drop_unarmed                      (drop_unarmed),
     .drop_user                         (drop_user),
