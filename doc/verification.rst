@@ -133,7 +133,10 @@ Vectors
 
 ``tests/cases/generate_bench_vectors.py`` writes the vectors from
 ``model/bluebottle/workload.py``, which fixes every slot and the random seed
-of each run. Regenerate them after any change to a stage model. Each folder
+of each run. Regenerate them after any change to a stage model.
+``tests/model/test_pucch.py`` writes every run again and fails when a
+committed file differs, so stale vectors are caught by the model tests
+rather than by a bench failure. Each folder
 holds four files of hexadecimal numbers, one record a line, fields separated
 by spaces, with ``//`` comments.
 

@@ -1,3 +1,6 @@
+import pathlib
+import sys
+import tempfile
 import unittest
 
 import numpy as np
@@ -135,6 +138,28 @@ class WorkloadTest(unittest.TestCase):
         self.assertTrue(all(p.descriptor.prb_count == 1 for p in plans[3].users))
         for plan in plans:
             self.assertTrue(all(dsc.range_check(p.descriptor) for p in plan.users))
+
+
+class VectorTest(unittest.TestCase):
+
+    def setUp(self):
+        self.scratch = tempfile.TemporaryDirectory()
+
+    def tearDown(self):
+        self.scratch.cleanup()
+
+    def test_committed_vectors_match_the_model(self):
+        root = pathlib.Path(__file__).resolve().parents[2]
+        sys.path.insert(0, str(root / "tests" / "cases"))
+        import generate_bench_vectors as generator
+        committed = root / "tests" / "cases" / "bench"
+        for name in workload.RUNS:
+            with self.subTest(run=name):
+                folder = pathlib.Path(self.scratch.name) / name
+                generator.write_run(name, folder)
+                for file_name in ("slots.hex", "descriptors.hex", "beats.hex", "llr.hex"):
+                    self.assertEqual((folder / file_name).read_text(), (committed / name / file_name).read_text(),
+                                     f"{name}/{file_name} is stale: run tests/cases/generate_bench_vectors.py")
 
 
 if __name__ == "__main__":
