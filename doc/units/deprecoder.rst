@@ -278,12 +278,46 @@ row pair has one row, and its word carries one sample.
 Engine
 ------
 
-A batch is a group of vectors in one bank of the register file (32 samples of
-32 bits a bank, two banks). In pass one a batch holds the columns of 6, 3, 2
-or 1 column pairs, as many as fit (2 M samples per pair). In pass two it holds
-one row pair. The port sequencer loads and stores batches two words a cycle
-while the compute sequencer issues butterflies on the other bank. Pass two of
-a symbol starts only when every batch of its pass one is stored.
+A batch is a group of vectors in one bank of the register file. In pass one a
+batch holds the columns of several column pairs, and in pass two it holds one
+row pair. The port sequencer loads and stores batches two words a cycle while
+the compute sequencer issues butterflies on the other bank. Pass two of a
+symbol starts only when every batch of its pass one is stored.
+
+.. list-table:: First-pass batches
+   :header-rows: 1
+
+   * - M
+     - 2
+     - 3
+     - 4, 5, 6
+     - 8
+     - 9, 10, 12
+     - 15, 16
+   * - column pairs a batch
+     - 6
+     - 3
+     - 2
+     - 2
+     - 1
+     - 1
+   * - column stride S (entries)
+     - 2
+     - 3
+     - 7
+     - 8
+     - 12
+     - 17
+
+Column c of a batch starts at entry c S and pass two's second row at entry
+12. A bank holds 35 samples as five sub-banks of seven, entry e in sub-bank
+e mod 5 at row e div 5. Each sub-bank has one read and one write port on the
+butterfly side and one write and two read ports on the load and store side,
+and crossbars connect them to the lanes. No two lanes of a butterfly meet in
+a sub-bank, because a butterfly reads points spaced 1 or Q apart and Q is
+below 5. The four samples of a load are e, e + 1, e + S and e + S + 1, which
+are different modulo 5 because S is 2 or 3 modulo 5. The two words of a store
+may share a sub-bank, so each has its own read port.
 
 The compute sequencer issues one butterfly a cycle: stage A of every vector,
 then stage B of every vector, each vector's stage B waiting for its own stage
@@ -411,7 +445,7 @@ that builds up at the combiner's pace.
      - 96
      - 96.0
      - 2.00
-     - 374
+     - 452
      - 96.0
      - 2.00
    * - 5
@@ -419,7 +453,7 @@ that builds up at the combiner's pace.
      - 120
      - 120.0
      - 2.00
-     - 552
+     - 598
      - 120.0
      - 2.00
    * - 6
@@ -530,29 +564,27 @@ without timing constraints. The counts are estimates.
      - Flops
    * - butterfly datapath (three twiddle tables of about 900 cells each)
      - 36,300
-     - 2,900
+     - 2,930
    * - engine without the butterfly: register file of two banks, sequencers
-     - 40,800
-     - 2,460
+     - 22,500
+     - 2,670
    * - intake, read-out, FIFOs, records, arbitration
-     - 13,900
-     - 2,150
+     - 11,400
+     - 2,170
    * - total
-     - 91,000
-     - 7,500
+     - 70,200
+     - 7,770
 
-The register file is 2,048 flops, and its nine ports (five butterfly reads and
-writes, two words of loads and two words of stores a cycle) cost about 34,000
-cells of multiplexers. Three banks would add about 18,000 cells.
+A register file of the same size with every port reaching every entry came to
+40,800 cells for the engine. The sub-banks and crossbars take 18,000 off that.
 
 Known limits
 ------------
 
-* The unit is about seven times the 12,000 cells planned. The engine reaches
-  2 N only with a butterfly a cycle on up to five lanes and two banks whose
-  loads and stores overlap the butterflies, and the register file's ports
-  dominate. A register file split into small banks that each lane reads on its
-  own, with conflict-free addressing, is the next step to bring it down.
+* The unit is about six times the 12,000 cells planned. The engine comes near
+  2 N only with a butterfly a cycle on up to five lanes, three of them with a
+  twiddle multiplier, and two register-file banks whose loads and stores
+  overlap the butterflies. The butterfly datapath is now the largest part.
 * For M of 9 and above the engine needs up to 2.34 N cycles a symbol, above
   the 2 N budget, so the combiner stalls on long users of those sizes. Three
   banks (``ENGINE_BANKS`` = 3) bring every M to 2.15 N or less, and the cycle
