@@ -120,7 +120,7 @@ Each small DFT of P Q points has two stages. Stage A runs Q radix-P
 butterflies on the points Q p + q. Stage B multiplies point q of butterfly
 kA by exp(+j 2 pi q kA / (P Q)) and runs P radix-Q butterflies. Output
 kA + P kB lands on register position Q kA + kB. We put radix 5 in stage A,
-because stage B's twiddle lanes stop at four.
+because only three lanes of the butterfly have a twiddle multiplier.
 
 .. list-table:: Factors
    :header-rows: 1
@@ -235,7 +235,7 @@ integer mean still rounds up. With 32 fractional bits the product is then
 exactly round(sum / N) for every sum of up to 192 gains of 16 bits.
 
 Against a floating-point inverse DFT of transform-precoded QPSK at unit
-magnitude 2^12, the error stays below 7 LSB, with an RMS error of 0.4 to
+magnitude 2^12, the error stays below 8 LSB, with an RMS error of 0.4 to
 2.1 LSB (SNR 66 to 80 dB) depending on M.
 
 Format 4
@@ -258,7 +258,7 @@ The two SRAMs (``u_deprecoder_ram0``, ``u_deprecoder_ram1``) form one ring of
 symbol (samples 12 r to 12 r + 11) lives in macro r mod 2, so a row pair
 takes six addresses in both macros:
 
-    address = base + 6 floor(r / 2) + n2 / 2
+    address = base + 6 floor(r / 2) + floor(n2 / 2)
 
 The intake claims six addresses at the first sample of every row pair and
 refuses the sample while fewer than six are free. A symbol therefore takes
@@ -266,7 +266,7 @@ refuses the sample while fewer than six are free. A symbol therefore takes
 is read out. The ring is a queue of symbols, so short symbols behind a long
 one fill whatever is free.
 
-Both passes write back in place. Pass one stores column k1 to row k1's word,
+Both passes write back in place. Pass one stores output k1 of each column into row k1,
 and pass two stores each row pair's outputs through an address map:
 
     X(2b + M k2) and X(2b + 1 + M k2)  ->  macro k2 mod 2, address base + 6 b + floor(k2 / 2)
