@@ -266,8 +266,9 @@ refuses the sample while fewer than six are free. A symbol therefore takes
 is read out. The ring is a queue of symbols, so short symbols behind a long
 one fill whatever is free.
 
-Both passes write back in place. Pass one stores output k1 of each column into row k1,
-and pass two stores each row pair's outputs through an address map:
+Both passes write back in place. Pass one stores output k1 of each column
+into row k1, and pass two stores each row pair's outputs through an address
+map:
 
     X(2b + M k2) and X(2b + 1 + M k2)  ->  macro k2 mod 2, address base + 6 b + floor(k2 / 2)
 
