@@ -94,9 +94,13 @@ starts from both resets.
        The two slots then drain in order
      - R3
    * - ``back_to_back``
-     - Three slots; the next slot's descriptors are written during
+     - Three slots. The next slot's descriptors are written during
        processing, retried while the block refuses them, and the slot is
-       armed at slot done. A descriptor write during ingest must be refused
+       armed at slot done. A descriptor write during ingest must be refused.
+       During processing of the long first slot, a descriptor read, a
+       ``SLOT_CONFIG`` write, ``ARM`` and a descriptor write for the user at
+       the count must be refused, and ``CLOSE`` must change nothing. The run
+       prints the time from each ``re_tlast`` to the next slot's first beat
      - R8
    * - ``resets``
      - Each reset alone in mid-traffic and the R6 sequences, listed below,

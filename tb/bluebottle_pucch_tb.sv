@@ -451,6 +451,8 @@ module bluebottle_pucch_tb;
   // The front end cannot stall, so a beat offered while the core is in reset is lost
   int source_gap_percent = 0;
   bit source_stop = 1'b0;
+  realtime first_beat_time = 0;
+  realtime last_beat_time = 0;
 
   task automatic send_beats(input int first, input int count);
     for (int i = first; i < first + count; i++) begin
@@ -462,6 +464,8 @@ module bluebottle_pucch_tb;
       end
       @(posedge clk);
       #(clk_skew_ns);
+      if (i == first) first_beat_time = $realtime;
+      last_beat_time = $realtime;
       re_tvalid = 1'b1;
       re_tlast = beat_memory[3 * i][0];
       re_tuser = beat_memory[3 * i + 1][22:0];
@@ -741,13 +745,13 @@ module bluebottle_pucch_tb;
   task automatic run_back_to_back();
     int next_user;
     int retries;
-    int refusals;
     bit accepted;
     int first;
+    logic [31:0] status;
+    realtime previous_last_beat;
 
     apb_write(IRQ_ENABLE, 32'h1);
     sink_ready_percent = 70;
-    refusals = 0;
     for (int slot = 0; slot + 1 < slot_total; slot++) begin
       apb_write(COUNTER_CLEAR, 32'h1);
       if (slot == 0) load_slot(0);
@@ -760,6 +764,25 @@ module bluebottle_pucch_tb;
           expect_refused(1'b1, descriptor_address(0, 0, 0), 32'h0, "descriptor write while ingesting");
         end
       join
+
+      if (slot > 0) begin
+        $display("slot %0d: first beat %0.0f ns after the previous re_tlast", slot, first_beat_time - previous_last_beat);
+      end
+      previous_last_beat = last_beat_time;
+
+      // Refused while processing, in a slot long enough to be still processing
+      apb_read(STATUS, status);
+      if (status[1:0] == 2'd2 && slot_field(slot, SLOT_BEATS) >= 300) begin
+        expect_refused(1'b0, descriptor_address(0, 0, 0), 32'h0, "descriptor read while processing");
+        expect_refused(1'b1, SLOT_CONFIG, 32'h0, "SLOT_CONFIG while processing");
+        expect_refused(1'b1, COMMAND, COMMAND_ARM, "ARM while processing");
+        expect_refused(1'b1, descriptor_address(slot_field(slot, SLOT_USER_COUNT), 0, 0), 32'h0,
+                       "descriptor write for a user the sequencer will never fetch");
+        apb_write(COMMAND, COMMAND_CLOSE);
+        expect_read(SLOT_CONFIG, 32'hFFFF, {16'h0, 8'(slot_field(slot, SLOT_NUMBER)), 8'(slot_field(slot, SLOT_USER_COUNT))},
+                    "SLOT_CONFIG after refused writes");
+        $display("slot %0d: refusals checked while processing", slot);
+      end
 
       // Next table
       first = slot_descriptor_first[slot + 1];
@@ -776,7 +799,6 @@ module bluebottle_pucch_tb;
         end
       end
       $display("slot %0d: next table written with %0d refusals", slot, retries);
-      refusals += retries;
 
       take_slot_done(100000);
       check_slot_outcome(slot);
@@ -784,13 +806,13 @@ module bluebottle_pucch_tb;
                               8'(slot_field(slot + 1, SLOT_USER_COUNT))});
     end
 
-    if (refusals == 0) fail("no descriptor write was refused during processing");
-
     // Last slot
     apb_write(COUNTER_CLEAR, 32'h1);
     apb_write(COMMAND, COMMAND_ARM);
     llr_limit = slot_llr_first[slot_total - 1] + slot_field(slot_total - 1, SLOT_LLR_BEATS);
     send_beats(slot_beat_first[slot_total - 1], slot_field(slot_total - 1, SLOT_BEATS));
+    $display("slot %0d: first beat %0.0f ns after the previous re_tlast", slot_total - 1,
+             first_beat_time - previous_last_beat);
     take_slot_done(100000);
     check_slot_outcome(slot_total - 1);
     wait_llr_drained(200000);
