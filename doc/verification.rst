@@ -36,6 +36,12 @@ The bench contains:
 * a count of ``irq_slot_done`` rising edges, and a watchdog
   (``+watchdog_us``, 2 ms by default).
 
+After every slot the bench reads the state, the three drop counters, the
+rejected-user registers and ``PROCESSING_CYCLES``. The processing count must
+end within 100 ns before the interrupt's rising edge, counted from the beat
+with ``re_tlast``, which leaves room for the slot-done synchronizer (about
+30 ns in the RTL today).
+
 A passing run ends with the line ``BENCH PASS``. A failure prints
 ``BENCH FAIL`` with the reason, raises ``$error`` and stops. ``+mismatches=N``
 lets the scoreboard print up to N differing LLR beats before it stops, which

@@ -251,13 +251,15 @@ module bluebottle_pucch_tb;
   end
 
   // INTERRUPT COUNT
-  logic irq_previous = 1'b0;
-  int   irq_rises = 0;
+  logic    irq_previous = 1'b0;
+  int      irq_rises = 0;
+  realtime irq_time = 0;
 
   always @(negedge pclk) begin
     irq_previous <= irq_slot_done === 1'b1;
     if (irq_slot_done === 1'b1 && !irq_previous) begin
       irq_rises <= irq_rises + 1;
+      irq_time <= $realtime;
     end
   end
 
@@ -502,9 +504,10 @@ module bluebottle_pucch_tb;
   longint processing_total = 0;
   longint re_total = 0;
 
-  task automatic check_slot_outcome(input int slot);
+  task automatic check_slot_outcome(input int slot, input bit timed = 1'b1);
     logic [127:0] rejected;
     logic [31:0] cycles;
+    real slack_ns;
 
     expect_read(STATUS, 32'h3, 32'h0, "slot state after slot done");
     expect_read(DROP_UNARMED, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_UNARMED)), "DROP_UNARMED");
@@ -516,6 +519,16 @@ module bluebottle_pucch_tb;
     end
     apb_read(PROCESSING_CYCLES, cycles);
     if (cycles == 0) fail("PROCESSING_CYCLES is zero after a slot");
+
+    // The count must fit between re_tlast and the interrupt, which trails slot done by the synchronizer
+    if (timed && slot_field(slot, SLOT_FLAGS) % 2 == 0) begin
+      slack_ns = irq_time - last_beat_time - real'(cycles) * period_ns;
+      if (slack_ns < 0.0 || slack_ns > 100.0) begin
+        fail($sformatf("PROCESSING_CYCLES %0d against %0.0f ns from re_tlast to the interrupt", cycles,
+                       irq_time - last_beat_time));
+      end
+      $display("slot %0d: interrupt %0.0f ns after the counted cycles", slot, slack_ns);
+    end
     processing_total += longint'(cycles);
     re_total += longint'(slot_field(slot, SLOT_RES));
     $display("slot %0d: %0d users, %0d REs, %0d processing cycles", slot, slot_field(slot, SLOT_USER_COUNT),
@@ -924,7 +937,7 @@ module bluebottle_pucch_tb;
     expect_read(IRQ_STATUS, 32'h1, 32'h1, "slot done after an APB reset in processing");
     apb_write(IRQ_STATUS, 32'h1);
     apb_write(IRQ_ENABLE, 32'h1);
-    check_slot_outcome(0);
+    check_slot_outcome(0, 1'b0);
 
     // APB reset held across slot done: the interrupt is set once the APB side is out of reset
     restart_slot_window(0);
