@@ -69,8 +69,8 @@ starts from both resets.
    * - ``registers``
      - Values out of reset, ``HW_CONFIG``, read and write of ``SLOT_CONFIG``
        and ``IRQ_ENABLE``, unmapped addresses, descriptor write and read back
-       with the range-check bit for 22 cases, ``DROP_UNARMED`` up to
-       saturation and the counter clear, access by slot state while
+       with the range-check bit for 22 cases, ``DROP_UNARMED`` and
+       ``DROP_USER`` up to saturation and the counter clear, access by slot state while
        ingesting, ``CLOSE`` by APB, the interrupt masked and unmasked,
        ``ARM`` and ``CLOSE`` in one write
      - R5, R13

@@ -669,6 +669,19 @@ module bluebottle_pucch_tb;
     repeat (10) @(posedge clk);
     expect_read(DROP_USER, 32'hFFFF, 32'(slot_field(0, SLOT_BEATS) - 1), "DROP_USER for a rejected user");
     expect_read(DROP_UNARMED, 32'hFFFF, 32'h0, "DROP_UNARMED while ingesting");
+
+    // The same user's beats up to saturation; none carries re_tlast
+    @(posedge clk);
+    #(clk_skew_ns);
+    re_tvalid = 1'b1;
+    repeat (65540) @(posedge clk);
+    #(clk_skew_ns);
+    re_tvalid = 1'b0;
+    repeat (10) @(posedge clk);
+    expect_read(DROP_USER, 32'hFFFF, 32'hFFFF, "DROP_USER saturated");
+    expect_read(STATUS, 32'h3, 32'h1, "state after beats without re_tlast");
+    apb_write(COUNTER_CLEAR, 32'h1);
+    expect_read(DROP_USER, 32'hFFFF, 32'h0, "DROP_USER cleared");
     apb_write(COMMAND, COMMAND_CLOSE);
 
     // Slot done with the interrupt masked, then unmasked
