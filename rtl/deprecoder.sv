@@ -1,6 +1,6 @@
 // De-precoder: inverse DFT of formats 3 and 4, cover despreading and the format 2 bypass.
 module deprecoder #(
-  parameter int ENGINE_BANKS = 2
+  parameter int ENGINE_BANKS = 3
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -1,6 +1,6 @@
 // Inverse DFT engine: register-file batches loaded from and stored to the symbol ring.
 module deprecoder_engine #(
-  parameter int BANKS = 2
+  parameter int BANKS = 3
 ) (
   input  logic             clk,
   input  logic             reset,

@@ -355,8 +355,8 @@ a twiddle, is issued on lanes 1 to 3 and moved down before the pre-additions.
 Lane 4 is used by radix 5 only, in stage A without a twiddle.
 
 The number of register-file banks is the parameter ``ENGINE_BANKS`` of
-``deprecoder`` (2 by default). Three banks also work and meet the cycle figures
-given below for that case.
+``deprecoder``, 3 by default. Two banks save about 6,000 cells but miss the
+2 N budget by up to 17 % for M of 9 and above (see the cycle figures).
 
 SRAM access
 -----------
@@ -412,17 +412,17 @@ that builds up at the combiner's pace.
    * - M
      - N
      - Budget 2 N
-     - Two banks
+     - Three banks
      - Ratio to N
      - Latency
-     - Three banks
+     - Two banks
      - Ratio to N
    * - 1
      - 12
      - 24
      - 24.0
      - 2.00
-     - 84
+     - 80
      - 24.0
      - 2.00
    * - 2
@@ -438,7 +438,7 @@ that builds up at the combiner's pace.
      - 72
      - 72.0
      - 2.00
-     - 507
+     - 391
      - 72.0
      - 2.00
    * - 4
@@ -446,7 +446,7 @@ that builds up at the combiner's pace.
      - 96
      - 96.0
      - 2.00
-     - 452
+     - 436
      - 96.0
      - 2.00
    * - 5
@@ -454,7 +454,7 @@ that builds up at the combiner's pace.
      - 120
      - 120.0
      - 2.00
-     - 598
+     - 536
      - 120.0
      - 2.00
    * - 6
@@ -462,7 +462,7 @@ that builds up at the combiner's pace.
      - 144
      - 144.0
      - 2.00
-     - 691
+     - 510
      - 144.0
      - 2.00
    * - 8
@@ -470,51 +470,51 @@ that builds up at the combiner's pace.
      - 192
      - 192.0
      - 2.00
-     - 799
+     - 496
      - 192.0
      - 2.00
    * - 9
      - 108
      - 216
-     - 240.6
-     - 2.23
-     - 935
      - 216.0
      - 2.00
+     - 805
+     - 240.6
+     - 2.23
    * - 10
      - 120
      - 240
-     - 255.5
-     - 2.13
-     - 981
      - 240.0
      - 2.00
+     - 682
+     - 255.5
+     - 2.13
    * - 12
      - 144
      - 288
-     - 312.9
-     - 2.17
-     - 843
      - 289.3
      - 2.01
+     - 745
+     - 312.9
+     - 2.17
    * - 15
      - 180
      - 360
-     - 421.7
-     - 2.34
-     - 688
      - 386.5
      - 2.15
+     - 630
+     - 421.7
+     - 2.34
    * - 16
      - 192
      - 384
-     - 435.3
-     - 2.27
-     - 696
      - 392.8
      - 2.05
+     - 630
+     - 435.3
+     - 2.27
 
-Format 4 takes 24 cycles a symbol with a latency of 85 cycles (SF = 2) or 83
+Format 4 takes 24 cycles a symbol with a latency of 80 cycles (SF = 2) or 79
 cycles (SF = 4).
 
 We chose the write-back through an address map over an LLR reorder buffer
@@ -546,9 +546,13 @@ Verification
    * - ``sustained_*``
      - eight symbols at M = 1, 2, 5, 9 and 16
 
-For ``back_to_back`` and the sustained cases ``check_timing.py`` compares the
-RTL's input stalls and output cycles with the cycle model and fails beyond 5 %
-of the run.
+For every case run without stalls on ``symbol_ready``, ``check_timing.py``
+compares the cycle at which each symbol's last sample is accepted and its last
+output leaves with the cycle model, and fails on any difference. The script
+runs these cases with three banks and ``every_size`` and ``sustained_16`` with
+two. A further run resets the unit in the middle of ``back_to_back``, checks
+that neither handshake is active in reset or in the first cycle after it, and
+then expects the whole case again.
 
 Area
 ----
@@ -566,33 +570,35 @@ without timing constraints. The counts are estimates.
    * - butterfly datapath (three twiddle tables of about 900 cells each)
      - 36,300
      - 2,930
-   * - engine without the butterfly: register file of two banks, sequencers
-     - 22,500
-     - 2,670
+   * - engine without the butterfly: register file of three banks, sequencers
+     - 28,500
+     - 3,830
    * - intake, read-out, FIFOs, records, arbitration
      - 11,400
      - 2,170
    * - total
-     - 70,200
-     - 7,770
+     - 76,200
+     - 8,930
 
-A register file of the same size with every port reaching every entry came to
-40,800 cells for the engine. The sub-banks and crossbars take 18,000 off that.
+Two banks come to 70,200 cells. With two banks, a register file whose every
+port reaches every entry took 40,800 cells for the engine instead of 22,500,
+so the sub-banks and crossbars save about 18,000 cells. The multipliers are
+most of the butterfly: twelve 16x8 partial products of about 590 cells each
+and ten constant multiplies of about 600.
 
 Known limits
 ------------
 
 * The unit is about six times the 12,000 cells planned. The engine comes near
   2 N only with a butterfly a cycle on up to five lanes, three of them with a
-  twiddle multiplier, and two register-file banks whose loads and stores
-  overlap the butterflies. The butterfly datapath is now the largest part.
-* For M of 9 and above the engine needs up to 2.34 N cycles a symbol, above
-  the 2 N budget, so the combiner stalls on long users of those sizes. Three
-  banks (``ENGINE_BANKS`` = 3) bring every M to 2.15 N or less, and the cycle
-  model gives 2.06 N for three banks with a datapath two stages shorter.
+  twiddle multiplier, and register-file banks whose loads and stores overlap
+  the butterflies. The butterfly datapath is now the largest part.
+* With three banks, M = 15 needs 2.15 N cycles a symbol and M = 16 2.05 N, so
+  the combiner still stalls slightly on long users of those sizes. The cycle
+  model gives 2.06 N at most with a datapath two stages shorter.
 * After a long symbol the ring is held until its read-out ends, so short
-  users behind M = 16 stall the combiner (765 cycles in ``back_to_back``).
-* The timing of the butterfly's stages has not been checked. The deepest are
-  the twiddle table lookup with its quarter rotation, the final 38-bit sums with
-  rounding and the register-file write, and the 54-bit add of the serial gain
-  multiply.
+  users behind M = 16 stall the combiner (513 cycles in ``back_to_back``).
+* The timing of the stages has not been checked. The deepest are the
+  register-file read with its sub-bank selection and crossbar, the twiddle
+  table lookup with its quarter rotation, the final 38-bit sums with rounding
+  and the register-file write, and the 54-bit add of the serial gain multiply.

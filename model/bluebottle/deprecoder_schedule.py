@@ -99,7 +99,7 @@ class _Engine:
         self.events = []                # (cycle, action)
 
 
-def simulate(arrivals, banks=2, sample_interval=SAMPLE_INTERVAL,
+def simulate(arrivals, banks=3, sample_interval=SAMPLE_INTERVAL,
              bypass_depth=BYPASS_DEPTH, trace=None,
              records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH):
     """Cycle model of the de-precoder, sequencer for sequencer as in the RTL.

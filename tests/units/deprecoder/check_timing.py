@@ -28,7 +28,7 @@ def symbols_of(path):
 
 def main():
     vectors, timing_path = sys.argv[1], sys.argv[2]
-    banks = int(sys.argv[3]) if len(sys.argv) > 3 else 2
+    banks = int(sys.argv[3]) if len(sys.argv) > 3 else 3
     symbols = symbols_of(vectors)
     inputs = {}
     outputs = {}

@@ -1,6 +1,6 @@
 // Testbench of the de-precoder against the model's vectors, with stall and latency counts.
 module deprecoder_tb #(
-  parameter int ENGINE_BANKS = 2
+  parameter int ENGINE_BANKS = 3
 );
 
   localparam int MAX_SAMPLES = 16384;

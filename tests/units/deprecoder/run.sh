@@ -32,17 +32,17 @@ for case in every_size back_to_back sustained_1 sustained_2 sustained_5 sustaine
   tail -3 "$build/$case.check"
 done
 
-# three register-file banks
+# two register-file banks
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module deprecoder_tb -GENGINE_BANKS=3 -Mdir "$build/obj3" \
+  --top-module deprecoder_tb -GENGINE_BANKS=2 -Mdir "$build/obj2" \
   $rtl "$root/tests/units/deprecoder/ICGx1_ASAP7_75t_R.sv" \
-  "$root/tests/units/deprecoder/deprecoder_tb.sv" > "$build/build3.log"
+  "$root/tests/units/deprecoder/deprecoder_tb.sv" > "$build/build2.log"
 for case in every_size sustained_16; do
-  "$build/obj3/Vdeprecoder_tb" +vectors="$cases/$case.txt" +timing="$build/$case.timing3" > "$build/$case.log3"
-  grep "^PASS\|^FAIL\|^MISMATCH" "$build/$case.log3"
-  grep -q "^PASS" "$build/$case.log3" || status=1
-  python3 "$root/tests/units/deprecoder/check_timing.py" "$cases/$case.txt" "$build/$case.timing3" 3 \
-    > "$build/$case.check3" || status=1
-  tail -1 "$build/$case.check3"
+  "$build/obj2/Vdeprecoder_tb" +vectors="$cases/$case.txt" +timing="$build/$case.timing2" > "$build/$case.log2"
+  grep "^PASS\|^FAIL\|^MISMATCH" "$build/$case.log2"
+  grep -q "^PASS" "$build/$case.log2" || status=1
+  python3 "$root/tests/units/deprecoder/check_timing.py" "$cases/$case.txt" "$build/$case.timing2" 2 \
+    > "$build/$case.check2" || status=1
+  tail -1 "$build/$case.check2"
 done
 exit $status
