@@ -19,6 +19,15 @@ FIRST_KNOWN_EDGE = 3
 
 CORE_PORTS = [('re_tready', 1), ('llr_tvalid', 1), ('llr_tlast', 1), ('llr_tuser', 12), ('scan_out[14:0]', 15)]
 APB_PORTS = [('apb_pready', 1), ('apb_pslverr', 1), ('irq_slot_done', 1), ('scan_out[15]', 1)]
+DESIGNS = ['rtl', 'synth', 'placed']
+
+
+def placed_netlist():
+    for stage in ('detail_place', 'global_place'):
+        path = os.path.join(BUILD_DIR, 'flow', stage, 'bluebottle_pucch.v')
+        if os.path.exists(path):
+            return path
+    return os.path.join(BUILD_DIR, 'flow', 'global_place', 'bluebottle_pucch.v')
 
 
 def rtl_files():
@@ -30,6 +39,8 @@ def rtl_files():
 def design_files(design, netlist, rewire, work):
     """Return the simulation files of the RTL or of a copy of the netlist."""
     if design == 'rtl':
+        if rewire:
+            raise CheckError('a case file of reconnections applies to netlists only')
         sources = rtl_files()
         text = ''.join(open(path).read() for path in sources)
     else:
@@ -81,7 +92,7 @@ def judge(samples, release, access):
             unknown = [edge for edge, values in samples[domain]
                        if edge >= FIRST_KNOWN_EDGE and set(values[index]) - set('01')]
             last_unknown = max((edge for edge, values in samples[domain] if set(values[index]) - set('01')),
-                               default=-1)
+                               default=0)
             rows.append((port, domain.lower(), last_unknown + 1, len(unknown)))
             if unknown:
                 after = sum(edge > released for edge in unknown)
@@ -94,12 +105,15 @@ def judge(samples, release, access):
 
 def main():
     parser = argparse.ArgumentParser(description='Four-state reset simulation of the control outputs')
-    parser.add_argument('--design', choices=['rtl', 'netlist', 'both'], default='both')
-    parser.add_argument('--netlist', default=os.path.join(BUILD_DIR, 'flow', 'synth', 'bluebottle_pucch.v'))
-    parser.add_argument('--rewire', help='case file of reconnections applied to a copy of the netlist')
+    parser.add_argument('--design', choices=DESIGNS, action='append',
+                        help='rtl, synth or placed, repeated as needed; all three by default')
+    parser.add_argument('--synth', default=os.path.join(BUILD_DIR, 'flow', 'synth', 'bluebottle_pucch.v'))
+    parser.add_argument('--placed', default=placed_netlist())
+    parser.add_argument('--rewire', help='case file of reconnections applied to a copy of each netlist')
     parser.add_argument('--work', default=os.path.join(BUILD_DIR, 'checks', 'reset_x'))
     arguments = parser.parse_args()
-    designs = ['rtl', 'netlist'] if arguments.design == 'both' else [arguments.design]
+    designs = arguments.design or (DESIGNS[1:] if arguments.rewire else DESIGNS)
+    netlists = {'synth': arguments.synth, 'placed': arguments.placed}
 
     failed = False
     known_from = {}
@@ -107,13 +121,13 @@ def main():
         work = os.path.join(os.path.abspath(arguments.work), design)
         try:
             os.makedirs(work, exist_ok=True)
-            files = design_files(design, arguments.netlist, arguments.rewire, work)
+            files = design_files(design, netlists.get(design), arguments.rewire, work)
             code, output = gate_level.simulate(work, 'reset_x_tb', files, [], TIMEOUT)
             if code != 0:
                 raise CheckError(f'simulation exited with {code}, see {work}/simulation.log')
             samples, release, access = read_trace(output)
         except (CheckError, OSError) as error:
-            print(f'reset check of the {design} cannot run: {error}')
+            print(f'reset check cannot run on the {design} design: {error}')
             return 2
 
         rows, faults = judge(samples, release, access)
@@ -125,13 +139,14 @@ def main():
             known_from.setdefault(port, {})[design] = first_known
         for fault in faults:
             print(f'  FAIL {fault}')
-        print(f'  reset check of the {design}: {"fail" if faults else "pass"}')
+        print(f'  reset check, {design}: {"fail" if faults else "pass"}')
         failed |= bool(faults)
 
     # Later than the RTL is allowed, but worth a look
     for port, edges in known_from.items():
-        if len(edges) == 2 and edges['rtl'] != edges['netlist']:
-            print(f'note: {port} is known from edge {edges["rtl"]} in the RTL and {edges["netlist"]} in the netlist')
+        for design in ('synth', 'placed'):
+            if 'rtl' in edges and design in edges and edges[design] > edges['rtl']:
+                print(f'note: {port} is known from edge {edges["rtl"]} in the RTL and {edges[design]} in the {design} netlist')
     return 1 if failed else 0
 
 
