@@ -12,10 +12,12 @@ BUILD_DIR = os.path.join(gate_level.PROJECT_DIR, 'build')
 BENCH = os.path.join(gate_level.PROJECT_DIR, 'tests', 'scan', 'scan_shift_tb.sv')
 WINDOW = 128          # tail of each chain's output that locates it in the input pattern
 TIMEOUT = 240
+STAGES = ['final', 'detail_route', 'global_route', 'clock_tree', 'detail_place', 'global_place']
+SCAN_FLOP = re.compile(r'^\s*SDFH\w*_ASAP7_75t_(R|L|SL)\s', re.MULTILINE)
 
 
 def default_netlist():
-    for stage in ('detail_place', 'global_place'):
+    for stage in STAGES:
         path = os.path.join(BUILD_DIR, 'flow', stage, 'bluebottle_pucch.v')
         if os.path.exists(path):
             return path
@@ -119,6 +121,7 @@ def main():
         macros.discard('bluebottle_pucch')
         files = [cells_path, netlist_path] + gate_level.macro_models(macros) + [BENCH]
 
+        scan_flops = len(SCAN_FLOP.findall(text))
         cycles = max(lengths.values()) + 2 * WINDOW
         code, output = gate_level.simulate(arguments.work, 'scan_shift_tb', files,
                                            [f'+cycles={cycles}', f'+seed={arguments.seed}'], TIMEOUT)
@@ -136,7 +139,15 @@ def main():
         shifted = '-' if length is None else str(length)
         print(f'{chain:>5} {lengths[chain]:>7} {shifted:>8}  {"; ".join(faults) or "pass"}')
         failed += bool(faults)
-    print(f'scan shift check: {16 - failed} of 16 chains pass, {cycles} shift cycles')
+    print(f'{16 - failed} of 16 chains pass, {cycles} shift cycles')
+
+    # A flop left out of every chain would pass the lengths above
+    chained = sum(lengths.values())
+    print(f'{scan_flops} scan flops in the netlist, {chained} in the chains')
+    if scan_flops != chained:
+        print('FAIL scan flops outside the chains')
+        failed += 1
+    print(f'scan shift check: {"fail" if failed else "pass"}')
     return 1 if failed else 0
 
 
