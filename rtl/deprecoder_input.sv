@@ -88,6 +88,7 @@ module deprecoder_input #(
   logic       bypass_full;
   logic       order_full;
   logic       accept;
+  logic       gain_busy;
 
   assign transform = sample_format != FORMAT_2;
   assign prb_count = sample_format == FORMAT_4 ? 5'd1 : sample_prb_count;
@@ -104,6 +105,11 @@ module deprecoder_input #(
           sample_ready = 1'b0;
         end
         if (column == 4'd0 && row == 4'd0 && record_count == (RECORD_BITS + 1)'(RECORDS)) begin
+          sample_ready = 1'b0;
+        end
+        // The gain mean of the previous symbol takes 16 cycles, which only a
+        // combiner faster than two cycles a sample can outrun.
+        if (sample_last_symbol && gain_busy) begin
           sample_ready = 1'b0;
         end
       end
@@ -198,7 +204,6 @@ module deprecoder_input #(
 
   // SYMBOL RECORDS
   logic [RECORD_BITS-1:0] gain_pointer;
-  logic        gain_busy;
   logic [3:0]  gain_step;
   logic [23:0] gain_operand;
   logic [29:0] gain_multiplier;

@@ -378,7 +378,9 @@ Gain and records
 The intake sums the gains of each format 3 or 4 OFDM symbol and at its last
 sample pushes a record (ring base, M, format, cover, last-user flag). The
 mean is computed in 15 cycles, two multiplier bits a cycle, and written into
-the record. Eight records are held, and a new symbol is refused while all
+the record. A symbol's last sample is refused while the previous mean is still
+in progress, which happens only when samples come faster than every two
+cycles. Eight records are held, and a new symbol is refused while all
 eight are in use.
 
 Bypass and user order
@@ -550,7 +552,9 @@ For every case run without stalls on ``symbol_ready``, ``check_timing.py``
 compares the cycle at which each symbol's last sample is accepted and its last
 output leaves with the cycle model, and fails on any difference. The script
 runs these cases with three banks and ``every_size`` and ``sustained_16`` with
-two. A further run resets the unit in the middle of ``back_to_back``, checks
+two. One run offers a sample every cycle, faster than the combiner, which the
+intake must absorb by holding ``sample_ready`` low. A further run resets the
+unit in the middle of ``back_to_back``, checks
 that neither handshake is active in reset or in the first cycle after it, and
 then expects the whole case again.
 

@@ -18,6 +18,10 @@ status=0
 grep "^PASS\|^FAIL\|^MISMATCH" "$build/every_size.log"
 grep -q "^PASS" "$build/every_size.log" || status=1
 
+"$build/obj/Vdeprecoder_tb" +vectors="$cases/every_size.txt" +pace=1 +backpressure=10 > "$build/pace_1.log"
+grep "^PASS\|^FAIL\|^MISMATCH" "$build/pace_1.log"
+grep -q "^PASS" "$build/pace_1.log" || status=1
+
 "$build/obj/Vdeprecoder_tb" +vectors="$cases/back_to_back.txt" +reset_at=2600 +backpressure=20 \
   > "$build/reset.log"
 grep "^reset\|^PASS\|^FAIL\|^MISMATCH" "$build/reset.log"
