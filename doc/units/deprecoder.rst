@@ -545,6 +545,9 @@ Verification
    * - ``back_to_back``
      - six M = 16 symbols followed by one-PRB users of formats 3, 4 and 2, then
        M = 15 followed by M = 2
+   * - ``random_mix``
+     - forty users of random format, M, cover and length, also run at one
+       sample a cycle
    * - ``sustained_*``
      - eight symbols at M = 1, 2, 5, 9 and 16
 
@@ -552,8 +555,9 @@ For every case run without stalls on ``symbol_ready``, ``check_timing.py``
 compares the cycle at which each symbol's last sample is accepted and its last
 output leaves with the cycle model, and fails on any difference. The script
 runs these cases with three banks and ``every_size`` and ``sustained_16`` with
-two. One run offers a sample every cycle, faster than the combiner, which the
-intake must absorb by holding ``sample_ready`` low. A further run resets the
+two. The run of ``random_mix`` at one sample a cycle, faster than the
+combiner, checks that the intake holds ``sample_ready`` low where it must. A
+further run resets the
 unit in the middle of ``back_to_back``, checks
 that neither handshake is active in reset or in the first cycle after it, and
 then expects the whole case again.

@@ -87,6 +87,20 @@ def main():
     samples += user(rng, deprecoder.FORMAT_3, 2, 4)
     write_case("back_to_back", samples, "M = 16 then one-PRB users, M = 15 then M = 2")
 
+    # a random slot's worth of users
+    samples = []
+    for _ in range(40):
+        form = int(rng.choice([deprecoder.FORMAT_2, deprecoder.FORMAT_3, deprecoder.FORMAT_4]))
+        if form == deprecoder.FORMAT_2:
+            samples += user(rng, form, int(rng.integers(1, 17)), int(rng.integers(1, 3)))
+        elif form == deprecoder.FORMAT_3:
+            samples += user(rng, form, int(rng.choice(deprecoder.PRB_COUNTS)), int(rng.integers(1, 5)))
+        else:
+            occ_length_4 = int(rng.integers(0, 2))
+            occ_index = int(rng.integers(0, 4 if occ_length_4 else 2))
+            samples += user(rng, form, 1, int(rng.integers(1, 5)), occ_length_4, occ_index)
+    write_case("random_mix", samples, "forty random users of every format")
+
     # sustained runs for the cycle figures
     for prb_count in (1, 2, 5, 9, 16):
         samples = user(rng, deprecoder.FORMAT_3, prb_count, 8)

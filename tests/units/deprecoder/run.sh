@@ -18,7 +18,7 @@ status=0
 grep "^PASS\|^FAIL\|^MISMATCH" "$build/every_size.log"
 grep -q "^PASS" "$build/every_size.log" || status=1
 
-"$build/obj/Vdeprecoder_tb" +vectors="$cases/every_size.txt" +pace=1 +backpressure=10 > "$build/pace_1.log"
+"$build/obj/Vdeprecoder_tb" +vectors="$cases/random_mix.txt" +pace=1 +backpressure=10 > "$build/pace_1.log"
 grep "^PASS\|^FAIL\|^MISMATCH" "$build/pace_1.log"
 grep -q "^PASS" "$build/pace_1.log" || status=1
 
@@ -27,7 +27,7 @@ grep -q "^PASS" "$build/pace_1.log" || status=1
 grep "^reset\|^PASS\|^FAIL\|^MISMATCH" "$build/reset.log"
 grep -q "^PASS" "$build/reset.log" || status=1
 
-for case in every_size back_to_back sustained_1 sustained_2 sustained_5 sustained_9 sustained_16; do
+for case in every_size back_to_back random_mix sustained_1 sustained_2 sustained_5 sustained_9 sustained_16; do
   "$build/obj/Vdeprecoder_tb" +vectors="$cases/$case.txt" +timing="$build/$case.timing" > "$build/$case.log"
   grep "^PASS\|^FAIL\|^MISMATCH" "$build/$case.log"
   grep -q "^PASS" "$build/$case.log" || status=1
