@@ -602,8 +602,11 @@ Known limits
   twiddle multiplier, and register-file banks whose loads and stores overlap
   the butterflies. The butterfly datapath is now the largest part.
 * With three banks, M = 15 needs 2.15 N cycles a symbol and M = 16 2.05 N, so
-  the combiner still stalls slightly on long users of those sizes. The cycle
-  model gives 2.06 N at most with a datapath two stages shorter.
+  the combiner still stalls slightly on long users of those sizes. Most of the
+  loss is the wait of each vector's stage B for its own stage A. In the cycle
+  model, issuing the next batch's stage A in that wait brings M = 15 to 2.08 N
+  and M = 16 to 2.01 N, and a datapath two stages shorter brings every M to
+  2.06 N or less. Neither is in the RTL.
 * After a long symbol the ring is held until its read-out ends, so short
   users behind M = 16 stall the combiner (513 cycles in ``back_to_back``).
 * The timing of the stages has not been checked. The deepest are the
