@@ -358,8 +358,8 @@ then expects the whole case again. A corrupted expected sample, a corrupted
 end flag and a ``handoff_ready`` that ignores reset were each seen to fail
 the bench.
 
-Size
-----
+Size and timing
+---------------
 
 A quick synthesis estimate (generic mapping onto the RVT cells, flip-flops
 with enables expanded into multiplexers) gives:
@@ -385,3 +385,16 @@ to about 1,370 cells here, so the eight lane multipliers alone take about
 11,000. The weight slots, the RE queue and the reciprocal pipeline hold most
 of the flip-flops. Clock gating of the enabled register banks in synthesis
 removes most of the enable multiplexers, which this estimate counts.
+
+At L = 2 the stream takes about 22,200 cells (2,775 flip-flops), the weight
+engine with its reciprocal about 13,500 (2,273 flip-flops, of which the
+reciprocal holds 833), and the intake the rest.
+
+We also placed that netlist at the slow corner with RVT cells only, without a
+clock tree, and let the placer's repair size and buffer it. Every stage then
+arrives between 1.26 and 1.34 ns: the first stage of the multipliers (a 16x8
+product with its carry-propagate add), the lane sum, the SNR accumulate and
+the denominator add, and the load enables of the current-PRB and output
+registers, whose buffer chains the quick repair builds poorly. No path spans
+more than one adder or one half multiply, so closing 1.0 GHz rests on the
+real synthesis and the LVT and SLVT cells, which this estimate does not use.
