@@ -70,9 +70,9 @@ starts from both resets.
      - Values out of reset, ``HW_CONFIG``, read and write of ``SLOT_CONFIG``
        and ``IRQ_ENABLE``, unmapped addresses, descriptor write and read back
        with the range-check bit for 22 cases, ``DROP_UNARMED`` and
-       ``DROP_USER`` up to saturation and the counter clear, access by slot state while
-       ingesting, ``CLOSE`` by APB, the interrupt masked and unmasked,
-       ``ARM`` and ``CLOSE`` in one write
+       ``DROP_USER`` up to saturation and the counter clear, access by slot
+       state while ingesting, ``CLOSE`` by APB, the interrupt masked and
+       unmasked, ``ARM`` and ``CLOSE`` in one write
      - R5, R13
    * - ``workload``
      - The four pinned slots below, every LLR beat, counters and rejected
@@ -303,3 +303,85 @@ The interface note does not settle these, so the bench does not check them:
   cycles, well past the 5-cycle write bound;
 * the shortest gap from ``re_tlast`` to the next slot's first beat, which the
   specification is to state. The ``back_to_back`` run arms at slot done.
+
+Results
+-------
+
+Every run passes on the full design in Verilator and in the four-state
+simulator, with ``+period_ns=1``. Verilator builds the design and bench in
+about five minutes on two threads, and the seven runs then take about 1.2 s
+together, well inside the 40 s allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time (us)
+     - Wall time (s)
+   * - ``registers``
+     - 159
+     - 0.47
+   * - ``workload``
+     - 72
+     - 0.30
+   * - ``formats``
+     - 16
+     - 0.11
+   * - ``errors``
+     - 7
+     - 0.03
+   * - ``backpressure``
+     - 7
+     - 0.03
+   * - ``back_to_back``
+     - 15
+     - 0.08
+   * - ``resets``
+     - 35
+     - 0.15
+
+The workload gives these processing counts at L = 2, where 2 cycles an RE
+would be the datapath's rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Users
+     - REs
+     - ``PROCESSING_CYCLES``
+     - Rate (%)
+   * - 1, mixed
+     - 10
+     - 2,040
+     - 4,216
+     - 96.8
+   * - 2, large first
+     - 8
+     - 2,004
+     - 5,357
+     - 74.8
+   * - 3, large last
+     - 9
+     - 2,040
+     - 4,572
+     - 89.2
+   * - 4, 128 users
+     - 128
+     - 2,040
+     - 5,612
+     - 72.7
+   * - all
+     - 155
+     - 8,124
+     - 19,757
+     - 82.2
+
+The sustained rate is therefore below its goal of 100. The two slots that
+miss most are the large-first slot, where the de-precoder's last symbols of
+the M = 16 user hold up the small users, and the 128-user slot, where the
+per-user set-up dominates.
+
+In the ``back_to_back`` run the next slot's first beat follows ``re_tlast``
+by 6.5 us after the 13-user slot and 2.3 us after the 18-user slot, most of it
+spent writing the descriptors that the block refused until slot done.
