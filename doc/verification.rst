@@ -377,11 +377,11 @@ would be the datapath's rate:
      - 19,757
      - 82.2
 
-The sustained rate is therefore below its goal of 100. The two slots that
-miss most are the large-first slot, where the de-precoder's last symbols of
-the M = 16 user hold up the small users, and the 128-user slot, where the
-per-user set-up dominates.
+The sustained rate is therefore below its goal of 100. The slot schedule
+model gives the same picture: per-user set-up decides the 128-user slot, and
+the large-first slot cannot reach 100 on its own.
 
 In the ``back_to_back`` run the next slot's first beat follows ``re_tlast``
-by 6.5 us after the 13-user slot and 2.3 us after the 18-user slot, most of it
-spent writing the descriptors that the block refused until slot done.
+by 6.5 us after the 13-user slot and 2.3 us after the 18-user slot. Most of
+that time goes into the APB writes of the next table (four accesses a user),
+not into waiting for slot done.
