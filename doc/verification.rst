@@ -112,6 +112,11 @@ starts from both resets.
      - Each reset alone in mid-traffic and the R6 sequences, listed below,
        then a bit-exact slot
      - R6, R15
+   * - ``random``
+     - Three slots of random users of every format, up to 1,800 REs each,
+       with 20% idle cycles in the RE stream and ``llr_tready`` high 60% of
+       the time
+     -
 
 The ``resets`` run holds these cases, in order:
 
@@ -309,7 +314,7 @@ Results
 
 Every run passes on the full design in Verilator and in the four-state
 simulator, with ``+period_ns=1``. Verilator builds the design and bench in
-about five minutes on two threads, and the seven runs then take about 1.2 s
+about five minutes on two threads, and the eight runs then take about 1.2 s
 together, well inside the 40 s allowed.
 
 .. list-table::
@@ -339,6 +344,9 @@ together, well inside the 40 s allowed.
    * - ``resets``
      - 35
      - 0.15
+   * - ``random``
+     -
+     -
 
 The workload gives these processing counts at L = 2, where 2 cycles an RE
 would be the datapath's rate:

@@ -1066,6 +1066,11 @@ module bluebottle_pucch_tb;
         source_gap_percent = 10;
         run_slots();
       end
+      "random": begin
+        sink_ready_percent = 60;
+        source_gap_percent = 20;
+        run_slots();
+      end
       "backpressure": run_backpressure();
       "back_to_back": run_back_to_back();
       "resets": run_resets();

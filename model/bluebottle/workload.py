@@ -309,6 +309,35 @@ def resets_slots(rng):
     return [plan]
 
 
+def random_slots(rng):
+    """Three slots of random users, each up to 1,800 REs and 24 users."""
+    plans = []
+    for number in (1, 9, 15):
+        users = []
+        size = 0
+        for _ in range(200):
+            kind = int(rng.integers(0, 3))
+            if kind == 0:
+                symbols = int(rng.integers(1, 3))
+                d = user(FORMAT_2, int(rng.integers(1, 17)), symbols, rng, hopping=int(symbols == 2 and rng.integers(0, 2)))
+            elif kind == 1:
+                prbs = int(rng.choice(dsc.FORMAT3_PRB_COUNTS))
+                d = user(FORMAT_3, prbs, int(rng.integers(4, 15)), rng, hopping=int(rng.integers(0, 2)),
+                         additional_dmrs=int(rng.integers(0, 2)), pi2bpsk=int(rng.integers(0, 2)))
+            else:
+                length_4 = int(rng.integers(0, 2))
+                d = user(FORMAT_4, 1, int(rng.integers(4, 15)), rng, hopping=int(rng.integers(0, 2)),
+                         additional_dmrs=int(rng.integers(0, 2)), pi2bpsk=int(rng.integers(0, 2)),
+                         occ_length_4=length_4, occ_index=int(rng.integers(0, 4 if length_4 else 2)))
+            res = 12 * d.prb_count * d.symbol_count
+            if size + res <= 1800 and len(users) < 24:
+                users.append(UserPlan(d, float(rng.choice(SNR_CHOICES)), bool(rng.integers(0, 2))))
+                size += res
+        place(users)
+        plans.append(SlotPlan(number, users))
+    return plans
+
+
 RUNS = {
     "registers": (registers_slots, 11),
     "workload": (workload_slots, 1),
@@ -317,6 +346,7 @@ RUNS = {
     "backpressure": (backpressure_slots, 4),
     "back_to_back": (back_to_back_slots, 5),
     "resets": (resets_slots, 6),
+    "random": (random_slots, 7),
 }
 
 
