@@ -433,8 +433,8 @@ module deprecoder_engine #(
   logic [5:0]     vector_stride;
   logic [3:0]     vector;
   logic [5:0]     vector_base;
+  logic [4:0][5:0] lane_entry;
   logic [2:0]     butterfly;
-  logic [5:0]     butterfly_offset;     // j in stage A, Q j in stage B
   logic [7:0]     twiddle_step;
   logic [7:0]     twiddle_offset;
   logic [7:0]     twiddle_increment;
@@ -531,16 +531,33 @@ module deprecoder_engine #(
       compute_row_pair <= bank_index[compute_bank];
       vector_stride <= bank_second_pass[compute_bank] ? 6'd12 : column_stride(bank_prb_count[compute_bank]);
       vector_base <= '0;
-      butterfly_offset <= '0;
       twiddle_offset <= '0;
     end else if (issue) begin
       if (issue_last_butterfly) begin
-        butterfly_offset <= '0;
         twiddle_offset <= '0;
         vector_base <= issue_last_vector ? '0 : vector_base + vector_stride;
       end else begin
-        butterfly_offset <= butterfly_offset + (compute_state == COMPUTE_FIRST ? 6'd1 : 6'(compute_second));
         twiddle_offset <= twiddle_offset + twiddle_increment;
+      end
+    end
+  end
+
+  // Lane entries of the next issue, kept in registers to shorten the read path.
+  // Stage A reads vector_base + Q l + j, stage B vector_base + l + Q j.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 5; lane++) begin
+      if (compute_state == COMPUTE_IDLE) begin
+        lane_entry[lane] <= 6'((bank_second_pass[compute_bank] ? 3'd4 : radix_second(bank_prb_count[compute_bank]))
+                               * 3'(lane));
+      end else if (issue) begin
+        if (!issue_last_butterfly) begin
+          lane_entry[lane] <= lane_entry[lane] + (compute_state == COMPUTE_FIRST ? 6'd1 : 6'(compute_second));
+        end else if (!issue_last_vector) begin
+          lane_entry[lane] <= vector_base + vector_stride
+                            + (compute_state == COMPUTE_FIRST ? 6'(compute_second * 3'(lane)) : 6'(lane));
+        end else begin
+          lane_entry[lane] <= 6'(lane);
+        end
       end
     end
   end
@@ -575,23 +592,12 @@ module deprecoder_engine #(
   logic [4:0][ADDRESS_WIDTH-1:0] issue_address;
   logic [TAG_WIDTH-1:0]          issue_tag;
   logic                          shift_lanes;
-  logic [4:0][5:0]               lane_entry;
   logic [4:0][5:0]               read_entry;
   logic [4:0]                    lane_active;
   logic [SUB_BANKS-1:0][2:0]     compute_row;
   logic [SUB_BANKS-1:0][31:0]    compute_sample;
 
   assign shift_lanes = compute_second_pass && compute_state == COMPUTE_FIRST;
-
-  always_comb begin
-    for (int lane = 0; lane < 5; lane++) begin
-      if (compute_state == COMPUTE_FIRST) begin
-        lane_entry[lane] = vector_base + 6'(compute_second * 3'(lane)) + butterfly_offset;
-      end else begin
-        lane_entry[lane] = vector_base + 6'(lane) + butterfly_offset;
-      end
-    end
-  end
 
   // Compute reads: each lane's sub-bank row, then the crossbar back to the lanes
   always_comb begin
