@@ -15,10 +15,11 @@ read_lef {*}$macro_lefs
 source $platform_dir/setRC.tcl
 
 # RTL
-read_rtl -top $design -parameter ANTENNA_LANES=2 {*}$rtl_files
+read_rtl -top $design -parameter ANTENNA_LANES=2 -undefined fixed {*}$rtl_files
 
 # The flow has no scan commands, so registers keep their names for the scan
-# swap and for the equivalence check.
+# swap and for the equivalence check. Values that the language leaves open
+# are fixed at reading, as the word-level reference of that check needs.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
@@ -28,7 +29,7 @@ set ::clock_tree_built 0
 read_sdc -read_dir /opt/signoff $project_dir/constraints/func.sdc
 
 # BUILD
-synthesize -effort medium -stages $output_dir/stages
+synthesize -effort medium -stages $output_dir/stages -words $output_dir/words.v
 
 # RESULTS
 write_netlist $output_dir/$design.v

@@ -16,17 +16,19 @@ define run_layout
 endef
 
 # EQUIVALENCE
-# The scan outputs are taken off both sides and scan_en is held low, so the
-# check covers the functional logic with the chains stitched in. Tap cells
-# have no function and are dropped from the copy of the netlist. The checker
-# refuses inputs in its working folder, so they go one folder below.
+# The reference is the RTL as synthesis read it, in word-level cells, with
+# every register under the name that the netlist keeps, so registers are
+# paired one to one. The scan outputs are taken off both sides and scan_en is
+# held low, so the check covers the functional logic with the chains stitched
+# in. Tap cells have no function and are dropped. The checker refuses inputs
+# in its working folder, so they go one folder below.
+drop_scan_out = sed -e '/TAPCELL_ASAP7_75t/d' -e '/^ *wire \[15:0\] scan_out;$$/d' \
+	  -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' $(1) | sed -z 's/,[[:space:]]*scan_out)/)/' > $(2)
+
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBRARIES) $(MACRO_LIBRARIES)) \
-	  --remove-port scan_out -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
-	sed -e '/TAPCELL_ASAP7_75t/d' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' $(2) \
-	  | sed -z 's/,[[:space:]]*scan_out)/)/' > $(1)/in/netlist.v
-	cp -r $(3) $(1)/in/stages
+	$(call drop_scan_out,$(3),$(1)/in/words.v)
+	$(call drop_scan_out,$(2),$(1)/in/netlist.v)
 	sed -e "s|@LIBERTY@|[$(foreach library,$(SLOW_LIBRARIES) $(MACRO_LIBRARIES),'$(library)',)]|" -e 's|,]|]|' \
 	  tools/eqcheck.yaml > $(1)/job.yaml
 	cd $(1) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1
