@@ -69,7 +69,7 @@ $(FLOW_BUILD)/detail_place/$(DESIGN).odb: $(FLOW_BUILD)/detail_place.hash
 # The last netlist that the flow has written is proved against the RTL.
 EQUIVALENCE_NETLIST = $(lastword $(wildcard $(FLOW_BUILD)/global_place/$(DESIGN).v $(FLOW_BUILD)/detail_place/$(DESIGN).v))
 eqcheck: global-place
-	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(EQUIVALENCE_NETLIST),$(FLOW_BUILD)/synth/stages)
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(EQUIVALENCE_NETLIST),$(FLOW_BUILD)/synth/words.v)
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must also reject a small floorplan with a cell in the notch.

@@ -16,16 +16,36 @@ proc require_constrained {} {
   }
 }
 
-# Stops on a supply pin without a net and on a macro that is not placed.
+# Stops on a supply pin without a net, and on a macro that is unplaced,
+# overlaps another, leaves the die or reaches into the notch.
 proc require_supplies_and_macros {} {
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set notch_x [expr {[$die xMax] - round(($::notch_width_share) * [$die dx])}]
+  set notch_y [expr {[$die yMax] - round(($::notch_height_share) * [$die dy])}]
+  set macros {}
+  foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
         error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
       }
     }
-    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       error "macro [$inst getName] is not placed"
     }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]
+        || ([$box xMax] > $notch_x && [$box yMax] > $notch_y)} {
+      error "macro [$inst getName] leaves the L"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macro [$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
   }
 }

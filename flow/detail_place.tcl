@@ -34,6 +34,21 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance sl
 report_design_area >> $stage_dir/timing.rpt
 require_constrained
 
+# VT MIX
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavor] && ![string match TAPCELL* $master_name]} {
+    dict incr counts $flavor
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set mix [open $stage_dir/vt_mix.rpt w]
+dict for {flavor count} $counts {
+  puts $mix [format "%-3s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
+}
+close $mix
+
 # SAVE
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

@@ -17,8 +17,9 @@ source $platform_dir/setRC.tcl
 
 # OUTLINE
 # The L's area follows from the synthesized cells and the macros at the
-# starting utilization. The height is pinned by the soft buffer standing in the
-# bottom arm, and the width is what is left of the box.
+# starting utilization. The box is kept at two to one, but never lower than
+# the soft buffer standing in the bottom arm needs, nor narrower than the bank
+# pairs need.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
