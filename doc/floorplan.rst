@@ -27,25 +27,25 @@ standard cells plus macros over the area of the L:
   hold two bank widths (2 x 33.25 um), the 20 um channel between their pin
   edges, two keep-outs and the core margin, which is 95 um.
 
-.. list-table:: Outline at the first synthesis of the whole RTL
+.. list-table:: Outline at the latest synthesis
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cells from synthesis
-     - 147,474 (20,649 um2)
+     - 133,868 (19,059 um2 by their LEF sizes)
    * - L (die) area
-     - 68,529 um2
+     - 65,610 um2
    * - Box W x H
-     - 206.82 x 414.18 um (85,660 um2)
+     - 202.50 x 405.00 um (82,013 um2)
    * - Notch
-     - 82.73 x 207.09 um
+     - 81.00 x 202.50 um
    * - Core margin
      - 1.08 um (four rows)
    * - Core area of the L
-     - 67,192 um2
+     - 64,303 um2
 
-The RTL came out at three times the planned 50,000 cells, so the box is
+The RTL came out at nearly three times the planned 50,000 cells, so the box is
 larger than the 160 x 345 um of the plan, and the height is set by the area
 rather than by the soft buffer. The script recomputes the outline from every
 synthesis until the outline is frozen.

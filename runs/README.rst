@@ -77,6 +77,19 @@ overflow and no DRC count exists yet.
      - 189,291 placed
      - 26,346 + macros
      - `placed_timing.rst <placed_timing.rst>`_
+   * - 6
+     - whole RTL, later revision
+     - detailed placement with setup repair, equivalence
+     - -5.5
+     - -7.6
+     - -5.6
+     - 0.100
+     - not run
+     - 133,868
+     - 23,251 + macros (placed)
+     - `equivalence.rst <equivalence.rst>`_
 
-Macros add 16,345 um2 to every area. Cells are the synthesized count, and the
-placed count for run 5, which includes the repair buffers but no tap cells.
+Macros add 16,345 um2 to every area. Area is the synthesized cell area for
+runs 1 to 3 and the placed cell area, with repair buffers and without tap
+cells, for runs 4 to 6. Cells are the synthesized count, but for run 5, which
+gives the placed count.
