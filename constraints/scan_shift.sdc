@@ -16,8 +16,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their arcs get twice the derate of the cells.
 set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_128x64 */fakeram7_2048x39}]
+# The SRAM views are typical only, so their arcs get twice the derate of the cells.
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
@@ -46,21 +46,22 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # RESETS
-# Both reset pins are asynchronous to every clock and reach the flops through
-# the bypass while shifting. Each is timed from the clock of its own
-# synchronizer so that its paths count as constrained, and the bound keeps it
-# within a tenth of the shift period. Hold is meaningless for an asynchronous
-# edge.
+# Each reset pin is timed from the clock of its own synchronizer only so that
+# its paths count as constrained.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0 [get_ports presetn]
+# Both reset pins are asynchronous to every clock and reach the flops through
+# the bypass while shifting. The bound keeps them within a tenth of the shift
+# period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold is meaningless for an asynchronous edge.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK DOMAIN CROSSINGS
 # Chains never cross domains, but the functional crossings remain in the
-# netlist. They keep the bound of functional mode, and hold does not apply to
-# an asynchronous capture.
+# netlist. They keep the bound of functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Hold does not apply to an asynchronous capture.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

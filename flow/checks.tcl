@@ -2,7 +2,7 @@
 proc read_constraints {file} {
   with_output_to_variable messages { read_sdc $file }
   puts -nonewline $messages
-  if {[regexp -line {not found|does nothing|matches nothing} $messages line]} {
+  if {[regexp -line {^.*(not found|does nothing|matches nothing).*$} $messages line]} {
     error "$file: $line"
   }
 }
