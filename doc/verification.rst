@@ -314,8 +314,8 @@ Results
 
 Every run passes on the full design in Verilator and in the four-state
 simulator, with ``+period_ns=1``. Verilator builds the design and bench in
-about five minutes on two threads, and the eight runs then take about 1.2 s
-together, well inside the 40 s allowed.
+about five minutes on two threads, and the eight runs then take 1.5 to 2.5 s
+together, depending on the machine's load, well inside the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +345,8 @@ together, well inside the 40 s allowed.
      - 35
      - 0.15
    * - ``random``
-     -
-     -
+     - 24
+     - 0.23
 
 The workload gives these processing counts at L = 2, where 2 cycles an RE
 would be the datapath's rate:

@@ -278,7 +278,6 @@ module bluebottle_pucch_tb;
   // Beats are compared in order against llr_memory from llr_next up to llr_limit
   int llr_next = 0;
   int llr_limit = 0;
-  int llr_received = 0;
   int llr_mismatches = 0;
   int mismatch_limit = 1;
 
@@ -305,7 +304,6 @@ module bluebottle_pucch_tb;
         end
       end
       llr_next <= llr_next + 1;
-      llr_received <= llr_received + 1;
     end
   end
 
