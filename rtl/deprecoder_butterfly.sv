@@ -103,11 +103,17 @@ module deprecoder_butterfly #(
   end
 
   // TWIDDLE LOOKUP
+  // The quarter turn j^q is applied to the sample, not to the table value, which
+  // gives the same product and keeps the negations off the table's path. A
+  // rotated sample needs 17 bits, because -(-2^15) does not fit in 16.
   logic signed [15:0] table_cosine [1:3];
   logic signed [15:0] table_sine [1:3];
   logic signed [15:0] twiddle_re [1:3];
   logic signed [15:0] twiddle_im [1:3];
-  logic [4:0][31:0]   twiddle_data;
+  logic signed [16:0] turned_re [1:3];
+  logic signed [16:0] turned_im [1:3];
+  logic [31:0]        twiddle_lane0;
+  logic [31:0]        twiddle_lane4;
 
   for (genvar lane = 1; lane < 4; lane++) begin : g_table
     deprecoder_twiddle u_twiddle (
@@ -119,58 +125,61 @@ module deprecoder_butterfly #(
   end
 
   always_ff @(posedge clk) begin
-    twiddle_data <= quarter_data;
+    twiddle_lane0 <= quarter_data[0];
+    twiddle_lane4 <= quarter_data[4];
     for (int lane = 1; lane < 4; lane++) begin
+      logic signed [16:0] sample_re;
+      logic signed [16:0] sample_im;
+      sample_re = 17'($signed(quarter_data[lane][15:0]));
+      sample_im = 17'($signed(quarter_data[lane][31:16]));
+      twiddle_re[lane] <= table_cosine[lane];
+      twiddle_im[lane] <= table_sine[lane];
       case (quarter[lane])
         2'd0: begin
-          twiddle_re[lane] <= table_cosine[lane];
-          twiddle_im[lane] <= table_sine[lane];
+          turned_re[lane] <= sample_re;
+          turned_im[lane] <= sample_im;
         end
         2'd1: begin
-          twiddle_re[lane] <= -table_sine[lane];
-          twiddle_im[lane] <= table_cosine[lane];
+          turned_re[lane] <= -sample_im;
+          turned_im[lane] <= sample_re;
         end
         2'd2: begin
-          twiddle_re[lane] <= -table_cosine[lane];
-          twiddle_im[lane] <= -table_sine[lane];
+          turned_re[lane] <= -sample_re;
+          turned_im[lane] <= -sample_im;
         end
         default: begin
-          twiddle_re[lane] <= table_sine[lane];
-          twiddle_im[lane] <= -table_cosine[lane];
+          turned_re[lane] <= sample_im;
+          turned_im[lane] <= -sample_re;
         end
       endcase
     end
   end
 
   // PARTIAL PRODUCTS
-  // Each 16x16 product is split on the twiddle's bytes and summed in the next stage.
+  // Each product is split on the twiddle's bytes and summed in the next stage.
   // Lanes 0 and 4 never carry a twiddle and are only delayed.
-  logic signed [24:0] partial_low [1:3][4];
-  logic signed [23:0] partial_high [1:3][4];
+  logic signed [25:0] partial_low [1:3][4];
+  logic signed [24:0] partial_high [1:3][4];
   logic [31:0]        partial_lane0;
   logic [31:0]        partial_lane4;
 
   always_ff @(posedge clk) begin
-    partial_lane0 <= twiddle_data[0];
-    partial_lane4 <= twiddle_data[4];
+    partial_lane0 <= twiddle_lane0;
+    partial_lane4 <= twiddle_lane4;
     for (int lane = 1; lane < 4; lane++) begin
-      logic signed [15:0] sample_re;
-      logic signed [15:0] sample_im;
-      sample_re = twiddle_data[lane][15:0];
-      sample_im = twiddle_data[lane][31:16];
-      partial_low[lane][0] <= sample_re * $signed({1'b0, twiddle_re[lane][7:0]});
-      partial_low[lane][1] <= sample_im * $signed({1'b0, twiddle_im[lane][7:0]});
-      partial_low[lane][2] <= sample_re * $signed({1'b0, twiddle_im[lane][7:0]});
-      partial_low[lane][3] <= sample_im * $signed({1'b0, twiddle_re[lane][7:0]});
-      partial_high[lane][0] <= sample_re * $signed(twiddle_re[lane][15:8]);
-      partial_high[lane][1] <= sample_im * $signed(twiddle_im[lane][15:8]);
-      partial_high[lane][2] <= sample_re * $signed(twiddle_im[lane][15:8]);
-      partial_high[lane][3] <= sample_im * $signed(twiddle_re[lane][15:8]);
+      partial_low[lane][0] <= turned_re[lane] * $signed({1'b0, twiddle_re[lane][7:0]});
+      partial_low[lane][1] <= turned_im[lane] * $signed({1'b0, twiddle_im[lane][7:0]});
+      partial_low[lane][2] <= turned_re[lane] * $signed({1'b0, twiddle_im[lane][7:0]});
+      partial_low[lane][3] <= turned_im[lane] * $signed({1'b0, twiddle_re[lane][7:0]});
+      partial_high[lane][0] <= turned_re[lane] * $signed(twiddle_re[lane][15:8]);
+      partial_high[lane][1] <= turned_im[lane] * $signed(twiddle_im[lane][15:8]);
+      partial_high[lane][2] <= turned_re[lane] * $signed(twiddle_im[lane][15:8]);
+      partial_high[lane][3] <= turned_im[lane] * $signed(twiddle_re[lane][15:8]);
     end
   end
 
   // PRODUCTS
-  logic signed [31:0] product [1:3][4];
+  logic signed [32:0] product [1:3][4];
   logic [31:0]        product_lane0;
   logic [31:0]        product_lane4;
 
@@ -179,7 +188,7 @@ module deprecoder_butterfly #(
     product_lane4 <= partial_lane4;
     for (int lane = 1; lane < 4; lane++) begin
       for (int term = 0; term < 4; term++) begin
-        product[lane][term] <= (32'(partial_high[lane][term]) <<< 8) + 32'(partial_low[lane][term]);
+        product[lane][term] <= (33'(partial_high[lane][term]) <<< 8) + 33'(partial_low[lane][term]);
       end
     end
   end

@@ -227,26 +227,54 @@ module deprecoder_engine #(
     end
   end
 
-  // Store data: a row pair of two columns, or two output pairs of a row pair
+  // Store data: a row pair of two columns, or two output pairs of a row pair.
+  // The entries of the next step are kept in registers, so the SRAM write data
+  // comes straight from the register-file read.
+  function automatic logic [3:0][5:0] store_entries(input logic second_pass, input logic [2:0] first,
+                                                    input logic [2:0] second, input logic [5:0] stride,
+                                                    input logic [5:0] vector_base, input logic [3:0] row);
+    logic [5:0]      first_row;
+    logic [5:0]      second_row;
+    logic [3:0][5:0] entries;
+    if (second_pass) begin
+      first_row = position(3'd3, 3'd4, {row[2:0], 1'b0});
+      second_row = position(3'd3, 3'd4, {row[2:0], 1'b1});
+      entries[0] = first_row;
+      entries[1] = first_row + 6'd12;
+      entries[2] = second_row;
+      entries[3] = second_row + 6'd12;
+    end else begin
+      first_row = position(first, second, {row[2:0], 1'b0});
+      second_row = position(first, second, {row[2:0], 1'b1});
+      entries[0] = vector_base + first_row;
+      entries[1] = vector_base + stride + first_row;
+      entries[2] = vector_base + second_row;
+      entries[3] = vector_base + stride + second_row;
+    end
+    return entries;
+  endfunction
+
   logic [3:0][5:0] store_entry;
+  logic [3:0]      store_next_row;
+  logic [5:0]      store_next_base;
 
   always_comb begin
-    logic [5:0] first_row;
-    logic [5:0] second_row;
-    if (port_second_pass) begin
-      first_row = position(3'd3, 3'd4, {step_row[2:0], 1'b0});
-      second_row = position(3'd3, 3'd4, {step_row[2:0], 1'b1});
-      store_entry[0] = first_row;
-      store_entry[1] = first_row + 6'd12;
-      store_entry[2] = second_row;
-      store_entry[3] = second_row + 6'd12;
-    end else begin
-      first_row = position(port_first, port_second, {step_row[2:0], 1'b0});
-      second_row = position(port_first, port_second, {step_row[2:0], 1'b1});
-      store_entry[0] = step_vector_base + first_row;
-      store_entry[1] = step_vector_base + port_stride + first_row;
-      store_entry[2] = step_vector_base + second_row;
-      store_entry[3] = step_vector_base + port_stride + second_row;
+    store_next_row = step_row + 4'd1;
+    store_next_base = step_vector_base;
+    if (!port_second_pass && step_row == port_rows - 4'd1) begin
+      store_next_row = '0;
+      store_next_base = step_vector_base + {port_stride[4:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_state == PORT_IDLE) begin
+      store_entry <= store_entries(bank_second_pass[store_bank], radix_first(bank_prb_count[store_bank]),
+                                   radix_second(bank_prb_count[store_bank]),
+                                   column_stride(bank_prb_count[store_bank]), '0, '0);
+    end else if (step_complete) begin
+      store_entry <= store_entries(port_second_pass, port_first, port_second, port_stride,
+                                   store_next_base, store_next_row);
     end
   end
 
