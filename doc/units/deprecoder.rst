@@ -355,7 +355,7 @@ a twiddle, is issued on lanes 1 to 3 and moved down before the pre-additions.
 Lane 4 is used by radix 5 only, in stage A without a twiddle.
 
 The number of register-file banks is the parameter ``ENGINE_BANKS`` of
-``deprecoder``, 3 by default. Two banks save about 6,000 cells but miss the
+``deprecoder``, 3 by default. Two banks save about 8 % of the cells but miss the
 2 N budget by up to 17 % for M of 9 and above (see the cycle figures).
 
 SRAM access
@@ -562,42 +562,52 @@ unit in the middle of ``back_to_back``, checks
 that neither handshake is active in reset or in the first cycle after it, and
 then expects the whole case again.
 
-Area
-----
+Area and timing
+---------------
 
-We synthesized ``deprecoder`` on its own, with the SRAMs and the clock-gate
-cell as black boxes, and mapped it to the RVT cells of the slow-corner library
-without timing constraints. The counts are estimates.
+Synthesis of ``deprecoder`` alone, at 1.0 GHz at the slow corner with the
+three Vt flavors and the clock constraint of the block, gives these results.
+They are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - cells
+     - 50,200, of them 8,960 flops
+   * - area
+     - 7,885 um2, of which the two SRAMs take 1,376 um2
+   * - Vt mix
+     - RVT 70 %, LVT 18 %, SLVT 12 %
+   * - setup slack at the synthesis estimate of the layout
+     - 5 ps
+   * - tightest stages
+     - the butterfly's 17x8 partial products and its 33-bit product sums
+
+A quick mapping of the parts on their own, without timing, shows where the
+cells go (the total differs from the figure above, so only the shares count):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Cells
-     - Flops
-   * - butterfly datapath (three twiddle tables of about 900 cells each)
-     - 36,300
-     - 2,930
-   * - engine without the butterfly: register file of three banks, sequencers
-     - 28,500
-     - 3,830
+     - Share of cells
+   * - butterfly datapath, with three twiddle tables of about 900 cells each
+     - 48 %
+   * - register file of three banks and the engine's sequencers
+     - 37 %
    * - intake, read-out, FIFOs, records, arbitration
-     - 11,400
-     - 2,170
-   * - total
-     - 76,200
-     - 8,930
+     - 15 %
 
-Two banks come to 70,200 cells. With two banks, a register file whose every
-port reaches every entry took 40,800 cells for the engine instead of 22,500,
-so the sub-banks and crossbars save about 18,000 cells. The multipliers are
-most of the butterfly: twelve 16x8 partial products of about 590 cells each
-and ten constant multiplies of about 600.
+With two banks, a register file whose every port reached every entry took
+about 80 % more cells than the sub-banks with their crossbars. Two banks
+instead of three save about 8 % of the unit.
 
 Known limits
 ------------
 
-* The unit is about six times the 12,000 cells planned. The engine comes near
+* The unit is about four times the 12,000 cells planned. The engine comes near
   2 N only with a butterfly a cycle on up to five lanes, three of them with a
   twiddle multiplier, and register-file banks whose loads and stores overlap
   the butterflies. The butterfly datapath is now the largest part.
@@ -609,7 +619,9 @@ Known limits
   2.06 N or less. Neither is in the RTL.
 * After a long symbol the ring is held until its read-out ends, so short
   users behind M = 16 stall the combiner (513 cycles in ``back_to_back``).
-* The timing of the stages has not been checked. The deepest are the
-  register-file read with its sub-bank selection and crossbar, the twiddle
-  table lookup with its quarter rotation, the final 38-bit sums with rounding
-  and the register-file write, and the 54-bit add of the serial gain multiply.
+* Timing rests on the synthesis estimate only, with 5 ps to spare on the
+  butterfly's partial products, so the Vt recovery has no margin there. A
+  further split of those multiplies into byte-by-byte partial products is the
+  next step if the layout does not hold.
+* With three banks, synthesis warns that reads of the bank-indexed arrays could
+  pass their end. The bank pointers never reach 3, so this cannot happen.
