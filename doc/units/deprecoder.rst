@@ -401,9 +401,12 @@ Cycle figures
 -------------
 
 ``model/bluebottle/deprecoder_schedule.py`` is a cycle model of the
-sequencers. It agrees with the RTL cycle for cycle on every bench case, and
-``symbol_timing(arrivals)`` gives the slot model the cycle of each symbol's
-last output. The table gives the steady state with samples offered every two
+sequencers. It agrees with the RTL cycle for cycle on every bench case. For
+the slot model, ``symbol_timing(arrivals)`` takes one item per OFDM symbol in
+stream order, (cycle at which the combiner offers its last sample, N, format)
+with the cover length as an optional fourth item for format 4, and returns the
+cycle of each symbol's last output. ``simulate`` also gives the cycle at which
+each symbol's last sample was accepted and the input stall. The table gives the steady state with samples offered every two
 cycles (``ANTENNA_LANES`` = 2), measured over ten symbols. The latency runs
 from a symbol's last sample in to its last output, and it grows with the queue
 that builds up at the combiner's pace.
