@@ -49,7 +49,7 @@ module channel_estimator
 );
 
   localparam int STEPS = 4 / ANTENNA_LANES;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 6;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   // CLOCK GATE
@@ -442,6 +442,7 @@ module channel_estimator
   logic       issue_prb_last;
   logic       issue_symbol_last;
   logic       issue_prb_start;
+  logic       issue_reserve;
   logic       issue_second_hop_next;
   logic       issue_first_in_hop;
   logic [7:0] pending_words;
@@ -453,6 +454,7 @@ module channel_estimator
   assign issue_prb_last = issue_prb == job_prbs - 5'd1;
   assign issue_symbol_last = issue_symbol == job_count - 3'd1;
   assign issue_prb_start = issue_re == 4'd0 && issue_step == 2'd0;
+  assign issue_reserve = issue_re_last && issue_step == 2'd0;
   assign issue_first_in_hop = issue_symbol == 3'd0
                            || (job_word.hopping && issue_symbol == {1'b0, job_count[2:1]});
   assign issue_second_hop_next = job_word.hopping && issue_symbol + 3'd1 >= {1'b0, job_count[2:1]};
@@ -462,7 +464,7 @@ module channel_estimator
                  && job_state == JOB_RUN
                  && buffer_count != 3'd0
                  && reference_valid
-                 && (!issue_prb_start || pending_words <= 8'(QUEUE_DEPTH - 2));
+                 && (!issue_reserve || pending_words <= 8'(QUEUE_DEPTH - 2));
 
   assign reference_ready = issue_go && issue_step_last;
   assign buffer_pop = issue_go && issue_step_last;
@@ -496,10 +498,9 @@ module channel_estimator
   // LANES
   logic [ANTENNA_LANES-1:0]                       lane_sum_valid;
   logic [ANTENNA_LANES-1:0][1:0]                  lane_sum_step;
-  logic [ANTENNA_LANES-1:0][1:0]                  lane_sum_exponent;
   logic [ANTENNA_LANES-1:0]                       lane_sum_odd;
-  logic [ANTENNA_LANES-1:0][35:0]                 lane_sum_i;
-  logic [ANTENNA_LANES-1:0][35:0]                 lane_sum_q;
+  logic [ANTENNA_LANES-1:0][17:0]                 lane_sum_i;
+  logic [ANTENNA_LANES-1:0][17:0]                 lane_sum_q;
   logic [ANTENNA_LANES-1:0]                       lane_group_valid;
   logic [ANTENNA_LANES-1:0][1:0]                  lane_group_step;
   logic [ANTENNA_LANES-1:0]                       lane_group_end;
@@ -508,6 +509,16 @@ module channel_estimator
   logic [ANTENNA_LANES-1:0][21:0]                 lane_group_q;
   logic [ANTENNA_LANES-1:0][1:0][STEPS-1:0][44:0] lane_power;
   logic [1:0]                                     power_clear;
+  logic [15:0]                                    lane_reference_i;
+  logic [16:0]                                    lane_reference_sum;
+  logic [16:0]                                    lane_reference_difference;
+
+  // One set of reference registers serves every lane
+  always_ff @(posedge gated_clk) begin
+    lane_reference_i <= reference_i;
+    lane_reference_sum <= 17'(signed'(reference_i)) + 17'(signed'(reference_q));
+    lane_reference_difference <= 17'(signed'(reference_i)) - 17'(signed'(reference_q));
+  end
 
   for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
     logic [1:0]  antenna;
@@ -531,11 +542,11 @@ module channel_estimator
       .issue_parity   (job_parity),
       .received_i     (received[15:0]),
       .received_q     (received[31:16]),
-      .reference_i    (reference_i),
-      .reference_q    (reference_q),
+      .reference_i          (lane_reference_i),
+      .reference_sum        (lane_reference_sum),
+      .reference_difference (lane_reference_difference),
       .sum_valid      (lane_sum_valid[lane]),
       .sum_step       (lane_sum_step[lane]),
-      .sum_exponent   (lane_sum_exponent[lane]),
       .sum_odd        (lane_sum_odd[lane]),
       .sum_i          (lane_sum_i[lane]),
       .sum_q          (lane_sum_q[lane]),
@@ -564,7 +575,6 @@ module channel_estimator
     .reset        (reset),
     .sum_valid    (lane_sum_valid),
     .sum_step     (lane_sum_step),
-    .sum_exponent (lane_sum_exponent),
     .sum_odd      (lane_sum_odd),
     .sum_i        (lane_sum_i),
     .sum_q        (lane_sum_q),
@@ -667,10 +677,10 @@ module channel_estimator
       queue_count <= '0;
     end else begin
       if (word_valid) begin
-        queue_write_pointer <= queue_write_pointer + 1'b1;
+        queue_write_pointer <= queue_write_pointer == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_write_pointer + 1'b1;
       end
       if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 1'b1;
+        queue_read_pointer <= queue_read_pointer == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_read_pointer + 1'b1;
       end
       queue_count <= queue_count + (QUEUE_BITS + 1)'(word_valid) - (QUEUE_BITS + 1)'(queue_pop);
     end
@@ -769,7 +779,7 @@ module channel_estimator
     if (reset) begin
       pending_words <= '0;
     end else begin
-      pending_words <= pending_words + (record_push ? 8'd2 : 8'd0) - 8'(queue_pop);
+      pending_words <= pending_words + (issue_go && issue_reserve ? 8'd2 : 8'd0) - 8'(queue_pop);
     end
   end
 

@@ -8,10 +8,9 @@ module channel_estimator_group #(
   // LANE SUMS
   input  logic [ANTENNA_LANES-1:0]           sum_valid,
   input  logic [ANTENNA_LANES-1:0][1:0]      sum_step,
-  input  logic [ANTENNA_LANES-1:0][1:0]      sum_exponent,
   input  logic [ANTENNA_LANES-1:0]           sum_odd,
-  input  logic [ANTENNA_LANES-1:0][35:0]     sum_i,
-  input  logic [ANTENNA_LANES-1:0][35:0]     sum_q,
+  input  logic [ANTENNA_LANES-1:0][17:0]     sum_i,       // shifted and clamped
+  input  logic [ANTENNA_LANES-1:0][17:0]     sum_q,
   input  logic [ANTENNA_LANES-1:0]           group_valid,
   input  logic [ANTENNA_LANES-1:0][1:0]      group_step,
   input  logic [ANTENNA_LANES-1:0]           group_end,
@@ -33,9 +32,8 @@ module channel_estimator_group #(
   localparam logic [17:0] THIRD = 18'd174763;  // ceil(2^19 / 3), exact for u < 3 * 2^16
 
   // HOLDING REGISTERS
-  logic signed [35:0] held_sum [4][2];
+  logic [17:0]        held_sum [4][2];
   logic signed [21:0] held_group [4][2];
-  logic [1:0]         held_exponent;
   logic               held_odd;
 
   always_ff @(posedge clk) begin
@@ -54,7 +52,6 @@ module channel_estimator_group #(
       end
     end
     if (sum_valid[0] && sum_step[0] == 2'd0) begin
-      held_exponent <= sum_exponent[0];
       held_odd <= sum_odd[0];
     end
   end
@@ -67,7 +64,6 @@ module channel_estimator_group #(
   logic       running;
   logic [2:0] count;
   logic       run_end;
-  logic [1:0] run_exponent;
   logic       run_odd;
   logic       run_parity;
 
@@ -98,7 +94,6 @@ module channel_estimator_group #(
 
   always_ff @(posedge clk) begin
     if (run_start) begin
-      run_exponent <= held_exponent;
       run_odd <= held_odd;
       run_parity <= group_parity[0];
     end
@@ -109,9 +104,8 @@ module channel_estimator_group #(
   logic [2:0]         select_index;
   logic               select_last;
   logic               select_parity;
-  logic [1:0]         select_exponent;
   logic               select_odd;
-  logic signed [35:0] select_sum;
+  logic [17:0]        select_sum;
   logic signed [21:0] select_group;
 
   always_ff @(posedge clk) begin
@@ -126,57 +120,9 @@ module channel_estimator_group #(
     select_index <= count;
     select_last <= count == 3'd7 && run_end;
     select_parity <= run_parity;
-    select_exponent <= run_exponent;
     select_odd <= run_odd;
     select_sum <= held_sum[count[2:1]][count[0]];
     select_group <= held_group[count[2:1]][count[0]];
-  end
-
-  // ROUNDED SHARE, SHIFT
-  logic               shift_valid;
-  logic [2:0]         shift_index;
-  logic               shift_odd;
-  logic signed [36:0] bias;
-  logic signed [36:0] biased;
-  logic signed [20:0] shifted;
-
-  always_comb begin
-    bias = 37'(select_odd ? 3 : 1) <<< (5'd15 + 5'(select_exponent));
-    biased = 37'(select_sum) + bias;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      shift_valid <= 1'b0;
-    end else begin
-      shift_valid <= select_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    shift_index <= select_index;
-    shift_odd <= select_odd;
-    shifted <= 21'(biased >>> (5'd16 + 5'(select_exponent)));
-  end
-
-  // ROUNDED SHARE, CLAMP
-  logic        clamp_valid;
-  logic [2:0]  clamp_index;
-  logic        clamp_odd;
-  logic [17:0] clamped;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      clamp_valid <= 1'b0;
-    end else begin
-      clamp_valid <= shift_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    clamp_index <= shift_index;
-    clamp_odd <= shift_odd;
-    clamped <= shift_odd ? offset_third(shifted) : 18'(saturate16(shifted));
   end
 
   // ROUNDED SHARE, DIVIDE BY 3
@@ -192,15 +138,15 @@ module channel_estimator_group #(
     if (reset) begin
       part_valid <= 1'b0;
     end else begin
-      part_valid <= clamp_valid;
+      part_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    part_index <= clamp_index;
-    part_odd <= clamp_odd;
-    part_high <= clamped * THIRD[17:8];
-    part_low <= clamp_odd ? clamped * THIRD[7:0] : 26'(clamped);
+    part_index <= select_index;
+    part_odd <= select_odd;
+    part_high <= select_sum * THIRD[17:8];
+    part_low <= select_odd ? select_sum * THIRD[7:0] : 26'(select_sum);
   end
 
   logic        third_valid;
@@ -305,31 +251,5 @@ module channel_estimator_group #(
       power_end <= squared_valid && squared_last;
     end
   end
-
-  // HELPERS
-  function automatic logic signed [15:0] saturate16(input logic signed [20:0] value);
-    if (value > 21'sd32767) begin
-      return 16'sd32767;
-    end
-    if (value < -21'sd32768) begin
-      return -16'sd32768;
-    end
-    return value[15:0];
-  endfunction
-
-  // Clamp to the range that divides into 16 bits and move it to 0 .. 3 * 2^16 - 1
-  function automatic logic [17:0] offset_third(input logic signed [20:0] value);
-    logic signed [20:0] limited;
-    logic signed [20:0] offset;
-    limited = value;
-    if (value > 21'sd98303) begin
-      limited = 21'sd98303;
-    end
-    if (value < -21'sd98304) begin
-      limited = -21'sd98304;
-    end
-    offset = limited + 21'sd98304;
-    return offset[17:0];
-  endfunction
 
 endmodule

@@ -16,16 +16,16 @@ module channel_estimator_lane #(
   input  logic                   issue_parity,    // alternates from user to user
   input  logic [15:0]            received_i,
   input  logic [15:0]            received_q,
-  input  logic [15:0]            reference_i,
-  input  logic [15:0]            reference_q,
+  input  logic [15:0]            reference_i,     // registered with received_i
+  input  logic [16:0]            reference_sum,   // reference_i + reference_q
+  input  logic [16:0]            reference_difference,  // reference_i - reference_q
 
   // GROUP SUMS
-  output logic                   sum_valid,       // final PRB sum of one antenna
+  output logic                   sum_valid,       // rounded PRB sum of one antenna
   output logic [1:0]             sum_step,
-  output logic [1:0]             sum_exponent,
   output logic                   sum_odd,
-  output logic [35:0]            sum_i,
-  output logic [35:0]            sum_q,
+  output logic [17:0]            sum_i,
+  output logic [17:0]            sum_q,
   output logic                   group_valid,     // the same sum in received units, a cycle later
   output logic [1:0]             group_step,
   output logic                   group_end,
@@ -55,8 +55,7 @@ module channel_estimator_lane #(
   tag_t               tag1;
   logic signed [15:0] yi1;
   logic signed [15:0] yq1;
-  logic signed [15:0] ri1;
-  logic signed [15:0] rq1;
+  logic signed [16:0] received_sum1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,21 +75,20 @@ module channel_estimator_lane #(
   always_ff @(posedge clk) begin
     yi1 <= received_i;
     yq1 <= received_q;
-    ri1 <= reference_i;
-    rq1 <= reference_q;
+    received_sum1 <= 17'(signed'(received_i)) + 17'(signed'(received_q));
   end
 
   // PARTIAL PRODUCTS
-  // Each 16x16 product is split on the reference's bytes across two stages.
+  // Three real products give the complex one: k1 = ri (yi + yq),
+  // k2 = yi (ri + rq), k3 = yq (ri - rq), zi = k1 - k3, zq = k1 - k2.
+  // Each is split on one operand's low byte across two stages.
   tag_t               tag2;
-  logic signed [23:0] ii_high;
-  logic signed [24:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [24:0] qq_low;
-  logic signed [23:0] qi_high;
-  logic signed [24:0] qi_low;
-  logic signed [23:0] iq_high;
-  logic signed [24:0] iq_low;
+  logic signed [24:0] k1_high;
+  logic signed [25:0] k1_low;
+  logic signed [24:0] k2_high;
+  logic signed [24:0] k2_low;
+  logic signed [24:0] k3_high;
+  logic signed [24:0] k3_low;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -101,14 +99,12 @@ module channel_estimator_lane #(
   end
 
   always_ff @(posedge clk) begin
-    ii_high <= yi1 * $signed(ri1[15:8]);
-    ii_low <= yi1 * $signed({1'b0, ri1[7:0]});
-    qq_high <= yq1 * $signed(rq1[15:8]);
-    qq_low <= yq1 * $signed({1'b0, rq1[7:0]});
-    qi_high <= yq1 * $signed(ri1[15:8]);
-    qi_low <= yq1 * $signed({1'b0, ri1[7:0]});
-    iq_high <= yi1 * $signed(rq1[15:8]);
-    iq_low <= yi1 * $signed({1'b0, rq1[7:0]});
+    k1_high <= received_sum1 * $signed(reference_i[15:8]);
+    k1_low <= received_sum1 * $signed({1'b0, reference_i[7:0]});
+    k2_high <= yi1 * $signed(reference_sum[16:8]);
+    k2_low <= yi1 * $signed({1'b0, reference_sum[7:0]});
+    k3_high <= yq1 * $signed(reference_difference[16:8]);
+    k3_low <= yq1 * $signed({1'b0, reference_difference[7:0]});
   end
 
   // CONJUGATE PRODUCT
@@ -125,15 +121,18 @@ module channel_estimator_lane #(
   end
 
   always_ff @(posedge clk) begin
-    product_i <= (33'(ii_high) <<< 8) + 33'(ii_low) + (33'(qq_high) <<< 8) + 33'(qq_low);
-    product_q <= (33'(qi_high) <<< 8) + 33'(qi_low) - (33'(iq_high) <<< 8) - 33'(iq_low);
+    product_i <= (33'(k1_high) <<< 8) + 33'(k1_low) - (33'(k3_high) <<< 8) - 33'(k3_low);
+    product_q <= (33'(k1_high) <<< 8) + 33'(k1_low) - (33'(k2_high) <<< 8) - 33'(k2_low);
   end
 
   // PRB SUMS AND SCALED PRODUCT
+  // The first RE of a group starts the sum from the rounding bias of its
+  // share, so the finished sum only needs a shift.
   logic signed [35:0] prb_sum_i [STEPS];
   logic signed [35:0] prb_sum_q [STEPS];
-  logic signed [35:0] sum_i_next;
-  logic signed [35:0] sum_q_next;
+  logic signed [35:0] sum_start_i;
+  logic signed [35:0] sum_start_q;
+  logic signed [35:0] bias;
   logic signed [33:0] rounded_i;
   logic signed [33:0] rounded_q;
   logic signed [19:0] shifted_i;
@@ -143,12 +142,9 @@ module channel_estimator_lane #(
   logic signed [17:0] scaled_q4;
 
   always_comb begin
-    sum_i_next = 36'(product_i);
-    sum_q_next = 36'(product_q);
-    if (!tag3.first) begin
-      sum_i_next = prb_sum_i[tag3.step[STEP_BITS-1:0]] + 36'(product_i);
-      sum_q_next = prb_sum_q[tag3.step[STEP_BITS-1:0]] + 36'(product_q);
-    end
+    bias = 36'(tag3.odd ? 3 : 1) <<< (5'd15 + 5'(tag3.exponent));
+    sum_start_i = tag3.first ? bias : prb_sum_i[tag3.step[STEP_BITS-1:0]];
+    sum_start_q = tag3.first ? bias : prb_sum_q[tag3.step[STEP_BITS-1:0]];
     rounded_i = 34'(product_i) + 34'sd8192;
     rounded_q = 34'(product_q) + 34'sd8192;
     shifted_i = 20'(rounded_i >>> 14);
@@ -157,8 +153,8 @@ module channel_estimator_lane #(
 
   always_ff @(posedge clk) begin
     if (tag3.valid) begin
-      prb_sum_i[tag3.step[STEP_BITS-1:0]] <= sum_i_next;
-      prb_sum_q[tag3.step[STEP_BITS-1:0]] <= sum_q_next;
+      prb_sum_i[tag3.step[STEP_BITS-1:0]] <= sum_start_i + 36'(product_i);
+      prb_sum_q[tag3.step[STEP_BITS-1:0]] <= sum_start_q + 36'(product_q);
     end
   end
 
@@ -175,30 +171,19 @@ module channel_estimator_lane #(
     scaled_q4 <= saturate18(shifted_q);
   end
 
-  // Final PRB sum, taken from the adder rather than the accumulator
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= tag3.valid && tag3.last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag3.valid && tag3.last) begin
-      sum_step <= tag3.step;
-      sum_exponent <= tag3.exponent;
-      sum_odd <= tag3.odd;
-      sum_i <= sum_i_next;
-      sum_q <= sum_q_next;
-    end
-  end
+  // Finished PRB sum, read from its accumulator in the cycle after the last
+  // add. Nothing writes that accumulator again for STEPS cycles.
+  assign sum_valid = tag4.valid && tag4.last;
+  assign sum_step = tag4.step;
+  assign sum_odd = tag4.odd;
+  assign sum_i = reduce(prb_sum_i[tag4.step[STEP_BITS-1:0]], tag4.exponent, tag4.odd);
+  assign sum_q = reduce(prb_sum_q[tag4.step[STEP_BITS-1:0]], tag4.exponent, tag4.odd);
 
   // SCALED SUMS AND POWER SQUARES
   logic signed [21:0] scaled_sum_i [STEPS];
   logic signed [21:0] scaled_sum_q [STEPS];
-  logic signed [21:0] scaled_sum_i_next;
-  logic signed [21:0] scaled_sum_q_next;
+  logic signed [21:0] scaled_start_i;
+  logic signed [21:0] scaled_start_q;
   tag_t               tag5;
   logic signed [19:0] power_ii_high5;
   logic signed [18:0] power_ii_cross5;
@@ -207,41 +192,30 @@ module channel_estimator_lane #(
   logic signed [18:0] power_qq_cross5;
   logic        [15:0] power_qq_low5;
 
-  always_comb begin
-    scaled_sum_i_next = 22'(scaled_i4);
-    scaled_sum_q_next = 22'(scaled_q4);
-    if (!tag4.first) begin
-      scaled_sum_i_next = scaled_sum_i[tag4.step[STEP_BITS-1:0]] + 22'(scaled_i4);
-      scaled_sum_q_next = scaled_sum_q[tag4.step[STEP_BITS-1:0]] + 22'(scaled_q4);
-    end
-  end
+  assign scaled_start_i = tag4.first ? 22'sd0 : scaled_sum_i[tag4.step[STEP_BITS-1:0]];
+  assign scaled_start_q = tag4.first ? 22'sd0 : scaled_sum_q[tag4.step[STEP_BITS-1:0]];
 
   always_ff @(posedge clk) begin
     if (tag4.valid) begin
-      scaled_sum_i[tag4.step[STEP_BITS-1:0]] <= scaled_sum_i_next;
-      scaled_sum_q[tag4.step[STEP_BITS-1:0]] <= scaled_sum_q_next;
+      scaled_sum_i[tag4.step[STEP_BITS-1:0]] <= scaled_start_i + 22'(scaled_i4);
+      scaled_sum_q[tag4.step[STEP_BITS-1:0]] <= scaled_start_q + 22'(scaled_q4);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag5 <= '0;
-      group_valid <= 1'b0;
     end else begin
       tag5 <= tag4;
-      group_valid <= tag4.valid && tag4.last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag4.valid && tag4.last) begin
-      group_step <= tag4.step;
-      group_end <= tag4.user_end;
-      group_parity <= tag4.parity;
-      group_i <= scaled_sum_i_next;
-      group_q <= scaled_sum_q_next;
-    end
-  end
+  assign group_valid = tag5.valid && tag5.last;
+  assign group_step = tag5.step;
+  assign group_end = tag5.user_end;
+  assign group_parity = tag5.parity;
+  assign group_i = scaled_sum_i[tag5.step[STEP_BITS-1:0]];
+  assign group_q = scaled_sum_q[tag5.step[STEP_BITS-1:0]];
 
   always_ff @(posedge clk) begin
     power_ii_high5 <= $signed(scaled_i4[17:8]) * $signed(scaled_i4[17:8]);
@@ -300,6 +274,30 @@ module channel_estimator_lane #(
       return -18'sd131072;
     end
     return value[17:0];
+  endfunction
+
+  // Shift a biased sum to its share. A group size with a factor of 3 keeps
+  // the range that divides into 16 bits, offset to 0 .. 3 * 2^16 - 1.
+  function automatic logic [17:0] reduce(input logic signed [35:0] total, input logic [1:0] exponent,
+                                         input logic odd);
+    logic signed [19:0] shifted;
+    shifted = 20'(total >>> (5'd16 + 5'(exponent)));
+    if (odd) begin
+      if (shifted > 20'sd98303) begin
+        return 18'd196607;
+      end
+      if (shifted < -20'sd98304) begin
+        return 18'd0;
+      end
+      return 18'(shifted + 20'sd98304);
+    end
+    if (shifted > 20'sd32767) begin
+      return 18'h07FFF;
+    end
+    if (shifted < -20'sd32768) begin
+      return 18'h08000;
+    end
+    return 18'(shifted[15:0]);
   endfunction
 
 endmodule
