@@ -445,172 +445,216 @@ module deprecoder_engine #(
   end
 
   // COMPUTE SEQUENCER
-  typedef enum logic [1:0] {
-    COMPUTE_IDLE,
-    COMPUTE_FIRST,
-    COMPUTE_SECOND
-  } compute_state_t;
+  // Stage A of the loaded batches runs in order. Once a vector's stage A is
+  // issued, its stage B waits as a job until those results are written back,
+  // and a ready job goes before stage A, so the wait is filled with the next
+  // batch's stage A.
+  localparam int JOBS = 6;
+  localparam int TAG_WIDTH = 1;          // last butterfly of the batch
+  localparam int WRITE_BACK = 10;        // issue to register-file write, in cycles
 
-  compute_state_t compute_state;
-  logic [4:0]     compute_prb_count;
-  logic           compute_second_pass;
-  logic [2:0]     compute_first;        // radix of stage A
-  logic [2:0]     compute_second;       // radix of stage B
-  logic [3:0]     compute_vectors;
-  logic [2:0]     compute_row_pair;
-  logic [5:0]     vector_stride;
-  logic [3:0]     vector;
-  logic [5:0]     vector_base;
-  logic [4:0][5:0] lane_entry;
-  logic [2:0]     butterfly;
-  logic [7:0]     twiddle_step;
-  logic [7:0]     twiddle_offset;
-  logic [7:0]     twiddle_increment;
-  logic [3:0]     row_index;            // k1 of the second pass
-  logic [3:0]     first_done;           // vectors whose stage A is written back
-  logic           issue;
-  logic           issue_last_butterfly;
-  logic           issue_last_vector;
-  logic           stage_b_follows;
+  // Stage A context
+  logic                 first_active;
+  logic [BANK_BITS-1:0] first_bank;
+  logic [4:0]           first_prb_count;
+  logic                 first_second_pass;
+  logic [2:0]           first_radix;           // P
+  logic [2:0]           first_stride;          // Q
+  logic [3:0]           first_vectors;
+  logic [2:0]           first_row_pair;
+  logic [5:0]           vector_stride;
+  logic [3:0]           vector;
+  logic [5:0]           vector_base;
+  logic [2:0]           first_butterfly;
+  logic [4:0][5:0]      first_entry;
+  logic [7:0]           first_twiddle_offset;
+  logic [3:0]           row_index;             // k1 of the second pass
+  logic                 first_last_butterfly;
+  logic                 first_last_vector;
+  logic                 first_issue;
+  logic                 stage_b_follows;
 
-  assign stage_b_follows = compute_second > 3'd1;
-  assign issue_last_butterfly = compute_state == COMPUTE_FIRST ? butterfly == compute_second - 3'd1
-                                                               : butterfly == compute_first - 3'd1;
-  assign issue_last_vector = vector == compute_vectors - 4'd1;
-  assign issue = compute_state == COMPUTE_FIRST
-              || (compute_state == COMPUTE_SECOND && first_done > vector);
+  // Stage B jobs, oldest at index 0
+  logic [JOBS-1:0]                      job_valid_flags;
+  logic [JOBS-1:0][BANK_BITS-1:0]       job_bank;
+  logic [JOBS-1:0][4:0]                 job_prb_count_queue;
+  logic [JOBS-1:0]                      job_second_pass;
+  logic [JOBS-1:0][2:0]                 job_radix;            // Q
+  logic [JOBS-1:0][2:0]                 job_butterflies;      // P
+  logic [JOBS-1:0][5:0]                 job_vector_base;
+  logic [JOBS-1:0]                      job_last;
+  logic [JOBS-1:0][3:0]                 job_timer;
+  logic [2:0]                           second_butterfly;
+  logic [4:0][5:0]                      second_entry;
+  logic                                 second_issue;
+  logic                                 second_last_butterfly;
+  logic                                 job_push;
+  logic                                 job_pop;
+  logic                                 issue;
 
-  // Butterfly tags: write-back of a vector's stage A, end of the batch
-  localparam int TAG_WIDTH = 2;
-  logic [TAG_WIDTH-1:0] result_tag;
-  logic                 result_valid;
-  logic [4:0]           result_enable;
-  logic [4:0][ADDRESS_WIDTH-1:0] result_address;
-  logic [4:0][31:0]     result_data;
-  logic                 butterfly_busy;
+  assign stage_b_follows = first_stride > 3'd1;
+  assign first_last_butterfly = first_butterfly == first_stride - 3'd1;
+  assign first_last_vector = vector == first_vectors - 4'd1;
+  assign second_last_butterfly = second_butterfly == job_butterflies[0] - 3'd1;
+
+  assign second_issue = job_valid_flags[0] && job_timer[0] == 4'd0;
+  assign first_issue = first_active && !second_issue && !job_valid_flags[JOBS-1];
+  assign issue = first_issue || second_issue;
+  assign job_push = first_issue && first_last_butterfly && stage_b_follows;
+  assign job_pop = second_issue && second_last_butterfly;
+
+  // Stage A sequencing
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_active <= 1'b0;
+      compute_bank <= '0;
+      vector <= '0;
+      first_butterfly <= '0;
+    end else if (!first_active) begin
+      vector <= '0;
+      first_butterfly <= '0;
+      if (bank_state[compute_bank] == BANK_LOADED) begin
+        first_active <= 1'b1;
+        compute_bank <= next_bank(compute_bank);
+      end
+    end else if (first_issue) begin
+      if (first_last_butterfly) begin
+        first_butterfly <= '0;
+        if (first_last_vector) begin
+          first_active <= 1'b0;
+        end else begin
+          vector <= vector + 4'd1;
+        end
+      end else begin
+        first_butterfly <= first_butterfly + 3'd1;
+      end
+    end
+  end
+
+  // Stage A context, offsets and lane entries (vector_base + Q l + j)
+  always_ff @(posedge clk) begin
+    if (!first_active) begin
+      first_bank <= compute_bank;
+      first_prb_count <= bank_prb_count[compute_bank];
+      first_second_pass <= bank_second_pass[compute_bank];
+      first_radix <= bank_second_pass[compute_bank] ? 3'd3 : radix_first(bank_prb_count[compute_bank]);
+      first_stride <= bank_second_pass[compute_bank] ? 3'd4 : radix_second(bank_prb_count[compute_bank]);
+      first_vectors <= bank_vectors[compute_bank];
+      first_row_pair <= bank_index[compute_bank];
+      vector_stride <= bank_second_pass[compute_bank] ? 6'd12 : column_stride(bank_prb_count[compute_bank]);
+      vector_base <= '0;
+      first_twiddle_offset <= '0;
+      for (int lane = 0; lane < 5; lane++) begin
+        first_entry[lane] <= 6'((bank_second_pass[compute_bank] ? 3'd4 : radix_second(bank_prb_count[compute_bank]))
+                                * 3'(lane));
+      end
+    end else if (first_issue) begin
+      if (first_last_butterfly) begin
+        first_twiddle_offset <= '0;
+        vector_base <= vector_base + vector_stride;
+        for (int lane = 0; lane < 5; lane++) begin
+          first_entry[lane] <= vector_base + vector_stride + 6'(first_stride * 3'(lane));
+        end
+      end else begin
+        first_twiddle_offset <= first_twiddle_offset + 8'(row_index);
+        for (int lane = 0; lane < 5; lane++) begin
+          first_entry[lane] <= first_entry[lane] + 6'd1;
+        end
+      end
+    end
+  end
+
+  assign row_index = {first_row_pair, 1'b0} + vector;
+
+  // Stage B job queue: timers count down, a pop shifts the queue, a push
+  // lands behind the last job
+  logic [$clog2(JOBS+1)-1:0] job_count;
+  logic [$clog2(JOBS+1)-1:0] job_free;
+
+  always_comb begin
+    job_count = '0;
+    for (int slot = 0; slot < JOBS; slot++) begin
+      job_count = job_count + ($clog2(JOBS+1))'(job_valid_flags[slot]);
+    end
+    job_free = job_count - ($clog2(JOBS+1))'(job_pop);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      compute_state <= COMPUTE_IDLE;
-      compute_bank <= '0;
-      vector <= '0;
-      butterfly <= '0;
-      first_done <= '0;
+      job_valid_flags <= '0;
+      second_butterfly <= '0;
     end else begin
-      if (result_valid && result_tag[0]) begin
-        first_done <= first_done + 4'd1;
-      end
-
-      case (compute_state)
-        COMPUTE_IDLE: begin
-          vector <= '0;
-          butterfly <= '0;
-          first_done <= '0;
-          if (bank_state[compute_bank] == BANK_LOADED) begin
-            compute_state <= COMPUTE_FIRST;
-          end
-        end
-        COMPUTE_FIRST: begin
-          if (issue_last_butterfly) begin
-            butterfly <= '0;
-            if (issue_last_vector) begin
-              vector <= '0;
-              if (stage_b_follows) begin
-                compute_state <= COMPUTE_SECOND;
-              end else begin
-                compute_state <= COMPUTE_IDLE;
-                compute_bank <= next_bank(compute_bank);
-              end
-            end else begin
-              vector <= vector + 4'd1;
-            end
+      for (int slot = 0; slot < JOBS; slot++) begin
+        if (job_pop) begin
+          if (slot < JOBS - 1) begin
+            job_valid_flags[slot] <= job_valid_flags[slot + 1];
           end else begin
-            butterfly <= butterfly + 3'd1;
+            job_valid_flags[slot] <= 1'b0;
           end
         end
-        default: begin
-          if (issue) begin
-            if (issue_last_butterfly) begin
-              butterfly <= '0;
-              if (issue_last_vector) begin
-                vector <= '0;
-                compute_state <= COMPUTE_IDLE;
-                compute_bank <= next_bank(compute_bank);
-              end else begin
-                vector <= vector + 4'd1;
-              end
-            end else begin
-              butterfly <= butterfly + 3'd1;
-            end
-          end
+        if (job_push && ($clog2(JOBS+1))'(slot) == job_free) begin
+          job_valid_flags[slot] <= 1'b1;
         end
-      endcase
-    end
-  end
-
-  // Batch context and offsets
-  always_ff @(posedge clk) begin
-    if (compute_state == COMPUTE_IDLE) begin
-      compute_prb_count <= bank_prb_count[compute_bank];
-      compute_second_pass <= bank_second_pass[compute_bank];
-      compute_first <= bank_second_pass[compute_bank] ? 3'd3 : radix_first(bank_prb_count[compute_bank]);
-      compute_second <= bank_second_pass[compute_bank] ? 3'd4 : radix_second(bank_prb_count[compute_bank]);
-      compute_vectors <= bank_vectors[compute_bank];
-      compute_row_pair <= bank_index[compute_bank];
-      vector_stride <= bank_second_pass[compute_bank] ? 6'd12 : column_stride(bank_prb_count[compute_bank]);
-      vector_base <= '0;
-      twiddle_offset <= '0;
-    end else if (issue) begin
-      if (issue_last_butterfly) begin
-        twiddle_offset <= '0;
-        vector_base <= issue_last_vector ? '0 : vector_base + vector_stride;
-      end else begin
-        twiddle_offset <= twiddle_offset + twiddle_increment;
+      end
+      if (second_issue) begin
+        second_butterfly <= second_last_butterfly ? '0 : second_butterfly + 3'd1;
       end
     end
   end
 
-  // Lane entries of the next issue, kept in registers to shorten the read path.
-  // Stage A reads vector_base + Q l + j, stage B vector_base + l + Q j.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < JOBS; slot++) begin
+      if (job_pop && slot < JOBS - 1) begin
+        job_timer[slot] <= job_timer[slot + 1] == 4'd0 ? 4'd0 : job_timer[slot + 1] - 4'd1;
+        job_bank[slot] <= job_bank[slot + 1];
+        job_prb_count_queue[slot] <= job_prb_count_queue[slot + 1];
+        job_second_pass[slot] <= job_second_pass[slot + 1];
+        job_radix[slot] <= job_radix[slot + 1];
+        job_butterflies[slot] <= job_butterflies[slot + 1];
+        job_vector_base[slot] <= job_vector_base[slot + 1];
+        job_last[slot] <= job_last[slot + 1];
+      end else if (!job_pop) begin
+        job_timer[slot] <= job_timer[slot] == 4'd0 ? 4'd0 : job_timer[slot] - 4'd1;
+      end
+      if (job_push && ($clog2(JOBS+1))'(slot) == job_free) begin
+        job_timer[slot] <= 4'(WRITE_BACK - 1);
+        job_bank[slot] <= first_bank;
+        job_prb_count_queue[slot] <= first_prb_count;
+        job_second_pass[slot] <= first_second_pass;
+        job_radix[slot] <= first_stride;
+        job_butterflies[slot] <= first_radix;
+        job_vector_base[slot] <= vector_base;
+        job_last[slot] <= first_last_vector;
+      end
+    end
+  end
+
+  // Stage B lane entries (vector_base + l + Q j) of the job at the head
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 5; lane++) begin
-      if (compute_state == COMPUTE_IDLE) begin
-        lane_entry[lane] <= 6'((bank_second_pass[compute_bank] ? 3'd4 : radix_second(bank_prb_count[compute_bank]))
-                               * 3'(lane));
-      end else if (issue) begin
-        if (!issue_last_butterfly) begin
-          lane_entry[lane] <= lane_entry[lane] + (compute_state == COMPUTE_FIRST ? 6'd1 : 6'(compute_second));
-        end else if (!issue_last_vector) begin
-          lane_entry[lane] <= vector_base + vector_stride
-                            + (compute_state == COMPUTE_FIRST ? 6'(compute_second * 3'(lane)) : 6'(lane));
+      if (job_pop) begin
+        if (job_valid_flags[1]) begin
+          second_entry[lane] <= job_vector_base[1] + 6'(lane);
         end else begin
-          lane_entry[lane] <= 6'(lane);
+          second_entry[lane] <= vector_base + 6'(lane);
         end
+      end else if (second_issue) begin
+        second_entry[lane] <= second_entry[lane] + 6'(job_radix[0]);
+      end else if (job_push && !job_valid_flags[0]) begin
+        second_entry[lane] <= vector_base + 6'(lane);
       end
-    end
-  end
-
-  // Twiddle exponents: lane l gets l * twiddle_step + twiddle_offset
-  assign row_index = {compute_row_pair, 1'b0} + vector;
-
-  always_comb begin
-    twiddle_step = '0;
-    twiddle_increment = '0;
-    if (compute_second_pass) begin
-      if (compute_state == COMPUTE_FIRST) begin
-        twiddle_step = 8'({row_index, 2'b00});
-        twiddle_increment = 8'(row_index);
-      end else begin
-        twiddle_step = 8'(compute_prb_count) * 8'(butterfly);
-      end
-    end else if (compute_state == COMPUTE_SECOND) begin
-      twiddle_step = 8'd12 * 8'(butterfly);
     end
   end
 
   // ISSUE
   // The outer twiddle of pass two's stage A needs three twiddled lanes, so its
   // inputs are issued on lanes 1 to 3 and lane 0 never carries a twiddle.
+  logic [TAG_WIDTH-1:0]          result_tag;
+  logic                          result_valid;
+  logic [4:0]                    result_enable;
+  logic [4:0][ADDRESS_WIDTH-1:0] result_address;
+  logic [4:0][31:0]              result_data;
+  logic                          butterfly_busy;
   logic                          issue_valid;
   logic [2:0]                    issue_radix;
   logic                          issue_shift;
@@ -620,24 +664,30 @@ module deprecoder_engine #(
   logic [4:0][ADDRESS_WIDTH-1:0] issue_address;
   logic [TAG_WIDTH-1:0]          issue_tag;
   logic                          shift_lanes;
+  logic [BANK_BITS-1:0]          read_bank;
+  logic [2:0]                    read_radix;
+  logic [4:0][5:0]               lane_entry;
   logic [4:0][5:0]               read_entry;
   logic [4:0]                    lane_active;
   logic [SUB_BANKS-1:0][2:0]     compute_row;
   logic [SUB_BANKS-1:0][31:0]    compute_sample;
+  logic [7:0]                    second_step;
 
-  assign shift_lanes = compute_second_pass && compute_state == COMPUTE_FIRST;
+  assign shift_lanes = !second_issue && first_second_pass;
+  assign read_bank = second_issue ? job_bank[0] : first_bank;
+  assign read_radix = second_issue ? job_radix[0] : first_radix;
+  assign lane_entry = second_issue ? second_entry : first_entry;
+  assign second_step = (job_second_pass[0] ? 8'(job_prb_count_queue[0]) : 8'd12) * 8'(second_butterfly);
 
   // Compute reads: each lane's sub-bank row, then the crossbar back to the lanes
   always_comb begin
-    logic [2:0] radix_now;
-    radix_now = compute_state == COMPUTE_FIRST ? compute_first : compute_second;
     for (int lane = 0; lane < 5; lane++) begin
       if (shift_lanes) begin
         read_entry[lane] = lane > 0 ? lane_entry[lane - 1] : lane_entry[0];
         lane_active[lane] = lane > 0 && lane < 4;
       end else begin
         read_entry[lane] = lane_entry[lane];
-        lane_active[lane] = 3'(lane) < radix_now;
+        lane_active[lane] = 3'(lane) < read_radix;
       end
     end
     compute_row = '0;
@@ -647,7 +697,7 @@ module deprecoder_engine #(
       end
     end
     for (int sub = 0; sub < SUB_BANKS; sub++) begin
-      compute_sample[sub] = register_file[compute_bank][sub][compute_row[sub]];
+      compute_sample[sub] = register_file[read_bank][sub][compute_row[sub]];
     end
   end
 
@@ -660,18 +710,23 @@ module deprecoder_engine #(
   end
 
   always_ff @(posedge clk) begin
-    issue_radix <= compute_state == COMPUTE_FIRST ? compute_first : compute_second;
+    issue_radix <= read_radix;
     issue_shift <= shift_lanes;
-    issue_prb_count <= compute_prb_count;
-    issue_tag[0] <= compute_state == COMPUTE_FIRST && stage_b_follows && issue_last_butterfly;
-    issue_tag[1] <= issue_last_butterfly && issue_last_vector
-                 && (compute_state == COMPUTE_SECOND || !stage_b_follows);
+    issue_prb_count <= second_issue ? job_prb_count_queue[0] : first_prb_count;
+    issue_tag[0] <= second_issue ? second_last_butterfly && job_last[0]
+                                 : first_last_butterfly && first_last_vector && !stage_b_follows;
     for (int lane = 0; lane < 5; lane++) begin
-      issue_address[lane] <= {compute_bank, lane_entry[lane]};
+      issue_address[lane] <= {read_bank, lane_entry[lane]};
       issue_data[lane] <= compute_sample[sub_bank(read_entry[lane])];
     end
     for (int lane = 1; lane < 4; lane++) begin
-      issue_index[lane] <= 8'(twiddle_step * 8'(shift_lanes ? lane - 1 : lane)) + twiddle_offset;
+      if (second_issue) begin
+        issue_index[lane] <= 8'(second_step * 8'(lane));
+      end else if (first_second_pass) begin
+        issue_index[lane] <= 8'({row_index, 2'b00} * 8'(lane - 1)) + first_twiddle_offset;
+      end else begin
+        issue_index[lane] <= '0;
+      end
     end
   end
 
@@ -760,11 +815,11 @@ module deprecoder_engine #(
         if (return_final && BANK_BITS'(bank) == return_bank) begin
           bank_state[bank] <= BANK_LOADED;
         end
-        if (compute_state == COMPUTE_IDLE && bank_state[compute_bank] == BANK_LOADED
+        if (!first_active && bank_state[compute_bank] == BANK_LOADED
             && BANK_BITS'(bank) == compute_bank) begin
           bank_state[bank] <= BANK_COMPUTING;
         end
-        if (result_valid && result_tag[1] && BANK_BITS'(bank) == result_bank) begin
+        if (result_valid && result_tag[0] && BANK_BITS'(bank) == result_bank) begin
           bank_state[bank] <= BANK_DONE;
         end
         if (port_state == PORT_STORE && step_complete && step_final && BANK_BITS'(bank) == store_bank) begin
@@ -774,7 +829,7 @@ module deprecoder_engine #(
     end
   end
 
-  assign busy = port_state != PORT_IDLE || compute_state != COMPUTE_IDLE || bank_state != '0
+  assign busy = port_state != PORT_IDLE || first_active || job_valid_flags != '0 || bank_state != '0
              || return_valid != 2'b00 || butterfly_busy || job_loaded || symbol_done;
 
 endmodule

@@ -11,6 +11,7 @@ RING_ADDRESSES = 128
 SYMBOL_RECORDS = 8
 BYPASS_DEPTH = 16
 PIPELINE_DEPTH = 10
+STAGE_B_JOBS = 6
 READOUT_DEPTH = 8
 READOUT_LATENCY = 6
 GAIN_CYCLES = 17
@@ -95,7 +96,7 @@ class _Engine:
         self.store_bank = 0
         self.job = None                 # [symbol, prb_count, batches, next index]
         self.port = None                # ("load" | "store", bank, steps, index)
-        self.compute = None             # [bank, plan, position, first_done times]
+        self.compute = None             # [bank, stage A plan, position, stage B plan, start]
         self.events = []                # (cycle, action)
 
 
@@ -136,6 +137,7 @@ def simulate(arrivals, banks=3, sample_interval=SAMPLE_INTERVAL,
     write_pending = 0
 
     engine = _Engine(banks)
+    stage_b_jobs = collections.deque()     # [ready cycle, bank, issues left, last of batch]
     transformed = 0
     transformed_symbols = collections.deque()
 
@@ -263,26 +265,41 @@ def simulate(arrivals, banks=3, sample_interval=SAMPLE_INTERVAL,
                             engine.events.append((cycle + 1, ("transformed", symbol)))
 
         # ENGINE COMPUTE SEQUENCER
-        if engine.compute is None:
-            if engine.bank_state[engine.compute_bank] == "loaded":
-                bank = engine.compute_bank
-                symbol, item, _ = engine.bank_batch[bank]
-                engine.bank_state[bank] = "computing"
-                engine.compute = [bank, issue_plan(prb_of[symbol], item), 0, {}, cycle + 1]
-        elif cycle >= engine.compute[4]:
-            bank, plan, position, first_done, _ = engine.compute
-            stage, vector = plan[position]
-            allowed = stage == "A" or first_done.get(vector, cycle + 1) <= cycle
-            if allowed:
-                last_of_vector = position + 1 == len(plan) or plan[position + 1] != (stage, vector)
-                has_b = any(step[0] == "B" for step in plan)
-                if stage == "A" and last_of_vector and has_b:
-                    first_done[vector] = cycle + depth
-                engine.compute[2] += 1
-                if engine.compute[2] == len(plan):
+        # stage A of loaded batches in order; a vector's stage B waits as a job
+        # and goes first once its stage A is written back
+        queue_full = len(stage_b_jobs) == STAGE_B_JOBS
+        if engine.compute is None and engine.bank_state[engine.compute_bank] == "loaded":
+            bank = engine.compute_bank
+            symbol, item, _ = engine.bank_batch[bank]
+            engine.bank_state[bank] = "computing"
+            plan = issue_plan(prb_of[symbol], item)
+            a_plan = [step for step in plan if step[0] == "A"]
+            b_plan = [step for step in plan if step[0] == "B"]
+            engine.compute = [bank, a_plan, 0, b_plan, cycle + 1]
+            engine.compute_bank = (engine.compute_bank + 1) % banks
+        issued = False
+        if stage_b_jobs and stage_b_jobs[0][0] <= cycle:
+            issued = True
+            stage_b_jobs[0][2] -= 1
+            if stage_b_jobs[0][2] == 0:
+                _, bank, _, last = stage_b_jobs.popleft()
+                if last:
                     engine.events.append((cycle + depth - 1, ("done", bank)))
-                    engine.compute = None
-                    engine.compute_bank = (engine.compute_bank + 1) % banks
+        if (not issued and not queue_full and engine.compute is not None
+                and cycle >= engine.compute[4]):
+            bank, a_plan, position, b_plan, _ = engine.compute
+            _, vector = a_plan[position]
+            last_of_vector = position + 1 == len(a_plan) or a_plan[position + 1][1] != vector
+            engine.compute[2] += 1
+            if last_of_vector:
+                b_issues = sum(1 for step in b_plan if step[1] == vector)
+                last_vector = position + 1 == len(a_plan)
+                if b_issues:
+                    stage_b_jobs.append([cycle + depth, bank, b_issues, last_vector])
+                elif last_vector:
+                    engine.events.append((cycle + depth - 1, ("done", bank)))
+            if engine.compute[2] == len(a_plan):
+                engine.compute = None
 
         # engine events and job intake
         remaining = []
