@@ -497,7 +497,11 @@ module deprecoder_engine #(
   assign first_last_vector = vector == first_vectors - 4'd1;
   assign second_last_butterfly = second_butterfly == job_butterflies[0] - 3'd1;
 
-  assign second_issue = job_valid_flags[0] && job_timer[0] == 4'd0;
+  // head_ready is the head job's readiness, registered a cycle ahead so that
+  // the choice between the two stages stays off the register-file read path
+  logic head_ready;
+
+  assign second_issue = head_ready;
   assign first_issue = first_active && !second_issue && !job_valid_flags[JOBS-1];
   assign issue = first_issue || second_issue;
   assign job_push = first_issue && first_last_butterfly && stage_b_follows;
@@ -577,6 +581,16 @@ module deprecoder_engine #(
       job_count = job_count + ($clog2(JOBS+1))'(job_valid_flags[slot]);
     end
     job_free = job_count - ($clog2(JOBS+1))'(job_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_ready <= 1'b0;
+    end else if (job_pop) begin
+      head_ready <= job_valid_flags[1] && job_timer[1] <= 4'd1;
+    end else begin
+      head_ready <= job_valid_flags[0] && job_timer[0] <= 4'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
