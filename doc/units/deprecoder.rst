@@ -320,10 +320,13 @@ below 5. The four samples of a load are e, e + 1, e + S and e + S + 1, which
 are different modulo 5 because S is 2 or 3 modulo 5. The two words of a store
 may share a sub-bank, so each has its own read port.
 
-The compute sequencer issues one butterfly a cycle: stage A of every vector,
-then stage B of every vector, each vector's stage B waiting for its own stage
-A to be written back. The datapath has nine register stages, so a result is
-in the register file 10 cycles after its issue.
+The compute sequencer issues one butterfly a cycle. It runs stage A of the
+loaded batches in order, vector after vector. When the last stage A butterfly
+of a vector is issued, the vector's stage B is queued as a job (up to six),
+which becomes ready 10 cycles later, when the results are in the register
+file. A ready job goes before stage A, so the wait for the write-back is filled
+with the stage A of the next vectors and the next batch. The datapath has nine
+register stages, and a result is written 10 cycles after its issue.
 
 .. list-table:: Butterfly pipeline
    :header-rows: 1
@@ -427,7 +430,7 @@ that builds up at the combiner's pace.
      - 24
      - 24.0
      - 2.00
-     - 80
+     - 74
      - 24.0
      - 2.00
    * - 2
@@ -435,7 +438,7 @@ that builds up at the combiner's pace.
      - 48
      - 48.0
      - 2.00
-     - 342
+     - 300
      - 48.0
      - 2.00
    * - 3
@@ -443,7 +446,7 @@ that builds up at the combiner's pace.
      - 72
      - 72.0
      - 2.00
-     - 391
+     - 498
      - 72.0
      - 2.00
    * - 4
@@ -451,7 +454,7 @@ that builds up at the combiner's pace.
      - 96
      - 96.0
      - 2.00
-     - 436
+     - 397
      - 96.0
      - 2.00
    * - 5
@@ -459,7 +462,7 @@ that builds up at the combiner's pace.
      - 120
      - 120.0
      - 2.00
-     - 536
+     - 417
      - 120.0
      - 2.00
    * - 6
@@ -467,7 +470,7 @@ that builds up at the combiner's pace.
      - 144
      - 144.0
      - 2.00
-     - 510
+     - 384
      - 144.0
      - 2.00
    * - 8
@@ -475,7 +478,7 @@ that builds up at the combiner's pace.
      - 192
      - 192.0
      - 2.00
-     - 496
+     - 387
      - 192.0
      - 2.00
    * - 9
@@ -483,7 +486,7 @@ that builds up at the combiner's pace.
      - 216
      - 216.0
      - 2.00
-     - 805
+     - 607
      - 240.6
      - 2.23
    * - 10
@@ -491,35 +494,35 @@ that builds up at the combiner's pace.
      - 240
      - 240.0
      - 2.00
-     - 682
-     - 255.5
-     - 2.13
+     - 565
+     - 254.3
+     - 2.12
    * - 12
      - 144
      - 288
-     - 289.3
-     - 2.01
-     - 745
+     - 288.0
+     - 2.00
+     - 459
      - 312.9
      - 2.17
    * - 15
      - 180
      - 360
-     - 386.5
-     - 2.15
-     - 630
+     - 373.6
+     - 2.08
+     - 579
      - 421.7
      - 2.34
    * - 16
      - 192
      - 384
-     - 392.8
-     - 2.05
-     - 630
+     - 386.6
+     - 2.01
+     - 577
      - 435.3
      - 2.27
 
-Format 4 takes 24 cycles a symbol with a latency of 80 cycles (SF = 2) or 79
+Format 4 takes 24 cycles a symbol with a latency of 74 cycles (SF = 2) or 73
 cycles (SF = 4).
 
 We chose the write-back through an address map over an LLR reorder buffer
@@ -578,15 +581,16 @@ They are estimates.
    * - Figure
      - Result
    * - cells
-     - 50,200, of them 8,960 flops
+     - 50,600, of them 9,130 flops
    * - area
-     - 7,885 um2, of which the two SRAMs take 1,376 um2
+     - 7,978 um2, of which the two SRAMs take 1,376 um2
    * - Vt mix
-     - RVT 70 %, LVT 18 %, SLVT 12 %
+     - RVT 70 %, LVT 19 %, SLVT 11 %
    * - setup slack at the synthesis estimate of the layout
-     - 5 ps
+     - 2 ps
    * - tightest stages
-     - the butterfly's 17x8 partial products and its 33-bit product sums
+     - the butterfly's 17x8 partial products and constant multiplies, and the
+       register-file read at issue
 
 A quick mapping of the parts on their own, without timing, shows where the
 cells go (the total differs from the figure above, so only the shares count):
@@ -613,18 +617,15 @@ Known limits
 * The unit is about four times the 12,000 cells planned. The engine comes near
   2 N only with a butterfly a cycle on up to five lanes, three of them with a
   twiddle multiplier, and register-file banks whose loads and stores overlap
-  the butterflies. The butterfly datapath is now the largest part.
-* With three banks, M = 15 needs 2.15 N cycles a symbol and M = 16 2.05 N, so
-  the combiner still stalls slightly on long users of those sizes. Most of the
-  loss is the wait of each vector's stage B for its own stage A. In the cycle
-  model, issuing the next batch's stage A in that wait brings M = 15 to 2.08 N
-  and M = 16 to 2.01 N, and a datapath two stages shorter brings every M to
-  2.06 N or less. Neither is in the RTL.
+  the butterflies. The butterfly datapath is the largest part.
+* M = 15 needs 2.08 N cycles a symbol and M = 16 2.01 N, so the combiner still
+  stalls slightly on long users of those sizes. The rest of the wait is the
+  second pass waiting for the whole first pass to be stored. A datapath two
+  stages shorter would remove most of it, at a cost in timing.
 * After a long symbol the ring is held until its read-out ends, so short
-  users behind M = 16 stall the combiner (513 cycles in ``back_to_back``).
-* Timing rests on the synthesis estimate only, with 5 ps to spare on the
-  butterfly's partial products, so the Vt recovery has no margin there. A
-  further split of those multiplies into byte-by-byte partial products is the
-  next step if the layout does not hold.
+  users behind M = 16 stall the combiner (429 cycles in ``back_to_back``).
+* Timing rests on the synthesis estimate only, with 2 ps to spare, so the Vt
+  recovery has no margin on the tightest stages. Splitting the multiplies into
+  byte-by-byte partial products is the next step if the layout does not hold.
 * With three banks, synthesis warns that reads of the bank-indexed arrays could
   pass their end. The bank pointers never reach 3, so this cannot happen.
