@@ -619,9 +619,10 @@ Known limits
   twiddle multiplier, and register-file banks whose loads and stores overlap
   the butterflies. The butterfly datapath is the largest part.
 * M = 15 needs 2.08 N cycles a symbol and M = 16 2.01 N, so the combiner still
-  stalls slightly on long users of those sizes. The rest of the wait is the
-  second pass waiting for the whole first pass to be stored. A datapath two
-  stages shorter would remove most of it, at a cost in timing.
+  stalls slightly on long users of those sizes. Most of the rest is the
+  second pass waiting for the whole first pass to be stored back. In the cycle
+  model a fourth bank brings M = 15 to 2.04 N, and a datapath two stages
+  shorter brings every M to 2.00 N, at a cost in timing.
 * After a long symbol the ring is held until its read-out ends, so short
   users behind M = 16 stall the combiner (429 cycles in ``back_to_back``).
 * Timing rests on the synthesis estimate only, with 2 ps to spare, so the Vt
