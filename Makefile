@@ -16,7 +16,10 @@ include tools/tools.mk
 
 .PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place eqcheck check-floorplan picture clean FORCE
 all: place eqcheck check-floorplan picture
-ci-flow: global-place eqcheck check-floorplan
+
+# CI runs the flow through detailed placement, because the floorplan targets
+# need a legal placement and the equivalence check takes the last netlist.
+ci-flow: place eqcheck check-floorplan
 
 # CONTENT HASHES
 # A stage runs again only when the content of one of its inputs changes. Each
@@ -66,17 +69,18 @@ $(FLOW_BUILD)/detail_place/$(DESIGN).odb: $(FLOW_BUILD)/detail_place.hash
 	$(call run_layout,detail_place)
 
 # EQUIVALENCE
-# The last netlist that the flow has written is proved against the RTL.
-EQUIVALENCE_NETLIST = $(lastword $(wildcard $(FLOW_BUILD)/global_place/$(DESIGN).v $(FLOW_BUILD)/detail_place/$(DESIGN).v))
-eqcheck: global-place
-	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(EQUIVALENCE_NETLIST),$(FLOW_BUILD)/synth/words.v)
+# The last netlist of the flow, with its chains stitched and placement
+# repairs in, is proved against the RTL.
+eqcheck: place
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(FLOW_BUILD)/detail_place/$(DESIGN).v,$(FLOW_BUILD)/synth/words.v)
 
 # FLOORPLAN AND SCAN TARGETS
-# The check must also reject a small floorplan with a cell in the notch.
-FLOORPLAN_DEF = $(lastword $(wildcard $(FLOW_BUILD)/global_place/$(DESIGN).def $(FLOW_BUILD)/detail_place/$(DESIGN).def))
-check-floorplan: global-place
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(FLOW_BUILD)/global_place/scan_chains.txt \
-	  --settings flow/settings.tcl | tee $(LOG_DIR)/check_floorplan.log
+# Global placement is not legal, so the targets are held against the design
+# after detailed placement. The check must also reject a small floorplan with
+# a cell in the notch.
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/detail_place/$(DESIGN).def \
+	  --chains $(FLOW_BUILD)/global_place/scan_chains.txt --settings flow/settings.tcl | tee $(LOG_DIR)/check_floorplan.log
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/notch_filled.def \
 	  --chains tests/cases/floorplan/scan_chains.txt --settings flow/settings.tcl > $(LOG_DIR)/check_floorplan_bad.log
 	grep -q 'lies in the notch' $(LOG_DIR)/check_floorplan_bad.log
