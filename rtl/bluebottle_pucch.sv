@@ -2,7 +2,7 @@
 module bluebottle_pucch
   import bluebottle_pkg::*;
 #(
-  parameter int ANTENNA_LANES = 2
+  parameter int ANTENNA_LANES = 1
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
