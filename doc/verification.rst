@@ -124,6 +124,10 @@ The ``resets`` run holds these cases, in order:
   ``SLOT_CONFIG`` write in the first cycle after release, which must either
   be refused and change nothing or take effect. The core registers must be
   cleared and the descriptor SRAM kept;
+* the core held in reset while ``SLOT_CONFIG`` is read and written, ``ARM``
+  is written and both halves of a descriptor word are written. Every access
+  must end with ``apb_pslverr``, and none may leave a trace once the core is
+  out of reset;
 * a core reset while LLR beats stall at the output. ``llr_tvalid`` must drop
   from the second ``clk`` edge, and nothing of that slot may follow;
 * an APB reset while LLRs flow. The LLR stream goes on bit-exactly, the

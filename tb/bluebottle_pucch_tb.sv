@@ -907,6 +907,21 @@ module bluebottle_pucch_tb;
     check_descriptor(slot_descriptor_first[0]);
     expect_read(IRQ_ENABLE, 32'h1, 32'h1, "IRQ_ENABLE kept through core reset");
 
+    // Core registers refuse every access while the core is held in reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(posedge pclk);
+    expect_refused(1'b0, SLOT_CONFIG, 32'h0, "SLOT_CONFIG read in core reset");
+    expect_refused(1'b1, SLOT_CONFIG, 32'h0000_0105, "SLOT_CONFIG write in core reset");
+    expect_refused(1'b1, COMMAND, COMMAND_ARM, "ARM in core reset");
+    expect_refused(1'b1, descriptor_address(0, 0, 0), 32'hFFFF_FFFF, "descriptor write in core reset");
+    expect_refused(1'b1, descriptor_address(0, 0, 1), 32'hFFFF_FFFF, "descriptor write in core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(posedge pclk);
+    check_core_cleared("after accesses in core reset");
+    check_descriptor(slot_descriptor_first[0]);
+
     // Core reset while LLRs stall at the output
     restart_slot_window(0);
     sink_ready_percent = 0;
