@@ -6,11 +6,13 @@ from . import descriptor as dsc
 from . import deprecoder_schedule
 
 ESTIMATE_WORDS = 128
-FETCH_CYCLES = 4               # two descriptor reads and the check
-ESTIMATOR_USER_CYCLES = 48     # pipeline drain, noise divide and handoff
-ESTIMATOR_SYMBOL_CYCLES = 6    # grid read latency at each DMRS symbol
-COMBINER_USER_CYCLES = 24      # inverse noise and the first weights
-COMBINER_LATENCY = 8           # grid read to sample out
+FETCH_CYCLES = 7               # sequencer, per user
+ESTIMATOR_START = 7            # job to first DMRS RE
+ESTIMATOR_NEXT_JOB = 1         # last RE to the next job
+ESTIMATOR_HANDOFF = 34         # last RE to the handoff
+ESTIMATOR_HANDOFF_SPACING = 19
+COMBINER_LATENCY = 93          # handoff to first sample
+COMBINER_USER_SPACING = 29     # intake and four noise reciprocals
 DEMAPPER_LATENCY = 12          # sample in to the user's commit
 FORMAT_2 = dsc.FORMAT_2
 
@@ -55,7 +57,9 @@ def _plan(descriptors, interval, held):
     owners = []
     releases = []
     estimator_free = 0
-    combiner_free = 0
+    last_handoff = -ESTIMATOR_HANDOFF_SPACING
+    stream_free = 0
+    last_stream_start = -COMBINER_USER_SPACING
     used_words = 0
     for index, descriptor in enumerate(descriptors):
         # ESTIMATOR, ahead by free estimate words
@@ -67,13 +71,15 @@ def _plan(descriptors, interval, held):
             start = max(start, freed_at)
             used_words -= words
         used_words += needed
-        symbols = descriptor.symbol_count if descriptor.format == FORMAT_2 else len(dsc.dmrs_symbols(descriptor))
-        estimator_done = start + interval * dmrs_res(descriptor) + ESTIMATOR_SYMBOL_CYCLES * symbols + ESTIMATOR_USER_CYCLES
-        estimator_free = estimator_done
+        last_re = start + ESTIMATOR_START + interval * dmrs_res(descriptor)
+        estimator_free = last_re + ESTIMATOR_NEXT_JOB
+        handoff = max(last_re + ESTIMATOR_HANDOFF, last_handoff + ESTIMATOR_HANDOFF_SPACING)
+        last_handoff = handoff
 
         # COMBINER
-        combiner_start = max(combiner_free, estimator_done) + COMBINER_USER_CYCLES
-        cycle = combiner_start + COMBINER_LATENCY
+        stream_start = max(handoff + COMBINER_LATENCY, stream_free, last_stream_start + COMBINER_USER_SPACING)
+        last_stream_start = stream_start
+        cycle = stream_start
         for size in data_symbol_sizes(descriptor):
             cycle += interval * size
             item = (cycle, size, descriptor.format)
@@ -82,9 +88,9 @@ def _plan(descriptors, interval, held):
             arrivals.append(item)
             owners.append(index)
         cycle += held.get(index, 0)
-        combiner_free = cycle
+        stream_free = cycle
         releases.append((cycle, needed))
-        timings.append(UserTiming(index, start, estimator_done, combiner_start, cycle, 0))
+        timings.append(UserTiming(index, start, handoff, stream_start, cycle, 0))
     return timings, arrivals, owners
 
 

@@ -15,8 +15,9 @@ class ScheduleTest(unittest.TestCase):
     def test_users_in_order(self):
         timings, done = schedule.slot_schedule(self.slots[0])
         for earlier, later in zip(timings, timings[1:]):
-            self.assertLessEqual(earlier.estimator_done, later.estimator_start)
-            self.assertLessEqual(earlier.combiner_done, later.combiner_done)
+            self.assertLess(earlier.estimator_start, later.estimator_start)
+            self.assertLess(earlier.estimator_done, later.estimator_done)
+            self.assertLessEqual(earlier.combiner_done, later.combiner_start)
         self.assertEqual(done, max(t.output_done for t in timings))
 
     def test_estimator_runs_ahead(self):
