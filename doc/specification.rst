@@ -18,8 +18,15 @@ Sizing
 ------
 
 The antenna lanes ``ANTENNA_LANES`` (L) set the rate of the estimator and the
-combiner. Each takes one RE every 4/L cycles while busy, L antennas a cycle.
-The default is 2 and the legal values are 1 and 2.
+combiner. Each takes one RE every 4/L cycles while busy, L antennas a cycle,
+and the de-precoder sizes its engine to match. The legal values are 1 and 2.
+
+The plan put the block at about 50,000 cells with L = 2. Trial synthesis of
+the whole RTL (commit 0471e62, slow corner, clock at 1.0 ns) gave 135,675
+cells at L = 2 and 128,309 at L = 1, so the default is L = 1, the value
+nearer the planned size. The planned size is corrected to the measured count
+rather than the function cut. The units' shares and the area work that
+followed are in the unit notes.
 
 Slot flow
 ---------
@@ -356,3 +363,58 @@ header and 3'b001 for data. A header starts every field: user in bits 6:0,
 field in bits 8:7 (0 HARQ-ACK/SR, 1 CSI part 1, 2 CSI part 2), LLR count in
 bits 21:9. A field with no coded bits has no header and no data. A field of n
 LLRs takes ceil(n / 6) data words; the unused LLRs of the last are zero.
+
+Schedule and rate
+-----------------
+
+A slot's processing time runs from the cycle that closes ingest to slot
+done. Users pass the units in index order. The estimator starts a user as
+soon as it has issued the previous user's last DMRS RE and the estimate ring
+has room, so it runs ahead of the combiner. The combiner starts a user's
+samples once the handoff has arrived and the previous user's samples are out.
+The de-precoder holds symbols in its queue and stalls the combiner only when
+the queue is full, and format 2 users pass it through the bypass FIFO.
+
+``model/bluebottle/schedule.py`` models this from each unit's measured
+per-user timing, with the de-precoder's own cycle model inside. The workload
+figure is
+
+    sustained_rate_pct = 100 (4 / L) (sum of allocation REs) / (sum of processing cycles)
+
+over the four workload slots, whose user lists are pinned in the verification
+note. The goal is at least 100.
+
+.. list-table:: Workload slots at L = 1 (bench figures from commit 9989501)
+   :header-rows: 1
+
+   * - Slot
+     - Users
+     - REs
+     - Model cycles
+     - Bench cycles
+   * - mixed
+     - 10
+     - 2,040
+     - 6,455
+     - 6,615
+   * - large format 3 user first
+     - 8
+     - 2,004
+     - 8,503
+     - 8,808
+   * - large user last
+     - 9
+     - 2,040
+     - 7,368
+     - 7,495
+   * - 128 one-PRB users
+     - 128
+     - 2,040
+     - 5,626
+     - 5,634
+
+The bench measured ``sustained_rate_pct`` 113.8. The slot led by the large
+format 3 user stays below 100 on its own, because none of that user's 768
+DMRS REs can overlap its own combining. The 128-user slot is set by the
+combiner's per-user intake of about 29 cycles, which the 32 cycles of a
+one-PRB user's samples hide at L = 1 but not at L = 2.
