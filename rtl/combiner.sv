@@ -53,6 +53,7 @@ module combiner
 );
 
   localparam int SLOTS = 4;
+  localparam int CONTEXTS = 3;
 
   typedef enum logic [2:0] {
     SETUP_IDLE,
@@ -104,24 +105,48 @@ module combiner
   logic [3:0][31:0]  setup_noise;
   logic              handoff_accept;
 
-  assign handoff_ready = !reset && setup_state == SETUP_IDLE && !context_valid;
+  // Contexts queue up so that the next users' intake and weights run while the
+  // demapper still holds an earlier context.
+  logic [6:0]  queue_user           [CONTEXTS];
+  descriptor_t queue_descriptor     [CONTEXTS];
+  logic [7:0]  queue_slot_number    [CONTEXTS];
+  logic [1:0]  context_count;
+  logic [1:0]  context_write;
+  logic        context_transfer;
+
+  assign handoff_ready = !reset && setup_state == SETUP_IDLE && context_count != 2'(CONTEXTS);
   assign handoff_accept = handoff_valid && handoff_ready;
+  assign context_valid = context_count != 2'd0;
+  assign context_transfer = context_valid && context_ready;
+  assign context_write = context_count - 2'(context_transfer);
+  assign context_user = queue_user[0];
+  assign context_descriptor = queue_descriptor[0];
+  assign context_slot_number = queue_slot_number[0];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      context_valid <= 1'b0;
-    end else if (handoff_accept) begin
-      context_valid <= 1'b1;
-    end else if (context_ready) begin
-      context_valid <= 1'b0;
+      context_count <= '0;
+    end else begin
+      context_count <= context_count + 2'(handoff_accept) - 2'(context_transfer);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int entry = 0; entry < CONTEXTS; entry++) begin
+      if (handoff_accept && context_write == 2'(entry)) begin
+        queue_user[entry] <= handoff_user;
+        queue_descriptor[entry] <= handoff_descriptor;
+        queue_slot_number[entry] <= slot_number;
+      end else if (context_transfer && entry < CONTEXTS - 1) begin
+        queue_user[entry] <= queue_user[entry+1];
+        queue_descriptor[entry] <= queue_descriptor[entry+1];
+        queue_slot_number[entry] <= queue_slot_number[entry+1];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (handoff_accept) begin
-      context_user <= handoff_user;
-      context_descriptor <= handoff_descriptor;
-      context_slot_number <= slot_number;
       setup_word <= handoff_descriptor.word0;
       setup_estimate_base <= handoff_estimate_base;
     end
@@ -418,7 +443,7 @@ module combiner
     .weight_i             (weight_i),
     .weight_q             (weight_q),
     .slot_release         (slot_release),
-    .context_accepted     (context_valid && context_ready),
+    .context_accepted     (context_transfer),
     .grid_read_valid      (grid_read_valid),
     .grid_read_ready      (grid_read_ready),
     .grid_read_pair       (grid_read_pair),
