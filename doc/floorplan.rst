@@ -168,19 +168,19 @@ Power grid
    * - M5
      - straps, vertical
      - 0.12
-     - 10.8
+     - 5.4
    * - M6
      - straps, horizontal
      - 0.288
-     - 10.8
+     - 5.4
    * - M7
      - straps, vertical
      - 0.544
-     - 21.6
+     - 10.8
    * - M8, M9
      - power mesh and the block's supply pins on M9
      - 1.6
-     - 32.4
+     - 16.2
    * - M5 over macros
      - macro grid across the SRAMs' M4 supply stripes
      - 0.12
@@ -192,19 +192,22 @@ default cut arrays break the kit's via spacing rules there. The macro grid
 has a keep-out of 0.54 um, narrower than the row keep-out, so the core straps
 reach the last rows beside each macro.
 
-We sized the mesh for the 3 % static drop (18.9 mV of 0.63 V) per rail. The
+We sized the grid for the 3 % static drop (18.9 mV of 0.63 V) per rail. The
 chip feeds the block from bumps on a 100 um pitch, so each bump serves about
-10,000 um2 of the 68,529 um2 L. The SRAMs draw 25 mW (4 x 4 + 3 + 4 x 1.5)
-and synthesis estimates 126 mW for the logic at 1 GHz, so about 0.24 A flows
-in each rail and a bump serves about 35 mA. With one M8 and one M9 strap of
-each net every 32.4 um, and a sheet resistance of about 0.4 ohm per square
-on those layers, each mesh layer acts as a sheet of 8 ohm per square and the
-pair as about 4. A square array of feed points on such a sheet drops about
-0.1 x I x R, which is 14 mV, and the M7 to M1 stack adds a few mV near each
-cell. The margin is thin and these figures are estimates, so the drop must
-be confirmed by the sign-off IR check with the workload's power. If it
-fails, the M8 and M9 pitch is halved first, since those layers carry no
-signals.
+10,000 um2 of the L. The SRAMs draw 25 mW (4 x 4 + 3 + 4 x 1.5) and
+synthesis estimates 126 mW for the logic at 1 GHz, so about 0.24 A flows in
+each rail and a bump serves about 35 mA.
+
+A first grid at twice these pitches kept the mesh drop to about 14 mV by a
+hand estimate (one strap of each net every 32.4 um acts as a sheet of about
+8 ohm per square at 0.4 ohm per square of metal). The analysis of the
+placed design gave about 35 mV at the 99th percentile of cell pins, and
+halving only the mesh pitch still left 22 mV, so most of the drop lay in the
+M7 to M1 stack. Halving every strap pitch brings it to about 6 mV
+(``runs/power_grid_pitch.rst``). The straps
+take 4 % of the M5 tracks, 11 % of M6 and 10 % of M7. The figures rest on
+assumed M8 and M9 resistances and typical SRAM power, so they are estimates
+until the sign-off IR check runs with the workload.
 
 Clocking
 --------

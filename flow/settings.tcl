@@ -51,13 +51,13 @@ set apb_pin_layer M6
 # POWER GRID
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set mesh_width 1.6
-set mesh_pitch 32.4
+set mesh_pitch 16.2
 set macro_strap_width 0.12
 set macro_strap_pitch 4.32
 

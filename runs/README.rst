@@ -88,8 +88,19 @@ overflow and no DRC count exists yet.
      - 133,868
      - 23,251 + macros (placed)
      - `equivalence.rst <equivalence.rst>`_
+   * - 7
+     - as run 6
+     - detailed placement with setup repair, equivalence, denser power grid
+     - 7.0
+     - 0
+     - -4.0
+     - 0.099
+     - not run
+     - 133,868
+     - 23,886 + macros (placed)
+     - `power_grid_pitch.rst <power_grid_pitch.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed cell area, with repair buffers and without tap
-cells, for runs 4 to 6. Cells are the synthesized count, but for run 5, which
+cells, for runs 4 to 7. Cells are the synthesized count, but for run 5, which
 gives the placed count.

@@ -124,3 +124,18 @@ that margin.
 Not checked: hold, which waits for the clock tree; the scan shift mode,
 whose clock gates are held open by case analysis; routing congestion; and
 the Vt mix after recovery.
+
+Latest run
+----------
+
+Run 7 had the later RTL revision and the denser power grid. All 20 worst
+endpoints of ``core_clk`` are in the de-precoder, between 7.0 and 16.3 ps of
+slack:
+
+* 13 are write-data pins of the two de-precoder SRAMs (``wd_in`` of
+  ``u_deprecoder_ram0`` and ``u_deprecoder_ram1``), which see the butterfly
+  output through the 10 % SRAM derate.
+* 7 are in the butterfly's terms and partial products
+  (``u_engine.u_butterfly.term_re[5]`` and ``partial_low[1][3]``).
+
+TNS is 0 and the hold WNS with ideal clocks is -4.0 ps.
