@@ -133,8 +133,8 @@ endpoints of ``core_clk`` are in the de-precoder, between 7.0 and 16.3 ps of
 slack:
 
 * 13 are write-data pins of the two de-precoder SRAMs (``wd_in`` of
-  ``u_deprecoder_ram0`` and ``u_deprecoder_ram1``), which see the butterfly
-  output through the 10 % SRAM derate.
+  ``u_deprecoder_ram0`` and ``u_deprecoder_ram1``), whose setup times carry
+  the 10 % SRAM derate.
 * 7 are in the butterfly's terms and partial products
   (``u_engine.u_butterfly.term_re[5]`` and ``partial_low[1][3]``).
 
