@@ -31,8 +31,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# Each SRAM has its supply as M4 stripes; M5 straps cross them and join the
-# core grid on M6.
+# Each SRAM brings its supply out as M4 stripes, which M5 straps cross and join
+# to the core grid on M6. This grid's keep-out is narrower than the rows', so
+# the core straps still reach the last rows beside each macro.
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo 0.54
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -27,9 +27,6 @@ set flop_master DFFHQNx1_ASAP7_75t
 set scan_flop_master SDFHx1_ASAP7_75t
 set scan_flop_pattern SDFH*_ASAP7_75t_*      ;# placement may upsize the swapped flops
 
-# SYNTHESIS
-set synthesis_period_ps 1000
-
 # FLOORPLAN
 set site asap7sc7p5t
 set target_utilization 0.54
@@ -62,7 +59,6 @@ set macro_strap_width 0.12
 set macro_strap_pitch 4.32
 
 # ROUTING LAYERS
-set signal_layers M1-M7
 set min_signal_layer M2
 set max_signal_layer M7
 
@@ -73,4 +69,3 @@ set first_stage_pattern {u_*_reset_synchronizer*first_stage*}
 
 # PLACEMENT
 set place_density 0.62
-set place_seed 1
