@@ -115,7 +115,6 @@ module channel_estimator
   logic [2:0]        job_count;
   logic [1:0]        job_exponent;        // log2 of DMRS symbols a hop
   logic [13:0]       job_divisor;
-  logic [9:0]        job_pair_bases [4];
   logic [6:0]        job_second_hop_base;
 
   assign job_word = job_descriptor_q.word0;
@@ -251,16 +250,6 @@ module channel_estimator
   end
 
   // Job registers
-  logic [8:0] prb_product [4];
-  logic [9:0] symbol_offsets [4];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      prb_product[j] = job_positions[j] * job_prbs;
-      symbol_offsets[j] = 10'({prb_product[j], 2'b00} + {prb_product[j], 1'b0});
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
     if (job_accept) begin
       job_user_q <= job_user;
@@ -280,9 +269,6 @@ module channel_estimator
       end
     end
     if (job_state == JOB_BASES) begin
-      for (int j = 0; j < 4; j++) begin
-        job_pair_bases[j] <= job_word.grid_base + symbol_offsets[j];
-      end
       job_second_hop_base <= job_base + {1'b0, job_prbs, 1'b0};
     end
   end
@@ -368,12 +354,27 @@ module channel_estimator
     end
   end
 
+  // Pair base of the next DMRS symbol, one multiplier for all of them. A
+  // symbol takes at least four requests, so the base is ready in time.
+  logic [1:0] base_symbol;
+  logic [8:0] base_product;
+  logic [9:0] symbol_base;
+  logic [9:0] next_symbol_base;
+
+  assign base_symbol = job_state == JOB_BASES ? 2'd0 : read_symbol[1:0] + 2'd1;
+  assign base_product = job_positions[base_symbol] * job_prbs;
+  assign symbol_base = job_word.grid_base + 10'({base_product, 2'b00} + {base_product, 1'b0});
+
+  always_ff @(posedge gated_clk) begin
+    next_symbol_base <= symbol_base;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (job_state == JOB_BASES) begin
       read_symbol <= '0;
       read_prb <= '0;
       read_pair <= '0;
-      read_prb_base <= job_word.grid_base + symbol_offsets[0];
+      read_prb_base <= symbol_base;
     end else if (request_load) begin
       read_pair <= read_pair + 3'd1;
       if (read_pair_last) begin
@@ -383,51 +384,74 @@ module channel_estimator
         if (read_prb == job_prbs - 5'd1) begin
           read_prb <= '0;
           read_symbol <= read_symbol + 3'd1;
-          read_prb_base <= job_pair_bases[read_symbol[1:0] + 2'd1];
+          read_prb_base <= next_symbol_base;
         end
       end
     end
   end
 
   // RE BUFFER
-  // Format 2 keeps only the DMRS RE of each pair: the odd one of pairs 0 and
-  // 3 of a PRB, the even one of pairs 2 and 5.
-  logic [127:0] buffer [4];
-  logic [1:0]   buffer_write_pointer;
-  logic [1:0]   buffer_read_pointer;
+  // Two places for even REs and two for odd ones, so each place has one
+  // source half of the grid word. Format 2 keeps only the DMRS RE of each
+  // pair: the odd one of pairs 0 and 3 of a PRB, the even one of pairs 2 and
+  // 5. Either way a user's REs alternate between the halves.
+  logic [127:0] even_buffer [2];
+  logic [127:0] odd_buffer [2];
+  logic         even_write;
+  logic         odd_write;
+  logic         even_read;
+  logic         odd_read;
+  logic         head_odd;
   logic         arrival_odd;
+  logic         write_even;
+  logic         write_odd;
   logic [127:0] buffer_head;
 
-  assign buffer_head = buffer[buffer_read_pointer];
+  assign write_even = grid_data_valid && (!job_format2 || arrival_odd);
+  assign write_odd = grid_data_valid && (!job_format2 || !arrival_odd);
+  assign buffer_head = head_odd ? odd_buffer[odd_read] : even_buffer[even_read];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       buffer_count <= '0;
-      buffer_write_pointer <= '0;
-      buffer_read_pointer <= '0;
+      even_write <= 1'b0;
+      odd_write <= 1'b0;
+      even_read <= 1'b0;
+      odd_read <= 1'b0;
+      head_odd <= 1'b0;
       arrival_odd <= 1'b0;
     end else begin
       buffer_count <= buffer_count + (grid_data_valid ? read_cost : 3'd0) - 3'(buffer_pop);
+      if (write_even) begin
+        even_write <= !even_write;
+      end
+      if (write_odd) begin
+        odd_write <= !odd_write;
+      end
       if (grid_data_valid) begin
-        buffer_write_pointer <= buffer_write_pointer + 2'(read_cost);
         arrival_odd <= !arrival_odd;
       end else if (job_state == JOB_BASES) begin
         arrival_odd <= 1'b0;
       end
       if (buffer_pop) begin
-        buffer_read_pointer <= buffer_read_pointer + 2'd1;
+        head_odd <= !head_odd;
+        if (head_odd) begin
+          odd_read <= !odd_read;
+        end else begin
+          even_read <= !even_read;
+        end
+      end else if (job_state == JOB_BASES) begin
+        head_odd <= job_format2;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (grid_data_valid) begin
-      if (job_format2) begin
-        buffer[buffer_write_pointer] <= arrival_odd ? grid_data[127:0] : grid_data[255:128];
-      end else begin
-        buffer[buffer_write_pointer] <= grid_data[127:0];
-        buffer[buffer_write_pointer + 2'd1] <= grid_data[255:128];
-      end
+    if (write_even) begin
+      even_buffer[even_write] <= grid_data[127:0];
+    end
+    if (write_odd) begin
+      odd_buffer[odd_write] <= grid_data[255:128];
     end
   end
 
@@ -827,10 +851,12 @@ module channel_estimator
   // NOISE
   logic [3:0]  noise_done;
   logic [13:0] noise_divisor;
+  logic [15:0] noise_divisor_three;
 
   always_ff @(posedge gated_clk) begin
     if (tail_transfer) begin
       noise_divisor <= tail_divisor;
+      noise_divisor_three <= {2'b0, tail_divisor} + {1'b0, tail_divisor, 1'b0};
     end
   end
 
@@ -842,7 +868,9 @@ module channel_estimator
       .format2     (tail_format2),
       .power       (lane_power[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
       .group_power (group_power[tail_parity][antenna]),
+      .bias        (tail_divisor[13:1]),
       .divisor     (noise_divisor),
+      .divisor_three (noise_divisor_three),
       .done        (noise_done[antenna]),
       .noise       (handoff_noise[antenna])
     );

@@ -120,21 +120,22 @@ module channel_estimator_lane #(
     end
   end
 
+  // Both products carry the 2^13 that rounds the scaled product, so that
+  // needs no adder of its own. The sum bias below takes it back out.
   always_ff @(posedge clk) begin
-    product_i <= (33'(k1_high) <<< 8) + 33'(k1_low) - (33'(k3_high) <<< 8) - 33'(k3_low);
-    product_q <= (33'(k1_high) <<< 8) + 33'(k1_low) - (33'(k2_high) <<< 8) - 33'(k2_low);
+    product_i <= (33'(k1_high) <<< 8) + 33'(k1_low) - (33'(k3_high) <<< 8) - 33'(k3_low) + 33'sd8192;
+    product_q <= (33'(k1_high) <<< 8) + 33'(k1_low) - (33'(k2_high) <<< 8) - 33'(k2_low) + 33'sd8192;
   end
 
   // PRB SUMS AND SCALED PRODUCT
   // The first RE of a group starts the sum from the rounding bias of its
-  // share, so the finished sum only needs a shift.
+  // share, d 2^(15 + e), less the n_s 2^13 that the products bring, so the
+  // finished sum only needs a shift.
   logic signed [35:0] prb_sum_i [STEPS];
   logic signed [35:0] prb_sum_q [STEPS];
   logic signed [35:0] sum_start_i;
   logic signed [35:0] sum_start_q;
   logic signed [35:0] bias;
-  logic signed [33:0] rounded_i;
-  logic signed [33:0] rounded_q;
   logic signed [19:0] shifted_i;
   logic signed [19:0] shifted_q;
   tag_t               tag4;
@@ -142,13 +143,15 @@ module channel_estimator_lane #(
   logic signed [17:0] scaled_q4;
 
   always_comb begin
-    bias = 36'(tag3.odd ? 3 : 1) <<< (5'd15 + 5'(tag3.exponent));
+    case (tag3.exponent)
+      2'd1: bias = tag3.odd ? 36'sd98304 : 36'sd32768;
+      2'd2: bias = tag3.odd ? 36'sd294912 : 36'sd98304;
+      default: bias = '0;
+    endcase
     sum_start_i = tag3.first ? bias : prb_sum_i[tag3.step[STEP_BITS-1:0]];
     sum_start_q = tag3.first ? bias : prb_sum_q[tag3.step[STEP_BITS-1:0]];
-    rounded_i = 34'(product_i) + 34'sd8192;
-    rounded_q = 34'(product_q) + 34'sd8192;
-    shifted_i = 20'(rounded_i >>> 14);
-    shifted_q = 20'(rounded_q >>> 14);
+    shifted_i = 20'(product_i >>> 14);
+    shifted_q = 20'(product_q >>> 14);
   end
 
   always_ff @(posedge clk) begin

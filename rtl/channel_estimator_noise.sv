@@ -7,7 +7,9 @@ module channel_estimator_noise (
   input  logic        format2,          // 4 DMRS REs a PRB-symbol, else 12
   input  logic [44:0] power,            // sum of |z|^2
   input  logic [48:0] group_power,      // sum of |group sum|^2
+  input  logic [12:0] bias,             // floor(divisor / 2), with load
   input  logic [13:0] divisor,          // held from the cycle after load
+  input  logic [15:0] divisor_three,    // 3 * divisor, held with it
 
   output logic        done,
   output logic [31:0] noise
@@ -15,7 +17,6 @@ module channel_estimator_noise (
 
   typedef enum logic [1:0] {
     NOISE_IDLE,
-    NOISE_BIAS,
     NOISE_DIVIDE,
     NOISE_DONE
   } noise_state_t;
@@ -26,7 +27,6 @@ module channel_estimator_noise (
   logic [13:0]  start_remainder;
   logic [3:0]   count;
   logic         saturated;
-  logic [15:0]  divisor_three;
   logic [49:0]  scaled_power;
 
   // REMAINDER STEP
@@ -69,9 +69,6 @@ module channel_estimator_noise (
       state <= NOISE_IDLE;
     end else begin
       case (state)
-        NOISE_BIAS: begin
-          state <= NOISE_DIVIDE;
-        end
         NOISE_DIVIDE: begin
           if (count == 4'd15) begin
             state <= NOISE_DONE;
@@ -79,7 +76,7 @@ module channel_estimator_noise (
         end
         default: begin
           if (load) begin
-            state <= NOISE_BIAS;
+            state <= NOISE_DIVIDE;
           end
         end
       endcase
@@ -91,11 +88,6 @@ module channel_estimator_noise (
   // dividend of 2^32 divisors or more saturates, which the first step finds.
   always_ff @(posedge clk) begin
     case (state)
-      NOISE_BIAS: begin
-        dividend <= dividend + 50'(divisor[13:1]);
-        divisor_three <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
-        count <= '0;
-      end
       NOISE_DIVIDE: begin
         remainder <= next_remainder;
         dividend[31:0] <= {dividend[29:0], quotient_bits};
@@ -106,7 +98,8 @@ module channel_estimator_noise (
       end
       default: begin
         if (load) begin
-          dividend <= scaled_power - {1'b0, group_power};
+          dividend <= scaled_power - {1'b0, group_power} + 50'(bias);
+          count <= '0;
         end
       end
     endcase
