@@ -389,7 +389,7 @@ module bluebottle_pucch
   logic        symbol_last_symbol;
   logic        symbol_last_user;
 
-  deprecoder u_deprecoder (
+  deprecoder #(.ANTENNA_LANES (ANTENNA_LANES)) u_deprecoder (
     .clk                 (clk),
     .reset               (core_reset),
     .scan_en             (scan_en),

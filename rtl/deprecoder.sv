@@ -1,6 +1,7 @@
 // De-precoder: inverse DFT of formats 3 and 4, cover despreading and the format 2 bypass.
 module deprecoder #(
-  parameter int ENGINE_BANKS = 3
+  parameter int ANTENNA_LANES = 1,
+  parameter int ENGINE_BANKS = ANTENNA_LANES > 1 ? 3 : 1   // register-file banks of the engine
 ) (
   input  logic        clk,
   input  logic        reset,

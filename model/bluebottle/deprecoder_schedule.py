@@ -6,7 +6,8 @@ FORMAT_2 = 0
 FORMAT_3 = 1
 FORMAT_4 = 2
 
-SAMPLE_INTERVAL = 2
+ANTENNA_LANES = 1
+SAMPLE_INTERVAL = 4 // ANTENNA_LANES
 RING_ADDRESSES = 128
 SYMBOL_RECORDS = 8
 BYPASS_DEPTH = 16
@@ -18,6 +19,11 @@ GAIN_CYCLES = 17
 
 SymbolTiming = collections.namedtuple(
     "SymbolTiming", "input_done output_done stall")
+
+
+def engine_banks(antenna_lanes):
+    """Register-file banks of the engine, as the RTL derives them from L."""
+    return 3 if antenna_lanes > 1 else 1
 
 
 def footprint(prb_count):
@@ -100,15 +106,21 @@ class _Engine:
         self.events = []                # (cycle, action)
 
 
-def simulate(arrivals, banks=3, sample_interval=SAMPLE_INTERVAL,
+def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
              bypass_depth=BYPASS_DEPTH, trace=None,
-             records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH):
+             records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH, antenna_lanes=None):
     """Cycle model of the de-precoder, sequencer for sequencer as in the RTL.
 
     arrivals holds (cycle the combiner offers the last sample, N, format) for
     each OFDM symbol in stream order, with the cover length as an optional
-    fourth item for format 4.  Returns a SymbolTiming for each.
+    fourth item for format 4.  Returns a SymbolTiming for each.  The engine
+    is the one of antenna_lanes, which by default follows from the sample
+    interval (4 / L); banks overrides its register-file banks.
     """
+    if antenna_lanes is None:
+        antenna_lanes = max(1, 4 // sample_interval)
+    if banks is None:
+        banks = engine_banks(antenna_lanes)
     count = len(arrivals)
     spreading_of = [item[3] if len(item) > 3 else 2 for item in arrivals]
     size_of = [item[1] for item in arrivals]
@@ -368,12 +380,13 @@ def symbol_timing(arrivals, sample_interval=SAMPLE_INTERVAL):
     return [timing.output_done for timing in simulate(arrivals, sample_interval=sample_interval)]
 
 
-def sustained_cycles(prb_count, symbols=10, form=FORMAT_3, **options):
+def sustained_cycles(prb_count, symbols=10, form=FORMAT_3, sample_interval=SAMPLE_INTERVAL,
+                     **options):
     """Cycles per symbol at the combiner's pace in steady state, latency, last stall."""
     size = 12 * prb_count
-    arrivals = [(SAMPLE_INTERVAL * size * (index + 1) - 1, size, form)
+    arrivals = [(sample_interval * size * (index + 1) - 1, size, form)
                 for index in range(symbols)]
-    timing = simulate(arrivals, **options)
+    timing = simulate(arrivals, sample_interval=sample_interval, **options)
     first = timing[1].input_done
     last = timing[-1].input_done
     latency = timing[-1].output_done - timing[-1].input_done

@@ -28,7 +28,8 @@ def symbols_of(path):
 
 def main():
     vectors, timing_path = sys.argv[1], sys.argv[2]
-    banks = int(sys.argv[3]) if len(sys.argv) > 3 else 3
+    interval = int(sys.argv[3]) if len(sys.argv) > 3 else deprecoder_schedule.SAMPLE_INTERVAL
+    banks = int(sys.argv[4]) if len(sys.argv) > 4 else None
     symbols = symbols_of(vectors)
     inputs = {}
     outputs = {}
@@ -40,13 +41,13 @@ def main():
             outputs[int(fields[1])] = int(fields[2])
 
     # the combiner's pace from the first accepted sample, as the bench drives it
-    first = inputs[0] - deprecoder_schedule.SAMPLE_INTERVAL * (symbols[0][0] - 1)
+    first = inputs[0] - interval * (symbols[0][0] - 1)
     arrivals = []
     offset = first
     for size, form, spreading in symbols:
-        offset += deprecoder_schedule.SAMPLE_INTERVAL * size
-        arrivals.append((offset - deprecoder_schedule.SAMPLE_INTERVAL, size, form, spreading))
-    model = deprecoder_schedule.simulate(arrivals, banks=banks)
+        offset += interval * size
+        arrivals.append((offset - interval, size, form, spreading))
+    model = deprecoder_schedule.simulate(arrivals, banks=banks, sample_interval=interval)
 
     bench_stall = inputs[len(symbols) - 1] - arrivals[-1][0]
     model_stall = model[-1].input_done - arrivals[-1][0]

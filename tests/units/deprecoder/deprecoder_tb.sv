@@ -1,6 +1,7 @@
 // Testbench of the de-precoder against the model's vectors, with stall and latency counts.
 module deprecoder_tb #(
-  parameter int ENGINE_BANKS = 3
+  parameter int ANTENNA_LANES = 1,
+  parameter int ENGINE_BANKS = ANTENNA_LANES > 1 ? 3 : 1
 );
 
   localparam int MAX_SAMPLES = 16384;
@@ -32,7 +33,10 @@ module deprecoder_tb #(
 
   always #5 clk = ~clk;
 
-  deprecoder #(.ENGINE_BANKS(ENGINE_BANKS)) u_deprecoder (
+  deprecoder #(
+    .ANTENNA_LANES (ANTENNA_LANES),
+    .ENGINE_BANKS  (ENGINE_BANKS)
+  ) u_deprecoder (
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
@@ -119,7 +123,7 @@ module deprecoder_tb #(
   end
 
   // DRIVER
-  int  pace = 2;
+  int  pace = 4 / ANTENNA_LANES;
   int  timing_file = 0;
   int  symbol_index = 0;
   int  stall_cycles = 0;
