@@ -302,6 +302,11 @@ Points the bench leaves open
 The interface note does not settle these, so the bench does not check them:
 
 * whether a write to a read-only register ends with ``apb_pslverr``;
+* what ``SLOT_CONFIG`` keeps when a user count above 128 is written, and
+  what ``ARM`` does with a count of 0;
+* whether an access that is in flight when ``rst_n`` falls ends with
+  ``apb_pslverr``. The bench starts its accesses five ``pclk`` cycles into
+  the reset;
 * what a read of the low half of a descriptor word returns after a low-half
   write without its high half;
 * ``STATUS`` users fetched and users done after slot done when users were
