@@ -531,8 +531,12 @@ module channel_estimator
   logic [ANTENNA_LANES-1:0]                       lane_group_parity;
   logic [ANTENNA_LANES-1:0][21:0]                 lane_group_i;
   logic [ANTENNA_LANES-1:0][21:0]                 lane_group_q;
-  logic [ANTENNA_LANES-1:0][1:0][STEPS-1:0][44:0] lane_power;
-  logic [1:0]                                     power_clear;
+  logic [ANTENNA_LANES-1:0][1:0][STEPS-1:0][49:0] lane_residual;
+  logic [1:0]                                     residual_clear;
+  logic                                           term_valid;
+  logic [1:0]                                     term_antenna;
+  logic                                           term_parity;
+  logic [41:0]                                    term;
   logic [15:0]                                    lane_reference_i;
   logic [16:0]                                    lane_reference_sum;
   logic [16:0]                                    lane_reference_difference;
@@ -580,8 +584,12 @@ module channel_estimator
       .group_parity   (lane_group_parity[lane]),
       .group_i        (lane_group_i[lane]),
       .group_q        (lane_group_q[lane]),
-      .power_clear    (power_clear),
-      .power          (lane_power[lane])
+      .term_valid     (term_valid && 2'(term_antenna % ANTENNA_LANES) == 2'(lane)),
+      .term_step      (2'(term_antenna / ANTENNA_LANES)),
+      .term_parity    (term_parity),
+      .term           (term),
+      .residual_clear (residual_clear),
+      .residual       (lane_residual[lane])
     );
   end
 
@@ -590,7 +598,6 @@ module channel_estimator
   logic [2:0]        share_index;
   logic [15:0]       share;
   logic                  group_power_end;
-  logic [1:0][3:0][48:0] group_power;
 
   channel_estimator_group #(
     .ANTENNA_LANES (ANTENNA_LANES)
@@ -611,9 +618,11 @@ module channel_estimator
     .share_valid  (share_valid),
     .share_index  (share_index),
     .share        (share),
-    .power_clear  (power_clear),
-    .power_end    (group_power_end),
-    .group_power  (group_power)
+    .term_valid   (term_valid),
+    .term_antenna (term_antenna),
+    .term_parity  (term_parity),
+    .term         (term),
+    .power_end    (group_power_end)
   );
 
   // PRB RECORDS
@@ -815,13 +824,12 @@ module channel_estimator
   logic [6:0]  tail_user;
   descriptor_t tail_descriptor;
   logic [6:0]  tail_base;
-  logic        tail_format2;
   logic [13:0] tail_divisor;
   logic        tail_parity;
 
   assign tail_transfer = tail_full && (tail_arrivals != 2'd0 || group_power_end) && !handoff_full;
   assign tail_load = job_state == JOB_DONE && (!tail_full || tail_transfer);
-  assign power_clear = {tail_transfer && tail_parity, tail_transfer && !tail_parity};
+  assign residual_clear = {tail_transfer && tail_parity, tail_transfer && !tail_parity};
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -842,7 +850,6 @@ module channel_estimator
       tail_user <= job_user_q;
       tail_descriptor <= job_descriptor_q;
       tail_base <= job_base;
-      tail_format2 <= job_format2;
       tail_divisor <= job_divisor;
       tail_parity <= job_parity;
     end
@@ -865,9 +872,7 @@ module channel_estimator
       .clk         (gated_clk),
       .reset       (reset),
       .load        (tail_transfer),
-      .format2     (tail_format2),
-      .power       (lane_power[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
-      .group_power (group_power[tail_parity][antenna]),
+      .residual    (lane_residual[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
       .bias        (tail_divisor[13:1]),
       .divisor     (noise_divisor),
       .divisor_three (noise_divisor_three),

@@ -24,9 +24,11 @@ module channel_estimator_group #(
   output logic [15:0]                        share,
 
   // GROUP POWER
-  input  logic [1:0]                         power_clear,   // one a user parity
-  output logic                               power_end,     // the user's last group is in
-  output logic [1:0][3:0][48:0]              group_power
+  output logic                               term_valid,    // |group sum|^2 of I or Q
+  output logic [1:0]                         term_antenna,
+  output logic                               term_parity,
+  output logic [41:0]                        term,
+  output logic                               power_end      // the user's last term is in
 );
 
   localparam logic [17:0] THIRD = 18'd174763;  // ceil(2^19 / 3), exact for u < 3 * 2^16
@@ -209,47 +211,23 @@ module channel_estimator_group #(
     square_low <= select_group[7:0] * select_group[7:0];
   end
 
-  logic        squared_valid;
-  logic [1:0]  squared_antenna;
-  logic        squared_last;
-  logic        squared_parity;
-  logic [41:0] squared;
+  logic term_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      squared_valid <= 1'b0;
-    end else begin
-      squared_valid <= square_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    squared_antenna <= square_antenna;
-    squared_last <= square_last;
-    squared_parity <= square_parity;
-    squared <= 42'((44'(square_high) <<< 16) + (44'(square_cross) <<< 9) + 44'(square_low));
-  end
-
-  // GROUP POWER ACCUMULATORS
-  logic [48:0] group_power_sum;
-
-  assign group_power_sum = group_power[squared_parity][squared_antenna] + 49'(squared);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      group_power <= '0;
+      term_valid <= 1'b0;
       power_end <= 1'b0;
     end else begin
-      for (int parity = 0; parity < 2; parity++) begin
-        if (power_clear[parity]) begin
-          group_power[parity] <= '0;
-        end
-      end
-      if (squared_valid) begin
-        group_power[squared_parity][squared_antenna] <= group_power_sum;
-      end
-      power_end <= squared_valid && squared_last;
+      term_valid <= square_valid;
+      power_end <= term_valid && term_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    term_antenna <= square_antenna;
+    term_last <= square_last;
+    term_parity <= square_parity;
+    term <= 42'((44'(square_high) <<< 16) + (44'(square_cross) <<< 9) + 44'(square_low));
   end
 
 endmodule

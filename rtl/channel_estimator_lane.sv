@@ -33,9 +33,13 @@ module channel_estimator_lane #(
   output logic [21:0]            group_i,
   output logic [21:0]            group_q,
 
-  // POWER
-  input  logic [1:0]             power_clear,     // one a user parity
-  output logic [1:0][STEPS-1:0][44:0] power
+  // RESIDUAL
+  input  logic                   term_valid,      // |group sum|^2 to take off
+  input  logic [1:0]             term_step,
+  input  logic                   term_parity,
+  input  logic [41:0]            term,
+  input  logic [1:0]             residual_clear,  // one a user parity
+  output logic [1:0][STEPS-1:0][49:0] residual
 );
 
   typedef struct packed {
@@ -246,24 +250,51 @@ module channel_estimator_lane #(
                 + (38'(power_qq_high5) <<< 16) + (38'(power_qq_cross5) <<< 9) + 38'(power_qq_low5));
   end
 
-  // POWER ACCUMULATORS
-  // Two users' sums are kept, so the next user can add while the last
-  // user's group terms are still on their way.
-  logic [44:0] power_sum;
-
-  assign power_sum = power[tag6.parity][tag6.step[STEP_BITS-1:0]] + 45'(power6);
+  // RESIDUAL TERM
+  // n_s |x|^2, so the residual needs no scaling before the division
+  tag_t        tag7;
+  logic [39:0] power_term7;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      power <= '0;
+      tag7 <= '0;
+    end else begin
+      tag7 <= tag6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    power_term7 <= tag6.odd ? {power6, 3'b0} + {2'b0, power6, 2'b0} : {2'b0, power6, 2'b0};
+  end
+
+  // RESIDUAL ACCUMULATORS
+  // Two users' residuals are kept, so the next user can add while the last
+  // user's group terms are still on their way. A group's term always comes
+  // after its own REs, so the residual never goes below zero.
+  logic        term_same;
+  logic [49:0] residual_power;
+  logic [49:0] residual_term;
+
+  assign term_same = term_valid && tag7.valid && term_parity == tag7.parity
+                  && term_step[STEP_BITS-1:0] == tag7.step[STEP_BITS-1:0];
+  assign residual_power = residual[tag7.parity][tag7.step[STEP_BITS-1:0]] + 50'(power_term7)
+                        - (term_same ? 50'(term) : 50'd0);
+  assign residual_term = residual[term_parity][term_step[STEP_BITS-1:0]] - 50'(term);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      residual <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
-        if (power_clear[parity]) begin
-          power[parity] <= '0;
+        if (residual_clear[parity]) begin
+          residual[parity] <= '0;
         end
       end
-      if (tag6.valid) begin
-        power[tag6.parity][tag6.step[STEP_BITS-1:0]] <= power_sum;
+      if (term_valid && !term_same) begin
+        residual[term_parity][term_step[STEP_BITS-1:0]] <= residual_term;
+      end
+      if (tag7.valid) begin
+        residual[tag7.parity][tag7.step[STEP_BITS-1:0]] <= residual_power;
       end
     end
   end

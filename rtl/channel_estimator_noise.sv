@@ -4,9 +4,7 @@ module channel_estimator_noise (
   input  logic        reset,
 
   input  logic        load,
-  input  logic        format2,          // 4 DMRS REs a PRB-symbol, else 12
-  input  logic [44:0] power,            // sum of |z|^2
-  input  logic [48:0] group_power,      // sum of |group sum|^2
+  input  logic [49:0] residual,         // n_s P - Q, with load
   input  logic [12:0] bias,             // floor(divisor / 2), with load
   input  logic [13:0] divisor,          // held from the cycle after load
   input  logic [15:0] divisor_three,    // 3 * divisor, held with it
@@ -27,7 +25,6 @@ module channel_estimator_noise (
   logic [13:0]  start_remainder;
   logic [3:0]   count;
   logic         saturated;
-  logic [49:0]  scaled_power;
 
   // REMAINDER STEP
   // Two quotient bits a cycle: the trial is compared with D, 2D and 3D side
@@ -40,11 +37,6 @@ module channel_estimator_noise (
   logic [13:0]  next_remainder;
 
   always_comb begin
-    scaled_power = {3'b0, power, 2'b0};
-    if (!format2) begin
-      scaled_power = {2'b0, power, 3'b0} + {3'b0, power, 2'b0};
-    end
-
     start_remainder = count == 4'd0 ? dividend[45:32] : remainder;
     trial = {start_remainder, dividend[31:30]};
     less_one = {1'b0, trial} - {3'b0, divisor};
@@ -98,7 +90,7 @@ module channel_estimator_noise (
       end
       default: begin
         if (load) begin
-          dividend <= scaled_power - {1'b0, group_power} + 50'(bias);
+          dividend <= residual + 50'(bias);
           count <= '0;
         end
       end
