@@ -5,8 +5,9 @@ Each row is one run of the flow at full size. Timing is at the slow corner
 after placement, with ideal clocks, 30 ps of setup uncertainty and the 5 %
 derates (10 % on the SRAMs, whose views are typical only), so every slack
 here is an estimate. Hold is with ideal clocks, before any hold repair.
-Routing has not been run, so overflow is the global placer's final density
-overflow and no DRC count exists yet.
+Routing is not part of the flow yet, so overflow is the global placer's final
+density overflow, except for run 8, where it is the share of the die that
+the global router found over capacity. No DRC count exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,17 @@ overflow and no DRC count exists yet.
      - 133,868
      - 23,886 + macros (placed)
      - `power_grid_pitch.rst <power_grid_pitch.rst>`_
+   * - 8
+     - as run 6
+     - global route probe on run 7 (scratch)
+     - 7.0
+     - 0
+     - -4.0
+     - 59 % of the die over
+     - not run
+     - 133,868
+     - as run 7
+     - `congestion_probe.rst <congestion_probe.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed cell area, with repair buffers and without tap

@@ -1,0 +1,49 @@
+Congestion probe after placement
+================================
+
+Routing is not part of this flow yet, but the plan asks for the congestion
+map at every run, so we ran the global router on the placed design of run 7
+in a scratch session, with signals on M2 to M7 and a quarter of each layer's
+capacity held back. The clock tree does not exist yet, so the nine nets with
+more than 300 pins (the gated clocks and the reset) were left out.
+
+.. code-block:: text
+
+   59% of the die asks for more than detailed routing can fill, up to 2892%
+   near (131.1, 204.1) um. With 1758669 tracks over 115% and 355862 gcell
+   edges short of free tracks (11.9 tracks a crowded gcell)
+
+Where it is crowded:
+
+* The worst cells of the routing grid sit on the inner corner of the notch
+  (x = 121.4 um, y = 202.4 to 206 um), where a cut cell offers 3 tracks and
+  up to 189 wires ask for them. These are the nets that turn the corner
+  between the upper arm and the bottom arm.
+* By 50 um tiles, the west column from y = 150 to 300 um, which holds the
+  four grid banks and their channel, has the most congested cells, then the
+  junction below it.
+
+What we tried, each on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Share of the die over capacity
+     - Placed WNS (ps)
+   * - run 7 as placed (density 0.62, dense power grid)
+     - 59 %
+     - 7.0
+   * - power grid at the first, sparser pitches
+     - 58 %
+     - not timed
+   * - global placement density 0.52
+     - 61 %
+     - -31.8
+
+Neither the power straps nor the placement density explain the overload. The
+cell count, three times the plan, and the 20 um bank channel for 1,024-bit
+buses are the likely causes. Open: a routed run, a wider bank channel, and
+placement blockages that keep cells out of the notch corner so its wires have
+tracks. The figures come from a router message and the scratch session, and
+nothing of this run changed the flow.
