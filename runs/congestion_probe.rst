@@ -7,11 +7,10 @@ in a scratch session, with signals on M2 to M7 and a quarter of each layer's
 capacity held back. The clock tree does not exist yet, so the nine nets with
 more than 300 pins (the gated clocks and the reset) were left out.
 
-.. code-block:: text
-
-   59% of the die asks for more than detailed routing can fill, up to 2892%
-   near (131.1, 204.1) um. With 1758669 tracks over 115% and 355862 gcell
-   edges short of free tracks (11.9 tracks a crowded gcell)
+The router found 59 % of the die asking for more tracks than detailed routing
+can fill, with the worst cell at 29 times its capacity near (131.1, 204.1) um
+and about 356,000 edges of the routing grid short of tracks. The router's
+own lines are kept in ``tools/log_excerpts.rst``.
 
 Where it is crowded:
 
@@ -45,5 +44,5 @@ Neither the power straps nor the placement density explain the overload. The
 cell count, three times the plan, and the 20 um bank channel for 1,024-bit
 buses are the likely causes. Open: a routed run, a wider bank channel, and
 placement blockages that keep cells out of the notch corner so its wires have
-tracks. The figures come from a router message and the scratch session, and
+tracks. The figures come from the router's report and the scratch session, and
 nothing of this run changed the flow.
