@@ -64,10 +64,10 @@ Reset simulation
 The bench ``tests/reset_x/reset_x_tb.sv`` starts with every register and
 memory unknown, both reset pins low, ``scan_en`` and ``test_mode`` low and
 every other input at 0, with ``llr_tready`` high. ``clk`` runs at 1 ns and
-``pclk`` at 10 ns. Both pins rise 3.3 ns after the 30th ``pclk`` edge. A read
-of ``HW_CONFIG`` starts in the first ``pclk`` cycle after that, and the run goes on for
-100 ``pclk`` cycles after the read. The bench prints the outputs after every
-edge of their own clock.
+``pclk`` at 10 ns. Both pins rise 3.3 ns after the 30th ``pclk`` edge. A
+read of ``HW_CONFIG`` starts in the first ``pclk`` cycle after that, and the
+run goes on for 100 ``pclk`` cycles after the read. The bench prints the
+outputs after every edge of their own clock.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,7 @@ import argparse
 import glob
 import os
 import sys
+import traceback
 
 import gate_level
 from gate_level import CheckError
@@ -151,4 +152,9 @@ def main():
 
 
 if __name__ == '__main__':
-    sys.exit(main())
+    # A check that crashes cannot run, and must not pass for a plain failure
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)

@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import traceback
 from collections import Counter
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -54,11 +55,12 @@ def def_masters(path):
 def netlist_masters(path):
     with open(path) as source:
         text = source.read()
-    body = re.search(r'^\s*module\s+\w+.*?;(.*?)^\s*endmodule', text, re.MULTILINE | re.DOTALL)
-    if not body:
-        raise CheckError(f'{path}: no module')
+    start = re.search(r'^\s*module\s+\w+[^;]*;', text, re.MULTILINE)
+    end = re.search(r'^\s*endmodule\b', text, re.MULTILINE)
+    if not start or not end or end.start() < start.end():
+        raise CheckError(f'{path}: no complete module')
     masters = []
-    for statement in body.group(1).split(';'):
+    for statement in text[start.end():end.start()].split(';'):
         words = statement.split()
         if not words or words[0] in ('input', 'output', 'inout', 'wire', 'assign', 'supply0', 'supply1'):
             continue
@@ -129,4 +131,9 @@ def main():
 
 
 if __name__ == '__main__':
-    sys.exit(main())
+    # A check that crashes cannot run, and must not pass for a plain failure
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)
