@@ -111,7 +111,8 @@ Failing cases
 
 Each check was run once on a bad input and failed as expected. The cases are
 kept, and the netlist ones name reconnections that the script applies to a
-copy of the netlist (``--rewire``).
+copy of the netlist (``--rewire``). An instance is named as in the RTL, and
+the flop kind that synthesis appends may be left out.
 
 .. list-table::
    :header-rows: 1
@@ -120,12 +121,12 @@ copy of the netlist (``--rewire``).
      - Change
      - Result
    * - ``tests/cases/scan/broken_chain.txt``
-     - the scan input of the ``apb_pready`` flop comes from ``scan_in[0]``
+     - the scan input of the ``IRQ_STATUS`` flop comes from ``scan_in[0]``
      - exit 1, chain 15 pattern not found at ``scan_out[15]``
    * - ``tests/cases/reset_x/output_reset_cut.txt``
-     - the ``llr_tvalid`` register takes its own output as its next state
+     - the ``llr_tlast`` register takes its own output as its next state
        (run with ``--design synth``)
-     - exit 1, ``llr_tvalid`` unknown to the end of the run
+     - exit 1, ``llr_tlast`` unknown to the end of the run
    * - ``tests/cases/vt_mix/slvt_heavy.def``
      - nine counted cells, four of them SLVT, with a tap, a filler, a decap
        and a macro
@@ -134,8 +135,8 @@ copy of the netlist (``--rewire``).
 Results
 -------
 
-On the netlists of the current flow (global placement stitched, detailed
-placement):
+On the netlists of the current flow (chains stitched at global placement,
+then detailed placement):
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +146,8 @@ placement):
      - Result
    * - Scan shift
      - detailed placement
-     - pass, 15 chains of 1,665 or 1,666 flops and one ``pclk`` chain of 95,
-       25,084 scan flops in all
+     - pass, 15 chains of 1,679 flops and one ``pclk`` chain of 95, 25,280
+       scan flops in all
    * - Reset
      - RTL
      - pass
@@ -155,13 +156,14 @@ placement):
      - pass
    * - Reset
      - detailed placement
-     - fail, ``scan_out[14:0]`` unknown to the end of the run
+     - fail, ``scan_out[14:0]`` unknown to the end of the run and
+       ``scan_out[15]`` until the second ``pclk`` edge after release
    * - Vt mix
      - synthesized netlist
-     - RVT 79.4%, LVT 12.3%, SLVT 8.3% of 147,465 cells, pass
+     - RVT 71.5%, LVT 15.9%, SLVT 12.6% of 133,859 cells, pass
    * - Vt mix
      - detailed placement DEF
-     - RVT 67.8%, LVT 25.0%, SLVT 7.2% of 189,291 cells, pass
+     - RVT 69.5%, LVT 21.4%, SLVT 9.0% of 176,566 cells, pass
 
 After stitching, each ``scan_out`` bit follows the last flop of its chain,
 and most chains end on data registers without reset. In functional mode
@@ -169,7 +171,10 @@ these ports therefore stay unknown until those registers are written. The
 stitching must end each chain on a register with reset, or ``scan_out`` must
 be gated with ``scan_en``.
 
-In both netlists ``llr_tvalid``, ``apb_pready`` and ``irq_slot_done`` are
-known from the third edge, one edge later than in the RTL. Synthesis moved
-the reset gate in front of the output register, so these ports no longer
-drop on the second edge after the reset pin falls.
+An earlier synthesis moved the reset gates of ``llr_tvalid``, ``apb_pready``
+and ``irq_slot_done`` in front of their output registers, so these ports
+became known one edge later than in the RTL and no longer dropped on the
+second edge after the reset pin fell. Synthesis now keeps registers under
+their RTL names, and the three ports are known from the second edge again.
+The script notes any output that a netlist leaves unknown past the second
+edge and later than the RTL.

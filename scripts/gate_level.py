@@ -82,7 +82,9 @@ def plain_name(name):
 
 def instance_block(text, name):
     """Return the start and end of an instance's connection list in a netlist."""
-    pattern = re.compile(r'^\s*[A-Za-z_]\w*\s+\\?' + re.escape(plain_name(name)) + r'\s+\(', re.MULTILINE)
+    # Synthesis appends the kind of flop ($_DFFE_PP_), which a case may leave out
+    pattern = re.compile(r'^\s*[A-Za-z_]\w*\s+\\?' + re.escape(plain_name(name)) + r'(\$_\w+_)?\s+\(',
+                         re.MULTILINE)
     match = pattern.search(text)
     if not match:
         raise CheckError(f'instance {plain_name(name)} is not in the netlist')

@@ -143,10 +143,11 @@ def main():
         print(f'  reset check, {design}: {"fail" if faults else "pass"}')
         failed |= bool(faults)
 
-    # Later than the RTL is allowed, but worth a look
+    # Later than the RTL is allowed, but worth a look. Before the second edge
+    # the RTL is known only because an unknown if condition takes its else branch.
     for port, edges in known_from.items():
         for design in ('synth', 'placed'):
-            if 'rtl' in edges and design in edges and edges[design] > edges['rtl']:
+            if 'rtl' in edges and design in edges and edges[design] > max(edges['rtl'], 2):
                 print(f'note: {port} is known from edge {edges["rtl"]} in the RTL and {edges[design]} in the {design} netlist')
     return 1 if failed else 0
 
