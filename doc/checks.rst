@@ -174,7 +174,7 @@ be gated with ``scan_en``.
 An earlier synthesis moved the reset gates of ``llr_tvalid``, ``apb_pready``
 and ``irq_slot_done`` in front of their output registers, so these ports
 became known one edge later than in the RTL and no longer dropped on the
-second edge after the reset pin fell. Synthesis now keeps registers under
-their RTL names, and the three ports are known from the second edge again.
-The script notes any output that a netlist leaves unknown past the second
+second edge after the reset pin fell. In the current netlists the gates
+follow the registers as in the RTL, and the three ports are known from the
+second edge again. The script notes any output that a netlist leaves unknown past the second
 edge and later than the RTL.
