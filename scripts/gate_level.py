@@ -5,6 +5,8 @@ import subprocess
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SIMULATE = os.path.join(PROJECT_DIR, 'tools', 'simulate.sh')
 MACRO_MODELS = os.path.join(PROJECT_DIR, 'rtl', 'macros')
+FLOW_BUILD = os.path.join(PROJECT_DIR, 'build', 'flow')
+STITCHED_STAGES = ['final', 'detail_place', 'global_place']
 KIT_FILES = ['asap7sc7p5t_AO_RVT_TT_201020.v', 'asap7sc7p5t_INVBUF_RVT_TT_201020.v',
              'asap7sc7p5t_OA_RVT_TT_201020.v', 'asap7sc7p5t_SEQ_RVT_TT_220101.v',
              'asap7sc7p5t_SIMPLE_RVT_TT_201020.v', 'empty.v']
@@ -15,6 +17,15 @@ KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'endmodule',
 
 class CheckError(Exception):
     pass
+
+
+def stitched_netlist():
+    """Return the netlist of the latest stage that has the scan chains."""
+    for stage in STITCHED_STAGES:
+        path = os.path.join(FLOW_BUILD, stage, 'bluebottle_pucch.v')
+        if os.path.exists(path):
+            return path
+    return os.path.join(FLOW_BUILD, 'global_place', 'bluebottle_pucch.v')
 
 
 def kit_model_dir():

@@ -23,14 +23,6 @@ APB_PORTS = [('apb_pready', 1), ('apb_pslverr', 1), ('irq_slot_done', 1), ('scan
 DESIGNS = ['rtl', 'synth', 'placed']
 
 
-def placed_netlist():
-    for stage in ('detail_place', 'global_place'):
-        path = os.path.join(BUILD_DIR, 'flow', stage, 'bluebottle_pucch.v')
-        if os.path.exists(path):
-            return path
-    return os.path.join(BUILD_DIR, 'flow', 'global_place', 'bluebottle_pucch.v')
-
-
 def rtl_files():
     package = os.path.join(gate_level.PROJECT_DIR, 'rtl', 'bluebottle_pkg.sv')
     others = sorted(set(glob.glob(os.path.join(gate_level.PROJECT_DIR, 'rtl', '*.sv'))) - {package})
@@ -109,7 +101,7 @@ def main():
     parser.add_argument('--design', choices=DESIGNS, action='append',
                         help='rtl, synth or placed, repeated as needed; all three by default')
     parser.add_argument('--synth', default=os.path.join(BUILD_DIR, 'flow', 'synth', 'bluebottle_pucch.v'))
-    parser.add_argument('--placed', default=placed_netlist())
+    parser.add_argument('--placed', default=gate_level.stitched_netlist())
     parser.add_argument('--rewire', help='case file of reconnections applied to a copy of each netlist')
     parser.add_argument('--work', default=os.path.join(BUILD_DIR, 'checks', 'reset_x'))
     arguments = parser.parse_args()

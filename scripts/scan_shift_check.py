@@ -13,16 +13,7 @@ BUILD_DIR = os.path.join(gate_level.PROJECT_DIR, 'build')
 BENCH = os.path.join(gate_level.PROJECT_DIR, 'tests', 'scan', 'scan_shift_tb.sv')
 WINDOW = 128          # tail of each chain's output that locates it in the input pattern
 TIMEOUT = 240
-STAGES = ['final', 'detail_route', 'global_route', 'clock_tree', 'detail_place', 'global_place']
 SCAN_FLOP = re.compile(r'^\s*SDFH\w*_ASAP7_75t_(R|L|SL)\s', re.MULTILINE)
-
-
-def default_netlist():
-    for stage in STAGES:
-        path = os.path.join(BUILD_DIR, 'flow', stage, 'bluebottle_pucch.v')
-        if os.path.exists(path):
-            return path
-    return os.path.join(BUILD_DIR, 'flow', 'global_place', 'bluebottle_pucch.v')
 
 
 def read_chains(path):
@@ -99,7 +90,7 @@ def judge_chain(chain, inputs, outputs, expected):
 
 def main():
     parser = argparse.ArgumentParser(description='Scan shift simulation through every chain of the stitched netlist')
-    parser.add_argument('--netlist', default=default_netlist())
+    parser.add_argument('--netlist', default=gate_level.stitched_netlist())
     parser.add_argument('--chains', default=os.path.join(BUILD_DIR, 'flow', 'global_place', 'scan_chains.txt'))
     parser.add_argument('--rewire', help='case file of reconnections applied to a copy of the netlist')
     parser.add_argument('--work', default=os.path.join(BUILD_DIR, 'checks', 'scan'))

@@ -9,7 +9,7 @@ from collections import Counter
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_BUILD = os.path.join(PROJECT_DIR, 'build', 'flow')
-STAGES = ['final', 'detail_route', 'global_route', 'clock_tree', 'detail_place', 'global_place']
+STAGES = ['final', 'detail_place', 'global_place']
 
 # The specification's bars, as shares of counted cells
 MAX_SLVT_PCT = 32.0
