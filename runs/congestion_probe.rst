@@ -39,10 +39,13 @@ What we tried, each on the same netlist:
    * - global placement density 0.52
      - 61 %
      - -31.8
+   * - bank channel 32 um instead of 20 um
+     - 58 %, worst cell 12 times its capacity
+     - -2.5
 
-Neither the power straps nor the placement density explain the overload. The
-cell count, three times the plan, and the 20 um bank channel for 1,024-bit
-buses are the likely causes. Open: a routed run, a wider bank channel, and
+Neither the power straps nor the placement density explain the overload, and
+a wider bank channel only eases the worst cells (10 % fewer tracks over
+115 %). The cell count, nearly three times the plan, is the likely cause. Open: a routed run, a wider bank channel, and
 placement blockages that keep cells out of the notch corner so its wires have
 tracks. The figures come from the router's report and the scratch session, and
 nothing of this run changed the flow.
