@@ -367,6 +367,49 @@ module channel_estimator_tb;
     end
   end
 
+  // PER-USER TIMING
+  // Cycles from each accepted job to its first issued RE and to its handoff,
+  // and between handoffs. Meaningful in runs without stalls.
+  int  accept_cycles [$];
+  int  handoff_index = 0;
+  int  last_handoff = -1;
+  logic first_pending = 1'b0;
+  int  first_latency_min = 1 << 30;
+  int  first_latency_max = 0;
+  int  handoff_latency_min = 1 << 30;
+  int  handoff_interval_min = 1 << 30;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      accept_cycles.delete();
+      handoff_index <= 0;
+      last_handoff <= -1;
+      first_pending <= 1'b0;
+    end else begin
+      if (job_valid && job_ready) begin
+        accept_cycles.push_back(cycle);
+        first_pending <= 1'b1;
+      end
+      if (first_pending && dut.issue_go) begin
+        first_pending <= 1'b0;
+        first_latency_min <= cycle - accept_cycles[$] < first_latency_min ? cycle - accept_cycles[$]
+                                                                         : first_latency_min;
+        first_latency_max <= cycle - accept_cycles[$] > first_latency_max ? cycle - accept_cycles[$]
+                                                                         : first_latency_max;
+      end
+      if (handoff_valid && handoff_ready) begin
+        if (cycle - accept_cycles[handoff_index] < handoff_latency_min) begin
+          handoff_latency_min <= cycle - accept_cycles[handoff_index];
+        end
+        if (last_handoff >= 0 && cycle - last_handoff < handoff_interval_min) begin
+          handoff_interval_min <= cycle - last_handoff;
+        end
+        last_handoff <= cycle;
+        handoff_index <= handoff_index + 1;
+      end
+    end
+  end
+
   // CONTROL OUTPUTS
   // Known from the first cycle of reset on, and idle while it lasts.
   always @(posedge clk) begin
@@ -429,6 +472,8 @@ module channel_estimator_tb;
     $display("%s L=%0d seed %0d: %0d cycles, %0d waiting for estimate words", folder, ANTENNA_LANES, seed,
              cycles, ring_full_cycles);
     $display("users: %0d passed, %0d failed", users_passed, users_failed + expected_users.size() - released);
+    $display("timing: job to first RE %0d to %0d, job to handoff at least %0d, handoffs at least %0d apart",
+             first_latency_min, first_latency_max, handoff_latency_min, handoff_interval_min);
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
     end
