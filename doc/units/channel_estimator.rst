@@ -18,20 +18,24 @@ All parts run on the unit's gated clock.
 * Front end (``channel_estimator.sv``). It accepts a job, derives the DMRS
   layout, sends one DMRS start per DMRS symbol, reads the symbol's DMRS pairs
   from the grid into a four-RE buffer and issues one RE every 4/L cycles to
-  the lanes, ``ANTENNA_LANES`` antennas a cycle.
-* Lanes (``channel_estimator_lane.sv``). Each lane forms ``z = y conj(r)`` for
-  one antenna a cycle with four 16x16 products, split on the reference's
-  bytes over two register stages. It sums ``z`` and its scaled copy over each
-  PRB of each DMRS symbol, and accumulates the power of the scaled products.
-* Group stage (``channel_estimator_group.sv``). One stage serves all lanes. At
-  the end of every PRB-symbol group it takes the four antennas' sums, one
-  value a cycle, and forms the rounded estimate shares and the squared group
-  sums for the noise.
-* Estimate writer. It queues the assembled words and writes them into
+  the lanes, ``ANTENNA_LANES`` antennas a cycle. The buffer has two places
+  for even REs and two for odd ones, each fed from one half of the grid word.
+  A user's REs alternate between the halves in both DMRS patterns, so no
+  place needs a multiplexer on its input.
+* Lanes (``channel_estimator_lane.sv``). Each lane forms ``z = y conj(r)``
+  for one antenna a cycle from three real products over two register stages.
+  It sums ``z`` and its scaled copy over each PRB of each DMRS symbol, shifts
+  the finished sum to its share, and keeps the noise residual of each of its
+  antennas for two users.
+* Group stage (``channel_estimator_group.sv``). One stage serves all lanes.
+  At the end of every PRB-symbol group it holds the four antennas' shares and
+  scaled sums, finishes the shares that need a division by 3, and squares the
+  scaled sums. Each square goes back to its lane's residual.
+* Estimate writer. It queues the assembled words (six) and writes them into
   ``u_estimate_ram`` whenever the combiner is not reading.
 * Noise dividers (``channel_estimator_noise.sv``). Four serial dividers, one
-  per antenna, finish each user's noise in 18 cycles, two quotient bits a
-  cycle.
+  per antenna, load a user's residual with its rounding bias and take 17
+  cycles, two quotient bits a cycle.
 
 The DMRS generator starts are issued from the cycle after a job is accepted,
 so the references are usually ready before the first grid data returns.
@@ -196,12 +200,29 @@ divisions are floor divisions.
      - ``min(floor((R + floor(D / 2)) / D), 2^32 - 1)``
      - 32 unsigned
 
-The share is the exact round-half-up of ``S / (n 2^14)``. We compute it as
-``t = (S + d 2^(15 + e)) >> (16 + e)`` with ``n = d 2^(e + 2)`` and ``d`` 1 or
-3. For ``d = 1`` the share is ``sat16(t)``. For ``d = 3``, ``t`` is clamped
-to ``[-3 2^15, 3 2^15 - 1]``, offset by ``3 2^15`` to ``u``, and
+The share is the exact round-half-up of ``S / (n 2^14)``, with ``n = d
+2^(e + 2)`` and ``d`` 1 or 3. We compute it as ``t = (S + d 2^(15 + e)) >>
+(16 + e)``. For ``d = 1`` the share is ``sat16(t)``. For ``d = 3``, ``t`` is
+clamped to ``[-3 2^15, 3 2^15 - 1]``, offset by ``3 2^15`` to ``u``, and
 ``floor(u / 3)`` is taken as ``(u * 174763) >> 19``, which is exact for every
 ``u`` below ``3 2^16``. The share is that quotient minus ``2^15``.
+
+The lane works with ``z' = z + 2^13``, which is what the scaled product
+rounds, so ``x`` is ``z'`` shifted and saturated with no adder of its own.
+The first RE of a group starts the PRB sum from ``d 2^(15 + e) - n_s 2^13``
+instead of zero, which takes the offsets back out and adds the rounding bias
+of the share. The finished sum then only needs the shift and the clamp, and
+the group stage holds 18 bits for each I or Q value instead of 36. The bias is 0,
+``d 2^15`` or ``3 d 2^15`` for ``e`` of 0, 1 and 2.
+
+The complex product uses three real products, ``k1 = ri (yi + yq)``, ``k2 =
+yi (ri + rq)`` and ``k3 = yq (ri - rq)``, so that ``zi = k1 - k3`` and ``zq =
+k1 - k2``. The reference sum and difference are formed once for all lanes.
+
+No register holds ``P`` or ``Q``. Each RE adds ``n_s |x|^2`` to its
+antenna's residual, and each group subtracts ``|T|^2`` a few cycles after its
+last RE, so the running value is never negative and fits 50 bits unsigned.
+The dividers take it with ``floor(D / 2)`` added in the same cycle.
 
 ``R / n_s`` is the sum of ``|x - mean|^2`` over all groups, each about its
 own mean, and a group has ``n_s - 1`` degrees of freedom. The noise is
@@ -256,9 +277,11 @@ off, so it never sees a word that is still being summed.
 Flow control
 ------------
 
-* A PRB-symbol may start only when the writer queue (8 words) can take its
-  two words, counted from the first RE's issue until each word is written.
-* The power sums are kept for two users, so the next user can issue while the
+* The last RE of a PRB-symbol may issue only when the writer queue (6
+  words) can take the group's two words, counted from that RE's issue until
+  each word is written. The check is made at the last RE's first step, so an
+  RE is never split across a stall.
+* The residuals are kept for two users, so the next user can issue while the
   last one's group terms are still on their way. The finished user waits in a
   tail register until the noise dividers are free. A third user is accepted
   only once the second has moved into the tail.
@@ -269,36 +292,46 @@ Reset
 -----
 
 A reset drops every user in flight, returns the free-word count to 128 and the
-ring base to 0, and clears the noise sums and the writer queue. The estimate
+ring base to 0, and clears the residuals and the writer queue. The estimate
 SRAM keeps its contents, which is harmless because every word of a user is
 written before the user is handed off. The first cycle after reset can accept
 a job.
 
-Timing
-------
+Per-user timing
+---------------
 
-The figures below are from the bench with no stalls at L = 2.
+The bench prints these figures for runs without stalls. The latencies are
+those of a one-PRB format 2 user with one DMRS symbol, the smallest user.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Cycles, L = 2
+     - Cycles, L = 1
    * - job accepted to first RE issued
      - 7
-   * - issue of a user
-     - ``4 / L`` per DMRS RE
+     - 7
+   * - each DMRS RE
+     - 2
+     - 4
    * - last RE issued to next job accepted
      - 1
-   * - last RE issued to handoff, noise dividers free
-     - 34
+     - 1
+   * - job accepted to handoff
+     - 50
+     - 53
    * - shortest interval between handoffs
-     - 19
+     - 18
+     - 23
 
-A run of one-PRB format 2 users with one symbol is limited by the noise
-dividers to one user every 19 cycles at L = 2, against 24 cycles of combining
-budget for the 12 REs of such a user. The latencies overlap with the next
-user's issue.
+From the last RE issued to the handoff this is 35 cycles at L = 2 and 30 at
+L = 1. A run of one-PRB format 2 users with one symbol is limited by the
+noise dividers to one user every 18 cycles at L = 2, against 24 cycles of
+combining for the 12 REs of such a user. At L = 1 issue sets the pace at 23
+cycles against 48. The latencies overlap with the next user's issue. Before
+the dividers loaded the biased residual in one step, the handoff came one
+cycle later and the shortest interval was 19 cycles.
 
 Verification
 ------------
@@ -315,7 +348,7 @@ the grid, the DMRS generator and the combiner stall at random. The combiner
 stand-in takes up to four handoffs ahead of its releases, reads every word of
 each user back and checks it, and reads the SRAM at random while it has
 nothing to check, to take write cycles away. Each user's handoff record and
-noise are compared too.
+noise are compared too. Each run ends with the per-user timing line.
 
 .. list-table::
    :header-rows: 1
@@ -327,19 +360,19 @@ noise are compared too.
    * - ``mixed``, ``mixed_second``
      - 13, 15
      - every format, hopping and additional DMRS, three signal levels
-     - 1,332 / 2,530 and 1,454 / 2,736
+     - 1,331 / 2,529 and 1,455 / 2,735
    * - ``small``
      - 80
      - one-PRB format 2 users, one or two symbols
-     - 1,563 / 2,309
+     - 1,535 / 2,308
    * - ``large``
      - 6
      - format 3 with M = 16 and four DMRS symbols, then small users
-     - 1,728 / 3,345
+     - 1,725 / 3,344
    * - ``extreme``
      - 10
      - full-scale received values and references, saturating shares and noise
-     - 1,377 / 2,635
+     - 1,375 / 2,634
 
 Two runs per lane count slow the combiner stand-in down (releases 1,500 or
 2,000 cycles after the read-back, up to 32 or 100 users ahead), so that jobs
@@ -352,48 +385,117 @@ ready or valid output is high during reset.
 Every case passes at both lane counts with 25% and 50% stalls, with every
 register starting from a random value. The ``mixed``, ``small`` and
 ``extreme`` cases with a mid-traffic reset also pass in four-state
-simulation, where the bench checks that no control output is unknown from the
-first cycle of reset on.
+simulation at both lane counts, where the bench checks that no control
+output is unknown from the first cycle of reset on.
 
 A corrupted expected word and a corrupted noise value were each reported by
 the bench, an RTL change that dropped the noise saturation failed the
 ``extreme`` case, and a ``handoff_valid`` left ungated by reset was reported
-as unknown in four-state simulation.
+as unknown in four-state simulation. After the residual moved into the
+lanes, a corrupted noise value in the ``mixed`` case was reported again, and
+an RTL change that dropped the group term arriving in the same cycle as an
+RE's power gave wrong noise in every case.
 
 Size
 ----
 
 Synthesis of the unit alone on the slow libraries, at 1.0 GHz by the
-synthesis estimate, gives these counts. They are estimates before placement.
+synthesis estimate, gives these counts. They are estimates before placement,
+and they move by a few hundred cells between runs of nearly the same RTL.
+Each step below includes the ones above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Cells, L = 2
+     - Registers, L = 2
+     - Cells, L = 1
+     - Registers, L = 1
+   * - starting point
+     - ``7dc61e5``
+     - 28,518
+     - 5,325
+     - 24,425
+     - 4,771
+   * - shares shifted in the lanes from biased sums, lane output registers
+       dropped, one reference register
+     -
+     - 28,234
+     - 5,066
+     - 24,003
+     - 4,597
+   * - three real products, writer queue of six reserved at the last RE
+     - ``1a81b7d``
+     - 27,437
+     - 4,883
+     - 23,374
+     - 4,441
+   * - RE buffer in even and odd halves
+     -
+     - 26,718
+     - 4,884
+     - 23,110
+     - 4,442
+   * - dividers load the biased residual in one step, shared ``3 D``
+     -
+     - 26,252
+     - 4,841
+     - 22,354
+     - 4,399
+   * - rounding offset carried in the products
+     -
+     - 25,976
+     - 4,841
+     - 22,373
+     - 4,399
+   * - one multiplier for the symbol pair bases
+     - ``1ee4707``
+     - 26,034
+     - 4,814
+     - 21,973
+     - 4,372
+   * - residual kept in the lanes, no group power registers
+     - ``62dda2f``
+     - 23,714
+     - 4,542
+     - 19,328
+     - 4,063
+
+Synthesized alone at the last step, the parts come to these counts. Their
+sum is larger than the whole unit because nothing is optimized across their
+ports.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Cells, L = 2
-     - Registers, L = 2
-   * - whole unit
-     - 28,500
-     - 5,325
-   * - whole unit at L = 1
-     - 24,400
-     - 4,771
-   * - group stage
-     - 4,350
-     - 1,074
-   * - noise dividers, four
-     - 3,560
-     - 348
+     - Cells
+     - Registers
    * - front end, RE buffer, writer queue and records
-     - 7,900
-     - 1,889
-   * - lanes, two
-     - about 12,700
-     - about 2,000
+     - 6,822
+     - 1,778
+   * - group stage
+     - 2,545
+     - 600
+   * - one noise divider
+     - 592
+     - 71
+   * - one lane, L = 2
+     - 6,657
+     - 967
+   * - the lane, L = 1
+     - 8,512
+     - 1,401
 
-The plan allowed 9,000 cells at L = 2. The second lane adds about 4,100
-cells, so most of the excess is in the parts that do not scale with L: the 500 bits of the RE buffer and 580 of the
-writer queue that keep format 2 at full rate, three copies of the 128-bit
-descriptor for the job, tail and handoff stages, the group stage's holding
-registers and two users' noise sums, and four dividers fast enough for a
-one-PRB user every 19 cycles.
+The plan allowed 9,000 cells at L = 2. The lanes are now more than half of
+the unit. What remains of the other parts is mostly storage that the rate
+needs: 512 bits of RE buffer and 438 of writer queue that keep format 2 at
+full rate, three copies of the 128-bit descriptor for the job, tail and
+handoff stages, the group stage's 320 bits of held shares and scaled sums,
+two users' residuals, and four dividers fast enough for a one-PRB user every
+18 cycles. A writer queue of five words lost 64 cycles in the
+``mixed_second`` case at L = 2. With three RE places the next pair of a
+format 3 or 4 user could only be requested once the current pair's first RE
+has issued, which leaves a gap in every pair.
