@@ -106,12 +106,17 @@ module deprecoder_butterfly #(
   // The quarter turn j^q is applied to the sample, not to the table value, which
   // gives the same product and keeps the negations off the table's path. A
   // rotated sample needs 17 bits, because -(-2^15) does not fit in 16.
+  // The complex product takes three real products: with sample a + j b and
+  // twiddle c + j d, re = c (a + b) - b (c + d) and im = c (a + b) + a (d - c).
+  // The sums are exact, so the result is the same as with four products.
   logic signed [15:0] table_cosine [1:3];
   logic signed [15:0] table_sine [1:3];
-  logic signed [15:0] twiddle_re [1:3];
-  logic signed [15:0] twiddle_im [1:3];
-  logic signed [16:0] turned_re [1:3];
-  logic signed [16:0] turned_im [1:3];
+  logic signed [15:0] twiddle_cosine [1:3];       // c
+  logic signed [16:0] twiddle_difference [1:3];   // d - c
+  logic signed [16:0] twiddle_sum [1:3];          // c + d
+  logic signed [16:0] turned_re [1:3];            // a
+  logic signed [16:0] turned_im [1:3];            // b
+  logic signed [17:0] turned_sum [1:3];           // a + b
   logic [31:0]        twiddle_lane0;
   logic [31:0]        twiddle_lane4;
 
@@ -128,38 +133,43 @@ module deprecoder_butterfly #(
     twiddle_lane0 <= quarter_data[0];
     twiddle_lane4 <= quarter_data[4];
     for (int lane = 1; lane < 4; lane++) begin
-      logic signed [16:0] sample_re;
-      logic signed [16:0] sample_im;
-      sample_re = 17'($signed(quarter_data[lane][15:0]));
-      sample_im = 17'($signed(quarter_data[lane][31:16]));
-      twiddle_re[lane] <= table_cosine[lane];
-      twiddle_im[lane] <= table_sine[lane];
+      logic signed [17:0] sample_re;
+      logic signed [17:0] sample_im;
+      sample_re = 18'($signed(quarter_data[lane][15:0]));
+      sample_im = 18'($signed(quarter_data[lane][31:16]));
+      twiddle_cosine[lane] <= table_cosine[lane];
+      twiddle_difference[lane] <= 17'(table_sine[lane]) - 17'(table_cosine[lane]);
+      twiddle_sum[lane] <= 17'(table_cosine[lane]) + 17'(table_sine[lane]);
       case (quarter[lane])
         2'd0: begin
-          turned_re[lane] <= sample_re;
-          turned_im[lane] <= sample_im;
+          turned_re[lane] <= 17'(sample_re);
+          turned_im[lane] <= 17'(sample_im);
+          turned_sum[lane] <= sample_re + sample_im;
         end
         2'd1: begin
-          turned_re[lane] <= -sample_im;
-          turned_im[lane] <= sample_re;
+          turned_re[lane] <= 17'(-sample_im);
+          turned_im[lane] <= 17'(sample_re);
+          turned_sum[lane] <= sample_re - sample_im;
         end
         2'd2: begin
-          turned_re[lane] <= -sample_re;
-          turned_im[lane] <= -sample_im;
+          turned_re[lane] <= 17'(-sample_re);
+          turned_im[lane] <= 17'(-sample_im);
+          turned_sum[lane] <= -sample_re - sample_im;
         end
         default: begin
-          turned_re[lane] <= sample_im;
-          turned_im[lane] <= -sample_re;
+          turned_re[lane] <= 17'(sample_im);
+          turned_im[lane] <= 17'(-sample_re);
+          turned_sum[lane] <= sample_im - sample_re;
         end
       endcase
     end
   end
 
   // PARTIAL PRODUCTS
-  // Each product is split on the twiddle's bytes and summed in the next stage.
-  // Lanes 0 and 4 never carry a twiddle and are only delayed.
-  logic signed [25:0] partial_low [1:3][4];
-  logic signed [24:0] partial_high [1:3][4];
+  // Each product is split on the twiddle operand's low byte and summed in the
+  // next stage. Lanes 0 and 4 never carry a twiddle and are only delayed.
+  logic signed [26:0] partial_low [1:3][3];
+  logic signed [26:0] partial_high [1:3][3];
   logic [31:0]        partial_lane0;
   logic [31:0]        partial_lane4;
 
@@ -167,19 +177,17 @@ module deprecoder_butterfly #(
     partial_lane0 <= twiddle_lane0;
     partial_lane4 <= twiddle_lane4;
     for (int lane = 1; lane < 4; lane++) begin
-      partial_low[lane][0] <= turned_re[lane] * $signed({1'b0, twiddle_re[lane][7:0]});
-      partial_low[lane][1] <= turned_im[lane] * $signed({1'b0, twiddle_im[lane][7:0]});
-      partial_low[lane][2] <= turned_re[lane] * $signed({1'b0, twiddle_im[lane][7:0]});
-      partial_low[lane][3] <= turned_im[lane] * $signed({1'b0, twiddle_re[lane][7:0]});
-      partial_high[lane][0] <= turned_re[lane] * $signed(twiddle_re[lane][15:8]);
-      partial_high[lane][1] <= turned_im[lane] * $signed(twiddle_im[lane][15:8]);
-      partial_high[lane][2] <= turned_re[lane] * $signed(twiddle_im[lane][15:8]);
-      partial_high[lane][3] <= turned_im[lane] * $signed(twiddle_re[lane][15:8]);
+      partial_low[lane][0] <= turned_sum[lane] * $signed({1'b0, twiddle_cosine[lane][7:0]});
+      partial_low[lane][1] <= turned_re[lane] * $signed({1'b0, twiddle_difference[lane][7:0]});
+      partial_low[lane][2] <= turned_im[lane] * $signed({1'b0, twiddle_sum[lane][7:0]});
+      partial_high[lane][0] <= turned_sum[lane] * $signed(twiddle_cosine[lane][15:8]);
+      partial_high[lane][1] <= turned_re[lane] * $signed(twiddle_difference[lane][16:8]);
+      partial_high[lane][2] <= turned_im[lane] * $signed(twiddle_sum[lane][16:8]);
     end
   end
 
   // PRODUCTS
-  logic signed [32:0] product [1:3][4];
+  logic signed [35:0] product [1:3][3];
   logic [31:0]        product_lane0;
   logic [31:0]        product_lane4;
 
@@ -187,8 +195,8 @@ module deprecoder_butterfly #(
     product_lane0 <= partial_lane0;
     product_lane4 <= partial_lane4;
     for (int lane = 1; lane < 4; lane++) begin
-      for (int term = 0; term < 4; term++) begin
-        product[lane][term] <= (33'(partial_high[lane][term]) <<< 8) + 33'(partial_low[lane][term]);
+      for (int term = 0; term < 3; term++) begin
+        product[lane][term] <= (36'(partial_high[lane][term]) <<< 8) + 36'(partial_low[lane][term]);
       end
     end
   end
@@ -205,8 +213,8 @@ module deprecoder_butterfly #(
     for (int lane = 1; lane < 4; lane++) begin
       logic signed [37:0] sum_re;
       logic signed [37:0] sum_im;
-      sum_re = 38'(product[lane][0]) - 38'(product[lane][1]) + 38'sd8192;
-      sum_im = 38'(product[lane][2]) + 38'(product[lane][3]) + 38'sd8192;
+      sum_re = 38'(product[lane][0]) - 38'(product[lane][2]) + 38'sd8192;
+      sum_im = 38'(product[lane][0]) + 38'(product[lane][1]) + 38'sd8192;
       rotated_re[lane] <= saturate(sum_re >>> 14);
       rotated_im[lane] <= saturate(sum_im >>> 14);
     end
