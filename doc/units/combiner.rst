@@ -26,7 +26,7 @@ Structure
 
 The unit has three parts, all on one gated clock.
 
-* Intake (``combiner.sv``). It accepts a handoff, pushes the context record,
+* Intake (``combiner.sv``). It accepts a handoff, queues the context record,
   and turns the four noise values into reciprocals. A walker then issues one
   weight job per data PRB-symbol into one of four weight slots.
 * Weight engine (``combiner_weights.sv``). It reads the PRB's two estimate
@@ -67,7 +67,7 @@ Ports
      - in, out
      - 1
      - one user; ready is low in reset, while the previous user is still in
-       intake, and while its context has not been taken
+       intake, and while three contexts wait for the demapper
    * - ``handoff_user``, ``handoff_descriptor``
      - in
      - 7, 128
@@ -125,7 +125,8 @@ Ports
    * - ``context_valid``, ``context_ready``
      - out, in
      - 1
-     - one record a user, pushed when its handoff is accepted
+     - one record a user, queued when its handoff is accepted, up to three
+       waiting in user order
    * - ``context_user``, ``context_descriptor``, ``context_slot_number``
      - out
      - 7, 128, 8
@@ -288,6 +289,13 @@ PRB boundaries cost nothing at either lane count. Back-to-back one-PRB users
 take about 29 cycles each, set by the intake and its four noise reciprocals,
 which overlaps the previous user's stream.
 
+The context queue holds three records, so a handoff is accepted while two
+earlier contexts still wait for the demapper. The user's intake and first
+weights are then done by the time its context is taken. In the top-level
+workload run at L = 1 this raised the sustained rate from 103.7 to 113.9
+(31,340 to 28,528 cycles), most of it on the slot of 128 one-PRB users
+(6,977 to 5,634 cycles).
+
 The RE queue holds four REs. A pair is requested only when the queue has room
 for its data REs, counting those already requested, because responses cannot
 be refused. The multiply-accumulate pipeline stalls as a whole on a registered
@@ -372,13 +380,13 @@ with enables expanded into multiplexers) gives:
      - Flip-flops
      - Area (um2)
    * - 2
-     - 38,676
-     - 5,657
-     - 4,792
+     - 39,608
+     - 5,970
+     - 4,955
    * - 1
-     - 32,813
-     - 5,271
-     - 4,129
+     - 33,636
+     - 5,584
+     - 4,297
 
 This is far above the 8,000 cells planned at L = 2. A 16x16 multiplier maps
 to about 1,370 cells here, so the eight lane multipliers alone take about
@@ -388,7 +396,7 @@ removes most of the enable multiplexers, which this estimate counts.
 
 At L = 2 the stream takes about 22,200 cells (2,775 flip-flops), the weight
 engine with its reciprocal about 13,500 (2,273 flip-flops, of which the
-reciprocal holds 833), and the intake the rest.
+reciprocal holds 833), and the intake with its context queue the rest.
 
 We also placed that netlist at the slow corner with RVT cells only, without a
 clock tree, and let the placer's repair size and buffer it. Every stage then
