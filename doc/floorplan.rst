@@ -33,17 +33,17 @@ standard cells plus macros over the area of the L:
    * - Figure
      - Value
    * - Cells from synthesis
-     - 133,868 (19,059 um2 by their LEF sizes)
+     - 132,215 (18,745 um2 by their LEF sizes)
    * - L (die) area
-     - 65,610 um2
+     - 64,999 um2
    * - Box W x H
-     - 202.50 x 405.00 um (82,013 um2)
+     - 201.42 x 403.38 um (81,249 um2)
    * - Notch
-     - 81.00 x 202.50 um
+     - 80.57 x 201.69 um
    * - Core margin
      - 1.08 um (four rows)
    * - Core area of the L
-     - 64,303 um2
+     - 63,697 um2
 
 The RTL came out at nearly three times the planned 50,000 cells, so the box is
 larger than the 160 x 345 um of the plan, and the height is set by the area

@@ -111,8 +111,19 @@ the global router found over capacity. No DRC count exists yet.
      - 133,868
      - as run 7
      - `congestion_probe.rst <congestion_probe.rst>`_
+   * - 9
+     - committed RTL, clean build of the CI flow
+     - detailed placement with setup repair, equivalence, floorplan check
+     - 17.5
+     - 0
+     - -7.0
+     - 0.099
+     - not run
+     - 132,215
+     - 22,738 + macros (placed)
+     - `placed_timing.rst <placed_timing.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed cell area, with repair buffers and without tap
-cells, for runs 4 to 7. Cells are the synthesized count, but for run 5, which
+cells, for runs 4 to 9. Cells are the synthesized count, but for run 5, which
 gives the placed count.

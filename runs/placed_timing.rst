@@ -125,7 +125,7 @@ Not checked: hold, which waits for the clock tree; the scan shift mode,
 whose clock gates are held open by case analysis; routing congestion; and
 the Vt mix after recovery.
 
-Latest run
+Later runs
 ----------
 
 Run 7 had the later RTL revision and the denser power grid. All 20 worst
@@ -139,3 +139,29 @@ slack:
   (``u_engine.u_butterfly.term_re[5]`` and ``partial_low[1][3]``).
 
 TNS is 0 and the hold WNS with ideal clocks is -4.0 ps.
+
+Run 9 built the CI flow from a clean copy of the committed files in 2 min
+55 s on 8 threads. WNS is 17.5 ps, TNS 0 and the hold WNS with ideal clocks
+-7.0 ps. Its 20 worst endpoints of ``core_clk`` lie between 17.5 and
+29.8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+     - Registers
+   * - channel estimator
+     - 9
+     - ``u_group.term``, lane products (``k3_low``, ``product_i``,
+       ``product_q``, ``power_ii_cross5``, ``scaled_sum_i``)
+   * - de-precoder
+     - 8
+     - butterfly ``partial_high``, ``partial_low``, ``term_re`` and
+       ``pre_re``
+   * - combiner
+     - 2
+     - lane 1 ``u_ii.high_product``
+   * - DMRS generator
+     - 1
+     - ``u_stream.s2_phase``
