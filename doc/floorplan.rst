@@ -212,12 +212,13 @@ until the sign-off IR check runs with the workload.
 Clocking
 --------
 
-``clk`` enters on the west edge just below the bank stack. That is the arm
-junction, next to the estimator and combiner, which hold most of the
-registers, and about 40 um from the centroid of the L. The tree is built from
-there, so the grid banks, the ingest logic and the de-precoder are all within
-about 200 um of the root. ``pclk`` enters on the east edge beside the APB
-pins and reaches only the APB interface next to them.
+``clk`` enters on the west edge just below the bank stack, at the arm
+junction beside the estimator and the combiner, which hold most of the
+registers. With the current outline the pin is at y = 177 um, level with the
+centroid of the L (86, 177 um), so the root of the tree can sit at the
+centroid with a straight 86 um feed. No corner of the L is more than about
+240 um from there. ``pclk`` enters on the east edge beside the APB pins and
+reaches only the APB interface next to them.
 
 The flow judges timing after placement with ideal clocks, 30 ps of setup
 uncertainty and the 5 % derates of the constraints, so the placed slack
