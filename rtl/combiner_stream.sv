@@ -158,7 +158,6 @@ module combiner_stream
   logic       starting_user;
   logic       pair_available;
   logic       request_load;
-  logic       request_transfer;
   logic [1:0] request_mask;
   logic       request_first;
   logic       request_last;
@@ -169,7 +168,6 @@ module combiner_stream
   assign next_count = 3'(next_mask[0]) + 3'(next_mask[1]);
   assign starting_user = !reading && slot_first_of_user[read_slot];
   assign pair_available = reading || (slot_ready[read_slot] && (!starting_user || context_credit != 3'd0));
-  assign request_transfer = grid_read_valid & grid_read_ready;
   assign request_load = (!grid_read_valid || grid_read_ready) && pair_available && reserved + next_count <= 3'(DEPTH);
   assign read_take = request_load && !reading;
 

@@ -219,7 +219,6 @@ module combiner_weights #(
 
   logic               scaled_valid;
   logic               scaled_first;
-  logic               scaled_last;
   logic signed [14:0] scaled_i;
   logic signed [14:0] scaled_q;
   logic [15:0]        scaled_ratio;
@@ -234,7 +233,6 @@ module combiner_weights #(
 
   always_ff @(posedge clk) begin
     scaled_first <= sequence_antenna == 2'd0;
-    scaled_last <= sequence_antenna == 2'd3;
     scaled_i <= normalize(estimate_antenna[15:0], prb_shift);
     scaled_q <= normalize(estimate_antenna[31:16], prb_shift);
     scaled_ratio <= table_ratio[sequence_slot][sequence_antenna];
@@ -283,7 +281,6 @@ module combiner_weights #(
 
   logic [1:0]  square_valid;
   logic [1:0]  square_first;
-  logic [1:0]  square_last;
   logic [15:0] square_ratio [2];
 
   always_ff @(posedge clk) begin
@@ -296,7 +293,6 @@ module combiner_weights #(
 
   always_ff @(posedge clk) begin
     square_first <= {square_first[0], scaled_first};
-    square_last <= {square_last[0], scaled_last};
     square_ratio[0] <= scaled_ratio;
     square_ratio[1] <= square_ratio[0];
   end
@@ -304,7 +300,6 @@ module combiner_weights #(
   logic [29:0] power_sum;
   logic        power_valid;
   logic        power_first;
-  logic        power_last;
   logic [15:0] power;
   logic [15:0] power_ratio;
 
@@ -320,7 +315,6 @@ module combiner_weights #(
 
   always_ff @(posedge clk) begin
     power_first <= square_first[1];
-    power_last <= square_last[1];
     power <= 16'((31'(power_sum) + 31'd8192) >> 14);
     power_ratio <= square_ratio[1];
   end
@@ -350,7 +344,6 @@ module combiner_weights #(
 
   logic [1:0] term_valid;
   logic [1:0] term_first;
-  logic [1:0] term_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -362,7 +355,6 @@ module combiner_weights #(
 
   always_ff @(posedge clk) begin
     term_first <= {term_first[0], power_first};
-    term_last <= {term_last[0], power_last};
   end
 
   logic [32:0] term_total;
