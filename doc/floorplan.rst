@@ -25,7 +25,9 @@ standard cells plus macros over the area of the L:
   multiple of 0.54 um, so the notch edge falls on a row boundary.
 * The width is box / H, but at least 158.3 um. The west column (0.6 W) must
   hold two bank widths (2 x 33.25 um), the 20 um channel between their pin
-  edges, two keep-outs and the core margin, which is 95 um.
+  edges, two keep-outs and the core margin, 93 um in all, and we require
+  95 um. W is rounded up to a multiple of 0.27 um, so the notch line falls
+  on the site grid.
 
 .. list-table:: Outline at the latest synthesis
    :header-rows: 1
