@@ -399,10 +399,11 @@ engine with its reciprocal about 13,500 (2,273 flip-flops, of which the
 reciprocal holds 833), and the intake with its context queue the rest.
 
 We also placed that netlist at the slow corner with RVT cells only, without a
-clock tree, and let the placer's repair size and buffer it. Every stage then
-arrives between 1.26 and 1.34 ns: the first stage of the multipliers (a 16x8
+clock tree, and let the placer's repair size and buffer it. The worst
+endpoints then arrive between 1.26 and 1.34 ns: the first stage of the
+multipliers (a 16x8
 product with its carry-propagate add), the lane sum, the SNR accumulate and
 the denominator add, and the load enables of the current-PRB and output
-registers, whose buffer chains the quick repair builds poorly. No path spans
+registers, whose buffer chains the quick repair builds poorly. No stage holds
 more than one adder or one half multiply, so closing 1.0 GHz rests on the
 real synthesis and the LVT and SLVT cells, which this estimate does not use.
