@@ -211,6 +211,24 @@ take 4 % of the M5 tracks, 11 % of M6 and 10 % of M7. The figures rest on
 assumed M8 and M9 resistances and typical SRAM power, so they are estimates
 until the sign-off IR check runs with the workload.
 
+Scan chains
+-----------
+
+After the power grid, every ``DFFHQNx1`` becomes the ``SDFHx1`` of its own
+Vt flavor under the same name, with ``SE`` on ``scan_en``. The first stages of
+the two reset synchronizers stay plain. Repair after placement builds the
+buffer tree of ``scan_en`` and may upsize scan flops.
+
+The chains are stitched after global placement. Flops are ordered along a
+serpentine of 8.64 um bands from the southwest corner, and the order is cut
+into 15 core chains whose lengths differ by one flop at most. The 95 flops
+of ``pclk`` form chain 15 alone, so no chain mixes clocks and no lockup
+latch is needed. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and
+because ``SDFHx1`` has only an inverting output, the value inverts at every
+flop of a chain. The stage writes ``scan_chains.txt`` with one line a chain:
+its number, its length, and its first and last flop, named as in the
+database, with bus brackets escaped.
+
 Clocking
 --------
 
