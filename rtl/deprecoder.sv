@@ -1,7 +1,8 @@
 // De-precoder: inverse DFT of formats 3 and 4, cover despreading and the format 2 bypass.
 module deprecoder #(
   parameter int ANTENNA_LANES = 1,
-  parameter int ENGINE_BANKS = ANTENNA_LANES > 1 ? 3 : 1   // register-file banks of the engine
+  parameter int ENGINE_BANKS = ANTENNA_LANES > 1 ? 3 : 1,  // register-file banks of the engine
+  parameter int BYPASS_DEPTH = ANTENNA_LANES > 1 ? 16 : 8   // format 2 samples
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -64,7 +65,7 @@ module deprecoder #(
   logic        order_pop;
   logic        input_busy;
 
-  deprecoder_input u_input (
+  deprecoder_input #(.BYPASS_DEPTH(BYPASS_DEPTH)) u_input (
     .clk                 (gated_clk),
     .reset               (reset),
     .sample_valid        (sample_valid),

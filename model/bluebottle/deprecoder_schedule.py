@@ -10,7 +10,6 @@ ANTENNA_LANES = 1
 SAMPLE_INTERVAL = 4 // ANTENNA_LANES
 RING_ADDRESSES = 128
 SYMBOL_RECORDS = 8
-BYPASS_DEPTH = 16
 PIPELINE_DEPTH = 10
 STAGE_B_JOBS = 6
 READOUT_DEPTH = 8
@@ -24,6 +23,11 @@ SymbolTiming = collections.namedtuple(
 def engine_banks(antenna_lanes):
     """Register-file banks of the engine, as the RTL derives them from L."""
     return 3 if antenna_lanes > 1 else 1
+
+
+def bypass_depth_of(antenna_lanes):
+    """Format 2 samples that the bypass FIFO holds."""
+    return 16 if antenna_lanes > 1 else 8
 
 
 def footprint(prb_count):
@@ -107,7 +111,7 @@ class _Engine:
 
 
 def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
-             bypass_depth=BYPASS_DEPTH, trace=None,
+             bypass_depth=None, trace=None,
              records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH, antenna_lanes=None):
     """Cycle model of the de-precoder, sequencer for sequencer as in the RTL.
 
@@ -115,12 +119,14 @@ def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
     each OFDM symbol in stream order, with the cover length as an optional
     fourth item for format 4.  Returns a SymbolTiming for each.  The engine
     is the one of antenna_lanes, which by default follows from the sample
-    interval (4 / L); banks overrides its register-file banks.
+    interval (4 / L); banks and bypass_depth override its sizes.
     """
     if antenna_lanes is None:
         antenna_lanes = max(1, 4 // sample_interval)
     if banks is None:
         banks = engine_banks(antenna_lanes)
+    if bypass_depth is None:
+        bypass_depth = bypass_depth_of(antenna_lanes)
     count = len(arrivals)
     spreading_of = [item[3] if len(item) > 3 else 2 for item in arrivals]
     size_of = [item[1] for item in arrivals]
