@@ -46,7 +46,26 @@ ceiling of 150,000. The registers show where it went:
      - 95
 
 The floorplan follows the cell area, so the outline grew to 206.82 x
-414.18 um. ``ANTENNA_LANES`` = 1 has not been synthesized yet.
+414.18 um.
+
+A later synthesis of the committed RTL (run 9) at both lane counts shows
+that the lane count cannot bring the design near the plan either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ANTENNA_LANES``
+     - Cells
+     - Registers
+     - Area with macros (um2)
+   * - 2
+     - 132,215
+     - 24,863
+     - 34,826
+   * - 1
+     - 113,131
+     - 21,637
+     - 32,036
 
 Timing
 ------
