@@ -282,8 +282,9 @@ Engine
 A batch is a group of vectors in one bank of the register file. In pass one a
 batch holds the columns of several column pairs, and in pass two it holds one
 row pair. The port sequencer loads and stores batches two words a cycle while
-the compute sequencer issues butterflies on the other bank. Pass two of a
-symbol starts only when every batch of its pass one is stored.
+the compute sequencer issues butterflies on another bank, where there is more
+than one. Pass two of a symbol starts only when every batch of its pass one is
+stored.
 
 .. list-table:: First-pass batches
    :header-rows: 1
@@ -338,9 +339,10 @@ register stages, and a result is written 10 cycles after its issue.
    * - 1
      - quarter and remainder of each exponent
    * - 2
-     - twiddle table, quarter rotation
+     - twiddle table, quarter rotation, operand sums
    * - 3, 4
-     - 16x16 products as two byte partial products, then summed
+     - three real products, each as two partial products split on the
+       twiddle operand's low byte, then summed
    * - 5
      - complex sum, rounding
    * - 6
@@ -357,16 +359,51 @@ Only lanes 1 to 3 have a twiddle multiplier. Stage B never twiddles its lane 0
 a twiddle, is issued on lanes 1 to 3 and moved down before the pre-additions.
 Lane 4 is used by radix 5 only, in stage A without a twiddle.
 
-The number of register-file banks is the parameter ``ENGINE_BANKS`` of
-``deprecoder``, 3 by default. Two banks save about 8 % of the cells but miss the
-2 N budget by up to 17 % for M of 9 and above (see the cycle figures).
+A twiddle lane forms the complex product of the turned sample a + j b and the
+table value c + j d from three real products:
+
+    re = c (a + b) - b (c + d),    im = c (a + b) + a (d - c)
+
+The operand sums are formed in stage 2 (a + b at 18 bits, c + d and d - c at
+17 bits). Every sum is exact, so the rounded result equals that of the four
+products a c - b d and a d + b c.
+
+The engine is sized by ``ANTENNA_LANES`` (L), which the top passes to
+``deprecoder``. The combiner then delivers one sample every 4 / L cycles, so
+the budget is 4 N cycles a symbol at L = 1 and 2 N at L = 2. The parameters
+``ENGINE_BANKS`` and ``BYPASS_DEPTH`` (see the bypass) follow from it:
+
+.. list-table:: Sizes by antenna lanes
+   :header-rows: 1
+
+   * - L
+     - Sample interval
+     - ``ENGINE_BANKS``
+     - ``BYPASS_DEPTH``
+     - Budget
+   * - 1
+     - 4
+     - 1
+     - 8
+     - 4 N
+   * - 2
+     - 2
+     - 3
+     - 16
+     - 2 N
+
+With one bank the load, the butterflies and the store of a batch run one after
+the other, and the port sequencer waits for the compute sequencer. That still
+holds 4 N for every M, because the butterfly issues one butterfly a cycle and
+its pipeline empties in 10 cycles. ``ENGINE_BANKS`` can also be set on its own,
+for example 2 at L = 2 (see the cycle figures).
 
 SRAM access
 -----------
 
 Each macro serves one access a cycle, with this priority:
 
-1. intake writes, one word every four cycles at the combiner's pace, never
+1. intake writes, one word every 8 / L cycles at the combiner's pace, never
    refused;
 2. read-out reads, one word every two cycles for two-sample words;
 3. engine loads and stores, where each step's two words are moved
@@ -389,141 +426,175 @@ eight are in use.
 Bypass and user order
 ---------------------
 
-Format 2 samples go into a 16-entry FIFO with their own flags and gains. At
-the first sample of every user the intake pushes the user's path into an
-eight-entry order FIFO. The output takes samples from the bypass or the
-read-out as the head of the order FIFO says, and pops it at
-``symbol_last_user``. A format 2 user behind a format 3 user therefore waits
-at the output, not at the input, until the bypass fills. We kept the bypass
-at 16 samples, because a format 2 user waits for the whole read-out latency of
-the user before it (about 700 cycles after M = 16), which no FIFO of a
-reasonable size covers. In the cycle model, 32 or 64 entries take less than
-5 % off the combiner's stall behind four M = 16 symbols.
+Format 2 samples go into a FIFO with their own flags and gains. It holds
+``BYPASS_DEPTH`` samples, 8 at L = 1 and 16 at L = 2. At the first sample of
+every user the intake pushes the user's path into an eight-entry order FIFO.
+The output takes samples from the bypass or the read-out as the head of the
+order FIFO says, and pops it at ``symbol_last_user``. A format 2 user behind a
+format 3 user therefore waits at the output, not at the input, until the
+bypass fills.
+
+The bypass is kept small because a format 2 user waits for the whole read-out
+latency of the user before it (about 900 cycles after M = 16 at L = 1), which
+no FIFO of a reasonable size covers. In the slot model at L = 1, 8 entries
+instead of 16 lower the workload rate from 110.7 to 110.3 %, and 4 entries to
+110.2 %. At L = 2, 32 or 64 entries take less than 5 % off the combiner's
+stall behind four M = 16 symbols.
 
 Cycle figures
 -------------
 
 ``model/bluebottle/deprecoder_schedule.py`` is a cycle model of the
-sequencers. It agrees with the RTL cycle for cycle on every bench case. For
-the slot model, ``symbol_timing(arrivals)`` takes one item per OFDM symbol in
-stream order, (cycle at which the combiner offers its last sample, N, format)
-with the cover length as an optional fourth item for format 4, and returns the
-cycle of each symbol's last output. ``simulate`` also gives the cycle at which
-each symbol's last sample was accepted and the input stall. The table gives the steady state with samples offered every two
-cycles (``ANTENNA_LANES`` = 2), measured over ten symbols. The latency runs
-from a symbol's last sample in to its last output, and it grows with the queue
-that builds up at the combiner's pace.
+sequencers. It agrees with the RTL cycle for cycle on every bench case at both
+sample intervals. For the slot model, ``symbol_timing(arrivals,
+sample_interval)`` takes one item per OFDM symbol in stream order, (cycle at
+which the combiner offers its last sample, N, format) with the cover length as
+an optional fourth item for format 4, and returns the cycle of each symbol's
+last output. ``simulate(arrivals, sample_interval=4)`` also gives the cycle at
+which each symbol's last sample was accepted and the input stall. The engine
+follows from the interval as in the RTL (one bank at 4, three at 2), and
+``banks`` or ``antenna_lanes`` override it.
+
+The table gives the steady state at the combiner's pace, measured over ten
+symbols. The latency runs from a symbol's last sample in to its last output,
+and it grows with the queue that builds up at that pace.
 
 .. list-table:: Cycles a symbol at the combiner's pace
    :header-rows: 1
 
    * - M
      - N
-     - Budget 2 N
-     - Three banks
+     - L = 1, one bank
      - Ratio to N
      - Latency
-     - Two banks
+     - L = 2, three banks
+     - Ratio to N
+     - Latency
+     - L = 2, two banks
      - Ratio to N
    * - 1
      - 12
-     - 24
+     - 48.0
+     - 4.00
+     - 68
      - 24.0
      - 2.00
-     - 74
+     - 79
      - 24.0
      - 2.00
    * - 2
      - 24
-     - 48
+     - 96.0
+     - 4.00
+     - 120
      - 48.0
      - 2.00
-     - 300
+     - 265
      - 48.0
      - 2.00
    * - 3
      - 36
-     - 72
+     - 144.0
+     - 4.00
+     - 336
      - 72.0
      - 2.00
-     - 498
+     - 428
      - 72.0
      - 2.00
    * - 4
      - 48
-     - 96
+     - 192.0
+     - 4.00
+     - 232
      - 96.0
      - 2.00
-     - 397
+     - 355
      - 96.0
      - 2.00
    * - 5
      - 60
-     - 120
+     - 240.0
+     - 4.00
+     - 298
      - 120.0
      - 2.00
-     - 417
+     - 376
      - 120.0
      - 2.00
    * - 6
      - 72
-     - 144
+     - 288.0
+     - 4.00
+     - 501
      - 144.0
      - 2.00
-     - 384
+     - 362
      - 144.0
      - 2.00
    * - 8
      - 96
-     - 192
+     - 384.0
+     - 4.00
+     - 586
      - 192.0
      - 2.00
-     - 387
+     - 372
      - 192.0
      - 2.00
    * - 9
      - 108
-     - 216
+     - 432.0
+     - 4.00
+     - 1189
      - 216.0
      - 2.00
-     - 607
-     - 240.6
-     - 2.23
+     - 566
+     - 228.5
+     - 2.12
    * - 10
      - 120
-     - 240
+     - 480.0
+     - 4.00
+     - 1031
      - 240.0
      - 2.00
-     - 565
-     - 254.3
-     - 2.12
+     - 533
+     - 241.6
+     - 2.01
    * - 12
      - 144
-     - 288
+     - 576.0
+     - 4.00
+     - 819
      - 288.0
      - 2.00
      - 459
-     - 312.9
-     - 2.17
+     - 304.9
+     - 2.12
    * - 15
      - 180
-     - 360
-     - 373.6
-     - 2.08
+     - 720.0
+     - 4.00
+     - 927
+     - 372.8
+     - 2.07
      - 579
-     - 421.7
-     - 2.34
+     - 419.9
+     - 2.33
    * - 16
      - 192
-     - 384
-     - 386.6
-     - 2.01
-     - 577
-     - 435.3
-     - 2.27
+     - 768.0
+     - 4.00
+     - 896
+     - 384.0
+     - 2.00
+     - 588
+     - 433.9
+     - 2.26
 
-Format 4 takes 24 cycles a symbol with a latency of 74 cycles (SF = 2) or 73
-cycles (SF = 4).
+Format 4 takes 48 cycles a symbol at L = 1, with a latency of 75 cycles
+(SF = 2) or 74 cycles (SF = 4), and 24 cycles at L = 2, with 81 or 76.
 
 We chose the write-back through an address map over an LLR reorder buffer
 after the demapper, because it reads each word once and needs no second
@@ -560,73 +631,121 @@ Verification
 For every case run without stalls on ``symbol_ready``, ``check_timing.py``
 compares the cycle at which each symbol's last sample is accepted and its last
 output leaves with the cycle model, and fails on any difference. The script
-runs these cases with three banks and ``every_size`` and ``sustained_16`` with
-two. The run of ``random_mix`` at one sample a cycle, faster than the
-combiner, checks that the intake holds ``sample_ready`` low where it must. A
-further run resets the
-unit in the middle of ``back_to_back``, checks
-that neither handshake is active in reset or in the first cycle after it, and
-then expects the whole case again.
+builds the unit at L = 1 and L = 2 and runs every case at the sample interval
+of each (4 and 2 cycles). It also runs ``every_size`` and ``sustained_16``
+with two banks at L = 2. At both L, the run of ``random_mix`` at one sample a
+cycle, faster than the combiner, checks that the intake holds
+``sample_ready`` low where it must. A further run resets the unit in the
+middle of ``back_to_back``, checks that neither handshake is active in reset
+or in the first cycle after it, and then expects the whole case again.
 
 Area and timing
 ---------------
 
 Synthesis of ``deprecoder`` alone, at 1.0 GHz at the slow corner with the
-three Vt flavors and the clock constraint of the block, gives these results.
-They are estimates.
+three Vt flavors and a clock constraint of 1,000 ps with 30 ps of setup
+uncertainty, gives these results. The ports are not constrained. They are
+estimates, and each names the commit whose RTL was synthesized.
 
-.. list-table::
+.. list-table:: Synthesis of the unit alone
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Cells, L = 1
+     - Flops, L = 1
+     - Cells, L = 2
+     - Flops, L = 2
+   * - ``acabd97``
+     - three banks at every L
+     - 50,595
+     - 9,129
+     - 50,595
+     - 9,129
+   * - ``8676686``
+     - one bank at L = 1
+     - 40,537
+     - 6,823
+     - 50,595
+     - 9,129
+   * - ``47bf054``
+     - twiddle multiply of three real products
+     - 38,699
+     - 6,697
+     - 49,384
+     - 9,003
+   * - ``3241a9e``
+     - bypass of 8 samples at L = 1
+     - 37,878
+     - 6,293
+     - 49,384
+     - 9,003
+
+.. list-table:: Results at ``3241a9e``
    :header-rows: 1
 
    * - Figure
-     - Result
-   * - cells
-     - 50,600, of them 9,130 flops
-   * - area
-     - 7,978 um2, of which the two SRAMs take 1,376 um2
-   * - Vt mix
-     - RVT 70 %, LVT 19 %, SLVT 11 %
+     - L = 1
+     - L = 2
+   * - area (um2), of which the two SRAMs take 1,376
+     - 5,990
+     - 7,808
+   * - Vt mix (RVT, LVT, SLVT)
+     - 75 %, 14 %, 12 %
+     - 70 %, 19 %, 11 %
    * - setup slack at the synthesis estimate of the layout
-     - 2 ps
-   * - tightest stages
-     - the butterfly's 17x8 partial products and constant multiplies, and the
-       register-file read at issue
+     - 4 ps
+     - 1 ps
 
-A quick mapping of the parts on their own, without timing, shows where the
-cells go (the total differs from the figure above, so only the shares count):
+Synthesis sizes the cells until the clock is just met, so the slack at
+1,000 ps says little about the margin. The same RTL at L = 1 meets 950 ps with
+38,373 cells and 900 ps with 40,105, where the latest paths are the read-out's
+scale multiply and the store path into the SRAM. We therefore have about
+100 ps of logic margin at a cost of 6 % in cells.
+
+The parts synthesized on their own at L = 1, with untimed ports, show where
+the cells go:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Share of cells
-   * - butterfly datapath, with three twiddle tables of about 900 cells each
-     - 48 %
-   * - register file of three banks and the engine's sequencers
-     - 37 %
-   * - intake, read-out, FIFOs, records, arbitration
-     - 15 %
+     - Cells
+     - Flops
+   * - butterfly datapath, with three twiddle tables of 804 cells each
+     - 18,880
+     - 2,783
+   * - register file of one bank and the engine's sequencers
+     - 10,795
+     - 1,671
+   * - intake, records, gain mean, bypass and order FIFOs
+     - 3,995
+     - 990
+   * - read-out, output scale, despreading and output FIFO
+     - 3,811
+     - 824
 
 With two banks, a register file whose every port reached every entry took
-about 80 % more cells than the sub-banks with their crossbars. Two banks
-instead of three save about 8 % of the unit.
+about 80 % more cells than the sub-banks with their crossbars.
 
 Known limits
 ------------
 
-* The unit is about four times the 12,000 cells planned. The engine comes near
-  2 N only with a butterfly a cycle on up to five lanes, three of them with a
-  twiddle multiplier, and register-file banks whose loads and stores overlap
-  the butterflies. The butterfly datapath is the largest part.
-* M = 15 needs 2.08 N cycles a symbol and M = 16 2.01 N, so the combiner still
-  stalls slightly on long users of those sizes. Most of the rest is the
-  second pass waiting for the whole first pass to be stored back. In the cycle
-  model a fourth bank brings M = 15 to 2.04 N, and a datapath two stages
-  shorter brings every M to 2.00 N, at a cost in timing.
+* At L = 1 the unit is 37,878 cells, three times the 12,000 planned. The one
+  bank leaves no room for a slower datapath. In the cycle model the engine
+  alone (samples offered faster than the combiner's pace) needs 3.9 N cycles
+  for M = 15 and 3.7 N for M = 16, so a butterfly issued every second cycle
+  misses 4 N with one bank (4.5 N for M = 15). Two banks with a butterfly every
+  third cycle hold 4 N for every M, but the second bank costs about as much
+  as the two twiddle lanes that this saves. A unit near 12,000 cells needs a
+  different engine, for example one twiddle multiplier and a two-output
+  butterfly working from the SRAMs through a small pairing buffer.
+* At L = 2, M = 15 needs 2.07 N cycles a symbol, so the combiner stalls
+  slightly on long users of that size. Most of the rest is the second pass
+  waiting for the whole first pass to be stored back.
 * After a long symbol the ring is held until its read-out ends, so short
-  users behind M = 16 stall the combiner (429 cycles in ``back_to_back``).
-* Timing rests on the synthesis estimate only, with 2 ps to spare, so the Vt
-  recovery has no margin on the tightest stages. Splitting the multiplies into
-  byte-by-byte partial products is the next step if the layout does not hold.
+  users behind M = 16 stall the combiner (695 cycles in ``back_to_back`` at
+  L = 1, 429 at L = 2).
 * With three banks, synthesis warns that reads of the bank-indexed arrays could
-  pass their end. The bank pointers never reach 3, so this cannot happen.
+  pass their end, and with one bank that a read of a one-entry array could.
+  The bank pointers never reach the bank count, so this cannot happen.
