@@ -86,8 +86,10 @@
       "+test=errors",
       "+test=resets",
       "+test=backpressure",
-      "+test=back_to_back"
-    ]
+      "+test=back_to_back",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bluebottle/pucch.py",
