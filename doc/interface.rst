@@ -194,7 +194,8 @@ ends with ``apb_pslverr`` and changes nothing.
      - ``STATUS``
      - RO
      - slot state (1:0: 0 idle, 1 ingest, 2 processing), users fetched (15:8),
-       users done (23:16)
+       users done (23:16); both clear when processing starts and hold after
+       slot done
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
@@ -227,7 +228,9 @@ ends with ``apb_pslverr`` and changes nothing.
    * - 0x02C
      - ``SOFT_BUFFER_LEVEL``
      - RO
-     - words held in the soft buffer (11:0)
+     - soft-buffer words committed and not yet read out of the macro, header
+       words included (11:0); up to a few words read ahead into the output
+       stage are no longer counted
    * - 0x030 to 0x03C
      - ``REJECTED_USERS0`` to ``3``
      - RO
@@ -242,7 +245,13 @@ A write to the low half of a descriptor word is held in a staging register.
 A write to the high half commits the staging register and the written data to
 the descriptor SRAM together, with the range-check result in bit 63 of word
 0. The staging register is not tied to an address, so the host must write the
-low half of a word before its high half.
+low half of a word before its high half. A read returns the word in the
+SRAM, never the staging register.
+
+Users fetched counts every user the sequencer has read, rejected ones
+included, and users done counts the accepted users whose LLRs are committed,
+so after slot done users fetched equals the user count and users done equals
+the user count less the rejected users.
 
 Registers are 32-bit words. An address with ``paddr[1:0]`` not zero is
 unmapped. Reads of ``COMMAND`` and ``COUNTER_CLEAR`` return 0, and writes of
@@ -277,7 +286,22 @@ Access by slot state
 
 A write of 0 to ``COMMAND`` is accepted and does nothing. ``ARM`` and
 ``CLOSE`` in one write arm and close the slot. ``CLOSE`` outside ingest does
-nothing. Any other refused access, and any unmapped address, ends with
+nothing. ``ARM`` with a user count of 0 opens ingest as usual, and slot done
+follows the close at once.
+
+``CLOSE`` takes effect in the core cycle in which the crossed request is
+executed, a few ``pclk`` cycles after the access starts. Beats accepted up to
+that cycle are handled as in ingest, later ones are dropped as unarmed, so
+the host should send ``CLOSE`` only after the front end has stopped.
+
+The next slot can be armed from slot done on. Its descriptors may already be
+written during processing for users below users fetched, so after slot done
+the host needs only the ``SLOT_CONFIG`` write and ``ARM``. The shortest gap
+from ``re_tlast`` to the next slot's first written beat is therefore the
+slot's processing cycles plus the slot-done crossing (about 3 ``pclk``
+cycles) and those two accesses (about 5 ``pclk`` cycles each), about 130 ns
+beyond ``PROCESSING_CYCLES``. For the workload's slots at L = 1 that is 5.8
+to 9.0 us. Any other refused access, and any unmapped address, ends with
 ``apb_pslverr`` and changes nothing.
 
 ``irq_slot_done`` is a register loaded with ``IRQ_STATUS`` AND
