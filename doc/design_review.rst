@@ -6,7 +6,9 @@ and had only the requirements and the plan. Each worked concrete cases through
 it (ordinary operation; limits, errors and mode changes; budgets) and reported
 the faults it could show. The plan was then fixed. The table keeps each
 finding, the fix that followed and the test or run that covers it. The last
-column says whether that test exists and passes today.
+column says whether that test exists and passes, as of the bench run on
+commit 9989501 and the check scripts' runs on the placed design of the same
+day.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ column says whether that test exists and passes today.
      - serious
      - The de-precoder delivers subcarrier order (see the de-precoder note)
      - bench run ``formats`` (M = 2, 9, 16 bit-exact)
-     - open
+     - passes
    * - R2
      - M = 16 needs 480 cycles against a budget of 384 when a 16-sample
        engine reads every shared word twice
@@ -33,14 +35,14 @@ column says whether that test exists and passes today.
      - The engine holds two columns or rows (up to 32 samples) and touches
        each word once a pass
      - de-precoder schedule model, every M; workload rate figure
-     - open
+     - passes at L = 1 (4N budget, every M); at L = 2 M = 15 and 16 take 2.08N and 2.01N
    * - R3
      - A rejected user mid-slot and a partial last beat leave
        ``llr_output`` without user or count once descriptors are rewritten
      - serious
      - A header word starts every field in the soft buffer
      - bench runs ``errors`` and ``backpressure``
-     - open
+     - passes
    * - R4
      - A large format 3 user followed by seven one-PRB users reaches 94.5
        under strict ping-pong
@@ -48,14 +50,14 @@ column says whether that test exists and passes today.
      - Pinned workload slots, estimator ahead by free words, de-precoder
        symbol queue, format 2 bypass FIFO
      - bench run ``workload`` (``sustained_rate_pct``), slot schedule model
-     - open
+     - passes (113.8 at L = 1)
    * - R5
      - The last beat is lost and ``CLOSE`` is refused outside idle, so slot
        done never comes
      - serious
      - Access by slot state, with ``CLOSE`` accepted in every state
      - bench run ``errors`` (lost ``re_tlast``)
-     - open
+     - passes
    * - R6
      - Toggle handshakes replay a held write or invent an interrupt after a
        reset of one side
@@ -63,70 +65,70 @@ column says whether that test exists and passes today.
      - Four-phase level handshakes that reset to idle, each reset brought
        into the other domain
      - bench run ``resets``; crossing check
-     - open
+     - bench passes; crossing check not yet run
    * - R7
      - A clock gate closed through reset keeps a random valid bit
      - serious
      - The synchronized reset is ORed into every gate enable
      - gate-level runs from random starts; four-state reset simulation
-     - open
+     - four-state run passes on RTL and synthesized netlist; gate-level runs not yet run
    * - R8
      - Reloading 256 descriptor words takes longer than a 128-user slot
      - minor
      - Descriptor writes accepted during processing for fetched users
      - bench run ``back_to_back``
-     - open
+     - passes
    * - R9
      - 2,048 REs is not a whole number of PRBs
      - minor
      - A full slot is 2,040 REs
      - workload slots
-     - open
+     - passes
    * - R10
      - The de-precoder word has no room for the gain
      - minor
      - One gain per de-precoded symbol, the mean of its REs' gains
      - bench run ``formats``
-     - open
+     - passes
    * - R11
      - Estimator writes and combiner reads meet on the estimate SRAM
      - minor
      - The combiner's read wins, the estimator waits
      - bench run ``workload``
-     - open
+     - passes
    * - R12
      - A region starting at pair 1,020 wraps onto user 0, and a user above
        the count uses a stale descriptor
      - minor
      - Such beats are dropped and counted; the range check bounds the region
      - bench run ``errors``
-     - open
+     - passes
    * - R13
      - Format 3 with M = 16 and 14 symbols exceeds the grid
      - minor
      - The range check limits 12 M times the symbols to the grid
      - bench run ``errors`` (one case beyond the limit)
-     - open
+     - passes
    * - R14
      - About 90 ``pclk`` flops cannot fill 16 balanced single-domain chains
      - minor
      - 15 balanced core chains and one short ``pclk`` chain
      - scan shift simulation through every chain
-     - open
+     - passes on the placed netlist (15 x 1,679 and 95)
    * - R15
      - Reset takes effect two edges after the pin, and not with the clock
        stopped
      - minor
      - The interface note states the entry timing
      - bench run ``resets``
-     - open
+     - passes
    * - R16
      - 16 PRBs with hopping fill the estimate SRAM, leaving no room for
        noise
      - minor
      - Estimates at 16-bit I and Q, noise in registers
      - bench run ``workload`` (large format 3 users with hopping)
-     - open
+     - passes
    * - R17
      - The size limit allows 1.5 times a ceiling of 100,000 cells
      - not adopted
@@ -134,4 +136,4 @@ column says whether that test exists and passes today.
        synthesis settings alone move the count by half; the first
        synthesis records the count and sets ``ANTENNA_LANES``
      - synthesis cell count in the README
-     - open
+     - recorded: 135,675 cells at L = 2 and 128,309 at L = 1; L = 1 chosen
