@@ -250,6 +250,17 @@ module channel_estimator
   end
 
   // Job registers
+  logic [13:0]      layout_divisor;
+  logic [1:0][12:0] residual_bias;      // floor(D / 2) of the users of each parity
+
+  always_comb begin
+    if (job_word.format == FORMAT_2) begin
+      layout_divisor = 14'({job_word.prb_count, 3'b000} + {job_word.prb_count, 2'b00}) << layout_count_log2;
+    end else begin
+      layout_divisor = 14'({job_word.prb_count, 7'b0} + {job_word.prb_count, 2'b00}) << layout_count_log2;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (job_accept) begin
       job_user_q <= job_user;
@@ -262,11 +273,8 @@ module channel_estimator
       job_positions <= layout_positions;
       job_count_log2 <= layout_count_log2;
       job_exponent <= layout_count_log2 - {1'b0, job_word.hopping};
-      if (job_word.format == FORMAT_2) begin
-        job_divisor <= 14'({job_word.prb_count, 3'b000} + {job_word.prb_count, 2'b00}) << layout_count_log2;
-      end else begin
-        job_divisor <= 14'({job_word.prb_count, 7'b0} + {job_word.prb_count, 2'b00}) << layout_count_log2;
-      end
+      job_divisor <= layout_divisor;
+      residual_bias[job_parity] <= layout_divisor[13:1];
     end
     if (job_state == JOB_BASES) begin
       job_second_hop_base <= job_base + {1'b0, job_prbs, 1'b0};
@@ -532,7 +540,6 @@ module channel_estimator
   logic [ANTENNA_LANES-1:0][21:0]                 lane_group_i;
   logic [ANTENNA_LANES-1:0][21:0]                 lane_group_q;
   logic [ANTENNA_LANES-1:0][1:0][STEPS-1:0][49:0] lane_residual;
-  logic [1:0]                                     residual_clear;
   logic                                           term_valid;
   logic [1:0]                                     term_antenna;
   logic                                           term_parity;
@@ -565,6 +572,7 @@ module channel_estimator
       .issue_first    (issue_re == 4'd0),
       .issue_last     (issue_re_last),
       .issue_end      (issue_end),
+      .issue_start    (issue_re == 4'd0 && issue_prb == 5'd0 && issue_symbol == 3'd0),
       .issue_exponent (job_exponent),
       .issue_odd      (!job_format2),
       .issue_parity   (job_parity),
@@ -588,7 +596,7 @@ module channel_estimator
       .term_step      (2'(term_antenna / ANTENNA_LANES)),
       .term_parity    (term_parity),
       .term           (term),
-      .residual_clear (residual_clear),
+      .residual_bias  (residual_bias),
       .residual       (lane_residual[lane])
     );
   end
@@ -674,10 +682,10 @@ module channel_estimator
   logic [63:0] word_data;
   logic [47:0] word_held;
 
+  // Shares of a group come in eight consecutive cycles, so the holding
+  // register shifts every cycle without an enable.
   always_ff @(posedge gated_clk) begin
-    if (share_valid) begin
-      word_held <= {share, word_held[47:16]};
-    end
+    word_held <= {share, word_held[47:16]};
   end
 
   assign word_valid = share_valid && share_index[1:0] == 2'd3;
@@ -829,7 +837,6 @@ module channel_estimator
 
   assign tail_transfer = tail_full && (tail_arrivals != 2'd0 || group_power_end) && !handoff_full;
   assign tail_load = job_state == JOB_DONE && (!tail_full || tail_transfer);
-  assign residual_clear = {tail_transfer && tail_parity, tail_transfer && !tail_parity};
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -873,7 +880,7 @@ module channel_estimator
       .reset       (reset),
       .load        (tail_transfer),
       .residual    (lane_residual[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
-      .bias        (tail_divisor[13:1]),
+      .load_divisor (tail_divisor),
       .divisor     (noise_divisor),
       .divisor_three (noise_divisor_three),
       .done        (noise_done[antenna]),

@@ -11,6 +11,7 @@ module channel_estimator_lane #(
   input  logic                   issue_first,     // first RE of a PRB-symbol group
   input  logic                   issue_last,      // last RE of a PRB-symbol group
   input  logic                   issue_end,       // last RE of the user
+  input  logic                   issue_start,     // first RE of the user
   input  logic [1:0]             issue_exponent,  // log2 of DMRS symbols a hop
   input  logic                   issue_odd,       // group size has a factor of 3
   input  logic                   issue_parity,    // alternates from user to user
@@ -38,7 +39,7 @@ module channel_estimator_lane #(
   input  logic [1:0]             term_step,
   input  logic                   term_parity,
   input  logic [41:0]            term,
-  input  logic [1:0]             residual_clear,  // one a user parity
+  input  logic [1:0][12:0]       residual_bias,   // floor(D / 2), one a user parity
   output logic [1:0][STEPS-1:0][49:0] residual
 );
 
@@ -48,6 +49,7 @@ module channel_estimator_lane #(
     logic       first;
     logic       last;
     logic       user_end;
+    logic       user_start;
     logic [1:0] exponent;
     logic       odd;
     logic       parity;
@@ -61,18 +63,19 @@ module channel_estimator_lane #(
   logic signed [15:0] yq1;
   logic signed [16:0] received_sum1;
 
+  // Only the valid bits are reset, the other tag fields follow them as data
   always_ff @(posedge clk) begin
+    tag1.valid <= issue_valid;
+    tag1.step <= issue_step;
+    tag1.first <= issue_first;
+    tag1.last <= issue_last;
+    tag1.user_end <= issue_end;
+    tag1.user_start <= issue_start;
+    tag1.exponent <= issue_exponent;
+    tag1.odd <= issue_odd;
+    tag1.parity <= issue_parity;
     if (reset) begin
-      tag1 <= '0;
-    end else begin
-      tag1.valid <= issue_valid;
-      tag1.step <= issue_step;
-      tag1.first <= issue_first;
-      tag1.last <= issue_last;
-      tag1.user_end <= issue_end;
-      tag1.exponent <= issue_exponent;
-      tag1.odd <= issue_odd;
-      tag1.parity <= issue_parity;
+      tag1.valid <= 1'b0;
     end
   end
 
@@ -95,10 +98,9 @@ module channel_estimator_lane #(
   logic signed [24:0] k3_low;
 
   always_ff @(posedge clk) begin
+    tag2 <= tag1;
     if (reset) begin
-      tag2 <= '0;
-    end else begin
-      tag2 <= tag1;
+      tag2.valid <= 1'b0;
     end
   end
 
@@ -117,10 +119,9 @@ module channel_estimator_lane #(
   logic signed [32:0] product_q;
 
   always_ff @(posedge clk) begin
+    tag3 <= tag2;
     if (reset) begin
-      tag3 <= '0;
-    end else begin
-      tag3 <= tag2;
+      tag3.valid <= 1'b0;
     end
   end
 
@@ -134,7 +135,9 @@ module channel_estimator_lane #(
   // PRB SUMS AND SCALED PRODUCT
   // The first RE of a group starts the sum from the rounding bias of its
   // share, d 2^(15 + e), less the n_s 2^13 that the products bring, so the
-  // finished sum only needs a shift.
+  // finished sum only needs a shift. The sums of the lane's antennas rotate
+  // by one place with every RE step, so the step's own sum is always in
+  // place 0 and the one just written in the last place.
   logic signed [35:0] prb_sum_i [STEPS];
   logic signed [35:0] prb_sum_q [STEPS];
   logic signed [35:0] sum_start_i;
@@ -152,24 +155,27 @@ module channel_estimator_lane #(
       2'd2: bias = tag3.odd ? 36'sd294912 : 36'sd98304;
       default: bias = '0;
     endcase
-    sum_start_i = tag3.first ? bias : prb_sum_i[tag3.step[STEP_BITS-1:0]];
-    sum_start_q = tag3.first ? bias : prb_sum_q[tag3.step[STEP_BITS-1:0]];
+    sum_start_i = tag3.first ? bias : prb_sum_i[0];
+    sum_start_q = tag3.first ? bias : prb_sum_q[0];
     shifted_i = 20'(product_i >>> 14);
     shifted_q = 20'(product_q >>> 14);
   end
 
   always_ff @(posedge clk) begin
     if (tag3.valid) begin
-      prb_sum_i[tag3.step[STEP_BITS-1:0]] <= sum_start_i + 36'(product_i);
-      prb_sum_q[tag3.step[STEP_BITS-1:0]] <= sum_start_q + 36'(product_q);
+      for (int step = 0; step < STEPS - 1; step++) begin
+        prb_sum_i[step] <= prb_sum_i[step + 1];
+        prb_sum_q[step] <= prb_sum_q[step + 1];
+      end
+      prb_sum_i[STEPS-1] <= sum_start_i + 36'(product_i);
+      prb_sum_q[STEPS-1] <= sum_start_q + 36'(product_q);
     end
   end
 
   always_ff @(posedge clk) begin
+    tag4 <= tag3;
     if (reset) begin
-      tag4 <= '0;
-    end else begin
-      tag4 <= tag3;
+      tag4.valid <= 1'b0;
     end
   end
 
@@ -183,8 +189,8 @@ module channel_estimator_lane #(
   assign sum_valid = tag4.valid && tag4.last;
   assign sum_step = tag4.step;
   assign sum_odd = tag4.odd;
-  assign sum_i = reduce(prb_sum_i[tag4.step[STEP_BITS-1:0]], tag4.exponent, tag4.odd);
-  assign sum_q = reduce(prb_sum_q[tag4.step[STEP_BITS-1:0]], tag4.exponent, tag4.odd);
+  assign sum_i = reduce(prb_sum_i[STEPS-1], tag4.exponent, tag4.odd);
+  assign sum_q = reduce(prb_sum_q[STEPS-1], tag4.exponent, tag4.odd);
 
   // SCALED SUMS AND POWER SQUARES
   logic signed [21:0] scaled_sum_i [STEPS];
@@ -199,21 +205,24 @@ module channel_estimator_lane #(
   logic signed [18:0] power_qq_cross5;
   logic        [15:0] power_qq_low5;
 
-  assign scaled_start_i = tag4.first ? 22'sd0 : scaled_sum_i[tag4.step[STEP_BITS-1:0]];
-  assign scaled_start_q = tag4.first ? 22'sd0 : scaled_sum_q[tag4.step[STEP_BITS-1:0]];
+  assign scaled_start_i = tag4.first ? 22'sd0 : scaled_sum_i[0];
+  assign scaled_start_q = tag4.first ? 22'sd0 : scaled_sum_q[0];
 
   always_ff @(posedge clk) begin
     if (tag4.valid) begin
-      scaled_sum_i[tag4.step[STEP_BITS-1:0]] <= scaled_start_i + 22'(scaled_i4);
-      scaled_sum_q[tag4.step[STEP_BITS-1:0]] <= scaled_start_q + 22'(scaled_q4);
+      for (int step = 0; step < STEPS - 1; step++) begin
+        scaled_sum_i[step] <= scaled_sum_i[step + 1];
+        scaled_sum_q[step] <= scaled_sum_q[step + 1];
+      end
+      scaled_sum_i[STEPS-1] <= scaled_start_i + 22'(scaled_i4);
+      scaled_sum_q[STEPS-1] <= scaled_start_q + 22'(scaled_q4);
     end
   end
 
   always_ff @(posedge clk) begin
+    tag5 <= tag4;
     if (reset) begin
-      tag5 <= '0;
-    end else begin
-      tag5 <= tag4;
+      tag5.valid <= 1'b0;
     end
   end
 
@@ -221,8 +230,8 @@ module channel_estimator_lane #(
   assign group_step = tag5.step;
   assign group_end = tag5.user_end;
   assign group_parity = tag5.parity;
-  assign group_i = scaled_sum_i[tag5.step[STEP_BITS-1:0]];
-  assign group_q = scaled_sum_q[tag5.step[STEP_BITS-1:0]];
+  assign group_i = scaled_sum_i[STEPS-1];
+  assign group_q = scaled_sum_q[STEPS-1];
 
   always_ff @(posedge clk) begin
     power_ii_high5 <= $signed(scaled_i4[17:8]) * $signed(scaled_i4[17:8]);
@@ -238,10 +247,9 @@ module channel_estimator_lane #(
   logic [35:0] power6;
 
   always_ff @(posedge clk) begin
+    tag6 <= tag5;
     if (reset) begin
-      tag6 <= '0;
-    end else begin
-      tag6 <= tag5;
+      tag6.valid <= 1'b0;
     end
   end
 
@@ -256,10 +264,9 @@ module channel_estimator_lane #(
   logic [39:0] power_term7;
 
   always_ff @(posedge clk) begin
+    tag7 <= tag6;
     if (reset) begin
-      tag7 <= '0;
-    end else begin
-      tag7 <= tag6;
+      tag7.valid <= 1'b0;
     end
   end
 
@@ -269,33 +276,28 @@ module channel_estimator_lane #(
 
   // RESIDUAL ACCUMULATORS
   // Two users' residuals are kept, so the next user can add while the last
-  // user's group terms are still on their way. A group's term always comes
-  // after its own REs, so the residual never goes below zero.
+  // user's group terms are still on their way. A user's first RE starts its
+  // residual from the divider's rounding bias, so no reset or clear is
+  // needed. A group's term always comes after its own REs, so the residual
+  // never goes below zero.
   logic        term_same;
+  logic [49:0] residual_start;
   logic [49:0] residual_power;
   logic [49:0] residual_term;
 
   assign term_same = term_valid && tag7.valid && term_parity == tag7.parity
                   && term_step[STEP_BITS-1:0] == tag7.step[STEP_BITS-1:0];
-  assign residual_power = residual[tag7.parity][tag7.step[STEP_BITS-1:0]] + 50'(power_term7)
-                        - (term_same ? 50'(term) : 50'd0);
+  assign residual_start = tag7.user_start ? 50'(residual_bias[tag7.parity])
+                                          : residual[tag7.parity][tag7.step[STEP_BITS-1:0]];
+  assign residual_power = residual_start + 50'(power_term7) - (term_same ? 50'(term) : 50'd0);
   assign residual_term = residual[term_parity][term_step[STEP_BITS-1:0]] - 50'(term);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      residual <= '0;
-    end else begin
-      for (int parity = 0; parity < 2; parity++) begin
-        if (residual_clear[parity]) begin
-          residual[parity] <= '0;
-        end
-      end
-      if (term_valid && !term_same) begin
-        residual[term_parity][term_step[STEP_BITS-1:0]] <= residual_term;
-      end
-      if (tag7.valid) begin
-        residual[tag7.parity][tag7.step[STEP_BITS-1:0]] <= residual_power;
-      end
+    if (term_valid && !term_same) begin
+      residual[term_parity][term_step[STEP_BITS-1:0]] <= residual_term;
+    end
+    if (tag7.valid) begin
+      residual[tag7.parity][tag7.step[STEP_BITS-1:0]] <= residual_power;
     end
   end
 

@@ -4,8 +4,8 @@ module channel_estimator_noise (
   input  logic        reset,
 
   input  logic        load,
-  input  logic [49:0] residual,         // n_s P - Q, with load
-  input  logic [12:0] bias,             // floor(divisor / 2), with load
+  input  logic [49:0] residual,         // n_s P - Q + floor(D / 2), with load
+  input  logic [13:0] load_divisor,     // with load
   input  logic [13:0] divisor,          // held from the cycle after load
   input  logic [15:0] divisor_three,    // 3 * divisor, held with it
 
@@ -20,9 +20,8 @@ module channel_estimator_noise (
   } noise_state_t;
 
   noise_state_t state;
-  logic [49:0]  dividend;
+  logic [31:0]  dividend;
   logic [13:0]  remainder;
-  logic [13:0]  start_remainder;
   logic [3:0]   count;
   logic         saturated;
 
@@ -37,8 +36,7 @@ module channel_estimator_noise (
   logic [13:0]  next_remainder;
 
   always_comb begin
-    start_remainder = count == 4'd0 ? dividend[45:32] : remainder;
-    trial = {start_remainder, dividend[31:30]};
+    trial = {remainder, dividend[31:30]};
     less_one = {1'b0, trial} - {3'b0, divisor};
     less_two = {1'b0, trial} - {2'b0, divisor, 1'b0};
     less_three = {1'b0, trial} - {1'b0, divisor_three};
@@ -76,21 +74,21 @@ module channel_estimator_noise (
   end
 
   // DATAPATH
-  // The quotient bits replace the dividend's low half as it shifts out. A
-  // dividend of 2^32 divisors or more saturates, which the first step finds.
+  // The residual's high part is the first remainder and the quotient bits
+  // replace its low part as it shifts out. A residual of 2^32 divisors or
+  // more saturates, which the load finds.
   always_ff @(posedge clk) begin
     case (state)
       NOISE_DIVIDE: begin
         remainder <= next_remainder;
-        dividend[31:0] <= {dividend[29:0], quotient_bits};
+        dividend <= {dividend[29:0], quotient_bits};
         count <= count + 4'd1;
-        if (count == 4'd0) begin
-          saturated <= dividend[49:32] >= 18'(divisor);
-        end
       end
       default: begin
         if (load) begin
-          dividend <= residual + 50'(bias);
+          dividend <= residual[31:0];
+          remainder <= residual[45:32];
+          saturated <= residual[49:32] >= 18'(load_divisor);
           count <= '0;
         end
       end
