@@ -279,8 +279,11 @@ module deprecoder_engine #(
   end
 
   // Store reads: each sub-bank has one read port for each macro's word, because
-  // the two words of a step may share a sub-bank
+  // the two words of a step may share a sub-bank. With one bank, stores and
+  // butterflies never read in the same cycle, so the first word takes the
+  // butterfly's port.
   logic [1:0][SUB_BANKS-1:0][2:0]  store_row;
+  logic [SUB_BANKS-1:0][31:0]      shared_sample;
   logic [1:0][SUB_BANKS-1:0][31:0] store_sample;
   logic [3:0][31:0]                store_data;
 
@@ -289,9 +292,16 @@ module deprecoder_engine #(
     for (int entry = 0; entry < 4; entry++) begin
       store_row[entry / 2][sub_bank(store_entry[entry])] = sub_row(store_entry[entry]);
     end
+  end
+
+  always_comb begin
     for (int word = 0; word < 2; word++) begin
       for (int sub = 0; sub < SUB_BANKS; sub++) begin
-        store_sample[word][sub] = register_file[store_bank][sub][store_row[word][sub]];
+        if (BANKS == 1 && word == 0) begin
+          store_sample[word][sub] = shared_sample[sub];
+        end else begin
+          store_sample[word][sub] = register_file[store_bank][sub][store_row[word][sub]];
+        end
       end
     end
     for (int entry = 0; entry < 4; entry++) begin
@@ -710,10 +720,15 @@ module deprecoder_engine #(
         compute_row[sub_bank(read_entry[lane])] = sub_row(read_entry[lane]);
       end
     end
+    if (BANKS == 1 && port_state == PORT_STORE) begin
+      compute_row = store_row[0];
+    end
     for (int sub = 0; sub < SUB_BANKS; sub++) begin
       compute_sample[sub] = register_file[read_bank][sub][compute_row[sub]];
     end
   end
+
+  assign shared_sample = compute_sample;
 
   always_ff @(posedge clk) begin
     if (reset) begin
