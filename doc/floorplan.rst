@@ -17,12 +17,15 @@ standard cells plus macros over the area of the L:
 * L = (A_cells + A_macros) / 0.54, with A_macros = 16,345 um2 for the nine
   SRAMs.
 * The notch takes 0.4 x 0.5 = 20 % of the box, so the box is L / 0.8.
-* The height is sqrt(2 x box), which keeps the box at two to one, because
-  both the bank stack and the soft buffer are tall. It may not drop below
-  346.68 um. The soft buffer (166.60 um) stands upright in the bottom arm
-  with a 2.16 um keep-out and a 1.08 um core margin at each end, so
-  0.5 H >= 166.60 + 2 x 2.16 + 2 x 1.08 = 173.08 um. H is rounded up to a
-  multiple of 0.54 um, so the notch edge falls on a row boundary.
+* The height is sqrt(1.4 x box), which makes the box 1.4 times as tall as
+  it is wide, but it may not drop below 346.68 um. The soft buffer
+  (166.60 um) stands upright in the bottom arm with a 2.16 um keep-out and a
+  1.08 um core margin at each end, so 0.5 H >= 166.60 + 2 x 2.16 + 2 x 1.08
+  = 173.08 um. H is rounded up to a multiple of 0.54 um, so the notch edge
+  falls on a row boundary. A box of two to one left the vertical routing
+  layers full while the horizontal ones were not
+  (``runs/congestion_probe.rst``), so the box is kept as wide as the soft
+  buffer allows.
 * The width is box / H, but at least 158.3 um. The west column (0.6 W) must
   hold two bank widths (2 x 33.25 um), the 20 um channel between their pin
   edges, two keep-outs and the core margin, 93 um in all, and we require
@@ -35,21 +38,21 @@ standard cells plus macros over the area of the L:
    * - Figure
      - Value
    * - Cells from synthesis
-     - 132,215 (18,745 um2 by their LEF sizes)
+     - 130,704 (18,592 um2 by their LEF sizes)
    * - L (die) area
-     - 64,999 um2
+     - 64,699 um2
    * - Box W x H
-     - 201.42 x 403.38 um (81,249 um2)
+     - 233.28 x 346.68 um (80,874 um2)
    * - Notch
-     - 80.57 x 201.69 um
+     - 93.31 x 173.34 um
    * - Core margin
      - 1.08 um (four rows)
    * - Core area of the L
-     - 63,697 um2
+     - 63,451 um2
 
 The RTL came out at nearly three times the planned 50,000 cells, so the box is
-larger than the 160 x 345 um of the plan, and the height is set by the area
-rather than by the soft buffer. The script recomputes the outline from every
+wider than the 160 x 345 um of the plan, while the soft buffer still sets
+the height. The script recomputes the outline from every
 synthesis until the outline is frozen.
 
 Macros
@@ -234,11 +237,11 @@ Clocking
 
 ``clk`` enters on the west edge just below the bank stack, at the arm
 junction beside the estimator and the combiner, which hold most of the
-registers. With the current outline the pin is at y = 177 um, level with the
-centroid of the L (86, 177 um), so the root of the tree can sit at the
-centroid with a straight 86 um feed. No corner of the L is more than about
-240 um from there. ``pclk`` enters on the east edge beside the APB pins and
-reaches only the APB interface next to them.
+registers. With the current outline the pin is at y = 120 um, about 30 um
+below the centroid of the L (99, 152 um), so the root of the tree can sit at
+the centroid about 100 um from the pin. No corner of the L is more than
+about 220 um from there. ``pclk`` enters on the east edge beside the APB pins
+and reaches only the APB interface next to them.
 
 The flow judges timing after placement with ideal clocks, 30 ps of setup
 uncertainty and the 5 % derates of the constraints, so the placed slack

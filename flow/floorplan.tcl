@@ -17,8 +17,9 @@ source $platform_dir/setRC.tcl
 
 # OUTLINE
 # The L's area follows from the synthesized cells and the macros at the
-# starting utilization. The box is kept at two to one, but never lower than
-# the soft buffer standing in the bottom arm needs, nor narrower than the bank
+# starting utilization. The box aims at box_aspect times as tall as wide,
+# because the vertical routing layers fill first, but never lower than the
+# soft buffer standing in the bottom arm needs, nor narrower than the bank
 # pairs need.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
 }
 set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
-set height [expr {max($min_height, sqrt($box_area * 2.0))}]
+set height [expr {max($min_height, sqrt($box_area * $box_aspect))}]
 set height [expr {ceil($height / 0.54) * 0.54}]
 set width [expr {max($box_area / $height, $min_column_width / (1.0 - $notch_width_share))}]
 set width [expr {ceil($width / 0.27) * 0.27}]

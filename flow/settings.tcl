@@ -32,6 +32,7 @@ set site asap7sc7p5t
 set target_utilization 0.54
 set notch_width_share 0.4
 set notch_height_share 0.5
+set box_aspect 1.4                  ;# height over width, where the soft buffer allows
 set die_margin 1.08                 ;# core to die, four rows
 set min_column_width 95.0          ;# two facing bank pairs, channel and halos, in 0.6 W
 set min_height 346.68              ;# soft buffer upright in 0.5 H, with halos

@@ -122,8 +122,19 @@ the global router found over capacity. No DRC count exists yet.
      - 132,215
      - 22,738 + macros (placed)
      - `placed_timing.rst <placed_timing.rst>`_
+   * - 10
+     - committed RTL, clean build of the whole flow
+     - as run 9, box at the soft buffer's height (233.28 x 346.68 um)
+     - 8.0
+     - 0
+     - -6.8
+     - 0.099
+     - not run
+     - 130,704
+     - 22,717 + macros (placed)
+     - `congestion_probe.rst <congestion_probe.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed cell area, with repair buffers and without tap
-cells, for runs 4 to 9. Cells are the synthesized count, but for run 5, which
+cells, for runs 4 to 10. Cells are the synthesized count, but for run 5, which
 gives the placed count.

@@ -45,7 +45,53 @@ What we tried, each on the same netlist:
 
 Neither the power straps nor the placement density explain the overload, and
 a wider bank channel only eases the worst cells (10 % fewer tracks over
-115 %). The cell count, nearly three times the plan, is the likely cause. Open: a routed run, a wider bank channel, and
+115 %).
+
+The router's layer report on run 9 showed where the demand lies: the
+vertical layers were full and the horizontal ones were not, because the box
+stood at two to one and the data flow runs down the tall west column. We
+therefore tried the box at its least height, set by the soft buffer, with the
+width taking the rest of the area:
+
+.. list-table:: Usage of each layer's routing resources
+   :header-rows: 1
+
+   * - Layer
+     - Box 201.42 x 403.38 um (run 9)
+     - Box 234.36 x 346.68 um
+   * - M2 (horizontal)
+     - 56 %
+     - 64 %
+   * - M3 (vertical)
+     - 115 %
+     - 104 %
+   * - M4 (horizontal)
+     - 64 %
+     - 72 %
+   * - M5 (vertical)
+     - 116 %
+     - 108 %
+   * - M6 (horizontal)
+     - 70 %
+     - 81 %
+   * - M7 (vertical)
+     - 135 %
+     - 122 %
+   * - All
+     - 95 %
+     - 93 %
+   * - Tracks over 115 %
+     - 1,618,000
+     - 1,197,000
+   * - Placed WNS (ps)
+     - 17.5
+     - 10.0
+
+The wider box takes a quarter off the overload, so the floorplan now limits
+the box to 1.4 times as tall as it is wide. The total demand is still 93 % of
+the resources, which detailed routing will not absorb. The cell count, nearly
+three times the plan, remains the cause, and the RTL has to shrink before
+this outline can route. Open: a routed run, a wider bank channel, and
 placement blockages that keep cells out of the notch corner so its wires have
 tracks. The figures come from the router's report and the scratch session, and
 nothing of this run changed the flow.

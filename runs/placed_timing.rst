@@ -165,3 +165,31 @@ Run 9 built the CI flow from a clean copy of the committed files in 2 min
    * - DMRS generator
      - 1
      - ``u_stream.s2_phase``
+
+Run 10 built the whole flow, picture included, from a clean copy in 2 min
+59 s, with the box at the soft buffer's height. WNS is 8.0 ps, TNS 0 and the
+hold WNS -6.8 ps. Its 20 worst endpoints of ``core_clk`` lie between 8.0 and
+20.9 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+     - Registers
+   * - de-precoder
+     - 7
+     - butterfly ``pre_im[1]``, ``first_im``, ``turned_sum``, ``term_re``,
+       ``term_im`` and ``partial_high``
+   * - demapper
+     - 5
+     - ``u_planner.times_43``, ``u_llr.product_high`` and ``product_low``
+   * - channel estimator
+     - 4
+     - lane products ``k3_low``, ``k3_high`` and ``k2_high``
+   * - combiner
+     - 3
+     - ``u_weights.u_term_weight.low_product``, lane 1 ``u_qi.high_product``
+   * - DMRS generator
+     - 1
+     - ``u_setup.root_product``
