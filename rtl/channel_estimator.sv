@@ -49,6 +49,8 @@ module channel_estimator
 );
 
   localparam int STEPS = 4 / ANTENNA_LANES;
+  localparam int EVEN_PLACES = ANTENNA_LANES;      // RE buffer, with two odd places
+  localparam int FORMAT2_PLACES = 2 * ANTENNA_LANES;
   localparam int QUEUE_DEPTH = 6;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
@@ -315,6 +317,7 @@ module channel_estimator
   logic [2:0] buffer_count;
   logic       buffer_pop;
   logic [3:0] places_used;
+  logic [3:0] places;
   logic       request_load;
   logic       request_transfer;
   logic       request_valid;
@@ -334,13 +337,14 @@ module channel_estimator
   end
 
   assign read_cost = job_format2 ? 3'd1 : 3'd2;
+  assign places = job_format2 ? 4'(FORMAT2_PLACES) : 4'(EVEN_PLACES + 2);
   assign reads_left = job_state == JOB_RUN && read_symbol != job_count;
   assign grid_read_valid = request_valid && !reset;
   assign request_transfer = grid_read_valid && grid_read_ready;
   assign places_used = 4'(buffer_count) + 4'(job_format2 ? {1'b0, in_flight} : {in_flight, 1'b0})
                      + (request_valid ? 4'(read_cost) : 4'd0) - 4'(buffer_pop);
   assign request_load = !reset && reads_left && (!request_valid || grid_read_ready)
-                     && places_used + 4'(read_cost) <= 4'd4;
+                     && places_used + 4'(read_cost) <= places;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -403,7 +407,7 @@ module channel_estimator
   // source half of the grid word. Format 2 keeps only the DMRS RE of each
   // pair: the odd one of pairs 0 and 3 of a PRB, the even one of pairs 2 and
   // 5. Either way a user's REs alternate between the halves.
-  logic [127:0] even_buffer [2];
+  logic [127:0] even_buffer [EVEN_PLACES];
   logic [127:0] odd_buffer [2];
   logic         even_write;
   logic         odd_write;
@@ -430,7 +434,7 @@ module channel_estimator
       arrival_odd <= 1'b0;
     end else begin
       buffer_count <= buffer_count + (grid_data_valid ? read_cost : 3'd0) - 3'(buffer_pop);
-      if (write_even) begin
+      if (write_even && EVEN_PLACES == 2) begin
         even_write <= !even_write;
       end
       if (write_odd) begin
@@ -445,7 +449,7 @@ module channel_estimator
         head_odd <= !head_odd;
         if (head_odd) begin
           odd_read <= !odd_read;
-        end else begin
+        end else if (EVEN_PLACES == 2) begin
           even_read <= !even_read;
         end
       end else if (job_state == JOB_BASES) begin
@@ -738,15 +742,9 @@ module channel_estimator
 
   // ESTIMATE WRITER
   // Later DMRS symbols of a hop add their share to the word already written:
-  // read, capture, then write the saturated sum.
-  typedef enum logic [1:0] {
-    WRITER_IDLE,
-    WRITER_CAPTURE,
-    WRITER_MERGE
-  } writer_state_t;
-
-  writer_state_t writer_state;
-  logic [63:0]   writer_old;
+  // read, then write the saturated sum of the read data in the next cycle.
+  // A combiner read in that cycle sends the writer back to read again.
+  logic          writer_merge;
   logic [63:0]   writer_merged;
   logic          writer_read;
   logic          writer_write;
@@ -756,7 +754,7 @@ module channel_estimator
   always_comb begin
     for (int half = 0; half < 4; half++) begin
       logic signed [16:0] total;
-      total = 17'(signed'(writer_old[16*half +: 16])) + 17'(signed'(queue_head.data[16*half +: 16]));
+      total = 17'(signed'(estimate_read_data[16*half +: 16])) + 17'(signed'(queue_head.data[16*half +: 16]));
       writer_merged[16*half +: 16] = total[15:0];
       if (total > 17'sd32767) begin
         writer_merged[16*half +: 16] = 16'h7FFF;
@@ -767,42 +765,17 @@ module channel_estimator
     end
   end
 
-  assign writer_read = writer_state == WRITER_IDLE && queue_count != '0 && queue_head.accumulate
-                    && !estimate_read_valid;
+  assign writer_read = !writer_merge && queue_count != '0 && queue_head.accumulate && !estimate_read_valid;
   assign writer_write = !estimate_read_valid
-                     && ((writer_state == WRITER_IDLE && queue_count != '0 && !queue_head.accumulate)
-                      || writer_state == WRITER_MERGE);
-  assign writer_data = writer_state == WRITER_MERGE ? writer_merged : queue_head.data;
+                     && ((!writer_merge && queue_count != '0 && !queue_head.accumulate) || writer_merge);
+  assign writer_data = writer_merge ? writer_merged : queue_head.data;
   assign queue_pop = writer_write;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      writer_state <= WRITER_IDLE;
+      writer_merge <= 1'b0;
     end else begin
-      case (writer_state)
-        WRITER_IDLE: begin
-          if (writer_read) begin
-            writer_state <= WRITER_CAPTURE;
-          end
-        end
-        WRITER_CAPTURE: begin
-          writer_state <= WRITER_MERGE;
-        end
-        WRITER_MERGE: begin
-          if (writer_write) begin
-            writer_state <= WRITER_IDLE;
-          end
-        end
-        default: begin
-          writer_state <= WRITER_IDLE;
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (writer_state == WRITER_CAPTURE) begin
-      writer_old <= estimate_read_data;
+      writer_merge <= writer_read;
     end
   end
 
