@@ -395,8 +395,11 @@ the budget is 4 N cycles a symbol at L = 1 and 2 N at L = 2. The parameters
 With one bank the load, the butterflies and the store of a batch run one after
 the other, and the port sequencer waits for the compute sequencer. That still
 holds 4 N for every M, because the butterfly issues one butterfly a cycle and
-its pipeline empties in 10 cycles. ``ENGINE_BANKS`` can also be set on its own,
-for example 2 at L = 2 (see the cycle figures).
+its pipeline empties in 10 cycles. Stores and butterflies then never read the
+bank in the same cycle, so the first store word reads through the butterfly's
+port and each sub-bank has two read ports instead of three.
+``ENGINE_BANKS`` can also be set on its own, for example 2 at L = 2 (see the
+cycle figures).
 
 SRAM access
 -----------
@@ -680,28 +683,34 @@ estimates, and each names the commit whose RTL was synthesized.
      - 6,293
      - 49,384
      - 9,003
+   * - ``d96d5ef``
+     - one bank: store and butterflies share a read port
+     - 37,181
+     - 6,294
+     - 49,384
+     - 9,003
 
-.. list-table:: Results at ``3241a9e``
+.. list-table:: Results at ``d96d5ef``
    :header-rows: 1
 
    * - Figure
      - L = 1
      - L = 2
    * - area (um2), of which the two SRAMs take 1,376
-     - 5,990
+     - 5,915
      - 7,808
    * - Vt mix (RVT, LVT, SLVT)
-     - 75 %, 14 %, 12 %
+     - 69 %, 19 %, 11 %
      - 70 %, 19 %, 11 %
    * - setup slack at the synthesis estimate of the layout
-     - 4 ps
+     - 3 ps
      - 1 ps
 
 Synthesis sizes the cells until the clock is just met, so the slack at
-1,000 ps says little about the margin. The same RTL at L = 1 meets 950 ps with
-38,373 cells and 900 ps with 40,105, where the latest paths are the read-out's
-scale multiply and the store path into the SRAM. We therefore have about
-100 ps of logic margin at a cost of 6 % in cells.
+1,000 ps says little about the margin. The same RTL at L = 1 also meets
+950 ps (37,734 cells) and 900 ps (37,994 cells), where the latest paths are
+the twiddle products and the load return into the register file. We
+therefore have about 100 ps of logic margin for a few hundred cells.
 
 The parts synthesized on their own at L = 1, with untimed ports, show where
 the cells go:
@@ -716,8 +725,8 @@ the cells go:
      - 18,880
      - 2,783
    * - register file of one bank and the engine's sequencers
-     - 10,795
-     - 1,671
+     - 9,590
+     - 1,672
    * - intake, records, gain mean, bypass and order FIFOs
      - 3,995
      - 990
@@ -731,7 +740,7 @@ about 80 % more cells than the sub-banks with their crossbars.
 Known limits
 ------------
 
-* At L = 1 the unit is 37,878 cells, three times the 12,000 planned. The one
+* At L = 1 the unit is 37,181 cells, three times the 12,000 planned. The one
   bank leaves no room for a slower datapath. In the cycle model the engine
   alone (samples offered faster than the combiner's pace) needs 3.9 N cycles
   for M = 15 and 3.7 N for M = 16, so a butterfly issued every second cycle
