@@ -17,11 +17,11 @@ All parts run on the unit's gated clock.
 
 * Front end (``channel_estimator.sv``). It accepts a job, derives the DMRS
   layout, sends one DMRS start per DMRS symbol, reads the symbol's DMRS pairs
-  from the grid into a four-RE buffer and issues one RE every 4/L cycles to
-  the lanes, ``ANTENNA_LANES`` antennas a cycle. The buffer has two places
-  for even REs and two for odd ones, each fed from one half of the grid word.
-  A user's REs alternate between the halves in both DMRS patterns, so no
-  place needs a multiplexer on its input.
+  from the grid into an RE buffer and issues one RE every 4/L cycles to the
+  lanes, ``ANTENNA_LANES`` antennas a cycle. The buffer has L places for
+  even REs and two for odd ones, each fed from one half of the grid word. A
+  user's REs alternate between the halves in both DMRS patterns, so no place
+  needs a multiplexer on its input.
 * Lanes (``channel_estimator_lane.sv``). Each lane forms ``z = y conj(r)``
   for one antenna a cycle from three real products over two register stages.
   It sums ``z`` and its scaled copy over each PRB of each DMRS symbol, shifts
@@ -34,8 +34,8 @@ All parts run on the unit's gated clock.
 * Estimate writer. It queues the assembled words (six) and writes them into
   ``u_estimate_ram`` whenever the combiner is not reading.
 * Noise dividers (``channel_estimator_noise.sv``). Four serial dividers, one
-  per antenna, load a user's residual with its rounding bias and take 17
-  cycles, two quotient bits a cycle.
+  per antenna, load a user's residual and take 17 cycles, two quotient bits
+  a cycle.
 
 The DMRS generator starts are issued from the cycle after a job is accepted,
 so the references are usually ready before the first grid data returns.
@@ -149,7 +149,31 @@ DMRS RE.
 
 A grid read is requested only when the RE buffer, the reads in flight and the
 waiting request together leave room for its REs (one for format 2, two for
-formats 3 and 4), so returning data never finds the buffer full.
+formats 3 and 4), so returning data never finds the buffer full. Formats 3
+and 4 may fill L + 2 places and format 2 may fill 2 L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Even places
+     - Odd places
+     - Formats 3 and 4
+     - Format 2
+   * - 2
+     - 2
+     - 2
+     - 4
+     - 4
+   * - 1
+     - 1
+     - 2
+     - 3
+     - 2
+
+At L = 1 a pair of formats 3 and 4 lasts 8 cycles, so its successor can be
+requested once the even RE has issued and still arrives in time. The place
+left then always holds an odd RE, which is why one even place is enough.
 
 Arithmetic
 ----------
@@ -219,10 +243,12 @@ The complex product uses three real products, ``k1 = ri (yi + yq)``, ``k2 =
 yi (ri + rq)`` and ``k3 = yq (ri - rq)``, so that ``zi = k1 - k3`` and ``zq =
 k1 - k2``. The reference sum and difference are formed once for all lanes.
 
-No register holds ``P`` or ``Q``. Each RE adds ``n_s |x|^2`` to its
-antenna's residual, and each group subtracts ``|T|^2`` a few cycles after its
-last RE, so the running value is never negative and fits 50 bits unsigned.
-The dividers take it with ``floor(D / 2)`` added in the same cycle.
+No register holds ``P`` or ``Q``. A user's first RE starts its antenna's
+residual from ``floor(D / 2)``, every RE adds ``n_s |x|^2``, and each group
+subtracts ``|T|^2`` a few cycles after its last RE. The running value is
+therefore never below the bias and fits 50 bits unsigned, and the dividers
+take ``R + floor(D / 2)`` as it stands. Bits 49:32 at or above ``D`` mean the
+noise saturates.
 
 ``R / n_s`` is the sum of ``|x - mean|^2`` over all groups, each about its
 own mean, and a group has ``n_s - 1`` degrees of freedom. The noise is
@@ -269,9 +295,10 @@ gives words back with ``estimate_release``. The count and the base return to
 128 and 0 on reset.
 
 A combiner read takes the SRAM in its own cycle and the writer waits. The first
-DMRS symbol of a hop writes its shares. Every later one reads the word,
-captures it a cycle later and writes the saturated sum back, so a word takes
-one SRAM cycle or three. The combiner only reads words of users already handed
+DMRS symbol of a hop writes its shares. Every later one reads the word and
+writes the saturated sum of the read data and its shares in the next cycle,
+so a word takes one SRAM cycle or two. A combiner read in that next cycle
+sends the writer back to read the word again. The combiner only reads words of users already handed
 off, so it never sees a word that is still being summed.
 
 Flow control
@@ -462,6 +489,19 @@ Each step below includes the ones above it.
      - 4,542
      - 19,328
      - 4,063
+   * - residual started from the bias with no reset, rotating lane sums,
+       32-bit dividends, unreset tag fields
+     - ``2f79e59``
+     - 22,801
+     - 4,501
+     - 18,375
+     - 4,022
+   * - three RE places at L = 1, writer merges the read data directly
+     - ``f70b29d``
+     - 22,605
+     - 4,436
+     - 17,778
+     - 3,828
 
 Synthesized alone at the last step, the parts come to these counts. Their
 sum is larger than the whole unit because nothing is optimized across their
@@ -471,31 +511,39 @@ ports.
    :header-rows: 1
 
    * - Part
-     - Cells
-     - Registers
+     - Cells, L = 2
+     - Registers, L = 2
+     - Cells, L = 1
+     - Registers, L = 1
    * - front end, RE buffer, writer queue and records
-     - 6,822
-     - 1,778
+     - 6,639
+     - 1,737
+     - 6,168
+     - 1,608
    * - group stage
      - 2,545
      - 600
+     - 2,554
+     - 600
    * - one noise divider
-     - 592
-     - 71
-   * - one lane, L = 2
-     - 6,657
-     - 967
-   * - the lane, L = 1
-     - 8,512
-     - 1,401
+     - 374
+     - 53
+     - 374
+     - 53
+   * - one lane
+     - 6,726
+     - 974
+     - 8,438
+     - 1,408
 
 The plan allowed 9,000 cells at L = 2. The lanes are now more than half of
 the unit. What remains of the other parts is mostly storage that the rate
-needs: 512 bits of RE buffer and 438 of writer queue that keep format 2 at
-full rate, three copies of the 128-bit descriptor for the job, tail and
-handoff stages, the group stage's 320 bits of held shares and scaled sums,
-two users' residuals, and four dividers fast enough for a one-PRB user every
-18 cycles. A writer queue of five words lost 64 cycles in the
-``mixed_second`` case at L = 2. With three RE places the next pair of a
-format 3 or 4 user could only be requested once the current pair's first RE
-has issued, which leaves a gap in every pair.
+needs: 512 bits of RE buffer at L = 2 (384 at L = 1) and 438 of writer
+queue that keep format 2 at full rate, three copies of the 128-bit
+descriptor for the job, tail and handoff stages, the group stage's 320 bits
+of held shares and scaled sums, two users' residuals, and four dividers fast
+enough for a one-PRB user every 18 cycles. A writer queue of five words lost
+57 cycles in the ``mixed_second`` case at L = 2 and 14 at L = 1. With three
+RE places at L = 2 the next pair of a format 3 or 4 user could only be
+requested once the current pair's first RE has issued, which leaves a gap in
+every pair.
