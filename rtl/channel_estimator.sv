@@ -569,47 +569,47 @@ module channel_estimator
     channel_estimator_lane #(
       .STEPS (STEPS)
     ) u_lane (
-      .clk            (gated_clk),
-      .reset          (reset),
-      .issue_valid    (issue_go),
-      .issue_step     (issue_step),
-      .issue_first    (issue_re == 4'd0),
-      .issue_last     (issue_re_last),
-      .issue_end      (issue_end),
-      .issue_start    (issue_re == 4'd0 && issue_prb == 5'd0 && issue_symbol == 3'd0),
-      .issue_exponent (job_exponent),
-      .issue_odd      (!job_format2),
-      .issue_parity   (job_parity),
-      .received_i     (received[15:0]),
-      .received_q     (received[31:16]),
+      .clk                  (gated_clk),
+      .reset                (reset),
+      .issue_valid          (issue_go),
+      .issue_step           (issue_step),
+      .issue_first          (issue_re == 4'd0),
+      .issue_last           (issue_re_last),
+      .issue_end            (issue_end),
+      .issue_start          (issue_re == 4'd0 && issue_prb == 5'd0 && issue_symbol == 3'd0),
+      .issue_exponent       (job_exponent),
+      .issue_odd            (!job_format2),
+      .issue_parity         (job_parity),
+      .received_i           (received[15:0]),
+      .received_q           (received[31:16]),
       .reference_i          (lane_reference_i),
       .reference_sum        (lane_reference_sum),
       .reference_difference (lane_reference_difference),
-      .sum_valid      (lane_sum_valid[lane]),
-      .sum_step       (lane_sum_step[lane]),
-      .sum_odd        (lane_sum_odd[lane]),
-      .sum_i          (lane_sum_i[lane]),
-      .sum_q          (lane_sum_q[lane]),
-      .group_valid    (lane_group_valid[lane]),
-      .group_step     (lane_group_step[lane]),
-      .group_end      (lane_group_end[lane]),
-      .group_parity   (lane_group_parity[lane]),
-      .group_i        (lane_group_i[lane]),
-      .group_q        (lane_group_q[lane]),
-      .term_valid     (term_valid && 2'(term_antenna % ANTENNA_LANES) == 2'(lane)),
-      .term_step      (2'(term_antenna / ANTENNA_LANES)),
-      .term_parity    (term_parity),
-      .term           (term),
-      .residual_bias  (residual_bias),
-      .residual       (lane_residual[lane])
+      .sum_valid            (lane_sum_valid[lane]),
+      .sum_step             (lane_sum_step[lane]),
+      .sum_odd              (lane_sum_odd[lane]),
+      .sum_i                (lane_sum_i[lane]),
+      .sum_q                (lane_sum_q[lane]),
+      .group_valid          (lane_group_valid[lane]),
+      .group_step           (lane_group_step[lane]),
+      .group_end            (lane_group_end[lane]),
+      .group_parity         (lane_group_parity[lane]),
+      .group_i              (lane_group_i[lane]),
+      .group_q              (lane_group_q[lane]),
+      .term_valid           (term_valid && 2'(term_antenna % ANTENNA_LANES) == 2'(lane)),
+      .term_step            (2'(term_antenna / ANTENNA_LANES)),
+      .term_parity          (term_parity),
+      .term                 (term),
+      .residual_bias        (residual_bias),
+      .residual             (lane_residual[lane])
     );
   end
 
   // GROUP STAGE
-  logic              share_valid;
-  logic [2:0]        share_index;
-  logic [15:0]       share;
-  logic                  group_power_end;
+  logic        share_valid;
+  logic [2:0]  share_index;
+  logic [15:0] share;
+  logic        group_power_end;
 
   channel_estimator_group #(
     .ANTENNA_LANES (ANTENNA_LANES)
@@ -849,15 +849,15 @@ module channel_estimator
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_noise
     channel_estimator_noise u_noise (
-      .clk         (gated_clk),
-      .reset       (reset),
-      .load        (tail_transfer),
-      .residual    (lane_residual[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
-      .load_divisor (tail_divisor),
-      .divisor     (noise_divisor),
+      .clk           (gated_clk),
+      .reset         (reset),
+      .load          (tail_transfer),
+      .residual      (lane_residual[antenna % ANTENNA_LANES][tail_parity][antenna / ANTENNA_LANES]),
+      .load_divisor  (tail_divisor),
+      .divisor       (noise_divisor),
       .divisor_three (noise_divisor_three),
-      .done        (noise_done[antenna]),
-      .noise       (handoff_noise[antenna])
+      .done          (noise_done[antenna]),
+      .noise         (handoff_noise[antenna])
     );
   end
 
