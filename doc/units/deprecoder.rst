@@ -690,6 +690,39 @@ estimates, and each names the commit whose RTL was synthesized.
      - 49,384
      - 9,003
 
+The flow's own synthesis keeps every register under its RTL name, so it
+merges no equal registers and gives more cells. With that policy we measured
+the first and the last commit, and the twiddle multiply of ``47bf054`` on its
+own:
+
+.. list-table:: Synthesis with registers kept
+   :header-rows: 1
+
+   * - Commit
+     - Cells, L = 1
+     - Flops, L = 1
+     - Cells, L = 2
+     - Flops, L = 2
+   * - ``acabd97``
+     - 55,207
+     - 9,424
+     - 55,207
+     - 9,424
+   * - ``d96d5ef``
+     - 41,555
+     - 6,623
+     - 55,880
+     - 9,334
+   * - ``d96d5ef`` with four twiddle products
+     - 41,922
+     - 6,713
+     - 55,207
+     - 9,424
+
+The three-product twiddle multiply saves flops and area in every build
+(8,504 against 8,510 um2 at L = 2 here), but under this policy its operand
+adders cost 673 cells (1.2 %) at L = 2.
+
 .. list-table:: Results at ``d96d5ef``
    :header-rows: 1
 
