@@ -149,8 +149,8 @@ DMRS RE.
 
 A grid read is requested only when the RE buffer, the reads in flight and the
 waiting request together leave room for its REs (one for format 2, two for
-formats 3 and 4), so returning data never finds the buffer full. Formats 3
-and 4 may fill L + 2 places and format 2 may fill 2 L.
+formats 3 and 4), so returning data never finds the buffer full. The places
+that each format may fill are these.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +319,10 @@ Reset
 -----
 
 A reset drops every user in flight, returns the free-word count to 128 and the
-ring base to 0, and clears the residuals and the writer queue. The estimate
-SRAM keeps its contents, which is harmless because every word of a user is
-written before the user is handed off. The first cycle after reset can accept
+ring base to 0, and empties the writer queue. The residuals are not reset,
+because each user's first RE starts them afresh. The estimate SRAM keeps its
+contents, which is harmless because every word of a user is written before
+the user is handed off. The first cycle after reset can accept
 a job.
 
 Per-user timing
@@ -547,3 +548,18 @@ enough for a one-PRB user every 18 cycles. A writer queue of five words lost
 RE places at L = 2 the next pair of a format 3 or 4 user could only be
 requested once the current pair's first RE has issued, which leaves a gap in
 every pair.
+
+Three further savings would change what the unit promises, so we left them
+out:
+
+* Reading the job's descriptor from the job port until the user has issued,
+  and accepting the job only then, would save the 135 bits of the job
+  register. The next job would then be accepted a user later than now.
+* Loading each antenna's divider as soon as its own last group term is in,
+  with the result held in a handoff register, would let one residual per
+  antenna serve both users and save about 70 registers and the parity
+  multiplexers. It needs four more load paths and a stall when the combiner
+  holds the handoff.
+* Dropping the tail at L = 1 would save about 160 registers and half the
+  residuals, but the estimator would then wait for each user's last group
+  term before it starts the next one.
