@@ -403,10 +403,12 @@ module channel_estimator
   end
 
   // RE BUFFER
-  // Two places for even REs and two for odd ones, so each place has one
-  // source half of the grid word. Format 2 keeps only the DMRS RE of each
-  // pair: the odd one of pairs 0 and 3 of a PRB, the even one of pairs 2 and
-  // 5. Either way a user's REs alternate between the halves.
+  // Even and odd REs have places of their own, so each place has one source
+  // half of the grid word. Format 2 keeps only the DMRS RE of each pair: the
+  // odd one of pairs 0 and 3 of a PRB, the even one of pairs 2 and 5. Either
+  // way a user's REs alternate between the halves. At L = 1 one even place is
+  // enough, because a pair is requested only once the even RE before it has
+  // issued.
   logic [127:0] even_buffer [EVEN_PLACES];
   logic [127:0] odd_buffer [2];
   logic         even_write;
