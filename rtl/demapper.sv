@@ -345,9 +345,16 @@ module demapper
   assign {pack_field, pack_slot, pack_address, pack_word_final, pack_commit_mark, pack_user_end} = llr_sideband;
 
   // Slot 0 clears the word, so a field's last word has zeros above its last LLR
+  // Each slot has its own compare. Yosys read the variable part-select that
+  // stood here as a write of slot 0 alone, and mutants are drawn from that
+  // reading.
   always_comb begin
     word = (pack_slot == 3'd0) ? 36'd0 : accumulator[pack_field];
-    word[6*pack_slot +: 6] = llr_value;
+    for (int slot = 0; slot < 6; slot++) begin
+      if (pack_slot == 3'(slot)) begin
+        word[6*slot +: 6] = llr_value;
+      end
+    end
   end
 
   always_ff @(posedge gated_clk) begin
