@@ -51,7 +51,7 @@ module channel_estimator
   localparam int STEPS = 4 / ANTENNA_LANES;
   localparam int EVEN_PLACES = ANTENNA_LANES;      // RE buffer, with two odd places
   localparam int FORMAT2_PLACES = 2 * ANTENNA_LANES;
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 4 + ANTENNA_LANES;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   // CLOCK GATE

@@ -128,11 +128,10 @@ module channel_estimator_group #(
   end
 
   // ROUNDED SHARE, DIVIDE BY 3
-  // The constant multiply takes two stages: its two bytes of the constant,
-  // then their sum.
+  // Only groups of 12 REs divide by 3. The constant multiply takes two
+  // stages: its two bytes of the constant, then their sum.
   logic        part_valid;
   logic [2:0]  part_index;
-  logic        part_odd;
   logic [27:0] part_high;
   logic [25:0] part_low;
 
@@ -140,20 +139,18 @@ module channel_estimator_group #(
     if (reset) begin
       part_valid <= 1'b0;
     end else begin
-      part_valid <= select_valid;
+      part_valid <= select_valid && select_odd;
     end
   end
 
   always_ff @(posedge clk) begin
     part_index <= select_index;
-    part_odd <= select_odd;
     part_high <= select_sum * THIRD[17:8];
-    part_low <= select_odd ? select_sum * THIRD[7:0] : 26'(select_sum);
+    part_low <= select_sum * THIRD[7:0];
   end
 
   logic        third_valid;
   logic [2:0]  third_index;
-  logic        third_odd;
   logic [35:0] third;
 
   always_ff @(posedge clk) begin
@@ -166,24 +163,17 @@ module channel_estimator_group #(
 
   always_ff @(posedge clk) begin
     third_index <= part_index;
-    third_odd <= part_odd;
-    third <= part_odd ? {part_high, 8'b0} + 36'(part_low) : 36'(part_low);
+    third <= {part_high, 8'b0} + 36'(part_low);
   end
 
   // SHARE OUT
-  // floor(u / 3) is at most 65535, so subtracting 2^15 flips its top bit.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      share_valid <= 1'b0;
-    end else begin
-      share_valid <= third_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    share_index <= third_index;
-    share <= third_odd ? {~third[34], third[33:19]} : third[15:0];
-  end
+  // Shares of groups of 4 REs leave straight from the select stage, which
+  // shortens the time their words hold places in the writer queue. Groups
+  // of either size are far enough apart that the two never meet. floor(u / 3)
+  // is at most 65535, so subtracting 2^15 flips its top bit.
+  assign share_valid = third_valid || (select_valid && !select_odd);
+  assign share_index = third_valid ? third_index : select_index;
+  assign share = third_valid ? {~third[34], third[33:19]} : select_sum[15:0];
 
   // GROUP SQUARES
   logic               square_valid;
