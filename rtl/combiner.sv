@@ -52,8 +52,9 @@ module combiner
   output logic [7:0]       context_slot_number
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS = ANTENNA_LANES + 1;
   localparam int CONTEXTS = 3;
+  localparam int ATTRIBUTE_WIDTH = 23;
 
   typedef enum logic [2:0] {
     SETUP_IDLE,
@@ -301,7 +302,7 @@ module combiner
   logic       job_ready;
   logic       job_issue;
   logic [1:0] job_slot;
-  logic [2:0] outstanding;
+  logic [3:0] outstanding;
   logic       slot_release;
   logic       walker_dmrs_symbol;
   logic       walker_hop;
@@ -316,7 +317,7 @@ module combiner
   assign walker_last_symbol = walker_symbol == walker_word.symbol_count - 4'd1;
   assign walker_estimate_index = (walker_hop ? 6'(walker_word.prb_count) : 6'd0) + 6'(walker_prb);
   assign job_estimate_address = walker_estimate_base + {walker_estimate_index, 1'b0};
-  assign job_valid = walker_valid && !walker_dmrs_symbol && outstanding != 3'(SLOTS);
+  assign job_valid = walker_valid && !walker_dmrs_symbol;
   assign job_issue = job_valid && job_ready;
 
   always_ff @(posedge gated_clk) begin
@@ -331,9 +332,9 @@ module combiner
         walker_valid <= 1'b0;
       end
       if (job_issue) begin
-        job_slot <= job_slot + 2'd1;
+        job_slot <= job_slot == 2'(SLOTS - 1) ? 2'd0 : job_slot + 2'd1;
       end
-      outstanding <= outstanding + 3'(job_issue) - 3'(slot_release);
+      outstanding <= outstanding + 4'(job_issue) - 4'(slot_release);
     end
   end
 
@@ -363,11 +364,11 @@ module combiner
   end
 
   // WEIGHTS
-  logic        gain_valid;
-  logic [1:0]  gain_slot;
+  logic                       start_valid;
+  logic [1:0]                 start_slot;
+  logic [ATTRIBUTE_WIDTH-1:0] job_attributes;
+  logic [ATTRIBUTE_WIDTH-1:0] start_attributes;
   logic [15:0] gain;
-  logic        shift_valid;
-  logic [1:0]  shift_slot;
   logic [5:0]  output_shift;
   logic        weight_valid;
   logic [1:0]  weight_slot;
@@ -375,8 +376,12 @@ module combiner
   logic [15:0] weight_i;
   logic [15:0] weight_q;
 
+  assign job_attributes = {walker_prb_pair, walker_word.format, walker_word.prb_count, walker_word.occ_length_4,
+                           walker_word.occ_index, walker_first, walker_last_prb, walker_last_prb && walker_last_symbol};
+
   combiner_weights #(
-    .SLOTS (SLOTS)
+    .SLOTS           (SLOTS),
+    .ATTRIBUTE_WIDTH (ATTRIBUTE_WIDTH)
   ) u_weights (
     .clk                    (gated_clk),
     .reset                  (reset),
@@ -388,6 +393,7 @@ module combiner
     .job_common             (walker_common),
     .job_last_of_user       (walker_last_prb && walker_last_symbol),
     .job_release_words      (walker_release_words),
+    .job_attributes         (job_attributes),
     .noise_valid            (noise_valid),
     .noise_ready            (noise_ready),
     .noise_value            (noise_value),
@@ -399,11 +405,11 @@ module combiner
     .estimate_read_data     (estimate_read_data),
     .estimate_release       (estimate_release),
     .estimate_release_words (estimate_release_words),
-    .gain_valid             (gain_valid),
-    .gain_slot              (gain_slot),
+    .slot_release           (slot_release),
+    .start_valid            (start_valid),
+    .start_slot             (start_slot),
+    .start_attributes       (start_attributes),
     .gain                   (gain),
-    .shift_valid            (shift_valid),
-    .shift_slot             (shift_slot),
     .output_shift           (output_shift),
     .weight_valid           (weight_valid),
     .weight_slot            (weight_slot),
@@ -421,21 +427,21 @@ module combiner
   ) u_stream (
     .clk                  (gated_clk),
     .reset                (reset),
-    .issue_valid          (job_issue),
-    .issue_slot           (job_slot),
-    .issue_pair_base      (walker_prb_pair),
-    .issue_format         (walker_word.format),
-    .issue_prb_count      (walker_word.prb_count),
-    .issue_occ_length_4   (walker_word.occ_length_4),
-    .issue_occ_index      (walker_word.occ_index),
-    .issue_first_of_user  (walker_first),
-    .issue_last_of_symbol (walker_last_prb),
-    .issue_last_of_user   (walker_last_prb && walker_last_symbol),
-    .gain_valid           (gain_valid),
-    .gain_slot            (gain_slot),
+    .issue_valid          (start_valid),
+    .issue_slot           (start_slot),
+    .issue_pair_base      (start_attributes[22:13]),
+    .issue_format         (start_attributes[12:11]),
+    .issue_prb_count      (start_attributes[10:6]),
+    .issue_occ_length_4   (start_attributes[5]),
+    .issue_occ_index      (start_attributes[4:3]),
+    .issue_first_of_user  (start_attributes[2]),
+    .issue_last_of_symbol (start_attributes[1]),
+    .issue_last_of_user   (start_attributes[0]),
+    .gain_valid           (start_valid),
+    .gain_slot            (start_slot),
     .gain                 (gain),
-    .shift_valid          (shift_valid),
-    .shift_slot           (shift_slot),
+    .shift_valid          (start_valid),
+    .shift_slot           (start_slot),
     .output_shift         (output_shift),
     .weight_valid         (weight_valid),
     .weight_slot          (weight_slot),
@@ -470,7 +476,7 @@ module combiner
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= handoff_accept || setup_state != SETUP_IDLE || walker_valid || outstanding != 3'd0 || context_valid
+      busy <= handoff_accept || setup_state != SETUP_IDLE || walker_valid || outstanding != 4'd0 || context_valid
               || stream_busy;
     end
   end

@@ -56,12 +56,22 @@ module combiner_stream
   output logic         busy
 );
 
-  localparam int DEPTH = 4;
+  // Three REs cover the grid latency at one RE every four cycles
+  localparam int DEPTH = ANTENNA_LANES == 1 ? 3 : 4;
   localparam int GROUPS = 4 / ANTENNA_LANES;
+
+  // Per-RE flags that travel with the pipeline; the rest stays in the slot
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [1:0] slot;
+    logic       last_symbol;
+    logic       last_user;
+    logic       prb_end;
+  } flags_t;
 
   typedef struct packed {
     logic [15:0] gain;
-    logic [5:0]  shift;
     logic        last_symbol;
     logic        last_user;
     logic [1:0]  format;
@@ -69,6 +79,12 @@ module combiner_stream
     logic        occ_length_4;
     logic [1:0]  occ_index;
   } attributes_t;
+
+  function automatic logic [1:0] wrap(input logic [1:0] index, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = 3'(index) + 3'(step);
+    return sum >= 3'(DEPTH) ? 2'(sum - 3'(DEPTH)) : 2'(sum);
+  endfunction
 
   function automatic logic [1:0] pair_mask(input logic [1:0] format, input logic [2:0] pair);
     logic [1:0] mask;
@@ -179,7 +195,7 @@ module combiner_stream
       reading <= 1'b0;
     end else if (request_load) begin
       grid_read_valid <= 1'b1;
-      read_slot <= read_take ? read_slot + 2'd1 : read_slot;
+      read_slot <= !read_take ? read_slot : read_slot == 2'(SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
       pair_index <= pair_index == 3'd5 ? 3'd0 : pair_index + 3'd1;
       reading <= pair_index != 3'd5;
     end else if (grid_read_ready) begin
@@ -249,7 +265,7 @@ module combiner_stream
         queue_data[entry] <= first_re;
         queue_first[entry] <= flight_first[1];
         queue_last[entry] <= first_last;
-      end else if (grid_data_valid && both_res && queue_write + 2'd1 == 2'(entry)) begin
+      end else if (grid_data_valid && both_res && wrap(queue_write, 2'd1) == 2'(entry)) begin
         queue_data[entry] <= grid_data[255:128];
         queue_first[entry] <= 1'b0;
         queue_last[entry] <= flight_last[1];
@@ -264,89 +280,46 @@ module combiner_stream
       queue_count <= '0;
     end else begin
       if (grid_data_valid) begin
-        queue_write <= queue_write + (both_res ? 2'd2 : 2'd1);
+        queue_write <= wrap(queue_write, both_res ? 2'd2 : 2'd1);
       end
       if (re_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= wrap(queue_read, 2'd1);
       end
       queue_count <= queue_count + (grid_data_valid ? (both_res ? 3'd2 : 3'd1) : 3'd0) - 3'(re_pop);
     end
   end
 
   // ANTENNA GROUPS
+  // The multiply-accumulate reads the weights from the slot itself. The slot
+  // is released once the PRB's last sample leaves the output shift, so every
+  // later stage can still read its shift and gain there.
   logic       advance;
   logic [1:0] group;
   logic [1:0] mac_slot;
   logic       mac_take;
   logic       last_group;
-  logic       prb_start;
+  logic       prb_end;
 
   assign mac_take = advance && queue_count != 3'd0;
   assign last_group = group == 2'(GROUPS - 1);
   assign re_pop = mac_take && last_group;
-  assign prb_start = queue_first[queue_read] && group == 2'd0;
+  assign prb_end = queue_last[queue_read] && last_group;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       group <= '0;
       mac_slot <= '0;
-      slot_release <= 1'b0;
-    end else begin
-      slot_release <= mac_take && prb_start;
-      if (mac_take) begin
-        group <= last_group ? 2'd0 : group + 2'd1;
+    end else if (mac_take) begin
+      group <= last_group ? 2'd0 : group + 2'd1;
+      if (prb_end) begin
+        mac_slot <= mac_slot == 2'(SLOTS - 1) ? 2'd0 : mac_slot + 2'd1;
       end
-      if (mac_take && prb_start) begin
-        mac_slot <= mac_slot + 2'd1;
-      end
-    end
-  end
-
-  // CURRENT PRB
-  // The first group of a PRB takes its weights from the slot and keeps a copy,
-  // which frees the slot for the next job 16 cycles earlier at L = 2.
-  attributes_t      slot_attributes;
-  attributes_t      current_attributes;
-  logic             current_last_of_symbol;
-  logic             current_last_of_user;
-  logic [3:0][15:0] current_weight_i;
-  logic [3:0][15:0] current_weight_q;
-  logic [3:0][15:0] select_weight_i;
-  logic [3:0][15:0] select_weight_q;
-  attributes_t      select_attributes;
-  logic             select_last_of_symbol;
-  logic             select_last_of_user;
-
-  assign slot_attributes.gain = slot_gain[mac_slot];
-  assign slot_attributes.shift = slot_shift[mac_slot];
-  assign slot_attributes.last_symbol = 1'b0;
-  assign slot_attributes.last_user = 1'b0;
-  assign slot_attributes.format = slot_format[mac_slot];
-  assign slot_attributes.prb_count = slot_prb_count[mac_slot];
-  assign slot_attributes.occ_length_4 = slot_occ_length_4[mac_slot];
-  assign slot_attributes.occ_index = slot_occ_index[mac_slot];
-
-  assign select_weight_i = prb_start ? slot_weight_i[mac_slot] : current_weight_i;
-  assign select_weight_q = prb_start ? slot_weight_q[mac_slot] : current_weight_q;
-  assign select_attributes = prb_start ? slot_attributes : current_attributes;
-  assign select_last_of_symbol = prb_start ? slot_last_of_symbol[mac_slot] : current_last_of_symbol;
-  assign select_last_of_user = prb_start ? slot_last_of_user[mac_slot] : current_last_of_user;
-
-  always_ff @(posedge clk) begin
-    if (mac_take && prb_start) begin
-      current_weight_i <= slot_weight_i[mac_slot];
-      current_weight_q <= slot_weight_q[mac_slot];
-      current_attributes <= slot_attributes;
-      current_last_of_symbol <= slot_last_of_symbol[mac_slot];
-      current_last_of_user <= slot_last_of_user[mac_slot];
     end
   end
 
   // OPERANDS
   logic                      operand_valid;
-  logic                      operand_first;
-  logic                      operand_last;
-  attributes_t               operand_attributes;
+  flags_t                    operand_flags;
   logic signed [15:0]        operand_y_i [ANTENNA_LANES];
   logic signed [15:0]        operand_y_q [ANTENNA_LANES];
   logic signed [15:0]        operand_w_i [ANTENNA_LANES];
@@ -362,79 +335,57 @@ module combiner_stream
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      operand_first <= group == 2'd0;
-      operand_last <= last_group;
-      operand_attributes <= select_attributes;
-      operand_attributes.last_symbol <= queue_last[queue_read] && select_last_of_symbol;
-      operand_attributes.last_user <= queue_last[queue_read] && select_last_of_user;
+      operand_flags.first <= group == 2'd0;
+      operand_flags.last <= last_group;
+      operand_flags.slot <= mac_slot;
+      operand_flags.last_symbol <= queue_last[queue_read] && slot_last_of_symbol[mac_slot];
+      operand_flags.last_user <= queue_last[queue_read] && slot_last_of_user[mac_slot];
+      operand_flags.prb_end <= prb_end;
       for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
         operand_y_i[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) +: 16];
         operand_y_q[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) + 16 +: 16];
-        operand_w_i[lane] <= select_weight_i[ANTENNA_LANES * group + lane];
-        operand_w_q[lane] <= select_weight_q[ANTENNA_LANES * group + lane];
+        operand_w_i[lane] <= slot_weight_i[mac_slot][ANTENNA_LANES * group + lane];
+        operand_w_q[lane] <= slot_weight_q[mac_slot][ANTENNA_LANES * group + lane];
       end
     end
   end
 
-  // LANE PRODUCTS
-  logic signed [31:0] product_ii [ANTENNA_LANES];
-  logic signed [31:0] product_qq [ANTENNA_LANES];
-  logic signed [31:0] product_iq [ANTENNA_LANES];
-  logic signed [31:0] product_qi [ANTENNA_LANES];
-
-  for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
-    combiner_multiplier u_ii (
-      .clk     (clk),
-      .enable  (advance),
-      .a       (operand_w_i[lane]),
-      .b       (operand_y_i[lane]),
-      .product (product_ii[lane])
-    );
-
-    combiner_multiplier u_qq (
-      .clk     (clk),
-      .enable  (advance),
-      .a       (operand_w_q[lane]),
-      .b       (operand_y_q[lane]),
-      .product (product_qq[lane])
-    );
-
-    combiner_multiplier u_iq (
-      .clk     (clk),
-      .enable  (advance),
-      .a       (operand_w_i[lane]),
-      .b       (operand_y_q[lane]),
-      .product (product_iq[lane])
-    );
-
-    combiner_multiplier u_qi (
-      .clk     (clk),
-      .enable  (advance),
-      .a       (operand_w_q[lane]),
-      .b       (operand_y_i[lane]),
-      .product (product_qi[lane])
-    );
-  end
-
-  logic [1:0]  product_valid;
-  logic [1:0]  product_first;
-  logic [1:0]  product_last;
-  attributes_t product_attributes [2];
+  // PARTIAL PRODUCTS
+  // Each 16x16 product is split at bit 8 of the received value. The second
+  // stage adds every partial product of the lanes at once, so the lane sum
+  // needs no stage and no product is ever carried whole.
+  logic signed [24:0] low_ii  [ANTENNA_LANES];
+  logic signed [23:0] high_ii [ANTENNA_LANES];
+  logic signed [24:0] low_qq  [ANTENNA_LANES];
+  logic signed [23:0] high_qq [ANTENNA_LANES];
+  logic signed [24:0] low_iq  [ANTENNA_LANES];
+  logic signed [23:0] high_iq [ANTENNA_LANES];
+  logic signed [24:0] low_qi  [ANTENNA_LANES];
+  logic signed [23:0] high_qi [ANTENNA_LANES];
+  logic               partial_valid;
+  flags_t             partial_flags;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      product_valid <= '0;
-    end else if (advance) begin
-      product_valid <= {product_valid[0], operand_valid};
+    if (advance) begin
+      for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
+        low_ii[lane] <= operand_w_i[lane] * $signed({1'b0, operand_y_i[lane][7:0]});
+        high_ii[lane] <= operand_w_i[lane] * $signed(operand_y_i[lane][15:8]);
+        low_qq[lane] <= operand_w_q[lane] * $signed({1'b0, operand_y_q[lane][7:0]});
+        high_qq[lane] <= operand_w_q[lane] * $signed(operand_y_q[lane][15:8]);
+        low_iq[lane] <= operand_w_i[lane] * $signed({1'b0, operand_y_q[lane][7:0]});
+        high_iq[lane] <= operand_w_i[lane] * $signed(operand_y_q[lane][15:8]);
+        low_qi[lane] <= operand_w_q[lane] * $signed({1'b0, operand_y_i[lane][7:0]});
+        high_qi[lane] <= operand_w_q[lane] * $signed(operand_y_i[lane][15:8]);
+      end
+      partial_flags <= operand_flags;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      product_first <= {product_first[0], operand_first};
-      product_last <= {product_last[0], operand_last};
-      product_attributes[0] <= operand_attributes;
-      product_attributes[1] <= product_attributes[0];
+    if (reset) begin
+      partial_valid <= 1'b0;
+    end else if (advance) begin
+      partial_valid <= operand_valid;
     end
   end
 
@@ -446,15 +397,15 @@ module combiner_stream
     lane_sum_i = '0;
     lane_sum_q = '0;
     for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-      lane_sum_i = lane_sum_i + 34'(product_ii[lane]) + 34'(product_qq[lane]);
-      lane_sum_q = lane_sum_q + 34'(product_iq[lane]) - 34'(product_qi[lane]);
+      lane_sum_i = lane_sum_i + (34'(high_ii[lane]) <<< 8) + 34'(low_ii[lane]) + (34'(high_qq[lane]) <<< 8)
+                 + 34'(low_qq[lane]);
+      lane_sum_q = lane_sum_q + (34'(high_iq[lane]) <<< 8) + 34'(low_iq[lane]) - (34'(high_qi[lane]) <<< 8)
+                 - 34'(low_qi[lane]);
     end
   end
 
   logic               sum_valid;
-  logic               sum_first;
-  logic               sum_last;
-  attributes_t        sum_attributes;
+  flags_t             sum_flags;
   logic signed [33:0] sum_i;
   logic signed [33:0] sum_q;
 
@@ -462,15 +413,13 @@ module combiner_stream
     if (reset) begin
       sum_valid <= 1'b0;
     end else if (advance) begin
-      sum_valid <= product_valid[1];
+      sum_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      sum_first <= product_first[1];
-      sum_last <= product_last[1];
-      sum_attributes <= product_attributes[1];
+      sum_flags <= partial_flags;
       sum_i <= lane_sum_i;
       sum_q <= lane_sum_q;
     end
@@ -478,7 +427,7 @@ module combiner_stream
 
   // ACCUMULATE
   logic               total_valid;
-  attributes_t        total_attributes;
+  flags_t             total_flags;
   logic signed [33:0] total_i;
   logic signed [33:0] total_q;
 
@@ -486,23 +435,39 @@ module combiner_stream
     if (reset) begin
       total_valid <= 1'b0;
     end else if (advance) begin
-      total_valid <= sum_valid && sum_last;
+      total_valid <= sum_valid && sum_flags.last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance && sum_valid) begin
-      total_attributes <= sum_attributes;
-      total_i <= (sum_first ? 34'sd0 : total_i) + sum_i;
-      total_q <= (sum_first ? 34'sd0 : total_q) + sum_q;
+      total_flags <= sum_flags;
+      total_i <= (sum_flags.first ? 34'sd0 : total_i) + sum_i;
+      total_q <= (sum_flags.first ? 34'sd0 : total_q) + sum_q;
     end
   end
 
   // OUTPUT SHIFT
+  // The shifted value is clipped to 18 bits, which leaves the rounded and
+  // saturated sample unchanged.
+  logic signed [46:0] wide_i;
+  logic signed [46:0] wide_q;
   logic               shifted_valid;
-  attributes_t        shifted_attributes;
-  logic signed [46:0] shifted_i;
-  logic signed [46:0] shifted_q;
+  flags_t             shifted_flags;
+  logic signed [17:0] shifted_i;
+  logic signed [17:0] shifted_q;
+
+  function automatic logic signed [17:0] clip(input logic signed [46:0] value);
+    if (value > 47'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -47'sd131072) begin
+      return -18'sd131072;
+    end
+    return value[17:0];
+  endfunction
+
+  assign wide_i = $signed({total_i, 13'd0}) >>> slot_shift[total_flags.slot];
+  assign wide_q = $signed({total_q, 13'd0}) >>> slot_shift[total_flags.slot];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -514,35 +479,44 @@ module combiner_stream
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      shifted_attributes <= total_attributes;
-      shifted_i <= $signed({total_i, 13'd0}) >>> total_attributes.shift;
-      shifted_q <= $signed({total_q, 13'd0}) >>> total_attributes.shift;
+      shifted_flags <= total_flags;
+      shifted_i <= clip(wide_i);
+      shifted_q <= clip(wide_q);
     end
   end
 
   // ROUND AND SATURATE
-  logic signed [47:0] rounded_i;
-  logic signed [47:0] rounded_q;
+  logic signed [17:0] rounded_i;
+  logic signed [17:0] rounded_q;
   logic [15:0]        result_i;
   logic [15:0]        result_q;
+  attributes_t        result_attributes;
 
-  assign rounded_i = (48'(shifted_i) + 48'sd1) >>> 1;
-  assign rounded_q = (48'(shifted_q) + 48'sd1) >>> 1;
+  assign rounded_i = (shifted_i >>> 1) + $signed({17'd0, shifted_i[0]});
+  assign rounded_q = (shifted_q >>> 1) + $signed({17'd0, shifted_q[0]});
 
   always_comb begin
     result_i = rounded_i[15:0];
-    if (rounded_i > 48'sd32767) begin
+    if (rounded_i > 18'sd32767) begin
       result_i = 16'h7FFF;
-    end else if (rounded_i < -48'sd32768) begin
+    end else if (rounded_i < -18'sd32768) begin
       result_i = 16'h8000;
     end
     result_q = rounded_q[15:0];
-    if (rounded_q > 48'sd32767) begin
+    if (rounded_q > 18'sd32767) begin
       result_q = 16'h7FFF;
-    end else if (rounded_q < -48'sd32768) begin
+    end else if (rounded_q < -18'sd32768) begin
       result_q = 16'h8000;
     end
   end
+
+  assign result_attributes.gain = slot_gain[shifted_flags.slot];
+  assign result_attributes.last_symbol = shifted_flags.last_symbol;
+  assign result_attributes.last_user = shifted_flags.last_user;
+  assign result_attributes.format = slot_format[shifted_flags.slot];
+  assign result_attributes.prb_count = slot_prb_count[shifted_flags.slot];
+  assign result_attributes.occ_length_4 = slot_occ_length_4[shifted_flags.slot];
+  assign result_attributes.occ_index = slot_occ_index[shifted_flags.slot];
 
   // SKID BUFFER
   logic        spare_valid;
@@ -554,6 +528,14 @@ module combiner_stream
 
   assign advance = ~spare_valid;
   assign result_valid = shifted_valid && advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_release <= 1'b0;
+    end else begin
+      slot_release <= result_valid && shifted_flags.prb_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -582,11 +564,11 @@ module combiner_stream
       if (!sample_valid || sample_ready) begin
         sample_i <= result_i;
         sample_q <= result_q;
-        sample_attributes <= shifted_attributes;
+        sample_attributes <= result_attributes;
       end else begin
         spare_i <= result_i;
         spare_q <= result_q;
-        spare_attributes <= shifted_attributes;
+        spare_attributes <= result_attributes;
       end
     end
   end
@@ -599,7 +581,7 @@ module combiner_stream
   assign sample_occ_length_4 = sample_attributes.occ_length_4;
   assign sample_occ_index = sample_attributes.occ_index;
 
-  assign busy = grid_read_valid | reading | (reserved != 3'd0) | operand_valid | (|product_valid) | sum_valid
+  assign busy = grid_read_valid | reading | (reserved != 3'd0) | operand_valid | partial_valid | sum_valid
               | total_valid | shifted_valid | sample_valid | spare_valid;
 
 endmodule

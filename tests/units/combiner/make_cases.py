@@ -168,6 +168,8 @@ def main():
     write_case("large", large, generator, "channel")
     boundary = [Descriptor(format=dsc.FORMAT_2, prb_count=16, symbol_count=2, hopping=1)]
     write_case("boundary", boundary, generator, "channel")
+    single = [Descriptor(format=dsc.FORMAT_2, prb_count=1, symbol_count=1) for _ in range(32)]
+    write_case("single", single, generator, "channel")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ sources=(
   "$root/rtl/bluebottle_pkg.sv"
   "$root/rtl/clock_gate.sv"
   "$root/rtl/reciprocal.sv"
+  "$root/rtl/combiner_engine.sv"
   "$root/rtl/combiner_multiplier.sv"
   "$root/rtl/combiner_weights.sv"
   "$root/rtl/combiner_stream.sv"
