@@ -51,7 +51,7 @@ module channel_estimator
   localparam int STEPS = 4 / ANTENNA_LANES;
   localparam int EVEN_PLACES = ANTENNA_LANES;      // RE buffer, with two odd places
   localparam int FORMAT2_PLACES = 2 * ANTENNA_LANES;
-  localparam int QUEUE_DEPTH = 4 + ANTENNA_LANES;
+  localparam int QUEUE_DEPTH = 2 + 2 * ANTENNA_LANES;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   // CLOCK GATE
@@ -608,9 +608,9 @@ module channel_estimator
   end
 
   // GROUP STAGE
-  logic        share_valid;
-  logic [2:0]  share_index;
-  logic [15:0] share;
+  logic        word_valid;
+  logic        word_index;
+  logic [63:0] word_data;
   logic        group_power_end;
 
   channel_estimator_group #(
@@ -629,9 +629,9 @@ module channel_estimator
     .group_parity (lane_group_parity),
     .group_i      (lane_group_i),
     .group_q      (lane_group_q),
-    .share_valid  (share_valid),
-    .share_index  (share_index),
-    .share        (share),
+    .word_valid   (word_valid),
+    .word_index   (word_index),
+    .word_data    (word_data),
     .term_valid   (term_valid),
     .term_antenna (term_antenna),
     .term_parity  (term_parity),
@@ -679,24 +679,6 @@ module channel_estimator
       record_memory[record_write_pointer].user_last <= issue_prb_last && issue_symbol_last;
     end
   end
-
-  // WORD ASSEMBLY
-  // Shares come antenna by antenna, I before Q, so a word is complete with
-  // every fourth share.
-  logic        word_valid;
-  logic        word_index;
-  logic [63:0] word_data;
-  logic [47:0] word_held;
-
-  // Shares of a group come in eight consecutive cycles, so the holding
-  // register shifts every cycle without an enable.
-  always_ff @(posedge gated_clk) begin
-    word_held <= {share, word_held[47:16]};
-  end
-
-  assign word_valid = share_valid && share_index[1:0] == 2'd3;
-  assign word_index = share_index[2];
-  assign word_data = {share, word_held};
 
   assign record_pop = word_valid && word_index;
 

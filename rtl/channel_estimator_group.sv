@@ -1,4 +1,4 @@
-// Shared group stage: rounded estimate shares and group-sum power, one value a cycle.
+// Shared group stage: estimate words from the rounded shares and group-sum power, one value a cycle.
 module channel_estimator_group #(
   parameter int ANTENNA_LANES = 2
 ) (
@@ -18,10 +18,10 @@ module channel_estimator_group #(
   input  logic [ANTENNA_LANES-1:0][21:0]     group_i,
   input  logic [ANTENNA_LANES-1:0][21:0]     group_q,
 
-  // ESTIMATE SHARES
-  output logic                               share_valid,
-  output logic [2:0]                         share_index,   // antenna, then Q over I
-  output logic [15:0]                        share,
+  // ESTIMATE WORDS
+  output logic                               word_valid,
+  output logic                               word_index,    // antennas 2 and 3
+  output logic [63:0]                        word_data,
 
   // GROUP POWER
   output logic                               term_valid,    // |group sum|^2 of I or Q
@@ -56,6 +56,40 @@ module channel_estimator_group #(
     if (sum_valid[0] && sum_step[0] == 2'd0) begin
       held_odd <= sum_odd[0];
     end
+  end
+
+  // WORDS OF 4-RE GROUPS
+  // Their shares need no division, so a word leaves as soon as both of its
+  // antennas are held. This keeps their words in the writer queue for as
+  // short a time as possible.
+  logic early_valid;
+  logic early_index;
+  logic early_next;
+  logic early_next_index;
+
+  always_comb begin
+    early_next = 1'b0;
+    early_next_index = 1'b0;
+    for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
+      logic [1:0] sum_antenna;
+      sum_antenna = 2'(sum_step[lane] * 2'(ANTENNA_LANES) + 2'(lane));
+      if (sum_valid[lane] && !sum_odd[lane] && sum_antenna[0]) begin
+        early_next = 1'b1;
+        early_next_index = sum_antenna[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= early_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_index <= early_next_index;
   end
 
   // SEQUENCE
@@ -166,14 +200,28 @@ module channel_estimator_group #(
     third <= {part_high, 8'b0} + 36'(part_low);
   end
 
-  // SHARE OUT
-  // Shares of groups of 4 REs leave straight from the select stage, which
-  // shortens the time their words hold places in the writer queue. Groups
-  // of either size are far enough apart that the two never meet. floor(u / 3)
-  // is at most 65535, so subtracting 2^15 flips its top bit.
-  assign share_valid = third_valid || (select_valid && !select_odd);
-  assign share_index = third_valid ? third_index : select_index;
-  assign share = third_valid ? {~third[34], third[33:19]} : select_sum[15:0];
+  // WORDS OF 12-RE GROUPS
+  // Shares leave the division antenna by antenna, I before Q, so a word is
+  // complete with every fourth one. They come in eight consecutive cycles,
+  // so the holding register shifts every cycle without an enable. floor(u /
+  // 3) is at most 65535, so subtracting 2^15 flips its top bit.
+  logic [15:0] share;
+  logic [47:0] share_held;
+
+  assign share = {~third[34], third[33:19]};
+
+  always_ff @(posedge clk) begin
+    share_held <= {share, share_held[47:16]};
+  end
+
+  // WORD OUT
+  // Groups of the two sizes are far enough apart that their words never
+  // meet.
+  assign word_valid = early_valid || (third_valid && third_index[1:0] == 2'd3);
+  assign word_index = early_valid ? early_index : third_index[2];
+  assign word_data = early_valid ? {held_sum[{early_index, 1'b1}][1][15:0], held_sum[{early_index, 1'b1}][0][15:0],
+                                    held_sum[{early_index, 1'b0}][1][15:0], held_sum[{early_index, 1'b0}][0][15:0]}
+                                 : {share, share_held};
 
   // GROUP SQUARES
   logic               square_valid;
