@@ -65,8 +65,20 @@ module combiner
     SETUP_READY
   } setup_state_t;
 
+  // Descriptor fields that the walker uses
+  typedef struct packed {
+    logic [9:0] grid_base;
+    logic       additional_dmrs;
+    logic [1:0] occ_index;
+    logic       occ_length_4;
+    logic       hopping;
+    logic [3:0] symbol_count;
+    logic [4:0] prb_count;
+    logic [1:0] format;
+  } user_fields_t;
+
   // DMRS symbols of formats 3 and 4, from the allocation's first symbol
-  function automatic logic [13:0] dmrs_mask(input descriptor_word0_t word);
+  function automatic logic [13:0] dmrs_mask(input user_fields_t word);
     logic [13:0] mask;
     mask = '0;
     if (word.format != FORMAT_2) begin
@@ -101,10 +113,11 @@ module combiner
 
   // HANDOFF AND CONTEXT
   setup_state_t      setup_state;
-  descriptor_word0_t setup_word;
+  user_fields_t      setup_word;
   logic [6:0]        setup_estimate_base;
-  logic [3:0][31:0]  setup_noise;
   logic              handoff_accept;
+  logic              noise_taken;
+  logic [2:0]        noise_issued;
 
   // Contexts queue up so that the next users' intake and weights run while the
   // demapper still holds an earlier context.
@@ -115,7 +128,9 @@ module combiner
   logic [1:0]  context_write;
   logic        context_transfer;
 
-  assign handoff_ready = !reset && setup_state == SETUP_IDLE && context_count != 2'(CONTEXTS);
+  // The handoff is held until its fourth noise value enters the reciprocal,
+  // so the noise values are read from the port and never stored.
+  assign handoff_ready = !reset && setup_state == SETUP_NOISE && noise_issued == 3'd3 && noise_taken;
   assign handoff_accept = handoff_valid && handoff_ready;
   assign context_valid = context_count != 2'd0;
   assign context_transfer = context_valid && context_ready;
@@ -148,22 +163,15 @@ module combiner
 
   always_ff @(posedge gated_clk) begin
     if (handoff_accept) begin
-      setup_word <= handoff_descriptor.word0;
+      setup_word.grid_base <= handoff_descriptor.word0.grid_base;
+      setup_word.additional_dmrs <= handoff_descriptor.word0.additional_dmrs;
+      setup_word.occ_index <= handoff_descriptor.word0.occ_index;
+      setup_word.occ_length_4 <= handoff_descriptor.word0.occ_length_4;
+      setup_word.hopping <= handoff_descriptor.word0.hopping;
+      setup_word.symbol_count <= handoff_descriptor.word0.symbol_count;
+      setup_word.prb_count <= handoff_descriptor.word0.prb_count;
+      setup_word.format <= handoff_descriptor.word0.format;
       setup_estimate_base <= handoff_estimate_base;
-    end
-  end
-
-  // A noise of zero is taken as one LSB. The values then shift down as the
-  // reciprocal takes them, which keeps a multiplexer off its input path.
-  logic noise_taken;
-
-  always_ff @(posedge gated_clk) begin
-    if (handoff_accept) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        setup_noise[antenna] <= handoff_noise[antenna] == 32'd0 ? 32'd1 : handoff_noise[antenna];
-      end
-    end else if (noise_taken) begin
-      setup_noise <= {32'd0, setup_noise[3:1]};
     end
   end
 
@@ -174,16 +182,18 @@ module combiner
   logic             noise_result_valid;
   logic [15:0]      noise_result_mantissa;
   logic [5:0]       noise_result_exponent;
-  logic [2:0]       noise_issued;
+  logic [31:0]      noise_selected;
   logic [1:0]       noise_collected;
-  logic [3:0][15:0] setup_mantissa;
+  logic [3:0][15:0] setup_mantissa;           // reciprocals, then ratios in place
+  logic [3:0][15:0] ratio_value;
   logic [3:0][5:0]  setup_exponent;
   logic [5:0]       setup_common;
-  logic [3:0][15:0] setup_ratio;
   logic             walker_take;
 
   assign noise_valid = setup_state == SETUP_NOISE && !noise_issued[2];
-  assign noise_value = setup_noise[0];
+  // A noise of zero is taken as one LSB
+  assign noise_selected = handoff_noise[noise_issued[1:0]];
+  assign noise_value = {noise_selected[31:1], noise_selected[0] | ~|noise_selected};
   assign noise_taken = noise_valid && noise_ready;
 
   always_ff @(posedge gated_clk) begin
@@ -194,7 +204,7 @@ module combiner
     end else begin
       case (setup_state)
         SETUP_IDLE: begin
-          if (handoff_accept) begin
+          if (handoff_valid && context_count != 2'(CONTEXTS)) begin
             setup_state <= SETUP_NOISE;
           end
           noise_issued <= '0;
@@ -240,6 +250,9 @@ module combiner
       setup_mantissa[noise_collected] <= noise_result_mantissa;
       setup_exponent[noise_collected] <= noise_result_exponent;
     end
+    if (setup_state == SETUP_RATIO) begin
+      setup_mantissa <= ratio_value;
+    end
     if (setup_state == SETUP_COMMON) begin
       setup_common <= common_low < common_high ? common_low : common_high;
     end
@@ -255,20 +268,18 @@ module combiner
     assign distance = setup_exponent[antenna] - setup_common;
     assign ratio_scaled = {setup_mantissa[antenna], 1'b0} >> ratio_shift;
     assign ratio_rounded = ratio_scaled + 17'd1;
+    assign ratio_value[antenna] = ratio_rounded[16:1];
 
     always_ff @(posedge gated_clk) begin
       if (setup_state == SETUP_SHIFT) begin
         ratio_shift <= distance > 6'd17 ? 5'd17 : distance[4:0];
-      end
-      if (setup_state == SETUP_RATIO) begin
-        setup_ratio[antenna] <= ratio_rounded[16:1];
       end
     end
   end
 
   // WALKER
   logic              walker_valid;
-  descriptor_word0_t walker_word;
+  user_fields_t      walker_word;
   logic [6:0]        walker_estimate_base;
   logic [3:0][15:0]  walker_ratio;
   logic [5:0]        walker_common;
@@ -288,7 +299,7 @@ module combiner
     if (walker_take) begin
       walker_word <= setup_word;
       walker_estimate_base <= setup_estimate_base;
-      walker_ratio <= setup_ratio;
+      walker_ratio <= setup_mantissa;
       walker_common <= setup_common;
       walker_dmrs <= dmrs_mask(setup_word);
       walker_half <= setup_word.hopping ? setup_word.symbol_count >> 1 : setup_word.symbol_count;
