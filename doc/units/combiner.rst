@@ -26,20 +26,21 @@ Structure
 
 The unit has three parts, all on one gated clock.
 
-* Intake (``combiner.sv``). It accepts a handoff, queues the context record,
-  and turns the four noise values into reciprocals. A walker then issues one
-  weight job per data PRB-symbol into one of four weight slots.
-* Weight engine (``combiner_weights.sv``). It reads the PRB's two estimate
-  words, computes ``D``, its reciprocal and the four weights, and writes them
-  with the gain and output shift into the job's slot. The reciprocal unit
-  (``reciprocal.sv``) is shared between noise values and denominators. The
-  engine has four multipliers, two of which serve both of its phases.
+* Intake (``combiner.sv``). It turns the four noise values of a handoff into
+  reciprocals, queues the context record and forms the ratios. A walker then
+  issues one weight job per data PRB-symbol.
+* Weight engines (``combiner_weights.sv``, ``combiner_engine.sv``). There is
+  one engine per weight slot, ``ANTENNA_LANES + 1`` in all. An engine runs one
+  job at a time on a single 17x17 multiplier: it reads the PRB's estimate
+  words, computes ``D``, has the shared reciprocal (``reciprocal.sv``) invert
+  it, and writes the four weights, the gain and the output shift into its own
+  slot. Noise values and denominators share the reciprocal.
 * Stream (``combiner_stream.sv``). It reads the grid pairs of the oldest ready
-  slot, queues the data REs, and combines ``ANTENNA_LANES`` antennas a cycle
-  through four 16x16 multipliers per lane.
+  slot, queues the data REs and combines ``ANTENNA_LANES`` antennas a cycle.
 
-Every multiply is split into two partial products over two register stages
-(``combiner_multiplier.sv``), and the accumulate has a stage of its own.
+Every 16x16 product is split into two partial products over two register
+stages. The second stage adds all partial products of the lanes, so the lane
+sum has no stage of its own, and the accumulate has its own stage.
 
 Ports
 -----
@@ -66,8 +67,8 @@ Ports
    * - ``handoff_valid``, ``handoff_ready``
      - in, out
      - 1
-     - one user; ready is low in reset, while the previous user is still in
-       intake, and while three contexts wait for the demapper
+     - one user; ready is high only in the cycle in which the fourth noise
+       value enters the reciprocal, and never in reset
    * - ``handoff_user``, ``handoff_descriptor``
      - in
      - 7, 128
@@ -141,7 +142,7 @@ PRB. Formats 3 and 4 skip the DMRS symbols of the specification's table.
 Hence a format 2 PRB gives 8 samples and a format 3 or 4 PRB gives 12.
 
 The weights of a PRB are computed again for every data symbol rather than
-once per PRB-hop, so no more than four weight sets are ever stored. Because
+once per PRB-hop, so only one weight set per slot is ever stored. Because
 the inputs are the same, every symbol of a hop gets the same weights and gain.
 
 The pair of PRB ``p`` in allocation symbol ``s`` starts at
@@ -166,9 +167,12 @@ of the leading one, the mantissa ``m = floor(x / 2^(k-15))`` has 16 bits and
 
 * ``q = floor((2^31 - 1) / m)``, which lies in ``[2^15, 2^16)``,
 
-so ``1 / x`` is close to ``q 2^-(k+16)``. The unit normalizes in two stages
-and then runs a restoring division, one quotient bit a stage. Its latency is
-18 cycles and it takes one value a cycle.
+so ``1 / x`` is close to ``q 2^-(k+16)``. The unit normalizes in two
+pipeline stages and then runs a restoring division of radix 8, three quotient
+bits a cycle against the seven multiples of ``m``. The first quotient bit is
+always one, so five steps give the other 15. A value takes 8 cycles from entry
+to result, and a new value can enter every 5 cycles. Denominators enter in job
+order and ahead of noise values.
 
 Per user
 ~~~~~~~~
@@ -245,62 +249,87 @@ Special cases
 Timing
 ------
 
-Weight jobs are issued on the first cycle of an eight-cycle frame, so at most
-one job every eight cycles. The engine has a fixed schedule, counted from the
-issue cycle:
+Engine ``e`` issues jobs, reads the estimate SRAM and starts writing its slot
+only on cycles of phase ``e`` of a free-running count of three, so the
+engines never meet on the estimate port or the slot write port. A job runs in
+two passes on the engine's multiplier, counted from the cycle of the pass's
+first read:
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Step
-   * - 1, 2
-     - estimate reads of words 0 and 1
-   * - 4
-     - normalization ``n``
-   * - 5 to 14
-     - ``H'``, squares, ``p_a r_a`` and the sum, one antenna a cycle
-   * - 15, 16
-     - ``D``
-   * - 17
-     - gain, and ``D`` enters the reciprocal
-   * - 35
-     - reciprocal result and output shift
-   * - 37, 39
-     - estimate words read again
-   * - 42 to 50
-     - ``z_a`` and ``W_a``, one antenna a cycle
-   * - 48 to 51
-     - weights written into the slot, which is then ready
+   * - 0, 3
+     - first pass: estimate words 0 and 1 read, normalization ``n`` on cycle 5
+   * - 6 to 15
+     - one antenna read every three cycles, ``H'`` in the cycle its data arrives
+   * - 9 to 23
+     - squares on ``9 + 3a`` and ``10 + 3a``, term ``p_a r_a`` on ``14 + 3a``
+   * - 26 to 29
+     - ``T`` complete, ``D`` in two steps, gain, reciprocal request
+   * - 0 to 9
+     - second pass, once the reciprocal result is in, the slot is free and the
+       phase is the engine's: one antenna read every three cycles, factor
+       ``r_a q_d`` on ``3a``
+   * - 4 to 17
+     - weights ``W_I`` and ``W_Q`` on ``4 + 3a`` and ``5 + 3a``, written on
+       ``8 + 3a``
 
-The second reads fall on frame cycles 5 and 7 and the first ones on 1 and 2,
-so jobs never meet on the estimate port. The squares and the factor
-``r_a q_d`` share one multiplier, and the term ``p_a r_a`` and the I weight
-share another. The factor step waits four cycles after the reciprocal so that
-each shared multiplier is used by its two steps on disjoint frame cycles.
-Noise values enter the reciprocal on any cycle on which no denominator does.
+A job takes about 58 cycles on its engine when the reciprocal is free, which
+is a PRB-symbol every 29 cycles with two engines and every 20 with three.
+Each engine keeps its own copy of the user's ratios, so the walker can take
+the next user as soon as it has issued the last job.
 
-The reader copies a slot's pair base and format when it requests the PRB's
-first pair, and the multiply-accumulate copies the weights, gain and flags
-when the PRB's first RE enters it. The slot is released at that moment, one
-PRB earlier than if it were held to the PRB's end. With four slots this hides
-the 52 cycles from issue to a ready slot behind the PRBs already queued, so
-PRB boundaries cost nothing at either lane count. Back-to-back one-PRB users
-take about 29 cycles each, set by the intake and its four noise reciprocals,
-which overlaps the previous user's stream.
+The stream reads the weights, shift and gain from the slot itself. A slot is
+written when its engine starts the second pass and released when the PRB's
+last sample leaves the output shift, so every stage of the pipeline can still
+read it. The engine's first pass and reciprocal do not need the slot, so they
+run ahead while the slot holds the previous PRB, and only the 18 cycles of
+the second pass must fit between the release and the PRB's turn.
 
-The context queue holds three records, so a handoff is accepted while two
-earlier contexts still wait for the demapper. The user's intake and first
-weights are then done by the time its context is taken. In the top-level
-workload run at L = 1 this raised the sustained rate from 103.7 to 113.9
-(31,340 to 28,528 cycles), most of it on the slot of 128 one-PRB users
-(6,977 to 5,634 cycles).
+The RE queue holds three REs at ``L = 1`` and four at ``L = 2``. A pair is
+requested only when the queue has room for its data REs, counting those
+already requested, because responses cannot be refused. Three REs cover the
+four cycles from a request to queued data at one RE every four cycles. The
+pipeline stalls as a whole on a registered ``advance``, which is low while a
+two-entry skid buffer at the output holds a sample, so ``sample_ready`` reaches
+only the buffer. Each stage carries a few flags (first and last group, slot,
+end of symbol, user and PRB) rather than the sample's attributes.
 
-The RE queue holds four REs. A pair is requested only when the queue has room
-for its data REs, counting those already requested, because responses cannot
-be refused. The multiply-accumulate pipeline stalls as a whole on a registered
-``advance``, which is low while a two-entry skid buffer at the output holds a
-sample, so ``sample_ready`` reaches only the buffer.
+The handoff is held until its fourth noise value has entered the reciprocal,
+so the noise values are read from the port and never stored. The context
+record is queued when the handoff is accepted, and the queue holds three
+records, so the next users' intake and weights run while the demapper still
+holds an earlier context. The first grid read of a user waits until that
+user's context has been accepted.
+
+.. list-table:: Per-user timing for the slot schedule model (unit bench, seed 0)
+   :header-rows: 1
+
+   * - Figure
+     - L = 1
+     - L = 2
+   * - handoff valid to its transfer (four noise values into the reciprocal)
+     - 16
+     - 16
+   * - handoff transfer to first sample
+     - 91
+     - 91
+   * - spacing of back-to-back one-PRB, one-symbol format 2 users
+     - 32
+     - 32
+   * - PRB-symbols of one user, format 2, shortest spacing
+     - 32 (samples)
+     - 20 (engines)
+
+At ``L = 1`` the samples of a one-PRB user take 32 cycles and set the spacing,
+while the reciprocal needs 25 of them (four noise values and one denominator).
+At ``L = 2`` the same 25 cycles and the intake bound the spacing, where the
+previous design reached 29. A format 2 user of several PRBs at ``L = 2`` runs
+at the three engines' 20 cycles per PRB-symbol instead of the lanes' 16, so its
+samples come about 25% slower. Formats 3 and 4 (24 cycles a PRB at ``L = 2``)
+keep the lane rate.
 
 Clock gating
 ------------
@@ -318,7 +347,7 @@ and release against vectors that ``make_cases.py`` writes from the model.
 ``run.sh`` runs every case at both lane counts with seed 0 (no back-pressure)
 and seeds 1 and 2 (random ready on the grid, sample and context ports).
 
-.. list-table:: Cycles from the first handoff to the last sample, seed 0
+.. list-table:: Cycles from the first handoff transfer to the last sample, seed 0
    :header-rows: 1
 
    * - Case
@@ -329,81 +358,92 @@ and seeds 1 and 2 (random ready on the grid, sample and context ports).
    * - ``mixed``
      - 14
      - 1,376
-     - 2,845
-     - 5,597
+     - 2,971
+     - 5,591
    * - ``extreme``
      - 7
      - 544
-     - 1,181
-     - 2,269
+     - 1,196
+     - 2,263
    * - ``small``
      - 48
      - 512
-     - 1,381
-     - 2,141
+     - 1,648
+     - 2,135
    * - ``large``
      - 3
      - 1,228
      - 2,549
-     - 5,005
+     - 4,999
    * - ``boundary``
      - 1
      - 256
-     - 605
-     - 1,117
+     - 689
+     - 1,111
+   * - ``single``
+     - 32
+     - 256
+     - 1,109
+     - 1,111
 
 At the lane rate the samples alone take ``4 / L`` cycles each. The
-``boundary`` case, one format 2 user of 16 PRBs and two symbols, takes 512
-cycles for its samples at L = 2 after the 93 cycles from the handoff to the
-first sample, the same latency as at L = 1, so no PRB boundary stalls the
-stream. The ``small`` case of one-PRB format 2 users is bounded by the
-per-user intake rather than the lanes, and still stays below the 1,536
-cycles that its REs (DMRS included) are allowed at L = 2.
+``boundary`` case, one format 2 user of 16 PRBs and two symbols, takes 1,020
+cycles for its samples at L = 1 after the 91 cycles from the handoff transfer
+to the first sample, so no PRB boundary stalls the stream. The ``single`` case
+of 32 one-PRB, one-symbol format 2 users shows the same 91 cycles and then one
+user every 32 cycles at L = 1. At L = 2 both cases are bound by the engines
+and the intake, as the timing section says.
 
 Each case also runs with a reset of four cycles in mid-traffic (cycle 300),
 after which the bench checks that no port is active during the reset and
 then expects the whole case again. A corrupted expected sample, a corrupted
 end flag and a ``handoff_ready`` that ignores reset were each seen to fail
-the bench.
+the bench, and so was a corrupted sample of the ``single`` case.
 
 Size and timing
 ---------------
 
-A quick synthesis estimate (generic mapping onto the RVT cells, flip-flops
-with enables expanded into multiplexers) gives:
+We measure the unit alone with the flow's synthesis (registers kept, as the
+flow runs it) on a 1.0 ns clock, and with a quick generic mapping onto the RVT
+slow cells that expands enabled flip-flops into multiplexers. Cells and
+flip-flops:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``ANTENNA_LANES``
-     - Cells
-     - Flip-flops
-     - Area (um2)
-   * - 2
-     - 39,608
-     - 5,970
-     - 4,955
-   * - 1
-     - 33,636
-     - 5,584
-     - 4,297
+   * - Commit
+     - Change
+     - Synthesis, L = 1
+     - Synthesis, L = 2
+     - Quick mapping, L = 1
+   * - ``c59a6e0``
+     - four weight slots, pipelined reciprocal, four engine multipliers
+     - 24,576 (5,751)
+     - 27,831 (6,139)
+     - 33,643 (5,584)
+   * - ``46acda3``
+     - one sequential engine per slot, iterative reciprocal, weights read in
+       place, flags through the pipeline, lane sum in the multiply
+     - 19,009 (3,435)
+     - 25,546 (4,459)
+     - 26,040 (3,428)
+   * - ``cf84eca``
+     - noise read from the held handoff, ratios formed in place, only the
+       walker's descriptor fields kept
+     - 18,530 (3,243)
+     - 25,349 (4,267)
+     - 25,898 (3,236)
 
-This is far above the 8,000 cells planned at L = 2. A 16x16 multiplier maps
-to about 1,370 cells here, so the eight lane multipliers alone take about
-11,000. The weight slots, the RE queue and the reciprocal pipeline hold most
-of the flip-flops. Clock gating of the enabled register banks in synthesis
-removes most of the enable multiplexers, which this estimate counts.
+Synthesis meets the 1.0 ns clock at every step (1 to 7 ps to spare by its
+estimate). The quick mapping gave 39,608 cells (5,970 flip-flops) at L = 2
+before these changes.
 
-At L = 2 the stream takes about 22,200 cells (2,775 flip-flops), the weight
-engine with its reciprocal about 13,500 (2,273 flip-flops, of which the
-reciprocal holds 833), and the intake with its context queue the rest.
-
-We also placed that netlist at the slow corner with RVT cells only, without a
-clock tree, and let the placer's repair size and buffer it. The worst
-endpoints then arrive between 1.26 and 1.34 ns: the first stage of the
-multipliers (a 16x8
-product with its carry-propagate add), the lane sum, the SNR accumulate and
-the denominator add, and the load enables of the current-PRB and output
-registers, whose buffer chains the quick repair builds poorly. No stage holds
-more than one adder or one half multiply, so closing 1.0 GHz rests on the
-real synthesis and the LVT and SLVT cells, which this estimate does not use.
+A flip-flop costs about three cells in the flow's synthesis (the flop, an
+inverter on its inverted output and, with an enable, a multiplexer), so the
+remaining size follows the register count. At L = 1 the four lane multipliers
+take about 3,000 cells, each engine about 2,900 (431 flip-flops, 900 of them in
+the multiplier), the reciprocal 1,100 and the context queue of three
+descriptors about 1,000. The plan's 8,000 cells are not reached. The largest
+remaining items are the two engines' duplicated denominator logic (a 50-bit
+shift and two 51-bit adds each), the context queue and the enable
+multiplexers of the slot and queue registers.
