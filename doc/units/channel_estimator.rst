@@ -29,10 +29,12 @@ All parts run on the unit's gated clock.
   antennas for two users.
 * Group stage (``channel_estimator_group.sv``). One stage serves all lanes.
   At the end of every PRB-symbol group it holds the four antennas' shares and
-  scaled sums, finishes the shares that need a division by 3, and squares the
-  scaled sums. Each square goes back to its lane's residual.
-* Estimate writer. It queues the assembled words (six) and writes them into
-  ``u_estimate_ram`` whenever the combiner is not reading.
+  scaled sums, and squares the scaled sums, one value a cycle. Each square
+  goes back to its lane's residual. A word of a 4-RE group leaves as soon as
+  both of its antennas are held. The shares of a 12-RE group go through the
+  division by 3 one at a time and are assembled into words there.
+* Estimate writer. It queues the words (2 + 2 L of them) and writes them
+  into ``u_estimate_ram`` whenever the combiner is not reading.
 * Noise dividers (``channel_estimator_noise.sv``). Four serial dividers, one
   per antenna, load a user's residual and take 17 cycles, two quotient bits
   a cycle.
@@ -304,7 +306,7 @@ off, so it never sees a word that is still being summed.
 Flow control
 ------------
 
-* The last RE of a PRB-symbol may issue only when the writer queue (6
+* The last RE of a PRB-symbol may issue only when the writer queue (2 + 2 L
   words) can take the group's two words, counted from that RE's issue until
   each word is written. The check is made at the last RE's first step, so an
   RE is never split across a stall.
@@ -388,7 +390,7 @@ noise are compared too. Each run ends with the per-user timing line.
    * - ``mixed``, ``mixed_second``
      - 13, 15
      - every format, hopping and additional DMRS, three signal levels
-     - 1,331 / 2,529 and 1,455 / 2,735
+     - 1,331 / 2,529 and 1,441 / 2,735
    * - ``small``
      - 80
      - one-PRB format 2 users, one or two symbols
@@ -396,7 +398,7 @@ noise are compared too. Each run ends with the per-user timing line.
    * - ``large``
      - 6
      - format 3 with M = 16 and four DMRS symbols, then small users
-     - 1,725 / 3,344
+     - 1,717 / 3,344
    * - ``extreme``
      - 10
      - full-scale received values and references, saturating shares and noise
@@ -503,6 +505,19 @@ Each step below includes the ones above it.
      - 4,436
      - 17,778
      - 3,828
+   * - shares of 4-RE groups straight from the select stage, queue of 4 + L
+     - ``3eed0e1``
+     - 22,530
+     - 4,391
+     - 17,216
+     - 3,710
+   * - words of 4-RE groups as soon as both antennas are held, queue of
+       2 + 2 L
+     - ``a173b5b``
+     - 22,189
+     - 4,393
+     - 16,910
+     - 3,636
 
 Synthesized alone at the last step, the parts come to these counts. Their
 sum is larger than the whole unit because nothing is optimized across their
@@ -517,15 +532,15 @@ ports.
      - Cells, L = 1
      - Registers, L = 1
    * - front end, RE buffer, writer queue and records
-     - 6,639
-     - 1,737
-     - 6,168
-     - 1,608
+     - 6,621
+     - 1,689
+     - 5,637
+     - 1,411
    * - group stage
-     - 2,545
-     - 600
-     - 2,554
-     - 600
+     - 2,542
+     - 605
+     - 2,541
+     - 605
    * - one noise divider
      - 374
      - 53
@@ -540,11 +555,11 @@ ports.
 The plan allowed 9,000 cells at L = 2. The lanes are now more than half of
 the unit. What remains of the other parts is mostly storage that the rate
 needs: 512 bits of RE buffer at L = 2 (384 at L = 1) and 438 of writer
-queue that keep format 2 at full rate, three copies of the 128-bit
+queue at L = 2 (292 at L = 1) that keep format 2 at full rate, three copies of the 128-bit
 descriptor for the job, tail and handoff stages, the group stage's 320 bits
 of held shares and scaled sums, two users' residuals, and four dividers fast
-enough for a one-PRB user every 18 cycles. A writer queue of five words lost
-57 cycles in the ``mixed_second`` case at L = 2 and 14 at L = 1. With three
+enough for a one-PRB user every 18 cycles. A writer queue of five words at
+L = 2 lost 34 cycles in the ``mixed_second`` case. With three
 RE places at L = 2 the next pair of a format 3 or 4 user could only be
 requested once the current pair's first RE has issued, which leaves a gap in
 every pair.
