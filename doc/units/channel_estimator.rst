@@ -355,8 +355,7 @@ those of a one-PRB format 2 user with one DMRS symbol, the smallest user.
      - 18
      - 23
 
-From the last RE issued to the handoff this is 35 cycles at L = 2 and 30 at
-L = 1. A run of one-PRB format 2 users with one symbol is limited by the
+A run of one-PRB format 2 users with one symbol is limited by the
 noise dividers to one user every 18 cycles at L = 2, against 24 cycles of
 combining for the 12 REs of such a user. At L = 1 issue sets the pace at 23
 cycles against 48. The latencies overlap with the next user's issue. Before
