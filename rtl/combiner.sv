@@ -283,7 +283,6 @@ module combiner
   logic [6:0]        walker_estimate_base;
   logic [3:0][15:0]  walker_ratio;
   logic [5:0]        walker_common;
-  logic [13:0]       walker_dmrs;
   logic [3:0]        walker_half;
   logic [6:0]        walker_six_prb;
   logic [6:0]        walker_release_words;
@@ -301,10 +300,7 @@ module combiner
       walker_estimate_base <= setup_estimate_base;
       walker_ratio <= setup_mantissa;
       walker_common <= setup_common;
-      walker_dmrs <= dmrs_mask(setup_word);
-      walker_half <= setup_word.hopping ? setup_word.symbol_count >> 1 : setup_word.symbol_count;
       walker_six_prb <= 7'(setup_word.prb_count) * 7'd6;
-      walker_release_words <= setup_word.hopping ? {setup_word.prb_count, 2'b00} : {1'b0, setup_word.prb_count, 1'b0};
     end
   end
 
@@ -322,7 +318,9 @@ module combiner
   logic [5:0] walker_estimate_index;
   logic [6:0] job_estimate_address;
 
-  assign walker_dmrs_symbol = walker_dmrs[walker_symbol];
+  assign walker_half = walker_word.hopping ? walker_word.symbol_count >> 1 : walker_word.symbol_count;
+  assign walker_release_words = walker_word.hopping ? {walker_word.prb_count, 2'b00} : {1'b0, walker_word.prb_count, 1'b0};
+  assign walker_dmrs_symbol = dmrs_mask(walker_word)[walker_symbol];
   assign walker_hop = walker_word.hopping && walker_symbol >= walker_half;
   assign walker_last_prb = walker_prb == walker_word.prb_count - 5'd1;
   assign walker_last_symbol = walker_symbol == walker_word.symbol_count - 4'd1;

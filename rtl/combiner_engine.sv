@@ -338,15 +338,16 @@ module combiner_engine #(
   assign wide_rounded = 51'(wide) + 51'h20001;
   assign gain_rounded = 51'(wide) + 51'd2048;
 
+  // The square and power registers load on every cycle, and the schedule
+  // reads them only on the cycles where they hold the right antenna.
+  always_ff @(posedge clk) begin
+    square <= product[29:0];
+    power <= 16'((31'(power_sum) + 31'd8192) >> 14);
+  end
+
   always_ff @(posedge clk) begin
     if (first_pass) begin
       case (time_first)
-        5'd12, 5'd15, 5'd18, 5'd21: begin
-          square <= product[29:0];
-        end
-        5'd13, 5'd16, 5'd19, 5'd22: begin
-          power <= 16'((31'(power_sum) + 31'd8192) >> 14);
-        end
         5'd17: begin
           wide <= 50'(product[31:0]);
         end
@@ -392,13 +393,14 @@ module combiner_engine #(
   assign weighted_rounded = product[31:0] + 32'sd16384;
 
   always_ff @(posedge clk) begin
+    weight_i_held <= weighted_rounded[30:15];
+  end
+
+  always_ff @(posedge clk) begin
     if (second_pass) begin
       case (time_second)
         5'd3, 5'd6, 5'd9, 5'd12: begin
           factor <= factor_rounded[31:16];
-        end
-        5'd7, 5'd10, 5'd13, 5'd16: begin
-          weight_i_held <= weighted_rounded[30:15];
         end
         default: begin
         end

@@ -58,6 +58,8 @@ module combiner_stream
 
   // Three REs cover the grid latency at one RE every four cycles
   localparam int DEPTH = ANTENNA_LANES == 1 ? 3 : 4;
+  // Samples in the pipeline and the output queue at the full rate
+  localparam int OUTPUTS = ANTENNA_LANES == 1 ? 3 : 6;
   localparam int GROUPS = 4 / ANTENNA_LANES;
 
   // Per-RE flags that travel with the pipeline; the rest stays in the slot
@@ -292,15 +294,16 @@ module combiner_stream
   // ANTENNA GROUPS
   // The multiply-accumulate reads the weights from the slot itself. The slot
   // is released once the PRB's last sample leaves the output shift, so every
-  // later stage can still read its shift and gain there.
-  logic       advance;
+  // later stage can still read its shift and gain there. The pipeline never
+  // stalls: an RE starts only with a free place in the output queue.
+  logic [2:0] credit;
   logic [1:0] group;
   logic [1:0] mac_slot;
   logic       mac_take;
   logic       last_group;
   logic       prb_end;
 
-  assign mac_take = advance && queue_count != 3'd0;
+  assign mac_take = queue_count != 3'd0 && (group != 2'd0 || credit != 3'd0);
   assign last_group = group == 2'(GROUPS - 1);
   assign re_pop = mac_take && last_group;
   assign prb_end = queue_last[queue_read] && last_group;
@@ -328,63 +331,55 @@ module combiner_stream
   always_ff @(posedge clk) begin
     if (reset) begin
       operand_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       operand_valid <= mac_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      operand_flags.first <= group == 2'd0;
-      operand_flags.last <= last_group;
-      operand_flags.slot <= mac_slot;
-      operand_flags.last_symbol <= queue_last[queue_read] && slot_last_of_symbol[mac_slot];
-      operand_flags.last_user <= queue_last[queue_read] && slot_last_of_user[mac_slot];
-      operand_flags.prb_end <= prb_end;
-      for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-        operand_y_i[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) +: 16];
-        operand_y_q[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) + 16 +: 16];
-        operand_w_i[lane] <= slot_weight_i[mac_slot][ANTENNA_LANES * group + lane];
-        operand_w_q[lane] <= slot_weight_q[mac_slot][ANTENNA_LANES * group + lane];
-      end
+    operand_flags.first <= group == 2'd0;
+    operand_flags.last <= last_group;
+    operand_flags.slot <= mac_slot;
+    operand_flags.last_symbol <= queue_last[queue_read] && slot_last_of_symbol[mac_slot];
+    operand_flags.last_user <= queue_last[queue_read] && slot_last_of_user[mac_slot];
+    operand_flags.prb_end <= prb_end;
+    for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
+      operand_y_i[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) +: 16];
+      operand_y_q[lane] <= queue_data[queue_read][32 * (ANTENNA_LANES * group + lane) + 16 +: 16];
+      operand_w_i[lane] <= slot_weight_i[mac_slot][ANTENNA_LANES * group + lane];
+      operand_w_q[lane] <= slot_weight_q[mac_slot][ANTENNA_LANES * group + lane];
     end
   end
 
   // PARTIAL PRODUCTS
-  // Each 16x16 product is split at bit 8 of the received value. The second
-  // stage adds every partial product of the lanes at once, so the lane sum
-  // needs no stage and no product is ever carried whole.
-  logic signed [24:0] low_ii  [ANTENNA_LANES];
-  logic signed [23:0] high_ii [ANTENNA_LANES];
-  logic signed [24:0] low_qq  [ANTENNA_LANES];
-  logic signed [23:0] high_qq [ANTENNA_LANES];
-  logic signed [24:0] low_iq  [ANTENNA_LANES];
-  logic signed [23:0] high_iq [ANTENNA_LANES];
-  logic signed [24:0] low_qi  [ANTENNA_LANES];
-  logic signed [23:0] high_qi [ANTENNA_LANES];
+  // Each 16x16 product is split at bit 8 of the received value, and the two
+  // products of a component are added by halves in the first stage. The
+  // second stage adds the halves of every lane at once.
+  logic signed [25:0] low_i  [ANTENNA_LANES];
+  logic signed [24:0] high_i [ANTENNA_LANES];
+  logic signed [25:0] low_q  [ANTENNA_LANES];
+  logic signed [24:0] high_q [ANTENNA_LANES];
   logic               partial_valid;
   flags_t             partial_flags;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-        low_ii[lane] <= operand_w_i[lane] * $signed({1'b0, operand_y_i[lane][7:0]});
-        high_ii[lane] <= operand_w_i[lane] * $signed(operand_y_i[lane][15:8]);
-        low_qq[lane] <= operand_w_q[lane] * $signed({1'b0, operand_y_q[lane][7:0]});
-        high_qq[lane] <= operand_w_q[lane] * $signed(operand_y_q[lane][15:8]);
-        low_iq[lane] <= operand_w_i[lane] * $signed({1'b0, operand_y_q[lane][7:0]});
-        high_iq[lane] <= operand_w_i[lane] * $signed(operand_y_q[lane][15:8]);
-        low_qi[lane] <= operand_w_q[lane] * $signed({1'b0, operand_y_i[lane][7:0]});
-        high_qi[lane] <= operand_w_q[lane] * $signed(operand_y_i[lane][15:8]);
-      end
-      partial_flags <= operand_flags;
+    for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
+      low_i[lane] <= 26'(operand_w_i[lane] * $signed({1'b0, operand_y_i[lane][7:0]}))
+                   + 26'(operand_w_q[lane] * $signed({1'b0, operand_y_q[lane][7:0]}));
+      high_i[lane] <= 25'(operand_w_i[lane] * $signed(operand_y_i[lane][15:8]))
+                    + 25'(operand_w_q[lane] * $signed(operand_y_q[lane][15:8]));
+      low_q[lane] <= 26'(operand_w_i[lane] * $signed({1'b0, operand_y_q[lane][7:0]}))
+                   - 26'(operand_w_q[lane] * $signed({1'b0, operand_y_i[lane][7:0]}));
+      high_q[lane] <= 25'(operand_w_i[lane] * $signed(operand_y_q[lane][15:8]))
+                    - 25'(operand_w_q[lane] * $signed(operand_y_i[lane][15:8]));
     end
+    partial_flags <= operand_flags;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       partial_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       partial_valid <= operand_valid;
     end
   end
@@ -397,10 +392,8 @@ module combiner_stream
     lane_sum_i = '0;
     lane_sum_q = '0;
     for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-      lane_sum_i = lane_sum_i + (34'(high_ii[lane]) <<< 8) + 34'(low_ii[lane]) + (34'(high_qq[lane]) <<< 8)
-                 + 34'(low_qq[lane]);
-      lane_sum_q = lane_sum_q + (34'(high_iq[lane]) <<< 8) + 34'(low_iq[lane]) - (34'(high_qi[lane]) <<< 8)
-                 - 34'(low_qi[lane]);
+      lane_sum_i = lane_sum_i + (34'(high_i[lane]) <<< 8) + 34'(low_i[lane]);
+      lane_sum_q = lane_sum_q + (34'(high_q[lane]) <<< 8) + 34'(low_q[lane]);
     end
   end
 
@@ -412,17 +405,15 @@ module combiner_stream
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       sum_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      sum_flags <= partial_flags;
-      sum_i <= lane_sum_i;
-      sum_q <= lane_sum_q;
-    end
+    sum_flags <= partial_flags;
+    sum_i <= lane_sum_i;
+    sum_q <= lane_sum_q;
   end
 
   // ACCUMULATE
@@ -434,13 +425,13 @@ module combiner_stream
   always_ff @(posedge clk) begin
     if (reset) begin
       total_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       total_valid <= sum_valid && sum_flags.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && sum_valid) begin
+    if (sum_valid) begin
       total_flags <= sum_flags;
       total_i <= (sum_flags.first ? 34'sd0 : total_i) + sum_i;
       total_q <= (sum_flags.first ? 34'sd0 : total_q) + sum_q;
@@ -472,17 +463,15 @@ module combiner_stream
   always_ff @(posedge clk) begin
     if (reset) begin
       shifted_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       shifted_valid <= total_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      shifted_flags <= total_flags;
-      shifted_i <= clip(wide_i);
-      shifted_q <= clip(wide_q);
-    end
+    shifted_flags <= total_flags;
+    shifted_i <= clip(wide_i);
+    shifted_q <= clip(wide_q);
   end
 
   // ROUND AND SATURATE
@@ -518,60 +507,50 @@ module combiner_stream
   assign result_attributes.occ_length_4 = slot_occ_length_4[shifted_flags.slot];
   assign result_attributes.occ_index = slot_occ_index[shifted_flags.slot];
 
-  // SKID BUFFER
-  logic        spare_valid;
-  logic [15:0] spare_i;
-  logic [15:0] spare_q;
-  attributes_t spare_attributes;
-  attributes_t sample_attributes;
-  logic        result_valid;
+  // OUTPUT QUEUE
+  // Entry 0 drives the sample port. Every sample has a place reserved from
+  // the cycle its RE starts, so a result is never refused.
+  logic [15:0]  output_i          [OUTPUTS];
+  logic [15:0]  output_q          [OUTPUTS];
+  attributes_t  output_attributes [OUTPUTS];
+  logic [2:0]   output_count;
+  logic         output_pop;
+  logic [2:0]   output_write;
+  attributes_t  sample_attributes;
 
-  assign advance = ~spare_valid;
-  assign result_valid = shifted_valid && advance;
+  assign output_pop = sample_valid && sample_ready;
+  assign output_write = output_count - 3'(output_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      output_count <= '0;
+      credit <= 3'(OUTPUTS);
       slot_release <= 1'b0;
     end else begin
-      slot_release <= result_valid && shifted_flags.prb_end;
+      output_count <= output_count + 3'(shifted_valid) - 3'(output_pop);
+      credit <= credit - 3'(mac_take && group == 2'd0) + 3'(output_pop);
+      slot_release <= shifted_valid && shifted_flags.prb_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      sample_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (spare_valid) begin
-      if (sample_ready) begin
-        spare_valid <= 1'b0;
+    for (int entry = 0; entry < OUTPUTS; entry++) begin
+      if (shifted_valid && output_write == 3'(entry)) begin
+        output_i[entry] <= result_i;
+        output_q[entry] <= result_q;
+        output_attributes[entry] <= result_attributes;
+      end else if (output_pop && entry < OUTPUTS - 1) begin
+        output_i[entry] <= output_i[entry+1];
+        output_q[entry] <= output_q[entry+1];
+        output_attributes[entry] <= output_attributes[entry+1];
       end
-    end else if (result_valid) begin
-      sample_valid <= 1'b1;
-      spare_valid <= sample_valid && !sample_ready;
-    end else if (sample_ready) begin
-      sample_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (spare_valid) begin
-      if (sample_ready) begin
-        sample_i <= spare_i;
-        sample_q <= spare_q;
-        sample_attributes <= spare_attributes;
-      end
-    end else if (result_valid) begin
-      if (!sample_valid || sample_ready) begin
-        sample_i <= result_i;
-        sample_q <= result_q;
-        sample_attributes <= result_attributes;
-      end else begin
-        spare_i <= result_i;
-        spare_q <= result_q;
-        spare_attributes <= result_attributes;
-      end
-    end
-  end
+  assign sample_valid = output_count != 3'd0;
+  assign sample_i = output_i[0];
+  assign sample_q = output_q[0];
+  assign sample_attributes = output_attributes[0];
 
   assign sample_gain = sample_attributes.gain;
   assign sample_last_symbol = sample_attributes.last_symbol;
@@ -582,6 +561,6 @@ module combiner_stream
   assign sample_occ_index = sample_attributes.occ_index;
 
   assign busy = grid_read_valid | reading | (reserved != 3'd0) | operand_valid | partial_valid | sum_valid
-              | total_valid | shifted_valid | sample_valid | spare_valid;
+              | total_valid | shifted_valid | sample_valid;
 
 endmodule
