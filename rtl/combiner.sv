@@ -52,7 +52,7 @@ module combiner
   output logic [7:0]       context_slot_number
 );
 
-  localparam int SLOTS = ANTENNA_LANES + 1;
+  localparam int SLOTS = 3;
   localparam int CONTEXTS = 3;
   localparam int ATTRIBUTE_WIDTH = 23;
 
@@ -390,7 +390,8 @@ module combiner
 
   combiner_weights #(
     .SLOTS           (SLOTS),
-    .ATTRIBUTE_WIDTH (ATTRIBUTE_WIDTH)
+    .ATTRIBUTE_WIDTH (ATTRIBUTE_WIDTH),
+    .INTERLEAVED     (ANTENNA_LANES == 1)
   ) u_weights (
     .clk                    (gated_clk),
     .reset                  (reset),

@@ -1,7 +1,8 @@
-// Weight engines, one per slot, sharing the estimate port and one reciprocal.
+// Weight engines sharing the estimate port and one reciprocal.
 module combiner_weights #(
   parameter int SLOTS = 2,
-  parameter int ATTRIBUTE_WIDTH = 23
+  parameter int ATTRIBUTE_WIDTH = 23,
+  parameter bit INTERLEAVED = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       reset,
@@ -46,9 +47,14 @@ module combiner_weights #(
   output logic [15:0]                weight_q
 );
 
+  // One interleaved engine serves both slots, or else every slot has a
+  // sequential engine of its own.
+  localparam int ENGINES = INTERLEAVED ? 1 : SLOTS;
+
   // PHASE
-  // Engine e issues, reads and writes only on cycles of phase e, so the
-  // engines share the estimate port and the slot write port without a conflict.
+  // Sequential engine e issues, reads and writes only on cycles of phase e,
+  // so the engines share the estimate port and the slot write port without a
+  // conflict.
   logic [1:0] phase;
 
   always_ff @(posedge clk) begin
@@ -60,9 +66,10 @@ module combiner_weights #(
   end
 
   // SLOT OCCUPANCY
-  logic [SLOTS-1:0] occupied;
+  logic [3:0]       occupied;
   logic [1:0]       release_slot;
-  logic [SLOTS-1:0] engine_start;
+  logic [ENGINES-1:0] engine_start;
+  logic [1:0]       engine_start_slot [ENGINES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -70,7 +77,7 @@ module combiner_weights #(
       release_slot <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (engine_start[slot]) begin
+        if (start_valid && start_slot == 2'(slot)) begin
           occupied[slot] <= 1'b1;
         end else if (slot_release && release_slot == 2'(slot)) begin
           occupied[slot] <= 1'b0;
@@ -84,8 +91,8 @@ module combiner_weights #(
 
   // RECIPROCAL
   // Denominators go in job order and before noise values.
-  logic [SLOTS-1:0] divide_valid;
-  logic [49:0]      divide_value [SLOTS];
+  logic [ENGINES-1:0] divide_valid;
+  logic [49:0]      divide_value [ENGINES];
   logic [1:0]       divide_turn;
   logic             turn_valid;
   logic             reciprocal_valid;
@@ -107,7 +114,7 @@ module combiner_weights #(
     if (reset) begin
       divide_turn <= '0;
     end else if (turn_valid && reciprocal_ready) begin
-      divide_turn <= divide_turn == 2'(SLOTS - 1) ? 2'd0 : divide_turn + 2'd1;
+      divide_turn <= divide_turn == 2'(ENGINES - 1) ? 2'd0 : divide_turn + 2'd1;
     end
   end
 
@@ -131,65 +138,109 @@ module combiner_weights #(
   assign noise_result_exponent = result_exponent;
 
   // ENGINES
-  logic [SLOTS-1:0] engine_idle;
-  logic [SLOTS-1:0] engine_read_valid;
-  logic [6:0]       engine_read_address [SLOTS];
-  logic [SLOTS-1:0] engine_release;
-  logic [6:0]       engine_release_words [SLOTS];
-  logic [15:0]      engine_gain [SLOTS];
-  logic [5:0]       engine_shift [SLOTS];
-  logic [SLOTS-1:0] engine_weight_valid;
-  logic [1:0]       engine_weight_antenna [SLOTS];
-  logic [15:0]      engine_weight_i [SLOTS];
-  logic [15:0]      engine_weight_q [SLOTS];
-  logic [ATTRIBUTE_WIDTH-1:0] engine_attributes [SLOTS];
+  logic [ENGINES-1:0] engine_read_valid;
+  logic [6:0]         engine_read_address [ENGINES];
+  logic [ENGINES-1:0] engine_release;
+  logic [6:0]         engine_release_words [ENGINES];
+  logic [15:0]        engine_gain [ENGINES];
+  logic [5:0]         engine_shift [ENGINES];
+  logic [ENGINES-1:0] engine_weight_valid;
+  logic [1:0]         engine_weight_slot [ENGINES];
+  logic [1:0]         engine_weight_antenna [ENGINES];
+  logic [15:0]        engine_weight_i [ENGINES];
+  logic [15:0]        engine_weight_q [ENGINES];
+  logic [ATTRIBUTE_WIDTH-1:0] engine_attributes [ENGINES];
 
-  assign job_ready = engine_idle[job_slot] && phase == job_slot;
-
-  for (genvar engine = 0; engine < SLOTS; engine++) begin : g_engine
-    logic issue;
-
-    assign issue = job_valid && job_ready && job_slot == 2'(engine);
-
-    always_ff @(posedge clk) begin
-      if (issue) begin
-        engine_attributes[engine] <= job_attributes;
-      end
-    end
-
-    combiner_engine #(
-      .INDEX (engine)
+  if (INTERLEAVED) begin : g_interleaved
+    combiner_interleaved_engine #(
+      .ATTRIBUTE_WIDTH (ATTRIBUTE_WIDTH)
     ) u_engine (
       .clk                  (clk),
       .reset                (reset),
-      .phase                (phase),
-      .job_issue            (issue),
-      .idle                 (engine_idle[engine]),
+      .job_valid            (job_valid),
+      .job_ready            (job_ready),
+      .job_slot             (job_slot),
       .job_estimate_address (job_estimate_address),
       .job_ratio            (job_ratio),
       .job_common           (job_common),
       .job_last_of_user     (job_last_of_user),
       .job_release_words    (job_release_words),
-      .read_valid           (engine_read_valid[engine]),
-      .read_address         (engine_read_address[engine]),
+      .job_attributes       (job_attributes),
+      .read_valid           (engine_read_valid[0]),
+      .read_address         (engine_read_address[0]),
       .read_data            (estimate_read_data),
-      .release_valid        (engine_release[engine]),
-      .release_words        (engine_release_words[engine]),
-      .divide_valid         (divide_valid[engine]),
-      .divide_ready         (reciprocal_ready && divide_turn == 2'(engine)),
-      .divide_value         (divide_value[engine]),
-      .inverse_valid        (result_valid && result_tag == 3'(engine)),
+      .release_valid        (engine_release[0]),
+      .release_words        (engine_release_words[0]),
+      .divide_valid         (divide_valid[0]),
+      .divide_ready         (reciprocal_ready),
+      .divide_value         (divide_value[0]),
+      .inverse_valid        (result_valid && !result_tag[2]),
       .inverse_mantissa     (result_mantissa),
       .inverse_exponent     (result_exponent),
-      .slot_free            (!occupied[engine]),
-      .start                (engine_start[engine]),
-      .gain                 (engine_gain[engine]),
-      .output_shift         (engine_shift[engine]),
-      .weight_valid         (engine_weight_valid[engine]),
-      .weight_antenna       (engine_weight_antenna[engine]),
-      .weight_i             (engine_weight_i[engine]),
-      .weight_q             (engine_weight_q[engine])
+      .slot_occupied        (occupied),
+      .start                (engine_start[0]),
+      .start_slot           (engine_start_slot[0]),
+      .start_attributes     (engine_attributes[0]),
+      .gain                 (engine_gain[0]),
+      .output_shift         (engine_shift[0]),
+      .weight_valid         (engine_weight_valid[0]),
+      .weight_slot          (engine_weight_slot[0]),
+      .weight_antenna       (engine_weight_antenna[0]),
+      .weight_i             (engine_weight_i[0]),
+      .weight_q             (engine_weight_q[0])
     );
+  end else begin : g_sequential
+    logic [ENGINES-1:0] engine_idle;
+
+    assign job_ready = engine_idle[job_slot] && phase == job_slot;
+
+    for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
+      logic issue;
+
+      assign issue = job_valid && job_ready && job_slot == 2'(engine);
+      assign engine_start_slot[engine] = 2'(engine);
+      assign engine_weight_slot[engine] = 2'(engine);
+
+      always_ff @(posedge clk) begin
+        if (issue) begin
+          engine_attributes[engine] <= job_attributes;
+        end
+      end
+
+      combiner_engine #(
+        .INDEX (engine)
+      ) u_engine (
+        .clk                  (clk),
+        .reset                (reset),
+        .phase                (phase),
+        .job_issue            (issue),
+        .idle                 (engine_idle[engine]),
+        .job_estimate_address (job_estimate_address),
+        .job_ratio            (job_ratio),
+        .job_common           (job_common),
+        .job_last_of_user     (job_last_of_user),
+        .job_release_words    (job_release_words),
+        .read_valid           (engine_read_valid[engine]),
+        .read_address         (engine_read_address[engine]),
+        .read_data            (estimate_read_data),
+        .release_valid        (engine_release[engine]),
+        .release_words        (engine_release_words[engine]),
+        .divide_valid         (divide_valid[engine]),
+        .divide_ready         (reciprocal_ready && divide_turn == 2'(engine)),
+        .divide_value         (divide_value[engine]),
+        .inverse_valid        (result_valid && result_tag == 3'(engine)),
+        .inverse_mantissa     (result_mantissa),
+        .inverse_exponent     (result_exponent),
+        .slot_free            (!occupied[engine]),
+        .start                (engine_start[engine]),
+        .gain                 (engine_gain[engine]),
+        .output_shift         (engine_shift[engine]),
+        .weight_valid         (engine_weight_valid[engine]),
+        .weight_antenna       (engine_weight_antenna[engine]),
+        .weight_i             (engine_weight_i[engine]),
+        .weight_q             (engine_weight_q[engine])
+      );
+    end
   end
 
   // SHARED PORTS
@@ -203,7 +254,7 @@ module combiner_weights #(
   end
 
   always_ff @(posedge clk) begin
-    for (int engine = 0; engine < SLOTS; engine++) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
       if (engine_read_valid[engine]) begin
         estimate_read_address <= engine_read_address[engine];
       end
@@ -214,27 +265,27 @@ module combiner_weights #(
     estimate_release = |engine_release;
     estimate_release_words = engine_release_words[0];
     start_valid = |engine_start;
-    start_slot = '0;
+    start_slot = engine_start_slot[0];
     start_attributes = engine_attributes[0];
     gain = engine_gain[0];
     output_shift = engine_shift[0];
     weight_valid = |engine_weight_valid;
-    weight_slot = '0;
+    weight_slot = engine_weight_slot[0];
     weight_antenna = engine_weight_antenna[0];
     weight_i = engine_weight_i[0];
     weight_q = engine_weight_q[0];
-    for (int engine = 1; engine < SLOTS; engine++) begin
+    for (int engine = 1; engine < ENGINES; engine++) begin
       if (engine_release[engine]) begin
         estimate_release_words = engine_release_words[engine];
       end
       if (engine_start[engine]) begin
-        start_slot = 2'(engine);
+        start_slot = engine_start_slot[engine];
         start_attributes = engine_attributes[engine];
         gain = engine_gain[engine];
         output_shift = engine_shift[engine];
       end
       if (engine_weight_valid[engine]) begin
-        weight_slot = 2'(engine);
+        weight_slot = engine_weight_slot[engine];
         weight_antenna = engine_weight_antenna[engine];
         weight_i = engine_weight_i[engine];
         weight_q = engine_weight_q[engine];

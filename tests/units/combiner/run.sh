@@ -11,6 +11,7 @@ sources=(
   "$root/rtl/clock_gate.sv"
   "$root/rtl/reciprocal.sv"
   "$root/rtl/combiner_engine.sv"
+  "$root/rtl/combiner_interleaved_engine.sv"
   "$root/rtl/combiner_multiplier.sv"
   "$root/rtl/combiner_weights.sv"
   "$root/rtl/combiner_stream.sv"
