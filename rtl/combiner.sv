@@ -120,10 +120,11 @@ module combiner
   logic [2:0]        noise_issued;
 
   // Contexts queue up so that the next users' intake and weights run while the
-  // demapper still holds an earlier context.
+  // demapper still holds an earlier context. Every queued context belongs to
+  // the slot in process, because the next slot is armed only after slot done,
+  // so one slot number serves the whole queue.
   logic [6:0]  queue_user           [CONTEXTS];
   descriptor_t queue_descriptor     [CONTEXTS];
-  logic [7:0]  queue_slot_number    [CONTEXTS];
   logic [1:0]  context_count;
   logic [1:0]  context_write;
   logic        context_transfer;
@@ -137,7 +138,12 @@ module combiner
   assign context_write = context_count - 2'(context_transfer);
   assign context_user = queue_user[0];
   assign context_descriptor = queue_descriptor[0];
-  assign context_slot_number = queue_slot_number[0];
+
+  always_ff @(posedge gated_clk) begin
+    if (handoff_accept) begin
+      context_slot_number <= slot_number;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -152,11 +158,9 @@ module combiner
       if (handoff_accept && context_write == 2'(entry)) begin
         queue_user[entry] <= handoff_user;
         queue_descriptor[entry] <= handoff_descriptor;
-        queue_slot_number[entry] <= slot_number;
       end else if (context_transfer && entry < CONTEXTS - 1) begin
         queue_user[entry] <= queue_user[entry+1];
         queue_descriptor[entry] <= queue_descriptor[entry+1];
-        queue_slot_number[entry] <= queue_slot_number[entry+1];
       end
     end
   end

@@ -162,14 +162,12 @@ module combiner_stream
   end
 
   // PAIR REQUESTS
-  // The reader copies the slot's pair base and format with its first pair,
-  // so the slot can be reissued while the rest of the PRB is requested.
+  // A slot is released only after its PRB has left the pipeline, so the
+  // reader takes the pair base and format from the slot for every pair.
   logic [2:0] pair_index;
   logic [2:0] reserved;
   logic [2:0] context_credit;
   logic       reading;
-  logic [9:0] reading_pair_base;
-  logic [1:0] reading_format;
   logic [9:0] next_pair_base;
   logic [1:0] next_mask;
   logic [2:0] next_count;
@@ -181,8 +179,8 @@ module combiner_stream
   logic       request_last;
   logic       re_pop;
 
-  assign next_pair_base = reading ? reading_pair_base : slot_pair_base[read_slot];
-  assign next_mask = pair_mask(reading ? reading_format : slot_format[read_slot], pair_index);
+  assign next_pair_base = slot_pair_base[read_slot];
+  assign next_mask = pair_mask(slot_format[read_slot], pair_index);
   assign next_count = 3'(next_mask[0]) + 3'(next_mask[1]);
   assign starting_user = !reading && slot_first_of_user[read_slot];
   assign pair_available = reading || (slot_ready[read_slot] && (!starting_user || context_credit != 3'd0));
@@ -197,7 +195,9 @@ module combiner_stream
       reading <= 1'b0;
     end else if (request_load) begin
       grid_read_valid <= 1'b1;
-      read_slot <= !read_take ? read_slot : read_slot == 2'(SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
+      if (pair_index == 3'd5) begin
+        read_slot <= read_slot == 2'(SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
+      end
       pair_index <= pair_index == 3'd5 ? 3'd0 : pair_index + 3'd1;
       reading <= pair_index != 3'd5;
     end else if (grid_read_ready) begin
@@ -206,10 +206,6 @@ module combiner_stream
   end
 
   always_ff @(posedge clk) begin
-    if (read_take) begin
-      reading_pair_base <= slot_pair_base[read_slot];
-      reading_format <= slot_format[read_slot];
-    end
     if (request_load) begin
       grid_read_pair <= next_pair_base + 10'(pair_index);
       request_mask <= next_mask;
