@@ -29,18 +29,21 @@ The unit has three parts, all on one gated clock.
 * Intake (``combiner.sv``). It turns the four noise values of a handoff into
   reciprocals, queues the context record and forms the ratios. A walker then
   issues one weight job per data PRB-symbol.
-* Weight engines (``combiner_weights.sv``, ``combiner_engine.sv``). There is
-  one engine per weight slot, ``ANTENNA_LANES + 1`` in all. An engine runs one
-  job at a time on a single 17x17 multiplier: it reads the PRB's estimate
+* Weights (``combiner_weights.sv``). At ``L = 1`` one interleaved engine
+  (``combiner_interleaved_engine.sv``) runs the first pass of a job beside the
+  second pass of the job before on a single 17x17 multiplier. At ``L = 2``
+  three sequential engines (``combiner_engine.sv``) each run one job at a time
+  on a multiplier of their own. Either way a job reads the PRB's estimate
   words, computes ``D``, has the shared reciprocal (``reciprocal.sv``) invert
-  it, and writes the four weights, the gain and the output shift into its own
-  slot. Noise values and denominators share the reciprocal.
+  it, and writes the four weights, the gain and the output shift into one of
+  three weight slots. Noise values and denominators share the reciprocal.
 * Stream (``combiner_stream.sv``). It reads the grid pairs of the oldest ready
   slot, queues the data REs and combines ``ANTENNA_LANES`` antennas a cycle.
 
-Every 16x16 product is split into two partial products over two register
-stages. The second stage adds all partial products of the lanes, so the lane
-sum has no stage of its own, and the accumulate has its own stage.
+Every 16x16 product is split at bit 8 of the received value over two register
+stages. The first stage adds the two products of each component by halves,
+the second adds the halves of every lane, and the accumulate has its own
+stage.
 
 Ports
 -----
@@ -249,60 +252,85 @@ Special cases
 Timing
 ------
 
-Engine ``e`` issues jobs, reads the estimate SRAM and starts writing its slot
-only on cycles of phase ``e`` of a free-running count of three, so the
-engines never meet on the estimate port or the slot write port. A job runs in
-two passes on the engine's multiplier, counted from the cycle of the pass's
-first read:
+Weight jobs
+~~~~~~~~~~~
+
+A job has two passes on its multiplier. The first reads estimate words 0 and
+1 for the normalization ``n``, then reads one antenna every three cycles and
+issues its two squares and, three cycles later, its term ``p_a r_a``. ``T`` is
+complete on cycle 26 of the pass, ``D`` on cycle 28 and the gain on 29. The second pass starts once the inverse of ``D`` is in and the
+job's slot is free. It reads one antenna every three cycles and issues the
+factor ``r_a q_d`` and, four and five cycles later, the weights ``W_I`` and
+``W_Q``, which are written into the slot 8 to 17 cycles after its start.
+
+The interleaved engine (``L = 1``) runs on a frame of 30 cycles:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
-     - Step
-   * - 0, 3
-     - first pass: estimate words 0 and 1 read, normalization ``n`` on cycle 5
-   * - 6 to 15
-     - one antenna read every three cycles, ``H'`` in the cycle its data arrives
+   * - Frame cycle
+     - First pass of job ``j``
+     - Second pass of job ``j - 1``
+   * - 0 to 8
+     - estimate reads on 1, 4 and 6, job taken on 6
+     - factors and weights of the previous frame's start
    * - 9 to 23
-     - squares on ``9 + 3a`` and ``10 + 3a``, term ``p_a r_a`` on ``14 + 3a``
-   * - 26 to 29
-     - ``T`` complete, ``D`` in two steps, gain, reciprocal request
-   * - 0 to 9
-     - second pass, once the reciprocal result is in, the slot is free and the
-       phase is the engine's: one antenna read every three cycles, factor
-       ``r_a q_d`` on ``3a``
-   * - 4 to 17
-     - weights ``W_I`` and ``W_Q`` on ``4 + 3a`` and ``5 + 3a``, written on
-       ``8 + 3a``
+     - squares and terms on the multiplier
+     - idle
+   * - 24 to 29
+     - ``T``, ``D``, gain
+     - starts on 24, estimate reads on 24 and 27
 
-A job takes about 58 cycles on its engine when the reciprocal is free, which
-is a PRB-symbol every 29 cycles with two engines and every 20 with three.
-Each engine keeps its own copy of the user's ratios, so the walker can take
-the next user as soon as it has issued the last job.
+A finished first pass moves into the second-pass context as soon as that is
+free (cycle 5 at the latest), and ``D`` then goes to the reciprocal, whose
+result is back well before cycle 24. Each context keeps its own copy of the
+user's ratios, so the walker can take the next user as soon as it has issued
+the last job. An idle engine starts a frame on the cycle a job arrives, and a
+second pass with no first pass beside it starts at once. Because the second
+pass lands on cycle 24 of the frame after its first pass, the first weights of
+a burst come about 15 cycles later than from a sequential engine.
+
+Sequential engine ``e`` (``L = 2``) issues jobs, reads the estimate SRAM and
+starts its second pass only on cycles of phase ``e`` of a free-running count
+of three, so the three engines never meet on the estimate port or the slot
+write port. A job takes about 58 cycles on its engine when the reciprocal is
+free, which is a PRB-symbol every 20 cycles with three engines.
+
+Slots and stream
+~~~~~~~~~~~~~~~~
 
 The stream reads the weights, shift and gain from the slot itself. A slot is
-written when its engine starts the second pass and released when the PRB's
-last sample leaves the output shift, so every stage of the pipeline can still
-read it. The engine's first pass and reciprocal do not need the slot, so they
-run ahead while the slot holds the previous PRB, and only the 18 cycles of
-the second pass must fit between the release and the PRB's turn.
+written when a second pass starts and released when the PRB's last sample
+leaves the output shift, so every stage of the pipeline can still read it.
+With three slots the second pass of PRB ``k`` has the two PRBs before it to
+find its start, which the frame needs.
 
 The RE queue holds three REs at ``L = 1`` and four at ``L = 2``. A pair is
 requested only when the queue has room for its data REs, counting those
 already requested, because responses cannot be refused. Three REs cover the
-four cycles from a request to queued data at one RE every four cycles. The
-pipeline stalls as a whole on a registered ``advance``, which is low while a
-two-entry skid buffer at the output holds a sample, so ``sample_ready`` reaches
-only the buffer. Each stage carries a few flags (first and last group, slot,
-end of symbol, user and PRB) rather than the sample's attributes.
+four cycles from a request to queued data at one RE every four cycles.
+
+The multiply-accumulate pipeline never stalls. An RE starts only when the
+output queue has a place for its sample, counting the samples still in the
+pipeline, so a result is never refused. The output queue holds three samples
+at ``L = 1`` and six at ``L = 2``, which covers the pipeline at the lane rate.
+Each stage carries a few flags (first and last group, slot, end of symbol,
+user and PRB) rather than the sample's attributes.
+
+Intake
+~~~~~~
 
 The handoff is held until its fourth noise value has entered the reciprocal,
 so the noise values are read from the port and never stored. The context
 record is queued when the handoff is accepted, and the queue holds three
 records, so the next users' intake and weights run while the demapper still
-holds an earlier context. The first grid read of a user waits until that
-user's context has been accepted.
+holds an earlier context. A queue of two cost 2.4 points of the workload
+figure. Every queued context belongs to the slot in process, because the next
+slot is armed only after slot done, so one slot number register serves the
+queue.
+
+Per-user timing
+~~~~~~~~~~~~~~~
 
 .. list-table:: Per-user timing for the slot schedule model (unit bench, seed 0)
    :header-rows: 1
@@ -311,32 +339,37 @@ user's context has been accepted.
      - L = 1
      - L = 2
    * - handoff valid to its transfer (four noise values into the reciprocal)
-     - 16
-     - 16
-   * - handoff transfer to first sample
-     - 91
-     - 91
+     - 8
+     - 8
+   * - handoff transfer to first sample, idle unit
+     - 106
+     - 89
    * - spacing of back-to-back one-PRB, one-symbol format 2 users
-     - 32
-     - 32
-   * - PRB-symbols of one user, format 2, shortest spacing
+     - 32 (57 once, between the second and third user)
+     - 31 and 34 in turn
+   * - PRB-symbols of one format 2 user, shortest spacing
      - 32 (samples)
      - 20 (engines)
 
 At ``L = 1`` the samples of a one-PRB user take 32 cycles and set the spacing,
-while the reciprocal needs 25 of them (four noise values and one denominator).
-At ``L = 2`` the same 25 cycles and the intake bound the spacing, where the
-previous design reached 29. A format 2 user of several PRBs at ``L = 2`` runs
-at the three engines' 20 cycles per PRB-symbol instead of the lanes' 16, so its
-samples come about 25% slower. Formats 3 and 4 (24 cycles a PRB at ``L = 2``)
-keep the lane rate.
+while the engine needs 30 and the reciprocal 25 (four noise values and one
+denominator). The previous design took 93 cycles from handoff to first sample
+and spaced one-PRB users 32 cycles apart at ``L = 1`` and 29 at ``L = 2``. A
+format 2 user of several PRBs at ``L = 2`` runs at the engines' 20 cycles per
+PRB-symbol instead of the lanes' 16, so its samples come about 25% slower.
+Formats 3 and 4 (24 cycles a PRB at ``L = 2``) keep the lane rate.
+
+In the top-level workload run at L = 1 the four slots take 30,079 cycles
+(``sustained_rate_pct`` 108.0) against 29,972 (108.4) with the previous
+combiner on the same tree. The later first weights of a burst account for
+most of the difference.
 
 Clock gating
 ------------
 
 One ``clock_gate`` is enabled by ``busy | reset | handoff_valid``. ``busy``
-is a register set by an accepted handoff and kept while intake, the walker, a
-weight slot, the grid reader, the pipeline or an output holds work.
+is a register that is high while the intake, the walker, a weight job, the
+grid reader, the pipeline or the output queue holds work.
 
 Verification
 ------------
@@ -359,40 +392,40 @@ and seeds 1 and 2 (random ready on the grid, sample and context ports).
      - 14
      - 1,376
      - 2,971
-     - 5,591
+     - 5,606
    * - ``extreme``
      - 7
      - 544
      - 1,196
-     - 2,263
+     - 2,278
    * - ``small``
      - 48
      - 512
      - 1,648
-     - 2,135
+     - 2,150
    * - ``large``
      - 3
      - 1,228
      - 2,549
-     - 4,999
+     - 5,014
    * - ``boundary``
      - 1
      - 256
      - 689
-     - 1,111
+     - 1,126
    * - ``single``
      - 32
      - 256
      - 1,109
-     - 1,111
+     - 1,151
 
 At the lane rate the samples alone take ``4 / L`` cycles each. The
 ``boundary`` case, one format 2 user of 16 PRBs and two symbols, takes 1,020
-cycles for its samples at L = 1 after the 91 cycles from the handoff transfer
+cycles for its samples at L = 1 after the 106 cycles from the handoff transfer
 to the first sample, so no PRB boundary stalls the stream. The ``single`` case
-of 32 one-PRB, one-symbol format 2 users shows the same 91 cycles and then one
-user every 32 cycles at L = 1. At L = 2 both cases are bound by the engines
-and the intake, as the timing section says.
+of 32 one-PRB, one-symbol format 2 users has the same latency, one gap of 57
+cycles and then one user every 32 cycles. At L = 2 both cases are bound by the
+engines and the intake, as the timing section says.
 
 Each case also runs with a reset of four cycles in mid-traffic (cycle 300),
 after which the bench checks that no port is active during the reset and
@@ -405,8 +438,8 @@ Size and timing
 
 We measure the unit alone with the flow's synthesis (registers kept, as the
 flow runs it) on a 1.0 ns clock, and with a quick generic mapping onto the RVT
-slow cells that expands enabled flip-flops into multiplexers. Cells and
-flip-flops:
+slow cells that expands enabled flip-flops into multiplexers. Cells, with
+flip-flops in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -433,17 +466,36 @@ flip-flops:
      - 18,530 (3,243)
      - 25,349 (4,267)
      - 25,898 (3,236)
+   * - ``7d2c3bd``
+     - products paired in the first stage, pipeline without stalls and an
+       output queue, walker fields derived
+     - 17,866 (3,189)
+     - 24,725 (4,299)
+     - 24,490 (3,184)
+   * - ``ce19bb8``
+     - one interleaved engine and three slots at L = 1
+     - 15,754 (3,047)
+     - 24,576 (4,299)
+     - 21,687 (3,039)
+   * - ``bf8962e``
+     - one slot number for the context queue, reader without copies
+     - 15,459 (3,019)
+     - 24,714 (4,271)
+     - 21,283 (3,011)
 
-Synthesis meets the 1.0 ns clock at every step (1 to 7 ps to spare by its
-estimate). The quick mapping gave 39,608 cells (5,970 flip-flops) at L = 2
-before these changes.
+Synthesis meets the 1.0 ns clock at every step (0 to 7 ps to spare by its
+estimate). The quick mapping gives Q_BASE2 cells at L = 2 before these changes
+and 35,626 (4,266) at ``bf8962e``.
 
-A flip-flop costs about three cells in the flow's synthesis (the flop, an
-inverter on its inverted output and, with an enable, a multiplexer), so the
-remaining size follows the register count. At L = 1 the four lane multipliers
-take about 3,000 cells, each engine about 2,900 (431 flip-flops, 900 of them in
-the multiplier), the reciprocal 1,100 and the context queue of three
-descriptors about 1,000. The plan's 8,000 cells are not reached. The largest
-remaining items are the two engines' duplicated denominator logic (a 50-bit
-shift and two 51-bit adds each), the context queue and the enable
-multiplexers of the slot and queue registers.
+At L = 1 the unit is now 63% of its former size by the flow's synthesis and
+63% by the quick mapping, short of the half that was sought. A flip-flop costs
+about three cells in the flow's synthesis (the flop, an inverter on its
+inverted output and, with an enable, a multiplexer), so the size follows the
+register count. Of the 3,019 flip-flops at L = 1, the interleaved engine holds
+596 (82 in its multiplier and 128 in its two contexts' copies of the ratios),
+the three weight slots 523, the context queue 415, the RE queue 387, the
+reciprocal 188 and the output queue 183. The four lane multipliers take about 2,800 cells and the engine's
+multiplier about 850. We tried a context queue of two records, which saves 143
+flip-flops but loses 2.4 points of the workload figure, and two slots with the
+interleaved engine, which lets the frame miss the slot and spaces PRBs about 40
+cycles apart.
