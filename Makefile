@@ -93,3 +93,46 @@ doc/layout.png: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# CHECKS BESIDE SIGN-OFF
+# Each check must also fail on its kept bad case.
+CHECK_BUILD = $(abspath $(BUILD))/checks
+.PHONY: checks check-scan check-reset check-vt
+checks: check-scan check-reset check-vt
+
+check-scan: place
+	@mkdir -p $(CHECK_BUILD)
+	python3 scripts/scan_shift_check.py --work $(CHECK_BUILD)/scan | tee $(CHECK_BUILD)/scan_shift.log
+	python3 scripts/scan_shift_check.py --rewire tests/cases/scan/broken_chain.txt --work $(CHECK_BUILD)/scan_bad \
+	  > $(CHECK_BUILD)/scan_shift_bad.log; test $$? -eq 1
+	grep -q 'pattern of scan_in\[15\] not found' $(CHECK_BUILD)/scan_shift_bad.log
+
+check-reset: synth place
+	@mkdir -p $(CHECK_BUILD)
+	python3 scripts/reset_x_check.py --work $(CHECK_BUILD)/reset_x | tee $(CHECK_BUILD)/reset_x.log
+	python3 scripts/reset_x_check.py --design synth --rewire tests/cases/reset_x/output_reset_cut.txt \
+	  --work $(CHECK_BUILD)/reset_x_bad > $(CHECK_BUILD)/reset_x_bad.log; test $$? -eq 1
+	grep -q 'FAIL llr_tlast unknown' $(CHECK_BUILD)/reset_x_bad.log
+
+check-vt: place
+	@mkdir -p $(CHECK_BUILD)
+	python3 scripts/vt_mix.py | tee $(CHECK_BUILD)/vt_mix.log
+	python3 scripts/vt_mix.py tests/cases/vt_mix/slvt_heavy.def > $(CHECK_BUILD)/vt_mix_bad.log; test $$? -eq 1
+	grep -q 'FAIL SLVT 44.4%' $(CHECK_BUILD)/vt_mix_bad.log
+
+# MODEL, BENCH AND SIGN-OFF
+SIGNOFF_BUILD = $(abspath $(BUILD))/signoff
+SIGNOFF_CORES ?= 8
+.PHONY: test model landing early
+model:
+	python3 -m unittest discover -s tests/model -t .
+
+# The landing check: the specification's part of sign-off on the sources, the
+# flow through placement, and the early run on the placed design.
+landing:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/landing
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/detail_place/$(DESIGN).def -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/early
+
+test: model landing ci-flow check-scan check-vt early
