@@ -175,7 +175,6 @@ module combiner_stream
   logic       pair_available;
   logic       request_load;
   logic [1:0] request_mask;
-  logic       request_first;
   logic       request_last;
   logic       re_pop;
 
@@ -209,7 +208,6 @@ module combiner_stream
     if (request_load) begin
       grid_read_pair <= next_pair_base + 10'(pair_index);
       request_mask <= next_mask;
-      request_first <= pair_index == 3'd0;
       request_last <= pair_index == 3'd5;
     end
   end
@@ -232,19 +230,16 @@ module combiner_stream
 
   // PAIRS IN FLIGHT
   logic [1:0] flight_mask [2];
-  logic [1:0] flight_first;
   logic [1:0] flight_last;
 
   always_ff @(posedge clk) begin
     flight_mask[0] <= request_mask;
     flight_mask[1] <= flight_mask[0];
-    flight_first <= {flight_first[0], request_first};
     flight_last <= {flight_last[0], request_last};
   end
 
   // RE QUEUE
   logic [127:0] queue_data    [DEPTH];
-  logic         queue_first   [DEPTH];
   logic         queue_last    [DEPTH];
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
@@ -261,11 +256,9 @@ module combiner_stream
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (grid_data_valid && queue_write == 2'(entry)) begin
         queue_data[entry] <= first_re;
-        queue_first[entry] <= flight_first[1];
         queue_last[entry] <= first_last;
       end else if (grid_data_valid && both_res && wrap(queue_write, 2'd1) == 2'(entry)) begin
         queue_data[entry] <= grid_data[255:128];
-        queue_first[entry] <= 1'b0;
         queue_last[entry] <= flight_last[1];
       end
     end
