@@ -258,10 +258,11 @@ Weight jobs
 A job has two passes on its multiplier. The first reads estimate words 0 and
 1 for the normalization ``n``, then reads one antenna every three cycles and
 issues its two squares and, three cycles later, its term ``p_a r_a``. ``T`` is
-complete on cycle 26 of the pass, ``D`` on cycle 28 and the gain on 29. The second pass starts once the inverse of ``D`` is in and the
-job's slot is free. It reads one antenna every three cycles and issues the
-factor ``r_a q_d`` and, four and five cycles later, the weights ``W_I`` and
-``W_Q``, which are written into the slot 8 to 17 cycles after its start.
+complete on cycle 26 of the pass, ``D`` on cycle 28 and the gain on 29. The
+second pass starts once the inverse of ``D`` is in and the job's slot is free.
+It reads one antenna every three cycles and issues the factor ``r_a q_d`` and,
+four and five cycles later, the weights ``W_I`` and ``W_Q``, which are written
+into the slot 8 to 17 cycles after its start.
 
 The interleaved engine (``L = 1``) runs on a frame of 30 cycles:
 
@@ -273,13 +274,13 @@ The interleaved engine (``L = 1``) runs on a frame of 30 cycles:
      - Second pass of job ``j - 1``
    * - 0 to 8
      - estimate reads on 1, 4 and 6, job taken on 6
-     - factors and weights of the previous frame's start
+     - factors and weights, estimate reads on 0 and 3
    * - 9 to 23
      - squares and terms on the multiplier
      - idle
    * - 24 to 29
      - ``T``, ``D``, gain
-     - starts on 24, estimate reads on 24 and 27
+     - starts on 24, estimate reads on 24 and 27, first factors
 
 A finished first pass moves into the second-pass context as soon as that is
 free (cycle 5 at the latest), and ``D`` then goes to the reciprocal, whose
@@ -483,8 +484,9 @@ flip-flops in parentheses:
      - 24,714 (4,271)
      - 21,283 (3,011)
 
-Synthesis meets the 1.0 ns clock at every step (0 to 7 ps to spare by its
-estimate). The quick mapping gives Q_BASE2 cells at L = 2 before these changes
+Commit ``474d229`` only drops flags that synthesis had already removed and
+gives the same netlist size. Synthesis meets the 1.0 ns clock at every step
+(0 to 7 ps to spare by its estimate). The quick mapping gives Q_BASE2 cells at L = 2 before these changes
 and 35,626 (4,266) at ``bf8962e``.
 
 At L = 1 the unit is now 63% of its former size by the flow's synthesis and
