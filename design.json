@@ -11,6 +11,8 @@
     "rtl/channel_estimator_noise.sv",
     "rtl/clock_gate.sv",
     "rtl/combiner.sv",
+    "rtl/combiner_engine.sv",
+    "rtl/combiner_interleaved_engine.sv",
     "rtl/combiner_multiplier.sv",
     "rtl/combiner_stream.sv",
     "rtl/combiner_weights.sv",
