@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+Bluebottle-PUCCH is one flat hard block with two clock domains. These notes
+list what the chip level has to provide and what it can rely on. Ports,
+registers and reset behaviour are specified in the interface note, and the
+outline, pins and power grid in the floorplan note.
+
+Clocks and resets
+-----------------
+
+* ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
+  Every crossing inside the block is synchronized, so no timing relation
+  between the two is needed.
+* ``rst_n`` and ``presetn`` are asynchronous active-low inputs. Each is
+  synchronized inside, so a reset takes effect two edges of its own clock
+  after the pin falls, and only with that clock running. Either may be
+  asserted alone.
+* ``clk`` must be at least three times faster than ``pclk``, because the
+  reset and access handshakes are specified for that ratio.
+
+Interfaces
+----------
+
+* The RE input never stalls the front end: ``re_tready`` is high whenever
+  the core is out of reset. Beats sent while the core is in reset are lost.
+* The LLR output holds ``llr_tvalid`` until the transfer. The UCI decoder may
+  hold ``llr_tready`` low for any time; the soft buffer then fills and the
+  pipeline waits, while ingest goes on.
+* ``irq_slot_done`` is a level from a ``pclk`` register, cleared by writing
+  1 to ``IRQ_STATUS``.
+* Port budgets, as constrained: RE input 400 ps, LLR output 500 ps, APB and
+  interrupt 4.5 ns, test ports 500 ps in functional mode and 4.0 ns in scan
+  shift. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF.
+
+Test
+----
+
+* ``scan_en`` and ``test_mode`` must be held low in functional use.
+* 16 scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` are the core
+  chains on ``clk``, and ``scan_in[15]`` to ``scan_out[15]`` is the short
+  chain of ``pclk`` flops. Shift at 100 MHz on both clocks with
+  ``scan_en`` and ``test_mode`` high. Every stage inverts the data, since
+  ASAP7's scan flop has only an inverted output.
+* ``test_mode`` takes both resets straight from their pins.
+
+Power
+-----
+
+The block's supplies are VDD and VSS on its M8 and M9 mesh. The drop
+analysis assumes feed points on the M9 straps on a 100 um pitch, as from the
+chip's bump array. The SRAM views are typical only, so figures that rest on
+them are estimates.
+
+Deliverables
+------------
+
+The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC)
+are built by the Makefile once the block is routed. Until the block is
+signed off, the README's status section lists what is open.
