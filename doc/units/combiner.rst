@@ -497,7 +497,16 @@ register count. Of the 3,019 flip-flops at L = 1, the interleaved engine holds
 596 (82 in its multiplier and 128 in its two contexts' copies of the ratios),
 the three weight slots 523, the context queue 415, the RE queue 387, the
 reciprocal 188 and the output queue 183. The four lane multipliers take about 2,800 cells and the engine's
-multiplier about 850. We tried a context queue of two records, which saves 143
-flip-flops but loses 2.4 points of the workload figure, and two slots with the
-interleaved engine, which lets the frame miss the slot and spaces PRBs about 40
-cycles apart.
+multiplier about 850.
+
+We tried these and dropped them:
+
+* a context queue of two records, which saves 143 flip-flops but loses 2.4
+  points of the workload figure
+* two slots with the interleaved engine, where the frame misses the slot and
+  PRBs come about 40 cycles apart
+* three real products per antenna in the lanes, 223 cells larger at L = 1
+  for its pre-adders and wider operands
+* a second pass that goes ahead of the next first pass at the start of a
+  burst, which brings the first sample 10 to 14 cycles earlier but lengthens
+  the workload run to 30,103 cycles
