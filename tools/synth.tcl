@@ -15,7 +15,7 @@ read_lef {*}$macro_lefs
 source $platform_dir/setRC.tcl
 
 # RTL
-read_rtl -top $design -parameter ANTENNA_LANES=2 -undefined fixed {*}$rtl_files
+read_rtl -top $design -undefined fixed {*}$rtl_files
 
 # The flow has no scan commands, so registers keep their names for the scan
 # swap and for the equivalence check. Values that the language leaves open
