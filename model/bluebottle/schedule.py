@@ -11,8 +11,8 @@ ESTIMATOR_START = 7            # job to first DMRS RE
 ESTIMATOR_NEXT_JOB = 1         # last RE to the next job
 ESTIMATOR_HANDOFF = 33         # last RE to the handoff
 ESTIMATOR_HANDOFF_SPACING = 18
-COMBINER_LATENCY = 93          # handoff to first sample
-COMBINER_USER_SPACING = 29     # intake and four noise reciprocals
+COMBINER_LATENCY = 114         # handoff to first sample
+COMBINER_USER_SPACING = 32     # intake and four noise reciprocals
 DEMAPPER_LATENCY = 12          # sample in to the user's commit
 FORMAT_2 = dsc.FORMAT_2
 
