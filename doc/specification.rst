@@ -24,9 +24,55 @@ and the de-precoder sizes its engine to match. The legal values are 1 and 2.
 The plan put the block at about 50,000 cells with L = 2. Trial synthesis of
 the whole RTL (commit 0471e62, slow corner, clock at 1.0 ns) gave 135,675
 cells at L = 2 and 128,309 at L = 1, so the default is L = 1, the value
-nearer the planned size. The planned size is corrected to the measured count
-rather than the function cut. The units' shares and the area work that
-followed are in the unit notes.
+nearer the planned size. The de-precoder, combiner and estimator were then
+resized for the rate that L = 1 asks, without any change to what they
+compute, which took the block to 98,210 cells and 18,011 registers (commit
+e151fe7). The planned size is corrected to that count rather than the
+function cut.
+
+.. list-table:: Cells by unit, each synthesized alone at L = 1
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Measured
+   * - de-precoder
+     - 12,000
+     - 37,181
+   * - channel estimator
+     - 9,000
+     - 16,910
+   * - combiner
+     - 8,000
+     - 15,459
+   * - DMRS generator
+     - 5,000
+     - 6,400
+   * - demapper
+     - 4,000
+     - 6,300
+   * - grid memory
+     - 2,500
+     - 2,237
+   * - control registers
+     - 1,500
+     - 1,905
+   * - ingest
+     - 2,500
+     - 1,813
+   * - slot sequencer
+     - 2,000
+     - 1,484
+   * - LLR output
+     - 1,500
+     - 1,070
+   * - APB interface
+     - 1,000
+     - 399
+
+The units' own notes give the method and commit of each figure. The
+de-precoder's register-file engine is the largest share, and a smaller
+engine that still meets 4N cycles a symbol would need a different schedule.
 
 Slot flow
 ---------
@@ -413,8 +459,10 @@ note. The goal is at least 100.
      - 5,626
      - 5,634
 
-The bench measured ``sustained_rate_pct`` 113.8. The slot led by the large
-format 3 user stays below 100 on its own, because none of that user's 768
-DMRS REs can overlap its own combining. The 128-user slot is set by the
-combiner's per-user intake of about 29 cycles, which the 32 cycles of a
-one-PRB user's samples hide at L = 1 but not at L = 2.
+The bench measured ``sustained_rate_pct`` 113.8 on commit 9989501 and 108.0
+after the area work (the model gives 110.0 on commit e151fe7, against 6,848,
+8,940, 8,098 and 5,646 cycles). The slot led by the large format 3 user
+stays below 100 on its own, because none of that user's 768 DMRS REs can
+overlap its own combining. The 128-user slot is set by the combiner's
+per-user intake of 32 cycles, which equals a one-PRB user's samples at
+L = 1.
