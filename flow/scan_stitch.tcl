@@ -36,6 +36,80 @@ for {set chain 0} {$chain < $core_scan_chains} {incr chain} {
 }
 lappend chains $apb_order
 
+# CHAIN ENDS
+# scan_out must be known in functional mode, where the last flop of a chain
+# drives it. Each chain therefore ends on a flop that reset sets and whose
+# inputs come only from ports, the reset synchronizers and other such flops,
+# so it stays known after release as well. Such flops are few, so the one
+# nearest to the end of the chain, in any chain of the same clock, trades
+# places with the last flop. Lengths stay as they were and no cell is added.
+set reset_pins [get_pins -hierarchical *reset_synchronizer.second_stage*/QN]
+set_case_analysis 1 $reset_pins
+set_case_analysis 0 [get_ports scan_en]
+proc data_pin {name} {
+  get_pins -of_objects [get_cells $name] -filter "lib_pin_name==D"
+}
+set reset_flops {}
+foreach chain $chains {
+  foreach name $chain {
+    if {[sta::pin_sim_logic_value [data_pin $name]] in {0 1}} {
+      dict set reset_flops [string map {\\ {}} $name] 1
+    }
+  }
+}
+proc stays_known {name} {
+  if {![dict exists $::reset_flops [string map {\\ {}} $name]]} {
+    return 0
+  }
+  foreach start [get_fanin -to [data_pin $name] -startpoints_only -flat -trace_arcs all] {
+    set start_name [get_full_name $start]
+    set slash [string last / $start_name]
+    if {$slash < 0} continue
+    set source [string range $start_name 0 [expr {$slash - 1}]]
+    if {![dict exists $::reset_flops $source] && ![string match *reset_synchronizer.second_stage* $source]} {
+      return 0
+    }
+  }
+  return 1
+}
+set candidates {}
+set chain_ends {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  foreach name [lindex $chains $chain] {
+    if {[stays_known $name]} {
+      lappend candidates [list $chain $name {*}[[$block findInst $name] getLocation]]
+    }
+  }
+}
+set apb_chain [expr {[llength $chains] - 1}]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set last [lindex $chains $chain end]
+  lassign [[$block findInst $last] getLocation] x y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate other name cx cy
+    if {($other == $apb_chain) != ($chain == $apb_chain) || [dict exists $chain_ends $name]} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan chain $chain has no flop that reset sets"
+  }
+  lassign $best other name
+  set index [lsearch -exact [lindex $chains $other] $name]
+  lset chains $other $index $last
+  set members [lindex $chains $chain]
+  lset chains $chain [concat [lrange $members 0 end-1] [list $name]]
+  dict set chain_ends $name $chain
+  puts [format "SCAN chain %d ends on %s from chain %d, %.1f um from its last flop" $chain $name $other \
+    [expr {$best_distance / 1000.0}]]
+}
+unset_case_analysis $reset_pins
+unset_case_analysis [get_ports scan_en]
+
 proc output_net {block inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
