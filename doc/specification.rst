@@ -12,7 +12,7 @@ ring that drains to the UCI decoder over AXI4-Stream.
 
 The block is flat, hardened on ASAP7 and closed at 1.0 GHz at the slow corner
 (0.63 V, 100 C). Ports and registers are specified in the interface note; the
-arithmetic of each unit is in the unit notes under ``doc/units``.
+arithmetic of each unit is in its own unit note.
 
 Sizing
 ------
