@@ -22,8 +22,9 @@ foreach inst [$block getInsts] {
     lappend core_order $entry
   }
 }
-set core_order [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $core_order]]] { lindex $entry 2 }]
-set apb_order [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $apb_order]]] { lindex $entry 2 }]
+# The band must be the last key sorted, so that it comes first in the order.
+set core_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $core_order]] { lindex $entry 2 }]
+set apb_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $apb_order]] { lindex $entry 2 }]
 
 set chains {}
 set base_length [expr {[llength $core_order] / $core_scan_chains}]
