@@ -43,12 +43,17 @@ set_output_delay {*}$core_edge -max 500 $llr_outputs
 set_output_delay {*}$core_edge -min 0 $llr_outputs
 
 # APB AND INTERRUPT, EAST
-set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_pwrite apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq_slot_done}]
 set_input_delay {*}$apb_edge -max 4500 $apb_inputs
 set_input_delay {*}$apb_edge -min 0 $apb_inputs
 set_output_delay {*}$apb_edge -max 4500 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
+# apb_penable drives no logic, because an access starts on apb_psel alone. It
+# is timed against the plain clock, since with a reference pin the timer takes
+# the unloaded port for an unconstrained endpoint once the tree is built.
+set_input_delay -clock apb_clk -max 4500 [get_ports apb_penable]
+set_input_delay -clock apb_clk -min 0 [get_ports apb_penable]
 
 # TEST, WEST
 # The last chain holds the pclk flops, so its ends are timed against apb_clk.
@@ -58,6 +63,10 @@ set_input_delay {*}$core_edge -max 500 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 500 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+# scan_en reaches the pclk flops and the APB clock gate too, so it is also
+# timed against apb_clk there.
+set_input_delay {*}$apb_edge -max 500 [get_ports scan_en] -add_delay
+set_input_delay {*}$apb_edge -min 0 [get_ports scan_en] -add_delay
 set_input_delay {*}$apb_edge -max 500 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_edge -max 500 [get_ports {scan_out[15]}]
@@ -65,9 +74,10 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # Each reset pin is timed from the clock of its own synchronizer only so that
-# its paths count as constrained.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$apb_edge 0 [get_ports presetn]
+# its paths count as constrained. It takes no reference pin, because the bound
+# below ignores clock latency and a reference pin would add the tree's.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
+set_input_delay -clock apb_clk 0 [get_ports presetn]
 # Both reset pins are asynchronous to every clock. The bound keeps each within
 # one core period of its synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
@@ -79,6 +89,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # only has to settle within one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# scan_en is timed against the clock of the flops that it reaches. Against
+# the other clock the crossing bound above would take the tree latency of its
+# input delay for data delay, so that pairing is no path.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # Hold does not apply to an asynchronous capture.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
