@@ -14,7 +14,7 @@ CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc
 
 include tools/tools.mk
 
-.PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place eqcheck check-floorplan picture clean FORCE
+.PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place clock-tree global-route route gds eqcheck check-floorplan picture clean FORCE
 all: place eqcheck check-floorplan picture
 
 # CI runs the flow through detailed placement, because the floorplan targets
@@ -67,6 +67,43 @@ $(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/global_place/$(DESIGN).odb FORCE
 	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/detail_place.tcl)
 $(FLOW_BUILD)/detail_place/$(DESIGN).odb: $(FLOW_BUILD)/detail_place.hash
 	$(call run_layout,detail_place)
+
+# CLOCK TREE AND ROUTING
+# These stages run outside CI. Global routing keeps a route with overflow so
+# that its congestion can be read.
+clock-tree: $(FLOW_BUILD)/clock_tree/$(DESIGN).odb
+$(FLOW_BUILD)/clock_tree.hash: $(FLOW_BUILD)/detail_place/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/corners.tcl flow/clock_tree.tcl)
+$(FLOW_BUILD)/clock_tree/$(DESIGN).odb: $(FLOW_BUILD)/clock_tree.hash
+	$(call run_layout,clock_tree)
+
+global-route: $(FLOW_BUILD)/global_route/$(DESIGN).odb
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/clock_tree/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/corners.tcl flow/global_route.tcl)
+$(FLOW_BUILD)/global_route/$(DESIGN).odb: $(FLOW_BUILD)/global_route.hash
+	$(call run_layout,global_route)
+
+route: $(FLOW_BUILD)/final/$(DESIGN).odb
+$(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/global_route/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/corners.tcl flow/route.tcl)
+$(FLOW_BUILD)/final/$(DESIGN).odb: $(FLOW_BUILD)/route.hash
+	$(call run_layout,route)
+
+# GDS
+# The platform's KLayout technology is written with this design's LEF files,
+# and the merge takes the cells' layouts from the platform. The SRAMs have
+# no layout in the platform, so their cells stay empty in the GDS.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+gds: $(FLOW_BUILD)/final/$(DESIGN).gds
+$(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/final/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_BUILD)/final \
+	  > $(LOG_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/final/$(DESIGN).def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds.log 2>&1
 
 # EQUIVALENCE
 # The last netlist of the flow, with its chains stitched and placement

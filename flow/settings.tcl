@@ -14,6 +14,15 @@ foreach flavor {RVT LVT SLVT} {
   lappend slow_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
 set slow_libraries [lsort -unique $slow_libraries]
+# SIMPLE_RVT has a later FF release too, so the one of the slow views is taken.
+set fast_libraries {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libraries [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_2*.lib.gz]] 0]
+  }
+  lappend fast_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
+}
+set fast_libraries [lsort -unique $fast_libraries]
 set macro_masters {fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram7_2048x39}
 set macro_libraries [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -62,6 +71,7 @@ set macro_strap_pitch 4.32
 # ROUTING LAYERS
 set min_signal_layer M2
 set max_signal_layer M7
+set min_clock_layer M4
 
 # SCAN
 set scan_chain_count 16
@@ -70,3 +80,19 @@ set first_stage_pattern {u_*_reset_synchronizer*first_stage*}
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 40
+set hold_margin 5
+
+# GLOBAL ROUTING
+set routing_adjustment 0.25
+
+# DETAILED ROUTING AND FILL
+# Decap cells placed after routing can break spacing to the wires, so the
+# gaps get plain fillers only, in every flavor because a gap takes the
+# implant of its neighbours.
+set fill_cells [lmap flavor $vt_flavors { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]
+set fill_cells [concat {*}$fill_cells]
