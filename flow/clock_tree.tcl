@@ -46,6 +46,11 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # SRAMs on the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the leaf buffer of its nearest register. A leaf net alone is
+# slowed by the 25 fF clock pin and left the SRAM up to 170 ps behind its
+# registers, which cost thousands of hold buffers on its inputs.
+set index 0
 foreach {name neighbours} $sram_clocks {
   set inst [$block findInst $name]
   set pin_box [[$inst findITerm clk] getBBox]
@@ -61,9 +66,26 @@ foreach {name neighbours} $sram_clocks {
     }
   }
   set leaf_net [[[$block findInst $best] findITerm CLK] getNet]
-  [$inst findITerm clk] connect $leaf_net
-  puts "SRAM $name on [$leaf_net getName] beside $best"
+  set leaf_driver [$leaf_net getFirstOutput]
+  if {$leaf_driver eq "NULL" || [[$leaf_driver getInst] findITerm A] eq "NULL"} {
+    [$inst findITerm clk] connect $leaf_net
+    puts "SRAM $name on [$leaf_net getName] beside $best"
+    continue
+  }
+  set leaf_buffer [$leaf_driver getInst]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $name on [$feed_net getName] through [$buffer getName], as [$leaf_buffer getName] beside $best"
+  incr index
 }
+global_connect
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
