@@ -37,20 +37,20 @@ standard cells plus macros over the area of the L:
 
    * - Figure
      - Value
-   * - Cells from synthesis
-     - 130,704 (18,592 um2 by their LEF sizes)
+   * - Cells from synthesis (one antenna lane)
+     - 98,210 (13,747 um2 by their LEF sizes)
    * - L (die) area
-     - 64,699 um2
+     - 55,788 um2
    * - Box W x H
-     - 233.28 x 346.68 um (80,874 um2)
+     - 201.15 x 346.68 um (69,735 um2)
    * - Notch
-     - 93.31 x 173.34 um
+     - 80.46 x 173.34 um
    * - Core margin
      - 1.08 um (four rows)
    * - Core area of the L
-     - 63,451 um2
+     - 54,609 um2
 
-The RTL came out at nearly three times the planned 50,000 cells, so the box is
+The RTL came out at about twice the planned 50,000 cells, so the box is
 wider than the 160 x 345 um of the plan, while the soft buffer still sets
 the height. The script recomputes the outline from every
 synthesis until the outline is frozen.
@@ -223,26 +223,93 @@ the two reset synchronizers stay plain. Repair after placement builds the
 buffer tree of ``scan_en`` and may upsize scan flops.
 
 The chains are stitched after global placement. Flops are ordered along a
-serpentine of 8.64 um bands from the southwest corner, and the order is cut
-into 15 core chains whose lengths differ by one flop at most. The 95 flops
-of ``pclk`` form chain 15 alone, so no chain mixes clocks and no lockup
-latch is needed. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and
-because ``SDFHx1`` has only an inverting output, the value inverts at every
-flop of a chain. The stage writes ``scan_chains.txt`` with one line a chain:
-its number, its length, and its first and last flop, named as in the
-database, with bus brackets escaped.
+serpentine of 8.64 um bands from the southwest corner, band by band and
+alternately east and west within a band, and the order is cut into 15 core
+chains whose lengths differ by one flop at most. Each core chain then covers
+about two and a half bands. The 95 flops of ``pclk`` form chain 15 alone, so
+no chain mixes clocks and no lockup latch is needed. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and because ``SDFHx1`` has only an
+inverting output, the value inverts at every flop of a chain.
+
+In functional mode ``scan_out`` shows the last flop of each chain, so that
+flop must be known after reset. The stitch therefore ends every chain on a
+flop whose data input is constant while the synchronized resets are
+asserted and ``scan_en`` is low, and whose inputs come only from ports, the
+reset synchronizers and other such flops, so that it stays known after
+release. About 1,100 of the 18,000 flops are reset this way, and fewer meet
+the second condition, so the nearest one to the chain's end, in any chain of
+the same clock, trades places with the last flop. No cell is added and the
+chain lengths stay as they were.
+
+The stage writes ``scan_chains.txt`` with one line a chain: its number, its
+length, and its first and last flop, named as in the database, with bus
+brackets escaped.
 
 Clocking
 --------
 
 ``clk`` enters on the west edge just below the bank stack, at the arm
 junction beside the estimator and the combiner, which hold most of the
-registers. With the current outline the pin is at y = 120 um, about 30 um
-below the centroid of the L (99, 152 um), so the root of the tree can sit at
-the centroid about 100 um from the pin. No corner of the L is more than
-about 220 um from there. ``pclk`` enters on the east edge beside the APB pins
+registers. With the current outline the pin is at y = 120 um, about 32 um
+below the centroid of the L (85, 152 um), so the root of the tree can sit
+near the centroid about 90 um from the pin. No corner of the L is more than
+about 215 um from there. ``pclk`` enters on the east edge beside the APB pins
 and reaches only the APB interface next to them.
+
+The tree is built after detailed placement from ``BUFx4``, ``BUFx8`` and
+``BUFx12`` cells of the LVT flavor, with a ``BUFx12`` root, and is estimated
+with M5's wire values, because it is routed on M4 and above. The builder
+balances the branches behind the eleven unit clock gates against the free
+ones, with a skew limit of 40 ps.
+
+.. list-table:: Tree after placement (run 13)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Buffers
+   * - ``core_clk``
+     - 17,915
+     - 335 to 349
+     - 15
+     - 505, and 9 for the SRAMs
+   * - ``apb_clk``
+     - 96
+     - 207 to 208
+     - 1
+     - 22
+
+The SRAM clock pins are taken off before the tree is built. Otherwise the
+builder gives the macros a tree of their own, clocked well ahead of their
+registers, and every SRAM input then needs hold buffers. After the tree,
+each SRAM gets a buffer beside its clock pin, of the size of the leaf buffer
+that drives the register nearest to the pin and fed from the same net, so
+the SRAM is clocked with its neighbours. Each SRAM stays behind the clock
+gate of its own unit.
+
+The constraints are read again once the tree is built, so port budgets
+count from the mean clock arrival of the registers. Setup is then repaired
+at the slow corner and hold at the slow and fast corners together, with
+5 ps of hold margin, first on placement estimates and again on global
+routes.
 
 The flow judges timing after placement with ideal clocks, 30 ps of setup
 uncertainty and the 5 % derates of the constraints, so the placed slack
 already carries the margin that the tree will use.
+
+Routing
+-------
+
+Signals route on M2 to M7, clock nets on M4 to M7, and M8 and M9 carry only
+power. The global router holds back a quarter of every layer's tracks. The
+routing stage routes globally once more without accepting congestion before
+detailed routing, so any overflow stops the flow there. On run 13 the
+global route used 18.9 % of the resources, with one gcell edge over the
+reduced capacity and none over the real one. The tightest area, in the bank
+channel between the two bank pairs, reached 104 % of what detailed routing
+can fill, and detailed routing ended with no violation
+(``runs/congestion_cause.rst``). Antennas are checked after routing, and
+the kit's LEF has no antenna rules. The gaps in the rows are then filled
+with plain filler cells of all three flavors.

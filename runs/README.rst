@@ -1,13 +1,18 @@
 Runs
 ====
 
-Each row is one run of the flow at full size. Timing is at the slow corner
-after placement, with ideal clocks, 30 ps of setup uncertainty and the 5 %
-derates (10 % on the SRAMs, whose views are typical only), so every slack
-here is an estimate. Hold is with ideal clocks, before any hold repair.
-Routing is not part of the flow yet, so overflow is the global placer's final
-density overflow, except for run 8, where it is the share of the die that
-the global router found over capacity. No DRC count exists yet.
+Each row is one run of the flow at full size. Up to run 10, timing is at the
+slow corner after placement, with ideal clocks, 30 ps of setup uncertainty
+and the 5 % derates (10 % on the SRAMs, whose views are typical only), and
+hold is with ideal clocks, before any hold repair. From run 12 on, the runs
+reach GDS, and timing is after detailed routing on extracted wires, with
+setup at the slow corner and hold as the worse of the slow and fast
+corners, after hold repair. Every slack rests on the typical-only SRAM
+views, so it is an estimate. Overflow is the global placer's final density
+overflow up to run 7, the share of the die that the global router found over
+capacity in runs 8 and 11, and the router's gcell edges over its reduced
+capacity (a quarter of each layer held back) from run 12 on. The DRC count
+is the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +139,42 @@ the global router found over capacity. No DRC count exists yet.
      - 22,717 + macros (placed)
      - `congestion_probe.rst <congestion_probe.rst>`_
 
+   * - 11
+     - committed RTL at one antenna lane, chains ordered by position
+     - clock tree; global route probe (scratch)
+     - 24.6 placed, -241.6 after the tree
+     - 0 placed
+     - -5.4 placed
+     - 1,172,797 tracks over on the first route
+     - not run
+     - 98,210
+     - not kept
+     - `congestion_cause.rst <congestion_cause.rst>`_, `clock_tree.rst <clock_tree.rst>`_
+   * - 12
+     - as run 11, chains in band order, constraints fixed for the tree
+     - GDS
+     - 20.3
+     - 0
+     - -1.2
+     - 26 edges, all with free tracks
+     - 0
+     - 98,210
+     - 16,112 + macros (routed)
+     - `congestion_cause.rst <congestion_cause.rst>`_, `clock_tree.rst <clock_tree.rst>`_
+   * - 13
+     - as run 12, SRAM clock buffers
+     - GDS
+     - 32.0
+     - 0
+     - 5.5
+     - 8 edges, all with free tracks
+     - 0
+     - 98,210
+     - 15,787 + macros (routed)
+     - `clock_tree.rst <clock_tree.rst>`_
+
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
-runs 1 to 3 and the placed cell area, with repair buffers and without tap
-cells, for runs 4 to 10. Cells are the synthesized count, but for run 5, which
-gives the placed count.
+runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
+buffers, for runs 4 to 13 (without tap cells up to run 10, with them and
+without fillers from run 12 on). Cells are the synthesized count, but for
+run 5, which gives the placed count.

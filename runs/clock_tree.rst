@@ -1,0 +1,72 @@
+Clock tree and port budgets
+===========================
+
+The first tree on run 11, on the placement with the old scan chains
+(``congestion_cause.rst``), was sound: 331 to 348 ps of insertion on
+core_clk, 17 ps of skew and 668 buffers. Setup repair after it still ended
+at -239 ps. Every failing path started at a port whose input delay the constraints give
+against the registers' mean clock arrival. The worst ran from ``scan_en`` to
+``u_apb_interface.request_address[9]``: 500 ps of input delay arrived at
+880 ps, the path ended at 1,208 ps, against a bound of 1,000 ps less 31 ps of
+setup. The timer's lines are kept in ``tools/log_excerpts.rst``.
+
+Once the tree is built, that input delay is taken from a reference pin, and
+its 380 ps of tree latency become part of the data arrival. The paths above
+cross into ``apb_clk`` and are bound by the crossing's
+``set_max_delay -ignore_clock_latency``, which ignores the clock but not
+this latency. The same happened to ``rst_n`` and ``presetn`` under their
+own latency-free bound (``rst_n`` to ``llr_tvalid`` at -204 ps through the
+test mode selection, which the case analysis does not cut once synthesis
+has merged it into an OA222). Repair had already spent 18 levels of SLVT
+inverters on the ``scan_en`` tree before it gave up.
+
+Fixes in the constraints:
+
+* ``rst_n`` and ``presetn`` are timed against the plain clock, without a
+  reference pin, so their bound stays one core period from the pin.
+* ``scan_en`` is also timed against ``apb_clk``, and each clock's pairing
+  through ``scan_en`` to the other clock is removed, so every flop sees the
+  port against its own clock.
+* ``apb_penable`` drives no logic and is timed against the plain clock.
+  With a reference pin the router's timer listed it as an unconstrained
+  endpoint after the tree.
+
+SRAM clocks
+-----------
+
+The SRAM clock pins are taken off before the tree and hung on the register
+tree afterwards. On the leaf net of the nearest register, a 25 fF clock pin
+arrived up to 170 ps after the registers that feed it, and hold repair
+added 2,000 to 3,500 buffers, most of them on SRAM write data. Each SRAM now
+gets a buffer of the leaf buffer's size beside its clock pin, fed from the
+same net as that leaf buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First tree (run 11)
+     - Fixed constraints and chains (run 12)
+     - SRAM buffers (run 13)
+   * - Setup WNS after tree and repair (ps)
+     - -241.6
+     - +10.6
+     - see run 13
+   * - Hold WNS after repair, both corners (ps)
+     - +7.4
+     - +5.5
+     - see run 13
+   * - Hold buffers at the tree stage
+     - 2,166
+     - 2,056
+     - see run 13
+   * - Latest SRAM clock pin against its registers (ps)
+     - 545 against 340
+     - 474 against 306
+     - see run 13
+
+Not checked
+-----------
+
+Skew here is the router's estimate before detailed routing. Sign-off's
+clock and port-skew checks have not been run on these databases.
