@@ -95,3 +95,12 @@ this outline can route. Open: a routed run, a wider bank channel, and
 placement blockages that keep cells out of the notch corner so its wires have
 tracks. The figures come from the router's report and the scratch session, and
 nothing of this run changed the flow.
+
+Later finding
+-------------
+
+The cell count was not the cause. Every probe above ran on scan chains that
+the stitch had ordered by x over the whole die height, which added about
+1.7 m of vertical wire. With the chains in band order the router uses 19 %
+of the resources and detailed routing ends clean (``congestion_cause.rst``).
+The figures above therefore judge the floorplan only under that fault.
