@@ -76,12 +76,14 @@ starts from both resets.
      - R5, R13
    * - ``workload``
      - The four pinned slots below, every LLR beat, counters and rejected
-       users after each slot; prints the sustained rate
+       users after each slot, each slot's ``PROCESSING_CYCLES`` against the
+       schedule model; prints the sustained rate
      - R4, R9, R11, R16
    * - ``formats``
      - Formats 2, 3 and 4, hopping, additional DMRS, covers of length 2 and 4
-       at every index, pi/2-BPSK, M = 1, 2, 9, 12, 15 and 16, group and
-       sequence hopping, a user with no first part
+       at every index, pi/2-BPSK, M = 1, 2, 3, 9, 12, 15 and 16, group and
+       sequence hopping, a user with no first part. The third slot holds
+       four format 3 users with M = 3 over 4 to 14 symbols
      - R1, R10
    * - ``errors``
      - Beats before ``ARM`` and after ``re_tlast``, users at or above the
@@ -89,8 +91,11 @@ starts from both resets.
        1,023, format 3 with M = 16 and 11 symbols, a first part beyond
        E_tot), beats outside their symbols or PRBs, an odd subcarrier, a
        pair written twice, and a second slot whose ``re_tlast`` is lost and
-       which ``CLOSE`` ends. Drop counters and rejected users are checked
-       after each slot and the other users bit-exactly
+       which ``CLOSE`` ends. In the third slot, ten users have a first part
+       of exactly E_tot (accepted) or E_tot + 1 (rejected by the sequencer),
+       most of them over an even number of data symbols. Drop counters and
+       rejected users are checked after each slot and the other users
+       bit-exactly
      - R3, R5, R12, R13
    * - ``backpressure``
      - ``llr_tready`` held low across a slot with a rejected user and
@@ -169,7 +174,8 @@ by spaces, with ``//`` comments.
      - one line a slot: user count, slot number, descriptors, beats, of which
        before ``ARM``, LLR beats, REs of the processed users, the three
        expected drop counts, rejected users (128 bits), flags (bit 0: closed
-       by ``CLOSE``), soft-buffer words
+       by ``CLOSE``), soft-buffer words, the schedule model's processing
+       cycles at L = 1
    * - ``descriptors.hex``
      - user, word 0 and word 1 as written, word 0 as the SRAM holds it
    * - ``beats.hex``
@@ -223,6 +229,15 @@ with N = 100 (4 / L) R / C, where L is the lane count read from
 ``HW_CONFIG``, R the REs of all allocations (DMRS and data) and C the sum of
 ``PROCESSING_CYCLES`` over the four slots. It also prints ``FIGURE cycles C``.
 SNRs are drawn from -3, 0, 3, 10 and 30 dB.
+
+At L = 1 the run fails when a slot's ``PROCESSING_CYCLES`` is more than 5%
+above the figure of the schedule model (``model/bluebottle/schedule.py``),
+which the generator writes into ``slots.hex``. The model has no demapper
+stall, because the combiner's queue of three contexts covers the demapper's
+per-user latency. The bench is 0.4 to 2.9% above the model today. With a
+queue of two the 128-user slot takes 6,158 cycles, 9% above the model's
+5,646, so a lost context place fails the run. The check is not applied at
+L = 2, where the model has not been compared with the bench.
 
 .. list-table:: Slot 1, mixed (n_s = 3, 10 users, 2,040 REs)
    :header-rows: 1
@@ -317,6 +332,101 @@ The interface note does not settle these, so the bench does not check them:
   cycles, well past the 5-cycle write bound;
 * the shortest gap from ``re_tlast`` to the next slot's first beat, which the
   specification is to state. The ``back_to_back`` run arms at slot done.
+
+Mutants
+-------
+
+Sign-off draws mutants from the RTL and counts a mutant as caught when a run
+fails or hangs with it. The draw on commit e151fe7 left six survivors among
+the 30 drawn over all modules and three among the 20 drawn in control logic.
+We checked each new test on the mutated design that sign-off builds, with
+that one mutant selected, and on the RTL without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Place
+     - Change
+     - Answer
+   * - ``slot_sequencer.sv`` line 114
+     - bit 0 of the data-symbol count stuck at 1 in the E_tot test
+     - caught by ``errors``: a format 2 user of two symbols with a first
+       part of E_tot + 1 is accepted and its LLRs appear
+   * - ``combiner.sv`` line 211
+     - context queue full at two records instead of three
+     - caught by ``workload``: the 128-user slot takes 6,158 cycles against
+       a limit of 5,928
+   * - ``channel_estimator_noise.sv`` line 91
+     - saturation threshold of the noise raised
+     - unreachable, below
+   * - ``deprecoder_twiddle.sv`` line 28
+     - lane 3's entry for M = 3 and remainder 6 moved to remainder 2
+     - unreachable, below
+   * - ``deprecoder_engine.sv`` line 861
+     - de-precoder busy held high
+     - clock gate only, below
+   * - ``sram_128x64.sv`` line 11
+     - write enable of de-precoder RAM 1 held high
+     - no port effect, below
+   * - ``demapper.sv`` line 405 (control)
+     - demapper busy inverted
+     - timing only, below
+   * - ``ingest.sv`` line 85 (control)
+     - ``ingest_close`` reset to 1
+     - no port effect, below
+   * - ``dmrs_generator_stream.sv`` line 108 (control)
+     - stream table mode loaded in every cycle
+     - not reached, below
+
+The noise of an antenna is R / D, with R = n (sum of abs(z)^2) - (sum over
+groups of abs(sum of z)^2) and D = n (n - 1) G. Here n is the number of DMRS
+REs in a group of one PRB and one symbol (4 for format 2, 12 for formats 3
+and 4) and G the number of groups. The references have unit magnitude at
+2^14 and the REs are 16-bit, so every abs(z)^2 is at most about 2^31. Then
+R is at most n^2 G 2^31 and R / D at most 2^31 n / (n - 1), below 2^32 for
+n of 4 or more. The 32-bit noise therefore never saturates from any input,
+and the mutant only raises a threshold that is never reached.
+
+Lane 3 of the butterfly carries a twiddle in the radix-4 stages and in the
+radix-3 stage of the 12-point pass. For M = 3 the schedule gives it the
+remainders 0, 1, 2, 4, 7 and 8 and never 6, whatever the data, as a probe in
+the de-precoder's unit bench showed. At remainder 2 the earlier table entry
+still wins in the mutated design. The ``formats`` run's M = 3 slot passes
+with the mutant.
+
+The de-precoder's busy term feeds only its clock gate, so the mutant clocks
+the unit in idle cycles. The registers that load on every edge hold data
+that is read only under a valid flag set by a later load, and every run
+passes with the mutant.
+
+With RAM 1's write enable held high, a read cycle also writes whatever is on
+the data pins. The macro returns the old word in that cycle, so the read is
+right, and the spoiled word is written again before it is next read: each
+pass of the engine reads and writes every word once, and the read-out reads
+each word once. The de-precoder's unit bench passes with that pin tied high,
+over every size, back-to-back symbols and a reset.
+
+The inverted demapper busy term closes the demapper's clock gate while it is
+active with no operation in flight. The gate opens again when a context or
+a sample arrives, and the planner's wait for ring space ends no earlier
+than the user's first sample, which the combiner sends regardless. The
+mutant therefore only moves the demapper by a cycle (5,642 instead of 5,641
+processing cycles in the first ``back_to_back`` slot). The bench does not
+pin cycle counts that closely.
+
+With ``ingest_close`` reset to 1, the pulse is high during a core reset and
+in the first cycle after it. The same reset leaves the slot idle in that
+cycle, and the control registers read ``ingest_close`` only while a slot is
+ingesting, so nothing at the ports changes.
+
+The DMRS stream's table mode is used when a reference is issued. With the
+mutant it follows the setup's flag in every cycle, and that flag changes
+only when the setup accepts a start for a user on the other side of M = 2.
+The estimator asks for that start only after it has issued the previous
+user's last grid read, and by then the stream has issued that user's last
+reference. We found no port-level case, and every run passes with the
+mutant.
 
 Results
 -------

@@ -6,7 +6,7 @@ module bluebottle_pucch_tb;
 
   // VECTOR LIMITS
   localparam int MAX_SLOTS = 16;
-  localparam int SLOT_FIELDS = 13;
+  localparam int SLOT_FIELDS = 14;
   localparam int MAX_DESCRIPTORS = 1024;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_LLR_BEATS = 8192;
@@ -25,6 +25,7 @@ module bluebottle_pucch_tb;
   localparam int SLOT_REJECTED = 10;
   localparam int SLOT_FLAGS = 11;
   localparam int SLOT_SOFT_WORDS = 12;
+  localparam int SLOT_MODEL_CYCLES = 13;
 
   // REGISTER MAP
   localparam logic [11:0] HW_CONFIG = 12'h000;
@@ -501,6 +502,8 @@ module bluebottle_pucch_tb;
   // SLOT OUTCOME
   longint processing_total = 0;
   longint re_total = 0;
+  localparam int SCHEDULE_MARGIN_PERCENT = 5;
+  bit schedule_check = 1'b0;
 
   task automatic check_slot_outcome(input int slot, input bit timed = 1'b1);
     logic [127:0] rejected;
@@ -526,6 +529,13 @@ module bluebottle_pucch_tb;
                        irq_time - last_beat_time));
       end
       $display("slot %0d: interrupt %0.0f ns after the counted cycles", slot, slack_ns);
+    end
+    if (schedule_check) begin
+      if (100 * longint'(cycles) > longint'(100 + SCHEDULE_MARGIN_PERCENT) * slot_field(slot, SLOT_MODEL_CYCLES)) begin
+        fail($sformatf("slot %0d took %0d processing cycles, more than %0d%% above the schedule model's %0d", slot,
+                       cycles, SCHEDULE_MARGIN_PERCENT, slot_field(slot, SLOT_MODEL_CYCLES)));
+      end
+      $display("slot %0d: schedule model %0d cycles", slot, slot_field(slot, SLOT_MODEL_CYCLES));
     end
     processing_total += longint'(cycles);
     re_total += longint'(slot_field(slot, SLOT_RES));
@@ -728,6 +738,8 @@ module bluebottle_pucch_tb;
     apb_read(HW_CONFIG, data);
     lanes = int'(data[1:0]);
     sink_ready_percent = 100;
+    // The schedule model's figures are for one antenna lane
+    schedule_check = lanes == 1;
     run_slots();
     rate = 100.0 * (4.0 / lanes) * real'(re_total) / real'(processing_total);
     $display("FIGURE sustained_rate_pct %0.1f", rate);

@@ -229,7 +229,20 @@ def formats_slots(rng):
         plan = SlotPlan(number, [UserPlan(d, float(rng.choice(SNR_CHOICES)), bool(n % 2)) for n, d in enumerate(group)])
         place(plan.users)
         plans.append(plan)
-    return plans
+    return plans + [three_prb_slot(np.random.default_rng(32))]
+
+
+def three_prb_slot(rng):
+    """Format 3 users with M = 3, whose transform uses every twiddle of its table."""
+    shapes = [
+        (dict(symbol_count=14, additional_dmrs=1), 10.0),
+        (dict(symbol_count=9, pi2bpsk=1), 3.0),
+        (dict(symbol_count=4, hopping=1), 0.0),
+        (dict(symbol_count=12), 30.0),
+    ]
+    plans = [UserPlan(user(FORMAT_3, 3, rng=rng, **fields), snr, True) for fields, snr in shapes]
+    place(plans)
+    return SlotPlan(6, plans)
 
 
 def errors_slots(rng):
@@ -264,7 +277,30 @@ def errors_slots(rng):
     second_users = [user(FORMAT_2, 1, 1, rng), user(FORMAT_3, 3, 4, rng), user(FORMAT_4, 1, 5, rng)]
     second = SlotPlan(6, [UserPlan(d, 3.0) for d in second_users], close_by_apb=True)
     place(second.users)
-    return [first, second]
+    return [first, second, coded_bits_slot(np.random.default_rng(31))]
+
+
+def coded_bits_slot(rng):
+    """First parts of exactly E_tot and of E_tot + 1, mostly over an even number of data symbols."""
+    shapes = [
+        (dict(format=FORMAT_2, prb_count=1, symbol_count=2), 0),
+        (dict(format=FORMAT_2, prb_count=2, symbol_count=2), 1),
+        (dict(format=FORMAT_3, prb_count=1, symbol_count=4, hopping=1), 1),
+        (dict(format=FORMAT_3, prb_count=2, symbol_count=6), 0),
+        (dict(format=FORMAT_3, prb_count=2, symbol_count=6), 1),
+        (dict(format=FORMAT_4, prb_count=1, symbol_count=14), 1),
+        (dict(format=FORMAT_3, prb_count=1, symbol_count=8, pi2bpsk=1), 0),
+        (dict(format=FORMAT_3, prb_count=1, symbol_count=12, additional_dmrs=1), 1),
+        (dict(format=FORMAT_3, prb_count=1, symbol_count=5), 1),
+        (dict(format=FORMAT_4, prb_count=1, symbol_count=10, occ_length_4=1), 0),
+    ]
+    plans = []
+    for fields, excess in shapes:
+        d = user(rng=rng, **fields)
+        d.part1_bits = dsc.total_coded_bits(d) + excess
+        plans.append(UserPlan(d, 10.0))
+    place(plans)
+    return SlotPlan(11, plans)
 
 
 def backpressure_slots(rng):

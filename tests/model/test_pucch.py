@@ -139,6 +139,25 @@ class WorkloadTest(unittest.TestCase):
         for plan in plans:
             self.assertTrue(all(dsc.range_check(p.descriptor) for p in plan.users))
 
+    def test_first_parts_at_the_coded_bits(self):
+        plan = workload.coded_bits_slot(np.random.default_rng(31))
+        even_rejected = 0
+        for user in plan.users:
+            d = user.descriptor
+            excess = d.part1_bits - dsc.total_coded_bits(d)
+            self.assertIn(excess, (0, 1))
+            self.assertTrue(dsc.range_check(d))
+            self.assertEqual(dsc.sequencer_accepts(d.committed()), excess == 0)
+            if excess and len(dsc.data_symbols(d)) % 2 == 0:
+                even_rejected += 1
+        self.assertGreaterEqual(even_rejected, 4)
+
+    def test_three_prb_users(self):
+        plan = workload.three_prb_slot(np.random.default_rng(32))
+        for user in plan.users:
+            self.assertEqual((user.descriptor.format, user.descriptor.prb_count), (FORMAT_3, 3))
+            self.assertTrue(dsc.range_check(user.descriptor))
+
 
 class VectorTest(unittest.TestCase):
 
