@@ -14,7 +14,7 @@ CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc
 
 include tools/tools.mk
 
-.PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place clock-tree global-route route gds eqcheck check-floorplan picture clean FORCE
+.PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place clock-tree global-route route gds eqcheck eqcheck-final check-floorplan picture clean FORCE
 all: place eqcheck check-floorplan picture
 
 # CI runs the flow through detailed placement, because the floorplan targets
@@ -110,6 +110,11 @@ $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb
 # repairs in, is proved against the RTL.
 eqcheck: place
 	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(FLOW_BUILD)/detail_place/$(DESIGN).v,$(FLOW_BUILD)/synth/words.v)
+
+# The routed netlist, with the tree, hold buffers and fillers, is proved the
+# same way outside CI.
+eqcheck-final: route
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/eqcheck_final,$(FLOW_BUILD)/final/$(DESIGN).v,$(FLOW_BUILD)/synth/words.v)
 
 # FLOORPLAN AND SCAN TARGETS
 # Global placement is not legal, so the targets are held against the design
