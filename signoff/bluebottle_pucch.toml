@@ -1,10 +1,13 @@
 include = "signoff/bluebottle_pucch.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/bluebottle_pucch.v"
-def = "build/flow/final/bluebottle_pucch.def"
-gds = "build/flow/final/bluebottle_pucch.gds"
+synth = "$flow/synth/bluebottle_pucch.v"
+def = "$flow/final/bluebottle_pucch.def"
+gds = "$flow/final/bluebottle_pucch.gds"
 
 # MODES
 [[mode]]
