@@ -339,8 +339,9 @@ Mutants
 Sign-off draws mutants from the RTL and counts a mutant as caught when a run
 fails or hangs with it. The draw on commit e151fe7 left six survivors among
 the 30 drawn over all modules and three among the 20 drawn in control logic.
-We checked each new test on the mutated design that sign-off builds, with
-that one mutant selected, and on the RTL without it.
+Each new test was seen to fail on a copy of the RTL with its mutant made by
+hand, and on the mutated design that sign-off builds with that one mutant
+selected, and to pass on the RTL as it is.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +398,8 @@ with the mutant.
 
 The de-precoder's busy term feeds only its clock gate, so the mutant clocks
 the unit in idle cycles. The registers that load on every edge hold data
-that is read only under a valid flag set by a later load, and every run
-passes with the mutant.
+that is read only under a valid flag, and we found none whose later use
+relies on the gate holding it. Every run passes with the mutant.
 
 With RAM 1's write enable held high, a read cycle also writes whatever is on
 the data pins. The macro returns the old word in that cycle, so the read is
@@ -431,10 +432,11 @@ mutant.
 Results
 -------
 
-Every run passes on the full design in Verilator and in the four-state
-simulator, with ``+period_ns=1``. Verilator builds the design and bench in
-about five minutes on two threads, and the eight runs then take 1.5 to 2.5 s
-together, depending on the machine's load, well inside the 40 s allowed.
+Every run passes on the full design in Verilator with ``+period_ns=1``. The
+four-state simulator was last run on the bench before the E_tot, M = 3 and
+schedule checks went in. Verilator builds the design and bench in about five
+minutes on two threads, and the eight runs then take 1.5 to 2.5 s together,
+depending on the machine's load, well inside the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -444,28 +446,28 @@ together, depending on the machine's load, well inside the 40 s allowed.
      - Wall time (s)
    * - ``registers``
      - 159
-     - 0.59
+     - 0.52
    * - ``workload``
-     - 81
+     - 82
      - 0.39
    * - ``formats``
-     - 21
-     - 0.13
+     - 31
+     - 0.16
    * - ``errors``
-     - 8
-     - 0.05
+     - 14
+     - 0.06
    * - ``backpressure``
      - 8
-     - 0.05
+     - 0.03
    * - ``back_to_back``
      - 17
-     - 0.11
+     - 0.08
    * - ``resets``
-     - 41
-     - 0.25
+     - 42
+     - 0.17
    * - ``random``
-     - 32
-     - 0.23
+     - 33
+     - 0.18
 
 The workload gives these processing counts with the default of one antenna
 lane (L = 1), where 4 cycles an RE is the datapath's rate. They move with
@@ -477,33 +479,39 @@ the RTL, and every workload run prints them again.
    * - Slot
      - Users
      - REs
+     - Model cycles
      - ``PROCESSING_CYCLES``
      - Rate (%)
    * - 1, mixed
      - 10
      - 2,040
-     - 6,965
-     - 117.2
+     - 6,848
+     - 7,048
+     - 115.8
    * - 2, large first
      - 8
      - 2,004
-     - 9,173
-     - 87.4
+     - 8,940
+     - 9,198
+     - 87.1
    * - 3, large last
      - 9
      - 2,040
-     - 8,137
-     - 100.3
+     - 8,098
+     - 8,163
+     - 100.0
    * - 4, 128 users
      - 128
      - 2,040
-     - 5,633
-     - 144.9
+     - 5,646
+     - 5,670
+     - 143.9
    * - all
      - 155
      - 8,124
-     - 29,908
-     - 108.7
+     - 29,532
+     - 30,079
+     - 108.0
 
 The sustained rate meets its goal of 100 over the workload. The large-first
 slot stays below 100 on its own, as the slot schedule model predicts.
