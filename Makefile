@@ -177,4 +177,10 @@ landing:
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/detail_place/$(DESIGN).def -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/early
 
+# The whole sign-off judges the routed layout and its GDS, and the checks
+# beside it cover the targets that the command does not measure.
+.PHONY: signoff
+signoff: gds checks
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full
+
 test: model landing ci-flow check-scan check-vt early
