@@ -341,7 +341,9 @@ fails or hangs with it. The draw on commit e151fe7 left six survivors among
 the 30 drawn over all modules and three among the 20 drawn in control logic.
 Each new test was seen to fail on a copy of the RTL with its mutant made by
 hand, and on the mutated design that sign-off builds with that one mutant
-selected, and to pass on the RTL as it is.
+selected, and to pass on the RTL as it is. With them, the mutant check on
+commit 7697ab6 catches 27 of 30 over all modules (at least 26 needed) and
+17 of 20 in control logic (at least 14).
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +396,13 @@ radix-3 stage of the 12-point pass. For M = 3 the schedule gives it the
 remainders 0, 1, 2, 4, 7 and 8 and never 6, whatever the data, as a probe in
 the de-precoder's unit bench showed. At remainder 2 the earlier table entry
 still wins in the mutated design. The ``formats`` run's M = 3 slot passes
-with the mutant.
+with the mutant, and sign-off now sets it aside and draws another.
 
 The de-precoder's busy term feeds only its clock gate, so the mutant clocks
 the unit in idle cycles. The registers that load on every edge hold data
 that is read only under a valid flag, and we found none whose later use
-relies on the gate holding it. Every run passes with the mutant.
+relies on the gate holding it. Every run passes with the mutant, and the
+de-precoder's unit bench passes with the gate's enable tied high.
 
 With RAM 1's write enable held high, a read cycle also writes whatever is on
 the data pins. The macro returns the old word in that cycle, so the read is
