@@ -23,6 +23,28 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# PORT BUFFERS
+# Every port that switches must meet its logic through a buffer or an
+# inverter: each load of an input must be one, and so must the driver of an
+# output. Synthesis, repair and hold buffers leave most ports so, and the
+# others get a buffer here. The clock ports get theirs from the tree.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getName] in {clk pclk} || [$port getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {[$port getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    puts "PORT [$port getName] gets a buffer"
+  }
+}
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt

@@ -82,6 +82,7 @@ set first_stage_pattern {u_*_reset_synchronizer*first_stage*}
 set place_density 0.62
 
 # CLOCK TREE
+set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40
