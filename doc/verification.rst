@@ -435,9 +435,8 @@ mutant.
 Results
 -------
 
-Every run passes on the full design in Verilator with ``+period_ns=1``. The
-four-state simulator was last run on the bench before the E_tot, M = 3 and
-schedule checks went in. Verilator builds the design and bench in about five
+Every run passes on the full design in Verilator and in the four-state
+simulator, with ``+period_ns=1``, on commit 7697ab6. Verilator builds the design and bench in about five
 minutes on two threads, and the eight runs then take 1.5 to 2.5 s together,
 depending on the machine's load, well inside the 40 s allowed.
 
