@@ -413,9 +413,10 @@ over every size, back-to-back symbols and a reset.
 
 The inverted demapper busy term closes the demapper's clock gate while it is
 active with no operation in flight. The gate opens again when a context or
-a sample arrives, and the planner's wait for ring space ends no earlier
-than the user's first sample, which the combiner sends regardless. The
-mutant therefore only moves the demapper by a cycle (5,642 instead of 5,641
+a sample arrives. A planner that waits for ring space with the gate closed
+goes on once the user's first sample arrives, and the combiner sends that
+sample whatever the demapper does. The mutant therefore only moves the
+demapper by a cycle (5,642 instead of 5,641
 processing cycles in the first ``back_to_back`` slot). The bench does not
 pin cycle counts that closely.
 
@@ -426,7 +427,8 @@ ingesting, so nothing at the ports changes.
 
 The DMRS stream's table mode is used when a reference is issued. With the
 mutant it follows the setup's flag in every cycle, and that flag changes
-only when the setup accepts a start for a user on the other side of M = 2.
+only when the setup accepts a start for a user with two PRBs or fewer after
+one with more, or the other way round.
 The estimator asks for that start only after it has issued the previous
 user's last grid read, and by then the stream has issued that user's last
 reference. We found no port-level case, and every run passes with the
