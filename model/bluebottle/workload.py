@@ -233,7 +233,7 @@ def formats_slots(rng):
 
 
 def three_prb_slot(rng):
-    """Format 3 users with M = 3, whose transform uses every twiddle of its table."""
+    """Format 3 users with M = 3, from 4 to 14 symbols."""
     shapes = [
         (dict(symbol_count=14, additional_dmrs=1), 10.0),
         (dict(symbol_count=9, pi2bpsk=1), 3.0),
