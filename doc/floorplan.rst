@@ -291,9 +291,11 @@ gate of its own unit.
 
 The constraints are read again once the tree is built, so port budgets
 count from the mean clock arrival of the registers. Setup is then repaired
-at the slow corner and hold at the slow and fast corners together, with
-5 ps of hold margin, first on placement estimates and again on global
-routes.
+at the slow corner and hold at the slow and fast corners together, first
+on placement estimates and again on global routes. The hold margin is
+15 ps, because the routed hold slack came out about 5 ps below the global
+route's estimate on the SRAM write data. Ports that still meet logic
+directly after repair get a buffer before the last global route.
 
 The flow judges timing after placement with ideal clocks, 30 ps of setup
 uncertainty and the 5 % derates of the constraints, so the placed slack

@@ -86,7 +86,7 @@ set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40
-set hold_margin 5
+set hold_margin 15                  ;# the routed slack came out 5 ps below the estimate at global routing
 
 # GLOBAL ROUTING
 set routing_adjustment 0.25
