@@ -10,9 +10,10 @@ setup at the slow corner and hold as the worse of the slow and fast
 corners, after hold repair. Every slack rests on the typical-only SRAM
 views, so it is an estimate. Overflow is the global placer's final density
 overflow up to run 7, the share of the die that the global router found over
-capacity in runs 8 and 11, and the router's gcell edges over its reduced
-capacity (a quarter of each layer held back) from run 12 on. The DRC count
-is the detailed router's.
+capacity in run 8, the tracks over capacity on the first global route in
+run 11, and from run 12 on the gcell edges over the reduced capacity (a
+quarter of each layer held back) in the last global route of the global
+routing stage. The DRC count is the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +173,31 @@ is the detailed router's.
      - 98,210
      - 15,787 + macros (routed)
      - `clock_tree.rst <clock_tree.rst>`_
+   * - 14
+     - as run 13, shift-mode reset bounds, port buffers
+     - GDS
+     - 30.5
+     - 0
+     - 0.5
+     - 12 edges, all with free tracks
+     - 0
+     - 98,210
+     - 15,787 + macros (routed)
+     - `routed_signoff.rst <routed_signoff.rst>`_
+   * - 15
+     - as run 14, hold margin 15 ps
+     - GDS
+     - 14.7
+     - 0
+     - 10.9
+     - 2 edges, all with free tracks
+     - 0
+     - 98,210
+     - 15,911 + macros (routed)
+     - `routed_signoff.rst <routed_signoff.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
-buffers, for runs 4 to 13 (without tap cells up to run 10, with them and
+buffers, for runs 4 to 15 (without tap cells up to run 10, with them and
 without fillers from run 12 on). Cells are the synthesized count, but for
 run 5, which gives the placed count.

@@ -1,0 +1,81 @@
+Routed database against sign-off
+================================
+
+Run 13 was the first routed database at the paths that sign-off reads. We
+ran sign-off's timing, electrical, placement and routing checks on it
+(``signoff run ... --only slack,clocks,electrical,constrained,sdc,exceptions,placement,routing,antenna``),
+and three faults came out.
+
+Functional mode met setup and hold at every corner (41 ps of setup slack at
+SS, 1.3 ps of hold at FF). Placement and routing passed, routing after
+22 minutes. Shift mode failed:
+
+* The reset pins missed by up to 4.0 ns into ``apb_pready``,
+  ``irq_slot_done``, ``re_tready`` and ``llr_tvalid``. The shift
+  constraints bound both pins to 1 ns from the pin to anything, and the
+  outputs carry a 4 ns output delay in that mode, so no layout could meet
+  it.
+* 589 flops missed by up to 128 ps from ``rst_n``, for the same reason as
+  in functional mode before (``clock_tree.rst``): the pins' input delay took
+  a reference pin, whose 300 ps of tree latency counted as data delay under
+  the latency-free bound.
+
+The electrical check found two ports that meet logic directly:
+``llr_tvalid`` (driven by a NOR2) and ``presetn`` (into the first stage of
+its synchronizer and a hold buffer). Every other port reaches a buffer, an
+inverter or a hold buffer.
+
+Fixes
+-----
+
+* Shift-mode constraints: the reset pins are timed against the plain clock,
+  and the 1 ns bound applies at the flops' data pins only. Their paths to
+  the outputs keep the mode's port budgets.
+* The global routing stage gives a buffer to every port that still meets
+  logic after repair. On run 14 that was exactly ``llr_tvalid`` and
+  ``presetn``.
+* Run 14 then routed with 0.5 ps of hold slack on the write data of bank 0,
+  5 ps less than the global route had estimated, and sign-off had seen
+  1.3 ps on run 13. The hold margin of repair is now 15 ps (run 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own timing after extraction)
+     - Run 13
+     - Run 14
+     - Run 15
+   * - Setup WNS, SS (ps)
+     - 32.0
+     - 30.5
+     - 14.7
+   * - Hold WNS, SS and FF (ps)
+     - 5.5
+     - 0.5
+     - 10.9
+   * - Hold buffers (tree and global route stages)
+     - 4,291
+     - not kept
+     - 4,600
+   * - Cell area without macros (um2)
+     - 15,787
+     - 15,787
+     - 15,911
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - SLVT / LVT / RVT share of cells
+     - 9.8 / 18.5 / 71.8 %
+     - not counted
+     - 12.1 / 18.6 / 69.3 %
+
+The sign-off figures of run 15 are in the table of the next section once
+its run ends.
+
+Not checked
+-----------
+
+Sign-off was run only on the timing, electrical, placement and routing
+groups, not on DRC, LVS, power, IR drop or the gate-level benches. The SRAM
+views are typical only, so every slack here is an estimate.
