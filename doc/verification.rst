@@ -341,9 +341,13 @@ fails or hangs with it. The draw on commit e151fe7 left six survivors among
 the 30 drawn over all modules and three among the 20 drawn in control logic.
 Each new test was seen to fail on a copy of the RTL with its mutant made by
 hand, and on the mutated design that sign-off builds with that one mutant
-selected, and to pass on the RTL as it is. With them, the mutant check on
-commit 7697ab6 catches 27 of 30 over all modules (at least 26 needed) and
-17 of 20 in control logic (at least 14).
+selected, and to pass on the RTL as it is. With them, the mutant check
+catches 26 of 30 over all modules (at least 26 needed) and 17 of 20 in
+control logic (at least 14) on commit 9e29fc7. On commit 7697ab6, with the
+same RTL and bench, it caught 27 of 30, because sign-off set the twiddle
+mutant aside there and drew another. The four survivors left over all
+modules cannot be caught at the ports, as explained below, so 26 is the
+most this draw allows.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +400,7 @@ radix-3 stage of the 12-point pass. For M = 3 the schedule gives it the
 remainders 0, 1, 2, 4, 7 and 8 and never 6, whatever the data, as a probe in
 the de-precoder's unit bench showed. At remainder 2 the earlier table entry
 still wins in the mutated design. The ``formats`` run's M = 3 slot passes
-with the mutant, and sign-off now sets it aside and draws another.
+with the mutant.
 
 The de-precoder's busy term feeds only its clock gate, so the mutant clocks
 the unit in idle cycles. The registers that load on every edge hold data
