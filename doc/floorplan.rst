@@ -262,7 +262,7 @@ with M5's wire values, because it is routed on M4 and above. The builder
 balances the branches behind the eleven unit clock gates against the free
 ones, with a skew limit of 40 ps.
 
-.. list-table:: Tree after placement (run 13)
+.. list-table:: Tree after placement (runs 13 to 15)
    :header-rows: 1
 
    * - Clock
@@ -307,10 +307,10 @@ Routing
 Signals route on M2 to M7, clock nets on M4 to M7, and M8 and M9 carry only
 power. The global router holds back a quarter of every layer's tracks. The
 routing stage routes globally once more without accepting congestion before
-detailed routing, so any overflow stops the flow there. On run 13 the
-global route used 18.9 % of the resources, with one gcell edge over the
+detailed routing, so any overflow stops the flow there. On run 15 the
+global route used 18.8 % of the resources, with two gcell edges over the
 reduced capacity and none over the real one. The tightest area, in the bank
-channel between the two bank pairs, reached 104 % of what detailed routing
+channel between the two bank pairs, reached 105 % of what detailed routing
 can fill, and detailed routing ended with no violation
 (``runs/congestion_cause.rst``). Antennas are checked after routing, and
 the kit's LEF has no antenna rules. The gaps in the rows are then filled

@@ -70,8 +70,36 @@ Fixes
      - not counted
      - 12.1 / 18.6 / 69.3 %
 
-The sign-off figures of run 15 are in the table of the next section once
-its run ends.
+Sign-off on run 15
+------------------
+
+The same groups of sign-off then passed on run 15: slack in 36 of 36 items
+and electrical in 13 of 13.
+
+.. list-table:: Worst slack at sign-off, extracted, with the constraints' derates (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, SS
+     - 22.8
+     - 31.1
+   * - func, TT
+     - 166.9
+     - 20.8
+   * - func, FF
+     - 221.6
+     - 11.5
+   * - scan_shift, SS
+     - 88.2
+     - 31.1
+   * - scan_shift, FF
+     - 561.1
+     - 11.5
+
+Against run 13, the failing shift-mode items and both port buffers are
+gone, and the functional hold slack at FF rose from 1.3 to 11.5 ps.
 
 Not checked
 -----------
