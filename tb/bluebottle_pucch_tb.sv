@@ -252,13 +252,19 @@ module bluebottle_pucch_tb;
   end
 
   // INTERRUPT COUNT
+  // Rises count only from the first release of the APB reset on, because a
+  // netlist that starts from all ones holds irq_slot_done high until reset.
   logic    irq_previous = 1'b0;
   int      irq_rises = 0;
   realtime irq_time = 0;
+  bit      apb_released = 1'b0;
 
   always @(negedge pclk) begin
+    if (apb_mirror_second) begin
+      apb_released <= 1'b1;
+    end
     irq_previous <= irq_slot_done === 1'b1;
-    if (irq_slot_done === 1'b1 && !irq_previous) begin
+    if (apb_released && irq_slot_done === 1'b1 && !irq_previous) begin
       irq_rises <= irq_rises + 1;
       irq_time <= $realtime;
     end
