@@ -101,6 +101,12 @@ and electrical in 13 of 13.
 Against run 13, the failing shift-mode items and both port buffers are
 gone, and the functional hold slack at FF rose from 1.3 to 11.5 ps.
 
+The routed netlist of run 15, with the tree, the hold and port buffers and
+the fillers, was proved equal to the RTL by the flow's equivalence job
+(``make eqcheck-final``), with ``scan_en`` held low. The scan shift check
+passes through all 16 chains and the reset check passes on the RTL, the
+synthesized and the routed netlists.
+
 Not checked
 -----------
 
