@@ -51,22 +51,31 @@ same net as that leaf buffer.
    * - Setup WNS after tree and repair (ps)
      - -241.6
      - +10.6
-     - see run 13
+     - +10.6
    * - Hold WNS after repair, both corners (ps)
      - +7.4
      - +5.5
-     - see run 13
+     - +5.2
    * - Hold buffers at the tree stage
      - 2,166
      - 2,056
-     - see run 13
-   * - Latest SRAM clock pin against its registers (ps)
-     - 545 against 340
-     - 474 against 306
-     - see run 13
+     - 1,898
+   * - Latest SRAM clock pin, latest register (ps)
+     - 545, 361
+     - 474, 360
+     - 393, 360
+   * - Routed setup WNS, hold WNS (ps)
+     - not routed
+     - +20.3, -1.2 (four write data pins of bank 0)
+     - +32.0, +5.5
+
+Run 13 is also the clean build of the committed files, and its final
+database and GDS lie where sign-off expects them.
 
 Not checked
 -----------
 
-Skew here is the router's estimate before detailed routing. Sign-off's
-clock and port-skew checks have not been run on these databases.
+Skew and insertion delay here are the router's figures. Sign-off's slack
+and electrical groups pass on run 15 (``routed_signoff.rst``), but its
+clocks check, which judges clock slew and the skew of port registers, has
+not finished on these databases.
