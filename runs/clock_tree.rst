@@ -75,7 +75,6 @@ database and GDS lie where sign-off expects them.
 Not checked
 -----------
 
-Skew and insertion delay here are the router's figures. Sign-off's slack
-and electrical groups pass on run 15 (``routed_signoff.rst``), but its
-clocks check, which judges clock slew and the skew of port registers, has
-not finished on these databases.
+Skew and insertion delay here are the router's figures. On run 15 sign-off's
+slack, electrical and clocks groups pass, but its constraint checks fail on
+the ``scan_en`` false paths of this record (``routed_signoff.rst``).

@@ -107,9 +107,35 @@ the fillers, was proved equal to the RTL by the flow's equivalence job
 passes through all 16 chains and the reset check passes on the RTL, the
 synthesized and the routed netlists.
 
+Open after run 15
+-----------------
+
+The constraint groups of the same sign-off run failed, and none of these
+was worked on yet:
+
+* ``exceptions``: the two false paths that take each clock's pairing through
+  ``scan_en`` to the other clock (functional constraints) match no path by
+  sign-off's reading.
+* ``constrained``: sign-off finds no bound on the paths from ``scan_en``,
+  timed against one clock, to the scan enables of the other clock's flops
+  (96 flops of ``apb_clk``, 17,924 of ``core_clk``). Those two false paths
+  removed the crossing bound there. A bound is needed that does not count
+  the reference pin's tree latency as data delay, or ``scan_en`` held low
+  by case analysis in functional mode, with the shift paths' hold repaired
+  from the shift constraints.
+* ``constrained``: ``rst_n`` and ``presetn`` have their hold check cut and
+  are timed for setup against a clock. Sign-off asks an asynchronous input
+  for a ``set_max_delay``, which the shift constraints now give towards the
+  flops only.
+* ``sdc``: in shift mode both reset pins sit 0.19 and 0.30 ns before the mean
+  clock arrival, against at least 4 ns for every shift-mode input. Their
+  input delay of 0 was already below that before the change to the plain
+  clock.
+
 Not checked
 -----------
 
 Sign-off was run only on the timing, electrical, placement and routing
-groups, not on DRC, LVS, power, IR drop or the gate-level benches. The SRAM
+groups (clocks passed, 16 of 16 items), not on DRC, LVS, power, IR drop or
+the gate-level benches. The SRAM
 views are typical only, so every slack here is an estimate.
