@@ -10,12 +10,12 @@ export of that commit with this change's configuration, on 4 jobs.
 
 Function, equivalence and most of the layout are clean. The eight bench
 runs, coverage, equivalence with the synthesized netlist and with the RTL,
-structure, placement, macros, the supply grid, LVS and power all pass, and
-setup and hold pass in functional mode at SS, TT and FF. Five checks fail
-(crossings, electrical, slack, ir and gatesim). DRC, routing, mutants and
-the timing audits behind clocks, sdc, constrained and exceptions had not
-finished after an hour, so the verdict of this run is not yet known. It can
-only be FAIL, because the five misses above are real.
+structure, placement, macros, the supply grid, routing, LVS, power, clocks
+and sdc all pass, and setup and hold pass in functional mode at SS, TT and
+FF. Seven checks fail (crossings, electrical, slack, ir, gatesim, exceptions
+and constrained). DRC and mutants had not finished after 75 minutes, so
+the run had printed no verdict when this record was written. It can only
+be FAIL, because the misses below are real.
 
 Configuration
 -------------
@@ -56,9 +56,12 @@ Results
    * - equiv, rtl
      - pass
      - 1,555 of 55,646 RTL compare points rest on random cycles
-   * - placement, macros, grid, lvs, parasitics, corners
+   * - placement, macros, grid, routing, lvs, parasitics, corners
      - pass
      - SRAMs are black boxes in LVS
+   * - clocks, sdc
+     - pass
+     - 16 of 16 and 21 of 21 items
    * - power
      - pass
      - SRAM power is the assumed figures, so an estimate
@@ -80,7 +83,13 @@ Results
    * - gatesim
      - fail
      - 6 of 16 items, every miss from the all-ones start
-   * - drc, routing, mutants, clocks, sdc, constrained, exceptions
+   * - exceptions
+     - fail
+     - 2 of 17 exceptions match no path
+   * - constrained
+     - fail
+     - 96 and 17,924 scan-enable pins cross clocks with no bound
+   * - drc, mutants
      - not finished
      - see below
    * - antenna, frozen, rebuilt
@@ -106,6 +115,14 @@ the test-mode paths from the pins to ``apb_pready``, ``irq_slot_done``,
 never meet it. Functional mode had the first fault and its constraints were
 mended. Shift needs the same change, and a bound that ends at the flops.
 
+**Scan enable across clocks.** ``scan_en`` has an input delay against both
+clocks, and the two false paths that take each clock's pairing through it
+to the other clock match no path in any mode. The constrained check still
+finds the scan-enable pins of each domain reached from the other clock's
+input delay with no bound (96 ``apb_clk`` pins, 17,924 ``core_clk`` pins).
+The constraints' owner has to give ``scan_en`` one bounded treatment as a
+crossing instead.
+
 **Port buffers.** ``llr_tvalid`` and ``presetn`` connect to logic with no
 buffer between them and the pin.
 
@@ -130,13 +147,11 @@ likely a testbench fault and has not been confirmed.
 Not run or not judged
 ---------------------
 
-* DRC runs on 147 windows and had finished 58 after an hour, at about one
-  window a minute on two jobs. The routing check had found markers on its
-  first tiles that it was still sorting from tile-edge markers.
-* Mutants had finished 12 of 50 runs. The known mutant figure stays in the
+* DRC runs on 147 windows and had finished 86 after 72 minutes, at about one
+  window a minute. A whole run at this size needs about two hours, and
+  later runs should leave DRC out (``--only``) until the rest passes.
+* Mutants had finished 24 of 50 runs. The known mutant figure stays in the
   pending list.
-* The timing audits behind clocks, sdc, constrained and exceptions were
-  still running in both modes.
 * The drop and power rest on typical-only SRAM views and the assumed macro
   power, so they are estimates.
 * Scan chains and shift data are not traced by the command. The project's
