@@ -141,8 +141,9 @@ does not hold.
 **Gate simulation.** Every miss is from the all-ones start, on both
 netlists, and each is one interrupt too many. The random starts pass. From
 all ones ``irq_slot_done`` is high before reset acts, and the testbench
-counts its rises from time zero, so the first one is counted. This is
-likely a testbench fault and has not been confirmed.
+counts its rises from time zero, so the first one is counted. The
+testbench's count has since been mended and the gate-level rows have left
+the pending list. This run judged the older testbench.
 
 Not run or not judged
 ---------------------
@@ -150,8 +151,9 @@ Not run or not judged
 * DRC runs on 147 windows and had finished 86 after 72 minutes, at about one
   window a minute. A whole run at this size needs about two hours, and
   later runs should leave DRC out (``--only``) until the rest passes.
-* Mutants had finished 24 of 50 runs. The known mutant figure stays in the
-  pending list.
+* Mutants had finished 24 of 50 runs. The bench has since been improved
+  and the mutant row has left the pending list, so the next run must show
+  that figure.
 * The drop and power rest on typical-only SRAM views and the assumed macro
   power, so they are estimates.
 * Scan chains and shift data are not traced by the command. The project's
