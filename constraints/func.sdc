@@ -89,11 +89,6 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # only has to settle within one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# scan_en is timed against the clock of the flops that it reaches. Against
-# the other clock the crossing bound above would take the tree latency of its
-# input delay for data delay, so that pairing is no path.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # Hold does not apply to an asynchronous capture.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

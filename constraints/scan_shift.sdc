@@ -46,16 +46,16 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # RESETS
-# Each reset pin is timed from the clock of its own synchronizer only so that
-# its paths count as constrained. It takes no reference pin, because the bound
-# below ignores clock latency and a reference pin would add the tree's.
-set_input_delay -clock core_clk 0 [get_ports rst_n]
-set_input_delay -clock apb_clk 0 [get_ports presetn]
-# Both reset pins are asynchronous to every clock and reach the flops through
-# the bypass while shifting. The bound keeps them within a tenth of the shift
-# period at the flops. Their paths to the outputs keep the mode's port
-# budgets, since the 4 ns output delay alone exceeds that tenth.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
+# The reset pins take the mode's 4 ns input budget like every other port.
+set_input_delay {*}$core_edge -max 4000 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge -max 4000 [get_ports presetn]
+set_input_delay {*}$apb_edge -min 0 [get_ports presetn]
+# Both reset pins are asynchronous to every clock and reach the flops and the
+# outputs through the bypass while shifting. The bound keeps every path from
+# them, input budget and output delay included, within 9 ns of the 10 ns
+# shift period.
+set_max_delay 9000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold is meaningless for an asynchronous edge.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
