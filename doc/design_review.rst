@@ -6,9 +6,9 @@ and had only the requirements and the plan. Each worked concrete cases through
 it (ordinary operation; limits, errors and mode changes; budgets) and reported
 the faults it could show. The plan was then fixed. The table keeps each
 finding, the fix that followed and the test or run that covers it. The last
-column says whether that test exists and passes, as of the bench run on
-commit 9989501 and the check scripts' runs on the placed design of the same
-day.
+column says whether that test exists and passes, as of the first whole
+sign-off run, the bench runs and the check scripts' runs that the README
+names.
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +65,13 @@ day.
      - Four-phase level handshakes that reset to idle, each reset brought
        into the other domain
      - bench run ``resets``; crossing check
-     - bench passes; crossing check not yet run
+     - bench passes; the crossing check passes every handshake, and fails only on the reset bypass (see the pending list)
    * - R7
      - A clock gate closed through reset keeps a random valid bit
      - serious
      - The synchronized reset is ORed into every gate enable
      - gate-level runs from random starts; four-state reset simulation
-     - four-state run passes on RTL and synthesized netlist; gate-level runs not yet run
+     - passes: gate-level runs from three random starts and all ones, and the four-state reset run on RTL, synthesized and routed netlists
    * - R8
      - Reloading 256 descriptor words takes longer than a 128-user slot
      - minor
