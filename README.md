@@ -13,44 +13,51 @@ closed at 1.0 GHz at the slow corner.
 
 ## Targets and results
 
-Figures come from commit FIGCOMMIT unless a row says otherwise. Timing is
-placement-stage (ideal clocks, slow corner, 5% derates, 30 ps setup
-uncertainty), so it is an estimate until the block is routed and extracted.
+Timing, area and Vt figures come from run 15 of the flow (routed and
+extracted, sign-off's own timing on that database), judged with the
+constraints of commit 7137657 and again with those of commit ca4c3a1. IR drop comes
+from the first whole sign-off run (routed database of commit a48d183, same
+power grid). Verification figures come from the sign-off command's runs named
+in each row. The SRAM views are typical only, so every figure that rests on
+them is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | placed WNS WNSFIG ps, TNS TNSFIG ps | `make place`, runs/README.rst |
-| Outline | L with a northeast notch 0.4 W x 0.5 H, 54% starting utilization | W x H OUTLINEFIG um, notch NOTCHFIG um, UTILFIG% at start | `make check-floorplan` |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 after placement; not routed | flow settings |
-| Static IR drop | 3% per rail | not measured (no routed database) | open |
-| Vt mix | SLVT at most 32%, RVT at least 35% | VTFIG (placed) | `make check-vt` |
-| Sustained rate | `sustained_rate_pct` at least 100 | RATEFIG at L = 1 | bench run `workload` |
-| Size | about 50,000 cells (plan) | CELLSFIG cells at L = 1, synthesized | `make synth` |
-| Bench | every run passes | BENCHFIG | `signoff run --only design,bench` |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANTFIG | `signoff run --only mutants` |
-| Equivalence | placed netlist equal to the RTL | EQFIG | `make eqcheck` |
-| Scan | 16 chains, every one shifts | 15 x 1,679 core flops and 95 pclk flops, all shift | `make check-scan` |
-
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | with the constraints of 7137657: setup +22.8 ps at SS, hold +11.5 ps at FF (functional), +88.2 and +11.5 ps in scan shift; with those of ca4c3a1, which the early run needs: **-484.6 ps** at SS on `scan_en` across clocks, -3.0 ps on one shift-mode output | sign-off slack on run 15 |
+| Outline | L with a northeast notch 0.4 W x 0.5 H, 54% starting utilization | box 201.15 x 346.68 um, notch 80.46 x 173.34 um, L 55,788 um2, 54% at start | `make check-floorplan`, doc/floorplan.rst |
+| Signal layers | M1 to M7, M8 and M9 power only | routed on M1 to M7, 0 router violations | sign-off routing check |
+| Static IR drop | 3% per rail | VDD 8.48%, VSS 5.35%: **missed** | sign-off ir, first whole run |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 12.1%, LVT 18.6%, RVT 69.3% | `make check-vt`, run 15 |
+| Sustained rate | `sustained_rate_pct` at least 100 | 108.0 at L = 1 | bench run `workload` |
+| Size | about 50,000 cells (plan) | 98,210 cells at L = 1 (135,675 at L = 2 before the area work) | synthesis, doc/specification.rst |
+| Bench | every run passes | 12 of 12 items pass on RTL, and on both netlists from every start | sign-off bench and gatesim |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants, commit 9e29fc7 |
+| Coverage | 90% of lines and branches | passes | first whole sign-off run |
+| Equivalence | final netlist equal to the RTL | proved for the placed and the routed netlist | `make eqcheck`, `make eqcheck-final`, sign-off equiv and rtl |
+| Scan | 16 chains, every one shifts | 15 chains of 1,679 core flops and one of 95 pclk flops, all shift | `make check-scan` |
 
 ## Status
 
-The block is **not signed off**. What is closed and what is open:
+The block is **not signed off**. The last whole sign-off run ended in
+SIGNOFF FAIL, and signoff/pending lists every open item with its figure.
 
-* Closed: the specification, interface and unit notes; the bit-exact model
-  and its tests; the full RTL at `ANTENNA_LANES` = 1 (trial synthesis gave
-  135,675 cells at L = 2 and 128,309 at L = 1, and L = 1 is nearer the
-  planned size); the testbench with its twelve runs; constraints for both
-  modes; the flow through detailed placement on the L-shaped floorplan with
-  the power grid and 16 scan chains; the equivalence check of the placed
-  netlist; the early sign-off run on the placed design.
-* Open: clock tree, routing, GDS and the whole sign-off run; the size is
-  about twice the plan, and the placed design overloads the routing layers
-  (see runs/congestion_probe.rst), so it has not been routed; IR drop,
-  antenna, DRC and LVS are not yet measured; coverage is not yet judged;
-  RTL freeze is not declared. signoff/pending lists every open sign-off item
-  with its figure.
-
-
+* Closed: the specification, interface, integration and unit notes; the
+  bit-exact model and its tests; the full RTL at `ANTENNA_LANES` = 1, chosen
+  because trial synthesis gave 135,675 cells at L = 2 and 128,309 at L = 1
+  against a plan of 50,000; the testbench with its eight runs, bit-exact and
+  meeting the rate goal; mutants; constraints for both modes; the flow from
+  synthesis through placement, clock tree, routing and the GDS merge on the
+  L-shaped floorplan with its power grid and 16 scan chains; equivalence of
+  the placed and routed netlists; the early sign-off run on the placed
+  design.
+* Open: static IR drop (8.48% against 3%); the reset bypass of the reset
+  synchronizers, which synthesis merges so that the crossing check sees
+  `rst_n` past its synchronizer; `scan_en` in functional mode, which the
+  constraints must hold by case analysis rather than bound as a crossing;
+  one shift-mode output 3 ps short; the DRC deck's verdict, which the first
+  whole run had not reached when these figures were taken; the size, about
+  twice the plan, with the de-precoder at three times its share; RTL freeze
+  is not declared.
 ## Layout of the repository
 
 | Folder | Contents |
@@ -74,6 +81,7 @@ and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the equivalence check, the early sign-off run and the floorplan check |
+| `make test` | the landing check: model tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the equivalence check, the floorplan, scan and Vt checks, and the early sign-off run |
+| `make signoff` | the whole flow to GDS, the whole sign-off run and the checks beside it |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make model` | model tests only |
