@@ -195,6 +195,28 @@ routing stage. The DRC count is the detailed router's.
      - 98,210
      - 15,911 + macros (routed)
      - `routed_signoff.rst <routed_signoff.rst>`_
+   * - 16
+     - run 13's routed database (commit a48d183)
+     - whole sign-off run, first
+     - functional mode met; shift -127.7
+     - 
+     - met
+     - none
+     - deck not finished
+     - 109,383 placed
+     - as run 13
+     - `signoff_first.rst <signoff_first.rst>`_
+   * - 17
+     - run 15's routed database, constraints of ca4c3a1
+     - sign-off timing groups
+     - -484.6 (scan_en, functional)
+     - 
+     - met
+     - none
+     - not run
+     - 98,210
+     - as run 15
+     - `constraints_early.rst <constraints_early.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
