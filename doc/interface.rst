@@ -149,7 +149,17 @@ drop counter: ``DROP_UNARMED`` when no slot is ingesting, else
 else ``DROP_REGION``. A second beat to the same pair overwrites the first.
 
 The accepted beat with ``re_tlast`` closes ingest whether or not it was
-written. Beats after it are dropped as unarmed.
+written, whatever the reason for a drop. Beats after it are dropped as
+unarmed.
+
+The stream is open from an accepted beat without ``re_tlast`` until the next
+accepted beat with ``re_tlast``, a ``CLOSE`` or a core reset, in every slot
+state. ``ARM`` is refused with ``apb_pslverr`` while the stream is open, so a
+slot always begins with the first beat of a stream. A host that arms after
+the front end has begun sending the next slot gets the error and arms again
+after that slot's ``re_tlast``. The stream state that ``ARM`` sees includes
+every beat handled before the ``ARM`` takes effect, and every later beat is
+handled as in ingest. ``STATUS`` bit 2 reads the stream state.
 
 LLR output
 ----------
@@ -193,9 +203,9 @@ ends with ``apb_pslverr`` and changes nothing.
    * - 0x00C
      - ``STATUS``
      - RO
-     - slot state (1:0: 0 idle, 1 ingest, 2 processing), users fetched (15:8),
-       users done (23:16); both clear when processing starts and hold after
-       slot done
+     - slot state (1:0: 0 idle, 1 ingest, 2 processing), stream open (2),
+       users fetched (15:8), users done (23:16); the two counts clear when
+       processing starts and hold after slot done
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
@@ -271,8 +281,12 @@ Access by slot state
      - yes
      - yes
      - yes
-   * - ``SLOT_CONFIG`` write, ``ARM``
+   * - ``SLOT_CONFIG`` write
      - yes
+     - error
+     - error
+   * - ``ARM``
+     - yes, unless the stream is open
      - error
      - error
    * - descriptor write
@@ -285,9 +299,10 @@ Access by slot state
      - error
 
 A write of 0 to ``COMMAND`` is accepted and does nothing. ``ARM`` and
-``CLOSE`` in one write arm and close the slot. ``CLOSE`` outside ingest does
-nothing. ``ARM`` with a user count of 0 opens ingest as usual, and slot done
-follows the close at once.
+``CLOSE`` in one write arm and close the slot, and a refused ``ARM`` refuses
+the whole write. ``CLOSE`` ends an open stream in every state, and outside
+ingest it does nothing else. ``ARM`` with a user count of 0 opens ingest as
+usual, and slot done follows the close at once.
 
 ``CLOSE`` takes effect in the core cycle in which the crossed request is
 executed, a few ``pclk`` cycles after the access starts. Beats accepted up to
@@ -314,6 +329,9 @@ Requests that meet
 
 * ``close`` against ``re_tlast``: either closes ingest; the second has no
   effect.
+* ``ARM`` against beats in flight: each beat is handled wholly before or
+  wholly after the ``ARM``, in the order of acceptance, and the ``ARM`` sees
+  the stream state that the last beat before it left.
 * APB descriptor writes against the sequencer on the descriptor SRAM: the
   sequencer's reads win and the APB write waits for a free cycle.
 * Estimator against combiner on a grid bank: the combiner wins.
@@ -348,7 +366,9 @@ Core reset alone (``rst_n``):
   ``IRQ_STATUS`` has not yet taken is discarded.
 * An access outstanding when the core reset takes effect ends with
   ``apb_pslverr`` and is not executed again after the reset. A descriptor
-  write among them may already be in the descriptor SRAM.
+  write among them may already be in the descriptor SRAM. This holds for a
+  core reset too short for the APB side to see: a request that is still high
+  when the core leaves reset is answered with an error and not executed.
 
 APB reset alone (``presetn``):
 

@@ -82,7 +82,9 @@ and 2,048 REs. Allocations are whole PRBs, so a full slot holds 2,040 REs (170
 PRB-symbols).
 
 1. Idle. The host writes each user's descriptor and then the user count, the
-   slot number and ``ARM``.
+   slot number and ``ARM``. ``ARM`` is refused while the front end is in the
+   middle of a stream, so that no slot takes the tail of another slot's
+   beats.
 2. Ingest. Each accepted beat is written into its user's grid region within 5
    cycles. The beat with ``re_tlast`` closes ingest. ``CLOSE`` does the same if
    that beat is lost.
@@ -198,7 +200,11 @@ The range check accepts word 0 when all of the following hold:
   most 10 symbols.
 
 The sequencer also rejects a user whose ``part1_bits`` exceeds its total
-coded bits E_tot.
+coded bits E_tot. The descriptor carries no count for the second part, which
+takes the rest of E_tot, so the two parts always fill the allocation exactly
+and every header's LLR count matches the LLRs that the demapper writes. The
+symbol counts above are the lengths that 38.211 clause 6.4.1.3.3.2 gives a
+DMRS position, so every accepted format 3 or 4 user has DMRS symbols.
 
 Derived quantities
 ------------------
