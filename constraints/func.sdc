@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # test_mode is tied low in functional use, so the reset synchronizers drive
 # the resets and the scan bypass of the reset pins is not a functional path.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is held low in functional use too. It changes only between shift
+# and capture at the tester's clock, so its paths to the scan-enable pins and
+# the clock gates' test enables are not functional paths.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -63,10 +67,6 @@ set_input_delay {*}$core_edge -max 500 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 500 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-# scan_en reaches the pclk flops and the APB clock gate too, so it is also
-# timed against apb_clk there.
-set_input_delay {*}$apb_edge -max 500 [get_ports scan_en] -add_delay
-set_input_delay {*}$apb_edge -min 0 [get_ports scan_en] -add_delay
 set_input_delay {*}$apb_edge -max 500 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_edge -max 500 [get_ports {scan_out[15]}]

@@ -53,9 +53,9 @@ set_input_delay {*}$apb_edge -max 4000 [get_ports presetn]
 set_input_delay {*}$apb_edge -min 0 [get_ports presetn]
 # Both reset pins are asynchronous to every clock and reach the flops and the
 # outputs through the bypass while shifting. The bound keeps every path from
-# them, input budget and output delay included, within 9 ns of the 10 ns
-# shift period.
-set_max_delay 9000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# them, input budget and output delay included, within the 10 ns shift
+# period, the same total that a port-to-port path of this mode gets.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold is meaningless for an asynchronous edge.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

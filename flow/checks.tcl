@@ -7,6 +7,19 @@ proc read_constraints {file} {
   }
 }
 
+# The flow reads the functional constraints with scan_en set free, so that the
+# shift paths into the scan inputs get hold repair in the same session.
+# scan_en's paths to the pclk flops then cross clocks. They are held to one
+# core period with both trees counted, because the crossing bound, which
+# ignores latency, would take the core tree's latency in the input delay for
+# data delay.
+proc read_flow_constraints {} {
+  global project_dir
+  read_constraints $project_dir/constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay 1000 -from [get_ports scan_en] -to [get_clocks apb_clk]
+}
+
 # Stops on unconstrained endpoints, unclocked registers and other setup faults.
 proc require_constrained {} {
   with_output_to_variable messages { check_setup -verbose }

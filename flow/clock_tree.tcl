@@ -6,7 +6,7 @@ source $project_dir/flow/corners.tcl
 read_db $build_dir/detail_place/$design.odb
 set ::clock_tree_built 0
 source $project_dir/flow/checks.tcl
-read_constraints $project_dir/constraints/func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_thread_count $thread_count
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -92,7 +92,7 @@ detailed_placement
 # The SDC is read again with the tree built, so port delays count from the
 # mean clock arrival of the registers.
 set ::clock_tree_built 1
-read_constraints $project_dir/constraints/func.sdc
+read_flow_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $stage_dir/skew_before_repair.rpt
 

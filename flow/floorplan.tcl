@@ -12,7 +12,7 @@ read_verilog $build_dir/synth/$design.v
 link_design $design
 set ::clock_tree_built 0
 source $project_dir/flow/checks.tcl
-read_constraints $project_dir/constraints/func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 
 # OUTLINE

@@ -5,7 +5,7 @@ source $project_dir/flow/libraries.tcl
 read_db $build_dir/scan_insert/$design.odb
 set ::clock_tree_built 0
 source $project_dir/flow/checks.tcl
-read_constraints $project_dir/constraints/func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_thread_count $thread_count
 

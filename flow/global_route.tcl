@@ -6,7 +6,7 @@ source $project_dir/flow/corners.tcl
 read_db $build_dir/clock_tree/$design.odb
 set ::clock_tree_built 1
 source $project_dir/flow/checks.tcl
-read_constraints $project_dir/constraints/func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_thread_count $thread_count
