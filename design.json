@@ -39,6 +39,7 @@
     "rtl/ingest.sv",
     "rtl/llr_output.sv",
     "rtl/reciprocal.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/slot_sequencer.sv",
     "rtl/sram_128x64.sv",

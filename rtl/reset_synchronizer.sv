@@ -16,6 +16,11 @@ module reset_synchronizer (
   end
 
   // Scan test drives the reset straight from the pin
-  assign reset = test_mode ? ~reset_n_pin : ~second_stage;
+  reset_bypass u_reset_bypass (
+    .test_mode      (test_mode),
+    .reset_n_pin    (reset_n_pin),
+    .synchronized_n (second_stage),
+    .reset          (reset)
+  );
 
 endmodule

@@ -14,9 +14,9 @@ verilator --binary --timing -j 2 -Wno-fatal --x-assign unique --x-initial unique
 grep -q "^PASS" "$build/run.log"
 
 # Front end as connected at the top
-front="$root/rtl/bit_synchronizer.sv $root/rtl/reset_synchronizer.sv $root/rtl/sram_256x64.sv \
+front="$root/rtl/bit_synchronizer.sv $root/rtl/reset_synchronizer.sv $root/rtl/reset_bypass.sv $root/rtl/sram_256x64.sv \
   $root/rtl/macros/fakeram_256x64.sv $root/rtl/apb_interface.sv $root/rtl/control_registers.sv $root/rtl/slot_sequencer.sv"
 verilator --binary --timing -j 2 -Wno-fatal --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module front_end_tb -Mdir "$build/front_end" \
-  $rtl $front $cell "$root/tests/units/ingest/front_end_tb.sv" > "$build/front_end_build.log"
+  $rtl $front $cell "$root/tests/units/control/reset_bypass_cell.sv" "$root/tests/units/ingest/front_end_tb.sv" > "$build/front_end_build.log"
 "$build/front_end/Vfront_end_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-7} +vectors="$vectors" | tee "$build/front_end_run.log"
 grep -q "^PASS" "$build/front_end_run.log"
