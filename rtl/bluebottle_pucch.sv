@@ -106,6 +106,9 @@ module bluebottle_pucch
   logic [7:0]  user_count;
   logic [7:0]  slot_number;
   logic        ingest_close;
+  logic        stream_open;
+  logic        stream_open_next;
+  logic        stream_close;
   logic        drop_unarmed;
   logic        drop_user;
   logic        drop_region;
@@ -142,6 +145,9 @@ module bluebottle_pucch
     .user_count                        (user_count),
     .slot_number                       (slot_number),
     .ingest_close                      (ingest_close),
+    .stream_open                       (stream_open),
+    .stream_open_next                  (stream_open_next),
+    .stream_close                      (stream_close),
     .drop_unarmed                      (drop_unarmed),
     .drop_user                         (drop_user),
     .drop_region                       (drop_region),
@@ -174,6 +180,9 @@ module bluebottle_pucch
     .slot_ingesting              (slot_ingesting),
     .user_count                  (user_count),
     .ingest_close                (ingest_close),
+    .stream_close                (stream_close),
+    .stream_open                 (stream_open),
+    .stream_open_next            (stream_open_next),
     .drop_unarmed                (drop_unarmed),
     .drop_user                   (drop_user),
     .drop_region                 (drop_region),

@@ -29,6 +29,9 @@ module control_registers
 
   // STATUS INPUTS
   input  logic        ingest_close,
+  input  logic        stream_open,
+  input  logic        stream_open_next,
+  output logic        stream_close,
   input  logic        drop_unarmed,
   input  logic        drop_user,
   input  logic        drop_region,
@@ -170,8 +173,12 @@ module control_registers
   logic       decode_staging;
   logic [31:0] decode_read_data;
   logic       executing;
+  logic       command_write;
+  logic       command_refused;
   logic       command_arm;
   logic       command_close;
+  logic       arm_load;
+  logic       arm_accepted;
   logic       slot_config_write;
   logic       counter_clear_write;
 
@@ -199,8 +206,7 @@ module control_registers
     decode_sram_read = 1'b0;
     decode_staging = 1'b0;
     decode_read_data = '0;
-    command_arm = 1'b0;
-    command_close = 1'b0;
+    command_write = 1'b0;
     slot_config_write = 1'b0;
     counter_clear_write = 1'b0;
 
@@ -208,7 +214,7 @@ module control_registers
       case (register_index)
         4'h0: decode_read_data = {16'b0, VERSION, 6'b0, 2'(ANTENNA_LANES)};
         4'h1: decode_read_data = {16'b0, slot_config_number, slot_config_count};
-        4'h3: decode_read_data = {8'b0, users_done, users_fetched, 6'b0, slot_state};
+        4'h3: decode_read_data = {8'b0, users_done, users_fetched, 5'b0, stream_open, slot_state};
         4'h6: decode_read_data = {16'b0, drop_unarmed_count};
         4'h7: decode_read_data = {16'b0, drop_user_count};
         4'h8: decode_read_data = {16'b0, drop_region_count};
@@ -229,14 +235,7 @@ module control_registers
             decode_error = 1'b1;
           end
         end
-        4'h2: begin
-          if (access_write_data[0] && slot_state != SLOT_IDLE) begin
-            decode_error = 1'b1;
-          end else begin
-            command_arm = executing && access_write_data[0];
-            command_close = executing && access_write_data[1];
-          end
-        end
+        4'h2: command_write = 1'b1;
         4'h9: counter_clear_write = executing && access_write_data[0];
         default: decode_error = 1'b1;
       endcase
@@ -259,6 +258,17 @@ module control_registers
     end
   end
 
+
+  // COMMAND
+  // stream_open_next comes from the RE ports late in the cycle, so it is
+  // kept to the last gates before the slot state, the error bit and the
+  // stream flag. The user count and slot number load on every ARM in idle,
+  // refused or not, because nothing reads them until a slot is armed.
+  assign command_refused = access_write_data[0] && (slot_state != SLOT_IDLE || stream_open_next);
+  assign command_arm = executing && command_write && access_write_data[0] && !command_refused;
+  assign command_close = executing && command_write && access_write_data[1] && !command_refused;
+  assign arm_load = executing && command_write && access_write_data[0] && slot_state == SLOT_IDLE;
+  assign stream_close = command_close;
 
   // RANGE CHECK
   descriptor_word0_t commit_word0;
@@ -408,7 +418,7 @@ module control_registers
         end
 
         ACCESS_EXECUTE: begin
-          response_error <= decode_error;
+          response_error <= decode_error || (command_write && command_refused);
           response_read_data <= decode_read_data;
           if (decode_commit && !descriptor_word1) begin
             access_state <= ACCESS_CHECK;
@@ -492,7 +502,7 @@ module control_registers
           end else if (command_arm) begin
             slot_state <= SLOT_INGEST;
           end
-          if (command_arm) begin
+          if (arm_load) begin
             user_count <= slot_config_count;
             slot_number <= slot_config_number;
           end
@@ -558,8 +568,18 @@ module control_registers
   end
 
   // REJECTED USERS
+  // Cleared a cycle after the ARM, to keep the RE ports off 128 clear
+  // inputs. The sequencer cannot reject a user that early.
   always_ff @(posedge gated_clk) begin
-    if (reset || command_arm) begin
+    if (reset) begin
+      arm_accepted <= 1'b0;
+    end else begin
+      arm_accepted <= command_arm;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset || arm_accepted) begin
       rejected_users <= '0;
     end else if (rejected_valid) begin
       rejected_users[rejected_user] <= 1'b1;

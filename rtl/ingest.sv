@@ -17,6 +17,9 @@ module ingest
   input  logic         slot_ingesting,
   input  logic [7:0]   user_count,
   output logic         ingest_close,
+  input  logic         stream_close,
+  output logic         stream_open,
+  output logic         stream_open_next,
   output logic         drop_unarmed,
   output logic         drop_user,
   output logic         drop_region,
@@ -102,6 +105,24 @@ module ingest
       end else if (!slot_ingesting) begin
         closing <= 1'b0;
       end
+    end
+  end
+
+  // STREAM STATE
+  // The flag sits in this stage so that an ARM and a beat of one cycle meet
+  // in a known order: the beat is decided against slot_ingesting before the
+  // ARM, and the ARM is judged on stream_open_next, which includes the beat.
+  assign stream_open_next = accept ? !re_tlast : stream_open;
+
+  // On the free clk, so that CLOSE needs no term in the gate enable, where it
+  // would put the RE ports ahead of the gate's setup through the ARM check.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_open <= 1'b0;
+    end else if (stream_close) begin
+      stream_open <= 1'b0;
+    end else begin
+      stream_open <= stream_open_next;
     end
   end
 

@@ -72,6 +72,9 @@ module control_tb;
   logic [7:0]  user_count;
   logic [7:0]  slot_number;
   logic        ingest_close = 1'b0;
+  logic        stream_open;
+  logic        stream_open_next;
+  logic        stream_close;
   logic        drop_unarmed = 1'b0;
   logic        drop_user = 1'b0;
   logic        drop_region = 1'b0;
@@ -133,6 +136,9 @@ module control_tb;
     .user_count                        (user_count),
     .slot_number                       (slot_number),
     .ingest_close                      (ingest_close),
+    .stream_open                       (stream_open),
+    .stream_open_next                  (stream_open_next),
+    .stream_close                      (stream_close),
     .drop_unarmed                      (drop_unarmed),
     .drop_user                         (drop_user),
     .drop_region                       (drop_region),
@@ -147,6 +153,21 @@ module control_tb;
     .sequencer_descriptor_read_address (sequencer_read_address),
     .descriptor_read_data              (descriptor_read_data)
   );
+
+  // INGEST STAND-IN
+  // The stream flag as ingest keeps it, fed by bench beats
+  logic beat_valid = 1'b0;
+  logic beat_last = 1'b0;
+
+  assign stream_open_next = beat_valid ? !beat_last : stream_open;
+
+  always @(posedge clk) begin
+    if (core_reset || stream_close) begin
+      stream_open <= 1'b0;
+    end else begin
+      stream_open <= stream_open_next;
+    end
+  end
 
   // CHECKING
   int errors = 0;
@@ -781,6 +802,120 @@ module control_tb;
     check(irq_rises == rises, "core reset invented an interrupt");
   endtask
 
+  // STREAM STATE
+  task automatic beat(input bit last);
+    @(negedge clk);
+    beat_valid = 1'b1;
+    beat_last = last;
+    @(negedge clk);
+    beat_valid = 1'b0;
+    beat_last = 1'b0;
+  endtask
+
+  task automatic test_stream_rules();
+    int starts;
+    apb_write(SLOT_CONFIG, 32'h0000_0705, 1'b0);
+
+    // Idle: ARM refused while open, alone or with CLOSE
+    beat(1'b0);
+    apb_read(STATUS, 32'h4, 1'b0);
+    starts = processing_starts;
+    apb_write(COMMAND, 32'h1, 1'b1);
+    apb_write(COMMAND, 32'h3, 1'b1);
+    apb_read(STATUS, 32'h4, 1'b0);
+    check(processing_starts == starts, "refused ARM and CLOSE started processing");
+    check(u_control_registers.slot_state == 2'd0, "refused ARM left idle");
+
+    // The last beat closes the stream and the ARM is taken
+    beat(1'b1);
+    apb_read(STATUS, 32'h0, 1'b0);
+    apb_write(COMMAND, 32'h1, 1'b0);
+    apb_read(STATUS, 32'h1, 1'b0);
+    check(user_count == 8'd5 && slot_number == 8'd7, "count and slot number latched at arm");
+
+    // Ingest: CLOSE ends the stream and the slot
+    beat(1'b0);
+    apb_read(STATUS, 32'h5, 1'b0);
+    apb_write(COMMAND, 32'h2, 1'b0);
+    apb_read(STATUS, 32'h2, 1'b0);
+
+    // Processing: CLOSE ends the stream and nothing else
+    beat(1'b0);
+    apb_read(STATUS, 32'h6, 1'b0);
+    apb_write(COMMAND, 32'h2, 1'b0);
+    apb_read(STATUS, 32'h2, 1'b0);
+    @(negedge clk);
+    rejected_valid = 1'b1;
+    rejected_user = 7'd9;
+    @(negedge clk);
+    rejected_valid = 1'b0;
+    beat(1'b0);
+    finish_slot();
+
+    // Idle: a refused ARM keeps the rejected users, CLOSE ends the stream
+    apb_read(STATUS, 32'h4, 1'b0);
+    apb_write(COMMAND, 32'h1, 1'b1);
+    apb_read(REJECTED_USERS0, 32'h0000_0200, 1'b0);
+    apb_write(COMMAND, 32'h2, 1'b0);
+    apb_read(STATUS, 32'h0, 1'b0);
+    apb_write(COMMAND, 32'h1, 1'b0);
+    apb_read(REJECTED_USERS0, 32'h0, 1'b0);
+    apb_write(COMMAND, 32'h2, 1'b0);
+    finish_slot();
+
+    // A core reset ends the stream
+    beat(1'b0);
+    apb_read(STATUS, 32'h4, 1'b0);
+    core_reset_pulse(0, 3);
+    wait_core_seen();
+    apb_read(STATUS, 32'h0, 1'b0);
+  endtask
+
+  // ARM AGAINST A BEAT
+  // One beat in the cycle before the ARM executes, in its cycle or in the
+  // cycle after. The ARM sees the stream as the beats up to its own cycle
+  // left it, and only a beat after it finds the slot ingesting.
+  int  race_cases = 0;
+  bit  beat_saw_ingesting;
+
+  task automatic place_beat(input int offset, input bit last);
+    if (offset < 0) begin
+      while (!(u_control_registers.access_state == 3'd1 && u_control_registers.request_synced
+               && u_control_registers.apb_ready)) @(negedge clk);
+    end else begin
+      while (!u_control_registers.executing) @(negedge clk);
+      repeat (offset) @(negedge clk);
+    end
+    beat_valid = 1'b1;
+    beat_last = last;
+    beat_saw_ingesting = slot_ingesting;
+    @(negedge clk);
+    beat_valid = 1'b0;
+    beat_last = 1'b0;
+  endtask
+
+  task automatic test_arm_race(input bit open_before, input bit last, input int offset);
+    bit expect_refused;
+    beat(!open_before);
+    expect_refused = offset <= 0 ? !last : open_before;
+    fork
+      apb_access(1'b1, COMMAND, 32'h1);
+      place_beat(offset, last);
+    join
+    check(read_error == expect_refused,
+          $sformatf("open %0d, last %0d, beat at %0d: pslverr %0d", open_before, last, offset, read_error));
+    check(beat_saw_ingesting == (offset > 0 && !expect_refused),
+          $sformatf("open %0d, last %0d, beat at %0d: beat found ingesting %0d", open_before, last, offset, beat_saw_ingesting));
+    check(stream_open == !last, $sformatf("open %0d, last %0d, beat at %0d: stream flag", open_before, last, offset));
+    apb_read(STATUS, {29'b0, !last, expect_refused ? 2'd0 : 2'd1}, 1'b0);
+    apb_write(COMMAND, 32'h2, 1'b0);
+    if (!expect_refused) begin
+      finish_slot();
+    end
+    apb_read(STATUS, 32'h0, 1'b0);
+    race_cases++;
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     string vectors;
@@ -814,6 +949,17 @@ module control_tb;
     test_apb_reset_mid_access();
     $display("%0t test_slot_done_with_resets", $time);
     test_slot_done_with_resets();
+    $display("%0t test_stream_rules", $time);
+    test_stream_rules();
+    $display("%0t test_arm_race", $time);
+    for (int offset = -1; offset <= 1; offset++) begin
+      for (int open_before = 0; open_before < 2; open_before++) begin
+        for (int last = 0; last < 2; last++) begin
+          test_arm_race(open_before[0], last[0], offset);
+        end
+      end
+    end
+    $display("%0d ARM and beat cases", race_cases);
 
     check(duplicate_executions == 0, $sformatf("%0d accesses executed twice", duplicate_executions));
     check(changed_executions == 0, $sformatf("%0d accesses executed changed", changed_executions));

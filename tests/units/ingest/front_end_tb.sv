@@ -66,8 +66,10 @@ module front_end_tb;
   logic        slot_done;
   logic [7:0]  user_count;
   logic [7:0]  slot_number;
-  logic        counter_clear;
   logic        ingest_close;
+  logic        stream_open;
+  logic        stream_open_next;
+  logic        stream_close;
   logic        drop_unarmed;
   logic        drop_user;
   logic        drop_region;
@@ -142,8 +144,10 @@ module front_end_tb;
     .slot_done                         (slot_done),
     .user_count                        (user_count),
     .slot_number                       (slot_number),
-    .counter_clear                     (counter_clear),
     .ingest_close                      (ingest_close),
+    .stream_open                       (stream_open),
+    .stream_open_next                  (stream_open_next),
+    .stream_close                      (stream_close),
     .drop_unarmed                      (drop_unarmed),
     .drop_user                         (drop_user),
     .drop_region                       (drop_region),
@@ -171,6 +175,9 @@ module front_end_tb;
     .slot_ingesting          (slot_ingesting),
     .user_count              (user_count),
     .ingest_close            (ingest_close),
+    .stream_close            (stream_close),
+    .stream_open             (stream_open),
+    .stream_open_next        (stream_open_next),
     .drop_unarmed            (drop_unarmed),
     .drop_user               (drop_user),
     .drop_region             (drop_region),
@@ -235,10 +242,18 @@ module front_end_tb;
   endtask
 
   int accepted_beats = 0;
+  int unarmed_outcomes = 0;
+  int ingested_outcomes = 0;
 
   always @(negedge clk) begin
     if (re_tvalid && re_tready) begin
       accepted_beats++;
+    end
+    if (drop_unarmed) begin
+      unarmed_outcomes++;
+    end
+    if (grid_write_valid || drop_user || drop_region) begin
+      ingested_outcomes++;
     end
   end
 
@@ -333,6 +348,8 @@ module front_end_tb;
     logic [255:0] data;
     int outcome;
     logic [9:0] pair;
+    int stream;
+    logic [31:0] status;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -364,6 +381,14 @@ module front_end_tb;
           slots++;
           @(negedge clk);
         end
+        "R": begin
+          apb_access(1'b1, COMMAND, 32'h1);
+          check(read_error, "ARM accepted with the stream open");
+          apb_read(STATUS, status);
+          check(status[2:0] == 3'b100, $sformatf("STATUS %08x after a refused ARM", status));
+          refused_arms++;
+          @(negedge clk);
+        end
         "C": begin
           apb_write(COMMAND, 32'h2);
           @(negedge clk);
@@ -373,7 +398,7 @@ module front_end_tb;
           repeat (count) @(negedge clk);
         end
         "B": begin
-          void'($sscanf(line, "B %h %d %h %d %h", tuser, last, data, outcome, pair));
+          void'($sscanf(line, "B %h %d %h %d %h %d", tuser, last, data, outcome, pair, stream));
           re_tvalid = 1'b1;
           re_tuser = tuser;
           re_tlast = last[0];
@@ -392,6 +417,101 @@ module front_end_tb;
     $fclose(file);
     re_tvalid = 1'b0;
     re_tlast = 1'b0;
+  endtask
+
+  // ARM AGAINST A BEAT
+  // One beat is placed in the cycle before the ARM executes, in its cycle or
+  // in the cycle after. The ARM must see every beat up to its own cycle and
+  // none after, and each beat must be handled wholly before or after it.
+  int refused_arms = 0;
+  int race_cases = 0;
+
+  task automatic place_beat(input int offset, input bit last);
+    if (offset < 0) begin
+      while (!(u_control_registers.access_state == 3'd1 && u_control_registers.request_synced
+               && u_control_registers.apb_ready)) @(negedge clk);
+    end else begin
+      while (!u_control_registers.executing) @(negedge clk);
+      repeat (offset) @(negedge clk);
+    end
+    re_tvalid = 1'b1;
+    re_tuser = '0;
+    re_tlast = last;
+    @(negedge clk);
+    re_tvalid = 1'b0;
+    re_tlast = 1'b0;
+  endtask
+
+  task automatic set_stream(input bit open);
+    @(negedge clk);
+    re_tvalid = 1'b1;
+    re_tuser = 23'h7f;
+    re_tlast = !open;
+    @(negedge clk);
+    re_tvalid = 1'b0;
+    re_tlast = 1'b0;
+    repeat (8) @(negedge clk);
+  endtask
+
+  task automatic test_arm_race(input bit open_before, input bit last, input int offset);
+    bit expect_open;
+    bit expect_refused;
+    int unarmed_before;
+    int ingested_before;
+    logic [31:0] status;
+
+    wait_idle();
+    apb_write(SLOT_CONFIG, 32'h0000_0001);
+    set_stream(open_before);
+    apb_read(STATUS, status);
+    check(status[2] == open_before, $sformatf("STATUS %08x before the ARM", status));
+    unarmed_before = unarmed_outcomes;
+    ingested_before = ingested_outcomes;
+
+    expect_open = offset <= 0 ? !last : open_before;
+    expect_refused = expect_open;
+    fork
+      apb_access(1'b1, COMMAND, 32'h1);
+      place_beat(offset, last);
+    join
+    repeat (10) @(negedge clk);
+    check(read_error == expect_refused,
+          $sformatf("open %0d, last %0d, beat at %0d: pslverr %0d", open_before, last, offset, read_error));
+    if (offset > 0 && !expect_refused) begin
+      check(ingested_outcomes == ingested_before + 1 && unarmed_outcomes == unarmed_before,
+            $sformatf("open %0d, last %0d, beat at %0d: beat after the ARM not ingested", open_before, last, offset));
+    end else begin
+      check(unarmed_outcomes == unarmed_before + 1 && ingested_outcomes == ingested_before,
+            $sformatf("open %0d, last %0d, beat at %0d: beat before the ARM not dropped as unarmed", open_before, last, offset));
+    end
+    apb_read(STATUS, status);
+    check(status[2] == !last, $sformatf("open %0d, last %0d, beat at %0d: STATUS %08x", open_before, last, offset, status));
+    // A last beat after the ARM closes the one-user slot, which soon ends
+    if (!expect_refused && !(offset > 0 && last)) begin
+      check(status[1:0] == 2'd1, $sformatf("STATUS %08x: ARM accepted but the slot is not ingesting", status));
+    end
+
+    // CLOSE ends the stream in every state, and the slot if one is ingesting
+    apb_write(COMMAND, 32'h2);
+    apb_read(STATUS, status);
+    check(status[2] == 1'b0, $sformatf("STATUS %08x after CLOSE", status));
+    race_cases++;
+  endtask
+
+  // ARM and CLOSE in one write are refused whole while the stream is open
+  task automatic test_arm_close_refused();
+    logic [31:0] status;
+    wait_idle();
+    set_stream(1'b1);
+    apb_access(1'b1, COMMAND, 32'h3);
+    check(read_error, "ARM and CLOSE accepted with the stream open");
+    apb_read(STATUS, status);
+    check(status[2:0] == 3'b100, $sformatf("STATUS %08x after a refused ARM and CLOSE", status));
+    apb_write(COMMAND, 32'h2);
+    apb_write(COMMAND, 32'h3);
+    wait_idle();
+    apb_read(STATUS, status);
+    check(status[2:0] == 3'b000, $sformatf("STATUS %08x after ARM and CLOSE", status));
   endtask
 
   initial begin
@@ -430,8 +550,18 @@ module front_end_tb;
     end
     check(accepted_beats == expected_counts[0] + expected_counts[1] + expected_counts[2] + expected_counts[3],
           $sformatf("%0d beats accepted", accepted_beats));
-    $display("%0d slots, %0d jobs, drops %0d unarmed, %0d user, %0d region",
-             slots, jobs, expected_counts[1], expected_counts[2], expected_counts[3]);
+    $display("%0d slots, %0d jobs, drops %0d unarmed, %0d user, %0d region, %0d refused arms",
+             slots, jobs, expected_counts[1], expected_counts[2], expected_counts[3], refused_arms);
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      for (int open_before = 0; open_before < 2; open_before++) begin
+        for (int last = 0; last < 2; last++) begin
+          test_arm_race(open_before[0], last[0], offset);
+        end
+      end
+    end
+    test_arm_close_refused();
+    $display("%0d ARM and beat cases", race_cases);
     if (errors == 0) begin
       $display("PASS front_end");
     end else begin

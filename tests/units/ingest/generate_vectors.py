@@ -47,18 +47,25 @@ def user_table(generator):
 
 
 class Script:
+    """The model's ingest with the stream rule of the control registers on top."""
 
     def __init__(self, generator, words):
         self.generator = generator
         self.model = ingest.Ingest(words)
+        self.stream_open = False
         self.lines = []
 
     def arm(self, count):
+        if self.stream_open:
+            self.lines.append("R")
+            return False
         self.model.arm(count)
         self.lines.append(f"A {count:02x}")
+        return True
 
     def close(self):
         self.model.close()
+        self.stream_open = False
         self.lines.append("C")
 
     def gap(self, cycles):
@@ -67,8 +74,10 @@ class Script:
     def beat(self, user, symbol, subcarrier, last=0):
         data = self.generator.getrandbits(256)
         outcome, pair = self.model.beat(user, symbol, subcarrier, last, data)
+        self.stream_open = not last
         tuser = ingest.join_tuser(user, symbol, subcarrier)
-        self.lines.append(f"B {tuser:06x} {last} {data:064x} {OUTCOME_CODES[outcome]} {pair or 0:03x}")
+        self.lines.append(f"B {tuser:06x} {last} {data:064x} {OUTCOME_CODES[outcome]} {pair or 0:03x} "
+                          f"{int(self.stream_open)}")
         if self.generator.random() < 0.1:
             self.gap(self.generator.randint(1, 6))
 
@@ -127,35 +136,50 @@ def build(seed):
     words = user_table(generator)
     script = Script(generator, words)
 
-    # Beats before any slot
+    # Beats before any slot leave the stream open, so the ARM is refused
+    # until CLOSE ends the stream
     for _ in range(4):
         script.beat(generator.randrange(128), generator.randrange(14), 2 * generator.randrange(2048))
+    assert not script.arm(12)
+    script.close()
+    script.gap(4)
 
     # A mixed slot closed by its last beat, then strays after the close
-    script.arm(12)
+    assert script.arm(12)
     slot(script, words, 12)
-    for _ in range(3):
-        script.beat(0, 0, 0)
+    for index in range(3):
+        script.beat(0, 0, 0, last=int(index == 2))
+    script.gap(8)
+
+    # The front end begins the next slot before the host arms: the ARM is
+    # refused, the slot's beats are dropped as unarmed up to its last beat,
+    # and the ARM after that takes the following slot whole
+    for _ in range(5):
+        script.beat(generator.randrange(12), generator.randrange(14), 2 * generator.randrange(2048))
+    assert not script.arm(12)
+    slot(script, words, 12, stray_fraction=0.0)
+    assert script.arm(12)
+    slot(script, words, 12)
     script.gap(8)
 
     # An empty slot closed by command
-    script.arm(0)
+    assert script.arm(0)
     for _ in range(6):
         script.beat(generator.randrange(128), 0, 0)
     script.close()
     script.gap(8)
 
     # A slot closed by command, then one whose last beat is itself dropped
-    script.arm(20)
+    assert script.arm(20)
     slot(script, words, 20, closing="command")
     script.gap(3)
-    script.arm(5)
+    assert script.arm(5)
     slot(script, words, 5, closing="none")
     script.beat(100, 0, 0, last=1)
     script.gap(8)
 
     # A slot of many users
-    script.arm(128)
+    assert script.arm(128)
     slot(script, words, 24, stray_fraction=0.0)
     script.beat(127, 15, 4094, last=1)
     script.beat(1, 1, 1)

@@ -23,6 +23,8 @@ module ingest_tb;
   logic [7:0] arm_count = '0;
   logic       close_request = 1'b0;
   logic       ingest_close;
+  logic       stream_open;
+  logic       stream_open_next;
   logic       drop_unarmed;
   logic       drop_user;
   logic       drop_region;
@@ -74,6 +76,9 @@ module ingest_tb;
     .slot_ingesting          (slot_ingesting),
     .user_count              (user_count),
     .ingest_close            (ingest_close),
+    .stream_close            (close_request),
+    .stream_open             (stream_open),
+    .stream_open_next        (stream_open_next),
     .drop_unarmed            (drop_unarmed),
     .drop_user               (drop_user),
     .drop_region             (drop_region),
@@ -128,6 +133,9 @@ module ingest_tb;
   longint    cycle = 0;
   int        outcome_counts [4] = '{0, 0, 0, 0};
   int        close_pulses = 0;
+  int        arms = 0;
+  int        refused_arms = 0;
+  int        stream_beats [2] = '{0, 0};
   int        expected_closes = 0;
   logic [255:0] expected_grid [1024];
   bit        expected_written [1024];
@@ -187,6 +195,7 @@ module ingest_tb;
     logic [255:0] data;
     int outcome;
     logic [9:0] pair;
+    int stream;
     expected_t entry;
 
     file = $fopen(path, "r");
@@ -205,10 +214,18 @@ module ingest_tb;
         "A": begin
           void'($sscanf(line, "A %h", count));
           re_tvalid = 1'b0;
+          check(!stream_open_next, "ARM in the script with the stream open");
           arm_request = 1'b1;
           arm_count = 8'(count);
           @(negedge clk);
           arm_request = 1'b0;
+          arms++;
+        end
+        // The control registers refuse this ARM, so the slot stays idle
+        "R": begin
+          re_tvalid = 1'b0;
+          check(stream_open && stream_open_next, "refused ARM in the script with the stream closed");
+          refused_arms++;
         end
         "C": begin
           re_tvalid = 1'b0;
@@ -221,7 +238,7 @@ module ingest_tb;
           repeat (count) idle_cycle();
         end
         "B": begin
-          void'($sscanf(line, "B %h %d %h %d %h", tuser, last, data, outcome, pair));
+          void'($sscanf(line, "B %h %d %h %d %h %d", tuser, last, data, outcome, pair, stream));
           re_tvalid = 1'b1;
           re_tuser = tuser;
           re_tlast = last[0];
@@ -238,7 +255,11 @@ module ingest_tb;
             expected_grid[pair] = data;
             expected_written[pair] = 1'b1;
           end
+          #0.1;
+          check(stream_open_next == stream[0], $sformatf("stream_open_next %0d with the beat, expected %0d", stream_open_next, stream));
           @(negedge clk);
+          check(stream_open == stream[0], $sformatf("stream open %0d after the beat, expected %0d", stream_open, stream));
+          stream_beats[stream]++;
         end
         default: begin
         end
@@ -246,6 +267,50 @@ module ingest_tb;
     end
     $fclose(file);
     repeat (10) idle_cycle();
+  endtask
+
+  // STREAM FLAG AGAINST CLOSE
+  // A beat and a CLOSE in one cycle: the beat comes first, so the stream ends
+  task automatic test_stream_close();
+    re_tuser = '0;
+    re_tvalid = 1'b1;
+    re_tlast = 1'b0;
+    expect_unarmed();
+    @(negedge clk);
+    check(stream_open, "open after a beat without re_tlast");
+    expect_unarmed();
+    close_request = 1'b1;
+    #0.1;
+    check(stream_open_next, "stream_open_next ignores CLOSE");
+    @(negedge clk);
+    close_request = 1'b0;
+    re_tvalid = 1'b0;
+    check(!stream_open, "closed by CLOSE with a beat in the same cycle");
+    @(negedge clk);
+    check(!stream_open, "closed stays closed without beats");
+
+    // re_tlast alone closes, and a CLOSE of a closed stream does nothing
+    re_tvalid = 1'b1;
+    expect_unarmed();
+    @(negedge clk);
+    re_tlast = 1'b1;
+    expect_unarmed();
+    @(negedge clk);
+    re_tvalid = 1'b0;
+    re_tlast = 1'b0;
+    check(!stream_open, "closed by re_tlast");
+    close_request = 1'b1;
+    @(negedge clk);
+    close_request = 1'b0;
+    check(!stream_open, "CLOSE of a closed stream");
+    repeat (8) @(negedge clk);
+  endtask
+
+  task automatic expect_unarmed();
+    expected_t entry;
+    entry.outcome = 1;
+    entry.accepted_cycle = cycle + 1;
+    expected.push_back(entry);
   endtask
 
   // RESET IN MID-TRAFFIC
@@ -265,6 +330,7 @@ module ingest_tb;
     check(!re_tready, "re_tready low in reset");
     repeat (4) @(negedge clk);
     check(!re_tready, "re_tready low in reset");
+    check(!stream_open && !stream_open_next, "stream closed by reset");
     check(!grid_write_valid && !drop_unarmed && !drop_user && !drop_region, "outputs idle in reset");
     expected.delete();
     reset = 1'b0;
@@ -306,6 +372,11 @@ module ingest_tb;
     end
     $display("outcomes: %0d written, %0d unarmed, %0d user, %0d region; %0d closes",
              outcome_counts[0], outcome_counts[1], outcome_counts[2], outcome_counts[3], close_pulses);
+    $display("stream: %0d beats leave it open, %0d closed; %0d arms, %0d refused",
+             stream_beats[1], stream_beats[0], arms, refused_arms);
+    check(refused_arms > 0 && stream_beats[0] > 0 && stream_beats[1] > 0, "stream cases not reached");
+
+    test_stream_close();
 
     test_reset_mid_traffic();
 
