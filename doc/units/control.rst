@@ -156,10 +156,13 @@ Other registers:
   same cycle leave a count of 1.
 * ``PROCESSING_CYCLES`` is 20 bits and saturates. It counts the clock edges
   from the edge that closes ingest to the edge that returns the slot to idle.
+* ``STATUS`` bit 2 reads the stream flag that ingest keeps (see below).
 * ``REJECTED_USERS`` bits are set by the sequencer's ``rejected_valid`` and
-  cleared by ``ARM``.
-* ``user_count`` and ``slot_number`` follow ``SLOT_CONFIG`` only at ``ARM``.
-  A ``SLOT_CONFIG`` write with a count above 128 ends with ``apb_pslverr``.
+  cleared in the cycle after an accepted ``ARM``.
+* ``user_count`` and ``slot_number`` follow ``SLOT_CONFIG`` only at an
+  ``ARM`` in idle. They also load at an ``ARM`` refused for an open stream,
+  which nobody sees, because nothing reads them until a slot is armed. A
+  ``SLOT_CONFIG`` write with a count above 128 ends with ``apb_pslverr``.
 
 Slot state machine
 ------------------
@@ -171,7 +174,7 @@ Slot state machine
      - Leaves on
      - To
    * - idle (0)
-     - ``ARM`` (with ``CLOSE`` in the same write)
+     - ``ARM`` with the stream closed (with ``CLOSE`` in the same write)
      - ingest (processing)
    * - ingest (1)
      - ``ingest_close`` or ``CLOSE``
@@ -184,6 +187,71 @@ Slot state machine
 keeps its own closing flag from the beat with ``re_tlast`` until
 ``slot_ingesting`` falls, so the beats in between are dropped as unarmed
 although the state machine still reads ingest.
+
+ARM and the RE stream
+---------------------
+
+Ingest keeps the stream flag (``stream_open``) in its capture stage, the
+stage that decides from ``slot_ingesting`` whether an accepted beat is taken
+or dropped as unarmed. It also gives ``stream_open_next``, the flag as the
+beat of the current cycle leaves it, before any ``CLOSE`` of that cycle.
+Ingest's own note gives both rules.
+
+An access executes in one core cycle (``ACCESS_EXECUTE``), and ``ARM`` moves
+the slot to ingest at the edge that ends that cycle. We judge ``ARM`` on
+``stream_open_next`` in the same cycle, so every beat falls on one side of
+it:
+
+* a beat accepted in the ARM's cycle or earlier meets an idle slot, is
+  dropped as unarmed and counts in the stream state that the ARM sees,
+* a beat accepted in the next cycle meets an ingesting slot, or an idle one
+  if the ARM was refused.
+
+.. list-table:: ARM against one beat
+   :header-rows: 1
+
+   * - Beat accepted
+     - ``re_tlast``
+     - Stream before the beat
+     - ``ARM``
+     - Beat
+   * - in the ARM's cycle or before
+     - 0
+     - either
+     - refused
+     - unarmed
+   * - in the ARM's cycle or before
+     - 1
+     - either
+     - taken
+     - unarmed
+   * - in the cycle after
+     - either
+     - closed
+     - taken
+     - ingested
+   * - in the cycle after
+     - either
+     - open
+     - refused
+     - unarmed
+
+``ARM`` and ``CLOSE`` in one write are refused together, and ``stream_close``
+then stays low, so the flag stays open. Otherwise ``stream_close`` follows
+every executed ``CLOSE`` in every slot state. ``STATUS`` reads the registered
+flag, so a read sees the beats accepted before the cycle in which it
+executes.
+
+The RE ports arrive 400 ps into the cycle, so ``stream_open_next`` is kept
+to a few endpoints: the slot state, ``processing_start``, ``response_error``
+and the flag itself. The user count and slot number load on any ARM in idle
+for this reason, and the 128 rejected-user bits are cleared from a
+registered copy of the accepted ARM (``arm_accepted``) one cycle later. The
+sequencer cannot reject a user that early. In the synthesized netlist the
+worst such path runs from ``re_tvalid`` through nine cells to
+``slot_state[1]`` and arrives at 743 ps, 217 ps inside the setup time. This
+is static timing at the slow corner with the functional constraints, an
+ideal clock and no wires.
 
 Slot sequencer
 --------------
@@ -226,6 +294,16 @@ sequencer idle. The descriptor SRAM keeps its contents. An APB reset clears
 ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq_slot_done`` and holds ``apb_pready``
 low. ``irq_slot_done`` is a register loaded with ``IRQ_STATUS`` AND
 ``IRQ_ENABLE``, one ``pclk`` cycle behind them.
+
+Each reset pin has its own ``reset_synchronizer``. Its scan bypass, which
+gives ``test_mode`` the reset straight from the pin, is one kit cell behind
+the wrapper ``reset_bypass``: an OAI22 with ``Y = ~((~test_mode |
+reset_n_pin) & (test_mode | synchronized_n))``. With ``test_mode`` low the
+first term is 1 and the pin has no effect on the output. We place the cell
+by hand and mark it ``dont_touch`` because synthesis merged the earlier mux
+with the logic behind it into an OA222 whose consensus term kept the pin on
+a cell input in functional mode. The crossing check then counted the pin as
+reaching 3,067 flops and clock-gate enables past its synchronizer.
 
 A synchronous reset behind the pin synchronizer clears a register on the
 third edge after the pin falls, one edge after the synchronized reset rises.
@@ -294,6 +372,22 @@ catches any access executed twice or with a changed address or data.
    * - slot done with resets
      - slot done against either reset at 20 offsets each, no invented
        interrupt
+   * - stream rules
+     - ``ARM`` and ``ARM`` with ``CLOSE`` refused while the stream is open,
+       ``ARM`` taken after ``re_tlast``, ``CLOSE`` ending the stream in each
+       slot state, a refused ``ARM`` keeping the rejected users, core reset
+       ending the stream, ``STATUS`` bit 2 throughout
+   * - ARM against a beat
+     - one beat in the cycle before the ARM executes, in its cycle and in the
+       cycle after, with and without ``re_tlast``, from an open and a closed
+       stream (12 cases): the ARM's error, whether the beat met an ingesting
+       slot, and the flag afterwards
+
+The control bench stands in for ingest with a copy of the flag's two
+rules. The same 12 ARM cases also run with the real ingest in the front-end
+bench (ingest's note). Judging ``ARM`` on the registered flag instead of
+``stream_open_next`` fails the cases with the beat in the ARM's cycle in
+both benches.
 
 The last run of the bench reached 9 stale requests answered with an error, 1
 copied request finished after an APB reset and 7 requests abandoned at a core
