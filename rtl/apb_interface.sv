@@ -2,6 +2,7 @@
 module apb_interface (
   input  logic        pclk,
   input  logic        apb_reset,
+  input  logic        apb_port_reset,
   input  logic        core_reset,
   input  logic        scan_en,
 
@@ -193,8 +194,8 @@ module apb_interface (
   // RESET MASK
   // The registers clear one edge after the synchronized reset rises, so the
   // two outputs are masked with it to be low from the reset's first cycle.
-  assign apb_pready = ready_register && !apb_reset;
-  assign irq_slot_done = irq_register && !apb_reset;
+  assign apb_pready = ready_register && !apb_port_reset;
+  assign irq_slot_done = irq_register && !apb_port_reset;
 
   // INTERRUPT REGISTERS
   assign slot_done_take = slot_done_synced && !slot_done_acknowledge;

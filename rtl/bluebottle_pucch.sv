@@ -44,20 +44,24 @@ module bluebottle_pucch
 
   // RESETS
   logic core_reset;
+  logic core_port_reset;
   logic apb_reset;
+  logic apb_port_reset;
 
   reset_synchronizer u_core_reset_synchronizer (
     .clk         (clk),
     .reset_n_pin (rst_n),
     .test_mode   (test_mode),
-    .reset       (core_reset)
+    .reset       (core_reset),
+    .port_reset  (core_port_reset)
   );
 
   reset_synchronizer u_apb_reset_synchronizer (
     .clk         (pclk),
     .reset_n_pin (presetn),
     .test_mode   (test_mode),
-    .reset       (apb_reset)
+    .reset       (apb_reset),
+    .port_reset  (apb_port_reset)
   );
 
   // Chains are stitched after placement
@@ -77,7 +81,8 @@ module bluebottle_pucch
   apb_interface u_apb_interface (
     .pclk                  (pclk),
     .apb_reset             (apb_reset),
-    .core_reset            (core_reset),
+    .apb_port_reset        (apb_port_reset),
+    .core_reset            (core_port_reset),
     .scan_en               (scan_en),
     .apb_paddr             (apb_paddr),
     .apb_psel              (apb_psel),
@@ -128,7 +133,7 @@ module bluebottle_pucch
   ) u_control_registers (
     .clk                               (clk),
     .reset                             (core_reset),
-    .apb_reset                         (apb_reset),
+    .apb_reset                         (apb_port_reset),
     .scan_en                           (scan_en),
     .request                           (request),
     .request_write                     (request_write),
@@ -171,6 +176,7 @@ module bluebottle_pucch
   ingest u_ingest (
     .clk                         (clk),
     .reset                       (core_reset),
+    .port_reset                  (core_port_reset),
     .scan_en                     (scan_en),
     .re_tvalid                   (re_tvalid),
     .re_tready                   (re_tready),
@@ -457,6 +463,7 @@ module bluebottle_pucch
   llr_output u_llr_output (
     .clk                 (clk),
     .reset               (core_reset),
+    .port_reset          (core_port_reset),
     .scan_en             (scan_en),
     .soft_write_valid    (soft_write_valid),
     .soft_write_address  (soft_write_address),

@@ -4,6 +4,7 @@ module ingest
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   // RE INPUT
@@ -44,7 +45,7 @@ module ingest
   logic user_below_count;
 
   // The port must not take a beat while the pipeline is in reset
-  assign re_tready = ~reset;
+  assign re_tready = ~port_reset;
   assign accept = re_tvalid && re_tready;
 
   // CLOCK GATE

@@ -4,6 +4,7 @@ module llr_output
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_en,
 
   // RING WRITES
@@ -145,7 +146,7 @@ module llr_output
 
   // Masked by reset so that llr_tvalid drops in the first reset cycle, with the
   // synchronizer's edge, not one cycle later
-  assign llr_tvalid = beat_valid && !reset;
+  assign llr_tvalid = beat_valid && !port_reset;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

@@ -305,25 +305,21 @@ with the logic behind it into an OA222 whose consensus term kept the pin on
 a cell input in functional mode. The crossing check then counted the pin as
 reaching 3,067 flops and clock-gate enables past its synchronizer.
 
-Static timing with the functional constraints now ends every path from
+Static timing with the functional constraints ends every path from
 ``rst_n`` and ``presetn`` at the first stage or at the cell's ``A2`` pin.
-Two costs remain open:
-
-* Synthesis does not carry the case analysis on ``test_mode`` through a
-  placed cell, so its own timing runs the pin through ``A2`` into the whole
-  reset tree. Its script needs a false path from the two pins through the
-  two ``A2`` pins.
-* The merged mux had given each reset port mask (``re_tready``,
-  ``llr_tvalid``, ``apb_pready``, ``irq_slot_done``) a gate of its own. They
-  now follow the cell and, on the core side, its buffer tree. The synthesis
-  estimate misses ``re_tready`` by 161 ps and the two APB outputs by about
-  110 ps.
+Synthesis does not carry the case analysis on ``test_mode`` through a kept
+cell, so its script has a false path from the two pins through the two
+``A2`` pins, which stand for that case analysis there.
 
 A synchronous reset behind the pin synchronizer clears a register on the
 third edge after the pin falls, one edge after the synchronized reset rises.
-The ports must be low from the second edge, so ``apb_pready`` and
-``irq_slot_done`` are their registers masked with the synchronized APB reset,
-as ``re_tready`` is the inverse of the core reset.
+The ports must be low from the second edge, so ``re_tready``,
+``llr_tvalid``, ``apb_pready`` and ``irq_slot_done`` are masked with the
+synchronizer's output flop itself (``port_reset``), and the other domain's
+ready synchronizer samples that flop too. Behind the bypass cell and the
+reset tree the masks missed their output budgets by up to 161 ps in
+synthesis. Test mode needs neither the masks nor the crossing, so they skip
+the bypass.
 
 Size
 ----

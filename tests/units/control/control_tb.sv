@@ -24,7 +24,9 @@ module control_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   logic core_reset;
+  logic core_port_reset;
   logic apb_reset;
+  logic apb_port_reset;
 
   always #0.5 clk = ~clk;
   always #4.85 pclk = ~pclk;
@@ -33,14 +35,16 @@ module control_tb;
     .clk         (clk),
     .reset_n_pin (rst_n),
     .test_mode   (1'b0),
-    .reset       (core_reset)
+    .reset       (core_reset),
+    .port_reset  (core_port_reset)
   );
 
   reset_synchronizer u_apb_reset_synchronizer (
     .clk         (pclk),
     .reset_n_pin (presetn),
     .test_mode   (1'b0),
-    .reset       (apb_reset)
+    .reset       (apb_reset),
+    .port_reset  (apb_port_reset)
   );
 
   // APB BUS
@@ -92,7 +96,8 @@ module control_tb;
   apb_interface u_apb_interface (
     .pclk                  (pclk),
     .apb_reset             (apb_reset),
-    .core_reset            (core_reset),
+    .apb_port_reset        (apb_port_reset),
+    .core_reset            (core_port_reset),
     .scan_en               (1'b0),
     .apb_paddr             (apb_paddr),
     .apb_psel              (apb_psel),
@@ -119,7 +124,7 @@ module control_tb;
   ) u_control_registers (
     .clk                               (clk),
     .reset                             (core_reset),
-    .apb_reset                         (apb_reset),
+    .apb_reset                         (apb_port_reset),
     .scan_en                           (1'b0),
     .request                           (request),
     .request_write                     (request_write),

@@ -17,7 +17,9 @@ module front_end_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   logic core_reset;
+  logic core_port_reset;
   logic apb_reset;
+  logic apb_port_reset;
 
   always #0.5 clk = ~clk;
   always #4.85 pclk = ~pclk;
@@ -26,14 +28,16 @@ module front_end_tb;
     .clk         (clk),
     .reset_n_pin (rst_n),
     .test_mode   (1'b0),
-    .reset       (core_reset)
+    .reset       (core_reset),
+    .port_reset  (core_port_reset)
   );
 
   reset_synchronizer u_apb_reset_synchronizer (
     .clk         (pclk),
     .reset_n_pin (presetn),
     .test_mode   (1'b0),
-    .reset       (apb_reset)
+    .reset       (apb_reset),
+    .port_reset  (apb_port_reset)
   );
 
   // PORTS AND NETS
@@ -101,7 +105,8 @@ module front_end_tb;
   apb_interface u_apb_interface (
     .pclk                  (pclk),
     .apb_reset             (apb_reset),
-    .core_reset            (core_reset),
+    .apb_port_reset        (apb_port_reset),
+    .core_reset            (core_port_reset),
     .scan_en               (1'b0),
     .apb_paddr             (apb_paddr),
     .apb_psel              (apb_psel),
@@ -128,7 +133,7 @@ module front_end_tb;
   ) u_control_registers (
     .clk                               (clk),
     .reset                             (core_reset),
-    .apb_reset                         (apb_reset),
+    .apb_reset                         (apb_port_reset),
     .scan_en                           (1'b0),
     .request                           (request),
     .request_write                     (request_write),
@@ -166,6 +171,7 @@ module front_end_tb;
   ingest u_ingest (
     .clk                     (clk),
     .reset                   (core_reset),
+    .port_reset                  (core_port_reset),
     .scan_en                 (1'b0),
     .re_tvalid               (re_tvalid),
     .re_tready               (re_tready),

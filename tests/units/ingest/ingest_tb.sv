@@ -67,6 +67,7 @@ module ingest_tb;
   ingest u_ingest (
     .clk                     (clk),
     .reset                   (reset),
+    .port_reset                  (reset),
     .scan_en                 (1'b0),
     .re_tvalid               (re_tvalid),
     .re_tready               (re_tready),

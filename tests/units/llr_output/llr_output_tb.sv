@@ -23,6 +23,7 @@ module llr_output_tb;
   llr_output u_llr_output (
     .clk                 (clk),
     .reset               (reset),
+    .port_reset          (reset),
     .scan_en             (1'b0),
     .soft_write_valid    (soft_write_valid),
     .soft_write_address  (soft_write_address),
