@@ -27,6 +27,9 @@ set_design_rules -same_polarity -keep_macros
 # CONSTRAINTS
 set ::clock_tree_built 0
 read_sdc -read_dir /opt/signoff $project_dir/constraints/func.sdc
+# Synthesis does not carry the case analysis on test_mode through the kept
+# reset bypass cells, so this false path stands in for it there.
+set_false_path -from [get_ports {rst_n presetn}] -through [get_pins {u_core_reset_synchronizer.u_reset_bypass.u_cell/A2 u_apb_reset_synchronizer.u_reset_bypass.u_cell/A2}]
 
 # BUILD
 synthesize -effort medium -stages $output_dir/stages -words $output_dir/words.v
