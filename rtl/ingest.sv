@@ -4,6 +4,7 @@ module ingest
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   // RE INPUT
@@ -17,6 +18,9 @@ module ingest
   input  logic         slot_ingesting,
   input  logic [7:0]   user_count,
   output logic         ingest_close,
+  input  logic         stream_close,
+  output logic         stream_open,
+  output logic         stream_open_next,
   output logic         drop_unarmed,
   output logic         drop_user,
   output logic         drop_region,
@@ -41,7 +45,7 @@ module ingest
   logic user_below_count;
 
   // The port must not take a beat while the pipeline is in reset
-  assign re_tready = ~reset;
+  assign re_tready = ~port_reset;
   assign accept = re_tvalid && re_tready;
 
   // CLOCK GATE
@@ -102,6 +106,24 @@ module ingest
       end else if (!slot_ingesting) begin
         closing <= 1'b0;
       end
+    end
+  end
+
+  // STREAM STATE
+  // The flag sits in this stage so that an ARM and a beat of one cycle meet
+  // in a known order: the beat is decided against slot_ingesting before the
+  // ARM, and the ARM is judged on stream_open_next, which includes the beat.
+  assign stream_open_next = accept ? !re_tlast : stream_open;
+
+  // On the free clk, so that CLOSE needs no term in the gate enable, where it
+  // would put the RE ports ahead of the gate's setup through the ARM check.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_open <= 1'b0;
+    end else if (stream_close) begin
+      stream_open <= 1'b0;
+    end else begin
+      stream_open <= stream_open_next;
     end
   end
 
