@@ -16,11 +16,13 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 
 # OUTLINE
-# The L's area follows from the synthesized cells and the macros at the
-# starting utilization. The box aims at box_aspect times as tall as wide,
-# because the vertical routing layers fill first, but never lower than the
-# soft buffer standing in the bottom arm needs, nor narrower than the bank
-# pairs need.
+# The outline was sized at RTL freeze, from the synthesized cells and the
+# macros at the starting utilization, and is fixed from then on. The box is
+# box_aspect times as tall as wide where the soft buffer allows, because the
+# vertical routing layers fill first, but never lower than the soft buffer
+# standing in the bottom arm needs, nor narrower than the bank pairs need.
+# The sizing is kept so that the log shows the utilization that the present
+# netlist would start from.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -36,14 +38,17 @@ foreach inst [$block getInsts] {
 }
 set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
-set height [expr {max($min_height, sqrt($box_area * $box_aspect))}]
-set height [expr {ceil($height / 0.54) * 0.54}]
-set width [expr {max($box_area / $height, $min_column_width / (1.0 - $notch_width_share))}]
-set width [expr {ceil($width / 0.27) * 0.27}]
+set sized_height [expr {max($min_height, sqrt($box_area * $box_aspect))}]
+set sized_height [expr {ceil($sized_height / 0.54) * 0.54}]
+set sized_width [expr {max($box_area / $sized_height, $min_column_width / (1.0 - $notch_width_share))}]
+set sized_width [expr {ceil($sized_width / 0.27) * 0.27}]
+lassign $frozen_outline width height
 set notch_x [expr {round($width * (1.0 - $notch_width_share) / 0.054) * 0.054}]
 set notch_y [expr {$height * (1.0 - $notch_height_share)}]
-puts [format "OUTLINE W %.3f H %.3f notch x %.3f y %.3f cells %.1f macros %.1f L %.1f" \
-  $width $height $notch_x $notch_y $cell_area $macro_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]]
+set l_outline [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+puts [format "OUTLINE W %.3f H %.3f notch x %.3f y %.3f cells %.1f macros %.1f L %.1f start %.1f%% (sized now: W %.3f H %.3f)" \
+  $width $height $notch_x $notch_y $cell_area $macro_area $l_outline \
+  [expr {100.0 * ($cell_area + $macro_area) / $l_outline}] $sized_width $sized_height]
 
 set m $die_margin
 initialize_floorplan -site $site \
