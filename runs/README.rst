@@ -217,6 +217,28 @@ routing stage. The DRC count is the detailed router's.
      - 98,210
      - as run 15
      - `constraints_early.rst <constraints_early.rst>`_
+   * - 18
+     - as run 15, constraints of 9208589 (``scan_en`` held low in functional mode)
+     - GDS; sign-off timing groups
+     - 46.2 (sign-off); 34.8 (flow)
+     - 0
+     - 11.8
+     - 15 edges, all with free tracks
+     - 0
+     - 98,210
+     - 15,887 + macros (routed)
+     - `functional_scan_enable.rst <functional_scan_enable.rst>`_
+   * - 19
+     - 824b88d (stream rule, kept reset bypass), constraints of 9208589
+     - GDS; DRC deck
+     - 3.8 (flow)
+     - 0
+     - 9.3 (flow)
+     - 21 edges, all with free tracks
+     - 0
+     - 97,759
+     - 15,866 + macros (routed)
+     - `functional_scan_enable.rst <functional_scan_enable.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
