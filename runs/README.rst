@@ -235,7 +235,7 @@ routing stage. The DRC count is the detailed router's.
      - 0
      - 9.3 (flow)
      - 21 edges, all with free tracks
-     - 0
+     - 0; deck passes
      - 97,759
      - 15,866 + macros (routed)
      - `functional_scan_enable.rst <functional_scan_enable.rst>`_

@@ -76,6 +76,13 @@ router violations. The thinner margin than run 18 comes from the deepest
 arithmetic (de-precoder butterfly, demapper product, de-precoder SRAM write
 data), not from the changed control logic.
 
+Sign-off's DRC check then ran on run 19's GDS alone, in 46 minutes at four
+threads, and passed::
+
+    PASS  drc          3 of 3 items passed, 2748 s
+            note: the deck ran on 147 of the die's 735 windows; --seed draws others
+            note: 88783 markers lie in 15 rules that stock blocks break too, and are not judged
+
 Not checked on these runs: the power and drop checks (the power grid was
 being reworked at the same time), the function group and the layout checks
 other than those named.
