@@ -365,10 +365,15 @@ Core reset alone (``rst_n``):
   ends. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values. A slot done that
   ``IRQ_STATUS`` has not yet taken is discarded.
 * An access outstanding when the core reset takes effect ends with
-  ``apb_pslverr`` and is not executed again after the reset. A descriptor
-  write among them may already be in the descriptor SRAM. This holds for a
-  core reset too short for the APB side to see: a request that is still high
-  when the core leaves reset is answered with an error and not executed.
+  ``apb_pslverr`` once the core is out of reset, and is not executed again
+  after the reset. A descriptor write among them may already be in the
+  descriptor SRAM. This holds for a core reset too short for the APB side to
+  see: a request that is still high when the core leaves reset is answered
+  with an error and not executed.
+* An access whose request reaches the core after the core reset has ended is
+  executed and ends normally, even when the APB side sees the reset while it
+  waits. ``apb_pslverr`` after a core reset therefore always means that the
+  access was not executed after that reset.
 
 APB reset alone (``presetn``):
 

@@ -40,7 +40,7 @@ module apb_interface (
   } access_state_t;
 
   access_state_t access_state;
-  logic [1:0]    settle;                // loaded with ones after reset or an aborted request
+  logic [1:0]    settle;                // loaded with ones after reset
   logic          settled;
   logic          acknowledge_synced;
   logic          slot_done_synced;
@@ -102,8 +102,6 @@ module apb_interface (
   always_ff @(posedge gated_clk) begin
     if (apb_reset) begin
       settle <= 2'b00;
-    end else if (access_state == ACCESS_REQUEST && !core_ready) begin
-      settle <= 2'b00;
     end else begin
       settle <= {settle[0], 1'b1};
     end
@@ -159,16 +157,13 @@ module apb_interface (
           end
         end
 
-        // A core reset seen here abandons the request, and settle then
-        // holds the next one back until the core's late acknowledge of a
-        // stale request has had time to fall.
+        // A core reset seen here does not abandon the request. This side
+        // sees the reset two cycles late, when the core may already have
+        // left it and executed the request, so only the core can tell. It
+        // answers a request that is still high when it leaves reset with an
+        // error and without executing it.
         ACCESS_REQUEST: begin
-          if (!core_ready) begin
-            access_state <= ACCESS_RESPOND;
-            request <= 1'b0;
-            ready_register <= 1'b1;
-            apb_pslverr <= 1'b1;
-          end else if (acknowledge_synced) begin
+          if (acknowledge_synced) begin
             access_state <= ACCESS_RESPOND;
             request <= 1'b0;
             ready_register <= 1'b1;

@@ -79,10 +79,12 @@ level that resets to 0 (``core_ready`` on ``pclk``, ``apb_ready`` on
 ``clk``), and each side waits two cycles after its own reset before it
 trusts its synchronizers. Every handshake register resets to its idle value.
 
-The APB side answers a core register access with ``apb_pslverr`` at once
-while it sees the core in reset. A request that is outstanding when it sees
-the core reset is abandoned and ends with ``apb_pslverr``. A descriptor
-commit among these may already have reached the SRAM, which keeps its
+The APB side answers a new core register access with ``apb_pslverr`` at
+once while it sees the core in reset. A request that is already outstanding
+is kept high until the core answers it. The APB side sees a core reset two
+cycles late, when a short reset may already be over and the request taken
+and executed, so only the core can tell which outcome holds. A descriptor
+commit that was executed before the reset stays in the SRAM, which keeps its
 contents through a core reset.
 
 After its reset the core waits to see ``request`` low before it takes a new
@@ -104,8 +106,11 @@ be taken for a later access.
      - Nothing is replayed. The core restarts idle with ``request`` low and
        executes only new requests.
    * - Core reset with a request outstanding
-     - The access ends with ``apb_pslverr``. It was executed once or not at
-       all.
+     - The access ends with ``apb_pslverr`` once the core is out of reset.
+       It was executed once before the reset or not at all.
+   * - Short core reset just before a request, seen late by the APB side
+     - The core takes the request after its reset, executes it and
+       answers normally.
    * - APB reset in mid-access
      - An access the core had copied is completed with its own address and
        data. One it had not copied is never executed.
