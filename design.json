@@ -89,7 +89,9 @@
       "+test=resets",
       "+test=backpressure",
       "+test=back_to_back",
-      "+test=random"
+      "+test=random",
+      "+test=stream",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

@@ -288,12 +288,99 @@ module bluebottle_pucch_tb;
   int llr_mismatches = 0;
   int mismatch_limit = 1;
 
+  // FIELD CHECK
+  // Some runs also follow the fields that the descriptors call for: the first part takes
+  // part1_bits (whole modulation symbols in formats 3 and 4) and the second part the rest of E_tot
+  bit   field_check = 1'b0;
+  int   field_user [$];
+  int   field_tag [$];
+  int   field_count [$];
+  int   field_sent = 0;
+
+  function automatic int coded_bits(logic [63:0] word0);
+    int format;
+    int prbs;
+    int symbols;
+    int dmrs;
+    int per_symbol;
+
+    format = int'(word0[1:0]);
+    prbs = int'(word0[15:11]);
+    symbols = int'(word0[23:20]);
+    if (format == 0) return 16 * prbs * symbols;
+    if (symbols == 4) dmrs = word0[24] ? 2 : 1;
+    else if (symbols >= 10 && word0[34]) dmrs = 4;
+    else dmrs = 2;
+    if (format == 1) per_symbol = word0[35] ? 12 * prbs : 24 * prbs;
+    else per_symbol = (word0[35] ? 12 : 24) / (word0[36] ? 4 : 2);
+    return per_symbol * (symbols - dmrs);
+  endfunction
+
+  task automatic expect_fields(input int slot);
+    logic [127:0] rejected;
+    logic [63:0] word0;
+    logic [63:0] word1;
+    int user;
+    int total;
+    int first;
+
+    rejected = slot_rejected(slot);
+    for (int i = slot_descriptor_first[slot]; i < slot_descriptor_first[slot] + slot_field(slot, SLOT_DESCRIPTORS); i++) begin
+      user = int'(descriptor_memory[4 * i]);
+      word1 = descriptor_memory[4 * i + 2];
+      word0 = descriptor_memory[4 * i + 3];
+      if (user >= slot_field(slot, SLOT_USER_COUNT) || rejected[user]) continue;
+      total = coded_bits(word0);
+      first = int'(word1[54:42]);
+      if (word0[1:0] != 2'd0 && !word0[35]) first -= first % 2;
+      if (first > 0) begin
+        field_user.push_back(user);
+        field_tag.push_back(word1[55] ? 0 : 1);
+        field_count.push_back(first);
+      end
+      if (total > first) begin
+        field_user.push_back(user);
+        field_tag.push_back(2);
+        field_count.push_back(total - first);
+      end
+    end
+  endtask
+
+  task automatic check_field_beat();
+    int valid;
+
+    if (field_check) begin
+      valid = int'(llr_tuser[11:9]);
+      if (field_user.size() == 0) begin
+        fail($sformatf("LLR beat of user %0d field %0d beyond the fields of the descriptors", llr_tuser[6:0],
+                       llr_tuser[8:7]));
+      end else if (int'(llr_tuser[6:0]) != field_user[0] || int'(llr_tuser[8:7]) != field_tag[0]) begin
+        fail($sformatf("LLR beat of user %0d field %0d where user %0d field %0d is due", llr_tuser[6:0],
+                       llr_tuser[8:7], field_user[0], field_tag[0]));
+      end else if (valid < 1 || valid > 6 || (!llr_tlast && valid != 6)) begin
+        fail($sformatf("user %0d field %0d: a beat with %0d valid LLRs, last %b", field_user[0], field_tag[0],
+                       valid, llr_tlast));
+      end else if (field_sent + valid > field_count[0] || (llr_tlast && field_sent + valid != field_count[0])) begin
+        fail($sformatf("user %0d field %0d: %0d LLRs sent against a header count of %0d", field_user[0],
+                       field_tag[0], field_sent + valid, field_count[0]));
+      end else if (llr_tlast) begin
+        void'(field_user.pop_front());
+        void'(field_tag.pop_front());
+        void'(field_count.pop_front());
+        field_sent = 0;
+      end else begin
+        field_sent += valid;
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     logic [35:0] expected_data;
     logic [11:0] expected_user;
     logic        expected_last;
 
     if (port_checks && llr_tvalid === 1'b1 && llr_tready) begin
+      check_field_beat();
       if (llr_next >= llr_limit) begin
         fail($sformatf("unexpected LLR beat user %0d field %0d", llr_tuser[6:0], llr_tuser[8:7]));
       end else begin
@@ -328,6 +415,8 @@ module bluebottle_pucch_tb;
   endtask
 
   // APB DRIVER
+  realtime apb_ready_time = 0;
+
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
     int cycles;
@@ -345,6 +434,7 @@ module bluebottle_pucch_tb;
     cycles = 0;
     forever begin
       @(negedge pclk);
+      apb_ready_time = $realtime;
       if (apb_pready === 1'b1) break;
       cycles++;
       if (cycles > 200) begin
@@ -669,6 +759,8 @@ module bluebottle_pucch_tb;
     expect_read(DROP_UNARMED, 32'hFFFF, 32'h0, "DROP_UNARMED cleared");
 
     // A slot whose only user was rejected by the range check
+    // The unarmed beats above left the stream open, and ARM is refused until it is closed
+    apb_write(COMMAND, COMMAND_CLOSE);
     load_slot(0);
     apb_write(IRQ_ENABLE, 32'h0);
     apb_write(COMMAND, COMMAND_ARM);
@@ -888,6 +980,121 @@ module bluebottle_pucch_tb;
     llr_limit = slot_llr_first[slot];
   endtask
 
+  // A core reset too short for the APB side to see, swept across an ARM write in 1 ns steps.
+  // Each position ends one of three ways: the reset was over before the request reached the core
+  // and the ARM ran after it (A), the ARM was refused (R), or it ended before the reset took
+  // effect (B). Where no pclk edge falls in the reset, they must come in that order along the
+  // sweep. B is allowed only where the reset takes effect within two pclk cycles of the
+  // undisturbed access's end, when the acknowledge may already be crossing.
+  bit core_reset_at_pclk = 1'b0;
+
+  always @(posedge pclk) begin
+    if (core_mirror_second === 1'b0) core_reset_at_pclk <= 1'b1;
+  end
+
+  task automatic short_core_resets();
+    logic [31:0] read_data;
+    logic [31:0] status;
+    logic error;
+    realtime start;
+    realtime effect;
+    realtime undisturbed;
+    string outcomes;
+    string outcome;
+    int rank;
+    int highest;
+    bit missed_refusal;
+
+    // Length of an undisturbed write
+    apb_write(SLOT_CONFIG, 32'h0000_0301);
+    fork
+      apb_access(1'b1, SLOT_CONFIG, 32'h0000_0301, read_data, error);
+      begin
+        @(posedge apb_psel);
+        start = $realtime;
+      end
+    join
+    undisturbed = apb_ready_time - start;
+
+    for (int width = 1; width <= 3; width++) begin
+      outcomes = "";
+      highest = 0;
+      missed_refusal = 1'b0;
+      for (int offset = 0; offset < int'(undisturbed) + 6; offset++) begin
+        apb_write(SLOT_CONFIG, 32'h0000_0301);
+        core_reset_at_pclk = 1'b0;
+        fork
+          apb_access(1'b1, COMMAND, COMMAND_ARM, read_data, error);
+          begin
+            @(posedge apb_psel);
+            start = $realtime;
+            #(real'(offset));
+            rst_n = 1'b0;
+            #(real'(width) * period_ns);
+            rst_n = 1'b1;
+          end
+          begin
+            @(negedge core_mirror_second);
+            effect = $realtime;
+          end
+        join
+        repeat (5) @(posedge pclk);
+        apb_read(STATUS, status);
+        expect_read(SLOT_CONFIG, '1, 32'h0, $sformatf("SLOT_CONFIG after a %0d-cycle core reset %0d ns into ARM", width,
+                                                     offset));
+
+        // Outcome, in lower case where the APB side saw the reset
+        if (error) begin
+          outcome = "R";
+          rank = 1;
+        end else if (status[1:0] == 2'd1) begin
+          outcome = "A";
+          rank = 0;
+        end else begin
+          outcome = "B";
+          rank = 2;
+        end
+        if (core_reset_at_pclk) outcome = outcome.tolower();
+        outcomes = {outcomes, outcome};
+        if (error && status[2:0] != 3'd0) begin
+          fail($sformatf("STATUS %08h after ARM refused with a %0d-cycle core reset in effect %0.1f ns into it, outcomes %s",
+                         status, width, effect - start, outcomes));
+        end
+        if (!core_reset_at_pclk) begin
+          if (rank < highest || (rank == 2 && effect - start <= undisturbed - 20.0)) begin
+            fail($sformatf("%0d-cycle core reset in effect %0.1f ns into ARM: outcomes %s (A ran after the reset, R refused, B done before it)",
+                           width, effect - start, outcomes));
+          end
+          if (rank > highest) highest = rank;
+          if (rank == 1) missed_refusal = 1'b1;
+        end
+
+        // One beat with re_tlast: dropped as unarmed unless the ARM ran after the reset
+        @(posedge clk);
+        #(clk_skew_ns);
+        re_tvalid = 1'b1;
+        re_tlast = 1'b1;
+        re_tuser = '0;
+        @(posedge clk);
+        #(clk_skew_ns);
+        re_tvalid = 1'b0;
+        re_tlast = 1'b0;
+        repeat (10) @(posedge clk);
+        if (rank == 0) begin
+          take_slot_done(1000);
+          expect_read(DROP_USER, 32'hFFFF, 32'h1, "beat of a slot armed with no users");
+        end else begin
+          expect_read(DROP_UNARMED, 32'hFFFF, 32'h1, $sformatf("beat after ARM %s with a %0d-cycle core reset %0d ns into it",
+                                                               error ? "refused" : "done", width, offset));
+        end
+        expect_status(2'd0, 1'b0, $sformatf("state after ARM with a %0d-cycle core reset %0d ns into it", width, offset));
+      end
+      if (!missed_refusal) fail($sformatf("no ARM refused with a %0d-cycle core reset unseen at pclk", width));
+      $display("short core resets of %0d cycles, 1 ns apart from psel (access %0.0f ns): %s", width, undisturbed,
+               outcomes);
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -1072,6 +1279,164 @@ module bluebottle_pucch_tb;
     run_slot(0);
     wait_llr_drained(50000);
     if (irq_rises != 1) fail("interrupt count after the last slot");
+
+    short_core_resets();
+  endtask
+
+  // RUN: STREAM STATE
+  task automatic expect_status(input logic [1:0] state, input logic open, input string what);
+    expect_read(STATUS, 32'h7, {29'h0, open, state}, what);
+  endtask
+
+  task automatic start_slot(input int slot);
+    apb_write(COMMAND, COMMAND_ARM);
+    llr_limit = slot_llr_first[slot] + slot_field(slot, SLOT_LLR_BEATS);
+  endtask
+
+  task automatic run_stream();
+    int first;
+    int prearm;
+    int count;
+
+    apb_write(IRQ_ENABLE, 32'h1);
+    sink_ready_percent = 70;
+
+    // Next slot's stream begun while idle: ARM is refused until its re_tlast
+    first = slot_beat_first[0];
+    prearm = slot_field(0, SLOT_PREARM_BEATS);
+    count = slot_field(0, SLOT_BEATS);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(0);
+    expect_status(2'd0, 1'b0, "stream closed before the first beat");
+    send_beats(first, prearm / 2);
+    repeat (10) @(posedge clk);
+    expect_status(2'd0, 1'b1, "idle with a stream open");
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'(prearm / 2), "DROP_UNARMED in an open stream");
+    source_gap_percent = 90;
+    fork
+      expect_refused(1'b1, COMMAND, COMMAND_ARM, "ARM in an open stream");
+      send_beats(first + prearm / 2, prearm - prearm / 2 - 1);
+    join
+    source_gap_percent = 0;
+    expect_status(2'd0, 1'b1, "after a refused ARM");
+    expect_read(SLOT_CONFIG, 32'hFFFF, {16'h0, 8'(slot_field(0, SLOT_NUMBER)), 8'(slot_field(0, SLOT_USER_COUNT))},
+                "SLOT_CONFIG after a refused ARM");
+    expect_refused(1'b1, COMMAND, COMMAND_ARM | COMMAND_CLOSE, "ARM and CLOSE in an open stream");
+    expect_status(2'd0, 1'b1, "after a refused ARM and CLOSE");
+    send_beats(first + prearm - 1, 1);
+    repeat (10) @(posedge clk);
+    expect_status(2'd0, 1'b0, "after the dropped stream's re_tlast");
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'(prearm), "DROP_UNARMED for the dropped stream");
+    expect_read(DROP_USER, 32'hFFFF, 32'h0, "DROP_USER for the dropped stream");
+
+    // Armed after re_tlast; the stream that follows the slot's is left open into processing
+    start_slot(0);
+    expect_status(2'd1, 1'b0, "ingest before the first beat");
+    fork
+      send_beats(first + prearm, count - prearm);
+      begin
+        repeat (40) @(posedge clk);
+        expect_status(2'd1, 1'b1, "ingest in the middle of the stream");
+      end
+    join
+    repeat (10) @(posedge clk);
+    expect_status(2'd2, 1'b1, "processing with the next stream open");
+    expect_refused(1'b1, COMMAND, COMMAND_ARM, "ARM while processing with a stream open");
+    apb_write(COMMAND, COMMAND_CLOSE);
+    expect_status(2'd2, 1'b0, "CLOSE while processing");
+    take_slot_done(100000);
+    check_slot_outcome(0);
+
+    // Stream open while idle, ended by CLOSE
+    first = slot_beat_first[1];
+    prearm = slot_field(1, SLOT_PREARM_BEATS);
+    count = slot_field(1, SLOT_BEATS);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(1);
+    send_beats(first, prearm);
+    repeat (10) @(posedge clk);
+    expect_status(2'd0, 1'b1, "idle with a stream open again");
+    expect_refused(1'b1, COMMAND, COMMAND_ARM, "ARM in an open stream while idle");
+    apb_write(COMMAND, COMMAND_CLOSE);
+    expect_status(2'd0, 1'b0, "CLOSE while idle");
+    start_slot(1);
+    send_beats(first + prearm, count - prearm);
+    take_slot_done(100000);
+    expect_status(2'd0, 1'b1, "slot done with the next stream open");
+    check_slot_outcome(1);
+
+    // Stream still open after slot done, ended by a dropped beat with re_tlast
+    first = slot_beat_first[2];
+    prearm = slot_field(2, SLOT_PREARM_BEATS);
+    count = slot_field(2, SLOT_BEATS);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(2);
+    expect_refused(1'b1, COMMAND, COMMAND_ARM, "ARM after slot done with the stream open");
+    expect_status(2'd0, 1'b1, "after a refused ARM following slot done");
+    send_beats(first, prearm);
+    repeat (10) @(posedge clk);
+    expect_status(2'd0, 1'b0, "after re_tlast while idle");
+    start_slot(2);
+    send_beats(first + prearm, count - prearm);
+    take_slot_done(100000);
+    check_slot_outcome(2);
+    wait_llr_drained(200000);
+    if (irq_rises != 3) fail($sformatf("%0d interrupts for 3 slots", irq_rises));
+  endtask
+
+  // RUN: REVIEW CASES
+  task automatic run_review();
+    logic [31:0] held;
+    logic [31:0] level;
+    logic [31:0] later;
+
+    apb_write(IRQ_ENABLE, 32'h1);
+    field_check = 1'b1;
+
+    // Coded-bit limits, held in the soft buffer so that the output stage has read ahead of the next slot
+    sink_ready_percent = 0;
+    expect_fields(0);
+    run_slot(0);
+    repeat (100) @(posedge clk);
+    apb_read(SOFT_BUFFER_LEVEL, held);
+    if (held[11:0] == 0 || held[11:0] > 12'(slot_field(0, SLOT_SOFT_WORDS))) begin
+      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held", held[11:0], slot_field(0, SLOT_SOFT_WORDS)));
+    end
+
+    // Large format 3 user first: every word of the slot is in the ring at slot done
+    expect_fields(1);
+    apb_write(COUNTER_CLEAR, 32'h1);
+    load_slot(1);
+    start_slot(1);
+    send_beats(slot_beat_first[1], slot_field(1, SLOT_BEATS));
+    wait_irq(100000);
+    apb_read(SOFT_BUFFER_LEVEL, level);
+    if (level[11:0] - held[11:0] != 12'(slot_field(1, SLOT_SOFT_WORDS))) begin
+      fail($sformatf("SOFT_BUFFER_LEVEL rose by %0d at slot done for a slot of %0d words", level[11:0] - held[11:0],
+                     slot_field(1, SLOT_SOFT_WORDS)));
+    end
+    repeat (2000) @(posedge clk);
+    apb_read(SOFT_BUFFER_LEVEL, later);
+    if (later[11:0] != level[11:0]) begin
+      fail($sformatf("SOFT_BUFFER_LEVEL went from %0d at slot done to %0d", level[11:0], later[11:0]));
+    end
+    if (llr_next != 0) fail("LLR beats left while llr_tready was low");
+    take_slot_done(100);
+    check_slot_outcome(1);
+    sink_ready_percent = 50;
+    wait_llr_drained(200000);
+    repeat (200) @(posedge clk);
+    expect_read(SOFT_BUFFER_LEVEL, 32'hFFF, 32'h0, "SOFT_BUFFER_LEVEL after the drain");
+
+    // Both parts over 14 symbols, then a dropped final beat for each reason
+    sink_ready_percent = 70;
+    for (int slot = 2; slot < slot_total; slot++) begin
+      expect_fields(slot);
+      run_slot(slot);
+    end
+    wait_llr_drained(200000);
+    if (field_user.size() != 0) fail($sformatf("%0d fields never sent", field_user.size()));
+    if (irq_rises != slot_total) fail($sformatf("%0d interrupts for %0d slots", irq_rises, slot_total));
   endtask
 
   // TEST SELECTION
@@ -1105,6 +1470,8 @@ module bluebottle_pucch_tb;
       "backpressure": run_backpressure();
       "back_to_back": run_back_to_back();
       "resets": run_resets();
+      "stream": run_stream();
+      "review": run_review();
       default: fail({"no test named ", test_name});
     endcase
 

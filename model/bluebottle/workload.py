@@ -29,9 +29,12 @@ class SlotPlan:
     users: list
     user_count: int = None         # default: len(users)
     prearm: list = field(default_factory=list)     # (user, symbol, subcarrier) sent before ARM
+    prearm_closed: bool = False    # the last beat before ARM carries re_tlast
     stray: list = field(default_factory=list)      # (user, symbol, subcarrier) mixed into the slot
     overwritten: list = field(default_factory=list)   # (user, symbol, subcarrier) sent first, then again with data
     after_last: list = field(default_factory=list)    # (user, symbol, subcarrier) sent after re_tlast
+    after_last_closed: bool = False    # the last beat after re_tlast carries re_tlast again
+    last_beat: tuple = None        # (user, symbol, subcarrier) of a final beat with re_tlast, sent after the users'
     close_by_apb: bool = False     # no beat carries re_tlast
 
 
@@ -116,10 +119,17 @@ def build(plan, rng, grid):
         beats.insert(position, pucch.Beat(data, channel.tuser(user_index, symbol, subcarrier)))
     for tag in plan.overwritten:
         beats.insert(0, pucch.Beat(int(rng.integers(0, 1 << 62)) << 128, channel.tuser(*tag)))
+    if plan.last_beat is not None:
+        beats.append(pucch.Beat(int(rng.integers(0, 1 << 62)), channel.tuser(*plan.last_beat)))
     if not plan.close_by_apb:
         beats[-1].last = 1
-    beats += [pucch.Beat(int(rng.integers(0, 1 << 62)), channel.tuser(*tag)) for tag in plan.after_last]
+    after_last = [pucch.Beat(int(rng.integers(0, 1 << 62)), channel.tuser(*tag)) for tag in plan.after_last]
+    if after_last and plan.after_last_closed:
+        after_last[-1].last = 1
+    beats += after_last
     prearm = [pucch.Beat(int(rng.integers(0, 1 << 62)), channel.tuser(*tag)) for tag in plan.prearm]
+    if prearm and plan.prearm_closed:
+        prearm[-1].last = 1
 
     result = pucch.run_slot(committed, count, plan.slot_number, beats, prearm, grid)
     if result.unwritten:
@@ -274,6 +284,10 @@ def errors_slots(rng):
     first.overwritten = [(0, g0.start_symbol, 12 * g0.start_prb), (2, good[2].start_symbol + 1, 12 * good[2].start_prb)]
     first.after_last = [(0, g0.start_symbol, 12 * g0.start_prb), (6, 0, 0)]
 
+    # Both stray streams end with re_tlast, because ARM is refused while a stream is open
+    first.prearm_closed = True
+    first.after_last_closed = True
+
     second_users = [user(FORMAT_2, 1, 1, rng), user(FORMAT_3, 3, 4, rng), user(FORMAT_4, 1, 5, rng)]
     second = SlotPlan(6, [UserPlan(d, 3.0) for d in second_users], close_by_apb=True)
     place(second.users)
@@ -374,6 +388,90 @@ def random_slots(rng):
     return plans
 
 
+def stream_slots(rng):
+    """Slots whose streams start or stay open around ARM, CLOSE and slot done."""
+    first_users = [user(FORMAT_3, 4, 8, rng, hopping=1), user(FORMAT_2, 2, 1, rng), user(FORMAT_4, 1, 4, rng)]
+    first = SlotPlan(1, [UserPlan(d, 10.0) for d in first_users])
+    place(first.users)
+    d = first_users[0]
+    first.prearm = [(0, d.start_symbol + s, 12 * d.start_prb + 2 * k) for s in range(2) for k in range(4)]
+    first.prearm_closed = True
+    first.after_last = [(1, 0, 2 * k) for k in range(5)]
+
+    second_users = [user(FORMAT_2, 1, 2, rng, hopping=1), user(FORMAT_3, 2, 4, rng)]
+    second = SlotPlan(2, [UserPlan(d, 10.0) for d in second_users])
+    place(second.users)
+    second.prearm = [(0, 0, 0), (1, 4, 12), (0, 1, 0)]
+    second.after_last = [(0, 5, 2 * k) for k in range(4)]
+
+    third_users = [user(FORMAT_4, 1, 5, rng, occ_length_4=1, occ_index=3), user(FORMAT_2, 3, 1, rng)]
+    third = SlotPlan(3, [UserPlan(d, 10.0) for d in third_users])
+    place(third.users)
+    third.prearm = [(1, 9, 0)]
+    third.prearm_closed = True
+    return [first, second, third]
+
+
+def review_slots(rng):
+    """Coded-bit counts at their limits, ring order behind a large user, and a final beat that is dropped."""
+    plans = []
+
+    # First parts of 22 bits in a 16-bit allocation, one short of E_tot, zero and exactly E_tot
+    coded = [
+        user(FORMAT_3, 2, 5, rng),
+        user(FORMAT_2, 1, 1, rng, part1_bits=22),
+        user(FORMAT_2, 2, 1, rng, part1_bits=31),
+        user(FORMAT_3, 1, 3, rng, part1_bits=20),                    # 3 symbols fail the range check
+        user(FORMAT_3, 3, 4, rng, part1_bits=0),
+        user(FORMAT_4, 1, 6, rng, occ_length_4=1, occ_index=2),
+        user(FORMAT_2, 1, 2, rng, part1_bits=32),
+    ]
+    plan = SlotPlan(4, [UserPlan(d, 10.0) for d in coded])
+    place(plan.users)
+    plan.stray = [(3, coded[3].start_symbol, 12 * coded[3].start_prb), (3, coded[3].start_symbol + 1, 0)]
+    plans.append(plan)
+
+    # Large format 3 user first, one-PRB format 2 user last
+    large = [
+        user(FORMAT_3, 16, 10, rng),
+        user(FORMAT_4, 1, 4, rng, occ_index=1),
+        user(FORMAT_2, 1, 2, rng, hopping=1),
+        user(FORMAT_2, 1, 1, rng),
+    ]
+    plan = SlotPlan(5, [UserPlan(d, float(rng.choice(SNR_CHOICES))) for d in large])
+    place(plan.users)
+    plans.append(plan)
+
+    # 14 symbols with DMRS in 3 and 10: part 2 fills symbols 0, 6, 7 and 13 ahead of part 1's
+    fourteen = [
+        user(FORMAT_3, 2, 14, rng, start_symbol=0, part1_bits=250),
+        user(FORMAT_3, 1, 14, rng, start_symbol=0, pi2bpsk=1, part1_bits=60),
+    ]
+    plan = SlotPlan(6, [UserPlan(d, 10.0) for d in fourteen])
+    place(plan.users)
+    plans.append(plan)
+
+    # Eight users and a final beat with re_tlast that is dropped for each reason in turn
+    for number, reason in ((7, "rejected"), (8, "count"), (9, "region")):
+        shapes = [
+            (FORMAT_2, 1, 1, {}), (FORMAT_3, 1, 4, {}), (FORMAT_4, 1, 4, {}), (FORMAT_2, 2, 1, {}),
+            (FORMAT_3, 2, 4, {"pi2bpsk": 1}), (FORMAT_2, 1, 2, {}), (FORMAT_4, 1, 5, {"occ_length_4": 1}),
+            (FORMAT_3, 7 if reason == "rejected" else 1, 4, {}),
+        ]
+        users = [user(format, prbs, symbols, rng, **fields) for format, prbs, symbols, fields in shapes]
+        plan = SlotPlan(number, [UserPlan(d, 10.0) for d in users])
+        place(plan.users)
+        if reason == "rejected":
+            plan.last_beat = (7, users[7].start_symbol, 12 * users[7].start_prb)
+        elif reason == "count":
+            plan.last_beat = (9, users[0].start_symbol, 12 * users[0].start_prb)
+        else:
+            outside = users[3].start_symbol + 1 if users[3].start_symbol < 13 else 12
+            plan.last_beat = (3, outside, 12 * users[3].start_prb)
+        plans.append(plan)
+    return plans
+
+
 RUNS = {
     "registers": (registers_slots, 11),
     "workload": (workload_slots, 1),
@@ -383,6 +481,8 @@ RUNS = {
     "back_to_back": (back_to_back_slots, 5),
     "resets": (resets_slots, 6),
     "random": (random_slots, 7),
+    "stream": (stream_slots, 8),
+    "review": (review_slots, 9),
 }
 
 
