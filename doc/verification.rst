@@ -28,6 +28,12 @@ The bench contains:
 * an LLR sink with ``llr_tready`` random at a per-run percentage, or held low;
 * a scoreboard that compares every accepted LLR beat (``llr_tdata``,
   ``llr_tuser`` and ``llr_tlast``) with the next expected beat, bit for bit;
+* in the ``review`` run, a field check that works from the descriptors
+  alone. Each accepted user owes a first part of ``part1_bits`` LLRs (whole
+  modulation symbols in formats 3 and 4) and a second part of the rest of
+  E_tot, in user order and first part first. Every beat but a field's last
+  must carry six LLRs, and the valid counts of a field must add up to its
+  count, which is the count its header holds;
 * port monitors that copy the two reset synchronizers from the pins, so that
   ``re_tready``, ``llr_tvalid``, ``apb_pready`` and ``irq_slot_done`` are
   judged from the pins' edges as the interface note states them. They also
@@ -72,7 +78,8 @@ starts from both resets.
        with the range-check bit for 22 cases, ``DROP_UNARMED`` and
        ``DROP_USER`` up to saturation and the counter clear, access by slot
        state while ingesting, ``CLOSE`` by APB, the interrupt masked and
-       unmasked, ``ARM`` and ``CLOSE`` in one write
+       unmasked, ``ARM`` and ``CLOSE`` in one write. The unarmed beats
+       leave the stream open, so ``CLOSE`` ends it before the next ``ARM``
      - R5, R13
    * - ``workload``
      - The four pinned slots below, every LLR beat, counters and rejected
@@ -95,7 +102,9 @@ starts from both resets.
        of exactly E_tot (accepted) or E_tot + 1 (rejected by the sequencer),
        most of them over an even number of data symbols. Drop counters and
        rejected users are checked after each slot and the other users
-       bit-exactly
+       bit-exactly. The beats before ``ARM`` and those after ``re_tlast``
+       each end with ``re_tlast`` of their own, because ``ARM`` is refused
+       while a stream is open
      - R3, R5, R12, R13
    * - ``backpressure``
      - ``llr_tready`` held low across a slot with a rejected user and
@@ -122,6 +131,15 @@ starts from both resets.
        with 20% idle cycles in the RE stream and ``llr_tready`` high 60% of
        the time
      -
+   * - ``stream``
+     - The stream state of ``STATUS`` bit 2 and the refusal of ``ARM`` in an
+       open stream, listed below, with three bit-exact slots
+     - R5
+   * - ``review``
+     - Coded-bit counts at their limits, ring order behind a large user,
+       fields split over 14 symbols and a dropped final beat, listed below,
+       all bit-exact and under the field check
+     - R1, R3, R12, R13
 
 The ``resets`` run holds these cases, in order:
 
@@ -147,7 +165,82 @@ The ``resets`` run holds these cases, in order:
   must stay idle;
 * an APB reset in the middle of a ``SLOT_CONFIG`` write, at eight points of
   the access. The register must hold either the old or the new value, and
-  the slot must stay idle.
+  the slot must stay idle;
+* a core reset of 1, 2 and 3 ``clk`` cycles across an ``ARM`` write, with
+  ``rst_n`` falling at every whole nanosecond from ``apb_psel`` to 5 ns
+  past the end of an undisturbed write (52 ns today). Such a reset is
+  mostly too short for the APB side to see. After each position
+  ``SLOT_CONFIG`` must read 0, and a beat with ``re_tlast`` is sent.
+
+Each position of the sweep ends in one of three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Error
+     - Afterwards
+   * - A, the reset was over before the request reached the core
+     - no
+     - ingest with no users; the beat closes it and slot done follows
+   * - R, the access was outstanding
+     - yes
+     - idle and the stream closed; the beat is dropped as unarmed
+   * - B, the access ended before the reset
+     - no
+     - idle; the beat is dropped as unarmed
+
+At positions where no ``pclk`` edge falls inside the core reset, the
+outcomes must follow the order A, R, B along the sweep, and at least one
+must be R. B is accepted only where the reset takes effect within two
+``pclk`` cycles of the undisturbed write's end, because the acknowledge may
+then already be crossing. Where a ``pclk`` edge does fall inside the reset,
+the APB side may see it and refuse the access at any position, but a
+refusal must still change nothing.
+
+The ``stream`` run holds these cases:
+
+* the next slot's beats begin while the block is idle. ``STATUS`` bit 2
+  must read 1, ``ARM`` (sent while beats still arrive) and ``ARM`` with
+  ``CLOSE`` in one write must be refused and change nothing, and the whole
+  stream, ``re_tlast`` included, must count in ``DROP_UNARMED``. ``ARM``
+  after that ``re_tlast`` must be accepted and its slot processed;
+* beats after the slot's ``re_tlast`` open a stream during processing.
+  ``ARM`` is refused, and ``CLOSE`` must clear bit 2 and leave processing
+  to finish as usual;
+* a stream open while idle and ended by ``CLOSE``, after which ``ARM`` is
+  accepted;
+* a stream left open across slot done. ``ARM`` after slot done must be
+  refused until a beat with ``re_tlast`` arrives.
+
+The ``review`` run holds six slots:
+
+#. Coded-bit counts: a format 2 user of one PRB and one symbol (16 coded
+   bits) with ``part1_bits`` 22, rejected by the sequencer; a format 3 user
+   of 3 symbols, rejected by the range check, with two beats of its own
+   counted in ``DROP_USER``; users with a first part of 0, E_tot - 1 and
+   E_tot around them. ``llr_tready`` stays low through this slot and the
+   next.
+#. A format 3 user with M = 16 over 10 symbols first and a one-PRB format 2
+   user last. At the interrupt, ``SOFT_BUFFER_LEVEL`` must have risen by
+   exactly the slot's words in the model (one header per non-empty field and
+   ceil(n / 6) data words), and it must not change in the next 2,000
+   cycles. The output stage has already read ahead into the first slot's
+   words, so the rise counts every word of this one. Both slots then drain
+   in order.
+#. Two format 3 users over 14 symbols, DMRS in symbols 3 and 10, whose
+   first parts (250 and 60 bits) fill the symbols next to the DMRS and part
+   of the next set, so 38.212 clause 6.3.1.6 places second-part bits in
+   symbols 0 and 1, ahead of first-part symbols. Each field must come out
+   whole, with one header, first part first.
+#. Eight users whose last beat, the one with ``re_tlast``, belongs to user
+   7, rejected by the range check (format 3 with M = 7).
+#. The same with the last beat tagged user 9, at or above the count.
+#. The same with the last beat outside user 3's symbols.
+
+In the last three slots ingest must close at that beat, the valid users
+are processed and slot done follows, and the drop is counted in
+``DROP_USER``, ``DROP_USER`` and ``DROP_REGION``.
 
 Runs are kept short: the full set takes well under the 40 seconds allowed
 in Verilator, and only the workload uses full slots.
@@ -319,9 +412,9 @@ The interface note does not settle these, so the bench does not check them:
 * whether a write to a read-only register ends with ``apb_pslverr``;
 * what ``SLOT_CONFIG`` keeps when a user count above 128 is written, and
   what ``ARM`` does with a count of 0;
-* whether an access that is in flight when ``rst_n`` falls ends with
-  ``apb_pslverr``. The bench starts its accesses five ``pclk`` cycles into
-  the reset;
+* whether an access that is in flight when a core reset takes effect ends
+  with ``apb_pslverr`` when its acknowledge may already be crossing. The
+  sweep accepts either answer in the last two ``pclk`` cycles of the access;
 * what a read of the low half of a descriptor word returns after a low-half
   write without its high half;
 * ``STATUS`` users fetched and users done after slot done when users were
@@ -476,6 +569,23 @@ depending on the machine's load, well inside the 40 s allowed.
    * - ``random``
      - 33
      - 0.18
+   * - ``review``
+     - 40
+     - 0.20
+
+The ``stream`` run and the short core reset sweep at the end of ``resets``
+came later and do not pass on this RTL yet. ``stream`` stops at its first
+check, because ``STATUS`` bit 2 reads 0 with a stream open and ``ARM`` is
+accepted in an open stream. With RTL that refuses ``ARM`` in an open stream
+it passes in about 0.1 s. The sweep takes 92 us and 0.4 s on its own. A core
+reset that ends before the request rises, but that the ``pclk`` edge which
+decides the access still catches, makes ``ARM`` end with ``apb_pslverr``
+while the slot is armed anyway. This happens at one to three positions for
+each width (rst_n falling 5 ns after ``apb_psel`` for one cycle, 3 to 5 ns
+for three), both with and without the stream rule. Every position at which
+the APB side cannot see the reset passes, including a reset that takes
+effect just before and just after the core executes the access. Both misses
+stand in ``tb/pending``.
 
 The workload gives these processing counts with the default of one antenna
 lane (L = 1), where 4 cycles an RE is the datapath's rate. They move with
