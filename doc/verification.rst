@@ -585,7 +585,7 @@ each width (rst_n falling 5 ns after ``apb_psel`` for one cycle, 3 to 5 ns
 for three), both with and without the stream rule. Every position at which
 the APB side cannot see the reset passes, including a reset that takes
 effect just before and just after the core executes the access. Both misses
-stand in ``tb/pending``.
+are on the pending list.
 
 The workload gives these processing counts with the default of one antenna
 lane (L = 1), where 4 cycles an RE is the datapath's rate. They move with
