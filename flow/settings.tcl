@@ -64,7 +64,7 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
-set mesh_pitch 16.2
+set mesh_pitch 5.4
 set macro_strap_width 0.12
 set macro_strap_pitch 4.32
 
