@@ -102,10 +102,58 @@ names = ["apb_penable"]
 reason = "an access starts on apb_psel, and no response can come before the second cycle of the access phase"
 
 # POWER
-# Each rail is fed on a 100 um square grid of bumps, VSS 50 um north of VDD,
-# each point on the nearest M9 strap of its net. Grid points in the notch are
-# dropped.
+# The bumps stand on a 100 um square grid for each rail, VSS 50 um north of
+# VDD, and bumps in the notch are dropped. A bump lands on a 20 um square pad,
+# which reaches every M9 strap of its net below it, so each bump is fed at
+# every crossing of its net's M8 and M9 straps under the pad.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 45.9, 50.0], ["M9", 143.1, 50.0], ["M9", 45.9, 150.0], ["M9", 143.1, 150.0], ["M9", 45.9, 250.0]]
-sources.VSS = [["M9", 54.0, 100.0], ["M9", 151.2, 100.0], ["M9", 54.0, 200.0], ["M9", 54.0, 300.0]]
+sources.VDD = [
+  # bump at 50, 50
+  ["M9", 40.5, 40.5], ["M9", 40.5, 45.9], ["M9", 40.5, 51.3], ["M9", 40.5, 56.7],
+  ["M9", 45.9, 40.5], ["M9", 45.9, 45.9], ["M9", 45.9, 51.3], ["M9", 45.9, 56.7],
+  ["M9", 51.3, 40.5], ["M9", 51.3, 45.9], ["M9", 51.3, 51.3], ["M9", 51.3, 56.7],
+  ["M9", 56.7, 40.5], ["M9", 56.7, 45.9], ["M9", 56.7, 51.3], ["M9", 56.7, 56.7],
+  # bump at 150, 50
+  ["M9", 143.1, 40.5], ["M9", 143.1, 45.9], ["M9", 143.1, 51.3], ["M9", 143.1, 56.7],
+  ["M9", 148.5, 40.5], ["M9", 148.5, 45.9], ["M9", 148.5, 51.3], ["M9", 148.5, 56.7],
+  ["M9", 153.9, 40.5], ["M9", 153.9, 45.9], ["M9", 153.9, 51.3], ["M9", 153.9, 56.7],
+  ["M9", 159.3, 40.5], ["M9", 159.3, 45.9], ["M9", 159.3, 51.3], ["M9", 159.3, 56.7],
+  # bump at 50, 150
+  ["M9", 40.5, 143.1], ["M9", 40.5, 148.5], ["M9", 40.5, 153.9], ["M9", 40.5, 159.3],
+  ["M9", 45.9, 143.1], ["M9", 45.9, 148.5], ["M9", 45.9, 153.9], ["M9", 45.9, 159.3],
+  ["M9", 51.3, 143.1], ["M9", 51.3, 148.5], ["M9", 51.3, 153.9], ["M9", 51.3, 159.3],
+  ["M9", 56.7, 143.1], ["M9", 56.7, 148.5], ["M9", 56.7, 153.9], ["M9", 56.7, 159.3],
+  # bump at 150, 150
+  ["M9", 143.1, 143.1], ["M9", 143.1, 148.5], ["M9", 143.1, 153.9], ["M9", 143.1, 159.3],
+  ["M9", 148.5, 143.1], ["M9", 148.5, 148.5], ["M9", 148.5, 153.9], ["M9", 148.5, 159.3],
+  ["M9", 153.9, 143.1], ["M9", 153.9, 148.5], ["M9", 153.9, 153.9], ["M9", 153.9, 159.3],
+  ["M9", 159.3, 143.1], ["M9", 159.3, 148.5], ["M9", 159.3, 153.9], ["M9", 159.3, 159.3],
+  # bump at 50, 250
+  ["M9", 40.5, 240.3], ["M9", 40.5, 245.7], ["M9", 40.5, 251.1], ["M9", 40.5, 256.5],
+  ["M9", 45.9, 240.3], ["M9", 45.9, 245.7], ["M9", 45.9, 251.1], ["M9", 45.9, 256.5],
+  ["M9", 51.3, 240.3], ["M9", 51.3, 245.7], ["M9", 51.3, 251.1], ["M9", 51.3, 256.5],
+  ["M9", 56.7, 240.3], ["M9", 56.7, 245.7], ["M9", 56.7, 251.1], ["M9", 56.7, 256.5],
+]
+sources.VSS = [
+  # bump at 50, 100
+  ["M9", 43.2, 91.8], ["M9", 43.2, 97.2], ["M9", 43.2, 102.6], ["M9", 43.2, 108.0],
+  ["M9", 48.6, 91.8], ["M9", 48.6, 97.2], ["M9", 48.6, 102.6], ["M9", 48.6, 108.0],
+  ["M9", 54.0, 91.8], ["M9", 54.0, 97.2], ["M9", 54.0, 102.6], ["M9", 54.0, 108.0],
+  ["M9", 59.4, 91.8], ["M9", 59.4, 97.2], ["M9", 59.4, 102.6], ["M9", 59.4, 108.0],
+  # bump at 150, 100
+  ["M9", 140.4, 91.8], ["M9", 140.4, 97.2], ["M9", 140.4, 102.6], ["M9", 140.4, 108.0],
+  ["M9", 145.8, 91.8], ["M9", 145.8, 97.2], ["M9", 145.8, 102.6], ["M9", 145.8, 108.0],
+  ["M9", 151.2, 91.8], ["M9", 151.2, 97.2], ["M9", 151.2, 102.6], ["M9", 151.2, 108.0],
+  ["M9", 156.6, 91.8], ["M9", 156.6, 97.2], ["M9", 156.6, 102.6], ["M9", 156.6, 108.0],
+  # bump at 50, 200
+  ["M9", 43.2, 194.4], ["M9", 43.2, 199.8], ["M9", 43.2, 205.2],
+  ["M9", 48.6, 194.4], ["M9", 48.6, 199.8], ["M9", 48.6, 205.2],
+  ["M9", 54.0, 194.4], ["M9", 54.0, 199.8], ["M9", 54.0, 205.2],
+  ["M9", 59.4, 194.4], ["M9", 59.4, 199.8], ["M9", 59.4, 205.2],
+  # bump at 50, 300
+  ["M9", 43.2, 291.6], ["M9", 43.2, 297.0], ["M9", 43.2, 302.4], ["M9", 43.2, 307.8],
+  ["M9", 48.6, 291.6], ["M9", 48.6, 297.0], ["M9", 48.6, 302.4], ["M9", 48.6, 307.8],
+  ["M9", 54.0, 291.6], ["M9", 54.0, 297.0], ["M9", 54.0, 302.4], ["M9", 54.0, 307.8],
+  ["M9", 59.4, 291.6], ["M9", 59.4, 297.0], ["M9", 59.4, 302.4], ["M9", 59.4, 307.8],
+]
