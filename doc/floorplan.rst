@@ -185,7 +185,7 @@ Power grid
    * - M8, M9
      - power mesh and the block's supply pins on M9
      - 1.6
-     - 16.2
+     - 5.4
    * - M5 over macros
      - macro grid across the SRAMs' M4 supply stripes
      - 0.12
@@ -197,22 +197,67 @@ default cut arrays break the kit's via spacing rules there. The macro grid
 has a keep-out of 0.54 um, narrower than the row keep-out, so the core straps
 reach the last rows beside each macro.
 
-We sized the grid for the 3 % static drop (18.9 mV of 0.63 V) per rail. The
-chip feeds the block from bumps on a 100 um pitch, so each bump serves about
-10,000 um2 of the L. The SRAMs draw 25 mW (4 x 4 + 3 + 4 x 1.5) and
-synthesis estimates 126 mW for the logic at 1 GHz, so about 0.24 A flows in
-each rail and a bump serves about 35 mA.
+The chip feeds the block from its bump array. Each rail has a bump on a
+100 um square grid, with the VSS bumps 50 um north of the VDD bumps, so five
+VDD and four VSS bumps fall on the L and the rest land in the notch. A bump
+stands on a pad, and the pad reaches every M9 strap of its net below it
+through its own vias, so the current enters the mesh over the pad's whole
+area and not at one point. We model the pad as a 20 um square. Bumps at a
+50 um spacing are usually about half that spacing across, so the model errs
+on the small side. The sign-off configuration feeds each bump at every
+crossing of its net's M8 and M9 straps under the pad, which gives 16 points
+a bump (12 for the VSS bump at (50, 200) um, where only three M8 straps fall
+under the pad).
 
-A first grid at twice these pitches kept the mesh drop to about 14 mV by a
-hand estimate (one strap of each net every 32.4 um acts as a sheet of about
-8 ohm per square at 0.4 ohm per square of metal). The analysis of the
-placed design gave about 35 mV at the 99th percentile of cell pins, and
-halving only the mesh pitch still left 22 mV, so most of the drop lay in the
-M7 to M1 stack. Halving every strap pitch brings it to about 6 mV
-(``runs/power_grid_pitch.rst``). The straps
-take 4 % of the M5 tracks, 11 % of M6 and 10 % of M7. The figures rest on
-assumed M8 and M9 resistances and typical SRAM power, so they are estimates
-until the sign-off IR check runs with the workload.
+We sized the mesh for the 3 % static drop per rail, which sign-off judges at
+the typical corner, so 21 mV of 0.7 V. The workload draws 44.8 mW there, and
+the SRAMs take 32.9 mW of it (25 mW of stated figures and 7.9 mW of their
+own Liberty power). About 64 mA flows in each rail, 13 mA a VDD bump on
+average, and the busiest VDD bump, at (50, 250) um in the west arm, carries
+about 19 mA. The descriptor SRAM is the densest load (3.4 mW on 700 um2) and
+sits in the far corner of the west arm, about 95 um from the nearest VDD
+bump.
+
+M8 and M9 have 0.40 ohm a square at sign-off. Straps of 1.6 um every p um
+act in each direction as a sheet of 0.40 p / 1.6 ohm a square. Current
+leaving a pad of radius a spreads through such a sheet with a resistance of
+about R ln(r / a) / 2 pi out to radius r. With a = 11 um for the 20 um pad
+and r = 50 um, half the bump spacing, the busiest bump loses about 19 mV in
+the mesh alone at the first pitch of 16.2 um (4.1 ohm a square) and about
+6 mV at 5.4 um (1.35 ohm a square), which is the pitch we use. It cannot go
+much lower with 1.6 um straps, because the kit wants 1.0 um between straps
+that wide (1.1 um is left) and allows no M8 or M9 wider than 2.0 um. The
+mesh takes 59 % of M8 and of M9.
+
+The straps below M8 were set on the placed design
+(``runs/power_grid_pitch.rst``). They take 4 % of the M5 tracks, 11 % of M6
+and 10 % of M7. Little of the drop lies there now, because the best pins at
+sign-off drop less than 0.5 mV and the descriptor SRAM sits only about 2 mV
+below the cells beside it.
+
+.. list-table:: Static drop at sign-off (run 19)
+   :header-rows: 1
+
+   * - Rail
+     - Worst (mV)
+     - Worst (% of 0.7 V)
+     - Median pin (mV)
+     - Worst place
+   * - VDD
+     - 10.5
+     - 1.50
+     - 2.1
+     - descriptor SRAM
+   * - VSS
+     - 7.5
+     - 1.07
+     - 3.1
+     - descriptor SRAM
+
+The worst drop is also within 3 % of the slow corner's 0.63 V (18.9 mV),
+though the power at that corner was not analysed. The SRAM power is the
+stated figures on typical-only views, so these drops are estimates. The
+steps from the first grid are in ``runs/ir_drop.rst``.
 
 Scan chains
 -----------
