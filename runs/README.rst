@@ -217,6 +217,50 @@ routing stage. The DRC count is the detailed router's.
      - 98,210
      - as run 15
      - `constraints_early.rst <constraints_early.rst>`_
+   * - 18
+     - run 15's routed database
+     - power grid: sign-off grid, power and ir, one feed point a bump
+     - not timed
+     -
+     -
+     - none
+     - not run
+     - 98,210
+     - as run 15
+     - `ir_drop.rst <ir_drop.rst>`_
+   * - 19
+     - as run 15, constraints of ca4c3a1, M8 and M9 straps every 5.4 um
+     - power grid, GDS; sign-off grid, power, ir and routing with pad feeds
+     - -116.0 (scan_en, functional)
+     - -57,007
+     - 8.3
+     - 9 edges, all with free tracks
+     - 0
+     - 98,210
+     - 15,974 + macros (routed)
+     - `ir_drop.rst <ir_drop.rst>`_
+   * - 20
+     - run 19's routed database, one feed point a bump
+     - power grid: sign-off power and ir
+     - not timed
+     -
+     -
+     - none
+     - not run
+     - 98,210
+     - as run 19
+     - `ir_drop.rst <ir_drop.rst>`_
+   * - 21
+     - as run 19, M8 and M9 straps every 16.2 um (control)
+     - power grid, GDS; sign-off power and ir with pad feeds
+     - -137.7
+     - -330,129
+     - 2.9
+     - 19 edges, all with free tracks
+     - 0
+     - 98,210
+     - 16,361 + macros (routed)
+     - `ir_drop.rst <ir_drop.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
