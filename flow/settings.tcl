@@ -39,7 +39,7 @@ set scan_flop_pattern SDFH*_ASAP7_75t_*      ;# placement may upsize the swapped
 # FLOORPLAN
 set site asap7sc7p5t
 set target_utilization 0.54
-set frozen_outline {200.880 346.680}  ;# box W and H fixed at RTL freeze (commit 824b88d)
+set frozen_outline {200.610 346.680}  ;# box W and H fixed at RTL freeze (commit 373a942)
 set notch_width_share 0.4
 set notch_height_share 0.5
 set box_aspect 1.4                  ;# height over width, where the soft buffer allows
