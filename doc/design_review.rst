@@ -137,3 +137,82 @@ names.
        synthesis records the count and sets ``ANTENNA_LANES``
      - synthesis cell count in the README
      - recorded: 135,675 cells at L = 2 and 128,309 at L = 1; L = 1 chosen
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found five cases. We
+added a directed test for each and ran it on the design as it stood. Two
+cases held for the design and were fixed at the cause. The other three were
+already handled and got their tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R18
+     - The front end has begun the next slot while the block is idle, so
+       its first beats are dropped. An ``ARM`` then lets the rest of that
+       stream into regions that still hold the previous slot's REs, and
+       ``re_tlast`` closes a slot of mixed data with no user flagged
+     - serious
+     - Ingest keeps a stream flag from a beat without ``re_tlast`` to the
+       next beat with it, a ``CLOSE`` or a core reset. ``ARM`` is refused
+       with ``apb_pslverr`` while it is set, judged on the flag including
+       the beat of the same cycle. ``STATUS`` bit 2 reads it
+     - bench run ``stream``; control and ingest unit benches (``ARM``
+       against one beat in each order)
+     - fixed; passes
+   * - R19
+     - A core reset shorter than a ``pclk`` cycle right after the core has
+       executed an ``ARM``: the APB side never sees it and its request
+       stays high, so the core could execute the write again
+     - serious
+     - Already handled: after its reset the core answers a request that is
+       still high with an error and does not execute it. The sweep then
+       found a case of its own: with the reset just before the request,
+       the APB side saw it two cycles late and ended with
+       ``apb_pslverr`` an ``ARM`` that the core had executed after the
+       reset. The APB side now keeps an outstanding request through a core
+       reset and takes the core's answer
+     - bench run ``resets`` (core resets of 1 to 3 cycles swept across an
+       ``ARM`` at every nanosecond)
+     - fixed; passes
+   * - R20
+     - A descriptor whose coded-bit count exceeds its allocation, or a
+       format 3 user of three symbols with no DMRS position, would misalign
+       the soft-buffer ring for the users after it
+     - serious
+     - Already handled: the descriptor carries only part 1's count and part
+       2 takes the rest of E_tot, a part 1 count above E_tot rejects the
+       user, and formats 3 and 4 need 4 to 14 symbols
+     - bench run ``review`` (both cases, with every field's LLR count
+       checked against its header)
+     - passes
+   * - R21
+     - A format 2 user after a large format 3 user bypasses the
+       de-precoder, so its LLRs could be stored first, break the ring's
+       user order and raise slot done early. A 14-symbol user's part 2 can
+       come from symbols before part 1's
+     - serious
+     - Already handled: an order FIFO hands users to the demapper in index
+       order, the demapper reserves each user's whole run of ring words
+       before it writes any, and slot done waits for the last user's commit
+     - bench run ``review`` (``SOFT_BUFFER_LEVEL`` at slot done with
+       ``llr_tready`` held low, and the 14-symbol user)
+     - passes
+   * - R22
+     - The slot's last beat, with ``re_tlast``, belongs to a dropped user.
+       If the drop discarded the whole beat, the slot would never close
+     - minor
+     - Already handled: the accepted beat with ``re_tlast`` closes ingest
+       whatever the drop reason, as the interface note states
+     - bench run ``review`` (a rejected user, a user above the count and a
+       beat outside its region)
+     - passes

@@ -407,7 +407,7 @@ other 86 users one symbol.
 Points the bench leaves open
 ----------------------------
 
-The interface note does not settle these, so the bench does not check them:
+The bench does not check these points:
 
 * whether a write to a read-only register ends with ``apb_pslverr``;
 * what ``SLOT_CONFIG`` keeps when a user count above 128 is written, and
