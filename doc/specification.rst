@@ -74,6 +74,31 @@ The units' own notes give the method and commit of each figure. The
 de-precoder's register-file engine is the largest share, and a smaller
 engine that still meets 4N cycles a symbol would need a different schedule.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 373a942. Synthesis of that commit at the slow
+corner with the clock at 1.0 ns gives 97,111 cells, 13,676 um2 of them by
+their LEF sizes, next to 16,345 um2 of macros. At the starting utilization
+of 54 % this fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box (W x H)
+     - 200.610 x 346.680 um
+   * - northeast notch
+     - 80.244 x 173.340 um
+   * - die (the L)
+     - 55,638 um2
+   * - core (the L less a 1.08 um margin)
+     - 54,460 um2
+
+The floorplan takes these figures as fixed. A later RTL change needs a reason
+from a report, a review or a failing test.
+
 Slot flow
 ---------
 
