@@ -32,28 +32,29 @@ standard cells plus macros over the area of the L:
   95 um. W is rounded up to a multiple of 0.27 um, so the notch line falls
   on the site grid.
 
-.. list-table:: Outline at the latest synthesis
+.. list-table:: Outline frozen at RTL freeze (commit 373a942)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cells from synthesis (one antenna lane)
-     - 98,210 (13,747 um2 by their LEF sizes)
+     - 97,111 (13,676 um2 by their LEF sizes)
    * - L (die) area
-     - 55,788 um2
+     - 55,638 um2
    * - Box W x H
-     - 201.15 x 346.68 um (69,735 um2)
+     - 200.61 x 346.68 um (69,547 um2)
    * - Notch
-     - 80.46 x 173.34 um
+     - 80.24 x 173.34 um
    * - Core margin
      - 1.08 um (four rows)
    * - Core area of the L
-     - 54,609 um2
+     - 54,460 um2
 
 The RTL came out at about twice the planned 50,000 cells, so the box is
 wider than the 160 x 345 um of the plan, while the soft buffer still sets
-the height. The script recomputes the outline from every
-synthesis until the outline is frozen.
+the height. The script sized the outline from every synthesis up to RTL
+freeze. It now takes the frozen box from the flow settings and only logs
+the size that the present netlist would give.
 
 Macros
 ------
