@@ -440,7 +440,9 @@ control logic (at least 14) on commit 9e29fc7. On commit 7697ab6, with the
 same RTL and bench, it caught 27 of 30, because sign-off set the twiddle
 mutant aside there and drew another. The four survivors left over all
 modules cannot be caught at the ports, as explained below, so 26 is the
-most this draw allows.
+most this draw allows. On the frozen RTL with the ``stream`` and ``review``
+runs (commit ece48f0) the check again caught 26 of 30 and 17 of 20, with the
+survivors below.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +474,7 @@ most this draw allows.
    * - ``demapper.sv`` line 405 (control)
      - demapper busy inverted
      - timing only, below
-   * - ``ingest.sv`` line 85 (control)
+   * - ``ingest.sv`` line 89 (control)
      - ``ingest_close`` reset to 1
      - no port effect, below
    * - ``dmrs_generator_stream.sv`` line 108 (control)
