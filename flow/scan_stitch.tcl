@@ -58,8 +58,13 @@ foreach chain $chains {
     }
   }
 }
+# A synchronizer's first stage may feed only its second stage, so it never
+# ends a chain, where it would also drive scan_out.
 proc stays_known {name} {
   if {![dict exists $::reset_flops [string map {\\ {}} $name]]} {
+    return 0
+  }
+  if {[string match *_synchronizer.first_stage* $name]} {
     return 0
   }
   foreach start [get_fanin -to [data_pin $name] -startpoints_only -flat -trace_arcs all] {
