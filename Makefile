@@ -180,7 +180,8 @@ early: place
 # The whole sign-off judges the routed layout and its GDS, and the checks
 # beside it cover the targets that the command does not measure.
 .PHONY: signoff
-signoff: gds checks
+signoff: gds checks check-floorplan
+	cat $(FLOW_BUILD)/final/skew.rpt
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full
 
 test: model landing ci-flow check-scan check-vt early
