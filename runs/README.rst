@@ -283,6 +283,28 @@ routing stage. The DRC count is the detailed router's.
      - 98,210
      - 16,361 + macros (routed)
      - `ir_drop.rst <ir_drop.rst>`_
+   * - 24
+     - frozen RTL 373a942, clean checkout of c6fc60a, ``make signoff``
+     - GDS; whole sign-off run, stopped after LVS
+     - 21.9 (flow)
+     - 0
+     - 7.0 (flow)
+     - 18 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,776 + macros (routed)
+     - `signoff_freeze.rst <signoff_freeze.rst>`_
+   * - 25
+     - as run 24, chain ends off synchronizers (1d6fe7b)
+     - GDS; whole sign-off run
+     - 12.1 (sign-off); 5.2 (flow)
+     - 0
+     - 10.7
+     - 13 edges, all with free tracks
+     - 0; deck passes
+     - 97,111
+     - 15,649 + macros (routed)
+     - `signoff_freeze.rst <signoff_freeze.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

@@ -13,51 +13,52 @@ closed at 1.0 GHz at the slow corner.
 
 ## Targets and results
 
-Timing, area and Vt figures come from run 15 of the flow (routed and
-extracted, sign-off's own timing on that database), judged with the
-constraints of commit 7137657 and again with those of commit ca4c3a1. IR drop comes
-from the first whole sign-off run (routed database of commit a48d183, same
-power grid). Verification figures come from the sign-off command's runs named
-in each row. The SRAM views are typical only, so every figure that rests on
-them is an estimate.
+Every figure below comes from run 25: a clean checkout of commit 1d6fe7b
+(RTL frozen at 373a942) built by `make signoff` from synthesis to GDS, with
+the whole sign-off run on its routed database and the checks beside it. The
+SRAM views are typical only, so every figure that rests on them (timing
+through the macros, power and drop) is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | with the constraints of 7137657: setup +22.8 ps at SS, hold +11.5 ps at FF (functional), +88.2 and +11.5 ps in scan shift; with those of ca4c3a1, which the early run needs: **-484.6 ps** at SS on `scan_en` across clocks, -3.0 ps on one shift-mode output | sign-off slack on run 15 |
-| Outline | L with a northeast notch 0.4 W x 0.5 H, 54% starting utilization | box 201.15 x 346.68 um, notch 80.46 x 173.34 um, L 55,788 um2, 54% at start | `make check-floorplan`, doc/floorplan.rst |
-| Signal layers | M1 to M7, M8 and M9 power only | routed on M1 to M7, 0 router violations | sign-off routing check |
-| Static IR drop | 3% per rail | VDD 8.48%, VSS 5.35%: **missed** | sign-off ir, first whole run |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 12.1%, LVT 18.6%, RVT 69.3% | `make check-vt`, run 15 |
-| Sustained rate | `sustained_rate_pct` at least 100 | 108.0 at L = 1 | bench run `workload` |
-| Size | about 50,000 cells (plan) | 98,210 cells at L = 1 (135,675 at L = 2 before the area work) | synthesis, doc/specification.rst |
-| Bench | every run passes | 12 of 12 items pass on RTL, and on both netlists from every start | sign-off bench and gatesim |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants, commit 9e29fc7 |
-| Coverage | 90% of lines and branches | passes | first whole sign-off run |
-| Equivalence | final netlist equal to the RTL | proved for the placed and the routed netlist | `make eqcheck`, `make eqcheck-final`, sign-off equiv and rtl |
-| Scan | 16 chains, every one shifts | 15 chains of 1,679 core flops and one of 95 pclk flops, all shift | `make check-scan` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | met in both modes at SS and FF on extracted wires with 5% OCV: setup +12.1 ps at SS (de-precoder butterfly), hold +10.7 ps at FF | sign-off slack, 36 of 36 items |
+| Outline | L with a northeast notch 0.4 W x 0.5 H, 54% starting utilization | box 200.61 x 346.68 um, notch 80.24 x 173.34 um, L 55,638 um2, 54.0% at start, frozen at RTL freeze | `make check-floorplan`, doc/floorplan.rst |
+| Signal layers | M1 to M7, M8 and M9 power only | routed on M1 to M7, 0 router violations | sign-off routing |
+| Static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.07% (7.5 mV), bumps on a 100 um pitch as 20 um pads | sign-off ir |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 10.0%, LVT 18.9%, RVT 71.1% of 107,541 cells | `scripts/vt_mix.py` on the routed DEF |
+| Sustained rate | `sustained_rate_pct` at least 100 | 108 at L = 1 | bench run `workload` |
+| Size | about 50,000 cells (plan) | 97,111 cells at L = 1 at RTL freeze (135,675 at L = 2 in the trial synthesis) | synthesis, doc/specification.rst |
+| Bench | every run passes | 14 of 14 items on RTL, 20 of 20 on both netlists from every start | sign-off bench and gatesim |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control; the survivors are explained in doc/verification.rst | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.0% of lines, 95.9% of branches, all runs together | sign-off coverage |
+| Equivalence | final netlist equal to the RTL | proved for the placed and the routed netlist | `make eqcheck`, sign-off equiv and rtl |
+| Crossings | every crossing and asynchronous input listed with its scheme | 10 of 10 items | sign-off crossings |
+| DRC and LVS | no class of error beyond a stock block's | deck passes on 147 of 735 windows, 0 violations beyond the 14 rules that stock blocks break; LVS 7 of 7 | sign-off drc and lvs |
+| Scan | 16 chains, every one shifts | 15 chains of 1,194 or 1,195 core flops and one of 95 `pclk` flops, all shift | `make check-scan` |
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run ended in
-SIGNOFF FAIL, and signoff/pending lists every open item with its figure.
+The block is **not signed off** yet. Run 25 passed 28 checks and every
+measured target, and ended in SIGNOFF FAIL on one check alone: `record`,
+because `runs/signoff.csv` held no recorded figures for the block yet. A
+run with `--record` writes them, and signoff/pending lists the item until
+that file is committed.
 
-* Closed: the specification, interface, integration and unit notes; the
-  bit-exact model and its tests; the full RTL at `ANTENNA_LANES` = 1, chosen
-  because trial synthesis gave 135,675 cells at L = 2 and 128,309 at L = 1
-  against a plan of 50,000; the testbench with its eight runs, bit-exact and
-  meeting the rate goal; mutants; constraints for both modes; the flow from
-  synthesis through placement, clock tree, routing and the GDS merge on the
-  L-shaped floorplan with its power grid and 16 scan chains; equivalence of
-  the placed and routed netlists; the early sign-off run on the placed
-  design.
-* Open: static IR drop (8.48% against 3%); the reset bypass of the reset
-  synchronizers, which synthesis merges so that the crossing check sees
-  `rst_n` past its synchronizer; `scan_en` in functional mode, which the
-  constraints must hold by case analysis rather than bound as a crossing;
-  one shift-mode output 3 ps short; the DRC deck's verdict, which the first
-  whole run had not reached when these figures were taken; the size, about
-  twice the plan, with the de-precoder at three times its share; RTL freeze
-  is not declared.
+* Closed: the specification, interface, integration and unit notes and the
+  design review with its second round; the bit-exact model and its tests;
+  the full RTL at `ANTENNA_LANES` = 1, frozen at commit 373a942; the
+  testbench with its ten runs, bit-exact and meeting the rate goal; mutants
+  and coverage; constraints for both modes; the flow from synthesis through
+  placement, 16 scan chains, clock tree, routing and the GDS merge on the
+  frozen L-shaped floorplan with its power grid; equivalence of the placed
+  and routed netlists; the whole sign-off run.
+* Open: the size, about twice the planned 50,000 cells, with the
+  de-precoder at three times its share (the planned size is corrected to
+  the measured count, doc/specification.rst); the hand-off views (LEF,
+  Liberty, SPEF) have no make target yet; setup margin on the routed
+  database is small (the deepest arithmetic paths of the de-precoder and
+  demapper).
+
 ## Layout of the repository
 
 | Folder | Contents |
