@@ -6,9 +6,8 @@ and had only the requirements and the plan. Each worked concrete cases through
 it (ordinary operation; limits, errors and mode changes; budgets) and reported
 the faults it could show. The plan was then fixed. The table keeps each
 finding, the fix that followed and the test or run that covers it. The last
-column says whether that test exists and passes, as of the first whole
-sign-off run, the bench runs and the check scripts' runs that the README
-names.
+column says whether that test exists and passes, as of the whole sign-off
+run 25 and the check scripts' runs that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +64,7 @@ names.
      - Four-phase level handshakes that reset to idle, each reset brought
        into the other domain
      - bench run ``resets``; crossing check
-     - bench passes; the crossing check passes every handshake, and fails only on the reset bypass (see the pending list)
+     - passes (bench, and the crossing check of run 25)
    * - R7
      - A clock gate closed through reset keeps a random valid bit
      - serious
