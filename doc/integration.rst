@@ -24,6 +24,10 @@ Interfaces
 
 * The RE input never stalls the front end: ``re_tready`` is high whenever
   the core is out of reset. Beats sent while the core is in reset are lost.
+* A slot must be armed before the front end sends its first beat. ``ARM``
+  is refused while a stream is open (``STATUS`` bit 2), so a host that arms
+  late retries after that stream's ``re_tlast``, or ends it with ``CLOSE``
+  if the front end lost it.
 * The LLR output holds ``llr_tvalid`` until the transfer. The UCI decoder may
   hold ``llr_tready`` low for any time; the soft buffer then fills and the
   pipeline waits, while ingest goes on.
@@ -36,7 +40,9 @@ Interfaces
 Test
 ----
 
-* ``scan_en`` and ``test_mode`` must be held low in functional use.
+* ``scan_en`` and ``test_mode`` must be held low in functional use. The
+  functional constraints hold both by case analysis, so their timing to the
+  scan-enable pins is checked only in the scan shift mode's setting.
 * 16 scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` are the core
   chains on ``clk``, and ``scan_in[15]`` to ``scan_out[15]`` is the short
   chain of ``pclk`` flops. Shift at 100 MHz on both clocks with
