@@ -41,8 +41,9 @@ Test
 ----
 
 * ``scan_en`` and ``test_mode`` must be held low in functional use. The
-  functional constraints hold both by case analysis, so their timing to the
-  scan-enable pins is checked only in the scan shift mode's setting.
+  functional constraints hold both low and the shift constraints hold both
+  high, so no mode times a change of ``scan_en``. The tester must let it
+  settle before the next clock edge, which its 100 MHz shift clock allows.
 * 16 scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` are the core
   chains on ``clk``, and ``scan_in[15]`` to ``scan_out[15]`` is the short
   chain of ``pclk`` flops. Shift at 100 MHz on both clocks with
