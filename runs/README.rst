@@ -305,6 +305,17 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - 15,649 + macros (routed)
      - `signoff_freeze.rst <signoff_freeze.rst>`_
+   * - 26
+     - run 25's routed database
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - 12.1 (sign-off)
+     - 0
+     - 10.7
+     - as run 25
+     - 0; deck passes
+     - 97,111
+     - as run 25
+     - `signoff_freeze.rst <signoff_freeze.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

@@ -67,6 +67,20 @@ so the flow stays slightly pessimistic, as on run 18. The setup margin is
 small: the deepest arithmetic of the de-precoder and the demapper sets it,
 not the control logic that changed since run 15.
 
+Run 26
+------
+
+Run 26 repeated the whole sign-off run on run 25's database with
+``--record``, at six threads, which wrote the block's figures to
+``runs/signoff.csv`` (the file is the command's output, committed as it
+wrote it). Every check gave the same result and figures as in run 25::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bluebottle_pucch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A later run compares its figures with that file and fails the record check
+if any moves by more than 2 %.
+
 Not run: the release bars (``--release``), a second DRC draw of windows
 (``--seed``), and any timing at a corner that sign-off does not load. The
 SRAM views are typical only, so timing through the macros, power and drop

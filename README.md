@@ -15,9 +15,10 @@ closed at 1.0 GHz at the slow corner.
 
 Every figure below comes from run 25: a clean checkout of commit 1d6fe7b
 (RTL frozen at 373a942) built by `make signoff` from synthesis to GDS, with
-the whole sign-off run on its routed database and the checks beside it. The
-SRAM views are typical only, so every figure that rests on them (timing
-through the macros, power and drop) is an estimate.
+the whole sign-off run on its routed database and the checks beside it. Run
+26 repeated the whole sign-off run on the same database with `--record` and
+gave the same figures. The SRAM views are typical only, so every figure that
+rests on them (timing through the macros, power and drop) is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -38,11 +39,11 @@ through the macros, power and drop) is an estimate.
 
 ## Status
 
-The block is **not signed off** yet. Run 25 passed 28 checks and every
-measured target, and ended in SIGNOFF FAIL on one check alone: `record`,
-because `runs/signoff.csv` held no recorded figures for the block yet. A
-run with `--record` writes them, and signoff/pending lists the item until
-that file is committed.
+The block is **signed off**: run 26, the whole sign-off run with `--record`
+on run 25's routed database, ended in SIGNOFF PASS with 28 checks passed and
+none open, and the project's checks passed in run 25's `make signoff`. Run
+25 itself had failed only the record check, because `runs/signoff.csv` did
+not yet hold the block's figures. The pending list is empty.
 
 * Closed: the specification, interface, integration and unit notes and the
   design review with its second round; the bit-exact model and its tests;
