@@ -38,12 +38,16 @@ set_output_delay {*}$core_edge -max 4000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # APB PORTS
-set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[15]}]
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_pwrite apb_pwdata[*] scan_in[15]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq_slot_done scan_out[15]}]
 set_input_delay {*}$apb_edge -max 4000 $apb_inputs
 set_input_delay {*}$apb_edge -min 0 $apb_inputs
 set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
+# apb_penable drives no logic. As in functional mode it is timed against the
+# plain clock, since a reference pin leaves the unloaded port unconstrained.
+set_input_delay -clock apb_clk -max 4000 [get_ports apb_penable]
+set_input_delay -clock apb_clk -min 0 [get_ports apb_penable]
 
 # RESETS
 # The reset pins take the mode's 4 ns input budget like every other port.
