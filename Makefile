@@ -105,6 +105,41 @@ $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds.log 2>&1
 
+# HAND-OFF VIEWS
+# The views for chip integration come from the routed database. The layout
+# view and the netlist are written by the layout tool. Parasitics, the
+# Liberty models and the resolved mode constraints are made with OpenROAD's
+# extraction and timer from the routed DEF, as sign-off times the block,
+# because the layout tool's own extraction and timer read the routed block
+# slower than sign-off does (runs/handoff_views.rst). Each corner's model is
+# written in a session of its own.
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _scan_shift.sdc) $(HANDOFF_DIR)/vt_counts.txt
+HANDOFF_SCRIPTS = $(FLOW_SCRIPTS) flow/handoff_design.tcl
+OPENROAD_RUN = FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 4 -exit
+.PHONY: handoff
+# The sessions after extraction are independent, so four run side by side.
+handoff:
+	$(MAKE) -j 4 $(HANDOFF_VIEWS)
+$(FLOW_BUILD)/handoff.hash: $(FLOW_BUILD)/final/$(DESIGN).odb FORCE
+	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def $(CONSTRAINTS) $(HANDOFF_SCRIPTS) $(wildcard flow/handoff_*.tcl))
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/handoff.hash
+	$(call run_layout,handoff_layout)
+$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN).lef
+	test -s $@
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_BUILD)/handoff.hash
+	$(OPENROAD_RUN) flow/handoff_parasitics.tcl > $(LOG_DIR)/handoff_parasitics.log 2>&1
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef
+	HANDOFF_CORNER=$* $(OPENROAD_RUN) flow/handoff_timing.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef
+	HANDOFF_MODE=$* $(OPENROAD_RUN) flow/handoff_constraints.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/vt_counts.txt: $(FLOW_BUILD)/handoff.hash
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/vt_mix.py $(FLOW_BUILD)/final/$(DESIGN).def > $@
+
 # EQUIVALENCE
 # The last netlist of the flow, with its chains stitched and placement
 # repairs in, is proved against the RTL.
@@ -180,7 +215,7 @@ early: place
 # The whole sign-off judges the routed layout and its GDS, and the checks
 # beside it cover the targets that the command does not measure.
 .PHONY: signoff
-signoff: gds checks check-floorplan
+signoff: gds handoff checks check-floorplan
 	cat $(FLOW_BUILD)/final/skew.rpt
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full
 

@@ -1,0 +1,21 @@
+source [file dirname [info script]]/settings.tcl
+set build_dir $::env(FLOW_BUILD)
+set handoff_dir $build_dir/handoff
+file mkdir $handoff_dir
+read_db $build_dir/final/$design.odb
+
+# LAYOUT VIEW
+write_abstract_lef $handoff_dir/$design.lef
+
+# NETLIST
+# Taps and fillers have no function, so the netlist leaves them out. The GDS
+# and the LEF keep them.
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $handoff_dir/$design.v
