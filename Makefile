@@ -204,10 +204,11 @@ SIGNOFF_CORES ?= 8
 model:
 	python3 -m unittest discover -s tests/model -t .
 
-# The landing check: the specification's part of sign-off on the sources, the
-# flow through placement, and the early run on the placed design.
+# The landing check: the specification's part of sign-off on the sources,
+# with coverage since RTL freeze, the flow through placement, and the early
+# run on the placed design.
 landing:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/landing
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/landing
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/detail_place/$(DESIGN).def -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/early

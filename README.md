@@ -83,7 +83,7 @@ and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check: model tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the equivalence check, the floorplan, scan and Vt checks, and the early sign-off run |
+| `make test` | the landing check: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the equivalence check, the floorplan, scan and Vt checks, and the early sign-off run |
 | `make signoff` | the whole flow to GDS, the hand-off views, the checks beside sign-off and the whole sign-off run |
 | `make handoff` | the views for chip integration from the routed database, in `build/flow/handoff/`: GDS, LEF, netlist, SPEF, SS and FF Liberty models, both modes' constraints with the tree's arrivals resolved, and the cell counts by Vt |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
