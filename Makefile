@@ -122,9 +122,10 @@ OPENROAD_RUN = FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 4 
 handoff:
 	$(MAKE) -j 4 $(HANDOFF_VIEWS)
 $(FLOW_BUILD)/handoff.hash: $(FLOW_BUILD)/final/$(DESIGN).odb FORCE
-	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def $(CONSTRAINTS) $(HANDOFF_SCRIPTS) $(wildcard flow/handoff_*.tcl))
+	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def $(CONSTRAINTS) $(HANDOFF_SCRIPTS) $(wildcard flow/handoff_*.tcl) scripts/lef_notch.py)
 $(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/handoff.hash
 	$(call run_layout,handoff_layout)
+	python3 scripts/lef_notch.py --def $(FLOW_BUILD)/final/$(DESIGN).def --lef $(HANDOFF_DIR)/work/$(DESIGN).lef --out $@
 $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN).lef
 	test -s $@
 $(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_BUILD)/handoff.hash

@@ -62,6 +62,42 @@ them are estimates.
 Deliverables
 ------------
 
-The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC)
-are built by the Makefile once the block is routed. Until the block is
-signed off, the README's status section lists what is open.
+``make handoff`` builds the views from the routed database into
+``build/flow/handoff/``, and ``make signoff`` builds them on its way to the
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``bluebottle_pucch.gds``
+     - the merged layout. The SRAM cells are empty, because the kit has no
+       layout for them
+   * - ``bluebottle_pucch.lef``
+     - abstract of the block. Its size is the L's bounding box, and its
+       pins and obstructions lie in the L only, so the notch is free for
+       the chip's macros. The abstract writer blocks the notch on every
+       layer, so ``scripts/lef_notch.py`` cuts its obstructions back to
+       the L and stops on any pin shape there
+   * - ``bluebottle_pucch.v``
+     - the routed netlist without tap and filler cells
+   * - ``bluebottle_pucch.spef``
+     - parasitics extracted from the routed layout. ASAP7 has one set of
+       extraction rules, so the file serves both corners
+   * - ``bluebottle_pucch_slow.lib``, ``bluebottle_pucch_fast.lib``
+     - timing models at SS and FF in functional mode, each written in a
+       session with only its own corner loaded
+   * - ``bluebottle_pucch_func.sdc``, ``bluebottle_pucch_scan_shift.sdc``
+     - both modes' constraints with the port budgets resolved against the
+       routed tree's mean arrival (``-reference_pin`` on a register's clock
+       pin)
+   * - ``vt_counts.txt``
+     - final cell counts by threshold voltage
+
+The models are written from constraints without the input driving cell, so
+the chip level adds its own driver. They leave out the block's internal
+paths, which the block's own sign-off covers. Paths through the SRAMs rest
+on typical-only views, so their figures in the models are estimates. No
+chip-level timing or placement has read the views yet.

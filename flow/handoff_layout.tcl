@@ -5,7 +5,10 @@ file mkdir $handoff_dir
 read_db $build_dir/final/$design.odb
 
 # LAYOUT VIEW
-write_abstract_lef $handoff_dir/$design.lef
+# The abstract as written blocks the notch on every layer. The Makefile cuts
+# its obstructions back to the L.
+file mkdir $handoff_dir/work
+write_abstract_lef $handoff_dir/work/$design.lef
 
 # NETLIST
 # Taps and fillers have no function, so the netlist leaves them out. The GDS
