@@ -574,6 +574,19 @@ module bluebottle_pucch_tb;
     re_tlast = 1'b0;
   endtask
 
+  task automatic send_closing_beat();
+    @(posedge clk);
+    #(clk_skew_ns);
+    re_tvalid = 1'b1;
+    re_tlast = 1'b1;
+    re_tuser = '0;
+    last_beat_time = $realtime;
+    @(posedge clk);
+    #(clk_skew_ns);
+    re_tvalid = 1'b0;
+    re_tlast = 1'b0;
+  endtask
+
   // SLOT DONE
   task automatic wait_irq(input int timeout_cycles);
     int cycles;
@@ -601,12 +614,24 @@ module bluebottle_pucch_tb;
   localparam int SCHEDULE_MARGIN_PERCENT = 5;
   bit schedule_check = 1'b0;
 
+  task automatic expect_users(input int fetched, input int done, input string what);
+    logic [31:0] status;
+
+    apb_read(STATUS, status);
+    if (int'(status[15:8]) != fetched || int'(status[23:16]) != done) begin
+      fail($sformatf("%s: STATUS gives %0d users fetched and %0d done, expected %0d and %0d", what, status[15:8],
+                     status[23:16], fetched, done));
+    end
+  endtask
+
   task automatic check_slot_outcome(input int slot, input bit timed = 1'b1);
     logic [127:0] rejected;
     logic [31:0] cycles;
     real slack_ns;
 
     expect_read(STATUS, 32'h3, 32'h0, "slot state after slot done");
+    expect_users(slot_field(slot, SLOT_USER_COUNT), slot_field(slot, SLOT_USER_COUNT) - $countones(slot_rejected(slot)),
+                 $sformatf("slot %0d done", slot));
     expect_read(DROP_UNARMED, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_UNARMED)), "DROP_UNARMED");
     expect_read(DROP_USER, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_USER)), "DROP_USER");
     expect_read(DROP_REGION, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_REGION)), "DROP_REGION");
@@ -689,6 +714,8 @@ module bluebottle_pucch_tb;
   endtask
 
   // RUN: REGISTERS
+  localparam int EMPTY_SLOT_CYCLES = 16;
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -712,6 +739,9 @@ module bluebottle_pucch_tb;
     expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_A501, "SLOT_CONFIG rewritten");
     apb_write(IRQ_ENABLE, 32'h1);
     expect_read(IRQ_ENABLE, 32'h1, 32'h1, "IRQ_ENABLE written");
+    expect_refused(1'b1, SLOT_CONFIG, 32'h0000_3381, "SLOT_CONFIG with 129 users");
+    expect_refused(1'b1, SLOT_CONFIG, 32'h0000_33FF, "SLOT_CONFIG with 255 users");
+    expect_read(SLOT_CONFIG, '1, 32'h0000_A501, "SLOT_CONFIG after counts above 128");
     apb_write(COMMAND, 32'h0);
     expect_read(STATUS, 32'h3, 32'h0, "state after a zero command");
     apb_write(COMMAND, COMMAND_CLOSE);
@@ -736,6 +766,15 @@ module bluebottle_pucch_tb;
     apb_write(descriptor_address(0, 0, 0), 32'hFFFF_FFFF);
     check_descriptor(0);
     write_descriptor(int'(descriptor_memory[0]), descriptor_memory[1], descriptor_memory[2]);
+    check_descriptor(0);
+
+    // One staging register for every word: the last low half goes with the next high half
+    apb_write(descriptor_address(0, 1, 0), 32'h1234_5678);
+    apb_write(descriptor_address(0, 0, 0), 32'h0BAD_F00D);
+    check_descriptor(0);
+    apb_write(descriptor_address(100, 1, 1), 32'h9ABC_DEF0);
+    expect_read(descriptor_address(100, 1, 0), '1, 32'h0BAD_F00D, "user 100 word 1 low from the staging register");
+    expect_read(descriptor_address(100, 1, 1), '1, 32'h9ABC_DEF0, "user 100 word 1 high");
     check_descriptor(0);
 
     // Unarmed beats, up to saturation of the counter
@@ -796,6 +835,8 @@ module bluebottle_pucch_tb;
     expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after a closed slot");
     expect_read(STATUS, 32'h3, 32'h0, "state after slot done");
     expect_read(REJECTED_USERS0, '1, 32'h1, "rejected user 0");
+    expect_users(1, 0, "slot of one rejected user");
+    check_read_only();
     apb_write(IRQ_STATUS, 32'h0);
     expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after writing 0");
     apb_write(IRQ_ENABLE, 32'h1);
@@ -812,7 +853,39 @@ module bluebottle_pucch_tb;
     apb_access(1'b1, SLOT_CONFIG, 32'h0000_0300, read_data, error);
     if (error) fail("SLOT_CONFIG refused after slot done");
     expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_0300, "SLOT_CONFIG after slot done");
-    if (irq_rises != 2) fail($sformatf("%0d interrupts instead of 2", irq_rises));
+
+    // ARM with no users: the closing beat ends the slot at once
+    apb_write(COUNTER_CLEAR, 32'h1);
+    apb_write(COMMAND, COMMAND_ARM);
+    expect_status(2'd1, 1'b0, "ingest with no users");
+    expect_read(REJECTED_USERS0, '1, 32'h0, "rejected users cleared by ARM");
+    send_closing_beat();
+    take_slot_done(2000);
+    expect_read(STATUS, 32'h7, 32'h0, "state after a slot of no users");
+    expect_users(0, 0, "slot of no users");
+    expect_read(DROP_USER, 32'hFFFF, 32'h1, "closing beat of a slot with no users");
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'h0, "DROP_UNARMED in a slot with no users");
+    apb_read(PROCESSING_CYCLES, data);
+    $display("slot of no users: %0d processing cycles, interrupt %0.0f ns after the closing beat", data,
+             irq_time - last_beat_time);
+    if (data == 0 || data > EMPTY_SLOT_CYCLES) begin
+      fail($sformatf("slot of no users took %0d processing cycles", data));
+    end
+    if (irq_rises != 3) fail($sformatf("%0d interrupts instead of 3", irq_rises));
+  endtask
+
+  // Every read-only register refuses a write of its complement and keeps its value
+  task automatic check_read_only();
+    logic [11:0] addresses [11] = '{HW_CONFIG, STATUS, DROP_UNARMED, DROP_USER, DROP_REGION, PROCESSING_CYCLES,
+                                    SOFT_BUFFER_LEVEL, REJECTED_USERS0, REJECTED_USERS0 + 12'h4,
+                                    REJECTED_USERS0 + 12'h8, REJECTED_USERS0 + 12'hC};
+    logic [31:0] value;
+
+    foreach (addresses[i]) begin
+      apb_read(addresses[i], value);
+      expect_refused(1'b1, addresses[i], ~value, $sformatf("write to read-only %03h", addresses[i]));
+      expect_read(addresses[i], '1, value, "read-only register after a refused write");
+    end
   endtask
 
   // RUN: SLOTS IN SEQUENCE
