@@ -917,6 +917,24 @@ module bluebottle_pucch_tb;
     $display("FIGURE cycles %0d", processing_total);
   endtask
 
+  // The beat on the port and its field's header have left the macro, so they are not counted
+  task automatic check_held_level(input int slot, output logic [31:0] level);
+    int waited;
+
+    waited = 0;
+    while (llr_tvalid !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("no LLR beat offered with slot %0d held", slot));
+    end
+    apb_read(SOFT_BUFFER_LEVEL, level);
+    $display("slot %0d held: SOFT_BUFFER_LEVEL %0d of %0d words", slot, level[11:0], slot_field(slot, SLOT_SOFT_WORDS));
+    if (level[11:0] == 0 || int'(level[11:0]) > slot_field(slot, SLOT_SOFT_WORDS) - 2) begin
+      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held and a beat offered", level[11:0],
+                     slot_field(slot, SLOT_SOFT_WORDS)));
+    end
+  endtask
+
   // RUN: LLR BACKPRESSURE
   // The first slot's LLRs are held in the soft buffer while the second slot is armed and processed
   // The output stage may hold a few words of the first slot ahead of llr_tready, so the
@@ -929,10 +947,7 @@ module bluebottle_pucch_tb;
     sink_ready_percent = 0;
     run_slot(0);
     repeat (100) @(posedge clk);
-    apb_read(SOFT_BUFFER_LEVEL, first_level);
-    if (first_level[11:0] == 0 || first_level[11:0] > 12'(slot_field(0, SLOT_SOFT_WORDS))) begin
-      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held", first_level[11:0], slot_field(0, SLOT_SOFT_WORDS)));
-    end
+    check_held_level(0, first_level);
     run_slot(1);
     repeat (100) @(posedge clk);
     apb_read(SOFT_BUFFER_LEVEL, level);
@@ -1471,10 +1486,7 @@ module bluebottle_pucch_tb;
     expect_fields(0);
     run_slot(0);
     repeat (100) @(posedge clk);
-    apb_read(SOFT_BUFFER_LEVEL, held);
-    if (held[11:0] == 0 || held[11:0] > 12'(slot_field(0, SLOT_SOFT_WORDS))) begin
-      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held", held[11:0], slot_field(0, SLOT_SOFT_WORDS)));
-    end
+    check_held_level(0, held);
 
     // Large format 3 user first: every word of the slot is in the ring at slot done
     expect_fields(1);
