@@ -415,6 +415,7 @@ module bluebottle_pucch_tb;
   endtask
 
   // APB DRIVER
+  realtime apb_start_time = 0;
   realtime apb_ready_time = 0;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -424,6 +425,7 @@ module bluebottle_pucch_tb;
     @(posedge pclk);
     #(PCLK_SKEW_NS);
     apb_psel = 1'b1;
+    apb_start_time = $realtime;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
@@ -677,8 +679,8 @@ module bluebottle_pucch_tb;
     apb_write(COMMAND, COMMAND_ARM);
     llr_limit = slot_llr_first[slot] + slot_field(slot, SLOT_LLR_BEATS);
     send_beats(first + prearm, slot_field(slot, SLOT_BEATS) - prearm);
+    // CLOSE right behind the last beat
     if (slot_field(slot, SLOT_FLAGS) % 2 == 1) begin
-      repeat (20) @(posedge clk);
       apb_write(COMMAND, COMMAND_CLOSE);
     end
     take_slot_done(100000);
@@ -963,6 +965,10 @@ module bluebottle_pucch_tb;
   endtask
 
   // RUN: BACK-TO-BACK SLOTS
+  // Two pclk cycles above the stated 130 ns, for the phase of slot done against pclk
+  // and for sampling apb_pready on the falling edge
+  localparam real REARM_LIMIT_NS = 150.0;
+
   // The next table is written during processing wherever the block accepts it, and armed at slot done
   task automatic run_back_to_back();
     int next_user;
@@ -970,7 +976,13 @@ module bluebottle_pucch_tb;
     bit accepted;
     int first;
     logic [31:0] status;
+    logic [31:0] cycles;
     realtime previous_last_beat;
+    int previous;
+    int last;
+    real slack_ns;
+    real gap_ns;
+    real access_ns;
 
     apb_write(IRQ_ENABLE, 32'h1);
     sink_ready_percent = 70;
@@ -1021,6 +1033,7 @@ module bluebottle_pucch_tb;
         end
       end
       $display("slot %0d: next table written with %0d refusals", slot, retries);
+      if (slot + 2 == slot_total) break;
 
       take_slot_done(100000);
       check_slot_outcome(slot);
@@ -1028,15 +1041,47 @@ module bluebottle_pucch_tb;
                               8'(slot_field(slot + 1, SLOT_USER_COUNT))});
     end
 
-    // Last slot
-    apb_write(COUNTER_CLEAR, 32'h1);
-    apb_write(COMMAND, COMMAND_ARM);
-    llr_limit = slot_llr_first[slot_total - 1] + slot_field(slot_total - 1, SLOT_LLR_BEATS);
-    send_beats(slot_beat_first[slot_total - 1], slot_field(slot_total - 1, SLOT_BEATS));
-    $display("slot %0d: first beat %0.0f ns after the previous re_tlast", slot_total - 1,
-             first_beat_time - previous_last_beat);
+    // Last slot, armed at the interrupt with SLOT_CONFIG and ARM alone
+    // The counter clear is left out, so the slot before must have no drops
+    previous = slot_total - 2;
+    last = slot_total - 1;
+    if (slot_field(previous, SLOT_DROP_UNARMED) + slot_field(previous, SLOT_DROP_USER)
+        + slot_field(previous, SLOT_DROP_REGION) != 0) begin
+      fail("the slot before the last must drop no beats");
+    end
+    wait_irq(100000);
+    apb_write(SLOT_CONFIG, {16'h0, 8'(slot_field(last, SLOT_NUMBER)), 8'(slot_field(last, SLOT_USER_COUNT))});
+    access_ns = apb_ready_time - apb_start_time;
+    start_slot(last);
+    access_ns += apb_ready_time - apb_start_time;
+    send_beats(slot_beat_first[last], 1);
+
+    // The slot before is read while this one ingests, because the STATUS counts and
+    // PROCESSING_CYCLES hold until processing starts
+    expect_status(2'd1, 1'b1, "ingest after the first beat of a slot armed at slot done");
+    expect_users(slot_field(previous, SLOT_USER_COUNT),
+                 slot_field(previous, SLOT_USER_COUNT) - $countones(slot_rejected(previous)),
+                 "previous slot's counts while the next ingests");
+    apb_read(PROCESSING_CYCLES, cycles);
+    slack_ns = irq_time - previous_last_beat - real'(cycles) * period_ns;
+    if (slack_ns < 0.0 || slack_ns > 100.0) begin
+      fail($sformatf("PROCESSING_CYCLES %0d against %0.0f ns from re_tlast to the interrupt", cycles,
+                     irq_time - previous_last_beat));
+    end
+    gap_ns = first_beat_time - previous_last_beat - real'(cycles) * period_ns;
+    $display("slot %0d: first beat %0.0f ns after the previous re_tlast, %0.0f ns beyond its %0d processing cycles",
+             last, first_beat_time - previous_last_beat, gap_ns, cycles);
+
+    // The block's share is the slot-done crossing and the two accesses, without the bench's own reaction
+    $display("slot %0d: slot-done crossing %0.0f ns and SLOT_CONFIG with ARM %0.0f ns", last, slack_ns, access_ns);
+    if (slack_ns + access_ns > REARM_LIMIT_NS) begin
+      fail($sformatf("slot-done crossing and re-arm took %0.0f ns", slack_ns + access_ns));
+    end
+    expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS while the next slot ingests");
+    apb_write(IRQ_STATUS, 32'h1);
+    send_beats(slot_beat_first[last] + 1, slot_field(last, SLOT_BEATS) - 1);
     take_slot_done(100000);
-    check_slot_outcome(slot_total - 1);
+    check_slot_outcome(last);
     wait_llr_drained(200000);
   endtask
 
