@@ -43,10 +43,11 @@ The bench contains:
   (``+watchdog_us``, 2 ms by default).
 
 After every slot the bench reads the state, the three drop counters, the
-rejected-user registers and ``PROCESSING_CYCLES``. The processing count must
-end within 100 ns before the interrupt's rising edge, counted from the beat
-with ``re_tlast``, which leaves room for the slot-done synchronizer (about
-30 ns in the RTL today).
+rejected-user registers and ``PROCESSING_CYCLES``. ``STATUS`` must then give
+users fetched equal to the user count and users done equal to the count less
+the rejected users. The processing count must end within 100 ns before the
+interrupt's rising edge, counted from the beat with ``re_tlast``, which leaves
+room for the slot-done synchronizer (about 30 ns in the RTL today).
 
 A passing run ends with the line ``BENCH PASS``. A failure prints
 ``BENCH FAIL`` with the reason, raises ``$error`` and stops. ``+mismatches=N``
@@ -79,7 +80,14 @@ starts from both resets.
        ``DROP_USER`` up to saturation and the counter clear, access by slot
        state while ingesting, ``CLOSE`` by APB, the interrupt masked and
        unmasked, ``ARM`` and ``CLOSE`` in one write. The unarmed beats
-       leave the stream open, so ``CLOSE`` ends it before the next ``ARM``
+       leave the stream open, so ``CLOSE`` ends it before the next ``ARM``.
+       Writes to the 11 read-only registers must be refused and leave their
+       values, and ``SLOT_CONFIG`` with 129 or 255 users must be refused. Two
+       low halves and a high half written to three different words must
+       commit the second low half with the high half, and reads in between
+       return the SRAM. ``ARM`` with a count of 0 must open ingest, and the
+       closing beat, counted in ``DROP_USER``, must end the slot within 16
+       processing cycles
      - R5, R13
    * - ``workload``
      - The four pinned slots below, every LLR beat, counters and rejected
@@ -98,7 +106,8 @@ starts from both resets.
        1,023, format 3 with M = 16 and 11 symbols, a first part beyond
        E_tot), beats outside their symbols or PRBs, an odd subcarrier, a
        pair written twice, and a second slot whose ``re_tlast`` is lost and
-       which ``CLOSE`` ends. In the third slot, ten users have a first part
+       which ``CLOSE`` ends, sent on the first ``pclk`` edge after the last
+       beat. In the third slot, ten users have a first part
        of exactly E_tot (accepted) or E_tot + 1 (rejected by the sequencer),
        most of them over an even number of data symbols. Drop counters and
        rejected users are checked after each slot and the other users
@@ -109,8 +118,10 @@ starts from both resets.
    * - ``backpressure``
      - ``llr_tready`` held low across a slot with a rejected user and
        partial last beats and across the next slot's ``ARM``. With one slot
-       held, ``SOFT_BUFFER_LEVEL`` is above 0 and at most the model's word
-       count, and the second slot raises it by exactly its own word count.
+       held and a beat offered, ``SOFT_BUFFER_LEVEL`` is above 0 and at most
+       the model's word count less two, because the offered beat and its
+       field's header have been read ahead. The second slot raises it by
+       exactly its own word count.
        The two slots then drain in order
      - R3
    * - ``back_to_back``
@@ -119,8 +130,13 @@ starts from both resets.
        armed at slot done. A descriptor write during ingest must be refused.
        During processing of the long first slot, a descriptor read, a
        ``SLOT_CONFIG`` write, ``ARM`` and a descriptor write for the user at
-       the count must be refused, and ``CLOSE`` must change nothing. The run
-       prints the time from each ``re_tlast`` to the next slot's first beat
+       the count must be refused, and ``CLOSE`` must change nothing. The last
+       slot is armed at the interrupt with ``SLOT_CONFIG`` and ``ARM`` alone
+       and its first beat follows at once. While it ingests, ``STATUS`` must
+       still give the previous slot's user counts and ``PROCESSING_CYCLES``
+       its count, and the slot-done crossing and the two accesses must take
+       at most 150 ns. The run prints the time from each ``re_tlast`` to the
+       next slot's first beat
      - R8
    * - ``resets``
      - Each reset alone in mid-traffic and the R6 sequences, listed below,
@@ -220,7 +236,8 @@ The ``review`` run holds six slots:
    of 3 symbols, rejected by the range check, with two beats of its own
    counted in ``DROP_USER``; users with a first part of 0, E_tot - 1 and
    E_tot around them. ``llr_tready`` stays low through this slot and the
-   next.
+   next, and with a beat offered ``SOFT_BUFFER_LEVEL`` must be at most the
+   slot's words less two.
 #. A format 3 user with M = 16 over 10 symbols first and a one-PRB format 2
    user last. At the interrupt, ``SOFT_BUFFER_LEVEL`` must have risen by
    exactly the slot's words in the model (one header per non-empty field and
@@ -407,24 +424,28 @@ other 86 users one symbol.
 Points the bench leaves open
 ----------------------------
 
-The bench does not check these points:
+The interface note gives no exact rule for these points, so the bench leaves
+them open or checks them against bounds of its own:
 
-* whether a write to a read-only register ends with ``apb_pslverr``;
-* what ``SLOT_CONFIG`` keeps when a user count above 128 is written, and
-  what ``ARM`` does with a count of 0;
-* whether an access that is in flight when a core reset takes effect ends
-  with ``apb_pslverr`` when its acknowledge may already be crossing. The
-  sweep accepts either answer in the last two ``pclk`` cycles of the access;
-* what a read of the low half of a descriptor word returns after a low-half
-  write without its high half;
-* ``STATUS`` users fetched and users done after slot done when users were
-  rejected;
-* whether ``SOFT_BUFFER_LEVEL`` counts the words that the output stage has
-  already read ahead of ``llr_tready``;
-* how close ``CLOSE`` may follow the last beat. The bench waits 20 ``clk``
-  cycles, well past the 5-cycle write bound;
-* the shortest gap from ``re_tlast`` to the next slot's first beat, which the
-  specification is to state. The ``back_to_back`` run arms at slot done.
+* whether an access in flight when a core reset takes effect ends with
+  ``apb_pslverr`` when its acknowledge may already be crossing. The note
+  decides by whether the request is still high when the core leaves reset,
+  which the ports do not show, so the sweep accepts either answer in the last
+  two ``pclk`` cycles of the access;
+* how many words the output stage reads ahead. The note says only "a few",
+  so the bench checks that the offered beat and its header are not counted,
+  but not the level's exact value with a slot held;
+* how soon slot done follows the closing beat after ``ARM`` with a count of
+  0. The note says "at once" without a figure. The bench allows 16
+  processing cycles, and the RTL takes 3;
+* the shortest gap from ``re_tlast`` to the next slot's first beat, which
+  the note gives as about 130 ns beyond ``PROCESSING_CYCLES``. The bench
+  allows 150 ns for the slot-done crossing and the two accesses, two
+  ``pclk`` cycles more for the phase of slot done against ``pclk`` and for
+  sampling ``apb_pready`` on the falling edge. Its own reaction to the
+  interrupt is left out;
+* what a high half commits when no low half was written since the last
+  commit. The note only requires the host to write the low half first.
 
 Mutants
 -------
@@ -637,6 +658,10 @@ The sustained rate meets its goal of 100 over the workload. The large-first
 slot stays below 100 on its own, as the slot schedule model predicts.
 
 In the ``back_to_back`` run the next slot's first beat follows ``re_tlast``
-by 8.0 us after the 13-user slot and 2.8 us after the 18-user slot. Most of
-that time goes into the APB writes of the next table (four accesses a user),
-not into waiting for slot done.
+by 8.1 us after the 13-user slot, because users 13 to 17 of the next table
+can only be written after slot done, at four accesses a user. The last slot
+is armed at the interrupt, and its first beat follows the 18-user slot's
+``re_tlast`` by 1.95 us, 179 ns beyond its 1,768 processing cycles. The
+slot-done crossing takes 30 ns of that and ``SLOT_CONFIG`` with ``ARM``
+105 ns, 135 ns in all against the interface note's 130 ns. The rest is the
+bench's own reaction to the interrupt.
