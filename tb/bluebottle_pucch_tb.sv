@@ -415,6 +415,7 @@ module bluebottle_pucch_tb;
   endtask
 
   // APB DRIVER
+  realtime apb_start_time = 0;
   realtime apb_ready_time = 0;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -424,6 +425,7 @@ module bluebottle_pucch_tb;
     @(posedge pclk);
     #(PCLK_SKEW_NS);
     apb_psel = 1'b1;
+    apb_start_time = $realtime;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
@@ -574,6 +576,19 @@ module bluebottle_pucch_tb;
     re_tlast = 1'b0;
   endtask
 
+  task automatic send_closing_beat();
+    @(posedge clk);
+    #(clk_skew_ns);
+    re_tvalid = 1'b1;
+    re_tlast = 1'b1;
+    re_tuser = '0;
+    last_beat_time = $realtime;
+    @(posedge clk);
+    #(clk_skew_ns);
+    re_tvalid = 1'b0;
+    re_tlast = 1'b0;
+  endtask
+
   // SLOT DONE
   task automatic wait_irq(input int timeout_cycles);
     int cycles;
@@ -601,12 +616,24 @@ module bluebottle_pucch_tb;
   localparam int SCHEDULE_MARGIN_PERCENT = 5;
   bit schedule_check = 1'b0;
 
+  task automatic expect_users(input int fetched, input int done, input string what);
+    logic [31:0] status;
+
+    apb_read(STATUS, status);
+    if (int'(status[15:8]) != fetched || int'(status[23:16]) != done) begin
+      fail($sformatf("%s: STATUS gives %0d users fetched and %0d done, expected %0d and %0d", what, status[15:8],
+                     status[23:16], fetched, done));
+    end
+  endtask
+
   task automatic check_slot_outcome(input int slot, input bit timed = 1'b1);
     logic [127:0] rejected;
     logic [31:0] cycles;
     real slack_ns;
 
     expect_read(STATUS, 32'h3, 32'h0, "slot state after slot done");
+    expect_users(slot_field(slot, SLOT_USER_COUNT), slot_field(slot, SLOT_USER_COUNT) - $countones(slot_rejected(slot)),
+                 $sformatf("slot %0d done", slot));
     expect_read(DROP_UNARMED, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_UNARMED)), "DROP_UNARMED");
     expect_read(DROP_USER, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_USER)), "DROP_USER");
     expect_read(DROP_REGION, 32'hFFFF, 32'(slot_field(slot, SLOT_DROP_REGION)), "DROP_REGION");
@@ -652,8 +679,8 @@ module bluebottle_pucch_tb;
     apb_write(COMMAND, COMMAND_ARM);
     llr_limit = slot_llr_first[slot] + slot_field(slot, SLOT_LLR_BEATS);
     send_beats(first + prearm, slot_field(slot, SLOT_BEATS) - prearm);
+    // CLOSE right behind the last beat
     if (slot_field(slot, SLOT_FLAGS) % 2 == 1) begin
-      repeat (20) @(posedge clk);
       apb_write(COMMAND, COMMAND_CLOSE);
     end
     take_slot_done(100000);
@@ -689,6 +716,8 @@ module bluebottle_pucch_tb;
   endtask
 
   // RUN: REGISTERS
+  localparam int EMPTY_SLOT_CYCLES = 16;
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -712,6 +741,9 @@ module bluebottle_pucch_tb;
     expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_A501, "SLOT_CONFIG rewritten");
     apb_write(IRQ_ENABLE, 32'h1);
     expect_read(IRQ_ENABLE, 32'h1, 32'h1, "IRQ_ENABLE written");
+    expect_refused(1'b1, SLOT_CONFIG, 32'h0000_3381, "SLOT_CONFIG with 129 users");
+    expect_refused(1'b1, SLOT_CONFIG, 32'h0000_33FF, "SLOT_CONFIG with 255 users");
+    expect_read(SLOT_CONFIG, '1, 32'h0000_A501, "SLOT_CONFIG after counts above 128");
     apb_write(COMMAND, 32'h0);
     expect_read(STATUS, 32'h3, 32'h0, "state after a zero command");
     apb_write(COMMAND, COMMAND_CLOSE);
@@ -736,6 +768,15 @@ module bluebottle_pucch_tb;
     apb_write(descriptor_address(0, 0, 0), 32'hFFFF_FFFF);
     check_descriptor(0);
     write_descriptor(int'(descriptor_memory[0]), descriptor_memory[1], descriptor_memory[2]);
+    check_descriptor(0);
+
+    // One staging register for every word: the last low half goes with the next high half
+    apb_write(descriptor_address(0, 1, 0), 32'h1234_5678);
+    apb_write(descriptor_address(0, 0, 0), 32'h0BAD_F00D);
+    check_descriptor(0);
+    apb_write(descriptor_address(100, 1, 1), 32'h9ABC_DEF0);
+    expect_read(descriptor_address(100, 1, 0), '1, 32'h0BAD_F00D, "user 100 word 1 low from the staging register");
+    expect_read(descriptor_address(100, 1, 1), '1, 32'h9ABC_DEF0, "user 100 word 1 high");
     check_descriptor(0);
 
     // Unarmed beats, up to saturation of the counter
@@ -796,6 +837,8 @@ module bluebottle_pucch_tb;
     expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after a closed slot");
     expect_read(STATUS, 32'h3, 32'h0, "state after slot done");
     expect_read(REJECTED_USERS0, '1, 32'h1, "rejected user 0");
+    expect_users(1, 0, "slot of one rejected user");
+    check_read_only();
     apb_write(IRQ_STATUS, 32'h0);
     expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after writing 0");
     apb_write(IRQ_ENABLE, 32'h1);
@@ -812,7 +855,39 @@ module bluebottle_pucch_tb;
     apb_access(1'b1, SLOT_CONFIG, 32'h0000_0300, read_data, error);
     if (error) fail("SLOT_CONFIG refused after slot done");
     expect_read(SLOT_CONFIG, 32'hFFFF, 32'h0000_0300, "SLOT_CONFIG after slot done");
-    if (irq_rises != 2) fail($sformatf("%0d interrupts instead of 2", irq_rises));
+
+    // ARM with no users: the closing beat ends the slot at once
+    apb_write(COUNTER_CLEAR, 32'h1);
+    apb_write(COMMAND, COMMAND_ARM);
+    expect_status(2'd1, 1'b0, "ingest with no users");
+    expect_read(REJECTED_USERS0, '1, 32'h0, "rejected users cleared by ARM");
+    send_closing_beat();
+    take_slot_done(2000);
+    expect_read(STATUS, 32'h7, 32'h0, "state after a slot of no users");
+    expect_users(0, 0, "slot of no users");
+    expect_read(DROP_USER, 32'hFFFF, 32'h1, "closing beat of a slot with no users");
+    expect_read(DROP_UNARMED, 32'hFFFF, 32'h0, "DROP_UNARMED in a slot with no users");
+    apb_read(PROCESSING_CYCLES, data);
+    $display("slot of no users: %0d processing cycles, interrupt %0.0f ns after the closing beat", data,
+             irq_time - last_beat_time);
+    if (data == 0 || data > EMPTY_SLOT_CYCLES) begin
+      fail($sformatf("slot of no users took %0d processing cycles", data));
+    end
+    if (irq_rises != 3) fail($sformatf("%0d interrupts instead of 3", irq_rises));
+  endtask
+
+  // Every read-only register refuses a write of its complement and keeps its value
+  task automatic check_read_only();
+    logic [11:0] addresses [11] = '{HW_CONFIG, STATUS, DROP_UNARMED, DROP_USER, DROP_REGION, PROCESSING_CYCLES,
+                                    SOFT_BUFFER_LEVEL, REJECTED_USERS0, REJECTED_USERS0 + 12'h4,
+                                    REJECTED_USERS0 + 12'h8, REJECTED_USERS0 + 12'hC};
+    logic [31:0] value;
+
+    foreach (addresses[i]) begin
+      apb_read(addresses[i], value);
+      expect_refused(1'b1, addresses[i], ~value, $sformatf("write to read-only %03h", addresses[i]));
+      expect_read(addresses[i], '1, value, "read-only register after a refused write");
+    end
   endtask
 
   // RUN: SLOTS IN SEQUENCE
@@ -844,6 +919,24 @@ module bluebottle_pucch_tb;
     $display("FIGURE cycles %0d", processing_total);
   endtask
 
+  // The beat on the port and its field's header have left the macro, so they are not counted
+  task automatic check_held_level(input int slot, output logic [31:0] level);
+    int waited;
+
+    waited = 0;
+    while (llr_tvalid !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("no LLR beat offered with slot %0d held", slot));
+    end
+    apb_read(SOFT_BUFFER_LEVEL, level);
+    $display("slot %0d held: SOFT_BUFFER_LEVEL %0d of %0d words", slot, level[11:0], slot_field(slot, SLOT_SOFT_WORDS));
+    if (level[11:0] == 0 || int'(level[11:0]) > slot_field(slot, SLOT_SOFT_WORDS) - 2) begin
+      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held and a beat offered", level[11:0],
+                     slot_field(slot, SLOT_SOFT_WORDS)));
+    end
+  endtask
+
   // RUN: LLR BACKPRESSURE
   // The first slot's LLRs are held in the soft buffer while the second slot is armed and processed
   // The output stage may hold a few words of the first slot ahead of llr_tready, so the
@@ -856,10 +949,7 @@ module bluebottle_pucch_tb;
     sink_ready_percent = 0;
     run_slot(0);
     repeat (100) @(posedge clk);
-    apb_read(SOFT_BUFFER_LEVEL, first_level);
-    if (first_level[11:0] == 0 || first_level[11:0] > 12'(slot_field(0, SLOT_SOFT_WORDS))) begin
-      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held", first_level[11:0], slot_field(0, SLOT_SOFT_WORDS)));
-    end
+    check_held_level(0, first_level);
     run_slot(1);
     repeat (100) @(posedge clk);
     apb_read(SOFT_BUFFER_LEVEL, level);
@@ -875,6 +965,10 @@ module bluebottle_pucch_tb;
   endtask
 
   // RUN: BACK-TO-BACK SLOTS
+  // Two pclk cycles above the stated 130 ns, for the phase of slot done against pclk
+  // and for sampling apb_pready on the falling edge
+  localparam real REARM_LIMIT_NS = 150.0;
+
   // The next table is written during processing wherever the block accepts it, and armed at slot done
   task automatic run_back_to_back();
     int next_user;
@@ -882,7 +976,13 @@ module bluebottle_pucch_tb;
     bit accepted;
     int first;
     logic [31:0] status;
+    logic [31:0] cycles;
     realtime previous_last_beat;
+    int previous;
+    int last;
+    real slack_ns;
+    real gap_ns;
+    real access_ns;
 
     apb_write(IRQ_ENABLE, 32'h1);
     sink_ready_percent = 70;
@@ -933,6 +1033,7 @@ module bluebottle_pucch_tb;
         end
       end
       $display("slot %0d: next table written with %0d refusals", slot, retries);
+      if (slot + 2 == slot_total) break;
 
       take_slot_done(100000);
       check_slot_outcome(slot);
@@ -940,15 +1041,47 @@ module bluebottle_pucch_tb;
                               8'(slot_field(slot + 1, SLOT_USER_COUNT))});
     end
 
-    // Last slot
-    apb_write(COUNTER_CLEAR, 32'h1);
-    apb_write(COMMAND, COMMAND_ARM);
-    llr_limit = slot_llr_first[slot_total - 1] + slot_field(slot_total - 1, SLOT_LLR_BEATS);
-    send_beats(slot_beat_first[slot_total - 1], slot_field(slot_total - 1, SLOT_BEATS));
-    $display("slot %0d: first beat %0.0f ns after the previous re_tlast", slot_total - 1,
-             first_beat_time - previous_last_beat);
+    // Last slot, armed at the interrupt with SLOT_CONFIG and ARM alone
+    // The counter clear is left out, so the slot before must have no drops
+    previous = slot_total - 2;
+    last = slot_total - 1;
+    if (slot_field(previous, SLOT_DROP_UNARMED) + slot_field(previous, SLOT_DROP_USER)
+        + slot_field(previous, SLOT_DROP_REGION) != 0) begin
+      fail("the slot before the last must drop no beats");
+    end
+    wait_irq(100000);
+    apb_write(SLOT_CONFIG, {16'h0, 8'(slot_field(last, SLOT_NUMBER)), 8'(slot_field(last, SLOT_USER_COUNT))});
+    access_ns = apb_ready_time - apb_start_time;
+    start_slot(last);
+    access_ns += apb_ready_time - apb_start_time;
+    send_beats(slot_beat_first[last], 1);
+
+    // The slot before is read while this one ingests, because the STATUS counts and
+    // PROCESSING_CYCLES hold until processing starts
+    expect_status(2'd1, 1'b1, "ingest after the first beat of a slot armed at slot done");
+    expect_users(slot_field(previous, SLOT_USER_COUNT),
+                 slot_field(previous, SLOT_USER_COUNT) - $countones(slot_rejected(previous)),
+                 "previous slot's counts while the next ingests");
+    apb_read(PROCESSING_CYCLES, cycles);
+    slack_ns = irq_time - previous_last_beat - real'(cycles) * period_ns;
+    if (slack_ns < 0.0 || slack_ns > 100.0) begin
+      fail($sformatf("PROCESSING_CYCLES %0d against %0.0f ns from re_tlast to the interrupt", cycles,
+                     irq_time - previous_last_beat));
+    end
+    gap_ns = first_beat_time - previous_last_beat - real'(cycles) * period_ns;
+    $display("slot %0d: first beat %0.0f ns after the previous re_tlast, %0.0f ns beyond its %0d processing cycles",
+             last, first_beat_time - previous_last_beat, gap_ns, cycles);
+
+    // The block's share is the slot-done crossing and the two accesses, without the bench's own reaction
+    $display("slot %0d: slot-done crossing %0.0f ns and SLOT_CONFIG with ARM %0.0f ns", last, slack_ns, access_ns);
+    if (slack_ns + access_ns > REARM_LIMIT_NS) begin
+      fail($sformatf("slot-done crossing and re-arm took %0.0f ns", slack_ns + access_ns));
+    end
+    expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS while the next slot ingests");
+    apb_write(IRQ_STATUS, 32'h1);
+    send_beats(slot_beat_first[last] + 1, slot_field(last, SLOT_BEATS) - 1);
     take_slot_done(100000);
-    check_slot_outcome(slot_total - 1);
+    check_slot_outcome(last);
     wait_llr_drained(200000);
   endtask
 
@@ -1398,10 +1531,7 @@ module bluebottle_pucch_tb;
     expect_fields(0);
     run_slot(0);
     repeat (100) @(posedge clk);
-    apb_read(SOFT_BUFFER_LEVEL, held);
-    if (held[11:0] == 0 || held[11:0] > 12'(slot_field(0, SLOT_SOFT_WORDS))) begin
-      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held", held[11:0], slot_field(0, SLOT_SOFT_WORDS)));
-    end
+    check_held_level(0, held);
 
     // Large format 3 user first: every word of the slot is in the ring at slot done
     expect_fields(1);
