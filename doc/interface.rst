@@ -238,9 +238,10 @@ ends with ``apb_pslverr`` and changes nothing.
    * - 0x02C
      - ``SOFT_BUFFER_LEVEL``
      - RO
-     - soft-buffer words committed and not yet read out of the macro, header
-       words included (11:0); up to a few words read ahead into the output
-       stage are no longer counted
+     - soft-buffer words committed and not yet taken by the output stage,
+       header words included (11:0). Words read ahead from the macro still
+       count. The word of the beat on ``llr_tdata`` and the header of its
+       field no longer do
    * - 0x030 to 0x03C
      - ``REJECTED_USERS0`` to ``3``
      - RO
