@@ -931,16 +931,14 @@ module bluebottle_pucch_tb;
     end
     apb_read(SOFT_BUFFER_LEVEL, level);
     $display("slot %0d held: SOFT_BUFFER_LEVEL %0d of %0d words", slot, level[11:0], slot_field(slot, SLOT_SOFT_WORDS));
-    if (level[11:0] == 0 || int'(level[11:0]) > slot_field(slot, SLOT_SOFT_WORDS) - 2) begin
-      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held and a beat offered", level[11:0],
-                     slot_field(slot, SLOT_SOFT_WORDS)));
+    if (int'(level[11:0]) != slot_field(slot, SLOT_SOFT_WORDS) - 2) begin
+      fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held and a beat offered, %0d expected", level[11:0],
+                     slot_field(slot, SLOT_SOFT_WORDS), slot_field(slot, SLOT_SOFT_WORDS) - 2));
     end
   endtask
 
   // RUN: LLR BACKPRESSURE
   // The first slot's LLRs are held in the soft buffer while the second slot is armed and processed
-  // The output stage may hold a few words of the first slot ahead of llr_tready, so the
-  // second slot's words are checked as the rise of the level
   task automatic run_backpressure();
     logic [31:0] first_level;
     logic [31:0] level;
