@@ -118,9 +118,9 @@ starts from both resets.
    * - ``backpressure``
      - ``llr_tready`` held low across a slot with a rejected user and
        partial last beats and across the next slot's ``ARM``. With one slot
-       held and a beat offered, ``SOFT_BUFFER_LEVEL`` is above 0 and at most
-       the model's word count less two, because the offered beat and its
-       field's header have been read ahead. The second slot raises it by
+       held and a beat offered, ``SOFT_BUFFER_LEVEL`` must equal the
+       model's word count less two, because the offered beat and its
+       field's header are no longer counted. The second slot raises it by
        exactly its own word count.
        The two slots then drain in order
      - R3
@@ -236,7 +236,7 @@ The ``review`` run holds six slots:
    of 3 symbols, rejected by the range check, with two beats of its own
    counted in ``DROP_USER``; users with a first part of 0, E_tot - 1 and
    E_tot around them. ``llr_tready`` stays low through this slot and the
-   next, and with a beat offered ``SOFT_BUFFER_LEVEL`` must be at most the
+   next, and with a beat offered ``SOFT_BUFFER_LEVEL`` must equal the
    slot's words less two.
 #. A format 3 user with M = 16 over 10 symbols first and a one-PRB format 2
    user last. At the interrupt, ``SOFT_BUFFER_LEVEL`` must have risen by
@@ -432,9 +432,6 @@ them open or checks them against bounds of its own:
   decides by whether the request is still high when the core leaves reset,
   which the ports do not show, so the sweep accepts either answer in the last
   two ``pclk`` cycles of the access;
-* how many words the output stage reads ahead. The note says only "a few",
-  so the bench checks that the offered beat and its header are not counted,
-  but not the level's exact value with a slot held;
 * how soon slot done follows the closing beat after ``ARM`` with a count of
   0. The note says "at once" without a figure. The bench allows 16
   processing cycles, and the RTL takes 3;
@@ -609,6 +606,15 @@ for three), both with and without the stream rule. Every position at which
 the APB side cannot see the reset passes, including a reset that takes
 effect just before and just after the core executes the access. Both misses
 are on the pending list.
+
+The exact ``SOFT_BUFFER_LEVEL`` check with a slot held came later too, and
+``backpressure`` fails it on this RTL. The first field of the held slot is a
+single beat, and the output stage takes the next field's header while that
+beat waits for ``llr_tready``, so the level reads 43 where the interface note
+gives 44 (46 words less two). In ``review`` the first field has several
+beats and the level is exact (85 of 87). On a copy of the RTL whose level
+counts from the fetch pointer, which leaves out the read-ahead words, both
+checks fail (39 and 81).
 
 The workload gives these processing counts with the default of one antenna
 lane (L = 1), where 4 cycles an RE is the datapath's rate. They move with
