@@ -240,8 +240,10 @@ ends with ``apb_pslverr`` and changes nothing.
      - RO
      - soft-buffer words committed and not yet taken by the output stage,
        header words included (11:0). Words read ahead from the macro still
-       count. The word of the beat on ``llr_tdata`` and the header of its
-       field no longer do
+       count. The output stage takes a header as soon as it reaches it and a
+       data word as its beat is offered, so while a beat waits for
+       ``llr_tready`` its word, the header of its field and, when the beat
+       ends its field, the next field's header are no longer counted
    * - 0x030 to 0x03C
      - ``REJECTED_USERS0`` to ``3``
      - RO
