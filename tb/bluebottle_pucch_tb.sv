@@ -919,9 +919,13 @@ module bluebottle_pucch_tb;
     $display("FIGURE cycles %0d", processing_total);
   endtask
 
-  // The beat on the port and its field's header have left the macro, so they are not counted
+  // A first beat that ends its field also takes the next field's header out of the level,
+  // because the output stage takes a header without waiting for llr_tready
   task automatic check_held_level(input int slot, output logic [31:0] level);
     int waited;
+    int words;
+    int expected;
+    logic first_last;
 
     waited = 0;
     while (llr_tvalid !== 1'b1) begin
@@ -929,11 +933,19 @@ module bluebottle_pucch_tb;
       waited++;
       if (waited > 2000) fail($sformatf("no LLR beat offered with slot %0d held", slot));
     end
+
+    // Expected level from the model's beats
+    words = slot_field(slot, SLOT_SOFT_WORDS);
+    first_last = llr_memory[3 * slot_llr_first[slot]][0];
+    expected = words - 2;
+    if (first_last && words > 2) expected--;
+
     apb_read(SOFT_BUFFER_LEVEL, level);
-    $display("slot %0d held: SOFT_BUFFER_LEVEL %0d of %0d words", slot, level[11:0], slot_field(slot, SLOT_SOFT_WORDS));
-    if (int'(level[11:0]) != slot_field(slot, SLOT_SOFT_WORDS) - 2) begin
+    $display("slot %0d held: SOFT_BUFFER_LEVEL %0d of %0d words, first beat last %b", slot, level[11:0], words,
+             first_last);
+    if (int'(level[11:0]) != expected) begin
       fail($sformatf("SOFT_BUFFER_LEVEL %0d with %0d words held and a beat offered, %0d expected", level[11:0],
-                     slot_field(slot, SLOT_SOFT_WORDS), slot_field(slot, SLOT_SOFT_WORDS) - 2));
+                     words, expected));
     end
   endtask
 
