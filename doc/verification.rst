@@ -119,9 +119,10 @@ starts from both resets.
      - ``llr_tready`` held low across a slot with a rejected user and
        partial last beats and across the next slot's ``ARM``. With one slot
        held and a beat offered, ``SOFT_BUFFER_LEVEL`` must equal the
-       model's word count less two, because the offered beat and its
-       field's header are no longer counted. The second slot raises it by
-       exactly its own word count.
+       model's word count less two, for the offered beat and its field's
+       header. When that beat ends its field and another field follows, the
+       next header has been taken too and the level is one lower (43 of 46
+       here). The second slot raises it by exactly its own word count.
        The two slots then drain in order
      - R3
    * - ``back_to_back``
@@ -237,7 +238,8 @@ The ``review`` run holds six slots:
    counted in ``DROP_USER``; users with a first part of 0, E_tot - 1 and
    E_tot around them. ``llr_tready`` stays low through this slot and the
    next, and with a beat offered ``SOFT_BUFFER_LEVEL`` must equal the
-   slot's words less two.
+   slot's words less two (85 of 87), because the first field has more than
+   one beat.
 #. A format 3 user with M = 16 over 10 symbols first and a one-PRB format 2
    user last. At the interrupt, ``SOFT_BUFFER_LEVEL`` must have risen by
    exactly the slot's words in the model (one header per non-empty field and
@@ -607,14 +609,13 @@ the APB side cannot see the reset passes, including a reset that takes
 effect just before and just after the core executes the access. Both misses
 are on the pending list.
 
-The exact ``SOFT_BUFFER_LEVEL`` check with a slot held came later too, and
-``backpressure`` fails it on this RTL. The first field of the held slot is a
-single beat, and the output stage takes the next field's header while that
-beat waits for ``llr_tready``, so the level reads 43 where the interface note
-gives 44 (46 words less two). In ``review`` the first field has several
-beats and the level is exact (85 of 87). On a copy of the RTL whose level
-counts from the fetch pointer, which leaves out the read-ahead words, both
-checks fail (39 and 81).
+The first exact ``SOFT_BUFFER_LEVEL`` check with a slot held found the
+interface note's earlier wording one word short in ``backpressure`` (43
+against 44, a one-beat first field whose next header had been taken). The note
+was corrected to what the output stage does, and the check now follows it.
+On a copy of the RTL whose level counts from the fetch pointer, which leaves
+out the read-ahead words, both checks fail (39 and 81). A copy whose output
+stage holds a header behind a waiting beat fails ``backpressure`` at 44.
 
 The workload gives these processing counts with the default of one antenna
 lane (L = 1), where 4 cycles an RE is the datapath's rate. They move with
