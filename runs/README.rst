@@ -316,6 +316,30 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - as run 25
      - `signoff_freeze.rst <signoff_freeze.rst>`_
+   * - 27
+     - frozen (373a942), checkout of 60199d9
+     - ``make signoff`` on a new machine: GDS, hand-off views, whole
+       sign-off run, SIGNOFF PASS
+     - 12.1 (sign-off)
+     - 0
+     - 10.7
+     - as run 25
+     - 0; deck passes
+     - 97,111
+     - as run 25
+     - `handoff_views.rst <handoff_views.rst>`_
+   * - 28
+     - frozen, bench of @RUN28@
+     - run 27's database, function part of sign-off with the new bench
+       checks
+     - as run 27
+     - 
+     - 
+     - 
+     - 
+     - 97,111
+     - as run 25
+     - `handoff_views.rst <handoff_views.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

@@ -1,0 +1,136 @@
+Hand-off views
+==============
+
+The requirements ask for GDS, the netlist, SDC, extracted parasitics, SS and
+FF Liberty models and the final cell counts by Vt. ``make handoff`` now
+builds them from the routed database, and ``make signoff`` builds them
+before the sign-off run. We first wrote every view with the layout tool,
+then moved the parasitics, the Liberty models and the constraints to
+OpenROAD, because the layout tool's extraction and timer did not agree with
+sign-off on the routed block. The database was run 25's, rebuilt bit for bit
+on a new machine (flow timing +5.2 ps setup, +9.2 ps hold, as before, and
+sign-off's slack check gave +12.13 ps and +10.7 ps again).
+
+Layout tool's views
+-------------------
+
+The first script extracted, wrote the SPEF and the Liberty models, and read
+the slack in the same sessions, one corner each. Its slow session read the
+worst setup path at -58.0 ps, where sign-off reads +12.1 ps. The path is the
+de-precoder's butterfly, and on the same cells, slews and loads the layout
+tool's delays were larger than OpenROAD's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell on the path
+     - Layout tool (ps)
+     - OpenROAD (ps)
+   * - ``_108706_`` (OA22x2, SLVT), input slew 59.0 ps
+     - 42.0
+     - 32.3
+   * - ``_108708_`` (AO33x2, SLVT)
+     - 53.8
+     - 36.3
+   * - ``_108709_`` (AO21x1, SLVT)
+     - 31.0
+     - 23.9
+
+With ``scan_en`` left free, as the flow reads the constraints, the layout
+tool read the same endpoint at +17.2 ps through another path, so the gap
+appears with the functional case analysis. Its extraction also gave more
+capacitance than OpenROAD's with the same rules: 11% more on the median net
+(5% of nets under 3%, 5% over 24%), 116.5 pF against 106.2 pF in all. Its
+slow model then asked 42 ps of setup on ``re_tvalid`` where OpenROAD's
+asks 10 ps on the same parasitics. The block is signed off on OpenROAD's timer, so views from the
+layout tool would not describe the block that was signed off.
+
+The same first script also found a fault in the shift-mode constraints.
+``apb_penable``, which drives no logic, had its input delay against the
+mean arrival, so once the tree is built it counted as an unconstrained
+endpoint. Functional mode already times it against the plain clock, and
+shift mode now does the same (commit 320c0ec). Sign-off's constrained check
+had passed both modes, since it leaves out an input that drives nothing.
+
+OpenROAD's views
+----------------
+
+The layout tool still writes the LEF abstract and the netlist. OpenROAD
+reads the routed DEF, sets the platform's via resistances on the cut
+layers, extracts, and writes the SPEF, which equals the one sign-off
+extracts line for line past its header. Each Liberty model and each mode's
+constraints are then written in a session of their own with one corner
+loaded. Two traps came up on the way:
+
+* OpenROAD's ``with_output_to_variable`` ran nothing in the first try, so
+  the constraints inside it were never read. The script's own setup check
+  stopped it (55,442 unconstrained endpoints), and the scripts now catch the
+  timer's messages by redirection.
+* In shift mode OpenSTA passes no edge through a clock gate whose test
+  enable is held at 1, so 33,849 endpoints were unclocked. A run-time copy
+  of the sequential libraries drops the enable condition from the gated
+  clock's fall arc (10 arcs in each library), as sign-off times them.
+
+The abstract writer blocked the notch on every layer, where the chip is to
+place the PRACH detector's memories. ``scripts/lef_notch.py`` cuts the
+obstructions back to the L (221 cut back, 20 removed) and stops on a pin
+shape in the notch. It was seen to stop on a copy of the abstract with one
+``VDD`` strap stretched 8 um into the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure from the models
+     - SS
+     - FF
+   * - ``clk`` insertion, min to max (ps)
+     - 305 to 368
+     - 180 to 227
+   * - ``pclk`` insertion, min to max (ps)
+     - 154 to 163
+     - 98 to 103
+   * - ``re_tvalid`` setup and hold at the pin (ps)
+     - 5 and 190
+     - -18 and 129
+   * - ``llr_tvalid`` after ``clk`` at 0.72 fF (ps)
+     - 579
+     - 337
+
+Making the views takes about nine minutes after routing, four sessions side
+by side after extraction. The Liberty models are the same from one build to
+the next, and the constraints are written without a date.
+
+Runs 27 and 28
+--------------
+
+Run 27 is ``make signoff`` from a clean checkout of 60199d9 on the new
+machine. It rebuilt the routed database with the same flow timing, built
+the views (LEF from an abstract whose notch was still blocked, fixed in the
+next commit and rebuilt by hand from the same database), passed the
+project's checks and ended the whole sign-off run in SIGNOFF PASS, with the
+record check passing against ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 2265 s
+    PASS  ir           2 of 2 items passed, 2996 s
+    PASS  drc          3 of 3 items passed, 4735 s
+    PASS  mutants      2 of 2 items passed, 4777 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bluebottle_pucch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 93 minutes at six sign-off jobs. Every figure equals run 25's:
+setup +12.1 ps, hold +10.7 ps, drop 1.49% and 1.07%, 98.0% of lines and
+95.9% of branches, 26 of 30 and 17 of 20 mutants, 97,102 cells counted.
+
+The bench then gained the checks of the points that the interface note
+settles, and the exact ``SOFT_BUFFER_LEVEL`` check corrected the note's
+wording (doc/verification.rst). Run 28 ran the function part of sign-off
+(lock, design, bench, coverage, mutants and the gate-level runs) on that
+bench with run 27's netlists: @RUN28RESULT@
+
+Not checked
+-----------
+
+No chip-level timing has read the models, so they have not been compared
+with flat timing of the block inside a top. Paths through the SRAMs rest on
+their typical-only views and are estimates. The LEF abstract was read back
+by OpenROAD, but no chip-level placement has used it.

@@ -13,12 +13,14 @@ closed at 1.0 GHz at the slow corner.
 
 ## Targets and results
 
-Every figure below comes from run 25: a clean checkout of commit 1d6fe7b
-(RTL frozen at 373a942) built by `make signoff` from synthesis to GDS, with
-the whole sign-off run on its routed database and the checks beside it. Run
-26 repeated the whole sign-off run on the same database with `--record` and
-gave the same figures. The SRAM views are typical only, so every figure that
-rests on them (timing through the macros, power and drop) is an estimate.
+Every figure below comes from run 27: a clean checkout of commit 60199d9
+(RTL frozen at 373a942) on a new machine, built by `make signoff` from
+synthesis to GDS and the hand-off views, with the whole sign-off run on its
+routed database and the checks beside it. It rebuilt the database of runs
+25 and 26 and gave the same figures. The bench checks added after it passed
+the function part of sign-off in run 28 (commit @RUN28@). The SRAM views are
+typical only, so every figure that rests on them (timing through the macros,
+power and drop) is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -35,30 +37,34 @@ rests on them (timing through the macros, power and drop) is an estimate.
 | Equivalence | final netlist equal to the RTL | proved for the placed and the routed netlist | `make eqcheck`, sign-off equiv and rtl |
 | Crossings | every crossing and asynchronous input listed with its scheme | 10 of 10 items | sign-off crossings |
 | DRC and LVS | no class of error beyond a stock block's | deck passes on 147 of 735 windows, 0 violations beyond the 14 rules that stock blocks break; LVS 7 of 7 | sign-off drc and lvs |
+| Hand-off | GDS, netlist, SDC, parasitics, SS and FF Liberty, cell counts by Vt | all built by `make handoff` from the routed database; the LEF leaves the notch free | doc/integration.rst, runs/handoff_views.rst |
 | Scan | 16 chains, every one shifts | 15 chains of 1,194 or 1,195 core flops and one of 95 `pclk` flops, all shift | `make check-scan` |
 
 ## Status
 
-The block is **signed off**: run 26, the whole sign-off run with `--record`
-on run 25's routed database, ended in SIGNOFF PASS with 28 checks passed and
-none open, and the project's checks passed in run 25's `make signoff`. Run
-25 itself had failed only the record check, because `runs/signoff.csv` did
-not yet hold the block's figures. The pending list is empty.
+The block is **signed off**: run 27, `make signoff` from a clean checkout of
+commit 60199d9 on a new machine, rebuilt the routed database of runs 25 and
+26 with the same figures, built the hand-off views, passed the project's
+checks and ended the whole sign-off run in SIGNOFF PASS with 29 checks
+passed, the record check among them. The pending list is empty.
 
 * Closed: the specification, interface, integration and unit notes and the
   design review with its second round; the bit-exact model and its tests;
   the full RTL at `ANTENNA_LANES` = 1, frozen at commit 373a942; the
-  testbench with its ten runs, bit-exact and meeting the rate goal; mutants
-  and coverage; constraints for both modes; the flow from synthesis through
-  placement, 16 scan chains, clock tree, routing and the GDS merge on the
-  frozen L-shaped floorplan with its power grid; equivalence of the placed
-  and routed netlists; the whole sign-off run.
+  testbench with its ten runs, bit-exact, meeting the rate goal and checking
+  every register rule that the interface note settles; mutants and
+  coverage, both in CI; constraints for both modes; the flow from synthesis
+  through placement, 16 scan chains, clock tree, routing and the GDS merge
+  on the frozen L-shaped floorplan with its power grid; equivalence of the
+  placed and routed netlists; the whole sign-off run; the hand-off views
+  (`make handoff`, runs/handoff_views.rst).
 * Open: the size, about twice the planned 50,000 cells, with the
   de-precoder at three times its share (the planned size is corrected to
-  the measured count, doc/specification.rst); the hand-off views (LEF,
-  Liberty, SPEF) have no make target yet; setup margin on the routed
+  the measured count, doc/specification.rst); setup margin on the routed
   database is small (the deepest arithmetic paths of the de-precoder and
-  demapper).
+  demapper); no chip-level run has read the hand-off views yet; the points
+  that the interface note leaves without an exact rule, listed in
+  doc/verification.rst.
 
 ## Layout of the repository
 
