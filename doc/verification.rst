@@ -556,10 +556,12 @@ mutant.
 Results
 -------
 
-Every run passes on the full design in Verilator and in the four-state
-simulator, with ``+period_ns=1``, on commit 7697ab6. Verilator builds the design and bench in about five
-minutes on two threads, and the eight runs then take 1.5 to 2.5 s together,
-depending on the machine's load, well inside the 40 s allowed.
+All ten runs pass on the RTL in Verilator and on the synthesized and routed
+netlists from every start, in sign-off's bench and gate-level checks on
+commit d3f1dba (run 28). After the build the ten runs take about 3.4 s
+together, well inside the 40 s allowed. The table below is older. It comes
+from commit 7697ab6, when the bench had eight runs, which also passed in the
+four-state simulator with ``+period_ns=1``.
 
 .. list-table::
    :header-rows: 1

@@ -329,9 +329,9 @@ routing stage. The DRC count is the detailed router's.
      - as run 25
      - `handoff_views.rst <handoff_views.rst>`_
    * - 28
-     - frozen, bench of @RUN28@
-     - run 27's database, function part of sign-off with the new bench
-       checks
+     - frozen, bench of d3f1dba
+     - run 27's netlists, function part of sign-off with the new bench
+       checks, all six pass
      - as run 27
      - 
      - 

@@ -125,7 +125,16 @@ The bench then gained the checks of the points that the interface note
 settles, and the exact ``SOFT_BUFFER_LEVEL`` check corrected the note's
 wording (doc/verification.rst). Run 28 ran the function part of sign-off
 (lock, design, bench, coverage, mutants and the gate-level runs) on that
-bench with run 27's netlists: @RUN28RESULT@
+bench with run 27's netlists, on commit d3f1dba, in 15 minutes::
+
+    PASS  bench        14 of 14 items passed, 166 s
+    PASS  coverage     3 of 3 items passed, 171 s
+    PASS  gatesim      20 of 20 items passed, 688 s
+    PASS  mutants      2 of 2 items passed, 896 s
+
+Coverage rose to 98.07% of lines and 95.96% of branches, and the mutant
+draw and its survivors stayed as in run 27. The layout checks were not run
+again, since the bench does not change the design.
 
 Not checked
 -----------

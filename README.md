@@ -18,7 +18,7 @@ Every figure below comes from run 27: a clean checkout of commit 60199d9
 synthesis to GDS and the hand-off views, with the whole sign-off run on its
 routed database and the checks beside it. It rebuilt the database of runs
 25 and 26 and gave the same figures. The bench checks added after it passed
-the function part of sign-off in run 28 (commit @RUN28@). The SRAM views are
+the function part of sign-off in run 28 (commit d3f1dba, on run 27's netlists: bench 14 of 14, gate-level runs 20 of 20, 98.1% of lines and 96.0% of branches, the same 26 of 30 and 17 of 20 mutants). The SRAM views are
 typical only, so every figure that rests on them (timing through the macros,
 power and drop) is an estimate.
 
