@@ -105,8 +105,9 @@ Runs 27 and 28
 
 Run 27 is ``make signoff`` from a clean checkout of 60199d9 on the new
 machine. It rebuilt the routed database with the same flow timing, built
-the views (LEF from an abstract whose notch was still blocked, fixed in the
-next commit and rebuilt by hand from the same database), passed the
+the views (with the LEF's notch still blocked, which the next commit fixed,
+and ``make handoff`` at d3f1dba then rebuilt every view from the same
+database in nine minutes), passed the
 project's checks and ended the whole sign-off run in SIGNOFF PASS, with the
 record check passing against ``runs/signoff.csv``::
 
