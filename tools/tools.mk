@@ -10,9 +10,10 @@ endef
 
 # LAYOUT
 # Each stage script runs in a fresh session and reads the database of the
-# stage before it.
+# stage before it. The timer settings make the tool's timer read as
+# sign-off's. The second argument, where given, names the log.
 define run_layout
-	FLOW_BUILD=$(FLOW_BUILD) $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1
+	FLOW_BUILD=$(FLOW_BUILD) TIMER_SETTINGS=$(abspath tools/timer_settings.tcl) $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1
 endef
 
 # EQUIVALENCE
