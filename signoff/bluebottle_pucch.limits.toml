@@ -89,3 +89,7 @@ load_ff = 5.0
 [[goal]]                           # sustained rate, as a share of one RE every 4/L cycles
 figure = "bench_sustained_rate_pct"
 min = 100
+
+[[goal]]                           # outline frozen at RTL freeze: 200.61 x 346.68 um box, 54 % starting utilization
+figure = "die_area_um2"
+max = 69548
