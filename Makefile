@@ -9,13 +9,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= rtl/bluebottle_pkg.sv $(filter-out rtl/bluebottle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLOW_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$slow_libraries' | tclsh)
 MACRO_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$macro_libraries' | tclsh)
-FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl tools/timer_settings.tcl
 CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc
 
 include tools/tools.mk
 
 .PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place clock-tree global-route route gds eqcheck eqcheck-final check-floorplan picture clean FORCE
-all: place eqcheck check-floorplan picture
+all: place eqcheck check-floorplan
 
 # CI runs the flow through detailed placement, because the floorplan targets
 # need a legal placement and the equivalence check takes the last netlist.
@@ -64,7 +64,7 @@ $(FLOW_BUILD)/global_place/$(DESIGN).odb: $(FLOW_BUILD)/global_place.hash
 
 place: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
 $(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/global_place/$(DESIGN).odb FORCE
-	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/detail_place.tcl)
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/detail_place.tcl flow/scan_enable_tree.tcl)
 $(FLOW_BUILD)/detail_place/$(DESIGN).odb: $(FLOW_BUILD)/detail_place.hash
 	$(call run_layout,detail_place)
 
@@ -86,8 +86,55 @@ $(FLOW_BUILD)/global_route/$(DESIGN).odb: $(FLOW_BUILD)/global_route.hash
 route: $(FLOW_BUILD)/final/$(DESIGN).odb
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/global_route/$(DESIGN).odb FORCE
 	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/corners.tcl flow/route.tcl)
-$(FLOW_BUILD)/final/$(DESIGN).odb: $(FLOW_BUILD)/route.hash
+$(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route.hash
 	$(call run_layout,route)
+
+# EXTRACTION AND ECO
+# OpenROAD extracts the routed block as sign-off does, because the router's
+# own extraction reads the worst paths up to 12 ps slower
+# (runs/timing_correlation.rst). The ECO stage mends the last hold misses on
+# those wires, and the final block is extracted again.
+OPENROAD_RUN = FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 4 -exit
+EXTRACT_SCRIPTS = flow/settings.tcl flow/extract.tcl flow/handoff_design.tcl
+.PHONY: extract eco route-timing correlation
+$(FLOW_BUILD)/extract_route.hash: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
+	$(call content_hash,$(FLOW_BUILD)/route/$(DESIGN).def $(EXTRACT_SCRIPTS))
+$(FLOW_BUILD)/route/$(DESIGN).spef: $(FLOW_BUILD)/extract_route.hash
+	EXTRACT_STAGE=route $(OPENROAD_RUN) flow/extract.tcl > $(LOG_DIR)/extract_route.log 2>&1
+
+eco: $(FLOW_BUILD)/final/$(DESIGN).odb
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route/$(DESIGN).spef FORCE
+	$(call content_hash,$< $(FLOW_BUILD)/route/$(DESIGN).odb $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/corners.tcl flow/eco.tcl)
+$(FLOW_BUILD)/final/$(DESIGN).odb: $(FLOW_BUILD)/eco.hash
+	$(call run_layout,eco)
+
+extract: $(FLOW_BUILD)/final/$(DESIGN).spef
+$(FLOW_BUILD)/extract_final.hash: $(FLOW_BUILD)/final/$(DESIGN).odb FORCE
+	$(call content_hash,$(FLOW_BUILD)/final/$(DESIGN).def $(EXTRACT_SCRIPTS))
+$(FLOW_BUILD)/final/$(DESIGN).spef: $(FLOW_BUILD)/extract_final.hash
+	EXTRACT_STAGE=final $(OPENROAD_RUN) flow/extract.tcl > $(LOG_DIR)/extract_final.log 2>&1
+
+# POST-ROUTE TIMING
+# Each mode and corner is timed in a session of its own on the extracted
+# wires. The four sessions are independent, so they run side by side.
+TIMING_DIR = $(FLOW_BUILD)/final/timing
+ROUTE_TIMING = $(foreach mode,func scan_shift,$(foreach corner,slow fast,$(TIMING_DIR)/$(mode)_$(corner).max.tsv))
+route-timing: $(FLOW_BUILD)/final/$(DESIGN).spef
+	$(MAKE) -j 4 $(ROUTE_TIMING)
+$(FLOW_BUILD)/route_timing.hash: $(FLOW_BUILD)/final/$(DESIGN).spef FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/route_timing.tcl)
+$(TIMING_DIR)/%.max.tsv: $(FLOW_BUILD)/route_timing.hash
+	TIMING_MODE=$(patsubst %_slow,%,$(patsubst %_fast,%,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(call run_layout,route_timing,route_timing_$*)
+
+# The flow's endpoint slacks must lie within 10 ps of sign-off's on the 20
+# worst endpoints of each mode, corner and side. The check must also fail on
+# its kept bad case.
+correlation:
+	python3 scripts/timing_correlation.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_BUILD)/full/timing | tee $(TIMING_DIR)/correlation.txt
+	! python3 scripts/timing_correlation.py --flow tests/cases/correlation/flow \
+	  --signoff tests/cases/correlation/signoff > $(TIMING_DIR)/correlation_bad.txt
+	grep -q 'FAIL func SS setup' $(TIMING_DIR)/correlation_bad.txt
 
 # GDS
 # The platform's KLayout technology is written with this design's LEF files,
@@ -116,7 +163,6 @@ $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _scan_shift.sdc) $(HANDOFF_DIR)/vt_counts.txt
 HANDOFF_SCRIPTS = $(FLOW_SCRIPTS) flow/handoff_design.tcl
-OPENROAD_RUN = FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 4 -exit
 .PHONY: handoff
 # The sessions after extraction are independent, so four run side by side.
 handoff:
@@ -128,8 +174,9 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/handoff.hash
 	python3 scripts/lef_notch.py --def $(FLOW_BUILD)/final/$(DESIGN).def --lef $(HANDOFF_DIR)/work/$(DESIGN).lef --out $@
 $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN).lef
 	test -s $@
-$(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_BUILD)/handoff.hash
-	$(OPENROAD_RUN) flow/handoff_parasitics.tcl > $(LOG_DIR)/handoff_parasitics.log 2>&1
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_BUILD)/final/$(DESIGN).spef $(FLOW_BUILD)/handoff.hash
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef
 	HANDOFF_CORNER=$* $(OPENROAD_RUN) flow/handoff_timing.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef
@@ -164,8 +211,9 @@ check-floorplan: place
 	grep -q 'lies in the notch' $(LOG_DIR)/check_floorplan_bad.log
 
 # PICTURE
+# The README's picture is made from the routed database.
 picture: doc/layout.png
-doc/layout.png: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
+doc/layout.png: $(FLOW_BUILD)/final/$(DESIGN).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	convert $(FLOW_BUILD)/layout.png -resize 400x -colors 32 $@
 
@@ -201,6 +249,7 @@ check-vt: place
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF_BUILD = $(abspath $(BUILD))/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: test model landing early
 model:
 	python3 -m unittest discover -s tests/model -t .
@@ -217,8 +266,9 @@ early: place
 # The whole sign-off judges the routed layout and its GDS, and the checks
 # beside it cover the targets that the command does not measure.
 .PHONY: signoff
-signoff: gds handoff checks check-floorplan
+signoff: gds handoff route-timing checks check-floorplan
 	cat $(FLOW_BUILD)/final/skew.rpt
-	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS)
+	$(MAKE) correlation
 
 test: model landing ci-flow check-scan check-vt early

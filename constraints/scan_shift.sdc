@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # SHIFT MODE
-# Shifting holds every scan flop on its scan input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its tree to the scan flops and the clock gates'
+# test enables is timed at the shift clock like any other input.
 # The reset synchronizers are bypassed, so the pins reset the flops directly.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -65,9 +65,14 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK DOMAIN CROSSINGS
 # Chains never cross domains, but the functional crossings remain in the
-# netlist. They keep the bound of functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# netlist. They keep the bound of functional mode. The exceptions start at
+# the registers, because scan_en, timed against core_clk, also reaches the
+# pclk flops of the last chain, and that path must keep its port budget and
+# its hold check.
+set core_registers [all_registers -clock core_clk]
+set apb_registers [all_registers -clock apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
 # Hold does not apply to an asynchronous capture.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
+set_false_path -hold -from $core_registers -to [get_clocks apb_clk]

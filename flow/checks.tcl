@@ -1,23 +1,28 @@
 # Reads an SDC and stops on any object or exception that matches nothing.
+# The timer settings that the tool's make include names are applied with
+# every SDC, so that each stage times the design as sign-off does.
 proc read_constraints {file} {
   with_output_to_variable messages { read_sdc $file }
   puts -nonewline $messages
   if {[regexp -line {^.*(not found|does nothing|matches nothing).*$} $messages line]} {
     error "$file: $line"
   }
+  if {[info exists ::env(TIMER_SETTINGS)]} {
+    uplevel #0 [list source $::env(TIMER_SETTINGS)]
+  }
 }
 
 # The flow reads the functional constraints with scan_en set free, so that the
 # shift paths into the scan inputs get hold repair in the same session.
-# scan_en's paths to the pclk flops then cross clocks. They are held to one
-# core period with both trees counted, because the crossing bound, which
-# ignores latency, would take the core tree's latency in the input delay for
-# data delay.
+# scan_en itself gets the budget of shift mode, its 4 ns input delay and the
+# 10 ns shift period with both trees counted, to the pclk flops as well, so
+# that repair does not build its tree for the core clock.
 proc read_flow_constraints {} {
   global project_dir
   read_constraints $project_dir/constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
-  set_max_delay 1000 -from [get_ports scan_en] -to [get_clocks apb_clk]
+  set_input_delay {*}$::core_edge -max 4000 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # Stops on unconstrained endpoints, unclocked registers and other setup faults.

@@ -98,7 +98,7 @@ report_clock_skew -digits 1 > $stage_dir/skew_before_repair.rpt
 
 # REPAIR
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -11,10 +11,12 @@ source $platform_dir/setRC.tcl
 set_thread_count $thread_count
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# SCAN ENABLE
+source $project_dir/flow/scan_enable_tree.tcl
+
 # REPAIR AND LEGALIZE
-# Slew and load repair also builds the buffer tree of scan_en, which reaches
-# every scan flop and clock gate. Setup repair runs at placement so that the
-# reported slack is what the RTL leaves, not missing buffers.
+# Setup repair runs at placement so that the reported slack is what the RTL
+# leaves, not missing buffers.
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -21,7 +21,7 @@ global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # PORT BUFFERS
@@ -45,6 +45,13 @@ foreach port [$block getBTerms] {
     puts "PORT [$port getName] gets a buffer"
   }
 }
+detailed_placement
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt
+
+# The port buffers come after repair, so their nets are repaired on the new
+# global routes. One of them drove its east pin at 321 ps on a 320 ps limit.
+estimate_parasitics -global_routing
+repair_design
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt

@@ -1,7 +1,7 @@
 # ROUTED DESIGN FOR THE TIMING VIEWS
 # The views are timed as sign-off times the block: the routed DEF in a fresh
 # session with the libraries of one corner only.
-proc read_routed_design {corner} {
+proc read_routed_design {corner {stage final}} {
   global tech_lef cell_lefs macro_lefs macro_libraries build_dir design
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -13,7 +13,7 @@ proc read_routed_design {corner} {
     }
     read_liberty $library
   }
-  read_def $build_dir/final/$design.def
+  read_def $build_dir/$stage/$design.def
 }
 
 # CLOCK GATES

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 set build_dir $::env(FLOW_BUILD)
-set stage_dir $build_dir/final
+set stage_dir $build_dir/route
 file mkdir $stage_dir
 source $project_dir/flow/corners.tcl
 read_db $build_dir/global_route/$design.odb
@@ -29,24 +29,8 @@ global_connect
 check_placement -verbose
 
 # SAVE
-# The database is written before extraction, which drops the router's patches.
+# The routed block is extracted, mended and timed in the stages after this
+# one.
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog $stage_dir/$design.v
-
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-set report $stage_dir/timing.rpt
-report_worst_slack -max -digits 1 > $report
-report_tns -max -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock -digits 1 > $stage_dir/paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock -digits 1 >> $stage_dir/paths.rpt
-report_design_area >> $report
-report_clock_skew -digits 1 > $stage_dir/skew.rpt
-report_clock_skew -hold -digits 1 >> $stage_dir/skew.rpt
-report_clock_latency -digits 1 >> $stage_dir/skew.rpt
-require_constrained

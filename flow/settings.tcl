@@ -82,15 +82,30 @@ set first_stage_pattern {u_*_reset_synchronizer*first_stage*}
 # PLACEMENT
 set place_density 0.62
 
+# SCAN ENABLE TREE
+# Loads per buffer and buffer cell, from the leaves up. About 18,000 pins give
+# some 900 leaves, 80 buffers above them, 10 above those, and one at the pin.
+set scan_enable_levels {
+  24 BUFx4_ASAP7_75t_R
+  12 BUFx8_ASAP7_75t_R
+  8 BUFx12f_ASAP7_75t_R
+  10 BUFx12f_ASAP7_75t_R
+}
+
 # CLOCK TREE
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40
 set hold_margin 15                  ;# the routed slack came out 5 ps below the estimate at global routing
+set setup_margin 20                 ;# 2% of the period, for the 10 ps that the flow may read off sign-off and the change from estimate to route
 
 # GLOBAL ROUTING
 set routing_adjustment 0.25
+
+# ECO
+set eco_hold_margin 10              ;# ps kept at the routed block's worst hold, as chip-level hold reads a few ps worse
+set eco_hold_cell HB2xp67_ASAP7_75t_R
 
 # DETAILED ROUTING AND FILL
 # Decap cells placed after routing can break spacing to the wires, so the

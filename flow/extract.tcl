@@ -1,9 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 source $project_dir/flow/handoff_design.tcl
 set build_dir $::env(FLOW_BUILD)
-set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
-read_routed_design slow
+set stage $::env(EXTRACT_STAGE)
+read_routed_design slow $stage
 
 # VIA RESISTANCE
 # The technology LEF gives the cut layers no resistance, so the platform's
@@ -20,4 +19,4 @@ close $rc_file
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/$design.spef
+write_spef $build_dir/$stage/$design.spef
