@@ -32,8 +32,8 @@ report_checks -path_delay min -group_path_count 3 -format full_clock -digits 1 >
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 if {$mode eq "func" && $corner eq "slow"} {
   report_design_area >> $report
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $stage_dir/worst_setup_paths.rpt
+  report_checks -path_delay max -path_group core_clk -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 1 > $stage_dir/worst_setup_paths.rpt
   report_clock_skew -digits 1 > $build_dir/final/skew.rpt
   report_clock_skew -hold -digits 1 >> $build_dir/final/skew.rpt
   report_clock_latency -digits 1 >> $build_dir/final/skew.rpt
