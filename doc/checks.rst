@@ -54,9 +54,10 @@ chain is full must then match. The script also counts the ``SDFH*``
 instances of the netlist against the sum of the chain lengths, so that a
 flop left out of every chain is found.
 
-The check does not cover capture, ``scan_en`` timing or the shift at speed.
-It shows that each chain is connected end to end in the order the stitching
-reported, with no gate that loses or adds a stage.
+The check does not cover capture or the shift at speed. It shows that each
+chain is connected end to end in the order the stitching reported, with no
+gate that loses or adds a stage. The timing of the shift paths and of the
+``scan_en`` tree is sign-off's, in shift mode.
 
 Reset simulation
 ----------------

@@ -265,8 +265,8 @@ Scan chains
 
 After the power grid, every ``DFFHQNx1`` becomes the ``SDFHx1`` of its own
 Vt flavor under the same name, with ``SE`` on ``scan_en``. The first stages of
-the two reset synchronizers stay plain. Repair after placement builds the
-buffer tree of ``scan_en`` and may upsize scan flops.
+the two reset synchronizers stay plain. Repair after placement may upsize
+scan flops.
 
 The chains are stitched after global placement. Flops are ordered along a
 serpentine of 8.64 um bands from the southwest corner, band by band and
@@ -290,6 +290,32 @@ chain lengths stay as they were.
 The stage writes ``scan_chains.txt`` with one line a chain: its number, its
 length, and its first and last flop, named as in the database, with bus
 brackets escaped.
+
+Scan enable
+-----------
+
+``scan_en`` enters on the west edge and reaches 18,022 pins: the ``SE`` pin
+of every scan flop and the test enable of every clock gate. Left to repair,
+its net became a chain of up to 15 levels of mixed buffers, inverters and
+delay cells. ``flow/scan_enable_tree.tcl`` builds it instead, after global
+placement and before any repair:
+
+* Whatever buffers placement left on the net are taken out, so every load
+  hangs on the port net. A load behind an odd number of inverters stops the
+  flow.
+* The loads are split into groups of at most 24 by halving the longer side
+  of their spread each time, and a ``BUFx4`` sits at the centre of each
+  group. The 751 leaf buffers are grouped the same way in twelves under 63
+  ``BUFx8``, those in eights under 8 ``BUFx12f``, and these under one
+  ``BUFx12f`` root, which the port buffer drives.
+* Every buffer is RVT, because shifting runs at 100 MHz. Repair would size
+  the tree down for area, down to a delay cell at the root, so the tree's
+  cells and nets are kept from it.
+
+The tree adds about 0.35 ns from the pin to the scan-enable pins at SS and
+0.19 ns at FF, and the largest slew at a scan-enable pin is about 0.15 ns
+at SS. Shift mode times its paths against the 4 ns input budget
+(``runs/scan_enable_tree.rst``).
 
 Clocking
 --------
@@ -338,10 +364,22 @@ gate of its own unit.
 The constraints are read again once the tree is built, so port budgets
 count from the mean clock arrival of the registers. Setup is then repaired
 at the slow corner and hold at the slow and fast corners together, first
-on placement estimates and again on global routes. The hold margin is
-15 ps, because the routed hold slack came out about 5 ps below the global
-route's estimate on the SRAM write data. Ports that still meet logic
-directly after repair get a buffer before the last global route.
+on placement estimates and again on global routes. Setup repair aims at
+20 ps, 2 % of the period, which covers the 10 ps that the flow's timing may
+differ from sign-off's and the change from the global route's estimate to
+the routed wires. The hold margin is 15 ps, because the routed hold slack
+came out about 5 ps below the global route's estimate on the SRAM write
+data. Ports that still meet logic directly after repair get a buffer, and
+their nets a slew repair, before the last global route.
+
+The routed clock tree takes up to 11 ps of the hold margin back on a few
+scan paths in the estimator. A scripted ECO on the routed database
+(``flow/eco.tcl``) therefore times the block on the wires that sign-off
+extracts and gives every endpoint under 10 ps of hold one ``HB2xp67`` delay
+cell at its pin, where its setup slack is at least twice that, then routes
+only the nets that changed. The flow's post-route timing is read in one
+session per mode and corner on the same extracted wires, and agrees with
+sign-off within a few picoseconds (``runs/timing_correlation.rst``).
 
 The flow judges timing after placement with ideal clocks, 30 ps of setup
 uncertainty and the 5 % derates of the constraints, so the placed slack

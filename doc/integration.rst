@@ -1,23 +1,103 @@
 Integration notes
 =================
 
-Bluebottle-PUCCH is one flat hard block with two clock domains. These notes
-list what the chip level has to provide and what it can rely on. Ports,
-registers and reset behaviour are specified in the interface note, and the
-outline, pins and power grid in the floorplan note.
+Bluebottle-PUCCH is one flat hard block on ASAP7 with two clock domains and
+nine SRAM macros, in an L-shaped outline. These notes give the chip level
+what it needs to place, power, clock, time and test the block without
+reading the RTL. The register map and the port protocols are specified in
+the interface note, and the reasons behind the outline, pins and grid in the
+floorplan note.
+
+Outline
+-------
+
+* The block's bounding box is 200.61 x 346.68 um (69,547 um2). Its northeast
+  corner, 80.24 um wide and 173.34 um tall (0.4 W by 0.5 H), is a notch left
+  for the PRACH detector's memories. The L itself is 55,638 um2.
+* The notch holds no rows, cells, pins, wires or straps of the block. The
+  LEF abstract has no obstruction there on any layer, so the chip may place
+  macros and route in it.
+* The block's signals use M1 to M7. M8 and M9 carry its power mesh, and
+  its supply pins are the M9 straps.
+
+Ports
+-----
+
+Inputs are assumed driven by a ``BUFx2_ASAP7_75t_R`` and outputs to load
+5 fF, in both modes. Budgets are the share of the clock period that the chip
+takes outside the block, counted from the mean arrival of the block's clock
+tree at its registers, so the chip does not add the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Clock
+     - Functional budget in and out
+     - Shift budget in and out
+   * - ``re_tvalid``, ``re_tdata[255:0]``, ``re_tuser[22:0]``, ``re_tlast``,
+       ``re_tready``
+     - west, M4, upper arm
+     - ``clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``llr_tvalid``, ``llr_tdata[35:0]``, ``llr_tuser[11:0]``,
+       ``llr_tlast``, ``llr_tready``
+     - south, M5, between the notch line and the soft buffer
+     - ``clk``
+     - 500 ps
+     - 4.0 ns
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``, ``irq_slot_done``
+     - east, M6, lower arm, over the soft buffer
+     - ``pclk``
+     - 4.5 ns
+     - 4.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - west, M4, lower arm
+     - ``clk``
+     - 500 ps (idle)
+     - 4.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - west, M4, lower arm
+     - ``pclk``
+     - 500 ps (idle)
+     - 4.0 ns
+   * - ``clk``, ``rst_n``
+     - west, M4, at the arm junction
+     - 
+     - clock, asynchronous reset
+     - clock, reset
+   * - ``pclk``, ``presetn``
+     - east, M6
+     - 
+     - clock, asynchronous reset
+     - clock, reset
+
+``apb_penable`` drives no logic, because an access starts on ``apb_psel``
+alone. Every input meets its logic through a buffer or an inverter, and
+every output is driven by one.
 
 Clocks and resets
 -----------------
 
 * ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
   Every crossing inside the block is synchronized, so no timing relation
-  between the two is needed.
+  between the two is needed. ``clk`` must be at least three times faster
+  than ``pclk``, because the reset and access handshakes are specified for
+  that ratio.
+* The block's trees start at the clock pins. The SS model puts the ``clk``
+  insertion at about 0.31 to 0.37 ns and the ``pclk`` insertion at about
+  0.15 to 0.16 ns, and the FF model at about 0.18 to 0.23 ns and 0.10 ns.
+  The Liberty models carry the exact figures for the chip's clock
+  balancing.
 * ``rst_n`` and ``presetn`` are asynchronous active-low inputs. Each is
   synchronized inside, so a reset takes effect two edges of its own clock
   after the pin falls, and only with that clock running. Either may be
-  asserted alone.
-* ``clk`` must be at least three times faster than ``pclk``, because the
-  reset and access handshakes are specified for that ratio.
+  asserted alone, and each must reach its synchronizer within one core
+  period.
 
 Interfaces
 ----------
@@ -29,35 +109,56 @@ Interfaces
   late retries after that stream's ``re_tlast``, or ends it with ``CLOSE``
   if the front end lost it.
 * The LLR output holds ``llr_tvalid`` until the transfer. The UCI decoder may
-  hold ``llr_tready`` low for any time; the soft buffer then fills and the
+  hold ``llr_tready`` low for any time. The soft buffer then fills and the
   pipeline waits, while ingest goes on.
 * ``irq_slot_done`` is a level from a ``pclk`` register, cleared by writing
   1 to ``IRQ_STATUS``.
-* Port budgets, as constrained: RE input 400 ps, LLR output 500 ps, APB and
-  interrupt 4.5 ns, test ports 500 ps in functional mode and 4.0 ns in scan
-  shift. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF.
 
 Test
 ----
 
-* ``scan_en`` and ``test_mode`` must be held low in functional use. The
-  functional constraints hold both low and the shift constraints hold both
-  high, so no mode times a change of ``scan_en``. The tester must let it
-  settle before the next clock edge, which its 100 MHz shift clock allows.
+* ``scan_en`` and ``test_mode`` must be held low in functional use, and the
+  functional constraints hold them so.
 * 16 scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` are the core
-  chains on ``clk``, and ``scan_in[15]`` to ``scan_out[15]`` is the short
-  chain of ``pclk`` flops. Shift at 100 MHz on both clocks with
-  ``scan_en`` and ``test_mode`` high. Every stage inverts the data, since
+  chains on ``clk``, 1,194 or 1,195 flops each, and ``scan_in[15]`` to
+  ``scan_out[15]`` is the chain of the 95 ``pclk`` flops. No chain mixes
+  clocks, so no lockup latch is needed. Every stage inverts the data, since
   ASAP7's scan flop has only an inverted output.
-* ``test_mode`` takes both resets straight from their pins.
+* Shift at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high.
+  ``test_mode`` takes both resets straight from their pins and stays high
+  for the whole test.
+* ``scan_en`` is timed in shift mode like any other input: it may change up
+  to 4.0 ns after the clock edge and must hold at least until the edge
+  (0 ns), at SS and FF, against both clocks. Inside, a buffer tree of four
+  levels takes it to 18,022 scan-enable and clock-gate test-enable pins in
+  about 0.35 ns at SS and 0.19 ns at FF, and every such path has more than
+  5 ns of setup slack and 0.14 ns of hold slack at that budget. The tester
+  needs no settling time beyond the budget.
 
 Power
 -----
 
-The block's supplies are VDD and VSS on its M8 and M9 mesh. The drop
-analysis assumes feed points on the M9 straps on a 100 um pitch, as from the
-chip's bump array. The SRAM views are typical only, so figures that rest on
-them are estimates.
+* The supplies are ``VDD`` and ``VSS``, 0.7 V nominal (0.63 V at SS). The
+  block's supply pins are its vertical M9 straps, 1.6 um wide, with
+  ``VDD`` and ``VSS`` alternating so that each net repeats every 5.4 um.
+  M8 below them carries the same mesh. The chip connects to the M9 straps
+  from above.
+* Sign-off fed the mesh from bumps on a 100 um grid for each rail, with
+  ``VSS`` 50 um north of ``VDD``, each bump on a 20 um pad over the straps,
+  and judged the static drop at 3 % per rail. The figure is the block's own
+  drop, so the chip's share of the same 3 % comes on top, and a chip with
+  sparser bumps must recompute it.
+* The SRAM power in the drop analysis is the stated figures (4 mW per
+  256x256 bank, 3 mW for the soft buffer, 1.5 mW for each of the others) on
+  typical-only views, so the drop figures are estimates.
+
+Estimates
+---------
+
+The SRAM views have a typical corner only. Sign-off derates their arcs by
+10 % at both corners, twice the cells' 5 %, but every path that starts or
+ends at an SRAM, and the Liberty models' arcs through them, rest on those
+views and are estimates, as are the block's power and drop figures.
 
 Deliverables
 ------------
