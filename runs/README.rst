@@ -340,6 +340,68 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - as run 25
      - `handoff_views.rst <handoff_views.rst>`_
+   * - 29
+     - run 27's routed database
+     - the layout tool's timer and extraction, one mode and corner a
+       session, against sign-off's tables
+     - -46.4 (tool default); 12.0 (inputs alone, sign-off's wires); 6.3
+       (own extraction)
+     - 
+     - 17.9; 29.9; 29.8 (SS)
+     - as run 27
+     - as run 27
+     - 97,111
+     - as run 25
+     - `timing_correlation.rst <timing_correlation.rst>`_
+   * - 30
+     - frozen, flow of the scan_en tree, inputs timed alone and a 20 ps
+       setup margin
+     - GDS flow; sign-off timing group on its database
+     - 17.4 (sign-off); 21.2 (flow)
+     - 0
+     - 4.2
+     - 13 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,712 + macros (routed)
+     - `scan_enable_tree.rst <scan_enable_tree.rst>`_
+   * - 31
+     - as run 30 with a 25 ps hold margin
+     - GDS flow, flow timing only
+     - 32.9 (flow)
+     - 0
+     - 10.8
+     - not read
+     - 0
+     - 97,111
+     - 16,125 + macros (routed), 13,129 hold buffers
+     - `scan_enable_tree.rst <scan_enable_tree.rst>`_
+   * - 32
+     - as run 30, with the hold ECO and the port slew repair (33ad7dd)
+     - GDS flow; sign-off timing, layout and logic checks but drc, ir and
+       power, all pass
+     - 18.6 (sign-off); 21.8 (flow)
+     - 0
+     - 10.1
+     - 19 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,713 + macros (routed)
+     - `scan_enable_tree.rst <scan_enable_tree.rst>`_
+   * - 33
+     - frozen, flow of 206e5e4 from a clean checkout
+     - GDS, views, project checks; ``make signoff`` with the release bars
+       and ``--record`` refused by sign-off, then bench, size, layout,
+       power and timing checks with ``--record``, all pass
+     - 18.6 (sign-off); 21.8 (flow)
+     - 0
+     - 10.1
+     - 19 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,713 + macros (routed)
+     - `timing_correlation.rst <timing_correlation.rst>`_,
+       `worst_paths.rst <worst_paths.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
