@@ -25,6 +25,7 @@ power and drop) is an estimate.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | met in both modes at SS and FF on extracted wires with 5% OCV: setup +12.1 ps at SS (de-precoder butterfly), hold +10.7 ps at FF | sign-off slack, 36 of 36 items |
+| Die area | at most 69,548 um2, the outline frozen at RTL freeze | 69,547.5 um2 | sign-off goals |
 | Outline | L with a northeast notch 0.4 W x 0.5 H, 54% starting utilization | box 200.61 x 346.68 um, notch 80.24 x 173.34 um, L 55,638 um2, 54.0% at start, frozen at RTL freeze | `make check-floorplan`, doc/floorplan.rst |
 | Signal layers | M1 to M7, M8 and M9 power only | routed on M1 to M7, 0 router violations | sign-off routing |
 | Static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.07% (7.5 mV), bumps on a 100 um pitch as 20 um pads | sign-off ir |
