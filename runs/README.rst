@@ -402,6 +402,19 @@ routing stage. The DRC count is the detailed router's.
      - 15,713 + macros (routed)
      - `timing_correlation.rst <timing_correlation.rst>`_,
        `worst_paths.rst <worst_paths.rst>`_
+   * - 34
+     - frozen, release 1.0, clean checkout of f2a91b4
+     - ``make signoff`` with the release bars: GDS, views, project checks,
+       whole sign-off run in SIGNOFF PASS, flow within 3.2 ps of sign-off;
+       DRC again with two further seeds
+     - 18.6 (sign-off); 21.8 (flow)
+     - 0
+     - 10.1
+     - 19 edges, all with free tracks
+     - 0; deck passes on 277 windows over three draws
+     - 97,111
+     - 15,713 + macros (routed)
+     - `release_1_0.rst <release_1_0.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

@@ -144,3 +144,69 @@ No chip-level timing has read the models, so they have not been compared
 with flat timing of the block inside a top. Paths through the SRAMs rest on
 their typical-only views and are estimates. The LEF abstract was read back
 by OpenROAD, but no chip-level placement has used it.
+
+Release 1.0
+-----------
+
+Run 34 built the views of release 1.0 with ``make handoff`` from the
+routed database of commit f2a91b4, as part of ``make signoff``. The table
+gives each file's size and the first 16 hex digits of its SHA-256, read
+with ``stat`` and ``sha256sum`` in run 34's build folder. Run 33 built the
+same views from another checkout of the same flow. Its LEF, netlist, Liberty
+models and constraints were byte for byte the same, its GDS differed only
+in the date in its header (``strmcmp`` finds no difference), and its SPEF
+only in the ``*DATE`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - File
+     - Bytes
+     - SHA-256
+     - Writer, and what it leaves out
+   * - ``bluebottle_pucch.gds``
+     - 180,973,028
+     - 19b12d33d14fdaa4
+     - KLayout's merge of the routed DEF with the kit's cell layouts. The
+       SRAM cells are empty, since the kit has no layout for them
+   * - ``bluebottle_pucch.lef``
+     - 4,111,210
+     - 17f770306eb99578
+     - the layout tool's abstract, with the obstructions cut back to the L
+       by ``scripts/lef_notch.py``. No antenna figures
+   * - ``bluebottle_pucch.v``
+     - 14,502,158
+     - 2a25841419e0b54c
+     - the layout tool. Tap and filler cells are left out
+   * - ``bluebottle_pucch.spef``
+     - 191,215,020
+     - b6fcdf4a5b1c2397
+     - OpenROAD's extraction with the kit's one set of rules and the
+       platform's via resistances, for both corners
+   * - ``bluebottle_pucch_slow.lib``
+     - 310,523
+     - adaf89599443b1f6
+     - OpenROAD, SS only, functional mode. Internal paths are left out, and
+       arcs through the SRAMs rest on typical-only views
+   * - ``bluebottle_pucch_fast.lib``
+     - 309,754
+     - cfb6abac3bb60561
+     - OpenROAD, FF only, as the slow model
+   * - ``bluebottle_pucch_func.sdc``
+     - 226,768
+     - b354aa41e74b7d29
+     - OpenROAD, the functional constraints with the tree's mean arrival
+       resolved to a register's clock pin
+   * - ``bluebottle_pucch_scan_shift.sdc``
+     - 3,013,980
+     - 91b9b3371315c406
+     - OpenROAD, shift mode likewise. It is large because the crossing
+       bounds now start at each clock's registers, which it lists by pin
+   * - ``vt_counts.txt``
+     - 264
+     - 75ed393d47829038
+     - ``scripts/vt_mix.py`` on the routed DEF. Fill, tap and decap cells
+       and the macros are left out, as the report says
+
+No chip-level timing, placement or power run has read the views yet.

@@ -2,11 +2,11 @@ Worst setup paths of the release database
 =========================================
 
 These are the 20 worst setup paths of run 33, the database that the
-release commit builds, in functional
-mode at SS, as the flow's post-route timing reports them
-(``worst_setup_paths.rpt``), which agreed with sign-off within 3.2 ps on
-these endpoints. ``scripts/worst_paths.py`` sums each path. Levels count
-the cells between the launching and the capturing register, cell and wire
+release commit builds, in functional mode at SS, as the flow's post-route
+timing reports them (``worst_setup_paths.rpt``), which agreed with sign-off
+within 3.2 ps on these endpoints. ``scripts/worst_paths.py`` sums each
+path. Levels count the cells between the launching and the capturing
+register, cell and wire
 are the delays along the data path, and clock is the capture clock's
 arrival less the launch clock's, with the 5 % derates and the reconvergence
 credit, so a negative figure costs setup.

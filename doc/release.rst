@@ -1,0 +1,153 @@
+Release 1.0
+===========
+
+Release 1.0 of Bluebottle-PUCCH is the NR PUCCH format 2, 3 and 4
+demodulator and UCI extractor hardened flat on ASAP7 at 1.0 GHz at the slow
+corner, with nine SRAM macros in an L-shaped outline. It is made from
+commit f2a91b4, tagged ``v1.0``, whose whole sign-off run with the release
+bars (run 34) ended in SIGNOFF PASS. The RTL is the one frozen
+at commit 373a942.
+
+Contents
+--------
+
+* The RTL at ``ANTENNA_LANES`` = 1, its bit-exact Python model, the
+  self-checking testbench with its runs, and the specification, interface,
+  integration, floorplan and unit notes.
+* Constraints for the functional and scan shift modes.
+* The flow from synthesis to GDS: floorplan, power grid, scan insertion and
+  stitching, the ``scan_en`` tree, placement, clock tree, routing, the hold
+  ECO on the routed database, extraction and post-route timing, and the
+  GDS merge.
+* The sign-off configuration with the locked limits, the checks beside
+  sign-off, and the run records.
+
+Figures
+-------
+
+Every figure comes from the database that commit f2a91b4 builds (run 34). The SRAM views are typical only, so every figure that rests on
+them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.0
+   * - clock, both modes, SS and FF, 5 % OCV
+     - 1.0 GHz at SS
+     - setup +18.6 ps at SS, hold +10.1 ps at FF
+   * - die area
+     - at most 69,548 um2
+     - 69,547.5 um2 (L of 55,638 um2)
+   * - static drop per rail
+     - 3 %
+     - VDD 1.49 %, VSS 1.07 %
+   * - Vt mix
+     - SLVT at most 32 %, RVT at least 35 %
+     - SLVT 12.2 %, RVT 67.7 % of 107,319 cells
+   * - sustained rate
+     - one RE every 4/L cycles
+     - 108 % of it at L = 1
+   * - power, sign-off's workload at TT
+     - 
+     - 44.68 mW
+   * - coverage
+     - 90 % of lines and branches
+     - 98.1 % and 96.0 %
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 26 of 30, 17 of 20
+   * - bench and gate level
+     - every run passes
+     - 14 of 14 on RTL, 20 of 20 on both netlists
+   * - DRC and LVS
+     - nothing beyond a stock block's errors
+     - DRC passes on every drawn window, LVS 7 of 7
+   * - flow against sign-off
+     - within 10 ps on the 20 worst endpoints
+     - within 3.2 ps
+
+Views
+-----
+
+``make handoff`` builds them into ``build/flow/handoff/``. The integration
+notes say what each holds, and ``runs/handoff_views.rst`` gives the size,
+checksum and writer of each file of this release.
+
+* ``bluebottle_pucch.gds``, the merged layout, with the SRAM cells empty
+* ``bluebottle_pucch.lef``, the abstract, with the notch left free
+* ``bluebottle_pucch.v``, the routed netlist without tap and filler cells
+* ``bluebottle_pucch.spef``, the extracted parasitics for both corners
+* ``bluebottle_pucch_slow.lib`` and ``bluebottle_pucch_fast.lib``, the
+  timing models at SS and FF
+* ``bluebottle_pucch_func.sdc`` and ``bluebottle_pucch_scan_shift.sdc``,
+  both modes' constraints resolved against the routed tree
+* ``vt_counts.txt``, the final cell counts by Vt
+
+Open items and known limitations
+--------------------------------
+
+Each item below is known and accepted for this release. The sign-off
+pending list is empty.
+
+* Size. Synthesis gives 97,111 cells at L = 1 against the plan's 50,000,
+  and the routed block holds 107,319. The de-precoder alone synthesizes to
+  37,181 cells against the 12,000 planned, about 38 % of the block, most of
+  them in its register-file engine. The planned size is corrected to the
+  measured count, and no function was cut.
+* SRAM views. All nine macros have a typical view only. Sign-off derates
+  their arcs by 10 % at SS and FF, but every path through them, the power
+  (the SRAMs take about 33 mW of 44.7 mW) and the drop figures are
+  estimates.
+* DRC windows. Sign-off's deck draws 147 of the 735 windows a run. Over
+  run 34 and two further draws, 277 of the 735 windows (37.7 %, or 46.2 %
+  of the 599 in the L) have been drawn at least once, with no violation
+  beyond the rules that stock blocks break. The rest of the die has not
+  been through the deck.
+* Interface points without an exact rule, which the bench leaves open or
+  bounds itself (doc/verification.rst):
+
+  * an access in flight when a core reset takes effect, whose acknowledge
+    may already be crossing
+  * how soon slot done follows an ``ARM`` with a count of 0, "at once" in
+    the note and 3 cycles in the RTL
+  * the shortest re-arm gap, about 130 ns in the note and 135 ns measured
+  * what a high half commits with no new low half
+
+* Surviving mutants. 4 of the 30 drawn over all modules and 3 of the 20
+  drawn in control logic survive. Each is explained in doc/verification.rst,
+  and none changes what the ports show within the bench's reach.
+* Setup margin. Sign-off reads +18.6 ps at SS, on a path from
+  ``llr_tready`` whose logic is short but carries three hold delay cells.
+  The next paths are the estimator's and the butterfly's carry chains at
+  +41 to +46 ps (runs/worst_paths.rst). A faster grade needs RTL work.
+* Hold margin. +10.1 ps at FF inside the block. A flat chip-level timing
+  may read a block's hold a few picoseconds worse than the block alone.
+* Flow against sign-off. The flow's post-route timing agrees with sign-off
+  within 3.2 ps on every compared endpoint. The largest gap, on the
+  ``llr_tready`` path, has not been traced.
+* The layout tool's own extraction reads 5 to 12 ps slower than sign-off's
+  on the worst paths and is not used after routing. OpenROAD extracts the
+  routed block instead (tools/README.rst).
+* The views have not been read by any chip-level timing, placement or drop
+  analysis. The shift-mode constraints are 3 MB, because the crossing
+  bounds list each clock's registers by pin.
+
+Rebuilding the release
+----------------------
+
+From a clean checkout of the release commit, on a machine with the tools
+of ``tools/README.rst``::
+
+    git checkout v1.0
+    ln -s /var/cache/bluebottle_build/v1.0 build    # any folder outside the checkout
+    make signoff SIGNOFF_FLAGS=--release
+    make picture
+
+``make signoff`` builds everything from synthesis to GDS, the hand-off
+views and the checks beside sign-off, runs the whole sign-off and then
+compares the flow's timing with sign-off's. Run 34 took 85 minutes with
+twelve cores for sign-off, of which the flow took about 16 and sign-off's
+timing checks most of the rest. The flow is deterministic, so the same
+commit gives the same DEF.
