@@ -11,9 +11,10 @@ endef
 # LAYOUT
 # Each stage script runs in a fresh session and reads the database of the
 # stage before it. The timer settings make the tool's timer read as
-# sign-off's. The second argument, where given, names the log.
+# sign-off's, and the repair settings hold the tool's own repair options. The
+# second argument, where given, names the log.
 define run_layout
-	FLOW_BUILD=$(FLOW_BUILD) TIMER_SETTINGS=$(abspath tools/timer_settings.tcl) $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1
+	FLOW_BUILD=$(FLOW_BUILD) TIMER_SETTINGS=$(abspath tools/timer_settings.tcl) REPAIR_SETTINGS=$(abspath tools/repair_settings.tcl) $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1
 endef
 
 # EQUIVALENCE
