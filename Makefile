@@ -9,7 +9,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= rtl/bluebottle_pkg.sv $(filter-out rtl/bluebottle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLOW_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$slow_libraries' | tclsh)
 MACRO_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$macro_libraries' | tclsh)
-FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl tools/timer_settings.tcl
+TYPICAL_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$typical_libraries' | tclsh)
+FAST_LIBRARIES := $(shell echo 'source flow/settings.tcl; puts $$fast_libraries' | tclsh)
+FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl tools/timer_settings.tcl tools/repair_settings.tcl
 CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc
 
 include tools/tools.mk
@@ -89,11 +91,13 @@ $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/global_route/$(DESIGN).odb FORCE
 $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route.hash
 	$(call run_layout,route)
 
-# EXTRACTION AND ECO
+# EXTRACTION, ECO AND LEAKAGE RECOVERY
 # OpenROAD extracts the routed block as sign-off does, because the router's
 # own extraction reads the worst paths up to 12 ps slower
 # (runs/timing_correlation.rst). The ECO stage mends the last hold misses on
-# those wires, and the final block is extracted again.
+# those wires, its block is extracted again, and the recovery stage swaps
+# cells to higher threshold flavors on those wires. The final block is
+# extracted once more for the hand-off views.
 OPENROAD_RUN = FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 4 -exit
 EXTRACT_SCRIPTS = flow/settings.tcl flow/extract.tcl flow/handoff_design.tcl
 .PHONY: extract eco route-timing correlation
@@ -102,17 +106,52 @@ $(FLOW_BUILD)/extract_route.hash: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
 $(FLOW_BUILD)/route/$(DESIGN).spef: $(FLOW_BUILD)/extract_route.hash
 	EXTRACT_STAGE=route $(OPENROAD_RUN) flow/extract.tcl > $(LOG_DIR)/extract_route.log 2>&1
 
-eco: $(FLOW_BUILD)/final/$(DESIGN).odb
+eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route/$(DESIGN).spef FORCE
-	$(call content_hash,$< $(FLOW_BUILD)/route/$(DESIGN).odb $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/corners.tcl flow/eco.tcl)
-$(FLOW_BUILD)/final/$(DESIGN).odb: $(FLOW_BUILD)/eco.hash
+	$(call content_hash,$< $(FLOW_BUILD)/route/$(DESIGN).odb $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/eco.tcl)
+$(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco.hash
 	$(call run_layout,eco)
+
+$(FLOW_BUILD)/extract_eco.hash: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
+	$(call content_hash,$(FLOW_BUILD)/eco/$(DESIGN).def $(EXTRACT_SCRIPTS))
+$(FLOW_BUILD)/eco/$(DESIGN).spef: $(FLOW_BUILD)/extract_eco.hash
+	EXTRACT_STAGE=eco $(OPENROAD_RUN) flow/extract.tcl > $(LOG_DIR)/extract_eco.log 2>&1
+
+# Leakage and nominal delay of every cell at the three corners, from Liberty
+CELL_LEAKAGE = $(FLOW_BUILD)/cell_leakage.tsv
+$(CELL_LEAKAGE): flow/settings.tcl scripts/cell_leakage.py
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/cell_leakage.py --corner slow $(SLOW_LIBRARIES) $(MACRO_LIBRARIES) \
+	  --corner typical $(TYPICAL_LIBRARIES) $(MACRO_LIBRARIES) --corner fast $(FAST_LIBRARIES) $(MACRO_LIBRARIES) \
+	  --out $@ > $(LOG_DIR)/cell_leakage.log 2>&1
+
+.PHONY: recovery
+recovery: $(FLOW_BUILD)/final/$(DESIGN).odb
+$(FLOW_BUILD)/vt_recovery.hash: $(FLOW_BUILD)/eco/$(DESIGN).spef $(CELL_LEAKAGE) FORCE
+	$(call content_hash,$< $(FLOW_BUILD)/eco/$(DESIGN).odb $(CELL_LEAKAGE) $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/vt_recovery.tcl)
+$(FLOW_BUILD)/final/$(DESIGN).odb: $(FLOW_BUILD)/vt_recovery.hash
+	$(call run_layout,vt_recovery)
 
 extract: $(FLOW_BUILD)/final/$(DESIGN).spef
 $(FLOW_BUILD)/extract_final.hash: $(FLOW_BUILD)/final/$(DESIGN).odb FORCE
 	$(call content_hash,$(FLOW_BUILD)/final/$(DESIGN).def $(EXTRACT_SCRIPTS))
 $(FLOW_BUILD)/final/$(DESIGN).spef: $(FLOW_BUILD)/extract_final.hash
 	EXTRACT_STAGE=final $(OPENROAD_RUN) flow/extract.tcl > $(LOG_DIR)/extract_final.log 2>&1
+
+# LEAKAGE
+# Leakage of every cell at the three corners, and the setup slack through it
+# at SS, on the routed database of one stage, with a summary by flavor and
+# slack band. The summary must also fail on its kept bad case.
+LEAKAGE_STAGE ?= final
+LEAKAGE_DIR = $(FLOW_BUILD)/$(LEAKAGE_STAGE)/leakage
+.PHONY: leakage
+leakage:
+	$(MAKE) -j 3 $(foreach corner,slow typical fast,$(LEAKAGE_DIR)/$(corner).tsv)
+	python3 scripts/leakage.py $(LEAKAGE_DIR) | tee $(LEAKAGE_DIR)/summary.txt
+	! python3 scripts/leakage.py tests/cases/leakage > $(LEAKAGE_DIR)/leakage_bad.txt 2>&1
+	grep -q 'typical.tsv line 3' $(LEAKAGE_DIR)/leakage_bad.txt
+$(LEAKAGE_DIR)/%.tsv: $(FLOW_BUILD)/$(LEAKAGE_STAGE)/$(DESIGN).spef flow/leakage.tcl
+	LEAKAGE_STAGE=$(LEAKAGE_STAGE) LEAKAGE_CORNER=$* $(OPENROAD_RUN) flow/leakage.tcl > $(LOG_DIR)/leakage_$(LEAKAGE_STAGE)_$*.log 2>&1
 
 # POST-ROUTE TIMING
 # Each mode and corner is timed in a session of its own on the extracted

@@ -1,8 +1,10 @@
-# Reads an SDC and stops on any object or exception that matches nothing.
+# Reads an SDC, into a mode where one is named, and stops on any object or
+# exception that matches nothing.
 # The timer settings that the tool's make include names are applied with
 # every SDC, so that each stage times the design as sign-off does.
-proc read_constraints {file} {
-  with_output_to_variable messages { read_sdc $file }
+proc read_constraints {file {mode ""}} {
+  set mode_option [expr {$mode eq "" ? {} : [list -mode $mode]}]
+  with_output_to_variable messages { read_sdc {*}$mode_option $file }
   puts -nonewline $messages
   if {[regexp -line {^.*(not found|does nothing|matches nothing).*$} $messages line]} {
     error "$file: $line"

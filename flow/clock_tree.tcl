@@ -99,7 +99,7 @@ report_clock_skew -digits 1 > $stage_dir/skew_before_repair.rpt
 # REPAIR
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,8 +1,15 @@
 source [file dirname [info script]]/settings.tcl
 set build_dir $::env(FLOW_BUILD)
-set stage_dir $build_dir/final
+set stage_dir $build_dir/eco
 file mkdir $stage_dir
-source $project_dir/flow/corners.tcl
+# CORNERS
+# Hold is checked at every corner that sign-off times, the typical one too.
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+  foreach library [concat [set ${corner}_libraries] $macro_libraries] {
+    read_liberty -corner $corner $library
+  }
+}
 read_db $build_dir/route/$design.odb
 set ::clock_tree_built 1
 source $project_dir/flow/checks.tcl
@@ -11,18 +18,20 @@ set_thread_count $thread_count
 
 # EXTRACTED WIRES
 # The routed block is timed on the wires that sign-off extracts, read for
-# both corners. Nets that the repair adds are estimated from their placement.
+# each corner. Nets that the repair adds are estimated from their placement.
 source $platform_dir/setRC.tcl
-read_spef -corner slow $build_dir/route/$design.spef
-read_spef -corner fast $build_dir/route/$design.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build_dir/route/$design.spef
+}
 report_worst_slack -min -digits 1
 
 # HOLD REPAIR
 # Hold buffers at global routing aim 15 ps above zero, and the routed clock
-# tree takes up to 11 ps of that back on a few scan paths. Each endpoint
-# that ends below the margin here gets one delay cell at its pin, where its
-# setup slack allows. Repair would instead pad every endpoint that meets
-# hold narrowly, about a thousand buffers for a dozen endpoints.
+# tree takes some of that back on a few paths. Each endpoint that ends below
+# its corner's target here gets a delay cell at its pin, where its setup
+# slack allows. Repair would instead pad every endpoint that meets hold
+# narrowly. Loads of the same net that are near their target share the
+# cell, since padding one load alone speeds up the others.
 set block [ord::get_db_block]
 remove_fillers
 set locations [dict create]
@@ -30,19 +39,54 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-set short_paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin]
-foreach path $short_paths {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set setup_path [find_timing_paths -path_delay max -to $pin]
-  if {[llength $setup_path] && [get_property [lindex $setup_path 0] slack] < 2 * $eco_hold_margin} {
-    puts "ECO leaves $name: hold [get_property $path slack], too little setup slack"
+proc hold_short {pin corner limit} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
+  expr {$path ne "" && [get_property $path slack] < $limit}
+}
+set short_pins [dict create]
+foreach {corner margin} $eco_hold_margins {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    dict set short_pins [get_full_name $pin] $pin
+    puts "ECO finds [get_full_name $pin]: hold [get_property $path slack] at $corner"
+  }
+}
+set groups [dict create]
+dict for {name pin} $short_pins {
+  set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  if {$setup_path ne "" && [get_property $setup_path slack] < $eco_setup_floor} {
+    puts "ECO leaves $name: setup [get_property $setup_path slack], too little to spare"
     continue
   }
-  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
-  puts "ECO delays $name: hold [get_property $path slack]"
+  dict lappend groups [get_property $pin net] $pin
+}
+dict for {net pins} $groups {
+  set loads $pins
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {$load in $loads} continue
+    foreach {corner margin} $eco_hold_margins {
+      if {[hold_short $load $corner [expr {$margin + $eco_sibling_window}]]} {
+        lappend loads $load
+        break
+      }
+    }
+  }
+  insert_buffer -buffer_cell $eco_hold_cell -load_pins $loads -buffer_name eco_hold -net_name eco_hold
+  puts "ECO delays [join [lmap load $loads { get_full_name $load }] {, }]"
+}
+# Only the delay cells move into the gaps. Moving their neighbours as well
+# would reroute nets that were not padded, and change their hold.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
 }
 detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # REROUTE

@@ -22,7 +22,7 @@ global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # PORT BUFFERS
 # Every port that switches must meet its logic through a buffer or an

@@ -23,6 +23,14 @@ foreach flavor {RVT LVT SLVT} {
   lappend fast_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
 }
 set fast_libraries [lsort -unique $fast_libraries]
+set typical_libraries {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend typical_libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_TT_nldm_2*.lib.gz]
+  }
+  lappend typical_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
+}
+set typical_libraries [lsort -unique $typical_libraries]
 set macro_masters {fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram7_2048x39}
 set macro_libraries [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -98,14 +106,40 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40
 set hold_margin 15                  ;# the routed slack came out 5 ps below the estimate at global routing
+
+# Options of the layout tool's own for hold repair, from its make include.
+set hold_repair_options {}
+if {[info exists ::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
 set setup_margin 20                 ;# 2% of the period, for the 10 ps that the flow may read off sign-off and the change from estimate to route
 
 # GLOBAL ROUTING
 set routing_adjustment 0.25
 
 # ECO
-set eco_hold_margin 10              ;# ps kept at the routed block's worst hold, as chip-level hold reads a few ps worse
+# Hold targets by corner: 10 ps at FF, as chip-level hold reads a few ps
+# worse, raised with a guard to release 1.0's sign-off figures (30.7 ps at
+# SS, 21.0 ps at TT, 10.1 ps at FF) so that no hold item is lost.
+set eco_hold_margins {slow 31 typical 21.5 fast 11}
+set eco_setup_floor 20              ;# ps of setup an endpoint keeps to take a delay cell
+set eco_sibling_window 5            ;# ps over its target at which another load of the net shares the cell
 set eco_hold_cell HB2xp67_ASAP7_75t_R
+
+# LEAKAGE RECOVERY
+# Cells are raised one flavor a step, SLVT to LVT first. Each round swaps the
+# cells whose setup slack covers the floor and a multiple of the swap's
+# delay, the largest multiple first, and then takes back swaps until every
+# endpoint is on its floor.
+set recovery_steps {}                ;# no swap yet, so the stage passes the ECO database on
+set recovery_guard_factors {4 2 1}
+set recovery_setup_floor 30         ;# ps at SS: the 20 ps setup margin and the 10 ps by which the flow may read off sign-off
+set recovery_hold_floor 15          ;# ps at every corner and mode, or the endpoint's own slack where that is less
+set recovery_slack_guard 0.5        ;# ps above each scene's starting worst slack, so no sign-off item gets worse
+set recovery_slack_tolerance 0.001  ;# ps of arithmetic noise in the timer's incremental update
+set recovery_sram_window 100        ;# ps: paths to or from an SRAM pin within this of its check stay as built
+set recovery_partial_passes 5        ;# passes that take back only as much estimated delay as a miss needs
+set recovery_max_passes 30
 
 # DETAILED ROUTING AND FILL
 # Decap cells placed after routing can break spacing to the wires, so the

@@ -1,0 +1,468 @@
+source [file dirname [info script]]/settings.tcl
+set build_dir $::env(FLOW_BUILD)
+set stage_dir $build_dir/final
+file mkdir $stage_dir
+set start_time [clock seconds]
+set_thread_count $thread_count
+
+# LIBRARIES, MODES AND SCENES
+# Both modes are timed at the three corners that sign-off times, each pair in
+# a scene of its own, on the wires extracted from the ECO's database. Each
+# scene takes the libraries of its corner only. The fast libraries are read
+# first, because the RVT ones give some XOR and XNOR cells an arc that the
+# other corners lack, and a scene keeps only the arcs of the first library
+# that names a cell.
+set corners {fast typical slow}
+set modes {func scan_shift}
+foreach corner $corners {
+  foreach library [concat [set ${corner}_libraries] $macro_libraries] {
+    read_liberty $library
+  }
+}
+read_db $build_dir/eco/$design.odb
+set ::clock_tree_built 1
+source $project_dir/flow/checks.tcl
+foreach mode $modes {
+  read_constraints $project_dir/constraints/$mode.sdc $mode
+}
+read_spef -name wires $build_dir/eco/$design.spef
+set scenes {}
+foreach mode $modes {
+  foreach corner {slow typical fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [concat [set ${corner}_libraries] $macro_libraries] -spef wires
+    lappend scenes ${mode}_$corner
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set block [ord::get_db_block]
+
+set report [open $stage_dir/vt_recovery.rpt w]
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# CELL LEAKAGE
+# Leakage at the slow corner, where the SoC's budget is set, and a nominal
+# delay of each cell, both read from Liberty.
+set leakage [dict create]
+set nominal_delay [dict create]
+set table [open $build_dir/cell_leakage.tsv]
+gets $table header
+if {[lrange [split $header \t] 0 2] ne {master leakage_pw_slow delay_ps_slow}} {
+  error "cell_leakage.tsv: unexpected header $header"
+}
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] master leakage_slow delay_slow
+  dict set leakage $master $leakage_slow
+  dict set nominal_delay $master $delay_slow
+}
+close $table
+
+# The timer gives INF for a pin that no path reaches.
+proc number {value} {
+  if {[string is double -strict $value]} {
+    return [expr {double($value)}]
+  }
+  if {$value eq "INF"} {
+    return 1e30
+  }
+  if {$value eq "-INF"} {
+    return -1e30
+  }
+  error "not a number: $value"
+}
+
+# ENDPOINT SLACKS
+# Slack of every endpoint under the limit in one scene, in ps.
+proc endpoint_slacks {side scene limit} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+      dict set slacks $pin $slack
+    }
+  }
+  return $slacks
+}
+
+proc worst_slack {side scene} {
+  set path [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+# FLOORS
+# Setup: no endpoint at or above the floor falls under it, and none under it
+# loses anything. At SS in functional mode the floor is 30 ps, the 20 ps
+# setup margin and the 10 ps by which the flow may read off sign-off. Hold:
+# every endpoint keeps 15 ps, or its own slack where that is less. In every
+# scene the floor is also raised to the scene's starting worst slack plus a
+# guard, so that no worst-slack item of sign-off can get worse.
+set floors [dict create]
+set start_slacks [dict create]
+foreach scene $scenes {
+  set setup_worst [worst_slack max $scene]
+  set hold_worst [worst_slack min $scene]
+  set setup_floor [expr {max($recovery_setup_floor, $setup_worst + $recovery_slack_guard)}]
+  set hold_floor [expr {max($recovery_hold_floor, $hold_worst + $recovery_slack_guard)}]
+  dict set floors $scene max $setup_floor
+  dict set floors $scene min $hold_floor
+  dict set floors $scene start_max $setup_worst
+  dict set floors $scene start_min $hold_worst
+  dict set start_slacks $scene max [endpoint_slacks max $scene $setup_floor]
+  dict set start_slacks $scene min [endpoint_slacks min $scene $hold_floor]
+  note [format "start %-20s setup %8.2f ps (floor %8.2f, %5d endpoints under it)  hold %7.2f ps (floor %6.2f, %5d under it)" \
+    $scene $setup_worst $setup_floor [dict size [dict get $start_slacks $scene max]] \
+    $hold_worst $hold_floor [dict size [dict get $start_slacks $scene min]]]
+}
+
+# Endpoints under their floor now, with the shortfall in ps.
+proc floor_misses {} {
+  set misses {}
+  foreach scene $::scenes {
+    foreach side {max min} {
+      set floor [dict get $::floors $scene $side]
+      set start [dict get $::start_slacks $scene $side]
+      dict for {pin slack} [endpoint_slacks $side $scene $floor] {
+        set required [expr {[dict exists $start $pin] ? min($floor, [dict get $start $pin]) : $floor}]
+        if {$slack < $required - $::recovery_slack_tolerance} {
+          lappend misses [list $scene $side $pin [expr {$required - $slack}]]
+        }
+      }
+    }
+  }
+  return $misses
+}
+
+# CELLS LEFT AS BUILT
+# The clock tree with the SRAM clock buffers and the clock gates, the
+# scan_en tree, and the synchronizer flops, whose resolution time rests on
+# their flavor. The other flops stay too: each flavor loads the tree
+# differently at the clock pin, so a swap would move the clock arrival of
+# every register on the leaf, the port budgets' reference among them. Also every cell in the fan-in or fan-out of an SRAM pin
+# whose slack is within the window of its check at any corner, since the
+# SRAM views are typical only and their checks take no derate.
+set kept [dict create]
+set kept_reasons [dict create]
+proc keep {name reason} {
+  if {![dict exists $::kept $name]} {
+    dict set ::kept $name $reason
+    dict incr ::kept_reasons $reason
+  }
+}
+set cell_of [dict create]
+foreach cell [get_cells *] {
+  dict set cell_of [get_full_name $cell] $cell
+}
+proc keep_tree {port pattern reason} {
+  set frontier [list [[$::block findBTerm $port] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp $pattern [[$inst getMaster] getName]]} continue
+        keep [$inst getName] $reason
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+keep_tree clk {^(BUF|HB|INV|ICG)} clock_tree
+keep_tree pclk {^(BUF|HB|INV|ICG)} clock_tree
+keep_tree scan_en {^(BUF|HB|INV)} scan_enable_tree
+dict for {name cell} $cell_of {
+  if {[string match *_synchronizer.* $name]} {
+    keep $name synchronizer
+  } elseif {[get_property $cell is_sequential]} {
+    keep $name flop
+  }
+}
+foreach macro [get_cells -filter "ref_name=~fakeram*"] {
+  foreach pin [get_pins -of_objects $macro] {
+    if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} continue
+    set setup_slack [number [get_property $pin slack_max]]
+    set hold_slack [number [get_property $pin slack_min]]
+    if {$setup_slack >= $recovery_sram_window && $hold_slack >= $recovery_sram_window} continue
+    if {[get_property $pin direction] eq "input"} {
+      set cone [get_fanin -to $pin -flat -only_cells]
+    } else {
+      set cone [get_fanout -from $pin -flat -only_cells]
+    }
+    foreach cell $cone {
+      if {![string match fakeram* [get_property $cell ref_name]]} {
+        keep [get_full_name $cell] sram_path
+      }
+    }
+  }
+}
+dict for {reason count} $kept_reasons {
+  note "left as built: $count cells ($reason)"
+}
+
+# SAME SIZE AND PINS
+# A swap moves no wire only if the two flavors share the cell's outline and
+# every pin shape. Each pair of masters is compared once.
+set same_footprint [dict create]
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort -index 0 $shapes]
+}
+proc footprint_matches {from to} {
+  set key $from/$to
+  if {![dict exists $::same_footprint $key]} {
+    set db [ord::get_db]
+    set from_master [$db findMaster $from]
+    set to_master [$db findMaster $to]
+    set matches [expr {$to_master ne "NULL"
+      && [$from_master getWidth] == [$to_master getWidth] && [$from_master getHeight] == [$to_master getHeight]
+      && [pin_shapes $from_master] eq [pin_shapes $to_master]}]
+    dict set ::same_footprint $key $matches
+    if {!$matches} {
+      note "no swap from $from to $to: outline or pins differ"
+    }
+  }
+  return [dict get $::same_footprint $key]
+}
+
+# CANDIDATES
+# A candidate is a logic cell in a flavor below RVT. Each step raises a cell
+# by one flavor, SLVT to LVT before LVT to RVT, since the first saves far
+# more leakage per ps at SS.
+proc flavor_of {master} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+    return $flavor
+  }
+  return ""
+}
+proc with_flavor {master flavor} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_$flavor
+}
+set original [dict create]
+dict for {name cell} $cell_of {
+  set master [get_property $cell ref_name]
+  if {[flavor_of $master] eq "" || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  dict set original $name $master
+}
+
+# Worst setup slack through a cell, over all scenes, in ps.
+proc cell_slack {cell} {
+  set slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [expr {min($slack, [number [get_property $pin slack_max]])}]
+  }
+  return $slack
+}
+
+# The delay that a swap adds, from the cell's present delay and the two
+# flavors' nominal delays. Tie cells have no delay.
+proc delay_cost {cell from to} {
+  set output_arrival -1e30
+  set input_arrival -1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set arrival [number [get_property $pin arrival_max]]
+    if {abs($arrival) > 1e6} continue
+    if {[get_property $pin direction] eq "output"} {
+      set output_arrival [expr {max($output_arrival, $arrival)}]
+    } else {
+      set input_arrival [expr {max($input_arrival, $arrival)}]
+    }
+  }
+  set from_delay [dict get $::nominal_delay $from]
+  set to_delay [dict get $::nominal_delay $to]
+  if {![string is double -strict $from_delay] || ![string is double -strict $to_delay]} {
+    return 0.1
+  }
+  set delay [expr {$output_arrival - $input_arrival}]
+  if {$delay <= 0 || $delay > 1000} {
+    set delay $from_delay
+  }
+  return [expr {max(0.1, $delay * ($to_delay / $from_delay - 1.0))}]
+}
+
+proc swap {name master} {
+  if {![replace_cell [dict get $::cell_of $name] $master]} {
+    error "replace_cell $name $master failed"
+  }
+}
+
+# Cells of this round that may cause a floor miss: those on the missing
+# path, the loads on its nets, and flops on its clock leaves.
+proc suspects {scene side pin round_cells} {
+  set path [lindex [find_timing_paths -path_delay $side -scenes $scene -to $pin] 0]
+  set found {}
+  set nets {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {![get_property $point_pin is_port]} {
+      set name [get_full_name [get_property $point_pin instance]]
+      if {[dict exists $round_cells $name]} {
+        lappend found $name
+      }
+    }
+    set net [get_property $point_pin net]
+    if {$net ni {"" NULL}} {
+      lappend nets $net
+    }
+  }
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[get_property $end is_port]} continue
+    foreach clock_pin [get_pins -of_objects [get_property $end instance] -filter "is_register_clock"] {
+      lappend nets [get_property $clock_pin net]
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set name [get_full_name [get_property $load instance]]
+      if {[dict exists $round_cells $name]} {
+        lappend found $name
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# STEPS
+set swapped [dict create]
+set round 0
+foreach step $recovery_steps {
+  lassign $step from_flavor to_flavor
+  set refused [dict create]
+  foreach factor $recovery_guard_factors {
+    incr round
+
+    # Eligible cells, best leakage saved per ps first
+    set choices {}
+    dict for {name first} $original {
+      if {[dict exists $kept $name] || [dict exists $refused $name]} continue
+      set cell [dict get $cell_of $name]
+      set master [get_property $cell ref_name]
+      if {[flavor_of $master] ne $from_flavor} continue
+      set target [with_flavor $master $to_flavor]
+      if {![dict exists $leakage $target] || ![footprint_matches $master $target]} continue
+      set saving [expr {[dict get $leakage $master] - [dict get $leakage $target]}]
+      if {$saving <= 0} continue
+      set cost [delay_cost $cell $master $target]
+      if {[cell_slack $cell] - $factor * $cost < $recovery_setup_floor} continue
+      lappend choices [list $name $master $target [expr {$saving / $cost}] $cost $saving]
+    }
+    set round_cells [dict create]
+    foreach choice [lsort -real -decreasing -index 3 $choices] {
+      lassign $choice name master target
+      swap $name $target
+      dict set round_cells $name $choice
+    }
+    set tried [dict size $round_cells]
+
+    # Take back the least efficient suspects of each miss until every
+    # endpoint is on its floor again. The delay costs are estimates, so
+    # after the first few passes every suspect of a miss is taken back.
+    set pass 0
+    set taken_back 0
+    while {[llength [set misses [floor_misses]]]} {
+      incr pass
+      if {$pass > $recovery_max_passes} {
+        error "round $round: floor misses remain after $recovery_max_passes passes"
+      }
+      set undo [dict create]
+      set miss_kinds [dict create]
+      foreach miss $misses {
+        lassign $miss scene side pin shortfall
+        set found [suspects $scene $side $pin $round_cells]
+        if {![llength $found]} {
+          foreach cell [get_fanin -to $pin -flat -only_cells] {
+            set name [get_full_name $cell]
+            if {[dict exists $round_cells $name]} {
+              lappend found $name
+            }
+          }
+        }
+        if {![llength $found]} {
+          error "round $round: [get_full_name $pin] misses its $side floor in $scene by $shortfall ps with no swap of this round in its fan-in"
+        }
+        dict incr miss_kinds "$scene $side"
+        set ranked [lsort -real -increasing -index 1 [lmap name $found { list $name [lindex [dict get $round_cells $name] 3] }]]
+        set recovered 0.0
+        foreach entry $ranked {
+          set name [lindex $entry 0]
+          dict set undo $name 1
+          set recovered [expr {$recovered + [lindex [dict get $round_cells $name] 4]}]
+          if {$side eq "max" && $pass <= $recovery_partial_passes && $recovered >= $shortfall + $recovery_slack_guard} break
+        }
+      }
+      foreach name [dict keys $undo] {
+        swap $name [lindex [dict get $round_cells $name] 1]
+        dict unset round_cells $name
+        dict set refused $name 1
+        incr taken_back
+      }
+      note "round $round pass $pass: [llength $misses] floor misses ([join [lmap {kind count} $miss_kinds { string cat $kind " " $count }] {, }]), [dict size $undo] swaps taken back, [expr {[clock seconds] - $start_time}] s"
+    }
+    set saved 0.0
+    dict for {name choice} $round_cells {
+      dict set swapped $name [lindex $choice 2]
+      set saved [expr {$saved + [lindex $choice 5]}]
+    }
+    note [format "round %d: %s to %s, slack over floor at least %g times the cost: %d swapped, %d taken back, %.1f uW saved at SS, %d s" \
+      $round $from_flavor $to_flavor $factor $tried $taken_back [expr {$saved * 1e-6}] [expr {[clock seconds] - $start_time}]]
+  }
+}
+
+# RESULT
+set changes [dict create]
+set saved 0.0
+set list_file [open $stage_dir/vt_recovery_swaps.tsv w]
+dict for {name master} $swapped {
+  set first [dict get $original $name]
+  if {$first eq $master} continue
+  dict incr changes "[flavor_of $first] to [flavor_of $master]"
+  set saved [expr {$saved + [dict get $leakage $first] - [dict get $leakage $master]}]
+  puts $list_file "$name\t$first\t$master"
+}
+close $list_file
+dict for {change count} $changes {
+  note "swapped $change: $count cells"
+}
+note [format "leakage saved at SS: %.1f uW" [expr {$saved * 1e-6}]]
+foreach scene $scenes {
+  note [format "end   %-20s setup %8.2f ps (start %8.2f)  hold %7.2f ps (start %7.2f)" \
+    $scene [worst_slack max $scene] [dict get $floors $scene start_max] \
+    [worst_slack min $scene] [dict get $floors $scene start_min]]
+}
+if {[llength [floor_misses]]} {
+  error "floor misses remain"
+}
+
+# FILL
+# Fillers take the implant of their neighbours, so the gaps are filled again
+# around the new flavors, as the routing stage fills them.
+remove_fillers
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+note "run time [expr {[clock seconds] - $start_time}] s"
+close $report
+
+# SAVE
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
