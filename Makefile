@@ -153,6 +153,21 @@ leakage:
 $(LEAKAGE_DIR)/%.tsv: $(FLOW_BUILD)/$(LEAKAGE_STAGE)/$(DESIGN).spef flow/leakage.tcl
 	LEAKAGE_STAGE=$(LEAKAGE_STAGE) LEAKAGE_CORNER=$* $(OPENROAD_RUN) flow/leakage.tcl > $(LOG_DIR)/leakage_$(LEAKAGE_STAGE)_$*.log 2>&1
 
+# HOLD CELLS
+# The hold cells of one stage's routed database by class of endpoint, with
+# the clock skew, margin and SRAM hold time behind each class, at SS and FF.
+# The count must also fail on its kept bad case.
+HOLD_STAGE ?= final
+HOLD_DIR = $(FLOW_BUILD)/$(HOLD_STAGE)/hold
+.PHONY: hold-cells
+hold-cells:
+	$(MAKE) -j 2 $(HOLD_DIR)/slow.cells.tsv $(HOLD_DIR)/fast.cells.tsv
+	python3 scripts/hold_cells.py $(HOLD_DIR) | tee $(HOLD_DIR)/hold_cells.txt
+	python3 scripts/hold_cells.py tests/cases/hold_cells/truncated_path > $(HOLD_DIR)/hold_cells_bad.txt 2>&1; test $$? -eq 1
+	grep -q 'report ends inside a path' $(HOLD_DIR)/hold_cells_bad.txt
+$(HOLD_DIR)/%.cells.tsv: $(FLOW_BUILD)/$(HOLD_STAGE)/$(DESIGN).spef flow/hold_report.tcl
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_CORNER=$* $(OPENROAD_RUN) flow/hold_report.tcl > $(LOG_DIR)/hold_$(HOLD_STAGE)_$*.log 2>&1
+
 # POST-ROUTE TIMING
 # Each mode and corner is timed in a session of its own on the extracted
 # wires. The four sessions are independent, so they run side by side.
@@ -308,6 +323,22 @@ early: place
 signoff: gds handoff route-timing checks check-floorplan
 	cat $(FLOW_BUILD)/final/skew.rpt
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS)
-	$(MAKE) correlation
+	$(MAKE) correlation slack-items
+
+# SLACK ITEMS
+# Each setup and hold item of the whole sign-off run must be no worse than
+# release 1.0's, or than that of a later run in SLACK_BARS where that is
+# better. Every item, those of the output ports too, must be no worse than
+# that of the runs in SLACK_START. The comparison must also fail on its kept
+# bad case.
+SLACK_BARS = runs/slack_items_v1_0.csv
+SLACK_START =
+.PHONY: slack-items
+slack-items:
+	python3 scripts/slack_items.py compare $(SIGNOFF_BUILD)/full/report.json $(foreach bars,$(SLACK_BARS),--bars $(bars)) \
+	  $(foreach bars,$(SLACK_START),--every-item $(bars)) | tee $(SIGNOFF_BUILD)/slack_items.txt
+	! python3 scripts/slack_items.py compare tests/cases/slack_items/hold_lost.json --bars runs/slack_items_v1_0.csv \
+	  > $(SIGNOFF_BUILD)/slack_items_bad.txt
+	grep -q 'FAIL hold/func/FF' $(SIGNOFF_BUILD)/slack_items_bad.txt
 
 test: model landing ci-flow check-scan check-vt early
