@@ -369,15 +369,23 @@ on placement estimates and again on global routes. Setup repair aims at
 differ from sign-off's and the change from the global route's estimate to
 the routed wires. The hold margin is 15 ps, because the routed hold slack
 came out about 5 ps below the global route's estimate on the SRAM write
-data. Ports that still meet logic directly after repair get a buffer, and
-their nets a slew repair, before the last global route.
+data. Hold repair pads only the endpoints under the margin. By default the
+layout tool also pads endpoints that already meet it, which left a median
+of 42 ps of fast-corner slack through release 1.0's 5,295 hold cells
+(``runs/hold_cells.rst``). Ports that still meet logic directly after
+repair get a buffer, and their nets a slew repair, before the last global
+route.
 
-The routed clock tree takes up to 11 ps of the hold margin back on a few
-scan paths in the estimator. A scripted ECO on the routed database
-(``flow/eco.tcl``) therefore times the block on the wires that sign-off
-extracts and gives every endpoint under 10 ps of hold one ``HB2xp67`` delay
-cell at its pin, where its setup slack is at least twice that, then routes
-only the nets that changed. The flow's post-route timing is read in one
+The routed clock tree and the last routes take some of the hold margin
+back. A scripted ECO on the routed database (``flow/eco.tcl``) therefore
+times the block at SS, TT and FF on the wires that sign-off extracts and
+gives every endpoint under 31, 21.5 and 11 ps of hold one ``HB2xp67`` delay
+cell at its pin, where its setup slack is at least 20 ps. These targets are
+release 1.0's sign-off figures with a guard, so that no hold item falls
+below them. Other loads of the same net within 5 ps of their target share
+the cell, because padding one load alone speeds up the rest. Every other
+cell is locked while the delay cells are placed, and only the nets that
+changed are routed again. The flow's post-route timing is read in one
 session per mode and corner on the same extracted wires, and agrees with
 sign-off within a few picoseconds (``runs/timing_correlation.rst``).
 
