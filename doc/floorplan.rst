@@ -407,3 +407,57 @@ can fill, and detailed routing ended with no violation
 (``runs/congestion_cause.rst``). Antennas are checked after routing, and
 the kit's LEF has no antenna rules. The gaps in the rows are then filled
 with plain filler cells of all three flavors.
+
+Leakage recovery
+----------------
+
+Synthesis and timing repair use SLVT and LVT cells wherever they are fast
+enough to close a path, and nothing later takes them back, although most
+paths keep 40 ps or more at SS. SLVT cells leak about six times as much as
+LVT at SS and LVT about seven times as much as RVT, and SS at 100 C is
+where the SoC's leakage budget is set. The last stage
+(``flow/vt_recovery.tcl``) therefore swaps cells on the routed database to
+a higher-Vt flavor of the same cell, which shares its outline and every pin
+shape, so no wire moves. The stage checks that for each pair of masters.
+
+The stage reads the ECO's database with the wires that OpenROAD extracted
+from it and times both modes at SS, TT and FF, each pair in a scene of its
+own. Each step raises a cell by one flavor, SLVT to LVT first, since at SS
+that saves about ten times as much leakage per picosecond as LVT to RVT.
+A round swaps every cell whose setup slack at SS covers the floor and a
+multiple of the swap's delay, in the order of leakage saved per
+picosecond, and then takes swaps back until every endpoint is on its
+floor again. The multiple falls from 4 to 2 to 1 over three rounds of each
+step.
+
+* Setup. No cell is swapped on a path under 30 ps at SS, the 20 ps setup
+  margin plus the 10 ps by which the flow may read off sign-off.
+* Hold. A higher-Vt cell has less input capacitance, so its driver speeds
+  up and paths that share the driver lose hold. Every endpoint keeps 15 ps
+  at each corner and mode, or its own slack where that is less.
+* Items. Each scene's floors are raised to its starting worst slack, plus
+  10 ps for setup, the most by which the flow may read a path better than
+  sign-off, and 0.5 ps for hold, where the two agree within 0.1 ps. Register
+  and output-port endpoints have floors of their own, as sign-off gives
+  them items of their own, so no worst-slack item gets worse.
+* Reset paths. Sign-off's timer keeps the arc from each reset pin through
+  its synchronizer's bypass cell, although ``test_mode`` masks it, and
+  carries that arc's slow transition into the reset tree. The flow's timer
+  drops the arc and reads the paths behind the bypass about 11 ps better,
+  so their endpoints' setup floors are 11 ps higher.
+* Cells left as built: the clock tree with the SRAM clock buffers and the
+  clock gates, the ``scan_en`` tree, every flop (each flavor loads the
+  clock pin differently, so a swap would move the leaf's arrival), and
+  every cell in the fan-in or fan-out of an SRAM pin within 100 ps of its
+  check, since the SRAM views are typical only and their checks take no
+  derate.
+* No cell is swapped into the RVT XOR and XNOR cells, whose fast-corner
+  library has an arc that the other corners lack and that a session of
+  several corners drops.
+
+A swap that breaks a floor is found from the missing endpoint's path: the
+swaps of the round on the path, on the loads of its nets and on the flops
+of its clock leaves are taken back, the least leakage saved per picosecond
+first. The gaps are filled again afterwards, because fillers take the
+implant of their neighbours. The block is then extracted once more for the
+hand-off views, and the post-route timing and sign-off read it as before.

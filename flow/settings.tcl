@@ -131,13 +131,19 @@ set eco_hold_cell HB2xp67_ASAP7_75t_R
 # cells whose setup slack covers the floor and a multiple of the swap's
 # delay, the largest multiple first, and then takes back swaps until every
 # endpoint is on its floor.
-set recovery_steps {}                ;# no swap yet, so the stage passes the ECO database on
+set recovery_steps {{SL L} {L R}}
 set recovery_guard_factors {4 2 1}
 set recovery_setup_floor 30         ;# ps at SS: the 20 ps setup margin and the 10 ps by which the flow may read off sign-off
 set recovery_hold_floor 15          ;# ps at every corner and mode, or the endpoint's own slack where that is less
-set recovery_slack_guard 0.5        ;# ps above each scene's starting worst slack, so no sign-off item gets worse
+set recovery_setup_guard 10         ;# ps above each scene's starting worst setup slack: the flow may read a path that much better than sign-off
+set recovery_reset_guard 11        ;# ps more on the setup floor of endpoints behind the reset synchronizers' bypass cells
+set recovery_hold_guard 0.5         ;# ps above each scene's starting worst hold slack, where the flow reads as sign-off
 set recovery_slack_tolerance 0.001  ;# ps of arithmetic noise in the timer's incremental update
 set recovery_sram_window 100        ;# ps: paths to or from an SRAM pin within this of its check stay as built
+# The RVT fast-corner library gives these cells an arc from A to Y that the
+# other corners lack, and a session of several corners drops it, so no cell
+# is swapped into them.
+set recovery_unlike_masters {XOR2xp5_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 set recovery_partial_passes 5        ;# passes that take back only as much estimated delay as a miss needs
 set recovery_max_passes 30
 

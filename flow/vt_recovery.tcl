@@ -77,9 +77,9 @@ proc number {value} {
 
 # ENDPOINT SLACKS
 # Slack of every endpoint under the limit in one scene, in ps.
-proc endpoint_slacks {side scene limit} {
+proc endpoint_slacks {side scene limit {to {}}} {
   set slacks [dict create]
-  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+  foreach path [find_timing_paths -path_delay $side -scenes $scene {*}$to -group_path_count 1000000 \
                   -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
     set pin [get_property $path endpoint]
     set slack [get_property $path slack]
@@ -90,34 +90,56 @@ proc endpoint_slacks {side scene limit} {
   return $slacks
 }
 
-proc worst_slack {side scene} {
-  set path [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
-  return [get_property $path slack]
-}
-
 # FLOORS
 # Setup: no endpoint at or above the floor falls under it, and none under it
 # loses anything. At SS in functional mode the floor is 30 ps, the 20 ps
 # setup margin and the 10 ps by which the flow may read off sign-off. Hold:
 # every endpoint keeps 15 ps, or its own slack where that is less. In every
 # scene the floor is also raised to the scene's starting worst slack plus a
-# guard, so that no worst-slack item of sign-off can get worse.
+# guard, so that no worst-slack item of sign-off can get worse. The setup
+# guard is the 10 ps by which the flow may read a path better than sign-off:
+# the reset synchronizers' bypass cells, for one, leave the flow 11 ps
+# optimistic on the paths behind them. Sign-off gives the paths to output
+# ports items of their own, so output ports get floors of their own in the
+# same way.
+proc worst_slack {side scene {to {}}} {
+  set path [lindex [find_timing_paths -path_delay $side -scenes $scene {*}$to -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+# RESET PATHS
+# Sign-off's timer keeps the arc from each reset pin through its
+# synchronizer's bypass cell, which test_mode masks, and carries that arc's
+# slow transition on into the reset tree. The flow's timer drops the arc and
+# reads the paths behind the bypass about 11 ps better, so their endpoints'
+# setup floors are raised by that much.
+set reset_endpoints [dict create]
+foreach bypass [get_cells *_reset_synchronizer.u_reset_bypass.u_cell] {
+  foreach pin [get_fanout -from [get_pins -of_objects $bypass -filter "direction==output"] -flat -endpoints_only] {
+    dict set reset_endpoints $pin 1
+  }
+}
+note "reset paths end at [dict size $reset_endpoints] endpoints"
+
 set floors [dict create]
 set start_slacks [dict create]
 foreach scene $scenes {
-  set setup_worst [worst_slack max $scene]
-  set hold_worst [worst_slack min $scene]
-  set setup_floor [expr {max($recovery_setup_floor, $setup_worst + $recovery_slack_guard)}]
-  set hold_floor [expr {max($recovery_hold_floor, $hold_worst + $recovery_slack_guard)}]
-  dict set floors $scene max $setup_floor
-  dict set floors $scene min $hold_floor
-  dict set floors $scene start_max $setup_worst
-  dict set floors $scene start_min $hold_worst
-  dict set start_slacks $scene max [endpoint_slacks max $scene $setup_floor]
-  dict set start_slacks $scene min [endpoint_slacks min $scene $hold_floor]
-  note [format "start %-20s setup %8.2f ps (floor %8.2f, %5d endpoints under it)  hold %7.2f ps (floor %6.2f, %5d under it)" \
-    $scene $setup_worst $setup_floor [dict size [dict get $start_slacks $scene max]] \
-    $hold_worst $hold_floor [dict size [dict get $start_slacks $scene min]]]
+  foreach side {max min} {
+    set base [expr {$side eq "max" ? $recovery_setup_floor : $recovery_hold_floor}]
+    set guard [expr {$side eq "max" ? $recovery_setup_guard : $recovery_hold_guard}]
+    set worst [worst_slack $side $scene]
+    set output_worst [worst_slack $side $scene [list -to [all_outputs]]]
+    set floor [expr {max($base, $worst + $guard)}]
+    set output_floor [expr {max($base, $output_worst + $guard)}]
+    dict set floors $scene $side [list $floor $output_floor]
+    dict set floors $scene start_$side [list $worst $output_worst]
+    set reset_guard [expr {$side eq "max" ? $recovery_reset_guard : 0}]
+    dict set start_slacks $scene $side [dict merge [endpoint_slacks $side $scene [expr {$floor + $reset_guard}]] \
+      [endpoint_slacks $side $scene $output_floor [list -to [all_outputs]]]]
+  }
+  lassign [dict get $floors $scene start_max] setup_worst output_setup_worst
+  lassign [dict get $floors $scene start_min] hold_worst output_hold_worst
+  note [format "start %-20s setup %8.2f ps, to outputs %8.2f ps  hold %7.2f ps, to outputs %7.2f ps" \
+    $scene $setup_worst $output_setup_worst $hold_worst $output_hold_worst]
 }
 
 # Endpoints under their floor now, with the shortfall in ps.
@@ -125,10 +147,20 @@ proc floor_misses {} {
   set misses {}
   foreach scene $::scenes {
     foreach side {max min} {
-      set floor [dict get $::floors $scene $side]
+      lassign [dict get $::floors $scene $side] floor output_floor
       set start [dict get $::start_slacks $scene $side]
-      dict for {pin slack} [endpoint_slacks $side $scene $floor] {
-        set required [expr {[dict exists $start $pin] ? min($floor, [dict get $start $pin]) : $floor}]
+      set reset_guard [expr {$side eq "max" ? $::recovery_reset_guard : 0}]
+      set slacks [dict merge [endpoint_slacks $side $scene [expr {$floor + $reset_guard}]] \
+        [endpoint_slacks $side $scene $output_floor [list -to [all_outputs]]]]
+      dict for {pin slack} $slacks {
+        if {[get_property $pin is_port]} {
+          set pin_floor $output_floor
+        } elseif {[dict exists $::reset_endpoints $pin]} {
+          set pin_floor [expr {$floor + $reset_guard}]
+        } else {
+          set pin_floor $floor
+        }
+        set required [expr {[dict exists $start $pin] ? min($pin_floor, [dict get $start $pin]) : $pin_floor}]
         if {$slack < $required - $::recovery_slack_tolerance} {
           lappend misses [list $scene $side $pin [expr {$required - $slack}]]
         }
@@ -342,6 +374,9 @@ proc suspects {scene side pin round_cells} {
 }
 
 # STEPS
+# A cell is chosen only if its slack leaves the setup floor of functional
+# mode at SS, not just the 30 ps, so few swaps are taken back.
+set selection_floor [lindex [dict get $floors func_slow max] 0]
 set swapped [dict create]
 set round 0
 foreach step $recovery_steps {
@@ -358,11 +393,12 @@ foreach step $recovery_steps {
       set master [get_property $cell ref_name]
       if {[flavor_of $master] ne $from_flavor} continue
       set target [with_flavor $master $to_flavor]
+      if {$target in $recovery_unlike_masters} continue
       if {![dict exists $leakage $target] || ![footprint_matches $master $target]} continue
       set saving [expr {[dict get $leakage $master] - [dict get $leakage $target]}]
       if {$saving <= 0} continue
       set cost [delay_cost $cell $master $target]
-      if {[cell_slack $cell] - $factor * $cost < $recovery_setup_floor} continue
+      if {[cell_slack $cell] - $factor * $cost < $selection_floor} continue
       lappend choices [list $name $master $target [expr {$saving / $cost}] $cost $saving]
     }
     set round_cells [dict create]
@@ -406,7 +442,7 @@ foreach step $recovery_steps {
           set name [lindex $entry 0]
           dict set undo $name 1
           set recovered [expr {$recovered + [lindex [dict get $round_cells $name] 4]}]
-          if {$side eq "max" && $pass <= $recovery_partial_passes && $recovered >= $shortfall + $recovery_slack_guard} break
+          if {$side eq "max" && $pass <= $recovery_partial_passes && $recovered >= $shortfall + $recovery_hold_guard} break
         }
       }
       foreach name [dict keys $undo] {
@@ -444,9 +480,12 @@ dict for {change count} $changes {
 }
 note [format "leakage saved at SS: %.1f uW" [expr {$saved * 1e-6}]]
 foreach scene $scenes {
-  note [format "end   %-20s setup %8.2f ps (start %8.2f)  hold %7.2f ps (start %7.2f)" \
-    $scene [worst_slack max $scene] [dict get $floors $scene start_max] \
-    [worst_slack min $scene] [dict get $floors $scene start_min]]
+  foreach side {max min} {
+    lassign [dict get $floors $scene start_$side] worst output_worst
+    note [format "end   %-20s %s %8.2f ps (start %8.2f), to outputs %8.2f ps (start %8.2f)" $scene \
+      [expr {$side eq "max" ? "setup" : "hold "}] [worst_slack $side $scene] $worst \
+      [worst_slack $side $scene [list -to [all_outputs]]] $output_worst]
+  }
 }
 if {[llength [floor_misses]]} {
   error "floor misses remain"
