@@ -331,8 +331,8 @@ signoff: gds handoff route-timing checks check-floorplan
 # better. Every item, those of the output ports too, must be no worse than
 # that of the runs in SLACK_START. The comparison must also fail on its kept
 # bad case.
-SLACK_BARS = runs/slack_items_v1_0.csv
-SLACK_START =
+SLACK_BARS = runs/slack_items_v1_0.csv runs/slack_items_run35.csv
+SLACK_START = runs/slack_items_run35.csv
 .PHONY: slack-items
 slack-items:
 	python3 scripts/slack_items.py compare $(SIGNOFF_BUILD)/full/report.json $(foreach bars,$(SLACK_BARS),--bars $(bars)) \

@@ -415,6 +415,19 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - 15,713 + macros (routed)
      - `release_1_0.rst <release_1_0.rst>`_
+   * - 35
+     - frozen, clean checkout of 132f296
+     - hold repair pads only endpoints under its margin, ECO to release
+       1.0's hold figures; ``make signoff`` with ``--record``: SIGNOFF PASS,
+       flow within 3.5 ps of sign-off
+     - 41.4 (sign-off); 41.3 (flow)
+     - 0
+     - 11.1
+     - 20 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,557 + macros (routed)
+     - `hold_cells.rst <hold_cells.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

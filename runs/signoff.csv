@@ -1,16 +1,16 @@
 name,figure,value
 bluebottle_pucch,bench_cycles,30079
 bluebottle_pucch,bench_sustained_rate_pct,108
-bluebottle_pucch,cell_area_um2,15531.6
+bluebottle_pucch,cell_area_um2,15375
 bluebottle_pucch,core_area_um2,59886.5
 bluebottle_pucch,die_area_um2,69547.5
 bluebottle_pucch,excepted_endpoints,6688
 bluebottle_pucch,exceptions,15
-bluebottle_pucch,hold_slack_ns,0.010127
+bluebottle_pucch,hold_slack_ns,0.011084
 bluebottle_pucch,max_delays_ns,11
 bluebottle_pucch,period_ns,1
-bluebottle_pucch,power_mw,44.6786
-bluebottle_pucch,setup_slack_ns,0.018558
+bluebottle_pucch,power_mw,44.5237
+bluebottle_pucch,setup_slack_ns,0.041356
 bluebottle_pucch,synth_cells,97102
 bluebottle_pucch,timed_endpoints,92864
-bluebottle_pucch,wire_length_um,689608
+bluebottle_pucch,wire_length_um,688910
