@@ -4,10 +4,13 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it
 and had only the requirements and the plan. Each worked concrete cases through
 it (ordinary operation; limits, errors and mode changes; budgets) and reported
-the faults it could show. The plan was then fixed. The table keeps each
+the faults it could show. The plan was then fixed. The plan of release 1.1,
+leakage recovery by threshold flavor on the routed database, was reviewed in
+the same way, and its five findings are rows R23 to R27. The table keeps each
 finding, the fix that followed and the test or run that covers it. The last
 column says whether that test exists and passes, as of the whole sign-off
-run 25 and the check scripts' runs that the README names.
+run 25 and the check scripts' runs that the README names, and for R23 to
+R27 as of runs 35 and 36.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,66 @@ already handled and got their tests.
      - bench run ``review`` (a rejected user, a user above the count and a
        beat outside its region)
      - passes
+   * - R23
+     - A swap leaves a path at 21 ps of SS setup in the flow's timer, over
+       the 20 ps margin. Sign-off may read the same path up to 10 ps worse,
+       which the post-route comparison allows, so the block could miss
+       1.0 GHz at SS although the flow passed it
+     - serious
+     - No cell is swapped on a path under 30 ps at SS in the flow's timer,
+       the margin plus the allowed offset. Every endpoint at or above the
+       floor stays there and those under it lose nothing, and each
+       scene's setup floor is also its starting worst slack plus 10 ps.
+       Endpoints behind the reset synchronizers' bypass cells, which the
+       flow reads 11 ps better than sign-off, get 11 ps more
+     - recovery stage report (floor misses taken back); ``make
+       correlation`` and sign-off's slack items in the release run
+     - passes in run 36: SS setup +41.6 ps at sign-off against run 35's +41.4 ps
+   * - R24
+     - A higher-Vt cell has less input capacitance, so its driver speeds up
+       and a neighbouring path that shares the driver loses hold, at FF
+       most of all. A floor on setup alone would not see it
+     - serious
+     - Every endpoint keeps 15 ps of hold at each corner and mode, or its
+       own slack where that is less. A swap that breaks one is taken back:
+       the swaps on the missing path, on the loads of its nets and on the
+       flops of its clock leaves are the suspects. Flops are not swapped,
+       since their clock pins load the tree
+     - recovery stage report; sign-off's hold items at SS, TT and FF in
+       both modes
+     - passes in run 36: every hold item equal to run 35's
+   * - R25
+     - The hold-repair change moves placement and routing. Measured after
+       the recovery, or with the recovery started from release 1.0's
+       database, the baseline and the recovery's floors would belong to a
+       database that the release no longer builds
+     - serious
+     - The hold-repair change landed first with a whole sign-off run and a
+       record of its own (run 35), and the baseline and the recovery start
+       from that run's database
+     - run 35 (``runs/hold_cells.rst``); run records of the recovery
+     - done: run 35 signed off before the recovery
+   * - R26
+     - The SRAM views are typical only and their setup and hold checks take
+       no derate, so a swap on a path that ends or starts at an SRAM pin
+       near its check could hide a miss that a real slow or fast view would
+       show
+     - serious
+     - Every cell in the fan-in of an SRAM input, or the fan-out of an SRAM
+       output, whose pin slack is within 100 ps of its check at any corner
+       is left as built
+     - recovery stage report (cells left as built); sign-off's macro checks
+     - passes in run 36: 4,596 cells left as built
+   * - R27
+     - Each endpoint stays above its floor, yet a sign-off worst-slack item
+       gets worse, for example the SS hold item at 30.7 ps against a 15 ps
+       floor, or the FF setup item that the hold-repair change moved
+     - serious
+     - Each scene's floor is raised to its starting worst slack plus
+       10 ps for setup and 0.5 ps for hold, for register and output-port
+       endpoints apart. The ECO holds
+       SS, TT and FF hold at or above release 1.0's figures. ``make
+       signoff`` compares every setup and hold item with release 1.0's and
+       with run 35's
+     - ``make slack-items`` in the release run
+     - open: the recovery lost no item against run 35, but four setup items stay 0.01 to 0.25 ps below release 1.0's since run 35 (``runs/leakage_recovery.rst``)

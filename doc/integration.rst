@@ -160,6 +160,17 @@ The SRAM views have a typical corner only. Sign-off derates their arcs by
 ends at an SRAM, and the Liberty models' arcs through them, rest on those
 views and are estimates, as are the block's power and drop figures.
 
+Leakage
+-------
+
+The routed block's cells were raised to the highest threshold flavor that
+their paths allow, so 79.0 % of them are RVT, 16.8 % LVT and 4.2 % SLVT.
+``make leakage`` gives the standard cells' leakage as 578 uW at SS (0.63 V,
+100 C), 74 uW at TT and 47 uW at FF, from OpenROAD's power report with its
+default activity. The kit models no leakage for tap and filler cells. The
+SRAMs' typical view gives 128.9 uW for each of the nine at every corner,
+1,160 uW in all, which is an estimate like the rest of their power.
+
 Deliverables
 ------------
 
