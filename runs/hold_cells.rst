@@ -168,6 +168,9 @@ class figures.
    * - cell area (sign-off)
      - 15,532 um2
      - 15,375 um2
+   * - standard-cell leakage at SS, TT, FF (``make leakage``)
+     - 1,029.2, 146.7, 92.6 uW
+     - 834.5, 113.9, 71.5 uW
    * - power, sign-off's workload at TT
      - 44.68 mW
      - 44.52 mW
