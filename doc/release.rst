@@ -1,15 +1,129 @@
+Release note
+============
+
+Release 1.1
+-----------
+
+Release 1.1 of Bluebottle-PUCCH is release 1.0's design with less
+leakage: the same frozen RTL (commit 373a942) and function, laid out again
+with fewer hold cells and then recovered to higher threshold flavors on the
+routed database. It is made from commit 67dce12, whose whole sign-off run
+with the release bars (run 37) ended in SIGNOFF PASS.
+
+What changed
+~~~~~~~~~~~~
+
+* Hold repair pads only the endpoints under its margin. The layout tool
+  had padded endpoints that already met it, and 3,193 of release 1.0's
+  5,295 hold cells could each have gone (``runs/hold_cells.rst``). The
+  block now holds 3,680, and the ``llr_tready`` port path, release 1.0's
+  worst, lost two of its three delay cells.
+* The hold ECO times SS, TT and FF and pads every endpoint under release
+  1.0's hold figures with a guard, sharing a delay cell among near loads
+  of one net, with every other cell locked.
+* A recovery stage on the routed database swaps cells with slack to a
+  higher-Vt flavor of the same outline and pins, timed in both modes at
+  SS, TT and FF, with floors that keep every setup and hold item of the
+  database it starts from (``runs/leakage_recovery.rst``, the plan's
+  leakage recovery section).
+* New reports: ``make leakage`` (leakage by cell and flavor at three
+  corners, and cells by slack band), ``make hold-cells`` (hold cells by
+  class), and ``make signoff`` ends by comparing every setup and hold item
+  with release 1.0's and run 35's.
+
+Figures
+~~~~~~~
+
+Every figure comes from run 37 unless the row names another run. The SRAM
+views are typical only, so every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 34)
+     - Release 1.1 (run 37)
+   * - setup at SS, functional
+     - +18.6 ps
+     - +41.6 ps
+   * - hold at SS, TT, FF
+     - +30.7, +21.0, +10.1 ps
+     - +31.9, +21.7, +11.1 ps
+   * - cells (without taps and fillers)
+     - 107,319
+     - 105,707
+   * - RVT, LVT, SLVT
+     - 67.7 %, 20.1 %, 12.2 %
+     - 79.0 %, 16.8 %, 4.2 %
+   * - hold cells
+     - 5,295
+     - 3,680
+   * - cell area
+     - 15,532 um2
+     - 15,375 um2
+   * - standard-cell leakage at SS, TT, FF (``make leakage``)
+     - 1,029.2, 146.7, 92.6 uW
+     - 578.4, 73.8, 46.5 uW
+   * - power, sign-off's workload at TT
+     - 44.68 mW
+     - 44.44 mW
+   * - static drop per rail
+     - VDD 1.49 %, VSS 1.07 %
+     - VDD 1.49 %, VSS 1.06 %
+   * - sustained rate, coverage, mutants
+     - 108 %, 98.1 % and 96.0 %, 26 of 30 and 17 of 20
+     - 108 %, 98.1 % and 96.0 %, 26 of 30 and 17 of 20
+
+The leakage figures of release 1.0 come from ``make leakage`` on run 34's
+database, and those of release 1.1 on run 36's, which run 37 rebuilt bit
+for bit (its final DEF and netlist equal run 36's).
+
+Open items
+~~~~~~~~~~
+
+* Four setup items are below release 1.0's, all since the hold repair
+  change re-placed the block (run 35), none lost by the recovery:
+  functional setup at FF by 0.25 ps (239.83 ps on the ``llr_tready`` port
+  path) and shift-mode setup at SS, TT and FF by 0.11, 0.02 and 0.01 ps
+  (the crossing bound into ``apb_pslverr``, about 700 to 860 ps). Each
+  stands in the pending list. The recovery only slows cells, so it cannot
+  win them back.
+* The flow's timer reads the paths behind the reset synchronizers' bypass
+  cells about 11 ps better than sign-off, because sign-off keeps an arc that
+  ``test_mode`` masks. The recovery's floors allow for it there, but the
+  flow's own figures on those paths are optimistic by that much.
+* 4,470 SLVT cells remain, 699 of them flops and clock gates, which the
+  recovery leaves as built because their flavor moves the clock tree.
+* The items of release 1.0 that stay open: the size, the SRAM views, the
+  DRC windows drawn, the interface points without an exact rule and the
+  surviving mutants, as listed below.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with a build folder outside it::
+
+    git checkout 67dce12
+    ln -s /var/cache/bluebottle_build/v1.1 build
+    make signoff SIGNOFF_FLAGS=--release
+    make picture
+
+Run 37 took 91 minutes with twelve cores for sign-off. Sign-off ends in
+SIGNOFF PASS, and ``make`` then stops with an error from ``make
+slack-items`` on the four setup items of the open items above.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Bluebottle-PUCCH is the NR PUCCH format 2, 3 and 4
 demodulator and UCI extractor hardened flat on ASAP7 at 1.0 GHz at the slow
 corner, with nine SRAM macros in an L-shaped outline. It is made from
-commit f2a91b4, tagged ``v1.0``, whose whole sign-off run with the release
+commit f2a91b4, whose whole sign-off run with the release
 bars (run 34) ended in SIGNOFF PASS. The RTL is the one frozen
 at commit 373a942.
 
 Contents
---------
+~~~~~~~~
 
 * The RTL at ``ANTENNA_LANES`` = 1, its bit-exact Python model, the
   self-checking testbench with its runs, and the specification, interface,
@@ -23,7 +137,7 @@ Contents
   sign-off, and the run records.
 
 Figures
--------
+~~~~~~~
 
 Every figure comes from the database that commit f2a91b4 builds (run 34). The SRAM views are typical only, so every figure that rests on
 them is an estimate.
@@ -69,7 +183,7 @@ them is an estimate.
      - within 3.2 ps
 
 Views
------
+~~~~~
 
 ``make handoff`` builds them into ``build/flow/handoff/``. The integration
 notes say what each holds, and ``runs/handoff_views.rst`` gives the size,
@@ -86,7 +200,7 @@ checksum and writer of each file of this release.
 * ``vt_counts.txt``, the final cell counts by Vt
 
 Open items and known limitations
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each item below is known and accepted for this release. The sign-off
 pending list is empty.
@@ -135,12 +249,13 @@ pending list is empty.
   bounds list each clock's registers by pin.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout of the release commit, on a machine with the tools
-of ``tools/README.rst``::
+of ``tools/README.rst``. The repository carries no tags, so the commit is
+named::
 
-    git checkout v1.0
+    git checkout f2a91b4
     ln -s /var/cache/bluebottle_build/v1.0 build    # any folder outside the checkout
     make signoff SIGNOFF_FLAGS=--release
     make picture

@@ -428,6 +428,31 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - 15,557 + macros (routed)
      - `hold_cells.rst <hold_cells.rst>`_
+   * - 36
+     - frozen, run 35's database and the scripts of 6fa0b83
+     - leakage recovery stage, extraction and post-route timing; bench,
+       size, placement, routing, power and timing checks with ``--record``,
+       all pass, every slack item at or above run 35's
+     - 41.6 (sign-off); 41.6 (flow)
+     - 0
+     - 11.1
+     - 20 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,557 + macros (routed)
+     - `leakage_recovery.rst <leakage_recovery.rst>`_
+   * - 37
+     - frozen, release 1.1, clean checkout of 67dce12
+     - ``make signoff`` with the release bars: GDS, views, project checks,
+       whole sign-off run in SIGNOFF PASS (29 checks, record 17 of 17), flow within 3.5 ps of sign-off; four setup items below release 1.0's in ``make slack-items``
+     - 41.6 (sign-off); 41.6 (flow)
+     - 0
+     - 11.1
+     - 20 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,557 + macros (routed)
+     - `release_1_1.rst <release_1_1.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

@@ -210,3 +210,49 @@ only in the ``*DATE`` line.
        and the macros are left out, as the report says
 
 No chip-level timing, placement or power run has read the views yet.
+
+Release 1.1
+-----------
+
+Run 37 built the views of release 1.1 with ``make handoff`` from the
+recovered database of commit 67dce12, as part of ``make signoff``. The
+netlist, the Liberty models and ``vt_counts.txt`` now carry the swapped
+flavors (RVT 79.0 %, LVT 16.8 %, SLVT 4.2 % of 105,707 cells). Sizes and
+the first 16 hex digits of each SHA-256 were read in run 37's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``bluebottle_pucch.gds``
+     - 181,713,936
+     - c1dc294748df5b2c
+   * - ``bluebottle_pucch.lef``
+     - 3,442,228
+     - c303c1ee153f8129
+   * - ``bluebottle_pucch.v``
+     - 14,365,725
+     - dbd8ad97c5f94ffa
+   * - ``bluebottle_pucch.spef``
+     - 191,860,373
+     - ace5d50207d4bd0a
+   * - ``bluebottle_pucch_slow.lib``
+     - 311,165
+     - 1a6fd0187ec5d5c5
+   * - ``bluebottle_pucch_fast.lib``
+     - 310,338
+     - be3a04a7ee1967d5
+   * - ``bluebottle_pucch_func.sdc``
+     - 231,148
+     - 36d2943d1e6dca26
+   * - ``bluebottle_pucch_scan_shift.sdc``
+     - 3,018,372
+     - 9ab159a7f811bedd
+   * - ``vt_counts.txt``
+     - 265
+     - 59be2fe216e32478
+
+The writers are those of release 1.0. No chip-level run has read these
+views either.

@@ -11,65 +11,78 @@ closed at 1.0 GHz at the slow corner.
 
 ![Routed layout](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f2a91b4, tagged `v1.0`. Run 34, a whole `make signoff`
-with sign-off's release bars (`--release`) from a clean checkout of that
-commit, rebuilt everything from synthesis to GDS and the hand-off views and
-ended in **SIGNOFF PASS** with 29 checks passed and the pending list
-empty. The release note (doc/release.rst) lists what the release holds, its
-open items and limitations, and how to rebuild it. The release record is
-runs/release_1_0.rst. The RTL is the one frozen at 373a942.
+Release 1.1 is commit 67dce12. Run 37, a whole `make signoff` with sign-off's
+release bars (`--release`) from a clean checkout of that commit, rebuilt
+everything from synthesis to GDS and the hand-off views and ended in
+**SIGNOFF PASS** with 29 checks passed. It is release 1.0's design,
+with the same RTL (frozen at 373a942), laid out with about 1,600 fewer hold
+cells and then recovered to higher threshold flavors on the routed
+database: standard-cell leakage at SS is 578 uW against 1,029 uW in release
+1.0. Four setup items stay 0.01 to 0.25 ps below release 1.0's, as the
+re-placement left them, and stand in the pending list. The release note
+(doc/release.rst) gives what changed, the figures, the open items and how
+to rebuild each release. The records are runs/hold_cells.rst,
+runs/leakage_recovery.rst and runs/release_1_1.rst. Release 1.0 is
+commit f2a91b4 (run 34).
 
 ## Targets and results
 
-Every figure below comes from run 34 on commit f2a91b4, unless the source
+Every figure below comes from run 37 on commit 67dce12, unless the source
 names another run. The SRAM views are typical only, so every figure that
 rests on them (timing through the macros, power and drop) is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | met in both modes at SS and FF on extracted wires with 5% OCV: setup +18.6 ps at SS (`llr_tready` to `u_llr_output`, then the estimator's sums), hold +10.1 ps at FF; shift mode times `scan_en` too | sign-off slack, 36 of 36 items |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF on extracted wires with 5% OCV: setup +41.6 ps at SS (the estimator's group sums), hold +11.1 ps at FF; shift mode times `scan_en` too | sign-off slack, 36 of 36 items |
+| No timing lost | every setup and hold item of sign-off no worse than release 1.0's (run 34) or run 35's where better | 20 of 24 items; functional setup at FF 0.25 ps and shift-mode setup 0.01 to 0.11 ps below release 1.0's, since run 35; none below run 35's | `make slack-items`, runs/leakage_recovery.rst |
 | Die area | at most 69,548 um2, the outline frozen at RTL freeze | 69,547.5 um2 | sign-off goals |
 | Outline | L with a northeast notch 0.4 W x 0.5 H, 54% starting utilization | box 200.61 x 346.68 um, notch 80.24 x 173.34 um, L 55,638 um2, 54.0% at start, frozen at RTL freeze | `make check-floorplan`, doc/floorplan.rst |
 | Signal layers | M1 to M7, M8 and M9 power only | routed on M1 to M7, 0 router violations | sign-off routing |
-| Static IR drop | 3% per rail | VDD 1.49% (10.4 mV), VSS 1.07% (7.5 mV), bumps on a 100 um pitch as 20 um pads | sign-off ir |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 12.2%, LVT 20.1%, RVT 67.7% of 107,319 cells | `scripts/vt_mix.py` on the routed DEF |
+| Static IR drop | 3% per rail | VDD 1.49% (10.4 mV), VSS 1.06% (7.5 mV), bumps on a 100 um pitch as 20 um pads | sign-off ir |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 4.2%, LVT 16.8%, RVT 79.0% of 105,707 cells | `scripts/vt_mix.py` on the routed DEF |
+| Leakage | recovered on the routed database with no timing lost | standard cells 578.4 uW at SS, 73.8 at TT, 46.5 at FF (1,029.2, 146.7 and 92.6 in release 1.0); SRAMs 1,160 uW by their typical view | `make leakage` on run 36's database, runs/leakage_recovery.rst |
 | Sustained rate | `sustained_rate_pct` at least 100 | 108 at L = 1 | bench run `workload` |
 | Size | about 50,000 cells (plan) | 97,111 cells at L = 1 at RTL freeze (135,675 at L = 2 in the trial synthesis) | synthesis, doc/specification.rst |
 | Bench | every run passes | 14 of 14 items on RTL, 20 of 20 on both netlists from every start | sign-off bench and gatesim |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control; the survivors are explained in doc/verification.rst | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches, all runs together | sign-off coverage |
-| Equivalence | final netlist equal to the RTL | proved for the placed and the routed netlist | `make eqcheck`, sign-off equiv and rtl |
+| Equivalence | final netlist equal to the RTL | the placed netlist proved by `make eqcheck` in CI; the routed netlist, with its swapped cells, proved equal to the synthesized one (18,018 registers, 86 outputs, 1,418 SRAM inputs) and that to the RTL | `make eqcheck`, sign-off equiv and rtl |
 | Crossings | every crossing and asynchronous input listed with its scheme | 12 of 12 items | sign-off crossings |
-| DRC and LVS | no class of error beyond a stock block's | deck passes on its 147 of 735 windows with 0 violations beyond the rules that stock blocks break; two further draws passed too, 277 windows drawn in all; LVS 7 of 7 items | sign-off drc and lvs, runs/release_1_0.rst |
-| Flow against sign-off | the flow's post-route slack within 10 ps of sign-off's on the 20 worst endpoints of each mode, corner and side | within 3.2 ps on all 160 | `make correlation`, runs/timing_correlation.rst |
-| Hand-off | GDS, netlist, SDC, parasitics, SS and FF Liberty, cell counts by Vt | all built by `make handoff` from the routed database; the LEF leaves the notch free | doc/integration.rst, runs/handoff_views.rst |
-| Scan | 16 chains, every one shifts | 15 chains of 1,194 or 1,195 core flops and one of 95 `pclk` flops, all shift; `scan_en` reaches 18,022 pins through a 5-level tree in 0.35 ns at SS | `make check-scan`, runs/scan_enable_tree.rst |
+| DRC and LVS | no class of error beyond a stock block's | deck passes on its 147 of 735 windows with 0 violations beyond the rules that stock blocks break (137,212 markers in those rules); LVS 7 of 7 items | sign-off drc and lvs, runs/release_1_1.rst |
+| Flow against sign-off | the flow's post-route slack within 10 ps of sign-off's on the 20 worst endpoints of each mode, corner and side | within 3.5 ps on all 160 | `make correlation`, runs/timing_correlation.rst |
+| Hand-off | GDS, netlist, SDC, parasitics, SS and FF Liberty, cell counts by Vt | all built by `make handoff` from the recovered database; the LEF leaves the notch free | doc/integration.rst, runs/handoff_views.rst |
+| Scan | 16 chains, every one shifts | 15 chains of 1,194 or 1,195 core flops and one of 95 `pclk` flops, all shift; `scan_en` reaches 18,022 pins through a 5-level tree | `make check-scan`, runs/scan_enable_tree.rst |
 
 ## Status
 
-Release 1.0 is **signed off** at commit f2a91b4 (run 34). The pending list
-is empty.
+Release 1.1 is **signed off** by sign-off at commit 67dce12 (run 37). The
+pending list holds the four setup items that are below release 1.0's, each
+with its figure; the project's own comparison fails on them.
 
 * Closed: the specification, interface, integration and unit notes and the
-  design review with its second round; the bit-exact model and its tests;
-  the full RTL at `ANTENNA_LANES` = 1, frozen at commit 373a942; the
-  testbench with its ten runs; mutants and coverage, both in CI;
-  constraints for both modes, with `scan_en` timed in shift mode; the flow
-  from synthesis through placement, 16 scan chains and the `scan_en` tree,
-  clock tree, routing, the hold ECO and the GDS merge on the frozen
-  L-shaped floorplan with its power grid; post-route timing that agrees
-  with sign-off; equivalence of the placed and routed netlists; the whole
-  sign-off run with the release bars; the hand-off views; the release note.
-* Open: the size, about twice the planned 50,000 cells, with the
-  de-precoder at three times its share (the planned size is corrected to
-  the measured count, doc/specification.rst); setup margin of 18.6 ps at
-  sign-off, set by logic depth (runs/worst_paths.rst); sign-off's DRC draws
-  a fifth of the die's windows a run, and three draws covered 277 of the 735 windows, 46% of those in the L;
-  no chip-level run has read the hand-off views yet; the points that the
-  interface note leaves without an exact rule, listed in
-  doc/verification.rst. The release note gives each with its figure.
+  design review with its second round and the release 1.1 rows; the
+  bit-exact model and its tests; the full RTL at `ANTENNA_LANES` = 1,
+  frozen at commit 373a942; the testbench with its ten runs; mutants and
+  coverage, both in CI; constraints for both modes, with `scan_en` timed in
+  shift mode; the flow from synthesis through placement, 16 scan chains and
+  the `scan_en` tree, clock tree, hold repair of missed endpoints only,
+  routing, the hold ECO, the leakage recovery and the GDS merge on the
+  frozen L-shaped floorplan with its power grid; post-route timing that
+  agrees with sign-off; equivalence of the placed and routed netlists; the
+  whole sign-off run with the release bars; the hand-off views; the
+  release note.
+* Open: four setup items below release 1.0's (functional at FF by 0.25 ps,
+  shift mode by 0.01 to 0.11 ps), set by the re-placement of run 35; the
+  flow reads the paths behind the reset synchronizers' bypass cells about
+  11 ps better than sign-off; 4,470 SLVT cells remain, 699 of them flops
+  and clock gates; the size, about twice the planned 50,000 cells (the
+  planned size is corrected to the measured count, doc/specification.rst);
+  sign-off's DRC draws a fifth of the die's windows a run; no chip-level
+  run has read the hand-off views yet; the points that the interface note
+  leaves without an exact rule, listed in doc/verification.rst. The release
+  note gives each with its figure.
 
 ## Layout of the repository
 
@@ -95,9 +108,13 @@ and GNU make.
 | Command | What it does |
 |---|---|
 | `make test` | the landing check: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the equivalence check, the floorplan, scan and Vt checks, and the early sign-off run |
-| `make signoff` | the whole flow to GDS, the hand-off views, the checks beside sign-off, the whole sign-off run and the comparison of the flow's timing with sign-off's; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the whole flow to GDS, the hand-off views, the checks beside sign-off, the whole sign-off run, the comparison of the flow's timing with sign-off's and of the slack items with earlier runs'; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make route-timing` | the flow's post-route timing, each mode and corner in a session of its own on the extracted wires |
 | `make correlation` | after a sign-off run, the flow's 20 worst endpoints of each mode, corner and side against sign-off's, within 10 ps |
+| `make slack-items` | after a sign-off run, every setup and hold item against release 1.0's and run 35's (`SLACK_BARS`, `SLACK_START`) |
+| `make recovery` | the flow to the leakage recovery stage, whose database is the final one |
+| `make leakage` | leakage by cell at SS, TT and FF and cells by setup slack band, on one stage's routed database (`LEAKAGE_STAGE`, default `final`) |
+| `make hold-cells` | the hold cells of one stage's routed database by class of endpoint, at SS and FF (`HOLD_STAGE`) |
 | `make picture` | the README's picture from the routed database |
 | `make handoff` | the views for chip integration from the routed database, in `build/flow/handoff/`: GDS, LEF, netlist, SPEF, SS and FF Liberty models, both modes' constraints with the tree's arrivals resolved, and the cell counts by Vt |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
