@@ -146,6 +146,14 @@ set recovery_sram_window 100        ;# ps: paths to or from an SRAM pin within t
 set recovery_unlike_masters {XOR2xp5_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 set recovery_partial_passes 5        ;# passes that take back only as much estimated delay as a miss needs
 set recovery_max_passes 30
+# Release 1.0's worst setup slack of each mode and corner in sign-off (run
+# 34), in ps. The guard covers the fast corner's port paths, which this
+# stage's timer read 1.4 ps better than sign-off in run 37.
+set restore_setup_bars {
+  func_slow 18.558 func_typical 165.18 func_fast 240.08
+  scan_shift_slow 703.29 scan_shift_typical 802.07 scan_shift_fast 857.94
+}
+set restore_setup_guard 2
 
 # DETAILED ROUTING AND FILL
 # Decap cells placed after routing can break spacing to the wires, so the

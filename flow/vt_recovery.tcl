@@ -307,7 +307,7 @@ proc cell_slack {cell} {
 
 # The delay that a swap adds, from the cell's present delay and the two
 # flavors' nominal delays. Tie cells have no delay.
-proc delay_cost {cell from to} {
+proc present_delay {cell master} {
   set output_arrival -1e30
   set input_arrival -1e30
   foreach pin [get_pins -of_objects $cell] {
@@ -319,16 +319,26 @@ proc delay_cost {cell from to} {
       set input_arrival [expr {max($input_arrival, $arrival)}]
     }
   }
-  set from_delay [dict get $::nominal_delay $from]
-  set to_delay [dict get $::nominal_delay $to]
-  if {![string is double -strict $from_delay] || ![string is double -strict $to_delay]} {
-    return 0.1
-  }
   set delay [expr {$output_arrival - $input_arrival}]
   if {$delay <= 0 || $delay > 1000} {
-    set delay $from_delay
+    set delay [dict get $::nominal_delay $master]
   }
-  return [expr {max(0.1, $delay * ($to_delay / $from_delay - 1.0))}]
+  return $delay
+}
+
+proc has_delay {master} {
+  return [expr {[dict exists $::nominal_delay $master] && [string is double -strict [dict get $::nominal_delay $master]]}]
+}
+
+proc delay_change {cell from to} {
+  return [expr {[present_delay $cell $from] * ([dict get $::nominal_delay $to] / [dict get $::nominal_delay $from] - 1.0)}]
+}
+
+proc delay_cost {cell from to} {
+  if {![has_delay $from] || ![has_delay $to]} {
+    return 0.1
+  }
+  return [expr {max(0.1, [delay_change $cell $from $to])}]
 }
 
 proc swap {name master} {
@@ -461,6 +471,89 @@ foreach step $recovery_steps {
     note [format "round %d: %s to %s, slack over floor at least %g times the cost: %d swapped, %d taken back, %.1f uW saved at SS, %d s" \
       $round $from_flavor $to_flavor $factor $tried $taken_back [expr {$saved * 1e-6}] [expr {[clock seconds] - $start_time}]]
   }
+}
+
+# SETUP ITEMS OF THE LAST RELEASE
+# The recovery keeps each endpoint's own slack, but the hold repair change
+# ahead of it left a few of sign-off's worst setup items a fraction of a ps
+# under release 1.0's. Where a scene's worst setup slack reads under its
+# release 1.0 item plus a guard, the cells of the worst path are taken one
+# flavor down, the largest estimated gain first. A swap that gains the
+# endpoint nothing or puts any endpoint under its floor is taken back. The
+# faster flavors have larger input pins, so the floors guard the paths
+# next to each swap.
+proc faster_flavor {flavor} {
+  return [dict get {R L L SL} $flavor]
+}
+
+proc worst_register_path {scene} {
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    if {![get_property [get_property $path endpoint] is_port]} {
+      return $path
+    }
+  }
+  error "$scene: no setup path ends at a register"
+}
+
+proc endpoint_slack {scene pin} {
+  return [get_property [lindex [find_timing_paths -path_delay max -scenes $scene -to $pin] 0] slack]
+}
+
+proc restore_candidates {path} {
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set cell [get_property $pin instance]
+    set name [get_full_name $cell]
+    if {[dict exists $::kept $name] || ![dict exists $::original $name]} continue
+    set master [get_property $cell ref_name]
+    set flavor [flavor_of $master]
+    if {$flavor eq "SL"} continue
+    set target [with_flavor $master [faster_flavor $flavor]]
+    if {![has_delay $master] || ![has_delay $target] || ![footprint_matches $master $target]} continue
+    set gain [expr {-[delay_change $cell $master $target]}]
+    lappend found [list $name $master $target $gain]
+  }
+  return [lsort -real -decreasing -index 3 $found]
+}
+
+dict for {scene bar} $restore_setup_bars {
+  set target [expr {$bar + $restore_setup_guard}]
+  set refused [dict create]
+  set restored 0
+  while {1} {
+    set path [worst_register_path $scene]
+    set pin [get_property $path endpoint]
+    set before [get_property $path slack]
+    if {$before >= $target} break
+    set choice {}
+    foreach candidate [restore_candidates $path] {
+      if {![dict exists $refused [lindex $candidate 0]]} {
+        set choice $candidate
+        break
+      }
+    }
+    if {$choice eq {}} {
+      note [format "restore %-20s %s at %.2f ps, under its target of %.2f ps with no cell left to swap on its path" \
+        $scene [get_full_name $pin] $before $target]
+      break
+    }
+    lassign $choice name master faster
+    swap $name $faster
+    set after [endpoint_slack $scene $pin]
+    if {$after <= $before + $recovery_slack_tolerance || [llength [floor_misses]]} {
+      swap $name $master
+      dict set refused $name 1
+      note [format "restore %-20s %s to %s refused (%s %.2f to %.2f ps)" $scene $name $faster [get_full_name $pin] $before $after]
+      continue
+    }
+    dict set swapped $name $faster
+    incr restored
+    note [format "restore %-20s %s to %s: %s %.2f to %.2f ps" $scene $name $faster [get_full_name $pin] $before $after]
+  }
+  note [format "restore %-20s worst setup %.2f ps against release 1.0's %.2f ps and a target of %.2f ps, %d swaps" \
+    $scene [get_property [worst_register_path $scene] slack] $bar $target $restored]
 }
 
 # RESULT
