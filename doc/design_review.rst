@@ -276,8 +276,10 @@ already handled and got their tests.
      - Each scene's floor is raised to its starting worst slack plus
        10 ps for setup and 0.5 ps for hold, for register and output-port
        endpoints apart. The ECO holds
-       SS, TT and FF hold at or above release 1.0's figures. ``make
-       signoff`` compares every setup and hold item with release 1.0's and
-       with run 35's
+       SS, TT and FF hold at or above release 1.0's figures. After the
+       recovery, a scene whose worst setup slack reads under release
+       1.0's item plus 2 ps takes the worst path's cells one flavor down.
+       ``make signoff`` compares every setup and hold item with release
+       1.0's and with run 35's
      - ``make slack-items`` in the release run
-     - open: the recovery lost no item against run 35, but four setup items stay 0.01 to 0.25 ps below release 1.0's since run 35 (``runs/leakage_recovery.rst``)
+     - passes in run 38: every setup and hold item at or above release 1.0's and run 35's; run 37 had four setup items 0.01 to 0.25 ps below release 1.0's before the setup-item step (``runs/leakage_recovery.rst``)

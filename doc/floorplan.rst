@@ -458,6 +458,19 @@ step.
 A swap that breaks a floor is found from the missing endpoint's path: the
 swaps of the round on the path, on the loads of its nets and on the flops
 of its clock leaves are taken back, the least leakage saved per picosecond
-first. The gaps are filled again afterwards, because fillers take the
-implant of their neighbours. The block is then extracted once more for the
+first.
+
+The hold repair change that preceded the first recovery (run 35) placed
+the block anew and left four of sign-off's worst setup items 0.01 to
+0.25 ps under release 1.0's, on paths that the recovery does not slow. So
+after the recovery, each scene's worst setup slack is compared with
+release 1.0's sign-off item for that mode and corner plus a 2 ps guard,
+since the stage's timer read the fast corner's ``llr_tready`` path 1.4 ps
+better than sign-off in run 37. Under that, the worst path's cells go one
+flavor down, the largest estimated gain first. A swap is kept only if it
+gains the endpoint something and breaks no floor, because a faster flavor
+has larger input pins and slows its driver's other loads.
+
+The gaps are filled again afterwards, because fillers take the implant of
+their neighbours. The block is then extracted once more for the
 hand-off views, and the post-route timing and sign-off read it as before.

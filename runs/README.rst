@@ -453,6 +453,20 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - 15,557 + macros (routed)
      - `release_1_1.rst <release_1_1.rst>`_
+   * - 38
+     - frozen, the scripts of fa3a700, whole flow
+     - recovery with the setup-item step (5 cells one flavor down),
+       extraction, post-route timing; bench, parasitics, slack, corners
+       and power with ``--record``, all pass, every slack item at or above
+       its bar
+     - 41.6 (sign-off); 41.6 (flow)
+     - 0
+     - 11.1
+     - 20 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,557 + macros (routed)
+     - `leakage_recovery.rst <leakage_recovery.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

@@ -59,3 +59,16 @@ This proves the placed netlist against the RTL as synthesis read it. The
 reading itself is taken on trust, so a fault in how synthesis elaborates
 the RTL would not be caught here. The bench and sign-off's own checks on the
 netlist cover that side.
+
+Routed netlist after the leakage recovery
+-----------------------------------------
+
+``make eqcheck-final`` runs the same job on the routed netlist that the
+recovery stage writes, with the clock tree, hold cells, fillers and every
+swapped flavor. On run 38's netlist (commit fa3a700) it ended in 350 s
+with::
+
+    No difference was found.
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: scan_en=0
+
+It was not run on the routed netlists of runs 35 to 37.

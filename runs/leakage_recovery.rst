@@ -189,10 +189,75 @@ items included. Setup rose slightly at SS, FF and in shift mode, most
 likely because a higher-Vt side load, with its smaller input capacitance,
 speeds up its driver. Four items stay below release
 1.0's, as run 35 left them: functional setup at FF by 0.25 ps and shift
-setup at SS, TT and FF by 0.11, 0.02 and 0.01 ps. The stage only moves
-cells to slower flavors, so it cannot win them back on the paths that set
-them: the ``llr_tready`` port path, whose cells are all SLVT, and the
-crossing bound into ``apb_pslverr``.
+setup at SS, TT and FF by 0.11, 0.02 and 0.01 ps. The stage only moved
+cells to slower flavors, so it could not win them back on the paths that
+set them, the ``llr_tready`` port path and the crossing bound into
+``apb_pslverr``. The next section does.
+
+Setup items of release 1.0
+--------------------------
+
+Run 36's report said that the ``llr_tready`` path's cells were all SLVT.
+They are not. At FF the flow's timer shows::
+
+    16.5  709.2 v port_buffer11121/Y (BUFx2_ASAP7_75t_R)
+    ...
+    18.0  881.0 v _151300_/Y (OA211x2_ASAP7_75t_L)
+     0.1  881.0 v u_llr_output.soft_read_pointer[7]$_SDFFE_PP0P_/D (SDFHx2_ASAP7_75t_R)
+   240.8   slack (MET)
+
+and the crossing paths from ``response_error`` into ``apb_pslverr`` and
+``apb_prdata[0]`` are RVT throughout. Commit fa3a700 gives the stage a last
+step: where a scene's worst setup slack reads under release 1.0's sign-off
+item plus 2 ps, the worst path's cells go one flavor down, the largest
+estimated gain first, and a swap is kept only if it gains and breaks no
+floor (the plan's leakage recovery section). The guard covers the 1.4 ps
+by which the stage's timer read the FF item better than sign-off in run
+37. Run 38 is the flow from commit fa3a700, whose recovery rounds gave the
+same 14,893 swaps as run 36, followed by the checks that carry the timing
+and power figures (bench, parasitics, slack, corners and power) with
+``--record``. From the stage's report::
+
+    restore func_slow            worst setup 41.57 ps against release 1.0's 18.56 ps and a target of 20.56 ps, 0 swaps
+    restore func_typical         worst setup 180.77 ps against release 1.0's 165.18 ps and a target of 167.18 ps, 0 swaps
+    restore func_fast            _151300_ to OA211x2_ASAP7_75t_SL: u_llr_output.soft_read_pointer[7]$_SDFFE_PP0P_/D 241.35 to 243.76 ps
+    restore func_fast            _151299_ to OA211x2_ASAP7_75t_SL: u_llr_output.soft_read_pointer[6]$_SDFFE_PP0P_/D 241.92 to 243.46 ps
+    restore func_fast            worst setup 243.46 ps against release 1.0's 240.08 ps and a target of 242.08 ps, 2 swaps
+    restore scan_shift_slow      _136667_ to AO33x2_ASAP7_75t_L: u_apb_interface.apb_pslverr$_SDFFE_PP0P_/D 703.16 to 718.56 ps
+    restore scan_shift_slow      _136498_ to OA211x2_ASAP7_75t_L: u_apb_interface.apb_prdata[0]$_SDFFE_PP0P_/D 704.86 to 715.69 ps
+    restore scan_shift_slow      worst setup 715.68 ps against release 1.0's 703.29 ps and a target of 705.29 ps, 2 swaps
+    restore scan_shift_typical   worst setup 807.86 ps against release 1.0's 802.07 ps and a target of 804.07 ps, 0 swaps
+    restore scan_shift_fast      load_slew5761 to BUFx3_ASAP7_75t_L: u_control_registers.u_apb_ready_synchronizer.first_stage$_SDFF_PP0_/D 859.90 to 864.06 ps
+    restore scan_shift_fast      worst setup 862.57 ps against release 1.0's 857.94 ps and a target of 859.94 ps, 1 swaps
+    swapped L to SL: 2 cells
+    swapped R to L: 3 cells
+
+The five cells cost 0.1 uW at SS by the stage's Liberty means.
+
+Sign-off's setup items of run 38 against release 1.0's and run 36's. Every
+other figure of run 38 (hold and output items, power, the recorded
+figures) equals run 36's, and ``runs/signoff.csv`` came out of the record
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup item
+     - Release 1.0 (run 34)
+     - Run 36
+     - Run 38
+   * - functional, SS, TT, FF
+     - +18.56, +165.18, +240.08 ps
+     - +41.60, +179.05, +239.83 ps
+     - +41.60, +179.05, +241.94 ps
+   * - shift, SS, TT, FF
+     - +703.29, +802.07, +857.94 ps
+     - +703.18, +802.05, +857.93 ps
+     - +715.71, +810.18, +862.58 ps
+
+With the step, ``make slack-items`` finds all 24 setup and hold items at
+or above their bars (``runs/slack_items_run38.csv``), where run 37 found
+four under them.
 
 What is left
 ------------
