@@ -282,4 +282,4 @@ already handled and got their tests.
        ``make signoff`` compares every setup and hold item with release
        1.0's and with run 35's
      - ``make slack-items`` in the release run
-     - passes in run 38: every setup and hold item at or above release 1.0's and run 35's; run 37 had four setup items 0.01 to 0.25 ps below release 1.0's before the setup-item step (``runs/leakage_recovery.rst``)
+     - passes in runs 38 and 39: every setup and hold item at or above release 1.0's and run 35's; run 37 had four setup items 0.01 to 0.25 ps below release 1.0's before the setup-item step (``runs/leakage_recovery.rst``)

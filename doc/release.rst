@@ -7,8 +7,11 @@ Release 1.1
 Release 1.1 of Bluebottle-PUCCH is release 1.0's design with less
 leakage: the same frozen RTL (commit 373a942) and function, laid out again
 with fewer hold cells and then recovered to higher threshold flavors on the
-routed database. It is made from commit 67dce12, whose whole sign-off run
-with the release bars (run 37) ended in SIGNOFF PASS.
+routed database. It is made from commit 9fd2817, whose whole sign-off run
+with the release bars (run 39) ended in SIGNOFF PASS, with every setup and
+hold item at or above release 1.0's. A first release run (run 37, commit
+67dce12) also passed sign-off but left four setup items 0.01 to 0.25 ps
+under release 1.0's, which the last change below won back.
 
 What changed
 ~~~~~~~~~~~~
@@ -26,6 +29,14 @@ What changed
   SS, TT and FF, with floors that keep every setup and hold item of the
   database it starts from (``runs/leakage_recovery.rst``, the plan's
   leakage recovery section).
+* A last step of the same stage takes the worst path's cells one flavor
+  down wherever a scene's worst setup slack reads under release 1.0's
+  sign-off item plus 2 ps. In run 38 it moved five cells (two LVT to SLVT
+  on the ``llr_tready`` paths, three RVT to LVT on the APB crossing
+  paths) and lifted functional setup at FF from 239.83 to 241.94 ps and
+  shift-mode setup at SS from 703.18 to 715.71 ps.
+* ``make eqcheck-final`` proved the recovered routed netlist equal to the
+  RTL as synthesis reads it (run 38).
 * New reports: ``make leakage`` (leakage by cell and flavor at three
   corners, and cells by slack band), ``make hold-cells`` (hold cells by
   class), and ``make signoff`` ends by comparing every setup and hold item
@@ -34,7 +45,7 @@ What changed
 Figures
 ~~~~~~~
 
-Every figure comes from run 37 unless the row names another run. The SRAM
+Every figure comes from run 39 unless the row names another run. The SRAM
 views are typical only, so every figure that rests on them is an estimate.
 
 .. list-table::
@@ -42,10 +53,13 @@ views are typical only, so every figure that rests on them is an estimate.
 
    * - Figure
      - Release 1.0 (run 34)
-     - Release 1.1 (run 37)
+     - Release 1.1 (run 39)
    * - setup at SS, functional
      - +18.6 ps
      - +41.6 ps
+   * - setup at FF, functional
+     - +240.1 ps
+     - +241.9 ps
    * - hold at SS, TT, FF
      - +30.7, +21.0, +10.1 ps
      - +31.9, +21.7, +11.1 ps
@@ -63,7 +77,7 @@ views are typical only, so every figure that rests on them is an estimate.
      - 15,375 um2
    * - standard-cell leakage at SS, TT, FF (``make leakage``)
      - 1,029.2, 146.7, 92.6 uW
-     - 578.4, 73.8, 46.5 uW
+     - 578.5, 73.85, 46.55 uW
    * - power, sign-off's workload at TT
      - 44.68 mW
      - 44.44 mW
@@ -75,24 +89,21 @@ views are typical only, so every figure that rests on them is an estimate.
      - 108 %, 98.1 % and 96.0 %, 26 of 30 and 17 of 20
 
 The leakage figures of release 1.0 come from ``make leakage`` on run 34's
-database, and those of release 1.1 on run 36's, which run 37 rebuilt bit
-for bit (its final DEF and netlist equal run 36's).
+database, and those of release 1.1 on run 38's, which run 39 rebuilt bit
+for bit (its final DEF and netlist equal run 38's).
 
 Open items
 ~~~~~~~~~~
 
-* Four setup items are below release 1.0's, all since the hold repair
-  change re-placed the block (run 35), none lost by the recovery:
-  functional setup at FF by 0.25 ps (239.83 ps on the ``llr_tready`` port
-  path) and shift-mode setup at SS, TT and FF by 0.11, 0.02 and 0.01 ps
-  (the crossing bound into ``apb_pslverr``, about 700 to 860 ps). Each
-  stands in the pending list. The recovery only slows cells, so it cannot
-  win them back.
+* The setup-item step's 2 ps guard rests on the offset measured on one
+  path, the 1.4 ps by which the stage's timer read the FF ``llr_tready``
+  path better than sign-off in run 37. Sign-off judges the result, and
+  ``make slack-items`` compares every item with its bar after each run.
 * The flow's timer reads the paths behind the reset synchronizers' bypass
   cells about 11 ps better than sign-off, because sign-off keeps an arc that
   ``test_mode`` masks. The recovery's floors allow for it there, but the
   flow's own figures on those paths are optimistic by that much.
-* 4,470 SLVT cells remain, 699 of them flops and clock gates, which the
+* 4,472 SLVT cells remain, 699 of them flops and clock gates, which the
   recovery leaves as built because their flavor moves the clock tree.
 * The items of release 1.0 that stay open: the size, the SRAM views, the
   DRC windows drawn, the interface points without an exact rule and the
@@ -103,14 +114,13 @@ Rebuilding release 1.1
 
 From a clean checkout, with a build folder outside it::
 
-    git checkout 67dce12
+    git checkout 9fd2817
     ln -s /var/cache/bluebottle_build/v1.1 build
-    make signoff SIGNOFF_FLAGS=--release
+    make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release
     make picture
 
-Run 37 took 91 minutes with twelve cores for sign-off. Sign-off ends in
-SIGNOFF PASS, and ``make`` then stops with an error from ``make
-slack-items`` on the four setup items of the open items above.
+Run 39 took 86 minutes with twelve cores for sign-off, and ended in
+SIGNOFF PASS with every slack item at or above its bar.
 
 Release 1.0
 -----------

@@ -467,6 +467,20 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - 15,557 + macros (routed)
      - `leakage_recovery.rst <leakage_recovery.rst>`_
+   * - 39
+     - frozen, release 1.1, clean checkout of 9fd2817
+     - ``make signoff`` with the release bars: GDS, views, project checks,
+       whole sign-off run in SIGNOFF PASS (29 checks, record 17 of 17),
+       flow within 3.5 ps of sign-off, all 24 slack items at or above
+       their bars
+     - 41.6 (sign-off); 41.6 (flow)
+     - 0
+     - 11.1
+     - 20 edges, all with free tracks
+     - 0
+     - 97,111
+     - 15,557 + macros (routed)
+     - `release_1_1.rst <release_1_1.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

@@ -214,11 +214,15 @@ No chip-level timing, placement or power run has read the views yet.
 Release 1.1
 -----------
 
-Run 37 built the views of release 1.1 with ``make handoff`` from the
-recovered database of commit 67dce12, as part of ``make signoff``. The
-netlist, the Liberty models and ``vt_counts.txt`` now carry the swapped
-flavors (RVT 79.0 %, LVT 16.8 %, SLVT 4.2 % of 105,707 cells). Sizes and
-the first 16 hex digits of each SHA-256 were read in run 37's build folder.
+Run 39 built the views of release 1.1 with ``make handoff`` from the
+recovered database of commit 9fd2817, as part of ``make signoff``. The
+netlist, the Liberty models and ``vt_counts.txt`` carry the swapped
+flavors (RVT 83,486, LVT 17,749, SLVT 4,472 of 105,707 cells, or 79.0 %,
+16.8 % and 4.2 %). Sizes and the first 16 hex digits of each SHA-256 were
+read in run 39's build folder. The first release run of 1.1 (run 37,
+commit 67dce12) built its views from a database without the five swaps of
+the setup-item step; both constraint files are byte for byte the same as
+its own.
 
 .. list-table::
    :header-rows: 1
@@ -227,23 +231,23 @@ the first 16 hex digits of each SHA-256 were read in run 37's build folder.
      - Bytes
      - SHA-256
    * - ``bluebottle_pucch.gds``
-     - 181,713,936
-     - c1dc294748df5b2c
+     - 181,713,938
+     - 2723ba59fd77e7e4
    * - ``bluebottle_pucch.lef``
-     - 3,442,228
-     - c303c1ee153f8129
+     - 3,442,486
+     - 97f999ec8845abf2
    * - ``bluebottle_pucch.v``
-     - 14,365,725
-     - dbd8ad97c5f94ffa
+     - 14,365,727
+     - 9e075eeec28586af
    * - ``bluebottle_pucch.spef``
-     - 191,860,373
-     - ace5d50207d4bd0a
+     - 191,860,383
+     - 370ff5d9268bb864
    * - ``bluebottle_pucch_slow.lib``
      - 311,165
-     - 1a6fd0187ec5d5c5
+     - dcee6e381df4141d
    * - ``bluebottle_pucch_fast.lib``
      - 310,338
-     - be3a04a7ee1967d5
+     - 2c3f92f95c33247b
    * - ``bluebottle_pucch_func.sdc``
      - 231,148
      - 36d2943d1e6dca26
@@ -251,8 +255,8 @@ the first 16 hex digits of each SHA-256 were read in run 37's build folder.
      - 3,018,372
      - 9ab159a7f811bedd
    * - ``vt_counts.txt``
-     - 265
-     - 59be2fe216e32478
+     - 266
+     - e2c4b3ba025cd943
 
 The writers are those of release 1.0. No chip-level run has read these
 views either.

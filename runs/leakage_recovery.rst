@@ -232,7 +232,10 @@ and power figures (bench, parasitics, slack, corners and power) with
     swapped L to SL: 2 cells
     swapped R to L: 3 cells
 
-The five cells cost 0.1 uW at SS by the stage's Liberty means.
+The five cells cost 0.1 uW at SS by the stage's Liberty means. ``make
+leakage`` on run 38's database gives 578.52 uW of standard-cell leakage at
+SS (289.39 uW in 4,472 SLVT cells), 73.85 uW at TT and 46.55 uW at FF,
+against run 36's 578.4, 73.8 and 46.5 uW.
 
 Sign-off's setup items of run 38 against release 1.0's and run 36's. Every
 other figure of run 38 (hold and output items, power, the recorded
