@@ -145,7 +145,7 @@ $(FLOW_BUILD)/final/$(DESIGN).spef: $(FLOW_BUILD)/extract_final.hash
 LEAKAGE_STAGE ?= final
 LEAKAGE_DIR = $(FLOW_BUILD)/$(LEAKAGE_STAGE)/leakage
 .PHONY: leakage
-leakage:
+leakage: $(FLOW_BUILD)/$(LEAKAGE_STAGE)/$(DESIGN).spef
 	$(MAKE) -j 3 $(foreach corner,slow typical fast,$(LEAKAGE_DIR)/$(corner).tsv)
 	python3 scripts/leakage.py $(LEAKAGE_DIR) | tee $(LEAKAGE_DIR)/summary.txt
 	! python3 scripts/leakage.py tests/cases/leakage > $(LEAKAGE_DIR)/leakage_bad.txt 2>&1
@@ -160,7 +160,7 @@ $(LEAKAGE_DIR)/%.tsv: $(FLOW_BUILD)/$(LEAKAGE_STAGE)/$(DESIGN).spef flow/leakage
 HOLD_STAGE ?= final
 HOLD_DIR = $(FLOW_BUILD)/$(HOLD_STAGE)/hold
 .PHONY: hold-cells
-hold-cells:
+hold-cells: $(FLOW_BUILD)/$(HOLD_STAGE)/$(DESIGN).spef
 	$(MAKE) -j 2 $(HOLD_DIR)/slow.cells.tsv $(HOLD_DIR)/fast.cells.tsv
 	python3 scripts/hold_cells.py $(HOLD_DIR) | tee $(HOLD_DIR)/hold_cells.txt
 	python3 scripts/hold_cells.py tests/cases/hold_cells/truncated_path > $(HOLD_DIR)/hold_cells_bad.txt 2>&1; test $$? -eq 1
@@ -219,7 +219,10 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef _slow.li
 HANDOFF_SCRIPTS = $(FLOW_SCRIPTS) flow/handoff_design.tcl
 .PHONY: handoff
 # The sessions after extraction are independent, so four run side by side.
-handoff:
+# The targets that start a make of their own build the stages they read
+# first. Two makes that check one stage's hash at once would both rebuild
+# it, so run such targets one at a time, as make signoff does.
+handoff: $(FLOW_BUILD)/final/$(DESIGN).spef $(FLOW_BUILD)/final/$(DESIGN).gds
 	$(MAKE) -j 4 $(HANDOFF_VIEWS)
 $(FLOW_BUILD)/handoff.hash: $(FLOW_BUILD)/final/$(DESIGN).odb FORCE
 	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def $(CONSTRAINTS) $(HANDOFF_SCRIPTS) $(wildcard flow/handoff_*.tcl) scripts/lef_notch.py)
