@@ -329,13 +329,12 @@ signoff: gds handoff route-timing checks check-floorplan
 	$(MAKE) correlation slack-items
 
 # SLACK ITEMS
-# Each setup and hold item of the whole sign-off run must be no worse than
-# release 1.0's, or than that of a later run in SLACK_BARS where that is
-# better. Every item, those of the output ports too, must be no worse than
-# that of the runs in SLACK_START. The comparison must also fail on its kept
+# Every item of the whole sign-off run, those of the output ports too, must
+# be no worse than release 1.1's (run 39). SLACK_BARS takes runs whose setup
+# and hold items only are held. The comparison must also fail on its kept
 # bad case.
-SLACK_BARS = runs/slack_items_v1_0.csv runs/slack_items_run35.csv
-SLACK_START = runs/slack_items_run35.csv
+SLACK_BARS =
+SLACK_START = runs/slack_items_run39.csv
 .PHONY: slack-items
 slack-items:
 	python3 scripts/slack_items.py compare $(SIGNOFF_BUILD)/full/report.json $(foreach bars,$(SLACK_BARS),--bars $(bars)) \

@@ -119,9 +119,9 @@ set routing_adjustment 0.25
 
 # ECO
 # Hold targets by corner: 10 ps at FF, as chip-level hold reads a few ps
-# worse, raised with a guard to release 1.0's sign-off figures (30.7 ps at
-# SS, 21.0 ps at TT, 10.1 ps at FF) so that no hold item is lost.
-set eco_hold_margins {slow 31 typical 21.5 fast 11}
+# worse, raised with a guard to release 1.1's sign-off figures (31.9 ps at
+# SS, 21.7 ps at TT, 11.1 ps at FF) so that no hold item is lost.
+set eco_hold_margins {slow 32.5 typical 22.2 fast 11.6}
 set eco_setup_floor 20              ;# ps of setup an endpoint keeps to take a delay cell
 set eco_sibling_window 5            ;# ps over its target at which another load of the net shares the cell
 set eco_hold_cell HB2xp67_ASAP7_75t_R
@@ -146,12 +146,12 @@ set recovery_sram_window 100        ;# ps: paths to or from an SRAM pin within t
 set recovery_unlike_masters {XOR2xp5_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 set recovery_partial_passes 5        ;# passes that take back only as much estimated delay as a miss needs
 set recovery_max_passes 30
-# Release 1.0's worst setup slack of each mode and corner in sign-off (run
-# 34), in ps. The guard covers the fast corner's port paths, which this
+# Release 1.1's worst setup slack of each mode and corner in sign-off (run
+# 39), in ps. The guard covers the fast corner's port paths, which this
 # stage's timer read 1.4 ps better than sign-off in run 37.
 set restore_setup_bars {
-  func_slow 18.558 func_typical 165.18 func_fast 240.08
-  scan_shift_slow 703.29 scan_shift_typical 802.07 scan_shift_fast 857.94
+  func_slow 41.603 func_typical 179.05 func_fast 241.94
+  scan_shift_slow 715.71 scan_shift_typical 810.18 scan_shift_fast 862.58
 }
 set restore_setup_guard 2
 

@@ -474,11 +474,11 @@ foreach step $recovery_steps {
 }
 
 # SETUP ITEMS OF THE LAST RELEASE
-# The recovery keeps each endpoint's own slack, but the hold repair change
-# ahead of it left a few of sign-off's worst setup items a fraction of a ps
-# under release 1.0's. Where a scene's worst setup slack reads under its
-# release 1.0 item plus a guard, the cells of the worst path are taken one
-# flavor down, the largest estimated gain first. A swap that gains the
+# The recovery keeps each endpoint's own slack, but a layout change ahead of
+# it can leave sign-off's worst setup items under the last release's. Where
+# a scene's worst setup slack reads under its item of the last release plus
+# a guard, the cells of the worst path are taken one flavor down, the
+# largest estimated gain first. A swap that gains the
 # endpoint nothing or puts any endpoint under its floor is taken back. The
 # faster flavors have larger input pins, so the floors guard the paths
 # next to each swap.
@@ -552,7 +552,7 @@ dict for {scene bar} $restore_setup_bars {
     incr restored
     note [format "restore %-20s %s to %s: %s %.2f to %.2f ps" $scene $name $faster [get_full_name $pin] $before $after]
   }
-  note [format "restore %-20s worst setup %.2f ps against release 1.0's %.2f ps and a target of %.2f ps, %d swaps" \
+  note [format "restore %-20s worst setup %.2f ps against the last release's %.2f ps and a target of %.2f ps, %d swaps" \
     $scene [get_property [worst_register_path $scene] slack] $bar $target $restored]
 }
 
