@@ -27,7 +27,10 @@
     "rtl/deprecoder_fifo.sv",
     "rtl/deprecoder_input.sv",
     "rtl/deprecoder_readout.sv",
+    "rtl/deprecoder_sweep_butterfly.sv",
+    "rtl/deprecoder_sweep_engine.sv",
     "rtl/deprecoder_twiddle.sv",
+    "rtl/deprecoder_twiddle_lane.sv",
     "rtl/dmrs_generator.sv",
     "rtl/dmrs_generator_phi_table.sv",
     "rtl/dmrs_generator_setup.sv",

@@ -1,7 +1,7 @@
 // De-precoder: inverse DFT of formats 3 and 4, cover despreading and the format 2 bypass.
 module deprecoder #(
   parameter int ANTENNA_LANES = 1,
-  parameter int ENGINE_BANKS = ANTENNA_LANES > 1 ? 3 : 1,  // register-file banks of the engine
+  parameter int ENGINE_BANKS = ANTENNA_LANES > 1 ? 3 : 1,  // register-file banks of the engine at two lanes
   parameter int BYPASS_DEPTH = ANTENNA_LANES > 1 ? 16 : 8   // format 2 samples
 ) (
   input  logic        clk,
@@ -104,42 +104,18 @@ module deprecoder #(
     .busy                (input_busy)
   );
 
-  // ENGINE
-  logic [1:0]       engine_request;
-  logic             engine_write;
-  logic [6:0]       engine_address;
-  logic [1:0][63:0] engine_write_data;
-  logic [1:0]       engine_grant;
-  logic [1:0][63:0] ram_read_data;
+  // READ-OUT
+  logic [3:0]       transformed;       // symbols stored back and not yet read out
   logic             symbol_done;
   logic             engine_busy;
-
-  deprecoder_engine #(.BANKS(ENGINE_BANKS)) u_engine (
-    .clk            (gated_clk),
-    .reset          (reset),
-    .job_valid      (job_valid),
-    .job_ready      (job_ready),
-    .job_base       (job_base),
-    .job_prb_count  (job_prb_count),
-    .symbol_done    (symbol_done),
-    .ram_request    (engine_request),
-    .ram_write      (engine_write),
-    .ram_address    (engine_address),
-    .ram_write_data (engine_write_data),
-    .ram_grant      (engine_grant),
-    .ram_read_data  (ram_read_data),
-    .busy           (engine_busy)
-  );
-
-  // READ-OUT
-  logic [3:0]  transformed;       // symbols stored back and not yet read out
-  logic [1:0]  read_request;
-  logic [6:0]  read_address;
-  logic        read_grant;
-  logic [49:0] output_head;
-  logic        output_empty;
-  logic        output_pop;
-  logic        readout_busy;
+  logic [1:0]       read_request;
+  logic [6:0]       read_address;
+  logic             read_grant;
+  logic [1:0][63:0] ram_read_data;
+  logic [49:0]      output_head;
+  logic             output_empty;
+  logic             output_pop;
+  logic             readout_busy;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -149,7 +125,7 @@ module deprecoder #(
     end
   end
 
-  deprecoder_readout u_readout (
+  deprecoder_readout #(.SWEEP_MAP(ANTENNA_LANES == 1)) u_readout (
     .clk                 (gated_clk),
     .reset               (reset),
     .symbol_ready        (transformed != '0),
@@ -172,32 +148,107 @@ module deprecoder #(
     .busy                (readout_busy)
   );
 
-  // PORT ARBITRATION
-  // Input writes first, then the read-out, then the engine, macro by macro
-  logic [1:0] readout_access;
-  logic [1:0] engine_access;
-
-  assign readout_access = read_request & ~write_request;
-  assign read_grant = |readout_access;
-  assign engine_grant = ~(write_request | readout_access);
-  assign engine_access = engine_request & engine_grant;
-
+  // ENGINE AND PORT ARBITRATION
+  logic [1:0]       readout_access;
   logic [1:0]       chip_enable;
   logic [1:0]       write_enable;
   logic [1:0][6:0]  ram_address;
   logic [1:0][63:0] ram_write_data;
 
-  always_comb begin
-    for (int macro = 0; macro < 2; macro++) begin
-      chip_enable[macro] = write_request[macro] || readout_access[macro] || engine_access[macro];
-      write_enable[macro] = write_request[macro] || engine_access[macro] && engine_write;
-      ram_write_data[macro] = write_request[macro] ? write_data : engine_write_data[macro];
-      if (write_request[macro]) begin
-        ram_address[macro] = write_address;
-      end else if (readout_access[macro]) begin
-        ram_address[macro] = read_address;
-      end else begin
-        ram_address[macro] = engine_address;
+  assign read_grant = |readout_access;
+
+  if (ANTENNA_LANES == 1) begin : g_sweep
+    // Intake writes first, then engine writes, read-out reads and engine reads, macro by macro
+    logic [1:0]       engine_read_request;
+    logic [1:0]       engine_read_grant;
+    logic [1:0]       engine_read_access;
+    logic [6:0]       engine_read_address;
+    logic [1:0]       engine_write;
+    logic [1:0][6:0]  engine_write_address;
+    logic [1:0][63:0] engine_write_data;
+
+    deprecoder_sweep_engine u_engine (
+      .clk           (gated_clk),
+      .reset         (reset),
+      .job_valid     (job_valid),
+      .job_ready     (job_ready),
+      .job_base      (job_base),
+      .job_prb_count (job_prb_count),
+      .symbol_done   (symbol_done),
+      .read_request  (engine_read_request),
+      .read_address  (engine_read_address),
+      .read_grant    (engine_read_grant),
+      .ram_read_data (ram_read_data),
+      .write_blocked (write_request),
+      .write_request (engine_write),
+      .write_address (engine_write_address),
+      .write_data    (engine_write_data),
+      .busy          (engine_busy)
+    );
+
+    assign readout_access = read_request & ~write_request & ~engine_write;
+    assign engine_read_grant = ~(write_request | engine_write | readout_access);
+    assign engine_read_access = engine_read_request & engine_read_grant;
+
+    always_comb begin
+      for (int macro = 0; macro < 2; macro++) begin
+        chip_enable[macro] = write_request[macro] || engine_write[macro] || readout_access[macro]
+                          || engine_read_access[macro];
+        write_enable[macro] = write_request[macro] || engine_write[macro];
+        ram_write_data[macro] = write_request[macro] ? write_data : engine_write_data[macro];
+        if (write_request[macro]) begin
+          ram_address[macro] = write_address;
+        end else if (engine_write[macro]) begin
+          ram_address[macro] = engine_write_address[macro];
+        end else if (readout_access[macro]) begin
+          ram_address[macro] = read_address;
+        end else begin
+          ram_address[macro] = engine_read_address;
+        end
+      end
+    end
+  end else begin : g_banks
+    // Input writes first, then the read-out, then the engine, macro by macro
+    logic [1:0]       engine_request;
+    logic             engine_write;
+    logic [6:0]       engine_address;
+    logic [1:0][63:0] engine_write_data;
+    logic [1:0]       engine_grant;
+    logic [1:0]       engine_access;
+
+    deprecoder_engine #(.BANKS(ENGINE_BANKS)) u_engine (
+      .clk            (gated_clk),
+      .reset          (reset),
+      .job_valid      (job_valid),
+      .job_ready      (job_ready),
+      .job_base       (job_base),
+      .job_prb_count  (job_prb_count),
+      .symbol_done    (symbol_done),
+      .ram_request    (engine_request),
+      .ram_write      (engine_write),
+      .ram_address    (engine_address),
+      .ram_write_data (engine_write_data),
+      .ram_grant      (engine_grant),
+      .ram_read_data  (ram_read_data),
+      .busy           (engine_busy)
+    );
+
+    assign readout_access = read_request & ~write_request;
+    assign engine_grant = ~(write_request | readout_access);
+    assign engine_access = engine_request & engine_grant;
+
+    always_comb begin
+      for (int macro = 0; macro < 2; macro++) begin
+        chip_enable[macro] = write_request[macro] || readout_access[macro] || engine_access[macro];
+        write_enable[macro] = write_request[macro] || engine_access[macro] && engine_write;
+        ram_write_data[macro] = write_request[macro] ? write_data : engine_write_data[macro];
+        if (write_request[macro]) begin
+          ram_address[macro] = write_address;
+        end else if (readout_access[macro]) begin
+          ram_address[macro] = read_address;
+        end else begin
+          ram_address[macro] = engine_address;
+        end
       end
     end
   end

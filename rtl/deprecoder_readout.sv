@@ -1,6 +1,7 @@
 // In-order read-out of transformed symbols: output scale and format 4 despreading.
 module deprecoder_readout #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit SWEEP_MAP = 1'b0      // address map of the sweep engine
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -51,6 +52,11 @@ module deprecoder_readout #(
   logic       active;
   logic [3:0] outer;
   logic [2:0] inner;
+  logic [3:0] step_outer;
+  logic [2:0] step_inner;
+  logic [3:0] next_outer;
+  logic [2:0] next_inner;
+  logic       read_macro;
   logic [3:0] row_pairs;
   logic [3:0] position;          // k2 of the word
   logic [2:0] block_length;      // 12 / SF
@@ -77,12 +83,32 @@ module deprecoder_readout #(
     end
   end
 
-  assign read_address = record_base + (record_format_4 ? 7'd0 : 7'({inner, 2'b00}) + 7'({inner, 1'b0}))
-                      + 7'(position[3:1]);
-  assign read_request = active && credit && !spacing ? (position[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign read_request = active && credit && !spacing ? (read_macro ? 2'b10 : 2'b01) : 2'b00;
   assign credit = 32'(in_flight) + 32'(fifo_count) + 2 <= DEPTH;
   assign read_issue = |read_request && read_grant;
   assign record_release = read_issue && last_read;
+
+  // Count after a read
+  always_comb begin
+    step_outer = outer;
+    step_inner = inner + 3'd1;
+    if (record_format_4 ? inner == (record_occ_length_4 ? 3'd3 : 3'd1) : 4'(inner) == row_pairs - 4'd1) begin
+      step_outer = outer + 4'd1;
+      step_inner = '0;
+    end
+  end
+
+  always_comb begin
+    next_outer = outer;
+    next_inner = inner;
+    if (!active) begin
+      next_outer = '0;
+      next_inner = '0;
+    end else if (read_issue && !last_read) begin
+      next_outer = step_outer;
+      next_inner = step_inner;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -92,28 +118,95 @@ module deprecoder_readout #(
       spacing <= 1'b0;
     end else begin
       spacing <= read_issue && pair;
+      outer <= next_outer;
+      inner <= next_inner;
       if (!active) begin
-        outer <= '0;
-        inner <= '0;
         active <= symbol_ready && record_valid;
-      end else if (read_issue) begin
-        if (last_read) begin
-          active <= 1'b0;
-        end else if (record_format_4) begin
-          if (inner == (record_occ_length_4 ? 3'd3 : 3'd1)) begin
-            inner <= '0;
-            outer <= outer + 4'd1;
-          end else begin
-            inner <= inner + 3'd1;
-          end
-        end else if (4'(inner) == row_pairs - 4'd1) begin
-          inner <= '0;
-          outer <= outer + 4'd1;
-        end else begin
-          inner <= inner + 3'd1;
-        end
+      end else if (read_issue && last_read) begin
+        active <= 1'b0;
       end
     end
+  end
+
+  // READ ADDRESS
+  // Bank engine: X(2b + M k2) and X(2b + 1 + M k2) sit in macro k2 mod 2 at
+  // base + 6 b + k2 div 2. Sweep engine: with kA = k2 mod 3 and kB = k2 div 3,
+  // they sit in word 2 kA + (kB mod 2) of row pos(2b) for kB below 2, else of
+  // row pos(2b + 1), or of the spare row M when 2b + 1 = M. The sweep address
+  // is registered from the next count, so the macro pins see a register.
+  if (SWEEP_MAP) begin : g_sweep_map
+    function automatic logic [2:0] radix_first(input logic [4:0] prb_count);
+      case (prb_count)
+        5'd2, 5'd6, 5'd8: return 3'd2;
+        5'd3, 5'd9, 5'd12: return 3'd3;
+        5'd4, 5'd16: return 3'd4;
+        5'd5, 5'd10, 5'd15: return 3'd5;
+        default: return 3'd1;
+      endcase
+    endfunction
+
+    function automatic logic [2:0] radix_second(input logic [4:0] prb_count);
+      case (prb_count)
+        5'd10: return 3'd2;
+        5'd6, 5'd9, 5'd15: return 3'd3;
+        5'd8, 5'd12, 5'd16: return 3'd4;
+        default: return 3'd1;
+      endcase
+    endfunction
+
+    function automatic logic [3:0] row_position(input logic [2:0] first, input logic [2:0] second,
+                                                input logic [3:0] k1);
+      case (first)
+        3'd2: return 4'(second) * (k1 % 4'd2) + k1 / 4'd2;
+        3'd3: return 4'(second) * (k1 % 4'd3) + k1 / 4'd3;
+        3'd4: return 4'(second) * (k1 % 4'd4) + k1 / 4'd4;
+        3'd5: return 4'(second) * (k1 % 4'd5) + k1 / 4'd5;
+        default: return k1;
+      endcase
+    endfunction
+
+    // Address and macro of the word at count (outer, inner)
+    function automatic logic [7:0] sweep_word(input logic [3:0] count_outer, input logic [2:0] count_inner);
+      logic [3:0] k2;
+      logic [1:0] k_a;
+      logic [1:0] k_b;
+      logic [3:0] k1;
+      logic [3:0] row;
+      if (record_format_4) begin
+        k2 = count_outer + (record_occ_length_4 ? 4'(count_inner) * 4'd3 : 4'(count_inner) * 4'd6);
+      end else begin
+        k2 = count_outer;
+      end
+      k_a = 2'(k2 % 4'd3);
+      k_b = 2'(k2 / 4'd3);
+      k1 = {record_format_4 ? 3'd0 : count_inner, k_b[1]};
+      if (5'(k1) == record_prb_count) begin
+        row = k1;
+      end else begin
+        row = row_position(radix_first(record_prb_count), radix_second(record_prb_count), k1);
+      end
+      return {row[0], record_base + 7'({row[3:1], 2'b00}) + 7'({row[3:1], 1'b0}) + 7'({k_a, k_b[0]})};
+    endfunction
+
+    logic [6:0] sweep_address;
+    logic       sweep_macro;
+
+    // The grant only picks between the held and the stepped word, to keep it
+    // off the address arithmetic
+    always_ff @(posedge clk) begin
+      if (!active) begin
+        {sweep_macro, sweep_address} <= sweep_word('0, '0);
+      end else if (read_issue && !last_read) begin
+        {sweep_macro, sweep_address} <= sweep_word(step_outer, step_inner);
+      end
+    end
+
+    assign read_address = sweep_address;
+    assign read_macro = sweep_macro;
+  end else begin : g_bank_map
+    assign read_address = record_base + (record_format_4 ? 7'd0 : 7'({inner, 2'b00}) + 7'({inner, 1'b0}))
+                        + 7'(position[3:1]);
+    assign read_macro = position[0];
   end
 
   // WORD CAPTURE
@@ -162,7 +255,7 @@ module deprecoder_readout #(
   end
 
   always_ff @(posedge clk) begin
-    capture_macro <= position[0];
+    capture_macro <= read_macro;
     capture_pair <= pair;
     capture_last <= last_read;
     capture_info.format_4 <= record_format_4;

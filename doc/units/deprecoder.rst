@@ -25,16 +25,43 @@ All parts run on one gated clock.
 * Intake (``deprecoder_input.sv``) packs two neighbouring samples into a word
   and writes it into the symbol ring, keeps one record per symbol, computes
   the gain mean and feeds the bypass and the user-order FIFO.
-* Engine (``deprecoder_engine.sv``) runs the two passes of the inverse DFT on
-  batches that it loads from the ring into a register file and stores back in
-  place. The butterfly datapath (``deprecoder_butterfly.sv``) holds the
-  twiddle multiply and the radix-2, 3, 4 and 5 butterflies, and
-  ``deprecoder_twiddle.sv`` is its twiddle table.
+* Engine, which runs the two passes of the inverse DFT in place in the ring.
+  ``ANTENNA_LANES`` (L) selects one of two. At L = 1 the sweep engine
+  (``deprecoder_sweep_engine.sv``) streams the words of each butterfly stage
+  through two twiddle lanes (``deprecoder_twiddle_lane.sv``) and one
+  butterfly (``deprecoder_sweep_butterfly.sv``) and writes them back. At L = 2
+  the bank engine (``deprecoder_engine.sv``) loads batches into a register
+  file and stores them back, with a datapath of three twiddle multipliers
+  and the butterflies (``deprecoder_butterfly.sv``). Both read the twiddle
+  table ``deprecoder_twiddle.sv``.
 * Read-out (``deprecoder_readout.sv``) reads each transformed symbol in
-  subcarrier order, applies the output scale, despreads format 4 and queues
-  the results.
+  subcarrier order through its engine's address map, applies the output
+  scale, despreads format 4 and queues the results.
 * The top (``deprecoder.sv``) arbitrates the two SRAMs, merges the bypass and
   the read-out in user order and drives the clock gate.
+
+The parameters follow from ``ANTENNA_LANES``, which the top passes to
+``deprecoder``. The combiner delivers one sample every 4 / L cycles, so the
+budget is 4 N cycles a symbol at L = 1 and 2 N at L = 2.
+
+.. list-table:: Sizes by antenna lanes
+   :header-rows: 1
+
+   * - L
+     - Sample interval
+     - Engine
+     - ``BYPASS_DEPTH``
+     - Budget
+   * - 1
+     - 4
+     - sweep
+     - 8
+     - 4 N
+   * - 2
+     - 2
+     - bank, three banks
+     - 16
+     - 2 N
 
 Ports
 -----
@@ -119,8 +146,8 @@ output index k = k1 + M k2, with n1, k1 below M and n2, k2 below 12.
 Each small DFT of P Q points has two stages. Stage A runs Q radix-P
 butterflies on the points Q p + q. Stage B multiplies point q of butterfly
 kA by exp(+j 2 pi q kA / (P Q)) and runs P radix-Q butterflies. Output
-kA + P kB lands on register position Q kA + kB. We put radix 5 in stage A,
-because only three lanes of the butterfly have a twiddle multiplier.
+kA + P kB lands on position Q kA + kB. We put radix 5 in stage A, because
+only three lanes of the bank engine's butterfly have a twiddle multiplier.
 
 .. list-table:: Factors
    :header-rows: 1
@@ -266,25 +293,136 @@ refuses the sample while fewer than six are free. A symbol therefore takes
 is read out. The ring is a queue of symbols, so short symbols behind a long
 one fill whatever is free.
 
-Both passes write back in place. Pass one stores output k1 of each column
-into row k1, and pass two stores each row pair's outputs through an address
-map:
+Both engines write back in place, and each leaves the result in an order of
+its own, which the read-out follows (parameter ``SWEEP_MAP``). In either map
+X(2b + M k2) and X(2b + 1 + M k2) share a word, half a and half b. The bank
+engine stores output k1 of each column into row k1 and the outputs of pass
+two through an address map:
 
     X(2b + M k2) and X(2b + 1 + M k2)  ->  macro k2 mod 2, address base + 6 b + floor(k2 / 2)
 
-Those are neighbouring outputs, so the read-out walks k2, then row pairs b,
-and gets two samples in subcarrier order from every read. For odd M the last
-row pair has one row, and its word carries one sample.
+The sweep engine leaves output k1 of pass one in row pos(k1), where
+pos(k1) = Q (k1 mod P) + floor(k1 / P) is the identity when Q = 1. With
+kA = k2 mod 3 and kB = floor(k2 / 3), pass two puts the two outputs into
+word 2 kA + (kB mod 2) of row pos(2b) for kB below 2 and of row pos(2b + 1)
+otherwise. The row gives
+the macro (row mod 2) and the address (base + 6 floor(row / 2) + word).
 
-Engine
-------
+Neighbouring outputs share a word, so the read-out walks k2, then row pairs
+b, and gets two samples in subcarrier order from every read. For odd M the
+last row pair has one row, and its word carries one sample. The sweep engine
+then uses row M, the spare row inside the footprint (macro 1), in place of
+row pos(2b + 1). The intake never writes it and pass two writes it without
+reading it first. Format 4 reads half a of row pair 0 at k2 = k.
 
-A batch is a group of vectors in one bank of the register file. In pass one a
-batch holds the columns of several column pairs, and in pass two it holds one
-row pair. The port sequencer loads and stores batches two words a cycle while
-the compute sequencer issues butterflies on another bank, where there is more
-than one. Pass two of a symbol starts only when every batch of its pass one is
-stored.
+Sweep engine
+------------
+
+The sweep engine (L = 1) has no register file. It runs every butterfly stage
+of both passes as a sweep through the symbol in the ring. A group reads two
+to five words, twiddles both halves of each, runs two butterflies and writes
+the words back to the addresses that it read. The first butterfly (fire 1)
+takes one point of each word and the second (fire 2) the other, and the word
+written to slot k holds output k of both, fire 1's in half a.
+
+.. list-table:: Sweeps of one symbol
+   :header-rows: 1
+
+   * - Stage
+     - Groups
+     - Slots of a group
+     - Twiddle
+     - Butterflies
+   * - A1 (M > 1)
+     - w below 6, then q below Q
+     - word w of rows Q p + q, p below P
+     - none
+     - radix P on halves a, then on halves b
+   * - B1 (Q > 1)
+     - w below 6, then kA below P
+     - word w of rows Q kA + q, q below Q
+     - t(12 q kA)
+     - radix Q on halves a, then on halves b
+   * - A2
+     - k1 below M, then g below 2
+     - words g, g + 2, g + 4 of row pos(k1)
+     - t(n2 k1)
+     - radix 3 on halves a (q = 2 g), then on halves b (q = 2 g + 1)
+   * - B2
+     - b below ceil(M / 2), then kA below 3
+     - words 2 kA and 2 kA + 1 of row pos(2b), then of row pos(2b + 1)
+     - t(M q kA)
+     - radix 4 on the four points of each row, row pos(2b) first
+
+Here t(e) is exp(+j 2 pi e / N) from the quarter table, as in the
+arithmetic above, and n2 is 2 w for half a and 2 w + 1 for half b. In B2,
+point q of a row is half q mod 2 of its word q div 2. For odd M the spare
+row stands in for the missing row of the last pair. Its slots do not read
+the ring. They enter the datapath as zero, so fire 2 gives zero for half b,
+and they write fire 1's outputs 2 and 3 to the spare row.
+
+The slot sequencer offers one word a cycle. It keeps its counters one slot
+ahead, so the address of the word on offer is a register. Every word takes
+one of 16 credits when it is read and returns it when it is written, so the
+write buffer can always take every word in flight. A stage other than the
+first of a symbol starts only when all 16 credits are back, that is when the
+stage before it is written back. The first stage of the next symbol works on
+other words of the ring and does not wait. It reads two cycles after the last
+read of the symbol before, one cycle going to take the job.
+
+.. list-table:: Sweep datapath
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - read, with the slot's address and twiddle exponents from registers
+   * - 1
+     - read data registered, quarter and remainder of both exponents
+   * - 2
+     - two twiddle tables, quarter turn, operand sums
+   * - 3, 4
+     - three real products for each half, each as two partial products
+   * - 5
+     - complex sums and rounding, write into the collector
+   * - F = 6 after the group's last read
+     - fire 1 from the collector, halves b into the hold register
+   * - F + 1
+     - fire 2 from the hold register
+   * - F to F + 3
+     - pre-additions, constant multiplies, partial sums, final sums and
+       rounding, for each fire
+   * - F + 5
+     - first two result words into the write buffer
+   * - F + 6
+     - earliest write
+
+The twiddle lanes use the three-product multiply that is described under the
+bank engine. The butterfly is the bank engine's arithmetic without lanes or
+twiddles, with full-width sums, one rounding and the regrouped radix-5
+products. Its terms that are only shifted are registered without their zero
+low bits. Results
+enter the write buffer two words a cycle, so a group's last words are in it
+12, 13 or 14 cycles after its last read. The collector holds five words, and
+the hold register takes halves b when fire 1 issues, so the next group fills
+the collector at once.
+
+The write buffer holds 16 words in two banks of eight (entry e in bank e mod
+2), so the two oldest words are always in different banks. It drains in
+order: the oldest word when no intake write holds its macro, and the next one
+with it when that goes to the other macro. A symbol is done when its last
+word is written. The buffer drains in order and every stage after the first
+waits for the one before, so symbols finish in order.
+
+Bank engine
+-----------
+
+The bank engine serves L = 2. A batch is a group of vectors in one bank of
+the register file. In pass one a batch holds the columns of several column
+pairs, and in pass two it holds one row pair. The port sequencer loads and
+stores batches two words a cycle while the compute sequencer issues
+butterflies on another bank, where there is more than one. Pass two of a
+symbol starts only when every batch of its pass one is stored.
 
 .. list-table:: First-pass batches
    :header-rows: 1
@@ -368,52 +506,36 @@ The operand sums are formed in stage 2 (a + b at 18 bits, c + d and d - c at
 17 bits). Every sum is exact, so the rounded result equals that of the four
 products a c - b d and a d + b c.
 
-The engine is sized by ``ANTENNA_LANES`` (L), which the top passes to
-``deprecoder``. The combiner then delivers one sample every 4 / L cycles, so
-the budget is 4 N cycles a symbol at L = 1 and 2 N at L = 2. The parameters
-``ENGINE_BANKS`` and ``BYPASS_DEPTH`` (see the bypass) follow from it:
-
-.. list-table:: Sizes by antenna lanes
-   :header-rows: 1
-
-   * - L
-     - Sample interval
-     - ``ENGINE_BANKS``
-     - ``BYPASS_DEPTH``
-     - Budget
-   * - 1
-     - 4
-     - 1
-     - 8
-     - 4 N
-   * - 2
-     - 2
-     - 3
-     - 16
-     - 2 N
-
-With one bank the load, the butterflies and the store of a batch run one after
-the other, and the port sequencer waits for the compute sequencer. That still
-holds 4 N for every M, because the butterfly issues one butterfly a cycle and
-its pipeline empties in 10 cycles. Stores and butterflies then never read the
-bank in the same cycle, so the first store word reads through the butterfly's
-port and each sub-bank has two read ports instead of three.
-``ENGINE_BANKS`` can also be set on its own, for example 2 at L = 2 (see the
-cycle figures).
+``ENGINE_BANKS`` sets its register-file banks, three by default. Two banks
+are also tested (see the cycle figures). With one bank, as release 1.1 used
+at L = 1, the load, the butterflies and the store of a batch run one after
+the other.
 
 SRAM access
 -----------
 
-Each macro serves one access a cycle, with this priority:
+Each macro serves one access a cycle. At L = 1 the priority is:
 
-1. intake writes, one word every 8 / L cycles at the combiner's pace, never
-   refused;
-2. read-out reads, one word every two cycles for two-sample words;
-3. engine loads and stores, where each step's two words are moved
-   separately, as soon as their macro is free.
+1. intake writes, one word every 8 cycles at the combiner's pace, never
+   refused
+2. sweep engine writes, up to one a macro from the write buffer
+3. read-out reads, one word every two cycles for two-sample words
+4. sweep engine reads, one word a cycle
+
+At L = 2 it is:
+
+1. intake writes, one word every 4 cycles at the combiner's pace, never
+   refused
+2. read-out reads
+3. bank engine loads and stores, where each step's two words are moved
+   separately, as soon as their macro is free
 
 Read data is valid the cycle after the access and is taken at once, because
-the next access to the macro overwrites it.
+the next access to the macro overwrites it. At L = 1 every macro address comes
+from a register through the priority select, the engine's write data and
+address through the write buffer's bank select as well. The read-out
+registers its sweep-map address from its next count, and the grant only
+chooses between the held and the stepped address.
 
 Gain and records
 ----------------
@@ -455,31 +577,141 @@ which the combiner offers its last sample, N, format) with the cover length as
 an optional fourth item for format 4, and returns the cycle of each symbol's
 last output. ``simulate(arrivals, sample_interval=4)`` also gives the cycle at
 which each symbol's last sample was accepted and the input stall. The engine
-follows from the interval as in the RTL (one bank at 4, three at 2), and
-``banks`` or ``antenna_lanes`` override it.
+follows from the interval as in the RTL (the sweep engine at 4, the bank
+engine with three banks at 2). ``antenna_lanes`` overrides the choice, and
+``banks`` sets the bank engine's banks.
 
-The table gives the steady state at the combiner's pace, measured over ten
+The tables give the steady state at the combiner's pace, measured over ten
 symbols. The latency runs from a symbol's last sample in to its last output,
-and it grows with the queue that builds up at that pace.
+and it grows with the queue that builds up at that pace. The latency alone is
+that of a single symbol with nothing queued.
 
-.. list-table:: Cycles a symbol at the combiner's pace
+.. list-table:: Cycles a symbol at L = 1
    :header-rows: 1
 
    * - M
      - N
-     - L = 1, one bank
+     - Cycles
      - Ratio to N
      - Latency
-     - L = 2, three banks
-     - Ratio to N
-     - Latency
-     - L = 2, two banks
-     - Ratio to N
+     - Latency, release 1.1
+     - Latency alone
+     - Latency alone, release 1.1
    * - 1
      - 12
      - 48.0
      - 4.00
+     - 73
      - 68
+     - 67
+     - 62
+   * - 2
+     - 24
+     - 96.0
+     - 4.00
+     - 109
+     - 120
+     - 109
+     - 115
+   * - 3
+     - 36
+     - 144.0
+     - 4.00
+     - 170
+     - 336
+     - 158
+     - 193
+   * - 4
+     - 48
+     - 192.0
+     - 4.00
+     - 193
+     - 232
+     - 193
+     - 222
+   * - 5
+     - 60
+     - 240.0
+     - 4.00
+     - 239
+     - 298
+     - 239
+     - 287
+   * - 6
+     - 72
+     - 288.0
+     - 4.00
+     - 334
+     - 501
+     - 325
+     - 360
+   * - 8
+     - 96
+     - 384.0
+     - 4.00
+     - 385
+     - 586
+     - 384
+     - 465
+   * - 9
+     - 108
+     - 432.0
+     - 4.00
+     - 519
+     - 1189
+     - 493
+     - 584
+   * - 10
+     - 120
+     - 480.0
+     - 4.00
+     - 770
+     - 1031
+     - 551
+     - 618
+   * - 12
+     - 144
+     - 576.0
+     - 4.00
+     - 705
+     - 819
+     - 652
+     - 693
+   * - 15
+     - 180
+     - 720.0
+     - 4.00
+     - 806
+     - 927
+     - 787
+     - 851
+   * - 16
+     - 192
+     - 768.0
+     - 4.00
+     - 889
+     - 896
+     - 795
+     - 861
+
+At L = 1 the sweep engine holds 4 N for every M and format 4. Its latency
+alone is shorter than release 1.1's for every M from 2 up. For M = 1 it is 5
+cycles longer, because the second stage of the small symbol waits for the
+first to leave the datapath. Format 4 takes 48 cycles a symbol, with a
+latency of 73 cycles for either cover (75 and 74 in release 1.1).
+
+.. list-table:: Cycles a symbol at L = 2
+   :header-rows: 1
+
+   * - M
+     - N
+     - Three banks
+     - Ratio to N
+     - Latency
+     - Two banks
+     - Ratio to N
+   * - 1
+     - 12
      - 24.0
      - 2.00
      - 79
@@ -487,9 +719,6 @@ and it grows with the queue that builds up at that pace.
      - 2.00
    * - 2
      - 24
-     - 96.0
-     - 4.00
-     - 120
      - 48.0
      - 2.00
      - 265
@@ -497,9 +726,6 @@ and it grows with the queue that builds up at that pace.
      - 2.00
    * - 3
      - 36
-     - 144.0
-     - 4.00
-     - 336
      - 72.0
      - 2.00
      - 428
@@ -507,9 +733,6 @@ and it grows with the queue that builds up at that pace.
      - 2.00
    * - 4
      - 48
-     - 192.0
-     - 4.00
-     - 232
      - 96.0
      - 2.00
      - 355
@@ -517,9 +740,6 @@ and it grows with the queue that builds up at that pace.
      - 2.00
    * - 5
      - 60
-     - 240.0
-     - 4.00
-     - 298
      - 120.0
      - 2.00
      - 376
@@ -527,9 +747,6 @@ and it grows with the queue that builds up at that pace.
      - 2.00
    * - 6
      - 72
-     - 288.0
-     - 4.00
-     - 501
      - 144.0
      - 2.00
      - 362
@@ -537,9 +754,6 @@ and it grows with the queue that builds up at that pace.
      - 2.00
    * - 8
      - 96
-     - 384.0
-     - 4.00
-     - 586
      - 192.0
      - 2.00
      - 372
@@ -547,9 +761,6 @@ and it grows with the queue that builds up at that pace.
      - 2.00
    * - 9
      - 108
-     - 432.0
-     - 4.00
-     - 1189
      - 216.0
      - 2.00
      - 566
@@ -557,9 +768,6 @@ and it grows with the queue that builds up at that pace.
      - 2.12
    * - 10
      - 120
-     - 480.0
-     - 4.00
-     - 1031
      - 240.0
      - 2.00
      - 533
@@ -567,9 +775,6 @@ and it grows with the queue that builds up at that pace.
      - 2.01
    * - 12
      - 144
-     - 576.0
-     - 4.00
-     - 819
      - 288.0
      - 2.00
      - 459
@@ -577,9 +782,6 @@ and it grows with the queue that builds up at that pace.
      - 2.12
    * - 15
      - 180
-     - 720.0
-     - 4.00
-     - 927
      - 372.8
      - 2.07
      - 579
@@ -587,17 +789,36 @@ and it grows with the queue that builds up at that pace.
      - 2.33
    * - 16
      - 192
-     - 768.0
-     - 4.00
-     - 896
      - 384.0
      - 2.00
      - 588
      - 433.9
      - 2.26
 
-Format 4 takes 48 cycles a symbol at L = 1, with a latency of 75 cycles
-(SF = 2) or 74 cycles (SF = 4), and 24 cycles at L = 2, with 81 or 76.
+At L = 2, format 4 takes 24 cycles a symbol, with a latency of 81 cycles
+(SF = 2) or 76 (SF = 4).
+
+The slot model (``python3 -m model.bluebottle.schedule``) gives these figures
+at L = 1:
+
+.. list-table:: Workload slots at L = 1
+   :header-rows: 1
+
+   * - Slot
+     - 0
+     - 1
+     - 2
+     - 3
+   * - cycles, sweep engine
+     - 6,636
+     - 8,933
+     - 7,807
+     - 5,646
+   * - cycles, release 1.1
+     - 6,848
+     - 8,940
+     - 8,098
+     - 5,646
 
 We chose the write-back through an address map over an LLR reorder buffer
 after the demapper, because it reads each word once and needs no second
@@ -609,7 +830,11 @@ Verification
 * ``tests/model/test_deprecoder.py`` checks the model against numpy's
   inverse DFT for every M, the single-tone and constant-input cases, the
   twiddle table, saturation, despreading for every cover, the gain mean and
-  the stream order, and the cycle model's bookkeeping.
+  the stream order, and the cycle model's bookkeeping. It also runs the sweep
+  engine's groups on the model's arithmetic and reads the result through the
+  sweep map, which must equal the inverse DFT bit for bit for every M at
+  moderate and full-scale inputs, and checks that every sweep writes every
+  word of the symbol once.
 * ``tests/units/deprecoder/run.sh`` runs the RTL against vectors that
   ``generate_vectors.py`` writes from the model into ``tests/cases/deprecoder``.
   Every output sample, gain and flag must match bit for bit.
@@ -635,10 +860,12 @@ For every case run without stalls on ``symbol_ready``, ``check_timing.py``
 compares the cycle at which each symbol's last sample is accepted and its last
 output leaves with the cycle model, and fails on any difference. The script
 builds the unit at L = 1 and L = 2 and runs every case at the sample interval
-of each (4 and 2 cycles). It also runs ``every_size`` and ``sustained_16``
-with two banks at L = 2. At both L, the run of ``random_mix`` at one sample a
-cycle, faster than the combiner, checks that the intake holds
-``sample_ready`` low where it must. A further run resets the unit in the
+of each (4 and 2 cycles), so the sweep engine at L = 1 and the bank engine at
+L = 2. It also runs ``every_size`` and ``sustained_16`` with two banks at
+L = 2. At both L, the run of ``random_mix`` at one sample a cycle, faster than
+the combiner, checks that the intake holds ``sample_ready`` low where it
+must. At L = 1 it also fills the write buffer, because an intake write then
+holds a macro every other cycle. A further run resets the unit in the
 middle of ``back_to_back``, checks that neither handshake is active in reset
 or in the first cycle after it, and then expects the whole case again.
 
@@ -689,6 +916,16 @@ estimates, and each names the commit whose RTL was synthesized.
      - 6,294
      - 49,384
      - 9,003
+   * - this change
+     - sweep engine at L = 1
+     - 30,020
+     - 5,918
+     - 50,903
+     - 9,003
+
+The last row comes from our script of the unit alone, which gives 37,906
+and 51,255 cells for ``d96d5ef`` at L = 1 and L = 2. On equal terms the
+sweep engine takes 21 % off the unit at L = 1, and L = 2 is unchanged.
 
 The flow's own synthesis keeps every register under its RTL name, so it
 merges no equal registers and gives more cells. With that policy we measured
@@ -718,10 +955,18 @@ own:
      - 6,713
      - 55,207
      - 9,424
+   * - this change
+     - 32,460
+     - 6,116
+     - 54,297
+     - 9,334
 
 The three-product twiddle multiply saves flops and area in every build
 (8,504 against 8,510 um2 at L = 2 here), but under this policy its operand
-adders cost 673 cells (1.2 %) at L = 2.
+adders cost 673 cells (1.2 %) at L = 2. Our script gives 41,601 and 54,570
+cells for ``d96d5ef`` under this policy, so this change takes 22 % off at
+L = 1. The unit's area at L = 1 falls from 6,423 to 5,384 um2 (the two SRAMs
+take 1,376), with 69 % RVT, 18 % LVT and 13 % SLVT cells.
 
 .. list-table:: Results at ``d96d5ef``
    :header-rows: 1
@@ -744,6 +989,13 @@ Synthesis sizes the cells until the clock is just met, so the slack at
 950 ps (37,734 cells) and 900 ps (37,994 cells), where the latest paths are
 the twiddle products and the load return into the register file. We
 therefore have about 100 ps of logic margin for a few hundred cells.
+
+With this change the unit at L = 1 meets 1,000 ps at the synthesis estimate
+with 16 ps to spare. In the synthesis timing with longer wires and no repair,
+the latest paths are the read-out's scale products (-34 ps), which earlier
+commits share, then the twiddle lanes' partial products (-30 ps), the
+butterfly's pre-additions (-20 ps) and the sweep engine's slot address
+(-14 ps). We did not try 950 or 900 ps with this change.
 
 The parts synthesized on their own at L = 1, with untimed ports, show where
 the cells go:
@@ -770,24 +1022,76 @@ the cells go:
 With two banks, a register file whose every port reached every entry took
 about 80 % more cells than the sub-banks with their crossbars.
 
+With this change the parts at L = 1 are these, with registers kept (the flow's
+policy) and without:
+
+.. list-table:: Parts of this change at L = 1
+   :header-rows: 1
+
+   * - Part
+     - Cells, kept
+     - Flops, kept
+     - Cells, not kept
+     - Flops, not kept
+   * - sweep engine
+     - 23,513
+     - 4,265
+     - 21,818
+     - 4,087
+   * - of which one twiddle lane, with its table (two lanes)
+     - 4,313
+     - 385
+     - 3,969
+     - 358
+   * - of which the butterfly
+     - 7,407
+     - 987
+     - 6,355
+     - 875
+   * - of which sequencer, collector, hold and result registers and the
+       write buffer
+     - 7,990
+     - 2,508
+     - 7,905
+     - 2,501
+   * - intake, records, gain mean, bypass and order FIFOs
+     - 4,031
+     - 1,002
+     - 3,880
+     - 990
+   * - read-out with the sweep map, output scale, despreading and output FIFO
+     - 3,953
+     - 844
+     - 3,761
+     - 832
+   * - the rest (arbitration, output merge, clock gate, counters)
+     - 963
+     - 5
+     - 561
+     - 9
+
+The sub-rows of the engine were synthesized on their own, so they do not add
+up to the engine exactly. The write buffer holds 1,168 of the engine's flops,
+and with 12 credits instead of 16 the engine takes 834 fewer cells (22,679),
+but slot 1 of the workload then takes 9,048 cycles in the slot model.
+
 Known limits
 ------------
 
-* At L = 1 the unit is 37,181 cells, three times the 12,000 planned. The one
-  bank leaves no room for a slower datapath. In the cycle model the engine
-  alone (samples offered faster than the combiner's pace) needs 3.9 N cycles
-  for M = 15 and 3.7 N for M = 16, so a butterfly issued every second cycle
-  misses 4 N with one bank (4.5 N for M = 15). Two banks with a butterfly every
-  third cycle hold 4 N for every M, but the second bank costs about as much
-  as the two twiddle lanes that this saves. A unit near 12,000 cells needs a
-  different engine, for example one twiddle multiplier and a two-output
-  butterfly working from the SRAMs through a small pairing buffer.
+* At L = 1 the unit is 32,460 cells with registers kept (30,020 without),
+  still 2.7 times the 12,000 planned. The two twiddle lanes and the butterfly
+  take 16,000 of them, the write buffer 1,168 flops, and the intake and the
+  read-out together 8,000.
+* The sweep engine alone (samples offered at one a cycle, when the intake
+  takes a macro every other cycle) needs 3.77 N cycles a symbol for M = 15
+  and 3.99 N for M = 16. At the combiner's pace M = 16 holds 4 N, but a queue
+  builds up and the latency is 889 cycles against 795 for a lone symbol.
 * At L = 2, M = 15 needs 2.07 N cycles a symbol, so the combiner stalls
   slightly on long users of that size. Most of the rest is the second pass
   waiting for the whole first pass to be stored back.
 * After a long symbol the ring is held until its read-out ends, so short
-  users behind M = 16 stall the combiner (695 cycles in ``back_to_back`` at
-  L = 1, 429 at L = 2).
+  users behind M = 16 stall the combiner (656 cycles in ``back_to_back`` at
+  L = 1, 695 in release 1.1, and 429 at L = 2).
 * With three banks, synthesis warns that reads of the bank-indexed arrays could
   pass their end, and with one bank that a read of a one-entry array could.
   The bank pointers never reach the bank count, so this cannot happen.

@@ -82,17 +82,156 @@ def issue_plan(prb_count, item):
     return plan
 
 
-def readout_words(prb_count, form=FORMAT_3, spreading=2):
-    """(macro, samples) of each read in output order: X[k] and X[k+1] share a word."""
+def row_position(prb_count, k1):
+    """Physical row of output k1 of pass one: Q (k1 mod P) + k1 div P."""
+    first, second = FACTORS[prb_count]
+    return second * (k1 % first) + k1 // first
+
+
+def sweep_row(prb_count, pair, k2):
+    """Row that holds X(2 pair + M k2) after the sweeps; M itself is the spare row of odd M."""
+    if k2 // 3 < 2:
+        return row_position(prb_count, 2 * pair)
+    if 2 * pair + 1 < prb_count:
+        return row_position(prb_count, 2 * pair + 1)
+    return prb_count
+
+
+def readout_words(prb_count, form=FORMAT_3, spreading=2, sweep=False):
+    """(macro, samples) of each read in output order: X[k] and X[k+1] share a word.
+
+    sweep selects the address map of the sweep engine, where the macro is the
+    parity of the row that holds the word.
+    """
     if form == FORMAT_4:
         length = 12 // spreading
-        return [((m + block * length) % 2, 1) for m in range(length) for block in range(spreading)]
+        order = [m + block * length for m in range(length) for block in range(spreading)]
+        if sweep:
+            return [(sweep_row(1, 0, k) % 2, 1) for k in order]
+        return [(k % 2, 1) for k in order]
     words = []
     for k2 in range(12):
         for pair in range((prb_count + 1) // 2):
             samples = 2 if 2 * pair + 1 < prb_count else 1
-            words.append((k2 % 2, samples))
+            macro = sweep_row(prb_count, pair, k2) % 2 if sweep else k2 % 2
+            words.append((macro, samples))
     return words
+
+
+# SWEEP ENGINE
+
+SWEEP_WRITE = 12        # last read of a group to its first two words in the write buffer
+SWEEP_CREDITS = 16      # words between read and write
+
+
+def sweep_groups(prb_count):
+    """Butterfly groups of the four sweeps of one symbol, in issue order.
+
+    Each group is (stage, words, exponents). words holds the (row, word) of
+    each slot, where row M is the spare row of odd M, and exponents the
+    twiddle exponents of halves a and b of each slot. Stages 0 and 1 are pass
+    one, 2 and 3 pass two. In stage 3 the two words of a row feed one
+    butterfly (slots 0 and 1 the first, 2 and 3 the second); elsewhere halves a
+    feed the first butterfly and halves b the second.
+    """
+    first, second = FACTORS[prb_count]
+    groups = []
+    if prb_count > 1:
+        for word in range(6):
+            for q in range(second):
+                groups.append((0, [(second * p + q, word) for p in range(first)], [(0, 0)] * first))
+    if second > 1:
+        for word in range(6):
+            for k_a in range(first):
+                groups.append((1, [(second * k_a + q, word) for q in range(second)],
+                               [(12 * q * k_a,) * 2 for q in range(second)]))
+    for k1 in range(prb_count):
+        for start in range(2):
+            words = [start, start + 2, start + 4]
+            groups.append((2, [(row_position(prb_count, k1), word) for word in words],
+                           [(2 * word * k1, (2 * word + 1) * k1) for word in words]))
+    for pair in range((prb_count + 1) // 2):
+        rows = [row_position(prb_count, 2 * pair)]
+        rows.append(row_position(prb_count, 2 * pair + 1) if 2 * pair + 1 < prb_count else prb_count)
+        for k_a in range(3):
+            words = [(row, 2 * k_a + half) for row in rows for half in range(2)]
+            exponents = [(prb_count * 2 * half * k_a, prb_count * (2 * half + 1) * k_a)
+                         for _ in rows for half in range(2)]
+            groups.append((3, words, exponents))
+    return groups
+
+
+def sweep_slots(prb_count):
+    """Engine slots of one symbol in issue order.
+
+    Each slot is (stage, macro, spare, last of group, group size). A spare
+    slot is a word of the spare row, which is written but never read.
+    """
+    slots = []
+    for stage, words, _ in sweep_groups(prb_count):
+        for index, (row, _) in enumerate(words):
+            slots.append((stage, row % 2, row == prb_count, index == len(words) - 1, len(words)))
+    return slots
+
+
+class _SweepEngine:
+    """Slot sequencer, datapath delay and write buffer of the sweep engine."""
+
+    def __init__(self, credits):
+        self.credits = credits
+        self.job = None                 # [symbol, slots, next index]
+        self.reserved = 0               # words read and not yet written
+        self.groups = collections.deque()   # (cycle two words enter the buffer, [(macro, last, symbol)])
+        self.buffer = collections.deque()   # (macro, last, symbol)
+        self.group_words = []
+
+    def write(self, cycle, ports):
+        """Drain the write buffer in order, one word a macro, behind the intake writes."""
+        written = []
+        for position in range(min(2, len(self.buffer))):
+            macro, last, symbol = self.buffer[position]
+            if (ports >> macro) & 1:
+                break
+            if position == 1 and macro == self.buffer[0][0]:
+                break
+            ports |= 1 << macro
+            written.append((last, symbol))
+        return ports, written
+
+    def read(self, cycle, ports):
+        """Issue the next slot when its macro is free, the credits allow and the barrier is clear."""
+        if self.job is None or self.job[2] == len(self.job[1]):
+            return ports, False
+        symbol, slots, index = self.job
+        stage, macro, spare, last_of_group, _ = slots[index]
+        if self.reserved + 1 > self.credits:
+            return ports, False
+        if index > 0 and slots[index - 1][0] != stage and self.reserved > 0:
+            return ports, False
+        if not spare:
+            if (ports >> macro) & 1:
+                return ports, False
+            ports |= 1 << macro
+        self.group_words.append((macro, False, symbol))
+        if last_of_group:
+            if index == len(slots) - 1:
+                self.group_words[-1] = (macro, True, symbol)
+            # the results enter the buffer two words a cycle
+            for pair in range(0, len(self.group_words), 2):
+                self.groups.append((cycle + SWEEP_WRITE + pair // 2, self.group_words[pair:pair + 2]))
+            self.group_words = []
+        self.job[2] += 1
+        return ports, True
+
+    def update(self, cycle, issued, written):
+        """Registered state at the end of the cycle."""
+        for _ in written:
+            self.buffer.popleft()
+        self.reserved += int(issued) - len(written)
+        while self.groups and self.groups[0][0] == cycle + 1:
+            self.buffer.extend(self.groups.popleft()[1])
+        if self.job is not None and self.job[2] == len(self.job[1]):
+            self.job = None
 
 
 class _Engine:
@@ -112,17 +251,23 @@ class _Engine:
 
 def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
              bypass_depth=None, trace=None,
-             records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH, antenna_lanes=None):
+             records=SYMBOL_RECORDS, depth=PIPELINE_DEPTH, antenna_lanes=None,
+             credits=SWEEP_CREDITS, engine=None):
     """Cycle model of the de-precoder, sequencer for sequencer as in the RTL.
 
     arrivals holds (cycle the combiner offers the last sample, N, format) for
     each OFDM symbol in stream order, with the cover length as an optional
     fourth item for format 4.  Returns a SymbolTiming for each.  The engine
-    is the one of antenna_lanes, which by default follows from the sample
-    interval (4 / L); banks and bypass_depth override its sizes.
+    is the one of antenna_lanes (the sweep engine at one lane, the bank
+    engine at two), which by default follows from the sample interval
+    (4 / L).  engine ("sweep" or "banks") overrides that choice, so
+    engine="banks" at one lane is release 1.1's one-bank engine.  banks sets
+    the bank engine's banks, credits the sweep engine's write buffer, and
+    bypass_depth the bypass.
     """
     if antenna_lanes is None:
         antenna_lanes = max(1, 4 // sample_interval)
+    sweep = antenna_lanes == 1 if engine is None else engine == "sweep"
     if banks is None:
         banks = engine_banks(antenna_lanes)
     if bypass_depth is None:
@@ -135,8 +280,9 @@ def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
     first_offer = [item[0] - sample_interval * (item[1] - 1) for item in arrivals]
     output_count = [size // spreading if form == FORMAT_4 else size
                     for size, form, spreading in zip(size_of, format_of, spreading_of)]
-    batches_of = [batches(prb) if form != FORMAT_2 else []
+    batches_of = [batches(prb) if form != FORMAT_2 and not sweep else []
                   for prb, form in zip(prb_of, format_of)]
+    slots_of = {}
 
     def log(cycle, symbol, what):
         if trace is not None:
@@ -155,6 +301,7 @@ def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
     write_pending = 0
 
     engine = _Engine(banks)
+    sweeper = _SweepEngine(credits)
     stage_b_jobs = collections.deque()     # [ready cycle, bank, issues left, last of batch]
     transformed = 0
     transformed_symbols = collections.deque()
@@ -176,6 +323,8 @@ def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
         ports = write_pending
         write_next = 0
         updates = []
+        if sweep:
+            ports, written = sweeper.write(cycle, ports)
 
         # INPUT
         if symbol_in < count:
@@ -214,7 +363,7 @@ def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
             if readout_wait:
                 symbol = transformed_symbols[0]
                 readout = [symbol, readout_words(prb_of[symbol], format_of[symbol],
-                                                 spreading_of[symbol]), 0]
+                                                 spreading_of[symbol], sweep), 0]
                 readout_wait = False
                 log(cycle, symbol, "readout")
             elif transformed > 0 and gain_ready.get(transformed_symbols[0], cycle + 1) <= cycle:
@@ -241,83 +390,99 @@ def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
         else:
             spacing_next = False
 
-        # ENGINE PORT SEQUENCER
-        job_free = engine.job is None
-        if engine.port is None:
-            if engine.bank_state[engine.store_bank] == "done":
-                bank = engine.store_bank
-                symbol, item, _ = engine.bank_batch[bank]
-                engine.port = ["store", bank, port_steps(prb_of[symbol], item, True), 0]
-            elif engine.job is not None and engine.bank_state[engine.load_bank] == "empty":
-                symbol, prb_count, items, position = engine.job
-                item = items[position]
-                barrier = (item[0] == 1 or position == 0 or items[position - 1][0] == 2
-                           or all(state == "empty" for state in engine.bank_state))
-                if barrier:
-                    bank = engine.load_bank
-                    engine.bank_state[bank] = "loading"
-                    engine.bank_batch[bank] = (symbol, item, position == len(items) - 1)
-                    engine.port = ["load", bank, port_steps(prb_count, item, False), 0]
-                    engine.load_bank = (engine.load_bank + 1) % banks
-                    if position == len(items) - 1:
-                        engine.job = None
-                    else:
-                        engine.job[3] += 1
-        else:
-            kind, bank, steps, index = engine.port
-            # each macro's word of a step moves as soon as that macro is free
-            granted = steps[index] & ~ports
-            ports |= granted
-            steps[index] &= ~granted
-            if steps[index] == 0:
-                engine.port[3] += 1
-                if engine.port[3] == len(steps):
-                    engine.port = None
-                    if kind == "load":
-                        engine.events.append((cycle + 1, ("loaded", bank)))
-                    else:
-                        symbol, _, last = engine.bank_batch[bank]
-                        engine.events.append((cycle, ("stored", bank)))
-                        engine.store_bank = (engine.store_bank + 1) % banks
-                        if last:
-                            engine.events.append((cycle + 1, ("transformed", symbol)))
-
-        # ENGINE COMPUTE SEQUENCER
-        # stage A of loaded batches in order; a vector's stage B waits as a job
-        # and goes first once its stage A is written back
-        queue_full = len(stage_b_jobs) == STAGE_B_JOBS
-        if engine.compute is None and engine.bank_state[engine.compute_bank] == "loaded":
-            bank = engine.compute_bank
-            symbol, item, _ = engine.bank_batch[bank]
-            engine.bank_state[bank] = "computing"
-            plan = issue_plan(prb_of[symbol], item)
-            a_plan = [step for step in plan if step[0] == "A"]
-            b_plan = [step for step in plan if step[0] == "B"]
-            engine.compute = [bank, a_plan, 0, b_plan, cycle + 1]
-            engine.compute_bank = (engine.compute_bank + 1) % banks
-        issued = False
-        if stage_b_jobs and stage_b_jobs[0][0] <= cycle:
-            issued = True
-            stage_b_jobs[0][2] -= 1
-            if stage_b_jobs[0][2] == 0:
-                _, bank, _, last = stage_b_jobs.popleft()
+        # SWEEP ENGINE
+        if sweep:
+            job_free = sweeper.job is None
+            ports, issued = sweeper.read(cycle, ports)
+            sweeper.update(cycle, issued, written)
+            for last, symbol in written:
                 if last:
-                    engine.events.append((cycle + depth - 1, ("done", bank)))
-        if (not issued and not queue_full and engine.compute is not None
-                and cycle >= engine.compute[4]):
-            bank, a_plan, position, b_plan, _ = engine.compute
-            _, vector = a_plan[position]
-            last_of_vector = position + 1 == len(a_plan) or a_plan[position + 1][1] != vector
-            engine.compute[2] += 1
-            if last_of_vector:
-                b_issues = sum(1 for step in b_plan if step[1] == vector)
-                last_vector = position + 1 == len(a_plan)
-                if b_issues:
-                    stage_b_jobs.append([cycle + depth, bank, b_issues, last_vector])
-                elif last_vector:
-                    engine.events.append((cycle + depth - 1, ("done", bank)))
-            if engine.compute[2] == len(a_plan):
-                engine.compute = None
+                    engine.events.append((cycle + 1, ("transformed", symbol)))
+            if job_free and job_queue and job_queue[0][0] < cycle:
+                _, symbol = job_queue.popleft()
+                if symbol not in slots_of:
+                    slots_of[symbol] = sweep_slots(prb_of[symbol])
+                sweeper.job = [symbol, slots_of[symbol], 0]
+                log(cycle, symbol, "engine")
+
+        if not sweep:
+            # ENGINE PORT SEQUENCER
+            job_free = engine.job is None
+            if engine.port is None:
+                if engine.bank_state[engine.store_bank] == "done":
+                    bank = engine.store_bank
+                    symbol, item, _ = engine.bank_batch[bank]
+                    engine.port = ["store", bank, port_steps(prb_of[symbol], item, True), 0]
+                elif engine.job is not None and engine.bank_state[engine.load_bank] == "empty":
+                    symbol, prb_count, items, position = engine.job
+                    item = items[position]
+                    barrier = (item[0] == 1 or position == 0 or items[position - 1][0] == 2
+                               or all(state == "empty" for state in engine.bank_state))
+                    if barrier:
+                        bank = engine.load_bank
+                        engine.bank_state[bank] = "loading"
+                        engine.bank_batch[bank] = (symbol, item, position == len(items) - 1)
+                        engine.port = ["load", bank, port_steps(prb_count, item, False), 0]
+                        engine.load_bank = (engine.load_bank + 1) % banks
+                        if position == len(items) - 1:
+                            engine.job = None
+                        else:
+                            engine.job[3] += 1
+            else:
+                kind, bank, steps, index = engine.port
+                # each macro's word of a step moves as soon as that macro is free
+                granted = steps[index] & ~ports
+                ports |= granted
+                steps[index] &= ~granted
+                if steps[index] == 0:
+                    engine.port[3] += 1
+                    if engine.port[3] == len(steps):
+                        engine.port = None
+                        if kind == "load":
+                            engine.events.append((cycle + 1, ("loaded", bank)))
+                        else:
+                            symbol, _, last = engine.bank_batch[bank]
+                            engine.events.append((cycle, ("stored", bank)))
+                            engine.store_bank = (engine.store_bank + 1) % banks
+                            if last:
+                                engine.events.append((cycle + 1, ("transformed", symbol)))
+
+            # ENGINE COMPUTE SEQUENCER
+            # stage A of loaded batches in order; a vector's stage B waits as a job
+            # and goes first once its stage A is written back
+            queue_full = len(stage_b_jobs) == STAGE_B_JOBS
+            if engine.compute is None and engine.bank_state[engine.compute_bank] == "loaded":
+                bank = engine.compute_bank
+                symbol, item, _ = engine.bank_batch[bank]
+                engine.bank_state[bank] = "computing"
+                plan = issue_plan(prb_of[symbol], item)
+                a_plan = [step for step in plan if step[0] == "A"]
+                b_plan = [step for step in plan if step[0] == "B"]
+                engine.compute = [bank, a_plan, 0, b_plan, cycle + 1]
+                engine.compute_bank = (engine.compute_bank + 1) % banks
+            issued = False
+            if stage_b_jobs and stage_b_jobs[0][0] <= cycle:
+                issued = True
+                stage_b_jobs[0][2] -= 1
+                if stage_b_jobs[0][2] == 0:
+                    _, bank, _, last = stage_b_jobs.popleft()
+                    if last:
+                        engine.events.append((cycle + depth - 1, ("done", bank)))
+            if (not issued and not queue_full and engine.compute is not None
+                    and cycle >= engine.compute[4]):
+                bank, a_plan, position, b_plan, _ = engine.compute
+                _, vector = a_plan[position]
+                last_of_vector = position + 1 == len(a_plan) or a_plan[position + 1][1] != vector
+                engine.compute[2] += 1
+                if last_of_vector:
+                    b_issues = sum(1 for step in b_plan if step[1] == vector)
+                    last_vector = position + 1 == len(a_plan)
+                    if b_issues:
+                        stage_b_jobs.append([cycle + depth, bank, b_issues, last_vector])
+                    elif last_vector:
+                        engine.events.append((cycle + depth - 1, ("done", bank)))
+                if engine.compute[2] == len(a_plan):
+                    engine.compute = None
 
         # engine events and job intake
         remaining = []
@@ -335,7 +500,7 @@ def simulate(arrivals, banks=None, sample_interval=SAMPLE_INTERVAL,
                 transformed_symbols.append(value)
                 log(cycle, value, "transformed")
         engine.events = remaining
-        if job_free and job_queue and job_queue[0][0] < cycle:
+        if not sweep and job_free and job_queue and job_queue[0][0] < cycle:
             _, symbol = job_queue.popleft()
             engine.job = [symbol, prb_of[symbol], batches_of[symbol], 0]
 

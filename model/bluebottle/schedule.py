@@ -94,19 +94,20 @@ def _plan(descriptors, interval, held):
     return timings, arrivals, owners
 
 
-def slot_schedule(descriptors, lanes=2):
+def slot_schedule(descriptors, lanes=2, engine=None):
     """Timing of every accepted user, and the slot's cycles.
 
     descriptors holds the accepted users in index order. Cycle 0 is the cycle
     in which ingest closes. The de-precoder's stalls hold the combiner back,
     which moves its estimate releases, so the plan is repeated until it
-    settles.
+    settles. engine selects the de-precoder engine of the cycle model, which
+    otherwise follows from the lanes.
     """
     interval = 4 // lanes
     held = {}
     for _ in range(8):
         timings, arrivals, owners = _plan(descriptors, interval, held)
-        symbol_timing = deprecoder_schedule.simulate(arrivals, sample_interval=interval)
+        symbol_timing = deprecoder_schedule.simulate(arrivals, sample_interval=interval, engine=engine)
         settled = {}
         for position, timing in enumerate(symbol_timing):
             user = owners[position]

@@ -164,20 +164,80 @@ class StreamTest(unittest.TestCase):
         self.assertTrue(all(o[2] == 32 for o in output[64:]))
 
 
+def replay_sweeps(samples, prb_count):
+    """Run the engine's sweeps on the model's arithmetic and read the result out."""
+    ring = {}
+    for n, sample in enumerate(samples):
+        row, column = divmod(n, 12)
+        ring.setdefault((row, column // 2), [(0, 0), (0, 0)])[column % 2] = sample
+    for stage, words, exponents in deprecoder_schedule.sweep_groups(prb_count):
+        points = []
+        for (row, word), pair in zip(words, exponents):
+            halves = ring.get((row, word), [(0, 0), (0, 0)]) if row < prb_count else [(0, 0), (0, 0)]
+            points.append([deprecoder.twiddle_multiply(halves[half], deprecoder.twiddle(prb_count, pair[half]))
+                           for half in range(2)])
+        if stage == 3:
+            first = deprecoder.butterfly(points[0] + points[1])
+            second = deprecoder.butterfly(points[2] + points[3])
+        else:
+            first = deprecoder.butterfly([point[0] for point in points])
+            second = deprecoder.butterfly([point[1] for point in points])
+        for slot, address in enumerate(words):
+            ring[address] = [first[slot], second[slot]]
+    scale = (deprecoder.output_scale(prb_count), 0)
+    result = [None] * (12 * prb_count)
+    for k2 in range(12):
+        for pair in range((prb_count + 1) // 2):
+            row = deprecoder_schedule.sweep_row(prb_count, pair, k2)
+            halves = ring[(row, 2 * (k2 % 3) + k2 // 3 % 2)]
+            for half in range(2 if 2 * pair + 1 < prb_count else 1):
+                result[2 * pair + half + prb_count * k2] = deprecoder.twiddle_multiply(halves[half], scale)
+    return result
+
+
 class ScheduleTest(unittest.TestCase):
 
     def test_every_symbol_leaves_in_order(self):
         arrivals = [(400, 192, 1), (800, 192, 1), (830, 12, 1), (900, 16, 0), (960, 12, 2, 4)]
-        timing = deprecoder_schedule.simulate(arrivals)
-        done = [item.output_done for item in timing]
-        self.assertTrue(all(value is not None for value in done))
-        self.assertEqual(done, sorted(done))
-        self.assertEqual(deprecoder_schedule.symbol_timing(arrivals), done)
+        for lanes in (1, 2):
+            timing = deprecoder_schedule.simulate(arrivals, sample_interval=4 // lanes)
+            done = [item.output_done for item in timing]
+            with self.subTest(lanes=lanes):
+                self.assertTrue(all(value is not None for value in done))
+                self.assertEqual(done, sorted(done))
+                self.assertEqual(deprecoder_schedule.symbol_timing(arrivals, 4 // lanes), done)
 
     def test_readout_reads_each_word_once(self):
         for prb_count in deprecoder.PRB_COUNTS:
-            words = deprecoder_schedule.readout_words(prb_count)
-            self.assertEqual(sum(samples for _, samples in words), 12 * prb_count)
+            for sweep in (False, True):
+                words = deprecoder_schedule.readout_words(prb_count, sweep=sweep)
+                self.assertEqual(sum(samples for _, samples in words), 12 * prb_count)
+
+    def test_sweeps_are_the_inverse_dft(self):
+        rng = np.random.default_rng(8)
+        for prb_count in deprecoder.PRB_COUNTS:
+            for level in (3000, 32767):
+                samples = [(int(re), int(im)) for re, im in rng.integers(-level, level + 1, size=(12 * prb_count, 2))]
+                with self.subTest(prb_count=prb_count, level=level):
+                    self.assertEqual(replay_sweeps(samples, prb_count), deprecoder.inverse_dft(samples, prb_count))
+
+    def test_sweeps_write_every_word_once_a_stage(self):
+        for prb_count in deprecoder.PRB_COUNTS:
+            stages = {}
+            for stage, words, _ in deprecoder_schedule.sweep_groups(prb_count):
+                stages.setdefault(stage, []).extend(words)
+            rows = range(prb_count + prb_count % 2)
+            for stage, words in stages.items():
+                expected = [(row, word) for row in (rows if stage == 3 else range(prb_count)) for word in range(6)]
+                with self.subTest(prb_count=prb_count, stage=stage):
+                    self.assertEqual(sorted(words), expected)
+
+    def test_one_lane_holds_the_combiner_pace(self):
+        for prb_count in (1, 5, 15, 16):
+            cycles, _, stall = deprecoder_schedule.sustained_cycles(prb_count, sample_interval=4)
+            with self.subTest(prb_count=prb_count):
+                self.assertLessEqual(cycles, 4 * 12 * prb_count)
+                self.assertEqual(stall, 0)
 
     def test_batches_cover_the_symbol(self):
         for prb_count in deprecoder.PRB_COUNTS:

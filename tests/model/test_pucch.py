@@ -180,6 +180,21 @@ class VectorTest(unittest.TestCase):
                     self.assertEqual((folder / file_name).read_text(), (committed / name / file_name).read_text(),
                                      f"{name}/{file_name} is stale: run tests/cases/generate_bench_vectors.py")
 
+    # The bench fails a workload slot over 105 % of the figure in its
+    # vectors, so the sweep engine's schedule must stay at or under that
+    # figure for the workload and within the 5 % elsewhere.
+    def test_sweep_schedule_within_the_bench_bound(self):
+        root = pathlib.Path(__file__).resolve().parents[2]
+        sys.path.insert(0, str(root / "tests" / "cases"))
+        import generate_bench_vectors as generator
+        for name in workload.RUNS:
+            for number, slot in enumerate(workload.run_slots(name)):
+                with self.subTest(run=name, slot=number):
+                    bound = generator.model_cycles(slot)
+                    if name != "workload":
+                        bound = bound * 105 // 100
+                    self.assertLessEqual(generator.model_cycles(slot, engine="sweep"), bound)
+
 
 if __name__ == "__main__":
     unittest.main()

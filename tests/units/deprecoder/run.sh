@@ -4,7 +4,8 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-/var/cache/bluebottle_build/deprecoder}
 cases=${CASES:-$root/tests/cases/deprecoder}
 rtl="$root/rtl/bluebottle_pkg.sv $root/rtl/deprecoder_fifo.sv $root/rtl/deprecoder_twiddle.sv
-  $root/rtl/deprecoder_butterfly.sv $root/rtl/deprecoder_engine.sv $root/rtl/deprecoder_input.sv
+  $root/rtl/deprecoder_butterfly.sv $root/rtl/deprecoder_engine.sv $root/rtl/deprecoder_twiddle_lane.sv
+  $root/rtl/deprecoder_sweep_butterfly.sv $root/rtl/deprecoder_sweep_engine.sv $root/rtl/deprecoder_input.sv
   $root/rtl/deprecoder_readout.sv $root/rtl/deprecoder.sv $root/rtl/sram_128x64.sv
   $root/rtl/macros/fakeram7_128x64.sv $root/rtl/clock_gate.sv"
 bench="$root/tests/units/deprecoder/ICGx1_ASAP7_75t_R.sv $root/tests/units/deprecoder/deprecoder_tb.sv"
@@ -32,7 +33,7 @@ timed() {
   tail -1 "$build/$4.$3.check"
 }
 
-# one antenna lane: one register-file bank, a sample every four cycles
+# one antenna lane: the sweep engine, a sample every four cycles
 build lanes1 ""
 run lanes1 every_size.lanes1 "+vectors=$cases/every_size.txt +backpressure=30"
 run lanes1 pace_1.lanes1 "+vectors=$cases/random_mix.txt +pace=1 +backpressure=10"
@@ -41,7 +42,7 @@ for case in every_size back_to_back random_mix sustained_1 sustained_2 sustained
   timed lanes1 4 lanes1 $case
 done
 
-# two antenna lanes: three banks, a sample every two cycles
+# two antenna lanes: the bank engine with three banks, a sample every two cycles
 build lanes2 "-GANTENNA_LANES=2"
 run lanes2 every_size.lanes2 "+vectors=$cases/every_size.txt +backpressure=30"
 run lanes2 pace_1.lanes2 "+vectors=$cases/random_mix.txt +pace=1 +backpressure=10"
@@ -50,7 +51,7 @@ for case in every_size back_to_back random_mix sustained_1 sustained_2 sustained
   timed lanes2 2 lanes2 $case
 done
 
-# two banks at two lanes
+# the bank engine with two banks at two lanes
 build banks2 "-GANTENNA_LANES=2 -GENGINE_BANKS=2"
 for case in every_size sustained_16; do
   timed banks2 2 banks2 $case 2
