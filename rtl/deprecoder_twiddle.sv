@@ -11,6 +11,7 @@ module deprecoder_twiddle (
   assign cosine = value[31:16];
   assign sine = value[15:0];
 
+  // Remainders that no exponent of the inverse DFT reaches have no entry
   always_comb begin
     case ({prb_count, remainder})
       {5'd1, 6'd1}: value = {16'h376d, 16'h2000};
@@ -65,7 +66,6 @@ module deprecoder_twiddle (
       {5'd6, 6'd10}: value = {16'h2923, 16'h3107};
       {5'd6, 6'd11}: value = {16'h24b5, 16'h346d};
       {5'd6, 6'd12}: value = {16'h2000, 16'h376d};
-      {5'd6, 6'd13}: value = {16'h1b0c, 16'h3a01};
       {5'd6, 6'd14}: value = {16'h15e4, 16'h3c24};
       {5'd6, 6'd15}: value = {16'h1090, 16'h3dd2};
       {5'd6, 6'd16}: value = {16'h0b1d, 16'h3f07};
@@ -82,17 +82,13 @@ module deprecoder_twiddle (
       {5'd8, 6'd10}: value = {16'h32c6, 16'h26f6};
       {5'd8, 6'd11}: value = {16'h301e, 16'h2a33};
       {5'd8, 6'd12}: value = {16'h2d41, 16'h2d41};
-      {5'd8, 6'd13}: value = {16'h2a33, 16'h301e};
       {5'd8, 6'd14}: value = {16'h26f6, 16'h32c6};
       {5'd8, 6'd15}: value = {16'h238e, 16'h3537};
       {5'd8, 6'd16}: value = {16'h2000, 16'h376d};
-      {5'd8, 6'd17}: value = {16'h1c4e, 16'h3966};
       {5'd8, 6'd18}: value = {16'h187e, 16'h3b21};
-      {5'd8, 6'd19}: value = {16'h1492, 16'h3c9b};
       {5'd8, 6'd20}: value = {16'h1090, 16'h3dd2};
       {5'd8, 6'd21}: value = {16'h0c7c, 16'h3ec5};
       {5'd8, 6'd22}: value = {16'h085b, 16'h3f74};
-      {5'd8, 6'd23}: value = {16'h0430, 16'h3fdd};
       {5'd9, 6'd1}: value = {16'h3fe4, 16'h03b9};
       {5'd9, 6'd2}: value = {16'h3f91, 16'h076e};
       {5'd9, 6'd3}: value = {16'h3f07, 16'h0b1d};
@@ -111,7 +107,6 @@ module deprecoder_twiddle (
       {5'd9, 6'd16}: value = {16'h2638, 16'h3356};
       {5'd9, 6'd17}: value = {16'h232b, 16'h3579};
       {5'd9, 6'd18}: value = {16'h2000, 16'h376d};
-      {5'd9, 6'd19}: value = {16'h1cb9, 16'h3931};
       {5'd9, 6'd20}: value = {16'h1959, 16'h3ac4};
       {5'd9, 6'd21}: value = {16'h15e4, 16'h3c24};
       {5'd9, 6'd22}: value = {16'h125b, 16'h3d50};
@@ -131,7 +126,6 @@ module deprecoder_twiddle (
       {5'd10, 6'd10}: value = {16'h376d, 16'h2000};
       {5'd10, 6'd11}: value = {16'h35ad, 16'h22db};
       {5'd10, 6'd12}: value = {16'h33c7, 16'h259e};
-      {5'd10, 6'd13}: value = {16'h31bd, 16'h2847};
       {5'd10, 6'd14}: value = {16'h2f90, 16'h2ad3};
       {5'd10, 6'd15}: value = {16'h2d41, 16'h2d41};
       {5'd10, 6'd16}: value = {16'h2ad3, 16'h2f90};
@@ -141,13 +135,11 @@ module deprecoder_twiddle (
       {5'd10, 6'd20}: value = {16'h2000, 16'h376d};
       {5'd10, 6'd21}: value = {16'h1d0e, 16'h3906};
       {5'd10, 6'd22}: value = {16'h1a08, 16'h3a78};
-      {5'd10, 6'd23}: value = {16'h16f0, 16'h3bc0};
       {5'd10, 6'd24}: value = {16'h13c7, 16'h3cde};
       {5'd10, 6'd25}: value = {16'h1090, 16'h3dd2};
       {5'd10, 6'd26}: value = {16'h0d4e, 16'h3e9a};
       {5'd10, 6'd27}: value = {16'h0a03, 16'h3f36};
       {5'd10, 6'd28}: value = {16'h06b1, 16'h3fa6};
-      {5'd10, 6'd29}: value = {16'h0359, 16'h3fea};
       {5'd12, 6'd1}: value = {16'h3ff0, 16'h02cb};
       {5'd12, 6'd2}: value = {16'h3fc2, 16'h0594};
       {5'd12, 6'd3}: value = {16'h3f74, 16'h085b};
@@ -164,21 +156,16 @@ module deprecoder_twiddle (
       {5'd12, 6'd14}: value = {16'h346d, 16'h24b5};
       {5'd12, 6'd15}: value = {16'h32c6, 16'h26f6};
       {5'd12, 6'd16}: value = {16'h3107, 16'h2923};
-      {5'd12, 6'd17}: value = {16'h2f30, 16'h2b3d};
       {5'd12, 6'd18}: value = {16'h2d41, 16'h2d41};
       {5'd12, 6'd19}: value = {16'h2b3d, 16'h2f30};
       {5'd12, 6'd20}: value = {16'h2923, 16'h3107};
       {5'd12, 6'd21}: value = {16'h26f6, 16'h32c6};
       {5'd12, 6'd22}: value = {16'h24b5, 16'h346d};
-      {5'd12, 6'd23}: value = {16'h2263, 16'h35fa};
       {5'd12, 6'd24}: value = {16'h2000, 16'h376d};
       {5'd12, 6'd25}: value = {16'h1d8d, 16'h38c5};
-      {5'd12, 6'd26}: value = {16'h1b0c, 16'h3a01};
       {5'd12, 6'd27}: value = {16'h187e, 16'h3b21};
       {5'd12, 6'd28}: value = {16'h15e4, 16'h3c24};
-      {5'd12, 6'd29}: value = {16'h133f, 16'h3d0a};
       {5'd12, 6'd30}: value = {16'h1090, 16'h3dd2};
-      {5'd12, 6'd31}: value = {16'h0dda, 16'h3e7c};
       {5'd12, 6'd32}: value = {16'h0b1d, 16'h3f07};
       {5'd12, 6'd33}: value = {16'h085b, 16'h3f74};
       {5'd12, 6'd34}: value = {16'h0594, 16'h3fc2};
@@ -199,31 +186,24 @@ module deprecoder_twiddle (
       {5'd15, 6'd14}: value = {16'h3882, 16'h1e0c};
       {5'd15, 6'd15}: value = {16'h376d, 16'h2000};
       {5'd15, 6'd16}: value = {16'h3646, 16'h21ea};
-      {5'd15, 6'd17}: value = {16'h350f, 16'h23ca};
       {5'd15, 6'd18}: value = {16'h33c7, 16'h259e};
       {5'd15, 6'd19}: value = {16'h326f, 16'h2767};
       {5'd15, 6'd20}: value = {16'h3107, 16'h2923};
       {5'd15, 6'd21}: value = {16'h2f90, 16'h2ad3};
       {5'd15, 6'd22}: value = {16'h2e0a, 16'h2c75};
-      {5'd15, 6'd23}: value = {16'h2c75, 16'h2e0a};
       {5'd15, 6'd24}: value = {16'h2ad3, 16'h2f90};
       {5'd15, 6'd25}: value = {16'h2923, 16'h3107};
       {5'd15, 6'd26}: value = {16'h2767, 16'h326f};
       {5'd15, 6'd27}: value = {16'h259e, 16'h33c7};
       {5'd15, 6'd28}: value = {16'h23ca, 16'h350f};
-      {5'd15, 6'd29}: value = {16'h21ea, 16'h3646};
       {5'd15, 6'd30}: value = {16'h2000, 16'h376d};
       {5'd15, 6'd31}: value = {16'h1e0c, 16'h3882};
       {5'd15, 6'd32}: value = {16'h1c0e, 16'h3986};
       {5'd15, 6'd33}: value = {16'h1a08, 16'h3a78};
-      {5'd15, 6'd34}: value = {16'h17fa, 16'h3b57};
       {5'd15, 6'd35}: value = {16'h15e4, 16'h3c24};
       {5'd15, 6'd36}: value = {16'h13c7, 16'h3cde};
-      {5'd15, 6'd37}: value = {16'h11a4, 16'h3d85};
-      {5'd15, 6'd38}: value = {16'h0f7c, 16'h3e19};
       {5'd15, 6'd39}: value = {16'h0d4e, 16'h3e9a};
       {5'd15, 6'd40}: value = {16'h0b1d, 16'h3f07};
-      {5'd15, 6'd41}: value = {16'h08e8, 16'h3f61};
       {5'd15, 6'd42}: value = {16'h06b1, 16'h3fa6};
       {5'd15, 6'd43}: value = {16'h0477, 16'h3fd8};
       {5'd15, 6'd44}: value = {16'h023c, 16'h3ff6};
@@ -245,11 +225,9 @@ module deprecoder_twiddle (
       {5'd16, 6'd16}: value = {16'h376d, 16'h2000};
       {5'd16, 6'd17}: value = {16'h3659, 16'h21cc};
       {5'd16, 6'd18}: value = {16'h3537, 16'h238e};
-      {5'd16, 6'd19}: value = {16'h3406, 16'h2547};
       {5'd16, 6'd20}: value = {16'h32c6, 16'h26f6};
       {5'd16, 6'd21}: value = {16'h3179, 16'h289a};
       {5'd16, 6'd22}: value = {16'h301e, 16'h2a33};
-      {5'd16, 6'd23}: value = {16'h2eb6, 16'h2bc0};
       {5'd16, 6'd24}: value = {16'h2d41, 16'h2d41};
       {5'd16, 6'd25}: value = {16'h2bc0, 16'h2eb6};
       {5'd16, 6'd26}: value = {16'h2a33, 16'h301e};
@@ -257,22 +235,17 @@ module deprecoder_twiddle (
       {5'd16, 6'd28}: value = {16'h26f6, 16'h32c6};
       {5'd16, 6'd29}: value = {16'h2547, 16'h3406};
       {5'd16, 6'd30}: value = {16'h238e, 16'h3537};
-      {5'd16, 6'd31}: value = {16'h21cc, 16'h3659};
       {5'd16, 6'd32}: value = {16'h2000, 16'h376d};
       {5'd16, 6'd33}: value = {16'h1e2b, 16'h3871};
       {5'd16, 6'd34}: value = {16'h1c4e, 16'h3966};
       {5'd16, 6'd35}: value = {16'h1a6a, 16'h3a4c};
       {5'd16, 6'd36}: value = {16'h187e, 16'h3b21};
-      {5'd16, 6'd37}: value = {16'h168b, 16'h3be6};
-      {5'd16, 6'd38}: value = {16'h1492, 16'h3c9b};
       {5'd16, 6'd39}: value = {16'h1294, 16'h3d3f};
       {5'd16, 6'd40}: value = {16'h1090, 16'h3dd2};
-      {5'd16, 6'd41}: value = {16'h0e88, 16'h3e54};
       {5'd16, 6'd42}: value = {16'h0c7c, 16'h3ec5};
       {5'd16, 6'd43}: value = {16'h0a6d, 16'h3f25};
       {5'd16, 6'd44}: value = {16'h085b, 16'h3f74};
       {5'd16, 6'd45}: value = {16'h0646, 16'h3fb1};
-      {5'd16, 6'd46}: value = {16'h0430, 16'h3fdd};
       {5'd16, 6'd47}: value = {16'h0218, 16'h3ff7};
       default: value = {16'h4000, 16'h0000};
     endcase

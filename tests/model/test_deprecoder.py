@@ -1,3 +1,5 @@
+import pathlib
+import re
 import unittest
 
 import numpy as np
@@ -33,6 +35,18 @@ def cover(occ_length_4, occ_index):
     block = 12 // spreading
     return np.array([np.exp(-2j * np.pi * occ_index * (k // block) / spreading)
                      for k in range(12)])
+
+
+def twiddle_exponents(prb_count):
+    """Every twiddle exponent of the inverse DFT of 12 M points, modulo N."""
+    size = 12 * prb_count
+    first, second = deprecoder.FACTORS[prb_count]
+    exponents = set()
+    if second > 1:
+        exponents |= {12 * q * k_a % size for q in range(second) for k_a in range(first)}
+    exponents |= {n2 * k1 % size for n2 in range(12) for k1 in range(prb_count)}
+    exponents |= {prb_count * q * k_a % size for q in range(4) for k_a in range(3)}
+    return exponents
 
 
 class InverseDftTest(unittest.TestCase):
@@ -81,6 +95,21 @@ class InverseDftTest(unittest.TestCase):
                 angle = 2 * np.pi * index / size
                 self.assertLessEqual(abs(re - np.cos(angle) * 16384), 0.5)
                 self.assertLessEqual(abs(im - np.sin(angle) * 16384), 0.5)
+
+    def test_rtl_twiddle_table_holds_every_reachable_entry(self):
+        table = {}
+        source = pathlib.Path(__file__).resolve().parents[2] / "rtl" / "deprecoder_twiddle.sv"
+        for match in re.finditer(r"\{5'd(\d+), 6'd(\d+)\}: value = \{16'h([0-9a-f]{4}), 16'h([0-9a-f]{4})\}",
+                                 source.read_text()):
+            table[(int(match[1]), int(match[2]))] = (int(match[3], 16), int(match[4], 16))
+        reached = {}
+        for prb_count in deprecoder.PRB_COUNTS:
+            quarter = 3 * prb_count
+            for exponent in twiddle_exponents(prb_count):
+                remainder = exponent % quarter
+                if remainder:
+                    reached[(prb_count, remainder)] = deprecoder.twiddle_quarter(prb_count)[remainder]
+        self.assertEqual(table, reached)
 
     def test_saturates_instead_of_wrapping(self):
         size = 12 * 16
