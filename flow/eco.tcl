@@ -44,6 +44,7 @@ proc hold_short {pin corner limit} {
   expr {$path ne "" && [get_property $path slack] < $limit}
 }
 set short_pins [dict create]
+set padded_ports [dict create]
 foreach {corner margin} $eco_hold_margins {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path endpoint]
@@ -60,6 +61,39 @@ dict for {name pin} $short_pins {
   }
   dict lappend groups [get_property $pin net] $pin
 }
+# A load behind a buffer or inverter on a padded net speeds up as well,
+# because the padded loads leave the driver of that buffer, so such loads
+# near their target get cells of their own.
+set behind [dict create]
+dict for {net pins} $groups {
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {$load in $pins} continue
+    set cell [get_cells -of_objects $load]
+    if {![string match {BUF*} [get_property $cell ref_name]] && ![string match {INV*} [get_property $cell ref_name]]
+        && ![string match {HB*} [get_property $cell ref_name]]} continue
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    foreach next [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      foreach {corner margin} $eco_hold_margins {
+        if {[hold_short $next $corner [expr {$margin + $eco_behind_window}]]} {
+          dict set behind [get_full_name $next] $next
+          break
+        }
+      }
+    }
+  }
+}
+dict for {name pin} $behind {
+  set next_net [get_property $pin net]
+  if {[dict exists $groups $next_net] && $pin in [dict get $groups $next_net]} continue
+  set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  if {$setup_path ne "" && [get_property $setup_path slack] < $eco_setup_floor} {
+    puts "ECO leaves $name: setup [get_property $setup_path slack], too little to spare"
+    continue
+  }
+  puts "ECO finds $name behind a padded net"
+  dict lappend groups $next_net $pin
+}
+
 dict for {net pins} $groups {
   set loads $pins
   foreach load [get_pins -of_objects $net -filter "direction==input"] {
@@ -74,6 +108,19 @@ dict for {net pins} $groups {
   insert_buffer -buffer_cell $eco_hold_cell -load_pins $loads -buffer_name eco_hold -net_name eco_hold
   puts "ECO delays [join [lmap load $loads { get_full_name $load }] {, }]"
 }
+# Output ports keep the hold of the last release, plus a guard. The delay
+# cell drives the port alone, so logic inside the block that shares the
+# port's net is not delayed.
+foreach {corner margin} $eco_output_hold_margins {
+  foreach path [find_timing_paths -path_delay min -corner $corner -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set port [get_property $path endpoint]
+    if {[dict exists $padded_ports [get_full_name $port]]} continue
+    dict set padded_ports [get_full_name $port] 1
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $port -buffer_name eco_hold -net_name eco_hold
+    puts "ECO delays port [get_full_name $port]: hold [get_property $path slack] at $corner"
+  }
+}
+
 # Only the delay cells move into the gaps. Moving their neighbours as well
 # would reroute nets that were not padded, and change their hold.
 set placed {}

@@ -47,7 +47,7 @@ set scan_flop_pattern SDFH*_ASAP7_75t_*      ;# placement may upsize the swapped
 # FLOORPLAN
 set site asap7sc7p5t
 set target_utilization 0.54
-set frozen_outline {200.610 346.680}  ;# box W and H fixed at RTL freeze (commit 373a942)
+set frozen_outline {192.240 346.680}  ;# box W and H fixed at RTL freeze (commit fbb3ab2)
 set notch_width_share 0.4
 set notch_height_share 0.5
 set box_aspect 1.4                  ;# height over width, where the soft buffer allows
@@ -124,6 +124,12 @@ set routing_adjustment 0.25
 set eco_hold_margins {slow 32.5 typical 22.2 fast 11.6}
 set eco_setup_floor 20              ;# ps of setup an endpoint keeps to take a delay cell
 set eco_sibling_window 5            ;# ps over its target at which another load of the net shares the cell
+# Padding the loads of a net speeds up a buffer on the same net, and the
+# loads behind it lost 8.2 ps of FF hold on the grid's write data (run 41).
+set eco_behind_window 10            ;# ps over its target at which a load behind a buffer of a padded net gets a cell
+# Output ports: release 1.1's output hold items (115.8, 74.6 and 51.0 ps)
+# with a guard.
+set eco_output_hold_margins {slow 116.4 typical 75.2 fast 51.5}
 set eco_hold_cell HB2xp67_ASAP7_75t_R
 
 # LEAKAGE RECOVERY
@@ -138,7 +144,10 @@ set recovery_hold_floor 15          ;# ps at every corner and mode, or the endpo
 set recovery_setup_guard 10         ;# ps above each scene's starting worst setup slack: the flow may read a path that much better than sign-off
 set recovery_reset_guard 11        ;# ps more on the setup floor of endpoints behind the reset synchronizers' bypass cells
 set recovery_hold_guard 0.5         ;# ps above each scene's starting worst hold slack, where the flow reads as sign-off
-set recovery_slack_tolerance 0.001  ;# ps of arithmetic noise in the timer's incremental update
+# The timer's incremental update moves slacks by a few fs with no swap in
+# their fan-in (1.3 fs on a shift-mode synchronizer path at TT on the layout
+# of the sweep engine), so misses that small are not counted.
+set recovery_slack_tolerance 0.005  ;# ps
 set recovery_sram_window 100        ;# ps: paths to or from an SRAM pin within this of its check stay as built
 # The RVT fast-corner library gives these cells an arc from A to Y that the
 # other corners lack, and a session of several corners drops it, so no cell
