@@ -32,29 +32,56 @@ standard cells plus macros over the area of the L:
   95 um. W is rounded up to a multiple of 0.27 um, so the notch line falls
   on the site grid.
 
-.. list-table:: Outline frozen at RTL freeze (commit 373a942)
+.. list-table:: Outline frozen at RTL freeze
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.2 (commit fbb3ab2)
+     - Release 1.0 and 1.1 (commit 373a942)
    * - Cells from synthesis (one antenna lane)
-     - 97,111 (13,676 um2 by their LEF sizes)
+     - 85,901 (12,444 um2 by their LEF sizes)
+     - 97,111 (13,676 um2)
    * - L (die) area
+     - 53,317 um2
      - 55,638 um2
    * - Box W x H
+     - 192.24 x 346.68 um (66,646 um2)
      - 200.61 x 346.68 um (69,547 um2)
    * - Notch
+     - 76.90 x 173.34 um
      - 80.24 x 173.34 um
    * - Core margin
      - 1.08 um (four rows)
+     - 1.08 um
    * - Core area of the L
+     - 52,157 um2
      - 54,460 um2
 
 The RTL came out at about twice the planned 50,000 cells, so the box is
 wider than the 160 x 345 um of the plan, while the soft buffer still sets
-the height. The script sized the outline from every synthesis up to RTL
-freeze. It now takes the frozen box from the flow settings and only logs
-the size that the present netlist would give.
+the height. The sweep engine of release 1.2 took 11,210 cells off the
+synthesized block, so the width fell by 8.4 um at the same height. The box
+is then 1.80 times as tall as it is wide, against 1.73, and still well short
+of the two-to-one shape that filled the vertical layers. The script sized
+the outline from every synthesis up to each RTL freeze. It takes the frozen
+box from the flow settings and only logs the size that the present netlist
+would give.
+
+We checked each placement rule of the next sections against the narrower
+box rather than keep them by habit. The west column (0.6 W) is 113.2 um of
+core, and the two bank pairs with their channel and keep-outs end at
+91.9 um, which leaves 22 um east of the banks for the channel's read
+multiplexer and the combiner's feed, against 27 um before. The bottom arm
+east of the notch line keeps 51.2 um between the notch line and the soft
+buffer's keep-out for the de-precoder, the demapper, ``llr_output`` and the
+APB logic, against 54.5 um. The de-precoder pair still straddles the notch
+line, so the sample stream turns the corner once, and the LLR pins still
+span the arm below ``llr_output``. The global route on this outline (runs
+40 and 41) found 10 gcell edges over the reduced capacity, all with free
+tracks, where release 1.1 had 20. They lie on M3 and M5 in the bank
+channel, beside the lower pair and where it meets the upper pair, as
+before, and the notch corner shows none, so the arrangement stands
+unchanged.
 
 Macros
 ------

@@ -11,9 +11,12 @@ floorplan note.
 Outline
 -------
 
-* The block's bounding box is 200.61 x 346.68 um (69,547 um2). Its northeast
-  corner, 80.24 um wide and 173.34 um tall (0.4 W by 0.5 H), is a notch left
-  for the PRACH detector's memories. The L itself is 55,638 um2.
+* The block's bounding box is 192.24 x 346.68 um (66,646 um2) from release
+  1.2 on (200.61 x 346.68 um in releases 1.0 and 1.1). Its northeast
+  corner, 76.90 um wide and 173.34 um tall (0.4 W by 0.5 H), is a notch
+  left for the PRACH detector's memories. The L itself is 53,317 um2. The
+  notch's inner corner is at (115.344, 173.340) um from the block's
+  southwest corner.
 * The notch holds no rows, cells, pins, wires or straps of the block. The
   LEF abstract has no obstruction there on any layer, so the chip may place
   macros and route in it.
@@ -22,6 +25,31 @@ Outline
 
 Ports
 -----
+
+Pins sit on the die edge at these positions, in um from the southwest
+corner (release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Range
+   * - ``re_*``
+     - west (x = 0), M4
+     - y from 219.4 to 317.3
+   * - ``clk``, ``rst_n``
+     - west (x = 0), M4
+     - y = 120.5 and 118.5
+   * - ``scan_*``, ``test_mode``
+     - west (x = 0), M4
+     - y from 1.2 to 110.4
+   * - ``llr_*``
+     - south (y = 0), M5
+     - x from 116.0 to 166.0
+   * - ``apb_*``, ``irq_slot_done``, ``pclk``, ``presetn``
+     - east (x = 192.24), M6
+     - y from 7.3 to 164.0
 
 Inputs are assumed driven by a ``BUFx2_ASAP7_75t_R`` and outputs to load
 5 fF, in both modes. Budgets are the share of the clock period that the chip

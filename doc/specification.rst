@@ -27,8 +27,9 @@ cells at L = 2 and 128,309 at L = 1, so the default is L = 1, the value
 nearer the planned size. The de-precoder, combiner and estimator were then
 resized for the rate that L = 1 asks, without any change to what they
 compute, which took the block to 98,210 cells and 18,011 registers (commit
-e151fe7). The planned size is corrected to that count rather than the
-function cut.
+e151fe7). Release 1.2's smaller de-precoder brought the block to 85,901
+cells (commit fbb3ab2). The planned size is corrected to that count rather
+than the function cut.
 
 .. list-table:: Cells by unit, each synthesized alone at L = 1
    :header-rows: 1
@@ -38,7 +39,7 @@ function cut.
      - Measured
    * - de-precoder
      - 12,000
-     - 37,181
+     - 30,020
    * - channel estimator
      - 9,000
      - 16,910
@@ -71,32 +72,47 @@ function cut.
      - 399
 
 The units' own notes give the method and commit of each figure. The
-de-precoder's register-file engine is the largest share, and a smaller
-engine that still meets 4N cycles a symbol would need a different schedule.
+de-precoder's figure is that of the sweep engine of release 1.2 (37,181 with
+the register-file engine of release 1.1). It is still the largest share,
+because its twiddle lanes and butterfly alone take about 16,000 cells at
+full width (runs/deprecoder_engine.rst).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 373a942. Synthesis of that commit at the slow
-corner with the clock at 1.0 ns gives 97,111 cells, 13,676 um2 of them by
-their LEF sizes, next to 16,345 um2 of macros. At the starting utilization
-of 54 % this fixes the outline:
+The RTL of release 1.2 is frozen at commit fbb3ab2. The reason for the
+change after the first freeze (commit 373a942, release 1.0 and 1.1) is the
+size table above: the de-precoder held 38 % of the block's cells against a
+plan of 12,000, and its sweep engine takes 9,240 cells off the unit with the
+flow's synthesis policy. Synthesis of fbb3ab2 at the slow corner with the
+clock at 1.0 ns gives 85,901 cells, 12,444 um2 of them by their LEF sizes,
+next to 16,345 um2 of macros. At the starting utilization of 54 % this
+fixes the outline by the floorplan's sizing rule (the floorplan note):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.2 (fbb3ab2)
+     - Release 1.0 and 1.1 (373a942)
+   * - cells from synthesis
+     - 85,901
+     - 97,111
    * - bounding box (W x H)
+     - 192.240 x 346.680 um
      - 200.610 x 346.680 um
    * - northeast notch
+     - 76.896 x 173.340 um
      - 80.244 x 173.340 um
    * - die (the L)
+     - 53,317 um2
      - 55,638 um2
    * - core (the L less a 1.08 um margin)
+     - 52,157 um2
      - 54,460 um2
 
-The floorplan takes these figures as fixed. A later RTL change needs a reason
+The soft buffer holds the height, so only the width follows the count. The
+floorplan takes these figures as fixed. A later RTL change needs a reason
 from a report, a review or a failing test.
 
 Slot flow
@@ -492,7 +508,9 @@ note. The goal is at least 100.
 
 The bench measured ``sustained_rate_pct`` 113.8 on commit 9989501 and 108.0
 after the area work (the model gives 110.0 on commit e151fe7, against 6,848,
-8,940, 8,098 and 5,646 cycles). The slot led by the large format 3 user
+8,940, 8,098 and 5,646 cycles). With the sweep engine of release 1.2 the
+model gives 112.0 (6,636, 8,933, 7,807 and 5,646 cycles) and the bench 109.6
+(6,855, 9,186, 7,948 and 5,670 cycles, commit 1589ac0). The slot led by the large format 3 user
 stays below 100 on its own, because none of that user's 768 DMRS REs can
 overlap its own combining. The 128-user slot is set by the combiner's
 per-user intake of 32 cycles, which equals a one-PRB user's samples at

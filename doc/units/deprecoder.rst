@@ -916,7 +916,7 @@ estimates, and each names the commit whose RTL was synthesized.
      - 6,294
      - 49,384
      - 9,003
-   * - this change
+   * - ``1589ac0``
      - sweep engine at L = 1
      - 30,020
      - 5,918
@@ -955,16 +955,21 @@ own:
      - 6,713
      - 55,207
      - 9,424
-   * - this change
+   * - ``1589ac0``
      - 32,460
      - 6,116
      - 54,297
      - 9,334
+   * - ``fbb3ab2``, twiddle entries that no exponent reaches taken out
+     - 32,361
+     - 6,116
+     - not measured
+     - not measured
 
 The three-product twiddle multiply saves flops and area in every build
 (8,504 against 8,510 um2 at L = 2 here), but under this policy its operand
 adders cost 673 cells (1.2 %) at L = 2. Our script gives 41,601 and 54,570
-cells for ``d96d5ef`` under this policy, so this change takes 22 % off at
+cells for ``d96d5ef`` under this policy, so ``1589ac0`` takes 22 % off at
 L = 1. The unit's area at L = 1 falls from 6,423 to 5,384 um2 (the two SRAMs
 take 1,376), with 69 % RVT, 18 % LVT and 13 % SLVT cells.
 
@@ -990,12 +995,12 @@ Synthesis sizes the cells until the clock is just met, so the slack at
 the twiddle products and the load return into the register file. We
 therefore have about 100 ps of logic margin for a few hundred cells.
 
-With this change the unit at L = 1 meets 1,000 ps at the synthesis estimate
+At ``1589ac0`` the unit at L = 1 meets 1,000 ps at the synthesis estimate
 with 16 ps to spare. In the synthesis timing with longer wires and no repair,
 the latest paths are the read-out's scale products (-34 ps), which earlier
 commits share, then the twiddle lanes' partial products (-30 ps), the
 butterfly's pre-additions (-20 ps) and the sweep engine's slot address
-(-14 ps). We did not try 950 or 900 ps with this change.
+(-14 ps). We did not try 950 or 900 ps with the sweep engine.
 
 The parts synthesized on their own at L = 1, with untimed ports, show where
 the cells go:
@@ -1022,10 +1027,10 @@ the cells go:
 With two banks, a register file whose every port reached every entry took
 about 80 % more cells than the sub-banks with their crossbars.
 
-With this change the parts at L = 1 are these, with registers kept (the flow's
+At ``1589ac0`` the parts at L = 1 are these, with registers kept (the flow's
 policy) and without:
 
-.. list-table:: Parts of this change at L = 1
+.. list-table:: Parts of ``1589ac0`` at L = 1
    :header-rows: 1
 
    * - Part
@@ -1078,8 +1083,8 @@ but slot 1 of the workload then takes 9,048 cycles in the slot model.
 Known limits
 ------------
 
-* At L = 1 the unit is 32,460 cells with registers kept (30,020 without),
-  still 2.7 times the 12,000 planned. The two twiddle lanes and the butterfly
+* At L = 1 the unit is 32,361 cells with registers kept (30,020 without at
+  ``1589ac0``), still 2.7 times the 12,000 planned. The two twiddle lanes and the butterfly
   take 16,000 of them, the write buffer 1,168 flops, and the intake and the
   read-out together 8,000.
 * The sweep engine alone (samples offered at one a cycle, when the intake
