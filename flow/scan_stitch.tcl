@@ -41,9 +41,11 @@ lappend chains $apb_order
 # scan_out must be known in functional mode, where the last flop of a chain
 # drives it. Each chain therefore ends on a flop that reset sets and whose
 # inputs come only from ports, the reset synchronizers and other such flops,
-# so it stays known after release as well. Such flops are few, so the one
-# nearest to the end of the chain, in any chain of the same clock, trades
-# places with the last flop. Lengths stay as they were and no cell is added.
+# so it stays known after release as well. The one nearest to the chain's
+# scan_out pin, in any chain of the same clock, trades places with the last
+# flop. The output path then has the 500 ps budget of a functional output,
+# while the longer link into the end flop is timed at the shift clock.
+# Lengths stay as they were and no cell is added.
 set reset_pins [get_pins -hierarchical *reset_synchronizer.second_stage*/QN]
 set_case_analysis 1 $reset_pins
 set_case_analysis 0 [get_ports scan_en]
@@ -90,7 +92,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 set apb_chain [expr {[llength $chains] - 1}]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set last [lindex $chains $chain end]
-  lassign [[$block findInst $last] getLocation] x y
+  set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
   set best ""
   foreach candidate $candidates {
     lassign $candidate other name cx cy
@@ -110,7 +114,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set members [lindex $chains $chain]
   lset chains $chain [concat [lrange $members 0 end-1] [list $name]]
   dict set chain_ends $name $chain
-  puts [format "SCAN chain %d ends on %s from chain %d, %.1f um from its last flop" $chain $name $other \
+  puts [format "SCAN chain %d ends on %s from chain %d, %.1f um from its scan_out pin" $chain $name $other \
     [expr {$best_distance / 1000.0}]]
 }
 unset_case_analysis $reset_pins
