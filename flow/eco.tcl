@@ -25,6 +25,20 @@ foreach corner {slow typical fast} {
 }
 report_worst_slack -min -digits 1
 
+# INPUT PORTS
+# Port budgets start at the clock arrival of a register near the mean. With
+# three corners loaded the constraints pick another register than sign-off
+# does at each corner alone, and every input path read 3.1 ps better at FF
+# here than alone (run 42). Input paths therefore take a guard on their hold.
+proc hold_slack {path} {
+  set slack [get_property $path slack]
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port] && [get_property $start direction] eq "input"} {
+    set slack [expr {$slack - $::eco_input_hold_guard}]
+  }
+  return $slack
+}
+
 # HOLD REPAIR
 # Hold buffers at global routing aim 15 ps above zero, and the routed clock
 # tree takes some of that back on a few paths. Each endpoint that ends below
@@ -41,15 +55,17 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 proc hold_short {pin corner limit} {
   set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
-  expr {$path ne "" && [get_property $path slack] < $limit}
+  expr {$path ne "" && [hold_slack $path] < $limit}
 }
 set short_pins [dict create]
 set padded_ports [dict create]
 foreach {corner margin} $eco_hold_margins {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin + $eco_input_hold_guard}]] {
+    set slack [hold_slack $path]
+    if {$slack >= $margin} continue
     set pin [get_property $path endpoint]
     dict set short_pins [get_full_name $pin] $pin
-    puts "ECO finds [get_full_name $pin]: hold [get_property $path slack] at $corner"
+    puts "ECO finds [get_full_name $pin]: hold $slack at $corner"
   }
 }
 set groups [dict create]

@@ -130,6 +130,7 @@ set eco_behind_window 10            ;# ps over its target at which a load behind
 # Output ports: release 1.1's output hold items (115.8, 74.6 and 51.0 ps)
 # with a guard.
 set eco_output_hold_margins {slow 116.4 typical 75.2 fast 51.5}
+set eco_input_hold_guard 5          ;# ps off an input path's hold, over the 3.1 ps that three corners in one session read better than one (run 42)
 set eco_hold_cell HB2xp67_ASAP7_75t_R
 
 # LEAKAGE RECOVERY
@@ -161,6 +162,11 @@ set recovery_max_passes 30
 set restore_setup_bars {
   func_slow 41.603 func_typical 179.05 func_fast 241.94
   scan_shift_slow 715.71 scan_shift_typical 810.18 scan_shift_fast 862.58
+}
+# Release 1.1's setup items at the output ports (run 39), in ps.
+set restore_output_setup_bars {
+  func_slow 161.46 func_typical 249.0 func_fast 296.79
+  scan_shift_slow 5375.9 scan_shift_typical 5580.3 scan_shift_fast 5693.1
 }
 set restore_setup_guard 2
 

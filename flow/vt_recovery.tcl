@@ -495,6 +495,14 @@ proc worst_register_path {scene} {
   error "$scene: no setup path ends at a register"
 }
 
+proc worst_output_path {scene} {
+  set path [lindex [find_timing_paths -path_delay max -scenes $scene -to [all_outputs] -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "$scene: no setup path ends at an output"
+  }
+  return $path
+}
+
 proc endpoint_slack {scene pin} {
   return [get_property [lindex [find_timing_paths -path_delay max -scenes $scene -to $pin] 0] slack]
 }
@@ -518,12 +526,20 @@ proc restore_candidates {path} {
   return [lsort -real -decreasing -index 3 $found]
 }
 
+# Output ports have setup items of their own, restored in the same way.
+set restore_items {}
 dict for {scene bar} $restore_setup_bars {
+  lappend restore_items $scene register $bar
+}
+dict for {scene bar} $restore_output_setup_bars {
+  lappend restore_items $scene output $bar
+}
+foreach {scene kind bar} $restore_items {
   set target [expr {$bar + $restore_setup_guard}]
   set refused [dict create]
   set restored 0
   while {1} {
-    set path [worst_register_path $scene]
+    set path [worst_${kind}_path $scene]
     set pin [get_property $path endpoint]
     set before [get_property $path slack]
     if {$before >= $target} break
@@ -552,8 +568,8 @@ dict for {scene bar} $restore_setup_bars {
     incr restored
     note [format "restore %-20s %s to %s: %s %.2f to %.2f ps" $scene $name $faster [get_full_name $pin] $before $after]
   }
-  note [format "restore %-20s worst setup %.2f ps against the last release's %.2f ps and a target of %.2f ps, %d swaps" \
-    $scene [get_property [worst_register_path $scene] slack] $bar $target $restored]
+  note [format "restore %-20s worst setup to a%s %.2f ps against the last release's %.2f ps and a target of %.2f ps, %d swaps" \
+    $scene [expr {$kind eq "output" ? "n output" : " register"}] [get_property [worst_${kind}_path $scene] slack] $bar $target $restored]
 }
 
 # RESULT
