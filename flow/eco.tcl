@@ -121,8 +121,17 @@ dict for {net pins} $groups {
       }
     }
   }
-  insert_buffer -buffer_cell $eco_hold_cell -load_pins $loads -buffer_name eco_hold -net_name eco_hold
-  puts "ECO delays [join [lmap load $loads { get_full_name $load }] {, }]"
+  # A delay cell serves at most one SRAM. One cell for the same data bit of
+  # two grid banks drove 0.50 ns of slew at SS in run 43, against 0.32 ns.
+  set shares [dict create]
+  foreach load $loads {
+    set cell [get_cells -of_objects $load]
+    dict lappend shares [expr {[get_property $cell ref_name] in $macro_masters ? [get_full_name $cell] : ""}] $load
+  }
+  dict for {macro share} $shares {
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $share -buffer_name eco_hold -net_name eco_hold
+    puts "ECO delays [join [lmap load $share { get_full_name $load }] {, }]"
+  }
 }
 # Output ports keep the hold of the last release, plus a guard. The delay
 # cell drives the port alone, so logic inside the block that shares the
