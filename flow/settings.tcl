@@ -120,8 +120,11 @@ set routing_adjustment 0.25
 # ECO
 # Hold targets by corner: 10 ps at FF, as chip-level hold reads a few ps
 # worse, raised with a guard to release 1.1's sign-off figures (31.9 ps at
-# SS, 21.7 ps at TT, 11.1 ps at FF) so that no hold item is lost.
-set eco_hold_margins {slow 32.5 typical 22.2 fast 11.6}
+# SS, 21.7 ps at TT, 11.1 ps at FF) so that no hold item is lost. At FF
+# sign-off read the SRAM pins' hold up to 0.9 ps worse than the flow (run
+# 43: 10.88 ps on the estimate RAM's address where the flow read 11.61 ps),
+# so that guard is 1.5 ps.
+set eco_hold_margins {slow 32.5 typical 22.2 fast 12.6}
 set eco_setup_floor 20              ;# ps of setup an endpoint keeps to take a delay cell
 set eco_sibling_window 5            ;# ps over its target at which another load of the net shares the cell
 # Padding the loads of a net speeds up a buffer on the same net, and the
