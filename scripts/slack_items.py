@@ -9,6 +9,7 @@ import sys
 ITEM = re.compile(r'^(-?[\d.eE+-]+) ns \(at least [^)]*\), (.*)$')
 ITEMS = ('setup/', 'hold/')
 OUTPUT_ITEMS = ('output_setup/', 'output_hold/')
+CLOCK_ITEMS = ('pulse_width/', 'min_period/')
 
 
 class CheckError(Exception):
@@ -62,12 +63,13 @@ def extract(args):
 
 
 # Each setup and hold item must be no worse than the best of the bars
-# given for it. Paths to output ports have items of their own, which take
-# only the bars of the files given for every item.
+# given for it. Paths to output ports, pulse widths and minimum periods have
+# items of their own, which take only the bars of the files given for every
+# item.
 def compare(args):
     items = report_items(args.report)
     bar_sets = [(read_bars(path), ITEMS) for path in args.bars]
-    bar_sets += [(read_bars(path), ITEMS + OUTPUT_ITEMS) for path in args.every_item]
+    bar_sets += [(read_bars(path), ITEMS + OUTPUT_ITEMS + CLOCK_ITEMS) for path in args.every_item]
     failures = 0
     compared = 0
     for name in sorted({name for bars, _ in bar_sets for name in bars}):
