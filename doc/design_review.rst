@@ -9,8 +9,8 @@ leakage recovery by threshold flavor on the routed database, was reviewed in
 the same way, and its five findings are rows R23 to R27. The table keeps each
 finding, the fix that followed and the test or run that covers it. The last
 column says whether that test exists and passes, as of the whole sign-off
-run 25 and the check scripts' runs that the README names, and for R23 to
-R27 as of runs 35 and 36.
+run 25 and the check scripts' runs that the README names, for R23 to R27
+as of runs 35 and 36, and for R28 to R32 as of the release 1.2 runs.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +283,87 @@ already handled and got their tests.
        1.0's and with run 35's
      - ``make slack-items`` in the release run
      - passes in runs 38 and 39: every setup and hold item at or above release 1.0's and run 35's; run 37 had four setup items 0.01 to 0.25 ps below release 1.0's before the setup-item step (``runs/leakage_recovery.rst``)
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, a smaller de-precoder and the outline that it
+gives, was read in the same way against the released design, hunting cases
+in which the plan as written gives a wrong, unmet or unverifiable result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R28
+     - The locked bench fails a workload slot more than 5 % over the figure
+       in its vectors (7,190, 9,387, 8,502 and 5,928 cycles), and release
+       1.1's RTL sits 142 to 339 cycles under them. An engine that keeps
+       4 N but adds 200 cycles of latency behind slot 1's M = 16 user or
+       slot 2's closing M = 10 user fails it, while the sustained rate
+       still passes
+     - serious
+     - The cycle model was rewritten for the engine before its RTL and
+       accepted only with every slot under the figure in the vectors. The
+       vectors keep release 1.0's figures, which the generator computes
+       with that engine's model
+     - model test of every bench run's slots against its bound; sign-off's
+       bench (``workload``)
+     - passes: model 6,636, 8,933, 7,807, 5,646; RTL 6,855, 9,186, 7,948,
+       5,670 (``runs/deprecoder_engine.rst``)
+   * - R29
+     - The hold ECO padded to 31, 21.5 and 11 ps and the setup-item step
+       aimed at release 1.0's 18.56 ps plus 2, under release 1.1's items
+       (41.6 ps setup, 31.9, 21.7 and 11.1 ps hold), so a new layout could
+       land between the two releases and pass
+     - serious
+     - Release 1.1's 36 slack items (run 39) are the bars of ``make
+       slack-items`` for every item. The ECO's hold targets are 32.5, 22.2
+       and 11.6 ps, and the setup-item step aims at release 1.1's setup
+       items plus 2 ps. An item that stays under its bar is a listed miss
+     - ``make slack-items`` in the release run
+     - passes in run 44: all 24 setup, hold and output items at or above
+       release 1.1's (hold at FF +11.54 ps against 11.08); run 43 had the
+       FF hold item 0.20 ps under before the ECO's FF target rose to
+       12.6 ps. The four pulse-width items at TT and FF are 1.2 to 2.0 ps
+       under, which the comparison reports since it holds every item
+       (pending list)
+   * - R30
+     - At L = 2 a sweep through the ring for every stage needs 960 SRAM
+       accesses for M = 16 where two single-port macros give 768 in 2 N
+       cycles, and the top bench does not run the schedule at L = 2
+     - serious
+     - The engine is sized by L. At L = 2 the bank engine of release 1.1
+       stays, which reads and writes each word once a pass, so its cycle
+       table is release 1.1's (one miss, M = 15 at 2.07 N, kept)
+     - unit bench at L = 2 and with two banks, every case against the cycle
+       model at sample interval 2
+     - passes
+   * - R31
+     - A 12,000-cell aim for the engine alone leaves about 3,300 cells
+       next to the 8,700 of intake, read-out and top, where one twiddle
+       table is 804 cells and a multiplier, the butterfly constants and a
+       buffer must still fit
+     - serious
+     - The 12,000 cells are budgeted over the whole unit, and the parts
+       that decide it were priced by trial synthesis before the engine was
+       chosen. One lane and the butterfly alone exceed the budget, so the
+       aim is missed and listed with its best figure
+     - ``runs/deprecoder_engine.rst`` (budget, prices, three routes)
+     - missed: 32,361 cells; pending list
+   * - R32
+     - Seven sizes have four butterfly stages, so a butterfly with one
+       output a cycle spends the whole 4 N on issue, with nothing left for
+       write-back or the SRAM cycles that intake and read-out take first
+     - serious
+     - The butterfly fires twice a group, up to ten outputs a group and at
+       least two a cycle. The cycle model counts issue, write-back and the
+       SRAM cycles of intake and read-out
+     - cycle model table at L = 1; unit bench timing checks
+     - passes: 4.00 N for every size at the combiner's pace

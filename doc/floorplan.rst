@@ -282,6 +282,10 @@ below the cells beside it.
      - 3.1
      - descriptor SRAM
 
+On release 1.2's narrower outline the same mesh and bumps give 10.3 mV
+(1.48 %) on VDD and 6.8 mV (0.97 %) on VSS, again at the descriptor SRAM,
+with 43.7 mW in the workload (run 44).
+
 The worst drop is also within 3 % of the slow corner's 0.63 V (18.9 mV),
 though the power at that corner was not analysed. The SRAM power is the
 stated figures on typical-only views, so these drops are estimates. The
@@ -309,10 +313,16 @@ flop must be known after reset. The stitch therefore ends every chain on a
 flop whose data input is constant while the synchronized resets are
 asserted and ``scan_en`` is low, and whose inputs come only from ports, the
 reset synchronizers and other such flops, so that it stays known after
-release. About 1,100 of the 18,000 flops are reset this way, and fewer meet
-the second condition, so the nearest one to the chain's end, in any chain of
-the same clock, trades places with the last flop. No cell is added and the
-chain lengths stay as they were.
+release. About 1,000 of the 17,500 flops are reset this way, and 330 meet
+the second condition. The one nearest to the chain's ``scan_out`` pin, in
+any chain of the same clock, trades places with the last flop, so the
+functional output path is short and only the link into the end flop, timed
+at the shift clock, is long. Every core chain now ends 38 to 76 um from its
+pin. Up to release 1.1 the stitch took the flop nearest to the chain's end,
+and on the narrower outline of release 1.2 chains 13 and 14 then ended
+294 um from their pins, so ``scan_out[14]`` read 98.3 ps of setup slack at
+SS against release 1.1's 161.5 ps (run 41). No cell is added and the chain
+lengths stay as they were.
 
 The stage writes ``scan_chains.txt`` with one line a chain: its number, its
 length, and its first and last flop, named as in the database, with bus
@@ -321,7 +331,8 @@ brackets escaped.
 Scan enable
 -----------
 
-``scan_en`` enters on the west edge and reaches 18,022 pins: the ``SE`` pin
+``scan_en`` enters on the west edge and reaches 17,515 pins (18,022 in
+releases 1.0 and 1.1): the ``SE`` pin
 of every scan flop and the test enable of every clock gate. Left to repair,
 its net became a chain of up to 15 levels of mixed buffers, inverters and
 delay cells. ``flow/scan_enable_tree.tcl`` builds it instead, after global
@@ -332,8 +343,8 @@ placement and before any repair:
   flow.
 * The loads are split into groups of at most 24 by halving the longer side
   of their spread each time, and a ``BUFx4`` sits at the centre of each
-  group. The 751 leaf buffers are grouped the same way in twelves under 63
-  ``BUFx8``, those in eights under 8 ``BUFx12f``, and these under one
+  group. The 730 leaf buffers (751 before release 1.2) are grouped the same
+  way in twelves under 61 ``BUFx8``, those in eights under 8 ``BUFx12f``, and these under one
   ``BUFx12f`` root, which the port buffer drives.
 * Every buffer is RVT, because shifting runs at 100 MHz. Repair would size
   the tree down for area, down to a delay cell at the root, so the tree's

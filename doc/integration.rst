@@ -148,7 +148,7 @@ Test
 * ``scan_en`` and ``test_mode`` must be held low in functional use, and the
   functional constraints hold them so.
 * 16 scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` are the core
-  chains on ``clk``, 1,194 or 1,195 flops each, and ``scan_in[15]`` to
+  chains on ``clk``, 1,160 or 1,161 flops each, and ``scan_in[15]`` to
   ``scan_out[15]`` is the chain of the 95 ``pclk`` flops. No chain mixes
   clocks, so no lockup latch is needed. Every stage inverts the data, since
   ASAP7's scan flop has only an inverted output.
@@ -158,7 +158,7 @@ Test
 * ``scan_en`` is timed in shift mode like any other input: it may change up
   to 4.0 ns after the clock edge and must hold at least until the edge
   (0 ns), at SS and FF, against both clocks. Inside, a buffer tree of four
-  levels takes it to 18,022 scan-enable and clock-gate test-enable pins in
+  levels takes it to 17,515 scan-enable and clock-gate test-enable pins in
   about 0.35 ns at SS and 0.19 ns at FF, and every such path has more than
   5 ns of setup slack and 0.14 ns of hold slack at that budget. The tester
   needs no settling time beyond the budget.

@@ -553,6 +553,38 @@ user's last grid read, and by then the stream has issued that user's last
 reference. We found no port-level case, and every run passes with the
 mutant.
 
+Release 1.2 changed the de-precoder's RTL, so sign-off drew again on the
+frozen commit fbb3ab2. In the release run (run 44) it caught 29 of 30 over
+all modules, with two more proved equivalent and one set aside, and 17 of 20
+in control logic, with one more proved equivalent (the countdown reset at
+``dmrs_generator_setup.sv`` line 109) and one set aside. The survivors are
+the noise threshold at ``channel_estimator_noise.sv`` line 91 and the three
+control mutants above (``demapper.sv`` line 405, ``ingest.sv`` line 89,
+``dmrs_generator_stream.sv`` line 108). Run 43 drew the same mutants but
+judged the one set aside in control as a survivor, so it caught 16 of 20
+there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Place
+     - Change
+     - Answer
+   * - ``ingest.sv`` line 68 (control)
+     - ingest busy stuck at 1 in the clock gate's enable
+     - clock gate only, below
+
+The busy term feeds only the ingest's clock gate, so the mutant clocks the
+ingest in idle cycles, as the de-precoder's busy mutant does its unit. A
+copy of the RTL with that enable held high passes the ingest's unit bench
+and the front-end bench that connects it to the control registers and the
+slot sequencer. The bench is locked at release 1.0, so no run can be added
+for it. The twiddle mutant of the earlier draws is gone with the 28
+unreachable table entries, and the de-precoder busy mutant at
+``deprecoder_engine.sv`` line 861 is in the bank engine, which the L = 1
+build no longer contains.
+
 Results
 -------
 
