@@ -481,6 +481,73 @@ routing stage. The DRC count is the detailed router's.
      - 97,111
      - 15,557 + macros (routed)
      - `release_1_1.rst <release_1_1.rst>`_
+   * - 40
+     - frozen at fbb3ab2, release 1.2; the new outline, scripts before
+       cbcae35
+     - whole flow on the 192.24 x 346.68 um outline, stopped in the
+       leakage recovery on a 1.3 fs setup move
+     - not reached
+     - not reached
+     - not reached
+     - 10 edges, all with free tracks
+     - 0
+     - 85,901
+     - not reached
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - 41
+     - frozen at fbb3ab2
+     - whole flow to GDS with the recovery's 5 fs tolerance; FF hold 6.54 ps
+       behind the grid's write-data buffer, ``scan_out[14]`` at 98.3 ps of
+       output setup at SS
+     - 47.8 (flow)
+     - 0
+     - 6.5
+     - 10 edges, all with free tracks
+     - 0
+     - 85,901
+     - not kept
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - 42
+     - frozen at fbb3ab2, the scripts of c631164
+     - whole flow with chain ends at the ``scan_out`` pins and the ECO of
+       cbcae35; two input paths at FF under release 1.1's hold item (8.68
+       and 10.47 ps), sign-off stopped after its placement check
+     - 43.9 (flow)
+     - 0
+     - 8.7
+     - 12 edges, all with free tracks
+     - 0
+     - 85,901
+     - not kept
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - 43
+     - frozen at fbb3ab2, the scripts of 3379db5
+     - whole flow with the input guard of the hold ECO and the output
+       setup items in the recovery; ``make signoff`` with ``--record``:
+       SIGNOFF FAIL on the slew of three hold cells, FF hold item 0.20 ps
+       under release 1.1's
+     - 44.0 (sign-off); 43.9 (flow)
+     - 0
+     - 10.9
+     - 12 edges, all with free tracks
+     - 0
+     - 85,901
+     - 14,000 + macros (routed)
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - 44
+     - frozen, release 1.2, clean checkout of 7ba1a88
+     - ``make signoff`` with the release bars: GDS, views, project checks,
+       whole sign-off run in SIGNOFF PASS (28 checks, record 17 of 17),
+       flow within 4.8 ps of sign-off, all 24 setup, hold and output items
+       at or above release 1.1's
+     - 44.0 (sign-off); 43.9 (flow)
+     - 0
+     - 11.5
+     - 12 edges, all with free tracks
+     - 0
+     - 85,901
+     - 14,004 + macros (routed)
+     - `release_1_2.rst <release_1_2.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

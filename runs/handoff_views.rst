@@ -260,3 +260,52 @@ its own.
 
 The writers are those of release 1.0. No chip-level run has read these
 views either.
+
+Release 1.2
+-----------
+
+Run 44 built the views of release 1.2 with ``make handoff`` from the
+recovered database of commit 7ba1a88, as part of ``make signoff``,
+on the outline of 192.24 x 346.68 um with its 76.90 x 173.34 um notch.
+``scripts/lef_notch.py`` cut 200 obstructions back to the L and removed
+21. The netlist, the Liberty models and ``vt_counts.txt`` carry RVT
+78,818, LVT 12,038 and SLVT 3,148 of 94,004 cells (83.8 %, 12.8 % and
+3.3 %). Sizes and the first 16 hex digits of each SHA-256 were read in run
+44's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``bluebottle_pucch.gds``
+     - 161,423,474
+     - c683040042d2b2f8
+   * - ``bluebottle_pucch.lef``
+     - 2,804,100
+     - 9024b05bf5f21b51
+   * - ``bluebottle_pucch.v``
+     - 12,829,144
+     - a24dc7a8c40b5480
+   * - ``bluebottle_pucch.spef``
+     - 165,383,255
+     - d83874869fc411df
+   * - ``bluebottle_pucch_slow.lib``
+     - 311,006
+     - 793e52b90bfdc238
+   * - ``bluebottle_pucch_fast.lib``
+     - 310,132
+     - eb7845049a1ebe7e
+   * - ``bluebottle_pucch_func.sdc``
+     - 232,608
+     - 197388cb9ea3c461
+   * - ``bluebottle_pucch_scan_shift.sdc``
+     - 2,942,614
+     - 0f731f75b60cda6d
+   * - ``vt_counts.txt``
+     - 291
+     - baf803c57b277422
+
+The writers are those of release 1.0. No chip-level run has read these
+views either.
