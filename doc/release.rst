@@ -124,7 +124,8 @@ Open items
   (140 of 700 in run 44), the interface points without an exact rule, the
   surviving mutants, and the views that no chip-level run has read. At
   L = 2 the cycle table is release 1.1's, with its one miss (M = 15 at
-  2.07 N).
+  2.07 N), and the locked bench measures a sustained rate of 89.3 % of one
+  RE every 2 cycles, the same as release 1.1 (``runs/deprecoder_engine.rst``).
 
 Rebuilding release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

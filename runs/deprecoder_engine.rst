@@ -245,5 +245,14 @@ Checks
   engine has fewer lines than the bank engine while the twiddle table's 28
   unvisited entries stayed. No exponent of the inverse DFT reaches those
   entries (the model test that now holds the table to the reachable ones
-  computes them), so they were taken out in fbb3ab2. The release run gives
-  the figures on the frozen RTL.
+  computes them), so they were taken out in fbb3ab2. In the release run
+  (run 44) coverage read 98.745 % of lines and 97.400 % of branches.
+* The L = 2 build ran through the locked top bench: sign-off's design and
+  bench checks on a copy of release 1.2's checkout (commit b16c437) with the
+  top's ``ANTENNA_LANES`` default set to 2. All 14 items passed, and the
+  ``workload`` run took 4,144, 5,215, 4,447 and 4,379 cycles (18,185 in
+  all, a sustained rate of 89.3 % of one RE every 2 cycles). The same run
+  on a copy of release 1.1 (commit 9fd2817) gave the same cycles, as it
+  should with the bank engine unchanged at L = 2. The rate goal of 100 is
+  the specification's at L = 1, the build that is signed off; at L = 2 the
+  bench does not hold the slots to the schedule model.

@@ -383,6 +383,10 @@ Not checked
 * The ECO's input guard rests on the 3.1 ps that every input path read
   better with three corners loaded in run 42, and its FF target on the
   0.9 ps gap on SRAM pins in run 43. Sign-off judged the result.
+* The L = 2 build passed the locked bench's ten runs on a copy of the
+  checkout with the lane count set to 2, with the same 18,185 workload
+  cycles as release 1.1 (``runs/deprecoder_engine.rst``). It was not laid
+  out.
 * The hand-off views have not been read by any chip-level run.
 * Release 1.1 (9fd2817) and release 1.0 (f2a91b4) were not rebuilt for
   this release.
