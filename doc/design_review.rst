@@ -343,8 +343,9 @@ in which the plan as written gives a wrong, unmet or unverifiable result.
        stays, which reads and writes each word once a pass, so its cycle
        table is release 1.1's (one miss, M = 15 at 2.07 N, kept)
      - unit bench at L = 2 and with two banks, every case against the cycle
-       model at sample interval 2
-     - passes
+       model at sample interval 2; the locked bench on a build at L = 2
+     - passes; the locked bench at L = 2 gives 18,185 workload cycles, as
+       release 1.1 does (``runs/deprecoder_engine.rst``)
    * - R31
      - A 12,000-cell aim for the engine alone leaves about 3,300 cells
        next to the 8,700 of intake, read-out and top, where one twiddle
