@@ -112,7 +112,8 @@ fixes the outline by the floorplan's sizing rule (the floorplan note):
      - 54,460 um2
 
 The soft buffer holds the height, so only the width follows the count. The
-floorplan takes these figures as fixed. A later RTL change needs a reason
+floorplan takes these figures as fixed, and the specification's die-area
+goal names this box (at most 66,646 um2). A later RTL change needs a reason
 from a report, a review or a failing test.
 
 Slot flow

@@ -90,6 +90,6 @@ load_ff = 5.0
 figure = "bench_sustained_rate_pct"
 min = 100
 
-[[goal]]                           # outline frozen at RTL freeze: 200.61 x 346.68 um box, 54 % starting utilization
+[[goal]]                           # outline frozen at the second RTL freeze: 192.24 x 346.68 um box, 54 % starting utilization
 figure = "die_area_um2"
-max = 69548
+max = 66646

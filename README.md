@@ -39,7 +39,7 @@ estimate.
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF on extracted wires with 5% OCV: setup +44.0 ps at SS (the de-precoder's read-out address), hold +11.5 ps at FF; shift mode times `scan_en` too | sign-off slack, 36 of 36 items |
 | No timing lost | every setup, hold and output item of sign-off no worse than release 1.1's (run 39) | 24 of 24 setup, hold and output items in run 44 (functional hold at FF +11.54 ps against 11.08, functional setup at SS +43.99 ps against 41.60); the comparison now holds the 12 pulse-width and minimum-period items too, and 4 pulse-width items are 1.2 to 2.0 ps under at TT and FF (pending list) | `make slack-items`, runs/release_1_2.rst |
-| Die area | at most 69,548 um2 (the specification's goal, set at the first freeze) | 66,645.8 um2 | sign-off goals |
+| Die area | at most 66,646 um2, release 1.2's box of 192.24 x 346.68 um (the specification's goal, set at the second freeze) | 66,645.8 um2 | sign-off goals |
 | Outline | L with a northeast notch 0.4 W x 0.5 H, 54% starting utilization | box 192.24 x 346.68 um, notch 76.90 x 173.34 um, L 53,317 um2, frozen at the RTL freeze of fbb3ab2 | `make check-floorplan`, doc/floorplan.rst |
 | Signal layers | M1 to M7, M8 and M9 power only | routed on M1 to M7, 0 router violations | sign-off routing |
 | Static IR drop | 3% per rail | VDD 1.48% (10.3 mV), VSS 0.97% (6.8 mV), bumps on a 100 um pitch as 20 um pads | sign-off ir |
@@ -87,8 +87,7 @@ comparison reports since it was extended to every item after run 44.
   synchronizers' bypass cells about 11 ps better than sign-off; 3,148 SLVT
   cells remain; the block's size, about 1.7 times the planned 50,000 cells
   (the planned size is corrected to the measured count,
-  doc/specification.rst); the specification's die-area goal still names
-  release 1.0's box, which release 1.2 meets; sign-off's DRC draws a fifth
+  doc/specification.rst); sign-off's DRC draws a fifth
   of the die's windows a run; no chip-level run has read the hand-off views
   yet; the points that the interface note leaves without an exact rule,
   listed in doc/verification.rst. The release note gives each with its
