@@ -259,13 +259,20 @@ eqcheck-final: route
 # FLOORPLAN AND SCAN TARGETS
 # Global placement is not legal, so the targets are held against the design
 # after detailed placement. The check must also reject a small floorplan with
-# a cell in the notch.
+# a cell in the notch, and the placed design with one spare group taken out.
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/detail_place/$(DESIGN).def
+SPARE_GROUPS = $(FLOW_BUILD)/global_place/spare_groups.txt
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/detail_place/$(DESIGN).def \
-	  --chains $(FLOW_BUILD)/global_place/scan_chains.txt --settings flow/settings.tcl | tee $(LOG_DIR)/check_floorplan.log
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(FLOW_BUILD)/global_place/scan_chains.txt \
+	  --settings flow/settings.tcl --spares $(SPARE_GROUPS) | tee $(LOG_DIR)/check_floorplan.log
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/notch_filled.def \
-	  --chains tests/cases/floorplan/scan_chains.txt --settings flow/settings.tcl > $(LOG_DIR)/check_floorplan_bad.log
+	  --chains tests/cases/floorplan/scan_chains.txt --settings flow/settings.tcl \
+	  --spares tests/cases/floorplan/spare_groups.txt > $(LOG_DIR)/check_floorplan_bad.log
 	grep -q 'lies in the notch' $(LOG_DIR)/check_floorplan_bad.log
+	group=$$(head -1 $(SPARE_GROUPS) | cut -d' ' -f1); grep -v "^    - $${group}_" $(FLOORPLAN_DEF) > $(LOG_DIR)/spare_group_removed.def; \
+	! python3 scripts/check_floorplan.py --def $(LOG_DIR)/spare_group_removed.def --chains $(FLOW_BUILD)/global_place/scan_chains.txt \
+	  --settings flow/settings.tcl --spares $(SPARE_GROUPS) > $(LOG_DIR)/check_floorplan_spare.log; \
+	grep -q "spare group $${group} (grid) is missing" $(LOG_DIR)/check_floorplan_spare.log
 
 # PICTURE
 # The README's picture is made from the routed database.

@@ -16,6 +16,9 @@ require_supplies_and_macros
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS
+source $project_dir/flow/spare_cells.tcl
+
 # SCAN CHAINS
 source $project_dir/flow/scan_stitch.tcl
 

@@ -61,9 +61,10 @@ foreach chain $chains {
   }
 }
 # A synchronizer's first stage may feed only its second stage, so it never
-# ends a chain, where it would also drive scan_out.
+# ends a chain, where it would also drive scan_out. Nor does a spare flop, so
+# that an ECO which gives it a function leaves scan_out as it is.
 proc stays_known {name} {
-  if {![dict exists $::reset_flops [string map {\\ {}} $name]]} {
+  if {![dict exists $::reset_flops [string map {\\ {}} $name]] || [string match spare_* $name]} {
     return 0
   }
   if {[string match *_synchronizer.first_stage* $name]} {

@@ -90,6 +90,30 @@ set first_stage_pattern {u_*_reset_synchronizer*first_stage*}
 # PLACEMENT
 set place_density 0.62
 
+# SPARE CELLS
+# Each function of the mix is given as cell, RVT count and LVT count. The
+# pitch keeps every standard cell within 25 um of a group (Manhattan), and
+# groups are added where the macros leave a gap. The units where control
+# fixes land get groups of their own around their registers.
+set spare_mix {
+  {INVx2 2 1} {NAND2x1 2 1} {NOR2x1 2 1} {AND2x2 1 1} {OR2x2 1 1}
+  {AO21x1 1 1} {OAI22x1 1 1} {AO32x1 1 1} {XOR2x1 1 1} {BUFx4f 1 1}
+}
+set spare_flop_count 2
+set spare_flop_master SDFHx1_ASAP7_75t_R
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_pitch 22.0
+set spare_search 10.0              ;# um a group may stand off its grid point
+set spare_reach 25.0
+set spare_reach_margin 3.0         ;# um that legalization may move a cell away
+set spare_max_added 40
+set spare_dense_units {
+  {control_registers u_control_registers.* 3}
+  {descriptor_lookup u_ingest.lookup_* 2}
+  {slot_sequencer u_slot_sequencer.* 2}
+}
+set spare_dense_spread 6.0         ;# um from the unit's register centroid
+
 # SCAN ENABLE TREE
 # Loads per buffer and buffer cell, from the leaves up. About 18,000 pins give
 # some 900 leaves, 80 buffers above them, 10 above those, and one at the pin.

@@ -171,7 +171,8 @@ proc floor_misses {} {
 }
 
 # CELLS LEFT AS BUILT
-# The clock tree with the SRAM clock buffers and the clock gates, the
+# The spare cells, whose flavor is a base layer that an ECO cannot change,
+# the clock tree with the SRAM clock buffers and the clock gates, the
 # scan_en tree, and the synchronizer flops, whose resolution time rests on
 # their flavor. The other flops stay too: each flavor loads the tree
 # differently at the clock pin, so a swap would move the clock arrival of
@@ -214,7 +215,9 @@ keep_tree clk {^(BUF|HB|INV|ICG)} clock_tree
 keep_tree pclk {^(BUF|HB|INV|ICG)} clock_tree
 keep_tree scan_en {^(BUF|HB|INV)} scan_enable_tree
 dict for {name cell} $cell_of {
-  if {[string match *_synchronizer.* $name]} {
+  if {[string match spare_* $name]} {
+    keep $name spare
+  } elseif {[string match *_synchronizer.* $name]} {
     keep $name synchronizer
   } elseif {[get_property $cell is_sequential]} {
     keep $name flop

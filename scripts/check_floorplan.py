@@ -8,13 +8,15 @@ import sys
 
 SETTINGS = ('platform_dir target_utilization notch_width_share notch_height_share die_margin macro_halo '
             'apb_pin_layer scan_chain_count core_scan_chains min_signal_layer max_signal_layer '
-            'tech_lef cell_lefs macro_lefs flop_master scan_flop_pattern').split()
+            'tech_lef cell_lefs macro_lefs flop_master scan_flop_pattern spare_mix spare_flop_count '
+            'spare_flop_master spare_tie_master spare_reach').split()
 SIGNAL_LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
 WEST_MACROS = {'fakeram7_256x256'}
 
 
 def read_settings(path):
-    script = f'source {path}\n' + ''.join(f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+    flatten = '[string map {"\\n" " "} [set %s]]'
+    script = f'source {path}\n' + ''.join(f'puts "{name}\\t{flatten % name}"\n' for name in SETTINGS)
     text = subprocess.run(['tclsh'], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split('\t', 1) for line in text.splitlines())
 
@@ -56,6 +58,15 @@ def read_def(path):
         if layer and place:
             pins.append((name, layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units))
 
+    connections = {}
+    start = text.find('\nNETS ')
+    if start >= 0:
+        section = text[start:text.index('END NETS', start)]
+        for block in section.split('\n    - ')[1:]:
+            net = block.split()[0]
+            for inst, pin in re.findall(r'\( (\S+) (\S+) \)', block.split('+', 1)[0]):
+                connections[(inst, pin)] = net
+
     wires = []
     for section_name in ('SPECIALNETS', 'NETS'):
         start = text.find(f'\n{section_name} ')
@@ -67,7 +78,7 @@ def read_def(path):
             x2 = x1 if x2 in (None, '*') else x2
             y2 = y1 if y2 in (None, '*') else y2
             wires.append((section_name, layer, int(x1) / units, int(y1) / units, int(x2) / units, int(y2) / units))
-    return die, components, pins, wires
+    return die, components, pins, wires, connections
 
 
 def overlaps(box, other):
@@ -79,12 +90,13 @@ def main():
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--chains', required=True)
     parser.add_argument('--settings', required=True)
+    parser.add_argument('--spares', required=True, help='spare groups as placed')
     args = parser.parse_args()
 
     os.environ.setdefault('FLOW_HOME', '/opt/orfs/flow')
     settings = read_settings(args.settings)
     sizes = read_sizes([settings['tech_lef']] + settings['cell_lefs'].split() + settings['macro_lefs'].split())
-    die, components, pins, wires = read_def(args.def_path)
+    die, components, pins, wires, connections = read_def(args.def_path)
     failures = []
     results = []
 
@@ -213,6 +225,114 @@ def main():
     if any('first_stage' not in name for name in plain_flops):
         failures.append(f'flops left without scan: {[name for name in plain_flops if "first_stage" not in name][:3]}')
     results.append(f'{len(chains)} chains, core lengths {min(core_lengths)} to {max(core_lengths)}, pclk chain {lengths[-1]}')
+
+    # SPARE CELLS
+    # Every group placed after global placement is still there, where it
+    # was, with the mix of cells, its inputs on its own tie-low cell and no
+    # function of its own.
+    mix = {}
+    for entry in re.findall(r'\{(\S+) (\d+) (\d+)\}', settings['spare_mix']):
+        base, rvt, lvt = entry
+        for index in range(int(rvt)):
+            mix[f'{base.lower()}_r{index}'] = f'{base}_ASAP7_75t_R'
+        for index in range(int(lvt)):
+            mix[f'{base.lower()}_l{index}'] = f'{base}_ASAP7_75t_L'
+    for index in range(int(settings['spare_flop_count'])):
+        mix[f'flop{index}'] = settings['spare_flop_master']
+    mix['tie'] = settings['spare_tie_master']
+    placed_groups = {}
+    for line in open(args.spares):
+        name, x, y, label = line.split()
+        placed_groups[name] = (float(x), float(y), label)
+    groups = {}
+    for name, master, x, y, orient in components:
+        found = re.fullmatch(r'(spare_\d+)_(\w+)', name)
+        if found:
+            groups.setdefault(found.group(1), {})[found.group(2)] = (master, x, y)
+    spare_area = 0.0
+    by_master = {}
+    centers = []
+    for group, (x0, y0, label) in sorted(placed_groups.items()):
+        cells = groups.pop(group, {})
+        if not cells:
+            failures.append(f'spare group {group} ({label}) is missing')
+            continue
+        if set(cells) != set(mix):
+            failures.append(f'spare group {group} holds {sorted(cells)}, not the mix {sorted(mix)}')
+        if min(x for _, x, _ in cells.values()) != x0 or any(y != y0 for _, _, y in cells.values()):
+            failures.append(f'spare group {group} has moved from ({x0}, {y0})')
+        width = 0.0
+        for suffix, (master, x, y) in cells.items():
+            if suffix in mix and master != mix[suffix]:
+                failures.append(f'{group}_{suffix} is {master}, not {mix[suffix]}')
+            by_master[master] = by_master.get(master, 0) + 1
+            if master in sizes:
+                width += sizes[master][0]
+                spare_area += sizes[master][0] * sizes[master][1]
+        centers.append((x0 + width / 2, y0 + 0.135))
+        tie_net = connections.get((f'{group}_tie', 'L'))
+        if tie_net is None:
+            failures.append(f'{group}_tie drives no net')
+        for (inst, pin), net in connections.items():
+            if not inst.startswith(group + '_') or inst == f'{group}_tie':
+                continue
+            suffix = inst[len(group) + 1:]
+            if suffix.startswith('flop'):
+                if pin == 'D' and net != tie_net:
+                    failures.append(f'{inst}/D is on {net}, not on its tie-low cell')
+                continue
+            if pin in ('Y', 'CON', 'SN') or net == tie_net:
+                continue
+            failures.append(f'{inst}/{pin} is on {net}, not on its tie-low cell')
+    for group in sorted(groups):
+        failures.append(f'spare group {group} was not placed after global placement')
+    loads = {}
+    for (inst, pin), net in connections.items():
+        loads.setdefault(net, []).append((inst, pin))
+    master_of = {name: master for name, master, *_ in components}
+    output_net = {}
+    for (inst, pin), net in connections.items():
+        if pin in ('Y', 'QN', 'L', 'H', 'CON', 'SN'):
+            output_net[inst] = net
+
+    # Loads reached through buffers, delay cells and inverters
+    def end_loads(net, driver):
+        found = []
+        for load in loads[net]:
+            if load == driver:
+                continue
+            if re.match(r'(BUF|HB|INV)', master_of.get(load[0], '')) and load[0] in output_net:
+                found.extend(end_loads(output_net[load[0]], (load[0], 'Y')))
+            else:
+                found.append(load)
+        return found
+
+    for (inst, pin), net in connections.items():
+        if not inst.startswith('spare_'):
+            continue
+        functional = [load for load in end_loads(net, (inst, pin)) if not load[0].startswith('spare_')]
+        if pin in ('Y', 'CON', 'SN') and functional:
+            failures.append(f'{inst}/{pin} drives {functional[0][0]}/{functional[0][1]}: the spare is used')
+        if pin == 'QN' and any(load_pin != 'SI' for _, load_pin in functional):
+            failures.append(f'{inst}/QN drives a functional load: the spare is used')
+    reach = float(settings['spare_reach'])
+    worst = (0.0, None)
+    far = 0
+    for name, box in boxes:
+        if name.startswith('spare_'):
+            continue
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centers) if centers else float('inf')
+        if distance > worst[0]:
+            worst = (distance, name)
+        if distance > reach:
+            far += 1
+    if far:
+        failures.append(f'{far} cells lie farther than {reach:.1f} um from a spare group, such as {worst[1]} at {worst[0]:.1f} um')
+    results.append(f'spare groups {len(centers)} of {len(placed_groups)}, {sum(by_master.values())} cells, '
+                   f'{spare_area:.0f} um2 ({100 * spare_area / cell_area:.2f}% of cell area), farthest cell {worst[0]:.1f} um')
+    results.append('spare cells by type: ' + ', '.join(f'{master} {count}' for master, count in sorted(by_master.items())))
 
     for line in results:
         print(line)
