@@ -22,10 +22,12 @@ endef
 # every register under the name that the netlist keeps, so registers are
 # paired one to one. The scan outputs are taken off both sides and scan_en is
 # held low, so the check covers the functional logic with the chains stitched
-# in. Tap and filler cells have no function and are dropped. The checker
+# in. Tap and filler cells have no function and are dropped, and so are the
+# unused spare cells, whose flops drive only scan inputs. The checker
 # refuses inputs in its working folder, so they go one folder below.
 drop_scan_out = sed -e '/TAPCELL_ASAP7_75t/d' -e '/ FILLER\(xp5\)\?_ASAP7_75t_[RLS]* FILLER_[0-9_]* ();$$/d' -e '/^ *wire \[15:0\] scan_out;$$/d' \
-	  -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' $(1) | sed -z 's/,[[:space:]]*scan_out)/)/' > $(2)
+	  -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' $(1) | sed -z 's/,[[:space:]]*scan_out)/)/' \
+	  | python3 scripts/drop_spares.py > $(2)
 
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
