@@ -337,11 +337,11 @@ signoff: gds handoff route-timing checks check-floorplan
 
 # SLACK ITEMS
 # Every item of the whole sign-off run, those of the output ports too, must
-# be no worse than release 1.1's (run 39). SLACK_BARS takes runs whose setup
+# be no worse than release 1.2's (run 44). SLACK_BARS takes runs whose setup
 # and hold items only are held. The comparison must also fail on its kept
 # bad case.
 SLACK_BARS =
-SLACK_START = runs/slack_items_run39.csv
+SLACK_START = runs/slack_items_run44.csv
 .PHONY: slack-items
 slack-items:
 	python3 scripts/slack_items.py compare $(SIGNOFF_BUILD)/full/report.json $(foreach bars,$(SLACK_BARS),--bars $(bars)) \

@@ -143,20 +143,20 @@ set routing_adjustment 0.25
 
 # ECO
 # Hold targets by corner: 10 ps at FF, as chip-level hold reads a few ps
-# worse, raised with a guard to release 1.1's sign-off figures (31.9 ps at
-# SS, 21.7 ps at TT, 11.1 ps at FF) so that no hold item is lost. At FF
-# sign-off read the SRAM pins' hold up to 0.9 ps worse than the flow (run
+# worse, raised with a guard to release 1.2's sign-off figures (run 44: 33.09
+# ps at SS, 22.22 ps at TT, 11.55 ps at FF) so that no hold item is lost. At
+# FF sign-off read the SRAM pins' hold up to 0.9 ps worse than the flow (run
 # 43: 10.88 ps on the estimate RAM's address where the flow read 11.61 ps),
-# so that guard is 1.5 ps.
-set eco_hold_margins {slow 32.5 typical 22.2 fast 12.6}
+# so that guard is 1.5 ps, and 0.6 and 0.5 ps at SS and TT.
+set eco_hold_margins {slow 33.7 typical 22.8 fast 13.1}
 set eco_setup_floor 20              ;# ps of setup an endpoint keeps to take a delay cell
 set eco_sibling_window 5            ;# ps over its target at which another load of the net shares the cell
 # Padding the loads of a net speeds up a buffer on the same net, and the
 # loads behind it lost 8.2 ps of FF hold on the grid's write data (run 41).
 set eco_behind_window 10            ;# ps over its target at which a load behind a buffer of a padded net gets a cell
-# Output ports: release 1.1's output hold items (115.8, 74.6 and 51.0 ps)
-# with a guard.
-set eco_output_hold_margins {slow 116.4 typical 75.2 fast 51.5}
+# Output ports: release 1.2's output hold items (run 44: 171.63, 112.81 and
+# 77.51 ps) with the same guards as release 1.1's had.
+set eco_output_hold_margins {slow 172.3 typical 113.5 fast 78.1}
 set eco_input_hold_guard 5          ;# ps off an input path's hold, over the 3.1 ps that three corners in one session read better than one (run 42)
 set eco_hold_cell HB2xp67_ASAP7_75t_R
 
@@ -183,17 +183,17 @@ set recovery_sram_window 100        ;# ps: paths to or from an SRAM pin within t
 set recovery_unlike_masters {XOR2xp5_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 set recovery_partial_passes 5        ;# passes that take back only as much estimated delay as a miss needs
 set recovery_max_passes 30
-# Release 1.1's worst setup slack of each mode and corner in sign-off (run
-# 39), in ps. The guard covers the fast corner's port paths, which this
+# Release 1.2's worst setup slack of each mode and corner in sign-off (run
+# 44), in ps. The guard covers the fast corner's port paths, which this
 # stage's timer read 1.4 ps better than sign-off in run 37.
 set restore_setup_bars {
-  func_slow 41.603 func_typical 179.05 func_fast 241.94
-  scan_shift_slow 715.71 scan_shift_typical 810.18 scan_shift_fast 862.58
+  func_slow 43.986 func_typical 201.48 func_fast 256.61
+  scan_shift_slow 722.84 scan_shift_typical 816.35 scan_shift_fast 864.91
 }
-# Release 1.1's setup items at the output ports (run 39), in ps.
+# Release 1.2's setup items at the output ports (run 44), in ps.
 set restore_output_setup_bars {
-  func_slow 161.46 func_typical 249.0 func_fast 296.79
-  scan_shift_slow 5375.9 scan_shift_typical 5580.3 scan_shift_fast 5693.1
+  func_slow 189.59 func_typical 277.69 func_fast 323.08
+  scan_shift_slow 5561.6 scan_shift_typical 5688.1 scan_shift_fast 5761.0
 }
 set restore_setup_guard 2
 
