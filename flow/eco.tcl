@@ -135,14 +135,38 @@ dict for {net pins} $groups {
 }
 # Output ports keep the hold of the last release, plus a guard. The delay
 # cell drives the port alone, so logic inside the block that shares the
-# port's net is not delayed.
+# port's net is not delayed. A port keeps its cell only while its setup at
+# every corner stays on the last release's output setup item with the
+# recovery's guard: a cell on llr_tvalid for its hold at FF took 100 ps of
+# its setup at SS (run 45), where setup and hold of a port share one budget.
+proc output_setup_short {port} {
+  foreach corner {slow typical fast} {
+    set path [lindex [find_timing_paths -path_delay max -corner $corner -to $port] 0]
+    set bar [expr {[dict get $::restore_output_setup_bars func_$corner] + $::restore_setup_guard}]
+    if {$path ne "" && [get_property $path slack] < $bar} {
+      return [format "setup %.1f at %s under %.1f" [get_property $path slack] $corner $bar]
+    }
+  }
+  return ""
+}
 foreach {corner margin} $eco_output_hold_margins {
   foreach path [find_timing_paths -path_delay min -corner $corner -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     set port [get_property $path endpoint]
-    if {[dict exists $padded_ports [get_full_name $port]]} continue
-    dict set padded_ports [get_full_name $port] 1
+    set port_name [get_full_name $port]
+    if {[dict exists $padded_ports $port_name]} continue
+    dict set padded_ports $port_name 1
     insert_buffer -buffer_cell $eco_hold_cell -load_pins $port -buffer_name eco_hold -net_name eco_hold
-    puts "ECO delays port [get_full_name $port]: hold [get_property $path slack] at $corner"
+    set short [output_setup_short $port]
+    if {$short ne ""} {
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]]
+      if {[llength $cell] != 1 || ![string match eco_hold* [get_full_name $cell]]} {
+        error "the delay cell of $port_name is not found"
+      }
+      remove_buffers [get_full_name $cell]
+      puts "ECO leaves port $port_name: hold [get_property $path slack] at $corner, a delay cell would leave $short"
+      continue
+    }
+    puts "ECO delays port $port_name: hold [get_property $path slack] at $corner"
   }
 }
 
