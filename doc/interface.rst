@@ -261,6 +261,12 @@ the descriptor SRAM together, with the range-check result in bit 63 of word
 low half of a word before its high half. A read returns the word in the
 SRAM, never the staging register.
 
+The ECO build of release 1.3 enforces that order. A high-half write with no
+low-half write executed since the last commit or core reset ends with
+``apb_pslverr`` and changes nothing. An APB reset alone keeps the staged low
+half. The staging register is still not tied to an address, so a low half
+written to one word is committed with a high half written to another.
+
 Users fetched counts every user the sequencer has read, rejected ones
 included, and users done counts the accepted users whose LLRs are committed,
 so after slot done users fetched equals the user count and users done equals

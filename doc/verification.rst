@@ -444,7 +444,9 @@ them open or checks them against bounds of its own:
   sampling ``apb_pready`` on the falling edge. Its own reaction to the
   interrupt is left out;
 * what a high half commits when no low half was written since the last
-  commit. The note only requires the host to write the low half first.
+  commit. For the frozen RTL the note only requires the host to write the
+  low half first. The ECO build of release 1.3 refuses such a write, and the
+  ``staging`` run of its bench checks that (section Release 1.3 ECO bench).
 
 Mutants
 -------
@@ -630,18 +632,15 @@ four-state simulator with ``+period_ns=1``.
      - 0.20
 
 The ``stream`` run and the short core reset sweep at the end of ``resets``
-came later and do not pass on this RTL yet. ``stream`` stops at its first
-check, because ``STATUS`` bit 2 reads 0 with a stream open and ``ARM`` is
-accepted in an open stream. With RTL that refuses ``ARM`` in an open stream
-it passes in about 0.1 s. The sweep takes 92 us and 0.4 s on its own. A core
-reset that ends before the request rises, but that the ``pclk`` edge which
-decides the access still catches, makes ``ARM`` end with ``apb_pslverr``
-while the slot is armed anyway. This happens at one to three positions for
-each width (rst_n falling 5 ns after ``apb_psel`` for one cycle, 3 to 5 ns
-for three), both with and without the stream rule. Every position at which
-the APB side cannot see the reset passes, including a reset that takes
-effect just before and just after the core executes the access. Both misses
-are on the pending list.
+came later, and both pass on the frozen RTL. Sign-off's bench check passed
+all 14 of its items in the release run (run 44, commit 7ba1a88), and again
+on commit 42f2fbc, where the ten runs took 3.7 s of simulation. There
+``stream`` took 11 us (0.14 s) and ``resets`` 133 us (1.0 s), and the sweep
+gave the outcomes in the order A, R, B at every width, for one cycle::
+
+    AAAAAaAAAAAAAARrRRRRRRRRRrRRRRRRRRRrRRRRRRBBBbBBBBBBBBBbBBB
+
+The pending list holds no bench row.
 
 The first exact ``SOFT_BUFFER_LEVEL`` check with a slot held found the
 interface note's earlier wording one word short in ``backpressure`` (43
@@ -706,3 +705,69 @@ is armed at the interrupt, and its first beat follows the 18-user slot's
 slot-done crossing takes 30 ns of that and ``SLOT_CONFIG`` with ``ARM``
 105 ns, 135 ns in all against the interface note's 130 ns. The rest is the
 bench's own reaction to the interrupt.
+
+Release 1.3 ECO bench
+---------------------
+
+The ECO build of release 1.3 changes the descriptor staging rule, as the
+interface note's APB section states it. The frozen RTL and this bench stay
+as they are. ``make eco-rtl`` applies the patches in ``eco/`` to copies of
+both, and the patched bench adds one run, ``staging``. It reads no vectors
+and takes 3 us of simulated time. Every case is driven through the APB port
+and reads the descriptor word back after each refusal:
+
+* after a core reset alone, a high half with no low half must end with
+  ``apb_pslverr`` and leave the word as it was;
+* after a commit, a second high half with no new low half must do the same;
+* a low half, an APB reset alone and then a high half must be accepted, and
+  the word must hold the low half written before the reset;
+* a low half to one word and a high half to another must be accepted, and
+  the second word must hold both halves.
+
+Each case ends with a normal pair of halves, which must be accepted and read
+back. The run uses word 1 of users 5 and 6, which the SRAM stores as
+written.
+
+``make eco-bench`` runs ``staging`` on the patched and on the frozen RTL and
+the locked bench's ``registers`` and ``resets`` runs on the patched RTL. On
+the frozen RTL ``staging`` must fail at its first case, because that RTL
+commits whatever the staging register holds (its reset value here) with the
+high half. It fails with::
+
+    BENCH FAIL high half with no low half after a core reset: access to 85c was not refused
+
+A copy of the patched bench without the first case fails on the frozen RTL
+at the second, with ``second high half after a commit: access to 85c was
+not refused``.
+
+The results below are for the patches over commit 42f2fbc. Sign-off runs an
+extra bench only in its coverage and mutant checks, so the ``staging`` run
+was judged in the coverage check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL
+     - Bench
+     - Result
+   * - ``make eco-bench``, ``staging``
+     - patched
+     - patched
+     - BENCH PASS
+   * - ``make eco-bench``, ``staging``
+     - frozen
+     - patched
+     - BENCH FAIL at the first case, as required
+   * - ``make eco-bench``, ``registers`` and ``resets``
+     - patched
+     - locked
+     - BENCH PASS
+   * - sign-off design and bench checks
+     - patched
+     - locked
+     - 14 of 14 items each, 29,659 workload cycles, 109.6 %
+   * - sign-off coverage check
+     - patched
+     - locked and patched
+     - ``staging`` BENCH PASS, lines 98.7 %, branches 97.5 %
