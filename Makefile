@@ -15,6 +15,8 @@ FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl tools/timer_
 CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc
 
 include tools/tools.mk
+include tools/eco_nets.mk
+include eco/eco.mk
 
 .PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place clock-tree global-route route gds eqcheck eqcheck-final check-floorplan picture clean FORCE
 all: place eqcheck check-floorplan
@@ -196,15 +198,22 @@ correlation:
 # no layout in the platform, so their cells stay empty in the GDS.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+# The technology is written beside the DEF, because its LEF paths count from
+# the DEF's folder.
+define write_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/$(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_BUILD)/$(1) \
+	  > $(LOG_DIR)/gds_$(1).log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/$(1)/$(DESIGN).def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd seal_file= \
+	  -rd out_file=$(FLOW_BUILD)/$(1)/$(DESIGN).gds -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds_$(1).log 2>&1
+endef
 gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FLOW_BUILD)/final/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_BUILD)/final \
-	  > $(LOG_DIR)/gds.log 2>&1
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/final/$(DESIGN).def \
-	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds.log 2>&1
+	$(call write_gds,final)
+$(FLOW_BUILD)/metal_eco/$(DESIGN).gds: $(FLOW_BUILD)/metal_eco/$(DESIGN).def
+	$(call write_gds,metal_eco)
 
 # HAND-OFF VIEWS
 # The views for chip integration come from the routed database. The layout
@@ -213,7 +222,10 @@ $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb
 # extraction and timer from the routed DEF, as sign-off times the block,
 # because the layout tool's own extraction and timer read the routed block
 # slower than sign-off does (runs/handoff_views.rst). Each corner's model is
-# written in a session of its own.
+# written in a session of its own. Release 1.3 hands off the metal-only ECO's
+# database (HANDOFF_STAGE), whose DEF is spliced outside the layout tool.
+HANDOFF_STAGE ?= metal_eco
+HANDOFF_FROM = $(FLOW_BUILD)/$(HANDOFF_STAGE)
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _scan_shift.sdc) $(HANDOFF_DIR)/vt_counts.txt
 HANDOFF_SCRIPTS = $(FLOW_SCRIPTS) flow/handoff_design.tcl
@@ -222,28 +234,28 @@ HANDOFF_SCRIPTS = $(FLOW_SCRIPTS) flow/handoff_design.tcl
 # The targets that start a make of their own build the stages they read
 # first. Two makes that check one stage's hash at once would both rebuild
 # it, so run such targets one at a time, as make signoff does.
-handoff: $(FLOW_BUILD)/final/$(DESIGN).spef $(FLOW_BUILD)/final/$(DESIGN).gds
+handoff: $(HANDOFF_FROM)/$(DESIGN).spef $(HANDOFF_FROM)/$(DESIGN).gds
 	$(MAKE) -j 4 $(HANDOFF_VIEWS)
-$(FLOW_BUILD)/handoff.hash: $(FLOW_BUILD)/final/$(DESIGN).odb FORCE
-	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def $(CONSTRAINTS) $(HANDOFF_SCRIPTS) $(wildcard flow/handoff_*.tcl) scripts/lef_notch.py)
+$(FLOW_BUILD)/handoff.hash: $(HANDOFF_FROM)/$(DESIGN).def FORCE
+	$(call content_hash,$< $(CONSTRAINTS) $(HANDOFF_SCRIPTS) $(wildcard flow/handoff_*.tcl) scripts/lef_notch.py)
 $(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/handoff.hash
-	$(call run_layout,handoff_layout)
-	python3 scripts/lef_notch.py --def $(FLOW_BUILD)/final/$(DESIGN).def --lef $(HANDOFF_DIR)/work/$(DESIGN).lef --out $@
+	HANDOFF_STAGE=$(HANDOFF_STAGE) $(call run_layout,handoff_layout)
+	python3 scripts/lef_notch.py --def $(HANDOFF_FROM)/$(DESIGN).def --lef $(HANDOFF_DIR)/work/$(DESIGN).lef --out $@
 $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN).lef
 	test -s $@
-$(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_BUILD)/final/$(DESIGN).spef $(FLOW_BUILD)/handoff.hash
+$(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_FROM)/$(DESIGN).spef $(FLOW_BUILD)/handoff.hash
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef
-	HANDOFF_CORNER=$* $(OPENROAD_RUN) flow/handoff_timing.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
+	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$* $(OPENROAD_RUN) flow/handoff_timing.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef
-	HANDOFF_MODE=$* $(OPENROAD_RUN) flow/handoff_constraints.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).gds
+	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_MODE=$* $(OPENROAD_RUN) flow/handoff_constraints.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 $(HANDOFF_DIR)/vt_counts.txt: $(FLOW_BUILD)/handoff.hash
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/vt_mix.py $(FLOW_BUILD)/final/$(DESIGN).def > $@
+	python3 scripts/vt_mix.py $(HANDOFF_FROM)/$(DESIGN).def > $@
 
 # EQUIVALENCE
 # The last netlist of the flow, with its chains stitched and placement
@@ -275,11 +287,12 @@ check-floorplan: place
 	grep -q "spare group $${group} (grid) is missing" $(LOG_DIR)/check_floorplan_spare.log
 
 # PICTURE
-# The README's picture is made from the routed database.
+# The README's picture is made from the release's routed database, with the
+# spare groups marked.
 picture: doc/layout.png
-doc/layout.png: $(FLOW_BUILD)/final/$(DESIGN).odb flow/picture.tcl
+doc/layout.png: $(FLOW_BUILD)/metal_eco/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	convert $(FLOW_BUILD)/layout.png -resize 400x -colors 32 $@
+	convert $(FLOW_BUILD)/layout.png -draw "$$(cat $(FLOW_BUILD)/spares.draw)" -resize 400x -colors 32 $@
 
 clean:
 	rm -rf $(FLOW_BUILD)
@@ -327,13 +340,66 @@ landing:
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/detail_place/$(DESIGN).def -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/early
 
-# The whole sign-off judges the routed layout and its GDS, and the checks
-# beside it cover the targets that the command does not measure.
-.PHONY: signoff
-signoff: gds handoff route-timing checks check-floorplan
+# The whole sign-off judges the routed base and its GDS, and then the
+# metal-only ECO on it, whose database is the release's. The checks beside it
+# cover the targets that the command does not measure.
+.PHONY: signoff signoff-eco
+signoff: gds route-timing checks check-floorplan
 	cat $(FLOW_BUILD)/final/skew.rpt
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS)
 	$(MAKE) correlation slack-items
+	$(MAKE) signoff-eco
+
+# The ECO holds every item of the base's sign-off run.
+signoff-eco: metal-eco eco-synth eco-timing eco-bench handoff
+	signoff run signoff/$(DESIGN)_eco.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/eco $(SIGNOFF_FLAGS)
+	python3 scripts/slack_items.py extract $(SIGNOFF_BUILD)/full/report.json --run base --out $(SIGNOFF_BUILD)/base_items.csv
+	python3 scripts/slack_items.py compare $(SIGNOFF_BUILD)/eco/report.json --every-item $(SIGNOFF_BUILD)/base_items.csv \
+	  | tee $(SIGNOFF_BUILD)/eco_slack_items.txt
+
+# METAL-ONLY ECO
+# The release's function change is made on the routed base with spare cells
+# only. The hook nets are found in the routed netlist and proved equal to the
+# base RTL's signals, the patch rewires spares at them and unroutes the nets
+# it changes, a scratch session routes those nets with every other net held
+# as special wiring, and their wiring is spliced into the patched DEF. The
+# patched RTL is synthesized again for sign-off's equivalence check.
+ECO_DIR = $(FLOW_BUILD)/metal_eco
+ECO_SYNTH = $(FLOW_BUILD)/eco_synth
+ECO_NETS_TABLE = $(abspath $(BUILD))/eco_nets/final/nets.tsv
+.PHONY: metal-eco eco-synth eco-timing
+metal-eco: $(ECO_DIR)/$(DESIGN).spef $(ECO_DIR)/$(DESIGN).gds
+
+$(ECO_NETS_TABLE): $(FLOW_BUILD)/final/$(DESIGN).odb
+	$(MAKE) eco-nets NETLIST=$(FLOW_BUILD)/final/$(DESIGN).v
+
+$(FLOW_BUILD)/metal_eco.hash: $(ECO_NETS_TABLE) FORCE
+	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def flow/settings.tcl flow/metal_eco.tcl flow/metal_eco_route.tcl scripts/splice_nets.py)
+$(ECO_DIR)/patched.def: $(FLOW_BUILD)/metal_eco.hash
+	ECO_NETS_TABLE=$(ECO_NETS_TABLE) $(call run_layout,metal_eco)
+$(ECO_DIR)/scratch.def: $(ECO_DIR)/patched.def
+	$(call run_layout,metal_eco_route)
+$(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/scratch.def
+	python3 scripts/splice_nets.py --patched $(ECO_DIR)/patched.def --routed $< \
+	  --nets $(ECO_DIR)/touched_nets.txt --out $@ | tee $(LOG_DIR)/splice_nets.log
+$(ECO_DIR)/$(DESIGN).spef: $(ECO_DIR)/$(DESIGN).def $(EXTRACT_SCRIPTS)
+	EXTRACT_STAGE=metal_eco $(OPENROAD_RUN) flow/extract.tcl > $(LOG_DIR)/extract_metal_eco.log 2>&1
+
+eco-synth: $(ECO_SYNTH)/$(DESIGN).v
+$(ECO_SYNTH)/$(DESIGN).v: $(ECO_BUILD)/design.json
+	$(call run_synthesis,$(ECO_SYNTH),$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES)))
+
+# Each mode and corner of the ECO database in a session of its own, with the
+# paths through every used spare held to the flow's margins. The summary must
+# also fail on its kept bad case.
+ECO_TIMING = $(foreach mode,func scan_shift,$(foreach corner,slow typical fast,$(ECO_DIR)/timing/$(mode)_$(corner).rpt))
+eco-timing: $(ECO_TIMING)
+	python3 scripts/eco_paths.py $(ECO_DIR)/timing | tee $(ECO_DIR)/timing/new_paths.txt
+	! python3 scripts/eco_paths.py tests/cases/eco_paths > $(ECO_DIR)/timing/new_paths_bad.txt
+	grep -q 'FAIL func_fast spare_001_flop0: hold 9.8 ps' $(ECO_DIR)/timing/new_paths_bad.txt
+$(ECO_DIR)/timing/%.rpt: $(ECO_DIR)/$(DESIGN).spef flow/metal_eco_timing.tcl
+	TIMING_MODE=$(patsubst %_slow,%,$(patsubst %_typical,%,$(patsubst %_fast,%,$*))) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD_RUN) flow/metal_eco_timing.tcl > $(LOG_DIR)/metal_eco_timing_$*.log 2>&1
 
 # SLACK ITEMS
 # Every item of the whole sign-off run, those of the output ports too, must

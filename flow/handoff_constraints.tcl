@@ -9,7 +9,7 @@ file mkdir $work_dir
 # The port budgets count from the routed tree's mean arrival, so the mode's
 # constraints are read on the extracted layout and written out with those
 # arrivals resolved. Every mode gets a session of its own.
-read_routed_design slow
+read_routed_design slow $handoff_stage
 read_spef $handoff_dir/$design.spef
 set ::clock_tree_built 1
 read_view_constraints $project_dir/constraints/$mode.sdc $work_dir/$mode.messages

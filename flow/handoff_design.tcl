@@ -1,6 +1,9 @@
 # ROUTED DESIGN FOR THE TIMING VIEWS
 # The views are timed as sign-off times the block: the routed DEF in a fresh
 # session with the libraries of one corner only.
+# The hand-off views come from the stage that HANDOFF_STAGE names, the
+# recovered base or the metal-only ECO.
+set handoff_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "final"}]
 proc read_routed_design {corner {stage final}} {
   global tech_lef cell_lefs macro_lefs macro_libraries build_dir design
   read_lef $tech_lef

@@ -2,7 +2,12 @@ source [file dirname [info script]]/settings.tcl
 set build_dir $::env(FLOW_BUILD)
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
-read_db $build_dir/final/$design.odb
+source $project_dir/flow/handoff_design.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/$handoff_stage/$design.def
 
 # LAYOUT VIEW
 # The abstract as written blocks the notch on every layer. The Makefile cuts

@@ -9,7 +9,7 @@ file mkdir $work_dir
 # ONE CORNER
 # With both corners loaded, the fast view would take the slow corner's
 # clock-to-output and hide hold misses at the top.
-read_routed_design $corner
+read_routed_design $corner $handoff_stage
 read_spef $handoff_dir/$design.spef
 
 # CONSTRAINTS FOR THE VIEW
