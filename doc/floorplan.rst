@@ -302,8 +302,9 @@ scan flops.
 The chains are stitched after global placement. Flops are ordered along a
 serpentine of 8.64 um bands from the southwest corner, band by band and
 alternately east and west within a band, and the order is cut into 15 core
-chains whose lengths differ by one flop at most. Each core chain then covers
-about two and a half bands. The 95 flops of ``pclk`` form chain 15 alone, so
+chains whose lengths differ by one flop at most (1,174 or 1,175 flops with
+the 208 spare flops of release 1.3). Each core chain then covers about two
+and a half bands. The 95 flops of ``pclk`` form chain 15 alone, so
 no chain mixes clocks and no lockup latch is needed. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and because ``SDFHx1`` has only an
 inverting output, the value inverts at every flop of a chain.
@@ -314,7 +315,8 @@ flop whose data input is constant while the synchronized resets are
 asserted and ``scan_en`` is low, and whose inputs come only from ports, the
 reset synchronizers and other such flops, so that it stays known after
 release. About 1,000 of the 17,500 flops are reset this way, and 330 meet
-the second condition. The one nearest to the chain's ``scan_out`` pin, in
+the second condition. Spare flops, whose data input is tied low, are left
+out, so that a fix that gives one a function cannot reach ``scan_out``. The one nearest to the chain's ``scan_out`` pin, in
 any chain of the same clock, trades places with the last flop, so the
 functional output path is short and only the link into the end flop, timed
 at the shift clock, is long. Every core chain now ends 38 to 76 um from its
@@ -354,6 +356,59 @@ The tree adds about 0.35 ns from the pin to the scan-enable pins at SS and
 0.19 ns at FF, and the largest slew at a scan-enable pin is about 0.15 ns
 at SS. Shift mode times its paths against the 4 ns input budget
 (``runs/scan_enable_tree.rst``).
+
+Spare cells
+-----------
+
+A logic fix after tape-out must change only metal and via layers, so the
+base holds spare cells for it. They are placed by ``flow/spare_cells.tcl``
+after the first global placement and before the chains are stitched. Every
+group is one row of 26 cells, 11.50 um long (3.1 um2):
+
+* the functions that the netlist uses most, counted in the placed netlist of
+  release 1.3 (19,815 inverters, 10,043 AO32, 3,654 OAI22, 3,368 AND2,
+  2,989 OR2, 2,800 AO21, 1,952 NOR2, 1,952 buffers, 1,536 XOR2 and 1,161
+  NAND2 gates): two RVT and one LVT each of ``INVx2``, ``NAND2x1`` and
+  ``NOR2x1``, and one RVT and one LVT each of ``AND2x2``, ``OR2x2``,
+  ``AO21x1``, ``OAI22x1``, ``AO32x1``, ``XOR2x1`` and the mid-drive
+  ``BUFx4f``. The Vt of a cell is a base layer, so a fix can only choose
+  among the flavors that are already there. Full adders and the AO331 kind
+  are left out, because a fix seldom needs them and they can be built from
+  the others;
+* two ``SDFHx1_ASAP7_75t_R``, the design's own flop;
+* one ``TIELOx1`` whose net ties every gate input and both flops' ``D``.
+
+Groups stand on a square grid of 22 um over the core. Where the grid is
+complete the farthest point from a group is at the centre of a square, 22 um
+away (Manhattan), which leaves 3 um of the 25 um reach for legalization to
+move a cell. A point may move up to 10 um to find a free run of sites, one
+that no macro keep-out, blockage, tap or other group overlaps, and of the
+runs in reach the one that covers the least placed cell area is taken. A
+point with no such run, inside a macro for instance, is dropped, and groups
+are then added at the worst-served placed cells until every cell lies within
+22 um of a group. The control registers, the ingest's descriptor lookup and
+the slot sequencer, where control fixes land, get three, two and two more
+groups 6 um around the centroid of their registers. The metal-only ECO of
+release 1.3 takes one flop and five gates of one group near the control
+registers, so each of those three groups could carry it alone.
+
+On the release 1.3 placement this gives 104 groups: 80 on the grid (32
+points dropped), 7 around the three units and 17 for reach. They hold 2,704
+cells and 323 um2, 2.35 % of the standard-cell area, and the farthest placed
+cell is 23.5 um from a group. By the cells' Liberty leakage they add about
+17.8 uW at SS, 1.75 uW at TT and 0.98 uW at FF. The groups are fixed, the
+gates, ties and tie nets are kept from repair, and the leakage recovery
+leaves every spare as built. The flops stay free of that mark, because the
+tree builder and hold repair must connect their clock and scan pins.
+``spare_groups.txt`` beside the placed design lists each group with its
+place and the reason for it, and ``make check-floorplan`` holds the placed
+design to it.
+
+Each spare flop is clocked from ``core_clk``'s tree, has its ``SE`` on the
+``scan_en`` tree and is stitched into a core chain like any other flop, so
+its scan hop is hold-repaired by the base flow. A spare flop never ends a
+chain. An ECO then rewires only ``D`` and the functional loads of ``QN``,
+and chain lengths and scan hops stay as they were.
 
 Clocking
 --------

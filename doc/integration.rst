@@ -148,7 +148,7 @@ Test
 * ``scan_en`` and ``test_mode`` must be held low in functional use, and the
   functional constraints hold them so.
 * 16 scan chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` are the core
-  chains on ``clk``, 1,160 or 1,161 flops each, and ``scan_in[15]`` to
+  chains on ``clk``, 1,174 or 1,175 flops each with the spare flops, and ``scan_in[15]`` to
   ``scan_out[15]`` is the chain of the 95 ``pclk`` flops. No chain mixes
   clocks, so no lockup latch is needed. Every stage inverts the data, since
   ASAP7's scan flop has only an inverted output.
@@ -162,6 +162,29 @@ Test
   about 0.35 ns at SS and 0.19 ns at FF, and every such path has more than
   5 ns of setup slack and 0.14 ns of hold slack at that budget. The tester
   needs no settling time beyond the budget.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+* The base layout holds 104 groups of spare cells, 2,704 cells in all, so
+  that a logic fix after tape-out changes only metal and via layers. Each
+  group has two RVT and one LVT ``INVx2``, ``NAND2x1`` and ``NOR2x1``, one
+  RVT and one LVT ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OAI22x1``,
+  ``AO32x1``, ``XOR2x1`` and ``BUFx4f``, two ``SDFHx1`` scan flops and a
+  ``TIELOx1`` that ties every spare input. Every standard cell lies within
+  25 um of a group, and the control registers, the descriptor lookup and
+  the slot sequencer have groups of their own. The floorplan note keeps the
+  map and the rules.
+* The spare flops are on the core clock tree and the ``scan_en`` tree and
+  sit inside the core chains, never at a chain's end, so a fix that uses
+  one changes no chain length, scan hop or ``scan_out`` path. A fix rewires
+  only a flop's ``D`` and the functional loads of its ``QN``.
+* Release 1.3 is such an ECO on the base. A high-half descriptor write with
+  no low-half write executed since the last commit or core reset now ends
+  with ``apb_pslverr`` and changes nothing. The interface note gives the
+  rule. The ECO uses one flop and five gates of one group near the control
+  registers and reroutes only the nets it changes. Every view below comes
+  from the ECO's database.
 
 Power
 -----
