@@ -375,10 +375,15 @@ $(ECO_NETS_TABLE): $(FLOW_BUILD)/final/$(DESIGN).odb
 
 $(FLOW_BUILD)/metal_eco.hash: $(ECO_NETS_TABLE) FORCE
 	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def flow/settings.tcl flow/metal_eco.tcl flow/metal_eco_route.tcl scripts/splice_nets.py)
-$(ECO_DIR)/patched.def: $(FLOW_BUILD)/metal_eco.hash
-	ECO_NETS_TABLE=$(ECO_NETS_TABLE) $(call run_layout,metal_eco)
-$(ECO_DIR)/scratch.def: $(ECO_DIR)/patched.def
-	$(call run_layout,metal_eco_route)
+# The spare groups are tried nearest first, until one routes with no
+# violation beside the held wiring.
+ECO_GROUP_RANKS = 0 1 2 3 4 5
+$(ECO_DIR)/scratch.def: $(FLOW_BUILD)/metal_eco.hash
+	for rank in $(ECO_GROUP_RANKS); do \
+	  ECO_NETS_TABLE=$(ECO_NETS_TABLE) ECO_GROUP_RANK=$$rank $(call run_layout,metal_eco,metal_eco_$$rank) || exit 1; \
+	  $(call run_layout,metal_eco_route,metal_eco_route_$$rank) && exit 0; \
+	  grep -h 'Violations left' $(LOG_DIR)/metal_eco_route_$$rank.log; \
+	done; exit 1
 $(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/scratch.def
 	python3 scripts/splice_nets.py --patched $(ECO_DIR)/patched.def --routed $< \
 	  --nets $(ECO_DIR)/touched_nets.txt --out $@ | tee $(LOG_DIR)/splice_nets.log

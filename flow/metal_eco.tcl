@@ -66,8 +66,12 @@ proc root_net {signal} {
   return [lindex $roots 0]
 }
 
-# SPARE GROUP
-# The group nearest to the pins that the patch joins serves the whole patch.
+# SPARE GROUPS
+# The groups are ranked by their distance from the pins that the patch
+# joins. The group of rank ECO_GROUP_RANK takes the new register and its
+# next state, and the next group the commit and error gates, so that no
+# spare row has to carry every patched net on its M2 tracks. The next rank
+# is tried where these cannot be routed without moving another wire.
 set anchors {}
 foreach signal {decode_error decode_commit decode_staging} {
   lassign [root_net $signal] net polarity driver loads
@@ -83,17 +87,18 @@ foreach anchor $anchors {
 }
 set anchor_x [expr {$sum_x / [llength $anchors]}]
 set anchor_y [expr {$sum_y / [llength $anchors]}]
-set group ""
+set ranked {}
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_[0-9]+)_tie$} [$inst getName] -> prefix]} continue
   lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-  if {$group eq "" || $distance < $best_distance} {
-    set group $prefix
-    set best_distance $distance
-  }
+  lappend ranked [list $prefix [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]]
 }
-puts [format "METAL ECO group %s, %.1f um from the patched pins' centroid" $group [expr {$best_distance / 1000.0}]]
+set rank [expr {[info exists ::env(ECO_GROUP_RANK)] ? $::env(ECO_GROUP_RANK) : 0}]
+set ranked [lsort -integer -index 1 $ranked]
+lassign [lindex $ranked $rank] group best_distance
+lassign [lindex $ranked [expr {$rank + 1}]] decode_group decode_distance
+puts [format "METAL ECO groups %s and %s, rank %d, %.1f and %.1f um from the patched pins' centroid" \
+  $group $decode_group $rank [expr {$best_distance / 1000.0}] [expr {$decode_distance / 1000.0}]]
 
 # Nearest net of a signal in one polarity to the group, or none
 proc nearest_net {signal wanted} {
@@ -125,18 +130,23 @@ set touched [dict create]
 proc touch {net} {
   dict set ::touched [$net getName] $net
 }
-set tie_net [$block findNet ${group}_low]
-$tie_net setDoNotTouch 0
-touch $tie_net
 set used {}
-proc spare {suffix} {
-  set inst [$::block findInst ${::group}_$suffix]
-  if {$inst eq "NULL"} {
-    error "spare ${::group}_$suffix is missing"
+set tie_nets {}
+proc spare {suffix {group ""}} {
+  if {$group eq ""} {
+    set group $::group
   }
+  set inst [$::block findInst ${group}_$suffix]
+  if {$inst eq "NULL"} {
+    error "spare ${group}_$suffix is missing"
+  }
+  set tie_net [$::block findNet ${group}_low]
+  $tie_net setDoNotTouch 0
+  touch $tie_net
+  lappend ::tie_nets $tie_net
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $::tie_net} {
+    if {[$iterm getNet] eq $tie_net} {
       $iterm disconnect
     }
   }
@@ -217,11 +227,11 @@ set commit [net_of $commit_name]
 set commit_loads [input_pins $commit]
 set gated_commit [new_net commit]
 set refused_n [new_net commit_refused_n]
-set commit_gate [spare and2x2_r0]
+set commit_gate [spare and2x2_r0 $decode_group]
 join_pin $commit_gate A $commit
 join_pin $commit_gate B $valid
 join_pin $commit_gate Y $gated_commit
-set refusal_gate [spare nand2x1_r0]
+set refusal_gate [spare nand2x1_r0 $decode_group]
 join_pin $refusal_gate A $commit
 join_pin $refusal_gate B $valid_n
 join_pin $refusal_gate Y $refused_n
@@ -236,12 +246,12 @@ set error_loads [input_pins $decode_error]
 set new_error [new_net decode_error]
 if {$error_polarity eq "inverted"} {
   # !error_new = !error AND !(commit AND !valid)
-  set error_gate [spare and2x2_l0]
+  set error_gate [spare and2x2_l0 $decode_group]
   join_pin $error_gate A $decode_error
   join_pin $error_gate B $refused_n
 } else {
   # error_new = error OR NOT refused_n
-  set error_gate [spare ao21x1_r0]
+  set error_gate [spare ao21x1_r0 $decode_group]
   join_pin $error_gate A1 $commit
   join_pin $error_gate A2 $valid_n
   join_pin $error_gate B $decode_error
@@ -254,23 +264,28 @@ foreach iterm $error_loads {
 touch $commit
 touch $decode_error
 
-# A spare tie net that has lost every load goes with its wiring.
-$tie_net setDoNotTouch 1
+foreach tie_net $tie_nets {
+  $tie_net setDoNotTouch 1
+}
 
 # UNROUTE THE CHANGED NETS
 # Their wiring is made again in the scratch session, and every other wire
-# stays as the base routed it.
+# stays as the base routed it. Nets that only gain a load keep their wiring
+# as the router's start: with every changed net unrouted, the spare rows'
+# few free M2 tracks left 12 to 16 shorts at the first six groups.
+set gaining [list [$staging getName] [$write_enable_n getName] [$reset_n getName] [$valid_n getName]]
 set list_file [open $stage_dir/touched_nets.txt w]
 dict for {name net} $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && $name ni $gaining} {
     odb::dbWire_destroy $wire
   }
   puts $list_file $name
 }
 close $list_file
 set report [open $stage_dir/patch.rpt w]
-puts $report "group $group"
+puts $report "group $group $decode_group"
+puts $report [format "rank %d, %.1f um from the patched pins' centroid" $rank [expr {$best_distance / 1000.0}]]
 puts $report "spares used [llength $used]: [join $used { }]"
 puts $report "nets rewired [dict size $touched]: [join [dict keys $touched] { }]"
 close $report

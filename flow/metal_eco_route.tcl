@@ -59,5 +59,8 @@ global_route -verbose
 detailed_route -output_drc $stage_dir/drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 check_antennas -report_file $stage_dir/antenna.rpt
+if {[file size $stage_dir/drc.rpt] > 0} {
+  error "the patched nets do not route without violations beside the held wiring"
+}
 
 write_def $stage_dir/scratch.def

@@ -27,9 +27,9 @@ save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax
 
 # SPARE GROUPS
 # Each group is drawn 3 um tall so that it shows at the README's scale, the
-# group that the ECO uses in red and the others in cyan.
+# groups that the ECO uses in red and the others in cyan.
 set patch_file [open $build_dir/metal_eco/patch.rpt]
-regexp -line {^group (\S+)$} [read $patch_file] -> used_group
+regexp -line {^group (.+)$} [read $patch_file] -> used_groups
 close $patch_file
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -43,10 +43,14 @@ foreach inst [$block getInsts] {
 }
 set height [expr {[$die yMax] / double($dbu)}]
 set draw [open $build_dir/spares.draw w]
-foreach group [concat [lsearch -all -inline -not -exact [dict keys $groups] $used_group] [list $used_group]] {
+set order [dict keys $groups]
+foreach group $used_groups {
+  set order [concat [lsearch -all -inline -not -exact $order $group] [list $group]]
+}
+foreach group $order {
   lassign [dict get $groups $group] xmin ymin xmax ymax
   set middle [expr {($ymin + $ymax) / 2.0 / $dbu}]
-  set color [expr {$group eq $used_group ? "red" : "cyan"}]
+  set color [expr {$group in $used_groups ? "red" : "cyan"}]
   puts $draw [format "fill %s rectangle %d,%d %d,%d" $color \
     [expr {round($xmin / double($dbu) / $resolution)}] [expr {round(($height - $middle - 1.5) / $resolution)}] \
     [expr {round($xmax / double($dbu) / $resolution)}] [expr {round(($height - $middle + 1.5) / $resolution)}]]

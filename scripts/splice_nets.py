@@ -46,8 +46,6 @@ def main():
             failures.append(f'{name} has other pins in the routed DEF')
         if '+ ROUTED' not in routed_entry and len(connections(routed_entry)) > 1:
             failures.append(f'{name} has no wiring in the routed DEF')
-        if '+ ROUTED' in entry:
-            failures.append(f'{name} still has wiring in the patched DEF')
         replacements.append((start, end, routed_entry))
     for line in failures:
         print(f'FAIL {line}')
