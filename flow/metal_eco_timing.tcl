@@ -11,11 +11,10 @@ file mkdir $build_dir/handoff/work
 # The spliced DEF in a fresh session with the libraries of one corner, as
 # sign-off times it.
 read_routed_design $corner metal_eco
-set ::clock_tree_built 1
-source $project_dir/flow/checks.tcl
-read_constraints $project_dir/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
 read_spef $build_dir/metal_eco/$design.spef
+set ::clock_tree_built 1
+read_view_constraints $project_dir/constraints/$mode.sdc $stage_dir/$mode.$corner.messages
+set_propagated_clock [all_clocks]
 
 # WHOLE BLOCK
 set name ${mode}_$corner
@@ -27,7 +26,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # NEW PATHS
 # Every path through a used spare, with the worst setup and hold slack of
-# each against the flow's margins.
+# each against the flow's margins. A pin's slack is that of the worst path
+# through it.
 set patch_file [open $build_dir/metal_eco/patch.rpt]
 regexp -line {^spares used [0-9]+: (.*)$} [read $patch_file] -> used
 close $patch_file
@@ -36,16 +36,26 @@ puts $summary "spare\tsetup_ps\thold_ps"
 foreach spare $used {
   set pins [get_pins -of_objects [get_cells $spare] -filter "direction==output"]
   if {[string match *_flop* $spare]} {
-    set setup_path [lindex [find_timing_paths -path_delay max -to [get_pins $spare/D]] 0]
-    set hold_path [lindex [find_timing_paths -path_delay min -to [get_pins $spare/D]] 0]
-    report_checks -path_delay max -from [get_pins $spare/CLK] -format full_clock -digits 1 >> $stage_dir/$name.new_paths.rpt
-    report_checks -path_delay min -from [get_pins $spare/CLK] -format full_clock -digits 1 >> $stage_dir/$name.new_paths.rpt
-  } else {
-    set setup_path [lindex [find_timing_paths -path_delay max -through $pins] 0]
-    set hold_path [lindex [find_timing_paths -path_delay min -through $pins] 0]
+    lappend pins [get_pins $spare/D]
   }
-  report_checks -path_delay max -through $pins -format full_clock -digits 1 >> $stage_dir/$name.new_paths.rpt
-  report_checks -path_delay min -through $pins -format full_clock -digits 1 >> $stage_dir/$name.new_paths.rpt
-  puts $summary [format "%s\t%.2f\t%.2f" $spare [get_property $setup_path slack] [get_property $hold_path slack]]
+  set setup INF
+  set hold INF
+  foreach pin $pins {
+    set pin_setup [get_property $pin slack_max]
+    set pin_hold [get_property $pin slack_min]
+    if {$setup eq "INF" || ($pin_setup ne "INF" && $pin_setup < $setup)} {
+      set setup $pin_setup
+    }
+    if {$hold eq "INF" || ($pin_hold ne "INF" && $pin_hold < $hold)} {
+      set hold $pin_hold
+    }
+    report_checks -path_delay max -through $pin -format full_clock -digits 1 >> $stage_dir/$name.new_paths.rpt
+    report_checks -path_delay min -through $pin -format full_clock -digits 1 >> $stage_dir/$name.new_paths.rpt
+  }
+  if {$setup eq "INF" || $hold eq "INF"} {
+    puts $summary "$spare\tnone\tnone"
+    continue
+  }
+  puts $summary [format "%s\t%.2f\t%.2f" $spare $setup $hold]
 }
 close $summary

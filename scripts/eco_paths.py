@@ -22,6 +22,9 @@ for path in sorted(glob.glob(os.path.join(folder, '*.new_paths.tsv'))):
     for line in lines[1:]:
         spare, setup, hold = line.split('\t')
         rows += 1
+        if setup == 'none':
+            failures.append(f'{scene} {spare}: no timed path')
+            continue
         print(f'{scene:20s} {spare:28s} setup {float(setup):8.1f} ps  hold {float(hold):8.1f} ps')
         if float(setup) < setup_margin:
             failures.append(f'{scene} {spare}: setup {float(setup):.1f} ps under the {setup_margin:.0f} ps margin')
