@@ -548,6 +548,46 @@ routing stage. The DRC count is the detailed router's.
      - 85,901
      - 14,004 + macros (routed)
      - `release_1_2.rst <release_1_2.rst>`_
+   * - 45
+     - frozen at fbb3ab2, the scripts of cbf2165
+     - whole flow with 104 spare groups and the hold ECO aimed at run 44's
+       items; padding every port under its hold item took ``llr_tvalid``
+       to 63.7 ps of output setup at SS before the recovery (139.2 after);
+       the first metal-only ECO routed on its database
+     - 46.9 (flow)
+     - 0
+     - 10.4
+     - 13 edges, all with free tracks
+     - 0
+     - 85,901
+     - not kept
+     - `release_1_3.rst <release_1_3.rst>`_
+   * - 46
+     - frozen at fbb3ab2, the scripts of 42f2fbc
+     - whole flow with the port rule of the hold ECO; sign-off of the base
+       passed every check but the record (cell area and power moved with
+       the spares), 14 of 36 slack items under run 44's; the ECO's scratch
+       route left shorts at one group and routed with two
+     - 46.9 (sign-off); 46.9 (flow)
+     - 0
+     - 10.4
+     - 13 edges, all with free tracks
+     - 0
+     - 85,901
+     - 14,425 + macros (routed)
+     - `release_1_3.rst <release_1_3.rst>`_
+   * - 47
+     - frozen at fbb3ab2, 42f2fbc with a 10 ps sibling window in the ECO
+     - whole flow from synthesis in a build folder of its own; routed DEF
+       identical to run 46's, so the window had no effect and was dropped
+     - 46.9 (flow)
+     - 0
+     - 10.4
+     - 13 edges, all with free tracks
+     - 0
+     - 85,901
+     - 14,425 + macros (routed)
+     - `release_1_3.rst <release_1_3.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold

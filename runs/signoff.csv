@@ -1,7 +1,7 @@
 name,figure,value
 bluebottle_pucch,bench_cycles,29659
 bluebottle_pucch,bench_sustained_rate_pct,109.6
-bluebottle_pucch,cell_area_um2,14000.5
+bluebottle_pucch,cell_area_um2,14425
 bluebottle_pucch,core_area_um2,57002.9
 bluebottle_pucch,die_area_um2,66645.8
 bluebottle_pucch,excepted_endpoints,6650
@@ -9,7 +9,7 @@ bluebottle_pucch,exceptions,15
 bluebottle_pucch,hold_slack_ns,0.010884
 bluebottle_pucch,max_delays_ns,11
 bluebottle_pucch,period_ns,1
-bluebottle_pucch,power_mw,43.65
+bluebottle_pucch,power_mw,44.5351
 bluebottle_pucch,setup_slack_ns,0.043986
 bluebottle_pucch,synth_cells,85892
 bluebottle_pucch,timed_endpoints,90499
