@@ -27,7 +27,7 @@ save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax
 
 # SPARE GROUPS
 # Each group is drawn 3 um tall so that it shows at the README's scale, the
-# groups that the ECO uses in red and the others in cyan.
+# groups that the ECO uses in white and the others in cyan.
 set patch_file [open $build_dir/metal_eco/patch.rpt]
 regexp -line {^group (.+)$} [read $patch_file] -> used_groups
 close $patch_file
@@ -50,7 +50,7 @@ foreach group $used_groups {
 foreach group $order {
   lassign [dict get $groups $group] xmin ymin xmax ymax
   set middle [expr {($ymin + $ymax) / 2.0 / $dbu}]
-  set color [expr {$group in $used_groups ? "red" : "cyan"}]
+  set color [expr {$group in $used_groups ? "white" : "cyan"}]
   puts $draw [format "fill %s rectangle %d,%d %d,%d" $color \
     [expr {round($xmin / double($dbu) / $resolution)}] [expr {round(($height - $middle - 1.5) / $resolution)}] \
     [expr {round($xmax / double($dbu) / $resolution)}] [expr {round(($height - $middle + 1.5) / $resolution)}]]
