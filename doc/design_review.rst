@@ -10,7 +10,8 @@ the same way, and its five findings are rows R23 to R27. The table keeps each
 finding, the fix that followed and the test or run that covers it. The last
 column says whether that test exists and passes, as of the whole sign-off
 run 25 and the check scripts' runs that the README names, for R23 to R27
-as of runs 35 and 36, and for R28 to R32 as of the release 1.2 runs.
+as of runs 35 and 36, for R28 to R32 as of the release 1.2 runs, and for
+R33 to R37 as of the release 1.3 runs.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +369,75 @@ in which the plan as written gives a wrong, unmet or unverifiable result.
        SRAM cycles of intake and read-out
      - cycle model table at L = 1; unit bench timing checks
      - passes: 4.00 N for every size at the combiner's pace
+   * - R33
+     - The first ECO rule refused a high half unless the last low half went
+       to the same word. The locked bench's ``registers`` run writes the
+       low halves of user 0's words 1 and 0, then the high half of user
+       100's word 1 with a write that fails on any refusal, and reads
+       0x0BADF00D back in its low half, because the staging register is
+       not tied to an address
+     - serious
+     - A high half is refused only when no low half was executed since the
+       last commit or core reset: one staging-valid flop and a few gates
+     - the locked bench on the ECO build (sign-off's bench check of the ECO
+       configuration); ``make eco-bench``, whose ``staging`` run passes on
+       the patched RTL and fails on the frozen RTL
+     - passes: the locked bench passes 14 of 14 on the ECO build in run 49, and
+       ``staging`` passes on the patched RTL and fails on the frozen RTL at its
+       first case
+   * - R34
+     - The floorplan and scan checks count every scan flop against the
+       chains, so about 200 unchained spare flops fail both on the base.
+       Stitching an ECO flop in later makes one chain longer than the
+       balance rule allows and adds an unpadded scan hop, which a
+       metal-only ECO cannot pad
+     - serious
+     - Spare flops are stitched into the core chains in the base, spread by
+       the chain cut, hold-repaired by the base flow and never at a chain's
+       end. The ECO rewires only ``D`` and the functional loads of ``QN``
+     - ``make check-floorplan`` (flops against chains, balance, the spare
+       set) and ``make check-scan`` on the base; sign-off's frozen check
+       of the ECO (clock tree, placement)
+     - passes: 17,712 flops in 16 chains, core chains of 1,174 or 1,175 flops,
+       every chain shifts; the ECO kept the clock tree and every cell (run 49)
+   * - R35
+     - The base takes run 44's items as bars, while the hold ECO still pads
+       to release 1.1's targets and the setup-item step restores release
+       1.1's items, so a re-placed base can satisfy the flow and miss a bar
+     - serious
+     - The hold ECO's targets, its output hold targets and the setup-item
+       step take run 44's items with their existing guards, and the ECO
+       keeps an output port's delay cell only while the port keeps its
+       output setup item
+     - ``make slack-items`` on the release run against run 44's items
+     - partly: the aims moved, and 22 of 36 items hold; 14 items stay 0.6 to
+       6.7 ps under (pending list), among them the output ports, whose setup
+       and hold share one budget
+   * - R36
+     - The router moves neighbouring wires and clock trunks even where they
+       are fixed, and a metal-only ECO allows no repair afterwards, so a
+       moved trunk can take the FF hold item or a pulse-width item under
+       its bar. Sign-off reads a DEF, not the layout tool's database
+     - serious
+     - Only the ECO's nets are routed, in a scratch session from the
+       patched DEF with every other net held as special wiring, and their
+       wiring is spliced into the patched DEF. The frozen table starts from
+       the base's routed DEF
+     - sign-off's frozen check and goals on the ECO configuration; the
+       ECO's slack items against the base's
+     - passes: 13 nets routed in the scratch session with no violation; sign-
+       off's frozen check of the ECO passes in run 49
+   * - R37
+     - A refused high half also changes the access state machine's next
+       state, the acknowledge and the error response, so copying the
+       changed registers' fan-in cones from a resynthesized netlist pulls
+       in the address decode, the grant and the handshake
+     - serious
+     - The patch is made at the base netlist's nets, which are found and
+       proved equal to the RTL's decode error, commit, staging and SRAM
+       write enables and reset, and adds only the new condition there
+     - ``make eco-nets`` (proof passes, a probe on a neighbouring net
+       fails); sign-off's equivalence and RTL checks of the ECO
+     - passes: six hook signals proved on the routed netlist, and the bad probe
+       fails; the patch is one flop and five gates, and sign-off's equivalence
+       and RTL checks of the ECO pass in run 49

@@ -333,8 +333,9 @@ brackets escaped.
 Scan enable
 -----------
 
-``scan_en`` enters on the west edge and reaches 17,515 pins (18,022 in
-releases 1.0 and 1.1): the ``SE`` pin
+``scan_en`` enters on the west edge and reaches 17,723 pins with the
+spare flops of release 1.3 (17,515 in release 1.2, 18,022 in releases 1.0
+and 1.1): the ``SE`` pin
 of every scan flop and the test enable of every clock gate. Left to repair,
 its net became a chain of up to 15 levels of mixed buffers, inverters and
 delay cells. ``flow/scan_enable_tree.tcl`` builds it instead, after global
@@ -345,8 +346,8 @@ placement and before any repair:
   flow.
 * The loads are split into groups of at most 24 by halving the longer side
   of their spread each time, and a ``BUFx4`` sits at the centre of each
-  group. The 730 leaf buffers (751 before release 1.2) are grouped the same
-  way in twelves under 61 ``BUFx8``, those in eights under 8 ``BUFx12f``, and these under one
+  group. The 739 leaf buffers (730 in release 1.2, 751 before) are grouped the same
+  way in twelves under 62 ``BUFx8``, those in eights under 8 ``BUFx12f``, and these under one
   ``BUFx12f`` root, which the port buffer drives.
 * Every buffer is RVT, because shifting runs at 100 MHz. Repair would size
   the tree down for area, down to a delay cell at the root, so the tree's

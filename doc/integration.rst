@@ -158,7 +158,7 @@ Test
 * ``scan_en`` is timed in shift mode like any other input: it may change up
   to 4.0 ns after the clock edge and must hold at least until the edge
   (0 ns), at SS and FF, against both clocks. Inside, a buffer tree of four
-  levels takes it to 17,515 scan-enable and clock-gate test-enable pins in
+  levels takes it to 17,723 scan-enable and clock-gate test-enable pins in
   about 0.35 ns at SS and 0.19 ns at FF, and every such path has more than
   5 ns of setup slack and 0.14 ns of hold slack at that budget. The tester
   needs no settling time beyond the budget.
@@ -215,19 +215,20 @@ Leakage
 -------
 
 The routed block's cells were raised to the highest threshold flavor that
-their paths allow, so 79.0 % of them are RVT, 16.8 % LVT and 4.2 % SLVT.
-``make leakage`` gives the standard cells' leakage as 578 uW at SS (0.63 V,
-100 C), 74 uW at TT and 47 uW at FF, from OpenROAD's power report with its
-default activity. The kit models no leakage for tap and filler cells. The
+their paths allow, so 84.4 % of them are RVT, 12.6 % LVT and 3.0 % SLVT,
+the spares included. ``make leakage`` gives the standard cells' leakage as
+427 uW at SS (0.63 V, 100 C), 51 uW at TT and 32 uW at FF, from OpenROAD's
+power report with its default activity, about 18 uW of it at SS in the
+spare cells. The kit models no leakage for tap and filler cells. The
 SRAMs' typical view gives 128.9 uW for each of the nine at every corner,
 1,160 uW in all, which is an estimate like the rest of their power.
 
 Deliverables
 ------------
 
-``make handoff`` builds the views from the routed database into
-``build/flow/handoff/``, and ``make signoff`` builds them on its way to the
-sign-off run.
+``make handoff`` builds the views from the release's routed database, the
+ECO's, into ``build/flow/handoff/``, and ``make signoff`` builds them on its
+way to the sign-off runs.
 
 .. list-table::
    :header-rows: 1

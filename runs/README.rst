@@ -588,6 +588,20 @@ routing stage. The DRC count is the detailed router's.
      - 85,901
      - 14,425 + macros (routed)
      - `release_1_3.rst <release_1_3.rst>`_
+   * - 48
+     - frozen, clean checkout of 17b2db9
+     - ``make signoff`` with the release bars: the flow and the checks
+       beside sign-off passed in 15 minutes, then make stopped at "no rule
+       to make target 'metal-eco'", because rewriting the sign-off target
+       had dropped the ECO's rules; 99feadb restores them
+     - 46.9 (flow)
+     - 0
+     - 10.4
+     - 13 edges, all with free tracks
+     - 0
+     - 85,901
+     - not kept
+     - `release_1_3.rst <release_1_3.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
