@@ -309,3 +309,53 @@ on the outline of 192.24 x 346.68 um with its 76.90 x 173.34 um notch.
 
 The writers are those of release 1.0. No chip-level run has read these
 views either.
+
+Release 1.3
+-----------
+
+Run 49 built the views of release 1.3 with ``make handoff`` from the
+metal-only ECO's database of commit 99feadb (``HANDOFF_STAGE`` is
+``metal_eco``), as part of ``make signoff``. The layout view, the netlist
+and the timing views are written from the spliced DEF, which OpenROAD and
+the layout tool read alike. ``scripts/lef_notch.py`` cut 177 obstructions
+back to the L and removed 20. The netlist, the Liberty models and
+``vt_counts.txt`` carry RVT 82,120, LVT 12,224 and SLVT 2,949 of 97,293
+cells (84.4 %, 12.6 % and 3.0 %), the 2,704 spare cells among them. Sizes
+and the first 16 hex digits of each SHA-256 were read in run 49's build
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``bluebottle_pucch.gds``
+     - 161,153,794
+     - e86c1b282fcae4f6
+   * - ``bluebottle_pucch.lef``
+     - 2,958,356
+     - 5ae3f5d0f7eb750c
+   * - ``bluebottle_pucch.v``
+     - 13,168,137
+     - 7c3d03ce014ab53e
+   * - ``bluebottle_pucch.spef``
+     - 165,838,656
+     - a80ca35d798c6147
+   * - ``bluebottle_pucch_slow.lib``
+     - 311,097
+     - 2fa47f0a81ecd2d7
+   * - ``bluebottle_pucch_fast.lib``
+     - 310,115
+     - d50f1339bad75ed2
+   * - ``bluebottle_pucch_func.sdc``
+     - 218,008
+     - 5574f27cb30c1483
+   * - ``bluebottle_pucch_scan_shift.sdc``
+     - 2,945,446
+     - 9844bc101eca01e8
+   * - ``vt_counts.txt``
+     - 293
+     - c1cc3e158ee84912
+
+No chip-level run has read these views either.
