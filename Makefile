@@ -325,7 +325,7 @@ check-vt: place
 
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF_BUILD = $(abspath $(BUILD))/signoff
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 .PHONY: test model landing early
 model:
@@ -389,20 +389,17 @@ $(ECO_DIR)/timing/%.rpt: $(ECO_DIR)/$(DESIGN).spef flow/metal_eco_timing.tcl
 	TIMING_MODE=$(patsubst %_slow,%,$(patsubst %_typical,%,$(patsubst %_fast,%,$*))) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
 	  $(OPENROAD_RUN) flow/metal_eco_timing.tcl > $(LOG_DIR)/metal_eco_timing_$*.log 2>&1
 
-# The whole sign-off judges the routed base and its GDS, and the metal-only
-# ECO on it, whose database is the release's. The two runs are independent,
-# so they go side by side with half the cores each. The checks beside them
-# cover the targets that the command does not measure.
+# The whole sign-off judges the routed base and its GDS, and then the
+# metal-only ECO on it, whose database is the release's. The two runs go one
+# after the other: side by side they ran out of memory (run 49). The checks
+# beside them cover the targets that the command does not measure.
 .PHONY: signoff eco-slack-items
 signoff: gds route-timing checks check-floorplan metal-eco eco-synth eco-timing eco-bench handoff
 	cat $(FLOW_BUILD)/final/skew.rpt
-	@mkdir -p $(SIGNOFF_BUILD)
-	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS) \
-	  > $(SIGNOFF_BUILD)/full.log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/eco $(SIGNOFF_FLAGS) \
-	  > $(SIGNOFF_BUILD)/eco.log 2>&1 & eco=$$!; \
-	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
-	cat $(SIGNOFF_BUILD)/full.log $(SIGNOFF_BUILD)/eco.log; test $$base_status -eq 0 && test $$eco_status -eq 0
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS); \
+	base_status=$$?; \
+	signoff run signoff/$(DESIGN)_eco.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/eco $(SIGNOFF_FLAGS); \
+	eco_status=$$?; test $$base_status -eq 0 && test $$eco_status -eq 0
 	$(MAKE) -k correlation slack-items eco-slack-items
 
 # The ECO holds every item of the base's sign-off run.
