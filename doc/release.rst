@@ -1,6 +1,141 @@
 Release note
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 of Bluebottle-PUCCH is release 1.2's design with spare cells
+in the layout and one functional change made on them as a metal-only ECO.
+The base RTL stays frozen at fbb3ab2 and the outline is release 1.2's box.
+The release database is the ECO's, and it is made from commit 31a5f91.
+The release run (run 49, a clean checkout of 99feadb, whose files differ
+only in running the two sign-offs side by side) ended in SIGNOFF PASS for
+the base and SIGNOFF PASS (29 checks, record 17 of 17) for the ECO, whose run was repeated alone after
+the two together ran out of memory. The
+pending list holds five of the project's own items: the de-precoder's size
+and four groups of slack items under release 1.2's.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells. 104 groups of 26 cells (two RVT and one LVT ``INVx2``,
+  ``NAND2x1`` and ``NOR2x1``, one RVT and one LVT ``AND2x2``, ``OR2x2``,
+  ``AO21x1``, ``OAI22x1``, ``AO32x1``, ``XOR2x1`` and ``BUFx4f``, two
+  ``SDFHx1`` and a ``TIELOx1``) on a 22 um grid, with groups added where
+  the macros leave gaps and around the control registers, the descriptor
+  lookup and the slot sequencer: 2,704 cells, 2.35 % of the cell area,
+  every cell within 23.5 um of a group. The floorplan note gives the map
+  and the rules.
+* Scan. The 208 spare flops sit inside the 15 core chains (1,174 or 1,175
+  flops each) and never end one.
+* Hold ECO and recovery. Their aims move to release 1.2's items (run 44)
+  with the guards they had, and a port keeps its delay cell only while it
+  keeps its output setup item.
+* The ECO. A high-half descriptor write with no low-half write executed
+  since the last commit or core reset ends with ``apb_pslverr`` and
+  changes nothing (the interface note). The RTL and bench changes are
+  patches in ``eco/``. The patch is made on the routed base at nets proved
+  equal to the base RTL's decode error, commit, staging and SRAM write
+  enables and reset: one spare flop holds ``staging_valid``, and an
+  inverter, an AO32, two AND2 and a NAND2 of two spare groups add the new
+  condition. Only the 13 nets that change are routed again, in a scratch
+  session with every other net held as special wiring, and spliced into
+  the base's DEF. The ECO has its own sign-off configuration with the same
+  limits and a frozen table from the base's routed DEF.
+
+Figures
+~~~~~~~
+
+Every figure comes from run 49 unless the row names another run. The SRAM
+views are typical only, so every figure that rests on them is an estimate.
+``runs/release_1_3.rst`` gives the full table, the ECO and every slack
+item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 44)
+     - Release 1.3 (run 49)
+   * - setup at SS, TT, FF, functional
+     - +44.0, +201.5, +256.6 ps
+     - +46.9, +213.0, +265.6 ps
+   * - hold at SS, TT, FF
+     - +33.1, +22.2, +11.5 ps
+     - +34.9, +22.4, +10.4 ps
+   * - output setup at SS, TT, FF
+     - +189.6, +277.7, +323.1 ps
+     - +191.8, +275.1, +317.9 ps
+   * - output hold at SS, TT, FF
+     - +171.6, +112.8, +77.5 ps
+     - +164.9, +107.5, +74.9 ps
+   * - cells (without taps and fillers)
+     - 94,004
+     - 97,293, 2,704 of them spares
+   * - RVT, LVT, SLVT
+     - 83.8 %, 12.8 %, 3.3 %
+     - 84.4 %, 12.6 %, 3.0 %
+   * - hold cells
+     - 3,821
+     - 4,195
+   * - cell area
+     - 14,004 um2
+     - 14,425 um2
+   * - standard-cell leakage at SS, TT, FF (``make leakage``)
+     - 414.1, 50.44, 31.94 uW
+     - 426.9, 51.12, 32.21 uW
+   * - power, sign-off's workload at TT
+     - 43.65 mW
+     - 44.54 mW
+   * - static drop per rail
+     - VDD 1.48 %, VSS 0.97 %
+     - VDD 1.50 %, VSS 0.98 %
+   * - global-route overflow
+     - 12 edges, all with free tracks
+     - 13 edges, all with free tracks
+
+Open items
+~~~~~~~~~~
+
+* Slack items. 14 of sign-off's 36 items are under release 1.2's, by 0.6
+  to 6.7 ps. The FF hold item (10.36 ps against 11.54) is grid bank 1's
+  write data bit 52, which read above the hold ECO's target at routing.
+  The output items are ports whose setup and hold share one budget, so a
+  delay cell for the hold item costs the setup item. Padding every port
+  (run 45) took 50 ps of output setup at SS, and the ECO now leaves the
+  cell off where it would. The pulse-width items at SS and TT are 1.2 and
+  0.6 ps under, set by the clock tree at one register of the combiner. All
+  four stand on the pending list with their paths.
+* Size. The de-precoder is 32,361 cells at L = 1 against the 12,000
+  planned (``runs/deprecoder_engine.rst``).
+* ECO routing. The spare rows near the control registers have few free M2
+  tracks once the base is routed, so the first ECO with one group left 12
+  shorts, and the next four groups 16 to 47. The ECO now splits its gates
+  over two groups and starts from the wiring of the nets that only gain a
+  load. A spare-aware routing reserve in the base was not tried.
+* Guards. The hold ECO's 5 ps guard on input paths and its 1.5 ps guard at
+  FF rest on offsets measured on one database each (runs 42 and 43).
+* The items of release 1.2 that stay open: the flow's reading of the paths
+  behind the reset synchronizers' bypass cells, the SLVT flops and clock
+  gates (2,949 SLVT cells remain), the SRAM views, the DRC windows drawn
+  (140 of 700), the interface points without an exact rule, the surviving
+  mutants, and the views that no chip-level run has read.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with a build folder outside it::
+
+    git checkout 31a5f91
+    ln -s /var/cache/bluebottle_build/v1.3 build
+    make signoff SIGNOFF_FLAGS=--release
+    make picture
+
+Run 49 took 106 minutes to the end of the base's sign-off with seven
+cores for each sign-off run, and the ECO's run alone took 40
+minutes with twelve. Release 1.2 is rebuilt the same way from commit 7ba1a88, as its
+section says. It was not rebuilt for this release.
+
 Release 1.2
 -----------
 

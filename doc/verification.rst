@@ -587,12 +587,13 @@ unreachable table entries, and the de-precoder busy mutant at
 ``deprecoder_engine.sv`` line 861 is in the bank engine, which the L = 1
 build no longer contains.
 
-Release 1.3 draws the same mutants on the frozen RTL. The base's whole
-sign-off run (run 49) caught 29 of 30 and 16 of 20 in control, judging the
-ingest's clock-gate mutant a survivor as run 43 did. The ECO's run draws
-on the patched RTL, with the ``staging`` run among its benches, and caught
-29 of 30 and 17 of 20, setting that mutant aside. The other three control
-survivors are the ones above.
+Release 1.3 draws the same mutants on the frozen RTL. The base's release
+run (run 49) caught 29 of 30 and 17 of 20 in control, setting the ingest's
+clock-gate mutant aside, while run 46, with the same draw, judged it a
+survivor and caught 16 of 20, as run 43 did. The ECO's runs draw on the
+patched RTL, with the ``staging`` run among their benches, and caught 29
+of 30 and 17 of 20 in both. The other three control survivors are the ones
+above.
 
 Results
 -------

@@ -602,6 +602,23 @@ routing stage. The DRC count is the detailed router's.
      - 85,901
      - not kept
      - `release_1_3.rst <release_1_3.rst>`_
+   * - 49
+     - frozen, release 1.3, clean checkout of 99feadb (release commit
+       31a5f91)
+     - ``make signoff`` with the release bars: base and metal-only ECO
+       built, base sign-off in SIGNOFF PASS (28 checks, record 17 of 17);
+       the ECO's sign-off, side by side with it, ran out of memory and,
+       run again alone, ended in SIGNOFF PASS (29 checks, record 17 of 17,
+       frozen with no cell changed and 13 nets rerouted); 14 of 36 items
+       under run 44's, 7 of the ECO's under the base's by 0.3 ps at most
+     - 46.9 (sign-off); 46.9 (flow)
+     - 0
+     - 10.4
+     - 13 edges, all with free tracks
+     - 0
+     - 85,901
+     - 14,425 + macros (routed)
+     - `release_1_3.rst <release_1_3.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
