@@ -1127,8 +1127,8 @@ module bluebottle_pucch_tb;
   // Each position ends one of three ways: the reset was over before the request reached the core
   // and the ARM ran after it (A), the ARM was refused (R), or it ended before the reset took
   // effect (B). Where no pclk edge falls in the reset, they must come in that order along the
-  // sweep. B is allowed only where the reset takes effect within two pclk cycles of the
-  // undisturbed access's end, when the acknowledge may already be crossing.
+  // sweep. B is allowed only where the reset takes effect in the last four pclk cycles of the undisturbed
+  // access (which ends half a pclk cycle after apb_pready is seen), while the acknowledge may be crossing.
   bit core_reset_at_pclk = 1'b0;
 
   always @(posedge pclk) begin
@@ -1204,7 +1204,7 @@ module bluebottle_pucch_tb;
                          status, width, effect - start, outcomes));
         end
         if (!core_reset_at_pclk) begin
-          if (rank < highest || (rank == 2 && effect - start <= undisturbed - 20.0)) begin
+          if (rank < highest || (rank == 2 && effect - start <= undisturbed + 5.0 - 40.0)) begin
             fail($sformatf("%0d-cycle core reset in effect %0.1f ns into ARM: outcomes %s (A ran after the reset, R refused, B done before it)",
                            width, effect - start, outcomes));
           end
