@@ -115,8 +115,8 @@ set spare_dense_units {
 set spare_dense_spread 6.0         ;# um from the unit's register centroid
 
 # SCAN ENABLE TREE
-# Loads per buffer and buffer cell, from the leaves up. About 18,000 pins give
-# some 900 leaves, 80 buffers above them, 10 above those, and one at the pin.
+# Loads per buffer and buffer cell, from the leaves up. About 17,700 pins give
+# some 740 leaves, 62 buffers above them, 8 above those, and one at the pin.
 set scan_enable_levels {
   24 BUFx4_ASAP7_75t_R
   12 BUFx8_ASAP7_75t_R
