@@ -171,6 +171,7 @@ module control_registers
   logic       decode_commit;
   logic       decode_sram_read;
   logic       decode_staging;
+  logic       staging_valid;         // a low half since the last commit
   logic [31:0] decode_read_data;
   logic       executing;
   logic       command_write;
@@ -249,7 +250,11 @@ module control_registers
       if (!descriptor_write_allowed) begin
         decode_error = 1'b1;
       end else if (descriptor_high) begin
-        decode_commit = 1'b1;
+        if (staging_valid) begin
+          decode_commit = 1'b1;
+        end else begin
+          decode_error = 1'b1;
+        end
       end else begin
         decode_staging = executing;
       end
@@ -383,14 +388,28 @@ module control_registers
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      staging_valid <= 1'b0;
+    end else if (decode_staging) begin
+      staging_valid <= 1'b1;
+    end else if (sram_write_enable) begin
+      staging_valid <= 1'b0;
+    end
+  end
+
   // ACCESS SEQUENCE
+  // A raised acknowledge and its response are held through a core reset
+  // until the request falls. The APB side may already have the acknowledge
+  // in its synchronizer, and it takes the response on the edge after.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       access_state <= ACCESS_WAIT_LOW;
-      acknowledge <= 1'b0;
-      response_error <= 1'b0;
-      response_read_data <= '0;
       abandoned <= 1'b0;
+      if (!acknowledge) begin
+        response_error <= 1'b0;
+        response_read_data <= '0;
+      end
     end else begin
       if (access_state != ACCESS_IDLE && access_state != ACCESS_WAIT_LOW && !request_synced) begin
         abandoned <= 1'b1;
@@ -398,11 +417,12 @@ module control_registers
 
       case (access_state)
         // A request still high from before this reset is answered with an
-        // error and never executed.
+        // error and never executed, unless it was answered before the reset.
         ACCESS_WAIT_LOW: begin
           if (settled && apb_ready && !request_synced) begin
             access_state <= ACCESS_IDLE;
-          end else if (settled && apb_ready) begin
+            acknowledge <= 1'b0;
+          end else if (settled && apb_ready && !acknowledge) begin
             access_state <= ACCESS_ACKNOWLEDGE;
             acknowledge <= 1'b1;
             response_error <= 1'b1;
