@@ -15,8 +15,6 @@ FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl tools/timer_
 CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc
 
 include tools/tools.mk
-include tools/eco_nets.mk
-include eco/eco.mk
 
 .PHONY: all ci-flow synth floorplan power-grid scan-insert global-place place clock-tree global-route route gds eqcheck eqcheck-final check-floorplan picture clean FORCE
 all: place eqcheck check-floorplan
@@ -212,8 +210,6 @@ endef
 gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).odb
 	$(call write_gds,final)
-$(FLOW_BUILD)/metal_eco/$(DESIGN).gds: $(FLOW_BUILD)/metal_eco/$(DESIGN).def
-	$(call write_gds,metal_eco)
 
 # HAND-OFF VIEWS
 # The views for chip integration come from the routed database. The layout
@@ -222,9 +218,8 @@ $(FLOW_BUILD)/metal_eco/$(DESIGN).gds: $(FLOW_BUILD)/metal_eco/$(DESIGN).def
 # extraction and timer from the routed DEF, as sign-off times the block,
 # because the layout tool's own extraction and timer read the routed block
 # slower than sign-off does (runs/handoff_views.rst). Each corner's model is
-# written in a session of its own. Release 1.3 hands off the metal-only ECO's
-# database (HANDOFF_STAGE), whose DEF is spliced outside the layout tool.
-HANDOFF_STAGE ?= metal_eco
+# written in a session of its own.
+HANDOFF_STAGE ?= final
 HANDOFF_FROM = $(FLOW_BUILD)/$(HANDOFF_STAGE)
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _scan_shift.sdc) $(HANDOFF_DIR)/vt_counts.txt
@@ -290,7 +285,7 @@ check-floorplan: place
 # The README's picture is made from the release's routed database, with the
 # spare groups marked.
 picture: doc/layout.png
-doc/layout.png: $(FLOW_BUILD)/metal_eco/$(DESIGN).def flow/picture.tcl
+doc/layout.png: $(FLOW_BUILD)/final/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	convert $(FLOW_BUILD)/layout.png -draw "$$(cat $(FLOW_BUILD)/spares.draw)" -resize 400x -colors 32 $@
 
@@ -323,6 +318,47 @@ check-vt: place
 	python3 scripts/vt_mix.py tests/cases/vt_mix/slvt_heavy.def > $(CHECK_BUILD)/vt_mix_bad.log; test $$? -eq 1
 	grep -q 'FAIL SLVT 44.4%' $(CHECK_BUILD)/vt_mix_bad.log
 
+# ACCESS BENCH
+# The project's own bench beside the locked testbench: the descriptor
+# staging rule, and a core reset swept clk by clk over a HW_CONFIG read and a
+# refused SLOT_CONFIG write. Both runs must also fail on a copy of the RTL in
+# which the core reset clears a crossing response and a lone high half
+# commits (tests/cases/access_bench). The bench is built without
+# optimization, as the runs take seconds either way.
+ACCESS_BENCH = $(abspath $(BUILD))/access_bench
+ACCESS_SOURCES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv)) tests/units/control/clock_gate_cell.sv \
+  tests/units/control/reset_bypass_cell.sv tests/bench/access_reset_tb.sv
+ACCESS_BAD_PATCH = tests/cases/access_bench/response_cleared.patch
+ACCESS_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module access_reset_tb
+ACCESS_RUN = +verilator+seed+1 +period_ns=1.0
+.PHONY: access-bench
+access-bench: $(ACCESS_BENCH)/design/Vaccess_reset_tb $(ACCESS_BENCH)/bad/Vaccess_reset_tb
+	for run in staging core_reset; do \
+	  $(ACCESS_BENCH)/design/Vaccess_reset_tb +test=$$run $(ACCESS_RUN) > $(ACCESS_BENCH)/$$run.log 2>&1; \
+	  grep -v '^- ' $(ACCESS_BENCH)/$$run.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 5 $(ACCESS_BENCH)/$$run.log; exit 1; }; \
+	  grep -h '^core_reset\|^staging' $(ACCESS_BENCH)/$$run.log; echo "access bench $$run: BENCH PASS"; \
+	done
+	for run in staging core_reset; do \
+	  $(ACCESS_BENCH)/bad/Vaccess_reset_tb +test=$$run $(ACCESS_RUN) > $(ACCESS_BENCH)/bad_$$run.log 2>&1; \
+	  ! grep -v '^- ' $(ACCESS_BENCH)/bad_$$run.log | tail -n 1 | grep -qx 'BENCH PASS' || exit 1; \
+	done
+	grep -m 1 'BENCH FAIL high half with no low half after a core reset' $(ACCESS_BENCH)/bad_staging.log
+	grep -m 1 'BENCH FAIL HW_CONFIG read with a 60-cycle core reset' $(ACCESS_BENCH)/bad_core_reset.log
+	grep -m 1 'BENCH FAIL SLOT_CONFIG write with a 60-cycle core reset' $(ACCESS_BENCH)/bad_core_reset.log
+
+$(ACCESS_BENCH)/sources.hash: FORCE
+	@mkdir -p $(ACCESS_BENCH)
+	$(call content_hash,$(ACCESS_SOURCES) $(ACCESS_BAD_PATCH))
+$(ACCESS_BENCH)/design/Vaccess_reset_tb: $(ACCESS_BENCH)/sources.hash
+	$(ACCESS_VERILATOR) -Mdir $(ACCESS_BENCH)/design $(ACCESS_SOURCES) > $(ACCESS_BENCH)/design_build.log 2>&1
+$(ACCESS_BENCH)/bad/Vaccess_reset_tb: $(ACCESS_BENCH)/sources.hash
+	rm -rf $(ACCESS_BENCH)/bad_rtl
+	cp -r rtl $(ACCESS_BENCH)/bad_rtl
+	patch --quiet --no-backup-if-mismatch -d $(ACCESS_BENCH)/bad_rtl -p2 < $(ACCESS_BAD_PATCH)
+	$(ACCESS_VERILATOR) -Mdir $(ACCESS_BENCH)/bad $(patsubst rtl/%,$(ACCESS_BENCH)/bad_rtl/%,$(ACCESS_SOURCES)) \
+	  > $(ACCESS_BENCH)/bad_build.log 2>&1
+
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF_BUILD = $(abspath $(BUILD))/signoff
 SIGNOFF_CORES ?= 8
@@ -340,73 +376,13 @@ landing:
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/detail_place/$(DESIGN).def -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/early
 
-# METAL-ONLY ECO
-# The release's function change is made on the routed base with spare cells
-# only. The hook nets are found in the routed netlist and proved equal to the
-# base RTL's signals, the patch rewires spares at them and unroutes the nets
-# it changes, a scratch session routes those nets with every other net held
-# as special wiring, and their wiring is spliced into the patched DEF. The
-# patched RTL is synthesized again for sign-off's equivalence check.
-ECO_DIR = $(FLOW_BUILD)/metal_eco
-ECO_SYNTH = $(FLOW_BUILD)/eco_synth
-ECO_NETS_TABLE = $(abspath $(BUILD))/eco_nets/final/nets.tsv
-.PHONY: metal-eco eco-synth eco-timing
-metal-eco: $(ECO_DIR)/$(DESIGN).spef $(ECO_DIR)/$(DESIGN).gds
-
-$(ECO_NETS_TABLE): $(FLOW_BUILD)/final/$(DESIGN).odb
-	$(MAKE) eco-nets NETLIST=$(FLOW_BUILD)/final/$(DESIGN).v
-
-$(FLOW_BUILD)/metal_eco.hash: $(ECO_NETS_TABLE) FORCE
-	$(call content_hash,$< $(FLOW_BUILD)/final/$(DESIGN).def flow/settings.tcl flow/metal_eco.tcl flow/metal_eco_route.tcl scripts/splice_nets.py)
-# The spare groups are tried nearest first, until one routes with no
-# violation beside the held wiring.
-ECO_GROUP_RANKS = 0 1 2 3 4 5
-$(ECO_DIR)/scratch.def: $(FLOW_BUILD)/metal_eco.hash
-	for rank in $(ECO_GROUP_RANKS); do \
-	  ECO_NETS_TABLE=$(ECO_NETS_TABLE) ECO_GROUP_RANK=$$rank $(call run_layout,metal_eco,metal_eco_$$rank) || exit 1; \
-	  $(call run_layout,metal_eco_route,metal_eco_route_$$rank) && exit 0; \
-	  grep -h 'Violations left' $(LOG_DIR)/metal_eco_route_$$rank.log; \
-	done; exit 1
-$(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/scratch.def
-	python3 scripts/splice_nets.py --patched $(ECO_DIR)/patched.def --routed $< \
-	  --nets $(ECO_DIR)/touched_nets.txt --out $@ | tee $(LOG_DIR)/splice_nets.log
-$(ECO_DIR)/$(DESIGN).spef: $(ECO_DIR)/$(DESIGN).def $(EXTRACT_SCRIPTS)
-	EXTRACT_STAGE=metal_eco $(OPENROAD_RUN) flow/extract.tcl > $(LOG_DIR)/extract_metal_eco.log 2>&1
-
-eco-synth: $(ECO_SYNTH)/$(DESIGN).v
-$(ECO_SYNTH)/$(DESIGN).v: $(ECO_BUILD)/design.json
-	$(call run_synthesis,$(ECO_SYNTH),$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES)))
-
-# Each mode and corner of the ECO database in a session of its own, with the
-# paths through every used spare held to the flow's margins. The summary must
-# also fail on its kept bad case.
-ECO_TIMING = $(foreach mode,func scan_shift,$(foreach corner,slow typical fast,$(ECO_DIR)/timing/$(mode)_$(corner).rpt))
-eco-timing: $(ECO_TIMING)
-	python3 scripts/eco_paths.py $(ECO_DIR)/timing | tee $(ECO_DIR)/timing/new_paths.txt
-	! python3 scripts/eco_paths.py tests/cases/eco_paths > $(ECO_DIR)/timing/new_paths_bad.txt
-	grep -q 'FAIL func_fast spare_001_flop0: hold 9.8 ps' $(ECO_DIR)/timing/new_paths_bad.txt
-$(ECO_DIR)/timing/%.rpt: $(ECO_DIR)/$(DESIGN).spef flow/metal_eco_timing.tcl
-	TIMING_MODE=$(patsubst %_slow,%,$(patsubst %_typical,%,$(patsubst %_fast,%,$*))) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
-	  $(OPENROAD_RUN) flow/metal_eco_timing.tcl > $(LOG_DIR)/metal_eco_timing_$*.log 2>&1
-
-# The whole sign-off judges the routed base and its GDS, and then the
-# metal-only ECO on it, whose database is the release's. The two runs go one
-# after the other: side by side they ran out of memory (run 49). The checks
-# beside them cover the targets that the command does not measure.
-.PHONY: signoff eco-slack-items
-signoff: gds route-timing checks check-floorplan metal-eco eco-synth eco-timing eco-bench handoff
+# The whole sign-off judges the routed block and its GDS. The checks beside
+# it cover the targets that the command does not measure.
+.PHONY: signoff
+signoff: gds route-timing checks check-floorplan access-bench handoff
 	cat $(FLOW_BUILD)/final/skew.rpt
-	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS); \
-	base_status=$$?; \
-	signoff run signoff/$(DESIGN)_eco.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/eco $(SIGNOFF_FLAGS); \
-	eco_status=$$?; test $$base_status -eq 0 && test $$eco_status -eq 0
-	$(MAKE) -k correlation slack-items eco-slack-items
-
-# The ECO holds every item of the base's sign-off run.
-eco-slack-items:
-	python3 scripts/slack_items.py extract $(SIGNOFF_BUILD)/full/report.json --run base --out $(SIGNOFF_BUILD)/base_items.csv
-	python3 scripts/slack_items.py compare $(SIGNOFF_BUILD)/eco/report.json --every-item $(SIGNOFF_BUILD)/base_items.csv \
-	  | tee $(SIGNOFF_BUILD)/eco_slack_items.txt
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS)
+	$(MAKE) -k correlation slack-items
 
 # SLACK ITEMS
 # Every item of the whole sign-off run, those of the output ports too, must
@@ -423,4 +399,4 @@ slack-items:
 	  > $(SIGNOFF_BUILD)/slack_items_bad.txt
 	grep -q 'FAIL hold/func/FF' $(SIGNOFF_BUILD)/slack_items_bad.txt
 
-test: model landing ci-flow check-scan check-vt early
+test: model landing ci-flow check-scan check-vt early access-bench
