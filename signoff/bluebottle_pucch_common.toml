@@ -82,7 +82,7 @@ scheme = "qualified"
 from = ["u_control_registers.response_read_data", "u_control_registers.response_error"]
 to = ["u_apb_interface.apb_prdata", "u_apb_interface.apb_pslverr"]
 gated_by = ["u_apb_interface.u_acknowledge_synchronizer.second_stage"]
-reason = "response held in clk flops with the acknowledge, taken once the acknowledge is synchronized"
+reason = "response held in clk flops with the acknowledge, through a core reset too, until the request falls, and taken once the acknowledge is synchronized"
 
 # STRUCTURE
 [[allow]]
