@@ -233,8 +233,10 @@ ends with ``apb_pslverr`` and changes nothing.
    * - 0x028
      - ``PROCESSING_CYCLES``
      - RO
-     - core cycles of the last slot (19:0, saturating): the ``clk`` edges from
-       the edge that closes ingest to the edge that returns the slot to idle
+     - core cycles of the last slot (19:0, saturating): the ``clk`` edges
+       after the one at which the slot leaves ingest (the edge after the one
+       that accepts the closing beat, or the edge that executes ``CLOSE``),
+       up to and including the one that returns the slot to idle
    * - 0x02C
      - ``SOFT_BUFFER_LEVEL``
      - RO
@@ -261,9 +263,9 @@ the descriptor SRAM together, with the range-check result in bit 63 of word
 low half of a word before its high half. A read returns the word in the
 SRAM, never the staging register.
 
-The ECO build of release 1.3 enforces that order. A high-half write with no
-low-half write executed since the last commit or core reset ends with
-``apb_pslverr`` and changes nothing. An APB reset alone keeps the staged low
+The design enforces that order. A high-half write with no low-half write
+executed since the last commit or core reset ends with ``apb_pslverr`` and
+changes nothing. An APB reset alone keeps the staged low
 half. The staging register is still not tied to an address, so a low half
 written to one word is committed with a high half written to another.
 
@@ -272,7 +274,8 @@ included, and users done counts the accepted users whose LLRs are committed,
 so after slot done users fetched equals the user count and users done equals
 the user count less the rejected users.
 
-Registers are 32-bit words. An address with ``paddr[1:0]`` not zero is
+Registers are 32-bit words. Bits outside a register's fields read 0 and
+ignore writes. An address with ``paddr[1:0]`` not zero is
 unmapped. Reads of ``COMMAND`` and ``COUNTER_CLEAR`` return 0, and writes of
 the read-only registers are refused.
 
@@ -311,7 +314,8 @@ A write of 0 to ``COMMAND`` is accepted and does nothing. ``ARM`` and
 ``CLOSE`` in one write arm and close the slot, and a refused ``ARM`` refuses
 the whole write. ``CLOSE`` ends an open stream in every state, and outside
 ingest it does nothing else. ``ARM`` with a user count of 0 opens ingest as
-usual, and slot done follows the close at once.
+usual, and slot done follows the close at once (``PROCESSING_CYCLES`` reads
+3).
 
 ``CLOSE`` takes effect in the core cycle in which the crossed request is
 executed, a few ``pclk`` cycles after the access starts. Beats accepted up to
@@ -322,9 +326,9 @@ The next slot can be armed from slot done on. Its descriptors may already be
 written during processing for users below users fetched, so after slot done
 the host needs only the ``SLOT_CONFIG`` write and ``ARM``. The shortest gap
 from ``re_tlast`` to the next slot's first written beat is therefore the
-slot's processing cycles plus the slot-done crossing (about 3 ``pclk``
-cycles) and those two accesses (about 5 ``pclk`` cycles each), about 130 ns
-beyond ``PROCESSING_CYCLES``. For the workload's slots at L = 1 that is 5.8
+slot's processing cycles plus the slot-done crossing (3 to 4 ``pclk``
+cycles) and those two accesses (6 ``pclk`` cycles each, the setup cycle
+included), about 150 ns beyond ``PROCESSING_CYCLES``. For the workload's slots at L = 1 that is 5.8
 to 9.0 us. Any other refused access, and any unmapped address, ends with
 ``apb_pslverr`` and changes nothing.
 
@@ -365,17 +369,24 @@ Core reset alone (``rst_n``):
 
 * ``re_tready`` and ``llr_tvalid`` are low from the second ``clk`` edge after
   ``rst_n`` falls until the second edge after it rises.
-* The slot returns to idle with a user count of 0, the pipeline and the soft
-  buffer are emptied, the drop counters, ``PROCESSING_CYCLES`` and the
-  rejected-user bits are cleared. The descriptor SRAM keeps its contents.
+* The slot returns to idle with a user count of 0, and ``SLOT_CONFIG`` reads
+  0. The pipeline and the soft buffer are emptied, and the drop counters,
+  ``PROCESSING_CYCLES`` and the rejected-user bits are cleared. The
+  descriptor SRAM keeps its contents.
 * APB accesses to core registers end with ``apb_pslverr`` until the core is
-  out of reset. The APB side sees the core reset through a synchronizer, so
+  out of reset. A reset that takes effect in the last four ``pclk`` cycles
+  of an access, after the core executed it, may reach the APB side too
+  late. The access then ends normally, with the response of that execution.
+  The APB side sees the core reset through a synchronizer, so
   it may refuse accesses for up to three ``pclk`` cycles after the core reset
   ends. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values. A slot done that
   ``IRQ_STATUS`` has not yet taken is discarded.
 * An access outstanding when the core reset takes effect ends with
   ``apb_pslverr`` once the core is out of reset, and is not executed again
-  after the reset. A descriptor write among them may already be in the
+  after the reset. A reset that takes effect in the last four ``pclk``
+  cycles of an access, after the core executed it, may reach the APB side
+  too late. The access then ends normally, with the response of that
+  execution. A descriptor write among them may already be in the
   descriptor SRAM. This holds for a core reset too short for the APB side to
   see: a request that is still high when the core leaves reset is answered
   with an error and not executed.
@@ -386,6 +397,8 @@ Core reset alone (``rst_n``):
 
 APB reset alone (``presetn``):
 
+* ``presetn`` resets the APB bus, so the master drops ``apb_psel`` while it
+  is low.
 * ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq_slot_done`` are cleared and
   ``apb_pready`` is low until the second ``pclk`` edge after ``presetn``
   rises.

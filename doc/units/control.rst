@@ -61,7 +61,7 @@ in one handshake set ``IRQ_STATUS`` once.
    * - ``response_read_data``, ``response_error``
      - core
      - 32, 1
-     - held while ``acknowledge`` is high
+     - held while ``acknowledge`` is high, through a core reset too
    * - ``slot_done_request``
      - core
      - 1
@@ -87,10 +87,16 @@ and executed, so only the core can tell which outcome holds. A descriptor
 commit that was executed before the reset stays in the SRAM, which keeps its
 contents through a core reset.
 
+A core reset keeps a raised ``acknowledge`` and its response until
+``request`` falls, because the APB side may already have the acknowledge in
+its synchronizer and takes the response on the next ``pclk`` edge. Clearing
+them would hand it a cleared response, or one caught while it changes.
+
 After its reset the core waits to see ``request`` low before it takes a new
-one. A request that is still high then was raised before the reset (the APB
-side missed a short core reset) and is answered with an error without being
-executed.
+one, and then drops an acknowledge that it held. A request that is still
+high with no acknowledge held was raised before the reset (the APB side
+missed a short core reset, or the core had not answered it) and is answered
+with an error without being executed.
 
 A request that the core has copied is executed even if ``request`` falls
 before it finishes, as it does when the APB side is reset. The core then
@@ -107,7 +113,10 @@ be taken for a later access.
        executes only new requests.
    * - Core reset with a request outstanding
      - The access ends with ``apb_pslverr`` once the core is out of reset.
-       It was executed once before the reset or not at all.
+       It was executed once before the reset or not at all. A reset that
+       takes effect in the last four ``pclk`` cycles of an access, after the
+       core executed it, may reach the APB side too late. The access then
+       ends normally, with the response of that execution.
    * - Short core reset just before a request, seen late by the APB side
      - The core takes the request after its reset, executes it and
        answers normally.
@@ -141,7 +150,9 @@ word 0 (``paddr[3]`` clear) the commit first runs the range check in two
 stages (the shape tests and M times N_symb, then 6 M N_symb plus
 ``grid_base`` against 1,024) and puts the result in bit 63. The staging
 register is not tied to an address, so a commit always pairs the last
-low-half write with the high half being written.
+low-half write with the high half being written. A flag set by a low-half
+write and cleared by the commit and by the core reset refuses a high half
+that has no low half before it, with ``apb_pslverr``.
 
 The descriptor SRAM (``u_descriptor_ram``, 256 words of 64 bits) has one
 port with this priority:

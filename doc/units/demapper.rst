@@ -63,8 +63,10 @@ UCI field split
 The first part carries the HARQ-ACK/SR tag (0) when ``part1_is_harq`` is set
 and the CSI part 1 tag (1) otherwise. The second part carries the CSI part 2
 tag (2). Its size is ``G2 = E_tot - G1``, with ``G1 = part1_bits`` and
-``E_tot`` as in the specification's derived quantities. A part of size 0 has
-no header and no words.
+``E_tot`` as in the specification's derived quantities. With QPSK an odd
+``part1_bits`` gives part 1 ``G1 - 1`` LLRs and part 2 ``E_tot - G1 + 1``,
+and the headers and the ring layout's word counts follow these sizes. A part
+of size 0 has no header and no words.
 
 Format 2 takes the first ``G1`` coded bits in stream order for part 1 and the
 rest for part 2.
