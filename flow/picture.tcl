@@ -2,12 +2,11 @@ source [file dirname [info script]]/settings.tcl
 set build_dir $::env(FLOW_BUILD)
 
 # DESIGN
-# The release's database is the metal-only ECO's.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/metal_eco/$design.def
+read_def $build_dir/final/$design.def
 
 # PICTURE
 # The routed block without its supply wires and fillers, so that the macros,
@@ -26,11 +25,7 @@ save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax
   $build_dir/layout.png
 
 # SPARE GROUPS
-# Each group is drawn 3 um tall so that it shows at the README's scale, the
-# groups that the ECO uses in white and the others in cyan.
-set patch_file [open $build_dir/metal_eco/patch.rpt]
-regexp -line {^group (.+)$} [read $patch_file] -> used_groups
-close $patch_file
+# Each group is drawn 3 um tall so that it shows at the README's scale.
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} continue
@@ -43,15 +38,10 @@ foreach inst [$block getInsts] {
 }
 set height [expr {[$die yMax] / double($dbu)}]
 set draw [open $build_dir/spares.draw w]
-set order [dict keys $groups]
-foreach group $used_groups {
-  set order [concat [lsearch -all -inline -not -exact $order $group] [list $group]]
-}
-foreach group $order {
-  lassign [dict get $groups $group] xmin ymin xmax ymax
+dict for {group box} $groups {
+  lassign $box xmin ymin xmax ymax
   set middle [expr {($ymin + $ymax) / 2.0 / $dbu}]
-  set color [expr {$group in $used_groups ? "white" : "cyan"}]
-  puts $draw [format "fill %s rectangle %d,%d %d,%d" $color \
+  puts $draw [format "fill cyan rectangle %d,%d %d,%d" \
     [expr {round($xmin / double($dbu) / $resolution)}] [expr {round(($height - $middle - 1.5) / $resolution)}] \
     [expr {round($xmax / double($dbu) / $resolution)}] [expr {round(($height - $middle + 1.5) / $resolution)}]]
 }
