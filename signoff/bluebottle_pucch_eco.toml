@@ -1,3 +1,5 @@
+# Release 1.3's metal-only ECO, which runs from commit 31a5f91. The build no
+# longer uses it, because the RTL holds its change.
 include = ["signoff/bluebottle_pucch.limits.toml", "signoff/bluebottle_pucch_common.toml"]
 name = "bluebottle_pucch_eco"
 design = "build/eco/design.json"
