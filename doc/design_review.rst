@@ -11,7 +11,8 @@ finding, the fix that followed and the test or run that covers it. The last
 column says whether that test exists and passes, as of the whole sign-off
 run 25 and the check scripts' runs that the README names, for R23 to R27
 as of runs 35 and 36, for R28 to R32 as of the release 1.2 runs, and for
-R33 to R37 as of the release 1.3 runs.
+R33 to R37 as of the release 1.3 runs. Since release 1.4 the rule of R33
+is in the RTL, and the access bench's ``staging`` run covers it.
 
 .. list-table::
    :header-rows: 1

@@ -303,7 +303,7 @@ The chains are stitched after global placement. Flops are ordered along a
 serpentine of 8.64 um bands from the southwest corner, band by band and
 alternately east and west within a band, and the order is cut into 15 core
 chains whose lengths differ by one flop at most (1,174 or 1,175 flops with
-the 208 spare flops of release 1.3). Each core chain then covers about two
+the 212 spare flops of release 1.4). Each core chain then covers about two
 and a half bands. The 95 flops of ``pclk`` form chain 15 alone, so
 no chain mixes clocks and no lockup latch is needed. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and because ``SDFHx1`` has only an
@@ -333,9 +333,9 @@ brackets escaped.
 Scan enable
 -----------
 
-``scan_en`` enters on the west edge and reaches 17,723 pins with the
-spare flops of release 1.3 (17,515 in release 1.2, 18,022 in releases 1.0
-and 1.1): the ``SE`` pin
+``scan_en`` enters on the west edge and reaches 17,728 pins with the
+spare flops of release 1.4 (17,723 in release 1.3, 17,515 in release 1.2,
+18,022 in releases 1.0 and 1.1): the ``SE`` pin
 of every scan flop and the test enable of every clock gate. Left to repair,
 its net became a chain of up to 15 levels of mixed buffers, inverters and
 delay cells. ``flow/scan_enable_tree.tcl`` builds it instead, after global
@@ -390,14 +390,14 @@ are then added at the worst-served placed cells until every cell lies within
 22 um of a group. The control registers, the ingest's descriptor lookup and
 the slot sequencer, where control fixes land, get three, two and two more
 groups 6 um around the centroid of their registers. The metal-only ECO of
-release 1.3 takes one flop and five gates of one group near the control
-registers, so each of those three groups could carry it alone.
+release 1.3 took one flop and five gates near the control registers, so
+each of those three groups could carry such a fix alone.
 
-On the release 1.3 placement this gives 104 groups: 80 on the grid (32
-points dropped), 7 around the three units and 17 for reach. They hold 2,704
-cells and 323 um2, 2.35 % of the standard-cell area, and the farthest placed
-cell is 23.5 um from a group. By the cells' Liberty leakage they add about
-17.8 uW at SS, 1.75 uW at TT and 0.98 uW at FF. The groups are fixed, the
+On the release 1.4 placement (run 50) this gives 106 groups: 80 on the
+grid (32 points dropped), 7 around the three units and 19 for reach. They
+hold 2,756 cells and 329 um2, 2.40 % of the standard-cell area, and the
+farthest placed cell is 22.1 um from a group. By the cells' Liberty
+leakage they add about 18.1 uW at SS, 1.78 uW at TT and 1.00 uW at FF. The groups are fixed, the
 gates, ties and tie nets are kept from repair, and the leakage recovery
 leaves every spare as built. The flops stay free of that mark, because the
 tree builder and hold repair must connect their clock and scan pins.

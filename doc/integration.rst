@@ -158,15 +158,15 @@ Test
 * ``scan_en`` is timed in shift mode like any other input: it may change up
   to 4.0 ns after the clock edge and must hold at least until the edge
   (0 ns), at SS and FF, against both clocks. Inside, a buffer tree of four
-  levels takes it to 17,723 scan-enable and clock-gate test-enable pins in
+  levels takes it to 17,728 scan-enable and clock-gate test-enable pins in
   about 0.35 ns at SS and 0.19 ns at FF, and every such path has more than
   5 ns of setup slack and 0.14 ns of hold slack at that budget. The tester
   needs no settling time beyond the budget.
 
-Spare cells and the metal-only ECO
-----------------------------------
+Spare cells
+-----------
 
-* The base layout holds 104 groups of spare cells, 2,704 cells in all, so
+* The layout holds 106 groups of spare cells, 2,756 cells in all, so
   that a logic fix after tape-out changes only metal and via layers. Each
   group has two RVT and one LVT ``INVx2``, ``NAND2x1`` and ``NOR2x1``, one
   RVT and one LVT ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OAI22x1``,
@@ -179,12 +179,11 @@ Spare cells and the metal-only ECO
   sit inside the core chains, never at a chain's end, so a fix that uses
   one changes no chain length, scan hop or ``scan_out`` path. A fix rewires
   only a flop's ``D`` and the functional loads of its ``QN``.
-* Release 1.3 is such an ECO on the base. A high-half descriptor write with
-  no low-half write executed since the last commit or core reset now ends
-  with ``apb_pslverr`` and changes nothing. The interface note gives the
-  rule. The ECO uses one flop and five gates of one group near the control
-  registers and reroutes only the nets it changes. Every view below comes
-  from the ECO's database.
+* Release 1.3 made one such ECO, the descriptor staging rule of the
+  interface note, with one flop and five gates of two groups near the
+  control registers. The RTL now holds that rule, so the layout and every
+  view below come from the routed block itself, and all spare groups are
+  free again.
 
 Power
 -----
@@ -215,9 +214,9 @@ Leakage
 -------
 
 The routed block's cells were raised to the highest threshold flavor that
-their paths allow, so 84.4 % of them are RVT, 12.6 % LVT and 3.0 % SLVT,
+their paths allow, so 82.7 % of them are RVT, 12.4 % LVT and 4.8 % SLVT,
 the spares included. ``make leakage`` gives the standard cells' leakage as
-427 uW at SS (0.63 V, 100 C), 51 uW at TT and 32 uW at FF, from OpenROAD's
+546 uW at SS (0.63 V, 100 C), 72 uW at TT and 45 uW at FF, from OpenROAD's
 power report with its default activity, about 18 uW of it at SS in the
 spare cells. The kit models no leakage for tap and filler cells. The
 SRAMs' typical view gives 128.9 uW for each of the nine at every corner,
@@ -226,8 +225,8 @@ SRAMs' typical view gives 128.9 uW for each of the nine at every corner,
 Deliverables
 ------------
 
-``make handoff`` builds the views from the release's routed database, the
-ECO's, into ``build/flow/handoff/``, and ``make signoff`` builds them on its
+``make handoff`` builds the views from the release's routed database into
+``build/flow/handoff/``, and ``make signoff`` builds them on its
 way to the sign-off runs.
 
 .. list-table::
