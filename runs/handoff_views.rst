@@ -359,3 +359,52 @@ folder.
      - c1cc3e158ee84912
 
 No chip-level run has read these views either.
+
+Release 1.4
+-----------
+
+Run 50 built the views of release 1.4 with ``make handoff`` from the
+routed block's final database (``HANDOFF_STAGE`` is ``final``), in the
+build of the clean checkout of 3cdb33c, as part of ``make signoff`` on
+aa87c51. The block holds no ECO. ``scripts/lef_notch.py`` cut 199
+obstructions back to the L and removed 21. The netlist, the Liberty
+models and ``vt_counts.txt`` carry RVT 79,515, LVT 11,953 and SLVT 4,629
+of 96,097 cells (82.7 %, 12.4 % and 4.8 %), the 2,756 spare cells among
+them. Sizes and the first 16 hex digits of each SHA-256 were read in run
+50's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``bluebottle_pucch.gds``
+     - 162,163,488
+     - e1856dbe07e4d815
+   * - ``bluebottle_pucch.lef``
+     - 3,054,467
+     - 148cca0cbe701689
+   * - ``bluebottle_pucch.v``
+     - 13,071,547
+     - 6cadac6487c81934
+   * - ``bluebottle_pucch.spef``
+     - 167,389,183
+     - 50e4cfbf942b6130
+   * - ``bluebottle_pucch_slow.lib``
+     - 311,125
+     - aad7ce2d9e401c53
+   * - ``bluebottle_pucch_fast.lib``
+     - 310,345
+     - f305a53da5fdda30
+   * - ``bluebottle_pucch_func.sdc``
+     - 228,328
+     - 2ccfe3d72954c772
+   * - ``bluebottle_pucch_scan_shift.sdc``
+     - 2,956,080
+     - 64d5c9811e8e9a67
+   * - ``vt_counts.txt``
+     - 289
+     - 9a9bd1da9e55210b
+
+No chip-level run has read these views either.
