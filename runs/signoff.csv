@@ -1,19 +1,19 @@
 name,figure,value
 bluebottle_pucch,bench_cycles,29659
 bluebottle_pucch,bench_sustained_rate_pct,109.6
-bluebottle_pucch,cell_area_um2,14425
+bluebottle_pucch,cell_area_um2,14307.4
 bluebottle_pucch,core_area_um2,57002.9
 bluebottle_pucch,die_area_um2,66645.8
-bluebottle_pucch,excepted_endpoints,6650
+bluebottle_pucch,excepted_endpoints,6652
 bluebottle_pucch,exceptions,15
-bluebottle_pucch,hold_slack_ns,0.010884
+bluebottle_pucch,hold_slack_ns,0.012389
 bluebottle_pucch,max_delays_ns,11
 bluebottle_pucch,period_ns,1
-bluebottle_pucch,power_mw,44.5351
-bluebottle_pucch,setup_slack_ns,0.043986
-bluebottle_pucch,synth_cells,85892
-bluebottle_pucch,timed_endpoints,90499
-bluebottle_pucch,wire_length_um,610644
+bluebottle_pucch,power_mw,44.4171
+bluebottle_pucch,setup_slack_ns,0.034135
+bluebottle_pucch,synth_cells,84318
+bluebottle_pucch,timed_endpoints,91140
+bluebottle_pucch,wire_length_um,618900
 bluebottle_pucch_eco,bench_cycles,29659
 bluebottle_pucch_eco,bench_sustained_rate_pct,109.6
 bluebottle_pucch_eco,cell_area_um2,14425
