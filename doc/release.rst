@@ -1,6 +1,144 @@
 Release note
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 of Bluebottle-PUCCH is release 1.3's design with one change of
+the APB crossing, laid out again from synthesis on the same outline,
+floorplan, spare set and flow. It holds no ECO: release 1.3's descriptor
+rule is now in the RTL. The release database is the routed block of
+commit 735558f. The release run (run 52, ``make signoff
+SIGNOFF_FLAGS=--release`` on 735558f with the build that run 50 made from
+a clean checkout of 3cdb33c) ended in SIGNOFF PASS (28 checks, record 17
+of 17). The pending list holds six of the
+project's own items: the de-precoder's size, the sustained rate at
+L = 2, and four groups of slack items under release 1.2's.
+
+What changed
+~~~~~~~~~~~~
+
+* APB crossing. A core reset no longer clears a raised acknowledge and its
+  response. They are held until the request falls, so an access that a
+  core reset meets ends with ``apb_pslverr`` once the core is out of reset
+  or, where the core had answered it and the reset took effect in the last
+  four ``pclk`` cycles of the access, with that answer. Before, such an
+  access could end with ``apb_pslverr`` 0 and a cleared ``apb_prdata``,
+  and a refused write could end as done.
+* Descriptor rule. A high-half write with no low-half write executed
+  since the last commit or core reset ends with ``apb_pslverr`` and
+  changes nothing, as in release 1.3, now from the RTL.
+* Access bench. A bench of the project's own beside the locked testbench
+  checks the descriptor rule and sweeps a core reset over an APB access
+  ``clk`` by ``clk``. It runs in CI and before each whole sign-off, and
+  sign-off counts it in coverage and mutants.
+* Layout. The metal-only ECO's scripts, patches and configuration stay in
+  the tree outside the build (``eco/``, ``flow/metal_eco*.tcl``) and run
+  from commit 31a5f91. The hand-off views and the picture come from the
+  routed block. The 106 spare groups (2,756 cells) are all free.
+* Interface note. The reset rules give the four-cycle window, and the
+  points that the note left open now have exact rules: ``SLOT_CONFIG``
+  after a core reset, ``apb_psel`` during an APB reset, bits outside the
+  fields, ``PROCESSING_CYCLES`` after ``ARM`` with a count of 0 and the
+  edges it counts, and the re-arm gap of about 150 ns.
+
+Figures
+~~~~~~~
+
+Every figure comes from run 50's build, and sign-off's from run 52.
+The SRAM views are typical only, so every figure that rests on them is an
+estimate. ``runs/release_1_4.rst`` gives the full table and every slack
+item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 49)
+     - Release 1.4 (run 50)
+   * - setup at SS, TT, FF, functional
+     - +46.9, +213.0, +265.6 ps
+     - +34.1, +196.7, +251.9 ps
+   * - hold at SS, TT, FF
+     - +34.9, +22.4, +10.4 ps
+     - +33.8, +22.8, +12.4 ps
+   * - output setup at SS, TT, FF
+     - +191.8, +275.1, +317.9 ps
+     - +219.5, +285.7, +323.0 ps
+   * - output hold at SS, TT, FF
+     - +164.9, +107.5, +74.9 ps
+     - +126.1, +81.8, +56.0 ps
+   * - cells (without taps and fillers)
+     - 97,293, 2,704 of them spares
+     - 96,097, 2,756 of them spares
+   * - RVT, LVT, SLVT
+     - 84.4 %, 12.6 %, 3.0 %
+     - 82.7 %, 12.4 %, 4.8 %
+   * - hold cells
+     - 4,195
+     - 4,457
+   * - cell area
+     - 14,425 um2
+     - 14,307 um2
+   * - standard-cell leakage at SS, TT, FF (``make leakage``)
+     - 426.9, 51.12, 32.21 uW
+     - 546.3, 71.56, 45.33 uW
+   * - power, sign-off's workload at TT
+     - 44.54 mW
+     - 44.42 mW
+   * - static drop per rail
+     - VDD 1.50 %, VSS 0.98 %
+     - VDD 1.51 %, VSS 1.00 %
+   * - global-route overflow
+     - 13 edges, all with free tracks
+     - 18 edges, all with free tracks
+
+Open items
+~~~~~~~~~~
+
+* Slack items. 16 of sign-off's 36 items are under release 1.2's (run 44):
+  setup in both modes at every corner (34.13 ps at SS against 43.99, on a
+  path from ``re_tvalid`` to the slot state), output hold at every corner
+  (126.13 ps at SS against 171.63, on ``llr_tuser[1]``, a port that the
+  hold ECO leaves unpadded to keep its output setup), output setup at FF
+  (0.1 ps under, and 16.2 ps in shift mode) and pulse width at FF (1.3 ps
+  under). The new netlist placed differently, and before the leakage
+  recovery the flow read 16.0 ps of setup at SS. The FF hold item, under
+  in release 1.3, is above its bar. All stand on the pending list.
+* Leakage. Standard-cell leakage at SS rose from 426.9 to 546.3 uW,
+  because the recovery kept 4,629 cells SLVT to hold the setup items. The
+  SLVT share (4.8 %) stays far under the specification's 32 %.
+* Sustained rate at L = 2. The locked bench measures 89.3 % of one RE
+  every 2 cycles at L = 2, under the goal of 100, on a copy that was not
+  laid out. The released build is L = 1, at 109.6.
+* Size. The de-precoder is 32,361 cells at L = 1 against the 12,000
+  planned (``runs/deprecoder_engine.rst``).
+* A request that reaches the core's synchronizer within about two ``clk``
+  cycles after a short core reset ends is still taken for one from before
+  the reset and refused, while the interface note says that a request
+  reaching the core after the reset is executed. The access bench accepts
+  either answer there, and the note does not give that bound.
+* Guards. The hold ECO's 5 ps guard on input paths and its 1.5 ps guard at
+  FF rest on offsets measured on one database each (runs 42 and 43).
+* The items of release 1.3 that stay open: the flow's reading of the paths
+  behind the reset synchronizers' bypass cells, the SLVT flops and clock
+  gates, the SRAM views, the DRC windows drawn (140 of 700), the surviving
+  mutants, and the views that no chip-level run has read.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with a build folder outside it::
+
+    git checkout 735558f
+    ln -s /var/cache/bluebottle_build/v1.4 build
+    make signoff SIGNOFF_FLAGS=--release
+    make picture
+
+The flow takes about 18 minutes and sign-off about an hour with eight
+cores. Release 1.3 is rebuilt from commit 31a5f91 as its section says,
+with its metal-only ECO. It was not rebuilt for this release.
+
 Release 1.3
 -----------
 

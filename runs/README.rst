@@ -619,6 +619,49 @@ routing stage. The DRC count is the detailed router's.
      - 85,901
      - 14,425 + macros (routed)
      - `release_1_3.rst <release_1_3.rst>`_
+   * - 50
+     - release 1.4 RTL (acknowledge held through a core reset, descriptor
+       rule), clean checkout of 3cdb33c, sign-off on aa87c51
+     - flow to GDS and hand-off views; access bench passes and fails on
+       the old RTL; ``make signoff`` with the release bars: 27 of 28
+       checks pass, record fails on ``excepted_endpoints`` (6,652 against
+       6,650 recorded; the RTL change adds a register); 16 of 36 items under run
+       44's; ``make correlation`` passes
+     - 34.1 (sign-off); 37.0 (flow)
+     - 0
+     - 12.4
+     - 18 edges, all with free tracks
+     - 0
+     - 84,318
+     - 14,307 + macros (routed)
+     - `release_1_4.rst <release_1_4.rst>`_
+   * - 51
+     - as run 50
+     - ``signoff run --only`` bench, size, placement, routing, power,
+       slack, exceptions, constrained and sdc with ``--record`` on run 50's
+       build: the nine checks pass and 15 figures are written to
+       ``runs/signoff.csv`` (commit 735558f)
+     - 34.1 (sign-off)
+     - 0
+     - 12.4
+     - as run 50
+     - 0
+     - 84,318
+     - 14,307 + macros (routed)
+     - `release_1_4.rst <release_1_4.rst>`_
+   * - 52
+     - release 1.4, checkout of 735558f on run 50's build
+     - ``make signoff`` with the release bars: SIGNOFF PASS (28 checks,
+       record 17 of 17) in 56 minutes; slack items equal to run 50's, 16
+       of 36 under run 44's
+     - 34.1 (sign-off)
+     - 0
+     - 12.4
+     - as run 50
+     - 0
+     - 84,318
+     - 14,307 + macros (routed)
+     - `release_1_4.rst <release_1_4.rst>`_
 
 Macros add 16,345 um2 to every area. Area is the synthesized cell area for
 runs 1 to 3 and the placed or routed cell area, with repair, tree and hold
