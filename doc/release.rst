@@ -11,9 +11,9 @@ rule is now in the RTL. The release database is the routed block of
 commit 735558f. The release run (run 52, ``make signoff
 SIGNOFF_FLAGS=--release`` on 735558f with the build that run 50 made from
 a clean checkout of 3cdb33c) ended in SIGNOFF PASS (28 checks, record 17
-of 17). The pending list holds six of the
-project's own items: the de-precoder's size, the sustained rate at
-L = 2, and four groups of slack items under release 1.2's.
+of 17). The pending list holds six of the project's own items: the
+de-precoder's size, the sustained rate at L = 2, and four groups of slack
+items under release 1.2's.
 
 What changed
 ~~~~~~~~~~~~
@@ -31,7 +31,7 @@ What changed
 * Access bench. A bench of the project's own beside the locked testbench
   checks the descriptor rule and sweeps a core reset over an APB access
   ``clk`` by ``clk``. It runs in CI and before each whole sign-off, and
-  sign-off counts it in coverage and mutants.
+  sign-off counts it in coverage and mutants outside a release run.
 * Layout. The metal-only ECO's scripts, patches and configuration stay in
   the tree outside the build (``eco/``, ``flow/metal_eco*.tcl``) and run
   from commit 31a5f91. The hand-off views and the picture come from the
