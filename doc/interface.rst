@@ -374,13 +374,11 @@ Core reset alone (``rst_n``):
   ``PROCESSING_CYCLES`` and the rejected-user bits are cleared. The
   descriptor SRAM keeps its contents.
 * APB accesses to core registers end with ``apb_pslverr`` until the core is
-  out of reset. A reset that takes effect in the last four ``pclk`` cycles
-  of an access, after the core executed it, may reach the APB side too
-  late. The access then ends normally, with the response of that execution.
-  The APB side sees the core reset through a synchronizer, so
+  out of reset. The APB side sees the core reset through a synchronizer, so
   it may refuse accesses for up to three ``pclk`` cycles after the core reset
   ends. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values. A slot done that
-  ``IRQ_STATUS`` has not yet taken is discarded.
+  ``IRQ_STATUS`` has not taken within three ``pclk`` cycles after the reset
+  takes effect is discarded.
 * An access outstanding when the core reset takes effect ends with
   ``apb_pslverr`` once the core is out of reset, and is not executed again
   after the reset. A reset that takes effect in the last four ``pclk``
@@ -390,10 +388,12 @@ Core reset alone (``rst_n``):
   descriptor SRAM. This holds for a core reset too short for the APB side to
   see: a request that is still high when the core leaves reset is answered
   with an error and not executed.
-* An access whose request reaches the core after the core reset has ended is
-  executed and ends normally, even when the APB side sees the reset while it
-  waits. ``apb_pslverr`` after a core reset therefore always means that the
-  access was not executed after that reset.
+* An access whose request reaches the core more than two ``clk`` cycles
+  after the core reset has ended is executed and ends normally, even when
+  the APB side sees the reset while it waits. One that reaches it earlier
+  may end with ``apb_pslverr``, not executed. ``apb_pslverr`` after a core
+  reset therefore always means that the access was not executed after that
+  reset.
 
 APB reset alone (``presetn``):
 

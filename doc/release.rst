@@ -113,11 +113,6 @@ Open items
   laid out. The released build is L = 1, at 109.6.
 * Size. The de-precoder is 32,361 cells at L = 1 against the 12,000
   planned (``runs/deprecoder_engine.rst``).
-* A request that reaches the core's synchronizer within about two ``clk``
-  cycles after a short core reset ends is still taken for one from before
-  the reset and refused, while the interface note says that a request
-  reaching the core after the reset is executed. The access bench accepts
-  either answer there, and the note does not give that bound.
 * Guards. The hold ECO's 5 ps guard on input paths and its 1.5 ps guard at
   FF rest on offsets measured on one database each (runs 42 and 43).
 * The items of release 1.3 that stay open: the flow's reading of the paths

@@ -93,10 +93,12 @@ its synchronizer and takes the response on the next ``pclk`` edge. Clearing
 them would hand it a cleared response, or one caught while it changes.
 
 After its reset the core waits to see ``request`` low before it takes a new
-one, and then drops an acknowledge that it held. A request that is still
-high with no acknowledge held was raised before the reset (the APB side
-missed a short core reset, or the core had not answered it) and is answered
-with an error without being executed.
+one, and then drops an acknowledge that it held. It looks at the
+synchronized ``request`` once that has settled, two ``clk`` edges after the
+reset ends. A request that is high then with no acknowledge held is taken
+for one raised before the reset (the APB side missed a short core reset, or
+the core had not answered it) and is answered with an error without being
+executed.
 
 A request that the core has copied is executed even if ``request`` falls
 before it finishes, as it does when the APB side is reset. The core then
@@ -118,14 +120,16 @@ be taken for a later access.
        core executed it, may reach the APB side too late. The access then
        ends normally, with the response of that execution.
    * - Short core reset just before a request, seen late by the APB side
-     - The core takes the request after its reset, executes it and
-       answers normally.
+     - The core executes a request that reaches it more than two ``clk``
+       cycles after its reset ends and answers normally. One that reaches
+       it earlier may end with ``apb_pslverr``, not executed.
    * - APB reset in mid-access
      - An access the core had copied is completed with its own address and
        data. One it had not copied is never executed.
    * - Core reset with slot done pending
-     - The slot done is lost if ``IRQ_STATUS`` had not taken it, and is not
-       raised twice.
+     - The slot done is lost if ``IRQ_STATUS`` has not taken it within
+       three ``pclk`` cycles after the reset takes effect, and is not raised
+       twice.
    * - APB reset with slot done pending
      - A slot done that the core raised before it saw the APB reset is lost
        with ``IRQ_STATUS``. One raised while the core sees the APB reset is

@@ -98,10 +98,8 @@ each with its path and cause.
   remain; the block's size, about 1.7 times the planned 50,000 cells (the
   planned size is corrected to the measured count, doc/specification.rst);
   sign-off's DRC draws a fifth of the die's windows a run; no chip-level
-  run has read the hand-off views yet; a request that reaches the core
-  within about two `clk` cycles after a short core reset is refused as
-  stale, a bound that the interface note does not give. The release note
-  gives each with its figure.
+  run has read the hand-off views yet. The release note gives each with
+  its figure.
 
 ## Layout of the repository
 
