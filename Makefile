@@ -329,8 +329,9 @@ ACCESS_BENCH = $(abspath $(BUILD))/access_bench
 ACCESS_SOURCES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv)) tests/units/control/clock_gate_cell.sv \
   tests/units/control/reset_bypass_cell.sv tests/bench/access_reset_tb.sv
 ACCESS_BAD_PATCH = tests/cases/access_bench/response_cleared.patch
-ACCESS_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique \
-  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module access_reset_tb
+BENCH_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
+ACCESS_VERILATOR = $(BENCH_VERILATOR) --top-module access_reset_tb
 ACCESS_RUN = +verilator+seed+1 +period_ns=1.0
 .PHONY: access-bench
 access-bench: $(ACCESS_BENCH)/design/Vaccess_reset_tb $(ACCESS_BENCH)/bad/Vaccess_reset_tb
@@ -359,6 +360,65 @@ $(ACCESS_BENCH)/bad/Vaccess_reset_tb: $(ACCESS_BENCH)/sources.hash
 	$(ACCESS_VERILATOR) -Mdir $(ACCESS_BENCH)/bad $(patsubst rtl/%,$(ACCESS_BENCH)/bad_rtl/%,$(ACCESS_SOURCES)) \
 	  > $(ACCESS_BENCH)/bad_build.log 2>&1
 
+# TWO ANTENNA LANES
+# The released build has one antenna lane, so neither the sign-off benches nor
+# the access bench's runs above reach the bank engine that the de-precoder
+# takes at two. Here both benches are built on a copy of the RTL whose top
+# defaults to ANTENNA_LANES = 2: every run of the locked testbench, and the
+# access bench's deprecoder_reset run, must pass. That run must also fail on
+# two copies with a fault in the bank engine (tests/cases/lanes2_bench).
+LANES2_BENCH = $(abspath $(BUILD))/lanes2_bench
+LANES2_FAULTS = twiddle_offset_kept job_flags_inverted
+LANES2_LOCKED_SOURCES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv)) tests/units/control/clock_gate_cell.sv \
+  tests/units/control/reset_bypass_cell.sv tb/bluebottle_pucch_tb.sv
+LANES2_BINARIES = $(LANES2_BENCH)/locked/Vbluebottle_pucch_tb $(LANES2_BENCH)/access/Vaccess_reset_tb \
+  $(foreach fault,$(LANES2_FAULTS),$(LANES2_BENCH)/$(fault)/Vaccess_reset_tb)
+LANES2_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Copy of rtl/ in $(1) with the top at two lanes
+define lanes2_copy
+	rm -rf $(1)
+	cp -r rtl $(1)
+	sed -i 's/^  parameter int ANTENNA_LANES = 1$$/  parameter int ANTENNA_LANES = 2/' $(1)/bluebottle_pucch.sv
+	grep -qx '  parameter int ANTENNA_LANES = 2' $(1)/bluebottle_pucch.sv
+endef
+
+.PHONY: lanes2-bench
+lanes2-bench:
+	$(MAKE) -j 2 $(LANES2_BINARIES)
+	for run in $(LANES2_RUNS); do \
+	  log=$(LANES2_BENCH)/locked_$${run#+test=}.log; \
+	  $(LANES2_BENCH)/locked/Vbluebottle_pucch_tb $$run $(ACCESS_RUN) > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  ! grep -q 'BENCH FAIL' $$log && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 5 $$log; exit 1; }; \
+	  grep -h '^FIGURE' $$log || true; echo "locked testbench at two lanes $$run: BENCH PASS"; \
+	done
+	$(LANES2_BENCH)/access/Vaccess_reset_tb +test=deprecoder_reset $(ACCESS_RUN) > $(LANES2_BENCH)/deprecoder_reset.log 2>&1
+	grep -v '^- ' $(LANES2_BENCH)/deprecoder_reset.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 5 $(LANES2_BENCH)/deprecoder_reset.log; exit 1; }
+	grep -h '^deprecoder_reset' $(LANES2_BENCH)/deprecoder_reset.log; echo "access bench at two lanes deprecoder_reset: BENCH PASS"
+	for fault in $(LANES2_FAULTS); do \
+	  $(LANES2_BENCH)/$$fault/Vaccess_reset_tb +test=deprecoder_reset $(ACCESS_RUN) > $(LANES2_BENCH)/$$fault.log 2>&1; \
+	  ! grep -v '^- ' $(LANES2_BENCH)/$$fault.log | tail -n 1 | grep -qx 'BENCH PASS' || exit 1; \
+	done
+	grep -m 1 'BENCH FAIL slot after a core reset' $(LANES2_BENCH)/twiddle_offset_kept.log
+	grep -m 1 'BENCH FAIL reference slot: slot done never came' $(LANES2_BENCH)/job_flags_inverted.log
+
+$(LANES2_BENCH)/sources.hash: FORCE
+	@mkdir -p $(LANES2_BENCH)
+	$(call content_hash,$(LANES2_LOCKED_SOURCES) $(ACCESS_SOURCES) $(foreach fault,$(LANES2_FAULTS),tests/cases/lanes2_bench/$(fault).patch))
+$(LANES2_BENCH)/locked/Vbluebottle_pucch_tb: $(LANES2_BENCH)/sources.hash
+	$(call lanes2_copy,$(LANES2_BENCH)/locked_rtl)
+	$(BENCH_VERILATOR) --top-module bluebottle_pucch_tb -Mdir $(LANES2_BENCH)/locked \
+	  $(patsubst rtl/%,$(LANES2_BENCH)/locked_rtl/%,$(LANES2_LOCKED_SOURCES)) > $(LANES2_BENCH)/locked_build.log 2>&1
+$(LANES2_BENCH)/access/Vaccess_reset_tb: $(LANES2_BENCH)/sources.hash
+	$(call lanes2_copy,$(LANES2_BENCH)/access_rtl)
+	$(ACCESS_VERILATOR) -Mdir $(LANES2_BENCH)/access $(patsubst rtl/%,$(LANES2_BENCH)/access_rtl/%,$(ACCESS_SOURCES)) \
+	  > $(LANES2_BENCH)/access_build.log 2>&1
+$(LANES2_BENCH)/%/Vaccess_reset_tb: $(LANES2_BENCH)/sources.hash
+	$(call lanes2_copy,$(LANES2_BENCH)/$*_rtl)
+	patch --quiet --no-backup-if-mismatch -d $(LANES2_BENCH)/$*_rtl -p2 < tests/cases/lanes2_bench/$*.patch
+	$(ACCESS_VERILATOR) -Mdir $(LANES2_BENCH)/$* $(patsubst rtl/%,$(LANES2_BENCH)/$*_rtl/%,$(ACCESS_SOURCES)) \
+	  > $(LANES2_BENCH)/$*_build.log 2>&1
+
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF_BUILD = $(abspath $(BUILD))/signoff
 SIGNOFF_CORES ?= 8
@@ -379,7 +439,7 @@ early: place
 # The whole sign-off judges the routed block and its GDS. The checks beside
 # it cover the targets that the command does not measure.
 .PHONY: signoff
-signoff: gds route-timing checks check-floorplan access-bench handoff
+signoff: gds route-timing checks check-floorplan access-bench lanes2-bench handoff
 	cat $(FLOW_BUILD)/final/skew.rpt
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/full $(SIGNOFF_FLAGS)
 	$(MAKE) -k correlation slack-items
@@ -399,4 +459,4 @@ slack-items:
 	  > $(SIGNOFF_BUILD)/slack_items_bad.txt
 	grep -q 'FAIL hold/func/FF' $(SIGNOFF_BUILD)/slack_items_bad.txt
 
-test: model landing ci-flow check-scan check-vt early access-bench
+test: model landing ci-flow check-scan check-vt early access-bench lanes2-bench

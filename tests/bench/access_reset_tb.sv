@@ -6,7 +6,13 @@ module access_reset_tb;
   // REGISTER MAP
   localparam logic [11:0] HW_CONFIG = 12'h000;
   localparam logic [11:0] SLOT_CONFIG = 12'h004;
+  localparam logic [11:0] COMMAND = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] IRQ_STATUS = 12'h010;
+  localparam logic [11:0] IRQ_ENABLE = 12'h014;
   localparam logic [11:0] DESCRIPTOR_BASE = 12'h800;
+
+  localparam logic [31:0] COMMAND_ARM = 32'h1;
 
   localparam logic [31:0] HW_CONFIG_VALUE = 32'h0000_0101;   // one antenna lane, version 1
   localparam logic [31:0] USER_COUNT_TOO_HIGH = 32'd200;
@@ -14,7 +20,7 @@ module access_reset_tb;
   // LIMITS
   localparam int ACCESS_LIMIT = 200;                          // pclk cycles
   localparam int FAILURE_LIMIT = 40;
-  localparam realtime WATCHDOG_NS = 1_000_000.0;
+  localparam realtime WATCHDOG_NS = 2_000_000.0;
 
   // CLOCKS
   localparam real PCLK_PERIOD_NS = 10.0;
@@ -47,7 +53,7 @@ module access_reset_tb;
   logic [22:0]  re_tuser = '0;
   logic         re_tlast = 1'b0;
   logic         llr_tvalid;
-  logic         llr_tready = 1'b1;
+  logic         llr_tready = 1'b1;              // the sink never stalls
   logic [35:0]  llr_tdata;
   logic [11:0]  llr_tuser;
   logic         llr_tlast;
@@ -369,6 +375,229 @@ module access_reset_tb;
     sweep_core_reset("SLOT_CONFIG write", 1'b1, SLOT_CONFIG, USER_COUNT_TOO_HIGH);
   endtask
 
+  // SLOT VECTORS
+  // Slot 1 of the locked bench's formats run: six format 4 users and a format 3 user of one PRB, then
+  // format 3 users of 12 and 15 PRBs and a format 2 user, read as that bench reads them
+  localparam string SLOT_VECTORS = "tests/cases/bench/formats";
+  localparam int SLOT_INDEX = 1;
+  localparam int MAX_SLOTS = 4;
+  localparam int SLOT_FIELDS = 14;
+  localparam int MAX_DESCRIPTORS = 64;
+  localparam int MAX_BEATS = 4096;
+  localparam int MAX_LLR_BEATS = 1024;
+  localparam int SLOT_DONE_LIMIT = 40000;                     // clk cycles
+  localparam int DRAIN_LIMIT = 20000;                         // clk cycles
+
+  logic [127:0] slot_memory [0:MAX_SLOTS*SLOT_FIELDS-1];
+  logic [63:0]  descriptor_memory [0:4*MAX_DESCRIPTORS-1];
+  logic [255:0] beat_memory [0:3*MAX_BEATS-1];
+  logic [35:0]  llr_memory [0:3*MAX_LLR_BEATS-1];
+  int user_count;
+  int descriptor_first;
+  int descriptor_count;
+  int beat_first;
+  int beat_count;
+  int llr_first;
+  int llr_count;
+  int done_count;
+
+  function automatic int slot_field(int slot, int field);
+    return int'(slot_memory[SLOT_FIELDS * slot + field]);
+  endfunction
+
+  task automatic load_slot_vectors();
+    $readmemh({SLOT_VECTORS, "/slots.hex"}, slot_memory);
+    $readmemh({SLOT_VECTORS, "/descriptors.hex"}, descriptor_memory);
+    $readmemh({SLOT_VECTORS, "/beats.hex"}, beat_memory);
+    $readmemh({SLOT_VECTORS, "/llr.hex"}, llr_memory);
+    descriptor_first = 0;
+    beat_first = 0;
+    llr_first = 0;
+    for (int slot = 0; slot < SLOT_INDEX; slot++) begin
+      descriptor_first += slot_field(slot, 2);
+      beat_first += slot_field(slot, 3);
+      llr_first += slot_field(slot, 5);
+    end
+    user_count = slot_field(SLOT_INDEX, 0);
+    descriptor_count = slot_field(SLOT_INDEX, 2);
+    beat_count = slot_field(SLOT_INDEX, 3);
+    llr_count = slot_field(SLOT_INDEX, 5);
+    done_count = user_count - $countones(slot_memory[SLOT_FIELDS * SLOT_INDEX + 10]);
+
+    // Only a slot closed by its own last beat, with nothing sent before ARM, fits the run
+    if (slot_field(SLOT_INDEX, 4) != 0 || slot_field(SLOT_INDEX, 11) != 0
+        || descriptor_first + descriptor_count > MAX_DESCRIPTORS || beat_first + beat_count > MAX_BEATS
+        || llr_first + llr_count > MAX_LLR_BEATS) begin
+      fail($sformatf("slot %0d of %s does not fit this run", SLOT_INDEX, SLOT_VECTORS));
+      $finish;
+    end
+  endtask
+
+  // LLR SCOREBOARD
+  // Accepted beats are compared in order from llr_next, which a discarded slot sets back to 0
+  int llr_next = 0;
+  int llr_limit = 0;
+  string llr_trial = "";
+
+  function automatic logic [48:0] expected_llr(int beat);
+    int line;
+
+    line = 3 * (llr_first + beat);
+    return {llr_memory[line][0], llr_memory[line + 1][11:0], llr_memory[line + 2]};
+  endfunction
+
+  always @(negedge clk) begin
+    if (llr_tvalid === 1'b1 && llr_tready) begin
+      if (llr_next >= llr_limit) begin
+        fail($sformatf("%s: LLR beat of user %0d field %0d beyond the slot's %0d beats", llr_trial, llr_tuser[6:0],
+                       llr_tuser[8:7], llr_limit));
+      end else if ({llr_tlast, llr_tuser, llr_tdata} !== expected_llr(llr_next)) begin
+        fail($sformatf("%s: LLR beat %0d is last %b user %03h data %09h, expected last %b user %03h data %09h",
+                       llr_trial, llr_next, llr_tlast, llr_tuser, llr_tdata, expected_llr(llr_next)[48],
+                       expected_llr(llr_next)[47:36], expected_llr(llr_next)[35:0]));
+      end
+      llr_next <= llr_next + 1;
+    end
+  end
+
+  // SLOT DRIVER
+  logic    error_sample;
+  realtime finish_sample;
+
+  function automatic logic [11:0] word_address(int user, int word, int half);
+    return DESCRIPTOR_BASE | 12'(user << 4) | 12'(word << 3) | 12'(half << 2);
+  endfunction
+
+  // The descriptor SRAM keeps its contents through a core reset, so the table is written once
+  task automatic load_descriptors();
+    int user;
+
+    for (int i = descriptor_first; i < descriptor_first + descriptor_count; i++) begin
+      user = int'(descriptor_memory[4 * i]);
+      for (int word = 0; word < 2; word++) begin
+        expect_write(word_address(user, word, 0), descriptor_memory[4 * i + 1 + word][31:0], "descriptor low half");
+        expect_write(word_address(user, word, 1), descriptor_memory[4 * i + 1 + word][63:32], "descriptor high half");
+      end
+    end
+  endtask
+
+  task automatic arm_slot();
+    expect_write(SLOT_CONFIG, {16'h0, 8'(slot_field(SLOT_INDEX, 1)), 8'(user_count)}, "SLOT_CONFIG");
+    expect_write(COMMAND, COMMAND_ARM, "ARM");
+  endtask
+
+  // Plays every beat, one a cycle, and returns with the beat carrying re_tlast just accepted
+  task automatic send_beats();
+    for (int i = beat_first; i < beat_first + beat_count; i++) begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+      re_tvalid = 1'b1;
+      re_tlast = beat_memory[3 * i][0];
+      re_tuser = beat_memory[3 * i + 1][22:0];
+      re_tdata = beat_memory[3 * i + 2];
+    end
+    @(posedge clk);
+    #(0.3 * period_ns);
+    re_tvalid = 1'b0;
+    re_tlast = 1'b0;
+  endtask
+
+  // Waits for slot done, clears it, waits for the last LLR beat and reads the user counts
+  task automatic finish_slot(output int cycles);
+    logic [31:0] status;
+    int waits;
+
+    cycles = 0;
+    while (irq_slot_done !== 1'b1 && cycles <= SLOT_DONE_LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (irq_slot_done !== 1'b1) begin
+      fail($sformatf("%s: slot done never came", llr_trial));
+      $finish;
+    end
+    expect_read(IRQ_STATUS, 32'h1, {llr_trial, ": IRQ_STATUS at slot done"});
+    expect_write(IRQ_STATUS, 32'h1, "IRQ_STATUS clear");
+
+    waits = 0;
+    while (llr_next < llr_limit && waits < DRAIN_LIMIT) begin
+      @(posedge clk);
+      waits++;
+    end
+    if (llr_next < llr_limit) fail($sformatf("%s: LLR stream stopped at beat %0d of %0d", llr_trial, llr_next, llr_limit));
+
+    @(posedge pclk);
+    apb_transfer(1'b0, STATUS, 32'h0, status, error_sample, finish_sample);
+    if (status[1:0] != 2'd0 || int'(status[15:8]) != user_count || int'(status[23:16]) != done_count) begin
+      fail($sformatf("%s: STATUS %08h after slot done, expected idle with %0d users fetched and %0d done", llr_trial,
+                     status, user_count, done_count));
+    end
+  endtask
+
+  // DE-PRECODER RESET SWEEP
+  // A core reset lands every RESET_STEP clk cycles from re_tlast to slot done, and the next slot must
+  // match the model bit for bit. The slot opens with one-PRB users, whose symbols go straight to the
+  // engine's second pass, so the first symbol after a reset inside a later user's second pass starts
+  // from whatever state that pass left.
+  localparam int RESET_STEP = 47;
+  localparam int RESET_LENGTH = 4;
+
+  task automatic run_deprecoder_reset();
+    realtime effect;
+    realtime reset_end;
+    logic [31:0] read_data;
+    int window;
+    int cycles;
+    int trials;
+    int late_done;
+
+    load_slot_vectors();
+    load_descriptors();
+    expect_write(IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
+
+    // Reference slot
+    llr_trial = "reference slot";
+    llr_next = 0;
+    llr_limit = llr_count;
+    arm_slot();
+    send_beats();
+    finish_slot(window);
+    $display("deprecoder_reset: %0d users, %0d beats, %0d LLR beats, slot done %0d clk cycles after re_tlast",
+             user_count, beat_count, llr_count, window);
+
+    trials = 0;
+    late_done = 0;
+    for (int delay = 0; delay < window; delay += RESET_STEP) begin
+      // Slot cut by a core reset, whose LLRs must match as far as they come
+      llr_trial = $sformatf("slot with a core reset %0d cycles after re_tlast", delay);
+      llr_next = 0;
+      llr_limit = llr_count;
+      arm_slot();
+      send_beats();
+      core_reset_pulse(delay, RESET_LENGTH, effect, reset_end);
+      repeat (10) @(posedge pclk);
+      llr_limit = llr_next;
+      @(posedge pclk);
+      apb_transfer(1'b0, IRQ_STATUS, 32'h0, read_data, error_sample, finish_sample);
+      if (read_data[0]) begin
+        late_done++;
+        expect_write(IRQ_STATUS, 32'h1, "IRQ_STATUS clear");
+      end
+
+      // Next slot, whole
+      llr_trial = $sformatf("slot after a core reset %0d cycles after re_tlast", delay);
+      llr_next = 0;
+      llr_limit = llr_count;
+      arm_slot();
+      send_beats();
+      finish_slot(cycles);
+      trials++;
+      if (failures > 0) break;
+    end
+    $display("deprecoder_reset: %0d core resets %0d cycles apart, slot done taken before %0d of them", trials,
+             RESET_STEP, late_done);
+  endtask
+
   // TEST SELECTION
   string test_name = "staging";
 
@@ -379,6 +608,7 @@ module access_reset_tb;
     case (test_name)
       "staging": run_staging();
       "core_reset": run_core_reset();
+      "deprecoder_reset": run_deprecoder_reset();
       default: fail({"no test named ", test_name});
     endcase
 
