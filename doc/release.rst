@@ -113,6 +113,12 @@ Open items
   laid out. The released build is L = 1, at 109.6.
 * Size. The de-precoder is 32,361 cells at L = 1 against the 12,000
   planned (``runs/deprecoder_engine.rst``).
+* Two-lane code. Sign-off's coverage and mutant checks elaborate the
+  released L = 1 build only, so the code that only L = 2 elaborates has no
+  coverage or mutant figure. After the release, ``make lanes2-bench`` runs
+  the locked testbench and a core reset swept over the de-precoder at
+  L = 2 in CI (verification note, section Two antenna lanes). A fault in
+  that code is caught only where those runs show it at the ports.
 * Guards. The hold ECO's 5 ps guard on input paths and its 1.5 ps guard at
   FF rest on offsets measured on one database each (runs 42 and 43).
 * The items of release 1.3 that stay open: the flow's reading of the paths
@@ -246,6 +252,12 @@ Open items
   shorts, and the next four groups 16 to 47. The ECO now splits its gates
   over two groups and starts from the wiring of the nets that only gain a
   load. A spare-aware routing reserve in the base was not tried.
+* Two-lane code. Sign-off's coverage and mutant checks elaborate the
+  released L = 1 build only, so the code that only L = 2 elaborates has no
+  coverage or mutant figure. After the release, ``make lanes2-bench`` runs
+  the locked testbench and a core reset swept over the de-precoder at
+  L = 2 in CI (verification note, section Two antenna lanes). A fault in
+  that code is caught only where those runs show it at the ports.
 * Guards. The hold ECO's 5 ps guard on input paths and its 1.5 ps guard at
   FF rest on offsets measured on one database each (runs 42 and 43).
 * The items of release 1.2 that stay open: the flow's reading of the paths

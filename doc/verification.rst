@@ -696,9 +696,10 @@ Access bench
 The locked bench leaves two points of the APB side unchecked, so a bench of
 our own (``tests/bench/access_reset_tb.sv``) drives the block's ports for
 them.
-Sign-off takes it as an extra bench of the top, so its runs count in the
-coverage and mutant checks, and ``make access-bench`` runs it in CI and
-before each whole sign-off.
+Sign-off takes it as an extra bench of the top, so its ``staging`` and
+``core_reset`` runs count in the coverage and mutant checks, and ``make
+access-bench`` runs them in CI and before each whole sign-off. Its third
+run, ``deprecoder_reset``, runs at L = 2 only (section Two antenna lanes).
 
 The ``staging`` run holds the descriptor staging rule of the interface
 note. It reads no vectors and reads the descriptor word back after each
@@ -762,3 +763,82 @@ runs pass (``core_reset`` in 3 to 5 s without optimization):
 
 The bench also passes there from random and all-ones starts and with
 ``clk`` at 0.8 and 1.25 ns.
+
+Two antenna lanes
+-----------------
+
+The released build and every sign-off check elaborate the default of one
+antenna lane (L = 1). The code that only L = 2 elaborates, among it the
+de-precoder's bank engine (``deprecoder_engine.sv``) and the second lanes
+of the estimator and the combiner, is therefore outside sign-off's bench,
+coverage and mutant checks. ``make lanes2-bench`` builds two benches on a
+copy of the RTL whose top defaults to ``ANTENNA_LANES`` = 2, and runs in CI
+and before each whole sign-off:
+
+* the locked testbench, whose ten runs must all pass. The ``workload`` run
+  gives ``sustained_rate_pct`` 89.3 there, the miss on the pending list,
+  and the bench applies no schedule bound at L = 2;
+* the access bench's ``deprecoder_reset`` run, below.
+
+The ``deprecoder_reset`` run plays slot 1 of the ``formats`` vectors: six
+format 4 users and a 14-symbol format 3 user, all of one PRB, then format 3
+users of 12 and 15 PRBs and a format 2 user. The descriptor table is
+written once, because a core reset keeps the descriptor SRAM. After a
+reference slot, the slot is played again with a core reset of 4 ``clk``
+cycles whose ``rst_n`` falls 0 to 3,643 cycles after the beat with
+``re_tlast`` in steps of 47 cycles, 78 resets in all. At L = 2 slot done
+comes 3,643 cycles after that beat. Before each reset, the LLR beats must
+match the expected beats as far as they come, and none may follow the
+reset. A slot done that ``IRQ_STATUS`` took before the reset is cleared.
+Every cut slot is followed by the whole slot, whose every LLR beat must
+match the model, and after whose slot done ``STATUS`` must show the slot
+idle with all 10 users fetched and done.
+
+The figures in this section come from ``make lanes2-bench`` on commit
+8d00e14, unless they name another run.
+
+The one-PRB symbols go straight to the engine's second pass. The first
+symbol after a reset that falls in a second pass of the 12- or 15-PRB user
+therefore shows any state that the reset leaves in that pass. A probe of
+the engine, not kept, found a non-zero twiddle offset in the second pass's
+stage A in 258 of the 3,643 cycles of the reference slot, and about six of
+the 78 resets fall in them.
+
+The target applies two one-line faults of the bank engine as patches
+(``tests/cases/lanes2_bench``), and the run must fail on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Place
+     - Change
+     - Failure
+   * - ``deprecoder_engine.sv`` line 560
+     - the second-pass twiddle offset is not cleared while stage A is idle
+     - the whole slot after the reset 1,786 cycles after ``re_tlast``, at
+       its first LLR beat
+   * - ``deprecoder_engine.sv`` line 619
+     - every job valid flag is set but the one that a push should set
+     - the reference slot, whose slot done never comes
+
+They fail with::
+
+    BENCH FAIL slot after a core reset 1786 cycles after re_tlast: LLR beat 0 is last 0 user c80 data 85f85f85f, expected last 0 user c80 data 85f7df861
+    BENCH FAIL reference slot: slot done never came
+
+The locked testbench at L = 2 passes all ten runs with the twiddle fault.
+It resets the core only in its ``resets`` run, where the first symbol that
+the engine takes after each reset has four PRBs, and that symbol's first
+pass clears the offset before any second pass reads it. With the job-flag fault it fails 9 of its
+10 runs (all but ``registers``), which we ran once by hand and which is not
+part of the target.
+
+The ``deprecoder_reset`` run also passed once on the L = 1 build (136
+resets over 6,383 cycles, 43 s), run by hand. It is not in the target and
+not among sign-off's extra bench runs because of that run time.
+
+Sign-off's coverage and mutant checks still judge the L = 1 build only, so
+the code that only L = 2 elaborates has no coverage or mutant figure. A
+fault there is caught only where the ten locked runs or the reset sweep
+show it at the ports.

@@ -57,7 +57,7 @@ macros, power and drop) is an estimate.
 | Spare cells | about 2% of cell area, every cell within about 25 um of a group | 106 groups, 2,756 cells, 329 um2 (2.40%), farthest cell 22.1 um, all free | `make check-floorplan`, doc/floorplan.rst |
 | Sustained rate | `sustained_rate_pct` at least 100 | 109.6 at L = 1; at L = 2, 89.3 on a copy that was not laid out, a miss (pending list) | bench run `workload` |
 | Size | about 50,000 cells (plan) | 84,318 cells at L = 1 at synthesis; the de-precoder 32,361 against 12,000 planned (pending list) | synthesis, doc/specification.rst |
-| Bench | every run passes | 14 of 14 items on RTL, 20 of 20 on both netlists from every start; the access bench's `staging` and `core_reset` runs pass on the RTL and fail on the RTL before the crossing fix | sign-off bench and gatesim, `make access-bench` |
+| Bench | every run passes | 14 of 14 items on RTL, 20 of 20 on both netlists from every start; the access bench's `staging` and `core_reset` runs pass on the RTL and fail on the RTL before the crossing fix; at L = 2, on a copy of the RTL, the locked testbench's ten runs and the access bench's `deprecoder_reset` run pass, and that run fails on two faults of the bank engine (commit 8d00e14) | sign-off bench and gatesim, `make access-bench`, `make lanes2-bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the survivors are explained in doc/verification.rst | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches, all runs together | sign-off coverage |
 | Equivalence | final netlist equal to the RTL | the placed netlist proved by `make eqcheck` in CI; the routed netlist proved equal to the synthesized one and to the RTL by sign-off | `make eqcheck`, sign-off equiv and rtl |
@@ -73,6 +73,8 @@ Release 1.4 is **signed off** at commit 735558f (run 52): the routed block
 passed every check of sign-off with the release bars. Of the project's own checks in run 50, the
 floorplan, scan, reset, Vt, access bench and flow-correlation checks
 passed, and the comparison of the slack items with release 1.2's did not.
+The two-lane bench (`make lanes2-bench`) came after the release and passed
+on commit 8d00e14.
 Six items stand on the pending list as the project's own: the
 de-precoder's size (32,361 cells against 12,000 planned, after three
 routes), the sustained rate at L = 2, and four groups of slack items under
@@ -84,7 +86,8 @@ each with its path and cause.
   model and its tests; the full RTL at `ANTENNA_LANES` = 1 with the APB
   crossing held through a core reset and the descriptor rule; the locked
   testbench with its ten runs and the project's access bench, with
-  mutants and coverage in CI; constraints for both modes; the flow from
+  mutants and coverage in CI; both benches at L = 2 on a copy of the RTL
+  in CI, with a core reset swept over the de-precoder; constraints for both modes; the flow from
   synthesis through placement with the spare set, 16 scan chains with the
   spare flops inside them, the `scan_en` tree, clock tree, hold repair,
   routing, the hold ECO, the leakage recovery and the GDS merge on the
@@ -98,8 +101,11 @@ each with its path and cause.
   remain; the block's size, about 1.7 times the planned 50,000 cells (the
   planned size is corrected to the measured count, doc/specification.rst);
   sign-off's DRC draws a fifth of the die's windows a run; no chip-level
-  run has read the hand-off views yet. The release note gives each with
-  its figure.
+  run has read the hand-off views yet; sign-off's coverage and mutant
+  checks judge the L = 1 build only, so the code that only L = 2
+  elaborates (among it the bank engine and the second estimator and combiner lanes)
+  has no coverage or mutant figure. The release note gives each with its
+  figure.
 
 ## Layout of the repository
 
@@ -125,9 +131,10 @@ and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing check: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the equivalence check, the floorplan, scan and Vt checks, the early sign-off run and the access bench |
+| `make test` | the landing check: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the equivalence check, the floorplan, scan and Vt checks, the early sign-off run, the access bench and the two-lane bench |
 | `make access-bench` | the access bench's `staging` and `core_reset` runs on the RTL, which must pass, and on the RTL before the crossing fix (`tests/cases/access_bench`), which must fail |
-| `make signoff` | the whole flow to GDS, the hand-off views, the checks beside sign-off and the access bench, the whole sign-off run, the comparison of the flow's timing with sign-off's and of the slack items with release 1.2's; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make lanes2-bench` | on a copy of the RTL at `ANTENNA_LANES` = 2, the locked testbench's ten runs and the access bench's `deprecoder_reset` run, which must pass, and that run on two copies with a bank-engine fault (`tests/cases/lanes2_bench`), which must fail |
+| `make signoff` | the whole flow to GDS, the hand-off views, the checks beside sign-off, the access bench and the two-lane bench, the whole sign-off run, the comparison of the flow's timing with sign-off's and of the slack items with release 1.2's; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make route-timing` | the flow's post-route timing, each mode and corner in a session of its own on the extracted wires |
 | `make correlation` | after a sign-off run, the flow's 20 worst endpoints of each mode, corner and side against sign-off's, within 10 ps |
 | `make slack-items` | after a sign-off run, every item of sign-off's slack check against release 1.2's (run 44, `SLACK_START`; `SLACK_BARS` takes runs whose setup and hold items only are held) |
